@@ -1,0 +1,408 @@
+Data path
+=========
+
+The image correlates four antennas against twelve host-predicted satellites and turns every 20 ms
+segment of each of the 48 channels into one measurement record. This section gives every data format
+and every arithmetic step exactly. The bit-exact model in ``model/`` follows it line by line, and the
+testbench compares the RTL against that model, so a rule given here is the rule both must obey.
+
+Integers are two's complement unless a field is marked unsigned. ``>>`` is an arithmetic shift to the
+right, which rounds toward minus infinity. ``sat(v, n)`` clamps ``v`` to the range of an ``n``-bit
+signed integer. ``round16(v)`` is ``(v + 32768) >> 16``.
+
+Samples
+-------
+
+The master front end's clock (sample clock, 16.368 MHz) captures the sixteen data pins in the I/O cells.
+A sample word holds one sample of every antenna.
+
+.. list-table:: Sample word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``4a+3``
+     - antenna ``a`` I sign (1 = negative)
+   * - ``4a+2``
+     - antenna ``a`` I magnitude (1 = large)
+   * - ``4a+1``
+     - antenna ``a`` Q sign
+   * - ``4a``
+     - antenna ``a`` Q magnitude
+
+A 2-bit component has the value ``(1 - 2*sign) * (1 + 2*magnitude)``, so it is one of -3, -1, +1 and +3.
+
+Sample words cross into the correlator clock (corr, 81.84 MHz) through an 8-word asynchronous FIFO. The
+corr domain reads one word every five clocks. The five clocks of a sample period are its phases 0 to 4,
+and a sample is read in phase 0. The sample count is a 48-bit unsigned counter in the corr domain. It is
+0 for the first sample read after the corr reset is released and counts every sample after that.
+
+Blanking
+  Each antenna's samples can be blanked in the corr domain, and a blanked sample adds nothing to any
+  accumulator (its I and Q count as 0). ``BLANK_CONTROL`` bit 0 blanks the antenna's every sample. With
+  bit 1 set, pulse blanking counts the large magnitudes among the I and Q components of the antenna's last
+  16 samples, the current one included (32 components), and blanks the current sample when the count
+  exceeds bits 12:8 of the register (default 24). The blank decision is made per antenna and per sample
+  before the correlators see the sample. The raw samples, not the blanked ones, go to the capture.
+
+Satellite predictors
+--------------------
+
+Twelve predictors, one per satellite slot ``s`` (0 to 11), each advance once per sample. A predictor
+serves the four channels ``a*12 + s`` of its satellite slot.
+
+Code generator and code NCO
+  The C/A code of PRN 1 to 32 comes from the two 10-bit shift registers G1 and G2 of the GPS interface
+  specification, with the G2 phase selection of that PRN. The code NCO holds a chip index (0 to 1022)
+  and a 32-bit unsigned fraction. Every sample adds the code rate word ``C`` (chips per sample,
+  unsigned, units of 2^-32 chip) to the fraction, and a carry steps the chip index and the shift
+  registers. The chip index wraps from 1022 to 0 together with the shift registers' return to their
+  initial state. The NCO and generator run the earliest tap, tap 0.
+
+Code taps
+  Seven taps are spaced by ``S`` samples (1 to 8, from the arming set). Tap ``t`` is the tap-0 chip delayed
+  by ``t*S`` samples through a 48-sample shift register. Tap 3 is the prompt. A tap value of chip 1 is
+  taken as -1 and chip 0 as +1.
+
+Epochs
+  An epoch is one code period of the prompt. The sample on which the prompt's chip index returns to 0 is
+  the first sample of a new epoch, and the predictor flags it. The flag is the tap-0 wrap delayed by
+  ``3*S`` samples through the same shift register.
+
+Carrier NCO
+  The carrier phase is a 32-bit unsigned accumulator in cycles (units of 2^-32 cycle). Sample ``n`` is
+  wiped with the phase ``P(n)``, and ``P(n+1) = P(n) + F`` modulo 2^32, where ``F`` is the signed 32-bit
+  carrier frequency word in cycles per sample (units of 2^-32). The 3-bit carrier index is ``P(n)[31:29]``.
+
+.. list-table:: Carrier table (index ``k`` stands for the phase ``(k + 0.5)/8`` cycle)
+   :header-rows: 1
+
+   * - ``k``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``cos``
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - ``sin``
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+Segments
+  The navigation bit index of an epoch runs from 0 to 19. A segment ends after the epoch whose bit index
+  is 19, so segments are aligned to bit edges. At the first sample of every new segment the predictor
+  adds the frequency step word ``D`` (signed 32-bit, units of ``F``) to ``F``, unless a prediction set is
+  applied at that boundary, in which case ``F``, ``D`` and ``C`` come from that set. ``F`` is therefore
+  constant within a segment, and ``F(k)`` below is the value used throughout segment ``k``.
+
+Prediction sets and arming
+--------------------------
+
+The host writes a satellite's shadow set through the register interface and then commits it. The
+register map and the outcome of every commit are given in the interface specification. The corr domain
+applies a committed set as follows.
+
+Arming set
+  An arming set gives PRN, tap spacing ``S``, ``F``, ``D``, ``C``, a tap-0 code phase (chip index and the
+  upper 22 bits of the fraction), a carrier phase, the bit index ``b`` of the first epoch, 16 bit signs,
+  and the load sample count ``L``. At sample ``L`` the predictor loads its NCOs, generator and bit index
+  state. Accumulation starts at sample ``L + 48``, when the tap shift register holds only chips of the new
+  code. The epoch that contains sample ``L + 48`` is epoch 0 of the arming. It is marked partial unless it
+  starts on that sample. Epoch 0 has bit index ``b`` and belongs to segment 0. The arming number of the
+  satellite slot (4 bits, cleared by the corr reset) increments, and the set number (4 bits) restarts at 0.
+  The generator is brought to the given chip index by stepping it once per corr clock after the commit,
+  so the commit must reach the corr domain at least 256 samples before ``L``. A later commit is not
+  applied and is reported as late.
+
+Update set
+  An update set gives ``F``, ``D``, ``C``, 16 bit signs and the segment number ``K`` at which it applies. It
+  is applied at the first sample of segment ``K`` and the set number increments. A set that reaches the
+  corr domain while segment ``K`` or a later one runs is not applied and is reported as late, so bit signs
+  never land on another segment than the one the host named. A set committed to a satellite slot that is
+  not armed is reported as not running.
+
+Bit signs
+  Each set carries 16 bit signs, for segments ``K`` to ``K + 15`` (``K = 0`` for an arming set). An epoch in
+  segment ``k`` takes bit ``k - K`` of the set in force. An epoch past the sixteenth segment of its set
+  has no predicted sign: its sign-valid bit is 0, and every window that contains it is invalid.
+
+Epoch and segment counts
+  The epoch count of a satellite slot counts epochs since arming, starting at 0, and wraps from
+  5,242,879 to 0 (80 x 2^16, a multiple of the ring depth, so that the ring position is always the epoch
+  count modulo 80). A sticky wrapped bit is set at the first wrap after arming. The segment number is 16
+  bits and wraps.
+
+Correlators
+-----------
+
+Channel ``c`` (0 to 47) is antenna ``c / 12`` and satellite slot ``c mod 12``. It runs in engine ``c / 5``,
+slot ``c mod 5``, and the slot is served in phase ``slot`` of every sample period. Slots 3 and 4 of engine 9
+are idle.
+
+Carrier wipe
+  For a sample ``(I, Q)`` of the channel's antenna (both 0 when the sample is blanked) and the carrier index ``k`` of its satellite:
+  ``WI = I*cos[k] + Q*sin[k]`` and ``WQ = Q*cos[k] - I*sin[k]``, both in -9 to +9.
+
+Accumulators
+  Each slot has fourteen 20-bit signed accumulators, I and Q for taps 0 to 6. Tap ``t`` adds
+  ``tap[t]*WI`` and ``tap[t]*WQ``. An epoch holds at most 16,369 samples, so a sum stays within
+  ±147,321 and never wraps. On the first sample of an epoch the sums of the ended epoch are dumped, and the
+  accumulators restart from that sample's contribution. Before its arming, and until sample ``L + 48``,
+  a channel does not accumulate and dumps nothing.
+
+Dump
+  Each dumped sum is saturated to 18 bits, ``sat(sum, 18)``. If any of the fourteen saturates, the
+  epoch's saturation bit is set. Each engine holds a dump register set for each of its five slots and a
+  dump FIFO in one block RAM that takes a whole dump of all five slots. The FIFO drains into the rings.
+
+History rings
+-------------
+
+Every channel has an 80-epoch ring of 8 words per epoch. Word ``t`` (0 to 6) holds tap ``t`` and word 7
+holds the epoch's metadata.
+
+.. list-table:: Tap word (36 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:18
+     - I, signed 18-bit dump
+   * - 17:0
+     - Q, signed 18-bit dump
+
+.. list-table:: Metadata word (36 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 35:13
+     - epoch count (23 bits)
+   * - 12:9
+     - arming number
+   * - 8
+     - bit sign (1 = the predicted bit is negative, multiply by -1)
+   * - 7
+     - sign valid
+   * - 6
+     - saturation
+   * - 5
+     - partial epoch
+   * - 4:1
+     - set number in force
+   * - 0
+     - 0
+
+Three 512 x 36 block RAMs in pseudo-dual-port mode hold the rings of two channels, satellite slots
+``2g`` and ``2g+1`` of one antenna. For satellite slot ``s`` of antenna ``a``, ring position ``p`` (the
+epoch count modulo 80) and word ``w``, the linear address is ``A = (s mod 2)*640 + p*8 + w``. The word is
+at address ``A mod 512`` of RAM ``a*18 + (s/2)*3 + A/512``. The write port runs on corr and the read port on
+sys. The ring writer takes one word per clock from the ten dump FIFOs in turn.
+
+Ready events
+------------
+
+After the metadata word of an epoch that ends a segment is written, the corr domain pushes a ready event
+into its antenna's event FIFO (16 entries, asynchronous, corr to sys). Ring data is therefore in the RAM
+before the estimator learns of it.
+
+.. list-table:: Ready event
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Meaning
+   * - satellite slot
+     - 4
+     - 0 to 11
+   * - position
+     - 7
+     - ring position of the last epoch
+   * - epoch count
+     - 23
+     - epoch count ``E`` of the last epoch
+   * - wrapped
+     - 1
+     - the epoch count has wrapped since arming
+   * - segment
+     - 16
+     - segment number ``k``
+   * - frequency
+     - 32
+     - ``F(k)``, the carrier frequency word used in segment ``k``
+   * - timestamp
+     - 48
+     - sample count of the first sample after the last epoch
+
+Block estimators
+----------------
+
+Estimator ``a`` (0 to 3) serves the twelve channels of antenna ``a`` from its eighteen ring RAMs and the
+antenna's event FIFO, in the order the events arrive. It keeps ``F`` and the segment number of the last
+two segments of every satellite slot from earlier events.
+
+Window check
+  The window of segment ``k`` is the 60 epochs ``E-59`` to ``E`` (epoch counts modulo 5,242,880). Window
+  index ``n`` = 0 to 59 runs from the oldest epoch. The record is flagged window incomplete unless
+  ``E >= 59`` or the wrapped bit is set, every metadata word holds the expected epoch count, every arming
+  number equals that of epoch ``E``, and no epoch is partial. It is flagged sign missing if any epoch has
+  sign valid 0, and frequency history missing unless the stored history holds segments ``k-1`` and
+  ``k-2``. The saturation flag is the OR of the 60 saturation bits.
+
+Wipe phasor
+  Epochs ``n`` = 0 to 19 belong to segment ``k-2`` (``j = 0``), 20 to 39 to ``k-1`` (``j = 1``) and 40 to 59
+  to ``k`` (``j = 2``). With ``d[j] = (F(k) - F(k-2+j)) * 16368`` modulo 2^32 (so ``d[2] = 0``), the wipe
+  phase ``w[n] = -(d[j(n+1)] + ... + d[j(59)])`` modulo 2^32, with ``w[59] = 0``. This re-references the
+  three segments to the newest segment's frequency. Where the history is missing, ``d[j] = 0``. The
+  phasor index is ``i = w[n][31:22]`` and the table holds ``c[i] = round(65536*cos(2*pi*i/1024))`` and
+  ``s[i] = round(65536*sin(2*pi*i/1024))``, rounded half away from zero, as 18-bit signed values.
+
+Wipe
+  For the dump ``(x, y)`` of one tap at window index ``n``, with ``g = -1`` when the epoch's bit sign is 1
+  (and sign valid) and ``g = +1`` otherwise:
+  ``u = sat(round16(g*(x*c[i] + y*s[i])), 18)`` and ``v = sat(round16(g*(y*c[i] - x*s[i])), 18)``.
+  Inputs 60 to 511 of each FFT are zero.
+
+FFT
+  Each tap block is a 512-point radix-2\ :sup:`2` decimation-in-frequency FFT on 18-bit complex data,
+  taking one point per clock in natural order and giving the bins in bit-reversed order. Every butterfly
+  forms its sum and difference at full width and then halves it, ``half(v) = (v + 1) >> 1``, so the FFT
+  scales by 1/512 and never overflows. The reference algorithm, in the order of its operations, is:
+
+  .. code-block:: text
+
+     for p in 0..3:                         stage pairs, L = 512 >> 2p, H = L/2, Q = L/4
+       for every block of L points at base b:
+         for m in 0..H-1:                   first butterfly
+           a, c = x[b+m], x[b+m+H]
+           x[b+m], x[b+m+H] = half(a+c), half(a-c)
+         for h in 0, 1 and m in 0..Q-1:     second butterfly
+           a, c = x[b+h*H+m], x[b+h*H+m+Q]
+           if h == 1: c = -j*c              (re, im) becomes (im, -re), at full width
+           x[b+h*H+m], x[b+h*H+m+Q] = half(a+c), half(a-c)
+         for q in 0..3 and m in 0..Q-1:     twiddle
+           x[b+q*Q+m] = cmul(x[b+q*Q+m], W(L, m*[0,2,1,3][q]))
+     for every pair at base b:               last radix-2 stage
+       x[b], x[b+1] = half(x[b]+x[b+1]), half(x[b]-x[b+1])
+     bin k is x[bitreverse9(k)]
+
+  ``W(L, e)`` has ``wc = round(65536*cos(2*pi*e/L))`` and ``ws = round(65536*sin(2*pi*e/L))``, and
+  ``cmul((re, im), W) = (sat(round16(re*wc + im*ws), 18), sat(round16(im*wc - re*ws), 18))``.
+  A twiddle with ``e = 0`` passes the value unchanged.
+
+Power and peak search
+  Every bin's power is ``re*re + im*im`` (36-bit unsigned). The peak is the first strictly greatest power
+  in stream order: taps 0 to 6, and within a tap the FFT's output order (output ``i`` is bin
+  ``bitreverse9(i)``). If every power is 0, the peak is tap 0, bin 0. The peak tap is ``p`` and the peak
+  bin ``K``. Every complex bin is kept in the spectrum store (7 x 512 words) for the steps below.
+
+Frequency
+  With ``Pm``, ``P0`` and ``Pp`` the powers of tap ``p`` at bins ``K-1``, ``K`` and ``K+1`` (modulo 512),
+  ``N = Pp - Pm`` and ``Dn = 2*(2*P0 - Pm - Pp)``. If ``Dn = 0`` the record is flagged frequency zero
+  denominator and ``delta = 0``. Otherwise ``delta = trunc(N * 32768 / Dn)``, rounded toward zero, which lies
+  in -16384 to 16384. The signed peak bin is ``Ks = K`` for ``K < 256`` and ``K - 512`` otherwise. The
+  residual frequency word is ``fw = Ks*32768 + delta`` in units of 2^-15 bin, and one bin is 1000/512 Hz.
+
+Phase
+  A vectoring CORDIC takes the peak bin ``(re, im)`` of tap ``p``, extended to 21 bits. If ``re < 0`` it is
+  negated (both parts) and ``z = 32768``, else ``z = 0``. Then for ``i = 0`` to 14: if ``y >= 0``,
+  ``x, y, z = x + (y >> i), y - (x >> i), z + A[i]``, else ``x, y, z = x - (y >> i), y + (x >> i), z - A[i]``,
+  all updates from the old values. ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1``.
+  The angle is ``z`` modulo 65536 in units of 2^-16 cycle, and the magnitude is the final ``x``.
+  The residual carrier phase at the middle of the last epoch is
+  ``phase = (z + ((59*(2*fw - delta) + 256) >> 9)) mod 65536``. The correction moves the phase from the
+  window's first epoch, where the transform refers it, to its last.
+
+Code delay
+  For ``1 <= p <= 5`` the CORDIC magnitudes ``ME`` and ``ML`` of taps ``p-1`` and ``p+1`` at bin ``K`` give
+  ``r = trunc((ML - ME) * 32768 / (ML + ME))``, clamped to ±32767. If ``ML + ME = 0`` the record is
+  flagged code zero denominator and ``r = 0``. A peak on tap 0 or 6 is flagged edge tap and ``r = 0``.
+  The host converts the code delay of the signal relative to the prompt, in samples, as
+  ``(p - 3)*S + r*(16 - S)/32768``, which holds for a triangular correlation one chip (16 samples) wide.
+
+Record
+  The record goes into the measurement FIFO toward the MAC. When that FIFO is full, the record is dropped
+  and the drop counter counts it, because a stalled estimator would read ring epochs that are overwritten.
+
+.. list-table:: Measurement record, format version 1 (32 bytes, big-endian)
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+   * - 0
+     - format version (1)
+   * - 1
+     - channel (0 to 47)
+   * - 2-3
+     - flags
+   * - 4-7
+     - bits 31:9 epoch count ``E``, bits 8:5 set number in force at ``E``, bits 4:1 arming number, bit 0 0
+   * - 8-13
+     - timestamp (sample count of the first sample after epoch ``E``)
+   * - 14-15
+     - restart count
+   * - 16-19
+     - residual frequency ``fw`` (signed)
+   * - 20-21
+     - carrier phase (unsigned, 2^-16 cycle)
+   * - 22
+     - peak tap ``p``
+   * - 23
+     - bits 7:4 0, bits 3:0 segment number modulo 16
+   * - 24-25
+     - code ratio ``r`` (signed)
+   * - 26-27
+     - peak bin ``K``
+   * - 28-31
+     - peak power bits 35:4
+
+.. list-table:: Record flags
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - valid
+     - set when bits 1, 2, 3, 5 and 6 are clear
+   * - 1
+     - window incomplete
+     - see the window check
+   * - 2
+     - sign missing
+     - an epoch of the window has no predicted bit sign
+   * - 3
+     - history missing
+     - the frequency of segment ``k-1`` or ``k-2`` is not known
+   * - 4
+     - edge tap
+     - peak on tap 0 or 6, code ratio not computed
+   * - 5
+     - frequency zero denominator
+     -
+   * - 6
+     - code zero denominator
+     -
+   * - 7
+     - saturation
+     - an epoch of the window saturated in the dump
+   * - 15:8
+     - 0
+     -
