@@ -1,0 +1,176 @@
+Budgets
+=======
+
+The figures below are derived once here from the data path, the clock plan and the requirements. The
+testbench measures the latency and the implementation runs give the resources, and each run record in
+``runs/`` compares against these numbers.
+
+Measurement latency
+-------------------
+
+The requirement is that a channel's record leaves within 0.5 ms of its segment's last epoch. The worst case
+is every satellite's bit edge in the same epoch, so that every estimator holds twelve ready channels at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Clocks
+     - Time
+   * - Dump, ring write and ready event, all 48 channels at once (384 words at one per corr clock)
+     - about 400 corr
+     - 4.9 µs
+   * - Twelve channels on one estimator, each 60 metadata reads, 7 x 512 FFT inputs and a gap of at most
+       32 clocks
+     - 12 x 3,679 = 44,148 sys
+     - 353.2 µs
+   * - FFT flush frame and pipeline after the last channel
+     - about 540 sys
+     - 4.3 µs
+   * - Post-processing of the last channel (reads, two divides, three CORDIC runs)
+     - about 120 sys
+     - 1.0 µs
+   * - One maximum-size frame ahead on the wire (1,538 byte times)
+     -
+     - 12.3 µs
+   * - Three other estimators' records ahead (106 byte times each, preamble and gap included)
+     -
+     - 2.5 µs
+   * - Total
+     -
+     - 378 µs
+
+The margin is 122 µs against 0.5 ms. The gap between channels and the post-processing clocks are the
+estimator's design figures, and the testbench's latency check measures the total.
+
+Ring read deadline
+------------------
+
+The window of segment ``k`` holds epochs ``E-59`` to ``E`` of an 80-epoch ring. The writer overwrites
+epoch ``E-59`` when it writes epoch ``E+21``, which ends 21 ms after epoch ``E``. The estimator reads the
+window within 353 µs in the worst case, so the deadline holds with a factor of about 60.
+
+FIFO depths
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - FIFO
+     - Depth
+     - Worst-case fill
+     - Reason
+   * - Sample, sample to corr
+     - 8 words
+     - 2 words plus one of synchronizer skew
+     - the PLL makes the read rate exactly the write rate
+   * - Dump, one per engine
+     - 512 words (one block RAM)
+     - 40 words
+     - all five slots can dump on one sample, 8 words each
+   * - Ready event, one per antenna
+     - 16 events
+     - 12 events
+     - one event per satellite per 20 ms, and the estimator drains twelve in 353 µs
+   * - Measurement, one per estimator
+     - 4 records
+     - 2 records
+     - one record per 29 µs at most, and a record frame takes 0.85 µs behind at most one 12.3 µs frame
+   * - Receive frame, rx to sys
+     - 2,048 bytes
+     - one 1,518-byte frame
+     - the parser takes a byte per sys clock, faster than the line
+
+Correlator sums
+---------------
+
+A wiped component lies in -9 to +9 and an epoch holds at most 16,369 samples, so a sum stays within
+±147,321. The 20-bit accumulator holds ±524,287 and never wraps. Thermal noise alone gives a dumped sum of
+about 350 RMS, and a 50 dB-Hz signal about 7,000, far below the 18-bit dump's ±131,071, so saturation is
+seen only under strong interference.
+
+Ring capacity
+-------------
+
+Two channels of 80 epochs of 8 words take 1,280 of the 1,536 words of three 512 x 36 block RAMs. 24
+channel pairs take 72 block RAMs.
+
+Memory bandwidth
+----------------
+
+The capture writes 16 bits x 16.368 MS/s = 32.7 MB/s. The SDRAM moves 400 MB/s at 100 MHz and 32 bits, of
+which the requirements take 70 %, 280 MB/s, as usable. An auto refresh every 7.8 µs costs about 70 ns, under
+1 %. The 64 MiB array holds 64 x 2^20 / 32.736e6 = 2.05 s.
+
+Ethernet bandwidth
+------------------
+
+The stream sends 48 records every 20 ms, 2,400 datagrams a second of 106 byte times each, 2.0 Mb/s of the
+1,000 Mb/s link.
+
+Clocks
+------
+
+The design uses eight clocks (sample, corr, sys, tx90, rx, sdram, sdram_ck and ref) of the device's sixteen
+global clock lines.
+
+Resources
+---------
+
+.. list-table:: Estimates of the requirements, against which each full run reports
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUTs
+     - Block RAMs
+     - Multipliers
+   * - Front-end capture, blanking, statistics
+     - 4
+     - 2,400
+     - 4
+     - 0
+   * - Satellite predictor
+     - 12
+     - 4,800
+     - 0
+     - 0
+   * - Correlator engine
+     - 10
+     - 17,000
+     - 10
+     - 0
+   * - History rings
+     - 1
+     - 1,200
+     - 72
+     - 0
+   * - Block estimator
+     - 4
+     - 24,000
+     - 40
+     - 96
+   * - MAC, UDP, register bus
+     - 1
+     - 3,000
+     - 6
+     - 0
+   * - SDRAM snapshot
+     - 1
+     - 2,000
+     - 4
+     - 0
+   * - Supervisor and PPS
+     - 1
+     - 600
+     - 0
+     - 0
+   * - Total
+     -
+     - 55,000
+     - 136
+     - 96
+
+The device has 83,640 LUTs, 208 block RAMs and 156 multipliers. Each estimator takes 24 multipliers: 16 in
+the FFT's four complex twiddle multipliers, 4 in the wipe and 2 for the power, 22 in all, so two are spare.
+Its ten block RAMs are the seven of the spectrum store, two FFT delay lines and one twiddle table.

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by working concrete cases through
+it. Each row below is a fault shown by such a case, the fix that the specification carries, and the test or
+run that covers it. The status column says whether that test or run exists and passes at the commit named in
+the README. A row that is open stays in the README's known issues.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-1
+     - A single extra or missing sample clock edge keeps the 8.192 µs edge count inside 133 to 135, PLL 1
+       stays locked, and all 48 channels slip by 1/16 chip while staying valid.
+     - serious
+     - A corr-domain monitor checks that the synchronized sample-clock toggle changes every 4 to 6 corr
+       clocks. The sys-domain window stays for a lost or off-frequency clock.
+     - Top-level test: clock glitch. Unit test of the sample FIFO with a corr clock that is not 5 times.
+     - open
+   * - DR-2
+     - After power-up or a corr reset no predictor is armed, so a set committed for the next boundary is
+       never applied and every later write to that shadow set is refused.
+     - serious
+     - An arming set names its load sample count. Updates apply at a named segment. A corr reset ends every
+       pending commit (result 5, ended by reset).
+     - Top-level test: arming from cold. Top-level test: clock loss with commits pending.
+     - open
+   * - DR-3
+     - A corr register read is in flight when the sample clock stops. The bridge waits for an acknowledge
+       that never comes and Ethernet stops answering.
+     - serious
+     - The bridge answers bus error at once when the target is in reset, ends an open access with bus error
+       when the target's reset asserts, and resets its handshake flops on both sides.
+     - Unit test of the bus bridge. Top-level test: access at each reset.
+     - open
+   * - DR-4
+     - The first segment after arming reads 60 epochs of which at most 20 belong to the arming, and the
+       record goes out valid.
+     - serious
+     - Each metadata word carries its epoch count and arming number. A window is valid only with 60
+       consecutive epochs since the arming and none partial.
+     - Top-level test: arming from cold (two invalid records, the third valid and bit-exact).
+     - open
+   * - DR-5
+     - The estimator wipes epochs with the newest bit sign after the correlator has applied the next set,
+       so about half of all bit edges are wiped with the wrong sign.
+     - serious
+     - The metadata word carries the applied bit sign and set number. The ready event carries the
+       segment's carrier frequency word, so the wipe depends only on what was applied. This replaces the
+       plan's four stored sets per satellite, which the estimator would otherwise need only for the
+       frequency.
+     - Top-level test: bit signs (alternating signs and a frequency step in every segment).
+     - open
+   * - DR-6
+     - Two slots of one engine end their epochs on the same sample and one dump overwrites the other.
+     - serious
+     - Each engine holds a dump register set per slot and a dump FIFO that takes all five slots' dumps.
+     - Top-level test: aligned epochs, every ring word checked. Unit test of the correlator side.
+     - open
+   * - DR-7
+     - The spectrum store held only powers, so the peak bin's phase could not be computed without a re-run.
+     - moderate
+     - The spectrum store keeps complex bins.
+     - Bit-exact phase comparison in every top-level test.
+     - open
+   * - DR-8
+     - On a noise-only channel the peak falls on tap 0 or 6, and early-late reads a tap that does not exist.
+       A fully blanked window makes both divide denominators zero.
+     - moderate
+     - Early-late runs only for peak taps 1 to 5, otherwise the record is flagged edge tap. A zero
+       denominator makes the record invalid.
+     - Top-level test: noise and blanking. Unit test of the estimator (edge tap, all-zero window).
+     - open
+   * - DR-9
+     - Replay detection on the sequence number alone answers a restarted host's new write with the old
+       response.
+     - moderate
+     - Sessions, see the second round. One request in flight per host.
+     - Murphi model of the register protocol. Top-level tests: duplicated request, restarted host.
+     - open
+   * - DR-10
+     - A Gray pointer crossing from sys to corr can step every 8 ns, so a bound of one destination period
+       allows two steps in flight.
+     - moderate
+     - Every crossing path is held under the shorter of its two clock periods.
+     - Crossing report of every full place and route.
+     - open
+   * - DR-11
+     - ECP5 true dual-port block RAM is at most 1K x 18 per port, so 36-bit rings would need 96 RAMs.
+     - moderate
+     - The rings use the 512 x 36 pseudo-dual-port mode.
+     - Utilization report of the first full synthesis: 72 ring RAMs.
+     - open
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-12
+     - An update set that reaches the corr domain just after its intended boundary puts its bit signs on the
+       next segment, and the window goes out valid with one segment of wrong signs.
+     - serious
+     - An update names the segment at which it applies and is refused as late when that segment has begun.
+       Each set carries signs for sixteen segments, and an epoch past them is marked sign missing, which
+       makes its windows invalid.
+     - Top-level test: late update. Model unit test of the late rule.
+     - open
+   * - DR-13
+     - An arming whose start count has passed stays pending until the counter wraps, and the slot can
+       then neither be corrected nor re-armed. An update to a slot that was never armed also hangs.
+     - serious
+     - A late arming and an update to a slot that is not armed end at once with their result. A cancel
+       command ends a pending commit.
+     - Top-level test: late update (late arming case). Unit test of the predictor side.
+     - open
+   * - DR-14
+     - With replay on address, port, sequence and body, a restarted host tool that reuses its numbering
+       gets the stored response and its write is lost. A delayed duplicate of an older request is
+       executed again once a newer one replaced the stored entry.
+     - serious
+     - Sessions opened with a nonce. Within a session only the next sequence number is executed, the last
+       one is replayed, and every other is refused.
+     - Murphi model (the old rule fails, the session rule passes). Top-level tests: duplicated request,
+       restarted host.
+     - open
+   * - DR-15
+     - The ready event gives only the epoch count, and a 24-bit count taken modulo 80 disagrees with the
+       writer's 0 to 79 pointer after the count wraps, so windows 16 ms old go out valid.
+     - serious
+     - The epoch count wraps at 5,242,880 (80 x 2^16), so the ring position is always the count modulo 80.
+       The event carries the position, and the window check compares every epoch's count.
+     - Model unit test across the wrap. A top-level test across the wrap needs a way to preset the epoch
+       count and is not written.
+     - open

@@ -1,0 +1,16 @@
+# Aniseed synthesis
+
+yosys -import
+
+set out_dir $::env(SYNTH_OUT)
+set ecp5_dir [file join [exec yosys-config --datdir] ecp5]
+
+# Read the design
+read_verilog -lib -specify +/ecp5/cells_sim.v
+read_slang -v $ecp5_dir/cells_bb.v -f flow/rtl.f --top aniseed_top
+
+# Map to the device
+synth_ecp5 -top aniseed_top -json $out_dir/aniseed_top.json
+
+# Report
+tee -q -o $out_dir/utilization.txt stat

@@ -1,0 +1,23 @@
+// Reset synchronizer
+
+module reset_sync #(
+    parameter int STAGES = 2
+) (
+    input  logic clock,
+    input  logic reset_in,
+    output logic reset_out
+);
+
+    logic [STAGES-1:0] chain;
+
+    // Assert at once, release after STAGES clean edges
+    always_ff @(posedge clock or posedge reset_in) begin
+        if (reset_in)
+            chain <= '1;
+        else
+            chain <= {chain[STAGES-2:0], 1'b0};
+    end
+
+    assign reset_out = chain[STAGES-1];
+
+endmodule
