@@ -1,0 +1,239 @@
+Bit-exact model
+===============
+
+The Python package ``model`` computes every value that the correlator and estimator units produce,
+from the sample words and the host's register writes. It follows the data path specification step by
+step in integer arithmetic, so the top-level testbench can compare ring words, ready events, register
+reads and measurement records bit for bit. The same package generates the test cases and the accuracy
+figures.
+
+The model holds the values, not the timing. The sample FIFO, the engine slots, the dump FIFOs and the
+ring writer change when a word is written but never what is written, so they are not modelled. The
+network unit is not modelled either, because a record leaves it unchanged.
+
+Modules
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``ca_code``
+     - C/A code of PRN 1 to 32 from G1 and G2
+   * - ``predictor``
+     - code and carrier NCOs, flags, segments, sets, one arming of a predictor
+   * - ``correlator``
+     - sample decoding, blanking, carrier wipe table, accumulators, dump, tap and metadata words
+   * - ``rings``
+     - ring positions, RAM addresses, ready event packing
+   * - ``estimator``
+     - window check, wipe phasor, FFT, peak search, divides, CORDIC, record and datagram
+   * - ``float_estimator``
+     - the estimator in double precision, for the fixed-point loss
+   * - ``registers``, ``system``
+     - slot registers and commits, and the run over a whole case
+   * - ``signal``, ``host``, ``truth``
+     - antenna array signals, host predictions, errors against the truth
+   * - ``cases``, ``accuracy``
+     - the case generator and the accuracy figures
+
+Each step is a separate function, so a unit testbench can call the one it needs. ``fft_stream`` takes a
+batch of 512-point rows and returns them in the FFT's output order. With ``exact=True`` it runs the same
+sequence of operations without rounding, which is how the reference algorithm is checked against
+``numpy.fft``. ``estimate`` takes the 60 x 8 ring words of a window, the ready event and the slot's
+frequency history, and returns the 32-byte record.
+
+Running the tests
+-----------------
+
+.. code-block:: text
+
+   python3 -m pytest tests/model
+   MODEL_ALL_CASES=1 python3 -m pytest tests/model
+
+The first command takes about 10 s and generates the ``smoke`` case. The second also generates every
+other case, which takes about two minutes. Every check also runs on a corrupted input and must fail
+there, so each run shows that the checks can fail.
+
+Test cases
+----------
+
+You write one case into a folder with
+
+.. code-block:: text
+
+   python3 -m model.cases NAME --out build/cases/NAME
+   python3 -m model.cases --list
+
+The definitions are the JSON files in ``tests/cases`` that hold ``satellites`` and ``duration_ms``. A
+case is deterministic from its definition. Fields that a definition leaves out (Doppler, line of sight,
+bit edge, prediction errors) are drawn from its seed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Default
+     - What it covers
+   * - ``smoke``
+     - yes
+     - four satellites, 66 ms, two slots with update sets
+   * - ``arming_cold``
+     - yes
+     - twelve armings from cold at a bit edge with a full epoch 0, so segments 0 and 1 are flagged and
+       segment 2 is valid
+   * - ``aligned_epochs``
+     - yes
+     - all 48 channels end every epoch and segment on the same sample
+   * - ``bit_signs``
+     - yes
+     - alternating navigation bits, ``D`` other than 0, an update set in every segment
+   * - ``noise_blank``
+     - yes
+     - one satellite absent, antenna 3 blanked by ``BLANK_CONTROL`` bit 0, interference pulses on antennas
+       1 and 2 with pulse blanking on antenna 1 only
+   * - ``late_update``
+     - yes
+     - an update committed 3 ms into its segment, a late arming on a running and on an idle slot, an
+       update to a slot that is not armed
+   * - ``epoch_wrap``
+     - no
+     - epoch counts that wrap 30 epochs after arming. It needs a test register that presets the epoch
+       count of the next arming (a write to slot offset 0x3C), which the image does not have.
+
+Every default case arms at about 2 ms and runs 66 ms (``smoke``) or 86 ms.
+
+.. list-table:: Definition fields
+   :header-rows: 1
+
+   * - Field
+     - Meaning
+   * - ``seed``, ``duration_ms``, ``default``
+     - random seed, length of the run, whether the case is in the default list
+   * - ``antennas``
+     - antenna positions in metres (east, north, up), a 1 m square by default
+   * - ``satellite_defaults``, ``satellites``
+     - per slot: ``prn``, ``cn0``, ``doppler``, ``doppler_rate``, ``azimuth``, ``elevation``,
+       ``bit_edge_ms``, ``bits`` (``random``, ``alternating`` or ``ones``), ``spacing``, the host errors
+       ``frequency_error``, ``rate_error``, ``code_error`` (samples) and ``carrier_error`` (cycles),
+       ``load_ms``, ``epoch0`` (``any``, ``epoch_edge`` or ``bit_edge``), ``arming_commit_ms``,
+       ``updates`` (``every`` or a list of segments), ``update_frequency_error``, ``armed``
+   * - ``aligned``
+     - every slot takes the code phase, ``C``, ``L`` and ``b`` of the first slot
+   * - ``blank_control``, ``pulses``
+     - ``BLANK_CONTROL`` values per antenna, and interference pulses (``antenna``, ``start_ms``,
+       ``length_ms``, ``power_db``, optional ``count`` and ``period_ms``)
+   * - ``actions``
+     - ``late_update``, ``late_arming`` and ``unarmed_update`` commits
+   * - ``epoch_preset``, ``needs_test_registers``
+     - the epoch count of epoch 0 through the test register
+
+.. list-table:: Case files
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``samples.u16``
+     - little-endian 16-bit sample words. Word ``n`` is the sample with sample count ``n``.
+   * - ``host.txt``
+     - one host line per line, in the order they are sent (see below)
+   * - ``records.txt``
+     - every expected record as 64 hex digits, byte 0 first, sorted by timestamp and channel
+   * - ``ring.txt``
+     - ``channel epoch_count`` and the eight ring words (9 hex digits each, word 0 first) of every epoch
+       written, in write order
+   * - ``events.txt``
+     - ``antenna`` and the 131-bit ready event (33 hex digits) of every segment, in push order
+   * - ``case.json``
+     - the definition, the arming values and load samples, segment end samples and counts
+
+Lines that begin with ``#`` are comments. The final content of a ring position is the last line in
+``ring.txt`` with that channel and position.
+
+.. list-table:: Host lines
+   :header-rows: 1
+
+   * - Line
+     - Meaning
+   * - ``<count> write <address> <data>``
+     - send a register write when the sample count reaches ``count``
+   * - ``<count> expect <address> <data>``
+     - send a register read at ``count`` and require ``data``
+   * - ``<count> end``
+     - the end of the run, equal to the number of sample words
+
+Addresses and data are 8 hex digits without a prefix. Lines are at least 64 samples apart. The model
+assumes that a write or read reaches the corr domain within 512 samples of its count. It refuses to
+generate a case in which a commit falls within that margin of its deadline. An expected read value
+stays constant for at least 4,096 samples after its count. Arming commits reach the corr domain at least
+2,000 samples before ``L``, and on-time update commits at least 2 ms before their segment starts.
+
+``records.txt`` lists the records whose timestamp is at most ``end - 16,368``. A record with a later
+timestamp can still be in the estimator when the run ends, so the testbench must ignore it. The first
+lines of ``host.txt`` point the measurement stream at 192.168.10.1, MAC 02:00:00:00:00:01, UDP port 7010.
+
+Signals
+-------
+
+The scene has four antennas on one reference and one signal per satellite. Each signal has its own PRN,
+C/N0, Doppler, Doppler rate, line of sight and 20 ms navigation bits. The code follows the carrier
+(1540 carrier cycles per chip), and each antenna sees the carrier phase and code delay of its own
+position along the line of sight. The complex baseband sum has unit thermal noise per component and is
+quantized to 2 bits with the magnitude threshold at one sigma of the total. A C/N0 of 0 leaves the
+satellite out of the samples.
+
+An interference pulse adds complex noise at a chosen power above the thermal noise to one antenna for a
+chosen time. The quantizer threshold does not follow it, as a slow front-end gain control would not, so
+most components of a pulse are large and the image's pulse blanker can find them. Blanking itself is done
+by the model of the image, from the ``BLANK_CONTROL`` writes in ``host.txt``.
+
+The host predicts the signal at the array origin with a chosen frequency, rate, code and carrier error,
+which puts the residuals inside the FFT span and the tap span. It sets the bit signs from the true
+navigation bits, so no window has a wrong sign.
+
+Accuracy
+--------
+
+``python3 -m model.accuracy`` rewrites ``runs/accuracy.md`` in about 70 s on 15 processes. It scores
+the first valid record of 50 independent streams per C/N0 level, each with one satellite on four
+antennas, against the truth and against the floating-point estimator. The file states what was run and
+the expected figures from the Cramér-Rao bound.
+
+Readings of the data path
+-------------------------
+
+Where the data path specification leaves a detail open, the model takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detail
+     - Model
+   * - NCO values at the load
+     - The loaded code position and carrier phase are those of sample ``L``, and the first step uses the
+       loaded ``C`` and ``F``. Loading chip index 0 is not a tap-0 wrap.
+   * - Frequency step
+     - ``F(0)`` is the arming value. ``D`` is first added at the start of segment 1.
+   * - Epoch 0
+     - A flag at ``L + 48`` starts a full epoch 0 and dumps nothing.
+   * - Bit sign without a sign
+     - The bit sign field is 0 when sign valid is 0.
+   * - Ring words never written
+     - They read 0, as a configured block RAM does.
+   * - Record set and arming numbers
+     - They come from the metadata word of epoch ``E``.
+   * - Running segment before epoch 0
+     - Segment 0, from ``L`` on, for the lateness of an update.
+   * - Re-arming a running slot
+     - The old arming dumps at its flags before ``L`` only. Its epoch in progress at ``L`` is lost.
+   * - ``EPOCH_COUNT``
+     - The count of the epoch in progress. ``ACK_EPOCH`` of an arming is 0.
+   * - Pulse blanking after a reset
+     - The first 15 samples after the corr reset count the samples before them as small.
+   * - ``BLANK_CONTROL`` write
+     - It takes effect on the sample its write reaches the corr domain. The model refuses a case in which
+       that sample would change a blank decision while a channel accumulates.
+   * - FFT range
+     - Values are kept at full width. A half of ``-131072`` against ``+131071`` gives ``+131072``,
+       which the model counts as an overflow. No case reaches it.
