@@ -8,7 +8,8 @@ testbench compares the RTL against that model, so a rule given here is the rule 
 
 Integers are two's complement unless a field is marked unsigned. ``>>`` is an arithmetic shift to the
 right, which rounds toward minus infinity. ``sat(v, n)`` clamps ``v`` to the range of an ``n``-bit
-signed integer. ``round16(v)`` is ``(v + 32768) >> 16``.
+signed integer, and ``clamp(v)`` clamps it to the symmetric range -131071 to +131071. ``round16(v)`` is
+``(v + 32768) >> 16``. Table values ``round(...)`` round half away from zero.
 
 Samples
 -------
@@ -42,7 +43,9 @@ Blanking
   accumulator (its I and Q count as 0). ``BLANK_CONTROL`` bit 0 blanks the antenna's every sample. With
   bit 1 set, pulse blanking counts the large magnitudes among the I and Q components of the antenna's last
   16 samples, the current one included (32 components), and blanks the current sample when the count
-  exceeds bits 12:8 of the register (default 24). The blank decision is made per antenna and per sample
+  exceeds bits 12:8 of the register (default 24). The window starts empty after a corr reset. A register
+  write takes effect from a sample period after it reaches the corr domain, so change it only while no
+  channel of the antenna accumulates if you need the exact sample. The blank decision is made per antenna and per sample
   before the correlators see the sample. The raw samples, not the blanked ones, go to the capture.
 
 Satellite predictors
@@ -57,7 +60,8 @@ Code generator and code NCO
   and a 32-bit unsigned fraction. Every sample adds the code rate word ``C`` (chips per sample,
   unsigned, units of 2^-32 chip) to the fraction, and a carry steps the chip index and the shift
   registers. The chip index wraps from 1022 to 0 together with the shift registers' return to their
-  initial state. The NCO and generator run the earliest tap, tap 0.
+  initial state. The NCO and generator run the earliest tap, tap 0. The step from sample ``n`` to
+  ``n+1`` uses the code rate in force at sample ``n``.
 
 Code taps
   Seven taps are spaced by ``S`` samples (1 to 8, from the arming set). Tap ``t`` is the tap-0 chip delayed
@@ -67,7 +71,7 @@ Code taps
 Epochs
   An epoch is one code period of the prompt. The sample on which the prompt's chip index returns to 0 is
   the first sample of a new epoch, and the predictor flags it. The flag is the tap-0 wrap delayed by
-  ``3*S`` samples through the same shift register.
+  ``3*S`` samples through the same shift register. Loading the generator at an arming is not a wrap.
 
 Carrier NCO
   The carrier phase is a 32-bit unsigned accumulator in cycles (units of 2^-32 cycle). Sample ``n`` is
@@ -110,7 +114,9 @@ Segments
   is 19, so segments are aligned to bit edges. At the first sample of every new segment the predictor
   adds the frequency step word ``D`` (signed 32-bit, units of ``F``) to ``F``, unless a prediction set is
   applied at that boundary, in which case ``F``, ``D`` and ``C`` come from that set. ``F`` is therefore
-  constant within a segment, and ``F(k)`` below is the value used throughout segment ``k``.
+  constant within a segment, and ``F(k)`` below is the value used throughout segment ``k``. ``F(0)`` is
+  the arming value, and ``D`` is first added at the first sample of segment 1. Segment 0 runs from
+  sample ``L`` until epoch 0's segment ends.
 
 Prediction sets and arming
 --------------------------
@@ -125,7 +131,10 @@ Arming set
   and the load sample count ``L``. At sample ``L`` the predictor loads its NCOs, generator and bit index
   state. Accumulation starts at sample ``L + 48``, when the tap shift register holds only chips of the new
   code. The epoch that contains sample ``L + 48`` is epoch 0 of the arming. It is marked partial unless it
-  starts on that sample. Epoch 0 has bit index ``b`` and belongs to segment 0. The arming number of the
+  starts on that sample. An epoch flag on sample ``L + 48`` starts a full epoch 0 and dumps nothing.
+  At sample ``L`` the chip index, fraction and carrier phase take the loaded values. When an armed slot
+  is armed again, the old arming dumps at its epoch flags before ``L``, and its epoch in progress at ``L``
+  is discarded without a dump or event. Epoch 0 has bit index ``b`` and belongs to segment 0. The arming number of the
   satellite slot (4 bits, cleared by the corr reset) increments, and the set number (4 bits) restarts at 0.
   The generator is brought to the given chip index by stepping it once per corr clock after the commit,
   so the commit must reach the corr domain at least 256 samples before ``L``. A later commit is not
@@ -141,7 +150,8 @@ Update set
 Bit signs
   Each set carries 16 bit signs, for segments ``K`` to ``K + 15`` (``K = 0`` for an arming set). An epoch in
   segment ``k`` takes bit ``k - K`` of the set in force. An epoch past the sixteenth segment of its set
-  has no predicted sign: its sign-valid bit is 0, and every window that contains it is invalid.
+  has no predicted sign: its sign-valid bit and its bit sign are 0, and every window that contains it
+  is invalid.
 
 Epoch and segment counts
   The epoch count of a satellite slot counts epochs since arming, starting at 0, and wraps from
@@ -214,7 +224,8 @@ Three 512 x 36 block RAMs in pseudo-dual-port mode hold the rings of two channel
 ``2g`` and ``2g+1`` of one antenna. For satellite slot ``s`` of antenna ``a``, ring position ``p`` (the
 epoch count modulo 80) and word ``w``, the linear address is ``A = (s mod 2)*640 + p*8 + w``. The word is
 at address ``A mod 512`` of RAM ``a*18 + (s/2)*3 + A/512``. The write port runs on corr and the read port on
-sys. The ring writer takes one word per clock from the ten dump FIFOs in turn.
+sys. The ring writer takes one word per clock from the ten dump FIFOs in turn. The RAMs hold 0 after
+configuration and no reset clears them, so a window that reaches words never written reads zeros.
 
 Ready events
 ------------
@@ -277,14 +288,15 @@ Wipe phasor
 Wipe
   For the dump ``(x, y)`` of one tap at window index ``n``, with ``g = -1`` when the epoch's bit sign is 1
   (and sign valid) and ``g = +1`` otherwise:
-  ``u = sat(round16(g*(x*c[i] + y*s[i])), 18)`` and ``v = sat(round16(g*(y*c[i] - x*s[i])), 18)``.
+  ``u = clamp(round16(g*(x*c[i] + y*s[i])))`` and ``v = clamp(round16(g*(y*c[i] - x*s[i])))``.
   Inputs 60 to 511 of each FFT are zero.
 
 FFT
   Each tap block is a 512-point radix-2\ :sup:`2` decimation-in-frequency FFT on 18-bit complex data,
   taking one point per clock in natural order and giving the bins in bit-reversed order. Every butterfly
   forms its sum and difference at full width and then halves it, ``half(v) = (v + 1) >> 1``, so the FFT
-  scales by 1/512 and never overflows. The reference algorithm, in the order of its operations, is:
+  scales by 1/512. Because the wipe and every twiddle multiply clamp to the symmetric range, no butterfly
+  output leaves it either, and the FFT never overflows. The reference algorithm, in the order of its operations, is:
 
   .. code-block:: text
 
@@ -304,7 +316,7 @@ FFT
      bin k is x[bitreverse9(k)]
 
   ``W(L, e)`` has ``wc = round(65536*cos(2*pi*e/L))`` and ``ws = round(65536*sin(2*pi*e/L))``, and
-  ``cmul((re, im), W) = (sat(round16(re*wc + im*ws), 18), sat(round16(im*wc - re*ws), 18))``.
+  ``cmul((re, im), W) = (clamp(round16(re*wc + im*ws)), clamp(round16(im*wc - re*ws)))``.
   A twiddle with ``e = 0`` passes the value unchanged.
 
 Power and peak search

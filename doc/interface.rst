@@ -426,8 +426,9 @@ refused and changes nothing.
    * - 5
      - ended by a corr reset, not applied (the reset value)
 
-A commit of an arming with a PRN outside 1 to 32, or a spacing outside 1 to 8, is refused and nothing is
-pending. Committing while a commit is pending is refused. Disarming stops the slot's four channels at once
+A commit of an arming with a PRN outside 1 to 32, a spacing outside 1 to 8, a chip index above 1022 or a
+bit index above 19 is refused and nothing is pending. ``EPOCH_COUNT`` reads the count of the epoch in
+progress, and the ``ACK_EPOCH`` of an arming is 0. Committing while a commit is pending is refused. Disarming stops the slot's four channels at once
 and ends a pending commit as cancelled. Re-arming an armed slot keeps it running on the old set until ``L``.
 
 Measurement stream

@@ -125,12 +125,18 @@ def phasor_index(phase):
     return phase >> (32 - PHASOR_BITS)
 
 
+def clamp(value):
+    """Symmetric clamp of the wipe and twiddle outputs to -131071..131071."""
+    limit = (1 << (DATA_BITS - 1)) - 1
+    return max(-limit, min(limit, value))
+
+
 def wipe_dump(x, y, index, negative):
     """Wipe one tap dump with phasor index i and bit sign g."""
     cos, sin = int(PHASOR_COS[index]), int(PHASOR_SIN[index])
     gain = -1 if negative else 1
-    u = saturate(round16(gain * (x * cos + y * sin)), DATA_BITS)
-    v = saturate(round16(gain * (y * cos - x * sin)), DATA_BITS)
+    u = clamp(round16(gain * (x * cos + y * sin)))
+    v = clamp(round16(gain * (y * cos - x * sin)))
     return u, v
 
 
@@ -142,8 +148,8 @@ def wipe_window(dumps, phase_indices, negatives):
     sin = PHASOR_SIN[phase_indices][:, None]
     gain = np.where(negatives, -1, 1).astype(np.int64)[:, None]
     limit = (1 << (DATA_BITS - 1)) - 1
-    u = np.clip((gain * (x * cos + y * sin) + 32768) >> 16, -limit - 1, limit)
-    v = np.clip((gain * (y * cos - x * sin) + 32768) >> 16, -limit - 1, limit)
+    u = np.clip((gain * (x * cos + y * sin) + 32768) >> 16, -limit, limit)
+    v = np.clip((gain * (y * cos - x * sin) + 32768) >> 16, -limit, limit)
     taps = dumps.shape[1]
     u_full = np.zeros((taps, POINTS), dtype=np.int64)
     v_full = np.zeros((taps, POINTS), dtype=np.int64)
@@ -215,8 +221,8 @@ def fft_stream(re, im, exact=False):
             rotated = (re + 1j * im) * np.exp(-1j * angle)
             re, im = rotated.real, rotated.imag
         else:
-            new_re = np.clip((re * cos + im * sin + 32768) >> 16, -limit - 1, limit)
-            new_im = np.clip((im * cos - re * sin + 32768) >> 16, -limit - 1, limit)
+            new_re = np.clip((re * cos + im * sin + 32768) >> 16, -limit, limit)
+            new_im = np.clip((im * cos - re * sin + 32768) >> 16, -limit, limit)
             unchanged = exponents == 0
             re = np.where(unchanged, re, new_re)
             im = np.where(unchanged, im, new_im)
@@ -239,7 +245,7 @@ def stream_to_bins(stream):
 
 
 def fft_range_exceeded(re, im):
-    """True if a value leaves the 18-bit range. The halving of -131072 against +131071 can give +131072."""
+    """True if a value leaves the 18-bit range, which the symmetric clamps rule out."""
     limit = 1 << (DATA_BITS - 1)
     return bool(np.any(re >= limit) or np.any(im >= limit) or np.any(re < -limit) or np.any(im < -limit))
 

@@ -93,7 +93,7 @@ def literal_fft(points):
     x = [tuple(point) for point in points]
 
     def sat(value):
-        return max(-131072, min(131071, value))
+        return max(-131071, min(131071, value))
 
     def butterfly(a, c):
         return (half(a[0] + c[0]), half(a[1] + c[1])), (half(a[0] - c[0]), half(a[1] - c[1]))
@@ -133,13 +133,13 @@ def check_literal(transform, re, im):
 
 def test_vector_fft_matches_literal_algorithm(rejects):
     rng = np.random.default_rng(21)
-    re = rng.integers(-131072, 131072, (3, 512))
-    im = rng.integers(-131072, 131072, (3, 512))
+    re = rng.integers(-131071, 131072, (3, 512))
+    im = rng.integers(-131071, 131072, (3, 512))
 
     # Put a clipped full-scale tone in the first row so that twiddles saturate
     tone = 131071 * np.sqrt(2) * np.exp(2j * np.pi * (5 * np.arange(512) / 512 + 1 / 8))
-    re[0] = np.clip(np.round(tone.real), -131072, 131071)
-    im[0] = np.clip(np.round(tone.imag), -131072, 131071)
+    re[0] = np.clip(np.round(tone.real), -131071, 131071)
+    im[0] = np.clip(np.round(tone.imag), -131071, 131071)
     check_literal(fft_stream, re, im)
     print("  vectorized FFT equals the loop-by-loop algorithm on 3 rows, one at full scale")
 
