@@ -113,38 +113,144 @@ settings, and no lock has been observed on hardware.
 Resets
 ------
 
-============  ========================================  =====================================
-Domain        Reset asserted by                         Released
-============  ========================================  =====================================
-ref           nothing, power-on counter starts from     after 2^18 ref cycles, 10.5 ms after
-              its configuration value                   configuration
-PLL 2         power-on counter running, or              synchronously to ref
-              ``board_reset_n`` low
-sys           PLL 2 reset or PLL 2 out of lock          two sys edges after lock
-rx            PLL 2 reset or PLL 2 out of lock          two rx edges after lock
-sdram         PLL 2 reset or PLL 2 out of lock          two sdram edges after lock
-PLL 1         PLL 2 reset (the supervisor adds its      with PLL 2 reset
-              restart request)
-corr          PLL 1 reset or PLL 1 out of lock          two corr edges after lock
-sample        PLL 1 reset or PLL 1 out of lock          two sample edges after lock
-============  ========================================  =====================================
+The clock supervisor (``clock_supervisor``, in the sys domain with a power-on counter on ref) sequences
+every reset. Every domain reset asserts asynchronously and is released through the domain's own
+``reset_sync`` after its clock's clean edges, so a domain whose clock is not running stays in reset until
+the clock starts.
 
-Every domain reset comes from its own ``reset_sync``, which asserts at once and releases
-after two clean edges of the domain clock. A domain whose clock is not running when its
-reset ends stays in reset until the clock starts. The PHY reset (``phy_reset_n``)
-follows the sys reset, so the PHY is held for at least the 10.5 ms of the power-on
-delay.
+============  ===========================================  ============================================
+Domain        Reset asserted by                            Released
+============  ===========================================  ============================================
+PLL 2         power-on counter running or                  2^18 ref cycles (10.5 ms) after
+              ``board_reset_n`` low                        configuration or the board reset
+sys, rx,      PLL 2 in reset or out of lock                two edges of the domain's clock after lock
+sdram
+PLL 1         sys in reset, or the edge-count window       when a window sees 133 to 135 edges
+              outside 133 to 135 edges
+corr, sample  supervisor hold, or PLL 1 out of lock        three edges after the hold ends
+============  ===========================================  ============================================
 
-Use ``reset_sync`` for any further reset and ``sync_bit`` for any single control bit
-that crosses between domains. Both take an active-high asynchronous reset. ``sync_bit``
-has two stages and a selectable reset value.
+The PHY reset is held low by the network unit for 10 ms after the sys reset ends.
 
-Shell drive
------------
+Sample clock monitors
+~~~~~~~~~~~~~~~~~~~~~
 
-Until the units are instantiated, the top level drives every output to a safe level.
-The SDRAM sees CKE low and CS_n high with DQ released, the SPI chip selects are high,
-the PPS output and the RGMII transmit pins are low, and MDIO is released. ``led[0]`` is
-lit while corr runs and ``led[1]`` while sys runs. A parity tree over every input pin
-drives ``led[2]`` so that place and route keeps each input cell. The units replace
-these drives as they arrive.
+Two monitors watch the sample clock, because neither alone sees every fault.
+
+Edge spacing, corr domain
+  A toggle flop in the sample domain is synchronized into corr, where it must change every 4 to 6 corr
+  clocks. PLL 1 makes the ratio exactly five, so a single extra or missing sample clock edge breaks the
+  spacing within one sample period. The monitor sets a fault level that holds until the corr reset.
+
+Edge count, sys domain
+  The sys domain keeps running when the sample clock and PLL 1 stop. The supervisor counts sample clock
+  edges in windows of 1,024 sys clocks (8.192 µs) and expects 16.368 MHz x 8.192 µs = 134.09, so 133 to
+  135 edges. A lost or off-frequency clock gives a count outside that range. The last count reads as
+  ``EDGE_COUNT``. Its toggle flop has no reset, so it keeps counting while the sample domain is held.
+
+Any of the edge-spacing fault, an edge-count window out of range or PLL 1 out of lock moves the supervisor
+from running to held. It then asserts the corr and sample resets at once, increments ``RESTART_COUNT``,
+records the cause in ``FAULT_CAUSE``, and holds PLL 1 in reset while the edge count is out of range. It
+releases the corr reset after PLL 1 has held lock and every window has stayed in range for 1 ms (125,000
+sys clocks). The same rule releases the corr domain at power-up, which does not count as a restart.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain in reset
+     - Effect
+   * - corr and sample
+     - Predictors disarm, accumulators, dump FIFOs and the ring writer clear, and every pending commit ends
+       with result 5. The sample FIFO and the event FIFOs are reset on both sides, and the sys side drops
+       events in flight. The estimators finish the channel they hold, clear their frequency history, and
+       every later window is invalid until the slot is armed again and three segments have passed. Corr
+       register accesses get bus error at once, and an access in flight ends with bus error. Ethernet, the
+       sys registers and the session stay up. The ring RAMs keep their contents.
+   * - sys
+     - Follows PLL 2. Everything in sys, rx and sdram restarts, the session is emptied, the event FIFOs and
+       the frame FIFO are reset on both sides, and the corr domain is held until the supervisor releases it
+       again.
+   * - rx
+     - Follows sys. A frame cut off by a lost receive clock is discarded by the frame FIFO.
+   * - sdram
+     - Follows sys. Accesses to the sdram registers get bus error.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+Every pair of domains is asynchronous in the timing analysis. Every crossing is a FIFO with Gray-coded
+pointers, a request and acknowledge handshake, or a two-flop synchronizer of a single bit. nextpnr does not
+honour false paths, so ``scripts/crossing_report.py`` reads the worst routed path of every pair of domains
+from the place and route report and holds it under the shorter of the two clock periods, because a Gray
+pointer can step once per source clock. A pair that is not in the table below fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What crosses
+     - Kind
+     - Bound
+   * - sample
+     - corr
+     - sample FIFO write pointer and data, sample toggle
+     - FIFO (8 words), two-flop synchronizer
+     - 12.22 ns
+   * - corr
+     - sample
+     - sample FIFO read pointer
+     - FIFO
+     - 12.22 ns
+   * - sample
+     - sys
+     - sample toggle for the edge count
+     - two-flop synchronizer
+     - 8 ns
+   * - corr
+     - sys
+     - event FIFO write pointer and data, edge fault, bridge acknowledge, PLL 1 lock
+     - FIFO (16 events), handshake, two-flop synchronizers
+     - 8 ns
+   * - sys
+     - corr
+     - event FIFO read pointer, bridge request, corr reset request
+     - FIFO, handshake, reset synchronizer
+     - 8 ns
+   * - sys
+     - sample
+     - sample reset request
+     - reset synchronizer
+     - 8 ns
+   * - rx
+     - sys
+     - frame FIFO write pointer and data
+     - FIFO (2,048 bytes)
+     - 8 ns
+   * - sys
+     - rx
+     - frame FIFO read pointer, rx reset
+     - FIFO, reset synchronizer
+     - 8 ns
+   * - sys
+     - sdram
+     - bridge request, sdram reset
+     - handshake, reset synchronizer
+     - 8 ns
+   * - sdram
+     - sys
+     - bridge acknowledge
+     - handshake
+     - 8 ns
+   * - ref
+     - sys, rx, sdram, corr, sample
+     - PLL 2 reset and board reset release
+     - reset synchronizers
+     - the shorter period
+
+The ring RAMs are written on corr and read on sys, but no timing path crosses them. A segment's words are
+written before its ready event enters the event FIFO, so the estimator reads only words that have settled.
+The event FIFO therefore orders the crossing, and its own pointers are the bounded paths.

@@ -9,5 +9,7 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/aniseed_top.sv" -match "*'INTLOCK
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/aniseed_top.sv" -match "*'REFCLK'"
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/aniseed_top.sv" -match "*'CLKINTFB'"
 
-// The power-on counter starts from its configuration value
-lint_off -rule PROCASSINIT -file "*rtl/top/aniseed_top.sv" -match "*'power_on_*"
+
+// The power-on counter and the sample toggle start from their configuration values
+lint_off -rule PROCASSINIT -file "*rtl/top/clock_supervisor.sv" -match "*'power_on_*"
+lint_off -rule PROCASSINIT -file "*rtl/top/clock_supervisor.sv" -match "*'sample_toggle'"
