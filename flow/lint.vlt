@@ -13,3 +13,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/top/aniseed_top.sv" -match "*'CLKINTF
 // The power-on counter and the sample toggle start from their configuration values
 lint_off -rule PROCASSINIT -file "*rtl/top/clock_supervisor.sv" -match "*'power_on_*"
 lint_off -rule PROCASSINIT -file "*rtl/top/clock_supervisor.sv" -match "*'sample_toggle'"
+
+// Reset synchronizers come out of configuration asserted
+lint_off -rule PROCASSINIT -file "*rtl/common/reset_sync.sv" -match "*'chain'"

@@ -8,7 +8,7 @@ module reset_sync #(
     output logic reset_out
 );
 
-    logic [STAGES-1:0] chain;
+    logic [STAGES-1:0] chain = '1;
 
     // Assert at once, release after STAGES clean edges
     always_ff @(posedge clock or posedge reset_in) begin

@@ -135,12 +135,16 @@ module clock_supervisor #(
         .data_out (edge_fault_sys)
     );
 
-    sync_bit corr_lock_sync (
-        .clock    (clk_sys),
-        .reset    (rst_sys),
-        .data_in  (pll_corr_locked),
-        .data_out (pll_corr_locked_sys)
+    // Stretch a lock loss of any length into sys
+    logic corr_lock_lost;
+
+    reset_sync corr_lock_sync (
+        .clock     (clk_sys),
+        .reset_in  (~pll_corr_locked),
+        .reset_out (corr_lock_lost)
     );
+
+    assign pll_corr_locked_sys = ~corr_lock_lost;
 
     // Hold and release the corr domain
     typedef enum logic [1:0] {
@@ -189,7 +193,8 @@ module clock_supervisor #(
     end
 
     // Reset PLL 1 while its input is out of range
-    assign pll_corr_reset = rst_sys | window_fault;
+    // The corr hold comes first, so the corr domain never depends on LOCK falling in time.
+    assign pll_corr_reset = rst_sys | (window_fault & corr_hold);
 
     // Assert corr and sample resets at once, release in their own clocks
     logic corr_reset_request;
