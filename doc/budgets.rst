@@ -20,10 +20,10 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
    * - Dump, ring write and ready event, all 48 channels at once (384 words at one per corr clock)
      - about 400 corr
      - 4.9 µs
-   * - Twelve channels on one estimator, each 60 metadata reads, 7 x 512 FFT inputs and a gap of at most
-       32 clocks
-     - 12 x 3,679 = 44,148 sys
-     - 353.2 µs
+   * - Twelve channels on one estimator, each two passes of 60 metadata reads, 7 x 512 FFT inputs and a
+       gap of at most 32 clocks
+     - 12 x 3,739 = 44,868 sys
+     - 358.9 µs
    * - FFT flush frame and pipeline after the last channel
      - about 540 sys
      - 4.3 µs
@@ -38,9 +38,9 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
      - 2.5 µs
    * - Total
      -
-     - 378 µs
+     - 384 µs
 
-The margin is 122 µs against 0.5 ms. The gap between channels and the post-processing clocks are the
+The margin is 116 µs against 0.5 ms. The gap between channels and the post-processing clocks are the
 estimator's design figures, and the testbench's latency check measures the total.
 
 Ring read deadline
@@ -48,7 +48,9 @@ Ring read deadline
 
 The window of segment ``k`` holds epochs ``E-59`` to ``E`` of an 80-epoch ring. The writer overwrites
 epoch ``E-59`` when it writes epoch ``E+21``, which ends 21 ms after epoch ``E``. The estimator reads the
-window within 353 µs in the worst case, so the deadline holds with a factor of about 60.
+window within 359 µs in the worst case, so the deadline holds with a factor of about 60. An arming of the
+same slot restarts the ring at position 0 and can overwrite part of a window while it is read. The
+second metadata pass catches that case and marks the record invalid.
 
 FIFO depths
 -----------
@@ -69,9 +71,10 @@ FIFO depths
      - 40 words
      - all five slots can dump on one sample, 8 words each
    * - Ready event, one per antenna
-     - 16 events
-     - 12 events
-     - one event per satellite per 20 ms, and the estimator drains twelve in 353 µs
+     - 32 events
+     - 24 events
+     - one event per satellite per 20 ms, and the estimator drains twelve in 359 µs; an arming right after a
+       segment end can add a second event per slot within a few samples
    * - Measurement, one per estimator
      - 4 records
      - 2 records
@@ -79,15 +82,16 @@ FIFO depths
    * - Receive frame, rx to sys
      - 2,048 bytes
      - one 1,518-byte frame
-     - the parser takes a byte per sys clock, faster than the line
+     - the parser takes a byte per sys clock, and the two 125 MHz clocks differ by at most 150 ppm, so a
+       frame gains less than one byte on the parser, and the 20-byte gap between frames recovers it
 
 Correlator sums
 ---------------
 
 A wiped component lies in -9 to +9 and an epoch holds at most 16,369 samples, so a sum stays within
-±147,321. The 20-bit accumulator holds ±524,287 and never wraps. Thermal noise alone gives a dumped sum of
-about 350 RMS, and a 50 dB-Hz signal about 7,000, far below the 18-bit dump's ±131,071, so saturation is
-seen only under strong interference.
+±147,321. The 20-bit accumulator holds ±524,287 and never wraps. With the quantizer threshold at one noise
+sigma, thermal noise alone gives a dumped sum of about 540 RMS per component, and a 50 dB-Hz signal about
+10,000, far below the 18-bit dump's ±131,071, so saturation is seen only under strong interference.
 
 Ring capacity
 -------------

@@ -136,15 +136,17 @@ Arming set
   is armed again, the old arming dumps at its epoch flags before ``L``, and its epoch in progress at ``L``
   is discarded without a dump or event. Epoch 0 has bit index ``b`` and belongs to segment 0. The arming number of the
   satellite slot (4 bits, cleared by the corr reset) increments, and the set number (4 bits) restarts at 0.
-  The generator is brought to the given chip index by stepping it once per corr clock after the commit,
-  so the commit must reach the corr domain at least 256 samples before ``L``. A later commit is not
-  applied and is reported as late.
+  A second generator is brought to the given chip index by stepping it once per corr clock after the
+  commit, while the running generator goes on with the old arming until ``L``, so the commit must reach
+  the corr domain at least 256 samples before ``L``. A later commit is not applied and is reported as late.
+  A disarm stops the slot at once, and its epoch in progress is discarded without a dump or event.
 
 Update set
   An update set gives ``F``, ``D``, ``C``, 16 bit signs and the segment number ``K`` at which it applies. It
   is applied at the first sample of segment ``K`` and the set number increments. A set that reaches the
   corr domain while segment ``K`` or a later one runs is not applied and is reported as late, so bit signs
-  never land on another segment than the one the host named. A set committed to a satellite slot that is
+  never land on another segment than the one the host named. Segment numbers compare modulo 2^16: with
+  ``k`` the running segment, the set is late when ``(k - K) mod 2^16 < 2^15``. A set committed to a satellite slot that is
   not armed is reported as not running.
 
 Bit signs
@@ -158,6 +160,11 @@ Epoch and segment counts
   5,242,879 to 0 (80 x 2^16, a multiple of the ring depth, so that the ring position is always the epoch
   count modulo 80). A sticky wrapped bit is set at the first wrap after arming. The segment number is 16
   bits and wraps.
+
+Code rate range
+  A set whose code rate ``C`` differs from 2^28 (one chip per 16 samples) by more than 50 ppm
+  (``C`` outside 268,422,034 to 268,448,878) is refused at commit. An epoch then holds at most 16,369
+  samples, which the accumulator range below relies on.
 
 Correlators
 -----------
@@ -270,12 +277,15 @@ antenna's event FIFO, in the order the events arrive. It keeps ``F`` and the seg
 two segments of every satellite slot from earlier events.
 
 Window check
-  The window of segment ``k`` is the 60 epochs ``E-59`` to ``E`` (epoch counts modulo 5,242,880). Window
+  The window of segment ``k`` is the 60 epochs ``E-59`` to ``E`` (epoch counts modulo 5,242,880). The
+  estimator reads the 60 metadata words before the tap blocks and again after them. Any word that
+  changed between the two reads means that an arming overwrote part of the window while it was read,
+  and the record is flagged window incomplete. Window
   index ``n`` = 0 to 59 runs from the oldest epoch. The record is flagged window incomplete unless
   ``E >= 59`` or the wrapped bit is set, every metadata word holds the expected epoch count, every arming
   number equals that of epoch ``E``, and no epoch is partial. It is flagged sign missing if any epoch has
   sign valid 0, and frequency history missing unless the stored history holds segments ``k-1`` and
-  ``k-2``. The saturation flag is the OR of the 60 saturation bits.
+  ``k-2``. The saturation flag is the OR of the 60 saturation bits and of every clamp in the wipe.
 
 Wipe phasor
   Epochs ``n`` = 0 to 19 belong to segment ``k-2`` (``j = 0``), 20 to 39 to ``k-1`` (``j = 1``) and 40 to 59

@@ -49,7 +49,8 @@ First round
      - serious
      - Each metadata word carries its epoch count and arming number. A window is valid only with 60
        consecutive epochs since the arming and none partial.
-     - Top-level test: arming from cold (two invalid records, the third valid and bit-exact).
+     - Top-level test: arming from cold, armed at a bit edge with a full epoch 0 (two invalid records,
+       the third valid and bit-exact). An arming in mid-bit adds one more invalid record.
      - open
    * - DR-5
      - The estimator wipes epochs with the newest bit sign after the correlator has applied the next set,
@@ -150,4 +151,63 @@ Second round
        The event carries the position, and the window check compares every epoch's count.
      - Model unit test across the wrap. A top-level test across the wrap needs a way to preset the epoch
        count and is not written.
+     - open
+
+Third round
+-----------
+
+This round reviewed the specification itself, against the requirements, by working cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - DR-16
+     - A slot is armed again while the estimator reads its window. The new arming restarts the ring at
+       position 0, which lies inside the old window in 60 of 80 cases, and tap blocks read after the write
+       mix epochs of the new arming into a record flagged valid.
+     - moderate
+     - The estimator reads the metadata words again after the tap blocks and flags the record window
+       incomplete when any of them changed.
+     - Unit test of the estimator with a metadata word changed between the passes.
+     - open
+   * - DR-17
+     - Six slots are armed just after their segment ends and six others end a segment a few samples later.
+       Eighteen events reach a 16-entry event FIFO within 4 µs, and a valid record is lost silently.
+     - minor
+     - The event FIFO holds 32 events, and an overflow sets a sticky flag.
+     - Unit test of the correlator side at 24 events.
+     - open
+   * - DR-18
+     - A PLL 1 lock drop shorter than a sys period resets the corr domain but counts no restart and records
+       no cause.
+     - moderate
+     - The supervisor stretches any lock loss into sys through a reset synchronizer.
+     - Unit test of the supervisor (short lock glitch).
+     - open
+   * - DR-19
+     - A wipe product clamps silently, for example a dump of (100,000, 100,000) at 45 degrees gives 141,421,
+       and the record stays unflagged.
+     - minor
+     - A clamp in the wipe sets the record's saturation flag.
+     - Unit test of the estimator at full scale.
+     - open
+   * - DR-20
+     - A code rate far from nominal makes epochs longer than the 16,369 samples that the accumulator range
+       assumes, and a sum can wrap unflagged.
+     - minor
+     - A set whose code rate is more than 50 ppm from nominal is refused.
+     - Unit test of the corr registers.
+     - open
+   * - DR-21
+     - An update committed for segment 0 while segment 65,530 runs is late under a plain compare.
+     - minor
+     - Segment numbers compare modulo 2^16 with a half-range rule.
+     - Unit test of the predictor across the segment wrap.
      - open

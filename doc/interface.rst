@@ -193,8 +193,9 @@ Sessions and replay
   answered with bad sequence or bad session and is not executed. Keep one request in flight and retry it
   unchanged until its response arrives. A sys reset empties the session, after which every request gets bad
   session until a host opens again. Session numbers come from a free-running counter and the time of the
-  open, so a number is not reused across a reset in practice, although that is not guaranteed. The
-  register protocol section gives the model-checked rule in full.
+  open, so a number is not reused across a reset in practice, although that is not guaranteed. A
+  repeated open keeps the session's last sequence number and stored response. The register protocol
+  section gives the model-checked rule in full.
 
 Register map
   Addresses are byte addresses of 32-bit registers. Registers in the corr and sdram domains are reached
@@ -224,7 +225,8 @@ Register map
      - ``STATUS``
      - R
      - 0
-     - bit 0 corr running, bit 1 PLL 1 locked, bit 2 sample clock in range, bit 3 receive link seen
+     - bit 0 corr running (the corr reset has ended and the corr bridge accepts accesses), bit 1 PLL 1
+       locked, bit 2 sample clock in range, bit 3 receive link seen
    * - 0x000C
      - ``RESTART_COUNT``
      - R
@@ -234,7 +236,8 @@ Register map
      - ``FAULT_CAUSE``
      - R
      - 0
-     - cause of the last corr reset: bit 0 edge spacing, bit 1 edge count window, bit 2 PLL 1 lock lost
+     - cause of the last corr reset: bit 0 edge spacing or an empty sample FIFO, bit 1 edge count window,
+       bit 2 PLL 1 lock lost
    * - 0x0014
      - ``MEASUREMENT_DROPS``
      - R
@@ -427,14 +430,17 @@ refused and changes nothing.
      - ended by a corr reset, not applied (the reset value)
 
 A commit of an arming with a PRN outside 1 to 32, a spacing outside 1 to 8, a chip index above 1022 or a
-bit index above 19 is refused and nothing is pending. ``EPOCH_COUNT`` reads the count of the epoch in
+bit index above 19, or of any set whose code rate lies outside the data path's code rate range, is
+refused and nothing is pending. ``EPOCH_COUNT`` reads the count of the epoch in
 progress, and the ``ACK_EPOCH`` of an arming is 0. Committing while a commit is pending is refused. Disarming stops the slot's four channels at once
 and ends a pending commit as cancelled. Re-arming an armed slot keeps it running on the old set until ``L``.
 
 Measurement stream
 ------------------
 
-When ``STREAM_CONTROL`` bit 31 is set, every record leaves in its own UDP datagram from port 7002 to the
+Measurement datagrams take precedence over every other frame the image sends (register responses, ICMP
+echo replies and ARP replies, in that order), so a record waits for at most one frame already on the
+wire. When ``STREAM_CONTROL`` bit 31 is set, every record leaves in its own UDP datagram from port 7002 to the
 stream address and port. While the stream is disabled, records are read from the measurement FIFO and
 discarded.
 
@@ -453,6 +459,13 @@ discarded.
      - 0
    * - 8-39
      - one measurement record (see the data path)
+
+Front-end configuration and PPS
+-------------------------------
+
+The front-end configuration SPI master and the PPS unit are not built in this release. ``fe_spi_cs_n``
+is held high, ``fe_spi_sck``, ``fe_spi_mosi`` and ``pps_out`` are held low, and ``pps_in`` is not used.
+The front ends must come up in a usable configuration of their own.
 
 Capture read-out
 ----------------
