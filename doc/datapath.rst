@@ -343,7 +343,10 @@ Frequency
   residual frequency word is ``fw = Ks*32768 + delta`` in units of 2^-15 bin, and one bin is 1000/512 Hz.
 
 Phase
-  A vectoring CORDIC takes the peak bin ``(re, im)`` of tap ``p``, extended to 21 bits. If ``re < 0`` it is
+  A vectoring CORDIC takes the peak bin ``(re, im)`` of tap ``p``, extended to 21 bits and multiplied by
+  16, which keeps the truncating shifts below from limiting the angle at low signal levels. A bin never
+  exceeds 60 x 131,071 x sqrt(2)/512 = 21,722 in magnitude, so with the CORDIC gain of 1.647 the values
+  stay within 21 bits. If ``re < 0`` it is
   negated (both parts) and ``z = 32768``, else ``z = 0``. Then for ``i = 0`` to 14: if ``y >= 0``,
   ``x, y, z = x + (y >> i), y - (x >> i), z + A[i]``, else ``x, y, z = x - (y >> i), y + (x >> i), z - A[i]``,
   all updates from the old values. ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1``.

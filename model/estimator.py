@@ -286,9 +286,12 @@ def code_ratio(magnitude_early, magnitude_late):
 
 
 # CORDIC
+CORDIC_PRESCALE = 16
+
+
 def cordic(re, im):
     """Vectoring CORDIC. Returns (angle in 2^-16 cycle, magnitude)."""
-    x, y = int(re), int(im)
+    x, y = int(re) * CORDIC_PRESCALE, int(im) * CORDIC_PRESCALE
     z = 0
     if x < 0:
         x, y, z = -x, -y, 32768

@@ -12,6 +12,8 @@ from model.estimator import (FLAG_CODE_ZERO, FLAG_EDGE_TAP, FLAG_FREQUENCY_ZERO,
 
 
 # CORDIC
+BIN_LIMIT = 21722  # largest bin magnitude the FFT can give
+
 def angle_error(x, y):
     angle, _ = cordic(x, y)
     exact = math.atan2(y, x) / (2 * math.pi) * 65536
@@ -22,7 +24,7 @@ def check_angle_bound(function, smallest, bound, count=4000):
     rng = np.random.default_rng(smallest)
     worst = 0.0
     for _ in range(count):
-        magnitude = rng.uniform(smallest, 131071)
+        magnitude = rng.uniform(smallest, BIN_LIMIT)
         theta = rng.uniform(0, 2 * math.pi)
         x, y = round(magnitude * math.cos(theta)), round(magnitude * math.sin(theta))
         worst = max(worst, function(x, y))
@@ -31,7 +33,7 @@ def check_angle_bound(function, smallest, bound, count=4000):
 
 
 # Bounds measured on this CORDIC: the shifts truncate, so small vectors lose accuracy
-@pytest.mark.parametrize("smallest, bound", [(16384, 4), (4096, 12), (1024, 24), (256, 100)])
+@pytest.mark.parametrize("smallest, bound", [(1024, 4), (256, 12), (64, 24), (16, 100)])
 def test_cordic_angle_bound(smallest, bound, rejects):
     check_angle_bound(angle_error, smallest, bound)
     table = list(estimator.CORDIC_ANGLES)
@@ -53,8 +55,8 @@ def check_table(table):
 def test_cordic_table_and_gain(rejects):
     check_table(estimator.CORDIC_ANGLES)
     rejects(check_table, estimator.CORDIC_ANGLES[:-1] + (2,))
-    _, magnitude = cordic(100000, 0)
-    assert abs(magnitude / 100000 - 1.6467602) < 1e-3
+    _, magnitude = cordic(20000, 0)
+    assert abs(magnitude / (20000 * estimator.CORDIC_PRESCALE) - 1.6467602) < 1e-3
     assert cordic(-1000, 0)[0] == 32768 + cordic(1000, 0)[0]
 
 
