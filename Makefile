@@ -19,7 +19,7 @@ PNR_ROUTED := $(PNR_DIR)/$(TOP).routed.json
 PNR_REPORT := $(PNR_DIR)/report.json
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
-.PHONY: ci lint synth pnr pack pins pinplan clean
+.PHONY: ci lint synth pnr pack pins pinplan model clean
 
 # Continuous integration
 ci: lint pins pack
@@ -60,6 +60,11 @@ pinplan: pnr
 	python3 scripts/draw_placement.py $(PNR_ROUTED) $(BUILD)/pinplan/placement.png
 
 # Full-size runs, outside CI
+
+# Protocol model, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update && DEBIAN_FRONTEND=noninteractive apt-get install -y rumur; }
+	bash proto/run.sh
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/pnr $(BUILD)/pack $(BUILD)/pinplan
