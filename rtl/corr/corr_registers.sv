@@ -1,0 +1,440 @@
+// Correlator register slave
+
+module corr_registers (
+    input  logic                         clk_corr,
+    input  logic                         rst_corr,
+
+    // Register bus
+    input  logic                         corr_bus_valid,
+    input  logic                         corr_bus_write,
+    input  logic [15:0]                  corr_bus_address,
+    input  logic [31:0]                  corr_bus_write_data,
+    output logic                         corr_bus_ready,
+    output logic [31:0]                  corr_bus_read_data,
+    output logic [2:0]                   corr_bus_status,
+
+    // Sample stream
+    input  logic [47:0]                  sample_count,
+    input  logic                         sample_running,
+
+    // Blanking
+    output logic [3:0]                   blank_force,
+    output logic [3:0]                   blank_pulse,
+    output logic [19:0]                  blank_threshold,
+
+    // To the predictors
+    output predictor_pkg::prediction_set committed_set,
+    output logic                         command_valid,
+    output logic [3:0]                   command_slot,
+    output logic [2:0]                   command_code,
+    output logic                         command_in_time,
+    input  logic                         command_taken,
+
+    // From the predictors
+    input  logic [11:0]                  slot_pending,
+    output logic                         status_request,
+    output logic [3:0]                   status_slot,
+    input  logic                         status_ready,
+    input  logic [15:0]                  status_set,
+    input  logic [22:0]                  status_ack_epoch,
+    input  logic [15:0]                  status_ack_segment,
+    input  logic [22:0]                  status_epoch_count
+);
+
+    import predictor_pkg::*;
+
+    localparam logic [2:0] STATUS_OK          = 3'd0;
+    localparam logic [2:0] STATUS_REFUSED     = 3'd5;
+    localparam logic [2:0] STATUS_BAD_ADDRESS = 3'd6;
+
+    localparam logic [3:0] COMMAND         = 4'd0;
+    localparam logic [3:0] SET_STATUS      = 4'd1;
+    localparam logic [3:0] ACK_EPOCH       = 4'd2;
+    localparam logic [3:0] ACK_SEGMENT     = 4'd3;
+    localparam logic [3:0] PRN_SPACING     = 4'd4;
+    localparam logic [3:0] FREQUENCY       = 4'd5;
+    localparam logic [3:0] FREQUENCY_STEP  = 4'd6;
+    localparam logic [3:0] CODE_RATE       = 4'd7;
+    localparam logic [3:0] BIT_SIGNS       = 4'd8;
+    localparam logic [3:0] START_SEGMENT   = 4'd9;
+    localparam logic [3:0] LOAD_COUNT_LOW  = 4'd10;
+    localparam logic [3:0] LOAD_COUNT_HIGH = 4'd11;
+    localparam logic [3:0] CODE_PHASE      = 4'd12;
+    localparam logic [3:0] CARRIER_PHASE   = 4'd13;
+    localparam logic [3:0] BIT_INDEX       = 4'd14;
+    localparam logic [3:0] EPOCH_COUNT     = 4'd15;
+
+    localparam logic [7:0] LAST_SHADOW_WORD = 8'd191;
+
+    typedef enum logic [3:0] {
+        INITIALIZE,
+        IDLE,
+        EXECUTE,
+        READ_WAIT,
+        STATUS_WAIT,
+        COPY,
+        CHECK,
+        FORWARD,
+        DELIVER
+    } state_type;
+
+    state_type state;
+
+    // Shadow register reset values and writable bits
+    function automatic logic [31:0] shadow_default(input logic [3:0] register);
+        case (register)
+            PRN_SPACING: return 32'h0000_0401;
+            CODE_RATE:   return 32'h1000_0000;
+            default:     return 32'h0000_0000;
+        endcase
+    endfunction
+
+    function automatic logic [31:0] shadow_mask(input logic [3:0] register);
+        case (register)
+            PRN_SPACING:                       return 32'h0000_0F3F;
+            BIT_SIGNS, START_SEGMENT,
+            LOAD_COUNT_HIGH:                   return 32'h0000_FFFF;
+            BIT_INDEX:                         return 32'h0000_001F;
+            default:                           return 32'hFFFF_FFFF;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Shadow sets, one block RAM word per register
+    // ------------------------------------------------------------------
+
+    logic [31:0] shadow_words [192];
+    logic        shadow_write;
+    logic [7:0]  shadow_write_address;
+    logic [31:0] shadow_write_data;
+    logic [7:0]  shadow_read_address;
+    logic [31:0] shadow_read_data;
+
+    always_ff @(posedge clk_corr) begin
+        if (shadow_write)
+            shadow_words[shadow_write_address] <= shadow_write_data;
+        shadow_read_data <= shadow_words[shadow_read_address];
+    end
+
+    // ------------------------------------------------------------------
+    // Request decode
+    // ------------------------------------------------------------------
+
+    logic        request_write;
+    logic [15:0] request_address;
+    logic [31:0] request_data;
+    logic [3:0]  slot;
+    logic [3:0]  register;
+    logic        slot_register;
+    logic        shadow_register;
+    logic        status_register;
+    logic [31:0] status_word;
+    logic [1:0]  word_index;
+    logic [1:0]  antenna;
+
+    assign slot            = request_address[9:6];
+    assign register        = request_address[5:2];
+    assign word_index      = request_address[3:2];
+    assign antenna         = request_address[3:2];
+    assign slot_register   = request_address[15:10] == 6'b000100 && slot < 4'd12 &&
+                             request_address[1:0] == 2'd0;
+    assign shadow_register = register >= PRN_SPACING && register <= BIT_INDEX;
+    assign status_register = register == SET_STATUS || register == ACK_EPOCH ||
+                             register == ACK_SEGMENT || register == EPOCH_COUNT;
+
+    // Select the captured status word
+    always_comb begin
+        case (register)
+            SET_STATUS:  status_word = {16'd0, status_set};
+            ACK_EPOCH:   status_word = {9'd0, status_ack_epoch};
+            ACK_SEGMENT: status_word = {16'd0, status_ack_segment};
+            default:     status_word = {9'd0, status_epoch_count};
+        endcase
+    end
+
+    // ------------------------------------------------------------------
+    // Shadow RAM ports
+    // ------------------------------------------------------------------
+
+    logic [7:0]  initialize_address;
+    logic [31:0] initialize_data;
+    logic [3:0]  copy_index;
+
+    assign initialize_data = shadow_default(initialize_address[3:0]);
+
+    always_comb begin
+        shadow_write         = 1'b0;
+        shadow_write_address = {slot, register};
+        shadow_write_data    = request_data & shadow_mask(register);
+        shadow_read_address  = {slot, register};
+        if (state == INITIALIZE) begin
+            shadow_write         = 1'b1;
+            shadow_write_address = initialize_address;
+            shadow_write_data    = initialize_data;
+        end else if (state == EXECUTE) begin
+            // The pending flag follows a commit at most two clocks after the predictor takes
+            // it, which is before the next access can reach this state.
+            shadow_write = request_write && slot_register && shadow_register && !slot_pending[slot];
+        end else if (state == COPY) begin
+            shadow_read_address = {slot, copy_index};
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Commit
+    // ------------------------------------------------------------------
+
+    logic       copy_data_valid;
+    logic [3:0] copied_index;
+    logic [3:0] copied_spacing;
+    logic [9:0] forward_steps;
+    logic       set_valid;
+    logic [9:0] g1_next;
+    logic [9:0] g2_next;
+
+    assign copied_index = copy_index - 4'd1;
+    assign set_valid    = committed_set.prn >= 6'd1 && committed_set.prn <= 6'd32 &&
+                          copied_spacing >= 4'd1 && copied_spacing <= 4'd8;
+
+    // Only the generator state is stepped here, so the chip output is left open
+    ca_code forward_code (
+        .prn     (committed_set.prn),
+        .g1      (committed_set.g1),
+        .g2      (committed_set.g2),
+        /* verilator lint_off PINCONNECTEMPTY */
+        .chip    (),
+        /* verilator lint_on PINCONNECTEMPTY */
+        .g1_next (g1_next),
+        .g2_next (g2_next)
+    );
+
+    // ------------------------------------------------------------------
+    // Access sequence
+    // ------------------------------------------------------------------
+
+    logic [15:0] count_high_latch;
+
+    always_ff @(posedge clk_corr or posedge rst_corr) begin
+        if (rst_corr) begin
+            state              <= INITIALIZE;
+            initialize_address <= '0;
+            request_write      <= 1'b0;
+            request_address    <= '0;
+            request_data       <= '0;
+            copy_index         <= '0;
+            copy_data_valid    <= 1'b0;
+            copied_spacing     <= '0;
+            forward_steps      <= '0;
+            committed_set      <= '0;
+            command_valid      <= 1'b0;
+            command_slot       <= '0;
+            command_code       <= '0;
+            command_in_time    <= 1'b0;
+            status_request     <= 1'b0;
+            status_slot        <= '0;
+            count_high_latch   <= '0;
+            blank_force        <= '0;
+            blank_pulse        <= '0;
+            blank_threshold    <= {4{5'd24}};
+            corr_bus_ready     <= 1'b0;
+            corr_bus_read_data <= '0;
+            corr_bus_status    <= STATUS_OK;
+        end else begin
+            corr_bus_ready <= 1'b0;
+
+            case (state)
+
+                // Write the reset values into every shadow word
+                INITIALIZE: begin
+                    initialize_address <= initialize_address + 8'd1;
+                    if (initialize_address == LAST_SHADOW_WORD)
+                        state <= IDLE;
+                end
+
+                // Take a request, but not again in the cycle of its own ready
+                IDLE: begin
+                    if (corr_bus_valid && !corr_bus_ready) begin
+                        request_write   <= corr_bus_write;
+                        request_address <= corr_bus_address;
+                        request_data    <= corr_bus_write_data;
+                        state           <= EXECUTE;
+                    end
+                end
+
+                EXECUTE: begin
+                    corr_bus_read_data <= '0;
+                    corr_bus_status    <= STATUS_OK;
+                    corr_bus_ready     <= 1'b1;
+                    state              <= IDLE;
+
+                    // Correlator status and sample count
+                    if (request_address[15:4] == 12'h000 && request_address[1:0] == 2'd0 &&
+                        word_index != 2'd3) begin
+                        if (request_write)
+                            corr_bus_status <= STATUS_REFUSED;
+                        else if (word_index == 2'd0)
+                            corr_bus_read_data <= {31'd0, sample_running};
+                        else if (word_index == 2'd1) begin
+                            corr_bus_read_data <= sample_count[31:0];
+                            count_high_latch   <= sample_count[47:32];
+                        end else
+                            corr_bus_read_data <= {16'd0, count_high_latch};
+
+                    // Blanking control
+                    end else if (request_address[15:4] == 12'h001 && request_address[1:0] == 2'd0) begin
+                        if (request_write) begin
+                            blank_force[antenna]            <= request_data[0];
+                            blank_pulse[antenna]            <= request_data[1];
+                            blank_threshold[5*antenna +: 5] <= request_data[12:8];
+                        end else begin
+                            corr_bus_read_data <= {19'd0, blank_threshold[5*antenna +: 5], 6'd0,
+                                                   blank_pulse[antenna], blank_force[antenna]};
+                        end
+
+                    // Satellite slot commands
+                    end else if (slot_register && register == COMMAND) begin
+                        if (request_write) begin
+                            command_slot <= slot;
+                            command_code <= request_data[2:0];
+                            if (request_data == 32'd1 || request_data == 32'd2) begin
+                                if (slot_pending[slot]) begin
+                                    corr_bus_status <= STATUS_REFUSED;
+                                end else begin
+                                    corr_bus_ready  <= 1'b0;
+                                    copy_index      <= PRN_SPACING;
+                                    copy_data_valid <= 1'b0;
+                                    state           <= COPY;
+                                end
+                            end else if (request_data == 32'd3 || request_data == 32'd4) begin
+                                corr_bus_ready <= 1'b0;
+                                command_valid  <= 1'b1;
+                                state          <= DELIVER;
+                            end else begin
+                                corr_bus_status <= STATUS_REFUSED;
+                            end
+                        end
+
+                    // Satellite slot status, captured as the slot's predictor steps
+                    end else if (slot_register && status_register) begin
+                        if (request_write) begin
+                            corr_bus_status <= STATUS_REFUSED;
+                        end else begin
+                            corr_bus_ready <= 1'b0;
+                            status_request <= 1'b1;
+                            status_slot    <= slot;
+                            state          <= STATUS_WAIT;
+                        end
+
+                    // Shadow registers, written above unless a commit is pending
+                    end else if (slot_register) begin
+                        if (request_write) begin
+                            if (slot_pending[slot])
+                                corr_bus_status <= STATUS_REFUSED;
+                        end else begin
+                            corr_bus_ready <= 1'b0;
+                            state          <= READ_WAIT;
+                        end
+
+                    end else begin
+                        corr_bus_status <= STATUS_BAD_ADDRESS;
+                    end
+                end
+
+                READ_WAIT: begin
+                    corr_bus_read_data <= shadow_read_data;
+                    corr_bus_ready     <= 1'b1;
+                    state              <= IDLE;
+                end
+
+                // Skip the clock of the request, when the ready flag is still the old one
+                STATUS_WAIT: begin
+                    status_request <= 1'b0;
+                    if (status_ready && !status_request) begin
+                        corr_bus_read_data <= status_word;
+                        corr_bus_ready     <= 1'b1;
+                        state              <= IDLE;
+                    end
+                end
+
+                // Read words 4 to 14 of the slot, each arriving one clock after its read
+                COPY: begin
+                    copy_data_valid <= 1'b1;
+                    copy_index      <= copy_index + 4'd1;
+                    if (copy_data_valid) begin
+                        case (copied_index)
+                            PRN_SPACING: begin
+                                committed_set.prn          <= shadow_read_data[5:0];
+                                committed_set.spacing_code <= shadow_read_data[10:8] - 3'd1;
+                                copied_spacing             <= shadow_read_data[11:8];
+                            end
+                            FREQUENCY:       committed_set.frequency        <= shadow_read_data;
+                            FREQUENCY_STEP:  committed_set.frequency_step   <= shadow_read_data;
+                            CODE_RATE:       committed_set.code_rate        <= shadow_read_data;
+                            BIT_SIGNS:       committed_set.bit_signs        <= shadow_read_data[15:0];
+                            START_SEGMENT:   committed_set.start_segment    <= shadow_read_data[15:0];
+                            LOAD_COUNT_LOW:  committed_set.load_count[31:0] <= shadow_read_data;
+                            LOAD_COUNT_HIGH: committed_set.load_count[47:32] <= shadow_read_data[15:0];
+                            CODE_PHASE: begin
+                                // Chip index 1023 is the same code phase as chip 0
+                                committed_set.chip     <= shadow_read_data[31:22] == 10'd1023 ?
+                                                          10'd0 : shadow_read_data[31:22];
+                                committed_set.fraction <= shadow_read_data[21:0];
+                            end
+                            CARRIER_PHASE:   committed_set.carrier_phase    <= shadow_read_data;
+                            default:         committed_set.bit_index        <= shadow_read_data[4:0];
+                        endcase
+                        if (copied_index == BIT_INDEX)
+                            state <= CHECK;
+                    end
+                end
+
+                // Check an arming and take its arrival count for the 256-sample rule
+                CHECK: begin
+                    if (command_code == COMMIT_ARMING) begin
+                        if (!set_valid) begin
+                            corr_bus_status <= STATUS_REFUSED;
+                            corr_bus_ready  <= 1'b1;
+                            state           <= IDLE;
+                        end else begin
+                            command_in_time  <= {1'b0, committed_set.load_count} >=
+                                                {1'b0, sample_count} + 49'd256;
+                            committed_set.g1 <= '1;
+                            committed_set.g2 <= '1;
+                            forward_steps    <= committed_set.chip;
+                            state            <= FORWARD;
+                        end
+                    end else begin
+                        command_valid <= 1'b1;
+                        state         <= DELIVER;
+                    end
+                end
+
+                // Step the generator once per clock up to the chip index of the set
+                FORWARD: begin
+                    if (forward_steps == 10'd0) begin
+                        command_valid <= 1'b1;
+                        state         <= DELIVER;
+                    end else begin
+                        committed_set.g1 <= g1_next;
+                        committed_set.g2 <= g2_next;
+                        forward_steps    <= forward_steps - 10'd1;
+                    end
+                end
+
+                // Hold the command until the slot's predictor takes it
+                DELIVER: begin
+                    if (command_taken) begin
+                        command_valid   <= 1'b0;
+                        corr_bus_status <= STATUS_OK;
+                        corr_bus_ready  <= 1'b1;
+                        state           <= IDLE;
+                    end
+                end
+
+                default: state <= IDLE;
+
+            endcase
+        end
+    end
+
+endmodule

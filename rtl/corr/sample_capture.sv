@@ -1,0 +1,232 @@
+// Sample capture and crossing
+
+module sample_capture (
+    // Sample domain
+    input  logic        clk_sample,
+    input  logic        rst_sample,
+    input  logic [15:0] fe_sample,
+    output logic        sample_toggle,
+
+    // Corr domain
+    input  logic        clk_corr,
+    input  logic        rst_corr,
+    output logic [2:0]  sample_phase,
+    output logic [15:0] sample_word,
+    output logic [47:0] sample_count /* verilator public_flat_rd */,
+    output logic        sample_running,
+    output logic [15:0] fetched_word,
+    output logic        corr_edge_fault
+);
+
+    localparam logic [3:0] START_FILL   = 4'd2;
+    localparam logic [3:0] OVERRUN_FILL = 4'd6;
+
+    function automatic logic [3:0] to_gray(input logic [3:0] value);
+        return value ^ (value >> 1);
+    endfunction
+
+    function automatic logic [3:0] from_gray(input logic [3:0] gray);
+        logic [3:0] value;
+        value[3] = gray[3];
+        for (int i = 2; i >= 0; i--)
+            value[i] = value[i+1] ^ gray[i];
+        return value;
+    endfunction
+
+    // FIFO resets
+    // Either side's reset clears both halves of the FIFO, so a word written before a
+    // reset on one side is never read after it on the other.
+    logic write_reset;
+    logic read_reset;
+
+    reset_sync write_reset_sync (
+        .clock     (clk_sample),
+        .reset_in  (rst_sample | rst_corr),
+        .reset_out (write_reset)
+    );
+
+    reset_sync read_reset_sync (
+        .clock     (clk_corr),
+        .reset_in  (rst_corr | rst_sample),
+        .reset_out (read_reset)
+    );
+
+    // Sample toggle
+    // The toggle has no reset because the sys-domain edge counter must see the sample
+    // clock while the corr and sample domains are held in reset.
+    logic toggle;
+
+    initial toggle = 1'b0;
+
+    always_ff @(posedge clk_sample)
+        toggle <= ~toggle;
+
+    assign sample_toggle = toggle;
+
+    // ------------------------------------------------------------------
+    // Write side, sample domain
+    // ------------------------------------------------------------------
+
+    logic [15:0] fifo_words [8];
+    logic [3:0]  write_pointer;
+    logic [3:0]  write_gray;
+    logic [3:0]  read_gray;
+    logic [3:0]  read_gray_meta;
+    logic [3:0]  read_gray_seen;
+    logic        fifo_full;
+    logic        fifo_write /* verilator public_flat_rd */;
+
+    // Bring the read pointer over
+    always_ff @(posedge clk_sample or posedge write_reset) begin
+        if (write_reset) begin
+            read_gray_meta <= '0;
+            read_gray_seen <= '0;
+        end else begin
+            read_gray_meta <= read_gray;
+            read_gray_seen <= read_gray_meta;
+        end
+    end
+
+    assign fifo_full  = write_gray == {~read_gray_seen[3:2], read_gray_seen[1:0]};
+    assign fifo_write = ~write_reset & ~fifo_full;
+
+    // Store every sample
+    always_ff @(posedge clk_sample)
+        if (fifo_write)
+            fifo_words[write_pointer[2:0]] <= fe_sample;
+
+    always_ff @(posedge clk_sample or posedge write_reset) begin
+        if (write_reset) begin
+            write_pointer <= '0;
+            write_gray    <= '0;
+        end else if (fifo_write) begin
+            write_pointer <= write_pointer + 4'd1;
+            write_gray    <= to_gray(write_pointer + 4'd1);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Read side, corr domain
+    // ------------------------------------------------------------------
+
+    logic [3:0] write_gray_meta;
+    logic [3:0] write_gray_seen;
+    logic [3:0] read_pointer;
+    logic [3:0] fill;
+    logic       started;
+    logic       fetch;
+    logic       fifo_fault;
+
+    // Bring the write pointer over
+    always_ff @(posedge clk_corr or posedge read_reset) begin
+        if (read_reset) begin
+            write_gray_meta <= '0;
+            write_gray_seen <= '0;
+        end else begin
+            write_gray_meta <= write_gray;
+            write_gray_seen <= write_gray_meta;
+        end
+    end
+
+    assign fill = from_gray(write_gray_seen) - read_pointer;
+
+    // Fetch one word in phase 0, the first once two are waiting
+    assign fetch = sample_phase == 3'd0 && (started ? fill != 4'd0 : fill >= START_FILL);
+
+    always_ff @(posedge clk_corr or posedge read_reset) begin
+        if (read_reset) begin
+            read_pointer <= '0;
+            read_gray    <= '0;
+            fetched_word <= '0;
+        end else if (fetch) begin
+            read_pointer <= read_pointer + 4'd1;
+            read_gray    <= to_gray(read_pointer + 4'd1);
+            fetched_word <= fifo_words[read_pointer[2:0]];
+        end
+    end
+
+    // Count phases and present the fetched word
+    always_ff @(posedge clk_corr or posedge read_reset) begin
+        if (read_reset) begin
+            started        <= 1'b0;
+            sample_phase   <= 3'd0;
+            sample_word    <= '0;
+            sample_count   <= '0;
+            sample_running <= 1'b0;
+        end else begin
+            if (fetch)
+                started <= 1'b1;
+
+            if (started || fetch)
+                sample_phase <= sample_phase == 3'd4 ? 3'd0 : sample_phase + 3'd1;
+
+            if (sample_phase == 3'd4) begin
+                sample_word    <= fetched_word;
+                sample_count   <= sample_running ? sample_count + 48'd1 : 48'd0;
+                sample_running <= 1'b1;
+            end
+        end
+    end
+
+    // Flag an empty FIFO when a word is due, or one filling up
+    // With the PLL ratio at exactly five the fill seen in phase 0 stays between 1 and 3.
+    always_ff @(posedge clk_corr or posedge read_reset) begin
+        if (read_reset)
+            fifo_fault <= 1'b0;
+        else if (started && sample_phase == 3'd0 && (fill == 4'd0 || fill >= OVERRUN_FILL))
+            fifo_fault <= 1'b1;
+    end
+
+    // ------------------------------------------------------------------
+    // Edge spacing monitor, corr domain
+    // ------------------------------------------------------------------
+
+    logic [2:0] toggle_history;
+    logic       toggle_edge;
+    logic [1:0] settle_count;
+    logic       monitor_armed;
+    logic [2:0] edge_gap;
+    logic       spacing_fault;
+
+    // Synchronize the toggle, then keep one more flop for the edge
+    always_ff @(posedge clk_corr or posedge rst_corr) begin
+        if (rst_corr)
+            toggle_history <= '0;
+        else
+            toggle_history <= {toggle_history[1:0], toggle};
+    end
+
+    assign toggle_edge = toggle_history[2] ^ toggle_history[1];
+
+    // Check edge spacing of 4 to 6 clocks
+    // The first three clocks after reset are masked because the synchronizer and the
+    // edge flop still hold their reset values, which can fake an edge. The gap before
+    // the first real edge is unknown, so checking starts from that edge.
+    always_ff @(posedge clk_corr or posedge rst_corr) begin
+        if (rst_corr) begin
+            settle_count  <= '0;
+            monitor_armed <= 1'b0;
+            edge_gap      <= '0;
+            spacing_fault <= 1'b0;
+        end else if (settle_count != 2'd3) begin
+            settle_count <= settle_count + 2'd1;
+        end else if (!monitor_armed) begin
+            if (toggle_edge) begin
+                monitor_armed <= 1'b1;
+                edge_gap      <= 3'd1;
+            end
+        end else if (toggle_edge) begin
+            if (edge_gap < 3'd4)
+                spacing_fault <= 1'b1;
+            edge_gap <= 3'd1;
+        end else begin
+            if (edge_gap >= 3'd6)
+                spacing_fault <= 1'b1;
+            if (edge_gap != 3'd7)
+                edge_gap <= edge_gap + 3'd1;
+        end
+    end
+
+    assign corr_edge_fault = spacing_fault | fifo_fault;
+
+endmodule
