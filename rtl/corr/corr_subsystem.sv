@@ -1,0 +1,259 @@
+// Correlator subsystem
+
+module corr_subsystem (
+    input  logic                clk_sample,
+    input  logic                rst_sample,
+    input  logic [15:0]         fe_sample,
+
+    input  logic                clk_corr,
+    input  logic                rst_corr,
+
+    input  logic                clk_sys,
+    input  logic                rst_sys,
+
+    input  logic                corr_bus_valid,
+    input  logic                corr_bus_write,
+    input  logic [15:0]         corr_bus_address,
+    input  logic [31:0]         corr_bus_write_data,
+    output logic                corr_bus_ready,
+    output logic [31:0]         corr_bus_read_data,
+    output logic [2:0]          corr_bus_status,
+
+    output logic                corr_edge_fault,
+    output logic                sample_toggle,
+    output logic                corr_running,
+
+    output logic [3:0]          event_valid,
+    input  logic [3:0]          event_ready,
+    output logic [4*131-1:0]    event_data,
+
+    input  logic [4*5-1:0]      ring_read_ram,
+    input  logic [4*9-1:0]      ring_read_address,
+    output logic [4*36-1:0]     ring_read_data
+);
+
+    // Sample stream
+    logic [2:0]  sample_phase;
+    logic [15:0] sample_word;
+    logic [47:0] sample_count;
+    logic        sample_running;
+    logic [15:0] fetched_word;
+
+    sample_capture capture (
+        .clk_sample      (clk_sample),
+        .rst_sample      (rst_sample),
+        .fe_sample       (fe_sample),
+        .sample_toggle   (sample_toggle),
+        .clk_corr        (clk_corr),
+        .rst_corr        (rst_corr),
+        .sample_phase    (sample_phase),
+        .sample_word     (sample_word),
+        .sample_count    (sample_count),
+        .sample_running  (sample_running),
+        .fetched_word    (fetched_word),
+        .corr_edge_fault (corr_edge_fault)
+    );
+
+    assign corr_running = sample_running;
+
+    // Blanking
+    logic [3:0]  blank_force;
+    logic [3:0]  blank_pulse;
+    logic [19:0] blank_threshold;
+    logic [3:0]  sample_blank;
+
+    blanking blank (
+        .clk_corr        (clk_corr),
+        .rst_corr        (rst_corr),
+        .sample_phase    (sample_phase),
+        .sample_running  (sample_running),
+        .fetched_word    (fetched_word),
+        .blank_force     (blank_force),
+        .blank_pulse     (blank_pulse),
+        .blank_threshold (blank_threshold),
+        .sample_blank    (sample_blank)
+    );
+
+    // Registers and predictors
+    predictor_pkg::prediction_set committed_set;
+    logic                         command_valid;
+    logic [3:0]                   command_slot;
+    logic [2:0]                   command_code;
+    logic                         command_in_time;
+    logic                         command_taken;
+    logic [11:0]                  slot_pending;
+    logic                         status_request;
+    logic [3:0]                   status_slot;
+    logic                         status_ready;
+    logic [15:0]                  status_set;
+    logic [22:0]                  status_ack_epoch;
+    logic [15:0]                  status_ack_segment;
+    logic [22:0]                  status_epoch_count;
+
+    corr_registers registers (
+        .clk_corr            (clk_corr),
+        .rst_corr            (rst_corr),
+        .corr_bus_valid      (corr_bus_valid),
+        .corr_bus_write      (corr_bus_write),
+        .corr_bus_address    (corr_bus_address),
+        .corr_bus_write_data (corr_bus_write_data),
+        .corr_bus_ready      (corr_bus_ready),
+        .corr_bus_read_data  (corr_bus_read_data),
+        .corr_bus_status     (corr_bus_status),
+        .sample_count        (sample_count),
+        .sample_running      (sample_running),
+        .blank_force         (blank_force),
+        .blank_pulse         (blank_pulse),
+        .blank_threshold     (blank_threshold),
+        .committed_set       (committed_set),
+        .command_valid       (command_valid),
+        .command_slot        (command_slot),
+        .command_code        (command_code),
+        .command_in_time     (command_in_time),
+        .command_taken       (command_taken),
+        .slot_pending        (slot_pending),
+        .status_request      (status_request),
+        .status_slot         (status_slot),
+        .status_ready        (status_ready),
+        .status_set          (status_set),
+        .status_ack_epoch    (status_ack_epoch),
+        .status_ack_segment  (status_ack_segment),
+        .status_epoch_count  (status_epoch_count)
+    );
+
+    logic [3*12-1:0]  carrier_index;
+    logic [7*12-1:0]  code_taps;
+    logic [11:0]      accumulate;
+    logic [11:0]      clear;
+    logic [11:0]      dump;
+    logic [36*12-1:0] dump_meta;
+    logic [7*12-1:0]  dump_position;
+    logic [11:0]      dump_segment_end;
+    logic [16*12-1:0] dump_segment;
+    logic [32*12-1:0] dump_frequency;
+    logic [11:0]      dump_wrapped;
+
+    predictor_bank predictors (
+        .clk_corr           (clk_corr),
+        .rst_corr           (rst_corr),
+        .sample_phase       (sample_phase),
+        .sample_count       (sample_count),
+        .sample_running     (sample_running),
+        .committed_set      (committed_set),
+        .command_valid      (command_valid),
+        .command_slot       (command_slot),
+        .command_code       (command_code),
+        .command_in_time    (command_in_time),
+        .command_taken      (command_taken),
+        .slot_pending       (slot_pending),
+        .status_request     (status_request),
+        .status_slot        (status_slot),
+        .status_ready       (status_ready),
+        .status_set         (status_set),
+        .status_ack_epoch   (status_ack_epoch),
+        .status_ack_segment (status_ack_segment),
+        .status_epoch_count (status_epoch_count),
+        .carrier_index      (carrier_index),
+        .code_taps          (code_taps),
+        .accumulate         (accumulate),
+        .clear              (clear),
+        .dump               (dump),
+        .dump_meta          (dump_meta),
+        .dump_position      (dump_position),
+        .dump_segment_end   (dump_segment_end),
+        .dump_segment       (dump_segment),
+        .dump_frequency     (dump_frequency),
+        .dump_wrapped       (dump_wrapped)
+    );
+
+    // Correlators
+    logic [9:0]      drain_turn;
+    logic [9:0]      drain_valid;
+    logic [10*4-1:0] drain_word;
+    logic [10*36-1:0] drain_data;
+    logic            dump_overrun;
+    logic            dump_fifo_overflow;
+
+    correlator_array correlators (
+        .clk_corr         (clk_corr),
+        .rst_corr         (rst_corr),
+        .sample_phase     (sample_phase),
+        .sample_word      (sample_word),
+        .sample_blank     (sample_blank),
+        .sample_count     (sample_count[13:0]),
+        .carrier_index    (carrier_index),
+        .code_taps        (code_taps),
+        .accumulate       (accumulate),
+        .clear            (clear),
+        .dump             (dump),
+        .dump_meta        (dump_meta),
+        .dump_position    (dump_position),
+        .dump_segment_end (dump_segment_end),
+        .dump_segment     (dump_segment),
+        .dump_frequency   (dump_frequency),
+        .dump_wrapped     (dump_wrapped),
+        .drain_turn       (drain_turn),
+        .drain_valid      (drain_valid),
+        .drain_word       (drain_word),
+        .drain_data       (drain_data),
+        .dump_overrun     (dump_overrun),
+        .fifo_overflow    (dump_fifo_overflow)
+    );
+
+    // Rings
+    logic [4*18-1:0] ring_write_enable;
+    logic [4*9-1:0]  ring_write_address;
+    logic [4*36-1:0] ring_write_data;
+    logic [3:0]      event_push;
+    logic [130:0]    event_push_data;
+
+    ring_writer writer (
+        .clk_corr           (clk_corr),
+        .rst_corr           (rst_corr),
+        .sample_count       (sample_count),
+        .drain_turn         (drain_turn),
+        .drain_valid        (drain_valid),
+        .drain_word         (drain_word),
+        .drain_data         (drain_data),
+        .ring_write_enable  (ring_write_enable),
+        .ring_write_address (ring_write_address),
+        .ring_write_data    (ring_write_data),
+        .event_push         (event_push),
+        .event_data         (event_push_data)
+    );
+
+    history_rings rings (
+        .clk_corr           (clk_corr),
+        .ring_write_enable  (ring_write_enable),
+        .ring_write_address (ring_write_address),
+        .ring_write_data    (ring_write_data),
+        .clk_sys            (clk_sys),
+        .ring_read_ram      (ring_read_ram),
+        .ring_read_address  (ring_read_address),
+        .ring_read_data     (ring_read_data)
+    );
+
+    // Ready events, one FIFO per antenna
+    logic [3:0] event_overflow;
+
+    for (genvar antenna = 0; antenna < 4; antenna++) begin : events
+        event_fifo queue (
+            .clk_corr    (clk_corr),
+            .rst_corr    (rst_corr),
+            .push        (event_push[antenna]),
+            .push_data   (event_push_data),
+            .overflow    (event_overflow[antenna]),
+            .clk_sys     (clk_sys),
+            .rst_sys     (rst_sys),
+            .event_valid (event_valid[antenna]),
+            .event_ready (event_ready[antenna]),
+            .event_data  (event_data[131*antenna +: 131])
+        );
+    end
+
+    // Sticky data path faults, none of which can occur by design
+    logic datapath_fault /* verilator public_flat_rd */;
+
+    assign datapath_fault = dump_overrun | dump_fifo_overflow | (|event_overflow);
+
+endmodule

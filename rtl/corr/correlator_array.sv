@@ -1,0 +1,143 @@
+// Correlator engine array
+
+module correlator_array (
+    input  logic                clk_corr,
+    input  logic                rst_corr,
+
+    input  logic [2:0]          sample_phase,
+    input  logic [15:0]         sample_word,
+    input  logic [3:0]          sample_blank,
+    input  logic [13:0]         sample_count,
+    input  logic [3*12-1:0]     carrier_index,
+    input  logic [7*12-1:0]     code_taps,
+    input  logic [11:0]         accumulate,
+    input  logic [11:0]         clear,
+    input  logic [11:0]         dump,
+    input  logic [36*12-1:0]    dump_meta,
+    input  logic [7*12-1:0]     dump_position,
+    input  logic [11:0]         dump_segment_end,
+    input  logic [16*12-1:0]    dump_segment,
+    input  logic [32*12-1:0]    dump_frequency,
+    input  logic [11:0]         dump_wrapped,
+
+    input  logic [9:0]          drain_turn,
+    output logic [9:0]          drain_valid,
+    output logic [10*4-1:0]     drain_word,
+    output logic [10*36-1:0]    drain_data,
+
+    output logic                dump_overrun,
+    output logic                fifo_overflow
+);
+
+    localparam int ENGINES = 10;
+    localparam int SLOTS   = 5;
+
+    logic [ENGINES-1:0] engine_overrun;
+    logic [ENGINES-1:0] engine_overflow;
+
+    // Channel c = antenna*12 + satellite runs in engine c/5, slot c%5
+    for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
+        logic [SLOTS*4-1:0]  slot_sample;
+        logic [SLOTS-1:0]    slot_blank;
+        logic [SLOTS*3-1:0]  slot_carrier;
+        logic [SLOTS*7-1:0]  slot_taps;
+        logic [SLOTS-1:0]    slot_accumulate;
+        logic [SLOTS-1:0]    slot_clear;
+        logic [SLOTS-1:0]    slot_dump;
+        logic [SLOTS*34-1:0] slot_meta;
+        logic [SLOTS*7-1:0]  slot_position;
+        logic [SLOTS-1:0]    slot_segment_end;
+        logic [SLOTS-1:0]    slot_wrapped;
+        logic [SLOTS*16-1:0] slot_segment;
+        logic [SLOTS*32-1:0] slot_frequency;
+
+        for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
+            localparam int CHANNEL = SLOTS * engine + slot;
+
+            if (CHANNEL < 48) begin : used
+                localparam int ANTENNA   = CHANNEL / 12;
+                localparam int SATELLITE = CHANNEL % 12;
+
+                assign slot_sample[4*slot +: 4]       = sample_word[4*ANTENNA +: 4];
+                assign slot_blank[slot]               = sample_blank[ANTENNA];
+                assign slot_carrier[3*slot +: 3]      = carrier_index[3*SATELLITE +: 3];
+                assign slot_taps[7*slot +: 7]         = code_taps[7*SATELLITE +: 7];
+                assign slot_accumulate[slot]          = accumulate[SATELLITE];
+                assign slot_clear[slot]               = clear[SATELLITE];
+                assign slot_dump[slot]                = dump[SATELLITE];
+                assign slot_meta[34*slot +: 34]       = {dump_meta[36*SATELLITE+7 +: 29],
+                                                         dump_meta[36*SATELLITE+1 +: 5]};
+                assign slot_position[7*slot +: 7]     = dump_position[7*SATELLITE +: 7];
+                assign slot_segment_end[slot]         = dump_segment_end[SATELLITE];
+                assign slot_wrapped[slot]             = dump_wrapped[SATELLITE];
+                assign slot_segment[16*slot +: 16]    = dump_segment[16*SATELLITE +: 16];
+                assign slot_frequency[32*slot +: 32]  = dump_frequency[32*SATELLITE +: 32];
+            end else begin : idle
+                assign slot_sample[4*slot +: 4]       = '0;
+                assign slot_blank[slot]               = 1'b1;
+                assign slot_carrier[3*slot +: 3]      = '0;
+                assign slot_taps[7*slot +: 7]         = '0;
+                assign slot_accumulate[slot]          = 1'b0;
+                assign slot_clear[slot]               = 1'b0;
+                assign slot_dump[slot]                = 1'b0;
+                assign slot_meta[34*slot +: 34]       = '0;
+                assign slot_position[7*slot +: 7]     = '0;
+                assign slot_segment_end[slot]         = 1'b0;
+                assign slot_wrapped[slot]             = 1'b0;
+                assign slot_segment[16*slot +: 16]    = '0;
+                assign slot_frequency[32*slot +: 32]  = '0;
+            end
+        end
+
+        correlator_engine #(
+            .ENGINE (engine)
+        ) engine_unit (
+            .clk_corr         (clk_corr),
+            .rst_corr         (rst_corr),
+            .sample_phase     (sample_phase),
+            .sample_count     (sample_count),
+            .slot_sample      (slot_sample),
+            .slot_blank       (slot_blank),
+            .slot_carrier     (slot_carrier),
+            .slot_taps        (slot_taps),
+            .slot_accumulate  (slot_accumulate),
+            .slot_clear       (slot_clear),
+            .slot_dump        (slot_dump),
+            .slot_meta        (slot_meta),
+            .slot_position    (slot_position),
+            .slot_segment_end (slot_segment_end),
+            .slot_wrapped     (slot_wrapped),
+            .slot_segment     (slot_segment),
+            .slot_frequency   (slot_frequency),
+            .drain_turn       (drain_turn[engine]),
+            .drain_valid      (drain_valid[engine]),
+            .drain_word       (drain_word[4*engine +: 4]),
+            .drain_data       (drain_data[36*engine +: 36]),
+            .dump_overrun     (engine_overrun[engine]),
+            .fifo_overflow    (engine_overflow[engine])
+        );
+    end
+
+    assign dump_overrun  = |engine_overrun;
+    assign fifo_overflow = |engine_overflow;
+
+    // Check the bus assumptions that the engines rely on
+    // The rotating accumulators keep each slot's sums only while the phase steps
+    // once per clock, so a phase that holds anywhere but 0 (not running) is an error.
+`ifndef SYNTHESIS
+    logic [2:0] previous_phase;
+
+    always @(posedge clk_corr) begin
+        previous_phase <= sample_phase;
+        if (sample_phase != 3'd0 &&
+                sample_phase != ((previous_phase == 3'd4) ? 3'd0 : previous_phase + 3'd1))
+            $error("correlator_array: sample phase stepped from %0d to %0d", previous_phase,
+                   sample_phase);
+        for (int satellite = 0; satellite < 12; satellite++)
+            if (dump[satellite] && (dump_meta[36*satellite+6] || dump_meta[36*satellite]))
+                $error("correlator_array: metadata of satellite %0d has bit 6 or bit 0 set",
+                       satellite);
+    end
+`endif
+
+endmodule

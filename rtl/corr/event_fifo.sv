@@ -1,0 +1,114 @@
+// Ready event FIFO, corr to sys
+
+module event_fifo (
+    input  logic          clk_corr,
+    input  logic          rst_corr,
+    input  logic          push,
+    input  logic [130:0]  push_data,
+    output logic          overflow,
+
+    input  logic          clk_sys,
+    input  logic          rst_sys,
+    output logic          event_valid,
+    input  logic          event_ready,
+    output logic [130:0]  event_data
+);
+
+    // Reset both sides when either side resets
+    logic either_reset;
+    logic write_reset;
+    logic read_reset;
+
+    assign either_reset = rst_corr | rst_sys;
+
+    reset_sync write_reset_sync (
+        .clock     (clk_corr),
+        .reset_in  (either_reset),
+        .reset_out (write_reset)
+    );
+
+    reset_sync read_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (either_reset),
+        .reset_out (read_reset)
+    );
+
+    // Sixteen entries in distributed RAM, written on corr
+    logic [130:0] storage [0:15];
+
+    logic [4:0] write_pointer;
+    logic [4:0] write_gray;
+    logic [4:0] read_gray_meta;
+    logic [4:0] read_gray_synced;
+    logic       full;
+    logic [4:0] read_pointer;
+    logic [4:0] read_gray;
+    logic [4:0] write_gray_meta;
+    logic [4:0] write_gray_synced;
+    logic       available;
+
+    // Write events on corr
+
+    function automatic logic [4:0] to_gray(input logic [4:0] binary);
+        to_gray = binary ^ (binary >> 1);
+    endfunction
+
+    assign full = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
+
+    always_ff @(posedge clk_corr)
+        if (push && !full)
+            storage[write_pointer[3:0]] <= push_data;
+
+    always_ff @(posedge clk_corr or posedge write_reset) begin
+        if (write_reset) begin
+            write_pointer    <= '0;
+            write_gray       <= '0;
+            read_gray_meta   <= '0;
+            read_gray_synced <= '0;
+            overflow         <= 1'b0;
+        end else begin
+            read_gray_meta   <= read_gray;
+            read_gray_synced <= read_gray_meta;
+            if (push && !full) begin
+                write_pointer <= write_pointer + 5'd1;
+                write_gray    <= to_gray(write_pointer + 5'd1);
+            end
+            if (push && full)
+                overflow <= 1'b1;
+        end
+    end
+
+    // Twelve events per antenna at most are outstanding, so this never fires
+`ifndef SYNTHESIS
+    always @(posedge overflow)
+        $error("event_fifo: push to a full FIFO, event lost");
+`endif
+
+    // Present the oldest event on sys
+    assign available = read_gray != write_gray_synced;
+
+    always_ff @(posedge clk_sys or posedge read_reset) begin
+        if (read_reset) begin
+            read_pointer      <= '0;
+            read_gray         <= '0;
+            write_gray_meta   <= '0;
+            write_gray_synced <= '0;
+            event_valid       <= 1'b0;
+        end else begin
+            write_gray_meta   <= write_gray;
+            write_gray_synced <= write_gray_meta;
+            if (!event_valid || event_ready) begin
+                event_valid <= available;
+                if (available) begin
+                    read_pointer <= read_pointer + 5'd1;
+                    read_gray    <= to_gray(read_pointer + 5'd1);
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk_sys)
+        if ((!event_valid || event_ready) && available)
+            event_data <= storage[read_pointer[3:0]];
+
+endmodule

@@ -1,0 +1,63 @@
+// History rings
+
+module history_rings (
+    input  logic                clk_corr,
+    input  logic [4*18-1:0]     ring_write_enable,
+    input  logic [4*9-1:0]      ring_write_address,
+    input  logic [4*36-1:0]     ring_write_data,
+
+    input  logic                clk_sys,
+    input  logic [4*5-1:0]      ring_read_ram,
+    input  logic [4*9-1:0]      ring_read_address,
+    output logic [4*36-1:0]     ring_read_data
+);
+
+    localparam int RAMS   = 18;
+    localparam int GROUPS = 5;
+
+    for (genvar ring = 0; ring < 4; ring++) begin : rings
+        logic [RAMS-1:0][35:0]   ram_data;
+        logic [GROUPS-1:0][35:0] group_data;
+
+        // Eighteen 512 x 36 block RAMs, written on corr and read on sys
+        // A RAM that is not addressed returns zero through its synchronous output
+        // reset, so the read multiplexer is an OR tree.
+        for (genvar ram = 0; ram < RAMS; ram++) begin : rams
+            logic [35:0] storage [0:511];
+
+            // Start from the zero contents that the configuration loads
+            initial
+                for (int address = 0; address < 512; address++)
+                    storage[address] = '0;
+
+            always_ff @(posedge clk_corr)
+                if (ring_write_enable[RAMS*ring + ram])
+                    storage[ring_write_address[9*ring +: 9]] <= ring_write_data[36*ring +: 36];
+
+            always_ff @(posedge clk_sys)
+                if (ring_read_ram[5*ring +: 5] != 5'(ram))
+                    ram_data[ram] <= '0;
+                else
+                    ram_data[ram] <= storage[ring_read_address[9*ring +: 9]];
+        end
+
+        // Combine groups of four RAMs, then the groups
+        logic [GROUPS-1:0][35:0] group_or;
+        logic [35:0]             ring_or;
+
+        always_comb begin
+            group_or = '0;
+            for (int ram = 0; ram < RAMS; ram++)
+                group_or[ram/4] = group_or[ram/4] | ram_data[ram];
+            ring_or = '0;
+            for (int group = 0; group < GROUPS; group++)
+                ring_or = ring_or | group_data[group];
+        end
+
+        always_ff @(posedge clk_sys) begin
+            group_data                    <= group_or;
+            ring_read_data[36*ring +: 36] <= ring_or;
+        end
+    end
+
+endmodule
