@@ -8,7 +8,8 @@ SEED  ?= 1
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
 
-RTL_FILES := $(shell cat flow/rtl.f)
+RTL_LISTS := flow/rtl.f flow/rtl_corr_a.f flow/rtl_corr_b.f flow/rtl_est_cores.f flow/rtl_est.f flow/rtl_net.f
+RTL_FILES := $(shell cat $(RTL_LISTS))
 ECP5_LIB   = $(shell yosys-config --datdir)/ecp5
 STAGE     := python3 scripts/stage.py --stamp-dir $(BUILD)/stamps
 
@@ -26,14 +27,15 @@ ci: lint pins pack
 
 # Lint
 lint:
-	$(STAGE) lint --inputs flow/rtl.f flow/lint.vlt $(RTL_FILES) --tool "verilator --version" -- \
-	    verilator --lint-only -Wall flow/lint.vlt -v $(ECP5_LIB)/cells_bb.v -f flow/rtl.f --top-module $(TOP)
+	$(STAGE) lint --inputs $(RTL_LISTS) flow/lint.vlt $(RTL_FILES) --tool "verilator --version" -- \
+	    verilator --lint-only -Wall -DSYNTHESIS flow/lint.vlt -v $(ECP5_LIB)/cells_bb.v \
+	        $(addprefix -f ,$(RTL_LISTS)) --top-module $(TOP)
 
 # Synthesis
 synth:
-	$(STAGE) synth --inputs flow/synth.tcl flow/rtl.f $(RTL_FILES) --outputs $(SYNTH_JSON) \
+	$(STAGE) synth --inputs flow/synth.tcl $(RTL_LISTS) $(RTL_FILES) --outputs $(SYNTH_JSON) \
 	    --tool "yosys -V" -- \
-	    env SYNTH_OUT=$(BUILD)/synth yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	    env SYNTH_OUT=$(BUILD)/synth RTL_LISTS="$(RTL_LISTS)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 # Place and route
 pnr: synth

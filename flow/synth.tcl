@@ -7,10 +7,14 @@ set ecp5_dir [file join [exec yosys-config --datdir] ecp5]
 
 # Read the design
 read_verilog -lib -specify +/ecp5/cells_sim.v
-read_slang -v $ecp5_dir/cells_bb.v -f flow/rtl.f --top aniseed_top
+set list_options {}
+foreach list $::env(RTL_LISTS) {
+    lappend list_options -f $list
+}
+read_slang -DSYNTHESIS -v $ecp5_dir/cells_bb.v {*}$list_options --top aniseed_top
 
 # Map to the device
-synth_ecp5 -top aniseed_top -json $out_dir/aniseed_top.json
+synth_ecp5 -nowidelut -top aniseed_top -json $out_dir/aniseed_top.json
 
 # Report
 tee -q -o $out_dir/utilization.txt stat

@@ -47,7 +47,11 @@ module cordic_vector (
     logic        y_negative, x_in_negative, x_carry, y_carry;
     logic [20:0] x_base, y_base, x_addend, y_addend;
 
-    assign y_negative    = y[20];
+    // Bit 17 of y_in repeats bit 16 within the input range
+    logic y_in_top_unused;
+
+    assign y_in_top_unused = y_in[17];
+    assign y_negative      = y[20];
     assign x_in_negative = x_in[17];
 
     assign x_base   = start ? 21'd0 : x;

@@ -96,21 +96,21 @@ module fft_twiddle #(
     end
 
     // Clamp to the symmetric range, testing bits rather than comparing
-    function automatic logic signed [17:0] clamp(input logic signed [20:0] value);
+    function automatic logic signed [17:0] clamp_symmetric(input logic signed [20:0] value);
         logic above, below;
         above = !value[20] && value[19:17] != 3'b000;
         below = value[20] && (value[19:17] != 3'b111 || value[16:0] == 17'd0);
         if (above)
-            clamp = 18'sd131071;
+            clamp_symmetric = 18'sd131071;
         else if (below)
-            clamp = -18'sd131071;
+            clamp_symmetric = -18'sd131071;
         else
-            clamp = value[17:0];
+            clamp_symmetric = value[17:0];
     endfunction
 
     always_ff @(posedge clk) begin
-        out_re <= clamp(rounded_re);
-        out_im <= clamp(rounded_im);
+        out_re <= clamp_symmetric(rounded_re);
+        out_im <= clamp_symmetric(rounded_im);
     end
 
 endmodule

@@ -63,34 +63,9 @@ module aniseed_top #(
         .CLKO (clk_ref_global)
     );
 
-    // Power-on delay, ref domain
-    // The counter starts from its configuration value because nothing resets it.
-    // 2^18 cycles hold PLL 2, and with it the PHY reset, for 10.5 ms.
-    localparam int POWER_ON_BITS = $clog2(POWER_ON_CYCLES + 1);
-
-    logic                     power_on_done  = 1'b0;
-    logic [POWER_ON_BITS-1:0] power_on_count = '0;
-    logic                     board_reset_ref;
-    logic                     sys_pll_reset;
-    logic                     corr_pll_reset;
-
-    always_ff @(posedge clk_ref_global) begin
-        if (power_on_count == POWER_ON_BITS'(POWER_ON_CYCLES))
-            power_on_done <= 1'b1;
-        else
-            power_on_count <= power_on_count + 1'b1;
-    end
-
-    reset_sync board_reset_sync (
-        .clock     (clk_ref_global),
-        .reset_in  (~board_reset_n),
-        .reset_out (board_reset_ref)
-    );
-
-    assign sys_pll_reset = ~power_on_done | board_reset_ref;
-
-    // Supervisor restart request is ORed in here once the supervisor is instantiated
-    assign corr_pll_reset = sys_pll_reset;
+    // PLL resets from the supervisor
+    logic sys_pll_reset;
+    logic corr_pll_reset;
 
     // PLL 1, corr clock from the sample clock
     // Loop filter settings are not derived by the toolchain and default to zero in
@@ -199,50 +174,6 @@ module aniseed_top #(
         .CLKINTFB     ()
     );
 
-    // Domain resets
-    logic sys_pll_down;
-    logic corr_pll_down;
-    logic reset_sys;
-    logic reset_rx;
-    logic reset_sdram;
-    logic reset_corr;
-    logic reset_sample;
-
-    assign sys_pll_down = sys_pll_reset | ~sys_lock;
-
-    // Supervisor corr hold is ORed in here once the supervisor is instantiated
-    assign corr_pll_down = corr_pll_reset | ~corr_lock;
-
-    reset_sync sys_reset_sync (
-        .clock     (clk_sys),
-        .reset_in  (sys_pll_down),
-        .reset_out (reset_sys)
-    );
-
-    reset_sync rx_reset_sync (
-        .clock     (rgmii_rxc),
-        .reset_in  (sys_pll_down),
-        .reset_out (reset_rx)
-    );
-
-    reset_sync sdram_reset_sync (
-        .clock     (clk_sdram),
-        .reset_in  (sys_pll_down),
-        .reset_out (reset_sdram)
-    );
-
-    reset_sync corr_reset_sync (
-        .clock     (clk_corr),
-        .reset_in  (corr_pll_down),
-        .reset_out (reset_corr)
-    );
-
-    reset_sync sample_reset_sync (
-        .clock     (fe_clk),
-        .reset_in  (corr_pll_down),
-        .reset_out (reset_sample)
-    );
-
     // Front-end capture, sample domain
     (* syn_useioff *) logic [15:0] fe_sample;
 
@@ -250,28 +181,21 @@ module aniseed_top #(
         fe_sample <= fe_data;
     end
 
-    // Idle drive until the front-end configuration master is instantiated
-    assign fe_spi_sck  = 1'b0;
-    assign fe_spi_mosi = 1'b0;
-    assign fe_spi_cs_n = 4'b1111;
-
-    // Idle drive until the PPS unit is instantiated
-    assign pps_out = 1'b0;
-
     // RGMII transmit, sys domain
+    logic [7:0] tx_data;
+    logic [1:0] tx_ctl;
     logic [4:0] tx_rise;
     logic [4:0] tx_fall;
     logic [4:0] tx_pins;
 
-    // Idle drive until the MAC is instantiated
-    assign tx_rise = 5'b00000;
-    assign tx_fall = 5'b00000;
+    assign tx_rise = {tx_ctl[0], tx_data[3:0]};
+    assign tx_fall = {tx_ctl[1], tx_data[7:4]};
 
     // Send the rising-edge nibble on D0 and the falling-edge nibble on D1
     for (genvar lane = 0; lane < 5; lane++) begin : rgmii_tx
         ODDRX1F tx_ddr (
             .SCLK (clk_sys),
-            .RST  (reset_sys),
+            .RST  (1'b0),
             .D0   (tx_rise[lane]),
             .D1   (tx_fall[lane]),
             .Q    (tx_pins[lane])
@@ -291,6 +215,8 @@ module aniseed_top #(
     );
 
     // RGMII receive, rx domain
+    // IDDRX1F presents the rising-edge bit on Q0 and the following falling-edge bit on
+    // Q1 at the same SCLK edge, so one cycle's pair is one byte.
     logic [4:0] rx_pins;
     logic [4:0] rx_rise;
     logic [4:0] rx_fall;
@@ -301,7 +227,7 @@ module aniseed_top #(
         IDDRX1F rx_ddr (
             .D    (rx_pins[lane]),
             .SCLK (rgmii_rxc),
-            .RST  (reset_rx),
+            .RST  (1'b0),
             .Q0   (rx_rise[lane]),
             .Q1   (rx_fall[lane])
         );
@@ -309,62 +235,43 @@ module aniseed_top #(
 
     // PHY management
     logic mdio_out;
-    logic mdio_release;
-    logic mdio_in;
-    logic phy_reset_hold;
+    logic mdio_drive;
 
-    // Idle drive until the MAC is instantiated
-    assign mdio_out     = 1'b0;
-    assign mdio_release = 1'b1;
-    assign phy_mdc      = 1'b0;
-
-    assign phy_mdio = mdio_release ? 1'bz : mdio_out;
-    assign mdio_in  = phy_mdio;
-
-    // Release the PHY once the sys domain runs
-    always_ff @(posedge clk_sys or posedge reset_sys) begin
-        if (reset_sys)
-            phy_reset_hold <= 1'b1;
-        else
-            phy_reset_hold <= 1'b0;
-    end
-
-    assign phy_reset_n = ~phy_reset_hold;
+    assign phy_mdio = mdio_drive ? mdio_out : 1'bz;
 
     // SDRAM pins, sdram domain
     // Command bits in pin order: cke, cs_n, ras_n, cas_n, we_n, ba, a, dqm
-    localparam int                COMMAND_BITS = 24;
-    localparam [COMMAND_BITS-1:0] COMMAND_IDLE = {1'b0, 1'b1, 3'b000, 2'b00, 13'd0, 4'b0000};
+    localparam int COMMAND_BITS = 24;
 
-    logic [COMMAND_BITS-1:0] command_next;
+    logic                    sdram_cke_core;
+    logic                    sdram_cs_n_core;
+    logic                    sdram_ras_n_core;
+    logic                    sdram_cas_n_core;
+    logic                    sdram_we_n_core;
+    logic [1:0]              sdram_ba_core;
+    logic [12:0]             sdram_a_core;
+    logic [3:0]              sdram_dqm_core;
     logic [31:0]             dq_out;
-    logic [31:0]             dq_release;
+    logic                    dq_drive;
+    logic                    dq_drive_pins;
 
     (* syn_useioff *) logic [COMMAND_BITS-1:0] command_pins;
     (* syn_useioff *) logic [31:0]             dq_pins;
     (* syn_useioff *) logic [31:0]             dq_sample;
 
-    // Idle drive until the snapshot controller is instantiated
-    assign command_next = COMMAND_IDLE;
-    assign dq_out       = 32'd0;
-    assign dq_release   = '1;
-
     // Register every SDRAM output in its output cell
-    always_ff @(posedge clk_sdram or posedge reset_sdram) begin
-        if (reset_sdram) begin
-            command_pins <= COMMAND_IDLE;
-            dq_pins      <= 32'd0;
-        end else begin
-            command_pins <= command_next;
-            dq_pins      <= dq_out;
-        end
+    always_ff @(posedge clk_sdram) begin
+        command_pins  <= {sdram_cke_core, sdram_cs_n_core, sdram_ras_n_core, sdram_cas_n_core,
+                          sdram_we_n_core, sdram_ba_core, sdram_a_core, sdram_dqm_core};
+        dq_pins       <= dq_out;
+        dq_drive_pins <= dq_drive;
     end
 
     assign {sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n,
             sdram_ba, sdram_a, sdram_dqm} = command_pins;
 
     for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : sdram_data
-        assign sdram_dq[bit_index] = dq_release[bit_index] ? 1'bz : dq_pins[bit_index];
+        assign sdram_dq[bit_index] = dq_drive_pins ? dq_pins[bit_index] : 1'bz;
     end
 
     // Capture read data in the input cells
@@ -381,60 +288,49 @@ module aniseed_top #(
         .Q    (sdram_clk)
     );
 
-    // Pin-plan probe
-    // Every input pin reaches led[2] through a parity tree so that the pin-plan place
-    // and route keeps each input cell. The units replace the probe as they arrive.
-    logic sample_parity;
-    logic rx_parity;
-    logic sdram_parity;
-    logic sample_parity_sys;
-    logic rx_parity_sys;
-    logic sdram_parity_sys;
-    logic pps_sys;
-    logic phy_int_sys;
-    logic mdio_sys;
-    logic probe_led;
-
-    // Fold each domain's inputs
-    always_ff @(posedge fe_clk or posedge reset_sample) begin
-        if (reset_sample)
-            sample_parity <= 1'b0;
-        else
-            sample_parity <= ^fe_sample;
-    end
-
-    always_ff @(posedge rgmii_rxc or posedge reset_rx) begin
-        if (reset_rx)
-            rx_parity <= 1'b0;
-        else
-            rx_parity <= ^{rx_rise, rx_fall};
-    end
-
-    always_ff @(posedge clk_sdram or posedge reset_sdram) begin
-        if (reset_sdram)
-            sdram_parity <= 1'b0;
-        else
-            sdram_parity <= ^dq_sample;
-    end
-
-    // Bring the folds and the slow inputs into sys
-    sync_bit sample_parity_sync (.clock(clk_sys), .reset(reset_sys), .data_in(sample_parity), .data_out(sample_parity_sys));
-    sync_bit rx_parity_sync     (.clock(clk_sys), .reset(reset_sys), .data_in(rx_parity),     .data_out(rx_parity_sys));
-    sync_bit sdram_parity_sync  (.clock(clk_sys), .reset(reset_sys), .data_in(sdram_parity),  .data_out(sdram_parity_sys));
-    sync_bit pps_sync           (.clock(clk_sys), .reset(reset_sys), .data_in(pps_in),        .data_out(pps_sys));
-    sync_bit phy_int_sync       (.clock(clk_sys), .reset(reset_sys), .data_in(phy_int_n),     .data_out(phy_int_sys));
-    sync_bit mdio_sync          (.clock(clk_sys), .reset(reset_sys), .data_in(mdio_in),       .data_out(mdio_sys));
-
-    always_ff @(posedge clk_sys or posedge reset_sys) begin
-        if (reset_sys)
-            probe_led <= 1'b0;
-        else
-            probe_led <= sample_parity_sys ^ rx_parity_sys ^ sdram_parity_sys ^ pps_sys ^ phy_int_sys ^ mdio_sys;
-    end
-
-    // Status LEDs
-    assign led[0] = ~reset_corr;
-    assign led[1] = ~reset_sys;
-    assign led[2] = probe_led;
+    // Core
+    aniseed_core #(
+        .POWER_ON_CYCLES (POWER_ON_CYCLES)
+    ) core (
+        .clk_sample      (fe_clk),
+        .clk_corr        (clk_corr),
+        .clk_sys         (clk_sys),
+        .clk_rx          (rgmii_rxc),
+        .clk_sdram       (clk_sdram),
+        .clk_ref         (clk_ref_global),
+        .pll_corr_locked (corr_lock),
+        .pll_sys_locked  (sys_lock),
+        .pll_corr_reset  (corr_pll_reset),
+        .pll_sys_reset   (sys_pll_reset),
+        .board_reset_n   (board_reset_n),
+        .fe_sample       (fe_sample),
+        .fe_spi_sck      (fe_spi_sck),
+        .fe_spi_mosi     (fe_spi_mosi),
+        .fe_spi_cs_n     (fe_spi_cs_n),
+        .pps_in          (pps_in),
+        .pps_out         (pps_out),
+        .led             (led),
+        .rgmii_rx_data   ({rx_fall[3:0], rx_rise[3:0]}),
+        .rgmii_rx_ctl    ({rx_fall[4], rx_rise[4]}),
+        .rgmii_tx_data   (tx_data),
+        .rgmii_tx_ctl    (tx_ctl),
+        .phy_mdc         (phy_mdc),
+        .phy_mdio_out    (mdio_out),
+        .phy_mdio_oe     (mdio_drive),
+        .phy_mdio_in     (phy_mdio),
+        .phy_reset_n     (phy_reset_n),
+        .phy_int_n       (phy_int_n),
+        .sdram_cke       (sdram_cke_core),
+        .sdram_cs_n      (sdram_cs_n_core),
+        .sdram_ras_n     (sdram_ras_n_core),
+        .sdram_cas_n     (sdram_cas_n_core),
+        .sdram_we_n      (sdram_we_n_core),
+        .sdram_ba        (sdram_ba_core),
+        .sdram_a         (sdram_a_core),
+        .sdram_dqm       (sdram_dqm_core),
+        .sdram_dq_out    (dq_out),
+        .sdram_dq_oe     (dq_drive),
+        .sdram_dq_in     (dq_sample)
+    );
 
 endmodule

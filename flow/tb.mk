@@ -1,0 +1,61 @@
+# Top-level testbench
+
+BUILD      ?= build
+TB_DIR     := $(BUILD)/tb
+TB_OBJ     := $(TB_DIR)/obj
+TB_BINARY  := $(TB_OBJ)/Vaniseed_core
+TB_THREADS ?= 1
+TB_JOBS    ?= 8
+TB_EXTRA   ?=
+TB_EXCLUDE ?=
+TB_LIMIT   ?= 1800
+TB_RUN     := python3 tb/top/run_cases.py --binary $(TB_BINARY) --cases $(TB_DIR)/cases --logs $(TB_DIR)/logs \
+              --wall-limit $(TB_LIMIT)
+
+TB_SMOKE_CASES := smoke duplicated_request restarted_host access_at_reset
+TB_FULL_CASES  := smoke smoke_drift arming_cold arming_cold_drift aligned_epochs bit_signs noise_blank \
+                  late_update duplicated_request restarted_host access_at_reset clock_glitch clock_loss_pending
+
+.PHONY: tb-build tb-smoke tb-full tb-negative tb-xcheck
+
+# Verilate aniseed_core with the C++ harness
+tb-build:
+	mkdir -p $(TB_OBJ)
+	python3 tb/top/file_list.py --out $(TB_DIR)/rtl_files.f --exclude aniseed_top.sv \
+	    $(addprefix --exclude ,$(TB_EXCLUDE)) $(addprefix --extra ,$(TB_EXTRA))
+	verilator --cc --exe -O3 --x-assign fast --x-initial fast --assert --threads $(TB_THREADS) \
+	    -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING --top-module aniseed_core -GPOWER_ON_CYCLES=64 \
+	    --Mdir $(TB_OBJ) -CFLAGS "-O2 -std=c++17 -I$(abspath $(TB_OBJ))" \
+	    tb/top/top.vlt -f $(TB_DIR)/rtl_files.f $(abspath $(wildcard tb/top/*.cpp)) \
+	    > $(TB_DIR)/verilator.log 2>&1 || { cat $(TB_DIR)/verilator.log; exit 1; }
+	grep -A1 "%Warning" $(TB_DIR)/verilator.log | sed 's/^/tb: /' || true
+	python3 tb/top/signals.py --header $(TB_OBJ)/Vaniseed_core___024root.h --sources $(TB_DIR)/rtl_files.f \
+	    --out $(TB_OBJ)/signals.h
+	$(MAKE) -s -C $(TB_OBJ) -f Vaniseed_core.mk -j 15 OPT_FAST=-O2 > $(TB_DIR)/compile.log 2>&1 \
+	    || { tail -40 $(TB_DIR)/compile.log; exit 1; }
+	@echo "tb: built $(TB_BINARY)"
+
+# Short run for continuous integration
+tb-smoke: tb-build
+	$(TB_RUN) --jobs $(TB_JOBS) $(TB_SMOKE_CASES)
+
+# Every case, for a release
+tb-full: tb-build
+	$(TB_RUN) --jobs $(TB_JOBS) $(TB_FULL_CASES)
+
+# Each check fails once on a spoiled input
+tb-negative: tb-build
+	$(TB_RUN) --jobs $(TB_JOBS) --negative
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) tb-xcheck XCHECK_DEFINES=-DXCHECK_FORCE_X > $(TB_DIR)/xcheck_negative.log 2>&1 \
+	    && { echo "FAIL the four-state check passed with an unknown output"; exit 1; } \
+	    || grep "^FAIL phy_reset_n" $(TB_DIR)/xcheck/run.log
+
+# Four-state run of the core under Icarus
+tb-xcheck:
+	rm -f $(TB_DIR)/xcheck/run.log
+	python3 tb/top/file_list.py --out $(TB_DIR)/xcheck/rtl_files.f --exclude aniseed_top.sv \
+	    $(addprefix --exclude ,$(TB_EXCLUDE)) $(addprefix --extra ,$(TB_EXTRA))
+	iverilog -g2012 -o $(TB_DIR)/xcheck/tb_xcheck.vvp -s tb_xcheck -DXCHECK_POWER_ON=64 $(XCHECK_DEFINES) \
+	    -c $(TB_DIR)/xcheck/rtl_files.f tb/top/xcheck/tb_xcheck.sv
+	vvp -n $(TB_DIR)/xcheck/tb_xcheck.vvp | tee $(TB_DIR)/xcheck/run.log
+	grep -q "^[0-9]* passed, 0 failed$$" $(TB_DIR)/xcheck/run.log

@@ -1,0 +1,242 @@
+// Heading receiver core
+
+module aniseed_core #(
+    parameter int POWER_ON_CYCLES = 262144
+) (
+    input  logic        clk_sample,
+    input  logic        clk_corr,
+    input  logic        clk_sys,
+    input  logic        clk_rx,
+    input  logic        clk_sdram,
+    input  logic        clk_ref,
+    input  logic        pll_corr_locked,
+    input  logic        pll_sys_locked,
+    output logic        pll_corr_reset,
+    output logic        pll_sys_reset,
+    input  logic        board_reset_n,
+    input  logic [15:0] fe_sample,
+    output logic        fe_spi_sck,
+    output logic        fe_spi_mosi,
+    output logic [3:0]  fe_spi_cs_n,
+    input  logic        pps_in,
+    output logic        pps_out,
+    output logic [2:0]  led,
+    input  logic [7:0]  rgmii_rx_data,
+    input  logic [1:0]  rgmii_rx_ctl,
+    output logic [7:0]  rgmii_tx_data,
+    output logic [1:0]  rgmii_tx_ctl,
+    output logic        phy_mdc,
+    output logic        phy_mdio_out,
+    output logic        phy_mdio_oe,
+    input  logic        phy_mdio_in,
+    output logic        phy_reset_n,
+    input  logic        phy_int_n,
+    output logic        sdram_cke,
+    output logic        sdram_cs_n,
+    output logic        sdram_ras_n,
+    output logic        sdram_cas_n,
+    output logic        sdram_we_n,
+    output logic [1:0]  sdram_ba,
+    output logic [12:0] sdram_a,
+    output logic [3:0]  sdram_dqm,
+    output logic [31:0] sdram_dq_out,
+    output logic        sdram_dq_oe,
+    input  logic [31:0] sdram_dq_in
+);
+
+    // Clocks and resets
+    logic        rst_sys;
+    logic        rst_rx;
+    logic        rst_sdram;
+    logic        rst_corr;
+    logic        rst_sample;
+    logic        corr_reset_sys;
+    logic        pll_corr_locked_sys;
+    logic        sample_in_range;
+    logic        corr_edge_fault;
+    logic [15:0] restart_count;
+    logic [2:0]  fault_cause;
+    logic [7:0]  edge_count;
+
+    clock_supervisor #(
+        .POWER_ON_CYCLES (POWER_ON_CYCLES)
+    ) supervisor (
+        .clk_ref             (clk_ref),
+        .clk_sys             (clk_sys),
+        .clk_rx              (clk_rx),
+        .clk_sdram           (clk_sdram),
+        .clk_corr            (clk_corr),
+        .clk_sample          (clk_sample),
+        .board_reset_n       (board_reset_n),
+        .pll_sys_locked      (pll_sys_locked),
+        .pll_corr_locked     (pll_corr_locked),
+        .corr_edge_fault     (corr_edge_fault),
+        .pll_sys_reset       (pll_sys_reset),
+        .pll_corr_reset      (pll_corr_reset),
+        .rst_sys             (rst_sys),
+        .rst_rx              (rst_rx),
+        .rst_sdram           (rst_sdram),
+        .rst_corr            (rst_corr),
+        .rst_sample          (rst_sample),
+        .corr_reset_sys      (corr_reset_sys),
+        .pll_corr_locked_sys (pll_corr_locked_sys),
+        .sample_in_range     (sample_in_range),
+        .restart_count       (restart_count),
+        .fault_cause         (fault_cause),
+        .edge_count          (edge_count)
+    );
+
+    // Correlator domain
+    logic                corr_bus_valid;
+    logic                corr_bus_write;
+    logic [15:0]         corr_bus_address;
+    logic [31:0]         corr_bus_write_data;
+    logic                corr_bus_ready;
+    logic [31:0]         corr_bus_read_data;
+    logic [2:0]          corr_bus_status;
+    logic                corr_running;
+    logic                sample_toggle_unused;
+    logic [3:0]          event_valid;
+    logic [3:0]          event_ready;
+    logic [4*131-1:0]    event_data;
+    logic [4*5-1:0]      ring_read_ram;
+    logic [4*9-1:0]      ring_read_address;
+    logic [4*36-1:0]     ring_read_data;
+
+    corr_subsystem corr (
+        .clk_sample          (clk_sample),
+        .rst_sample          (rst_sample),
+        .fe_sample           (fe_sample),
+        .clk_corr            (clk_corr),
+        .rst_corr            (rst_corr),
+        .clk_sys             (clk_sys),
+        .rst_sys             (rst_sys),
+        .corr_bus_valid      (corr_bus_valid),
+        .corr_bus_write      (corr_bus_write),
+        .corr_bus_address    (corr_bus_address),
+        .corr_bus_write_data (corr_bus_write_data),
+        .corr_bus_ready      (corr_bus_ready),
+        .corr_bus_read_data  (corr_bus_read_data),
+        .corr_bus_status     (corr_bus_status),
+        .corr_edge_fault     (corr_edge_fault),
+        .sample_toggle       (sample_toggle_unused),
+        .corr_running        (corr_running),
+        .event_valid         (event_valid),
+        .event_ready         (event_ready),
+        .event_data          (event_data),
+        .ring_read_ram       (ring_read_ram),
+        .ring_read_address   (ring_read_address),
+        .ring_read_data      (ring_read_data)
+    );
+
+    // Block estimators
+    logic [3:0]       record_valid;
+    logic [4*256-1:0] record_data;
+
+    for (genvar antenna = 0; antenna < 4; antenna++) begin : estimators
+        block_estimator #(.ANTENNA(antenna)) estimator (
+            .clk_sys           (clk_sys),
+            .rst_sys           (rst_sys),
+            .corr_reset_sys    (corr_reset_sys),
+            .event_valid       (event_valid[antenna]),
+            .event_ready       (event_ready[antenna]),
+            .event_data        (event_data[antenna*131 +: 131]),
+            .ring_read_ram     (ring_read_ram[antenna*5 +: 5]),
+            .ring_read_address (ring_read_address[antenna*9 +: 9]),
+            .ring_read_data    (ring_read_data[antenna*36 +: 36]),
+            .restart_count     (restart_count),
+            .record_valid      (record_valid[antenna]),
+            .record_data       (record_data[antenna*256 +: 256])
+        );
+    end
+
+    // SDRAM register target
+    // The snapshot controller is not built: its register window answers bus error.
+    logic        sdram_bus_valid;
+    logic        sdram_bus_write;
+    logic [15:0] sdram_bus_address;
+    logic [31:0] sdram_bus_write_data;
+    logic        sdram_bus_ready;
+
+    always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+        if (rst_sdram)
+            sdram_bus_ready <= 1'b0;
+        else
+            sdram_bus_ready <= sdram_bus_valid & ~sdram_bus_ready;
+    end
+
+    // Network, registers and measurement stream
+    logic        link_seen;
+    logic [31:0] status_word;
+
+    assign status_word = {28'd0, link_seen, sample_in_range, pll_corr_locked_sys, ~corr_reset_sys};
+
+    net_subsystem net (
+        .clk_sys              (clk_sys),
+        .rst_sys              (rst_sys),
+        .clk_rx               (clk_rx),
+        .rst_rx               (rst_rx),
+        .clk_corr             (clk_corr),
+        .rst_corr             (rst_corr),
+        .clk_sdram            (clk_sdram),
+        .rst_sdram            (rst_sdram),
+        .rgmii_rx_data        (rgmii_rx_data),
+        .rgmii_rx_ctl         (rgmii_rx_ctl),
+        .rgmii_tx_data        (rgmii_tx_data),
+        .rgmii_tx_ctl         (rgmii_tx_ctl),
+        .phy_mdc              (phy_mdc),
+        .phy_mdio_out         (phy_mdio_out),
+        .phy_mdio_oe          (phy_mdio_oe),
+        .phy_mdio_in          (phy_mdio_in),
+        .phy_reset_n          (phy_reset_n),
+        .record_valid         (record_valid),
+        .record_data          (record_data),
+        .corr_bus_valid       (corr_bus_valid),
+        .corr_bus_write       (corr_bus_write),
+        .corr_bus_address     (corr_bus_address),
+        .corr_bus_write_data  (corr_bus_write_data),
+        .corr_bus_ready       (corr_bus_ready),
+        .corr_bus_read_data   (corr_bus_read_data),
+        .corr_bus_status      (corr_bus_status),
+        .sdram_bus_valid      (sdram_bus_valid),
+        .sdram_bus_write      (sdram_bus_write),
+        .sdram_bus_address    (sdram_bus_address),
+        .sdram_bus_write_data (sdram_bus_write_data),
+        .sdram_bus_ready      (sdram_bus_ready),
+        .sdram_bus_read_data  (32'd0),
+        .sdram_bus_status     (3'd4),
+        .status_word          (status_word),
+        .restart_count        (restart_count),
+        .fault_cause          (fault_cause),
+        .edge_count           (edge_count),
+        .link_seen            (link_seen)
+    );
+
+    // Inputs of units not built
+    // The PPS unit, the PHY interrupt and the SDRAM controller are not built, so their inputs end here.
+    logic unused_inputs;
+
+    assign unused_inputs = ^{pps_in, phy_int_n, sdram_dq_in, sdram_bus_write, sdram_bus_address,
+                             sdram_bus_write_data, sample_toggle_unused};
+
+    // Idle levels of units not built
+    assign sdram_cke    = 1'b0;
+    assign sdram_cs_n   = 1'b1;
+    assign sdram_ras_n  = 1'b1;
+    assign sdram_cas_n  = 1'b1;
+    assign sdram_we_n   = 1'b1;
+    assign sdram_ba     = '0;
+    assign sdram_a      = '0;
+    assign sdram_dqm    = '1;
+    assign sdram_dq_out = '0;
+    assign sdram_dq_oe  = 1'b0;
+
+    assign fe_spi_sck   = 1'b0;
+    assign fe_spi_mosi  = 1'b0;
+    assign fe_spi_cs_n  = '1;
+    assign pps_out      = 1'b0;
+
+    // Status lights
+    assign led = {1'b0, link_seen, corr_running};
+
+endmodule

@@ -1,0 +1,155 @@
+// Top-level testbench of aniseed_core
+#include <chrono>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <memory>
+#include <string>
+
+#include "checks.h"
+#include "harness.h"
+#include "verilated.h"
+
+Tally tally;
+
+namespace {
+
+void usage() {
+    std::printf(
+        "usage: tb_top --scenario NAME [--case DIR] [--name NAME] [--drift none|mixed] [--inject WHAT]\n"
+        "              [--wall-limit SECONDS] [--latency-limit-us US] [--threads N]\n"
+        "scenarios: model duplicated_request restarted_host access_at_reset clock_glitch clock_loss_pending\n"
+        "inject: record ring expect latency frame alignment\n");
+}
+
+ClockSettings clock_settings(const std::string& drift) {
+    ClockSettings settings;
+    settings.reference_timeout = 4 * MICROSECOND;
+    if (drift == "mixed") {
+        settings.sample = Drift{35.0, 8.0, 4000.0, 0.3};
+        settings.reference = Drift{-22.0, 6.0, 6500.0, 1.1};
+        settings.receive = Drift{41.0, 5.0, 2700.0, 2.0};
+    }
+    return settings;
+}
+
+bool scenario_needs_case(const std::string& scenario) {
+    return scenario == "model" || scenario == "clock_glitch" || scenario == "clock_loss_pending";
+}
+
+// Spoil one expectation so that its check must fail
+void inject(Harness& harness, CaseData& data, const std::string& what) {
+    if (what.empty())
+        return;
+    tally.note("injecting a bad input: %s", what.c_str());
+    if (what == "record" && !data.records.empty())
+        data.records.front()[17] ^= 0x01;
+    else if (what == "ring" && !data.ring.empty())
+        data.ring.front().words[3] ^= 0x00000100;
+    else if (what == "expect") {
+        for (HostLine& line : data.host) {
+            if (line.kind == HostLine::EXPECT) {
+                line.data ^= 0x00000010;
+                break;
+            }
+        }
+    } else if (what == "latency")
+        harness.options.latency_limit_us = 20.0;
+    else if (what == "frame")
+        harness.monitor.corrupt_frame = 8;
+    else if (what == "alignment")
+        harness.bench.feed_offset = 1;
+    else
+        tally.fail("unknown injection %s", what.c_str());
+    harness.records.latency_limit = static_cast<Femtoseconds>(harness.options.latency_limit_us * MICROSECOND);
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    Options options;
+    for (int index = 1; index < argc; index++) {
+        std::string argument = argv[index];
+        auto value = [&]() -> std::string {
+            if (index + 1 >= argc) {
+                std::printf("tb_top: %s needs a value\n", argument.c_str());
+                std::exit(2);
+            }
+            return argv[++index];
+        };
+        if (argument == "--scenario")
+            options.scenario = value();
+        else if (argument == "--case")
+            options.case_directory = value();
+        else if (argument == "--name")
+            options.name = value();
+        else if (argument == "--drift")
+            options.drift = value();
+        else if (argument == "--inject")
+            options.inject = value();
+        else if (argument == "--wall-limit")
+            options.wall_limit = std::atof(value().c_str());
+        else if (argument == "--latency-limit-us")
+            options.latency_limit_us = std::atof(value().c_str());
+        else if (argument == "--scan-interval-ms")
+            options.scan_interval_ms = std::atof(value().c_str());
+        else if (argument == "--help") {
+            usage();
+            return 0;
+        } else if (argument.rfind("+verilator", 0) == 0) {
+            continue;
+        } else {
+            std::printf("tb_top: unknown argument %s\n", argument.c_str());
+            usage();
+            return 2;
+        }
+    }
+    if (options.drift != "none" && options.drift != "mixed") {
+        std::printf("tb_top: unknown drift profile %s\n", options.drift.c_str());
+        return 2;
+    }
+
+    std::printf("tb_top: case %s, scenario %s, drift %s\n", options.name.c_str(), options.scenario.c_str(),
+                options.drift.c_str());
+    ClockSettings clocks = clock_settings(options.drift);
+    if (options.drift != "none")
+        std::printf("tb_top: sample %s, reference %s, receive %s\n", clocks.sample.describe().c_str(),
+                    clocks.reference.describe().c_str(), clocks.receive.describe().c_str());
+
+    // Case files
+    std::unique_ptr<CaseData> data;
+    if (scenario_needs_case(options.scenario)) {
+        data.reset(new CaseData);
+        std::string error;
+        if (options.case_directory.empty() || !data->load(options.case_directory, error)) {
+            tally.fail("case files cannot be read: %s", options.case_directory.empty() ? "no --case given" : error.c_str());
+            tally.summary();
+            return 1;
+        }
+        std::printf("tb_top: %zu samples, %zu host lines, %zu records, %zu ring epochs, end at sample %llu\n",
+                    data->samples.size(), data->host.size(), data->records.size(), data->ring.size(),
+                    static_cast<unsigned long long>(data->end));
+        if (data->records.empty())
+            tally.note("the case expects no records");
+    }
+
+    auto wall_start = std::chrono::steady_clock::now();
+    Harness harness(options, clocks, argc, argv);
+    if (data)
+        inject(harness, *data, options.inject);
+    else if (!options.inject.empty() && options.inject != "frame" && options.inject != "latency")
+        tally.fail("injection %s needs a model case", options.inject.c_str());
+    else if (options.inject == "frame")
+        harness.monitor.corrupt_frame = 3;
+
+    int result = run_scenario(harness, data.get());
+
+    double wall = std::chrono::duration<double>(std::chrono::steady_clock::now() - wall_start).count();
+    double simulated = to_us(harness.bench.now());
+    std::printf("tb_top: %.1f us simulated in %.1f s, %.1f us per second, %llu evaluations\n", simulated, wall,
+                simulated / wall, static_cast<unsigned long long>(harness.bench.evaluations()));
+    if (result != 0 && tally.failed() == 0)
+        tally.fail("the scenario stopped early");
+    tally.summary();
+    return tally.failed() == 0 ? 0 : 1;
+}

@@ -1,0 +1,189 @@
+#!/usr/bin/env python3
+"""Run cases of the top-level testbench, each in its own process, and report them."""
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import subprocess
+import sys
+import threading
+import time
+
+REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
+
+# Case: scenario, model case, clock drift
+CASES = {
+    "smoke": ("model", "smoke", "none"),
+    "smoke_drift": ("model", "smoke", "mixed"),
+    "arming_cold": ("model", "arming_cold", "none"),
+    "arming_cold_drift": ("model", "arming_cold", "mixed"),
+    "aligned_epochs": ("model", "aligned_epochs", "none"),
+    "bit_signs": ("model", "bit_signs", "none"),
+    "noise_blank": ("model", "noise_blank", "none"),
+    "late_update": ("model", "late_update", "none"),
+    "duplicated_request": ("duplicated_request", None, "none"),
+    "restarted_host": ("restarted_host", None, "none"),
+    "access_at_reset": ("access_at_reset", None, "none"),
+    "clock_glitch": ("clock_glitch", "arming_cold", "none"),
+    "clock_loss_pending": ("clock_loss_pending", "smoke", "none"),
+}
+
+# Spoiled input and the failure it must cause
+NEGATIVE = [
+    ("record", "smoke", "FAIL record channel"),
+    ("ring", "smoke", "FAIL ring channel"),
+    ("expect", "smoke", "FAIL host.txt line"),
+    ("latency", "smoke", "FAIL latency of channel"),
+    ("frame", "smoke", "FAIL tx frame"),
+    ("alignment", "smoke", "FAIL alignment"),
+    ("missing", "no_such_case", "FAIL case files cannot be read"),
+]
+
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
+SPEED = re.compile(r"^tb_top: ([0-9.]+) us simulated in ([0-9.]+) s, ([0-9.]+) us per second")
+print_lock = threading.Lock()
+generate_locks = {}
+
+
+def say(prefix, text):
+    with print_lock:
+        print(f"[{prefix}] {text}", flush=True)
+
+
+def model_sources():
+    return list((REPOSITORY / "model").glob("*.py"))
+
+
+def generate(model_case, directory, prefix):
+    """Write the model's case files unless they are newer than the model and the definition."""
+    lock = generate_locks.setdefault(model_case, threading.Lock())
+    with lock:
+        summary = directory / "case.json"
+        definition = REPOSITORY / "tests" / "cases" / f"{model_case}.json"
+        inputs = model_sources() + ([definition] if definition.exists() else [])
+        if summary.exists() and all(summary.stat().st_mtime >= path.stat().st_mtime for path in inputs):
+            say(prefix, f"model case {model_case} is up to date in {directory}")
+            return True
+        say(prefix, f"generating model case {model_case}")
+        started = time.monotonic()
+        result = subprocess.run([sys.executable, "-m", "model.cases", model_case, "--out", str(directory)],
+                                cwd=REPOSITORY, capture_output=True, text=True)
+        if result.returncode != 0:
+            for line in (result.stdout + result.stderr).splitlines()[-15:]:
+                say(prefix, line)
+            say(prefix, f"FAIL the model cannot generate case {model_case}")
+            return False
+        say(prefix, f"model case {model_case} written in {time.monotonic() - started:.1f} s")
+        return True
+
+
+def run_case(name, options, inject=None, model_case=None):
+    prefix = f"{name}" if inject is None else f"negative {inject}"
+    scenario, default_case, drift = CASES.get(name, ("model", name, "none"))
+    model_case = model_case or default_case
+    started = time.monotonic()
+    outcome = {"name": prefix, "passed": 0, "failed": 0, "simulated": 0.0, "speed": 0.0, "lines": []}
+
+    command = [str(options.binary), "--scenario", scenario, "--name", name, "--drift", drift,
+               "--wall-limit", str(options.wall_limit)]
+    if model_case is not None:
+        directory = pathlib.Path(options.cases) / model_case
+        if inject != "missing" and not generate(model_case, directory, prefix):
+            outcome.update(result="FAIL", wall=time.monotonic() - started, failed=1)
+            return outcome
+        command += ["--case", str(directory)]
+    if inject is not None and inject != "missing":
+        command += ["--inject", inject]
+
+    log_path = pathlib.Path(options.logs) / f"{prefix.replace(' ', '_')}.log"
+    log_path.parent.mkdir(parents=True, exist_ok=True)
+    say(prefix, " ".join(command))
+    summary = None
+    with open(log_path, "w") as log:
+        process = subprocess.Popen(command, cwd=REPOSITORY, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                   text=True, bufsize=1)
+        try:
+            for line in process.stdout:
+                line = line.rstrip("\n")
+                log.write(line + "\n")
+                outcome["lines"].append(line)
+                if (inject is None and not options.quiet) or line.startswith("FAIL") or SUMMARY.match(line):
+                    say(prefix, line)
+                match = SUMMARY.match(line)
+                if match:
+                    summary = (int(match.group(1)), int(match.group(2)))
+                match = SPEED.match(line)
+                if match:
+                    outcome["simulated"] = float(match.group(1))
+                    outcome["speed"] = float(match.group(3))
+            code = process.wait(timeout=options.wall_limit + 120)
+        except subprocess.TimeoutExpired:
+            process.kill()
+            code = -1
+            say(prefix, "FAIL the testbench process did not end")
+    outcome["wall"] = time.monotonic() - started
+    outcome["code"] = code
+    if summary is None:
+        say(prefix, f"FAIL no closing line from the testbench (exit code {code})")
+        outcome.update(result="FAIL", failed=max(1, outcome["failed"]))
+        return outcome
+    outcome["passed"], outcome["failed"] = summary
+    good = code == 0 and summary[1] == 0 and summary[0] > 0
+    outcome["result"] = "pass" if good else "FAIL"
+    return outcome
+
+
+def run_negative(inject, model_case, text, options):
+    outcome = run_case("smoke", options, inject=inject, model_case=model_case)
+    failed_as_expected = outcome.get("code", 0) != 0 and any(line.startswith(text) for line in outcome["lines"])
+    outcome["result"] = "pass" if failed_as_expected else "FAIL"
+    say(outcome["name"], f"{'fails as expected' if failed_as_expected else 'FAIL did not fail'} ({text})")
+    return outcome
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="case names: " + " ".join(CASES))
+    parser.add_argument("--binary", required=True)
+    parser.add_argument("--cases", dest="cases_directory", required=True, help="folder of generated model cases")
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds per case")
+    parser.add_argument("--negative", action="store_true", help="spoil each check's input once")
+    parser.add_argument("--quiet", action="store_true")
+    options = parser.parse_args()
+    options.cases = options.cases_directory
+
+    if not pathlib.Path(options.binary).exists():
+        print(f"FAIL testbench binary {options.binary} is missing, run make tb-build", flush=True)
+        return 1
+    unknown = [name for name in options.names if name not in CASES]
+    if unknown:
+        print(f"FAIL unknown cases: {' '.join(unknown)}", flush=True)
+        return 1
+    if not options.names and not options.negative:
+        print("FAIL no case named", flush=True)
+        return 1
+
+    started = time.monotonic()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=options.jobs) as pool:
+        if options.negative:
+            futures = [pool.submit(run_negative, inject, model_case, text, options)
+                       for inject, model_case, text in NEGATIVE]
+        else:
+            futures = [pool.submit(run_case, name, options) for name in options.names]
+        outcomes = [future.result() for future in futures]
+
+    print("\ncase                          result  passed  failed  simulated ms  wall s  us/s", flush=True)
+    for outcome in outcomes:
+        print(f"{outcome['name']:<29} {outcome['result']:<7} {outcome['passed']:>6}  {outcome['failed']:>6}  "
+              f"{outcome['simulated'] / 1000:>12.2f}  {outcome['wall']:>6.0f}  {outcome['speed']:>5.0f}", flush=True)
+    failures = sum(outcome["result"] != "pass" for outcome in outcomes)
+    print(f"{len(outcomes) - failures} cases passed, {failures} failed in {time.monotonic() - started:.0f} s",
+          flush=True)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
