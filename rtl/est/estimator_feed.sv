@@ -1,0 +1,280 @@
+// Estimator ring reader and FFT feed
+
+module estimator_feed #(
+    parameter int FLUSH_INPUTS = 511,
+    parameter int CAPTURE_GAP  = 11
+) (
+    input  logic        clock,
+    input  logic        reset,
+
+    input  logic        context_ready,
+    input  logic        context_loading,
+    output logic        context_take,
+    output logic        stream_done,
+    input  logic [4:0]  ram_base,
+    input  logic        slot_odd,
+    input  logic [6:0]  first_position,
+    input  logic [59:0] negate,
+    input  logic [31:0] step_first,
+    input  logic [31:0] step_second,
+    input  logic [31:0] phase_start,
+
+    input  logic        meta_request,
+    input  logic [6:0]  meta_position,
+    output logic        meta_grant,
+    output logic        meta_valid,
+    output logic [35:0] meta_word,
+
+    output logic [4:0]  ring_read_ram,
+    output logic [8:0]  ring_read_address,
+    input  logic [35:0] ring_read_data,
+
+    output logic        tag_push,
+    output logic        tag_data,
+    output logic [2:0]  tag_tap,
+
+    output logic        fft_valid,
+    output logic [17:0] fft_re,
+    output logic [17:0] fft_im,
+    output logic        clamp_seen
+);
+
+    localparam int EPOCHS = 60;
+
+    // Frame state
+    logic       frame_active;
+    logic       frame_data;
+    logic [2:0] frame_tap;
+    logic [8:0] frame_position;
+    logic       frame_window;
+    logic       frame_last;
+
+    logic        draining;
+    logic [10:0] flush_count;
+    logic        flush_full;
+    logic [3:0]  gap_count;
+
+    logic [6:0]  ring_position;
+    logic [31:0] phase;
+    logic [31:0] phase_step;
+
+    // Hold for the capture, pause an empty zero frame
+    // After the last tap frame of a channel, FLUSH_INPUTS more inputs push its last
+    // output out of the FFT. The hold then leaves CAPTURE_GAP idle cycles before the
+    // input that completes the next frame's first output. Every FFT output leaves a
+    // fixed time after the input that completes it, so the gap reaches the spectrum
+    // store intact. The capture needs nine idle cycles there (its steps 0 to 5 after
+    // the power pipeline), and the default of 11 leaves two to spare.
+    logic hold;
+    logic pause;
+    logic issue;
+    logic data_read;
+    logic frame_end;
+    logic last_tap_end;
+
+    assign hold         = flush_full;
+    assign pause        = !frame_data && !draining && !context_loading;
+    assign issue        = frame_active && !hold && !pause;
+    assign data_read    = issue && frame_data && frame_window;
+    assign frame_end    = issue && frame_last;
+    assign last_tap_end = frame_end && frame_data && (frame_tap == 3'd6);
+
+    assign meta_grant = meta_request && !data_read;
+
+    // Mark the last ring read of the channel
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            stream_done <= 1'b0;
+        else
+            stream_done <= data_read && (frame_tap == 3'd6) && (frame_position == 9'(EPOCHS - 1));
+    end
+
+    // Count the flush inputs and the gap
+    logic draining_after;
+    logic full_after;
+
+    assign draining_after = last_tap_end || (draining && !(hold && gap_count == 4'(CAPTURE_GAP - 1)));
+    assign full_after     = draining_after && !last_tap_end
+                          && ((draining && issue) ? (flush_count == 11'(FLUSH_INPUTS - 1)) : flush_full);
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            draining    <= 1'b0;
+            flush_count <= 11'd0;
+            flush_full  <= 1'b0;
+            gap_count   <= 4'd0;
+        end else begin
+            draining    <= draining_after;
+            flush_full  <= full_after;
+            gap_count   <= hold ? gap_count + 4'd1 : 4'd0;
+            if (last_tap_end)
+                flush_count <= 11'd0;
+            else if (draining && issue)
+                flush_count <= flush_count + 11'd1;
+        end
+    end
+
+    // Choose the next frame
+    logic       need_flush;
+    logic       choose;
+    logic       next_active;
+    logic       next_data;
+    logic [2:0] next_tap;
+
+    assign need_flush = draining_after && !full_after;
+    assign choose     = frame_end || !frame_active;
+
+    always_comb begin
+        next_active  = 1'b0;
+        next_data    = 1'b0;
+        next_tap     = 3'd0;
+        context_take = 1'b0;
+        if (frame_end && frame_data && frame_tap != 3'd6) begin
+            next_active = 1'b1;
+            next_data   = 1'b1;
+            next_tap    = frame_tap + 3'd1;
+        end else if (context_ready) begin
+            next_active  = 1'b1;
+            next_data    = 1'b1;
+            context_take = choose;
+        end else if (need_flush) begin
+            next_active = 1'b1;
+        end
+    end
+
+    assign tag_push = choose && next_active;
+    assign tag_data = next_data;
+    assign tag_tap  = next_tap;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            frame_active   <= 1'b0;
+            frame_data     <= 1'b0;
+            frame_tap      <= 3'd0;
+            frame_position <= 9'd0;
+            frame_window   <= 1'b1;
+            frame_last     <= 1'b0;
+        end else if (choose) begin
+            frame_active   <= next_active;
+            frame_data     <= next_data;
+            frame_tap      <= next_tap;
+            frame_position <= 9'd0;
+            frame_window   <= 1'b1;
+            frame_last     <= 1'b0;
+        end else if (issue) begin
+            frame_position <= frame_position + 9'd1;
+            frame_window   <= frame_position < 9'(EPOCHS - 1);
+            frame_last     <= frame_position == 9'd510;
+        end
+    end
+
+    // Step ring position and wipe phase
+    // The step register already holds d[j(n+1)] for the point n being read.
+    always_ff @(posedge clock) begin
+        if (choose) begin
+            ring_position <= first_position;
+            phase         <= phase_start;
+            phase_step    <= step_first;
+        end else if (data_read) begin
+            ring_position <= (ring_position == 7'd79) ? 7'd0 : ring_position + 7'd1;
+            phase         <= phase + phase_step;
+            phase_step    <= (frame_position < 9'd18) ? step_first
+                           : (frame_position < 9'd38) ? step_second : 32'd0;
+        end
+    end
+
+    // Point stage
+    logic       point_valid;
+    logic       point_data;
+    logic       point_meta;
+    logic [6:0] read_position;
+    logic [2:0] read_word;
+    logic [9:0] phase_index;
+    logic       point_negate;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            point_valid <= 1'b0;
+            point_data  <= 1'b0;
+            point_meta  <= 1'b0;
+        end else begin
+            point_valid <= issue;
+            point_data  <= data_read;
+            point_meta  <= meta_request && meta_grant;
+        end
+    end
+
+    logic [63:0] negate_padded;
+
+    assign negate_padded = {4'b0000, negate};
+
+    always_ff @(posedge clock) begin
+        read_position <= data_read ? ring_position : meta_position;
+        read_word     <= data_read ? frame_tap : 3'd7;
+        phase_index   <= phase[31:22];
+        point_negate  <= negate_padded[frame_position[5:0]];
+    end
+
+    // Ring address
+    logic [10:0] linear_address;
+
+    assign linear_address = (slot_odd ? 11'd640 : 11'd0) + {1'b0, read_position, read_word};
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            ring_read_ram     <= 5'd0;
+            ring_read_address <= 9'd0;
+        end else if (point_data || point_meta) begin
+            ring_read_ram     <= ram_base + {3'b000, linear_address[10:9]};
+            ring_read_address <= linear_address[8:0];
+        end
+    end
+
+    // Ring word returns five cycles after the point stage
+    logic [35:0] ring_word;
+    logic [6:2]  meta_pipe;
+
+    always_ff @(posedge clock) begin
+        ring_word <= ring_read_data;
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            meta_pipe <= '0;
+        else
+            meta_pipe <= {meta_pipe[5:2], point_meta};
+    end
+
+    assign meta_valid = meta_pipe[6];
+    assign meta_word  = ring_word;
+
+    // Wipe
+    logic point_clamped;
+
+    estimator_wipe wipe (
+        .clock        (clock),
+        .reset        (reset),
+        .point_valid  (point_valid),
+        .point_data   (point_data),
+        .phase_index  (phase_index),
+        .point_negate (point_negate),
+        .ring_word    (ring_word),
+        .out_valid    (fft_valid),
+        .out_re       (fft_re),
+        .out_im       (fft_im),
+        .out_clamped  (point_clamped)
+    );
+
+    // Note any clamp in the channel's wipe
+    // The loader's second metadata pass outlasts the wipe pipeline, so the flag is
+    // complete when the window context is handed on.
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            clamp_seen <= 1'b0;
+        else if (context_take)
+            clamp_seen <= 1'b0;
+        else if (point_clamped)
+            clamp_seen <= 1'b1;
+    end
+
+endmodule

@@ -1,0 +1,358 @@
+// Estimator event and window loader
+
+module estimator_loader (
+    input  logic         clock,
+    input  logic         reset,
+    input  logic         corr_reset,
+
+    input  logic         event_valid,
+    output logic         event_ready,
+    input  logic [130:0] event_data,
+
+    output logic         meta_request,
+    output logic [6:0]   meta_position,
+    input  logic         meta_grant,
+    input  logic         meta_valid,
+    input  logic [35:0]  meta_word,
+
+    output logic         context_ready,
+    output logic         context_loading,
+    input  logic         context_take,
+    input  logic         stream_done,
+    output logic         context_release,
+    output logic [4:0]   ram_base,
+    output logic         slot_odd,
+    output logic [6:0]   first_position,
+    output logic [59:0]  negate,
+    output logic [31:0]  step_first,
+    output logic [31:0]  step_second,
+    output logic [31:0]  phase_start,
+
+    output logic [3:0]   slot,
+    output logic [22:0]  epoch_count,
+    output logic [3:0]   set_number,
+    output logic [3:0]   arming_number,
+    output logic [47:0]  timestamp,
+    output logic [3:0]   record_segment,
+    output logic         window_incomplete,
+    output logic         sign_missing,
+    output logic         history_missing,
+    output logic         saturation
+);
+
+    localparam logic [22:0] EPOCH_LAST = 23'd5242879;
+
+    typedef enum logic [2:0] {
+        FREE,
+        LOAD,
+        READY,
+        STREAM,
+        VERIFY
+    } state_t;
+
+    state_t state;
+
+    // Event fields
+    logic [15:0] segment;
+    logic [6:0]  position;
+    logic        wrapped;
+    logic [31:0] frequency;
+
+    // Refuse events during reset
+    logic running;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            running <= 1'b0;
+        else
+            running <= 1'b1;
+    end
+
+    assign event_ready     = (state == FREE) && running;
+    assign context_ready   = (state == READY);
+    assign context_loading = (state == LOAD) || (state == READY);
+
+    logic accept;
+    logic history_step;
+
+    assign accept = event_valid && event_ready;
+
+    // Latch the event
+    always_ff @(posedge clock) begin
+        if (accept) begin
+            slot        <= event_data[3:0];
+            position    <= event_data[10:4];
+            epoch_count <= event_data[33:11];
+            wrapped     <= event_data[34];
+            segment     <= event_data[50:35];
+            frequency   <= event_data[82:51];
+            timestamp   <= event_data[130:83];
+        end
+    end
+
+    assign slot_odd       = slot[0];
+    assign record_segment = segment[3:0];
+
+    always_ff @(posedge clock) begin
+        ram_base       <= {slot[3:1], 1'b0} + {2'b00, slot[3:1]};
+        first_position <= (position >= 7'd59) ? position - 7'd59 : position + 7'd21;
+    end
+
+    // Metadata issue, newest epoch first, once before the taps and once after
+    logic [5:0] issued;
+    logic [5:0] received;
+    logic       verify_start;
+
+    assign meta_request = (state == LOAD || state == VERIFY) && (issued != 6'd60);
+    assign verify_start = (state == STREAM) && stream_done;
+
+    always_ff @(posedge clock) begin
+        if (accept) begin
+            issued        <= 6'd0;
+            meta_position <= event_data[10:4];
+        end else if (verify_start) begin
+            issued        <= 6'd0;
+            meta_position <= position;
+        end else if (meta_request && meta_grant) begin
+            issued        <= issued + 6'd1;
+            meta_position <= (meta_position == 7'd0) ? 7'd79 : meta_position - 7'd1;
+        end
+    end
+
+    // Check metadata words as they return
+    logic [22:0] expected_count;
+    logic        count_mismatch;
+    logic        arming_mismatch;
+    logic        partial;
+
+    // Clear the checks in the cycle after the pop, long before the first word
+    // returns, to keep the pop's fan-out small.
+    always_ff @(posedge clock) begin
+        if (history_step || verify_start)
+            received <= 6'd0;
+        else if (meta_valid)
+            received <= received + 6'd1;
+    end
+
+    always_ff @(posedge clock) begin
+        if (history_step) begin
+            expected_count  <= epoch_count;
+            count_mismatch  <= 1'b0;
+            arming_mismatch <= 1'b0;
+            partial         <= 1'b0;
+            sign_missing    <= 1'b0;
+            saturation      <= 1'b0;
+        end else if (meta_valid && state == LOAD) begin
+            expected_count <= (expected_count == 23'd0) ? EPOCH_LAST : expected_count - 23'd1;
+            negate         <= {negate[58:0], meta_word[8] & meta_word[7]};
+
+            if (received == 6'd0) begin
+                arming_number <= meta_word[12:9];
+                set_number    <= meta_word[4:1];
+            end else if (meta_word[12:9] != arming_number) begin
+                arming_mismatch <= 1'b1;
+            end
+
+            if (meta_word[35:13] != expected_count)
+                count_mismatch <= 1'b1;
+            if (meta_word[5])
+                partial <= 1'b1;
+            if (!meta_word[7])
+                sign_missing <= 1'b1;
+            if (meta_word[6])
+                saturation <= 1'b1;
+        end
+    end
+
+    // Compare the second pass with the first
+    // An arming of the same slot can restart the ring while the window is read.
+    (* ram_style = "distributed" *) logic [35:0] first_pass [0:63];
+    logic [35:0] verify_word;
+    logic [35:0] verify_stored;
+    logic        verify_valid;
+    logic        changed;
+
+    always_ff @(posedge clock) begin
+        if (meta_valid && state == LOAD)
+            first_pass[received] <= meta_word;
+        verify_word   <= meta_word;
+        verify_stored <= first_pass[received];
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            verify_valid <= 1'b0;
+        else
+            verify_valid <= meta_valid && (state == VERIFY);
+    end
+
+    always_ff @(posedge clock) begin
+        if (history_step)
+            changed <= 1'b0;
+        else if (verify_valid && verify_word != verify_stored)
+            changed <= 1'b1;
+    end
+
+    assign window_incomplete = !(epoch_count >= 23'd59 || wrapped)
+                               || count_mismatch || arming_mismatch || partial || changed;
+
+    // Frequency history per satellite slot
+    logic [15:0] newest_segment   [0:11];
+    logic [31:0] newest_frequency [0:11];
+    logic [15:0] older_segment    [0:11];
+    logic [31:0] older_frequency  [0:11];
+    logic [11:0] newest_valid;
+    logic [11:0] older_valid;
+
+    logic [15:0] stored_newest_segment;
+    logic [31:0] stored_newest_frequency;
+    logic [15:0] stored_older_segment;
+    logic [31:0] stored_older_frequency;
+
+    assign stored_newest_segment   = newest_segment[slot];
+    assign stored_newest_frequency = newest_frequency[slot];
+    assign stored_older_segment    = older_segment[slot];
+    assign stored_older_frequency  = older_frequency[slot];
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            history_step <= 1'b0;
+        else
+            history_step <= accept;
+    end
+
+    // Shift the history one segment on
+    always_ff @(posedge clock) begin
+        if (history_step) begin
+            newest_segment[slot]   <= segment;
+            newest_frequency[slot] <= frequency;
+            older_segment[slot]    <= stored_newest_segment;
+            older_frequency[slot]  <= stored_newest_frequency;
+        end
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            newest_valid <= '0;
+            older_valid  <= '0;
+        end else if (corr_reset) begin
+            newest_valid <= '0;
+            older_valid  <= '0;
+        end else if (history_step) begin
+            newest_valid[slot] <= 1'b1;
+            older_valid[slot]  <= newest_valid[slot];
+        end
+    end
+
+    // Find segments k-1 and k-2, one cycle to read and one to compare
+    logic        lookup_step;
+    logic [15:0] segment_previous;
+    logic [15:0] segment_before;
+    logic [15:0] entry_newest_segment;
+    logic [31:0] entry_newest_frequency;
+    logic        entry_newest_valid;
+    logic [15:0] entry_older_segment;
+    logic [31:0] entry_older_frequency;
+    logic        entry_older_valid;
+    logic        found_previous;
+    logic        found_before;
+    logic [31:0] previous_frequency;
+    logic [31:0] before_frequency;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            lookup_step <= 1'b0;
+        else
+            lookup_step <= history_step;
+    end
+
+    always_ff @(posedge clock) begin
+        if (accept) begin
+            segment_previous <= event_data[50:35] - 16'd1;
+            segment_before   <= event_data[50:35] - 16'd2;
+        end
+        if (history_step) begin
+            entry_newest_segment   <= stored_newest_segment;
+            entry_newest_frequency <= stored_newest_frequency;
+            entry_newest_valid     <= newest_valid[slot];
+            entry_older_segment    <= stored_older_segment;
+            entry_older_frequency  <= stored_older_frequency;
+            entry_older_valid      <= older_valid[slot];
+        end
+        if (lookup_step) begin
+            found_previous <= 1'b1;
+            found_before   <= 1'b1;
+            if (entry_newest_valid && entry_newest_segment == segment_previous)
+                previous_frequency <= entry_newest_frequency;
+            else if (entry_older_valid && entry_older_segment == segment_previous)
+                previous_frequency <= entry_older_frequency;
+            else
+                found_previous <= 1'b0;
+            if (entry_newest_valid && entry_newest_segment == segment_before)
+                before_frequency <= entry_newest_frequency;
+            else if (entry_older_valid && entry_older_segment == segment_before)
+                before_frequency <= entry_older_frequency;
+            else
+                found_before <= 1'b0;
+        end
+    end
+
+    assign history_missing = !(found_previous && found_before);
+
+    // Derive the wipe steps
+    logic [31:0] difference_first;
+    logic [31:0] difference_second;
+
+    always_ff @(posedge clock) begin
+        difference_first  <= found_before   ? frequency - before_frequency   : 32'd0;
+        difference_second <= found_previous ? frequency - previous_frequency : 32'd0;
+        step_first        <= (difference_first  << 14) - (difference_first  << 4);
+        step_second       <= (difference_second << 14) - (difference_second << 4);
+    end
+
+    // Run the wipe phase back from w[59] = 0 as the words return
+    // The steps settle five cycles after the pop, well before the twentieth word
+    // needs them. The step register holds the step for the word after the current one.
+    logic [31:0] phase_step;
+
+    always_ff @(posedge clock) begin
+        if (history_step) begin
+            phase_start <= 32'd0;
+            phase_step  <= 32'd0;
+        end else if (meta_valid && state == LOAD) begin
+            phase_start <= phase_start - phase_step;
+            phase_step  <= (received >= 6'd19 && received < 6'd39) ? step_second
+                         : (received >= 6'd39 && received < 6'd58) ? step_first : 32'd0;
+        end
+    end
+
+    // Hand the window context over once the last comparison is in
+    logic verify_last;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            verify_last     <= 1'b0;
+            context_release <= 1'b0;
+        end else begin
+            verify_last     <= (state == VERIFY) && meta_valid && (received == 6'd59);
+            context_release <= verify_last;
+        end
+    end
+
+    // Context state
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            state <= FREE;
+        end else begin
+            case (state)
+                FREE:   if (accept) state <= LOAD;
+                LOAD:   if (meta_valid && received == 6'd59) state <= READY;
+                READY:  if (context_take) state <= STREAM;
+                STREAM: if (stream_done) state <= VERIFY;
+                VERIFY: if (context_release) state <= FREE;
+                default: state <= FREE;
+            endcase
+        end
+    end
+
+endmodule

@@ -1,0 +1,231 @@
+// Estimator spectrum store and peak search
+
+module estimator_spectrum (
+    input  logic        clock,
+    input  logic        reset,
+
+    input  logic        tag_push,
+    input  logic        tag_data,
+    input  logic [2:0]  tag_tap,
+
+    input  logic        fft_out_valid,
+    input  logic [17:0] fft_out_re,
+    input  logic [17:0] fft_out_im,
+    input  logic [8:0]  fft_out_index,
+    input  logic        fft_out_frame_start,
+
+    output logic        capture_valid,
+    output logic [35:0] bin_peak,
+    output logic [35:0] bin_early,
+    output logic [35:0] bin_late,
+    output logic [35:0] peak_power,
+    output logic [35:0] power_below,
+    output logic [35:0] power_above,
+    output logic [2:0]  peak_tap,
+    output logic [8:0]  peak_bin
+);
+
+    // Frame tags in input order
+    logic [3:0] tag_queue [0:3];
+    logic [1:0] tag_write;
+    logic [1:0] tag_read;
+    logic [3:0] tag_head;
+    logic [3:0] tag_held;
+    logic [3:0] tag_now;
+    logic       tag_pop;
+
+    assign tag_pop  = fft_out_valid && fft_out_frame_start;
+    assign tag_head = tag_queue[tag_read];
+    assign tag_now  = tag_pop ? tag_head : tag_held;
+
+    always_ff @(posedge clock) begin
+        if (tag_push)
+            tag_queue[tag_write] <= {tag_data, tag_tap};
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            tag_write <= 2'd0;
+            tag_read  <= 2'd0;
+            tag_held  <= 4'd0;
+        end else begin
+            if (tag_push)
+                tag_write <= tag_write + 2'd1;
+            if (tag_pop) begin
+                tag_read <= tag_read + 2'd1;
+                tag_held <= tag_head;
+            end
+        end
+    end
+
+    // Peak and capture state
+    logic [35:0] best_power;
+    logic [2:0]  best_tap;
+    logic [8:0]  best_bin;
+    logic [3:0]  capture_step;
+    logic        capture_active;
+    logic [35:0] capture_word;
+
+    // Register the FFT output
+    // Capture steps 3 and 4 load the peak's neighbours instead, so that the
+    // power multipliers square them in the gap between two channels.
+    logic        write_valid;
+    logic [2:0]  write_tap;
+    logic [8:0]  write_bin;
+    logic [17:0] write_re;
+    logic [17:0] write_im;
+    logic        write_first;
+    logic        write_last;
+    logic        load_neighbour;
+
+    assign load_neighbour = capture_active && (capture_step == 4'd3 || capture_step == 4'd4);
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            write_valid <= 1'b0;
+        else
+            write_valid <= fft_out_valid && tag_now[3];
+    end
+
+    always_ff @(posedge clock) begin
+        write_tap   <= tag_now[2:0];
+        write_bin   <= {fft_out_index[0], fft_out_index[1], fft_out_index[2], fft_out_index[3], fft_out_index[4],
+                        fft_out_index[5], fft_out_index[6], fft_out_index[7], fft_out_index[8]};
+        write_re    <= load_neighbour ? capture_word[35:18] : fft_out_re;
+        write_im    <= load_neighbour ? capture_word[17:0]  : fft_out_im;
+        write_first <= (tag_now[2:0] == 3'd0) && (fft_out_index == 9'd0);
+        write_last  <= (tag_now[2:0] == 3'd6) && (fft_out_index == 9'd511);
+    end
+
+    // Store every bin, one block RAM per tap
+    logic [8:0]  below_address;
+    logic [2:0]  capture_select;
+    wire [251:0] read_words;
+
+    for (genvar tap = 0; tap < 7; tap++) begin : bank
+        logic [8:0] read_address;
+
+        // Read K+1 and K-1 on the peak tap in steps 1 and 2, K everywhere else
+        always_ff @(posedge clock) begin
+            if (capture_step == 4'd0)
+                read_address <= (best_tap == 3'(tap)) ? best_bin + 9'd1 : best_bin;
+            else if (capture_step == 4'd1 && peak_tap == 3'(tap))
+                read_address <= below_address;
+            else
+                read_address <= peak_bin;
+        end
+
+        // The capture reads only in the gap, when nothing is written, so a
+        // read-during-write collision never reaches a used word.
+        estimator_spectrum_bank store (
+            .clock         (clock),
+            .write_enable  (write_valid && write_tap == 3'(tap)),
+            .write_address (write_bin),
+            .write_data    ({write_re, write_im}),
+            .read_address  (read_address),
+            .read_data     (read_words[tap*36 +: 36])
+        );
+    end
+
+    // Power
+    logic signed [35:0] re_square;
+    logic signed [35:0] im_square;
+    logic [35:0]        power;
+    logic [2:0]         power_tap  [2:4];
+    logic [8:0]         power_bin  [2:4];
+    logic [4:2]         power_valid;
+    logic [4:2]         power_first;
+    logic [4:2]         power_last;
+
+    fft_multiplier square_re (.clk(clock), .a(write_re), .b(write_re), .product(re_square));
+    fft_multiplier square_im (.clk(clock), .a(write_im), .b(write_im), .product(im_square));
+
+    always_ff @(posedge clock) begin
+        power <= 36'(re_square) + 36'(im_square);
+
+        power_tap[2] <= write_tap;
+        power_bin[2] <= write_bin;
+        for (int stage = 3; stage <= 4; stage++) begin
+            power_tap[stage] <= power_tap[stage-1];
+            power_bin[stage] <= power_bin[stage-1];
+        end
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            power_valid <= '0;
+            power_first <= '0;
+            power_last  <= '0;
+        end else begin
+            power_valid <= {power_valid[3:2], write_valid};
+            power_first <= {power_first[3:2], write_valid && write_first};
+            power_last  <= {power_last[3:2], write_valid && write_last};
+        end
+    end
+
+    // Keep the first strictly greatest power
+    always_ff @(posedge clock) begin
+        if (power_valid[4] && (power_first[4] || power > best_power)) begin
+            best_power <= power;
+            best_tap   <= power_tap[4];
+            best_bin   <= power_bin[4];
+        end
+    end
+
+    // Capture sequence
+    // Step 0 latches the peak. Steps 1 and 2 read bins K+1 and K-1 of the peak tap,
+    // every other read is bin K. The selected word then gives K+1, K-1 and K of the
+    // peak tap in steps 3 to 5 and K of the early and late taps in steps 6 and 7.
+    // The powers of K+1 and K-1 arrive in steps 7 and 8.
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            capture_active <= 1'b0;
+            capture_step   <= 4'd0;
+        end else if (power_last[4]) begin
+            capture_active <= 1'b1;
+            capture_step   <= 4'd0;
+        end else if (capture_active) begin
+            capture_active <= (capture_step != 4'd9);
+            capture_step   <= capture_step + 4'd1;
+        end
+    end
+
+    assign capture_valid = capture_active && (capture_step == 4'd9);
+
+    always_ff @(posedge clock) begin
+        if (capture_active && capture_step == 4'd0) begin
+            peak_power    <= best_power;
+            peak_tap      <= best_tap;
+            peak_bin      <= best_bin;
+            below_address <= best_bin - 9'd1;
+        end
+    end
+
+    // Select one tap's word per step
+    always_ff @(posedge clock) begin
+        if (capture_step == 4'd5)
+            capture_select <= peak_tap - 3'd1;
+        else if (capture_step == 4'd6)
+            capture_select <= peak_tap + 3'd1;
+        else
+            capture_select <= peak_tap;
+    end
+
+    assign capture_word = (capture_select < 3'd7) ? read_words[capture_select*36 +: 36] : 36'd0;
+
+    always_ff @(posedge clock) begin
+        if (capture_active) begin
+            if (capture_step == 4'd5)
+                bin_peak <= capture_word;
+            if (capture_step == 4'd6)
+                bin_early <= capture_word;
+            if (capture_step == 4'd7) begin
+                bin_late    <= capture_word;
+                power_above <= power;
+            end
+            if (capture_step == 4'd8)
+                power_below <= power;
+        end
+    end
+
+endmodule

@@ -1,0 +1,349 @@
+#!/usr/bin/env python3
+"""Block estimator unit test against the model's estimator."""
+
+import argparse
+import json
+import math
+import random
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+sys.path.insert(0, str(ROOT))
+
+from model import estimator as model  # noqa: E402
+from model.rings import antenna_ram, pack_event  # noqa: E402
+
+EPOCH_MODULUS = 5_242_880
+EPOCH_SAMPLES = 16368
+WINDOW = 60
+HISTORY_EPOCHS = 100
+TAPS = 7
+RESTART_COUNT = 7
+FLAG_VALID = model.FLAG_VALID
+INVALIDATING = model.INVALIDATING
+
+TESTBENCH = "tb/unit/est/tb_block_estimator.sv"
+
+
+def log(message):
+    print(message, flush=True)
+
+
+def clamp18(value):
+    return max(-131072, min(131071, value))
+
+
+def tap_word(x, y):
+    return ((x & 0x3FFFF) << 18) | (y & 0x3FFFF)
+
+
+def metadata_word(count, arming, sign, sign_valid, saturation, partial, set_number):
+    return ((count & 0x7FFFFF) << 13 | (arming & 0xF) << 9 | sign << 8 | sign_valid << 7
+            | saturation << 6 | partial << 5 | (set_number & 0xF) << 1)
+
+
+def signed32(value):
+    value &= 0xFFFFFFFF
+    return value - (1 << 32) if value >> 31 else value
+
+
+# Ring contents of one channel
+def channel_epochs(channel, generator):
+    """The newest 100 epochs of a channel, oldest first, as (count, eight words)."""
+    last = channel["epoch"]
+    segment = channel["segment"]
+    frequency = {index: signed32(channel["frequency"] + channel["frequency_step"] * index)
+                 for index in range(-4, 1)}
+    impair = {}
+    for kind, index in channel["impair"]:
+        impair.setdefault(HISTORY_EPOCHS - WINDOW + index, []).append(kind)
+
+    signs = {index: (generator.getrandbits(1) if channel["signs"] == "random" else 0)
+             for index in range(-4, 1)}
+    phase = generator.random()
+    epochs = []
+    for index in range(HISTORY_EPOCHS):
+        segment_offset = -((HISTORY_EPOCHS - 1 - index) // 20)
+        count = (last - (HISTORY_EPOCHS - 1) + index) % EPOCH_MODULUS
+
+        # Residual per epoch of this segment as the correlator leaves it
+        step = channel["bin"] / 512 + (frequency[0] - frequency[segment_offset]) * EPOCH_SAMPLES / 2**32
+        phase += step
+        sign = signs[segment_offset]
+        gain = -1 if sign else 1
+
+        words = []
+        for tap in range(TAPS):
+            weight = max(0.0, 1.0 - abs(tap - channel["tap"]) * 0.4)
+            amplitude = channel["amplitude"] * weight
+            x = amplitude * math.cos(2 * math.pi * phase) * gain + generator.gauss(0, channel["noise"])
+            y = amplitude * math.sin(2 * math.pi * phase) * gain + generator.gauss(0, channel["noise"])
+            words.append(tap_word(clamp18(round(x)), clamp18(round(y))))
+
+        kinds = impair.get(index, [])
+        words.append(metadata_word(
+            count=(count + 1) % EPOCH_MODULUS if "count_skip" in kinds else count,
+            arming=channel["arming"] + (1 if "arming" in kinds else 0),
+            sign=sign,
+            sign_valid=0 if "sign_invalid" in kinds else 1,
+            saturation=1 if "saturation" in kinds else 0,
+            partial=1 if "partial" in kinds else 0,
+            set_number=(segment + segment_offset) & 0xF,
+        ))
+        epochs.append((count, words))
+
+    events = []
+    for offset in (-2, -1, 0):
+        count = (last + 20 * offset) % EPOCH_MODULUS
+        events.append({
+            "slot": channel["slot"],
+            "position": count % 80,
+            "epoch_count": count,
+            "wrapped": int(channel.get("wrapped", False)),
+            "segment": (segment + offset) & 0xFFFF,
+            "frequency": frequency[offset] & 0xFFFFFFFF,
+            "timestamp": ((count + 1) * EPOCH_SAMPLES + channel["slot"] * 977) & 0xFFFFFFFFFFFF,
+        })
+    return epochs, events
+
+
+# Spec rules the model does not cover yet
+def spec_flags(details, overwritten):
+    """Saturation from any wipe clamp, and window incomplete for a window rewritten between the passes."""
+    flags = model.FLAG_WINDOW_INCOMPLETE if overwritten else 0
+    cosine = model.PHASOR_COS[details["phase_indices"]][:, None]
+    sine = model.PHASOR_SIN[details["phase_indices"]][:, None]
+    gain = [-1 if negative else 1 for negative in details["negatives"]]
+    x = details["dumps"][:, :, 0]
+    y = details["dumps"][:, :, 1]
+    for index in range(WINDOW):
+        for tap in range(TAPS):
+            u = model.round16(gain[index] * int(x[index, tap] * cosine[index, 0] + y[index, tap] * sine[index, 0]))
+            v = model.round16(gain[index] * int(y[index, tap] * cosine[index, 0] - x[index, tap] * sine[index, 0]))
+            if max(abs(u), abs(v)) > 131071:
+                flags |= model.FLAG_SATURATION
+    return flags
+
+
+def build_case(name, definition, defaults, antenna, out_dir, inject):
+    generator = random.Random(definition["seed"])
+    channels = [dict(defaults, **channel) for channel in definition["channels"]]
+    ring = {}
+    histories = {slot: model.FrequencyHistory() for slot in range(12)}
+    stimulus = [f"S {RESTART_COUNT}"]
+    expected = []
+
+    generated = [channel_epochs(channel, generator) for channel in channels]
+
+    def write_epochs(first, last):
+        for channel, (epochs, _) in zip(channels, generated):
+            for count, words in epochs[first:last]:
+                for word_index, word in enumerate(words):
+                    ram, address = antenna_ram(channel["slot"], count % 80, word_index)
+                    ring[(ram, address)] = word
+                    stimulus.append(f"W {ram} {address} {word:09x}")
+
+    def push_event(event, overwritten=False):
+        stimulus.append(f"E 0 {pack_event(**event):033x}")
+        window = []
+        for index in range(WINDOW):
+            position = (event["position"] - (WINDOW - 1) + index) % 80
+            window.append([ring.get(antenna_ram(event["slot"], position, word), 0) for word in range(8)])
+        details = {}
+        record = bytearray(model.estimate(window, event, histories[event["slot"]], antenna * 12 + event["slot"],
+                                          restart_count=RESTART_COUNT, details=details))
+        flags = int.from_bytes(record[2:4], "big")
+        flags |= spec_flags(details, overwritten)
+        if flags & INVALIDATING:
+            flags &= ~FLAG_VALID
+        record[2:4] = flags.to_bytes(2, "big")
+        expected.append(record.hex())
+
+    # Segments k-2 and k-1
+    stimulus.append("P 10")
+    write_epochs(0, 80)
+    for offset in (0, 1):
+        for _, events in generated:
+            push_event(events[offset])
+
+    # Segment k, every channel back to back
+    stimulus.append("P 200")
+    if definition.get("corr_reset"):
+        stimulus.append("R 20")
+        for history in histories.values():
+            history.clear()
+    write_epochs(80, 100)
+    for channel, (epochs, events) in zip(channels, generated):
+        push_event(events[2], overwritten="overwrite" in channel)
+
+    # Reset in mid-stream, then send the same events in the first cycle after it
+    if "sys_reset" in definition:
+        stimulus.append(f"T {definition['sys_reset']}")
+        stimulus.append("Z 5")
+        del expected[-len(generated):]
+        for history in histories.values():
+            history.clear()
+        for _, events in generated:
+            push_event(events[2])
+
+    # Rewrite a metadata word between the two passes
+    for channel, (epochs, events) in zip(channels, generated):
+        if "overwrite" in channel:
+            index, cycles = channel["overwrite"]
+            count, words = epochs[HISTORY_EPOCHS - WINDOW + index]
+            ram, address = antenna_ram(channel["slot"], count % 80, 7)
+            stimulus.append(f"T {cycles}")
+            stimulus.append(f"W {ram} {address} {words[7] ^ 0x1E:09x}")
+
+    # Planted faults for showing that the checks fail
+    if inject == "record":
+        expected[-1] = f"{int(expected[-1], 16) ^ (1 << 40):064x}"
+    if inject == "ring":
+        # Flip a high Q bit of the last prompt-tap word written
+        index = max(index for index, line in enumerate(stimulus)
+                    if line.startswith("W ") and int(line.split()[2]) % 8 == 3)
+        parts = stimulus[index].split()
+        parts[3] = f"{int(parts[3], 16) ^ 0x10000:09x}"
+        stimulus[index] = " ".join(parts)
+
+    out_dir.mkdir(parents=True, exist_ok=True)
+    (out_dir / "stimulus.txt").write_text("\n".join(stimulus) + "\n")
+    (out_dir / "expected.txt").write_text("\n".join(expected) + "\n")
+    return expected
+
+
+def file_list(name):
+    """Sources of a flow file list, whose paths are relative to the repository or to flow/."""
+    paths = []
+    for line in (ROOT / "flow" / name).read_text().split():
+        path = (ROOT / "flow" / line).resolve() if line.startswith("../") else ROOT / line
+        if not path.is_file():
+            raise SystemExit(f"{name}: no file {path}")
+        paths.append(path)
+    return paths
+
+
+def build_simulator(build_dir, capture_gap, antenna):
+    obj_dir = build_dir / f"obj_gap{capture_gap}"
+    sources = [str(path) for path in file_list("rtl_est_cores.f") + file_list("rtl_est.f") + [ROOT / TESTBENCH]]
+    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-j", "8",
+               "--top-module", "tb_block_estimator", f"-GCAPTURE_GAP={capture_gap}", f"-GANTENNA={antenna}",
+               "-Mdir", str(obj_dir), "-o", "tb_est"] + sources
+    obj_dir.mkdir(parents=True, exist_ok=True)
+    log(f"building simulator in {obj_dir}")
+    started = time.time()
+    result = subprocess.run(command, capture_output=True, text=True)
+    if result.returncode != 0:
+        log(result.stdout[-4000:] + result.stderr[-4000:])
+        raise SystemExit("verilator build failed")
+    log(f"built in {time.time() - started:.0f} s")
+    return obj_dir / "tb_est"
+
+
+def run_case(simulator, name, case_dir, expected, budget):
+    log(f"case {name}: simulating, {len(expected)} records expected")
+    started = time.time()
+    result = subprocess.run([str(simulator), f"+stimulus={case_dir / 'stimulus.txt'}",
+                             f"+records={case_dir / 'records.txt'}"],
+                            capture_output=True, text=True, timeout=1200)
+    (case_dir / "simulation.log").write_text(result.stdout + result.stderr)
+    failures = []
+    for line in result.stdout.splitlines():
+        if line.startswith("phase") or line.startswith("done") or "ERROR" in line:
+            log(f"  {line}")
+    if result.returncode != 0:
+        failures.append(f"simulator exit code {result.returncode}")
+
+    records_path = case_dir / "records.txt"
+    if not records_path.exists():
+        failures.append("no records file")
+        return failures
+    observed = []
+    for line in records_path.read_text().splitlines():
+        match = re.fullmatch(r"(\d+) ([0-9a-f]{64})", line.strip())
+        if not match:
+            failures.append(f"unparsed record line '{line}'")
+            continue
+        observed.append(match.group(2))
+
+    if len(observed) != len(expected):
+        failures.append(f"{len(observed)} records, {len(expected)} expected")
+    for index, (seen, wanted) in enumerate(zip(observed, expected)):
+        if seen != wanted:
+            seen_fields = model.unpack_record(bytes.fromhex(seen))
+            wanted_fields = model.unpack_record(bytes.fromhex(wanted))
+            differences = {key: (seen_fields[key], wanted_fields[key])
+                           for key in wanted_fields if seen_fields[key] != wanted_fields[key]}
+            failures.append(f"record {index}: fields differ (rtl, model) {differences}")
+        else:
+            fields = model.unpack_record(bytes.fromhex(seen))
+            log(f"  record {index}: channel {fields['channel']} flags {fields['flags']:#06x} "
+                f"tap {fields['tap']} bin {fields['bin']} fw {fields['frequency']} "
+                f"phase {fields['phase']} ratio {fields['code_ratio']} matches")
+
+    if budget is not None:
+        phases = re.findall(r"phase (\d+): (\d+) events, first event to last record (\d+) cycles", result.stdout)
+        if len(phases) < 2:
+            failures.append("no timing line for the back-to-back phase")
+        else:
+            cycles = int(phases[-1][2])
+            log(f"  back-to-back: {phases[-1][1]} events in {cycles} cycles, budget {budget}")
+            if cycles > budget:
+                failures.append(f"{cycles} cycles exceed the budget of {budget}")
+
+    log(f"case {name}: {'FAIL' if failures else 'pass'} ({time.time() - started:.1f} s)")
+    for failure in failures:
+        log(f"  {failure}")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("--build", default=str(ROOT / "build" / "est" / "unit"))
+    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap"],
+                        help="plant a fault that the checks must catch")
+    parser.add_argument("--expect-fail", action="store_true",
+                        help="succeed only if some check fails")
+    arguments = parser.parse_args()
+
+    definition = json.loads((ROOT / "tests/cases/estimator_unit.json").read_text())
+    names = arguments.cases or list(definition["cases"])
+    unknown = [name for name in names if name not in definition["cases"]]
+    if unknown:
+        raise SystemExit(f"unknown case {unknown}")
+
+    build_dir = Path(arguments.build)
+    capture_gap = 2 if arguments.inject == "gap" else 11
+    simulator = build_simulator(build_dir, capture_gap, definition["antenna"])
+
+    budget = definition["budget_cycles"]
+    if arguments.inject == "budget":
+        budget = 40000
+
+    failed = []
+    for name in names:
+        case = definition["cases"][name]
+        case_dir = build_dir / name
+        expected = build_case(name, case, definition["channel_defaults"], definition["antenna"],
+                              case_dir, arguments.inject)
+        failures = run_case(simulator, name, case_dir, expected, budget if case.get("budget") else None)
+        if failures:
+            failed.append(name)
+
+    log(f"{len(names) - len(failed)} of {len(names)} cases pass")
+    if arguments.expect_fail:
+        if failed:
+            log(f"planted fault '{arguments.inject}' caught in {failed}")
+            return 0
+        log(f"planted fault '{arguments.inject}' was not caught")
+        return 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
