@@ -13,7 +13,10 @@ module correlator_array (
     input  logic [11:0]         accumulate,
     input  logic [11:0]         clear,
     input  logic [11:0]         dump,
+    // Bits 6 and 0 of each metadata word are zero, which only simulation checks
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [36*12-1:0]    dump_meta,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [7*12-1:0]     dump_position,
     input  logic [11:0]         dump_segment_end,
     input  logic [16*12-1:0]    dump_segment,
@@ -35,6 +38,31 @@ module correlator_array (
     logic [ENGINES-1:0] engine_overrun;
     logic [ENGINES-1:0] engine_overflow;
 
+    // Rotate the satellites' dump headers past the engines
+    // The ring loads at the end of phase 0 and then turns one place per clock, so
+    // one clock after phase p place 5e mod 12 holds the header of engine e's slot p.
+    // Each engine then writes its dump header from one fixed place, which saves a
+    // five-way multiplexer of 91 bits in every engine.
+    logic [11:0][90:0] header_ring;
+    logic [13:0]       header_count;
+
+    always_ff @(posedge clk_corr) begin
+        if (sample_phase == 3'd0) begin
+            header_count <= sample_count;
+            for (int satellite = 0; satellite < 12; satellite++)
+                header_ring[satellite] <= {dump_position[7*satellite +: 7],
+                                           dump_segment_end[satellite],
+                                           dump_wrapped[satellite],
+                                           dump_segment[16*satellite +: 16],
+                                           dump_frequency[32*satellite +: 32],
+                                           dump_meta[36*satellite+7 +: 29],
+                                           dump_meta[36*satellite+1 +: 5]};
+        end else begin
+            for (int place = 0; place < 12; place++)
+                header_ring[place] <= header_ring[(place + 1) % 12];
+        end
+    end
+
     // Channel c = antenna*12 + satellite runs in engine c/5, slot c%5
     for (genvar engine = 0; engine < ENGINES; engine++) begin : engines
         logic [SLOTS*4-1:0]  slot_sample;
@@ -44,12 +72,6 @@ module correlator_array (
         logic [SLOTS-1:0]    slot_accumulate;
         logic [SLOTS-1:0]    slot_clear;
         logic [SLOTS-1:0]    slot_dump;
-        logic [SLOTS*34-1:0] slot_meta;
-        logic [SLOTS*7-1:0]  slot_position;
-        logic [SLOTS-1:0]    slot_segment_end;
-        logic [SLOTS-1:0]    slot_wrapped;
-        logic [SLOTS*16-1:0] slot_segment;
-        logic [SLOTS*32-1:0] slot_frequency;
 
         for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
             localparam int CHANNEL = SLOTS * engine + slot;
@@ -65,13 +87,6 @@ module correlator_array (
                 assign slot_accumulate[slot]          = accumulate[SATELLITE];
                 assign slot_clear[slot]               = clear[SATELLITE];
                 assign slot_dump[slot]                = dump[SATELLITE];
-                assign slot_meta[34*slot +: 34]       = {dump_meta[36*SATELLITE+7 +: 29],
-                                                         dump_meta[36*SATELLITE+1 +: 5]};
-                assign slot_position[7*slot +: 7]     = dump_position[7*SATELLITE +: 7];
-                assign slot_segment_end[slot]         = dump_segment_end[SATELLITE];
-                assign slot_wrapped[slot]             = dump_wrapped[SATELLITE];
-                assign slot_segment[16*slot +: 16]    = dump_segment[16*SATELLITE +: 16];
-                assign slot_frequency[32*slot +: 32]  = dump_frequency[32*SATELLITE +: 32];
             end else begin : idle
                 assign slot_sample[4*slot +: 4]       = '0;
                 assign slot_blank[slot]               = 1'b1;
@@ -80,22 +95,13 @@ module correlator_array (
                 assign slot_accumulate[slot]          = 1'b0;
                 assign slot_clear[slot]               = 1'b0;
                 assign slot_dump[slot]                = 1'b0;
-                assign slot_meta[34*slot +: 34]       = '0;
-                assign slot_position[7*slot +: 7]     = '0;
-                assign slot_segment_end[slot]         = 1'b0;
-                assign slot_wrapped[slot]             = 1'b0;
-                assign slot_segment[16*slot +: 16]    = '0;
-                assign slot_frequency[32*slot +: 32]  = '0;
             end
         end
 
-        correlator_engine #(
-            .ENGINE (engine)
-        ) engine_unit (
+        correlator_engine engine_unit (
             .clk_corr         (clk_corr),
             .rst_corr         (rst_corr),
             .sample_phase     (sample_phase),
-            .sample_count     (sample_count),
             .slot_sample      (slot_sample),
             .slot_blank       (slot_blank),
             .slot_carrier     (slot_carrier),
@@ -103,12 +109,8 @@ module correlator_array (
             .slot_accumulate  (slot_accumulate),
             .slot_clear       (slot_clear),
             .slot_dump        (slot_dump),
-            .slot_meta        (slot_meta),
-            .slot_position    (slot_position),
-            .slot_segment_end (slot_segment_end),
-            .slot_wrapped     (slot_wrapped),
-            .slot_segment     (slot_segment),
-            .slot_frequency   (slot_frequency),
+            .rotating_header  (header_ring[(SLOTS * engine) % 12]),
+            .header_count     (header_count),
             .drain_turn       (drain_turn[engine]),
             .drain_valid      (drain_valid[engine]),
             .drain_word       (drain_word[4*engine +: 4]),
@@ -137,6 +139,12 @@ module correlator_array (
             if (dump[satellite] && (dump_meta[36*satellite+6] || dump_meta[36*satellite]))
                 $error("correlator_array: metadata of satellite %0d has bit 6 or bit 0 set",
                        satellite);
+    end
+
+    for (genvar engine = 0; engine < ENGINES; engine++) begin : overrun_reports
+        always @(posedge engine_overrun[engine])
+            $error("correlator_array: engine %0d dumped a slot whose last dump is not drained",
+                   engine);
     end
 `endif
 

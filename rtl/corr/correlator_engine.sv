@@ -1,13 +1,10 @@
 // Correlator engine
 
-module correlator_engine #(
-    parameter int ENGINE = 0
-) (
+module correlator_engine (
     input  logic                clk_corr,
     input  logic                rst_corr,
 
     input  logic [2:0]          sample_phase,
-    input  logic [13:0]         sample_count,
     input  logic [5*4-1:0]      slot_sample,
     input  logic [4:0]          slot_blank,
     input  logic [5*3-1:0]      slot_carrier,
@@ -15,12 +12,8 @@ module correlator_engine #(
     input  logic [4:0]          slot_accumulate,
     input  logic [4:0]          slot_clear,
     input  logic [4:0]          slot_dump,
-    input  logic [5*34-1:0]     slot_meta,
-    input  logic [5*7-1:0]      slot_position,
-    input  logic [4:0]          slot_segment_end,
-    input  logic [4:0]          slot_wrapped,
-    input  logic [5*16-1:0]     slot_segment,
-    input  logic [5*32-1:0]     slot_frequency,
+    input  logic [90:0]         rotating_header,
+    input  logic [13:0]         header_count,
 
     input  logic                drain_turn,
     output logic                drain_valid,
@@ -34,11 +27,11 @@ module correlator_engine #(
     localparam int SLOTS = 5;
     localparam int TAPS  = 7;
     localparam int SUMS  = 2 * TAPS;
-    localparam int WORDS = SLOTS * TAPS;
 
     // Dump record layout
-    localparam logic [3:0] FIRST_TAP_WORD = 4'd3;
-    localparam logic [3:0] LAST_WORD      = 4'd10;
+    localparam int         HEADER_WORDS = 3;
+    localparam int         RECORD_WORDS = 11;
+    localparam logic [3:0] LAST_WORD    = 4'd10;
 
     // Select the slot served in this phase
     logic [3:0]      selected_sample;
@@ -181,7 +174,6 @@ module correlator_engine #(
 
     // Sign each tap's contribution, I in even and Q in odd entries
     logic [SUMS-1:0][4:0] contribution;
-    logic [2:0]           contribution_slot;
 
     always_ff @(posedge clk_corr) begin
         for (int tap = 0; tap < TAPS; tap++) begin
@@ -198,13 +190,6 @@ module correlator_engine #(
         end
     end
 
-    always_ff @(posedge clk_corr or posedge rst_corr) begin
-        if (rst_corr)
-            contribution_slot <= '0;
-        else
-            contribution_slot <= wiped_slot;
-    end
-
     // Accumulate in a rotating pipeline, one slot per stage
     // The clear is applied on the way into stage 4 as a synchronous reset, one
     // clock ahead of the adder, because stage 3 holds the slot whose flags are in
@@ -219,66 +204,75 @@ module correlator_engine #(
             accumulator[0][sum] <= accumulator[4][sum] + 20'($signed(contribution[sum]));
     end
 
-    // Rotating dump words
-    // The 35 words move down one place per clock, and place j holds a word of
-    // slot (stage-3 slot + j + 1) mod 5 after the edge. Places 4, 9, ..., 34
-    // therefore take taps 0 to 6 of the slot being dumped, and place 34 then
-    // shows each of that slot's taps once in every 35 clocks, so the drain
-    // needs no read multiplexer. Bits 42:40 carry the tap number.
-    logic [WORDS-1:0][42:0] dump_ring;
+    // Dump columns in distributed RAM
+    // Each column holds one word of the dump record for every slot, at the slot's
+    // address, so every slot can dump on the same sample. Addresses 8 to 15 are
+    // never written and keep their zero configuration contents. A column that is
+    // not being drained is pointed there, so ORing the ten columns selects the word.
+    // The header keeps the low 14 bits of the timestamp, and the metadata word
+    // drops its saturation bit and its zero bit 0. The ring writer restores all three.
+    localparam int COLUMNS = HEADER_WORDS + TAPS;
 
-    always_ff @(posedge clk_corr) begin
-        for (int place = 0; place < WORDS; place++) begin
-            if (place % SLOTS == SLOTS - 1 && wiped_dump)
-                dump_ring[place] <= {3'(place / SLOTS),
-                                     accumulator[3][2*(place/SLOTS)],
-                                     accumulator[3][2*(place/SLOTS)+1]};
-            else
-                dump_ring[place] <= dump_ring[(place + 1) % WORDS];
-        end
-    end
+    logic [RECORD_WORDS-1:0]  drain_select;
+    logic [2:0]               drain_slot;
+    logic [COLUMNS-1:0][39:0] column_word;
+    logic [107:0]             header;
 
-    // Dump header of each slot
-    // The timestamp keeps its low 14 bits, and the metadata word drops its
-    // saturation bit and its zero bit 0. The ring writer restores all three.
-    logic [SLOTS-1:0]        side_load;
-    logic [SLOTS*108-1:0]    side_header;
+    // Write the header one clock after the slot's phase
+    // The header ring then holds the slot's satellite at this engine's place.
+    assign header = {input_slot, rotating_header[90:34], header_count, rotating_header[33:0]};
 
-    for (genvar slot = 0; slot < SLOTS; slot++) begin : side_registers
-        assign side_load[slot] = slot_dump[slot] && (sample_phase == 3'(slot));
+    for (genvar word = 0; word < HEADER_WORDS; word++) begin : header_columns
+        logic [35:0] column [0:15];
+
+        initial
+            for (int address = 0; address < 16; address++)
+                column[address] = '0;
 
         always_ff @(posedge clk_corr)
-            if (side_load[slot])
-                side_header[108*slot +: 108] <= {3'(slot),
-                                      slot_position[7*slot +: 7],
-                                      slot_segment_end[slot],
-                                      slot_wrapped[slot],
-                                      slot_segment[16*slot +: 16],
-                                      slot_frequency[32*slot +: 32],
-                                      sample_count,
-                                      slot_meta[34*slot +: 34]};
+            if (input_dump)
+                column[{1'b0, input_slot}] <= header[36*(HEADER_WORDS-1-word) +: 36];
+
+        assign column_word[word] = {4'd0, column[{!drain_select[word], drain_slot}]};
+    end
+
+    // Write the sums as they leave stage 3
+    for (genvar tap = 0; tap < TAPS; tap++) begin : tap_columns
+        logic [39:0] column [0:15];
+
+        initial
+            for (int address = 0; address < 16; address++)
+                column[address] = '0;
+
+        always_ff @(posedge clk_corr)
+            if (wiped_dump)
+                column[{1'b0, wiped_slot}] <= {accumulator[3][2*tap], accumulator[3][2*tap+1]};
+
+        assign column_word[HEADER_WORDS+tap] =
+            column[{!drain_select[HEADER_WORDS+tap], drain_slot}];
     end
 
     // Track pending dumps and flag an overrun
+    logic [SLOTS-1:0] header_load;
     logic [SLOTS-1:0] pending;
     logic [SLOTS-1:0] pending_set;
     logic [SLOTS-1:0] pending_release;
-
     logic             draining;
-    logic [2:0]       drain_slot;
-    logic [TAPS-1:0]  taps_taken;
-    logic [1:0]       headers_sent;
-    logic             emit_tap;
-    logic             emit_header;
-    logic             emit_last;
+    logic             drain_last;
     logic             fifo_room;
+
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : header_loads
+        assign header_load[slot] = slot_dump[slot] && (sample_phase == 3'(slot));
+    end
+
+    assign drain_last = drain_select[RECORD_WORDS-1];
 
     always_comb begin
         pending_set = '0;
         if (wiped_dump)
             pending_set[wiped_slot] = 1'b1;
         pending_release = '0;
-        if (emit_last)
+        if (drain_last)
             pending_release[drain_slot] = 1'b1;
     end
 
@@ -288,23 +282,15 @@ module correlator_engine #(
             dump_overrun <= 1'b0;
         end else begin
             pending <= (pending & ~pending_release) | pending_set;
-            if (|(side_load & pending))
+            if (|(header_load & pending))
                 dump_overrun <= 1'b1;
         end
     end
 
-`ifndef SYNTHESIS
-    always @(posedge dump_overrun)
-        $error("correlator_engine %0d: dump of a slot whose last dump is not drained", ENGINE);
-`endif
-
-    // Drain one slot at a time
-    // A tap is taken whenever one of the slot's words reaches place 34, so the
-    // seven taps take at most 35 clocks in whatever order they come. The header
-    // words fill the clocks in between, and the record closes with the last word.
+    // Drain one slot at a time, one word per clock
+    // The one-hot word select drives the column read addresses directly.
     logic [2:0] next_slot;
-    logic [2:0] passing_tap;
-    logic       slot_here;
+    logic [3:0] drain_offset;
 
     always_comb begin
         next_slot = '0;
@@ -313,81 +299,34 @@ module correlator_engine #(
                 next_slot = 3'(slot);
     end
 
-    assign passing_tap = dump_ring[WORDS-1][42:40];
-    assign slot_here   = contribution_slot == drain_slot;
-    assign emit_tap    = draining && slot_here && !taps_taken[passing_tap];
-    assign emit_header = draining && !emit_tap && headers_sent != 2'd3;
-    assign emit_last   = draining && !emit_tap && headers_sent == 2'd3 && &taps_taken;
-
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
             draining     <= 1'b0;
             drain_slot   <= '0;
-            taps_taken   <= '0;
-            headers_sent <= '0;
+            drain_select <= '0;
+            drain_offset <= '0;
         end else if (!draining) begin
             if (|pending && fifo_room) begin
                 draining     <= 1'b1;
                 drain_slot   <= next_slot;
-                taps_taken   <= '0;
-                headers_sent <= '0;
+                drain_select <= RECORD_WORDS'(1);
+                drain_offset <= '0;
             end
         end else begin
-            if (emit_tap)
-                taps_taken[passing_tap] <= 1'b1;
-            if (emit_header)
-                headers_sent <= headers_sent + 2'd1;
-            if (emit_last)
+            drain_select <= drain_select << 1;
+            drain_offset <= drain_offset + 4'd1;
+            if (drain_last)
                 draining <= 1'b0;
         end
     end
 
-    // Emit stage 1: register the tap word and the decoded header select
-    logic               select_valid;
-    logic               select_tap;
-    logic               select_last;
-    logic [3:0]         select_offset;
-    logic [SLOTS*3-1:0] header_select;
-    logic [39:0]        tap_value;
-
-    always_ff @(posedge clk_corr or posedge rst_corr) begin
-        if (rst_corr) begin
-            select_valid  <= 1'b0;
-            select_tap    <= 1'b0;
-            select_last   <= 1'b0;
-            select_offset <= '0;
-            header_select <= '0;
-        end else begin
-            select_valid <= emit_tap || emit_header || emit_last;
-            select_tap   <= emit_tap;
-            select_last  <= emit_last;
-            if (emit_tap)
-                select_offset <= FIRST_TAP_WORD + 4'(passing_tap);
-            else if (emit_last)
-                select_offset <= LAST_WORD;
-            else
-                select_offset <= 4'(headers_sent);
-            for (int slot = 0; slot < SLOTS; slot++)
-                for (int word = 0; word < 3; word++)
-                    header_select[3*slot+word] <= emit_header && drain_slot == 3'(slot) &&
-                                                  headers_sent == 2'(word);
-        end
-    end
-
-    always_ff @(posedge clk_corr)
-        tap_value <= dump_ring[WORDS-1][39:0];
-
-    // Emit stage 2: pick the word
-    // The header words are selected by an AND-OR over registered one-hot
-    // selects, which maps to about half the LUTs of a multiplexer tree.
-    logic [35:0] header_word;
+    // Emit stage 1: OR the columns into the record word
+    logic [39:0] record_word;
 
     always_comb begin
-        header_word = '0;
-        for (int slot = 0; slot < SLOTS; slot++)
-            for (int word = 0; word < 3; word++)
-                header_word = header_word |
-                    (side_header[108*slot + 36*(2-word) +: 36] & {36{header_select[3*slot+word]}});
+        record_word = '0;
+        for (int column = 0; column < COLUMNS; column++)
+            record_word = record_word | column_word[column];
     end
 
     logic        pick_valid;
@@ -403,17 +342,17 @@ module correlator_engine #(
             pick_last   <= 1'b0;
             pick_offset <= '0;
         end else begin
-            pick_valid  <= select_valid;
-            pick_tap    <= select_tap;
-            pick_last   <= select_last;
-            pick_offset <= select_offset;
+            pick_valid  <= draining;
+            pick_tap    <= |drain_select[RECORD_WORDS-2:HEADER_WORDS];
+            pick_last   <= drain_last;
+            pick_offset <= drain_offset;
         end
     end
 
     always_ff @(posedge clk_corr)
-        pick_value <= select_tap ? tap_value : {4'd0, header_word};
+        pick_value <= record_word;
 
-    // Emit stage 3: saturate taps, and send the saturation flag as the last word
+    // Emit stage 2: saturate taps, and send the saturation flag as the last word
     function automatic logic [17:0] saturate(input logic [19:0] value);
         if (value[19:17] == 3'b000 || value[19:17] == 3'b111)
             saturate = value[17:0];

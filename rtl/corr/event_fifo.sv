@@ -33,31 +33,34 @@ module event_fifo (
         .reset_out (read_reset)
     );
 
-    // Sixteen entries in distributed RAM, written on corr
-    logic [130:0] storage [0:15];
+    // Thirty-two entries in distributed RAM, written on corr
+    // Eighteen events can arrive within 4 us when six slots re-arm just after
+    // their segment ends and six others end a segment a few samples later, so the
+    // FIFO holds more than the twelve slots of an antenna.
+    logic [130:0] storage [0:31];
 
-    logic [4:0] write_pointer;
-    logic [4:0] write_gray;
-    logic [4:0] read_gray_meta;
-    logic [4:0] read_gray_synced;
+    logic [5:0] write_pointer;
+    logic [5:0] write_gray;
+    logic [5:0] read_gray_meta;
+    logic [5:0] read_gray_synced;
     logic       full;
-    logic [4:0] read_pointer;
-    logic [4:0] read_gray;
-    logic [4:0] write_gray_meta;
-    logic [4:0] write_gray_synced;
+    logic [5:0] read_pointer;
+    logic [5:0] read_gray;
+    logic [5:0] write_gray_meta;
+    logic [5:0] write_gray_synced;
     logic       available;
 
     // Write events on corr
 
-    function automatic logic [4:0] to_gray(input logic [4:0] binary);
+    function automatic logic [5:0] to_gray(input logic [5:0] binary);
         to_gray = binary ^ (binary >> 1);
     endfunction
 
-    assign full = write_gray == {~read_gray_synced[4:3], read_gray_synced[2:0]};
+    assign full = write_gray == {~read_gray_synced[5:4], read_gray_synced[3:0]};
 
     always_ff @(posedge clk_corr)
         if (push && !full)
-            storage[write_pointer[3:0]] <= push_data;
+            storage[write_pointer[4:0]] <= push_data;
 
     always_ff @(posedge clk_corr or posedge write_reset) begin
         if (write_reset) begin
@@ -70,15 +73,15 @@ module event_fifo (
             read_gray_meta   <= read_gray;
             read_gray_synced <= read_gray_meta;
             if (push && !full) begin
-                write_pointer <= write_pointer + 5'd1;
-                write_gray    <= to_gray(write_pointer + 5'd1);
+                write_pointer <= write_pointer + 6'd1;
+                write_gray    <= to_gray(write_pointer + 6'd1);
             end
             if (push && full)
                 overflow <= 1'b1;
         end
     end
 
-    // Twelve events per antenna at most are outstanding, so this never fires
+    // Report a lost event
 `ifndef SYNTHESIS
     always @(posedge overflow)
         $error("event_fifo: push to a full FIFO, event lost");
@@ -100,8 +103,8 @@ module event_fifo (
             if (!event_valid || event_ready) begin
                 event_valid <= available;
                 if (available) begin
-                    read_pointer <= read_pointer + 5'd1;
-                    read_gray    <= to_gray(read_pointer + 5'd1);
+                    read_pointer <= read_pointer + 6'd1;
+                    read_gray    <= to_gray(read_pointer + 6'd1);
                 end
             end
         end
@@ -109,6 +112,6 @@ module event_fifo (
 
     always_ff @(posedge clk_sys)
         if ((!event_valid || event_ready) && available)
-            event_data <= storage[read_pointer[3:0]];
+            event_data <= storage[read_pointer[4:0]];
 
 endmodule

@@ -237,11 +237,11 @@ def saturation_case(seed):
     return trace
 
 
-def overflow_case(seed, samples=4000):
-    """Every satellite ends a segment on every epoch while antenna 0 takes no events."""
+def overflow_case(seed, samples=4000, spacing=300):
+    """Every satellite ends a segment on every epoch, so each antenna gets twelve events at once."""
     rng = np.random.default_rng(seed)
     trace = empty_trace(samples, rng)
-    boundaries = list(range(300, samples, 300))
+    boundaries = list(range(spacing, samples, spacing))
     for satellite in range(SATELLITES):
         state = SatelliteState(satellite, rng, int(rng.integers(0, EPOCH_MODULUS)), 1)
         run_epochs(trace, satellite, state, 50, boundaries, samples)
@@ -278,6 +278,7 @@ CASES = {
     "sys_reset": lambda: random_case(15, 30000),
     "corr_reset": lambda: reset_case(16),
     "rearm": lambda: rearm_case(18),
+    "event_burst": lambda: overflow_case(19, 3000, 200),
     "four_state": lambda: aligned_case(17, 700),
 }
 

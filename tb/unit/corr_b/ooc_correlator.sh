@@ -37,6 +37,10 @@ for name in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD"):
     if name not in cells:
         sys.exit(f"ooc_correlator: no {name} count in the synthesis report")
     print(f"ooc_correlator: {name} {cells[name]}")
+
+# Yosys leaves out a cell type that the netlist does not contain
+cells.setdefault("TRELLIS_DPR16X4", 0)
+print(f"ooc_correlator: TRELLIS_DPR16X4 {cells['TRELLIS_DPR16X4']}")
 print(f"ooc_correlator: LUT4 with carry cells counted as two {cells['LUT4'] + 2 * cells['CCU2C']}")
 
 # One block RAM per engine, the dump FIFO, and no multiplier
@@ -45,9 +49,15 @@ if cells["DP16KD"] != 1:
 if cells.get("MULT18X18D", 0):
     sys.exit(f"ooc_correlator: {cells['MULT18X18D']} MULT18X18D, none expected")
 
+# Held dumps in distributed RAM: three 36-bit header and seven 40-bit tap columns
+if cells["TRELLIS_DPR16X4"] != 97:
+    sys.exit(f"ooc_correlator: {cells['TRELLIS_DPR16X4']} TRELLIS_DPR16X4, exactly 97 expected")
+if cells["TRELLIS_FF"] > 2000:
+    sys.exit(f"ooc_correlator: {cells['TRELLIS_FF']} TRELLIS_FF, at most 2000 expected")
+
 log = (build / "nextpnr.log").read_text()
 for line in log.splitlines():
-    if re.match(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):", line):
+    if re.match(r"Info:\s+(Total LUT4s|TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD):", line):
         print("ooc_correlator:", line.split("Info:")[1].strip())
 
 report_path = build / "report.json"

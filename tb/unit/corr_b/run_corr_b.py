@@ -23,6 +23,9 @@ SOURCES = ["rtl/common/reset_sync.sv", "rtl/corr/dump_fifo.sv", "rtl/corr/correl
            "rtl/corr/event_fifo.sv", "tb/unit/corr_b/tb_correlator_side.sv"]
 DRAIN_SAMPLES = 200
 
+# An engine needs 12 samples to drain a dump of all five slots
+SHORT_EPOCH = 10
+
 
 @dataclasses.dataclass
 class Setup:
@@ -30,6 +33,8 @@ class Setup:
     expect_overflow: bool = False
     reset_line: int = -1
     held_antenna: int = -1
+    hold_until: int = 0
+    queued: int = 0
 
 
 SETUPS = {
@@ -42,6 +47,8 @@ SETUPS = {
                         "+hold_until=15000"], reset_line=15000, held_antenna=1),
     "corr_reset": Setup([], reset_line=-2),
     "rearm": Setup([]),
+    "event_burst": Setup(["+hold_antenna=0", "+hold_from=100"], held_antenna=0, hold_until=560,
+                         queued=24),
     "four_state": Setup(["+settle=2000"]),
 }
 
@@ -54,10 +61,11 @@ BAD_INPUTS = {
     "read_late": ("aligned", "take the read data four clocks after the address"),
     "fault_flag": ("overflow", "expect the overflow case to run clean"),
     "missing_overflow": ("overflow", "let antenna 0 take its events but still expect the overflow"),
-    "short_epoch": ("rearm", "shorten the short epochs to 30 samples, below the drain time"),
+    "short_epoch": ("rearm", f"shorten the short epochs to {SHORT_EPOCH} samples, below the drain time"),
     "stale_event": ("sys_reset", "leave out the sys reset, so held events arrive late"),
     "saturation_bit": ("saturation", "clear the expected saturation bit of a saturated epoch"),
     "no_reset": ("four_state", "never reset the corr side, under Icarus, so its registers start unknown"),
+    "burst_36": ("event_burst", "hold antenna 0 across three bursts, 36 events, and expect none lost"),
 }
 
 
@@ -171,6 +179,16 @@ def check(name, trace, expected, setup, events, ring, faults, done):
         if setup.expect_overflow and antenna == setup.held_antenna and len(seen) >= len(wanted):
             failures.append(f"antenna {antenna}: no event lost to the full FIFO")
 
+        # Events that waited in the FIFO for the held consumer
+        if setup.queued and antenna == setup.held_antenna:
+            queued = sum(1 for event, words, line in events[antenna]
+                         if event in wanted and line >= setup.hold_until
+                         and wanted[event][0][1] < setup.hold_until)
+            log(f"{name}: antenna {antenna} took {queued} queued events after its hold")
+            if queued < setup.queued:
+                failures.append(f"antenna {antenna}: {queued} events queued during the hold, "
+                                f"{setup.queued} expected")
+
     # Final ring contents, read back word by word
     checked = 0
     for antenna in range(traces.ANTENNAS):
@@ -204,7 +222,7 @@ def check(name, trace, expected, setup, events, ring, faults, done):
 
 def run_case(name, build_dir, binary, bad=None, icarus=None):
     started = time.time()
-    trace = traces.rearm_case(18, short=30) if bad == "short_epoch" else traces.CASES[name]()
+    trace = traces.rearm_case(18, short=SHORT_EPOCH) if bad == "short_epoch" else traces.CASES[name]()
     expected = traces.expected_results(trace)
     setup = SETUPS[name]
     plusargs = list(setup.plusargs)
@@ -236,6 +254,9 @@ def run_case(name, build_dir, binary, bad=None, icarus=None):
         plusargs = [arg for arg in plusargs if not arg.startswith("+sys_reset")]
     elif bad == "no_reset":
         plusargs.append("+skip_reset")
+    elif bad == "burst_36":
+        setup = dataclasses.replace(setup, hold_until=760)
+        plusargs.append("+verilator+error+limit+100")
     elif bad == "saturation_bit":
         for antenna in range(traces.ANTENNAS):
             for index, (event, words, sample) in enumerate(expected.events[antenna]):
@@ -245,6 +266,9 @@ def run_case(name, build_dir, binary, bad=None, icarus=None):
             else:
                 continue
             break
+
+    if setup.hold_until:
+        plusargs.append(f"+hold_until={setup.hold_until}")
 
     case_dir = build_dir / (f"bad_{bad}" if bad else f"icarus_{name}" if icarus else name)
     case_dir.mkdir(parents=True, exist_ok=True)

@@ -12,25 +12,112 @@ The engine meets 109 MHz on seeds 1 to 3.
 
 | Figure | Value |
 |---|---|
-| LUT4 | 1,075 |
+| LUT4 | 491 |
 | CCU2C | 180 (360 LUTs, 280 of them the fourteen 20-bit accumulators) |
-| LUT4 with carry cells counted as two | 1,435 (budget 1,700 per engine) |
-| TRELLIS_COMB after packing | 1,529 |
-| TRELLIS_FF | 3,852 |
+| TRELLIS_DPR16X4 | 97 (the held dumps, 388 RAM LUTs and 194 write-port LUTs) |
+| LUT4 of every kind, as nextpnr counts them before packing | 1,433 (budget 1,700 per engine) |
+| TRELLIS_COMB after packing | 1,527 |
+| TRELLIS_FF | 1,803 |
 | DP16KD | 1 (the dump FIFO, 512 x 36 pseudo-dual-port) |
 | MULT18X18D | 0 |
-| Fmax, seeds 1, 2, 3 | 120.7, 121.2, 118.6 MHz |
+| Fmax, seeds 1, 2, 3 | 128.3, 129.6, 129.0 MHz |
 
 ```
-Info: Max frequency for clock 'clk_corr': 120.74 MHz (PASS at 109.00 MHz)
+Info: Max frequency for clock 'clk_corr': 128.33 MHz (PASS at 109.00 MHz)
 ```
 
-The critical path (8.28 ns, 3.58 ns of logic and 4.70 ns of routing) runs from the dump FIFO's fill
-count through its add-11 and subtract-1 update to the room and empty flags. The accumulate loop
-itself (a register, one 20-bit carry chain, a register) is not among the worst paths.
+The critical path (7.79 ns on seed 1, 3.48 ns of logic and 4.32 ns of routing) runs from the dump
+FIFO's fill count through its add-11 and subtract-1 update and a compare into its empty flag, much as
+before. The accumulate loop and the column reads are not among the worst paths.
 
-Most of the flip-flops are architectural: 1,400 in the rotating accumulators (5 slots x 14 x 20 bits),
-1,505 in the rotating dump words (35 x 43 bits) and 540 in the five held dump headers.
+Of the 1,803 flip-flops, 1,400 are the rotating accumulators (5 slots x 14 x 20 bits) and 70 the tap
+contributions. The held dumps are in distributed RAM, as the next section describes. The header ring
+that feeds the engines is part of the correlator array and is not in these figures.
+
+## Held dumps in distributed RAM
+
+The whole image synthesized to 77,553 TRELLIS_FF of the device's 83,640, and the ten engines held
+38,213 of them. Each engine spent 1,505 flip-flops on its rotating dump words (35 x 43 bits) and 540
+on its five held dump headers.
+
+The engine now holds each dump in ten columns of distributed RAM, 16 words deep and indexed by slot:
+three 36-bit header columns and seven 40-bit tap columns (the I and Q sums of one tap, before
+saturation). A tap column is written from stage 3 of the accumulator pipeline in the clock in which
+the slot dumps, so every slot of an engine can still dump on the same sample (Design review, DR-6).
+Yosys infers each column as TRELLIS_DPR16X4 cells with a synchronous write and an asynchronous read.
+
+The drain reads one record word per clock in the order the ring writer expects: three header words,
+seven taps and the saturation flag. A one-hot word select points the column being read at the slot's
+address and every other column at addresses 8 to 15. Those are never written and hold zero from
+configuration, so an OR of the ten columns selects the word and no read multiplexer is needed. An
+engine now drains a dump of all five slots in 12 samples. The minimum epoch after an arming is 49
+samples.
+
+Writing the header into a slot-indexed RAM needs the slot's fields at one write port, and a five-way
+multiplexer of the 91 per-satellite header bits cost 298 LUT4 per engine. The correlator array
+therefore keeps a header ring of twelve places of 91 bits. It loads every satellite's header at the
+end of phase 0 and turns one place per clock, so place 5e mod 12 holds the header of engine e's slot
+p one clock after phase p. Each engine writes its header from its own fixed place one clock after the
+slot's phase. Against the version with the multiplexer, the array then takes 1,558 fewer LUT4 and
+1,106 more flip-flops (1,092 for the ring and 14 for the sample count that goes with it).
+
+| Engine, out of context | Rotating dump words | Columns, header multiplexer | Columns, header ring |
+|---|---|---|---|
+| LUT4 | 1,075 | 786 | 491 |
+| CCU2C | 180 | 175 | 180 |
+| TRELLIS_DPR16X4 | 0 | 97 | 97 |
+| LUT4 of every kind (nextpnr) | 1,435 | 1,718 | 1,433 |
+| TRELLIS_COMB after packing | 1,529 | 1,808 | 1,527 |
+| TRELLIS_FF | 3,852 | 1,803 | 1,803 |
+| Fmax, seeds 1, 2, 3 (MHz) | 120.7, 121.2, 118.6 | 121.2, 128.0, 123.6 | 128.3, 129.6, 129.0 |
+
+The correlator array, synthesized alone with `synth_ecp5` at default options, gives these totals.
+
+| Correlator array | Before | After |
+|---|---|---|
+| TRELLIS_FF | 38,213 | 19,072 |
+| LUT4 | 10,369 | 5,767 |
+| CCU2C | 1,750 | 1,750 |
+| TRELLIS_DPR16X4 | 0 | 970 |
+| DP16KD | 10 | 10 |
+
+```
+yosys -p "read_slang -D SYNTHESIS rtl/corr/dump_fifo.sv rtl/corr/correlator_engine.sv \
+          rtl/corr/correlator_array.sv --top correlator_array" -p "synth_ecp5 -top correlator_array" -p stat
+```
+
+With `-nowidelut`, as the full flow synthesizes, the array took 10,402 LUT4 before and takes the same
+5,767 after. The version with the header multiplexer took 7,325 LUT4 and 17,966 flip-flops with either
+option.
+
+A synthesis of the whole image with the full flow, from the tree of this run, packs to 58,854
+flip-flops (70 %) and 60,805 LUT4 of every kind (72 %). Distributed RAM takes 7,012 of the device's
+10,455 RAM-capable LUTs, 3,880 of them in the engines' dump columns.
+
+```
+Info:     Total LUT4s:     60805/83640    72%
+Info:           RAM LUTs:   7012/10455    67%
+Info:      Total DFFs:     58854/83640    70%
+```
+
+The ready event FIFO of each antenna now holds 32 events with a sticky overflow flag (Design review,
+DR-17). Its storage grows from 33 to 66 TRELLIS_DPR16X4 and its read side gains a two-way multiplexer
+of the 131-bit event, 164 LUT4 against 22 before.
+
+The script now also fails when the engine holds other than 97 TRELLIS_DPR16X4 or more than 2,000
+flip-flops. Run on a copy of the previous engine given as `ENGINE_SOURCE`, it stops with:
+
+```
+ooc_correlator: 0 TRELLIS_DPR16X4, exactly 97 expected
+```
+
+The unit testbench of the correlator side (`tb/unit/corr_b/run_corr_b.py`) passes all nine cases,
+including the case in which all 48 channels dump on one sample, and the four-state case under
+Icarus. A new case holds antenna 0's consumer while two bursts of twelve events arrive and requires
+all 24 to wait in the FIFO and arrive intact. Built with the 16-entry FIFO it fails with a push to a
+full FIFO. `--show-failures` rejects all twelve bad inputs, among them a hold across three bursts (36
+events, three of them lost and the overflow flag set). The shortened epochs of the drain-time bad
+input are now 10 samples instead of 30, because the faster drain keeps up with 30.
 
 ## First run and its fix
 
@@ -57,14 +144,16 @@ from the same terms in parallel rather than by negating the sum.
 
 An earlier version held each slot's dump in static registers and selected the FIFO word with a
 multiplexer over slots and words. Yosys mapped that multiplexer to 2,530 LUT4s for the engine. The
-dump words now rotate with the accumulators, so the drain reads one fixed place, and the five held
-headers are selected by an AND-OR over registered one-hot selects.
+next version rotated the dump words with the accumulators, so the drain read one fixed place, and
+selected the five held headers by an AND-OR over registered one-hot selects. The dump columns of the
+section above replaced both.
 
 | Version | LUT4 | CCU2C | TRELLIS_FF |
 |---|---|---|---|
 | Static dump registers, multiplexer drain | 2,530 | 175 | 3,881 |
 | Rotating dump words, AND-OR header select | 1,069 | 181 | 3,852 |
-| Wipe without multipliers (this run) | 1,075 | 180 | 3,852 |
+| Wipe without multipliers | 1,075 | 180 | 3,852 |
+| Dump columns in distributed RAM, header ring (this run) | 491 | 180 | 1,803 |
 
 With `synth_ecp5 -nowidelut` a 15-way AND-OR of 36 bits maps to 396 LUT4s instead of 720, and the
 first version of the engine took 1,457 LUT4s instead of 2,530. The default wide-LUT mapping spends
@@ -80,10 +169,12 @@ with a multiplier.
 
 | Unit | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|
-| Correlator array, ten engines | 10,369 | 1,750 | 0 | 38,213 | 10 |
+| Correlator array, ten engines | 5,767 | 1,750 | 970 | 19,072 | 10 |
 | Ring writer | 380 | 30 | 27 | 716 | 0 |
 | History rings | 1,152 | 0 | 0 | 864 | 72 |
-| Event FIFO, each of four | 22 | 6 | 33 | 175 | 0 |
+| Event FIFO, each of four | 164 | 6 | 66 | 183 | 0 |
+
+The ring writer and history rings were not changed and their figures were not rerun.
 
 ## Ring RAM inference
 
@@ -105,6 +196,9 @@ rejects it.
 ## Not checked
 
 The engine was placed alone, with its ports unconstrained and unplaced, so the routes from the
-predictor bus and to the ring writer in the full design are not covered. The crossing paths of the
-ring RAMs and the event FIFOs are left to the full place and route. The DP16KD-to-PDPW16KD conversion
-was read from the bitstream configuration of a one-RAM design, not from the full design.
+predictor bus and to the ring writer in the full design are not covered. The header ring was
+synthesized with the array but not placed, so its routes to the ten engines are also left to the
+full place and route. The zero contents of the unused column addresses were seen as INITVAL 0 on all
+97 TRELLIS_DPR16X4 in the netlist, not in a bitstream. The crossing paths of the ring RAMs and the
+event FIFOs are left to the full place and route. The DP16KD-to-PDPW16KD conversion was read from the
+bitstream configuration of a one-RAM design, not from the full design.
