@@ -158,6 +158,19 @@ def wipe_window(dumps, phase_indices, negatives):
     return u_full, v_full
 
 
+def wipe_clamped(dumps, phase_indices, negatives):
+    """True if any wiped value of the window leaves the symmetric range before its clamp."""
+    x = dumps[:, :, 0].astype(np.int64)
+    y = dumps[:, :, 1].astype(np.int64)
+    cos = PHASOR_COS[phase_indices][:, None]
+    sin = PHASOR_SIN[phase_indices][:, None]
+    gain = np.where(negatives, -1, 1).astype(np.int64)[:, None]
+    limit = (1 << (DATA_BITS - 1)) - 1
+    u = (gain * (x * cos + y * sin) + 32768) >> 16
+    v = (gain * (y * cos - x * sin) + 32768) >> 16
+    return bool(np.any(np.abs(u) > limit) or np.any(np.abs(v) > limit))
+
+
 # FFT
 _QUARTER_ORDER = (0, 2, 1, 3)
 
@@ -393,6 +406,8 @@ def estimate(window_words, event, history, channel, restart_count=0, details=Non
         for index in range(WINDOW):
             dumps[index, tap] = unpack_tap_word(int(window_words[index, tap]))
     u, v = wipe_window(dumps, indices, negatives)
+    if wipe_clamped(dumps, indices, negatives):
+        flags |= FLAG_SATURATION
 
     # Transform and search
     re_stream, im_stream = fft_stream(u, v)

@@ -253,3 +253,16 @@ def test_wipe_phases(rejects):
         assert estimator.frequency_steps(0x01000010, values)[0] == 0
     check_missing((None, 0x01000008))
     rejects(check_missing, (0x01000000, 0x01000008))
+
+
+# Wipe clamp flag
+def test_wipe_clamp_sets_saturation():
+    dumps = np.zeros((60, 7, 2), dtype=np.int64)
+    indices = np.full(60, 128, dtype=np.int64)
+    negatives = np.zeros(60, dtype=bool)
+    assert not estimator.wipe_clamped(dumps, indices, negatives)
+    dumps[17, 3] = (100000, 100000)
+    print("  dump (100000, 100000) at 45 degrees clamps")
+    assert estimator.wipe_clamped(dumps, indices, negatives)
+    dumps[17, 3] = (90000, 0)
+    assert not estimator.wipe_clamped(dumps, indices, negatives)
