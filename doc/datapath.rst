@@ -186,8 +186,12 @@ Accumulators
 
 Dump
   Each dumped sum is saturated to 18 bits, ``sat(sum, 18)``. If any of the fourteen saturates, the
-  epoch's saturation bit is set. Each engine holds a dump register set for each of its five slots and a
-  dump FIFO in one block RAM that takes a whole dump of all five slots. The FIFO drains into the rings.
+  epoch's saturation bit is set. Each engine writes a slot's fourteen sums in its dump clock into
+  slot-indexed distributed RAM columns, and takes the slot's header (metadata, position, segment, frequency
+  and timestamp) from a ring of header registers that turns past the ten engines. The held dumps drain one
+  word per clock into the engine's dump FIFO, one block RAM that takes a whole dump of all five slots, and
+  the FIFO drains into the rings. An engine drains all five slots in 12 samples, and a slot dumps again at
+  the earliest 49 samples later, so every slot can dump on the same sample without loss.
 
 History rings
 -------------
@@ -238,7 +242,7 @@ Ready events
 ------------
 
 After the metadata word of an epoch that ends a segment is written, the corr domain pushes a ready event
-into its antenna's event FIFO (16 entries, asynchronous, corr to sys). Ring data is therefore in the RAM
+into its antenna's event FIFO (32 entries, asynchronous, corr to sys). Ring data is therefore in the RAM
 before the estimator learns of it.
 
 .. list-table:: Ready event

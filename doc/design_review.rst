@@ -65,7 +65,7 @@ First round
    * - DR-6
      - Two slots of one engine end their epochs on the same sample and one dump overwrites the other.
      - serious
-     - Each engine holds a dump register set per slot and a dump FIFO that takes all five slots' dumps.
+     - Each engine holds a dump per slot in distributed RAM and a dump FIFO that takes all five slots' dumps.
      - Top-level test: aligned epochs, every ring word checked. Unit test of the correlator side.
      - open
    * - DR-7
