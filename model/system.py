@@ -15,6 +15,8 @@ from .rings import ANTENNAS, SATELLITES, Ring, channel_number, event_from_epoch,
 
 PRN_RANGE = range(1, 33)
 SPACING_RANGE = range(1, 9)
+# Code rates within 50 ppm of one chip per 16 samples
+CODE_RATE_RANGE = range(268422034, 268448878 + 1)
 
 
 def _later_or_equal(segment, target):
@@ -133,8 +135,10 @@ class SlotModel:
         prediction = self._shadow_set("arming")
         if prediction.prn not in PRN_RANGE or prediction.spacing not in SPACING_RANGE:
             return reg.STATUS_REFUSED
-        if prediction.bit_index >= SEGMENT_EPOCHS:
-            raise ValueError(f"slot {self.slot}: bit index {prediction.bit_index} is not defined")
+        if prediction.bit_index >= SEGMENT_EPOCHS or prediction.code_phase >> 22 > 1022:
+            return reg.STATUS_REFUSED
+        if prediction.rate not in CODE_RATE_RANGE:
+            return reg.STATUS_REFUSED
         deadline = prediction.load - ARMING_LEAD
         if sample + ACCESS_WINDOW <= deadline:
             self.pending = (prediction, sample)
@@ -149,6 +153,8 @@ class SlotModel:
         if self.pending is not None:
             return reg.STATUS_REFUSED
         prediction = self._shadow_set("update")
+        if prediction.rate not in CODE_RATE_RANGE:
+            return reg.STATUS_REFUSED
         if not self.armed:
             self.result = reg.RESULT_NOT_RUNNING
             self._changed(sample, sample + ACCESS_WINDOW)

@@ -1,6 +1,9 @@
 // Correlator register slave
 
-module corr_registers (
+module corr_registers #(
+    // Unit testbenches clear this to run short epochs at code rates far above nominal
+    parameter bit CHECK_CODE_RATE = 1'b1
+) (
     input  logic                         clk_corr,
     input  logic                         rst_corr,
 
@@ -187,14 +190,21 @@ module corr_registers (
     logic       copy_data_valid;
     logic [3:0] copied_index;
     logic [3:0] copied_spacing;
+    logic       copied_chip_valid;
     logic [9:0] forward_steps;
     logic       set_valid;
+    logic       rate_valid;
     logic [9:0] g1_next;
     logic [9:0] g2_next;
 
     assign copied_index = copy_index - 4'd1;
     assign set_valid    = committed_set.prn >= 6'd1 && committed_set.prn <= 6'd32 &&
-                          copied_spacing >= 4'd1 && copied_spacing <= 4'd8;
+                          copied_spacing >= 4'd1 && copied_spacing <= 4'd8 &&
+                          copied_chip_valid && committed_set.bit_index <= 5'd19 && rate_valid;
+
+    // Refuse code rates more than 50 ppm from one chip per 16 samples
+    assign rate_valid   = !CHECK_CODE_RATE ||
+                          (committed_set.code_rate >= 32'd268422034 && committed_set.code_rate <= 32'd268448878);
 
     // Only the generator state is stepped here, so the chip output is left open
     ca_code forward_code (
@@ -224,6 +234,7 @@ module corr_registers (
             copy_index         <= '0;
             copy_data_valid    <= 1'b0;
             copied_spacing     <= '0;
+            copied_chip_valid  <= 1'b0;
             forward_steps      <= '0;
             committed_set      <= '0;
             command_valid      <= 1'b0;
@@ -375,10 +386,9 @@ module corr_registers (
                             LOAD_COUNT_LOW:  committed_set.load_count[31:0] <= shadow_read_data;
                             LOAD_COUNT_HIGH: committed_set.load_count[47:32] <= shadow_read_data[15:0];
                             CODE_PHASE: begin
-                                // Chip index 1023 is the same code phase as chip 0
-                                committed_set.chip     <= shadow_read_data[31:22] == 10'd1023 ?
-                                                          10'd0 : shadow_read_data[31:22];
+                                committed_set.chip     <= shadow_read_data[31:22];
                                 committed_set.fraction <= shadow_read_data[21:0];
+                                copied_chip_valid      <= shadow_read_data[31:22] != 10'd1023;
                             end
                             CARRIER_PHASE:   committed_set.carrier_phase    <= shadow_read_data;
                             default:         committed_set.bit_index        <= shadow_read_data[4:0];
@@ -403,6 +413,10 @@ module corr_registers (
                             forward_steps    <= committed_set.chip;
                             state            <= FORWARD;
                         end
+                    end else if (command_code == COMMIT_UPDATE && !rate_valid) begin
+                        corr_bus_status <= STATUS_REFUSED;
+                        corr_bus_ready  <= 1'b1;
+                        state           <= IDLE;
                     end else begin
                         command_valid <= 1'b1;
                         state         <= DELIVER;

@@ -164,7 +164,10 @@ def check_update(commit, segment, expected_status, changed_from):
         assert frequency == expected, f"segment {number} has F {frequency:#x}"
 
 
-def test_update_late_rule(rejects):
+def test_update_late_rule(rejects, monkeypatch):
+    # An eight-times code rate keeps the segments short, so the rate check is widened here
+    import model.system
+    monkeypatch.setattr(model.system, "CODE_RATE_RANGE", range(0, 1 << 32))
     # Epochs of 2046 samples and b = 0, so segment 1 starts at 45732 and segment 2 at 86652
     applied = registers.set_status(1, 0, registers.RESULT_APPLIED, 1, 1)
     late = registers.set_status(1, 0, registers.RESULT_LATE, 0, 1)
@@ -175,3 +178,15 @@ def test_update_late_rule(rejects):
         update_outcome(45500, 1)
     print("  applied before its segment, late once it runs, refused to guess 232 samples before it")
     rejects(check_update, 50000, 1, applied, 1)
+
+
+def test_code_rate_range(rejects):
+    from model.system import SlotModel
+    for rate, expected in ((1 << 28, registers.STATUS_OK), (268422033, registers.STATUS_REFUSED),
+                           (268448879, registers.STATUS_REFUSED), (1 << 31, registers.STATUS_REFUSED)):
+        slot = SlotModel(2)
+        for offset, value in ((registers.PRN_SPACING, 0x405), (registers.CODE_RATE, rate),
+                              (registers.LOAD_COUNT_LOW, 5000)):
+            slot.write(0, offset, value)
+        assert slot.write(100, registers.COMMAND, registers.COMMIT_ARMING) == expected
+    print("  code rates more than 50 ppm from nominal are refused")

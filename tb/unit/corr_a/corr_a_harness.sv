@@ -85,7 +85,7 @@ module corr_a_harness #(
         .sample_blank    (sample_blank)
     );
 
-    corr_registers registers (
+    corr_registers #(.CHECK_CODE_RATE(1'b0)) registers (
         .clk_corr            (clk_corr),
         .rst_corr            (rst_corr),
         .corr_bus_valid      (corr_bus_valid),

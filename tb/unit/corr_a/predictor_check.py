@@ -11,7 +11,11 @@ add_model_path()
 from model import registers as reg  # noqa: E402
 from model.correlator import metadata_word  # noqa: E402
 from model.predictor import CODE_MODULUS, TimingError, steps_to_wrap  # noqa: E402
+import model.system  # noqa: E402
 from model.system import SlotModel  # noqa: E402
+
+# The harness builds the register slave without its code rate check, so fast codes keep epochs short
+model.system.CODE_RATE_RANGE = range(0, 1 << 32)
 
 CORR_BASE = 0x10000
 WRAP_PRESET = 5_242_870
