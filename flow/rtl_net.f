@@ -1,4 +1,5 @@
 rtl/net/net_pkg.sv
+rtl/net/net_ram.sv
 rtl/net/rgmii_receive.sv
 rtl/net/frame_fifo.sv
 rtl/net/rx_parser.sv

@@ -1,0 +1,75 @@
+// ICMP echo reply source
+
+module icmp_echo
+    import net_pkg::*;
+(
+    input  logic        clk_sys,
+    input  logic        rst_sys,
+
+    input  logic        echo_write,
+    input  logic [10:0] echo_address,
+    input  logic [7:0]  echo_data,
+    input  logic        echo_valid,
+    input  logic [10:0] echo_length,
+    input  logic [15:0] echo_checksum,
+
+    output logic        tx_request,
+    output logic [10:0] tx_length,
+    input  logic        tx_done,
+    input  logic [10:0] payload_address,
+    output logic [7:0]  payload_byte
+);
+
+    logic [15:0] reply_checksum;
+    logic [7:0]  buffer_data_held;
+    logic [10:0] address_held;
+    logic [10:0] address_held_twice;
+    logic [10:0] buffer_address;
+
+    net_ram #(
+        .DATA_BITS    (8),
+        .ADDRESS_BITS (11)
+    ) buffer (
+        .clk_write     (clk_sys),
+        .write_enable  (echo_write),
+        .write_address (echo_address),
+        .write_data    (echo_data),
+        .clk_read      (clk_sys),
+        .read_address  (buffer_address),
+        .read_data     (buffer_data_held)
+    );
+
+    // Hold one reply until it has been sent
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            tx_request     <= 1'b0;
+            tx_length      <= '0;
+            reply_checksum <= '0;
+        end else begin
+            if (tx_done)
+                tx_request <= 1'b0;
+            if (echo_valid) begin
+                tx_request     <= 1'b1;
+                tx_length      <= echo_length;
+                // Adjust the checksum for type 8 becoming type 0 instead of summing the data again
+                reply_checksum <= ~ones_add(~echo_checksum, 16'hF7FF);
+            end
+        end
+    end
+
+    // Read the echo data three clocks after the address
+    assign buffer_address = payload_address - 11'd4;
+
+    always_ff @(posedge clk_sys) begin
+        address_held       <= payload_address;
+        address_held_twice <= address_held;
+        case (address_held_twice)
+            11'd0:   payload_byte <= 8'h00;
+            11'd1:   payload_byte <= 8'h00;
+            11'd2:   payload_byte <= reply_checksum[15:8];
+            11'd3:   payload_byte <= reply_checksum[7:0];
+            default: payload_byte <= buffer_data_held;
+        endcase
+    end
+
+endmodule

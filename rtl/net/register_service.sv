@@ -1,0 +1,381 @@
+// Register service with sessions and replay
+
+module register_service
+    import net_pkg::*;
+(
+    input  logic        clk_sys,
+    input  logic        rst_sys,
+
+    input  logic        request_write,
+    input  logic [4:0]  request_word,
+    input  logic [31:0] request_data,
+    input  logic        request_valid,
+    input  logic [31:0] reply_ip,
+    input  logic [15:0] reply_port,
+    input  logic [10:0] request_length,
+    input  logic [7:0]  request_operation,
+    input  logic [7:0]  request_count,
+    input  logic [31:0] request_session,
+    input  logic [31:0] request_sequence,
+    input  logic [31:0] request_address,
+    output logic        request_busy,
+
+    output logic        bus_valid,
+    output logic        bus_write,
+    output logic [31:0] bus_address,
+    output logic [31:0] bus_write_data,
+    input  logic        bus_ready,
+    input  logic [31:0] bus_read_data,
+    input  logic [2:0]  bus_status,
+
+    output logic        tx_request,
+    output logic [10:0] tx_length,
+    input  logic        tx_done,
+    input  logic [10:0] payload_address,
+    input  logic        payload_active,
+    output logic [7:0]  payload_byte
+);
+
+    localparam logic [7:0] OPERATION_OPEN  = 8'd1;
+    localparam logic [7:0] OPERATION_READ  = 8'd2;
+    localparam logic [7:0] OPERATION_WRITE = 8'd3;
+
+    typedef enum logic [3:0] {
+        IDLE,
+        CLASSIFY,
+        DECIDE,
+        FETCH,
+        FETCH_WAIT,
+        ACCESS,
+        RESULT,
+        STORE,
+        RESPOND
+    } state_t;
+
+    // Kinds of response, all but the stored one built from the request
+    typedef enum logic [1:0] {
+        ANSWER_STORED,
+        ANSWER_OPEN,
+        ANSWER_REFUSED,
+        ANSWER_SEQUENCE
+    } answer_t;
+
+    state_t      state;
+    answer_t     answer;
+    logic [2:0]  answer_status;
+    logic        well_formed;
+
+    // Comparisons registered a clock before the decision
+    logic        is_well_formed;
+    logic        is_open;
+    logic        is_write;
+    logic        ip_match;
+    logic        port_match;
+    logic        nonce_equal;
+    logic        host_match;
+    logic        nonce_match;
+    logic        session_match;
+    logic        sequence_next;
+    logic        sequence_last;
+    logic [31:0] fresh_number;
+
+    // Session entry, emptied by reset
+    logic        session_open;
+    logic [31:0] session_ip;
+    logic [15:0] session_port;
+    logic [31:0] session_nonce;
+    logic [31:0] session_number;
+    logic [31:0] last_sequence;
+    logic [31:0] next_sequence;
+    logic [31:0] free_count;
+    logic [31:0] open_count;
+    logic [31:0] session_sum;
+    logic [31:0] fresh_session;
+
+    // Stored response of the last executed request
+    logic        stored_write;
+    logic [2:0]  stored_status;
+    logic [31:0] stored_address;
+    logic [5:0]  stored_words;
+
+    // Burst execution
+    logic [5:0]  word;
+    logic        last_word;
+    logic [31:0] result_data;
+    logic [2:0]  result_status;
+    logic [31:0] write_word;
+
+    net_ram #(
+        .DATA_BITS    (32),
+        .ADDRESS_BITS (5)
+    ) request_buffer (
+        .clk_write     (clk_sys),
+        .write_enable  (request_write),
+        .write_address (request_word),
+        .write_data    (request_data),
+        .clk_read      (clk_sys),
+        .read_address  (word[4:0]),
+        .read_data     (write_word)
+    );
+
+    // Load the bus answer every clock, it is used only on the clock after ready
+    always_ff @(posedge clk_sys) begin
+        result_data   <= bus_read_data;
+        result_status <= bus_status;
+    end
+
+    logic [31:0] buffer_data_held;
+    logic [4:0]  buffer_word;
+
+    net_ram #(
+        .DATA_BITS    (32),
+        .ADDRESS_BITS (5)
+    ) response_buffer (
+        .clk_write     (clk_sys),
+        .write_enable  (state == RESULT && result_status == STATUS_OK && !stored_write),
+        .write_address (word[4:0]),
+        .write_data    (result_data),
+        .clk_read      (clk_sys),
+        .read_address  (buffer_word),
+        .read_data     (buffer_data_held)
+    );
+
+    // Check the operation, count and length
+    always_comb begin
+        case (request_operation)
+            OPERATION_OPEN:  well_formed = request_count == 8'd0 && request_length == 11'd16;
+            OPERATION_READ:  well_formed = request_count >= 8'd1 && request_count <= 8'd32
+                                           && request_length == 11'd16;
+            OPERATION_WRITE: well_formed = request_count >= 8'd1 && request_count <= 8'd32
+                                           && request_length == 11'd16 + {1'b0, request_count, 2'b00};
+            default:         well_formed = 1'b0;
+        endcase
+    end
+
+    assign host_match  = session_open && ip_match && port_match;
+    assign nonce_match = host_match && nonce_equal;
+
+    // Never hand out zero or the number of the session being replaced
+    always_comb begin
+        fresh_session = session_sum;
+        if (fresh_session == 32'd0 || fresh_session == session_number)
+            fresh_session = {session_number[31:1], ~session_number[0]} | 32'd2;
+    end
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            state          <= IDLE;
+            answer         <= ANSWER_STORED;
+            answer_status  <= STATUS_OK;
+            session_open   <= 1'b0;
+            session_ip     <= '0;
+            session_port   <= '0;
+            session_nonce  <= '0;
+            session_number <= '0;
+            last_sequence  <= '0;
+            next_sequence  <= 32'd1;
+            is_well_formed <= 1'b0;
+            is_open        <= 1'b0;
+            is_write       <= 1'b0;
+            ip_match       <= 1'b0;
+            port_match     <= 1'b0;
+            nonce_equal    <= 1'b0;
+            session_match  <= 1'b0;
+            sequence_next  <= 1'b0;
+            sequence_last  <= 1'b0;
+            fresh_number   <= '0;
+            free_count     <= '0;
+            open_count     <= '0;
+            session_sum    <= '0;
+            stored_write   <= 1'b0;
+            stored_status  <= STATUS_OK;
+            stored_address <= '0;
+            stored_words   <= '0;
+            word           <= '0;
+            last_word      <= 1'b0;
+            bus_valid      <= 1'b0;
+            bus_write      <= 1'b0;
+            bus_address    <= '0;
+            bus_write_data <= '0;
+            tx_request     <= 1'b0;
+        end else begin
+            free_count    <= free_count + 32'd1;
+            session_sum   <= free_count + open_count;
+            next_sequence <= last_sequence + 32'd1;
+
+            case (state)
+                IDLE: begin
+                    if (request_valid)
+                        state <= CLASSIFY;
+                end
+
+                CLASSIFY: begin
+                    is_well_formed <= well_formed;
+                    is_open        <= request_operation == OPERATION_OPEN;
+                    is_write       <= request_operation == OPERATION_WRITE;
+                    ip_match       <= session_ip == reply_ip;
+                    port_match     <= session_port == reply_port;
+                    nonce_equal    <= session_nonce == request_address;
+                    session_match  <= session_number == request_session;
+                    sequence_next  <= request_sequence == next_sequence;
+                    sequence_last  <= request_sequence == last_sequence && last_sequence != 32'd0;
+                    fresh_number   <= fresh_session;
+                    state          <= DECIDE;
+                end
+
+                // Apply the session and replay rule
+                DECIDE: begin
+                    word  <= '0;
+                    state <= RESPOND;
+                    if (!is_well_formed) begin
+                        answer        <= ANSWER_REFUSED;
+                        answer_status <= STATUS_BAD_REQUEST;
+                    end else if (is_open) begin
+                        answer <= ANSWER_OPEN;
+                        if (!nonce_match) begin
+                            session_open   <= 1'b1;
+                            session_ip     <= reply_ip;
+                            session_port   <= reply_port;
+                            session_nonce  <= request_address;
+                            session_number <= fresh_number;
+                            last_sequence  <= '0;
+                            open_count     <= open_count + 32'd1;
+                        end
+                    end else if (!host_match || !session_match) begin
+                        answer        <= ANSWER_REFUSED;
+                        answer_status <= STATUS_BAD_SESSION;
+                    end else if (sequence_next) begin
+                        answer       <= ANSWER_STORED;
+                        stored_write <= is_write;
+                        bus_address  <= request_address;
+                        state        <= FETCH;
+                    end else if (sequence_last) begin
+                        answer <= ANSWER_STORED;
+                    end else begin
+                        answer        <= ANSWER_SEQUENCE;
+                        answer_status <= STATUS_BAD_SEQUENCE;
+                    end
+                end
+
+                // Run the burst one word at a time, stopping at the first failure
+                // Wait out the two-clock read of the write data
+                FETCH: begin
+                    last_word <= word + 6'd1 == request_count[5:0];
+                    state     <= FETCH_WAIT;
+                end
+
+                FETCH_WAIT: begin
+                    state <= ACCESS;
+                end
+
+                ACCESS: begin
+                    bus_write      <= stored_write;
+                    bus_write_data <= write_word;
+                    if (bus_valid && bus_ready) begin
+                        bus_valid <= 1'b0;
+                        state     <= RESULT;
+                    end else begin
+                        bus_valid <= 1'b1;
+                    end
+                end
+
+                // Act on the registered answer
+                RESULT: begin
+                    stored_status <= result_status;
+                    if (result_status != STATUS_OK || last_word) begin
+                        word  <= word + {5'd0, result_status == STATUS_OK};
+                        state <= STORE;
+                    end else begin
+                        word        <= word + 6'd1;
+                        bus_address <= bus_address + 32'd4;
+                        state       <= FETCH;
+                    end
+                end
+
+                // Keep the response for a repeated request
+                STORE: begin
+                    last_sequence  <= request_sequence;
+                    stored_address <= request_address;
+                    stored_words   <= stored_write ? 6'd0 : word;
+                    state          <= RESPOND;
+                end
+
+                RESPOND: begin
+                    tx_request <= 1'b1;
+                    if (tx_done) begin
+                        tx_request <= 1'b0;
+                        state      <= IDLE;
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+    assign request_busy = state != IDLE;
+
+    // Response fields
+    logic [7:0]  response_operation;
+    logic [2:0]  response_status;
+    logic [31:0] response_session;
+    logic [31:0] response_address;
+    logic [31:0] data_word;
+
+    always_comb begin
+        response_operation = request_operation + 8'h80;
+        response_status    = answer_status;
+        response_session   = request_session;
+        response_address   = request_address;
+        tx_length          = 11'd16;
+        case (answer)
+            ANSWER_STORED: begin
+                response_operation = stored_write ? 8'h83 : 8'h82;
+                response_status    = stored_status;
+                response_address   = stored_address;
+                tx_length          = 11'd16 + {3'd0, stored_words, 2'b00};
+            end
+            ANSWER_OPEN: begin
+                response_status  = STATUS_OK;
+                response_session = session_number;
+            end
+            ANSWER_SEQUENCE: tx_length = 11'd20;
+            default: ;
+        endcase
+    end
+
+    // Shift the response header out and read the data words, three clocks after the address
+    logic [1:0]   lane_held;
+    logic [1:0]   lane_held_twice;
+    logic [1:0]   header_held;
+    logic [127:0] header_shift;
+    logic         header_load;
+
+    assign buffer_word = 5'((payload_address - 11'd16) >> 2);
+    assign data_word   = (answer == ANSWER_SEQUENCE) ? next_sequence : buffer_data_held;
+    assign header_load = state != RESPOND || !tx_request;
+
+    always_ff @(posedge clk_sys) begin
+        lane_held        <= payload_address[1:0];
+        lane_held_twice  <= lane_held;
+        header_held      <= {header_held[0], payload_active && payload_address < 11'd16};
+
+        if (header_load)
+            header_shift <= {16'h4147, response_operation, 5'd0, response_status,
+                             response_session, request_sequence, response_address};
+        else if (header_held[1])
+            header_shift <= {header_shift[119:0], 8'h00};
+
+        if (header_held[1]) begin
+            payload_byte <= header_shift[127:120];
+        end else begin
+            case (lane_held_twice)
+                2'd0:    payload_byte <= data_word[31:24];
+                2'd1:    payload_byte <= data_word[23:16];
+                2'd2:    payload_byte <= data_word[15:8];
+                default: payload_byte <= data_word[7:0];
+            endcase
+        end
+    end
+
+endmodule

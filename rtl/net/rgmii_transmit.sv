@@ -1,0 +1,154 @@
+// RGMII transmit
+
+module rgmii_transmit
+    import net_pkg::*;
+#(
+    parameter int MIN_DATA_BYTES = 60,
+    parameter int GAP_BYTES      = 12
+) (
+    input  logic       clk_sys,
+    input  logic       rst_sys,
+
+    input  logic       in_valid,
+    input  logic [7:0] in_data,
+    input  logic       in_last,
+    output logic       idle,
+
+    output logic [7:0] rgmii_tx_data,
+    output logic [1:0] rgmii_tx_ctl
+);
+
+    localparam int PREAMBLE_BYTES = 8;
+
+    typedef enum logic [2:0] {
+        WAIT,
+        PREAMBLE,
+        DATA,
+        PAD,
+        CHECK,
+        GAP
+    } state_t;
+
+    state_t      state;
+    logic [9:0]  delay [0:PREAMBLE_BYTES-1];
+    logic [9:0]  delayed;
+    logic [10:0] count;
+    logic [31:0] crc;
+    logic [7:0]  out_byte;
+    logic        out_enable;
+
+    assign delayed = delay[PREAMBLE_BYTES-1];
+
+    // Delay the frame by the preamble length
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            for (int stage = 0; stage < PREAMBLE_BYTES; stage++)
+                delay[stage] <= '0;
+        end else begin
+            delay[0] <= {in_valid, in_last, in_data};
+            for (int stage = 1; stage < PREAMBLE_BYTES; stage++)
+                delay[stage] <= delay[stage-1];
+        end
+    end
+
+    assign idle = state == WAIT && !in_valid;
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            state      <= WAIT;
+            count      <= '0;
+            crc        <= '1;
+            out_byte   <= 8'h00;
+            out_enable <= 1'b0;
+        end else begin
+            case (state)
+                WAIT: begin
+                    out_enable <= 1'b0;
+                    out_byte   <= 8'h00;
+                    crc        <= '1;
+                    count      <= '0;
+                    if (in_valid) begin
+                        out_enable <= 1'b1;
+                        out_byte   <= 8'h55;
+                        count      <= 11'd1;
+                        state      <= PREAMBLE;
+                    end
+                end
+
+                PREAMBLE: begin
+                    out_enable <= 1'b1;
+                    count      <= count + 11'd1;
+                    if (count == 11'(PREAMBLE_BYTES - 1)) begin
+                        out_byte <= 8'hD5;
+                        count    <= '0;
+                        state    <= DATA;
+                    end else begin
+                        out_byte <= 8'h55;
+                    end
+                end
+
+                DATA: begin
+                    out_enable <= 1'b1;
+                    out_byte   <= delayed[7:0];
+                    crc        <= crc32_byte(crc, delayed[7:0]);
+                    count      <= count + 11'd1;
+                    if (delayed[8] || !delayed[9]) begin
+                        if (count < 11'(MIN_DATA_BYTES - 1)) begin
+                            state <= PAD;
+                        end else begin
+                            count <= '0;
+                            state <= CHECK;
+                        end
+                    end
+                end
+
+                PAD: begin
+                    out_byte <= 8'h00;
+                    crc      <= crc32_byte(crc, 8'h00);
+                    count    <= count + 11'd1;
+                    if (count == 11'(MIN_DATA_BYTES - 1)) begin
+                        count <= '0;
+                        state <= CHECK;
+                    end
+                end
+
+                // Send the FCS low byte first
+                CHECK: begin
+                    out_byte <= ~crc[7:0];
+                    crc      <= {8'hFF, crc[31:8]};
+                    count    <= count + 11'd1;
+                    if (count[1:0] == 2'd3) begin
+                        count <= '0;
+                        state <= GAP;
+                    end
+                end
+
+                GAP: begin
+                    out_enable <= 1'b0;
+                    out_byte   <= 8'h00;
+                    count      <= count + 11'd1;
+                    if (count == 11'(GAP_BYTES - 1))
+                        state <= WAIT;
+                end
+
+                default: state <= WAIT;
+            endcase
+        end
+    end
+
+`ifndef SYNTHESIS
+    // Check that the framer never runs dry inside a frame
+    always @(posedge clk_sys or posedge rst_sys) begin
+        if (!rst_sys) begin
+            if (state == DATA)
+                assert (delayed[9]) else $error("rgmii_transmit: framer underrun");
+            if (state != WAIT && state != PREAMBLE && state != DATA)
+                assert (!in_valid) else $error("rgmii_transmit: frame offered outside idle");
+        end
+    end
+`endif
+
+    assign rgmii_tx_data = out_byte;
+    assign rgmii_tx_ctl  = {out_enable, out_enable};
+
+endmodule

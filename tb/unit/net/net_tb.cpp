@@ -1,0 +1,986 @@
+// Network unit testbench
+
+#include <cstring>
+#include <string>
+
+#include "net_bench.hpp"
+
+// A register-service client that keeps one request in flight
+struct Client {
+    Bench   &bench;
+    Host     host;
+    uint32_t session = 0;
+    uint32_t sequence = 0;
+
+    Client(Bench &bench_in, Host host_in) : bench(bench_in), host(host_in) {}
+
+    std::optional<RegisterResponse> exchange(const RegisterRequest &request, uint16_t port = 7000,
+                                             uint64_t image_mac = IMAGE_MAC, uint32_t image_ip = IMAGE_IP) {
+        bench.send(register_frame(host, request, port, image_mac, image_ip));
+        auto frame = bench.wait_frame(20000);
+        if (!frame)
+            return std::nullopt;
+        RegisterResponse response = parse_register_response(*frame);
+        bench.check(response.valid, "register response is malformed: %s", hex(frame->bytes).c_str());
+        bench.check(frame_destination(*frame) == host.mac, "response sent to the wrong MAC address");
+        bench.check(frame_source(*frame) == IMAGE_MAC || image_mac != IMAGE_MAC,
+                    "response sent from the wrong MAC address");
+        bench.check(get32(frame->bytes, 30) == host.ip, "response sent to the wrong IP address");
+        bench.check(response.destination_port == host.port, "response sent to port %u", response.destination_port);
+        return response;
+    }
+
+    bool open(uint32_t nonce) {
+        RegisterRequest request;
+        request.operation = OPEN;
+        request.count = 0;
+        request.address = nonce;
+        auto response = exchange(request);
+        if (!bench.check(response.has_value(), "no answer to open"))
+            return false;
+        bench.check(response->operation == 0x81 && response->status == 0, "open answered with operation %02x status %u",
+                    response->operation, response->status);
+        bench.check(response->address == nonce, "open answer does not carry the nonce");
+        bench.check(response->session != 0, "open answered with session 0");
+        session = response->session;
+        sequence = 0;
+        return true;
+    }
+
+    std::optional<RegisterResponse> read(uint32_t address, uint8_t count) {
+        RegisterRequest request;
+        request.operation = READ;
+        request.count = count;
+        request.session = session;
+        request.sequence = ++sequence;
+        request.address = address;
+        return exchange(request);
+    }
+
+    std::optional<RegisterResponse> write(uint32_t address, const std::vector<uint32_t> &data) {
+        RegisterRequest request;
+        request.operation = WRITE;
+        request.count = uint8_t(data.size());
+        request.session = session;
+        request.sequence = ++sequence;
+        request.address = address;
+        request.data = data;
+        return exchange(request);
+    }
+
+    uint32_t read_one(uint32_t address) {
+        auto response = read(address, 1);
+        if (!bench.check(response && response->status == 0 && response->data.size() == 1,
+                         "read of 0x%05x failed", address))
+            return 0xDEADBEEF;
+        return response->data[0];
+    }
+};
+
+static const Host HOST_A{HOST_MAC, HOST_IP, 40000};
+static const Host HOST_B{OTHER_MAC, OTHER_IP, 40001};
+
+static Bytes pattern(size_t length, uint8_t seed) {
+    Bytes data(length);
+    for (size_t index = 0; index < length; index++)
+        data[index] = uint8_t(seed + index * 7 + (index >> 8));
+    return data;
+}
+
+// ----------------------------------------------------------------------
+// ARP
+// ----------------------------------------------------------------------
+
+static void check_arp_reply(Bench &bench, const Frame &frame, uint64_t asker_mac, uint32_t asker_ip) {
+    const Bytes &bytes = frame.bytes;
+    bench.check(frame_destination(frame) == asker_mac, "ARP reply to the wrong MAC");
+    bench.check(frame_source(frame) == IMAGE_MAC, "ARP reply from the wrong MAC");
+    bench.check(frame_type(frame) == 0x0806, "ARP reply with type %04x", frame_type(frame));
+    bench.check(bytes.size() == 60, "ARP reply of %zu bytes before the FCS, expected 60", bytes.size());
+    bench.check(get16(bytes, 14) == 1 && get16(bytes, 16) == 0x0800 && bytes[18] == 6 && bytes[19] == 4,
+                "ARP reply with a bad hardware or protocol field");
+    bench.check(get16(bytes, 20) == 2, "ARP reply with operation %u", get16(bytes, 20));
+    bench.check(get48(bytes, 22) == IMAGE_MAC && get32(bytes, 28) == IMAGE_IP, "ARP reply with a bad sender");
+    bench.check(get48(bytes, 32) == asker_mac && get32(bytes, 38) == asker_ip, "ARP reply with a bad target");
+}
+
+// Bad input: the request asks for another address, so no reply comes
+static void test_arp(Bench &bench, bool bad) {
+    bench.start();
+    printf("  request for the own address\n");
+    bench.send(arp_request(HOST_MAC, HOST_IP, bad ? OTHER_IP : IMAGE_IP));
+    auto frame = bench.wait_frame();
+    if (bench.check(frame.has_value(), "no ARP reply"))
+        check_arp_reply(bench, *frame, HOST_MAC, HOST_IP);
+
+    printf("  request for another address\n");
+    bench.send(arp_request(HOST_MAC, HOST_IP, OTHER_IP));
+    bench.check(bench.quiet(3000), "answered an ARP request for another address");
+
+    printf("  two requests back to back\n");
+    bench.send(arp_request(HOST_MAC, HOST_IP, IMAGE_IP));
+    bench.send(arp_request(OTHER_MAC, OTHER_IP, IMAGE_IP));
+    auto first = bench.wait_frame();
+    auto second = bench.wait_frame();
+    if (bench.check(first && second, "missing ARP reply to back-to-back requests")) {
+        check_arp_reply(bench, *first, HOST_MAC, HOST_IP);
+        check_arp_reply(bench, *second, OTHER_MAC, OTHER_IP);
+    }
+    bench.check(bench.dut->link_seen, "link_seen not set after good frames");
+}
+
+// ----------------------------------------------------------------------
+// ICMP echo
+// ----------------------------------------------------------------------
+
+static void check_echo_reply(Bench &bench, const Frame &frame, uint16_t identifier, uint16_t sequence,
+                             const Bytes &data) {
+    bench.check(frame_destination(frame) == HOST_MAC && frame_source(frame) == IMAGE_MAC, "echo reply MAC addresses");
+    if (!bench.check(ipv4_header_ok(frame), "echo reply with a bad IPv4 header"))
+        return;
+    bench.check(frame.bytes[23] == 1, "echo reply protocol %u", frame.bytes[23]);
+    bench.check(get32(frame.bytes, 26) == IMAGE_IP && get32(frame.bytes, 30) == HOST_IP, "echo reply IP addresses");
+    bench.check((get16(frame.bytes, 20) & 0x3FFF) == 0, "echo reply fragmented");
+    Bytes message = ipv4_payload(frame);
+    if (!bench.check(message.size() == 8 + data.size(), "echo reply of %zu bytes, expected %zu", message.size(),
+                     8 + data.size()))
+        return;
+    bench.check(message[0] == 0 && message[1] == 0, "echo reply type %u code %u", message[0], message[1]);
+    bench.check(ones_sum(message.data(), message.size()) == 0xFFFF, "echo reply ICMP checksum");
+    bench.check(get16(message, 4) == identifier && get16(message, 6) == sequence, "echo reply identifier or sequence");
+    bench.check(Bytes(message.begin() + 8, message.end()) == data, "echo reply data differ");
+    size_t expected_size = std::max<size_t>(60, 14 + 28 + data.size());
+    bench.check(frame.bytes.size() == expected_size, "echo reply frame %zu bytes, expected %zu", frame.bytes.size(),
+                expected_size);
+}
+
+// Bad input: the largest request carries a bad IPv4 header checksum
+static void test_icmp(Bench &bench, bool bad) {
+    bench.start();
+    const size_t sizes[] = {0, 1, 56, 1000, 1472};
+    uint16_t sequence = 1;
+    for (size_t size : sizes) {
+        printf("  echo with %zu data bytes\n", size);
+        Bytes data = pattern(size, uint8_t(size));
+        Ipv4Options options;
+        options.bad_checksum = bad && size == 1472;
+        bench.send(echo_request(HOST_MAC, HOST_IP, 0x4242, sequence, data, options));
+        auto frame = bench.wait_frame();
+        if (bench.check(frame.has_value(), "no echo reply for %zu bytes", size))
+            check_echo_reply(bench, *frame, 0x4242, sequence, data);
+        sequence++;
+    }
+
+    printf("  echo requests that must be dropped\n");
+    Ipv4Options options;
+    options.bad_checksum = true;
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 1, pattern(20, 1), options));
+    options = Ipv4Options();
+    options.header_words = 6;
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 2, pattern(20, 2), options));
+    options = Ipv4Options();
+    options.flags_offset = 0x2000;
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 3, pattern(20, 3), options));
+    options = Ipv4Options();
+    options.flags_offset = 0x0010;
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 4, pattern(20, 4), options));
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 5, pattern(20, 5), Ipv4Options(), IMAGE_MAC, OTHER_IP));
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 6, pattern(20, 6), Ipv4Options(), OTHER_MAC, IMAGE_IP));
+    options = Ipv4Options();
+    options.total_length_delta = 8;
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 7, pattern(20, 7), options));
+    bench.check(bench.quiet(5000), "answered an echo request that must be dropped");
+
+    printf("  echo request of 1473 data bytes, a 1519-byte frame\n");
+    bench.send(echo_request(HOST_MAC, HOST_IP, 1, 8, pattern(1473, 8)));
+    bench.check(bench.quiet(5000), "answered a frame longer than 1518 bytes");
+
+    printf("  three echo requests back to back\n");
+    for (uint16_t index = 0; index < 3; index++)
+        bench.send(echo_request(HOST_MAC, HOST_IP, 7, uint16_t(100 + index), pattern(300, uint8_t(index))));
+    for (uint16_t index = 0; index < 3; index++) {
+        auto frame = bench.wait_frame();
+        if (bench.check(frame.has_value(), "missing echo reply %u", index))
+            check_echo_reply(bench, *frame, 7, uint16_t(100 + index), pattern(300, uint8_t(index)));
+    }
+}
+
+// ----------------------------------------------------------------------
+// Received frames that must be dropped
+// ----------------------------------------------------------------------
+
+// Bad input: the frame with a corrupted FCS is sent intact
+static void test_bad_fcs(Bench &bench, bool bad) {
+    bench.start();
+    bench.check(!bench.dut->link_seen, "link_seen set before any frame");
+    Bytes frame = arp_request(HOST_MAC, HOST_IP, IMAGE_IP);
+    Bytes broken = frame;
+    if (!bad)
+        broken[broken.size() - 1] ^= 0x01;
+    printf("  request with a bad FCS\n");
+    bench.send(broken);
+    bench.check(bench.quiet(3000), "answered a frame with a bad FCS");
+    bench.check(!bench.dut->link_seen, "link_seen set by a bad frame");
+    printf("  request with a corrupted data byte\n");
+    broken = frame;
+    broken[30] ^= 0x40;
+    bench.send(broken);
+    bench.check(bench.quiet(3000), "answered a frame with a corrupted byte");
+    printf("  request with RX_ER inside the frame\n");
+    SendOptions options;
+    options.error_at = 20;
+    bench.send(frame, options);
+    bench.check(bench.quiet(3000), "answered a frame with RX_ER");
+    printf("  good request\n");
+    bench.send(frame);
+    auto reply = bench.wait_frame();
+    if (bench.check(reply.has_value(), "no reply to a good frame after bad ones"))
+        check_arp_reply(bench, *reply, HOST_MAC, HOST_IP);
+    bench.check(bench.dut->link_seen, "link_seen not set");
+}
+
+// Bad input: the cut-off frame is sent whole
+static void test_cut_frame(Bench &bench, bool bad) {
+    bench.start();
+    Bytes frame = echo_request(HOST_MAC, HOST_IP, 9, 1, pattern(200, 9));
+
+    printf("  frame cut off by the end of RX_CTL\n");
+    SendOptions options;
+    options.cut_after = bad ? -1 : 150;
+    bench.send(frame, options);
+    bench.check(bench.quiet(3000), "answered a frame cut off by RX_CTL");
+
+    printf("  frame cut off by a lost receive clock, then a good one\n");
+    options = SendOptions();
+    options.stop_after = 120;
+    options.stop_ps = 5000000;
+    bench.send(frame, options);
+    bench.send(echo_request(HOST_MAC, HOST_IP, 9, 2, pattern(64, 2)));
+    auto reply = bench.wait_frame(20000);
+    if (bench.check(reply.has_value(), "no reply to the good frame after a lost clock"))
+        check_echo_reply(bench, *reply, 9, 2, pattern(64, 2));
+    bench.check(bench.quiet(3000), "answered the frame cut off by a lost clock");
+
+    printf("  frame cut off by an rx reset, then a good one\n");
+    bench.send(frame);
+    bench.run_until([&] { return bench.rx_symbols.size() < frame.size() - 100; }, 10000);
+    bench.assert_reset("rx");
+    bench.run_ps(200000);
+    bench.rx_symbols.clear();
+    bench.release_reset("rx");
+    bench.run_sys(20);
+    bench.send(echo_request(HOST_MAC, HOST_IP, 9, 3, pattern(64, 3)));
+    reply = bench.wait_frame(20000);
+    if (bench.check(reply.has_value(), "no reply after the rx reset"))
+        check_echo_reply(bench, *reply, 9, 3, pattern(64, 3));
+    bench.check(bench.quiet(3000), "answered the frame cut off by the rx reset");
+
+    printf("  frame longer than 1518 bytes\n");
+    Bytes long_frame = ethernet(IMAGE_MAC, HOST_MAC, 0x0800, Bytes(1505, 0x11));
+    bench.send(long_frame);
+    bench.send(arp_request(HOST_MAC, HOST_IP, IMAGE_IP));
+    reply = bench.wait_frame();
+    if (bench.check(reply.has_value(), "no ARP reply after the long frame"))
+        check_arp_reply(bench, *reply, HOST_MAC, HOST_IP);
+}
+
+// ----------------------------------------------------------------------
+// Register access
+// ----------------------------------------------------------------------
+
+// Bad input: the first read goes to the capture port, which is dropped
+static void test_registers(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    printf("  open\n");
+    if (!client.open(0x11223344))
+        return;
+
+    printf("  read the identification registers\n");
+    RegisterRequest request;
+    request.operation = READ;
+    request.count = 2;
+    request.session = client.session;
+    request.sequence = ++client.sequence;
+    request.address = 0;
+    auto response = client.exchange(request, bad ? 7001 : 7000);
+    if (bench.check(response.has_value(), "no answer to the read")) {
+        bench.check(response->operation == 0x82 && response->status == 0, "read answered %02x status %u",
+                    response->operation, response->status);
+        bench.check(response->data.size() == 2 && response->data[0] == 0x414E4953 && response->data[1] == 0x00010000,
+                    "ID or VERSION wrong");
+    }
+    if (bad)
+        return;
+
+    printf("  requests to the capture port are dropped\n");
+    RegisterRequest capture = request;
+    capture.sequence = client.sequence + 1;
+    bench.send(register_frame(HOST_A, capture, 7001));
+    bench.check(bench.quiet(3000), "request to port 7001 answered");
+
+    printf("  read the status registers\n");
+    response = client.read(0x0008, 6);
+    if (bench.check(response && response->status == 0 && response->data.size() == 6, "status burst failed")) {
+        bench.check(response->data[0] == 0xB, "STATUS reads %08x", response->data[0]);
+        bench.check(response->data[1] == 0x1234, "RESTART_COUNT reads %08x", response->data[1]);
+        bench.check(response->data[2] == 5, "FAULT_CAUSE reads %08x", response->data[2]);
+        bench.check(response->data[3] == 0 && response->data[4] == 0, "measurement counters not 0");
+        bench.check(response->data[5] == 134, "EDGE_COUNT reads %08x", response->data[5]);
+    }
+
+    printf("  write and read the stream registers\n");
+    response = client.write(0x010C, {0xC0A80A63, 0xFFFF1234, 0x56789ABC, 0x7FFF2222});
+    bench.check(response && response->status == 0 && response->operation == 0x83 && response->data.empty(),
+                "stream register write failed");
+    response = client.read(0x0100, 7);
+    if (bench.check(response && response->status == 0 && response->data.size() == 7, "address burst failed")) {
+        const uint32_t expected[] = {0x0241, 0x4E495301, 0xC0A80A02, 0xC0A80A63, 0x1234, 0x56789ABC, 0x2222};
+        for (int index = 0; index < 7; index++)
+            bench.check(response->data[index] == expected[index], "register 0x%03x reads %08x, expected %08x",
+                        0x100 + 4 * index, response->data[index], expected[index]);
+    }
+
+    printf("  burst of 32 words to the correlator and back\n");
+    std::vector<uint32_t> words;
+    for (uint32_t index = 0; index < 32; index++)
+        words.push_back(0xA5000000u + index * 0x01010101u);
+    response = client.write(0x11000, words);
+    bench.check(response && response->status == 0, "corr burst write failed");
+    response = client.read(0x11000, 32);
+    if (bench.check(response && response->status == 0 && response->data.size() == 32, "corr burst read failed"))
+        bench.check(response->data == words, "corr burst read back differs");
+    bench.check(bench.corr_registers.size() == 32 && bench.corr_registers[0x1000] == words[0] &&
+                    bench.corr_registers[0x107C] == words[31], "corr slave did not see the burst at its addresses");
+
+    printf("  burst that runs into a missing register\n");
+    response = client.read(0x0014, 5);
+    if (bench.check(response.has_value(), "no answer")) {
+        bench.check(response->status == 6, "burst into a hole answered status %u", response->status);
+        bench.check(response->data.size() == 3, "burst into a hole returned %zu words, expected 3",
+                    response->data.size());
+    }
+
+    printf("  write to a read-only register\n");
+    response = client.write(0x0000, {1});
+    bench.check(response && response->status == 5, "write to ID not refused");
+    bench.check(client.read_one(0) == 0x414E4953, "ID changed");
+
+    printf("  refused corr register stops a write burst\n");
+    bench.corr_refused.insert(0x0208);
+    size_t before = bench.corr_log.size();
+    response = client.write(0x10200, {1, 2, 3, 4});
+    bench.check(response && response->status == 5, "refused word not reported");
+    bench.check(bench.corr_log.size() - before == 3, "burst went on after the refused word");
+
+    printf("  unaligned, unmapped and sdram addresses\n");
+    response = client.read(0x0102, 1);
+    bench.check(response && response->status == 6, "unaligned address not bad address");
+    response = client.read(0x30000, 1);
+    bench.check(response && response->status == 6, "unmapped address not bad address");
+    response = client.read(0x20000, 1);
+    bench.check(response && response->status == 4 && response->data.empty(), "sdram in reset not bus error");
+    bench.check(bench.sdram_log.empty(), "sdram access started while its domain is in reset");
+
+    printf("  malformed requests\n");
+    struct Malformed {
+        uint8_t operation;
+        uint8_t count;
+        int     data_words;
+        int     extra;
+    } cases[] = {{READ, 0, 0, 0}, {READ, 33, 0, 0}, {WRITE, 2, 1, 0}, {WRITE, 1, 1, 2}, {4, 1, 0, 0},
+                 {READ, 1, 0, 4}, {OPEN, 1, 0, 0}};
+    for (const Malformed &item : cases) {
+        RegisterRequest malformed;
+        malformed.operation = item.operation;
+        malformed.count = item.count;
+        malformed.session = client.session;
+        malformed.sequence = client.sequence + 1;
+        malformed.address = 0x010C;
+        malformed.data.assign(item.data_words, 0x99999999);
+        malformed.extra_bytes = item.extra;
+        response = client.exchange(malformed);
+        bench.check(response && response->status == 3, "operation %u count %u not answered bad request",
+                    item.operation, item.count);
+    }
+    bench.check(client.read_one(0x010C) == 0xC0A80A63, "a malformed write changed STREAM_IP");
+
+    printf("  new own address takes effect with the response to its write\n");
+    response = client.write(0x0108, {0xC0A80A07});
+    bench.check(response && response->source_ip == 0xC0A80A07, "write response not sent from the new address");
+    bench.send(arp_request(HOST_MAC, HOST_IP, IMAGE_IP));
+    bench.check(bench.quiet(3000), "ARP for the old address answered");
+    bench.send(arp_request(HOST_MAC, HOST_IP, 0xC0A80A07));
+    auto reply = bench.wait_frame();
+    bench.check(reply && get32(reply->bytes, 28) == 0xC0A80A07, "ARP for the new address not answered");
+}
+
+// ----------------------------------------------------------------------
+// Sessions and replay
+// ----------------------------------------------------------------------
+
+static RegisterRequest make_write(const Client &client, uint32_t sequence, uint32_t address, uint32_t value) {
+    RegisterRequest request;
+    request.operation = WRITE;
+    request.count = 1;
+    request.session = client.session;
+    request.sequence = sequence;
+    request.address = address;
+    request.data = {value};
+    return request;
+}
+
+// Bad input: the retry of request 1 is sent with sequence number 2, so it executes
+static void test_session_replay(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    printf("  open, and a retried open keeps the session\n");
+    client.open(0xCAFE0001);
+    uint32_t first = client.session;
+    client.open(0xCAFE0001);
+    bench.check(client.session == first, "retried open changed the session");
+
+    printf("  write, then a retry with a different body is answered from the store\n");
+    auto response = client.exchange(make_write(client, 1, 0x010C, 0x11111111));
+    bench.check(response && response->status == 0, "first write failed");
+    response = client.exchange(make_write(client, bad ? 2 : 1, 0x010C, 0x22222222));
+    bench.check(response && response->status == 0 && response->sequence == 1 && response->operation == 0x83,
+                "retry not answered with the stored response");
+    client.sequence = 1;
+    bench.check(client.read_one(0x010C) == 0x11111111, "retry executed again");
+
+    printf("  a read retry returns the stored data, not the current value\n");
+    auto stored = client.read(0x010C, 1);
+    RegisterRequest retry;
+    retry.operation = READ;
+    retry.count = 1;
+    retry.session = client.session;
+    retry.sequence = client.sequence;
+    retry.address = 0x010C;
+    Client other(bench, HOST_A);
+    other.session = client.session;
+    other.sequence = client.sequence;
+    other.write(0x010C, {0x33333333});
+    client.sequence = other.sequence;
+    retry.sequence = client.sequence;
+    response = client.exchange(retry);
+    bench.check(response && response->status == 0 && response->data.size() == 0 && response->operation == 0x83,
+                "retry of the write did not return its stored response");
+    bench.check(stored && stored->data.size() == 1 && stored->data[0] == 0x11111111, "stored read data wrong");
+
+    printf("  bad sequence names the expected number\n");
+    response = client.exchange(make_write(client, client.sequence + 2, 0x010C, 0x44444444));
+    bench.check(response && response->status == 2 && response->data.size() == 1 &&
+                    response->data[0] == client.sequence + 1, "bad sequence not reported with the expected number");
+    response = client.exchange(make_write(client, client.sequence - 1, 0x010C, 0x44444444));
+    bench.check(response && response->status == 2, "old sequence number not refused");
+    bench.check(client.read_one(0x010C) == 0x33333333, "a refused request executed");
+
+    printf("  bad session and wrong port\n");
+    RegisterRequest wrong = make_write(client, client.sequence + 1, 0x010C, 0x55555555);
+    wrong.session ^= 0x00010000;
+    response = client.exchange(wrong);
+    bench.check(response && response->status == 1, "wrong session not refused");
+    Client moved(bench, Host{HOST_MAC, HOST_IP, 40005});
+    moved.session = client.session;
+    moved.sequence = client.sequence;
+    response = moved.write(0x010C, {0x55555555});
+    bench.check(response && response->status == 1, "request from another port not refused");
+    bench.check(client.read_one(0x010C) == 0x33333333, "a request of a bad session executed");
+
+    printf("  sys reset empties the session\n");
+    bench.assert_reset("sys");
+    bench.run_ps(100000);
+    bench.release_reset("sys");
+    bench.run_sys(100);
+    response = client.exchange(make_write(client, client.sequence + 1, 0x010C, 0x66666666));
+    bench.check(response && response->status == 1, "request after a sys reset not refused as bad session");
+    response = client.exchange(make_write(client, client.sequence, 0x010C, 0x66666666));
+    bench.check(response && response->status == 1, "retry after a sys reset not refused as bad session");
+    Client fresh(bench, HOST_A);
+    fresh.open(0xCAFE0002);
+    bench.check(fresh.session != first, "session number repeated after a reset");
+    bench.check(fresh.read_one(0x010C) == 0, "sys reset did not clear STREAM_IP");
+}
+
+static size_t executions_at(Bench &bench, uint32_t address) {
+    size_t count = 0;
+    for (const Access &access : bench.corr_log)
+        count += access.write && access.address == address;
+    return count;
+}
+
+// Model counterexample old_rule_restart.
+// Bad input: the restarted host reuses its old nonce, so it rejoins the old session and its request 1 is replayed
+static void test_restarted_host(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x00000A01);
+    auto response = client.exchange(make_write(client, 1, 0x10100, 0x12340001));
+    bench.check(response && response->status == 0, "write before the restart failed");
+
+    printf("  host restarts on the same port and sends request 1 with the same body\n");
+    Client restarted(bench, HOST_A);
+    restarted.open(bad ? 0x00000A01 : 0x00000A02);
+    bench.check(restarted.session != client.session, "restarted host kept the old session");
+    response = restarted.exchange(make_write(restarted, 1, 0x10100, 0x12340001));
+    restarted.sequence = 1;
+    bench.check(response && response->status == 0, "request 1 of the restarted host failed");
+    bench.check(executions_at(bench, 0x0100) == 2, "request 1 of the restarted host executed %zu times in all, expected 2",
+                executions_at(bench, 0x0100));
+
+    printf("  the old session is gone\n");
+    response = client.exchange(make_write(client, 2, 0x10100, 0x12340003));
+    bench.check(response && response->status == 1, "old session still accepted");
+    bench.check(executions_at(bench, 0x0100) == 2, "request of the old session executed");
+}
+
+// Model counterexample old_rule_reset.
+// Bad input: the retry goes out before the reset, so it is answered from the store
+static void test_retry_across_reset(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x0000BEE5);
+    RegisterRequest write = make_write(client, 1, 0x10104, 0x00000777);
+    auto response = client.exchange(write);
+    bench.check(response && response->status == 0, "request 1 failed");
+    if (!bad) {
+        printf("  sys reset, then the retry of request 1\n");
+        bench.assert_reset("sys");
+        bench.run_ps(80000);
+        bench.release_reset("sys");
+        bench.run_sys(100);
+    }
+    response = client.exchange(write);
+    bench.check(response && response->status == 1, "retry across a reset not answered with bad session");
+    bench.check(executions_at(bench, 0x0104) == 1, "retry across a reset executed again");
+}
+
+// Model counterexample session_reuse.
+// Bad input: the retry after the reset carries the new session number, as if the old number had come back
+static void test_session_after_reset(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x5E550001);
+    uint32_t before = client.session;
+    RegisterRequest write = make_write(client, 1, 0x10108, 0x00000888);
+    auto response = client.exchange(write);
+    bench.check(response && response->status == 0, "request 1 failed");
+
+    printf("  sys reset, then an open with another nonce from the same port\n");
+    bench.assert_reset("sys");
+    bench.run_ps(80000);
+    bench.release_reset("sys");
+    bench.run_sys(100);
+    Client reopened(bench, HOST_A);
+    reopened.open(0x5E550002);
+    bench.check(reopened.session != before, "session number %08x repeated after the reset", before);
+    if (bad)
+        write.session = reopened.session;
+    response = client.exchange(write);
+    bench.check(response && response->status == 1, "retry of the earlier request not answered with bad session");
+    bench.check(executions_at(bench, 0x0108) == 1, "retry of the earlier request executed again");
+}
+
+// Model counterexample open_ok_without_nonce.
+// Bad input: the second open carries a new nonce, so it gets another session
+static void test_repeated_open(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    printf("  open, and the same open again\n");
+    client.open(0x0A0A0001);
+    uint32_t first = client.session;
+    auto response = client.exchange(make_write(client, 1, 0x10110, 0x00000999));
+    bench.check(response && response->status == 0, "request 1 failed");
+    RegisterRequest open;
+    open.operation = OPEN;
+    open.count = 0;
+    open.address = bad ? 0x0A0A0003 : 0x0A0A0001;
+    response = client.exchange(open);
+    bench.check(response && response->status == 0 && response->session == first && response->address == 0x0A0A0001,
+                "repeated open did not return the same session and its nonce");
+    printf("  the session survives the repeated open\n");
+    response = client.exchange(make_write(client, 1, 0x10110, 0x00000999));
+    bench.check(response && response->status == 0 && response->sequence == 1, "retry after a repeated open not replayed");
+    bench.check(executions_at(bench, 0x0110) == 1, "request executed again after a repeated open");
+
+    printf("  an open with a new nonce from the same port\n");
+    open.address = 0x0A0A0002;
+    response = client.exchange(open);
+    bench.check(response && response->status == 0 && response->session != first && response->address == 0x0A0A0002,
+                "open with a new nonce did not return a new session and the new nonce");
+}
+
+// Model counterexample write_across_sessions.
+// Bad input: the host skips the new open and sends the write again in the old session
+static void test_outstanding_at_reset(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x0DD00001);
+    RegisterRequest write = make_write(client, 1, 0x10114, 0x00000AAA);
+    printf("  write executed, its response lost, then a sys reset\n");
+    bench.send(register_frame(HOST_A, write));
+    bench.wait_frame();
+    bench.assert_reset("sys");
+    bench.run_ps(80000);
+    bench.release_reset("sys");
+    bench.run_sys(100);
+    auto response = client.exchange(write);
+    bench.check(response && response->status == 1, "retry after the reset not answered with bad session");
+    bench.check(executions_at(bench, 0x0114) == 1, "retry after the reset executed");
+    printf("  the host opens again and sends the write as request 1\n");
+    if (!bad)
+        client.open(0x0DD00002);
+    RegisterRequest again = make_write(client, 1, 0x10114, 0x00000AAA);
+    response = client.exchange(again);
+    bench.check(response && response->status == 0, "write in the new session refused");
+    bench.check(executions_at(bench, 0x0114) == 2, "write in the new session executed %zu times in all, expected 2",
+                executions_at(bench, 0x0114));
+}
+
+// Model counterexample host_without_reopen, session takeover.
+// Bad input: host A opens last, so host B keeps being refused
+static void test_two_hosts(Bench &bench, bool bad) {
+    bench.start();
+    Client host_a(bench, HOST_A);
+    Client host_b(bench, HOST_B);
+    printf("  A opens, then B opens\n");
+    host_a.open(0x0000AAAA);
+    host_b.open(0x0000BBBB);
+    if (bad)
+        host_a.open(0x0000AAAB);
+    bench.check(host_a.session != host_b.session, "both hosts got the same session");
+    auto response = host_a.write(0x010C, {0xAAAA0001});
+    bench.check(response && response->status == 1, "A not refused after B opened");
+    for (int retry = 0; retry < 3; retry++) {
+        response = host_a.exchange(make_write(host_a, host_a.sequence, 0x010C, 0xAAAA0001));
+        bench.check(response && response->status == 1, "A's retry %d not refused before it opens again", retry);
+    }
+    response = host_b.write(0x010C, {0xBBBB0001});
+    bench.check(response && response->status == 0, "B refused although it opened last");
+    bench.check(host_b.read_one(0x010C) == 0xBBBB0001, "B's write not executed");
+    printf("  A reopens and takes over\n");
+    host_a.open(0x0000AAAC);
+    response = host_a.write(0x010C, {0xAAAA0002});
+    bench.check(response && response->status == 0, "A refused after reopening");
+    response = host_b.write(0x010C, {0xBBBB0002});
+    bench.check(response && response->status == 1, "B not refused after A reopened");
+    bench.check(host_a.read_one(0x010C) == 0xAAAA0002, "register holds the wrong host's value");
+}
+
+// Model counterexample old_rule_duplicate.
+// Bad input: the delayed duplicate carries sequence number 3, so it executes
+static void test_duplicated_request(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x00D00D00);
+    RegisterRequest first = make_write(client, 1, 0x010C, 0x0000F001);
+    auto response = client.exchange(first);
+    bench.check(response && response->status == 0, "request 1 failed");
+    response = client.exchange(make_write(client, 2, 0x010C, 0x0000F002));
+    bench.check(response && response->status == 0, "request 2 failed");
+    printf("  delayed duplicate of request 1 arrives after request 2\n");
+    if (bad)
+        first.sequence = 3;
+    response = client.exchange(first);
+    bench.check(response && response->status == 2, "duplicate of request 1 not refused as bad sequence");
+    client.sequence = bad ? 3 : 2;
+    bench.check(client.read_one(0x010C) == 0x0000F002, "duplicate of request 1 executed again");
+}
+
+// ----------------------------------------------------------------------
+// Bridge into the corr and sdram domains
+// ----------------------------------------------------------------------
+
+// Bad input: the corr reset is not asserted while the slave hangs
+static void test_bridge_resets(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x0B0B0B0B);
+
+    printf("  corr domain in reset answers bus error without starting\n");
+    bench.assert_reset("corr");
+    bench.run_sys(10);
+    size_t before = bench.corr_log.size();
+    auto response = client.read(0x10000, 1);
+    bench.check(response && response->status == 4, "access to a corr domain in reset not bus error");
+    bench.check(bench.corr_log.size() == before, "access started while the corr domain is in reset");
+    bench.release_reset("corr");
+    bench.run_sys(20);
+
+    printf("  corr reset asserts during an access\n");
+    bench.corr_hang = true;
+    RegisterRequest write = make_write(client, ++client.sequence, 0x10040, 0x0000BEEF);
+    bench.send(register_frame(HOST_A, write));
+    bench.run_until([&] { return bench.dut->corr_bus_valid; }, 5000);
+    bench.run_sys(50);
+    if (!bad)
+        bench.assert_reset("corr");
+    auto frame = bench.wait_frame(3000);
+    if (bench.check(frame.has_value(), "access that lost its target never ended")) {
+        RegisterResponse answer = parse_register_response(*frame);
+        bench.check(answer.status == 4, "reset during an access answered status %u", answer.status);
+    }
+    bench.corr_hang = false;
+    bench.run_sys(100);
+    bench.release_reset("corr");
+    bench.run_sys(200);
+    bench.check(bench.corr_registers.count(0x0040) == 0, "access executed after the corr reset was released");
+
+    printf("  access right after the corr reset ends\n");
+    bench.assert_reset("corr");
+    bench.run_sys(20);
+    bench.release_reset("corr");
+    bench.run_sys(1);
+    response = client.write(0x10044, {0x0000CAFE});
+    bench.check(response && response->status == 0, "access right after the corr reset answered status %u",
+                response ? response->status : 99);
+    bench.check(bench.corr_registers.count(0x0044) && bench.corr_registers[0x0044] == 0x0000CAFE,
+                "access right after the corr reset not executed");
+
+    printf("  sys reset during a corr access, then an access right after\n");
+    bench.corr_latency = 40;
+    bench.send(register_frame(HOST_A, make_write(client, ++client.sequence, 0x10048, 0x0000D00D)));
+    bench.run_until([&] { return bench.dut->corr_bus_valid; }, 5000);
+    bench.assert_reset("sys");
+    bench.run_ps(30000);
+    bench.release_reset("sys");
+    bench.run_sys(2);
+    Client again(bench, HOST_A);
+    again.open(0x0C0C0C0C);
+    response = again.read(0x10048, 1);
+    bench.check(response && response->status == 0 && response->data.size() == 1 && response->data[0] == 0x0000D00D,
+                "corr read after a sys reset returned a stale or wrong answer");
+    bench.corr_latency = 2;
+}
+
+// ----------------------------------------------------------------------
+// Measurement stream
+// ----------------------------------------------------------------------
+
+static Bytes make_record(int estimator, int number) {
+    Bytes record(32);
+    for (int index = 0; index < 32; index++)
+        record[index] = uint8_t(estimator * 64 + number * 5 + index * 3);
+    record[0] = 1;
+    record[1] = uint8_t(estimator * 12 + number % 12);
+    return record;
+}
+
+struct Datagram {
+    bool     valid = false;
+    uint16_t sequence = 0;
+    uint16_t drops = 0;
+    Bytes    record;
+};
+
+static Datagram check_datagram(Bench &bench, const Frame &frame) {
+    Datagram datagram;
+    bench.check(frame_destination(frame) == 0x0A0B0C0D0E0Full && frame_source(frame) == IMAGE_MAC,
+                "measurement datagram MAC addresses");
+    if (!bench.check(ipv4_header_ok(frame) && frame.bytes[23] == 17, "measurement datagram IPv4 header"))
+        return datagram;
+    bench.check(get32(frame.bytes, 26) == IMAGE_IP && get32(frame.bytes, 30) == 0xC0A80A63,
+                "measurement datagram IP addresses");
+    Bytes segment = ipv4_payload(frame);
+    if (!bench.check(segment.size() == 48 && get16(segment, 0) == 7002 && get16(segment, 2) == 0x2222 &&
+                         get16(segment, 4) == 48 && get16(segment, 6) == 0,
+                     "measurement datagram UDP header"))
+        return datagram;
+    bench.check(get16(segment, 8) == 0x4D53 && get16(segment, 14) == 0, "measurement datagram magic");
+    datagram.valid = true;
+    datagram.sequence = uint16_t(get16(segment, 10));
+    datagram.drops = uint16_t(get16(segment, 12));
+    datagram.record.assign(segment.begin() + 16, segment.end());
+    return datagram;
+}
+
+static void enable_stream(Client &client, bool enable) {
+    auto response = client.write(0x010C, {0xC0A80A63, 0x0A0B, 0x0C0D0E0F, (enable ? 0x80000000u : 0u) | 0x2222});
+    client.bench.check(response && response->status == 0, "stream setup failed");
+}
+
+// Bad input: the stream stays disabled, so no datagram leaves
+static void test_measurement(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x5EED0001);
+
+    printf("  stream disabled: records are read and discarded\n");
+    for (int estimator = 0; estimator < 4; estimator++)
+        for (int number = 0; number < 6; number++) {
+            bench.inject_record(estimator, make_record(estimator, number));
+            bench.run_sys(40);
+        }
+    bench.check(bench.quiet(3000), "datagram sent while the stream is disabled");
+    bench.check(client.read_one(0x0014) == 0, "records dropped while the stream is disabled");
+
+    printf("  records of all four estimators at once\n");
+    enable_stream(client, !bad);
+    for (int estimator = 0; estimator < 4; estimator++)
+        bench.inject_record(estimator, make_record(estimator, 10));
+    bench.run_sys(1);
+    int seen[4] = {0, 0, 0, 0};
+    for (int index = 0; index < 4; index++) {
+        auto frame = bench.wait_frame(3000);
+        if (!bench.check(frame.has_value(), "measurement datagram %d missing", index))
+            break;
+        Datagram datagram = check_datagram(bench, *frame);
+        bench.check(datagram.sequence == index, "frame sequence %u, expected %d", datagram.sequence, index);
+        bench.check(datagram.drops == 0, "drops field %u", datagram.drops);
+        int estimator = datagram.record.empty() ? -1 : datagram.record[1] / 12;
+        if (bench.check(estimator >= 0 && estimator < 4, "record from an unknown estimator")) {
+            seen[estimator]++;
+            bench.check(datagram.record == make_record(estimator, 10), "record of estimator %d differs", estimator);
+        }
+    }
+    bench.check(seen[0] == 1 && seen[1] == 1 && seen[2] == 1 && seen[3] == 1, "records not one per estimator");
+    bench.check(client.read_one(0x0018) == 4, "MEASUREMENT_FRAMES not 4");
+
+    printf("  round robin among estimators with queued records\n");
+    for (int number = 0; number < 3; number++)
+        for (int estimator = 0; estimator < 4; estimator++)
+            bench.inject_record(estimator, make_record(estimator, 20 + number)), bench.run_sys(40);
+    int last = -1;
+    for (int index = 0; index < 12; index++) {
+        auto frame = bench.wait_frame(3000);
+        if (!bench.check(frame.has_value(), "queued datagram %d missing", index))
+            break;
+        Datagram datagram = check_datagram(bench, *frame);
+        int estimator = datagram.record[1] / 12;
+        if (last >= 0 && index > 1)
+            bench.check(estimator != last, "estimator %d sent twice in a row with others waiting", estimator);
+        last = estimator;
+    }
+
+    printf("  records arriving behind a long frame are dropped when the FIFO is full\n");
+    bench.send(echo_request(HOST_MAC, HOST_IP, 3, 3, pattern(1472, 3)));
+    bench.run_until([&] { return bench.tx_active; }, 20000);
+    for (int number = 0; number < 6; number++) {
+        bench.inject_record(0, make_record(0, 30 + number));
+        bench.run_sys(40);
+    }
+    auto echo = bench.wait_frame(5000);
+    bench.check(echo && echo->bytes.size() > 1400, "echo reply missing");
+    for (int index = 0; index < 4; index++) {
+        auto frame = bench.wait_frame(3000);
+        if (!bench.check(frame.has_value(), "datagram %d after the echo missing", index))
+            break;
+        if (index == 0)
+            bench.check(frame->gap_before < 64, "first datagram waited %d byte times after the echo",
+                        frame->gap_before);
+        Datagram datagram = check_datagram(bench, *frame);
+        bench.check(datagram.record == make_record(0, 30 + index), "datagram %d carries the wrong record", index);
+        bench.check(datagram.drops == 2, "drops field %u, expected 2", datagram.drops);
+    }
+    bench.check(bench.quiet(2000), "more than four records survived a full FIFO");
+    bench.check(client.read_one(0x0014) == 2, "MEASUREMENT_DROPS not 2");
+}
+
+// Bad input: two records of one estimator two clocks apart, which the queue's assertion flags
+static void test_record_spacing(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x5EED0002);
+    enable_stream(client, true);
+    printf("  two records of estimator 2, %s apart\n", bad ? "two clocks" : "100 clocks");
+    bench.inject_record(2, make_record(2, 40));
+    bench.run_sys(bad ? 2 : 100);
+    bench.inject_record(2, make_record(2, 41));
+    for (int index = 0; index < 2; index++) {
+        auto frame = bench.wait_frame(3000);
+        if (bench.check(frame.has_value(), "datagram %d missing", index))
+            bench.check(check_datagram(bench, *frame).record == make_record(2, 40 + index), "record %d differs", index);
+    }
+}
+
+// ----------------------------------------------------------------------
+// PHY management
+// ----------------------------------------------------------------------
+
+// Bad input: the harness expects the table in reverse order
+static void test_mdio(Bench &bench, bool bad) {
+    bench.start();
+    bench.check(!bench.dut->phy_reset_n, "PHY released at once");
+    bench.run_until([&] { return bench.phy_reset_release_cycle != 0; }, 5000);
+    uint64_t low = bench.phy_reset_release_cycle;
+    bench.check(low >= PHY_RESET_CYCLES && low <= PHY_RESET_CYCLES + 60, "PHY reset held %llu cycles",
+                (unsigned long long)low);
+    bench.run_until([&] { return bench.mdio_bits.size() >= 128; }, 200000);
+    bench.run_sys(200);
+    const uint32_t table[2] = {0x01008123u, 0x0283ABCDu};
+    bench.check(bench.mdio_bits.size() == 128, "%zu MDIO bits, expected 128", bench.mdio_bits.size());
+    for (int frame = 0; frame < 2 && bench.mdio_bits.size() >= 128; frame++) {
+        uint32_t entry = table[bad ? 1 - frame : frame];
+        uint64_t expected = (0xFFFFFFFFull << 32) | (0x5ull << 28) | (uint64_t((entry >> 21) & 31) << 23) |
+                            (uint64_t((entry >> 16) & 31) << 18) | (0x2ull << 16) | (entry & 0xFFFF);
+        uint64_t seen = 0;
+        for (int bit = 0; bit < 64; bit++)
+            seen = (seen << 1) | uint64_t(bench.mdio_bits[frame * 64 + bit]);
+        bench.check(seen == expected, "MDIO frame %d is %016llx, expected %016llx", frame,
+                    (unsigned long long)seen, (unsigned long long)expected);
+    }
+    bench.check(bench.mdc_min_half_ps >= 200000, "MDC half period %llu ps, below 200 ns",
+                (unsigned long long)bench.mdc_min_half_ps);
+    bench.check(!bench.dut->phy_mdio_oe, "MDIO still driven after the table");
+}
+
+// ----------------------------------------------------------------------
+
+struct Test {
+    const char *name;
+    void (*run)(Bench &, bool);
+};
+
+static const Test TESTS[] = {
+    {"arp", test_arp},
+    {"icmp", test_icmp},
+    {"bad_fcs", test_bad_fcs},
+    {"cut_frame", test_cut_frame},
+    {"registers", test_registers},
+    {"session_replay", test_session_replay},
+    {"restarted_host", test_restarted_host},
+    {"two_hosts", test_two_hosts},
+    {"duplicated_request", test_duplicated_request},
+    {"retry_across_reset", test_retry_across_reset},
+    {"session_after_reset", test_session_after_reset},
+    {"repeated_open", test_repeated_open},
+    {"outstanding_at_reset", test_outstanding_at_reset},
+    {"bridge_resets", test_bridge_resets},
+    {"measurement", test_measurement},
+    {"record_spacing", test_record_spacing},
+    {"mdio", test_mdio},
+};
+
+int main(int argc, char **argv) {
+    Verilated::commandArgs(argc, argv);
+    if (argc < 2) {
+        printf("usage: %s <test|list> [--bad]\n", argv[0]);
+        return 2;
+    }
+    std::string name = argv[1];
+    bool bad = argc > 2 && std::string(argv[2]) == "--bad";
+    if (name == "list") {
+        for (const Test &test : TESTS)
+            printf("%s\n", test.name);
+        return 0;
+    }
+    for (const Test &test : TESTS) {
+        if (name != test.name)
+            continue;
+        printf("%s%s\n", test.name, bad ? " (bad input)" : "");
+        Bench bench;
+        try {
+            test.run(bench, bad);
+        } catch (const std::exception &error) {
+            bench.fail("stopped: %s", error.what());
+        }
+        if (bench.tx_error_seen)
+            bench.fail("TX_ER asserted");
+        printf("%s %s: %d failure(s), %.1f us simulated\n", bench.failures ? "FAIL" : "PASS", test.name,
+               bench.failures, bench.now_ps / 1e6);
+        return bench.failures ? 1 : 0;
+    }
+    printf("unknown test %s\n", name.c_str());
+    return 2;
+}
