@@ -178,8 +178,10 @@ match its count, or whose count or operation is out of range, is answered with s
      - bad address
      - no register at that address
 
-A burst stops at the first word that fails. Its response carries the status of that word, the data read
-so far, and the number of words done in place of the word count.
+A burst stops at the first word that fails. Its response carries the status of that word and, for a
+read, the data read so far, so the response's length gives the words done. The words of a write burst
+before the failing one are written, and you read them back to learn which. A write to a read-only register
+is refused and changes nothing, and an address that is not a multiple of 4 gets bad address.
 
 Sessions and replay
   A host opens a session with a random nonce. The image answers with a new session number, remembers the
