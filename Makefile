@@ -20,10 +20,8 @@ PNR_ROUTED := $(PNR_DIR)/$(TOP).routed.json
 PNR_REPORT := $(PNR_DIR)/report.json
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
-.PHONY: ci lint synth pnr pack pins pinplan model clean
-
-# Continuous integration
-ci: lint pins pack
+.PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check test-model unit \
+        unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants
 
 # Lint
 lint:
@@ -61,7 +59,70 @@ pinplan: pnr
 	python3 scripts/check_pins.py --netlist $(SYNTH_JSON) --frozen constraints/pinplan.sha256 --placed $(PNR_ROUTED)
 	python3 scripts/draw_placement.py $(PNR_ROUTED) $(BUILD)/pinplan/placement.png
 
+# Flow settings against the clock plan
+flow-check:
+	python3 scripts/check_flow.py
+
+# Model tests
+test-model:
+	python3 -m pytest -q tests/model
+
+# Unit testbenches
+include tb/unit/supervisor/unit.mk
+
+unit-fft:
+	python3 tb/unit/fft/run_unit.py
+
+unit-est:
+	python3 tb/unit/est/run_est.py
+
+unit-corr-a:
+	python3 tb/unit/corr_a/run_tests.py
+
+unit-corr-b:
+	python3 tb/unit/corr_b/run_corr_b.py
+
+unit-net:
+	bash tb/unit/net/run_tests.sh
+
+unit: unit-supervisor unit-fft unit-est unit-corr-a unit-corr-b unit-net
+
+# Top-level testbench
+include flow/tb.mk
+
+# Routed clock crossings
+crossings: pnr
+	python3 scripts/crossing_report.py $(PNR_REPORT) --markdown $(PNR_DIR)/crossings.md
+
+# Planted faults, each must be caught
+mutants: synth
+	ANISEED_NETLIST=$(abspath $(SYNTH_JSON)) python3 scripts/mutate.py run
+
+# Continuous integration, independent steps side by side
+ci:
+	$(MAKE) -j8 --output-sync=target ci-steps
+
+ci-steps: lint flow-check pins test-model unit tb-smoke pack crossings mutants
+
 # Full-size runs, outside CI
+SEEDS ?= 1 2 3 4
+
+full:
+	$(MAKE) -j8 --output-sync=target full-steps
+
+full-steps: lint flow-check pins test-model unit tb-full tb-negative tb-xcheck mutants $(addprefix seed-,$(SEEDS))
+
+# One place and route per seed, side by side
+seed-%: synth
+	mkdir -p $(BUILD)/seed$*
+	$(STAGE) seed$* --inputs $(SYNTH_JSON) $(LPF) --outputs $(BUILD)/seed$*/report.json \
+	    --tool "nextpnr-ecp5 --version" -- \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
+	        --textcfg $(BUILD)/seed$*/$(TOP).config --write $(BUILD)/seed$*/$(TOP).routed.json \
+	        --report $(BUILD)/seed$*/report.json --placer static --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
+	python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
+	python3 scripts/crossing_report.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/crossings.md
+	python3 scripts/draw_placement.py $(BUILD)/seed$*/$(TOP).routed.json $(BUILD)/seed$*/placement.png
 
 # Protocol model, outside CI
 model:
