@@ -31,73 +31,96 @@ module cordic_vector (
         endcase
     endfunction
 
+    // Give every iteration two clocks, one to shift and choose the operands and one to add them,
+    // because the shift and the adder together do not fit in a 167 MHz clock.
     logic signed [20:0] x, y;
     logic        [15:0] z;
     logic        [3:0]  iteration;
-    logic               busy;
+    logic               busy, add_phase, loading;
 
-    // Shift both parts by the iteration number
-    logic signed [20:0] x_shifted, y_shifted;
-
-    assign x_shifted = x >>> iteration;
-    assign y_shifted = y >>> iteration;
-
-    // Load through the adders, so that no select follows them. On start the vector enters with
-    // the sign of x folded in, otherwise one rotation is added or subtracted.
-    logic        y_negative, x_in_negative, x_carry, y_carry;
-    logic [20:0] x_base, y_base, x_addend, y_addend;
-
-    // Bit 17 of y_in repeats bit 16 within the input range
-    logic y_in_top_unused;
-
-    assign y_in_top_unused = y_in[17];
-    assign y_negative      = y[20];
-    assign x_in_negative = x_in[17];
-
-    assign x_base   = start ? 21'd0 : x;
-    assign y_base   = start ? 21'd0 : y;
-    // Scale the input by 16 on entry
-    // A bin stays within 21,722, so bits 17 and 16 of the input are copies of its sign.
-    assign x_addend = start ? {x_in[16:0], 4'b0000} ^ {21{x_in_negative}} : y_shifted ^ {21{y_negative}};
-    assign y_addend = start ? {y_in[16:0], 4'b0000} ^ {21{x_in_negative}} : x_shifted ^ {21{!y_negative}};
-    assign x_carry  = start ? x_in_negative : y_negative;
-    assign y_carry  = start ? x_in_negative : !y_negative;
-
-    // The receiving logic sees done on the 16th clock edge after the one that took start, and
+    // Sequence the iterations
+    // The receiving logic sees done on the 32nd clock edge after the one that took start, and
     // the results hold until the next start. A start while busy abandons the running vector.
-    assign angle     = z;
-    assign magnitude = x;
-
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             busy      <= 1'b0;
+            add_phase <= 1'b0;
+            loading   <= 1'b0;
             done      <= 1'b0;
             iteration <= 4'd0;
         end else begin
             done <= 1'b0;
             if (start) begin
                 busy      <= 1'b1;
+                add_phase <= 1'b1;
+                loading   <= 1'b1;
                 iteration <= 4'd0;
             end else if (busy) begin
-                iteration <= iteration + 4'd1;
-                if (iteration == 4'd14) begin
-                    busy <= 1'b0;
-                    done <= 1'b1;
+                add_phase <= !add_phase;
+                if (add_phase) begin
+                    loading <= 1'b0;
+                    if (!loading)
+                        iteration <= iteration + 4'd1;
+                    if (!loading && iteration == 4'd14) begin
+                        busy <= 1'b0;
+                        done <= 1'b1;
+                    end
                 end
             end
         end
     end
 
-    // Turn a left half-plane vector by half a cycle on start
+    // Prepare the operands
+    // On start the input enters with the sign of x folded in, which turns a left half-plane
+    // vector by half a cycle. Otherwise one rotation is added or subtracted.
+    logic signed [20:0] x_shifted, y_shifted;
+    logic        [20:0] x_addend, y_addend;
+    logic        [15:0] z_addend;
+    logic               x_carry, y_carry, z_carry;
+    logic               y_negative, x_in_negative;
+
+    // Bit 17 of y_in repeats bit 16 within the input range
+    logic y_in_top_unused;
+
+    assign y_in_top_unused = y_in[17];
+    assign x_in_negative   = x_in[17];
+    assign y_negative      = y[20];
+    assign x_shifted       = x >>> iteration;
+    assign y_shifted       = y >>> iteration;
+
     always_ff @(posedge clk) begin
-        if (start || busy) begin
-            x <= x_base + x_addend + 21'(x_carry);
-            y <= y_base + y_addend + 21'(y_carry);
+        if (start) begin
+            // Scale the input by 16, a bin stays within 21,722, so bits 17 and 16 are sign copies
+            x_addend <= {x_in[16:0], 4'b0000} ^ {21{x_in_negative}};
+            y_addend <= {y_in[16:0], 4'b0000} ^ {21{x_in_negative}};
+            z_addend <= {x_in_negative, 15'd0};
+            x_carry  <= x_in_negative;
+            y_carry  <= x_in_negative;
+            z_carry  <= 1'b0;
+        end else begin
+            x_addend <= y_shifted ^ {21{y_negative}};
+            y_addend <= x_shifted ^ {21{!y_negative}};
+            z_addend <= step_angle(iteration) ^ {16{y_negative}};
+            x_carry  <= y_negative;
+            y_carry  <= !y_negative;
+            z_carry  <= y_negative;
         end
-        if (start)
-            z <= x_in_negative ? 16'd32768 : 16'd0;
-        else if (busy)
-            z <= y_negative ? z - step_angle(iteration) : z + step_angle(iteration);
     end
+
+    // Add the operands
+    always_ff @(posedge clk) begin
+        if (start) begin
+            x <= 21'd0;
+            y <= 21'd0;
+            z <= 16'd0;
+        end else if (busy && add_phase) begin
+            x <= x + x_addend + 21'(x_carry);
+            y <= y + y_addend + 21'(y_carry);
+            z <= z + z_addend + 16'(z_carry);
+        end
+    end
+
+    assign angle     = z;
+    assign magnitude = x;
 
 endmodule

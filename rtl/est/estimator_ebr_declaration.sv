@@ -3,6 +3,11 @@
 // Yosys ships DP16KD as a simulation model only, which the SystemVerilog frontend
 // cannot read, so synthesis takes the primitive's interface from here.
 `ifdef SYNTHESIS
+// Silence lint on the bodiless declaration
+/* verilator lint_off DECLFILENAME */
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off UNDRIVEN */
 (* blackbox *)
 module DP16KD #(
     parameter DATA_WIDTH_A        = 18,
@@ -27,4 +32,8 @@ module DP16KD #(
     output DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 endmodule
+/* verilator lint_on UNDRIVEN */
+/* verilator lint_on UNUSEDSIGNAL */
+/* verilator lint_on UNUSEDPARAM */
+/* verilator lint_on DECLFILENAME */
 `endif

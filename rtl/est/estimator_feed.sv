@@ -79,7 +79,12 @@ module estimator_feed #(
     assign frame_end    = issue && frame_last;
     assign last_tap_end = frame_end && frame_data && (frame_tap == 3'd6);
 
-    assign meta_grant = meta_request && !data_read;
+    // Leave the ring port to the metadata outside the window of a data frame. The window is
+    // never held, so this grants exactly the cycles without a data read, from registers alone.
+    logic window_read;
+
+    assign window_read = frame_active && frame_data && frame_window;
+    assign meta_grant  = meta_request && !window_read;
 
     // Mark the last ring read of the channel
     always_ff @(posedge clock or posedge reset) begin
@@ -169,9 +174,11 @@ module estimator_feed #(
     end
 
     // Step ring position and wipe phase
-    // The step register already holds d[j(n+1)] for the point n being read.
+    // The step register already holds d[j(n+1)] for the point n being read. Outside the window
+    // of a data frame the registers follow the context, so the last load before a window falls
+    // on the frame choice without waiting for the choice's deep logic.
     always_ff @(posedge clock) begin
-        if (choose) begin
+        if (!window_read) begin
             ring_position <= first_position;
             phase         <= phase_start;
             phase_step    <= step_first;

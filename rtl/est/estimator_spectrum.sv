@@ -38,18 +38,26 @@ module estimator_spectrum (
     assign tag_head = tag_queue[tag_read];
     assign tag_now  = tag_pop ? tag_head : tag_held;
 
+    // Register the push, because the feed's frame choice arrives late in the clock. The tag
+    // is read a whole frame later.
+    logic       push_valid;
+    logic [3:0] push_tag;
+
     always_ff @(posedge clock) begin
-        if (tag_push)
-            tag_queue[tag_write] <= {tag_data, tag_tap};
+        push_tag <= {tag_data, tag_tap};
+        if (push_valid)
+            tag_queue[tag_write] <= push_tag;
     end
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            tag_write <= 2'd0;
-            tag_read  <= 2'd0;
-            tag_held  <= 4'd0;
+            push_valid <= 1'b0;
+            tag_write  <= 2'd0;
+            tag_read   <= 2'd0;
+            tag_held   <= 4'd0;
         end else begin
-            if (tag_push)
+            push_valid <= tag_push;
+            if (push_valid)
                 tag_write <= tag_write + 2'd1;
             if (tag_pop) begin
                 tag_read <= tag_read + 2'd1;
@@ -78,8 +86,6 @@ module estimator_spectrum (
     logic        write_last;
     logic        load_neighbour;
 
-    assign load_neighbour = capture_active && (capture_step == 4'd3 || capture_step == 4'd4);
-
     always_ff @(posedge clock or posedge reset) begin
         if (reset)
             write_valid <= 1'b0;
@@ -99,7 +105,7 @@ module estimator_spectrum (
 
     // Store every bin, one block RAM per tap
     logic [8:0]  below_address;
-    logic [2:0]  capture_select;
+    logic [6:0]  capture_select;
     wire [251:0] read_words;
 
     for (genvar tap = 0; tap < 7; tap++) begin : bank
@@ -192,6 +198,14 @@ module estimator_spectrum (
 
     assign capture_valid = capture_active && (capture_step == 4'd9);
 
+    // Mark steps 3 and 4 one clock ahead
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            load_neighbour <= 1'b0;
+        else
+            load_neighbour <= !power_last[4] && capture_active && (capture_step == 4'd2 || capture_step == 4'd3);
+    end
+
     always_ff @(posedge clock) begin
         if (capture_active && capture_step == 4'd0) begin
             peak_power    <= best_power;
@@ -202,16 +216,29 @@ module estimator_spectrum (
     end
 
     // Select one tap's word per step
-    always_ff @(posedge clock) begin
+    // The select is one-hot, and all zero for a tap beyond 0 to 6, so that the word is an AND-OR
+    // of the block RAM outputs two logic levels deep.
+    logic [2:0] select_tap;
+
+    always_comb begin
         if (capture_step == 4'd5)
-            capture_select <= peak_tap - 3'd1;
+            select_tap = peak_tap - 3'd1;
         else if (capture_step == 4'd6)
-            capture_select <= peak_tap + 3'd1;
+            select_tap = peak_tap + 3'd1;
         else
-            capture_select <= peak_tap;
+            select_tap = peak_tap;
     end
 
-    assign capture_word = (capture_select < 3'd7) ? read_words[capture_select*36 +: 36] : 36'd0;
+    always_ff @(posedge clock) begin
+        for (int tap = 0; tap < 7; tap++)
+            capture_select[tap] <= (select_tap == 3'(tap));
+    end
+
+    always_comb begin
+        capture_word = 36'd0;
+        for (int tap = 0; tap < 7; tap++)
+            capture_word = capture_word | (read_words[tap*36 +: 36] & {36{capture_select[tap]}});
+    end
 
     always_ff @(posedge clock) begin
         if (capture_active) begin

@@ -27,18 +27,18 @@ module fft_twiddle #(
             position <= position + 9'd1;
     end
 
-    // Look up the twiddle
-    logic [35:0] table_word, twiddle_word;
+    // Look up the twiddle, two clocks
+    logic [35:0] twiddle_word;
 
     generate
         if (LENGTH == 512) begin : table_512
-            fft_twiddle_rom_512 rom (.address(position[LENGTH_BITS-1:0]), .word(table_word));
+            fft_twiddle_rom_512 rom (.clk, .address(position[LENGTH_BITS-1:0]), .word(twiddle_word));
         end else if (LENGTH == 128) begin : table_128
-            fft_twiddle_rom_128 rom (.address(position[LENGTH_BITS-1:0]), .word(table_word));
+            fft_twiddle_rom_128 rom (.clk, .address(position[LENGTH_BITS-1:0]), .word(twiddle_word));
         end else if (LENGTH == 32) begin : table_32
-            fft_twiddle_rom_32 rom (.address(position[LENGTH_BITS-1:0]), .word(table_word));
+            fft_twiddle_rom_32 rom (.clk, .address(position[LENGTH_BITS-1:0]), .word(twiddle_word));
         end else begin : table_8
-            fft_twiddle_rom_8 rom (.address(position[LENGTH_BITS-1:0]), .word(table_word));
+            fft_twiddle_rom_8 rom (.clk, .address(position[LENGTH_BITS-1:0]), .word(twiddle_word));
         end
     endgenerate
 
@@ -57,15 +57,12 @@ module fft_twiddle #(
     // Align the sample with the table output
     logic signed [17:0] delayed_re, delayed_im, factor_re, factor_im;
     logic signed [17:0] cosine, sine;
-    logic [35:0]        table_register;
 
     always_ff @(posedge clk) begin
-        table_register <= table_word;
-        delayed_re     <= in_re;
-        delayed_im     <= in_im;
-        twiddle_word   <= table_register;
-        factor_re      <= delayed_re;
-        factor_im      <= delayed_im;
+        delayed_re <= in_re;
+        delayed_im <= in_im;
+        factor_re  <= delayed_re;
+        factor_im  <= delayed_im;
     end
 
     assign cosine = twiddle_word[35:18];

@@ -227,9 +227,26 @@ def file_list(name):
     return paths
 
 
-def build_simulator(build_dir, capture_gap, antenna):
-    obj_dir = build_dir / f"obj_gap{capture_gap}"
-    sources = [str(path) for path in file_list("rtl_est_cores.f") + file_list("rtl_est.f") + [ROOT / TESTBENCH]]
+def short_flush_copy(build_dir):
+    """A copy of the estimator top whose flush ends inside the next frame's window."""
+    source = ROOT / "rtl" / "est" / "block_estimator.sv"
+    original = "localparam int FLUSH_INPUTS = 511;"
+    text = source.read_text()
+    if original not in text:
+        raise SystemExit(f"{source}: no '{original}' to shorten")
+    copy = build_dir / "short_flush" / source.name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text.replace(original, "localparam int FLUSH_INPUTS = 30;"))
+    return copy
+
+
+def build_simulator(build_dir, capture_gap, antenna, short_flush=False):
+    obj_dir = build_dir / f"obj_gap{capture_gap}{'_short_flush' if short_flush else ''}"
+    rtl = file_list("rtl_est_cores.f") + file_list("rtl_est.f")
+    if short_flush:
+        top = short_flush_copy(build_dir)
+        rtl = [top if path.name == top.name else path for path in rtl]
+    sources = [str(path) for path in rtl + [ROOT / TESTBENCH]]
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-j", "8",
                "--top-module", "tb_block_estimator", f"-GCAPTURE_GAP={capture_gap}", f"-GANTENNA={antenna}",
                "-Mdir", str(obj_dir), "-o", "tb_est"] + sources
@@ -305,7 +322,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--build", default=str(ROOT / "build" / "est" / "unit"))
-    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap"],
+    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "hold"],
                         help="plant a fault that the checks must catch")
     parser.add_argument("--expect-fail", action="store_true",
                         help="succeed only if some check fails")
@@ -319,7 +336,7 @@ def main():
 
     build_dir = Path(arguments.build)
     capture_gap = 2 if arguments.inject == "gap" else 11
-    simulator = build_simulator(build_dir, capture_gap, definition["antenna"])
+    simulator = build_simulator(build_dir, capture_gap, definition["antenna"], arguments.inject == "hold")
 
     budget = definition["budget_cycles"]
     if arguments.inject == "budget":

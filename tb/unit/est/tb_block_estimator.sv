@@ -109,6 +109,10 @@ module tb_block_estimator;
             $display("ERROR cycle %0d: capture while the post-processing is busy", cycle);
             errors <= errors + 1;
         end
+        if (!rst_sys && dut.feed.window_read && !dut.feed.data_read) begin
+            $display("ERROR cycle %0d: window point held, the ring port arbitration assumes none", cycle);
+            errors <= errors + 1;
+        end
         if (rst_sys && event_ready) begin
             $display("ERROR cycle %0d: event taken during reset", cycle);
             errors <= errors + 1;

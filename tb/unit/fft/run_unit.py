@@ -18,7 +18,7 @@ DEFAULT_BUILD = ROOT / "build" / "fft" / "unit"
 
 # Edge on which the receiving logic sees a result, counted from the edge that took the input
 FFT_LATENCY = 48
-CORDIC_LATENCY = 16
+CORDIC_LATENCY = 32
 DIVIDER_LATENCY = 18
 
 # Deliberate RTL faults, so that the checks inside the RTL can be seen to fail
@@ -27,8 +27,8 @@ MUTATIONS = {
                       "if (DELAY >= 2) begin : memory_line"),
     "fft-twiddle-clamp": ("rtl/est/fft_twiddle.sv", "value[19:17] != 3'b111 || value[16:0] == 17'd0",
                           "value[19:17] != 3'b111"),
-    "fft-table-entry": ("rtl/est/fft_twiddle_rom_128.sv", "7'd37: word = 36'h3871878ad;",
-                        "7'd37: word = 36'h3871878ac;"),
+    "fft-table-entry": ("rtl/est/fft_twiddle_rom_128.sv", "5'd5: offset_word = {36'h3871878ad,",
+                        "5'd5: offset_word = {36'h3871878ac,"),
 }
 
 TESTBENCHES = {
@@ -362,7 +362,7 @@ def run_cordic(arguments, executable):
     cases = cordic_cases(generator)
     lines = []
     for number, (x, y) in enumerate(cases):
-        abandon = generator.choice((3, 9, 14)) if number % 25 == 7 else 0
+        abandon = generator.choice((3, 14, 30)) if number % 25 == 7 else 0
         lines.append(f"{x} {y} {abandon} {generator.choice((0, 0, 1, 5))}\n")
     folder = arguments.build / "cordic_run"
     folder.mkdir(parents=True, exist_ok=True)

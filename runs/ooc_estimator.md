@@ -9,15 +9,40 @@ a report is missing, or when the routed clock stays below 167 MHz.
 
 ## Result
 
-The block misses 167 MHz in every seed. The worst path lies inside the cores, either in the
-`twiddle_128` table lookup of the FFT or in the shift-and-add step of one CORDIC iteration, and
-every path of the estimator's own logic is faster.
+The block meets 167 MHz in every seed, with at least 0.25 ns of slack. The worst paths now lie in
+the estimator's own arithmetic and no longer in the cores.
 
 | Seed | Routed clock | Worst path |
 |------|--------------|------------|
-| 1 | 148.7 MHz | FFT, `twiddle_128` table lookup into its register (`fft_twiddle.sv`, line 27) |
-| 2 | 157.9 MHz | `cordic_vector` iteration, x register through the shift and adder to `y_negative` |
-| 3 | 153.1 MHz | FFT, `twiddle_128` table lookup into its register |
+| 1 | 177.1 MHz | post-processing, magnitude of the power difference into the divider numerator |
+| 2 | 174.4 MHz | loader, segment compare into the enable of the frequency history register |
+| 3 | 186.7 MHz | loader, the same compare |
+
+```
+Info:   clk-to-q  0.40  0.40 Source loader.segment_previous_TRELLIS_FF_Q_14.Q
+Info:      setup  0.00  5.73 Source loader.previous_frequency_TRELLIS_FF_Q_26.CE
+Info: 1.31 ns logic, 4.43 ns routing
+```
+
+| Resource | Block with cores | Estimator without the FFT | Note |
+|----------|------------------|---------------------------|------|
+| LUT4 | 4427 | 2581 | Yosys cells |
+| CCU2C | 1391 | 506 | |
+| TRELLIS_DPR16X4 | 122 | 59 | first-pass metadata store, frequency history |
+| TRELLIS_FF | 5894 | 2601 | |
+| TRELLIS_COMB (nextpnr) | 8515 | | |
+| DP16KD | 10 | 7 | seven spectrum store banks |
+| MULT18X18D | 22 | 6 | four for the wipe, two for the power |
+
+The middle column comes from a synthesis with `fft512` as a black box (`--blackboxed-module fft512`)
+and still holds the CORDIC and the divider. The CORDIC alone takes 345 LUT4, 30 CCU2C and 125
+TRELLIS_FF and routes at 241.8 MHz out of context (seed 1).
+
+## Twiddle table and CORDIC
+
+Before this change the block reached 148.7, 157.9 and 153.1 MHz. In seeds 1 and 3 the worst path
+was the lookup of the whole L = 128 twiddle table, a 7-input function for each of the 36 bits that
+Yosys built eight logic levels deep between the frame position and the first table register:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source fft.butterfly_32.memory_line.write_enable_TRELLIS_FF_CE.Q
@@ -25,34 +50,54 @@ Info:      setup  0.00  6.72 Source fft.twiddle_128.table_register_TRELLIS_FF_Q_
 Info: 2.12 ns logic, 4.60 ns routing
 ```
 
-The cores changed while these runs were made, and the figures above belong to their state at the
-last run. An earlier state of `cordic_vector` gave 150.8, 151.5 and 154.7 MHz, each time on its
-iteration path.
+The table already had two registers behind it, and the second was a plain copy. The lookup is now
+split over the two. The first clock looks up the offset `m` in quarters 1, 2 and 3 at once (32
+entries, one 5-input function per bit), and the second picks the quarter, where quarter 0 is the
+constant `e = 0` word. The twiddle keeps its latency, so the FFT still delivers on the 48th edge.
+The same structure serves the L = 32 and L = 8 tables, and the L = 512 table stays in block RAM.
+`scripts/gen_fft_twiddles.py` writes all four modules, and every table value is unchanged.
 
-To see the estimator's own paths, the same runs were repeated with a diagnostic CORDIC that registers
-the shifted operands and takes two clocks per iteration. It is not part of the project and serves
-only to take the core's path out of the report. The estimator then meets 167 MHz in every seed.
+In seed 2 the worst path was one CORDIC iteration, the x register through the 15-way shift, the
+conditional inversion and the 21-bit adder:
 
-| Seed | Routed clock | Worst path |
-|------|--------------|------------|
-| 1 | 182.8 MHz | peak search, 36-bit power compare to the enable of the peak registers |
-| 2 | 180.3 MHz | FFT, `twiddle_128` table register |
-| 3 | 181.0 MHz | FFT, `twiddle_128` table register |
+```
+Info:   clk-to-q  0.40  0.40 Source post.cordic.x_TRELLIS_FF_Q_7.Q
+Info:      setup  0.00  6.33 Source post.cordic.y_negative_TRELLIS_FF_Q.DI
+Info: 2.51 ns logic, 3.82 ns routing
+```
 
-| Resource | Block with cores | Estimator without the FFT | Note |
-|----------|------------------|---------------------------|------|
-| LUT4 | 4534 | 2708 | Yosys cells |
-| CCU2C | 1399 | 514 | |
-| TRELLIS_DPR16X4 | 122 | 59 | first-pass metadata store, frequency history |
-| TRELLIS_FF | 5720 | 2530 | |
-| TRELLIS_COMB (nextpnr) | 8642 | | |
-| DP16KD | 10 | 7 | seven spectrum store banks |
-| MULT18X18D | 22 | 6 | four for the wipe, two for the power |
+Every iteration now takes two clocks. The first registers the shifted and inverted operands, the
+carry and the angle step, and the second adds them. The start loads the scaled input into the same
+operand registers, so the adders have no select in front of them. `done` now comes on the 32nd edge
+after start instead of the 16th. The post-processing waits for `done`, so only its length changes.
+The results are bit-exact against the reference in both simulators.
 
-The middle column comes from a synthesis with `fft512` as a black box and still holds the CORDIC
-(380 LUT4, 38 CCU2C) and the divider (104 LUT4, 24 CCU2C).
+With both fixes seed 3 still failed, now in the estimator's control logic, where four logic levels
+sat between long routes. Three changes cleared it without changing any result or cycle count:
 
-## Causes and fixes
+- The spectrum store registers the frame tag push, because the tag is read a whole frame later.
+- The feed grants the ring port to the metadata whenever no data frame is inside its window, a
+  function of three registers, instead of whenever no data read is issued. A data window is never
+  held, so both grant the same cycles. The testbench reports an error if a window point is ever
+  held, and `run_est.py --inject hold` shows that check failing with the flush cut to 30 inputs.
+  The ring position and wipe phase reload from the context in every cycle outside such a window,
+  instead of on the frame choice.
+- The capture selects the spectrum word with a one-hot register, so the word is an AND-OR of the
+  block RAM outputs, and the neighbour load flag is a register.
+
+| Step | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|------|--------|--------|--------|------------|
+| Before | 148.7 MHz | 157.9 MHz | 153.1 MHz | `twiddle_128` lookup, CORDIC iteration |
+| Table split over two clocks, CORDIC two clocks per iteration | 182.7 MHz | 184.1 MHz | 160.2 MHz | feed frame choice into the tag queue write enable |
+| Tag push registered | | | 163.0 MHz | feed data read into the loader's metadata position enable |
+| Ring port grant from registers, one-hot capture select | 185.1 MHz | 182.4 MHz | 187.8 MHz | wipe adder, spectrum read, `twiddle_128` first stage |
+| Table offset as its own signal (final) | 177.1 MHz | 174.4 MHz | 186.7 MHz | divider numerator, loader history compare |
+
+The last step only names the table offset so that Icarus accepts the lookup without a warning. It
+moved the netlist by 10 LUT4, and the seeds moved by up to 8 MHz, which is placement noise. Seeds 4,
+5 and 6 of the step before it gave 178.5, 184.9 and 181.4 MHz.
+
+## Earlier causes and fixes
 
 The first full run failed in the feed. The comparison of the frame position against 19 and 39 chose
 the wipe phase step in front of the 32-bit phase adder. The step is now a register loaded one point
@@ -90,6 +135,10 @@ has its own register stage.
 | Ring port registers reset, cores updated | diagnostic | 182.8 MHz | peak power compare |
 | Same | core | 148.7 MHz | FFT `twiddle_128` table |
 
+The diagnostic CORDIC registered the shifted operands and took two clocks per iteration. It was
+never simulated and is not part of the project. It served only to take the core's path out of the
+report while the estimator's own paths were worked on.
+
 ## Latency of twelve channels
 
 The unit testbench case `twelve` sends twelve events at once after two segments of history and
@@ -101,17 +150,18 @@ machines as below, and the simulation gives each milestone to the cycle.
 | Pop, 60 metadata reads one per clock, last word back 6 cycles after its read | 68 | first tap read at 68 |
 | 12 channels of 7 x 512 points, an 11-cycle capture gap after each of the first 11 | 12 x 3,584 + 11 x 11 | last tap block ends at 43,196 |
 | 511 flush points, 10 cycles feed to FFT, 48 through the FFT, 14 of power and capture | 583 | last capture at 43,779 |
-| Interpolation divide, three CORDIC runs, code divide, phase correction | 79 | last record at 43,858 |
+| Interpolation divide, three CORDIC runs, code divide, phase correction | 127 | last record at 43,906 |
 
 The next channel's metadata and the second pass of the current one are read during the 452 zero
 points of tap block 6, so channels follow each other without a gap apart from the capture gap. The
-total of 43,858 cycles (350.9 µs at 125 MHz) is 542 cycles under the aim of 12 x 3,700 = 44,400.
-A single channel takes 4,313 cycles from its event to its record.
+total of 43,906 cycles (351.2 µs at 125 MHz) is 494 cycles under the aim of 12 x 3,700 = 44,400.
+A single channel takes 4,361 cycles from its event to its record. The two-clock CORDIC iteration
+added 48 cycles to both figures, 16 for each of the three CORDIC runs.
 
 ## Not checked
 
 The run is out of context, without the ring RAMs, the event FIFO and the rest of the image, so it
 holds no input or output delays and no congestion from other units. The DP16KD hookup of the
 spectrum store is checked only against the Yosys mapping of an inferred RAM and through the routed
-netlist, and simulation runs the behavioural branch. The diagnostic CORDIC was placed and routed but
-never simulated.
+netlist, and simulation runs the behavioural branch. The slack of 0.25 ns in seed 2 leaves little
+room for the congestion of the full image.

@@ -11,26 +11,25 @@ the check failing.
 
 | Seed | Routed clock | Worst path | Slack at 167 MHz |
 |------|--------------|------------|------------------|
-| 1 | 195.4 MHz | L = 512 twiddle table block RAM to its output register | 0.88 ns |
-| 2 | 195.7 MHz | the same | 0.89 ns |
-| 3 | 194.6 MHz | 256-word delay line block RAM to the head register | 0.85 ns |
+| 1 | 195.7 MHz | 128-word delay line block RAM to the head register | 0.88 ns |
+| 2 | 195.1 MHz | L = 512 twiddle table block RAM to its output register | 0.86 ns |
+| 3 | 195.7 MHz | the same | 0.88 ns |
 
 | Resource | Used | Note |
 |----------|------|------|
 | MULT18X18D | 16 | four per twiddle multiplier, input and output registers in the block |
 | DP16KD | 3 | 256-word and 128-word delay lines, L = 512 twiddle table |
-| TRELLIS_COMB | 4343 | 1829 LUT4, 885 CCU2C and the distributed RAM slices |
+| TRELLIS_COMB | 4325 | 1811 LUT4, 885 CCU2C and the distributed RAM slices |
 | TRELLIS_RAMW | 63 | 64-, 32- and 16-word delay lines (63 TRELLIS_DPR16X4) |
-| TRELLIS_FF | 3190 | |
+| TRELLIS_FF | 3293 | |
 
-The worst path is now the same in every seed, the clock-to-output delay of a block RAM without its
+The worst path is the same kind in every seed, the clock-to-output delay of a block RAM without its
 output register followed by one route into a fabric register:
 
 ```
-Info:   clk-to-q  4.26  4.26 Source butterfly_256.memory_line.block.line.0.0.DOB6
-Info:    routing  0.88  5.14 Net butterfly_256.memory_line.head_word[24] (26,22) -> (27,21)
-Info:      setup  0.00  5.14 Source butterfly_256.head_re_TRELLIS_FF_Q_6.M
-Info: 4.26 ns logic, 0.88 ns routing
+Info:   clk-to-q  4.26  4.26 Source butterfly_128.memory_line.block.line.0.0.DOB16
+Info:      setup  0.00  5.11 Source butterfly_128.head_re_TRELLIS_FF_Q_16.M
+Info: 4.26 ns logic, 0.85 ns routing
 ```
 
 The delay line cannot use the block RAM output register, because the core stalls on any clock and
@@ -81,11 +80,19 @@ built as carry chains driving the register reset input. Bit tests replaced them.
 | Distributed read at position | 194.4 MHz | 194.6 MHz | 195.1 MHz | block RAM clock to output |
 | Symmetric clamps, compared | 188.5 MHz | 195.7 MHz | 190.7 MHz | twiddle clamp comparison |
 | Symmetric clamps, bit tests | 195.4 MHz | 195.7 MHz | 194.6 MHz | block RAM clock to output |
+| Fabric tables looked up over two clocks | 195.7 MHz | 195.1 MHz | 195.7 MHz | block RAM clock to output |
+
+On its own the FFT never showed the L = 128 table lookup as its worst path, but inside the estimator
+it failed 167 MHz in two of three seeds (148.7 and 153.1 MHz). The lookup had the whole table
+between the frame position and the first table register, while the second register only copied
+the first. Each fabric table now looks up the offset in quarters 1 to 3 on the first clock and picks
+the quarter on the second, so the twiddle latency and every table value stay as they were. The
+paths are given in "Out-of-context timing of block_estimator", section "Twiddle table and CORDIC".
 
 ## Not checked
 
 The run is out of context, so it holds no input or output delays and no congestion from the rest of
 the estimator. The MULT18X18D configuration is checked only through the netlist cell parameters and
 the routed timing. Simulation runs the behavioural branch of `fft_multiplier`, not the primitive.
-The CORDIC (164.4 MHz) and the divider (225.4 MHz) were placed once out of context for information,
-they run at 125 MHz in the estimator.
+The CORDIC (241.8 MHz with two clocks per iteration, 164.4 MHz before with one) and the divider
+(225.4 MHz) were placed once out of context for information. They run at 125 MHz in the estimator.
