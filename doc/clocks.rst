@@ -212,7 +212,7 @@ pointer can step once per source clock. A pair that is not in the table below fa
      - 8 ns
    * - corr
      - sys
-     - event FIFO write pointer and data, edge fault, bridge acknowledge, PLL 1 lock
+     - event FIFO write pointer and data, edge fault, bridge acknowledge and idle flag, corr reset
      - FIFO (16 events), handshake, two-flop synchronizers
      - 8 ns
    * - sys

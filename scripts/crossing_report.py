@@ -35,7 +35,7 @@ CROSSINGS = {
     ("sample", "corr"): "sample FIFO Gray pointer and data, sample reset release",
     ("corr", "sample"): "sample FIFO read pointer",
     ("sample", "sys"): "sample clock toggle for the edge count",
-    ("corr", "sys"): "event FIFO Gray pointer and data, edge fault, bridge acknowledge",
+    ("corr", "sys"): "event FIFO Gray pointer and data, edge fault, bridge acknowledge and idle flag, corr reset",
     ("sys", "corr"): "event FIFO read pointer, bridge request, corr reset request",
     ("sys", "sample"): "sample reset request",
     ("rx", "sys"): "frame FIFO Gray pointer and data",

@@ -37,7 +37,10 @@ module event_fifo (
     // Eighteen events can arrive within 4 us when six slots re-arm just after
     // their segment ends and six others end a segment a few samples later, so the
     // FIFO holds more than the twelve slots of an antenna.
-    logic [130:0] storage [0:31];
+    // Keep the storage in block RAM
+    // A distributed RAM read straight into a flop of the other clock packs into one slice with the write
+    // clock, which no slice can take, so the placer never legalises it.
+    (* ram_style = "block" *) logic [130:0] storage [0:31];
 
     logic [5:0] write_pointer;
     logic [5:0] write_gray;

@@ -67,7 +67,10 @@ module sample_capture (
     // Write side, sample domain
     // ------------------------------------------------------------------
 
-    logic [15:0] fifo_words [8];
+    // Keep the words in flip-flops
+    // A distributed RAM read straight into a corr flop packs into one slice with the sample clock, which
+    // no slice can take, so the placer never legalises it.
+    (* ram_style = "registers" *) logic [15:0] fifo_words [8];
     logic [3:0]  write_pointer;
     logic [3:0]  write_gray;
     logic [3:0]  read_gray;

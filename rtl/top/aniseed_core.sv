@@ -165,11 +165,33 @@ module aniseed_core #(
             sdram_bus_ready <= sdram_bus_valid & ~sdram_bus_ready;
     end
 
+    // Report corr running once the corr bridge accepts accesses
+    // The bridge sees the end of the corr reset four sys clocks after its synchronizer, so the
+    // status bit waits one clock longer and drops at once with the reset.
+    logic       corr_reset_seen;
+    logic [2:0] corr_release_delay;
+    logic       corr_running_sys;
+
+    reset_sync corr_status_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_corr),
+        .reset_out (corr_reset_seen)
+    );
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys)
+            corr_release_delay <= '0;
+        else
+            corr_release_delay <= {corr_release_delay[1:0], ~corr_reset_seen};
+    end
+
+    assign corr_running_sys = corr_release_delay[2] & ~corr_reset_seen;
+
     // Network, registers and measurement stream
     logic        link_seen;
     logic [31:0] status_word;
 
-    assign status_word = {28'd0, link_seen, sample_in_range, pll_corr_locked_sys, ~corr_reset_sys};
+    assign status_word = {28'd0, link_seen, sample_in_range, pll_corr_locked_sys, corr_running_sys};
 
     net_subsystem net (
         .clk_sys              (clk_sys),
