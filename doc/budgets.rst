@@ -20,16 +20,11 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
    * - Dump, ring write and ready event, all 48 channels at once (384 words at one per corr clock)
      - about 400 corr
      - 4.9 µs
-   * - Twelve channels on one estimator, each two passes of 60 metadata reads, 7 x 512 FFT inputs and a
-       gap of at most 32 clocks
-     - 12 x 3,739 = 44,868 sys
-     - 358.9 µs
-   * - FFT flush frame and pipeline after the last channel
-     - about 540 sys
-     - 4.3 µs
-   * - Post-processing of the last channel (reads, two divides, three CORDIC runs)
-     - about 120 sys
-     - 1.0 µs
+   * - Twelve channels on one estimator, from the first event to the last record: per channel 7 x 512 FFT
+       inputs and an 11-clock gap, the metadata passes hidden in the zero points, then the FFT flush and the
+       last channel's post-processing (127 clocks)
+     - 43,906 sys
+     - 351.2 µs
    * - One maximum-size frame ahead on the wire (1,538 byte times)
      -
      - 12.3 µs
@@ -38,9 +33,10 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
      - 2.5 µs
    * - Total
      -
-     - 384 µs
+     - 370.9 µs
 
-The margin is 116 µs against 0.5 ms. The gap between channels and the post-processing clocks are the
+The margin is 129 µs against 0.5 ms. The estimator's figure is the cycle count of its unit testbench with
+twelve events back to back, and the top-level testbench measures the whole chain on the wire.
 estimator's design figures, and the testbench's latency check measures the total.
 
 Ring read deadline
@@ -48,7 +44,7 @@ Ring read deadline
 
 The window of segment ``k`` holds epochs ``E-59`` to ``E`` of an 80-epoch ring. The writer overwrites
 epoch ``E-59`` when it writes epoch ``E+21``, which ends 21 ms after epoch ``E``. The estimator reads the
-window within 359 µs in the worst case, so the deadline holds with a factor of about 60. An arming of the
+window within 351 µs in the worst case, so the deadline holds with a factor of about 60. An arming of the
 same slot restarts the ring at position 0 and can overwrite part of a window while it is read. The
 second metadata pass catches that case and marks the record invalid.
 
@@ -73,7 +69,7 @@ FIFO depths
    * - Ready event, one per antenna
      - 32 events
      - 24 events
-     - one event per satellite per 20 ms, and the estimator drains twelve in 359 µs; an arming right after a
+     - one event per satellite per 20 ms, and the estimator drains twelve in 351 µs; an arming right after a
        segment end can add a second event per slot within a few samples
    * - Measurement, one per estimator
      - 4 records
