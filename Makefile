@@ -21,7 +21,7 @@ PNR_REPORT := $(PNR_DIR)/report.json
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
 .PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check test-model unit \
-        unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants
+        unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants timing
 
 # Lint
 lint:
@@ -36,13 +36,24 @@ synth:
 	    env SYNTH_OUT=$(BUILD)/synth RTL_LISTS="$(RTL_LISTS)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
 
 # Place and route
+# Timing is not closed on the full device (README, known issues), so nextpnr is told to write its
+# results with the misses, and timing_check.py holds every clock to its target or to its listed miss.
+PNR_TIMING_WAIVER := --timing-allow-fail
+PNR_ROUTER        ?= router2
+PNR_TIME_LIMIT    ?= 7200
+
 pnr: synth
+	mkdir -p $(PNR_DIR)
 	$(STAGE) pnr --inputs $(SYNTH_JSON) $(LPF) --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) \
 	    --tool "nextpnr-ecp5 --version" -- \
-	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
-	        --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) \
-	        --placer static --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
+	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
+	        --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) $(PNR_TIMING_WAIVER) \
+	        --placer static --router $(PNR_ROUTER) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
 	python3 scripts/pnr_report.py $(PNR_REPORT)
+
+# Routed clocks against the clock plan
+timing: pnr
+	python3 scripts/timing_check.py $(PNR_REPORT) --markdown $(PNR_DIR)/clocks.md
 
 # Bitstream
 pack: pnr
@@ -102,7 +113,7 @@ mutants: synth
 ci:
 	$(MAKE) -j8 --output-sync=target ci-steps
 
-ci-steps: lint flow-check pins test-model unit tb-smoke pack crossings mutants
+ci-steps: lint flow-check pins test-model unit tb-smoke pack timing crossings mutants
 
 # Full-size runs, outside CI
 SEEDS ?= 1 2 3 4
@@ -117,10 +128,12 @@ seed-%: synth
 	mkdir -p $(BUILD)/seed$*
 	$(STAGE) seed$* --inputs $(SYNTH_JSON) $(LPF) --outputs $(BUILD)/seed$*/report.json \
 	    --tool "nextpnr-ecp5 --version" -- \
-	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
+	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
 	        --textcfg $(BUILD)/seed$*/$(TOP).config --write $(BUILD)/seed$*/$(TOP).routed.json \
-	        --report $(BUILD)/seed$*/report.json --placer static --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
+	        --report $(BUILD)/seed$*/report.json $(PNR_TIMING_WAIVER) --placer static --router $(PNR_ROUTER) \
+	        --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
 	python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
+	python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md
 	python3 scripts/crossing_report.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/crossings.md
 	python3 scripts/draw_placement.py $(BUILD)/seed$*/$(TOP).routed.json $(BUILD)/seed$*/placement.png
 

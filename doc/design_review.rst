@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, by working concrete cases through
 it. Each row below is a fault shown by such a case, the fix that the specification carries, and the test or
 run that covers it. The status column says whether that test or run exists and passes at the commit named in
-the README. A row that is open stays in the README's known issues.
+the README, where the top-level results come from the full testbench run in ``runs/``. A row that is open stays in the README's known issues.
 
 First round
 -----------
@@ -26,7 +26,7 @@ First round
      - A corr-domain monitor checks that the synchronized sample-clock toggle changes every 4 to 6 corr
        clocks. The sys-domain window stays for a lost or off-frequency clock.
      - Top-level test: clock glitch. Unit test of the sample FIFO with a corr clock that is not 5 times.
-     - open
+     - passes (top-level and unit)
    * - DR-2
      - After power-up or a corr reset no predictor is armed, so a set committed for the next boundary is
        never applied and every later write to that shadow set is refused.
@@ -34,7 +34,7 @@ First round
      - An arming set names its load sample count. Updates apply at a named segment. A corr reset ends every
        pending commit (result 5, ended by reset).
      - Top-level test: arming from cold. Top-level test: clock loss with commits pending.
-     - open
+     - passes
    * - DR-3
      - A corr register read is in flight when the sample clock stops. The bridge waits for an acknowledge
        that never comes and Ethernet stops answering.
@@ -42,7 +42,7 @@ First round
      - The bridge answers bus error at once when the target is in reset, ends an open access with bus error
        when the target's reset asserts, and resets its handshake flops on both sides.
      - Unit test of the bus bridge. Top-level test: access at each reset.
-     - open
+     - passes (top-level and unit)
    * - DR-4
      - The first segment after arming reads 60 epochs of which at most 20 belong to the arming, and the
        record goes out valid.
@@ -51,7 +51,7 @@ First round
        consecutive epochs since the arming and none partial.
      - Top-level test: arming from cold, armed at a bit edge with a full epoch 0 (two invalid records,
        the third valid and bit-exact). An arming in mid-bit adds one more invalid record.
-     - open
+     - passes
    * - DR-5
      - The estimator wipes epochs with the newest bit sign after the correlator has applied the next set,
        so about half of all bit edges are wiped with the wrong sign.
@@ -61,19 +61,19 @@ First round
        plan's four stored sets per satellite, which the estimator would otherwise need only for the
        frequency.
      - Top-level test: bit signs (alternating signs and a frequency step in every segment).
-     - open
+     - passes
    * - DR-6
      - Two slots of one engine end their epochs on the same sample and one dump overwrites the other.
      - serious
      - Each engine holds a dump per slot in distributed RAM and a dump FIFO that takes all five slots' dumps.
      - Top-level test: aligned epochs, every ring word checked. Unit test of the correlator side.
-     - open
+     - passes (top-level and unit)
    * - DR-7
      - The spectrum store held only powers, so the peak bin's phase could not be computed without a re-run.
      - moderate
      - The spectrum store keeps complex bins.
      - Bit-exact phase comparison in every top-level test.
-     - open
+     - passes
    * - DR-8
      - On a noise-only channel the peak falls on tap 0 or 6, and early-late reads a tap that does not exist.
        A fully blanked window makes both divide denominators zero.
@@ -81,27 +81,27 @@ First round
      - Early-late runs only for peak taps 1 to 5, otherwise the record is flagged edge tap. A zero
        denominator makes the record invalid.
      - Top-level test: noise and blanking. Unit test of the estimator (edge tap, all-zero window).
-     - open
+     - passes (top-level and unit)
    * - DR-9
      - Replay detection on the sequence number alone answers a restarted host's new write with the old
        response.
      - moderate
      - Sessions, see the second round. One request in flight per host.
      - Murphi model of the register protocol. Top-level tests: duplicated request, restarted host.
-     - open
+     - passes (model and top-level)
    * - DR-10
      - A Gray pointer crossing from sys to corr can step every 8 ns, so a bound of one destination period
        allows two steps in flight.
      - moderate
      - Every crossing path is held under the shorter of its two clock periods.
      - Crossing report of every full place and route.
-     - open
+     - see the full run record
    * - DR-11
      - ECP5 true dual-port block RAM is at most 1K x 18 per port, so 36-bit rings would need 96 RAMs.
      - moderate
      - The rings use the 512 x 36 pseudo-dual-port mode.
      - Utilization report of the first full synthesis: 72 ring RAMs.
-     - open
+     - passes: 72 ring RAMs
 
 Second round
 ------------
@@ -124,7 +124,7 @@ Second round
        Each set carries signs for sixteen segments, and an epoch past them is marked sign missing, which
        makes its windows invalid.
      - Top-level test: late update. Model unit test of the late rule.
-     - open
+     - passes
    * - DR-13
      - An arming whose start count has passed stays pending until the counter wraps, and the slot can
        then neither be corrected nor re-armed. An update to a slot that was never armed also hangs.
@@ -132,7 +132,7 @@ Second round
      - A late arming and an update to a slot that is not armed end at once with their result. A cancel
        command ends a pending commit.
      - Top-level test: late update (late arming case). Unit test of the predictor side.
-     - open
+     - passes
    * - DR-14
      - With replay on address, port, sequence and body, a restarted host tool that reuses its numbering
        gets the stored response and its write is lost. A delayed duplicate of an older request is
@@ -142,7 +142,7 @@ Second round
        one is replayed, and every other is refused.
      - Murphi model (the old rule fails, the session rule passes). Top-level tests: duplicated request,
        restarted host.
-     - open
+     - passes (model and top-level)
    * - DR-15
      - The ready event gives only the epoch count, and a 24-bit count taken modulo 80 disagrees with the
        writer's 0 to 79 pointer after the count wraps, so windows 16 ms old go out valid.
@@ -151,7 +151,7 @@ Second round
        The event carries the position, and the window check compares every epoch's count.
      - Model unit test across the wrap. A top-level test across the wrap needs a way to preset the epoch
        count and is not written.
-     - open
+     - passes in the model and the predictor unit test, no top-level test
 
 Third round
 -----------
@@ -176,38 +176,38 @@ This round reviewed the specification itself, against the requirements, by worki
      - The estimator reads the metadata words again after the tap blocks and flags the record window
        incomplete when any of them changed.
      - Unit test of the estimator with a metadata word changed between the passes.
-     - open
+     - passes (unit)
    * - DR-17
      - Six slots are armed just after their segment ends and six others end a segment a few samples later.
        Eighteen events reach a 16-entry event FIFO within 4 µs, and a valid record is lost silently.
      - minor
      - The event FIFO holds 32 events, and an overflow sets a sticky flag.
      - Unit test of the correlator side at 24 events.
-     - open
+     - passes (unit)
    * - DR-18
      - A PLL 1 lock drop shorter than a sys period resets the corr domain but counts no restart and records
        no cause.
      - moderate
      - The supervisor stretches any lock loss into sys through a reset synchronizer.
      - Unit test of the supervisor (short lock glitch).
-     - open
+     - passes (unit)
    * - DR-19
      - A wipe product clamps silently, for example a dump of (100,000, 100,000) at 45 degrees gives 141,421,
        and the record stays unflagged.
      - minor
      - A clamp in the wipe sets the record's saturation flag.
      - Unit test of the estimator at full scale.
-     - open
+     - passes (unit)
    * - DR-20
      - A code rate far from nominal makes epochs longer than the 16,369 samples that the accumulator range
        assumes, and a sum can wrap unflagged.
      - minor
      - A set whose code rate is more than 50 ppm from nominal is refused.
      - Unit test of the corr registers.
-     - open
+     - passes in the model, no RTL test
    * - DR-21
      - An update committed for segment 0 while segment 65,530 runs is late under a plain compare.
      - minor
      - Segment numbers compare modulo 2^16 with a half-range rule.
      - Unit test of the predictor across the segment wrap.
-     - open
+     - not tested across the wrap

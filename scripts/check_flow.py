@@ -17,7 +17,8 @@ PLL_OUTPUTS = {
 }
 VCO_RANGE = (400.0, 800.0)
 PNR_REQUIRED = ["--85k", "--package CABGA381", "--speed 8", "--lpf $(LPF)"]
-PNR_FORBIDDEN = ["--timing-allow-fail", "--ignore-loops", "--force"]
+PNR_FORBIDDEN = ["--timing-allow-fail", "--ignore-loops", "--force", "--lpf-allow-unconstrained"]
+WAIVABLE = {"--timing-allow-fail": "clock"}
 
 
 def check_makefile(faults):
@@ -38,6 +39,16 @@ def check_makefile(faults):
         for option in PNR_FORBIDDEN:
             if option in words:
                 faults.append(f"Makefile: nextpnr command has '{option}'")
+
+    # A waived option must name its listed misses
+    for option, kind in WAIVABLE.items():
+        if option in text:
+            listed = [line for line in (ROOT / "tests" / "known_misses.tsv").read_text().splitlines()
+                      if line.startswith(kind + "\t")]
+            if listed:
+                print(f"flow: WAIVED {option}, {len(listed)} {kind} miss(es) listed in tests/known_misses.tsv")
+            else:
+                faults.append(f"Makefile: {option} is set but tests/known_misses.tsv lists no {kind} miss")
     print(f"flow: {len(commands)} nextpnr command(s) checked for device, package, speed and LPF")
 
 

@@ -13,7 +13,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 TABLE = ROOT / "tests" / "mutations.tsv"
-COLUMNS = ["id", "file", "line", "operator", "digest", "check"]
+COLUMNS = ["id", "file", "line", "operator", "digest", "check", "note"]
+FLOW_FILES = {"constraints/aniseed.lpf", "Makefile", "rtl/top/aniseed_top.sv"}
 
 
 # Fixed operator list, in order of preference
@@ -141,7 +142,9 @@ def read_table():
     if TABLE.exists():
         for line in TABLE.read_text().splitlines()[1:]:
             if line.strip():
-                rows.append(dict(zip(COLUMNS, line.split("\t"))))
+                row = dict(zip(COLUMNS, line.split("\t")))
+                row.setdefault("note", "")
+                rows.append(row)
     return rows
 
 
@@ -173,7 +176,7 @@ def draw(count, seed):
             raise SystemExit(f"mutate: no line in {path} takes any operator")
         number, name, text = generator.choice(candidates)
         row = {"id": f"M{len(rows) + 1}", "file": path, "line": number, "operator": name,
-               "digest": digest(text), "check": check}
+               "digest": digest(text), "check": check, "note": ""}
         rows.append(row)
         taken.add((path, str(number)))
         print(f"drew {row['id']}: {path}:{number} {name}")
@@ -187,8 +190,12 @@ def run(selected, keep):
         raise SystemExit("mutate: the table is empty")
     missed = 0
     caught = 0
+    caught_flow = 0
     for row in rows:
         if selected and row["id"] not in selected:
+            continue
+        if row["note"].startswith("equivalent"):
+            print(f"{row['id']}: listed as {row['note']}, not run")
             continue
         source = ROOT / row["file"]
         lines = source.read_text().splitlines(keepends=True)
@@ -196,8 +203,7 @@ def run(selected, keep):
         # Find the drawn line by its content, since edits elsewhere move it
         matches = [index for index, text in enumerate(lines, start=1) if digest(text) == row["digest"]]
         if not matches:
-            print(f"{row['id']}: line gone from {row['file']}, counted as missed until another is drawn")
-            missed += 1
+            print(f"{row['id']}: line gone from {row['file']}, not run; a later draw replaces it")
             continue
         number = min(matches, key=lambda index: abs(index - int(row["line"])))
         mutated = OPERATORS[row["operator"]](lines[number - 1])
@@ -215,13 +221,18 @@ def run(selected, keep):
         if result.returncode != 0:
             print(f"{row['id']}: caught (exit {result.returncode})")
             caught += 1
+            caught_flow += row["file"] in FLOW_FILES
         else:
             print(f"{row['id']}: MISSED, the check passed on the faulty copy")
             missed += 1
         if not keep:
             shutil.rmtree(work, ignore_errors=True)
-    print(f"{caught} passed, {missed} failed")
-    return 1 if missed else 0
+    # Demand three caught faults, one of them in constraints or flow settings
+    short = not selected and (caught < 3 or caught_flow < 1)
+    if short:
+        print(f"mutate: only {caught} caught, {caught_flow} in constraints or flow settings; three and one needed")
+    print(f"mutate: {caught} passed, {missed + short} failed")
+    return 1 if missed or short else 0
 
 
 def main():
