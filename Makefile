@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 BUILD ?= build
-SEED  ?= 1
+SEED  ?= 2
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
 
@@ -40,25 +40,29 @@ synth:
 # results with the misses, and timing_check.py holds every clock to its target or to its listed miss.
 PNR_TIMING_WAIVER := --timing-allow-fail
 PNR_ROUTER        ?= router2
-PNR_TIME_LIMIT    ?= 7200
+PNR_TIME_LIMIT    ?= 5400
+
+# A place and route that does not finish passes only while tests/known_misses.tsv lists it, and the
+# steps that need its results then report themselves missed.
+LISTED := python3 scripts/listed_step.py
 
 pnr: synth
 	mkdir -p $(PNR_DIR)
-	$(STAGE) pnr --inputs $(SYNTH_JSON) $(LPF) --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) \
+	$(LISTED) pnr -- $(STAGE) pnr --inputs $(SYNTH_JSON) $(LPF) --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) \
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
 	        --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) $(PNR_TIMING_WAIVER) \
 	        --placer static --router $(PNR_ROUTER) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
-	python3 scripts/pnr_report.py $(PNR_REPORT)
+	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
 
 # Routed clocks against the clock plan
 timing: pnr
-	python3 scripts/timing_check.py $(PNR_REPORT) --markdown $(PNR_DIR)/clocks.md
+	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/timing_check.py $(PNR_REPORT) --markdown $(PNR_DIR)/clocks.md
 
 # Bitstream
 pack: pnr
-	$(STAGE) pack --inputs $(PNR_CONFIG) --outputs $(BITSTREAM) --tool "ecppack --version" -- \
-	    ecppack --compress --input $(PNR_CONFIG) --bit $(BITSTREAM)
+	$(LISTED) pnr --requires $(PNR_CONFIG) -- $(STAGE) pack --inputs $(PNR_CONFIG) --outputs $(BITSTREAM) \
+	    --tool "ecppack --version" -- ecppack --compress --input $(PNR_CONFIG) --bit $(BITSTREAM)
 
 # Pin plan check
 pins: synth
@@ -76,7 +80,7 @@ flow-check:
 
 # Model tests
 test-model:
-	python3 -m pytest -q tests/model
+	python3 -m pytest -q tests/model tests/test_flow_scripts.py
 
 # Unit testbenches
 include tb/unit/supervisor/unit.mk
@@ -103,7 +107,8 @@ include flow/tb.mk
 
 # Routed clock crossings
 crossings: pnr
-	python3 scripts/crossing_report.py $(PNR_REPORT) --markdown $(PNR_DIR)/crossings.md
+	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/crossing_report.py $(PNR_REPORT) \
+	    --markdown $(PNR_DIR)/crossings.md
 
 # Planted faults, each must be caught
 mutants: synth

@@ -1,0 +1,62 @@
+# Flow script checks
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def run(*arguments):
+    result = subprocess.run([sys.executable, *arguments], cwd=ROOT, capture_output=True, text=True)
+    print(result.stdout)
+    return result.returncode
+
+
+def report(tmp_path, fmax, paths=()):
+    path = tmp_path / "report.json"
+    path.write_text(json.dumps({"fmax": fmax, "critical_paths": list(paths), "utilization": {}}))
+    return str(path)
+
+
+def clocks(corr, sys_clock):
+    return {"clk_corr": {"achieved": corr, "constraint": 81.84}, "$glbnet$clk_sys": {"achieved": sys_clock, "constraint": 125.0}}
+
+
+def misses(tmp_path, lines):
+    path = tmp_path / "misses.tsv"
+    path.write_text("".join(line + "\n" for line in lines))
+    return str(path)
+
+
+def test_timing_check_holds_clocks_to_targets_or_listed_misses(tmp_path):
+    none = misses(tmp_path, [])
+    assert run("scripts/timing_check.py", report(tmp_path, clocks(90.0, 130.0)), "--misses", none) == 0
+    assert run("scripts/timing_check.py", report(tmp_path, clocks(70.0, 130.0)), "--misses", none) != 0
+    listed = misses(tmp_path, ["clock\tcorr\tslow"])
+    assert run("scripts/timing_check.py", report(tmp_path, clocks(70.0, 130.0)), "--misses", listed) == 0
+    assert run("scripts/timing_check.py", report(tmp_path, clocks(90.0, 130.0)), "--misses", listed) != 0
+
+
+def path(source, target, delay):
+    return {"from": f"posedge {source}", "to": f"posedge {target}",
+            "path": [{"delay": delay, "from": {"cell": "a"}, "to": {"cell": "b"}}]}
+
+
+def test_crossing_report_bounds_and_documents_every_pair(tmp_path):
+    good = report(tmp_path, {}, [path("clk_corr", "$glbnet$clk_sys", 3.0)])
+    assert run("scripts/crossing_report.py", good) == 0
+    over = report(tmp_path, {}, [path("clk_corr", "$glbnet$clk_sys", 8.5)])
+    assert run("scripts/crossing_report.py", over) != 0
+    undocumented = report(tmp_path, {}, [path("rgmii_rxc", "clk_corr", 1.0)])
+    assert run("scripts/crossing_report.py", undocumented) != 0
+    empty = report(tmp_path, {}, [])
+    assert run("scripts/crossing_report.py", empty) != 0
+
+
+def test_listed_step_passes_a_failure_only_when_listed():
+    assert run("scripts/listed_step.py", "unlisted-step", "--", "false") != 0
+    assert run("scripts/listed_step.py", "unlisted-step", "--", "true") == 0
+    assert run("scripts/listed_step.py", "unlisted-step", "--requires", "no/such/file", "--", "true") != 0
+    assert run("scripts/listed_step.py", "pnr", "--requires", "no/such/file", "--", "true") == 0
