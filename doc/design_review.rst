@@ -95,7 +95,7 @@ First round
      - moderate
      - Every crossing path is held under the shorter of its two clock periods.
      - Crossing report of every full place and route.
-     - see the full run record
+     - not run: no full place and route has finished routing
    * - DR-11
      - ECP5 true dual-port block RAM is at most 1K x 18 per port, so 36-bit rings would need 96 RAMs.
      - moderate
