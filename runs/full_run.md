@@ -94,3 +94,7 @@ the ring read trees across the die.
 No run finished routing, so there is no routed timing, no hold figure, no routed crossing report (design
 review finding DR-10) and no bitstream of the whole image. The placement picture below comes from the
 placed netlist of seed 2.
+
+![Placement of seed 2](full_run_placement.png)
+
+The picture marks every tile that holds a placed logic cell, which is nearly every tile of the device.
