@@ -67,7 +67,7 @@ pack: pnr
 # Pin plan check
 pins: synth
 	python3 scripts/check_pins.py --netlist $(SYNTH_JSON) --frozen constraints/pinplan.sha256 --doc doc/pins.rst
-	python3 -m pytest -q tests/test_check_pins.py
+	python3 -m pytest -q --assert=plain tests/test_check_pins.py
 
 # Pin-plan place and route
 pinplan: pnr
@@ -80,7 +80,7 @@ flow-check:
 
 # Model tests
 test-model:
-	python3 -m pytest -q tests/model tests/test_flow_scripts.py
+	python3 -m pytest -q --assert=plain tests/model tests/test_flow_scripts.py
 
 # Unit testbenches
 include tb/unit/supervisor/unit.mk
