@@ -98,7 +98,7 @@ device's logic cells. On seeds 2 to 4 the placer estimates 57.2 to 70.8 MHz for 
 3. The design uses more of the device than the requirements' estimate: about 64,400 logic cells against
    55,000 LUTs, and 58,900 flip-flops. The estimators (8,600 logic cells each against 6,000) and the
    flip-flops of the correlator accumulators (14,000) are the largest excess.
-4. CI takes about two hours, mostly place and route, against its 20-minute aim.
+4. CI takes about 100 minutes, mostly the 90-minute place and route limit, against its 20-minute aim.
 5. The SDRAM snapshot controller and the capture read-out are not built. The SDRAM pins idle with CKE low
    and CS_n high, accesses to 0x20000 to 0x2FFFF get bus error, and requests to UDP port 7001 are dropped.
    The I/O timing budget shows that read data must be captured on the shifted SDRAM clock, which the I/O
