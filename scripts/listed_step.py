@@ -41,6 +41,13 @@ def main():
         return 0
 
     result = subprocess.run(command)
+
+    # A step that has its inputs answers for itself, whatever the earlier step's listing
+    if arguments.requires:
+        if result.returncode != 0:
+            print(f"step {arguments.name}: FAIL (exit {result.returncode}) with its inputs present")
+        return result.returncode
+
     if result.returncode == 0:
         if reason is not None:
             print(f"step {arguments.name}: done, although it is listed as a miss; remove the listed miss")

@@ -60,3 +60,4 @@ def test_listed_step_passes_a_failure_only_when_listed():
     assert run("scripts/listed_step.py", "unlisted-step", "--", "true") == 0
     assert run("scripts/listed_step.py", "unlisted-step", "--requires", "no/such/file", "--", "true") != 0
     assert run("scripts/listed_step.py", "pnr", "--requires", "no/such/file", "--", "true") == 0
+    assert run("scripts/listed_step.py", "pnr", "--requires", "Makefile", "--", "false") != 0
