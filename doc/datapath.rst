@@ -184,6 +184,13 @@ Accumulators
   accumulators restart from that sample's contribution. Before its arming, and until sample ``L + 48``,
   a channel does not accumulate and dumps nothing.
 
+  Each engine keeps its five slots' sums in one distributed RAM of 16 words, read and written back in the
+  clock that serves the slot. A restarting sample reads its sums from the upper eight words instead, which
+  are never written and hold zero from configuration, so the adder needs no clear gate. The same slot
+  returns every five clocks, so a read never meets the write of the same slot, and a simulation assertion
+  checks that spacing. The new sums are also copied into the slot's dump columns every time the slot is
+  served, so the columns already hold the ended epoch when the slot dumps.
+
 Dump
   Each dumped sum is saturated to 18 bits, ``sat(sum, 18)``. If any of the fourteen saturates, the
   epoch's saturation bit is set. Each engine writes a slot's fourteen sums in its dump clock into

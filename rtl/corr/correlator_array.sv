@@ -124,7 +124,7 @@ module correlator_array (
     assign fifo_overflow = |engine_overflow;
 
     // Check the bus assumptions that the engines rely on
-    // The rotating accumulators keep each slot's sums only while the phase steps
+    // The header ring and the engines' five-clock slot turn need the phase to step
     // once per clock, so a phase that holds anywhere but 0 (not running) is an error.
 `ifndef SYNTHESIS
     logic [2:0] previous_phase;

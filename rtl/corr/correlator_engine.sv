@@ -174,6 +174,10 @@ module correlator_engine (
 
     // Sign each tap's contribution, I in even and Q in odd entries
     logic [SUMS-1:0][4:0] contribution;
+    logic                 add_write;
+    logic                 add_clear;
+    logic                 add_dump;
+    logic [2:0]           add_slot;
 
     always_ff @(posedge clk_corr) begin
         for (int tap = 0; tap < TAPS; tap++) begin
@@ -190,19 +194,68 @@ module correlator_engine (
         end
     end
 
-    // Accumulate in a rotating pipeline, one slot per stage
-    // The clear is applied on the way into stage 4 as a synchronous reset, one
-    // clock ahead of the adder, because stage 3 holds the slot whose flags are in
-    // stage 2. The adder then sees no multiplexer.
-    logic [SLOTS-1:0][SUMS-1:0][19:0] accumulator;
-
-    always_ff @(posedge clk_corr) begin
-        for (int stage = 1; stage < 4; stage++)
-            accumulator[stage] <= accumulator[stage-1];
-        accumulator[4] <= wiped_clear ? '0 : accumulator[3];
-        for (int sum = 0; sum < SUMS; sum++)
-            accumulator[0][sum] <= accumulator[4][sum] + 20'($signed(contribution[sum]));
+    // Register the slot's flags with its contribution
+    always_ff @(posedge clk_corr or posedge rst_corr) begin
+        if (rst_corr) begin
+            add_write <= 1'b0;
+            add_clear <= 1'b0;
+            add_dump  <= 1'b0;
+            add_slot  <= '0;
+        end else begin
+            add_write <= wiped_accumulate || wiped_clear;
+            add_clear <= wiped_clear;
+            add_dump  <= wiped_dump;
+            add_slot  <= wiped_slot;
+        end
     end
+
+    // Accumulate in distributed RAM, one read-modify-write per clock
+    // A clearing sample reads its slot's sums from addresses 8 to 15, which are never
+    // written and hold zero from configuration, so the adder needs no clear gate.
+    // A sample that neither accumulates nor clears writes nothing, which also stops
+    // the writes while the phase rests at 0.
+    logic [SUMS-1:0][19:0] sums [0:15];
+    logic [SUMS-1:0][19:0] sums_read;
+    logic [SUMS-1:0][19:0] sums_next;
+
+    initial
+        for (int address = 0; address < 16; address++)
+            sums[address] = '0;
+
+    assign sums_read = sums[{add_clear, add_slot}];
+
+    always_comb
+        for (int sum = 0; sum < SUMS; sum++)
+            sums_next[sum] = sums_read[sum] + 20'($signed(contribution[sum]));
+
+    always_ff @(posedge clk_corr)
+        if (add_write)
+            sums[{1'b0, add_slot}] <= sums_next;
+
+`ifndef SYNTHESIS
+    // Check that a slot's sums come back at least five clocks after their write
+    // The asynchronous read must never see a word written at the edge that starts
+    // the same clock, because that write-through path is not covered by timing.
+    int unsigned clock_count;
+    int unsigned written_at [0:7];
+    logic [7:0]  written_once;
+
+    always @(posedge clk_corr or posedge rst_corr) begin
+        if (rst_corr) begin
+            clock_count  <= 0;
+            written_once <= '0;
+        end else begin
+            clock_count <= clock_count + 1;
+            if (add_write) begin
+                if (written_once[add_slot] && clock_count - written_at[add_slot] < 5)
+                    $error("correlator_engine: slot %0d sums read %0d clocks after their write",
+                           add_slot, clock_count - written_at[add_slot]);
+                written_at[add_slot]   <= clock_count;
+                written_once[add_slot] <= 1'b1;
+            end
+        end
+    end
+`endif
 
     // Dump columns in distributed RAM
     // Each column holds one word of the dump record for every slot, at the slot's
@@ -236,7 +289,12 @@ module correlator_engine (
         assign column_word[word] = {4'd0, column[{!drain_select[word], drain_slot}]};
     end
 
-    // Write the sums as they leave stage 3
+    // Copy the new sums into the tap columns whenever the slot is served
+    // The dump record is then already in the columns when the slot dumps, which
+    // matters because the clearing read returns zero. The copy stops from the dump
+    // until the record has drained.
+    logic tap_write;
+
     for (genvar tap = 0; tap < TAPS; tap++) begin : tap_columns
         logic [39:0] column [0:15];
 
@@ -245,8 +303,8 @@ module correlator_engine (
                 column[address] = '0;
 
         always_ff @(posedge clk_corr)
-            if (wiped_dump)
-                column[{1'b0, wiped_slot}] <= {accumulator[3][2*tap], accumulator[3][2*tap+1]};
+            if (tap_write)
+                column[{1'b0, add_slot}] <= {sums_next[2*tap], sums_next[2*tap+1]};
 
         assign column_word[HEADER_WORDS+tap] =
             column[{!drain_select[HEADER_WORDS+tap], drain_slot}];
@@ -269,20 +327,29 @@ module correlator_engine (
 
     always_comb begin
         pending_set = '0;
-        if (wiped_dump)
-            pending_set[wiped_slot] = 1'b1;
+        if (add_dump)
+            pending_set[add_slot] = 1'b1;
         pending_release = '0;
         if (drain_last)
             pending_release[drain_slot] = 1'b1;
     end
 
+    // Flag an overrun
+    // A dump also overruns when its slot was still pending one sample earlier,
+    // because its tap columns then hold older sums.
+    logic [SLOTS-1:0] tap_current;
+
+    assign tap_write = !add_dump && !pending[add_slot];
+
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
             pending      <= '0;
+            tap_current  <= '0;
             dump_overrun <= 1'b0;
         end else begin
-            pending <= (pending & ~pending_release) | pending_set;
-            if (|(header_load & pending))
+            pending               <= (pending & ~pending_release) | pending_set;
+            tap_current[add_slot] <= tap_write;
+            if (|(header_load & pending) || (add_dump && !tap_current[add_slot]))
                 dump_overrun <= 1'b1;
         end
     end

@@ -49,11 +49,12 @@ if cells["DP16KD"] != 1:
 if cells.get("MULT18X18D", 0):
     sys.exit(f"ooc_correlator: {cells['MULT18X18D']} MULT18X18D, none expected")
 
-# Held dumps in distributed RAM: three 36-bit header and seven 40-bit tap columns
-if cells["TRELLIS_DPR16X4"] != 97:
-    sys.exit(f"ooc_correlator: {cells['TRELLIS_DPR16X4']} TRELLIS_DPR16X4, exactly 97 expected")
-if cells["TRELLIS_FF"] > 2000:
-    sys.exit(f"ooc_correlator: {cells['TRELLIS_FF']} TRELLIS_FF, at most 2000 expected")
+# Sums and held dumps in distributed RAM: 70 cells of fourteen 20-bit sums, and
+# three 36-bit header and seven 40-bit tap columns
+if cells["TRELLIS_DPR16X4"] != 167:
+    sys.exit(f"ooc_correlator: {cells['TRELLIS_DPR16X4']} TRELLIS_DPR16X4, exactly 167 expected")
+if cells["TRELLIS_FF"] > 500:
+    sys.exit(f"ooc_correlator: {cells['TRELLIS_FF']} TRELLIS_FF, at most 500 expected")
 
 log = (build / "nextpnr.log").read_text()
 for line in log.splitlines():

@@ -4,6 +4,8 @@
   run_corr_b.py                      all cases
   run_corr_b.py --case aligned       one case
   run_corr_b.py --show-failures      run every check on a bad input and require it to fail
+  run_corr_b.py --bad phase_restart  one bad input
+  run_corr_b.py --engine FILE        another correlator engine source in place of the project's
   run_corr_b.py --icarus             the short four-state case under Icarus
 """
 
@@ -66,6 +68,13 @@ BAD_INPUTS = {
     "saturation_bit": ("saturation", "clear the expected saturation bit of a saturated epoch"),
     "no_reset": ("four_state", "never reset the corr side, under Icarus, so its registers start unknown"),
     "burst_36": ("event_burst", "hold antenna 0 across three bursts, 36 events, and expect none lost"),
+    "phase_restart": ("aligned", "restart the sample phase at 0 once after phase 2, so slots 0 to 2 "
+                      "come back three clocks after their sums were written"),
+}
+
+# Bad inputs that count as rejected only when the simulator prints this message
+REQUIRED_MESSAGES = {
+    "phase_restart": "sums read 3 clocks after their write",
 }
 
 
@@ -73,10 +82,24 @@ def log(message):
     print(f"[corr_b] {message}", flush=True)
 
 
-def build(build_dir):
+def source_listing(sources):
+    return "".join(f"{REPOSITORY / source}\n" for source in sources)
+
+
+def current(output, sources):
+    """True when output was built from these sources and is newer than all of them."""
+    listing = output.parent / (output.name + ".sources")
+    return (output.exists() and listing.exists() and listing.read_text() == source_listing(sources)
+            and output.stat().st_mtime > max((REPOSITORY / source).stat().st_mtime for source in sources))
+
+
+def record_sources(output, sources):
+    (output.parent / (output.name + ".sources")).write_text(source_listing(sources))
+
+
+def build(build_dir, sources):
     binary = build_dir / "obj" / "tb_correlator_side"
-    newest = max((REPOSITORY / source).stat().st_mtime for source in SOURCES)
-    if binary.exists() and binary.stat().st_mtime > newest:
+    if current(binary, sources):
         return binary
     if shutil.which("verilator") is None:
         raise SystemExit("verilator not found")
@@ -84,24 +107,25 @@ def build(build_dir):
     command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-Wno-TIMESCALEMOD", "--top-module", "tb_correlator_side",
                "-Mdir", str(build_dir / "obj"), "-o", "tb_correlator_side"]
-    command += [str(REPOSITORY / source) for source in SOURCES]
+    command += [str(REPOSITORY / source) for source in sources]
     with open(build_dir / "build.log", "w") as output:
         subprocess.run(command, check=True, stdout=output, stderr=subprocess.STDOUT)
+    record_sources(binary, sources)
     return binary
 
 
-def build_icarus(build_dir):
+def build_icarus(build_dir, sources):
     output = build_dir / "icarus" / "tb_correlator_side.vvp"
-    newest = max((REPOSITORY / source).stat().st_mtime for source in SOURCES)
-    if output.exists() and output.stat().st_mtime > newest:
+    if current(output, sources):
         return output
     if shutil.which("iverilog") is None:
         raise SystemExit("iverilog not found")
     log("building the testbench with Icarus")
     output.parent.mkdir(parents=True, exist_ok=True)
     command = ["iverilog", "-g2012", "-o", str(output), "-s", "tb_correlator_side"]
-    command += [str(REPOSITORY / source) for source in SOURCES]
+    command += [str(REPOSITORY / source) for source in sources]
     subprocess.run(command, check=True)
+    record_sources(output, sources)
     return output
 
 
@@ -254,6 +278,8 @@ def run_case(name, build_dir, binary, bad=None, icarus=None):
         plusargs = [arg for arg in plusargs if not arg.startswith("+sys_reset")]
     elif bad == "no_reset":
         plusargs.append("+skip_reset")
+    elif bad == "phase_restart":
+        plusargs += ["+phase_restart=5000", "+verilator+error+limit+100"]
     elif bad == "burst_36":
         setup = dataclasses.replace(setup, hold_until=760)
         plusargs.append("+verilator+error+limit+100")
@@ -307,30 +333,47 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawTextHelpFormatter)
     parser.add_argument("--case", action="append", choices=sorted(traces.CASES))
     parser.add_argument("--show-failures", action="store_true")
+    parser.add_argument("--bad", action="append", choices=sorted(BAD_INPUTS))
     parser.add_argument("--icarus", action="store_true")
+    parser.add_argument("--engine", help="correlator engine source, relative to the repository")
     parser.add_argument("--build", default=str(REPOSITORY / "build" / "corr_b" / "sim"))
     arguments = parser.parse_args()
     build_dir = pathlib.Path(arguments.build)
     build_dir.mkdir(parents=True, exist_ok=True)
-    binary = build(build_dir)
+    sources = list(SOURCES)
+    if arguments.engine:
+        engine = pathlib.Path(arguments.engine).resolve()
+        if not engine.is_file():
+            raise SystemExit(f"engine source {engine} not found")
+        sources[sources.index("rtl/corr/correlator_engine.sv")] = str(engine)
+        log(f"engine source {engine}")
+    binary = build(build_dir, sources)
 
     if arguments.icarus:
-        failures = run_case("four_state", build_dir, binary, icarus=build_icarus(build_dir))
+        failures = run_case("four_state", build_dir, binary, icarus=build_icarus(build_dir, sources))
         log("four-state run " + ("failed" if failures else "passed"))
         return 1 if failures else 0
 
-    if arguments.show_failures:
+    if arguments.show_failures or arguments.bad:
         missed = []
-        icarus = build_icarus(build_dir)
-        for bad, (name, description) in BAD_INPUTS.items():
+        selected = arguments.bad or list(BAD_INPUTS)
+        icarus = build_icarus(build_dir, sources) if "no_reset" in selected else None
+        for bad in selected:
+            name, description = BAD_INPUTS[bad]
             log(f"bad input {bad}: {description}")
-            if not run_case(name, build_dir, binary, bad,
-                            icarus=icarus if bad == "no_reset" else None):
+            failures = run_case(name, build_dir, binary, bad, icarus=icarus if bad == "no_reset" else None)
+            message = REQUIRED_MESSAGES.get(bad)
+            if message:
+                seen = message in (build_dir / f"bad_{bad}" / "sim.out").read_text()
+                log(f"bad input {bad}: message {message!r} {'printed' if seen else 'NOT printed'}")
+                if not seen:
+                    failures = []
+            if not failures:
                 missed.append(bad)
         if missed:
             log(f"checks that did not reject their bad input: {', '.join(missed)}")
             return 1
-        log(f"every check rejected its bad input ({len(BAD_INPUTS)} of {len(BAD_INPUTS)})")
+        log(f"every check rejected its bad input ({len(selected)} of {len(selected)})")
         return 0
 
     names = arguments.case or [name for name in traces.CASES if name != "four_state"]

@@ -15,6 +15,7 @@ module tb_correlator_side;
     integer hold_from;
     integer hold_until;
     integer settle_clocks;
+    integer phase_restart_line;
     logic   skip_reset;
 
     initial begin
@@ -38,6 +39,8 @@ module tb_correlator_side;
             hold_until = 0;
         if (!$value$plusargs("settle=%d", settle_clocks))
             settle_clocks = 30000;
+        if (!$value$plusargs("phase_restart=%d", phase_restart_line))
+            phase_restart_line = -1;
         skip_reset = $test$plusargs("skip_reset");
     end
 
@@ -179,6 +182,7 @@ module tb_correlator_side;
     logic          trace_done = 1'b0;
     logic          sys_reset_request = 1'b0;
     logic          corr_reset_request = 1'b0;
+    logic          phase_restarted = 1'b0;
 
     task automatic load_line(input logic [1363:0] value);
         sample_word  <= value[1363:1348];
@@ -223,6 +227,13 @@ module tb_correlator_side;
             sample_phase <= 3'd0;
         end else begin
             sample_phase <= (sample_phase == 3'd4) ? 3'd0 : sample_phase + 3'd1;
+
+            // Restart the phase after phase 2 once, a bad input for the engines
+            if (sample_phase == 3'd2 && line_index == phase_restart_line && !phase_restarted) begin
+                sample_phase    <= 3'd0;
+                phase_restarted = 1'b1;
+            end
+
             if (sample_phase == 3'd4) begin
                 if (line_index == corr_reset_line && !corr_reset_request) begin
                     corr_reset_request = 1'b1;

@@ -12,27 +12,143 @@ The engine meets 109 MHz on seeds 1 to 3.
 
 | Figure | Value |
 |---|---|
-| LUT4 | 491 |
-| CCU2C | 180 (360 LUTs, 280 of them the fourteen 20-bit accumulators) |
-| TRELLIS_DPR16X4 | 97 (the held dumps, 388 RAM LUTs and 194 write-port LUTs) |
-| LUT4 of every kind, as nextpnr counts them before packing | 1,433 (budget 1,700 per engine) |
-| TRELLIS_COMB after packing | 1,527 |
-| TRELLIS_FF | 1,803 |
+| LUT4 | 499 |
+| CCU2C | 180 (360 LUTs, 280 of them the fourteen 20-bit adders) |
+| TRELLIS_DPR16X4 | 167 (70 for the sums, 97 for the held dumps) |
+| LUT4 of every kind, as nextpnr counts them before packing | 1,861 (budget 1,700 per engine) |
+| TRELLIS_COMB after packing | 1,955 |
+| TRELLIS_FF | 414 |
 | DP16KD | 1 (the dump FIFO, 512 x 36 pseudo-dual-port) |
 | MULT18X18D | 0 |
-| Fmax, seeds 1, 2, 3 | 128.3, 129.6, 129.0 MHz |
+| Fmax, seeds 1, 2, 3 | 122.5, 125.8, 124.6 MHz |
 
 ```
-Info: Max frequency for clock 'clk_corr': 128.33 MHz (PASS at 109.00 MHz)
+Info: Max frequency for clock 'clk_corr': 122.52 MHz (PASS at 109.00 MHz)
 ```
 
-The critical path (7.79 ns on seed 1, 3.48 ns of logic and 4.32 ns of routing) runs from the dump
-FIFO's fill count through its add-11 and subtract-1 update and a compare into its empty flag, much as
-before. The accumulate loop and the column reads are not among the worst paths.
+The critical path (8.16 ns on seed 1, 3.59 ns of logic and 4.57 ns of routing) still runs from the dump
+FIFO's fill count through its add-11 and subtract-1 update and a compare into its empty flag. The
+accumulate loop through the sums RAM meets the same clock.
 
-Of the 1,803 flip-flops, 1,400 are the rotating accumulators (5 slots x 14 x 20 bits) and 70 the tap
-contributions. The held dumps are in distributed RAM, as the next section describes. The header ring
-that feeds the engines is part of the correlator array and is not in these figures.
+The LUT4 count of nextpnr includes four RAM LUTs and two write-port LUTs for every TRELLIS_DPR16X4,
+1,002 of the 1,861, and the engine is now above the budget of 1,700. The header ring that feeds the
+engines is part of the correlator array and is not in these figures.
+
+## Sums in distributed RAM
+
+The whole image packed to 58,571 TRELLIS_FF (70 %) and 64,430 TRELLIS_COMB (77 %), and nextpnr could
+not legalise the placement. Only 25,819 flip-flops paired with a LUT. The rotating accumulators took
+1,400 flip-flops in every engine, 14,000 in all, and only one stage in five was fed by the adders.
+
+Each engine now keeps the fourteen 20-bit sums of its five slots in distributed RAM, one 280-bit word
+per slot in 70 TRELLIS_DPR16X4. In the clock in which a slot's contribution is ready, the slot's word is
+read asynchronously, the contribution is added and the result is written back at the clock edge. A
+sample that neither accumulates nor clears writes nothing, so the RAM rests while the sample phase
+rests at 0.
+
+A slot comes back every five clocks, so its word is never read in the clock after its write. That
+matters because nextpnr does not time the write-through path of a TRELLIS_DPR16X4. A probe design that
+writes one and registers its output from a fixed address reports only the paths into the write port
+(875.7 MHz). A simulation check in the engine therefore reports any write to a slot less than five
+clocks after the previous one. The bad input `phase_restart` restarts the sample phase at 0 once after
+phase 2 (`+phase_restart=5000`), and the check fires.
+
+```
+correlator_engine: slot 0 sums read 3 clocks after their write
+```
+
+A clearing sample reads its slot from addresses 8 to 15, which are never written and hold zero from
+configuration, so the new sum is the contribution itself and the adder needs no clear gate. In the
+netlist all 70 sums cells have INITVAL 0, write address bit 3 tied to 0 and read address bit 3 driven by
+the clear flag. A gate in front of the adder costs one LUT4 per sum bit. The engine built that way, with the tap columns written
+from the value read in the dump clock, took 771 LUT4 instead of 499.
+
+Because the clearing read returns zero, the tap columns take the new sums whenever the slot is served,
+not the old sums in the dump clock. When the slot dumps, its record is already in the columns, and the
+copy stops from the dump until the record has drained. A dump whose slot was still pending one sample
+earlier would leave older sums in the record, so the engine flags that case as a dump overrun as well.
+On a copy of the engine that keeps only the new condition, the drain-time bad input (epochs of 10
+samples) still raises the overrun, two clocks after the old condition would. You repeat that with
+`run_corr_b.py --engine COPY --bad short_epoch --build DIR`, where the copy's overrun test reads
+`if (add_dump && !tap_current[add_slot])`.
+
+| Engine, out of context | Rotating accumulators | Sums in RAM, clear gate | Sums in RAM, zero word on clear |
+|---|---|---|---|
+| LUT4 | 491 | 771 | 499 |
+| CCU2C | 180 | 180 | 180 |
+| TRELLIS_DPR16X4 | 97 | 167 | 167 |
+| TRELLIS_FF | 1,803 | 409 | 414 |
+| LUT4 of every kind (nextpnr) | 1,433 | 2,133 | 1,861 |
+| TRELLIS_COMB after packing | 1,527 | 2,227 | 1,955 |
+| Fmax, seeds 1, 2, 3 (MHz) | 128.3, 129.6, 129.0 | 120.2 (seed 1 only) | 122.5, 125.8, 124.6 |
+
+The rotating version was placed again on seed 1 only (128.3 MHz). Its other two figures are those of
+the previous run.
+
+| Correlator array, `synth_ecp5` | Rotating accumulators | Sums in RAM, clear gate | Sums in RAM, zero word on clear |
+|---|---|---|---|
+| TRELLIS_FF | 19,072 | 5,105 | 5,155 |
+| LUT4 | 5,767 | 8,570 | 5,851 |
+| CCU2C | 1,750 | 1,750 | 1,750 |
+| TRELLIS_DPR16X4 | 970 | 1,670 | 1,670 |
+| DP16KD | 10 | 10 | 10 |
+
+With `-nowidelut` the array takes 5,859 LUT4 and the same other figures.
+
+The whole image was synthesized with the full flow (`synth_ecp5 -nowidelut`) from one tree, once with
+each engine, and packed by nextpnr. The sums trade 13,967 flip-flops for 700 TRELLIS_DPR16X4, whose
+four RAM LUTs and two write-port LUTs make up most of the 4,238 added combinational cells.
+
+| Whole image, packed | Rotating accumulators | Sums in RAM |
+|---|---|---|
+| TRELLIS_FF | 58,891 (70 %) | 44,924 (53 %) |
+| TRELLIS_COMB | 62,283 (74 %) | 66,521 (79 %) |
+| TRELLIS_RAMW, one per TRELLIS_DPR16X4 | 1,485 | 2,185 |
+| Flip-flops paired with a LUT | 26,179 | 23,389 |
+
+nextpnr's line for RAM LUTs (8,740 of 10,455, 83 %) sets four LUTs per cell against the number of
+logic tiles. A tile holds at most one TRELLIS_DPR16X4, and TRELLIS_RAMW stands at 20 %.
+
+```
+Info:      Total DFFs:     44940/83640    53%
+Info: 	        TRELLIS_COMB:   66521/  83640    79%
+Info: 	        TRELLIS_RAMW:    2185/  10455    20%
+```
+
+With the sums in RAM the heap placer (`--placer heap --seed 1`) legalises the whole image. The log of
+an earlier heap run with the rotating accumulators ends with an error on a flip-flop of the sample
+capture. Placement took 885 s of analytic placement and
+1,154 s of annealing. The estimate after placement misses two clocks, which the routed design must
+settle.
+
+```
+Info: Max frequency for clock                 '$glbnet$clk_sys': 73.59 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_corr': 60.63 MHz (FAIL at 81.85 MHz)
+```
+
+The router (router1) was stopped by the run's 90-minute limit after 3,317 s with 171,560 of 316,369
+arcs remaining. Whether the image routes, and at what speed, is left to the full place and route.
+
+```
+Info:     531000 |   119099     411700 |  314   686 |    171560|      10.71    3316.63|
+```
+
+The static placer of the flow (`--placer static --seed 1`) still does not legalise. It was stopped
+after 56 minutes in the strict legalisation of 57,760 cells. The log of an earlier run
+with the rotating accumulators ends in the same step over 69,062 cells.
+
+The script now fails when the engine holds other than 167 TRELLIS_DPR16X4 or more than 500
+flip-flops. Run on a copy of the rotating engine given as `ENGINE_SOURCE`, it stops with:
+
+```
+ooc_correlator: 97 TRELLIS_DPR16X4, exactly 167 expected
+```
+
+The unit testbench (`tb/unit/corr_b/run_corr_b.py`) passes all eight cases, among them the case in
+which all 48 channels dump on one sample, and the four-state case under Icarus. `--show-failures`
+rejects all thirteen bad inputs, the new phase restart among them, which counts only when the check's
+message is printed. `--bad NAME` runs one bad input and `--engine FILE` builds the testbench with
+another engine source.
 
 ## Held dumps in distributed RAM
 
@@ -42,8 +158,9 @@ on its five held dump headers.
 
 The engine now holds each dump in ten columns of distributed RAM, 16 words deep and indexed by slot:
 three 36-bit header columns and seven 40-bit tap columns (the I and Q sums of one tap, before
-saturation). A tap column is written from stage 3 of the accumulator pipeline in the clock in which
-the slot dumps, so every slot of an engine can still dump on the same sample (Design review, DR-6).
+saturation). In that run a tap column was written from stage 3 of the accumulator pipeline in the
+clock in which the slot dumped, so every slot of an engine could still dump on the same sample (Design
+review, DR-6). The tap columns now take the sums as the section above describes.
 Yosys infers each column as TRELLIS_DPR16X4 cells with a synchronous write and an asynchronous read.
 
 The drain reads one record word per clock in the order the ring writer expects: three header words,
@@ -153,7 +270,8 @@ section above replaced both.
 | Static dump registers, multiplexer drain | 2,530 | 175 | 3,881 |
 | Rotating dump words, AND-OR header select | 1,069 | 181 | 3,852 |
 | Wipe without multipliers | 1,075 | 180 | 3,852 |
-| Dump columns in distributed RAM, header ring (this run) | 491 | 180 | 1,803 |
+| Dump columns in distributed RAM, header ring | 491 | 180 | 1,803 |
+| Sums in distributed RAM (this run) | 499 | 180 | 414 |
 
 With `synth_ecp5 -nowidelut` a 15-way AND-OR of 36 bits maps to 396 LUT4s instead of 720, and the
 first version of the engine took 1,457 LUT4s instead of 2,530. The default wide-LUT mapping spends
@@ -169,7 +287,7 @@ with a multiplier.
 
 | Unit | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD |
 |---|---|---|---|---|---|
-| Correlator array, ten engines | 5,767 | 1,750 | 970 | 19,072 | 10 |
+| Correlator array, ten engines | 5,851 | 1,750 | 1,670 | 5,155 | 10 |
 | Ring writer | 380 | 30 | 27 | 716 | 0 |
 | History rings | 1,152 | 0 | 0 | 864 | 72 |
 | Event FIFO, each of four | 164 | 6 | 66 | 183 | 0 |
@@ -202,3 +320,10 @@ full place and route. The zero contents of the unused column addresses were seen
 97 TRELLIS_DPR16X4 in the netlist, not in a bitstream. The crossing paths of the ring RAMs and the
 event FIFOs are left to the full place and route. The DP16KD-to-PDPW16KD conversion was read from the
 bitstream configuration of a one-RAM design, not from the full design.
+
+The zero word that a clearing sample reads rests on the INITVAL of the sums cells, which was read in
+the netlist and not in a bitstream. The engine netlist was not simulated. A gate-level build of the
+correlator-side testbench with the ECP5 cell models produced no events for the rotating engine either,
+so that harness and not the design is at fault, and it was set aside. The write-through path of
+TRELLIS_DPR16X4 is untimed in nextpnr, and only the simulation check keeps the design off it. The
+engine is above its LUT budget of 1,700 when RAM and write-port LUTs are counted.
