@@ -20,7 +20,7 @@ PNR_ROUTED := $(PNR_DIR)/$(TOP).routed.json
 PNR_REPORT := $(PNR_DIR)/report.json
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
-.PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check test-model unit \
+.PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check fit test-model unit \
         unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants timing
 
 # Lint
@@ -63,6 +63,16 @@ timing: pnr
 pack: pnr
 	$(LISTED) pnr --requires $(PNR_CONFIG) -- $(STAGE) pack --inputs $(PNR_CONFIG) --outputs $(BITSTREAM) \
 	    --tool "ecppack --version" -- ecppack --compress --input $(PNR_CONFIG) --bit $(BITSTREAM)
+
+# Packed utilization, without placement
+FIT_DIR := $(BUILD)/fit
+
+fit: synth
+	mkdir -p $(FIT_DIR)
+	$(STAGE) fit --inputs $(SYNTH_JSON) $(LPF) --outputs $(FIT_DIR)/report.json --tool "nextpnr-ecp5 --version" -- \
+	    nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) --pack-only \
+	        --report $(FIT_DIR)/report.json -q -l $(FIT_DIR)/nextpnr.log
+	python3 scripts/fit_check.py $(FIT_DIR)/report.json --markdown $(FIT_DIR)/utilization.md
 
 # Pin plan check
 pins: synth
@@ -118,7 +128,8 @@ mutants: synth
 ci:
 	$(MAKE) -j8 --output-sync=target ci-steps
 
-ci-steps: lint flow-check pins test-model unit tb-smoke pack timing crossings mutants
+# Place and route of the whole image takes over an hour, so it runs with the full-size steps.
+ci-steps: lint flow-check pins test-model unit tb-smoke fit mutants
 
 # Full-size runs, outside CI
 SEEDS ?= 1 2 3 4
@@ -126,7 +137,8 @@ SEEDS ?= 1 2 3 4
 full:
 	$(MAKE) -j8 --output-sync=target full-steps
 
-full-steps: lint flow-check pins test-model unit tb-full tb-negative tb-xcheck mutants $(addprefix seed-,$(SEEDS))
+full-steps: lint flow-check pins test-model unit fit tb-full tb-negative tb-xcheck mutants pack timing crossings \
+            $(addprefix seed-,$(SEEDS))
 
 # One place and route per seed, side by side
 seed-%: synth

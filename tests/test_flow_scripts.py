@@ -61,3 +61,24 @@ def test_listed_step_passes_a_failure_only_when_listed():
     assert run("scripts/listed_step.py", "unlisted-step", "--requires", "no/such/file", "--", "true") != 0
     assert run("scripts/listed_step.py", "pnr", "--requires", "no/such/file", "--", "true") == 0
     assert run("scripts/listed_step.py", "pnr", "--requires", "Makefile", "--", "false") != 0
+
+
+def utilization(comb_used):
+    names = ["TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL", "DCCA",
+             "TRELLIS_IO", "IOLOGIC", "SIOLOGIC"]
+    entries = {name: {"used": 1, "available": 10} for name in names}
+    entries["TRELLIS_COMB"] = {"used": comb_used, "available": 83640}
+    return entries
+
+
+def test_fit_check_refuses_an_overfull_or_incomplete_report(tmp_path):
+    path = tmp_path / "packed.json"
+    path.write_text(json.dumps({"utilization": utilization(60000)}))
+    assert run("scripts/fit_check.py", str(path)) == 0
+    path.write_text(json.dumps({"utilization": utilization(90000)}))
+    assert run("scripts/fit_check.py", str(path)) != 0
+    entries = utilization(60000)
+    del entries["DP16KD"]
+    path.write_text(json.dumps({"utilization": entries}))
+    assert run("scripts/fit_check.py", str(path)) != 0
+    assert run("scripts/fit_check.py", str(tmp_path / "absent.json")) != 0
