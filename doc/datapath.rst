@@ -340,6 +340,17 @@ FFT
   ``cmul((re, im), W) = (clamp(round16(re*wc + im*ws)), clamp(round16(im*wc - re*ws)))``.
   A twiddle with ``e = 0`` passes the value unchanged.
 
+  Because inputs 60 to 511 are zero, both butterflies of stage pair 0 and the first butterfly of stage
+  pair 1 always pair a value with zero, so output ``q*128 + c*64 + m`` of that third butterfly (``m`` < 64,
+  ``c`` = 0 or 1) is ``half(cmul(half(half(x[m])), W(512, m*[0,2,1,3][q])))``. The hardware therefore keeps
+  the first 64 inputs of each frame, quartered as ``(x + 3) >> 2``, in one block RAM that holds two
+  frames, and replays them eight times through the L = 512 twiddle multiplier, which rounds one bit lower
+  to take the third halving. Each replay starts on the input at which the full pipeline would have
+  delivered that value, so every bin leaves on the same clock. With such frames no twiddle product can
+  reach the clamp, so the hardware has none, and a simulation check stops on any product outside
+  ±131,071. A frame with a nonzero input past 59 stops the simulation as well, and in hardware it would
+  give wrong bins without a flag.
+
 Power and peak search
   Every bin's power is ``re*re + im*im`` (36-bit unsigned). The peak is the first strictly greatest power
   in stream order: taps 0 to 6, and within a tap the FFT's output order (output ``i`` is bin

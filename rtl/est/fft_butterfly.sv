@@ -17,17 +17,14 @@ module fft_butterfly #(
 
     localparam int DELAY_BITS = $clog2(DELAY);
 
-    // Frame position of the sample at the input, and of the one after it
-    logic [8:0] position, next_position;
+    // Frame position of the sample at the input
+    logic [8:0] position;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            position      <= 9'(512 - UPSTREAM % 512);
-            next_position <= 9'(513 - UPSTREAM % 512);
-        end else if (in_valid) begin
-            position      <= next_position;
-            next_position <= next_position + 9'd1;
-        end
+        if (rst)
+            position <= 9'(512 - UPSTREAM % 512);
+        else if (in_valid)
+            position <= position + 9'd1;
     end
 
     // Prepare the later operand c, and 1 - c for the difference
@@ -90,7 +87,7 @@ module fft_butterfly #(
     end
 
     generate
-        if (DELAY >= 16) begin : memory_line
+        if (DELAY >= 8) begin : memory_line
             // Write the fed-back word two clocks after its use
             logic [DELAY_BITS-1:0] read_address, operand_address, write_address;
             logic [35:0]           head_word, write_word;
@@ -111,33 +108,18 @@ module fft_butterfly #(
 
             // The write address trails the read address by one to three words, so the ports
             // never meet on one address and the collision logic is left out
-            if (DELAY >= 128) begin : block
-                (* ram_style = "block", no_rw_check *) logic [35:0] line [DELAY];
+            (* ram_style = "distributed", no_rw_check *) logic [35:0] line [DELAY];
 
-                // Read the head one sample ahead, the block RAM output is registered
-                assign read_address = in_valid ? next_position[DELAY_BITS-1:0] : position[DELAY_BITS-1:0];
+            assign read_address = position[DELAY_BITS-1:0];
 
-                always_ff @(posedge clk) begin
-                    if (write_enable)
-                        line[write_address] <= write_word;
-                    head_word <= line[read_address];
-                    head_re   <= head_word[35:18];
-                    head_im   <= head_word[17:0];
-                end
-            end else begin : distributed
-                (* ram_style = "distributed", no_rw_check *) logic [35:0] line [DELAY];
-
-                assign read_address = position[DELAY_BITS-1:0];
-
-                always_ff @(posedge clk) begin
-                    if (write_enable)
-                        line[write_address] <= write_word;
-                    head_word <= line[read_address];
-                end
-
-                assign head_re = head_word[35:18];
-                assign head_im = head_word[17:0];
+            always_ff @(posedge clk) begin
+                if (write_enable)
+                    line[write_address] <= write_word;
+                head_word <= line[read_address];
             end
+
+            assign head_re = head_word[35:18];
+            assign head_im = head_word[17:0];
 
 `ifndef SYNTHESIS
             // Check that the ports never meet

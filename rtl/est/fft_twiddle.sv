@@ -2,10 +2,12 @@
 
 module fft_twiddle #(
     parameter int LENGTH   = 512,
-    parameter int UPSTREAM = 0
+    parameter int UPSTREAM = 0,
+    parameter bit REPLAY   = 1'b0
 ) (
     input  logic               clk,
     input  logic               rst,
+    input  logic               lead_valid,
     input  logic               in_valid,
     input  logic signed [17:0] in_re,
     input  logic signed [17:0] in_im,
@@ -15,15 +17,17 @@ module fft_twiddle #(
 );
 
     localparam int LENGTH_BITS = $clog2(LENGTH);
-    localparam int LATENCY     = 7;
+    localparam int LATENCY     = 4;
 
-    // Frame position of the sample at the input
+    // Frame position of the sample two clocks ahead of the input
+    // The position counts lead_valid, the valid flag two clocks upstream, so that the table
+    // word is ready when its sample arrives and the sample needs no alignment registers.
     logic [8:0] position;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
             position <= 9'(512 - UPSTREAM % 512);
-        else if (in_valid)
+        else if (lead_valid)
             position <= position + 9'd1;
     end
 
@@ -32,7 +36,8 @@ module fft_twiddle #(
 
     generate
         if (LENGTH == 512) begin : table_512
-            fft_twiddle_rom_512 rom (.clk, .address(position[LENGTH_BITS-1:0]), .word(twiddle_word));
+            // Skip offsets 64 to 127 of each quarter, a replayed frame repeats offsets 0 to 63 there
+            fft_twiddle_rom_512 rom (.clk, .address({position[8:7], position[5:0]}), .word(twiddle_word));
         end else if (LENGTH == 128) begin : table_128
             fft_twiddle_rom_128 rom (.clk, .address(position[LENGTH_BITS-1:0]), .word(twiddle_word));
         end else if (LENGTH == 32) begin : table_32
@@ -54,27 +59,17 @@ module fft_twiddle #(
 
     assign out_valid = valid_pipe[LATENCY-1];
 
-    // Align the sample with the table output
-    logic signed [17:0] delayed_re, delayed_im, factor_re, factor_im;
+    // Multiply, two clocks
     logic signed [17:0] cosine, sine;
-
-    always_ff @(posedge clk) begin
-        delayed_re <= in_re;
-        delayed_im <= in_im;
-        factor_re  <= delayed_re;
-        factor_im  <= delayed_im;
-    end
+    logic signed [35:0] re_cosine, im_sine, im_cosine, re_sine;
 
     assign cosine = twiddle_word[35:18];
     assign sine   = twiddle_word[17:0];
 
-    // Multiply, two clocks
-    logic signed [35:0] re_cosine, im_sine, im_cosine, re_sine;
-
-    fft_multiplier multiplier_re_cosine (.clk, .a(factor_re), .b(cosine), .product(re_cosine));
-    fft_multiplier multiplier_im_sine   (.clk, .a(factor_im), .b(sine),   .product(im_sine));
-    fft_multiplier multiplier_im_cosine (.clk, .a(factor_im), .b(cosine), .product(im_cosine));
-    fft_multiplier multiplier_re_sine   (.clk, .a(factor_re), .b(sine),   .product(re_sine));
+    fft_multiplier multiplier_re_cosine (.clk, .a(in_re), .b(cosine), .product(re_cosine));
+    fft_multiplier multiplier_im_sine   (.clk, .a(in_im), .b(sine),   .product(im_sine));
+    fft_multiplier multiplier_im_cosine (.clk, .a(in_im), .b(cosine), .product(im_cosine));
+    fft_multiplier multiplier_re_sine   (.clk, .a(in_re), .b(sine),   .product(re_sine));
 
     // Sum the products, keep the bits from 15 up
     logic signed [21:0] product_re, product_im;
@@ -85,29 +80,33 @@ module fft_twiddle #(
     end
 
     // Round at bit 16
+    // A replay also halves here, for the butterfly of stage pair 2 whose partner is always zero.
+    // Rounding at bit 16 and then halving equals rounding at bit 17 with an offset of 3/4.
+    // The upper bits only feed the range check in simulation
+    /* verilator lint_off UNUSEDSIGNAL */
     logic signed [20:0] rounded_re, rounded_im;
+    /* verilator lint_on UNUSEDSIGNAL */
 
+    assign rounded_re = REPLAY ? 21'((product_re + 22'sd3) >>> 2) : product_re[21:1] + 21'(product_re[0]);
+    assign rounded_im = REPLAY ? 21'((product_im + 22'sd3) >>> 2) : product_im[21:1] + 21'(product_im[0]);
+
+    // Keep the low bits without the symmetric clamp
+    // With inputs 60 to 511 of a frame at zero no result reaches the clamp, so simulation
+    // stops on any result outside -131071 to +131071 instead.
     always_ff @(posedge clk) begin
-        rounded_re <= product_re[21:1] + 21'(product_re[0]);
-        rounded_im <= product_im[21:1] + 21'(product_im[0]);
+        out_re <= rounded_re[17:0];
+        out_im <= rounded_im[17:0];
     end
 
-    // Clamp to the symmetric range, testing bits rather than comparing
-    function automatic logic signed [17:0] clamp_symmetric(input logic signed [20:0] value);
-        logic above, below;
-        above = !value[20] && value[19:17] != 3'b000;
-        below = value[20] && (value[19:17] != 3'b111 || value[16:0] == 17'd0);
-        if (above)
-            clamp_symmetric = 18'sd131071;
-        else if (below)
-            clamp_symmetric = -18'sd131071;
-        else
-            clamp_symmetric = value[17:0];
+`ifndef SYNTHESIS
+    function automatic logic symmetric(input logic signed [20:0] value);
+        symmetric = value >= -21'sd131071 && value <= 21'sd131071;
     endfunction
 
-    always_ff @(posedge clk) begin
-        out_re <= clamp_symmetric(rounded_re);
-        out_im <= clamp_symmetric(rounded_im);
+    always @(posedge clk) begin
+        if (valid_pipe[LATENCY-2] && !(symmetric(rounded_re) && symmetric(rounded_im)))
+            $fatal(1, "fft_twiddle %0d: result (%0d, %0d) outside the symmetric range", LENGTH, rounded_re, rounded_im);
     end
+`endif
 
 endmodule

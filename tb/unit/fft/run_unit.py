@@ -21,12 +21,17 @@ FFT_LATENCY = 48
 CORDIC_LATENCY = 32
 DIVIDER_LATENCY = 18
 
+# Points of a frame that may be nonzero, the FFT stops on any other nonzero input
+POINTS = 60
+
 # Deliberate RTL faults, so that the checks inside the RTL can be seen to fail
 MUTATIONS = {
-    "fft-collision": ("rtl/est/fft_butterfly.sv", "if (DELAY >= 16) begin : memory_line",
+    "fft-collision": ("rtl/est/fft_butterfly.sv", "if (DELAY >= 8) begin : memory_line",
                       "if (DELAY >= 2) begin : memory_line"),
-    "fft-twiddle-clamp": ("rtl/est/fft_twiddle.sv", "value[19:17] != 3'b111 || value[16:0] == 17'd0",
-                          "value[19:17] != 3'b111"),
+    "fft-twiddle-range": ("rtl/est/fft_twiddle.sv", "(product_re + 22'sd3) >>> 2",
+                          "(product_re + 22'sd3) <<< 1"),
+    "fft-store-collision": ("rtl/est/fft512.sv", "read_address  = {read_bank, replay_position[5:0]}",
+                            "read_address  = {write_bank, input_position[5:0]}"),
     "fft-table-entry": ("rtl/est/fft_twiddle_rom_128.sv", "5'd5: offset_word = {36'h3871878ad,",
                         "5'd5: offset_word = {36'h3871878ac,"),
 }
@@ -153,42 +158,39 @@ def impulse(position, re, im):
     return frame
 
 
+def padded(points):
+    return list(points[:POINTS]) + [(0, 0)] * (512 - POINTS)
+
+
 def fft_frames(generator):
+    # Every frame carries points 0 to 59 only, as the estimator feeds them
     full, low = reference.FULL_SCALE, reference.MOST_NEGATIVE
     frames = []
-    for position in (0, 1, 77, 255, 256, 511):
+    for position in (0, 1, 31, 32, 58, 59):
         frames.append((f"impulse {position}", impulse(position, full, low)))
     frames.append(("impulse -131072", impulse(3, low, low)))
-    frames.append(("dc +full", [(full, full)] * 512))
-    frames.append(("dc -full", [(low, low)] * 512))
-    frames.append(("dc mixed", [(full, low)] * 512))
-    frames.append(("alternating", [((full, low) if n % 2 == 0 else (low, full)) for n in range(512)]))
-    frames.append(("halves", [((full, full) if n < 256 else (low, low)) for n in range(512)]))
-    # Make the L = 512 twiddle at e = 64 round to exactly -131072 before its clamp
-    frame = [(0, 0)] * 512
-    frame[32] = frame[288] = (-full, -full)
-    frame[160] = frame[416] = (54293, 54291)
-    frames.append(("twiddle -131072", frame))
+    frames.append(("dc +full", padded([(full, full)] * POINTS)))
+    frames.append(("dc -full", padded([(low, low)] * POINTS)))
+    frames.append(("dc mixed", padded([(full, low)] * POINTS)))
+    frames.append(("alternating", padded([((full, low) if n % 2 == 0 else (low, full)) for n in range(POINTS)])))
+    frames.append(("halves", padded([((full, full) if n < 30 else (low, low)) for n in range(POINTS)])))
     for bin_number in (0, 1, 5, 128, 255, 256, 300, 511, 10.5):
-        frames.append((f"tone {bin_number}", tone(bin_number, full, 0.3)))
+        frames.append((f"tone {bin_number}", padded(tone(bin_number, full, 0.3))))
     frames.append(("zeros", [(0, 0)] * 512))
-    for index in range(24):
-        frames.append((f"random {index}", [(generator.randint(low, full), generator.randint(low, full))
-                                           for _ in range(512)]))
+    for index in range(36):
+        frames.append((f"random {index}", padded([(generator.randint(low, full), generator.randint(low, full))
+                                                  for _ in range(POINTS)])))
     for index in range(6):
-        frames.append((f"full-scale signs {index}", [(generator.choice((full, low)), generator.choice((full, low)))
-                                                     for _ in range(512)]))
+        frames.append((f"full-scale signs {index}",
+                       padded([(generator.choice((full, low)), generator.choice((full, low))) for _ in range(POINTS)])))
     for index in range(4):
-        frames.append((f"symmetric signs {index}", [(generator.choice((full, -full)), generator.choice((full, -full)))
-                                                    for _ in range(512)]))
-    for index in range(12):
-        points = [(generator.randint(low, full), generator.randint(low, full)) for _ in range(60)]
-        frames.append((f"padded {index}", points + [(0, 0)] * 452))
+        frames.append((f"symmetric signs {index}",
+                       padded([(generator.choice((full, -full)), generator.choice((full, -full))) for _ in range(POINTS)])))
     for index in range(4):
         amplitude = generator.choice((200, 3000, 40000))
         points = [(generator.randint(-amplitude, amplitude), generator.randint(-amplitude, amplitude))
-                  for _ in range(512)]
-        frames.append((f"small random {index}", points))
+                  for _ in range(POINTS)]
+        frames.append((f"small random {index}", padded(points)))
     return frames
 
 
@@ -246,7 +248,7 @@ def check_reference_against_numpy(frames, fault):
     bound = 9 * 0.71 + 4 * (0.71 + 2.0)
     worst = 0.0
     for name, frame in frames:
-        if not (name.startswith("small random") or name.startswith("padded") or name.startswith("tone")):
+        if not (name.startswith("small random") or name.startswith("random") or name.startswith("tone")):
             continue
         model = reference.FftReference(fault)
         outputs = model.transform(frame)
@@ -281,6 +283,10 @@ def check_padded_frames_stay_in_range(generator, fault):
 def run_fft(arguments, executable):
     generator = random.Random(arguments.seed)
     frames = fft_frames(generator)
+    if arguments.nonzero_tail:
+        name, frame = frames[0]
+        frames[0] = (name + ", point 60 nonzero", frame[:POINTS] + [(1, 0)] + frame[POINTS + 1:])
+        log(f"fft: {frames[0][0]}, the FFT must stop")
     check_reference_against_numpy(frames, arguments.inject)
     check_padded_frames_stay_in_range(generator, arguments.inject)
     stale = check_twiddle_tables(arguments.build, file_list_for(arguments.build, arguments.mutate))
@@ -450,6 +456,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--build", type=pathlib.Path, default=DEFAULT_BUILD)
     parser.add_argument("--mutate", choices=sorted(MUTATIONS), help="build from a deliberately broken RTL copy")
+    parser.add_argument("--nonzero-tail", action="store_true",
+                        help="make point 60 of the first frame nonzero, the run must then fail")
     parser.add_argument("--inject", choices=sorted(reference.FAULTS),
                         help="put a deliberate fault into the reference, the run must then fail")
     arguments = parser.parse_args()

@@ -29,7 +29,12 @@ def test_core_matches_reference(core):
     assert f"{core}: PASS" in result.stdout
 
 
-@pytest.mark.parametrize("fault", sorted(reference.FAULTS))
+# The twiddle clamp never acts on a frame with inputs 60 to 511 at zero, so a fault in it
+# changes no result. Its run must pass with no twiddle clamp in the reference instead.
+UNREACHABLE_FAULTS = {"fft-asymmetric-clamp"}
+
+
+@pytest.mark.parametrize("fault", sorted(set(reference.FAULTS) - UNREACHABLE_FAULTS))
 def test_injected_fault_is_caught(fault):
     core = FAULT_CORES[fault]
     result = run(core, "--inject", fault)
@@ -37,8 +42,22 @@ def test_injected_fault_is_caught(fault):
     assert f"{core}: FAIL" in result.stdout
 
 
+@pytest.mark.parametrize("fault", sorted(UNREACHABLE_FAULTS))
+def test_unreachable_fault_changes_nothing(fault):
+    result = run("fft", "--inject", fault)
+    assert result.returncode == 0
+    assert "and 0 twiddle outputs" in result.stdout
+
+
 @pytest.mark.parametrize("mutation", sorted(run_unit.MUTATIONS))
 def test_rtl_mutation_is_caught(mutation):
     result = run("fft", "--mutate", mutation)
     assert result.returncode == 1
     assert "fft: FAIL" in result.stdout
+
+
+def test_nonzero_tail_is_caught():
+    result = run("fft", "--nonzero-tail")
+    assert result.returncode == 1
+    assert "fft: FAIL" in result.stdout
+    assert "only inputs 0 to 59 may be nonzero" in result.stdout

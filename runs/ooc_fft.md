@@ -3,7 +3,7 @@
 The 512-point FFT was synthesized on its own with Yosys (`synth_ecp5`) and placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 167` for seeds 1, 2 and 3.
 The run is repeated with `tb/unit/fft/ooc_fft.sh` (set `SEED` and `BUILD` to change the seed and the
-build folder). The script fails unless the netlist holds exactly 16 MULT18X18D and at most 3 DP16KD
+build folder). The script fails unless the netlist holds exactly 16 MULT18X18D and at most 2 DP16KD
 and the routed clock reaches 167 MHz. `tb/unit/fft/check_ooc.py --freq 250` on the same results shows
 the check failing.
 
@@ -11,30 +11,65 @@ the check failing.
 
 | Seed | Routed clock | Worst path | Slack at 167 MHz |
 |------|--------------|------------|------------------|
-| 1 | 195.7 MHz | 128-word delay line block RAM to the head register | 0.88 ns |
-| 2 | 195.1 MHz | L = 512 twiddle table block RAM to its output register | 0.86 ns |
-| 3 | 195.7 MHz | the same | 0.88 ns |
+| 1 | 195.5 MHz | point store block RAM to the replay register | 0.88 ns |
+| 2 | 195.7 MHz | the same | 0.88 ns |
+| 3 | 195.7 MHz | L = 512 twiddle table block RAM to its output register | 0.88 ns |
 
 | Resource | Used | Note |
 |----------|------|------|
 | MULT18X18D | 16 | four per twiddle multiplier, input and output registers in the block |
-| DP16KD | 3 | 256-word and 128-word delay lines, L = 512 twiddle table |
-| TRELLIS_COMB | 4325 | 1811 LUT4, 885 CCU2C and the distributed RAM slices |
-| TRELLIS_RAMW | 63 | 64-, 32- and 16-word delay lines (63 TRELLIS_DPR16X4) |
-| TRELLIS_FF | 3293 | |
+| DP16KD | 2 | point store, L = 512 twiddle table |
+| TRELLIS_COMB | 3014 | 1148 LUT4, 680 CCU2C and the distributed RAM slices |
+| TRELLIS_RAMW | 36 | 32-, 16- and 8-word delay lines (36 TRELLIS_DPR16X4) |
+| TRELLIS_FF | 1997 | |
 
 The worst path is the same kind in every seed, the clock-to-output delay of a block RAM without its
 output register followed by one route into a fabric register:
 
 ```
-Info:   clk-to-q  4.26  4.26 Source butterfly_128.memory_line.block.line.0.0.DOB16
-Info:      setup  0.00  5.11 Source butterfly_128.head_re_TRELLIS_FF_Q_16.M
+Info:   clk-to-q  4.26  4.26 Source store.0.0.DOB11
+Info:      setup  0.00  5.11 Source replay_word_TRELLIS_FF_Q_14.M
 Info: 4.26 ns logic, 0.85 ns routing
 ```
 
-The delay line cannot use the block RAM output register, because the core stalls on any clock and
-the head is read one sample ahead. A stall between the read and the output register would need a
-second read-ahead that depends on a valid input not yet seen.
+Both block RAMs are read from a position counter without a read-ahead, so either could take the
+block RAM output register if the slack is ever needed. The inferred memories do not use it.
+
+## Zero-only butterflies pruned
+
+Inputs 60 to 511 of every frame are zero, so the butterflies of stage pair 1 and the first
+butterfly of stage pair 2 only ever pair a value with zero. The 256-, 128- and 64-word delay lines
+are replaced by a block RAM that keeps the first 64 points of two frames, quartered, and replays
+them eight times through the L = 512 twiddle, which also takes the third halving. A replay is
+triggered by the input on which the butterflies would have delivered it, so every output leaves on
+the same clock edge as before. The L = 512 table holds only the 256 exponents that a replay reaches.
+
+Three further changes keep the results and the timing at the ports:
+
+- Each twiddle counts the valid flag two clocks upstream, so its table word is ready when the sample
+  arrives, and the two alignment registers go. The output register takes the rounded value
+  directly, because the symmetric clamp never acts. Every replayed value is at most 32,768 per
+  part, and no later butterfly or twiddle increases the magnitude by more than its rounding. A
+  simulation check stops on any result outside the symmetric range. The twiddle latency drops
+  from 7 to 4 clocks, and the replay read moves 10 clocks later to keep the total of 48.
+- The 8-word delay line moves from registers into distributed RAM.
+- The butterflies lose the next-position register, which only served the block RAM read-ahead.
+
+| Resource | Before | After |
+|----------|--------|-------|
+| TRELLIS_COMB | 4325 | 3014 |
+| TRELLIS_FF | 3293 | 1997 |
+| TRELLIS_RAMW | 63 | 36 |
+| DP16KD | 3 | 2 |
+| MULT18X18D | 16 | 16 |
+| Routed clock, seeds 1, 2, 3 | 195.7, 195.1, 195.7 MHz | 195.5, 195.7, 195.7 MHz |
+
+The FFT testbench drives frames with points 0 to 59 only, and it matches the reference bit for bit
+in Verilator and Icarus. `fft512` stops the simulation on a nonzero input past 59, and
+`tb/unit/fft/run_unit.py fft --nonzero-tail` shows that check failing. The mutations
+`fft-store-collision` and `fft-twiddle-range` show the store collision check and the twiddle range
+check failing. A fault in the twiddle clamp of the reference can no longer change a result, so its
+pytest case now requires the run to pass with no clamp in the reference.
 
 ## Causes and fixes
 
@@ -96,3 +131,6 @@ the estimator. The MULT18X18D configuration is checked only through the netlist 
 the routed timing. Simulation runs the behavioural branch of `fft_multiplier`, not the primitive.
 The CORDIC (241.8 MHz with two clocks per iteration, 164.4 MHz before with one) and the divider
 (225.4 MHz) were placed once out of context for information. They run at 125 MHz in the estimator.
+The bound that keeps every twiddle result inside the symmetric range without its clamp is argued
+above and checked in simulation, not proved formally. Hardware given a nonzero input past 59 gives
+wrong bins without any indication, because only simulation checks that input.
