@@ -41,7 +41,8 @@ module block_estimator #(
     logic [4:0]  ram_base;
     logic        slot_odd;
     logic [6:0]  first_position;
-    logic [59:0] negate;
+    logic [5:0]  sign_index;
+    logic        sign_negate;
     logic [31:0] step_first;
     logic [31:0] step_second;
     logic [31:0] phase_start;
@@ -76,7 +77,8 @@ module block_estimator #(
         .ram_base          (ram_base),
         .slot_odd          (slot_odd),
         .first_position    (first_position),
-        .negate            (negate),
+        .sign_index        (sign_index),
+        .sign_negate       (sign_negate),
         .step_first        (step_first),
         .step_second       (step_second),
         .phase_start       (phase_start),
@@ -113,7 +115,8 @@ module block_estimator #(
         .ram_base          (ram_base),
         .slot_odd          (slot_odd),
         .first_position    (first_position),
-        .negate            (negate),
+        .sign_index        (sign_index),
+        .sign_negate       (sign_negate),
         .step_first        (step_first),
         .step_second       (step_second),
         .phase_start       (phase_start),
@@ -160,8 +163,8 @@ module block_estimator #(
     logic [35:0] bin_early;
     logic [35:0] bin_late;
     logic [35:0] peak_power;
-    logic [35:0] power_below;
-    logic [35:0] power_above;
+    logic [36:0] power_difference;
+    logic [36:0] power_total;
     logic [2:0]  peak_tap;
     logic [8:0]  peak_bin;
 
@@ -181,8 +184,8 @@ module block_estimator #(
         .bin_early           (bin_early),
         .bin_late            (bin_late),
         .peak_power          (peak_power),
-        .power_below         (power_below),
-        .power_above         (power_above),
+        .power_difference    (power_difference),
+        .power_total         (power_total),
         .peak_tap            (peak_tap),
         .peak_bin            (peak_bin)
     );
@@ -209,8 +212,8 @@ module block_estimator #(
         .bin_early         (bin_early),
         .bin_late          (bin_late),
         .peak_power        (peak_power),
-        .power_below       (power_below),
-        .power_above       (power_above),
+        .power_difference  (power_difference),
+        .power_total       (power_total),
         .peak_tap          (peak_tap),
         .peak_bin          (peak_bin),
         .restart_count     (restart_count),

@@ -14,6 +14,8 @@ module divider (
     // Divide by twice the denominator so that 17 steps give floor(n * 2^15 / d)
     logic [41:0] remainder;
     logic [40:0] divisor;
+
+    assign divisor = {denominator, 1'b0};
     logic [4:0]  steps_left;
     logic        busy;
     logic [42:0] trial;
@@ -22,7 +24,8 @@ module divider (
 
     // The receiving logic sees done on the 18th clock edge after the one that took start, and the
     // quotient holds until the next start. A start while busy abandons the running division. The
-    // quotient is exact for any numerator below four times the denominator.
+    // quotient is exact for any numerator below four times the denominator. The denominator is not
+    // copied, so it must hold from start to done.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             busy       <= 1'b0;
@@ -46,7 +49,6 @@ module divider (
     always_ff @(posedge clk) begin
         if (start) begin
             remainder        <= {2'b00, numerator};
-            divisor          <= {denominator, 1'b0};
             quotient         <= 17'd0;
             zero_denominator <= denominator == 40'd0;
         end else if (busy) begin

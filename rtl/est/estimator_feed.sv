@@ -14,7 +14,8 @@ module estimator_feed #(
     input  logic [4:0]  ram_base,
     input  logic        slot_odd,
     input  logic [6:0]  first_position,
-    input  logic [59:0] negate,
+    output logic [5:0]  sign_index,
+    input  logic        sign_negate,
     input  logic [31:0] step_first,
     input  logic [31:0] step_second,
     input  logic [31:0] phase_start,
@@ -197,7 +198,6 @@ module estimator_feed #(
     logic [6:0] read_position;
     logic [2:0] read_word;
     logic [9:0] phase_index;
-    logic       point_negate;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -211,16 +211,14 @@ module estimator_feed #(
         end
     end
 
-    logic [63:0] negate_padded;
-
-    assign negate_padded = {4'b0000, negate};
-
     always_ff @(posedge clock) begin
         read_position <= data_read ? ring_position : meta_position;
         read_word     <= data_read ? frame_tap : 3'd7;
         phase_index   <= phase[31:22];
-        point_negate  <= negate_padded[frame_position[5:0]];
     end
+
+    // The loader registers the index and returns the epoch's sign in the point stage
+    assign sign_index = frame_position[5:0];
 
     // Ring address
     logic [10:0] linear_address;
@@ -264,7 +262,7 @@ module estimator_feed #(
         .point_valid  (point_valid),
         .point_data   (point_data),
         .phase_index  (phase_index),
-        .point_negate (point_negate),
+        .point_negate (sign_negate),
         .ring_word    (ring_word),
         .out_valid    (fft_valid),
         .out_re       (fft_re),

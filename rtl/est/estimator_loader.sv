@@ -23,7 +23,8 @@ module estimator_loader (
     output logic [4:0]   ram_base,
     output logic         slot_odd,
     output logic [6:0]   first_position,
-    output logic [59:0]  negate,
+    input  logic [5:0]   sign_index,
+    output logic         sign_negate,
     output logic [31:0]  step_first,
     output logic [31:0]  step_second,
     output logic [31:0]  phase_start,
@@ -100,7 +101,7 @@ module estimator_loader (
 
     // Metadata issue, newest epoch first, once before the taps and once after
     logic [5:0] issued;
-    logic [5:0] received;
+    logic [5:0] remaining;
     logic       verify_start;
 
     assign meta_request = (state == LOAD || state == VERIFY) && (issued != 6'd60);
@@ -125,13 +126,22 @@ module estimator_loader (
     logic        arming_mismatch;
     logic        partial;
 
+    // Count the returning words down to window index 0
     // Clear the checks in the cycle after the pop, long before the first word
     // returns, to keep the pop's fan-out small.
-    always_ff @(posedge clock) begin
+    logic [5:0] remaining_next;
+
+    always_comb begin
         if (history_step || verify_start)
-            received <= 6'd0;
+            remaining_next = 6'd59;
         else if (meta_valid)
-            received <= received + 6'd1;
+            remaining_next = remaining - 6'd1;
+        else
+            remaining_next = remaining;
+    end
+
+    always_ff @(posedge clock) begin
+        remaining <= remaining_next;
     end
 
     always_ff @(posedge clock) begin
@@ -144,9 +154,8 @@ module estimator_loader (
             saturation      <= 1'b0;
         end else if (meta_valid && state == LOAD) begin
             expected_count <= (expected_count == 23'd0) ? EPOCH_LAST : expected_count - 23'd1;
-            negate         <= {negate[58:0], meta_word[8] & meta_word[7]};
 
-            if (received == 6'd0) begin
+            if (remaining == 6'd59) begin
                 arming_number <= meta_word[12:9];
                 set_number    <= meta_word[4:1];
             end else if (meta_word[12:9] != arming_number) begin
@@ -165,18 +174,30 @@ module estimator_loader (
     end
 
     // Compare the second pass with the first
-    // An arming of the same slot can restart the ring while the window is read.
+    // An arming of the same slot can restart the ring while the window is read. The store
+    // is indexed by window index, so during the tap blocks it also gives the feed each
+    // epoch's bit sign, since no metadata word returns then.
     (* ram_style = "distributed" *) logic [35:0] first_pass [0:63];
-    logic [35:0] verify_word;
-    logic [35:0] verify_stored;
+    logic [5:0]  pass_index;
+    logic [35:0] stored_word;
+    logic [5:0]  group_differs;
     logic        verify_valid;
     logic        changed;
 
+    assign stored_word = first_pass[pass_index];
+    assign sign_negate = stored_word[8] & stored_word[7];
+
+    // Register the read index, so the store's read starts straight from a flip-flop
     always_ff @(posedge clock) begin
+        pass_index <= (state == VERIFY) ? remaining_next : sign_index;
         if (meta_valid && state == LOAD)
-            first_pass[received] <= meta_word;
-        verify_word   <= meta_word;
-        verify_stored <= first_pass[received];
+            first_pass[remaining] <= meta_word;
+    end
+
+    // Compare in groups of six bits, then combine the groups a cycle later
+    always_ff @(posedge clock) begin
+        for (int group = 0; group < 6; group++)
+            group_differs[group] <= meta_word[6*group +: 6] != stored_word[6*group +: 6];
     end
 
     always_ff @(posedge clock or posedge reset) begin
@@ -189,7 +210,7 @@ module estimator_loader (
     always_ff @(posedge clock) begin
         if (history_step)
             changed <= 1'b0;
-        else if (verify_valid && verify_word != verify_stored)
+        else if (verify_valid && group_differs != 6'd0)
             changed <= 1'b1;
     end
 
@@ -197,37 +218,89 @@ module estimator_loader (
                                || count_mismatch || arming_mismatch || partial || changed;
 
     // Frequency history per satellite slot
-    logic [15:0] newest_segment   [0:11];
-    logic [31:0] newest_frequency [0:11];
-    logic [15:0] older_segment    [0:11];
-    logic [31:0] older_frequency  [0:11];
+    // The history keeps F * 16368 instead of F. The product is linear modulo 2^32, so a
+    // wipe step is one difference of two stored values. Its low four bits are zero.
+    logic [15:0] newest_segment [0:11];
+    logic [31:4] newest_scaled  [0:11];
+    logic [15:0] older_segment  [0:11];
+    logic [31:4] older_scaled   [0:11];
     logic [11:0] newest_valid;
     logic [11:0] older_valid;
 
     logic [15:0] stored_newest_segment;
-    logic [31:0] stored_newest_frequency;
+    logic [31:4] stored_newest_scaled;
     logic [15:0] stored_older_segment;
-    logic [31:0] stored_older_frequency;
+    logic [31:4] stored_older_scaled;
+    logic [31:4] scaled;
 
-    assign stored_newest_segment   = newest_segment[slot];
-    assign stored_newest_frequency = newest_frequency[slot];
-    assign stored_older_segment    = older_segment[slot];
-    assign stored_older_frequency  = older_frequency[slot];
+    assign stored_newest_segment = newest_segment[slot];
+    assign stored_newest_scaled  = newest_scaled[slot];
+    assign stored_older_segment  = older_segment[slot];
+    assign stored_older_scaled   = older_scaled[slot];
+
+    always_ff @(posedge clock) begin
+        scaled <= 28'(frequency[31:0] << 10) - 28'(frequency[31:0]);
+    end
+
+    // Find segments k-1 and k-2, then form the steps, then shift the history on
+    // Each step reads the slot's entry again, so the history is written only after the steps.
+    logic        lookup_step;
+    logic        write_step;
+    logic [15:0] segment_previous;
+    logic [15:0] segment_before;
+    logic        previous_newest;
+    logic        previous_older;
+    logic        before_newest;
+    logic        before_older;
+    logic [31:4] step_first_high;
+    logic [31:4] step_second_high;
 
     always_ff @(posedge clock or posedge reset) begin
-        if (reset)
+        if (reset) begin
             history_step <= 1'b0;
-        else
+            lookup_step  <= 1'b0;
+            write_step   <= 1'b0;
+        end else begin
             history_step <= accept;
+            lookup_step  <= history_step;
+            write_step   <= lookup_step;
+        end
     end
+
+    always_ff @(posedge clock) begin
+        if (accept) begin
+            segment_previous <= event_data[50:35] - 16'd1;
+            segment_before   <= event_data[50:35] - 16'd2;
+        end
+        if (history_step) begin
+            previous_newest <= newest_valid[slot] && stored_newest_segment == segment_previous;
+            previous_older  <= older_valid[slot]  && stored_older_segment  == segment_previous;
+            before_newest   <= newest_valid[slot] && stored_newest_segment == segment_before;
+            before_older    <= older_valid[slot]  && stored_older_segment  == segment_before;
+        end
+        if (lookup_step) begin
+            if (before_newest || before_older)
+                step_first_high <= scaled - (before_newest ? stored_newest_scaled : stored_older_scaled);
+            else
+                step_first_high <= 28'd0;
+            if (previous_newest || previous_older)
+                step_second_high <= scaled - (previous_newest ? stored_newest_scaled : stored_older_scaled);
+            else
+                step_second_high <= 28'd0;
+        end
+    end
+
+    assign step_first      = {step_first_high, 4'd0};
+    assign step_second     = {step_second_high, 4'd0};
+    assign history_missing = !((previous_newest || previous_older) && (before_newest || before_older));
 
     // Shift the history one segment on
     always_ff @(posedge clock) begin
-        if (history_step) begin
-            newest_segment[slot]   <= segment;
-            newest_frequency[slot] <= frequency;
-            older_segment[slot]    <= stored_newest_segment;
-            older_frequency[slot]  <= stored_newest_frequency;
+        if (write_step) begin
+            newest_segment[slot] <= segment;
+            newest_scaled[slot]  <= scaled;
+            older_segment[slot]  <= stored_newest_segment;
+            older_scaled[slot]   <= stored_newest_scaled;
         end
     end
 
@@ -238,76 +311,10 @@ module estimator_loader (
         end else if (corr_reset) begin
             newest_valid <= '0;
             older_valid  <= '0;
-        end else if (history_step) begin
+        end else if (write_step) begin
             newest_valid[slot] <= 1'b1;
             older_valid[slot]  <= newest_valid[slot];
         end
-    end
-
-    // Find segments k-1 and k-2, one cycle to read and one to compare
-    logic        lookup_step;
-    logic [15:0] segment_previous;
-    logic [15:0] segment_before;
-    logic [15:0] entry_newest_segment;
-    logic [31:0] entry_newest_frequency;
-    logic        entry_newest_valid;
-    logic [15:0] entry_older_segment;
-    logic [31:0] entry_older_frequency;
-    logic        entry_older_valid;
-    logic        found_previous;
-    logic        found_before;
-    logic [31:0] previous_frequency;
-    logic [31:0] before_frequency;
-
-    always_ff @(posedge clock or posedge reset) begin
-        if (reset)
-            lookup_step <= 1'b0;
-        else
-            lookup_step <= history_step;
-    end
-
-    always_ff @(posedge clock) begin
-        if (accept) begin
-            segment_previous <= event_data[50:35] - 16'd1;
-            segment_before   <= event_data[50:35] - 16'd2;
-        end
-        if (history_step) begin
-            entry_newest_segment   <= stored_newest_segment;
-            entry_newest_frequency <= stored_newest_frequency;
-            entry_newest_valid     <= newest_valid[slot];
-            entry_older_segment    <= stored_older_segment;
-            entry_older_frequency  <= stored_older_frequency;
-            entry_older_valid      <= older_valid[slot];
-        end
-        if (lookup_step) begin
-            found_previous <= 1'b1;
-            found_before   <= 1'b1;
-            if (entry_newest_valid && entry_newest_segment == segment_previous)
-                previous_frequency <= entry_newest_frequency;
-            else if (entry_older_valid && entry_older_segment == segment_previous)
-                previous_frequency <= entry_older_frequency;
-            else
-                found_previous <= 1'b0;
-            if (entry_newest_valid && entry_newest_segment == segment_before)
-                before_frequency <= entry_newest_frequency;
-            else if (entry_older_valid && entry_older_segment == segment_before)
-                before_frequency <= entry_older_frequency;
-            else
-                found_before <= 1'b0;
-        end
-    end
-
-    assign history_missing = !(found_previous && found_before);
-
-    // Derive the wipe steps
-    logic [31:0] difference_first;
-    logic [31:0] difference_second;
-
-    always_ff @(posedge clock) begin
-        difference_first  <= found_before   ? frequency - before_frequency   : 32'd0;
-        difference_second <= found_previous ? frequency - previous_frequency : 32'd0;
-        step_first        <= (difference_first  << 14) - (difference_first  << 4);
-        step_second       <= (difference_second << 14) - (difference_second << 4);
     end
 
     // Run the wipe phase back from w[59] = 0 as the words return
@@ -321,8 +328,8 @@ module estimator_loader (
             phase_step  <= 32'd0;
         end else if (meta_valid && state == LOAD) begin
             phase_start <= phase_start - phase_step;
-            phase_step  <= (received >= 6'd19 && received < 6'd39) ? step_second
-                         : (received >= 6'd39 && received < 6'd58) ? step_first : 32'd0;
+            phase_step  <= (remaining >= 6'd21 && remaining <= 6'd40) ? step_second
+                         : (remaining >= 6'd2 && remaining <= 6'd20) ? step_first : 32'd0;
         end
     end
 
@@ -334,7 +341,7 @@ module estimator_loader (
             verify_last     <= 1'b0;
             context_release <= 1'b0;
         end else begin
-            verify_last     <= (state == VERIFY) && meta_valid && (received == 6'd59);
+            verify_last     <= (state == VERIFY) && meta_valid && (remaining == 6'd0);
             context_release <= verify_last;
         end
     end
@@ -346,7 +353,7 @@ module estimator_loader (
         end else begin
             case (state)
                 FREE:   if (accept) state <= LOAD;
-                LOAD:   if (meta_valid && received == 6'd59) state <= READY;
+                LOAD:   if (meta_valid && remaining == 6'd0) state <= READY;
                 READY:  if (context_take) state <= STREAM;
                 STREAM: if (stream_done) state <= VERIFY;
                 VERIFY: if (context_release) state <= FREE;

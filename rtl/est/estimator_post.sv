@@ -23,8 +23,8 @@ module estimator_post #(
     input  logic [35:0]  bin_early,
     input  logic [35:0]  bin_late,
     input  logic [35:0]  peak_power,
-    input  logic [35:0]  power_below,
-    input  logic [35:0]  power_above,
+    input  logic [36:0]  power_difference,
+    input  logic [36:0]  power_total,
     input  logic [2:0]   peak_tap,
     input  logic [8:0]   peak_bin,
 
@@ -56,28 +56,22 @@ module estimator_post #(
     end
 
     // Captured bins
+    // The spectrum store holds its captured words and powers until the next
+    // channel's capture, long after the record has left, so they are used in place.
     logic [35:0] peak;
     logic [35:0] early;
     logic [35:0] late;
     logic [35:0] power_peak;
-    logic [35:0] power_minus;
-    logic [35:0] power_plus;
     logic [2:0]  tap;
     logic [8:0]  bin;
     logic        edge_tap;
 
-    always_ff @(posedge clock) begin
-        if (capture_valid) begin
-            peak        <= bin_peak;
-            early       <= bin_early;
-            late        <= bin_late;
-            power_peak  <= peak_power;
-            power_minus <= power_below;
-            power_plus  <= power_above;
-            tap         <= peak_tap;
-            bin         <= peak_bin;
-        end
-    end
+    assign peak        = bin_peak;
+    assign early       = bin_early;
+    assign late        = bin_late;
+    assign power_peak  = peak_power;
+    assign tap         = peak_tap;
+    assign bin         = peak_bin;
 
     assign edge_tap = (tap == 3'd0) || (tap == 3'd6);
 
@@ -174,7 +168,7 @@ module estimator_post #(
     // Shared divider
     logic        divide_start;
     logic [39:0] divide_numerator;
-    logic [39:0] divide_denominator;
+    logic [39:0] denominator;
     logic        divide_done;
     logic [16:0] divide_quotient;
     logic        divide_zero;
@@ -184,26 +178,26 @@ module estimator_post #(
         .rst              (reset),
         .start            (divide_start),
         .numerator        (divide_numerator),
-        .denominator      (divide_denominator),
+        .denominator      (denominator),
         .done             (divide_done),
         .quotient         (divide_quotient),
         .zero_denominator (divide_zero)
     );
 
     // Interpolation and code ratio operands
-    // These registers follow their inputs freely, and each SETUP state waits one
-    // cycle for them.
-    logic signed [37:0] power_difference;
-    logic [39:0]        frequency_denominator;
+    // The denominator follows its inputs freely and serves both divides. It switches to
+    // the code sum in the CODE state, after the interpolation divide is done, and each
+    // divide's inputs hold until the next capture.
     logic signed [22:0] magnitude_difference;
-    logic [22:0]        magnitude_sum;
+    logic               code_denominator;
     logic               negative_result;
 
     always_ff @(posedge clock) begin
-        power_difference      <= $signed({2'b00, power_plus}) - $signed({2'b00, power_minus});
-        frequency_denominator <= {2'b00, power_peak, 2'b00} - {3'b000, power_minus, 1'b0} - {3'b000, power_plus, 1'b0};
-        magnitude_difference  <= $signed({2'b00, magnitude_late}) - $signed({2'b00, magnitude_early});
-        magnitude_sum         <= {2'b00, magnitude_late} + {2'b00, magnitude_early};
+        magnitude_difference <= $signed({2'b00, magnitude_late}) - $signed({2'b00, magnitude_early});
+        if (code_denominator)
+            denominator <= {17'd0, {2'b00, magnitude_late} + {2'b00, magnitude_early}};
+        else
+            denominator <= {1'b0, power_peak, 2'b00} - {2'b00, power_total, 1'b0};
     end
 
     // Results
@@ -215,25 +209,28 @@ module estimator_post #(
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            state        <= IDLE;
-            divide_start <= 1'b0;
+            state            <= IDLE;
+            divide_start     <= 1'b0;
+            code_denominator <= 1'b0;
         end else begin
             divide_start <= 1'b0;
             case (state)
                 IDLE:
-                    if (capture_valid)
-                        state <= FREQUENCY_SETUP;
+                    if (capture_valid) begin
+                        code_denominator <= 1'b0;
+                        state            <= FREQUENCY_SETUP;
+                    end
 
                 FREQUENCY_SETUP:
                     state <= FREQUENCY;
 
                 // Start the interpolation divide
                 FREQUENCY: begin
-                    negative_result    <= power_difference < 0;
-                    divide_numerator   <= power_difference < 0 ? 40'(-power_difference) : 40'(power_difference);
-                    divide_denominator <= frequency_denominator;
-                    divide_start       <= 1'b1;
-                    state              <= FREQUENCY_DIVIDE;
+                    negative_result  <= power_difference[36];
+                    divide_numerator <= power_difference[36] ? 40'(-$signed(power_difference))
+                                                             : 40'(power_difference);
+                    divide_start     <= 1'b1;
+                    state            <= FREQUENCY_DIVIDE;
                 end
 
                 FREQUENCY_DIVIDE:
@@ -247,8 +244,10 @@ module estimator_post #(
 
                 // Start the code ratio divide once the magnitudes are in
                 CODE_SETUP:
-                    if (cordic_step == CORDIC_DONE && !cordic_start)
-                        state <= CODE;
+                    if (cordic_step == CORDIC_DONE && !cordic_start) begin
+                        code_denominator <= 1'b1;
+                        state            <= CODE;
+                    end
 
                 CODE: begin
                     code_zero          <= 1'b0;
@@ -256,7 +255,6 @@ module estimator_post #(
                     negative_result    <= magnitude_difference < 0;
                     divide_numerator   <= magnitude_difference < 0 ? 40'(-magnitude_difference)
                                                                    : 40'(magnitude_difference);
-                    divide_denominator <= {17'd0, magnitude_sum};
                     divide_start       <= !edge_tap;
                     phase_wait         <= 3'd0;
                     if (edge_tap)
@@ -293,29 +291,29 @@ module estimator_post #(
     end
 
     // Residual frequency and phase correction
-    // A free-running pipeline of four registers, read in the fifth PHASE cycle.
+    // With fw = Ks*32768 + delta, 59*(2*fw - delta) is 59*Ks*65536 + 59*delta. The first
+    // term is a multiple of 512, so the rounded shift splits, and modulo 65536 only
+    // 59*K modulo 512 is left of it. The free-running registers settle within the PHASE wait.
     logic signed [9:0]  signed_bin;
     logic signed [31:0] frequency_word;
-    logic signed [32:0] slope;
-    logic signed [32:0] slope_delayed;
-    logic signed [38:0] slope_times_60;
-    logic [16:0]        correction;
+    logic signed [21:0] delta_times_60;
+    logic signed [21:0] delta_times_59;
+    logic [8:0]         bin_times_59;
     logic [15:0]        phase;
 
     assign signed_bin = $signed({bin[8], bin});
 
     always_ff @(posedge clock) begin
         frequency_word <= 32'($signed({signed_bin, 15'd0})) + 32'(delta);
-        slope          <= $signed({frequency_word, 1'b0}) - 33'(delta);
-        slope_delayed  <= slope;
-        slope_times_60 <= (39'(slope) <<< 6) - (39'(slope) <<< 2);
-        correction     <= 17'((slope_times_60 - 39'(slope_delayed)) >>> 8);
+        delta_times_60 <= (22'(delta) <<< 6) - (22'(delta) <<< 2);
+        delta_times_59 <= delta_times_60 - 22'(delta);
+        bin_times_59   <= {bin[2:0], 6'd0} - {bin[6:0], 2'd0} - bin;
     end
 
     // Round by the bit below the shift, (v + 256) >> 9 = (v >> 9) + v[8]
     always_ff @(posedge clock) begin
         if (state == PHASE && phase_wait == 3'd4)
-            phase <= angle + correction[16:1] + {15'd0, correction[0]};
+            phase <= angle + {bin_times_59, 7'd0} + 16'(delta_times_59 >>> 9) + {15'd0, delta_times_59[8]};
     end
 
     // Record

@@ -19,8 +19,8 @@ module estimator_spectrum (
     output logic [35:0] bin_early,
     output logic [35:0] bin_late,
     output logic [35:0] peak_power,
-    output logic [35:0] power_below,
-    output logic [35:0] power_above,
+    output logic [36:0] power_difference,
+    output logic [36:0] power_total,
     output logic [2:0]  peak_tap,
     output logic [8:0]  peak_bin
 );
@@ -73,6 +73,7 @@ module estimator_spectrum (
     logic [3:0]  capture_step;
     logic        capture_active;
     logic [35:0] capture_word;
+    logic [35:0] power_above;
 
     // Register the FFT output
     // Capture steps 3 and 4 load the peak's neighbours instead, so that the
@@ -105,22 +106,22 @@ module estimator_spectrum (
 
     // Store every bin, one block RAM per tap
     logic [8:0]  below_address;
+    logic [8:0]  read_address;
     logic [6:0]  capture_select;
     wire [251:0] read_words;
 
+    // Read K+1 and K-1 in steps 1 and 2, K everywhere else
+    // Every bank reads the same word, and only the peak tap's K+1 and K-1 are used.
+    always_ff @(posedge clock) begin
+        if (capture_step == 4'd0)
+            read_address <= best_bin + 9'd1;
+        else if (capture_step == 4'd1)
+            read_address <= below_address;
+        else
+            read_address <= peak_bin;
+    end
+
     for (genvar tap = 0; tap < 7; tap++) begin : bank
-        logic [8:0] read_address;
-
-        // Read K+1 and K-1 on the peak tap in steps 1 and 2, K everywhere else
-        always_ff @(posedge clock) begin
-            if (capture_step == 4'd0)
-                read_address <= (best_tap == 3'(tap)) ? best_bin + 9'd1 : best_bin;
-            else if (capture_step == 4'd1 && peak_tap == 3'(tap))
-                read_address <= below_address;
-            else
-                read_address <= peak_bin;
-        end
-
         // The capture reads only in the gap, when nothing is written, so a
         // read-during-write collision never reaches a used word.
         estimator_spectrum_bank store (
@@ -250,8 +251,10 @@ module estimator_spectrum (
                 bin_late    <= capture_word;
                 power_above <= power;
             end
-            if (capture_step == 4'd8)
-                power_below <= power;
+            if (capture_step == 4'd8) begin
+                power_difference <= {1'b0, power_above} - {1'b0, power};
+                power_total      <= {1'b0, power_above} + {1'b0, power};
+            end
         end
     end
 

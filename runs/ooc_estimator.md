@@ -7,7 +7,65 @@ You repeat a run with `tb/unit/est/ooc_estimator.sh` (set `SEED` and `BUILD` to 
 the build folder). The script fails when the netlist holds more than 24 MULT18X18D or 10 DP16KD, when
 a report is missing, or when the routed clock stays below 167 MHz.
 
-## Result
+## Area of the estimator's own logic
+
+The estimator without the FFT took 2,581 LUT4, 506 CCU2C and 2,601 TRELLIS_FF, about 3,600 logic cells
+against a share of 2,600. The flip-flops went mostly to copies of values that another submodule already
+held, and to history lookups that ran in parallel although they have many clocks to spare. The
+following changes remove them without changing any record bit or cycle count:
+
+- The post-processing uses the spectrum store's captured words, powers, peak tap and peak bin in
+  place. They change only at the next channel's capture, thousands of clocks after the record.
+- The spectrum store forms `Pp - Pm` and `Pp + Pm` at capture step 8 instead of keeping both
+  neighbour powers. The post-processing keeps one denominator register for both divides, and the
+  divider reads it directly instead of copying it, so it must hold from start to done.
+- The seven banks of the spectrum store share one read address. Only the peak tap's K+1 and K-1
+  reads were different, and the other banks' words of those steps are never selected.
+- The frequency history keeps F * 16368 (bits 31:4) instead of F, so each wipe step is one
+  difference. The history is read again in each lookup step instead of being copied into entry
+  registers, and is written only after the steps.
+- The 60 bit signs of the window are read from the first-pass metadata store, which is now indexed
+  by window index, instead of a 60-bit shift register and a 64-way select. The verify compare reads
+  the same store from a registered index and compares in six groups of six bits.
+- The phase correction uses 59 * K modulo 512 and 59 * delta instead of the full 39-bit slope.
+
+| Submodule | COMB before | FF before | DPR16X4 before | COMB after | FF after | DPR16X4 after |
+|-----------|-------------|-----------|----------------|------------|----------|---------------|
+| loader | 807 | 713 | 58 | 836 | 422 | 58 |
+| post-processing | 638 | 778 | 0 | 611 | 405 | 0 |
+| spectrum store | 625 | 506 | 1 | 518 | 490 | 1 |
+| wipe | 398 | 168 | 0 | 398 | 168 | 0 |
+| CORDIC | 401 | 125 | 0 | 401 | 125 | 0 |
+| feed | 320 | 185 | 0 | 260 | 184 | 0 |
+| phasor table | 293 | 33 | 0 | 293 | 33 | 0 |
+| divider | 152 | 107 | 0 | 153 | 67 | 0 |
+| Estimator, flattened | 3,593 | 2,601 | 59 | 3,247 | 1,883 | 59 |
+
+COMB is LUT4 + 2 x CCU2C from `synth_ecp5`, with `fft512` as a black box. The submodule rows come
+from a synthesis with `-noflatten`, and ABC packs the loader's store read differently there, so
+they add up to more than the flattened row. The unit testbench gives every record bit-exactly, and
+twelve channels still take 43,906 cycles.
+
+| Seed | Routed clock | Worst path |
+|------|--------------|------------|
+| 1 | 187.5 MHz | power difference into the divider numerator, through its negation |
+| 2 | 190.8 MHz | FFT delay-line block RAM clock-to-output into its replay register |
+| 3 | 187.3 MHz | wipe multiplier output into the sum of the imaginary part |
+
+The three seeds share one netlist. They took the FFT as it stood in the working tree, which another
+change prunes at the same time (9 DP16KD). The whole block placed 6,862 TRELLIS_COMB and 3,880
+TRELLIS_FF.
+
+The first try read the first-pass store through a select of its index and compared all 36 bits in
+the same clock. Seed 2 then reached only 162.1 MHz on that path, with 4.57 ns of routing. The read
+index is now a register loaded with the next index.
+
+The estimator stays above the aim of 2,600 COMB and 1,800 TRELLIS_FF. The largest remaining items
+are the phasor table (293 LUT4 for 129 words of 33 bits, and treating word 128 apart to leave seven
+address bits saved only 8), the wipe and CORDIC arithmetic, and the loader's first-pass store and
+frequency history.
+
+## Timing result before the area changes
 
 The block meets 167 MHz in every seed, with at least 0.25 ns of slack. The worst paths now lie in
 the estimator's own arithmetic and no longer in the cores.
