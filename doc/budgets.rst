@@ -76,10 +76,11 @@ FIFO depths
      - 2 records
      - one record per 29 µs at most, and a record frame takes 0.85 µs behind at most one 12.3 µs frame
    * - Receive frame, rx to sys
-     - 2,048 bytes
-     - one 1,518-byte frame
+     - 4,096 bytes
+     - two 1,518-byte frames
      - the parser takes a byte per sys clock, and the two 125 MHz clocks differ by at most 150 ppm, so a
-       frame gains less than one byte on the parser, and the 20-byte gap between frames recovers it
+       frame gains less than one byte on the parser. Frames build up only while the parser waits at its
+       park point for the register service, so the FIFO holds two whole frames
 
 Correlator sums
 ---------------

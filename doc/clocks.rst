@@ -228,7 +228,7 @@ pointer can step once per source clock. A pair that is not in the table below fa
    * - rx
      - sys
      - frame FIFO write pointer and data
-     - FIFO (2,048 bytes)
+     - FIFO (4,096 bytes)
      - 8 ns
    * - sys
      - rx

@@ -38,9 +38,6 @@ module bus_bridge
     logic                    idle_sys;
     logic                    acknowledge_sys;
     logic                    request;
-    logic                    hold_write;
-    logic [ADDRESS_BITS-1:0] hold_address;
-    logic [31:0]             hold_write_data;
     logic                    pending;
 
     // Target side, declared here because each side reads the other's registers
@@ -97,19 +94,6 @@ module bus_bridge
     assign acknowledge_sys = acknowledge_chain[1];
     assign pending         = bus_valid && !bus_ready;
 
-    // Follow the bus while no request is raised, and freeze with the request
-    always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys) begin
-            hold_write      <= 1'b0;
-            hold_address    <= '0;
-            hold_write_data <= '0;
-        end else if (!request) begin
-            hold_write      <= bus_write;
-            hold_address    <= bus_address;
-            hold_write_data <= bus_write_data;
-        end
-    end
-
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             request         <= 1'b0;
@@ -117,13 +101,14 @@ module bus_bridge
             bus_read_data   <= '0;
             bus_status      <= STATUS_OK;
         end else begin
-            bus_ready <= 1'b0;
+            // Drive the read data only in the ready clock, so the decoder can OR the sources
+            bus_ready     <= 1'b0;
+            bus_read_data <= '0;
 
             if (!request) begin
                 // Answer at once while the target is in reset, never starting the access
                 if (pending && target_in_reset) begin
                     bus_ready     <= 1'b1;
-                    bus_read_data <= '0;
                     bus_status    <= STATUS_BUS_ERROR;
                 end else if (pending && idle_sys && !acknowledge_sys) begin
                     request <= 1'b1;
@@ -132,7 +117,6 @@ module bus_bridge
                 if (target_in_reset) begin
                     request       <= 1'b0;
                     bus_ready     <= 1'b1;
-                    bus_read_data <= '0;
                     bus_status    <= STATUS_BUS_ERROR;
                 end else if (acknowledge_sys) begin
                     request       <= 1'b0;
@@ -181,7 +165,8 @@ module bus_bridge
         end
     end
 
-    // Hold fields are sampled only after the synchronized request, so they are stable
+    // The master holds its access until ready, which the checks below confirm, so the bus
+    // fields are stable whenever the synchronized request is seen and are sampled directly
     always_ff @(posedge clk_target or posedge rst_target) begin
         if (rst_target) begin
             target_state      <= TARGET_IDLE;
@@ -197,9 +182,9 @@ module bus_bridge
                 TARGET_IDLE: begin
                     if (request_target && armed) begin
                         target_valid      <= 1'b1;
-                        target_write      <= hold_write;
-                        target_address    <= hold_address;
-                        target_write_data <= hold_write_data;
+                        target_write      <= bus_write;
+                        target_address    <= bus_address;
+                        target_write_data <= bus_write_data;
                         target_state      <= TARGET_BUSY;
                     end
                 end
@@ -238,9 +223,6 @@ module bus_bridge
     logic                    last_bus_write;
     logic [ADDRESS_BITS-1:0] last_bus_address;
     logic [31:0]             last_bus_write_data;
-    logic                    last_hold_write;
-    logic [ADDRESS_BITS-1:0] last_hold_address;
-    logic [31:0]             last_hold_write_data;
 
     always @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
@@ -251,10 +233,6 @@ module bus_bridge
                 assert (bus_valid && bus_write == last_bus_write && bus_address == last_bus_address
                         && bus_write_data == last_bus_write_data)
                     else $error("bus_bridge: master changed an access before ready");
-            if (last_request && request)
-                assert (hold_write == last_hold_write && hold_address == last_hold_address
-                        && hold_write_data == last_hold_write_data)
-                    else $error("bus_bridge: hold fields changed while the request is raised");
             if (request && !last_request)
                 assert (!acknowledge_sys && idle_sys)
                     else $error("bus_bridge: request raised while the target is not idle");
@@ -264,9 +242,6 @@ module bus_bridge
         last_bus_write       <= bus_write;
         last_bus_address     <= bus_address;
         last_bus_write_data  <= bus_write_data;
-        last_hold_write      <= hold_write;
-        last_hold_address    <= hold_address;
-        last_hold_write_data <= hold_write_data;
     end
 
     // Check the handshake on the target side

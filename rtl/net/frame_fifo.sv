@@ -167,7 +167,7 @@ module frame_fifo #(
             read_gray_meta  <= read_gray_sys;
             read_gray_rx    <= read_gray_meta;
             read_pointer_rx <= from_gray(read_gray_rx);
-            full            <= fill >= pointer_t'(DEPTH - 1);
+            full            <= net_pkg::at_least(16'(fill), 16'(DEPTH - 1));
         end
     end
 

@@ -22,8 +22,9 @@ module icmp_echo
 
     logic [15:0] reply_checksum;
     logic [7:0]  buffer_data_held;
-    logic [10:0] address_held;
-    logic [10:0] address_held_twice;
+    logic [1:0]  lane_held;
+    logic [1:0]  lane_held_twice;
+    logic [1:0]  header_held;
     logic [10:0] buffer_address;
 
     net_ram #(
@@ -61,15 +62,17 @@ module icmp_echo
     assign buffer_address = payload_address - 11'd4;
 
     always_ff @(posedge clk_sys) begin
-        address_held       <= payload_address;
-        address_held_twice <= address_held;
-        case (address_held_twice)
-            11'd0:   payload_byte <= 8'h00;
-            11'd1:   payload_byte <= 8'h00;
-            11'd2:   payload_byte <= reply_checksum[15:8];
-            11'd3:   payload_byte <= reply_checksum[7:0];
-            default: payload_byte <= buffer_data_held;
-        endcase
+        lane_held       <= payload_address[1:0];
+        lane_held_twice <= lane_held;
+        header_held     <= {header_held[0], payload_address[10:2] == 9'd0};
+        if (!header_held[1])
+            payload_byte <= buffer_data_held;
+        else if (lane_held_twice == 2'd2)
+            payload_byte <= reply_checksum[15:8];
+        else if (lane_held_twice == 2'd3)
+            payload_byte <= reply_checksum[7:0];
+        else
+            payload_byte <= 8'h00;
     end
 
 endmodule

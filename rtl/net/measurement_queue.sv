@@ -20,24 +20,26 @@ module measurement_queue #(
     output logic [7:0]              payload_byte
 );
 
-    localparam int SLOTS         = 4;
+    localparam int SLOTS = 4;
+    localparam int LANES = ESTIMATORS * 8;
 
-    // Each estimator's FIFO is its staging register plus its slots in the ring
-    logic [255:0]               staging [0:ESTIMATORS-1];
-    logic [ESTIMATORS-1:0]      staging_full;
+    // Each estimator's FIFO is its own held record plus its slots in the ring
+    logic [ESTIMATORS-1:0]      pending;
     logic [2:0]                 ring_count [0:ESTIMATORS-1];
     logic [1:0]                 write_slot [0:ESTIMATORS-1];
     logic [1:0]                 read_slot [0:ESTIMATORS-1];
     logic [ESTIMATORS-1:0]      accept;
     logic [ESTIMATORS-1:0]      drop;
     logic [2:0]                 drop_count;
-
+    logic [32:0]                drops_sum;
 
     logic                       copying;
     logic [1:0]                 copy_source;
     logic [2:0]                 copy_word;
     logic [1:0]                 copy_choice;
     logic                       copy_ready;
+    logic                       copy_start;
+    logic [LANES-1:0]           copy_lane;
     logic [31:0]                copy_data;
     logic                       copy_finished;
 
@@ -52,13 +54,12 @@ module measurement_queue #(
     logic                       waiting_held;
     logic [1:0]                 choice_held;
     logic                       choice_ready;
-    logic [15:0]                frame_sequence;
     logic [15:0]                frame_drops;
 
     // Take a record unless its FIFO is full
     always_comb begin
         for (int estimator = 0; estimator < ESTIMATORS; estimator++) begin
-            accept[estimator] = record_valid[estimator] && !staging_full[estimator]
+            accept[estimator] = record_valid[estimator] && !pending[estimator]
                                 && ring_count[estimator] < 3'(SLOTS);
             drop[estimator]   = record_valid[estimator] && !accept[estimator];
         end
@@ -70,37 +71,46 @@ module measurement_queue #(
             drop_count = drop_count + {2'b00, drop[estimator]};
     end
 
-    always_ff @(posedge clk_sys) begin
-        for (int estimator = 0; estimator < ESTIMATORS; estimator++)
-            if (accept[estimator])
-                staging[estimator] <= record_data[estimator*256 +: 256];
-    end
+    assign drops_sum = {1'b0, measurement_drops} + {30'd0, drop_count};
 
-    // Copy staged records into the ring one word per clock
+    // Pick the lowest pending estimator to copy
     always_comb begin
         copy_choice = '0;
         copy_ready  = 1'b0;
         for (int estimator = ESTIMATORS - 1; estimator >= 0; estimator--) begin
-            if (staging_full[estimator]) begin
+            if (pending[estimator]) begin
                 copy_choice = estimator[1:0];
                 copy_ready  = 1'b1;
             end
         end
     end
 
-    // Select the word to copy in each staging register, then the estimator
-    logic [31:0] staged_word [0:ESTIMATORS-1];
-    logic [2:0]  copy_lane;
-
-    assign copy_lane     = 3'd7 - copy_word;
+    assign copy_start    = !copying && copy_ready;
     assign copy_finished = copying && copy_word == 3'd7;
 
-    always_comb begin
-        for (int estimator = 0; estimator < ESTIMATORS; estimator++)
-            staged_word[estimator] = staging[estimator][copy_lane*32 +: 32];
-        copy_data = staged_word[copy_source];
+    // Walk a one-hot lane select from the record's top word down to its bottom word.
+    // The records are copied straight from the estimators' outputs, so an estimator must
+    // hold its record for 40 clocks after the strobe (four copies of nine clocks). The
+    // estimator holds it until its next capture, and the check at the end confirms it.
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            copy_lane <= '0;
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                if (lane % 8 == 7)
+                    copy_lane[lane] <= copy_start && copy_choice == 2'(lane / 8);
+                else
+                    copy_lane[lane] <= copy_lane[lane+1];
+            end
+        end
     end
 
+    // Select the word with an AND-OR tree
+    always_comb begin
+        copy_data = '0;
+        for (int lane = 0; lane < LANES; lane++)
+            copy_data = copy_data | (record_data[lane*32 +: 32] & {32{copy_lane[lane]}});
+    end
 
     // Pick the next estimator with a record, round robin
     always_comb begin
@@ -123,7 +133,7 @@ module measurement_queue #(
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
-            staging_full       <= '0;
+            pending            <= '0;
             copying            <= 1'b0;
             copy_source        <= '0;
             copy_word          <= '0;
@@ -133,7 +143,6 @@ module measurement_queue #(
             next_source        <= '0;
             waiting_held       <= 1'b0;
             choice_held        <= '0;
-            frame_sequence     <= '0;
             frame_drops        <= '0;
             measurement_drops  <= '0;
             measurement_frames <= '0;
@@ -144,23 +153,20 @@ module measurement_queue #(
             end
         end else begin
             // Count drops, saturating
-            if ({1'b0, measurement_drops} + {30'd0, drop_count} > 33'hFFFF_FFFF)
-                measurement_drops <= 32'hFFFF_FFFF;
-            else
-                measurement_drops <= measurement_drops + {29'd0, drop_count};
+            measurement_drops <= drops_sum[32] ? 32'hFFFF_FFFF : drops_sum[31:0];
 
-            staging_full <= staging_full | accept;
+            pending <= pending | accept;
 
-            if (!copying && copy_ready) begin
+            if (copy_start) begin
                 copying     <= 1'b1;
                 copy_source <= copy_choice;
                 copy_word   <= '0;
             end else if (copying) begin
                 copy_word <= copy_word + 3'd1;
                 if (copy_finished) begin
-                    copying                   <= 1'b0;
-                    staging_full[copy_source] <= 1'b0;
-                    write_slot[copy_source]   <= write_slot[copy_source] + 2'd1;
+                    copying                 <= 1'b0;
+                    pending[copy_source]    <= 1'b0;
+                    write_slot[copy_source] <= write_slot[copy_source] + 2'd1;
                 end
             end
 
@@ -192,7 +198,6 @@ module measurement_queue #(
 
             if (sending && tx_done) begin
                 sending            <= 1'b0;
-                frame_sequence     <= frame_sequence + 16'd1;
                 measurement_frames <= measurement_frames + 32'd1;
             end
         end
@@ -203,13 +208,15 @@ module measurement_queue #(
     // Read the datagram payload three clocks after the address
     logic [31:0] ring_data_held;
     logic [10:0] address_held;
-    logic [10:0] address_held_twice;
+    logic [1:0]  lane_held;
+    logic        header_held;
+    logic [7:0]  header_byte;
     logic [2:0]  record_word;
     logic        ring_write;
     logic [6:0]  ring_address;
     logic [31:0] ring_word;
 
-    // Register the word on its way into the ring, the staging registers are spread wide.
+    // Register the word on its way into the ring.
     // The record is counted a clock before its last word is written, which is safe because
     // the framer reads a payload no sooner than twenty clocks after the request.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
@@ -239,40 +246,57 @@ module measurement_queue #(
         .read_data     (ring_data_held)
     );
 
+    // Pick the header byte a clock ahead, so only the lane select follows the RAM.
+    // The frame sequence number is the low half of the frame count.
     always_ff @(posedge clk_sys) begin
-        address_held       <= payload_address;
-        address_held_twice <= address_held;
-        case (address_held_twice)
-            11'd0:   payload_byte <= 8'h4D;
-            11'd1:   payload_byte <= 8'h53;
-            11'd2:   payload_byte <= frame_sequence[15:8];
-            11'd3:   payload_byte <= frame_sequence[7:0];
-            11'd4:   payload_byte <= frame_drops[15:8];
-            11'd5:   payload_byte <= frame_drops[7:0];
-            11'd6:   payload_byte <= 8'h00;
-            11'd7:   payload_byte <= 8'h00;
-            default: begin
-                case (address_held_twice[1:0])
-                    2'd0:    payload_byte <= ring_data_held[31:24];
-                    2'd1:    payload_byte <= ring_data_held[23:16];
-                    2'd2:    payload_byte <= ring_data_held[15:8];
-                    default: payload_byte <= ring_data_held[7:0];
-                endcase
-            end
+        address_held <= payload_address;
+        lane_held    <= address_held[1:0];
+        header_held  <= address_held[10:3] == 8'd0;
+        case (address_held[2:0])
+            3'd0:    header_byte <= 8'h4D;
+            3'd1:    header_byte <= 8'h53;
+            3'd2:    header_byte <= measurement_frames[15:8];
+            3'd3:    header_byte <= measurement_frames[7:0];
+            3'd4:    header_byte <= frame_drops[15:8];
+            3'd5:    header_byte <= frame_drops[7:0];
+            default: header_byte <= 8'h00;
         endcase
+
+        if (header_held) begin
+            payload_byte <= header_byte;
+        end else begin
+            case (lane_held)
+                2'd0:    payload_byte <= ring_data_held[31:24];
+                2'd1:    payload_byte <= ring_data_held[23:16];
+                2'd2:    payload_byte <= ring_data_held[15:8];
+                default: payload_byte <= ring_data_held[7:0];
+            endcase
+        end
     end
 
 `ifndef SYNTHESIS
-    // Check the FIFO bookkeeping, and flag a record lost only because the one before it is still
-    // being copied, which needs two records of one estimator within about 40 clocks
+    // Check the FIFO bookkeeping, that no record comes while the one before it is still
+    // being copied, and that a record holds still until its copy ends
+    logic [ESTIMATORS*256-1:0] record_seen;
+
+    always @(posedge clk_sys) begin
+        for (int estimator = 0; estimator < ESTIMATORS; estimator++)
+            if (accept[estimator])
+                record_seen[estimator*256 +: 256] <= record_data[estimator*256 +: 256];
+    end
+
     always @(posedge clk_sys or posedge rst_sys) begin
         if (!rst_sys) begin
             for (int estimator = 0; estimator < ESTIMATORS; estimator++) begin
-                assert ({1'b0, ring_count[estimator]} + {3'd0, staging_full[estimator]} <= 4'(SLOTS))
+                assert ({1'b0, ring_count[estimator]} + {3'd0, pending[estimator]} <= 4'(SLOTS))
                     else $error("measurement_queue: estimator %0d holds more than %0d records", estimator, SLOTS);
-                assert (!(record_valid[estimator] && staging_full[estimator]
+                assert (!(record_valid[estimator] && pending[estimator]
                           && {1'b0, ring_count[estimator]} + 4'd1 < 4'(SLOTS)))
                     else $error("measurement_queue: estimator %0d sent a record while its last one was copied",
+                                estimator);
+                assert (!pending[estimator]
+                        || record_data[estimator*256 +: 256] == record_seen[estimator*256 +: 256])
+                    else $error("measurement_queue: estimator %0d changed its record before the copy ended",
                                 estimator);
             end
         end

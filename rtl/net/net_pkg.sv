@@ -25,6 +25,24 @@ package net_pkg;
         return sum[15:0] + {15'd0, sum[16]};
     endfunction
 
+    // Compare with a constant bit by bit. Yosys maps an ordinary compare to a carry chain,
+    // which takes two LUTs a bit, where a constant needs only a few LUTs in all.
+    function automatic logic at_least(input logic [15:0] value, input logic [15:0] limit);
+        logic result;
+        result = 1'b1;
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+            result = limit[bit_index] ? value[bit_index] && result : value[bit_index] || result;
+        return result;
+    endfunction
+
+    function automatic logic at_most(input logic [15:0] value, input logic [15:0] limit);
+        logic result;
+        result = 1'b1;
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+            result = limit[bit_index] ? !value[bit_index] || result : !value[bit_index] && result;
+        return result;
+    endfunction
+
     // Register service status codes
     localparam logic [2:0] STATUS_OK           = 3'd0;
     localparam logic [2:0] STATUS_BAD_SESSION  = 3'd1;

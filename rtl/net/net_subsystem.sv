@@ -416,6 +416,7 @@ module net_subsystem
     // ------------------------------------------------------------------
 
     logic       mac_idle;
+    logic       tx_start;
     logic       tx_valid;
     logic [7:0] tx_data;
     logic       tx_last;
@@ -439,6 +440,7 @@ module net_subsystem
         .stream_ip       (stream_ip),
         .stream_port     (stream_port),
         .mac_idle        (mac_idle),
+        .out_start       (tx_start),
         .out_valid       (tx_valid),
         .out_data        (tx_data),
         .out_last        (tx_last)
@@ -447,6 +449,7 @@ module net_subsystem
     rgmii_transmit transmit (
         .clk_sys       (clk_sys),
         .rst_sys       (rst_sys),
+        .in_start      (tx_start),
         .in_valid      (tx_valid),
         .in_data       (tx_data),
         .in_last       (tx_last),

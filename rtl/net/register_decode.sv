@@ -70,20 +70,18 @@ module register_decode
             unmapped_ready <= bus_valid && !select_sys && !select_corr && !select_sdram && !unmapped_ready;
     end
 
+    // Every target drives its read data only in its ready clock, so the data are ORed
+    assign bus_read_data = sys_read_data | corr_read_data | sdram_read_data;
+
     always_comb begin
-        bus_ready     = sys_ready | corr_ready | sdram_ready | unmapped_ready;
-        bus_read_data = 32'd0;
-        bus_status    = STATUS_BAD_ADDRESS;
-        if (sys_ready) begin
-            bus_read_data = sys_read_data;
-            bus_status    = sys_status;
-        end else if (corr_ready) begin
-            bus_read_data = corr_read_data;
-            bus_status    = corr_status;
-        end else if (sdram_ready) begin
-            bus_read_data = sdram_read_data;
-            bus_status    = sdram_status;
-        end
+        bus_ready  = sys_ready | corr_ready | sdram_ready | unmapped_ready;
+        bus_status = STATUS_BAD_ADDRESS;
+        if (sys_ready)
+            bus_status = sys_status;
+        else if (corr_ready)
+            bus_status = corr_status;
+        else if (sdram_ready)
+            bus_status = sdram_status;
     end
 
 `ifndef SYNTHESIS

@@ -77,7 +77,6 @@ module register_service
     logic        session_match;
     logic        sequence_next;
     logic        sequence_last;
-    logic [31:0] fresh_number;
 
     // Session entry, emptied by reset
     logic        session_open;
@@ -87,9 +86,8 @@ module register_service
     logic [31:0] session_number;
     logic [31:0] last_sequence;
     logic [31:0] next_sequence;
-    logic [31:0] free_count;
-    logic [31:0] open_count;
     logic [31:0] session_sum;
+    logic        opened;
     logic [31:0] fresh_session;
 
     // Stored response of the last executed request
@@ -118,6 +116,10 @@ module register_service
         .read_data     (write_word)
     );
 
+    // Drive the write data straight from the RAM's output register. It holds still through
+    // ACCESS, because the word address changes only in RESULT.
+    assign bus_write_data = write_word;
+
     // Load the bus answer every clock, it is used only on the clock after ready
     always_ff @(posedge clk_sys) begin
         result_data   <= bus_read_data;
@@ -141,12 +143,15 @@ module register_service
     );
 
     // Check the operation, count and length
+    logic count_in_range;
+
+    assign count_in_range = request_count != 8'd0 && at_most(16'(request_count), 16'd32);
+
     always_comb begin
         case (request_operation)
             OPERATION_OPEN:  well_formed = request_count == 8'd0 && request_length == 11'd16;
-            OPERATION_READ:  well_formed = request_count >= 8'd1 && request_count <= 8'd32
-                                           && request_length == 11'd16;
-            OPERATION_WRITE: well_formed = request_count >= 8'd1 && request_count <= 8'd32
+            OPERATION_READ:  well_formed = count_in_range && request_length == 11'd16;
+            OPERATION_WRITE: well_formed = count_in_range
                                            && request_length == 11'd16 + {1'b0, request_count, 2'b00};
             default:         well_formed = 1'b0;
         endcase
@@ -183,10 +188,8 @@ module register_service
             session_match  <= 1'b0;
             sequence_next  <= 1'b0;
             sequence_last  <= 1'b0;
-            fresh_number   <= '0;
-            free_count     <= '0;
-            open_count     <= '0;
-            session_sum    <= '0;
+            session_sum    <= 32'hFFFF_FFFF;
+            opened         <= 1'b0;
             stored_write   <= 1'b0;
             stored_status  <= STATUS_OK;
             stored_address <= '0;
@@ -196,11 +199,11 @@ module register_service
             bus_valid      <= 1'b0;
             bus_write      <= 1'b0;
             bus_address    <= '0;
-            bus_write_data <= '0;
             tx_request     <= 1'b0;
         end else begin
-            free_count    <= free_count + 32'd1;
-            session_sum   <= free_count + open_count;
+            // Count clocks and opens in one sum, a clock behind the open
+            session_sum   <= session_sum + {30'd0, opened, !opened};
+            opened        <= 1'b0;
             next_sequence <= last_sequence + 32'd1;
 
             case (state)
@@ -219,7 +222,6 @@ module register_service
                     session_match  <= session_number == request_session;
                     sequence_next  <= request_sequence == next_sequence;
                     sequence_last  <= request_sequence == last_sequence && last_sequence != 32'd0;
-                    fresh_number   <= fresh_session;
                     state          <= DECIDE;
                 end
 
@@ -237,9 +239,9 @@ module register_service
                             session_ip     <= reply_ip;
                             session_port   <= reply_port;
                             session_nonce  <= request_address;
-                            session_number <= fresh_number;
+                            session_number <= fresh_session;
                             last_sequence  <= '0;
-                            open_count     <= open_count + 32'd1;
+                            opened         <= 1'b1;
                         end
                     end else if (!host_match || !session_match) begin
                         answer        <= ANSWER_REFUSED;
@@ -270,7 +272,6 @@ module register_service
 
                 ACCESS: begin
                     bus_write      <= stored_write;
-                    bus_write_data <= write_word;
                     if (bus_valid && bus_ready) begin
                         bus_valid <= 1'b0;
                         state     <= RESULT;
@@ -344,32 +345,43 @@ module register_service
         endcase
     end
 
-    // Shift the response header out and read the data words, three clocks after the address
-    logic [1:0]   lane_held;
-    logic [1:0]   lane_held_twice;
-    logic [1:0]   header_held;
-    logic [127:0] header_shift;
-    logic         header_load;
+    // Pick the header byte a clock ahead and read the data words, three clocks after the address.
+    // The request fields hold still while the response leaves, because the parser opens them
+    // only to a request that has waited at its park point for the last reply to go.
+    logic [3:0]  offset_held;
+    logic [1:0]  lane_held;
+    logic [1:0]  header_held;
+    logic [31:0] header_word;
+    logic [7:0]  header_byte;
 
     assign buffer_word = 5'((payload_address - 11'd16) >> 2);
     assign data_word   = (answer == ANSWER_SEQUENCE) ? next_sequence : buffer_data_held;
-    assign header_load = state != RESPOND || !tx_request;
+
+    always_comb begin
+        case (offset_held[3:2])
+            2'd0:    header_word = {16'h4147, response_operation, 5'd0, response_status};
+            2'd1:    header_word = response_session;
+            2'd2:    header_word = request_sequence;
+            default: header_word = response_address;
+        endcase
+    end
 
     always_ff @(posedge clk_sys) begin
-        lane_held        <= payload_address[1:0];
-        lane_held_twice  <= lane_held;
-        header_held      <= {header_held[0], payload_active && payload_address < 11'd16};
+        offset_held <= payload_address[3:0];
+        lane_held   <= offset_held[1:0];
+        header_held <= {header_held[0], payload_active && payload_address[10:4] == 7'd0};
 
-        if (header_load)
-            header_shift <= {16'h4147, response_operation, 5'd0, response_status,
-                             response_session, request_sequence, response_address};
-        else if (header_held[1])
-            header_shift <= {header_shift[119:0], 8'h00};
+        case (offset_held[1:0])
+            2'd0:    header_byte <= header_word[31:24];
+            2'd1:    header_byte <= header_word[23:16];
+            2'd2:    header_byte <= header_word[15:8];
+            default: header_byte <= header_word[7:0];
+        endcase
 
         if (header_held[1]) begin
-            payload_byte <= header_shift[127:120];
+            payload_byte <= header_byte;
         end else begin
-            case (lane_held_twice)
+            case (lane_held)
                 2'd0:    payload_byte <= data_word[31:24];
                 2'd1:    payload_byte <= data_word[23:16];
                 2'd2:    payload_byte <= data_word[15:8];
@@ -377,5 +389,20 @@ module register_service
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    // Check that the header fields hold still while the response leaves
+    logic [111:0] header_seen;
+    logic [111:0] header_now;
+
+    assign header_now = {response_operation, 5'd0, response_status, response_session, request_sequence,
+                         response_address};
+
+    always @(posedge clk_sys) begin
+        if (state == RESPOND && tx_request)
+            assert (header_now == header_seen) else $error("register_service: response header changed as it left");
+        header_seen <= header_now;
+    end
+`endif
 
 endmodule

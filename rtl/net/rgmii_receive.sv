@@ -51,7 +51,7 @@ module rgmii_receive
         end
     end
 
-    assign length_good = (byte_count >= 11'(MIN_FRAME_BYTES)) && (byte_count <= 11'(MAX_FRAME_BYTES));
+    assign length_good = at_least(16'(byte_count), 16'(MIN_FRAME_BYTES)) && at_most(16'(byte_count), 16'(MAX_FRAME_BYTES));
 
     // Strip the preamble and check each frame
     always_ff @(posedge clk_rx or posedge rst_rx) begin

@@ -9,6 +9,7 @@ module rgmii_transmit
     input  logic       clk_sys,
     input  logic       rst_sys,
 
+    input  logic       in_start,
     input  logic       in_valid,
     input  logic [7:0] in_data,
     input  logic       in_last,
@@ -30,28 +31,14 @@ module rgmii_transmit
     } state_t;
 
     state_t      state;
-    logic [9:0]  delay [0:PREAMBLE_BYTES-1];
-    logic [9:0]  delayed;
-    logic [10:0] count;
+    logic [5:0]  count;
     logic [31:0] crc;
     logic [7:0]  out_byte;
     logic        out_enable;
 
-    assign delayed = delay[PREAMBLE_BYTES-1];
-
-    // Delay the frame by the preamble length
-    always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys) begin
-            for (int stage = 0; stage < PREAMBLE_BYTES; stage++)
-                delay[stage] <= '0;
-        end else begin
-            delay[0] <= {in_valid, in_last, in_data};
-            for (int stage = 1; stage < PREAMBLE_BYTES; stage++)
-                delay[stage] <= delay[stage-1];
-        end
-    end
-
-    assign idle = state == WAIT && !in_valid;
+    // The framer raises in_start exactly PREAMBLE_BYTES clocks ahead of its first byte,
+    // so the preamble leaves while the header is prepared and no delay line is needed
+    assign idle = state == WAIT && !in_start;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
@@ -67,18 +54,18 @@ module rgmii_transmit
                     out_byte   <= 8'h00;
                     crc        <= '1;
                     count      <= '0;
-                    if (in_valid) begin
+                    if (in_start) begin
                         out_enable <= 1'b1;
                         out_byte   <= 8'h55;
-                        count      <= 11'd1;
+                        count      <= 6'd1;
                         state      <= PREAMBLE;
                     end
                 end
 
                 PREAMBLE: begin
                     out_enable <= 1'b1;
-                    count      <= count + 11'd1;
-                    if (count == 11'(PREAMBLE_BYTES - 1)) begin
+                    count      <= count + 6'd1;
+                    if (count == 6'(PREAMBLE_BYTES - 1)) begin
                         out_byte <= 8'hD5;
                         count    <= '0;
                         state    <= DATA;
@@ -89,11 +76,14 @@ module rgmii_transmit
 
                 DATA: begin
                     out_enable <= 1'b1;
-                    out_byte   <= delayed[7:0];
-                    crc        <= crc32_byte(crc, delayed[7:0]);
-                    count      <= count + 11'd1;
-                    if (delayed[8] || !delayed[9]) begin
-                        if (count < 11'(MIN_DATA_BYTES - 1)) begin
+                    out_byte   <= in_data;
+                    crc        <= crc32_byte(crc, in_data);
+
+                    // Count the data bytes only as far as the padding needs
+                    if (count != 6'd63)
+                        count <= count + 6'd1;
+                    if (in_last || !in_valid) begin
+                        if (at_most(16'(count), 16'(MIN_DATA_BYTES - 2))) begin
                             state <= PAD;
                         end else begin
                             count <= '0;
@@ -105,8 +95,8 @@ module rgmii_transmit
                 PAD: begin
                     out_byte <= 8'h00;
                     crc      <= crc32_byte(crc, 8'h00);
-                    count    <= count + 11'd1;
-                    if (count == 11'(MIN_DATA_BYTES - 1)) begin
+                    count    <= count + 6'd1;
+                    if (count == 6'(MIN_DATA_BYTES - 1)) begin
                         count <= '0;
                         state <= CHECK;
                     end
@@ -116,7 +106,7 @@ module rgmii_transmit
                 CHECK: begin
                     out_byte <= ~crc[7:0];
                     crc      <= {8'hFF, crc[31:8]};
-                    count    <= count + 11'd1;
+                    count    <= count + 6'd1;
                     if (count[1:0] == 2'd3) begin
                         count <= '0;
                         state <= GAP;
@@ -126,8 +116,8 @@ module rgmii_transmit
                 GAP: begin
                     out_enable <= 1'b0;
                     out_byte   <= 8'h00;
-                    count      <= count + 11'd1;
-                    if (count == 11'(GAP_BYTES - 1))
+                    count      <= count + 6'd1;
+                    if (count == 6'(GAP_BYTES - 1))
                         state <= WAIT;
                 end
 
@@ -141,9 +131,11 @@ module rgmii_transmit
     always @(posedge clk_sys or posedge rst_sys) begin
         if (!rst_sys) begin
             if (state == DATA)
-                assert (delayed[9]) else $error("rgmii_transmit: framer underrun");
-            if (state != WAIT && state != PREAMBLE && state != DATA)
-                assert (!in_valid) else $error("rgmii_transmit: frame offered outside idle");
+                assert (in_valid) else $error("rgmii_transmit: framer underrun");
+            if (state != DATA)
+                assert (!in_valid) else $error("rgmii_transmit: frame byte offered outside the data phase");
+            if (state != WAIT)
+                assert (!in_start) else $error("rgmii_transmit: frame started outside idle");
         end
     end
 `endif

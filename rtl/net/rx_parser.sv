@@ -75,12 +75,11 @@ module rx_parser
     logic        total_ok;
     logic        ip_body;
     logic        udp_body;
-    logic [15:0] total_length;
-    logic [11:0] ip_end;
+    logic [10:0] total_length;
     logic [15:0] udp_length;
-    logic [11:0] udp_end;
     logic        take;
     logic        parked;
+    logic        request_open;
     logic        mac_byte;
     logic        handover;
     kind_t       handover_kind;
@@ -119,6 +118,7 @@ module rx_parser
             mac_byte        <= 1'b0;
             fail            <= '1;
             parked          <= 1'b0;
+            request_open    <= 1'b0;
             own_match       <= 1'b0;
             broadcast_match <= 1'b0;
             frame_mac       <= '0;
@@ -139,14 +139,13 @@ module rx_parser
             ip_body         <= 1'b0;
             udp_body        <= 1'b0;
             total_length    <= '0;
-            ip_end          <= '0;
             udp_length      <= '0;
-            udp_end         <= '0;
         end else if (flush) begin
-            index    <= '0;
-            mac_byte <= 1'b0;
-            fail     <= '1;
-            parked   <= 1'b0;
+            index        <= '0;
+            mac_byte     <= 1'b0;
+            fail         <= '1;
+            parked       <= 1'b0;
+            request_open <= 1'b0;
         end else begin
             // Hold a frame that needs a reply before its first stored byte until the last reply has gone
             if (parked && !reply_busy)
@@ -155,13 +154,17 @@ module rx_parser
                                  || ((kind == KIND_REGISTER || kind == KIND_ARP) && index == 11'd41)))
                 parked <= 1'b1;
 
+            // Open the request fields to a frame that has passed the park point, so that they
+            // hold still while the register service answers the request before it
+            if (take && index == 11'd0)
+                request_open <= 1'b0;
+            if (take && good && kind == KIND_REGISTER && index == 11'd41)
+                request_open <= 1'b1;
+
             // Prepare the length checks well before they are used
-            header_ok <= header_fold[15:0] + {15'd0, header_fold[16]} == 16'hFFFF;
-            ip_check  <= ip_end + 12'd2;
-            ip_final  <= ip_end - 12'd1;
-            udp_final <= udp_end - 12'd1;
-            udp_fits  <= udp_length >= 16'd24 && udp_length <= total_length - 16'd20;
-            total_ok  <= total_length >= 16'd28;
+            header_ok <= header_fold[15:0] == {15'h7FFF, !header_fold[16]};
+            udp_fits  <= at_least(udp_length, 16'd24) && udp_length <= {5'd0, total_length} - 16'd20;
+            total_ok  <= at_least(16'(total_length), 16'd28);
 
             // Latch the addresses between frames
             if (index == 11'd0) begin
@@ -177,8 +180,9 @@ module rx_parser
                     index <= index + 11'd1;
 
                 // Mark the sender's MAC bytes one byte ahead, in the Ethernet and ARP headers
-                mac_byte <= !in_last && ((index >= 11'd5 && index <= 11'd10)
-                                         || (kind == KIND_ARP && index >= 11'd21 && index <= 11'd26));
+                mac_byte <= !in_last && ((at_least(16'(index), 16'd5) && at_most(16'(index), 16'd10))
+                                         || (kind == KIND_ARP && at_least(16'(index), 16'd21)
+                                             && at_most(16'(index), 16'd26)));
                 if (mac_byte)
                     source_mac <= {source_mac[39:0], in_data};
 
@@ -191,11 +195,11 @@ module rx_parser
                 end else begin
                     if (index == 11'd44)
                         arp_reached <= 1'b1;
-                    if (index >= 11'd18 && {1'b0, index} == ip_check)
+                    if (at_least(16'(index), 16'd18) && {1'b0, index} == ip_check)
                         reached <= 1'b1;
-                    if (index >= 11'd18 && {1'b0, index} == ip_final)
+                    if (at_least(16'(index), 16'd18) && {1'b0, index} == ip_final)
                         ip_body <= 1'b0;
-                    if (index >= 11'd40 && {1'b0, index} == udp_final)
+                    if (at_least(16'(index), 16'd40) && {1'b0, index} == udp_final)
                         udp_body <= 1'b0;
                 end
 
@@ -251,16 +255,18 @@ module rx_parser
                 end
 
                 // IPv4 header without options or fragments, checksum over bytes 14 to 33
-                if (index >= 11'd14 && index <= 11'd33 && index[0])
+                if (at_least(16'(index), 16'd14) && at_most(16'(index), 16'd33) && index[0])
                     header_sum <= header_sum + {4'd0, word_value[15:0]};
 
                 if (kind == KIND_IPV4 || kind == KIND_ICMP || kind == KIND_UDP || kind == KIND_REGISTER) begin
                     case (index)
                         11'd14: if (in_data != 8'h45) fail[6] <= 1'b1;
                         11'd17: begin
-                            total_length <= word_value[15:0];
-                            ip_end       <= word_value[11:0] + 12'd14;
-                            if (word_value[15:0] < 16'd20 || word_value[15:0] > 16'd1500)
+                            // A length above 1500 fails the frame, so eleven bits are kept
+                            total_length <= word_value[10:0];
+                            ip_check     <= word_value[11:0] + 12'd16;
+                            ip_final     <= word_value[11:0] + 12'd13;
+                            if (!at_least(word_value[15:0], 16'd20) || !at_most(word_value[15:0], 16'd1500))
                                 fail[7] <= 1'b1;
                         end
                         11'd21: if (word_value[13:0] != 14'd0) fail[8] <= 1'b1;
@@ -299,7 +305,7 @@ module rx_parser
                         end
                         11'd39: begin
                             udp_length <= word_value[15:0];
-                            udp_end    <= word_value[11:0] + 12'd34;
+                            udp_final  <= word_value[11:0] + 12'd33;
                         end
                         11'd43: if (word_value[15:0] != 16'h4147) fail[14] <= 1'b1;
                         default: ;
@@ -351,7 +357,7 @@ module rx_parser
                     KIND_ARP:      arp_valid <= 1'b1;
                     KIND_ICMP: begin
                         echo_valid  <= 1'b1;
-                        echo_length <= total_length[10:0] - 11'd20;
+                        echo_length <= total_length - 11'd20;
                     end
                     KIND_REGISTER: begin
                         request_valid  <= 1'b1;
@@ -365,7 +371,7 @@ module rx_parser
                 // Store the echo identifier, sequence and data
                 echo_address <= echo_offset;
                 echo_data    <= in_data;
-                if (kind == KIND_ICMP && good && index >= 11'd38 && ip_body)
+                if (kind == KIND_ICMP && good && at_least(16'(index), 16'd38) && ip_body)
                     echo_write <= 1'b1;
                 if (kind == KIND_ICMP && index == 11'd37)
                     echo_checksum <= word_value[15:0];
@@ -373,10 +379,10 @@ module rx_parser
                 // Collect the request header and data words
                 request_word <= word_offset[6:2];
                 request_data <= word_value;
-                if (kind == KIND_REGISTER && good && index >= 11'd58 && index[1:0] == 2'd1
-                    && word_offset < 11'd128 && udp_body)
+                if (kind == KIND_REGISTER && good && at_least(16'(index), 16'd58) && index[1:0] == 2'd1
+                    && !at_least(16'(word_offset), 16'd128) && udp_body)
                     request_write <= 1'b1;
-                if (kind == KIND_REGISTER) begin
+                if (request_open) begin
                     case (index)
                         11'd44: request_operation <= in_data;
                         11'd45: request_count     <= in_data;

@@ -47,7 +47,6 @@ module sys_registers
     logic        pending;
     logic        access_write;
     logic [3:0]  access_index;
-    logic [31:0] access_data;
     logic        access_mapped;
     logic [31:0] read_value;
 
@@ -88,7 +87,6 @@ module sys_registers
             pending           <= 1'b0;
             access_write      <= 1'b0;
             access_index      <= '0;
-            access_data       <= '0;
             access_mapped     <= 1'b0;
             bus_ready         <= 1'b0;
             bus_read_data     <= '0;
@@ -101,14 +99,15 @@ module sys_registers
             stream_mac_low    <= '0;
             stream_control    <= '0;
         end else begin
-            bus_ready <= 1'b0;
-            pending   <= 1'b0;
+            // Drive the read data only in the ready clock, so the decoder can OR the sources
+            bus_ready     <= 1'b0;
+            bus_read_data <= '0;
+            pending       <= 1'b0;
 
             if (bus_valid && !pending && !bus_ready) begin
                 pending       <= 1'b1;
                 access_write  <= bus_write;
                 access_index  <= index;
-                access_data   <= bus_write_data;
                 access_mapped <= mapped;
             end
 
@@ -122,15 +121,16 @@ module sys_registers
                 else
                     bus_status <= STATUS_OK;
 
+                // Write from the bus itself, which the master holds until ready
                 if (access_write && access_mapped) begin
                     case (access_index)
-                        4'd8:    mac_high          <= access_data[15:0];
-                        4'd9:    mac_low           <= access_data;
-                        4'd10:   ip_address        <= access_data;
-                        4'd11:   stream_ip_address <= access_data;
-                        4'd12:   stream_mac_high   <= access_data[15:0];
-                        4'd13:   stream_mac_low    <= access_data;
-                        4'd14:   stream_control    <= access_data & 32'h8000_FFFF;
+                        4'd8:    mac_high          <= bus_write_data[15:0];
+                        4'd9:    mac_low           <= bus_write_data;
+                        4'd10:   ip_address        <= bus_write_data;
+                        4'd11:   stream_ip_address <= bus_write_data;
+                        4'd12:   stream_mac_high   <= bus_write_data[15:0];
+                        4'd13:   stream_mac_low    <= bus_write_data;
+                        4'd14:   stream_control    <= bus_write_data & 32'h8000_FFFF;
                         default: ;
                     endcase
                 end

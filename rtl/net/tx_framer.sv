@@ -28,6 +28,7 @@ module tx_framer
     input  logic [15:0] stream_port,
 
     input  logic        mac_idle,
+    output logic        out_start,
     output logic        out_valid,
     output logic [7:0]  out_data,
     output logic        out_last
@@ -57,7 +58,6 @@ module tx_framer
     logic [47:0] frame_own_mac;
     logic [31:0] frame_own_ip;
     logic [10:0] payload_length;
-    logic [10:0] header_length;
     logic        in_payload;
     logic [15:0] total_length;
     logic [15:0] udp_length;
@@ -118,9 +118,9 @@ module tx_framer
     always_comb begin
         field    = FIELD_CONSTANT;
         constant = 8'h00;
-        if (index[5:0] <= 6'd5) begin
+        if (at_most(16'(index[5:0]), 16'd5)) begin
             field = FIELD_DESTINATION_MAC;
-        end else if (index[5:0] <= 6'd11) begin
+        end else if (at_most(16'(index[5:0]), 16'd11)) begin
             field = FIELD_OWN_MAC;
         end else if (selected == SOURCE_ARP) begin
             case (index[5:0])
@@ -162,10 +162,13 @@ module tx_framer
         end
     end
 
+    // The sum holds still from the end of FOLD until the next frame's SETUP
+    assign header_checksum = ~header_sum;
+
     // Register the decode, then pick the byte a clock later
     logic header_step;
 
-    assign header_step = (state == SEND || state == SUM) && index < 11'd42;
+    assign header_step = (state == SEND || state == SUM) && at_most(16'(index), 16'd41);
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
@@ -222,6 +225,9 @@ module tx_framer
 
     assign sending = state == SEND;
 
+    // Start the preamble in the first FOLD clock, eight clocks before the first byte leaves
+    assign out_start = state == FOLD && flush_count == 3'd0;
+
     // Tell the selected source when its payload is being read
     always_comb begin
         payload_active = 4'd0;
@@ -234,12 +240,10 @@ module tx_framer
             state           <= IDLE;
             selected        <= SOURCE_MEASUREMENT;
             payload_length  <= '0;
-            header_length   <= '0;
             total_length    <= '0;
             udp_length      <= '0;
             identification  <= '0;
             header_sum      <= '0;
-            header_checksum <= '0;
             sum_high        <= '0;
             sum_take        <= '0;
             sum_odd         <= '0;
@@ -277,10 +281,9 @@ module tx_framer
                 end
 
                 SETUP: begin
-                    header_length <= (selected == SOURCE_ICMP) ? 11'd34 : 11'd42;
                     last_index    <= payload_length + ((selected == SOURCE_ICMP) ? 11'd33 : 11'd41);
-                    total_length  <= {5'd0, payload_length} + ((selected == SOURCE_ICMP) ? 16'd20 : 16'd28);
-                    udp_length    <= {5'd0, payload_length} + 16'd8;
+                    total_length  <= {5'd0, payload_length + ((selected == SOURCE_ICMP) ? 11'd20 : 11'd28)};
+                    udp_length    <= {5'd0, payload_length + 11'd8};
                     header_sum    <= '0;
                     index         <= 11'd14;
                     if (selected == SOURCE_ARP)
@@ -301,10 +304,9 @@ module tx_framer
                 FOLD: begin
                     flush_count <= flush_count + 3'd1;
                     if (flush_count == 3'd3) begin
-                        header_checksum <= ~header_sum;
                         index           <= '0;
                         in_payload      <= 1'b0;
-                        payload_address <= 11'd0 - header_length;
+                        payload_address <= (selected == SOURCE_ICMP) ? -11'd34 : -11'd42;
                         state           <= SEND;
                     end
                 end

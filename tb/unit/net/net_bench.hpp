@@ -90,8 +90,9 @@ class Bench {
     std::vector<Access> sdram_log;
     bool sdram_ready_high = false;
 
-    // Records waiting for the next sys edge
+    // Records waiting for the next sys edge, and record data changed without a strobe
     std::vector<std::pair<int, Bytes>> pending_records;
+    std::vector<std::pair<int, Bytes>> pending_data;
 
     // MDIO observation
     std::vector<int> mdio_bits;
@@ -238,8 +239,11 @@ class Bench {
         // Drive records for one clock
         dut->record_valid = 0;
         for (auto &record : pending_records)
-            drive_record(record.first, record.second);
+            drive_record(record.first, record.second, true);
+        for (auto &record : pending_data)
+            drive_record(record.first, record.second, false);
         pending_records.clear();
+        pending_data.clear();
 
         // Watch the PHY management pins
         bool mdc = dut->phy_mdc;
@@ -281,8 +285,9 @@ class Bench {
         tx_frames.push_back(frame);
     }
 
-    void drive_record(int estimator, const Bytes &record) {
-        dut->record_valid |= 1u << estimator;
+    void drive_record(int estimator, const Bytes &record, bool strobe) {
+        if (strobe)
+            dut->record_valid |= 1u << estimator;
         for (int index = 0; index < 32; index++) {
             int bit = estimator * 256 + (31 - index) * 8;
             uint32_t &word = dut->record_data[bit / 32];
@@ -394,6 +399,7 @@ class Bench {
     }
 
     void inject_record(int estimator, const Bytes &record) { pending_records.push_back({estimator, record}); }
+    void change_record(int estimator, const Bytes &record) { pending_data.push_back({estimator, record}); }
 
     // Assert a reset at once and release it on a later edge of its clock
     void assert_reset(const char *which) {

@@ -319,6 +319,28 @@ static void test_registers(Bench &bench, bool bad) {
     bench.send(register_frame(HOST_A, capture, 7001));
     bench.check(bench.quiet(3000), "request to port 7001 answered");
 
+    printf("  a stray request right behind a read leaves the read's response alone\n");
+    RegisterRequest first = request;
+    first.sequence = ++client.sequence;
+    RegisterRequest stray;
+    stray.operation = WRITE;
+    stray.count = 1;
+    stray.session = 0x0BADF00D;
+    stray.sequence = 0x77777777;
+    stray.address = 0x0100;
+    stray.data = {0x12345678};
+    bench.send(register_frame(HOST_A, first));
+    bench.send(register_frame(HOST_A, stray, 7000, IMAGE_MAC, IMAGE_IP ^ 1));
+    auto first_frame = bench.wait_frame(20000);
+    if (bench.check(first_frame.has_value(), "no answer to the read ahead of the stray request")) {
+        RegisterResponse answer = parse_register_response(*first_frame);
+        bench.check(answer.valid && answer.operation == 0x82 && answer.status == 0 && answer.session == client.session
+                        && answer.sequence == first.sequence && answer.address == 0 && answer.data.size() == 2
+                        && answer.data[0] == 0x414E4953,
+                    "response changed by the request behind it: %s", hex(first_frame->bytes).c_str());
+    }
+    bench.check(bench.quiet(3000), "stray request answered");
+
     printf("  read the status registers\n");
     response = client.read(0x0008, 6);
     if (bench.check(response && response->status == 0 && response->data.size() == 6, "status burst failed")) {
@@ -894,6 +916,22 @@ static void test_record_spacing(Bench &bench, bool bad) {
     }
 }
 
+// Bad input: the estimator changes its record three clocks after the strobe, before the copy ends
+static void test_record_hold(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x5EED0003);
+    enable_stream(client, true);
+    printf("  record of estimator 1 changed %s after its strobe\n", bad ? "three clocks" : "40 clocks");
+    bench.inject_record(1, make_record(1, 50));
+    bench.run_sys(bad ? 3 : 40);
+    bench.change_record(1, make_record(1, 51));
+    auto frame = bench.wait_frame(3000);
+    if (bench.check(frame.has_value(), "datagram missing"))
+        bench.check(check_datagram(bench, *frame).record == make_record(1, 50), "record differs");
+    bench.check(bench.quiet(1000), "a second datagram left without a strobe");
+}
+
 // ----------------------------------------------------------------------
 // PHY management
 // ----------------------------------------------------------------------
@@ -949,6 +987,7 @@ static const Test TESTS[] = {
     {"bridge_resets", test_bridge_resets},
     {"measurement", test_measurement},
     {"record_spacing", test_record_spacing},
+    {"record_hold", test_record_hold},
     {"mdio", test_mdio},
 };
 

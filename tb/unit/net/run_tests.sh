@@ -23,7 +23,7 @@ done < "$root/flow/rtl_net.f"
 cflags="-O2 -std=c++17 -DPHY_RESET_CYCLES=$phy_reset"
 
 echo "building net_subsystem model"
-verilator --cc --exe --build -j 8 --assert -Wno-fatal -Wno-lint -Wno-style \
+verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
     --top-module net_subsystem -Mdir "$build/net" -o net_tb \
     -GPHY_RESET_CYCLES=$phy_reset -GPHY_SETTLE_CYCLES=$phy_settle \
     -GMDIO_WRITE_COUNT=2 -GMDIO_WRITE_TABLE="$mdio_table" \
@@ -32,7 +32,7 @@ verilator --cc --exe --build -j 8 --assert -Wno-fatal -Wno-lint -Wno-style \
     || { tail -30 "$build/net_build.log"; echo "build of net_tb failed"; exit 1; }
 
 echo "building bus_bridge model"
-verilator --cc --exe --build -j 8 --assert -Wno-fatal -Wno-lint -Wno-style \
+verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
     --top-module bus_bridge -Mdir "$build/bridge" -o bridge_tb \
     -CFLAGS "-O2 -std=c++17" \
     "$root/rtl/common/reset_sync.sv" "$root/rtl/net/net_pkg.sv" "$root/rtl/net/bus_bridge.sv" \

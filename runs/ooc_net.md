@@ -12,62 +12,102 @@ to choose the placer seed.
 
 ## Result
 
-Every clock meets its constraint on all four seeds that were run.
+Every clock meets its constraint on seeds 1 to 4 with the sources after the area cut described
+below.
 
 | Seed | sys (167 MHz) | rx (125 MHz) | corr (81.84 MHz) | sdram (100 MHz) |
 |---|---|---|---|---|
-| 1 | 168.6 | 212.9 | 287.6 | 258.7 |
-| 2 | 174.0 | 204.5 | 275.1 | 264.7 |
-| 3 | 169.0 | 211.6 | 266.7 | 283.8 |
-| 4 | 174.8 | 206.5 | 266.0 | 279.4 |
+| 1 | 183.7 | 202.8 | 251.6 | 263.5 |
+| 2 | 169.6 | 223.2 | 298.0 | 260.5 |
+| 3 | 179.3 | 219.3 | 255.6 | 268.2 |
+| 4 | 173.2 | 231.9 | 250.9 | 283.0 |
 
-The critical path of seed 1 runs from the head of the receive FIFO through the parser's byte
-compares into the echo write strobe, and three quarters of it is routing:
+Before the cut the same runs gave 168.6, 174.0, 169.0 and 174.8 MHz on sys. The critical path of
+seed 2 runs inside the parser, from its hand-over logic into the sender's IP address register, and
+three quarters of it is routing:
 
 ```
-Info:   clk-to-q  0.40  0.40 Source unit.receive_fifo.buffer[0]_TRELLIS_FF_Q_7.Q
-Info:      logic  0.18  1.91 Source unit.parser.word_offset_CCU2C_S1_COUT_CCU2C_CIN_COUT_...
-Info:      logic  0.18  3.79 Source unit.parser.kind_TRELLIS_FF_Q_DI_LUT4_Z_1_B_LUT4_Z_...
-Info:      logic  0.18  5.34 Source unit.parser.echo_write_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_...
-Info:      setup  0.00  5.93 Sink unit.parser.echo_write_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_...
-Info: 1.48 ns logic, 4.45 ns routing
+Info:   clk-to-q  0.40  0.40 Source unit.parser.handover_TRELLIS_FF_Q_DI_LUT4_Z_D_LUT4_Z_D_...
+Info:      setup  0.00  5.89 Source unit.parser.source_ip_TRELLIS_FF_Q_19.DI
+Info: 1.48 ns logic, 4.42 ns routing
 ```
 
 ## Resources
 
 `synth_ecp5 -nowidelut` of `net_subsystem` alone, flattened:
 
-| Cell | Count |
-|---|---|
-| LUT4 | 3,570 |
-| CCU2C (two LUTs each) | 445 |
-| TRELLIS_FF | 3,978 |
-| DP16KD | 6 |
+| Cell | Before the cut | After the cut |
+|---|---|---|
+| LUT4 | 3,570 | 3,383 |
+| CCU2C (two LUTs each) | 445 | 274 |
+| LUT4 + 2 x CCU2C | 4,460 | 3,931 |
+| TRELLIS_FF | 3,978 | 2,459 |
+| DP16KD | 6 | 6 |
 
-The unit's share in the resource table is 3,000 LUTs and 6 block RAMs. The block RAMs fit, and the
-LUTs do not: 3,570 LUT4 alone are 19 % over, and with the carry cells counted as two LUTs each the
-unit uses 4,460. The same synthesis with the hierarchy kept shows where they go:
+The unit's share in the resource table is 3,000 LUTs and 6 block RAMs. The block RAMs fit and the
+flip-flops are under the 2,500 aimed at, but the LUTs are not: with the carry cells counted as two
+LUTs each, the unit uses 3,931, 31 % over its share. The same synthesis with the hierarchy kept
+(`read_slang --keep-hierarchy` and `synth_ecp5 -noflatten`) shows where they go:
 
-| Module | LUT4 | CCU2C | FF | DP16KD |
-|---|---|---|---|---|
-| measurement_queue | 1,018 | 41 | 1,238 | 1 |
-| register_service | 619 | 97 | 616 | 2 |
-| tx_framer | 559 | 67 | 377 | |
-| rx_parser | 397 | 146 | 629 | |
-| sys_registers | 246 | | 252 | |
-| rgmii_transmit | 205 | 11 | 138 | |
-| frame_fifo with its RAM | 178 | 34 | 202 | 2 |
-| bus_bridge, two | 114 | | 372 | |
-| rgmii_receive | 103 | 16 | 79 | |
-| register_decode | 87 | | 4 | |
-| icmp_echo | 65 | 22 | 58 | 1 |
-| mdio_master | 20 | 11 | 24 | |
+| Module | LUT4 before | LUT4 after | CCU2C before | CCU2C after | FF before | FF after | DP16KD |
+|---|---|---|---|---|---|---|---|
+| measurement_queue | 1,018 | 910 | 41 | 33 | 1,238 | 230 | 1 |
+| register_service | 619 | 586 | 97 | 58 | 616 | 371 | 2 |
+| tx_framer | 559 | 546 | 67 | 52 | 377 | 356 | |
+| rx_parser | 397 | 398 | 146 | 61 | 629 | 599 | |
+| sys_registers | 246 | 242 | | | 252 | 220 | |
+| rgmii_transmit | 205 | 198 | 11 | 3 | 138 | 53 | |
+| frame_fifo with its RAM | 178 | 180 | 34 | 28 | 202 | 202 | 2 |
+| bus_bridge, two | 114 | 114 | | | 372 | 274 | |
+| rgmii_receive | 103 | 109 | 16 | 6 | 79 | 79 | |
+| register_decode | 87 | 55 | | | 4 | 4 | |
+| icmp_echo | 65 | 53 | 22 | 22 | 58 | 42 | 1 |
+| mdio_master | 20 | 20 | 11 | 11 | 24 | 24 | |
 
-The measurement queue is the largest part. Each estimator hands over a 256-bit record in one clock,
-so each record is held in a staging register and copied into the ring RAM one 32-bit word per clock.
-The copy needs a 256-to-32 selection per estimator, which Yosys maps at about six LUT4 per bit
-without wide multiplexers, about 870 LUT4 for the four estimators. A record interface of eight
-32-bit words, or a record held stable until the next one, would remove most of that selection.
+## Area cut
+
+The bytes of every frame and the behaviour of every register are unchanged. The changes are these:
+
+- The measurement queue copies each record straight from the estimator's output into the ring,
+  one 32-bit word per clock under a one-hot lane select, instead of through a 256-bit staging
+  register per estimator. This removes 1,024 flops. The estimator must hold its record for
+  40 clocks after the strobe (four copies of nine clocks), and it holds it until its next capture.
+  A simulation check in the queue fails when a record changes before its copy ends.
+- Compares against constants are written bit by bit (`at_least` and `at_most` in `net_pkg`),
+  because Yosys maps every ordered compare to a carry chain of two LUTs a bit. The parser lost 61
+  carry cells this way.
+- The register service picks each response header byte from the fields instead of loading a
+  128-bit shift register, counts clocks and opens in one counter, drives the bus write data from
+  the request RAM's output register and no longer registers the fresh session number. The parser
+  takes the request header fields only from a frame that has passed its park point, so they hold
+  still while the response before it leaves. A simulation check in the service fails when the
+  response header changes while it is sent.
+- The framer raises a start strobe in its first FOLD clock, eight clocks ahead of its first byte,
+  and the MAC sends the preamble on it. This replaces the MAC's 80-flop delay line. Every frame
+  starts eight byte times earlier than before, with the same bytes and the same minimum gap.
+- The bus bridges sample the master's address and data themselves, because the master holds an
+  access until ready, which the bridge already checks. Every target drives its read data only in
+  its ready clock, so the decoder ORs them.
+- Smaller items: the system registers are written from the bus, the datagram sequence number is
+  the low half of the frame count, the IPv4 length is kept in 11 bits, the header checksum is read
+  from the sum, and the transmit and echo counters and pipelines are cut to their ranges.
+
+Two paths failed on the way, and each was taken out before the next round:
+
+| Round | sys, seed 1 | sys, seed 2 | Failing path and fix |
+|---|---|---|---|
+| first version of the cut | 164.4 MHz | 181.3 MHz | the parser's fail bits and byte decode into the enable of the request fields, fixed by a registered flag set at the park point |
+| second | 170.3 MHz | 163.0 MHz | ring RAM output through the 11-bit address decode into the payload byte, fixed by picking the header byte of the queue and the service a clock ahead of the RAM lane select |
+| third | 176.1 MHz | 169.5 MHz | none, 173.6 and 179.1 MHz on seeds 3 and 4 |
+| final | 183.7 MHz | 169.6 MHz | none, see the result above |
+
+The largest item left is the record selection in the queue: an AND-OR of 32 words of 32 bits costs
+672 LUT4 and cannot be made smaller while the four records arrive 256 bits wide. A record interface
+that hands over eight 32-bit words on eight clocks would remove it and bring the unit to about
+3,260 LUTs. In the full image the constant bits of the record (35 of 256) fold away after
+flattening, so the unit comes out somewhat smaller there than here. The rest is spread over the
+header byte selections of the framer and the service, the system register read multiplexer, the
+two CRC-32 networks and the parser's byte compares.
 
 ## Timing closure
 
@@ -92,9 +132,18 @@ two-clock read latency for simulation, as the spectrum store does.
 
 ## Check seen to fail
 
-With `SYS_MHZ=250 tb/unit/net/ooc/run_ooc.sh` the same netlist reaches 168.6 MHz on sys against
-250 MHz, nextpnr reports the failure and the script exits with 1. The script also fails when a tool
-is missing or when any of the four clocks is absent from the timing report.
+With `SYS_MHZ=250 tb/unit/net/ooc/run_ooc.sh` the netlist after the area cut reaches 183.7 MHz on
+sys against 250 MHz, nextpnr reports the failure and the script exits with 1. The script also fails
+when a tool is missing or when any of the four clocks is absent from the timing report.
+
+The checks added with the area cut fail as follows:
+
+| Check | How to see it fail | Message |
+|---|---|---|
+| record held until its copy ends | `tb/unit/net/run_tests.sh record_hold` runs the bad input, a record changed three clocks after its strobe | measurement_queue: estimator 1 changed its record before the copy ended |
+| response header held while it leaves | replace `if (request_open)` in the parser's hand-over block by `if (kind == KIND_REGISTER)` and run `tb/unit/net/run_tests.sh registers`, whose stray request then rewrites the fields | register_service: response header changed as it left |
+| preamble start in line with the first byte | make `out_start` in the framer one clock late (`flush_count == 3'd1`) and run `tb/unit/net/run_tests.sh arp` | rgmii_transmit: frame byte offered outside the data phase |
+| one start per frame | make `out_start` last the whole FOLD state and run `tb/unit/net/run_tests.sh arp` | rgmii_transmit: frame started outside idle |
 
 ## Not checked
 
@@ -102,6 +151,8 @@ The static placer of the full flow did not converge on this wrapper: its block R
 16.7 % for more than ten minutes, and the run was stopped, so these runs use the heap placer. Hold
 time and the routed delays of the clock-domain crossings are not checked here. The crossings of the
 unit are the receive FIFO pointers (Gray code, rx and sys), the FIFO flush and link flags, and in
-each bus bridge the request, acknowledge, idle and reset synchronizers, with the held address, data
-and answer sampled only after their synchronized strobe. Their routed delays belong to the full
-place and route.
+each bus bridge the request, acknowledge, idle and reset synchronizers, with the master's address
+and data and the target's answer sampled only after their synchronized strobe. Their routed delays
+belong to the full place and route. The record hold of 40 clocks is checked in simulation only, in
+the unit tests and the top-level run with the real estimators, and is not part of the estimator's
+written interface.
