@@ -387,9 +387,9 @@ Code delay
 Record
   The record goes into the measurement FIFO toward the MAC. When that FIFO is full, the record is dropped
   and the drop counter counts it, because a stalled estimator would read ring epochs that are overwritten.
-  The estimator holds the record on its outputs from its one-clock strobe until its next record, which is
-  at least 40 clocks later, and the measurement queue copies it from there word by word. A simulation
-  assertion in the queue checks the hold.
+  The estimator holds the record on its outputs from its one-clock strobe until it loads the next
+  channel's window, about 2,500 clocks later, and the measurement queue copies it from there word by word
+  within 40 clocks. Simulation assertions in the estimator and the queue check the 40-clock hold.
 
 .. list-table:: Measurement record, format version 1 (32 bytes, big-endian)
    :header-rows: 1

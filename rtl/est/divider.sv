@@ -63,4 +63,23 @@ module divider (
         end
     end
 
+`ifndef SYNTHESIS
+    // Check the denominator hold
+    // Every step from the start edge to the edge that raises done reads the denominator, while the
+    // numerator is copied at the start and may change at once.
+    logic [39:0] denominator_taken;
+
+    always @(posedge clk) begin
+        if (start)
+            denominator_taken <= denominator;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (!rst && busy && !start)
+            assert (denominator === denominator_taken)
+                else $fatal(1, "divider: denominator changed from %h to %h with %0d steps left",
+                            denominator_taken, denominator, steps_left);
+    end
+`endif
+
 endmodule

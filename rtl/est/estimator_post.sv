@@ -317,8 +317,8 @@ module estimator_post #(
     end
 
     // Record
-    // The record fields hold still until the next channel's capture, several
-    // thousand cycles later, so the record needs no register of its own.
+    // The record fields hold still until the next channel's window is loaded, at least
+    // 2,500 cycles later, so the record needs no register of its own.
     logic [15:0] flags;
     logic        valid;
     logic [15:0] record_restart;
@@ -346,5 +346,68 @@ module estimator_post #(
                           5'd0, tap, 4'd0, record_segment,
                           ratio, 7'd0, bin,
                           power_peak[35:4]};
+
+`ifndef SYNTHESIS
+    // Check the capture hold
+    // The spectrum store's capture outputs are read in place from the capture strobe up to the
+    // record strobe. The record carries the peak power, tap and bin further, and its own hold
+    // below covers them after the strobe.
+    logic [35:0] bin_peak_taken;
+    logic [35:0] bin_early_taken;
+    logic [35:0] bin_late_taken;
+    logic [35:0] peak_power_taken;
+    logic [36:0] power_difference_taken;
+    logic [36:0] power_total_taken;
+    logic [2:0]  peak_tap_taken;
+    logic [8:0]  peak_bin_taken;
+
+    always @(posedge clock) begin
+        if (capture_valid) begin
+            bin_peak_taken         <= bin_peak;
+            bin_early_taken        <= bin_early;
+            bin_late_taken         <= bin_late;
+            peak_power_taken       <= peak_power;
+            power_difference_taken <= power_difference;
+            power_total_taken      <= power_total;
+            peak_tap_taken         <= peak_tap;
+            peak_bin_taken         <= peak_bin;
+        end
+    end
+
+    always @(posedge clock or posedge reset) begin
+        if (!reset && (state != IDLE || record_valid))
+            assert (bin_peak === bin_peak_taken && bin_early === bin_early_taken && bin_late === bin_late_taken
+                    && peak_power === peak_power_taken && power_difference === power_difference_taken
+                    && power_total === power_total_taken && peak_tap === peak_tap_taken
+                    && peak_bin === peak_bin_taken)
+                else $fatal(1, "estimator_post: spectrum capture output changed in state %0d, before the record",
+                            state);
+    end
+
+    // Check the record hold
+    // The measurement queue copies the record word by word from these outputs, taking nine clocks
+    // for each of up to four waiting estimators, so the record must hold 40 clocks after its strobe.
+    localparam int RECORD_HOLD = 40;
+
+    logic [255:0] record_taken;
+    int           record_age;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            record_age <= RECORD_HOLD + 1;
+        end else if (record_valid) begin
+            assert (record_age > RECORD_HOLD)
+                else $fatal(1, "estimator_post: record strobe %0d clocks after the last one, %0d needed",
+                            record_age, RECORD_HOLD + 1);
+            record_taken <= record_data;
+            record_age   <= 1;
+        end else if (record_age <= RECORD_HOLD) begin
+            assert (record_data === record_taken)
+                else $fatal(1, "estimator_post: record changed %0d clocks after its strobe, %h to %h",
+                            record_age, record_taken, record_data);
+            record_age <= record_age + 1;
+        end
+    end
+`endif
 
 endmodule

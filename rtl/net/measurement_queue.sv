@@ -91,7 +91,8 @@ module measurement_queue #(
     // Walk a one-hot lane select from the record's top word down to its bottom word.
     // The records are copied straight from the estimators' outputs, so an estimator must
     // hold its record for 40 clocks after the strobe (four copies of nine clocks). The
-    // estimator holds it until its next capture, and the check at the end confirms it.
+    // estimator holds it until it loads the next channel's window, about 2,500 clocks later,
+    // and checks the 40 clocks in simulation.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             copy_lane <= '0;

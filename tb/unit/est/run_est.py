@@ -28,6 +28,14 @@ INVALIDATING = model.INVALIDATING
 
 TESTBENCH = "tb/unit/est/tb_block_estimator.sv"
 
+# Planted hold faults, each with the message of the RTL check that must stop the simulation
+DISTURBANCES = {
+    "denominator": "divider: denominator changed",
+    "capture": "estimator_post: spectrum capture output changed",
+    "record_change": "estimator_post: record changed",
+    "record_strobe": "estimator_post: record strobe",
+}
+
 
 def log(message):
     print(message, flush=True)
@@ -261,16 +269,16 @@ def build_simulator(build_dir, capture_gap, antenna, short_flush=False):
     return obj_dir / "tb_est"
 
 
-def run_case(simulator, name, case_dir, expected, budget):
+def run_case(simulator, name, case_dir, expected, budget, plusargs=()):
     log(f"case {name}: simulating, {len(expected)} records expected")
     started = time.time()
     result = subprocess.run([str(simulator), f"+stimulus={case_dir / 'stimulus.txt'}",
-                             f"+records={case_dir / 'records.txt'}"],
+                             f"+records={case_dir / 'records.txt'}", *plusargs],
                             capture_output=True, text=True, timeout=1200)
     (case_dir / "simulation.log").write_text(result.stdout + result.stderr)
     failures = []
     for line in result.stdout.splitlines():
-        if line.startswith("phase") or line.startswith("done") or "ERROR" in line:
+        if line.startswith(("phase", "record hold", "disturb", "done")) or "ERROR" in line:
             log(f"  {line}")
     if result.returncode != 0:
         failures.append(f"simulator exit code {result.returncode}")
@@ -322,7 +330,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--build", default=str(ROOT / "build" / "est" / "unit"))
-    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "hold"],
+    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "hold", *DISTURBANCES],
                         help="plant a fault that the checks must catch")
     parser.add_argument("--expect-fail", action="store_true",
                         help="succeed only if some check fails")
@@ -342,18 +350,36 @@ def main():
     if arguments.inject == "budget":
         budget = 40000
 
+    plusargs = [f"+disturb={arguments.inject}"] if arguments.inject in DISTURBANCES else []
     failed = []
+    fired = []
     for name in names:
         case = definition["cases"][name]
         case_dir = build_dir / name
         expected = build_case(name, case, definition["channel_defaults"], definition["antenna"],
                               case_dir, arguments.inject)
-        failures = run_case(simulator, name, case_dir, expected, budget if case.get("budget") else None)
+        failures = run_case(simulator, name, case_dir, expected, budget if case.get("budget") else None, plusargs)
         if failures:
             failed.append(name)
+        if plusargs:
+            message = DISTURBANCES[arguments.inject]
+            lines = [line for line in (case_dir / "simulation.log").read_text().splitlines() if message in line]
+            if lines:
+                fired.append(name)
+                log(f"  hold check fired: {lines[0].strip()}")
+            else:
+                log(f"  hold check '{message}' did not fire")
 
     log(f"{len(names) - len(failed)} of {len(names)} cases pass")
     if arguments.expect_fail:
+        # A planted hold fault counts only when its own check stopped every case
+        if plusargs:
+            if fired == names:
+                log(f"planted fault '{arguments.inject}' caught by its hold check in {fired}")
+                return 0
+            log(f"planted fault '{arguments.inject}' missed by its hold check in "
+                f"{[name for name in names if name not in fired]}")
+            return 1
         if failed:
             log(f"planted fault '{arguments.inject}' caught in {failed}")
             return 0

@@ -123,6 +123,95 @@ module tb_block_estimator;
         end
     end
 
+    // Measure the record hold
+    // The RTL checks 40 clocks. This finds how long each record actually stays, to its first
+    // change or to the next strobe, and counts the records that change before the next strobe.
+    logic [255:0] record_last;
+    longint       record_cycle = -1;
+    longint       hold_shortest = -1;
+    logic         record_changed = 1'b0;
+    int           changed_early = 0;
+
+    always @(posedge clk_sys) begin
+        if (rst_sys) begin
+            record_cycle <= -1;
+        end else if (record_valid) begin
+            if (record_cycle >= 0 && !record_changed
+                && (hold_shortest < 0 || cycle - record_cycle < hold_shortest))
+                hold_shortest <= cycle - record_cycle;
+            record_last    <= record_data;
+            record_cycle   <= cycle;
+            record_changed <= 1'b0;
+        end else if (record_cycle >= 0 && !record_changed && record_data != record_last) begin
+            if (hold_shortest < 0 || cycle - record_cycle < hold_shortest)
+                hold_shortest <= cycle - record_cycle;
+            record_changed <= 1'b1;
+            changed_early  <= changed_early + 1;
+        end
+    end
+
+    // Planted hold faults
+    // A +disturb= plusarg changes one held value for one clock, once, so that its hold check in the
+    // RTL can be seen to fire. The change is forced on the falling edge and released on the next.
+    string       disturb;
+    logic [39:0] denominator_changed;
+    logic [35:0] bin_late_changed;
+    logic [15:0] restart_changed;
+
+    initial begin
+        if ($value$plusargs("disturb=%s", disturb)) begin
+            $display("disturb: %s", disturb);
+            case (disturb)
+                // Change the denominator halfway through the first divide
+                "denominator": begin
+                    do @(negedge clk_sys);
+                    while (!(dut.post.divide.busy && dut.post.divide.steps_left == 5'd9));
+                    denominator_changed = dut.post.denominator ^ 40'h1;
+                    force dut.post.denominator = denominator_changed;
+                    $display("disturb: denominator changed at cycle %0d", cycle);
+                    @(negedge clk_sys);
+                    release dut.post.denominator;
+                end
+
+                // Change the late bin while the first interpolation divide runs
+                "capture": begin
+                    do @(negedge clk_sys);
+                    while (!(dut.post.divide.busy && dut.post.divide.steps_left == 5'd9));
+                    bin_late_changed = dut.spectrum.bin_late ^ 36'h1;
+                    force dut.spectrum.bin_late = bin_late_changed;
+                    $display("disturb: late bin changed at cycle %0d", cycle);
+                    @(negedge clk_sys);
+                    release dut.spectrum.bin_late;
+                end
+
+                // Change the restart count field 20 clocks after the first record
+                "record_change": begin
+                    do @(negedge clk_sys);
+                    while (!record_valid);
+                    repeat (20) @(negedge clk_sys);
+                    restart_changed = dut.post.record_restart ^ 16'h1;
+                    force dut.post.record_restart = restart_changed;
+                    $display("disturb: record changed at cycle %0d", cycle);
+                    @(negedge clk_sys);
+                    release dut.post.record_restart;
+                end
+
+                // Repeat the record strobe 20 clocks after the first record
+                "record_strobe": begin
+                    do @(negedge clk_sys);
+                    while (!record_valid);
+                    repeat (20) @(negedge clk_sys);
+                    force dut.post.record_valid = 1'b1;
+                    $display("disturb: record strobe repeated at cycle %0d", cycle);
+                    @(negedge clk_sys);
+                    release dut.post.record_valid;
+                end
+
+                default: $fatal(1, "unknown +disturb=%s", disturb);
+            endcase
+        end
+    end
+
     // Stimulus
     // Every stimulus change happens on the falling edge, away from the sampling edge.
     string  stimulus_path;
@@ -255,6 +344,8 @@ module tb_block_estimator;
         $fclose(record_file);
         if (records != phase_records)
             $display("ERROR: %0d records for %0d events", records, phase_records);
+        $display("record hold: shortest %0d clocks, %0d records changed before the next strobe",
+                 hold_shortest, changed_early);
         $display("done: %0d records, %0d errors, %0d cycles", records, errors, cycle);
         if (errors != 0 || records != phase_records)
             $fatal(1, "testbench errors");

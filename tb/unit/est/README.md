@@ -1,0 +1,82 @@
+# Block estimator unit tests
+
+The block estimator is simulated with Verilator against the bit-exact model. `run_est.py` writes the
+stimulus of every case in `tests/cases/estimator_unit.json`, runs `tb_block_estimator.sv` and compares each
+record with the model's record field by field. You run every case with
+
+```
+python3 tb/unit/est/run_est.py
+```
+
+or name cases on the command line (`tone edge_tap`). Each case prints its records as they are compared,
+the shortest record hold it saw, and its result. The simulator is built in `build/est/unit`, which you
+change with `--build`.
+
+## Hold checks
+
+Three values are read in place instead of being copied, so the RTL holds them and checks the hold in
+simulation. The checks sit in `ifndef SYNTHESIS` blocks of the RTL and stop the simulation with
+`$fatal`. Verilator needs `--assert` for them, which `run_est.py` gives.
+
+| Check | Module | Value | Checked at the clock edges |
+|-------|--------|-------|----------------------------|
+| denominator hold | `divider` | `denominator` | from the edge after the start edge to the edge that raises done |
+| capture hold | `estimator_post` | the eight capture outputs of the spectrum store | from the edge after the capture strobe to the record strobe |
+| record hold | `estimator_post` | `record_data` | the 40 edges after the record strobe |
+| record spacing | `estimator_post` | `record_valid` | no second strobe within those 40 edges |
+
+The divider copies its numerator at the start edge, so only the denominator is checked. The
+measurement queue checks the same record again while it copies it, but only for as long as that copy
+takes in a given run, which is 9 clocks when no other estimator is waiting.
+
+The post-processing reads the capture outputs at the following edges, counted from the edge at which
+the capture strobe is high. They were measured in the `twelve` case and are the same for every channel.
+
+| Edge | Read |
+|------|------|
+| +1 | peak bin word, by the CORDIC start |
+| +2 | power difference, copied into the numerator |
+| +2 to +19 | peak power and power total, through the denominator register that the divider reads from +3 to +20 |
+| +34 and +67 | early and late bin words, by the CORDIC starts (peak taps 1 to 5 only) |
+| +102 to +119 | code divide, on the CORDIC magnitudes and not on the store |
+| +124 | peak bin, into the carrier phase |
+| +127 | record strobe |
+
+The peak power, peak tap and peak bin also go straight into the record, and the record hold covers
+them from there. The store changes them at step 0 of the next channel's capture.
+
+The record itself does not stay until the next record. It changes when the next channel's window
+context is loaded at the end of that channel's second metadata pass, 2,503 clocks after the strobe
+when channels follow each other without a gap (the shortest in every case), and again at the next
+capture. The 40 clocks that the queue needs are therefore met with a wide margin.
+
+## Planted faults
+
+Every check must be seen to fail once. `run_est.py --inject NAME --expect-fail` plants a fault and
+succeeds only if the named check stops every case that it runs.
+
+| NAME | Fault, forced for one clock by `+disturb=NAME` | Check that must fire |
+|------|-----------------------------------------------|----------------------|
+| `denominator` | denominator bit 0 inverted 9 steps before the first divide is done | denominator hold |
+| `capture` | late bin word bit 0 inverted during the first interpolation divide | capture hold |
+| `record_change` | restart count field changed 20 clocks after the first record | record hold |
+| `record_strobe` | record strobe repeated 20 clocks after the first record | record spacing |
+
+```
+for fault in denominator capture record_change record_strobe; do
+    python3 tb/unit/est/run_est.py --inject $fault --expect-fail tone edge_tap || echo "$fault missed"
+done
+```
+
+The options `record`, `ring`, `budget`, `gap` and `hold` plant the older faults in the record compare,
+the ring data, the cycle budget, the capture gap and the FFT flush.
+
+The unit testbench runs in Verilator only, because Icarus cannot compare strings in a `case`. The
+denominator hold is also shown in Icarus with a small testbench of the divider alone, which checks eight
+quotients and changes the denominator in the fourth divide when `+disturb` is given:
+
+```
+iverilog -g2012 -s tb_divider_hold -o build/divider_hold.vvp rtl/est/divider.sv tb/unit/est/tb_divider_hold.sv
+vvp -n build/divider_hold.vvp              # 8 divides, 0 errors
+vvp -n build/divider_hold.vvp +disturb     # the denominator hold stops the run
+```
