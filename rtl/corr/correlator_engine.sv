@@ -174,8 +174,6 @@ module correlator_engine (
 
     // Sign each tap's contribution, I in even and Q in odd entries
     logic [SUMS-1:0][4:0] contribution;
-    logic                 add_write;
-    logic                 add_clear;
     logic                 add_dump;
     logic [2:0]           add_slot;
 
@@ -197,40 +195,74 @@ module correlator_engine (
     // Register the slot's flags with its contribution
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
-            add_write <= 1'b0;
-            add_clear <= 1'b0;
-            add_dump  <= 1'b0;
-            add_slot  <= '0;
+            add_dump <= 1'b0;
+            add_slot <= '0;
         end else begin
-            add_write <= wiped_accumulate || wiped_clear;
-            add_clear <= wiped_clear;
-            add_dump  <= wiped_dump;
-            add_slot  <= wiped_slot;
+            add_dump <= wiped_dump;
+            add_slot <= wiped_slot;
         end
     end
+
+    // Register the tap column write enable
+    // It is decided one clock early from the next pending bits, so it equals the
+    // old combinational enable of the add clock but leaves a flip-flop.
+    logic [SLOTS-1:0] pending;
+    logic [SLOTS-1:0] pending_next;
+    logic             tap_write_next;
+    logic             tap_write;
+
+    assign tap_write_next = !wiped_dump && !pending_next[wiped_slot];
+
+    always_ff @(posedge clk_corr or posedge rst_corr)
+        if (rst_corr)
+            tap_write <= 1'b1;
+        else
+            tap_write <= tap_write_next;
 
     // Accumulate in distributed RAM, one read-modify-write per clock
     // A clearing sample reads its slot's sums from addresses 8 to 15, which are never
     // written and hold zero from configuration, so the adder needs no clear gate.
     // A sample that neither accumulates nor clears writes nothing, which also stops
     // the writes while the phase rests at 0.
-    logic [SUMS-1:0][19:0] sums [0:15];
-    logic [SUMS-1:0][19:0] sums_read;
     logic [SUMS-1:0][19:0] sums_next;
 
-    initial
-        for (int address = 0; address < 16; address++)
-            sums[address] = '0;
+    for (genvar tap = 0; tap < TAPS; tap++) begin : tap_sums
+        logic [2:0]       slot;
+        logic             clear;
+        logic             write;
+        logic [1:0][19:0] sums [0:15];
+        logic [1:0][19:0] sums_read;
 
-    assign sums_read = sums[{add_clear, add_slot}];
+        // Copy the address and write enable for this tap's ten RAM cells
+        // The keep attribute stops Yosys from merging the seven copies, which would
+        // bring back one address net across all seventy cells.
+        (* keep *)
+        always_ff @(posedge clk_corr or posedge rst_corr) begin
+            if (rst_corr) begin
+                slot  <= '0;
+                clear <= 1'b0;
+                write <= 1'b0;
+            end else begin
+                slot  <= wiped_slot;
+                clear <= wiped_clear;
+                write <= wiped_accumulate || wiped_clear;
+            end
+        end
 
-    always_comb
-        for (int sum = 0; sum < SUMS; sum++)
-            sums_next[sum] = sums_read[sum] + 20'($signed(contribution[sum]));
+        initial
+            for (int address = 0; address < 16; address++)
+                sums[address] = '0;
 
-    always_ff @(posedge clk_corr)
-        if (add_write)
-            sums[{1'b0, add_slot}] <= sums_next;
+        assign sums_read = sums[{clear, slot}];
+
+        // Add I and Q
+        assign sums_next[2*tap]   = sums_read[0] + 20'($signed(contribution[2*tap]));
+        assign sums_next[2*tap+1] = sums_read[1] + 20'($signed(contribution[2*tap+1]));
+
+        always_ff @(posedge clk_corr)
+            if (write)
+                sums[{1'b0, slot}] <= {sums_next[2*tap+1], sums_next[2*tap]};
+    end
 
 `ifndef SYNTHESIS
     // Check that a slot's sums come back at least five clocks after their write
@@ -239,6 +271,9 @@ module correlator_engine (
     int unsigned clock_count;
     int unsigned written_at [0:7];
     logic [7:0]  written_once;
+    logic [2:0]  written_slot;
+
+    assign written_slot = tap_sums[0].slot;
 
     always @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
@@ -246,12 +281,12 @@ module correlator_engine (
             written_once <= '0;
         end else begin
             clock_count <= clock_count + 1;
-            if (add_write) begin
-                if (written_once[add_slot] && clock_count - written_at[add_slot] < 5)
+            if (tap_sums[0].write) begin
+                if (written_once[written_slot] && clock_count - written_at[written_slot] < 5)
                     $error("correlator_engine: slot %0d sums read %0d clocks after their write",
-                           add_slot, clock_count - written_at[add_slot]);
-                written_at[add_slot]   <= clock_count;
-                written_once[add_slot] <= 1'b1;
+                           written_slot, clock_count - written_at[written_slot]);
+                written_at[written_slot]   <= clock_count;
+                written_once[written_slot] <= 1'b1;
             end
         end
     end
@@ -267,7 +302,9 @@ module correlator_engine (
     localparam int COLUMNS = HEADER_WORDS + TAPS;
 
     logic [RECORD_WORDS-1:0]  drain_select;
+    logic [RECORD_WORDS-1:0]  drain_select_next;
     logic [2:0]               drain_slot;
+    logic [2:0]               drain_slot_next;
     logic [COLUMNS-1:0][39:0] column_word;
     logic [107:0]             header;
 
@@ -277,42 +314,74 @@ module correlator_engine (
 
     for (genvar word = 0; word < HEADER_WORDS; word++) begin : header_columns
         logic [35:0] column [0:15];
+        logic [2:0]  write_slot;
+        logic        write;
+        logic [3:0]  read_address;
+
+        // Copy the column's write and read addresses
+        // Each copy drives the nine cells of one column only, and keep stops
+        // Yosys from merging the copies again.
+        (* keep *)
+        always_ff @(posedge clk_corr or posedge rst_corr) begin
+            if (rst_corr) begin
+                write_slot   <= '0;
+                write        <= 1'b0;
+                read_address <= 4'b1000;
+            end else begin
+                write_slot   <= sample_phase;
+                write        <= selected_dump;
+                read_address <= {!drain_select_next[word], drain_slot_next};
+            end
+        end
 
         initial
             for (int address = 0; address < 16; address++)
                 column[address] = '0;
 
         always_ff @(posedge clk_corr)
-            if (input_dump)
-                column[{1'b0, input_slot}] <= header[36*(HEADER_WORDS-1-word) +: 36];
+            if (write)
+                column[{1'b0, write_slot}] <= header[36*(HEADER_WORDS-1-word) +: 36];
 
-        assign column_word[word] = {4'd0, column[{!drain_select[word], drain_slot}]};
+        assign column_word[word] = {4'd0, column[read_address]};
     end
 
     // Copy the new sums into the tap columns whenever the slot is served
     // The dump record is then already in the columns when the slot dumps, which
     // matters because the clearing read returns zero. The copy stops from the dump
     // until the record has drained.
-    logic tap_write;
-
     for (genvar tap = 0; tap < TAPS; tap++) begin : tap_columns
         logic [39:0] column [0:15];
+        logic [2:0]  write_slot;
+        logic        write;
+        logic [3:0]  read_address;
+
+        // Copy the column's write and read addresses
+        (* keep *)
+        always_ff @(posedge clk_corr or posedge rst_corr) begin
+            if (rst_corr) begin
+                write_slot   <= '0;
+                write        <= 1'b1;
+                read_address <= 4'b1000;
+            end else begin
+                write_slot   <= wiped_slot;
+                write        <= tap_write_next;
+                read_address <= {!drain_select_next[HEADER_WORDS+tap], drain_slot_next};
+            end
+        end
 
         initial
             for (int address = 0; address < 16; address++)
                 column[address] = '0;
 
         always_ff @(posedge clk_corr)
-            if (tap_write)
-                column[{1'b0, add_slot}] <= {sums_next[2*tap], sums_next[2*tap+1]};
+            if (write)
+                column[{1'b0, write_slot}] <= {sums_next[2*tap], sums_next[2*tap+1]};
 
-        assign column_word[HEADER_WORDS+tap] =
-            column[{!drain_select[HEADER_WORDS+tap], drain_slot}];
+        assign column_word[HEADER_WORDS+tap] = column[read_address];
     end
 
     // Track pending dumps and flag an overrun
     logic [SLOTS-1:0] header_load;
-    logic [SLOTS-1:0] pending;
     logic [SLOTS-1:0] pending_set;
     logic [SLOTS-1:0] pending_release;
     logic             draining;
@@ -339,7 +408,7 @@ module correlator_engine (
     // because its tap columns then hold older sums.
     logic [SLOTS-1:0] tap_current;
 
-    assign tap_write = !add_dump && !pending[add_slot];
+    assign pending_next = (pending & ~pending_release) | pending_set;
 
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
@@ -347,7 +416,7 @@ module correlator_engine (
             tap_current  <= '0;
             dump_overrun <= 1'b0;
         end else begin
-            pending               <= (pending & ~pending_release) | pending_set;
+            pending               <= pending_next;
             tap_current[add_slot] <= tap_write;
             if (|(header_load & pending) || (add_dump && !tap_current[add_slot]))
                 dump_overrun <= 1'b1;
@@ -355,9 +424,11 @@ module correlator_engine (
     end
 
     // Drain one slot at a time, one word per clock
-    // The one-hot word select drives the column read addresses directly.
+    // The one-hot word select sets the column read addresses, which each column
+    // registers from the same next value.
     logic [2:0] next_slot;
     logic [3:0] drain_offset;
+    logic       drain_start;
 
     always_comb begin
         next_slot = '0;
@@ -366,24 +437,36 @@ module correlator_engine (
                 next_slot = 3'(slot);
     end
 
+    assign drain_start = !draining && |pending && fifo_room;
+
+    always_comb begin
+        drain_slot_next   = drain_slot;
+        drain_select_next = drain_select;
+        if (drain_start) begin
+            drain_slot_next   = next_slot;
+            drain_select_next = RECORD_WORDS'(1);
+        end else if (draining) begin
+            drain_select_next = drain_select << 1;
+        end
+    end
+
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
             draining     <= 1'b0;
             drain_slot   <= '0;
             drain_select <= '0;
             drain_offset <= '0;
-        end else if (!draining) begin
-            if (|pending && fifo_room) begin
-                draining     <= 1'b1;
-                drain_slot   <= next_slot;
-                drain_select <= RECORD_WORDS'(1);
-                drain_offset <= '0;
-            end
         end else begin
-            drain_select <= drain_select << 1;
-            drain_offset <= drain_offset + 4'd1;
-            if (drain_last)
-                draining <= 1'b0;
+            drain_slot   <= drain_slot_next;
+            drain_select <= drain_select_next;
+            if (drain_start) begin
+                draining     <= 1'b1;
+                drain_offset <= '0;
+            end else if (draining) begin
+                drain_offset <= drain_offset + 4'd1;
+                if (drain_last)
+                    draining <= 1'b0;
+            end
         end
     end
 

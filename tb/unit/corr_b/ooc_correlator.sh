@@ -53,8 +53,8 @@ if cells.get("MULT18X18D", 0):
 # three 36-bit header and seven 40-bit tap columns
 if cells["TRELLIS_DPR16X4"] != 167:
     sys.exit(f"ooc_correlator: {cells['TRELLIS_DPR16X4']} TRELLIS_DPR16X4, exactly 167 expected")
-if cells["TRELLIS_FF"] > 500:
-    sys.exit(f"ooc_correlator: {cells['TRELLIS_FF']} TRELLIS_FF, at most 500 expected")
+if cells["TRELLIS_FF"] > 540:
+    sys.exit(f"ooc_correlator: {cells['TRELLIS_FF']} TRELLIS_FF, at most 540 expected")
 
 log = (build / "nextpnr.log").read_text()
 for line in log.splitlines():

@@ -12,27 +12,98 @@ The engine meets 109 MHz on seeds 1 to 3.
 
 | Figure | Value |
 |---|---|
-| LUT4 | 499 |
-| CCU2C | 180 (360 LUTs, 280 of them the fourteen 20-bit adders) |
+| LUT4 | 510 |
+| CCU2C | 175 (350 LUTs, 280 of them the fourteen 20-bit adders) |
 | TRELLIS_DPR16X4 | 167 (70 for the sums, 97 for the held dumps) |
-| LUT4 of every kind, as nextpnr counts them before packing | 1,861 (budget 1,700 per engine) |
-| TRELLIS_COMB after packing | 1,955 |
-| TRELLIS_FF | 414 |
+| LUT4 of every kind, as nextpnr counts them before packing | 1,862 (budget 1,700 per engine) |
+| TRELLIS_COMB after packing | 1,952 |
+| TRELLIS_FF | 517 |
 | DP16KD | 1 (the dump FIFO, 512 x 36 pseudo-dual-port) |
 | MULT18X18D | 0 |
-| Fmax, seeds 1, 2, 3 | 122.5, 125.8, 124.6 MHz |
+| Fmax, seeds 1, 2, 3 | 130.1, 130.8, 131.3 MHz |
 
 ```
-Info: Max frequency for clock 'clk_corr': 122.52 MHz (PASS at 109.00 MHz)
+ooc_correlator: clk_corr achieved 130.1 MHz, constraint 109.0 MHz
 ```
 
-The critical path (8.16 ns on seed 1, 3.59 ns of logic and 4.57 ns of routing) still runs from the dump
-FIFO's fill count through its add-11 and subtract-1 update and a compare into its empty flag. The
+The critical path (7.69 ns on seed 1, 3.36 ns of logic and 4.33 ns of routing) still runs through the
+dump FIFO's fill count, its add-11 and subtract-1 update and a compare into the FIFO's fill state. The
 accumulate loop through the sums RAM meets the same clock.
 
 The LUT4 count of nextpnr includes four RAM LUTs and two write-port LUTs for every TRELLIS_DPR16X4,
-1,002 of the 1,861, and the engine is now above the budget of 1,700. The header ring that feeds the
+1,002 of the 1,862, and the engine is above the budget of 1,700. The header ring that feeds the
 engines is part of the correlator array and is not in these figures.
+
+## Address copies for the distributed RAM
+
+A tile holds one TRELLIS_DPR16X4, so in a placement of the whole image the 167 cells of an engine
+spread over up to 80 tiles. Their address registers then drove long nets with many loads. Every bit of
+`add_slot` reached the read and write addresses of the 70 sums cells and the write addresses of the 70
+tap column cells, which put the accumulate loop (address register, RAM read, 20-bit adder, RAM write)
+on one heavily loaded route. In that placement up to about 4,300 loads of `add_slot` (engine 9) and
+1,150 of `drain_slot` lay more than 40 tiles from their register, and loads of `input_slot` lay up to
+95 tiles away.
+
+Each tap now has its own sums RAM of ten cells (the I and Q sums of the tap), with its own copy of the
+slot, the clear flag and the write enable. Each of the ten dump columns has its own write slot, write
+enable and 4-bit read address. Every copy loads from the same source in the same clock as the register
+it stands in for, so the timing of the engine does not change by a cycle. Two column inputs were LUT
+outputs and are now registers:
+
+| Column input | Before | After |
+|---|---|---|
+| Read address bit 3 | inverted word select | registered from the next word select |
+| Tap column write enable | dump flag and the slot's pending bit | registered from the next pending bits |
+
+Yosys merges flip-flops that have the same inputs (`opt_merge`). A `(* keep *)` on the variable does
+not stop that, because read_slang puts it on the wire and not on the flip-flop. A test module with four
+copies of a 3-bit register kept 3 TRELLIS_FF with the attribute on the variable and 12 with it on the
+`always_ff` block, which read_slang passes to the flip-flop cells. The engine therefore writes every
+copy in an `always_ff` block with `(* keep *)`. In the engine netlist 115 TRELLIS_FF carry the
+attribute, which is exactly the number of copied bits (7 x 5 for the sums, 10 x 8 for the columns).
+You count them with the command below, which prints `115 objects.`
+
+```
+yosys -p "read_slang -D SYNTHESIS rtl/corr/dump_fifo.sv rtl/corr/correlator_engine.sv --top correlator_engine" \
+      -p "synth_ecp5 -top correlator_engine" -p "select -count t:TRELLIS_FF a:keep %i"
+```
+
+The fan-out below is the number of cell inputs on each net of the `synth_ecp5` netlist that reaches
+an address or write-enable pin of a TRELLIS_DPR16X4. Yosys still merges the original `add_slot`,
+`drain_slot` and tap column write enable, which carry no attribute, with one of their copies, and that
+copy also drives the engine's own control logic.
+
+| Address net, largest fan-out | Before | After |
+|---|---|---|
+| Sums slot (`add_slot`, then one copy per tap) | 218 | 20 |
+| Drain slot (`drain_slot`, then one copy per column) | 102 | 16 |
+| Tap column write enable | 75 (LUT output) | 15 |
+| Sums write enable, clear flag | 70, 70 | 10, 10 |
+| Header column write slot | 29 | 11 |
+| Any column read address bit 3 | 10 (LUT output) | 10 |
+
+| Engine, out of context | Before | After |
+|---|---|---|
+| LUT4 | 499 | 510 |
+| CCU2C | 180 | 175 |
+| TRELLIS_DPR16X4 | 167 | 167 |
+| TRELLIS_FF | 414 | 517 |
+| LUT4 of every kind (nextpnr) | 1,861 | 1,862 |
+| TRELLIS_COMB after packing | 1,955 | 1,952 |
+| Fmax, seeds 1, 2, 3 (MHz) | 122.5, 125.8, 124.6 | 130.1, 130.8, 131.3 |
+| Critical path, seed 1 | 8.16 ns | 7.69 ns |
+
+The five CCU2C that are gone belong to the dump FIFO's add-11 update, which ABC mapped to LUTs this
+time. The critical path stays in the dump FIFO on all three seeds (7.69, 7.65 and 7.62 ns). The before
+figures were placed again from the previous engine and match the earlier run on every seed.
+
+The correlator array, synthesized alone with `synth_ecp5` at default options, goes from 5,155 to 6,239
+TRELLIS_FF and from 5,851 to 5,927 LUT4, with 1,750 CCU2C, 1,670 TRELLIS_DPR16X4 and 10 DP16KD both
+times. The script now fails above 540 flip-flops instead of 500.
+
+The unit testbench passes all eight cases and the four-state case under Icarus, and `--show-failures`
+rejects all thirteen bad inputs. The phase restart is now caught on the copies of tap 0, which address
+the RAM that is written, and prints the same message.
 
 ## Sums in distributed RAM
 
@@ -271,7 +342,8 @@ section above replaced both.
 | Rotating dump words, AND-OR header select | 1,069 | 181 | 3,852 |
 | Wipe without multipliers | 1,075 | 180 | 3,852 |
 | Dump columns in distributed RAM, header ring | 491 | 180 | 1,803 |
-| Sums in distributed RAM (this run) | 499 | 180 | 414 |
+| Sums in distributed RAM | 499 | 180 | 414 |
+| Address copies for the distributed RAM (this run) | 510 | 175 | 517 |
 
 With `synth_ecp5 -nowidelut` a 15-way AND-OR of 36 bits maps to 396 LUT4s instead of 720, and the
 first version of the engine took 1,457 LUT4s instead of 2,530. The default wide-LUT mapping spends
@@ -320,6 +392,10 @@ full place and route. The zero contents of the unused column addresses were seen
 97 TRELLIS_DPR16X4 in the netlist, not in a bitstream. The crossing paths of the ring RAMs and the
 event FIFOs are left to the full place and route. The DP16KD-to-PDPW16KD conversion was read from the
 bitstream configuration of a one-RAM design, not from the full design.
+
+The address copies were placed only out of context, where the engine's cells lie close together.
+Whether they shorten the routes in a placement of the whole image, and what the 1,084 added flip-flops
+of the array do to its packing, is left to the full place and route.
 
 The zero word that a clearing sample reads rests on the INITVAL of the sums cells, which was read in
 the netlist and not in a bitstream. The engine netlist was not simulated. A gate-level build of the
