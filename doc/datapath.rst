@@ -52,7 +52,9 @@ Satellite predictors
 --------------------
 
 Twelve predictors, one per satellite slot ``s`` (0 to 11), each advance once per sample. A predictor
-serves the four channels ``a*12 + s`` of its satellite slot.
+serves the four channels ``a*12 + s`` of its satellite slot. The predictors take commits and status
+reads between samples, except in the first sample period after the stream starts, so a commit that
+waits then is taken one sample later.
 
 Code generator and code NCO
   The C/A code of PRN 1 to 32 comes from the two 10-bit shift registers G1 and G2 of the GPS interface
@@ -184,8 +186,10 @@ Accumulators
   accumulators restart from that sample's contribution. Before its arming, and until sample ``L + 48``,
   a channel does not accumulate and dumps nothing.
 
-  Each engine keeps its five slots' sums in one distributed RAM of 16 words, read and written back in the
-  clock that serves the slot. A restarting sample reads its sums from the upper eight words instead, which
+  Each engine keeps its five slots' sums in seven distributed RAMs of 16 words, one per tap, read and
+  written back in the clock that serves the slot. Every tap's RAM has its own copy of the slot address,
+  clear flag and write enable, and every dump column its own read and write address, so no address net
+  drives more than 20 loads. A restarting sample reads its sums from the upper eight words instead, which
   are never written and hold zero from configuration, so the adder needs no clear gate. The same slot
   returns every five clocks, so a read never meets the write of the same slot, and a simulation assertion
   checks that spacing. The new sums are also copied into the slot's dump columns every time the slot is

@@ -51,16 +51,34 @@ module predictor_bank #(
 
     // Three shared steps each serve four slots held in a ring of four stages. The ring
     // turns in phases 1 to 4, so every slot takes exactly one step per sample period,
-    // and it stands still until the stream starts.
+    // and it stands still until the stream runs.
+    localparam int             RING_PARTS  = 3;
+    localparam predictor_state RESET_STATE = reset_state();
+
+    logic        turn_next;
     logic        rotate;
     logic [1:0]  step_slot;
     logic [1:0]  entering_slot;
+    logic [1:0]  upcoming_slot;
     logic [47:0] count_plus_one;
     logic [47:0] count_plus_two;
     logic [47:0] following_count;
 
-    assign rotate        = sample_phase != 3'd0;
+    // Decide the turn one clock ahead
+    // Once the stream runs the phase steps on every clock, so the next phase is known now. The
+    // first period after the start is not (its phase 1 waits for the FIFO fill), so the ring stays
+    // still until sample_running is set. Every slot is idle then, and a command or status read
+    // waiting at the start is served one sample period later.
+    assign turn_next     = sample_running && sample_phase != 3'd4;
     assign entering_slot = step_slot + 2'd1;
+    assign upcoming_slot = rotate ? entering_slot : step_slot;
+
+    always_ff @(posedge clk_corr or posedge rst_corr) begin
+        if (rst_corr)
+            rotate <= 1'b0;
+        else
+            rotate <= turn_next;
+    end
 
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr)
@@ -103,6 +121,8 @@ module predictor_bank #(
     for (genvar g = 0; g < 3; g++) begin : group
 
         predictor_state ring [4];
+        predictor_state ring_input [4];
+        logic           presenting;
         predictor_state stage_two;
         predictor_state stage_three;
         predictor_state stepped;
@@ -143,16 +163,48 @@ module predictor_bank #(
             .dump_wrapped     (step_dump_wrapped)
         );
 
-        always_ff @(posedge clk_corr or posedge rst_corr) begin
-            if (rst_corr) begin
-                for (int k = 0; k < 4; k++)
-                    ring[k] <= reset_state();
-            end else if (rotate) begin
-                ring[0] <= stepped;
-                ring[1] <= ring[0];
-                ring[2] <= ring[1];
-                ring[3] <= arriving;
+        assign ring_input[0] = stepped;
+        assign ring_input[1] = ring[0];
+        assign ring_input[2] = ring[1];
+        assign ring_input[3] = arriving;
+
+        // Turn each part of each stage on its own enable copy
+        // The keep attribute stops Yosys from merging the copies back into one net that
+        // spans every ring flip-flop of the bank.
+        for (genvar k = 0; k < 4; k++) begin : stage
+            for (genvar p = 0; p < RING_PARTS; p++) begin : part
+
+                localparam int LOW   = p * $bits(predictor_state) / RING_PARTS;
+                localparam int WIDTH = (p + 1) * $bits(predictor_state) / RING_PARTS - LOW;
+
+                logic turn;
+
+                (* keep *)
+                always_ff @(posedge clk_corr or posedge rst_corr) begin
+                    if (rst_corr)
+                        turn <= 1'b0;
+                    else
+                        turn <= turn_next;
+                end
+
+                always_ff @(posedge clk_corr or posedge rst_corr) begin
+                    if (rst_corr)
+                        ring[k][LOW +: WIDTH] <= RESET_STATE[LOW +: WIDTH];
+                    else if (turn)
+                        ring[k][LOW +: WIDTH] <= ring_input[k][LOW +: WIDTH];
+                end
+
             end
+        end
+
+        // Decode the presenting phase one clock ahead
+        // Phase 3 occurs only while the stream runs, and phase 4 always follows it.
+        (* keep *)
+        always_ff @(posedge clk_corr or posedge rst_corr) begin
+            if (rst_corr)
+                presenting <= 1'b0;
+            else
+                presenting <= sample_phase == 3'd3;
         end
 
         assign taken[g] = rotate && command_here;
@@ -172,7 +224,14 @@ module predictor_bank #(
             logic       staged_clear;
             logic       staged_dump;
 
-            assign stepping = rotate && step_slot == k[1:0];
+            // Register the slot's step enable
+            (* keep *)
+            always_ff @(posedge clk_corr or posedge rst_corr) begin
+                if (rst_corr)
+                    stepping <= 1'b0;
+                else
+                    stepping <= turn_next && upcoming_slot == k[1:0];
+            end
 
             // Copy the pending flag after every step
             always_ff @(posedge clk_corr or posedge rst_corr) begin
@@ -228,7 +287,7 @@ module predictor_bank #(
                     accumulate[S]           <= 1'b0;
                     clear[S]                <= 1'b0;
                     dump[S]                 <= 1'b0;
-                end else if (sample_phase == 3'd4) begin
+                end else if (presenting) begin
                     if (stepping) begin
                         carrier_index[3*S +: 3] <= stepped.carrier_phase[31:29];
                         code_taps[7*S +: 7]     <= stepped.code_taps;
@@ -272,5 +331,13 @@ module predictor_bank #(
             {status_set, status_ack_epoch, status_ack_segment, status_epoch_count} <= status_source;
         end
     end
+
+    // Check the registered enables against the stream
+`ifndef SYNTHESIS
+    always @(posedge clk_corr)
+        if (rotate != (sample_running && sample_phase != 3'd0) ||
+                group[0].presenting != (sample_phase == 3'd4))
+            $error("predictor_bank: registered enables disagree with phase %0d", sample_phase);
+`endif
 
 endmodule
