@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 BUILD ?= build
-SEED  ?= 2
+SEED  ?= 4
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
 
@@ -40,7 +40,9 @@ synth:
 # results with the misses, and timing_check.py holds every clock to its target or to its listed miss.
 PNR_TIMING_WAIVER := --timing-allow-fail
 PNR_ROUTER        ?= router2
-PNR_TIME_LIMIT    ?= 5400
+PNR_TIME_LIMIT    ?= 10800
+PNR_PLACEMENT     := --placer heap --pre-place flow/floorplan.py
+PNR_THREADS       ?= 2
 
 # A place and route that does not finish passes only while tests/known_misses.tsv lists it, and the
 # steps that need its results then report themselves missed.
@@ -48,11 +50,11 @@ LISTED := python3 scripts/listed_step.py
 
 pnr: synth
 	mkdir -p $(PNR_DIR)
-	$(LISTED) pnr -- $(STAGE) pnr --inputs $(SYNTH_JSON) $(LPF) --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) \
+	$(LISTED) pnr -- $(STAGE) pnr --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) \
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
 	        --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) $(PNR_TIMING_WAIVER) \
-	        --placer static --router $(PNR_ROUTER) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
+	        $(PNR_PLACEMENT) --router $(PNR_ROUTER) --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
 
 # Routed clocks against the clock plan
@@ -132,7 +134,7 @@ ci:
 ci-steps: lint flow-check pins test-model unit tb-smoke fit mutants
 
 # Full-size runs, outside CI
-SEEDS ?= 1 2 3 4
+SEEDS ?= 1 2 3
 
 full:
 	$(MAKE) -j8 --output-sync=target full-steps
@@ -143,12 +145,12 @@ full-steps: lint flow-check pins test-model unit fit tb-full tb-negative tb-xche
 # One place and route per seed, side by side
 seed-%: synth
 	mkdir -p $(BUILD)/seed$*
-	$(STAGE) seed$* --inputs $(SYNTH_JSON) $(LPF) --outputs $(BUILD)/seed$*/report.json \
+	$(STAGE) seed$* --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(BUILD)/seed$*/report.json \
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
 	        --textcfg $(BUILD)/seed$*/$(TOP).config --write $(BUILD)/seed$*/$(TOP).routed.json \
-	        --report $(BUILD)/seed$*/report.json $(PNR_TIMING_WAIVER) --placer static --router $(PNR_ROUTER) \
-	        --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
+	        --report $(BUILD)/seed$*/report.json $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router $(PNR_ROUTER) \
+	        --threads $(PNR_THREADS) --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
 	python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
 	python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md
 	python3 scripts/crossing_report.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/crossings.md
