@@ -30,6 +30,22 @@ INTERFACE = [
 
 BEL_RE = re.compile(r"^X(\d+)/Y(\d+)/(\S+)$")
 
+# Fabric colour by unit, from the cell's hierarchy
+UNIT_COLOURS = [
+    ("core.estimators[0].", (230, 120, 30)),
+    ("core.estimators[1].", (200, 60, 60)),
+    ("core.estimators[2].", (160, 60, 160)),
+    ("core.estimators[3].", (60, 90, 200)),
+    ("core.corr.rings.rings[0].", (230, 120, 30)),
+    ("core.corr.rings.rings[1].", (200, 60, 60)),
+    ("core.corr.rings.rings[2].", (160, 60, 160)),
+    ("core.corr.rings.rings[3].", (60, 90, 200)),
+    ("core.corr.correlators.", (40, 150, 60)),
+    ("core.corr.predictors.", (150, 200, 40)),
+    ("core.corr.", (20, 110, 110)),
+    ("core.net.", (120, 120, 120)),
+]
+
 
 def write_png(path, pixels, width, height):
     raw = b"".join(b"\x00" + bytes(channel for pixel in pixels[row * width:(row + 1) * width]
@@ -108,7 +124,8 @@ def main():
             port_of_net[net] = name
 
     counts = {}
-    for cell in module["cells"].values():
+    tile_votes = {}
+    for name, cell in module["cells"].items():
         match = BEL_RE.match(cell["attributes"].get("NEXTPNR_BEL", ""))
         if not match:
             continue
@@ -125,8 +142,14 @@ def main():
             fill(left - SCALE, top - SCALE, 3 * SCALE, 3 * SCALE, PLL)
         elif kind == "DCCA":
             fill(left, top, SCALE, SCALE, CLOCK_BUFFER)
-        elif kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-            fill(left + 1, top + 1, SCALE - 2, SCALE - 2, FABRIC)
+        elif kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D"):
+            colour = next((colour for prefix, colour in UNIT_COLOURS if name.startswith(prefix)), FABRIC)
+            votes = tile_votes.setdefault((left, top), {})
+            votes[colour] = votes.get(colour, 0) + 1
+
+    # Colour each fabric tile by the unit with most cells in it
+    for (left, top), votes in tile_votes.items():
+        fill(left + 1, top + 1, SCALE - 2, SCALE - 2, max(votes, key=votes.get))
 
     os.makedirs(os.path.dirname(target) or ".", exist_ok=True)
     write_png(target, pixels, width, height)
