@@ -21,7 +21,7 @@ PNR_REPORT := $(PNR_DIR)/report.json
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
 .PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check fit test-model unit \
-        unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants timing
+        unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants timing usage
 
 # Lint
 lint:
@@ -56,6 +56,11 @@ pnr: synth
 	        --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) $(PNR_TIMING_WAIVER) \
 	        $(PNR_PLACEMENT) --router $(PNR_ROUTER) --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
+
+# Placed cells per unit and the placement picture
+usage: pnr
+	$(LISTED) pnr --requires $(PNR_ROUTED) -- python3 scripts/unit_usage.py $(PNR_ROUTED) --markdown $(PNR_DIR)/units.md
+	$(LISTED) pnr --requires $(PNR_ROUTED) -- python3 scripts/draw_placement.py $(PNR_ROUTED) $(PNR_DIR)/placement.png
 
 # Routed clocks against the clock plan
 timing: pnr
@@ -139,7 +144,7 @@ SEEDS ?= 1 2 3
 full:
 	$(MAKE) -j8 --output-sync=target full-steps
 
-full-steps: lint flow-check pins test-model unit fit tb-full tb-negative tb-xcheck mutants pack timing crossings \
+full-steps: lint flow-check pins test-model unit fit tb-full tb-negative tb-xcheck mutants pack usage timing crossings \
             $(addprefix seed-,$(SEEDS))
 
 # One place and route per seed, side by side
@@ -154,6 +159,7 @@ seed-%: synth
 	python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
 	python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md
 	python3 scripts/crossing_report.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/crossings.md
+	python3 scripts/unit_usage.py $(BUILD)/seed$*/$(TOP).routed.json --markdown $(BUILD)/seed$*/units.md
 	python3 scripts/draw_placement.py $(BUILD)/seed$*/$(TOP).routed.json $(BUILD)/seed$*/placement.png
 
 # Protocol model, outside CI

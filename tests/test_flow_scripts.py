@@ -82,3 +82,16 @@ def test_fit_check_refuses_an_overfull_or_incomplete_report(tmp_path):
     path.write_text(json.dumps({"utilization": entries}))
     assert run("scripts/fit_check.py", str(path)) != 0
     assert run("scripts/fit_check.py", str(tmp_path / "absent.json")) != 0
+
+
+def test_unit_usage_refuses_unplaced_cells_and_counts_units(tmp_path):
+    cell = {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": "X3/Y4/SLICEA"}}
+    netlist = {"modules": {"top": {"cells": {"core.estimators[0].fft.a": cell,
+                                             "core.corr.correlators.b": dict(cell)}}}}
+    path = tmp_path / "routed.json"
+    path.write_text(json.dumps(netlist))
+    assert run("scripts/unit_usage.py", str(path)) == 0
+    netlist["modules"]["top"]["cells"]["core.net.c"] = {"type": "TRELLIS_FF", "attributes": {}}
+    path.write_text(json.dumps(netlist))
+    assert run("scripts/unit_usage.py", str(path)) != 0
+    assert run("scripts/unit_usage.py", str(tmp_path / "absent.json")) != 0
