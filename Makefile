@@ -20,7 +20,7 @@ PNR_ROUTED := $(PNR_DIR)/$(TOP).routed.json
 PNR_REPORT := $(PNR_DIR)/report.json
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
-.PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check fit test-model unit \
+.PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check fit copies test-model unit \
         unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants timing usage
 
 # Lint
@@ -81,6 +81,10 @@ fit: synth
 	        --report $(FIT_DIR)/report.json -q -l $(FIT_DIR)/nextpnr.log
 	python3 scripts/fit_check.py $(FIT_DIR)/report.json --markdown $(FIT_DIR)/utilization.md
 
+# Register copies that bound fan-out
+copies: synth
+	python3 scripts/check_copies.py $(SYNTH_JSON)
+
 # Pin plan check
 pins: synth
 	python3 scripts/check_pins.py --netlist $(SYNTH_JSON) --frozen constraints/pinplan.sha256 --doc doc/pins.rst
@@ -136,7 +140,7 @@ ci:
 	$(MAKE) -j8 --output-sync=target ci-steps
 
 # Place and route of the whole image takes over an hour, so it runs with the full-size steps.
-ci-steps: lint flow-check pins test-model unit tb-smoke fit mutants
+ci-steps: lint flow-check pins copies test-model unit tb-smoke fit mutants
 
 # Full-size runs, outside CI
 SEEDS ?= 1 2 3
@@ -144,7 +148,7 @@ SEEDS ?= 1 2 3
 full:
 	$(MAKE) -j8 --output-sync=target full-steps
 
-full-steps: lint flow-check pins test-model unit fit tb-full tb-negative tb-xcheck mutants pack usage timing crossings \
+full-steps: lint flow-check pins copies test-model unit fit tb-full tb-negative tb-xcheck mutants pack usage timing crossings \
             $(addprefix seed-,$(SEEDS))
 
 # One place and route per seed, side by side

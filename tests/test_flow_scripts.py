@@ -95,3 +95,16 @@ def test_unit_usage_refuses_unplaced_cells_and_counts_units(tmp_path):
     path.write_text(json.dumps(netlist))
     assert run("scripts/unit_usage.py", str(path)) != 0
     assert run("scripts/unit_usage.py", str(tmp_path / "absent.json")) != 0
+
+
+def test_check_copies_refuses_merged_copies(tmp_path):
+    kept = {"type": "TRELLIS_FF", "attributes": {"keep": "00000000000000000000000000000001"}}
+    cells = {f"core.corr.correlators.engines[0].copy{index}": kept for index in range(1150)}
+    cells.update({f"core.corr.predictors.group[0].copy{index}": kept for index in range(51)})
+    path = tmp_path / "netlist.json"
+    path.write_text(json.dumps({"modules": {"aniseed_top": {"cells": cells}}}))
+    assert run("scripts/check_copies.py", str(path)) == 0
+    del cells["core.corr.predictors.group[0].copy0"]
+    path.write_text(json.dumps({"modules": {"aniseed_top": {"cells": cells}}}))
+    assert run("scripts/check_copies.py", str(path)) != 0
+    assert run("scripts/check_copies.py", str(tmp_path / "absent.json")) != 0
