@@ -186,6 +186,9 @@ pointers, a request and acknowledge handshake, or a two-flop synchronizer of a s
 honour false paths, so ``scripts/crossing_report.py`` reads the worst routed path of every pair of domains
 from the place and route report and holds it under the shorter of the two clock periods, because a Gray
 pointer can step once per source clock. A pair that is not in the table below fails the check.
+A bridge's target samples the bus master's access fields (write, address, write data) directly once it
+sees the synchronized request, because the master holds them from the request until ready, which a
+simulation assertion checks.
 
 .. list-table::
    :header-rows: 1
@@ -212,12 +215,12 @@ pointer can step once per source clock. A pair that is not in the table below fa
      - 8 ns
    * - corr
      - sys
-     - event FIFO write pointer and data, edge fault, bridge acknowledge and idle flag, corr reset
+     - event FIFO write pointer and data, edge fault, bridge acknowledge, idle flag and read data, corr reset
      - FIFO (16 events), handshake, two-flop synchronizers
      - 8 ns
    * - sys
      - corr
-     - event FIFO read pointer, bridge request, corr reset request
+     - event FIFO read pointer, bridge request and access fields, corr reset request
      - FIFO, handshake, reset synchronizer
      - 8 ns
    * - sys
@@ -237,12 +240,12 @@ pointer can step once per source clock. A pair that is not in the table below fa
      - 8 ns
    * - sys
      - sdram
-     - bridge request, sdram reset
+     - bridge request and access fields, sdram reset
      - handshake, reset synchronizer
      - 8 ns
    * - sdram
      - sys
-     - bridge acknowledge
+     - bridge acknowledge and read data
      - handshake
      - 8 ns
    * - ref
