@@ -433,7 +433,8 @@ refused and changes nothing.
 
 A commit of an arming with a PRN outside 1 to 32, a spacing outside 1 to 8, a chip index above 1022 or a
 bit index above 19, or of any set whose code rate lies outside the data path's code rate range, is
-refused and nothing is pending. ``EPOCH_COUNT`` reads the count of the epoch in
+refused with bus status refused, nothing is pending, and ``SET_STATUS`` keeps its whole value, its last
+result included. ``EPOCH_COUNT`` reads the count of the epoch in
 progress, and the ``ACK_EPOCH`` of an arming is 0. Committing while a commit is pending is refused. Disarming stops the slot's four channels at once
 and ends a pending commit as cancelled. Re-arming an armed slot keeps it running on the old set until ``L``.
 
