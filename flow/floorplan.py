@@ -1,28 +1,41 @@
-# Estimator floorplan
+# Estimator and correlator floorplan
 
 # Keep each estimator and its ring RAMs in one column
 # nextpnr-ecp5 runs this file before placement (--pre-place). Without it the heap placer spread every
 # estimator over the right three quarters of the die. Neighbouring columns overlap by 15 to 16 tiles,
 # because columns of 22 to 27 tiles without overlap failed to legalise. Each column holds at least
 # 42 MULT18X18D and 56 DP16KD for an estimator's 22 multipliers and 27 block RAMs with its rings.
-# The correlators are left to the placer, next to the front-end banks on the left.
 COLUMNS = [(22, 59), (44, 84), (69, 106), (91, 125)]
 TOP, BOTTOM = 1, 94
 
 for index, (left, right) in enumerate(COLUMNS):
     ctx.createRectangularRegion(f"estimator{index}", left, TOP, right, BOTTOM)
 
+# Keep the correlators and predictors beside the front-end banks
+# With the estimator columns alone the placer pushed the predictor bank into every column of the die.
+CORRELATOR_COLUMNS = (1, 56)
+CORRELATOR_UNITS = ("core.corr.predictors.", "core.corr.correlators.", "core.corr.capture.", "core.corr.blank.",
+                    "core.corr.registers.")
+
+ctx.createRectangularRegion("correlators", CORRELATOR_COLUMNS[0], TOP, CORRELATOR_COLUMNS[1], BOTTOM)
+
 # Constrain the cells by hierarchy
-counts = [0] * len(COLUMNS)
+estimator_counts = [0] * len(COLUMNS)
+correlator_count = 0
 for name, cell in ctx.cells:
     for index in range(len(COLUMNS)):
         if name.startswith(f"core.estimators[{index}].") or name.startswith(f"core.corr.rings.rings[{index}]."):
             ctx.constrainCellToRegion(name, f"estimator{index}")
-            counts[index] += 1
+            estimator_counts[index] += 1
             break
+    else:
+        if name.startswith(CORRELATOR_UNITS):
+            ctx.constrainCellToRegion(name, "correlators")
+            correlator_count += 1
 
-for index, count in enumerate(counts):
+for index, count in enumerate(estimator_counts):
     left, right = COLUMNS[index]
     print(f"floorplan: estimator {index}, {count} cells in columns {left} to {right}")
-    if count == 0:
-        raise RuntimeError(f"floorplan: no cell of estimator {index} found")
+print(f"floorplan: correlators, {correlator_count} cells in columns {CORRELATOR_COLUMNS[0]} to {CORRELATOR_COLUMNS[1]}")
+if 0 in estimator_counts or correlator_count == 0:
+    raise RuntimeError("floorplan: a region has no cells, so the hierarchy names have changed")

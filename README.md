@@ -43,90 +43,113 @@ The test command is
 make ci
 ```
 
-`.ci/run` installs what is missing and calls it. It lints the RTL, checks the flow settings and the pin
-plan, runs the model's tests, the unit testbenches and the short top-level testbench run, synthesizes the
-whole design, places and routes it, packs the bitstream, checks the routed clock crossings, and runs the
-planted faults.
+`.ci/run` installs what is missing and calls it. It lints the RTL, checks the flow settings, the pin
+plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level testbench run, synthesizes the
+whole design, packs it for the LFE5U-85F CABGA381 with `nextpnr-ecp5 --pack-only` and checks that every
+resource fits (`scripts/fit_check.py`), and runs the planted faults. It took 10 minutes 20 seconds on a
+clean clone of commit 7dc1a3c on this machine.
 
-The full-size runs, outside CI, are
+Place and route of the whole image takes over an hour, so it runs with the full-size steps, outside CI:
 
 ```
 make full
 ```
 
-which runs every top-level case, every unit testbench, place and route on four seeds side by side, the
-crossing report of each, and the placement picture. `make model` runs the Murphi protocol model (it
-installs the Debian package `rumur` when missing). Build products go to `build/`, and every stage is
-redone when the content of its inputs changes.
+which runs every top-level case, every unit testbench, the release place and route (seed 4) with the
+bitstream, the routed clocks, the crossing report, the per-unit cell counts and the placement picture,
+and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap placer with the
+floorplan of `flow/floorplan.py` (a column per estimator and a region for the correlators), and the
+router is router2 on two threads. `make model` runs
+the Murphi protocol model (it installs the Debian package `rumur` when missing). Build products go to
+`build/`, and every stage is redone when the content of its inputs changes.
 
-You need Yosys with read_slang built in, nextpnr-ecp5 with the static placer, ecppack and the Trellis
+You need Yosys with read_slang built in, nextpnr-ecp5 0.11 or later, ecppack and the Trellis
 database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy and pytest.
 
 ## Status
 
-The figures below come from the run records in `runs/`, each of which names its commit.
+The figures below come from the run records in `runs/`, each of which names its commit. This page was
+last brought up to date at the commit that adds `runs/full_run_5c38870.md`.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
   Cramer-Rao bound, with under 0.01 dB of fixed-point power loss (`runs/accuracy.md`).
-- The top-level testbench passes all 13 cases bit-exactly against the model at commit 2359b44, with a
-  worst latency of 356.6 µs from last epoch to frame against 0.5 ms (`runs/tb_full.md`).
+- The top-level testbench passes all 13 cases bit-exactly against the model at commit 5c38870, with a
+  worst latency of 356.3 µs from last epoch to frame against 0.5 ms (`runs/tb_full.md`).
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`).
-- Out of context every unit meets its one-third margin: the correlator engine at 118.6 to 129.6 MHz and
-  the predictor bank at 127 to 141 MHz against 109 MHz, the block estimator at 174.4 to 186.7 MHz and the
-  network unit at 168.6 to 174.8 MHz against 167 MHz (`runs/ooc_*.md`).
+- Out of context every unit meets its one-third margin: the correlator engine at 130.1 to 131.3 MHz and
+  the predictor bank at 129.5 to 139.9 MHz against 109 MHz, the block estimator at 187.3 to 190.8 MHz,
+  the FFT at 195.5 to 195.7 MHz and the network unit's sys clock at 169.6 to 183.7 MHz against 167 MHz
+  (`runs/ooc_*.md`).
 - Nine planted faults are caught, three of them in constraints or flow settings (`runs/mutants.md`).
+- CI took 10 minutes 20 seconds on a clean clone of commit 7dc1a3c.
 
-Open: the whole image does not complete place and route. It synthesizes to 32,900 LUT4, 8,353 carry
-cells, 1,485 distributed RAMs, 58,907 flip-flops, 145 block RAMs and 88 multipliers, 77 % of the
-device's logic cells. On seeds 2 to 4 the placer estimates 57.2 to 70.8 MHz for corr and 74.0 to
-77.2 MHz for sys, and the router does not converge (`runs/full_run.md`).
+Open: the whole image does not complete place and route. At commit 5c38870 it packs to 59,707 logic
+cells (71 %), 36,706 flip-flops (44 %), 141 block RAMs and 88 multipliers. With the release floorplan
+the placer estimates corr at 74.7 MHz and sys at 80.2 MHz, and in every configuration router2 stalls at
+11,000 to 40,000 overused wires (`runs/full_run_5c38870.md`).
 
 ## Known issues
 
-1. The whole image does not finish place and route: router2's overuse grows instead of falling, router1
-   had most of its 315,286 arcs left after 25 minutes, and the static placer stays in strict legalisation
-   with seed 1. CI runs it under
-   a 90-minute limit, and `tests/known_misses.tsv` lists the unfinished run, so CI reports it, the bitstream
-   and the routed crossing check as missed instead of failing. No bitstream of the whole image has been
-   packed.
-2. Timing is not closed on the full device. The placer estimates corr at 57.2 to 70.8 MHz against
-   81.84 MHz and sys at 74.0 to 77.2 MHz against 125 MHz, so `--timing-allow-fail` is set, and `tests/known_misses.tsv`
-   lists both clocks, which `scripts/timing_check.py` holds to that list. The units meet their targets out
-   of context, so the loss comes from the routes between units across a nearly full device.
-3. The design uses more of the device than the requirements' estimate: about 64,400 logic cells against
-   55,000 LUTs, and 58,900 flip-flops. The estimators (8,600 logic cells each against 6,000) and the
-   flip-flops of the correlator accumulators (14,000) are the largest excess.
-4. CI takes about 100 minutes, mostly the 90-minute place and route limit, against its 20-minute aim.
-5. The SDRAM snapshot controller and the capture read-out are not built. The SDRAM pins idle with CKE low
+1. The whole image does not finish place and route. Router2 falls to between 11,000 and 40,000 overused
+   wires within ten iterations and then stalls or grows, router1 keeps most of its arcs queued, and the
+   congestion is spread over about 25,000 nets rather than a few (`runs/full_run_5c38870.md`).
+   `make full` runs it under a three-hour limit, and `tests/known_misses.tsv` lists the unfinished run,
+   so `make full` reports it, the bitstream, the routed clocks, the per-unit counts and the routed
+   crossing check as missed instead of failing. No bitstream of the whole image has been packed, and the
+   routed crossing report of design review finding DR-10 has not been made.
+2. Timing is not closed on the full device. With the release floorplan the placer estimates corr at
+   74.7 MHz against 81.84 MHz and sys at 80.2 MHz against 125 MHz (40.6 to 63.0 MHz and 71.3 to
+   83.9 MHz in the other configurations), so `--timing-allow-fail` is set, and `tests/known_misses.tsv`
+   lists both clocks, which `scripts/timing_check.py` holds to that list. Every unit meets its target
+   out of context, so the loss comes from routes between distant cells of a unit on a nearly full
+   device.
+3. The design uses more of the device than the requirements' estimate: 59,707 logic cells against
+   55,000 LUTs. A distributed RAM of 16 by 4 bits takes six logic cells, and the correlators hold 1,670 of
+   them. The network unit takes 3,931 LUTs against 3,000, and the estimator's own logic, without the
+   FFT, 3,247 logic cells against an aim of 2,600.
+4. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
+   nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
+   The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That
+   bound is argued by hand and checked in simulation, not proved, and the planted asymmetric-clamp fault
+   of the FFT reference can no longer be shown failing with such frames.
+5. The register copies that bound the fan-out in the correlator engines and the predictor bank are kept
+   by `(* keep *)` on their `always_ff` blocks, and `scripts/check_copies.py` counts them in CI (1,150 and
+   51). Whether they shorten the routes on the full device is not shown, because no run has finished.
+6. The predictor ring stands still in the first sample period after the stream starts, so a commit or
+   status read waiting then is taken one sample later. A reset of the sample side alone would shift the
+   ring's turns; the clock supervisor never resets it alone.
+7. The SDRAM snapshot controller and the capture read-out are not built. The SDRAM pins idle with CKE low
    and CS_n high, accesses to 0x20000 to 0x2FFFF get bus error, and requests to UDP port 7001 are dropped.
    The I/O timing budget shows that read data must be captured on the shifted SDRAM clock, which the I/O
    shell does not do yet.
-6. The front-end configuration SPI master and the PPS unit are not built. Their outputs idle and `pps_in`
+8. The front-end configuration SPI master and the PPS unit are not built. Their outputs idle and `pps_in`
    is not used.
-7. The RGMII receive path fails hold by 1.5 ns on assumed figures (`doc/io_timing.rst`). No input delay
+9. The RGMII receive path fails hold by 1.5 ns on assumed figures (`doc/io_timing.rst`). No input delay
    is built.
-8. The PHY part is not named in the requirements, so the MDIO start-up table is empty and the PHY's
-   receive delay must come from its straps.
-9. No top-level test crosses the epoch-count wrap, because the image has no way to preset the count. The
-   wrap is tested in the model's unit tests and in the predictor side's unit testbench through a
-   testbench-only parameter. The segment-number wrap of an update's start segment is not tested.
-10. The code rate range check of the corr registers has no RTL test: the predictor side's unit harness
-    turns it off to run short epochs, and the top-level cases use nominal rates.
-11. The corr register slave resets the shadow sets on a corr reset, where the architecture kept stored
+10. The PHY part is not named in the requirements, so the MDIO start-up table is empty and the PHY's
+    receive delay must come from its straps.
+11. No top-level test crosses the epoch-count wrap, because the image has no way to preset the count. The
+    wrap is tested in the model's unit tests and in the predictor side's unit testbench through a
+    testbench-only parameter. The segment-number wrap of an update's start segment is not tested.
+12. The corr register slave resets the shadow sets on a corr reset, where the architecture kept stored
     predictions. After a restart the host writes the predictions again.
-12. The 36-bit ring and spectrum RAMs rely on nextpnr's mapping of a 36-bit DP16KD to the
+13. The 36-bit ring and spectrum RAMs rely on nextpnr's mapping of a 36-bit DP16KD to the
     pseudo-dual-port mode. The bit order of that mode is not checked on hardware.
-13. The PLL loop filter settings are the values of the Trellis PLL calculator, not derived for these
+14. The PLL loop filter settings are the values of the Trellis PLL calculator, not derived for these
     dividers, and no lock has been seen on hardware.
-14. No simulation of the synthesized netlist is run, and the line coverage of the testbench is not
-    measured.
-15. Records after a corr restart whose windows reach ring epochs of the earlier run are compared only in
+15. No simulation of the synthesized netlist is run, and the line coverage of the testbench is not
+    measured. The estimator's unit testbench does not run under Icarus, so its hold checks have fired
+    only in Verilator.
+16. Records after a corr restart whose windows reach ring epochs of the earlier run are compared only in
     their identity, timestamp and flag fields, because the model starts from an empty ring.
-16. The drifting-clock cases exercise the crossings only: their data is identical to the cases without
+17. The drifting-clock cases exercise the crossings only: their data is identical to the cases without
     drift.
-17. `.ci/run` installs Debian's packages for a missing tool, but Debian's Yosys lacks read_slang, so CI
+18. `.ci/run` installs Debian's packages for a missing tool, but Debian's Yosys lacks read_slang, so CI
     needs a machine that has the tools this one has.
-18. The planted fault M2 is equivalent (`runs/mutants.md`), shown by argument; its induction proof did not
+19. The planted fault M2 is equivalent (`runs/mutants.md`), shown by argument; its induction proof did not
     finish.
+20. Six model tests that generate a whole case are skipped unless `MODEL_ALL_CASES=1` is set, to keep CI
+    short. CI generates only the cases of the short top-level run, and `make full` generates every case
+    for the top-level testbench, but without the checks of those model tests.
