@@ -44,10 +44,10 @@ make ci
 ```
 
 `.ci/run` installs what is missing and calls it. It lints the RTL, checks the flow settings, the pin
-plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level testbench run, synthesizes the
-whole design, packs it for the LFE5U-85F CABGA381 with `nextpnr-ecp5 --pack-only` and checks that every
-resource fits (`scripts/fit_check.py`), and runs the planted faults. It took 10 minutes 20 seconds on a
-clean clone of commit 7dc1a3c on this machine.
+plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
+testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with `nextpnr-ecp5 --pack-only` and checks that every
+resource fits (`scripts/fit_check.py`), and runs the planted faults. It took 10 minutes 39 seconds on a
+clean clone of commit ad24686 on this machine.
 
 Place and route of the whole image takes over an hour, so it runs with the full-size steps, outside CI:
 
@@ -83,7 +83,7 @@ Met:
   the FFT at 195.5 to 195.7 MHz and the network unit's sys clock at 169.6 to 183.7 MHz against 167 MHz
   (`runs/ooc_*.md`).
 - Nine planted faults are caught, three of them in constraints or flow settings (`runs/mutants.md`).
-- CI took 10 minutes 20 seconds on a clean clone of commit 7dc1a3c.
+- CI took 10 minutes 39 seconds on a clean clone of commit ad24686.
 
 Open: the whole image does not complete place and route. At commit 5c38870 it packs to 59,707 logic
 cells (71 %), 36,706 flip-flops (44 %), 141 block RAMs and 88 multipliers. With the release floorplan
