@@ -45,9 +45,9 @@ make ci
 
 `.ci/run` installs what is missing and calls it. It lints the RTL, checks the flow settings, the pin
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
-testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with `nextpnr-ecp5 --pack-only` and checks that every
-resource fits (`scripts/fit_check.py`), and runs the planted faults. It took 10 minutes 39 seconds on a
-clean clone of commit ad24686 on this machine.
+testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
+`nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
+planted faults. It took 10 minutes 39 seconds on a clean clone of commit ad24686 on this machine.
 
 Place and route of the whole image takes over an hour, so it runs with the full-size steps, outside CI:
 
