@@ -39,9 +39,12 @@ synth:
 # Timing is not closed on the full device (README, known issues), so nextpnr is told to write its
 # results with the misses, and timing_check.py holds every clock to its target or to its listed miss.
 PNR_TIMING_WAIVER := --timing-allow-fail
-PNR_ROUTER        ?= router2
 PNR_TIME_LIMIT    ?= 10800
 PNR_PLACEMENT     := --placer heap --pre-place flow/floorplan.py
+
+# Router2's alternate weights kept the overuse falling where its default weights turned back
+# (runs/full_run_5c38870.md, runs B4, B6 and B8).
+PNR_ROUTING       := --router router2 --router2-alt-weights
 PNR_THREADS       ?= 2
 
 # A place and route that does not finish passes only while tests/known_misses.tsv lists it, and the
@@ -54,7 +57,7 @@ pnr: synth
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
 	        --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) $(PNR_TIMING_WAIVER) \
-	        $(PNR_PLACEMENT) --router $(PNR_ROUTER) --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
+	        $(PNR_PLACEMENT) $(PNR_ROUTING) --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
 
 # Placed cells per unit and the placement picture
@@ -158,7 +161,7 @@ seed-%: synth
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
 	        --textcfg $(BUILD)/seed$*/$(TOP).config --write $(BUILD)/seed$*/$(TOP).routed.json \
-	        --report $(BUILD)/seed$*/report.json $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router $(PNR_ROUTER) \
+	        --report $(BUILD)/seed$*/report.json $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) $(PNR_ROUTING) \
 	        --threads $(PNR_THREADS) --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
 	python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
 	python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md

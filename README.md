@@ -59,7 +59,7 @@ which runs every top-level case, every unit testbench, the release place and rou
 bitstream, the routed clocks, the crossing report, the per-unit cell counts and the placement picture,
 and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap placer with the
 floorplan of `flow/floorplan.py` (a column per estimator and a region for the correlators), and the
-router is router2 on two threads. `make model` runs
+router is router2 with its alternate weights, on two threads. `make model` runs
 the Murphi protocol model (it installs the Debian package `rumur` when missing). Build products go to
 `build/`, and every stage is redone when the content of its inputs changes.
 

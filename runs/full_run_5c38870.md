@@ -97,12 +97,15 @@ Router2 ran on two threads. The overused wires are given per router iteration.
 | B5 | 5c38870 | as B3, heap density 0.8, seed 5 | 55.49 MHz | 72.98 MHz | 82,451, 53,429, 36,822, 29,071, 25,202, 23,470, 22,926, 23,269, 24,086 (stopped) |
 | B6 | 5c38870 | heap, estimator columns and correlator region, seed 4 | 74.74 MHz | 80.24 MHz | 83,594, 54,959, 40,294, 33,171, 29,825, 28,800, 28,919, 30,052, 31,423, 33,068, 34,868, 36,222, 38,500, 40,636, 42,663 |
 | B7 | 5c38870 | as B2, without timing-driven placement and routing | 35.55 MHz | 66.85 MHz | 92,261, 57,956, 42,674, 35,549, 32,570, 32,234 (stopped) |
+| B8 | 5c38870 | as B6, router2 alternate weights | 74.74 MHz | 80.24 MHz | 51,441, 42,277, 38,087, 34,699, 32,105, 30,947, 29,577, 28,994, 27,819, 27,294, 26,537, 25,514, 25,279, 25,493, 25,191, 25,022, 24,553 |
+| B9 | 5c38870 | as B6, seed 1 | 73.43 MHz | 78.19 MHz | 84,649, 54,384, 39,373, 32,030, 29,223, 28,400, 28,394, 29,461 |
 
 Every run falls quickly through the first five iterations and then stalls between 11,000 and 40,000
 overused wires. Where a run went on, the overuse grew again, from iteration 13 in A2 (as at 2359b44) and
-from iteration 7 in B6, whose correlator region is nearly full. The alternate weights (B4) start lower
-and fall slowly, about 500 wires per iteration near 24,000, which at four to five minutes an iteration
-would take hours more, if they converge at all. Router1 on seed 3 of set A still had 266,350 of its
+from iteration 7 in B6 and B9, whose correlator region is nearly full. With router2's alternate weights
+the same placements kept falling instead (B4 and B8, about 500 wires per iteration near 24,000), so
+`make full` now routes with them. At four to five minutes an iteration they would need hours more, if
+they converge at all. Router1 on seed 3 of set A still had 266,350 of its
 arcs queued after 28 minutes and was stopped. The router2 congestion map of a heap placement of
 commit bb275fe (seed 1, `--router2-heatmap`, iteration 9) shows the overuse spread over 25,636 nets, 14,084 of them overused
 twice or more, rather than a few hot nets. By net group the largest shares were the correlator engines
@@ -132,7 +135,7 @@ the reset nets on the global network, since rst_corr was the single most congest
 ## Not done
 
 No run finished routing, so there is no routed timing, no hold figure, no routed crossing report (design
-review finding DR-10) and no bitstream of the whole image. Two further runs of the release floorplan
-(seed 1, and seed 4 with the alternate weights) were still placing when this record was written. The
+review finding DR-10) and no bitstream of the whole image. B4, B8 and B9 were still routing when this
+record was written, and their last iterations are the ones given. The
 per-unit counts and the long-connection figures come from placement-only runs and from reading the placed
 netlists, not from routed delays.
