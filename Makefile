@@ -42,8 +42,8 @@ PNR_TIMING_WAIVER := --timing-allow-fail
 PNR_TIME_LIMIT    ?= 10800
 PNR_PLACEMENT     := --placer heap --pre-place flow/floorplan.py
 
-# Router2's alternate weights kept the overuse falling where its default weights turned back
-# (runs/full_run_5c38870.md, runs B4, B6 and B8).
+# With router2's default weights the overuse turned back upward, with its alternate weights it
+# levelled off (runs/full_run_5c38870.md, runs B4, B6, B8 and B9).
 PNR_ROUTING       := --router router2 --router2-alt-weights
 PNR_THREADS       ?= 2
 

@@ -93,19 +93,19 @@ Router2 ran on two threads. The overused wires are given per router iteration.
 | B1 | 5c38870 | heap, no floorplan, seed 2 | 62.98 MHz | 79.06 MHz | 88,739, 60,766, 46,732, 41,093, 39,039 (stopped) |
 | B2 | 5c38870 | heap, estimator columns, seed 1 | 52.94 MHz | 72.56 MHz | 83,340, 53,880, 38,631, 30,555, 26,491, 24,444, 24,117, 23,931 |
 | B3 | 5c38870 | heap, estimator columns, seed 4 | 44.72 MHz | 78.57 MHz | 85,266, 55,830, 40,548, 33,118, 30,011, 28,363 (stopped) |
-| B4 | 5c38870 | as B3, router2 alternate weights | 44.72 MHz | 78.57 MHz | 50,167, 41,517, 36,794, 34,038, 31,921, 30,038, 29,009, 28,120, 27,968, 27,015, 26,758, 26,187, 26,035, 25,394, 24,930, 24,914, 24,773, 23,910, 24,208, 24,227, 24,037 |
+| B4 | 5c38870 | as B3, router2 alternate weights | 44.72 MHz | 78.57 MHz | 50,167, 41,517, 36,794, 34,038, 31,921, 30,038, 29,009, 28,120, 27,968, 27,015, 26,758, 26,187, 26,035, 25,394, 24,930, 24,914, 24,773, 23,910, 24,208, 24,227, 24,037, 23,936, 23,895, 23,901, 23,314, 23,558, 23,830 |
 | B5 | 5c38870 | as B3, heap density 0.8, seed 5 | 55.49 MHz | 72.98 MHz | 82,451, 53,429, 36,822, 29,071, 25,202, 23,470, 22,926, 23,269, 24,086 (stopped) |
 | B6 | 5c38870 | heap, estimator columns and correlator region, seed 4 | 74.74 MHz | 80.24 MHz | 83,594, 54,959, 40,294, 33,171, 29,825, 28,800, 28,919, 30,052, 31,423, 33,068, 34,868, 36,222, 38,500, 40,636, 42,663 |
 | B7 | 5c38870 | as B2, without timing-driven placement and routing | 35.55 MHz | 66.85 MHz | 92,261, 57,956, 42,674, 35,549, 32,570, 32,234 (stopped) |
-| B8 | 5c38870 | as B6, router2 alternate weights | 74.74 MHz | 80.24 MHz | 51,441, 42,277, 38,087, 34,699, 32,105, 30,947, 29,577, 28,994, 27,819, 27,294, 26,537, 25,514, 25,279, 25,493, 25,191, 25,022, 24,553 |
-| B9 | 5c38870 | as B6, seed 1 | 73.43 MHz | 78.19 MHz | 84,649, 54,384, 39,373, 32,030, 29,223, 28,400, 28,394, 29,461 |
+| B8 | 5c38870 | as B6, router2 alternate weights | 74.74 MHz | 80.24 MHz | 51,441, 42,277, 38,087, 34,699, 32,105, 30,947, 29,577, 28,994, 27,819, 27,294, 26,537, 25,514, 25,279, 25,493, 25,191, 25,022, 24,553, 24,604, 24,287, 24,211, 24,132, 24,155, 23,800, 23,733, 23,632 |
+| B9 | 5c38870 | as B6, seed 1 | 73.43 MHz | 78.19 MHz | 84,649, 54,384, 39,373, 32,030, 29,223, 28,400, 28,394, 29,461, 31,336, 33,022, 34,821 |
 
 Every run falls quickly through the first five iterations and then stalls between 11,000 and 40,000
 overused wires. Where a run went on, the overuse grew again, from iteration 13 in A2 (as at 2359b44) and
 from iteration 7 in B6 and B9, whose correlator region is nearly full. With router2's alternate weights
-the same placements kept falling instead (B4 and B8, about 500 wires per iteration near 24,000), so
-`make full` now routes with them. At four to five minutes an iteration they would need hours more, if
-they converge at all. Router1 on seed 3 of set A still had 266,350 of its
+the same placements did not turn back but levelled off between 23,300 and 24,700 overused wires from
+iteration 18 to 27 (B4 and B8), so `make full` now routes with them. At four to five minutes an
+iteration, neither shows a way to finish. Router1 on seed 3 of set A still had 266,350 of its
 arcs queued after 28 minutes and was stopped. The router2 congestion map of a heap placement of
 commit bb275fe (seed 1, `--router2-heatmap`, iteration 9) shows the overuse spread over 25,636 nets, 14,084 of them overused
 twice or more, rather than a few hot nets. By net group the largest shares were the correlator engines
