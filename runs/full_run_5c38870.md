@@ -99,6 +99,7 @@ Router2 ran on two threads. The overused wires are given per router iteration.
 | B7 | 5c38870 | as B2, without timing-driven placement and routing | 35.55 MHz | 66.85 MHz | 92,261, 57,956, 42,674, 35,549, 32,570, 32,234 (stopped) |
 | B8 | 5c38870 | as B6, router2 alternate weights | 74.74 MHz | 80.24 MHz | 51,441, 42,277, 38,087, 34,699, 32,105, 30,947, 29,577, 28,994, 27,819, 27,294, 26,537, 25,514, 25,279, 25,493, 25,191, 25,022, 24,553, 24,604, 24,287, 24,211, 24,132, 24,155, 23,800, 23,733, 23,632 |
 | B9 | 5c38870 | as B6, seed 1 | 73.43 MHz | 78.19 MHz | 84,649, 54,384, 39,373, 32,030, 29,223, 28,400, 28,394, 29,461, 31,336, 33,022, 34,821 |
+| B10 | 5c38870 | as B6, correlator region widened to columns 1 to 66 | 66.72 MHz | 80.25 MHz | 84,680, 55,177, 39,861, 33,547 (still routing) |
 
 Every run falls quickly through the first five iterations and then stalls between 11,000 and 40,000
 overused wires. Where a run went on, the overuse grew again, from iteration 13 in A2 (as at 2359b44) and
@@ -127,15 +128,16 @@ The design packs to 71 % of the logic cells, and the distributed RAMs of the cor
 estimator columns leave router2 with widespread, not local, congestion. The correlator region of
 run B6 brings corr within 9 % of its target in the placer's estimate, but it packs the corr side so
 tightly that router2's overuse grows again from iteration 7, and none of the runs shows router2
-converging. The next steps are to widen the correlator region into the first estimator's column, to cut
-logic cells further (the network unit's record select, the estimator's own logic, the correlators' dump
+converging. The next steps are to find a correlator region that keeps the corr estimate of B6 without its
+congestion (B10, widened to column 66, had only begun routing), to cut logic cells further (the network unit's record select, the estimator's own logic, the correlators' dump
 columns), to find the congested tiles from router2's congestion map of a floorplanned run, and to try
 the reset nets on the global network, since rst_corr was the single most congested net (394).
 
 ## Not done
 
 No run finished routing, so there is no routed timing, no hold figure, no routed crossing report (design
-review finding DR-10) and no bitstream of the whole image. B4, B8 and B9 were still routing when this
-record was written, and their last iterations are the ones given. The
+review finding DR-10) and no bitstream of the whole image. B4, B8, B9 and B10 were still routing when
+this record was written, and their last iterations are the ones given. Widening the correlator region
+(B10) lowered the corr estimate from 74.74 to 66.72 MHz; its router trajectory is too short to judge. The
 per-unit counts and the long-connection figures come from placement-only runs and from reading the placed
 netlists, not from routed delays.
