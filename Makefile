@@ -157,17 +157,21 @@ full-steps: lint flow-check pins copies test-model unit fit tb-full tb-negative 
 # One place and route per seed, side by side
 seed-%: synth
 	mkdir -p $(BUILD)/seed$*
-	$(STAGE) seed$* --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(BUILD)/seed$*/report.json \
+	$(LISTED) pnr -- $(STAGE) seed$* --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(BUILD)/seed$*/report.json \
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
 	        --textcfg $(BUILD)/seed$*/$(TOP).config --write $(BUILD)/seed$*/$(TOP).routed.json \
 	        --report $(BUILD)/seed$*/report.json $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) $(PNR_ROUTING) \
 	        --threads $(PNR_THREADS) --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
-	python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
-	python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md
-	python3 scripts/crossing_report.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/crossings.md
-	python3 scripts/unit_usage.py $(BUILD)/seed$*/$(TOP).routed.json --markdown $(BUILD)/seed$*/units.md
-	python3 scripts/draw_placement.py $(BUILD)/seed$*/$(TOP).routed.json $(BUILD)/seed$*/placement.png
+	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
+	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- \
+	    python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md
+	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- \
+	    python3 scripts/crossing_report.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/crossings.md
+	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).routed.json -- \
+	    python3 scripts/unit_usage.py $(BUILD)/seed$*/$(TOP).routed.json --markdown $(BUILD)/seed$*/units.md
+	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).routed.json -- \
+	    python3 scripts/draw_placement.py $(BUILD)/seed$*/$(TOP).routed.json $(BUILD)/seed$*/placement.png
 
 # Protocol model, outside CI
 model:

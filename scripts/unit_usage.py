@@ -73,8 +73,9 @@ def main():
                     f"{rams} | {cells_text[4]} | {multipliers} |" if luts != "" else
                     f"| {unit} | {cells_text[0]} | | {cells_text[1]} | {cells_text[2]} | {cells_text[3]} | | "
                     f"{cells_text[4]} | |")
-    rows.append(f"| Total | {totals['TRELLIS_COMB']:,} | 55,000 | {totals['TRELLIS_FF']:,} | "
-                f"{totals['TRELLIS_RAMW']:,} | {totals['DP16KD']} | 136 | {totals['MULT18X18D']} | 96 |")
+    luts, rams, multipliers = (sum(unit[index] for unit in UNITS) for index in (2, 3, 4))
+    rows.append(f"| Total | {totals['TRELLIS_COMB']:,} | {luts:,} | {totals['TRELLIS_FF']:,} | "
+                f"{totals['TRELLIS_RAMW']:,} | {totals['DP16KD']} | {rams} | {totals['MULT18X18D']} | {multipliers} |")
     print("\n".join(rows))
     if arguments.markdown:
         with open(arguments.markdown, "w") as handle:

@@ -100,15 +100,16 @@ the placer estimates corr at 74.7 MHz and sys at 80.2 MHz, and in every configur
    crossing check as missed instead of failing. No bitstream of the whole image has been packed, and the
    routed crossing report of design review finding DR-10 has not been made.
 2. Timing is not closed on the full device. With the release floorplan the placer estimates corr at
-   74.7 MHz against 81.84 MHz and sys at 80.2 MHz against 125 MHz (40.6 to 63.0 MHz and 71.3 to
-   83.9 MHz in the other configurations), so `--timing-allow-fail` is set, and `tests/known_misses.tsv`
+   74.7 MHz against 81.84 MHz and sys at 80.2 MHz against 125 MHz (run B6 of
+   `runs/full_run_5c38870.md`; 35.6 to 73.4 MHz and 66.9 to 83.9 MHz in the other configurations), so `--timing-allow-fail` is set, and `tests/known_misses.tsv`
    lists both clocks, which `scripts/timing_check.py` holds to that list. Every unit meets its target
    out of context, so the loss comes from routes between distant cells of a unit on a nearly full
    device.
 3. The design uses more of the device than the requirements' estimate: 59,707 logic cells against
-   55,000 LUTs. A distributed RAM of 16 by 4 bits takes six logic cells, and the correlators hold 1,670 of
-   them. The network unit takes 3,931 LUTs against 3,000, and the estimator's own logic, without the
-   FFT, 3,247 logic cells against an aim of 2,600.
+   55,000 LUTs at commit 5c38870 (`runs/full_run_5c38870.md`). A distributed RAM of 16 by 4 bits takes
+   six logic cells, and the correlators hold 1,670 of them. Out of context the network unit takes 3,931
+   LUTs against 3,000 (`runs/ooc_net.md`), and the estimator's own logic, without the FFT, 3,247 logic
+   cells against an aim of 2,600 (`runs/ooc_estimator.md`).
 4. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
    nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
    The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That

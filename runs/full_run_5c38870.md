@@ -101,6 +101,18 @@ Router2 ran on two threads. The overused wires are given per router iteration.
 | B9 | 5c38870 | as B6, seed 1 | 73.43 MHz | 78.19 MHz | 84,649, 54,384, 39,373, 32,030, 29,223, 28,400, 28,394, 29,461, 31,336, 33,022, 34,821 |
 | B10 | 5c38870 | as B6, correlator region widened to columns 1 to 66 | 66.72 MHz | 80.25 MHz | 84,680, 55,177, 39,861, 33,547 (still routing) |
 
+Placer estimate and router iterations of B6, and of B8 on the same placement (nextpnr log):
+
+```
+Info: Max frequency for clock                 '$glbnet$clk_sys': 80.24 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_corr': 74.74 MHz (FAIL at 81.85 MHz)
+Info:     iter=1 wires=1189395 overused=83594 overuse=100932 archfail=NA      (B6)
+Info:     iter=6 wires=1283503 overused=28800 overuse=29912 archfail=NA       (B6)
+Info:     iter=15 wires=1348143 overused=42663 overuse=44609 archfail=NA      (B6)
+Info:     iter=1 wires=1220060 overused=51441 overuse=56230 archfail=NA       (B8)
+Info:     iter=34 wires=1263191 overused=23397 overuse=23932 archfail=NA      (B8)
+```
+
 Every run falls quickly through the first five iterations and then stalls between 11,000 and 40,000
 overused wires. Where a run went on, the overuse grew again, from iteration 13 in A2 (as at 2359b44) and
 from iteration 7 in B6 and B9, whose correlator region is nearly full. With router2's alternate weights
