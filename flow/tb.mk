@@ -59,3 +59,5 @@ tb-xcheck:
 	    -c $(TB_DIR)/xcheck/rtl_files.f tb/top/xcheck/tb_xcheck.sv
 	vvp -n $(TB_DIR)/xcheck/tb_xcheck.vvp | tee $(TB_DIR)/xcheck/run.log
 	grep -q "^[0-9]* passed, 0 failed$$" $(TB_DIR)/xcheck/run.log
+	@# Icarus prints an RTL $$error and goes on with exit code 0, so its lines fail the run here
+	@if grep "^ERROR" $(TB_DIR)/xcheck/run.log; then echo "FAIL simulation errors in the four-state run"; exit 1; fi
