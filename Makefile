@@ -18,10 +18,11 @@ PNR_DIR    := $(BUILD)/pnr
 PNR_CONFIG := $(PNR_DIR)/$(TOP).config
 PNR_ROUTED := $(PNR_DIR)/$(TOP).routed.json
 PNR_REPORT := $(PNR_DIR)/report.json
+PNR_SDF    := $(PNR_DIR)/$(TOP).sdf
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
 .PHONY: ci ci-steps full full-steps lint synth pnr pack pins pinplan model clean flow-check fit copies test-model unit \
-        unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants timing usage
+        unit-fft unit-est unit-corr-a unit-corr-b unit-net crossings mutants timing usage hold
 
 # Lint
 lint:
@@ -30,10 +31,16 @@ lint:
 	        $(addprefix -f ,$(RTL_LISTS)) --top-module $(TOP)
 
 # Synthesis
+# nextpnr gives every carry chain whose last carry output is connected a feed-out cell, even
+# when nothing reads that output, so the unread outputs are disconnected after Yosys.
+SYNTH_RAW := $(BUILD)/synth/$(TOP).yosys.json
+
 synth:
-	$(STAGE) synth --inputs flow/synth.tcl $(RTL_LISTS) $(RTL_FILES) --outputs $(SYNTH_JSON) \
+	$(STAGE) synth --inputs flow/synth.tcl $(RTL_LISTS) $(RTL_FILES) --outputs $(SYNTH_RAW) \
 	    --tool "yosys -V" -- \
 	    env SYNTH_OUT=$(BUILD)/synth RTL_LISTS="$(RTL_LISTS)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
+	$(STAGE) trim --inputs $(SYNTH_RAW) flow/trim_carry_outputs.py --outputs $(SYNTH_JSON) -- \
+	    python3 flow/trim_carry_outputs.py $(SYNTH_RAW) $(SYNTH_JSON)
 
 # Place and route
 # Timing is not closed on the full device (README, known issues), so nextpnr is told to write its
@@ -42,9 +49,12 @@ PNR_TIMING_WAIVER := --timing-allow-fail
 PNR_TIME_LIMIT    ?= 10800
 PNR_PLACEMENT     := --placer heap --pre-place flow/floorplan.py
 
-# With router2's default weights the overuse turned back upward, with its alternate weights it
-# levelled off (runs/full_run_5c38870.md, runs B4, B6, B8 and B9).
-PNR_ROUTING       := --router router2 --router2-alt-weights
+# The placement is timing driven, and the route of the placed netlist is not. With timing-driven routing
+# the overuse of router2 fell to a few wires and then grew again on every seed, and without it the same
+# placement routed (runs/full_run_c08ad1e.md). flow/clocks.py gives the route its clock targets, so the
+# report still holds every clock to the plan.
+PNR_PLACED        := $(PNR_DIR)/$(TOP).placed.json
+PNR_ROUTING       := --router router2 --no-tmdriv --pre-route flow/clocks.py
 PNR_THREADS       ?= 2
 
 # A place and route that does not finish passes only while tests/known_misses.tsv lists it, and the
@@ -53,11 +63,16 @@ LISTED := python3 scripts/listed_step.py
 
 pnr: synth
 	mkdir -p $(PNR_DIR)
-	$(LISTED) pnr -- $(STAGE) pnr --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) \
+	$(LISTED) pnr -- $(STAGE) place --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(PNR_PLACED) \
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
-	        --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) $(PNR_TIMING_WAIVER) \
-	        $(PNR_PLACEMENT) $(PNR_ROUTING) --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/nextpnr.log
+	        --write $(PNR_PLACED) $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router router2 --no-route \
+	        --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/place.log
+	$(LISTED) pnr --requires $(PNR_PLACED) -- $(STAGE) route --inputs $(PNR_PLACED) $(LPF) flow/clocks.py \
+	    --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) $(PNR_SDF) --tool "nextpnr-ecp5 --version" -- \
+	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(PNR_PLACED) \
+	        --no-place --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) --sdf $(PNR_SDF) \
+	        $(PNR_TIMING_WAIVER) $(PNR_ROUTING) --threads $(PNR_THREADS) -q -l $(PNR_DIR)/nextpnr.log
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
 
 # Placed cells per unit and the placement picture
@@ -68,6 +83,13 @@ usage: pnr
 # Routed clocks against the clock plan
 timing: pnr
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/timing_check.py $(PNR_REPORT) --markdown $(PNR_DIR)/clocks.md
+
+# Hold of every clock from the routed delays
+# nextpnr reports setup only for this device, so the routed SDF is checked for hold. Its global clock
+# pins carry no delay, so the figures include no clock skew.
+hold: pnr
+	$(LISTED) pnr --requires $(PNR_SDF) -- python3 scripts/hold_check.py $(PNR_SDF) $(PNR_ROUTED) \
+	    --markdown $(PNR_DIR)/hold.md
 
 # Bitstream
 pack: pnr
@@ -130,8 +152,10 @@ unit: unit-supervisor unit-fft unit-est unit-corr-a unit-corr-b unit-net
 include flow/tb.mk
 
 # Routed clock crossings
+# nextpnr's report keeps only the worst path of each pair of clocks, often a reset synchronizer input,
+# so every crossing path is taken from the routed SDF instead.
 crossings: pnr
-	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/crossing_report.py $(PNR_REPORT) \
+	$(LISTED) pnr --requires $(PNR_SDF) -- python3 scripts/crossing_paths.py $(PNR_SDF) $(PNR_ROUTED) \
 	    --markdown $(PNR_DIR)/crossings.md
 
 # Planted faults, each must be caught
@@ -151,23 +175,34 @@ SEEDS ?= 1 2 3
 full:
 	$(MAKE) -j8 --output-sync=target full-steps
 
-full-steps: lint flow-check pins copies test-model unit fit tb-full tb-negative tb-xcheck mutants pack usage timing crossings \
+full-steps: lint flow-check pins copies test-model unit fit tb-full tb-negative tb-xcheck mutants pack usage timing hold crossings \
             $(addprefix seed-,$(SEEDS))
 
 # One place and route per seed, side by side
 seed-%: synth
 	mkdir -p $(BUILD)/seed$*
-	$(LISTED) pnr -- $(STAGE) seed$* --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(BUILD)/seed$*/report.json \
-	    --tool "nextpnr-ecp5 --version" -- \
+	$(LISTED) pnr -- $(STAGE) place$* --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py \
+	    --outputs $(BUILD)/seed$*/$(TOP).placed.json --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
-	        --textcfg $(BUILD)/seed$*/$(TOP).config --write $(BUILD)/seed$*/$(TOP).routed.json \
-	        --report $(BUILD)/seed$*/report.json $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) $(PNR_ROUTING) \
-	        --threads $(PNR_THREADS) --seed $* -q -l $(BUILD)/seed$*/nextpnr.log
+	        --write $(BUILD)/seed$*/$(TOP).placed.json $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router router2 \
+	        --no-route --threads $(PNR_THREADS) --seed $* -q -l $(BUILD)/seed$*/place.log
+	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).placed.json -- $(STAGE) seed$* \
+	    --inputs $(BUILD)/seed$*/$(TOP).placed.json $(LPF) flow/clocks.py --outputs $(BUILD)/seed$*/report.json \
+	    --tool "nextpnr-ecp5 --version" -- \
+	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) \
+	        --json $(BUILD)/seed$*/$(TOP).placed.json --no-place --textcfg $(BUILD)/seed$*/$(TOP).config \
+	        --write $(BUILD)/seed$*/$(TOP).routed.json --report $(BUILD)/seed$*/report.json \
+	        --sdf $(BUILD)/seed$*/$(TOP).sdf $(PNR_TIMING_WAIVER) $(PNR_ROUTING) --threads $(PNR_THREADS) \
+	        -q -l $(BUILD)/seed$*/nextpnr.log
 	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
 	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- \
 	    python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md
-	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- \
-	    python3 scripts/crossing_report.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/crossings.md
+	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).sdf -- \
+	    python3 scripts/crossing_paths.py $(BUILD)/seed$*/$(TOP).sdf $(BUILD)/seed$*/$(TOP).routed.json \
+	    --markdown $(BUILD)/seed$*/crossings.md
+	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).sdf -- \
+	    python3 scripts/hold_check.py $(BUILD)/seed$*/$(TOP).sdf $(BUILD)/seed$*/$(TOP).routed.json \
+	    --markdown $(BUILD)/seed$*/hold.md
 	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).routed.json -- \
 	    python3 scripts/unit_usage.py $(BUILD)/seed$*/$(TOP).routed.json --markdown $(BUILD)/seed$*/units.md
 	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).routed.json -- \

@@ -183,9 +183,15 @@ Clock crossings
 
 Every pair of domains is asynchronous in the timing analysis. Every crossing is a FIFO with Gray-coded
 pointers, a request and acknowledge handshake, or a two-flop synchronizer of a single bit. nextpnr does not
-honour false paths, so ``scripts/crossing_report.py`` reads the worst routed path of every pair of domains
-from the place and route report and holds it under the shorter of the two clock periods, because a Gray
-pointer can step once per source clock. A pair that is not in the table below fails the check.
+honour false paths, and its report keeps only the worst path of each pair of domains, which is often a
+reset request. ``scripts/crossing_paths.py`` therefore traces every path between two domains through the
+routed SDF. A path into the first stage of a ``sync_bit``, or into the asynchronous set of a ``reset_sync``
+stage, is a synchronizer input and is listed with its delay but not bounded. Every other crossing path
+must stay under the shorter of the two clock periods, because a Gray pointer can step once per source
+clock. A pair that is not in the table below fails the check. The SDF gives every global clock pin a
+delay of zero, so the figures contain no clock skew. nextpnr's SDF also times the read-side reset of the
+pseudo-dual-port ring RAMs against the write clock, so those pins show up as sys to corr paths. They are
+bounded like the others.
 A bridge's target samples the bus master's access fields (write, address, write data) directly once it
 sees the synchronized request, because the master holds them from the request until ready, which a
 simulation assertion checks.

@@ -94,8 +94,8 @@ First round
        allows two steps in flight.
      - moderate
      - Every crossing path is held under the shorter of its two clock periods.
-     - Crossing report of every full place and route.
-     - not run: no full place and route has finished routing
+     - Crossing report of every full place and route, from the routed SDF.
+     - passes on the release run (worst bounded path 6.688 ns against 8 ns)
    * - DR-11
      - ECP5 true dual-port block RAM is at most 1K x 18 per port, so 36-bit rings would need 96 RAMs.
      - moderate

@@ -1,11 +1,10 @@
 # Estimator and correlator floorplan
 
 # Keep each estimator and its ring RAMs in one column
-# nextpnr-ecp5 runs this file before placement (--pre-place). Without it the heap placer spread every
-# estimator over the right three quarters of the die. Neighbouring columns overlap by 15 to 16 tiles,
-# because columns of 22 to 27 tiles without overlap failed to legalise. Each column holds at least
-# 42 MULT18X18D and 56 DP16KD for an estimator's 22 multipliers and 27 block RAMs with its rings.
-COLUMNS = [(22, 59), (44, 84), (69, 106), (91, 125)]
+# nextpnr-ecp5 runs this file before placement (--pre-place). Each column holds at least 24 MULT18X18D
+# and 32 DP16KD sites for an estimator's 22 multipliers and 27 block RAMs with its rings. Together the
+# columns take every multiplier site from column 49 on, and neighbours overlap by two tiles.
+COLUMNS = [(49, 72), (69, 88), (87, 106), (105, 124)]
 TOP, BOTTOM = 1, 94
 
 for index, (left, right) in enumerate(COLUMNS):
@@ -13,7 +12,9 @@ for index, (left, right) in enumerate(COLUMNS):
 
 # Keep the correlators and predictors beside the front-end banks
 # With the estimator columns alone the placer pushed the predictor bank into every column of the die.
-CORRELATOR_COLUMNS = (1, 56)
+# The region shares only columns 49 to 62 with the first estimator. When it shared 22 to 56, columns
+# 36 to 53 were filled to 97 % or more and the routing did not converge.
+CORRELATOR_COLUMNS = (1, 62)
 CORRELATOR_UNITS = ("core.corr.predictors.", "core.corr.correlators.", "core.corr.capture.", "core.corr.blank.",
                     "core.corr.registers.")
 

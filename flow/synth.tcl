@@ -14,7 +14,7 @@ foreach list $::env(RTL_LISTS) {
 read_slang -DSYNTHESIS -v $ecp5_dir/cells_bb.v {*}$list_options --top aniseed_top
 
 # Map to the device
-synth_ecp5 -nowidelut -top aniseed_top -json $out_dir/aniseed_top.json
+synth_ecp5 -nowidelut -top aniseed_top -json $out_dir/aniseed_top.yosys.json
 
 # Report
 tee -q -o $out_dir/utilization.txt stat

@@ -2,6 +2,7 @@
 # Flow settings against the clock plan
 
 import argparse
+import ast
 import re
 import shlex
 import sys
@@ -107,11 +108,44 @@ def check_plls(faults):
         print(f"flow: {instance} VCO {vco:.3f} MHz and {len(plan) - 1} output(s) checked")
 
 
+# Global clock nets of the routed netlist and their targets in the clock plan
+ROUTE_CLOCKS = {
+    "$glbnet$clk_corr": PLL_OUTPUTS["corr_pll"]["CLKOP"],
+    "$glbnet$clk_sys": PLL_OUTPUTS["sys_pll"]["CLKOP"],
+    "$glbnet$clk_tx90": PLL_OUTPUTS["sys_pll"]["CLKOS"],
+    "$glbnet$clk_sdram": PLL_OUTPUTS["sys_pll"]["CLKOS2"],
+    "$glbnet$clk_sdram_ck": PLL_OUTPUTS["sys_pll"]["CLKOS3"],
+    "$glbnet$fe_clk$TRELLIS_IO_IN": INPUT_CLOCKS["fe_clk"],
+    "$glbnet$rgmii_rxc$TRELLIS_IO_IN": INPUT_CLOCKS["rgmii_rxc"],
+    "clk_ref_global": INPUT_CLOCKS["clk_ref"],
+}
+
+
+def check_route_clocks(faults):
+    tree = ast.parse((ROOT / "flow" / "clocks.py").read_text())
+    found = None
+    for node in tree.body:
+        if isinstance(node, ast.Assign) and any(getattr(target, "id", None) == "CLOCKS" for target in node.targets):
+            found = ast.literal_eval(node.value)
+    if found is None:
+        faults.append("flow/clocks.py: no CLOCKS table")
+        return
+    for net, frequency in ROUTE_CLOCKS.items():
+        if net not in found:
+            faults.append(f"flow/clocks.py: no target for {net}")
+        elif abs(found[net] - frequency) > 1e-6:
+            faults.append(f"flow/clocks.py: {net} at {found[net]} MHz, the clock plan has {frequency}")
+    for net in found:
+        if net not in ROUTE_CLOCKS:
+            faults.append(f"flow/clocks.py: {net} is not a clock of the plan")
+    print(f"flow: {len(found)} route clock targets checked")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the flow settings and PLL dividers against the clock plan.")
     parser.parse_args()
     faults = []
-    for check in (check_makefile, check_lpf, check_plls):
+    for check in (check_makefile, check_lpf, check_plls, check_route_clocks):
         try:
             check(faults)
         except OSError as error:

@@ -10,9 +10,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 
 
-def listed_reason(name):
-    path = ROOT / "tests" / "known_misses.tsv"
-    for line in path.read_text().splitlines():
+def listed_reason(name, path):
+    for line in Path(path).read_text().splitlines():
         fields = line.split("\t")
         if len(fields) == 3 and fields[0] == "step" and fields[1] == name:
             return fields[2]
@@ -23,13 +22,14 @@ def main():
     parser = argparse.ArgumentParser(description="Run a step; a failure passes only as a listed miss.")
     parser.add_argument("name")
     parser.add_argument("--requires", nargs="*", default=[], help="files an earlier step must have made")
+    parser.add_argument("--misses", default=str(ROOT / "tests" / "known_misses.tsv"), help="listed misses")
     arguments, command = parser.parse_known_args()
     if command and command[0] == "--":
         command = command[1:]
     if not command:
         print(f"step {arguments.name}: no command given")
         return 2
-    reason = listed_reason(arguments.name)
+    reason = listed_reason(arguments.name, arguments.misses)
 
     # A step whose inputs an earlier listed miss did not make is itself missed
     absent = [path for path in arguments.requires if not os.path.isfile(path)]

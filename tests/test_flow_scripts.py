@@ -1,6 +1,7 @@
 # Flow script checks
 
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -55,12 +56,17 @@ def test_crossing_report_bounds_and_documents_every_pair(tmp_path):
     assert run("scripts/crossing_report.py", empty) != 0
 
 
-def test_listed_step_passes_a_failure_only_when_listed():
-    assert run("scripts/listed_step.py", "unlisted-step", "--", "false") != 0
-    assert run("scripts/listed_step.py", "unlisted-step", "--", "true") == 0
-    assert run("scripts/listed_step.py", "unlisted-step", "--requires", "no/such/file", "--", "true") != 0
-    assert run("scripts/listed_step.py", "pnr", "--requires", "no/such/file", "--", "true") == 0
-    assert run("scripts/listed_step.py", "pnr", "--requires", "Makefile", "--", "false") != 0
+def test_listed_step_passes_a_failure_only_when_listed(tmp_path):
+    listed = misses(tmp_path, ["step\tlisted-step\tnot finished"])
+    assert run("scripts/listed_step.py", "unlisted-step", "--misses", listed, "--", "false") != 0
+    assert run("scripts/listed_step.py", "unlisted-step", "--misses", listed, "--", "true") == 0
+    assert run("scripts/listed_step.py", "unlisted-step", "--misses", listed, "--requires", "no/such/file",
+               "--", "true") != 0
+    assert run("scripts/listed_step.py", "listed-step", "--misses", listed, "--", "false") == 0
+    assert run("scripts/listed_step.py", "listed-step", "--misses", listed, "--requires", "no/such/file",
+               "--", "true") == 0
+    assert run("scripts/listed_step.py", "listed-step", "--misses", listed, "--requires", "Makefile",
+               "--", "false") != 0
 
 
 def utilization(comb_used):
@@ -108,3 +114,73 @@ def test_check_copies_refuses_merged_copies(tmp_path):
     path.write_text(json.dumps({"modules": {"aniseed_top": {"cells": cells}}}))
     assert run("scripts/check_copies.py", str(path)) != 0
     assert run("scripts/check_copies.py", str(tmp_path / "absent.json")) != 0
+
+
+def carry(cout):
+    return {"type": "CCU2C", "port_directions": {"CIN": "input", "COUT": "output", "S0": "output"},
+            "connections": {"CIN": ["0"], "COUT": [cout], "S0": [cout + 100]}}
+
+
+def test_trim_carry_outputs_disconnects_only_unread_carries(tmp_path):
+    design = {"modules": {"top": {
+        "attributes": {"top": "00000000000000000000000000000001"},
+        "ports": {"out": {"direction": "output", "bits": [12]}},
+        "cells": {"read": carry(10), "unread": carry(11), "port": carry(12),
+                  "load": {"type": "LUT4", "port_directions": {"A": "input", "Z": "output"},
+                           "connections": {"A": [10], "Z": [13]}}},
+        "netnames": {}}}}
+    source = tmp_path / "in.json"
+    target = tmp_path / "out.json"
+    source.write_text(json.dumps(design))
+    assert run("flow/trim_carry_outputs.py", str(source), str(target)) == 0
+    cells = json.loads(target.read_text())["modules"]["top"]["cells"]
+    assert cells["read"]["connections"]["COUT"] == [10]
+    assert cells["unread"]["connections"]["COUT"] == ["x"]
+    assert cells["port"]["connections"]["COUT"] == [12]
+
+    # A netlist without a top module or without carries fails
+    design["modules"]["top"]["attributes"] = {}
+    source.write_text(json.dumps(design))
+    assert run("flow/trim_carry_outputs.py", str(source), str(target)) != 0
+    design["modules"]["top"]["attributes"] = {"top": "00000000000000000000000000000001"}
+    design["modules"]["top"]["cells"] = {}
+    source.write_text(json.dumps(design))
+    assert run("flow/trim_carry_outputs.py", str(source), str(target)) != 0
+
+
+def test_hold_check_passes_met_hold_and_fails_a_miss(tmp_path):
+    cases = ROOT / "tests" / "cases" / "hold"
+    assert run("scripts/hold_check.py", str(cases / "meets_hold.sdf"), str(cases / "meets_hold.json")) == 0
+    assert run("scripts/hold_check.py", str(cases / "misses_hold.sdf"), str(cases / "misses_hold.json")) == 1
+
+    # A file that cannot be read in full is an error, not a pass
+    truncated = tmp_path / "truncated.sdf"
+    text = (cases / "meets_hold.sdf").read_text()
+    truncated.write_text(text[: len(text) // 2])
+    assert run("scripts/hold_check.py", str(truncated), str(cases / "meets_hold.json")) == 2
+    no_checks = tmp_path / "no_checks.sdf"
+    no_checks.write_text(re.sub(r"\n    \(TIMINGCHECK\n(      .*\n)*    \)", "", text))
+    assert run("scripts/hold_check.py", str(no_checks), str(cases / "meets_hold.json")) == 2
+
+
+def test_crossing_paths_bounds_crossings_but_not_synchronizer_inputs(tmp_path):
+    cases = ROOT / "tests" / "cases" / "crossings"
+
+    def case(name):
+        return str(cases / f"{name}.sdf"), str(cases / f"{name}.json")
+
+    # A reset synchronizer input over the bound passes, a bounded path over it fails
+    assert run("scripts/crossing_paths.py", *case("all_pass")) == 0
+    assert run("scripts/crossing_paths.py", *case("over_bound")) == 1
+    assert run("scripts/crossing_paths.py", *case("undocumented")) == 1
+
+    # A cut-off SDF or a clock of no known domain stops the check
+    sdf, netlist = case("all_pass")
+    cut = tmp_path / "cut.sdf"
+    cut.write_text(Path(sdf).read_text()[:3000])
+    assert run("scripts/crossing_paths.py", str(cut), netlist) == 2
+    other_sdf = tmp_path / "other.sdf"
+    other_json = tmp_path / "other.json"
+    other_sdf.write_text(Path(sdf).read_text().replace("clk_corr", "clk_other"))
+    other_json.write_text(Path(netlist).read_text().replace("clk_corr", "clk_other"))
+    assert run("scripts/crossing_paths.py", str(other_sdf), str(other_json)) == 2

@@ -49,19 +49,23 @@ testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
 planted faults. It took 10 minutes 39 seconds on a clean clone of commit ad24686 on this machine.
 
-Place and route of the whole image takes over an hour, so it runs with the full-size steps, outside CI:
+Place and route of the whole image takes about 45 minutes a seed, so it runs with the full-size steps,
+outside CI:
 
 ```
 make full
 ```
 
 which runs every top-level case, every unit testbench, the release place and route (seed 4) with the
-bitstream, the routed clocks, the crossing report, the per-unit cell counts and the placement picture,
-and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap placer with the
-floorplan of `flow/floorplan.py` (a column per estimator and a region for the correlators), and the
-router is router2 with its alternate weights, on two threads. `make model` runs
-the Murphi protocol model (it installs the Debian package `rumur` when missing). Build products go to
-`build/`, and every stage is redone when the content of its inputs changes.
+bitstream, the routed clocks, the hold check, the crossing report, the per-unit cell counts and the
+placement picture, and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap
+placer with the floorplan of `flow/floorplan.py` (a column per estimator and a region for the
+correlators). The placed netlist is then routed by router2 without timing-driven routing, with the clock
+targets of `flow/clocks.py`, on two threads. nextpnr reports no hold analysis for this device, so
+`scripts/hold_check.py` checks hold and `scripts/crossing_paths.py` every clock crossing path in the
+routed SDF. `make model` runs the Murphi protocol model (it installs the Debian package `rumur` when
+missing). Build products go to `build/`, and every stage is redone when the content of its inputs
+changes.
 
 You need Yosys with read_slang built in, nextpnr-ecp5 0.11 or later, ecppack and the Trellis
 database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy and pytest.
@@ -69,7 +73,7 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date at the commit that adds `runs/full_run_5c38870.md`.
+last brought up to date at the commit that adds `runs/full_run_c08ad1e.md`.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
@@ -85,28 +89,29 @@ Met:
 - Nine planted faults are caught, three of them in constraints or flow settings (`runs/mutants.md`).
 - CI took 10 minutes 39 seconds on a clean clone of commit ad24686.
 
-Open: the whole image does not complete place and route. At commit 5c38870 it packs to 59,707 logic
-cells (71 %), 36,706 flip-flops (44 %), 141 block RAMs and 88 multipliers. With the release floorplan
-the placer estimates corr at 74.7 MHz and sys at 80.2 MHz, and in every configuration router2 stalls at
-11,000 to 40,000 overused wires (`runs/full_run_5c38870.md`).
+- The whole image places and routes on the LFE5U-85F-8 with the release seed, and the bitstream packs
+  (`runs/full_run_c08ad1e.md`). Hold is met on every clock in the routed SDF (worst 0.258 ns, without
+  clock skew), and every crossing path is documented and within its bound.
+
+Open: the routed image reaches corr at 73.74 MHz against 81.84 MHz and sys at 102.51 MHz against
+125 MHz, with the RTL of commit c08ad1e, 58,189 logic cells (70 %), 36,706 flip-flops (44 %), 141 block
+RAMs and 88 multipliers (`runs/full_run_c08ad1e.md`).
 
 ## Known issues
 
-1. The whole image does not finish place and route. Router2 falls to between 11,000 and 40,000 overused
-   wires within ten iterations and then stalls or grows, router1 keeps most of its arcs queued, and the
-   congestion is spread over about 25,000 nets rather than a few (`runs/full_run_5c38870.md`).
-   `make full` runs it under a three-hour limit, and `tests/known_misses.tsv` lists the unfinished run,
-   so `make full` reports it, the bitstream, the routed clocks, the per-unit counts and the routed
-   crossing check as missed instead of failing. No bitstream of the whole image has been packed, and the
-   routed crossing report of design review finding DR-10 has not been made.
-2. Timing is not closed on the full device. With the release floorplan the placer estimates corr at
-   74.7 MHz against 81.84 MHz and sys at 80.2 MHz against 125 MHz (run B6 of
-   `runs/full_run_5c38870.md`; 35.6 to 73.4 MHz and 66.9 to 83.9 MHz in the other configurations), so `--timing-allow-fail` is set, and `tests/known_misses.tsv`
-   lists both clocks, which `scripts/timing_check.py` holds to that list. Every unit meets its target
-   out of context, so the loss comes from routes between distant cells of a unit on a nearly full
-   device.
-3. The design uses more of the device than the requirements' estimate: 59,707 logic cells against
-   55,000 LUTs at commit 5c38870 (`runs/full_run_5c38870.md`). A distributed RAM of 16 by 4 bits takes
+1. Timing is not closed on the full device. The routed release run reaches corr at 73.74 MHz against
+   81.84 MHz and sys at 102.51 MHz against 125 MHz (`runs/full_run_c08ad1e.md`), so
+   `--timing-allow-fail` is set, and `tests/known_misses.tsv` lists both clocks, which
+   `scripts/timing_check.py` holds to that list. The worst corr path is the stream-running flag, which
+   crosses the die to the predictor bank, and the worst sys path the estimator's phasor ROM in LUTs.
+   Every unit meets its target out of context.
+2. The route is not timing driven. With timing-driven routing router2 brought seed 4 down to 2 overused
+   wires and then drifted up, and seeds 1 to 3 climbed back from 400 to 1,000 to about 3,000. The placed
+   netlist is therefore routed with `--no-tmdriv`, and only seed 4 has been shown to route that way;
+   untimed routes of five other placements climbed again as well. Seeds 1 to 3 of the release flow have
+   not been run on this netlist (`runs/full_run_c08ad1e.md`).
+3. The design uses more of the device than the requirements' estimate: 58,189 logic cells against
+   55,000 LUTs at commit c08ad1e (`runs/full_run_c08ad1e.md`). A distributed RAM of 16 by 4 bits takes
    six logic cells, and the correlators hold 1,670 of them. Out of context the network unit takes 3,931
    LUTs against 3,000 (`runs/ooc_net.md`), and the estimator's own logic, without the FFT, 3,247 logic
    cells against an aim of 2,600 (`runs/ooc_estimator.md`).
@@ -117,7 +122,7 @@ the placer estimates corr at 74.7 MHz and sys at 80.2 MHz, and in every configur
    of the FFT reference can no longer be shown failing with such frames.
 5. The register copies that bound the fan-out in the correlator engines and the predictor bank are kept
    by `(* keep *)` on their `always_ff` blocks, and `scripts/check_copies.py` counts them in CI (1,150 and
-   51). Whether they shorten the routes on the full device is not shown, because no run has finished.
+   51). Their effect on the routed delays has not been measured.
 6. The predictor ring stands still in the first sample period after the stream starts, so a commit or
    status read waiting then is taken one sample later. A reset of the sample side alone would shift the
    ring's turns; the clock supervisor never resets it alone.
@@ -154,3 +159,10 @@ the placer estimates corr at 74.7 MHz and sys at 80.2 MHz, and in every configur
 20. Six model tests that generate a whole case are skipped unless `MODEL_ALL_CASES=1` is set, to keep CI
     short. CI generates only the cases of the short top-level run, and `make full` generates every case
     for the top-level testbench, but without the checks of those model tests.
+21. The hold check and the crossing report read nextpnr's SDF, which gives every global clock pin a
+    delay of zero, so neither includes clock skew. The hold margin of 0.258 ns is what is left for it.
+    The SDF does not describe the distributed RAM path from write clock to read data or the input
+    capture of the I/O cells, so neither check covers them. It also times the read-side reset of the
+    pseudo-dual-port ring RAMs against the write clock, which shows up as sys to corr crossing paths.
+22. Unread carry outputs are disconnected after Yosys (`flow/trim_carry_outputs.py`), so the netlist that
+    nextpnr reads is not the one Yosys wrote. The change touches only outputs that drive nothing.
