@@ -15,7 +15,7 @@ CLOCKS = {
 
 # Constrain each net, and stop if a name has changed
 for name, frequency in CLOCKS.items():
-    if name not in [net_name for net_name, net in ctx.nets]:
+    if name not in ctx.nets:
         raise RuntimeError(f"clocks: no net {name} in the placed netlist")
     ctx.addClock(name, frequency)
     print(f"clocks: {name} at {frequency} MHz")
