@@ -82,10 +82,10 @@ Met:
   worst latency of 356.3 µs from last epoch to frame against 0.5 ms (`runs/tb_full.md`).
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`).
-- Out of context every unit meets its one-third margin: the correlator engine at 130.1 to 131.3 MHz and
-  the predictor bank at 129.5 to 139.9 MHz against 109 MHz, the block estimator at 187.3 to 190.8 MHz,
-  the FFT at 195.5 to 195.7 MHz and the network unit's sys clock at 169.6 to 183.7 MHz against 167 MHz
-  (`runs/ooc_*.md`).
+- Out of context the correlator engine reaches 130.1 to 131.3 MHz and the predictor bank 129.5 to
+  139.9 MHz against 109 MHz, the FFT 194.3 and 194.6 MHz and the network unit's sys clock 169.6 to
+  183.7 MHz against 167 MHz. The block estimator reaches 179.0 to 183.5 MHz in four of five seeds and
+  161.9 MHz in seed 3 (`runs/ooc_*.md`, known issue 23).
 - Nine planted faults are caught, three of them in constraints or flow settings (`runs/mutants.md`).
 - CI took 10 minutes 39 seconds on a clean clone of commit ad24686.
 
@@ -166,3 +166,8 @@ RAMs and 88 multipliers (`runs/full_run_c08ad1e.md`).
     pseudo-dual-port ring RAMs against the write clock, which shows up as sys to corr crossing paths.
 22. Unread carry outputs are disconnected after Yosys (`flow/trim_carry_outputs.py`), so the netlist that
     nextpnr reads is not the one Yosys wrote. The change touches only outputs that drive nothing.
+23. Out of context the block estimator misses 167 MHz in seed 3 (161.9 MHz), in the loader's compare
+    after its older-segment distributed RAM, since the phasor and L = 128 twiddle tables moved into
+    block RAM and the placements changed (`runs/ooc_estimator.md`). Seeds 1, 2, 4 and 5 pass.
+24. Each estimator takes eleven block RAMs, one more than its share of the requirements' estimate,
+    because the phasor and L = 128 twiddle tables are block RAMs (`doc/budgets.rst`).
