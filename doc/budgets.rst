@@ -174,8 +174,4 @@ Resources
 
 The device has 83,640 LUTs, 208 block RAMs and 156 multipliers. Each estimator takes 24 multipliers: 16 in
 the FFT's four complex twiddle multipliers, 4 in the wipe and 2 for the power, 22 in all, so two are spare.
-It takes eleven block RAMs, one more than its share of the estimate: the seven of the spectrum store,
-the FFT's frame store, the L = 512 and L = 128 twiddle tables and the wipe's phasor table. The L = 128 and
-phasor tables are block RAMs because as LUT ROMs they took about 600 logic cells per estimator and held
-the longest sys path, while block RAMs are the less used resource (149 of 208, and the SDRAM unit needs
-four more).
+Its ten block RAMs are the seven of the spectrum store, two FFT delay lines and one twiddle table.

@@ -55,22 +55,16 @@ def main():
         "    output logic [16:0] sine",
         ");",
         "",
-        "    (* rom_style = \"block\" *)",
-        "    logic [33:0] phasor [0:255];",
-        "",
-        "    // Fill the octant, zero above it",
-        "    initial begin",
-        f"        for (int entry = {len(table)}; entry < 256; entry++)",
-        "            phasor[entry] = 34'd0;",
+        "    always_ff @(posedge clock) begin",
+        "        (* rom_style = \"logic\" *)",
+        "        case (index)",
     ]
     for index, (cosine, sine) in enumerate(table):
-        lines.append(f"        phasor[{index}] = {{17'd{cosine}, 17'd{sine}}};")
+        lines.append(f"            8'd{index}: begin cosine <= 17'd{cosine}; sine <= 17'd{sine}; end")
     lines += [
+        "            default: begin cosine <= 17'd0; sine <= 17'd0; end",
+        "        endcase",
         "    end",
-        "",
-        "    // Read one entry a clock",
-        "    always_ff @(posedge clock)",
-        "        {cosine, sine} <= phasor[index];",
         "",
         "endmodule",
         "",

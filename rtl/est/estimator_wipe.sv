@@ -19,12 +19,14 @@ module estimator_wipe (
 );
 
     // Hold the phasor index until its ring word is near
-    logic [9:0] index_delay;
-    logic       negate_delay;
+    logic [9:0] index_delay  [2:3];
+    logic       negate_delay [2:3];
 
     always_ff @(posedge clock) begin
-        index_delay  <= phase_index;
-        negate_delay <= point_negate;
+        index_delay[2]  <= phase_index;
+        negate_delay[2] <= point_negate;
+        index_delay[3]  <= index_delay[2];
+        negate_delay[3] <= negate_delay[2];
     end
 
     // Fold the index onto the first octant
@@ -33,42 +35,33 @@ module estimator_wipe (
     logic [7:0] offset;
     logic       fold;
     logic [7:0] table_address;
-    logic [5:3] swap;
-    logic [5:3] cosine_negative;
-    logic [5:3] sine_negative;
+    logic [5:4] swap;
+    logic [5:4] cosine_negative;
+    logic [5:4] sine_negative;
 
-    assign offset = index_delay[7:0];
+    assign offset = index_delay[3][7:0];
     assign fold   = offset > 8'd128;
 
     always_ff @(posedge clock) begin
         table_address      <= fold ? 8'd0 - offset : offset;
-        swap[3]            <= fold ^ index_delay[8];
-        cosine_negative[3] <= index_delay[9] ^ index_delay[8] ^ negate_delay;
-        sine_negative[3]   <= index_delay[9] ^ negate_delay;
-        swap[5:4]            <= swap[4:3];
-        cosine_negative[5:4] <= cosine_negative[4:3];
-        sine_negative[5:4]   <= sine_negative[4:3];
+        swap[4]            <= fold ^ index_delay[3][8];
+        cosine_negative[4] <= index_delay[3][9] ^ index_delay[3][8] ^ negate_delay[3];
+        sine_negative[4]   <= index_delay[3][9] ^ negate_delay[3];
+        swap[5]            <= swap[4];
+        cosine_negative[5] <= cosine_negative[4];
+        sine_negative[5]   <= sine_negative[4];
     end
 
     // Octant lookup
-    // Register the block RAM output before the unfold, because its clock-to-output
-    // delay leaves too little of the period for the negation.
-    logic [16:0] read_cosine;
-    logic [16:0] read_sine;
     logic [16:0] table_cosine;
     logic [16:0] table_sine;
 
     estimator_phasor_table phasor_table (
         .clock  (clock),
         .index  (table_address),
-        .cosine (read_cosine),
-        .sine   (read_sine)
+        .cosine (table_cosine),
+        .sine   (table_sine)
     );
-
-    always_ff @(posedge clock) begin
-        table_cosine <= read_cosine;
-        table_sine   <= read_sine;
-    end
 
     // Unfold and apply the quadrant and bit signs
     logic [16:0]        cosine_magnitude;

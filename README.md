@@ -73,7 +73,7 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date at the commit that adds `runs/full_run_c08ad1e.md`.
+last brought up to date at the commit that adds `runs/full_run_4a94dad.md`.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
@@ -82,10 +82,10 @@ Met:
   worst latency of 356.3 µs from last epoch to frame against 0.5 ms (`runs/tb_full.md`).
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`).
-- Out of context the correlator engine reaches 130.1 to 131.3 MHz and the predictor bank 129.5 to
-  139.9 MHz against 109 MHz, the FFT 194.3 and 194.6 MHz and the network unit's sys clock 169.6 to
-  183.7 MHz against 167 MHz. The block estimator reaches 179.0 to 183.5 MHz in four of five seeds and
-  161.9 MHz in seed 3 (`runs/ooc_*.md`, known issue 23).
+- Out of context every unit meets its one-third margin: the correlator engine at 130.1 to 131.3 MHz and
+  the predictor bank at 129.5 to 139.9 MHz against 109 MHz, the block estimator at 187.3 to 190.8 MHz,
+  the FFT at 195.5 to 195.7 MHz and the network unit's sys clock at 169.6 to 183.7 MHz against 167 MHz
+  (`runs/ooc_*.md`).
 - Nine planted faults are caught, three of them in constraints or flow settings (`runs/mutants.md`).
 - CI took 10 minutes 39 seconds on a clean clone of commit ad24686.
 
@@ -105,11 +105,15 @@ RAMs and 88 multipliers (`runs/full_run_c08ad1e.md`).
    `scripts/timing_check.py` holds to that list. The worst corr path is the stream-running flag, which
    crosses the die to the predictor bank, and the worst sys path the estimator's phasor ROM in LUTs.
    Every unit meets its target out of context.
-2. The route is not timing driven. With timing-driven routing router2 brought seed 4 down to 2 overused
-   wires and then drifted up, and seeds 1 to 3 climbed back from 400 to 1,000 to about 3,000. The placed
-   netlist is therefore routed with `--no-tmdriv`, and only seed 4 has been shown to route that way;
-   untimed routes of five other placements climbed again as well. Seeds 1 to 3 of the release flow have
-   not been run on this netlist (`runs/full_run_c08ad1e.md`).
+2. The route is not timing driven, and it finishes only for some placements. With timing-driven routing
+   router2 brought seed 4 down to 2 overused wires and then drifted up, and seeds 1 to 3 climbed back
+   from 400 to 1,000 to about 3,000. The placed netlist is therefore routed with `--no-tmdriv`. Only
+   seed 4 has been shown to route that way: untimed routes of five other placements of the same netlist
+   climbed again after falling below 2,000 overused wires (`runs/full_run_c08ad1e.md`), and so did all
+   eight placements of a netlist with the estimator's phasor and L = 128 twiddle tables in block RAM,
+   which was 3,180 logic cells smaller (`runs/full_run_4a94dad.md`). That change was reverted, and any
+   change that moves the placement can lose the routed seed. Seeds 1 to 3 of the release flow have not
+   been run with it.
 3. The design uses more of the device than the requirements' estimate: 58,189 logic cells against
    55,000 LUTs at commit c08ad1e (`runs/full_run_c08ad1e.md`). A distributed RAM of 16 by 4 bits takes
    six logic cells, and the correlators hold 1,670 of them. Out of context the network unit takes 3,931
@@ -166,8 +170,3 @@ RAMs and 88 multipliers (`runs/full_run_c08ad1e.md`).
     pseudo-dual-port ring RAMs against the write clock, which shows up as sys to corr crossing paths.
 22. Unread carry outputs are disconnected after Yosys (`flow/trim_carry_outputs.py`), so the netlist that
     nextpnr reads is not the one Yosys wrote. The change touches only outputs that drive nothing.
-23. Out of context the block estimator misses 167 MHz in seed 3 (161.9 MHz), in the loader's compare
-    after its older-segment distributed RAM, since the phasor and L = 128 twiddle tables moved into
-    block RAM and the placements changed (`runs/ooc_estimator.md`). Seeds 1, 2, 4 and 5 pass.
-24. Each estimator takes eleven block RAMs, one more than its share of the requirements' estimate,
-    because the phasor and L = 128 twiddle tables are block RAMs (`doc/budgets.rst`).

@@ -73,7 +73,9 @@ Warning: Max frequency for clock                '$glbnet$clk_corr': 73.74 MHz (F
 Warning: Max frequency for clock                 '$glbnet$clk_sys': 102.51 MHz (FAIL at 125.00 MHz)
 ```
 
-Placement took 31 minutes and routing 13 minutes, on two threads each.
+Placement took 31 minutes and routing 13 minutes, on two threads each. The runs of this record were
+started by hand with the options that `make pnr` now uses (placement with `--no-route`, then the route
+of the placed netlist), before the Makefile was changed to them.
 
 ## Routed results of the release run
 

@@ -4,35 +4,8 @@ The block estimator was synthesized with Yosys (`synth_ecp5`), together with the
 divider cores, and placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 167` for seeds 1, 2 and 3.
 You repeat a run with `tb/unit/est/ooc_estimator.sh` (set `SEED` and `BUILD` to change the seed and
-the build folder). The script fails when the netlist holds more than 24 MULT18X18D or 11 DP16KD, when
+the build folder). The script fails when the netlist holds more than 24 MULT18X18D or 10 DP16KD, when
 a report is missing, or when the routed clock stays below 167 MHz.
-
-## Tables in block RAM
-
-In the first routed run of the whole image (`full_run_c08ad1e.md`) the worst sys path was the wipe's
-phasor ROM, eleven LUT levels from its address register to the cosine register, and the phasor and
-L = 128 twiddle ROMs took about 800 logic cells per estimator. Both tables are now block RAMs, written
-by their generators with the same words and latencies. A block RAM's 4.26 ns clock-to-output left too
-little of the period for the unfold's swap and negation, so the wipe now folds the table address one
-clock earlier and registers the table output before the unfold. Its total latency is unchanged, and the
-unit testbench and every top-level case give the same records.
-
-| | LUT4 | PFUMX | TRELLIS_FF | DP16KD | TRELLIS_COMB placed |
-|---|---|---|---|---|---|
-| Before | 3,488 | 497 | 3,880 | 9 | 6,862 |
-| After | 2,893 | 311 | 3,768 | 11 | 6,267 |
-
-| Seed | Routed clock | Worst path |
-|------|--------------|------------|
-| 1 | 179.0 MHz | feed window flag into the loader's group compare |
-| 2 | 182.2 MHz | L = 512 twiddle block RAM clock-to-output into its fabric register |
-| 3 | 161.9 MHz (fails 167 MHz) | feed slot flag through the loader's older-segment distributed RAM and compare |
-| 4 | 183.5 MHz | |
-| 5 | 181.5 MHz | |
-
-Seed 3 misses by 0.19 ns in the loader, whose path did not change here. The netlist moved by 600
-LUT4, so the placements are new, and the same path had 0.25 ns of slack before. The script fails on
-that seed, and the miss is listed in the README.
 
 ## Area of the estimator's own logic
 

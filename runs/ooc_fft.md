@@ -3,16 +3,11 @@
 The 512-point FFT was synthesized on its own with Yosys (`synth_ecp5`) and placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 167` for seeds 1, 2 and 3.
 The run is repeated with `tb/unit/fft/ooc_fft.sh` (set `SEED` and `BUILD` to change the seed and the
-build folder). The script fails unless the netlist holds exactly 16 MULT18X18D and at most 3 DP16KD
+build folder). The script fails unless the netlist holds exactly 16 MULT18X18D and at most 2 DP16KD
 and the routed clock reaches 167 MHz. `tb/unit/fft/check_ooc.py --freq 250` on the same results shows
 the check failing.
 
 ## Result
-
-The L = 128 twiddle table moved into block RAM after the first routed run of the whole image
-(`full_run_c08ad1e.md`), with the same words and its two-clock latency. Seeds 1 and 2 then reached
-194.3 and 194.6 MHz, with the same kind of worst path. The tables below are from before that change,
-except for the resource rows, which give both.
 
 | Seed | Routed clock | Worst path | Slack at 167 MHz |
 |------|--------------|------------|------------------|
@@ -23,8 +18,8 @@ except for the resource rows, which give both.
 | Resource | Used | Note |
 |----------|------|------|
 | MULT18X18D | 16 | four per twiddle multiplier, input and output registers in the block |
-| DP16KD | 2, now 3 | point store, L = 512 twiddle table, now also the L = 128 table |
-| TRELLIS_COMB | 3014, now 2729 | 1148 LUT4 (now 863), 680 CCU2C and the distributed RAM slices |
+| DP16KD | 2 | point store, L = 512 twiddle table |
+| TRELLIS_COMB | 3014 | 1148 LUT4, 680 CCU2C and the distributed RAM slices |
 | TRELLIS_RAMW | 36 | 32-, 16- and 8-word delay lines (36 TRELLIS_DPR16X4) |
 | TRELLIS_FF | 1997 | |
 
@@ -121,7 +116,6 @@ built as carry chains driving the register reset input. Bit tests replaced them.
 | Symmetric clamps, compared | 188.5 MHz | 195.7 MHz | 190.7 MHz | twiddle clamp comparison |
 | Symmetric clamps, bit tests | 195.4 MHz | 195.7 MHz | 194.6 MHz | block RAM clock to output |
 | Fabric tables looked up over two clocks | 195.7 MHz | 195.1 MHz | 195.7 MHz | block RAM clock to output |
-| L = 128 table in block RAM | 194.3 MHz | 194.6 MHz | | block RAM clock to output |
 
 On its own the FFT never showed the L = 128 table lookup as its worst path, but inside the estimator
 it failed 167 MHz in two of three seeds (148.7 and 153.1 MHz). The lookup had the whole table

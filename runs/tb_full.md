@@ -1,10 +1,5 @@
 # Top-level testbench, every case
 
-The run was repeated with the phasor and L = 128 twiddle tables in block RAM and the wipe's extra table
-register (the commit after d97cbf5), on a separate checkout of the same tree, while four place and
-route jobs shared the machine. All 13 cases passed with the same check counts as below, in 470 s, and
-the worst latency was again 356.3 µs (aligned_epochs).
-
 `make tb-full` ran on the tree of commit 5c38870 (Verilator 5.046, one thread per case, eight cases side
 by side) while place and route jobs shared the machine. Every case compares each measurement record bit
 for bit with the model, reads the ring RAMs against the model's ring words, checks every register
