@@ -112,8 +112,10 @@ RAMs and 88 multipliers (`runs/full_run_c08ad1e.md`).
    climbed again after falling below 2,000 overused wires (`runs/full_run_c08ad1e.md`), and so did all
    eight placements of a netlist with the estimator's phasor and L = 128 twiddle tables in block RAM,
    which was 3,180 logic cells smaller (`runs/full_run_4a94dad.md`). That change was reverted, and any
-   change that moves the placement can lose the routed seed. Seeds 1 to 3 of the release flow have not
-   been run with it.
+   change that moves the placement can lose the routed seed. Router2 also routes the same placed
+   netlist differently from run to run: four of five routes of the release placement finished, with
+   corr between 73.74 and 76.15 MHz, and one stalled at about 20 overused wires. Seeds 1 to 3 of the
+   release flow have not been run with it.
 3. The design uses more of the device than the requirements' estimate: 58,189 logic cells against
    55,000 LUTs at commit c08ad1e (`runs/full_run_c08ad1e.md`). A distributed RAM of 16 by 4 bits takes
    six logic cells, and the correlators hold 1,670 of them. Out of context the network unit takes 3,931

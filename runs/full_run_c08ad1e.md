@@ -77,6 +77,22 @@ Placement took 31 minutes and routing 13 minutes, on two threads each. The runs 
 started by hand with the options that `make pnr` now uses (placement with `--no-route`, then the route
 of the placed netlist), before the Makefile was changed to them.
 
+`make pnr usage timing hold crossings pack` on a clean checkout of commit d97cbf5, with the fix to
+`scripts/pnr_report.py` of the commit that adds this paragraph, gave the same placement, cell for cell.
+Router2 does not route the same placed netlist the same way twice, so the routed figures differ a
+little. Five routes of this placement:
+
+| Route | Iterations to zero overuse | corr | sys |
+|---|---|---|---|
+| release run above (by hand) | 155 | 73.74 MHz | 102.51 MHz |
+| `make pnr` on d97cbf5 | 160 | 74.52 MHz | 100.66 MHz |
+| same inputs as `make pnr`, one thread | 84 | 76.15 MHz | 99.28 MHz |
+| same inputs as `make pnr`, two threads | 84 | 76.15 MHz | 99.28 MHz |
+| same inputs as the release run | not reached, 20 to 26 overused wires at iteration 188 (stopped) | | |
+
+The `make pnr` run also met hold on every clock (worst 0.258 ns), passed the crossing check (worst
+bounded path 5.886 ns against 8 ns) and packed its bitstream.
+
 ## Routed results of the release run
 
 ![Placement of the release run](full_run_c08ad1e.png)
