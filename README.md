@@ -47,7 +47,7 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 10 minutes 39 seconds on a clean clone of commit ad24686 on this machine.
+planted faults. It took 8 minutes 53 seconds on a clean clone of commit bea19f0 on this machine.
 
 Place and route of the whole image takes about 45 minutes a seed, so it runs with the full-size steps,
 outside CI:
@@ -73,7 +73,7 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date at the commit that adds `runs/full_run_4a94dad.md`.
+last brought up to date at the commit after bea19f0.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
@@ -87,11 +87,10 @@ Met:
   the FFT at 195.5 to 195.7 MHz and the network unit's sys clock at 169.6 to 183.7 MHz against 167 MHz
   (`runs/ooc_*.md`).
 - Nine planted faults are caught, three of them in constraints or flow settings (`runs/mutants.md`).
-- CI took 10 minutes 39 seconds on a clean clone of commit ad24686.
-
-- The whole image places and routes on the LFE5U-85F-8 with the release seed, and the bitstream packs
-  (`runs/full_run_c08ad1e.md`). Hold is met on every clock in the routed SDF (worst 0.258 ns, without
-  clock skew), and every crossing path is documented and within its bound.
+- CI took 8 minutes 53 seconds on a clean clone of commit bea19f0.
+- The whole image places and routes on the LFE5U-85F-8 with the release seed from `make pnr`, and the
+  bitstream packs (`runs/full_run_c08ad1e.md`). Hold is met on every clock in the routed SDF (worst
+  0.258 ns, without clock skew), and every crossing path is documented and within its bound.
 
 Open: the routed image reaches corr at 73.74 MHz against 81.84 MHz and sys at 102.51 MHz against
 125 MHz, with the RTL of commit c08ad1e, 58,189 logic cells (70 %), 36,706 flip-flops (44 %), 141 block
