@@ -169,5 +169,9 @@ RAMs and 88 multipliers (`runs/full_run_c08ad1e.md`).
     The SDF does not describe the distributed RAM path from write clock to read data or the input
     capture of the I/O cells, so neither check covers them. It also times the read-side reset of the
     pseudo-dual-port ring RAMs against the write clock, which shows up as sys to corr crossing paths.
-22. Unread carry outputs are disconnected after Yosys (`flow/trim_carry_outputs.py`), so the netlist that
+22. `scripts/crossing_report.py`, which judged only nextpnr's worst path per pair of clocks, is no longer
+    run by the Makefile. `scripts/crossing_paths.py` imports its table of periods and documented
+    crossings, and its own test still runs. `scripts/hold_check.py` and `scripts/crossing_paths.py`
+    repeat the same few lines that turn an exception into exit code 2.
+23. Unread carry outputs are disconnected after Yosys (`flow/trim_carry_outputs.py`), so the netlist that
     nextpnr reads is not the one Yosys wrote. The change touches only outputs that drive nothing.

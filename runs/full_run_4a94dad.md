@@ -43,7 +43,20 @@ as `make pnr` does. Overused wires:
 | seed 4 | margin 16, history weight 2 | 3,469 (17) | 5,980 (25) |
 | seed 3 | bounding box margin 8 | 1,098 (21) | 9,359 (51) |
 
-The seed 5 placement with a placer density of 0.8 came out the same as without it. The placements
+Placer estimate and router iterations of the release seed (4):
+
+```
+Info: Max frequency for clock                 '$glbnet$clk_sys': 86.25 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock                '$glbnet$clk_corr': 74.74 MHz (FAIL at 81.85 MHz)
+Info:     iter=1 wires=1128975 overused=84439 overuse=100077 archfail=NA
+Info:     iter=15 wires=1232784 overused=4807 overuse=4847 archfail=NA
+Info:     iter=24 wires=1252492 overused=6160 overuse=6217 archfail=NA
+```
+
+![Placement of the release seed](full_run_4a94dad.png)
+
+The picture uses the colours of `full_run_c08ad1e.md` and is drawn from the placed netlist, because no
+route finished. The seed 5 placement with a placer density of 0.8 came out the same as without it. The placements
 filled their columns no more than that of `full_run_c08ad1e.md` (at most 75 % in any band of twelve
 columns, against 77 %) and had no more full tiles (4,097 to 4,320 against 4,414), so the difference is
 not visible in the fill. With
