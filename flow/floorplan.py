@@ -2,8 +2,9 @@
 
 # Keep each estimator and its ring RAMs in one column
 # nextpnr-ecp5 runs this file before placement (--pre-place). Each column holds at least 24 MULT18X18D
-# and 32 DP16KD sites for an estimator's 22 multipliers and 27 block RAMs with its rings. Together the
-# columns take every multiplier site from column 49 on, and neighbours overlap by two tiles.
+# and 32 DP16KD sites for an estimator's 22 multipliers and 29 block RAMs with its rings. Together the
+# columns take every multiplier site from column 49 on. The first two overlap by four tiles and the
+# others by two.
 COLUMNS = [(49, 72), (69, 88), (87, 106), (105, 124)]
 TOP, BOTTOM = 1, 94
 

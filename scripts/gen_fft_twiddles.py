@@ -42,9 +42,8 @@ def replay_table(length):
     return [words[group * quarter + offset] for group in range(4) for offset in range(length // 8)]
 
 
-def block_module(length):
+def block_module(length, words):
     # One block RAM read, registered at the port and once more in the fabric
-    words = replay_table(length)
     bits = len(words).bit_length() - 1
     lines = [
         f"module fft_twiddle_rom_{length} (",
@@ -154,7 +153,12 @@ def main():
             "",
             "",
         ]
-        body = block_module(length) if length == 512 else logic_module(length)
+        if length == 512:
+            body = block_module(length, replay_table(length))
+        elif length == 128:
+            body = block_module(length, table(length))
+        else:
+            body = logic_module(length)
         entries = len(replay_table(length)) if length == 512 else length
         path = arguments.folder / f"fft_twiddle_rom_{length}.sv"
         path.write_text("\n".join(header) + body + "\n")

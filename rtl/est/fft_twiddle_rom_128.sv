@@ -10,65 +10,147 @@ module fft_twiddle_rom_128 (
     output logic [35:0] word
 );
 
-    logic [1:0]   quarter;
-    logic [4:0]   offset;
-    logic [107:0] offset_word, offset_register;
+    logic [35:0] read_word, read_register;
 
-    assign offset = address[4:0];
-
-    // Look up quarters 1, 2 and 3 at the offset
     always_comb begin
-        (* rom_style = "logic" *)
-        case (offset)
-            5'd0: offset_word = {36'h400000000, 36'h400000000, 36'h400000000};
-            5'd1: offset_word = {36'h3fb101918, 36'h3fec40c90, 36'h3f4ec2590};
-            5'd2: offset_word = {36'h3ec5431f1, 36'h3fb101918, 36'h3d3e84a50};
-            5'd3: offset_word = {36'h3d3e84a50, 36'h3f4ec2590, 36'h39db06d74};
-            5'd4: offset_word = {36'h3b20c61f8, 36'h3ec5431f1, 36'h3536c8e3a};
-            5'd5: offset_word = {36'h3871878ad, 36'h3e1503e34, 36'h2f6bcabeb};
-            5'd6: offset_word = {36'h3536c8e3a, 36'h3d3e84a50, 36'h289a0c5e4};
-            5'd7: offset_word = {36'h31790a268, 36'h3c424563e, 36'h20e70db94};
-            5'd8: offset_word = {36'h2d414b505, 36'h3b20c61f8, 36'h187e0ec83};
-            5'd9: offset_word = {36'h289a0c5e4, 36'h39db06d74, 36'h0f8d0f854};
-            5'd10: offset_word = {36'h238e8d4db, 36'h3871878ad, 36'h06460fec4};
-            5'd11: offset_word = {36'h1e2b4e1c6, 36'h36e50839c, 36'hfcdc0ffb1};
-            5'd12: offset_word = {36'h187e0ec83, 36'h3536c8e3a, 36'hf383cfb15};
-            5'd13: offset_word = {36'h12940f4fa, 36'h3367c9880, 36'hea708f109};
-            5'd14: offset_word = {36'h0c7c4fb15, 36'h31790a268, 36'he1d4ce1c6};
-            5'd15: offset_word = {36'h06460fec4, 36'h2f6bcabeb, 36'hd9e00cd9f};
-            5'd16: offset_word = {36'h000010000, 36'h2d414b505, 36'hd2becb505};
-            5'd17: offset_word = {36'hf9ba0fec4, 36'h2afacbdaf, 36'hcc9849880};
-            5'd18: offset_word = {36'hf383cfb15, 36'h289a0c5e4, 36'hc78e878ad};
-            5'd19: offset_word = {36'hed6c0f4fa, 36'h26200cd9f, 36'hc3bdc563e};
-            5'd20: offset_word = {36'he7820ec83, 36'h238e8d4db, 36'hc13ac31f1};
-            5'd21: offset_word = {36'he1d4ce1c6, 36'h20e70db94, 36'hc013c0c90};
-            5'd22: offset_word = {36'hdc718d4db, 36'h1e2b4e1c6, 36'hc04f3e6e8};
-            5'd23: offset_word = {36'hd7660c5e4, 36'h1b5d0e76c, 36'hc1eb3c1cc};
-            5'd24: offset_word = {36'hd2becb505, 36'h187e0ec83, 36'hc4df79e08};
-            5'd25: offset_word = {36'hce870a268, 36'h158f8f109, 36'hc91b37c64};
-            5'd26: offset_word = {36'hcac948e3a, 36'h12940f4fa, 36'hce8735d98};
-            5'd27: offset_word = {36'hc78e878ad, 36'h0f8d0f854, 36'hd50574251};
-            5'd28: offset_word = {36'hc4df461f8, 36'h0c7c4fb15, 36'hdc71b2b25};
-            5'd29: offset_word = {36'hc2c184a50, 36'h09640fd3b, 36'he4a331894};
-            5'd30: offset_word = {36'hc13ac31f1, 36'h06460fec4, 36'hed6c30b06};
-            5'd31: offset_word = {36'hc04f01918, 36'h03240ffb1, 36'hf69c302c5};
-            default: offset_word = 108'h0;
+        (* rom_style = "block" *)
+        case (address)
+            7'd0: read_word = 36'h400000000;
+            7'd1: read_word = 36'h400000000;
+            7'd2: read_word = 36'h400000000;
+            7'd3: read_word = 36'h400000000;
+            7'd4: read_word = 36'h400000000;
+            7'd5: read_word = 36'h400000000;
+            7'd6: read_word = 36'h400000000;
+            7'd7: read_word = 36'h400000000;
+            7'd8: read_word = 36'h400000000;
+            7'd9: read_word = 36'h400000000;
+            7'd10: read_word = 36'h400000000;
+            7'd11: read_word = 36'h400000000;
+            7'd12: read_word = 36'h400000000;
+            7'd13: read_word = 36'h400000000;
+            7'd14: read_word = 36'h400000000;
+            7'd15: read_word = 36'h400000000;
+            7'd16: read_word = 36'h400000000;
+            7'd17: read_word = 36'h400000000;
+            7'd18: read_word = 36'h400000000;
+            7'd19: read_word = 36'h400000000;
+            7'd20: read_word = 36'h400000000;
+            7'd21: read_word = 36'h400000000;
+            7'd22: read_word = 36'h400000000;
+            7'd23: read_word = 36'h400000000;
+            7'd24: read_word = 36'h400000000;
+            7'd25: read_word = 36'h400000000;
+            7'd26: read_word = 36'h400000000;
+            7'd27: read_word = 36'h400000000;
+            7'd28: read_word = 36'h400000000;
+            7'd29: read_word = 36'h400000000;
+            7'd30: read_word = 36'h400000000;
+            7'd31: read_word = 36'h400000000;
+            7'd32: read_word = 36'h400000000;
+            7'd33: read_word = 36'h3fb101918;
+            7'd34: read_word = 36'h3ec5431f1;
+            7'd35: read_word = 36'h3d3e84a50;
+            7'd36: read_word = 36'h3b20c61f8;
+            7'd37: read_word = 36'h3871878ad;
+            7'd38: read_word = 36'h3536c8e3a;
+            7'd39: read_word = 36'h31790a268;
+            7'd40: read_word = 36'h2d414b505;
+            7'd41: read_word = 36'h289a0c5e4;
+            7'd42: read_word = 36'h238e8d4db;
+            7'd43: read_word = 36'h1e2b4e1c6;
+            7'd44: read_word = 36'h187e0ec83;
+            7'd45: read_word = 36'h12940f4fa;
+            7'd46: read_word = 36'h0c7c4fb15;
+            7'd47: read_word = 36'h06460fec4;
+            7'd48: read_word = 36'h000010000;
+            7'd49: read_word = 36'hf9ba0fec4;
+            7'd50: read_word = 36'hf383cfb15;
+            7'd51: read_word = 36'hed6c0f4fa;
+            7'd52: read_word = 36'he7820ec83;
+            7'd53: read_word = 36'he1d4ce1c6;
+            7'd54: read_word = 36'hdc718d4db;
+            7'd55: read_word = 36'hd7660c5e4;
+            7'd56: read_word = 36'hd2becb505;
+            7'd57: read_word = 36'hce870a268;
+            7'd58: read_word = 36'hcac948e3a;
+            7'd59: read_word = 36'hc78e878ad;
+            7'd60: read_word = 36'hc4df461f8;
+            7'd61: read_word = 36'hc2c184a50;
+            7'd62: read_word = 36'hc13ac31f1;
+            7'd63: read_word = 36'hc04f01918;
+            7'd64: read_word = 36'h400000000;
+            7'd65: read_word = 36'h3fec40c90;
+            7'd66: read_word = 36'h3fb101918;
+            7'd67: read_word = 36'h3f4ec2590;
+            7'd68: read_word = 36'h3ec5431f1;
+            7'd69: read_word = 36'h3e1503e34;
+            7'd70: read_word = 36'h3d3e84a50;
+            7'd71: read_word = 36'h3c424563e;
+            7'd72: read_word = 36'h3b20c61f8;
+            7'd73: read_word = 36'h39db06d74;
+            7'd74: read_word = 36'h3871878ad;
+            7'd75: read_word = 36'h36e50839c;
+            7'd76: read_word = 36'h3536c8e3a;
+            7'd77: read_word = 36'h3367c9880;
+            7'd78: read_word = 36'h31790a268;
+            7'd79: read_word = 36'h2f6bcabeb;
+            7'd80: read_word = 36'h2d414b505;
+            7'd81: read_word = 36'h2afacbdaf;
+            7'd82: read_word = 36'h289a0c5e4;
+            7'd83: read_word = 36'h26200cd9f;
+            7'd84: read_word = 36'h238e8d4db;
+            7'd85: read_word = 36'h20e70db94;
+            7'd86: read_word = 36'h1e2b4e1c6;
+            7'd87: read_word = 36'h1b5d0e76c;
+            7'd88: read_word = 36'h187e0ec83;
+            7'd89: read_word = 36'h158f8f109;
+            7'd90: read_word = 36'h12940f4fa;
+            7'd91: read_word = 36'h0f8d0f854;
+            7'd92: read_word = 36'h0c7c4fb15;
+            7'd93: read_word = 36'h09640fd3b;
+            7'd94: read_word = 36'h06460fec4;
+            7'd95: read_word = 36'h03240ffb1;
+            7'd96: read_word = 36'h400000000;
+            7'd97: read_word = 36'h3f4ec2590;
+            7'd98: read_word = 36'h3d3e84a50;
+            7'd99: read_word = 36'h39db06d74;
+            7'd100: read_word = 36'h3536c8e3a;
+            7'd101: read_word = 36'h2f6bcabeb;
+            7'd102: read_word = 36'h289a0c5e4;
+            7'd103: read_word = 36'h20e70db94;
+            7'd104: read_word = 36'h187e0ec83;
+            7'd105: read_word = 36'h0f8d0f854;
+            7'd106: read_word = 36'h06460fec4;
+            7'd107: read_word = 36'hfcdc0ffb1;
+            7'd108: read_word = 36'hf383cfb15;
+            7'd109: read_word = 36'hea708f109;
+            7'd110: read_word = 36'he1d4ce1c6;
+            7'd111: read_word = 36'hd9e00cd9f;
+            7'd112: read_word = 36'hd2becb505;
+            7'd113: read_word = 36'hcc9849880;
+            7'd114: read_word = 36'hc78e878ad;
+            7'd115: read_word = 36'hc3bdc563e;
+            7'd116: read_word = 36'hc13ac31f1;
+            7'd117: read_word = 36'hc013c0c90;
+            7'd118: read_word = 36'hc04f3e6e8;
+            7'd119: read_word = 36'hc1eb3c1cc;
+            7'd120: read_word = 36'hc4df79e08;
+            7'd121: read_word = 36'hc91b37c64;
+            7'd122: read_word = 36'hce8735d98;
+            7'd123: read_word = 36'hd50574251;
+            7'd124: read_word = 36'hdc71b2b25;
+            7'd125: read_word = 36'he4a331894;
+            7'd126: read_word = 36'hed6c30b06;
+            7'd127: read_word = 36'hf69c302c5;
+            default: read_word = 36'h0;
         endcase
     end
 
+    // Register the read port and its output
     always_ff @(posedge clk) begin
-        quarter         <= address[6:5];
-        offset_register <= offset_word;
-    end
-
-    // Pick the quarter, quarter 0 holds e = 0 only
-    always_ff @(posedge clk) begin
-        case (quarter)
-            2'd0:    word <= 36'h400000000;
-            2'd1:    word <= offset_register[107:72];
-            2'd2:    word <= offset_register[71:36];
-            default: word <= offset_register[35:0];
-        endcase
+        read_register <= read_word;
+        word          <= read_register;
     end
 
 endmodule

@@ -328,11 +328,28 @@ def run_case(simulator, name, case_dir, expected, budget, plusargs=()):
     return failures
 
 
-def run_phasor(build_dir, disturb):
+def spoiled_table(build_dir):
+    """A copy of the phasor table whose word at row 5, column 3 (entry 43) has its cosine one lower."""
+    source = ROOT / PHASOR_RTL[0]
+    text = source.read_text()
+    match = re.search(r"8'h53: read_word = \{17'd(\d+), ", text)
+    if not match:
+        raise SystemExit(f"{source}: no word at row 5, column 3 to spoil")
+    copy = build_dir / "spoiled_table" / source.name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text[:match.start(1)] + str(int(match.group(1)) - 1) + text[match.end(1):])
+    log(f"phasor: cosine of entry 43 changed from {match.group(1)} to {int(match.group(1)) - 1} in {copy}")
+    return copy
+
+
+def run_phasor(build_dir, disturb, table=None):
     # Check the phasor table and the wipe at every index, in Icarus
     build_dir.mkdir(parents=True, exist_ok=True)
     image = build_dir / "tb_phasor.vvp"
-    sources = [str(ROOT / path) for path in PHASOR_RTL + [PHASOR_BENCH]]
+    rtl = [ROOT / path for path in PHASOR_RTL]
+    if table is not None:
+        rtl[0] = table
+    sources = [str(path) for path in rtl + [ROOT / PHASOR_BENCH]]
     log("phasor: building the table and wipe testbench in Icarus")
     result = subprocess.run(["iverilog", "-g2012", "-s", "tb_phasor", "-o", str(image)] + sources,
                             capture_output=True, text=True)
@@ -353,7 +370,8 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--build", default=str(ROOT / "build" / "est" / "unit"))
     parser.add_argument("--jobs", type=int, default=8, help="Verilator build jobs")
-    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "hold", "phasor", *DISTURBANCES],
+    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "hold", "phasor", "phasor_word",
+                                             *DISTURBANCES],
                         help="plant a fault that the checks must catch")
     parser.add_argument("--expect-fail", action="store_true",
                         help="succeed only if some check fails")
@@ -367,10 +385,13 @@ def main():
 
     build_dir = Path(arguments.build)
 
-    # The planted phasor fault is checked by the phasor testbench alone
-    if arguments.inject == "phasor":
-        caught = not run_phasor(build_dir, disturb=True)
-        log(f"planted fault 'phasor' {'caught' if caught else 'was not caught'} by the phasor testbench")
+    # The planted phasor faults are checked by the phasor testbench alone
+    if arguments.inject in ("phasor", "phasor_word"):
+        if arguments.inject == "phasor":
+            caught = not run_phasor(build_dir, disturb=True)
+        else:
+            caught = not run_phasor(build_dir, disturb=False, table=spoiled_table(build_dir))
+        log(f"planted fault '{arguments.inject}' {'caught' if caught else 'was not caught'} by the phasor testbench")
         return 0 if caught == arguments.expect_fail else 1
     phasor_passed = run_phasor(build_dir, disturb=False) if arguments.inject is None else True
 

@@ -22,7 +22,7 @@ def main():
     parser.add_argument("build", type=pathlib.Path)
     parser.add_argument("--freq", type=float, default=167.0, help="required MHz")
     parser.add_argument("--multipliers", type=int, default=16, help="required MULT18X18D count")
-    parser.add_argument("--block-rams", type=int, default=2, help="largest DP16KD count allowed")
+    parser.add_argument("--block-rams", type=int, default=3, help="largest DP16KD count allowed")
     arguments = parser.parse_args()
 
     failures = []

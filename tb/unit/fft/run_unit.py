@@ -32,8 +32,8 @@ MUTATIONS = {
                           "(product_re + 22'sd3) <<< 1"),
     "fft-store-collision": ("rtl/est/fft512.sv", "read_address  = {read_bank, replay_position[5:0]}",
                             "read_address  = {write_bank, input_position[5:0]}"),
-    "fft-table-entry": ("rtl/est/fft_twiddle_rom_128.sv", "5'd5: offset_word = {36'h3871878ad,",
-                        "5'd5: offset_word = {36'h3871878ac,"),
+    "fft-table-entry": ("rtl/est/fft_twiddle_rom_128.sv", "7'd37: read_word = 36'h3871878ad;",
+                        "7'd37: read_word = 36'h3871878ac;"),
 }
 
 TESTBENCHES = {

@@ -4,10 +4,105 @@ The block estimator is synthesized with Yosys, together with the FFT, CORDIC and
 flow's settings (`-DSYNTHESIS`, `synth_ecp5 -nowidelut`), and placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 167` for seeds 1, 2 and 3.
 You repeat a run with `tb/unit/est/ooc_estimator.sh` (set `SEED` and `BUILD` to change the seed and
-the build folder). The script fails when the netlist holds more than 24 MULT18X18D or 10 DP16KD, when
+the build folder). The script fails when the netlist holds more than 24 MULT18X18D or 11 DP16KD, when
 a report is missing, or when the routed clock stays below 167 MHz. It also writes the routed netlist
 and the SDF, from which `tb/unit/est/ooc_paths.py` lists the worst register groups. The sections after
-the first one were run with `synth_ecp5` without `-nowidelut`.
+the first two were run with `synth_ecp5` without `-nowidelut`.
+
+## Phasor and L = 128 twiddle tables in block RAM
+
+These runs used the working tree on top of commit dc56437, seeds 1 to 3 side by side with one thread
+each, and the same seeds on commit dc56437 itself for the figures before the change.
+
+### Cause
+
+The whole image packs to 65,578 logic cells (78.4 %) at commit dc56437, and no placement of it has
+finished routing, so every logic cell that can leave the fabric helps. The wipe's phasor table and the
+FFT's L = 128 twiddle table took 834 LUT4 and 419 flip-flops of each estimator as LUT ROMs. Commit
+4a94dad had already moved both into block RAM, and it was reverted only because that image did not
+route. "Routing experiments on the netlist of commit 33d4f3b", section "Where the failing routes are
+congested", places that congestion on the correlator side.
+
+### Fix
+
+`scripts/gen_fft_twiddles.py` writes the L = 128 table as a block RAM ROM in the same form as the
+L = 512 table. The read port is registered and its output is registered once more in the fabric, so the
+word still follows its address by two clock edges.
+
+The phasor table keeps the row and column address of the three-clock LUT table, so the wipe and the
+fold in front of the table are unchanged. `scripts/gen_phasor_table.py` writes a 256-word ROM at
+address {row, column}, whose words above column 8 are zero, and spends the three clocks as follows:
+
+| Clock | Register |
+|-------|----------|
+| 1 | block RAM read port, addressed from the wipe's row and column registers |
+| 2 | fabric register straight after the block RAM output |
+| 3 | fabric register, the cosine and sine as before |
+
+The block RAM has 4.26 ns from clock to output without its output register, so no logic is placed
+between it and the first fabric register. Yosys does not use the output register of an inferred
+block RAM. Every table word and every wipe output is on the same clock as before.
+
+| | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | TRELLIS_COMB placed |
+|---|---|---|---|---|---|---|
+| Before | 3,627 | 1,153 | 4,242 | 95 | 9 | 6,989 |
+| After | 2,793 | 1,153 | 3,823 | 95 | 11 | 6,155 |
+
+The L = 128 table gives 285 of the LUT4 and 104 of the flip-flops ("Out-of-context timing of fft512",
+section "L = 128 twiddle table in block RAM"), and the phasor table the rest. The phasor table now takes 66 flip-flops, because two of its 68 output bits are constant.
+
+### Result
+
+| Seed | Before | Worst path before | After | Worst path after |
+|------|--------|-------------------|-------|------------------|
+| 1 | 186.7 MHz | spectrum store output into the late bin word | 183.7 MHz | first-pass compare, 48 loads |
+| 2 | 179.8 MHz | L = 512 twiddle block RAM into its fabric register | 171.5 MHz | older-segment distributed RAM into the history compare |
+| 3 | 177.9 MHz | first-pass compare | 179.6 MHz | L = 512 twiddle block RAM into its fabric register |
+
+```
+Info:   clk-to-q  0.40  0.40 Source loader.older_segment.0.1_RAD_TRELLIS_FF_Q_3.Q
+Info:      setup  0.00  5.83 Source loader.before_newest_TRELLIS_FF_Q.DI
+Info: 1.48 ns logic, 4.36 ns routing
+Info: Max frequency for clock 'clk_sys': 171.50 MHz (PASS at 167.00 MHz)
+```
+
+Every seed meets 167 MHz. Seed 2 keeps only 0.16 ns of slack on a loader path that this change does
+not touch, with 4.36 ns of its 5.83 ns in routing. The new block RAM paths arrive at 5.12, 5.15 and
+5.13 ns (phasor table) and 5.08, 5.23 and 5.07 ns (L = 128 table) in seeds 1 to 3, from
+`ooc_paths.py` without the setup time, and none of them is the worst path of a seed.
+
+The unit testbench gives every record of its 12 cases bit-exactly, and twelve channels still take
+43,906 cycles. `tb_phasor.sv` passes at every row and column and at all 1,024 indices with both bit
+signs, in Icarus and Verilator. With the cosine of entry 43 lowered by one
+(`run_est.py --inject phasor_word --expect-fail`) it fails with 17 errors, one in the table check and
+16 in the wipe check, in both simulators.
+
+### Block RAM and multiplier sites
+
+`flow/floorplan.py` places each estimator and its 18 ring RAMs in one column region. The sites in each
+region were counted by a script that nextpnr ran before packing a one-register design, and the cells
+that each region must hold were counted in the synthesized image by their hierarchy names.
+
+| Region | Columns | DP16KD sites | DP16KD needed | MULT18X18D sites | MULT18X18D needed |
+|--------|---------|--------------|---------------|------------------|-------------------|
+| estimator 0 | 49 to 72 | 40 | 29 | 30 | 22 |
+| estimator 1 | 69 to 88 | 36 | 29 | 30 | 22 |
+| estimator 2 | 87 to 106 | 36 | 29 | 30 | 22 |
+| estimator 3 | 105 to 124 | 32 | 29 | 24 | 22 |
+| correlators | 1 to 62 | 108 | 11 | 81 | 0 |
+
+Neighbouring regions share sites: 8 DP16KD and 6 MULT18X18D between estimators 0 and 1, 4 and 6
+between estimators 1 and 2 and between 2 and 3, and 28 and 21 between the correlators and estimator 0.
+The block RAMs still fit all regions at once. Estimator 0 takes the 4 sites that are its alone and 25
+of those it shares with the correlators, estimator 1 its 24 and 5 shared with estimator 0, and
+estimators 2 and 3 their 28 each and one shared site each. The multipliers fit in the same way as
+before, with estimator 3 taking 4 of the 6 sites that it shares with estimator 2. No region was widened. The other 24 block RAMs of the image are not constrained.
+
+### Not checked
+
+The whole image was only synthesized and packed, not placed or routed, so whether it now routes is not
+known. The top-level testbench ran its 15 CI cases on commit dc56437 with this change, and all passed
+with every measurement record bit-exact. The full set of cases was not run.
 
 ## Phasor table in three clocks, and two address copies
 

@@ -3,9 +3,42 @@
 The 512-point FFT was synthesized on its own with Yosys (`synth_ecp5`) and placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 167` for seeds 1, 2 and 3.
 The run is repeated with `tb/unit/fft/ooc_fft.sh` (set `SEED` and `BUILD` to change the seed and the
-build folder). The script fails unless the netlist holds exactly 16 MULT18X18D and at most 2 DP16KD
+build folder). The script fails unless the netlist holds exactly 16 MULT18X18D and at most 3 DP16KD
 and the routed clock reaches 167 MHz. `tb/unit/fft/check_ooc.py --freq 250` on the same results shows
 the check failing.
+
+## L = 128 twiddle table in block RAM
+
+These runs used the working tree on top of commit dc56437, seeds 1 and 2 side by side.
+
+The L = 128 table moved from LUT logic into block RAM to take logic cells out of the whole image, whose
+route does not converge. `scripts/gen_fft_twiddles.py` writes it in the form of the L = 512 table, a
+read port registered in the block RAM and once more in the fabric, so the word still follows its
+address by two clock edges and every word is unchanged. The twiddle keeps its latency, and the FFT
+still delivers on the 48th edge.
+
+| | Before | After |
+|---|---|---|
+| LUT4 | 1,148 | 863 |
+| CCU2C | 680 | 680 |
+| TRELLIS_FF | 1,997 | 1,893 |
+| TRELLIS_COMB placed | 3,014 | 2,729 |
+| DP16KD | 2 | 3 |
+| MULT18X18D | 16 | 16 |
+| Routed clock, seed 1 | 195.5 MHz | 194.3 MHz |
+| Routed clock, seed 2 | 195.7 MHz | 194.6 MHz |
+
+```
+Info:   clk-to-q  4.26  4.26 Source store.0.0.DOB3
+Info:      setup  0.00  5.15 Source replay_word_TRELLIS_FF_Q_21.M
+Info: 4.26 ns logic, 0.88 ns routing
+```
+
+The worst path of both seeds is still the point store's clock-to-output into the replay register.
+The FFT, CORDIC and divider testbenches pass in Verilator (48,894 FFT outputs without a mismatch), and
+the mutation `fft-table-entry`, now one word of the block RAM table, fails the FFT run both in the
+comparison with the generator and in 48 outputs. Seed 3 was not run. The routed figures before the
+change are those of the result below, and the synthesis of commit dc56437 gives the same cell counts.
 
 ## Result
 
@@ -116,6 +149,7 @@ built as carry chains driving the register reset input. Bit tests replaced them.
 | Symmetric clamps, compared | 188.5 MHz | 195.7 MHz | 190.7 MHz | twiddle clamp comparison |
 | Symmetric clamps, bit tests | 195.4 MHz | 195.7 MHz | 194.6 MHz | block RAM clock to output |
 | Fabric tables looked up over two clocks | 195.7 MHz | 195.1 MHz | 195.7 MHz | block RAM clock to output |
+| L = 128 table in block RAM | 194.3 MHz | 194.6 MHz | | block RAM clock to output |
 
 On its own the FFT never showed the L = 128 table lookup as its worst path, but inside the estimator
 it failed 167 MHz in two of three seeds (148.7 and 153.1 MHz). The lookup had the whole table

@@ -24,7 +24,9 @@ against the rounded cosine and sine that the testbench computes itself, and it r
 
 The scrambled order makes neighbouring points differ in fold, swap and signs, so a flag that reaches the
 unfold a clock early or late is caught. `run_est.py --inject phasor --expect-fail` flips bit 0 of one
-compared output and succeeds only if the testbench then fails.
+compared output, and `run_est.py --inject phasor_word --expect-fail` runs the testbench on a copy of the
+table whose word at row 5, column 3 (entry 43) has its cosine one lower. Each succeeds only if the
+testbench then fails.
 
 ## Hold checks
 
