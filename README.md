@@ -77,8 +77,8 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 785e406. The figures of the whole image come from commit bdc5e7a,
-whose synthesized RTL differs from 785e406 only in the 32 DQ output enable registers of the I/O shell.
+last brought up to date after commit 66e9344. The figures of the whole image come from commit 66e9344
+(`runs/full_run_66e9344.md`), and those of the top-level cases from the commits that each item names.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
@@ -92,8 +92,8 @@ Met:
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.
-- Out of context the block estimator reaches 169.9 to 182.4 MHz and the FFT 195.5 to 195.7 MHz against
-  167 MHz, the correlator engine 129.1 to 134.5 MHz, the predictor bank 126.2 to 128.6 MHz, the front-end
+- Out of context the block estimator reaches 171.5 to 183.7 MHz and the FFT 194.3 to 194.6 MHz against
+  167 MHz, with the phasor and L = 128 twiddle tables in block RAM, the correlator engine 129.1 to 134.5 MHz, the predictor bank 126.2 to 128.6 MHz, the front-end
   statistics 131 to 138 MHz and the PPS unit 149 to 161 MHz against 109 MHz, the SPI master 225 to 248 MHz
   against 167 MHz and the SDRAM snapshot 139.6 to 145.9 MHz against 133 MHz (`runs/ooc_*.md`).
 - The I/O shell routes around a core stand-in with the real snapshot unit, seeds 1 and 2: every clock is
@@ -108,10 +108,11 @@ Open:
 - Timing on the full device (known issues 1 and 2). The best routed figures of the whole image, from
   commit c08ad1e without the SDRAM, statistics, PPS and SPI units, are corr at 73.74 MHz against
   81.84 MHz and sys at 102.51 MHz against 125 MHz (`runs/full_run_c08ad1e.md`). With every unit in,
-  no route has converged: four placements of commit bdc5e7a and four of the flat netlist before it
-  (`runs/full_run_bdc5e7a.md`, `runs/full_run_186c61a_tree.md`).
-- Resources: 65,610 logic cells (78.4 %), 41,896 flip-flops, 143 block RAMs and 88 multipliers at commit
-  bdc5e7a, against the requirements' estimate of 55,000 LUTs (`make fit`).
+  no route has converged: two placements of commit 66e9344, four of commit bdc5e7a and four of the flat
+  netlist before it (`runs/full_run_66e9344.md`, `runs/full_run_bdc5e7a.md`,
+  `runs/full_run_186c61a_tree.md`).
+- Resources: 62,191 logic cells (74 %), 40,251 flip-flops, 151 block RAMs and 88 multipliers at commit
+  66e9344, against the requirements' estimate of 55,000 LUTs (`make fit`).
 - The network unit misses its one-third margin out of context on two of four seeds (known issue 4).
 
 ## Known issues
@@ -129,21 +130,32 @@ Open:
    about 65,600 logic cells (78 %). None of the four placements of the flat netlist over commit 186c61a
    routed (`runs/full_run_186c61a_tree.md`). Neither did the four placements of commit bdc5e7a, mapped by
    module (`runs/full_run_bdc5e7a.md`): each fell to between 4,065 and 13,795 overused wires and then
-   climbed. The router's congestion map puts the growth in the correlator engines' distributed RAM, whose
-   address, enable and data nets crowd the local routing in columns 24 to 59. The engines' 1,670 RAMs of
-   16 by 4 bits take about 11,500 logic cells, and 970 of them only stage a dump record. The alternate
-   router2 weights and a placement without timing did no better, and a copy without the engines' tap
-   columns (62,585 logic cells, not a working design) fell to 1,843 overused wires and climbed again. Before the units were added, untimed
-   routes converged only for some placements, and router2 routes one placement differently from run to
-   run. The placed netlist is routed with `--no-tmdriv`, because timing-driven routes gave up direct wires
-   on the critical path to clear congestion (65.16 MHz against 71.80 MHz untimed on one placement).
-3. The design uses more of the device than the requirements' estimate: 65,610 logic cells against 55,000
-   LUTs at commit bdc5e7a. Per unit, from the placement of seed 4 (`runs/full_run_bdc5e7a.md`), the
-   network unit takes 5,245 logic cells against 3,000, the predictors and corr registers 5,722 against
-   4,800, the engines 19,449 against 17,000, the estimators 26,179 against 24,000, the SDRAM snapshot
-   2,350 against 2,000, and the PPS unit with the clock supervisor 910 against 600. A distributed RAM of
-   16 by 4 bits takes about seven logic cells, and the image holds 2,175 of them, 1,670 in the engines,
-   so about 15,000 logic cells are distributed RAM. Out of context the PPS unit alone takes 737 LUTs
+   climbed. Their congestion map put the growth in the correlator engines' distributed RAM, whose
+   address, enable and data nets crowd the local routing in columns 24 to 59. The alternate router2
+   weights and a placement without timing did no better, and a copy without the engines' tap columns
+   (62,585 logic cells, not a working design) fell to 1,843 overused wires and climbed again. Commit
+   66e9344 (62,191 logic cells, 74 %) did not converge on seeds 4 and 2 either (lowest 12,755 and 13,183),
+   and its congestion map spreads the overuse over the estimators (27 %), the engines (25 %) and the
+   history rings' block RAM buses (20 %), so the image is congested as a whole at this fill. Sums in a
+   ring of registers instead of distributed RAM (not kept) moved the correlator side's density from LUTs
+   to flip-flops: the placement legalised only with a wider correlator region, and its route fell more
+   slowly than any other (`runs/full_run_66e9344.md`). Before the units were added, untimed routes
+   converged only for some placements near 58,000 logic cells, and router2 routes one placement
+   differently from run to run. The placed netlist is routed with `--no-tmdriv`, because timing-driven
+   routes gave up direct wires on the critical path to clear congestion (65.16 MHz against 71.80 MHz
+   untimed on one placement). The run record lists the reductions that the maps point to next: the
+   engines' per-channel dump headers, the carry feed-in cells, the rings' read tree and write bus, and
+   the network unit.
+3. The design uses more of the device than the requirements' estimate: 62,191 logic cells against 55,000
+   LUTs at commit 66e9344. Per unit, from the placement of seed 4 (`runs/full_run_66e9344.md`), the
+   network unit takes 5,226 logic cells against 3,000, the predictors and corr registers 5,719 against
+   4,800, the engines 19,449 against 17,000, the history rings with the ring writer 1,837 against 1,200,
+   the SDRAM snapshot 2,350 against 2,000, and the PPS unit with the clock supervisor 910 against 600.
+   The estimators take 22,782 against 24,000, with 44 block RAMs against 40, since their phasor and
+   L = 128 twiddle tables moved into block RAM. A distributed RAM of 16 by 4 bits takes about seven logic
+   cells, and the image holds 2,175 of them, 1,670 in the engines, so about 15,000 logic cells are
+   distributed RAM. nextpnr adds 971 carry feed-in cells (1,942 logic cells) in front of carry chains
+   with a constant carry input. Out of context the PPS unit alone takes 737 LUTs
    (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate
    assumed.
 4. Out of context the network unit's sys clock reaches 163.2, 172.8, 165.2 and 179.0 MHz on seeds 1 to 4
