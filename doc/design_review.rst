@@ -282,13 +282,20 @@ front-end statistics and the front-end SPI against the requirements before their
        about 5 µs; at a typical 50 µs it gives 33 MB/s.
      - moderate
      - A request asks for up to 4,096 words, answered as 256-word datagrams while the next 256 words are
-       fetched.
+       fetched. The framer chooses the next frame and sums its IPv4 header while the MAC still sends the
+       previous one, and starts it in the first clock the MAC is idle, so datagrams leave 12 bytes apart.
      - Unit test of the network unit: a request of 4,096 words answered in 16 datagrams of 256 words, with
        gaps under 64 byte times. Top-level tests: 1,000 words in four datagrams (``readout_requests``), and
-       two requests in flight at 90 % of the link rate or more (``capture_wrap``). The full-size capture
-       (``capture_full``) is not part of the full testbench run.
-     - partly tested: the requests of up to 4,096 words and the fetch behind each datagram are checked, the
-       rate with a host that sends its next request tens of µs late is not
+       two requests in flight at 90 % of the link rate or more (``capture_wrap``). Top-level test of a late
+       host (``readout_late_host``): 30,018 stored words are read in requests of 4,096 words, two in flight,
+       each next request sent 50 µs after the last datagram of a request, and every word is compared with
+       the fed samples. The sustained rate from the first datagram to the last must reach the link's rate
+       for the same datagrams, each frame with 8 bytes of preamble and a 12-byte gap (8.848 µs for 256
+       words, 115.7 MB/s). The full-size capture (``capture_full``) is not part of the full testbench run.
+     - tested (top-level): 115.7 MB/s sustained against the bound of 115.7 MB/s, 8.848 µs from the last
+       datagram of a request to the first of the next, as between two datagrams of one request, and a
+       shortest gap of 12 bytes between frames. Before the framer summed the header ahead, the case gave
+       113.3 MB/s with 35-byte gaps
    * - DR-27
      - Read data captured on sdram_ck and moved into the sdram domain form a 5 ns path that the crossing
        rule would bound at 10 ns.

@@ -37,8 +37,9 @@ module rgmii_transmit
     logic        out_enable;
 
     // The framer raises in_start exactly PREAMBLE_BYTES clocks ahead of its first byte,
-    // so the preamble leaves while the header is prepared and no delay line is needed
-    assign idle = state == WAIT && !in_start;
+    // so the preamble leaves while the header is prepared and no delay line is needed.
+    // The framer raises in_start from idle itself, so idle must not depend on in_start.
+    assign idle = state == WAIT;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin

@@ -55,6 +55,7 @@ module tx_framer
         IDLE,
         SETUP,
         SUM,
+        READY,
         FOLD,
         SEND,
         FLUSH,
@@ -80,7 +81,8 @@ module tx_framer
     logic [15:0] identification;
     logic [15:0] header_sum;
     logic [15:0] header_checksum;
-    logic [7:0]  sum_high;
+    logic [3:0][15:0] sum_pair;
+    logic [1:0][15:0] sum_half;
     logic [10:0] index;
     logic [10:0] before_last;
     logic        at_last;
@@ -93,8 +95,6 @@ module tx_framer
     logic [7:0]  constant;
     logic [7:0]  constant_held;
     logic        step_held;
-    logic [1:0]  sum_take;
-    logic [1:0]  sum_odd;
     logic [7:0]  header_byte;
     logic [7:0]  payload_byte;
     logic [PAYLOAD_LATENCY-1:0] valid_pipe;
@@ -103,8 +103,8 @@ module tx_framer
     logic [7:0]  header_pipe [0:PAYLOAD_LATENCY-2];
 
     // Take the requests a clock late, so the choice and the address latch see local flops. A frame
-    // starts a clock later than the request, and a source drops its request many clocks before the
-    // framer is idle again.
+    // starts a clock later than the request, and a finished source's request is gone by the end of
+    // DRAIN.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys)
             request_held <= '0;
@@ -221,13 +221,26 @@ module tx_framer
         end
     end
 
-    // The sum holds still from the end of FOLD until the next frame's SETUP
+    // Sum the IPv4 header words in a tree while the previous frame leaves the MAC
+    // The words are 0x4500, the total length, the identification, 0x4000, the TTL with the
+    // protocol and the two addresses. The three constant words add up to 0xC511 for UDP and
+    // 0xC501 for ICMP without a carry. The sum is taken in the last SUM clock and holds until
+    // the next frame's last SUM clock.
+    always_ff @(posedge clk_sys) begin
+        sum_pair[0] <= ones_add(total_length, identification);
+        sum_pair[1] <= ones_add(frame_own_ip[31:16], frame_own_ip[15:0]);
+        sum_pair[2] <= ones_add(destination_ip[31:16], destination_ip[15:0]);
+        sum_pair[3] <= (selected == SOURCE_ICMP) ? 16'hC501 : 16'hC511;
+        sum_half[0] <= ones_add(sum_pair[0], sum_pair[1]);
+        sum_half[1] <= ones_add(sum_pair[2], sum_pair[3]);
+    end
+
     assign header_checksum = ~header_sum;
 
     // Register the decode, then pick the byte a clock later
     logic header_step;
 
-    assign header_step = (state == SEND || state == SUM) && at_most(16'(index), 16'd41);
+    assign header_step = state == SEND && at_most(16'(index), 16'd41);
 
     // Hold the field one-hot, so the byte is an AND-OR and each rotation has its own enable
     localparam int FIELDS = int'(FIELD_UDP_LOW) + 1;
@@ -303,8 +316,9 @@ module tx_framer
 
     assign sending = state == SEND;
 
-    // Start the preamble in the first FOLD clock, eight clocks before the first byte leaves
-    assign out_start = state == FOLD && flush_count == 3'd0;
+    // Start the preamble in the first clock that finds the MAC idle, eight clocks before the first
+    // byte leaves
+    assign out_start = state == READY && mac_idle;
 
     // Take the length of the chosen source in SETUP, a clock after the choice. Every source holds
     // its length for as long as it requests.
@@ -333,9 +347,6 @@ module tx_framer
             udp_length      <= '0;
             identification  <= '0;
             header_sum      <= '0;
-            sum_high        <= '0;
-            sum_take        <= '0;
-            sum_odd         <= '0;
             index           <= '0;
             before_last     <= '0;
             at_last         <= 1'b0;
@@ -349,19 +360,9 @@ module tx_framer
             // Compare the index with the last one a clock early, since SEND steps it every clock
             at_last <= state == SEND && index == before_last;
 
-            // Sum the IPv4 header bytes as they pass through the table, skipping the checksum
-            sum_take <= {sum_take[0], state == SUM && index != 11'd24 && index != 11'd25};
-            sum_odd  <= {sum_odd[0], index[0]};
-            if (sum_take[1]) begin
-                if (sum_odd[1])
-                    header_sum <= ones_add(header_sum, {sum_high, header_pipe[0]});
-                else
-                    sum_high <= header_pipe[0];
-            end
-
             case (state)
                 IDLE: begin
-                    if (mac_idle && request_held != 5'd0) begin
+                    if (request_held != 5'd0) begin
                         selected <= choice;
                         state <= SETUP;
                     end
@@ -371,23 +372,30 @@ module tx_framer
                     before_last   <= payload_length + ((selected == SOURCE_ICMP) ? 11'd32 : 11'd40);
                     total_length  <= {5'd0, payload_length + ((selected == SOURCE_ICMP) ? 11'd20 : 11'd28)};
                     udp_length    <= {5'd0, payload_length + 11'd8};
-                    header_sum    <= '0;
-                    index         <= 11'd14;
+                    flush_count   <= '0;
                     if (selected == SOURCE_ARP)
-                        state <= FOLD;
+                        state <= READY;
                     else
                         state <= SUM;
                 end
 
+                // Let the words pass the two levels of the tree
                 SUM: begin
-                    index <= index + 11'd1;
-                    if (index == 11'd33) begin
-                        flush_count <= '0;
+                    flush_count <= flush_count + 3'd1;
+                    if (flush_count == 3'd2) begin
+                        header_sum <= ones_add(sum_half[0], sum_half[1]);
+                        state      <= READY;
+                    end
+                end
+
+                // The first FOLD clock is the one in which the MAC takes the start
+                READY: begin
+                    if (mac_idle) begin
+                        flush_count <= 3'd1;
                         state       <= FOLD;
                     end
                 end
 
-                // Wait for the last pair to be added
                 FOLD: begin
                     flush_count <= flush_count + 3'd1;
                     if (flush_count == 3'd3) begin
@@ -416,12 +424,16 @@ module tx_framer
                         source_done[selected] <= 1'b1;
                         if (selected != SOURCE_ARP)
                             identification <= identification + 16'd1;
-                        state <= DRAIN;
+                        flush_count <= '0;
+                        state       <= DRAIN;
                     end
                 end
 
+                // Give the finished source two clocks to drop its request before the next choice
+                // The next frame's choice and sum then overlap the tail of this frame in the MAC.
                 DRAIN: begin
-                    if (mac_idle)
+                    flush_count <= flush_count + 3'd1;
+                    if (flush_count == 3'd2)
                         state <= IDLE;
                 end
 
@@ -473,7 +485,7 @@ module tx_framer
     always @(posedge clk_sys) begin
         if (state == SETUP)
             length_taken <= payload_length;
-        if (!rst_sys && (state == SUM || state == FOLD || state == SEND || state == FLUSH))
+        if (!rst_sys && (state == SUM || state == READY || state == FOLD || state == SEND || state == FLUSH))
             assert (payload_length == length_taken) else $error("tx_framer: source length changed after the choice");
         if (!rst_sys) begin
             assert (readout_run_full == (readout_run == 5'(READOUT_RUN)))

@@ -19,14 +19,14 @@ void usage() {
         "usage: tb_top --scenario NAME [--case DIR] [--name NAME] [--drift none|mixed] [--inject WHAT]\n"
         "              [--wall-limit SECONDS] [--latency-limit-us US] [--threads N]\n"
         "scenarios: model duplicated_request restarted_host access_at_reset clock_glitch clock_loss_pending\n"
-        "           sdram_model capture_register capture_wrap capture_pps readout_requests capture_corr_reset\n"
-        "           capture_board_reset\n"
+        "           sdram_model capture_register capture_wrap capture_pps readout_requests readout_late_host\n"
+        "           capture_corr_reset capture_board_reset\n"
         "           capture_aligned capture_large capture_full fe_statistics fe_spi pps\n"
         "           reset_corr_alone reset_sys_alone reset_rx_alone reset_sdram_alone reset_board bad_frames\n"
         "           transmit_stall\n"
         "inject: record ring expect latency frame alignment sdram_refresh sdram_active\n"
         "        statistics spi_word pps_stamp pps_pulse port_reset bad_frame no_force capture_size\n"
-        "        stats_minimum\n");
+        "        stats_minimum late_host\n");
 }
 
 ClockSettings clock_settings(const std::string& drift) {

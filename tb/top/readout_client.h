@@ -69,6 +69,7 @@ public:
     // Datagrams from port 7001 to this client's address and port
     void deliver(const Bytes& payload);
     const Endpoint& self() const { return self_; }
+    Femtoseconds now() const { return bench_.now(); }
 
     // Send without waiting, the tag identifies the datagrams of the response
     uint32_t send(uint32_t address, int count);

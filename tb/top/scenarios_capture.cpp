@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <deque>
 #include <functional>
 #include <string>
 #include <vector>
@@ -248,17 +249,24 @@ public:
     bool repeat = false;
     bool stopping = false;
 
+    // Time from the last datagram of a request to the host's next request, zero for at once
+    Femtoseconds answer_delay = 0;
+
     // Requests end at the physical end of the buffer, since a later datagram may not start past it
     void pump() {
         ReadoutResponse response;
         while (client_.take(response))
             check(response);
-        while (!stopping && static_cast<int>(open_.size()) < depth && (repeat || next_ < count)) {
+        while (!answers_.empty() && answers_.front() <= client_.now())
+            answers_.pop_front();
+        while (!stopping && static_cast<int>(open_.size() + answers_.size()) < depth && (repeat || next_ < count)) {
             if (next_ >= count)
                 next_ = 0;
             uint32_t address = static_cast<uint32_t>((capture_.oldest_address + first + next_) & (capture_.size() - 1));
             uint64_t words = std::min<uint64_t>({static_cast<uint64_t>(chunk), count - next_,
                                                  static_cast<uint64_t>(capture_.size() - address)});
+            if (requests_ == 0)
+                first_request_ = client_.now();
             uint32_t tag = client_.send(address, static_cast<int>(words));
             open_.push_back({tag, first + next_, static_cast<int>(words), 0});
             requests_++;
@@ -296,6 +304,22 @@ public:
         double span = to_us(last_ - first_datagram_);
         return span > 0 ? (words_ - first_words_) / span : 0.0;
     }
+
+    // Time from the first datagram to the last, and the time that the link needs for the same datagrams
+    Femtoseconds span() const { return last_ - first_datagram_; }
+    Femtoseconds wire_time() const { return static_cast<Femtoseconds>(wire_bytes_) * 8 * NANOSECOND; }
+    double line_rate() const { return wire_bytes_ > 0 ? (words_ - first_words_) / to_us(wire_time()) : 0.0; }
+
+    // Every word over the time from the first request to the last datagram
+    double overall_rate() const {
+        double span = to_us(last_ - first_request_);
+        return span > 0 ? words_ / span : 0.0;
+    }
+
+    // Largest time between two datagrams of one request, and between the last of a request and the next
+    Femtoseconds largest_within() const { return largest_within_; }
+    Femtoseconds largest_between() const { return largest_between_; }
+    uint64_t datagrams() const { return datagrams_; }
     uint64_t words() const { return words_; }
     void give_up() {
         lost_ += open_.size();
@@ -311,9 +335,13 @@ private:
     };
 
     void check(const ReadoutResponse& response) {
+        Femtoseconds interval = response.time - last_;
         if (datagrams_++ == 0) {
             first_datagram_ = response.time;
             first_words_ = response.words.size();
+        } else {
+            // Count the frame (read-out header, UDP, IP, MAC header, FCS), its preamble and the gap
+            wire_bytes_ += std::max<uint64_t>(16 + 4 * response.words.size() + 46, 64) + 8 + 12;
         }
         last_ = response.time;
         if (open_.empty() || open_.front().tag != response.tag) {
@@ -322,13 +350,17 @@ private:
             return;
         }
         Open& request = open_.front();
+        if (datagrams_ > 1) {
+            Femtoseconds& largest = request.received == 0 ? largest_between_ : largest_within_;
+            largest = std::max(largest, interval);
+        }
         if (response.status != READOUT_OK) {
             if (bad_status_ < 5)
                 tally.fail("read-out of %d words at offset %llu: %s after %d words", request.words,
                            static_cast<unsigned long long>(request.offset), readout_status_name(response.status),
                            request.received);
             bad_status_++;
-            open_.erase(open_.begin());
+            close(response);
             return;
         }
         for (size_t index = 0; index < response.words.size(); index++) {
@@ -346,7 +378,14 @@ private:
         }
         request.received += static_cast<int>(response.words.size());
         if (request.received >= request.words)
-            open_.erase(open_.begin());
+            close(response);
+    }
+
+    // End the oldest request, and let the host answer its last datagram after the delay
+    void close(const ReadoutResponse& response) {
+        open_.erase(open_.begin());
+        if (answer_delay > 0)
+            answers_.push_back(response.time + answer_delay);
     }
 
     ReadoutClient& client_;
@@ -361,8 +400,13 @@ private:
     uint64_t bad_status_ = 0;
     uint64_t lost_ = 0;
     Femtoseconds first_datagram_ = 0;
+    Femtoseconds first_request_ = 0;
     uint64_t first_words_ = 0;
     Femtoseconds last_ = 0;
+    Femtoseconds largest_within_ = 0;
+    Femtoseconds largest_between_ = 0;
+    uint64_t wire_bytes_ = 0;
+    std::deque<Femtoseconds> answers_;
 };
 
 // Read every stored word back through the read-out service
@@ -862,6 +906,68 @@ int readout_requests(Harness& harness) {
     tally.check(later.received && later.status == READOUT_CAPTURING, "read-out after the start: %s",
                 readout_status_name(later.status));
     write_register(harness, CAPTURE_COMMAND, ABORT, STATUS_OK, "abort the capture");
+    finish_capture(harness);
+    return 0;
+}
+
+// Every stored word in requests of 4,096 words, two in flight, each next one sent 50 us after the last
+// datagram of a request
+int readout_late_host(Harness& harness) {
+    static std::vector<uint16_t> samples = random_samples(250000, 71);
+    if (!begin(harness, samples))
+        return 1;
+
+    // Capture about 30,000 words without a wrap
+    constexpr int SIZE = 15;
+    constexpr uint32_t POST = 30000;
+    uint64_t low, high;
+    if (!start_capture(harness, SIZE, POST, 0, low, high))
+        return 1;
+    write_register(harness, CAPTURE_COMMAND, TRIGGER, STATUS_OK, "trigger by register");
+    if (!wait_stopped(harness, 5 * MILLISECOND))
+        return 1;
+    Capture capture = read_capture(harness);
+    describe(capture);
+    if (!capture.good)
+        return 1;
+    check_layout(capture, SIZE, POST, false);
+    check_stored_words(harness, capture, samples);
+
+    // Read every stored word with a host that answers late
+    Sweep sweep(harness.readout, capture, samples);
+    sweep.count = capture.words_stored;
+    sweep.answer_delay = 50 * MICROSECOND;
+    if (harness.options.inject == "late_host") {
+        sweep.answer_delay = 1 * MILLISECOND;
+        tally.note("injecting a bad input: the host answers 1 ms late");
+    }
+    tally.note("reading %u words in requests of %d words, two in flight, each next request sent %.0f us after the "
+               "last datagram of a request", capture.words_stored, sweep.chunk, to_us(sweep.answer_delay));
+    uint64_t requests = (capture.words_stored + sweep.chunk - 1) / sweep.chunk;
+    Femtoseconds limit = requests * (sweep.answer_delay + 200 * MICROSECOND);
+    if (!sweep.run(harness.bench, limit)) {
+        tally.fail("late host: read-out did not finish within %.0f us", to_us(limit));
+        sweep.give_up();
+    }
+    sweep.report("late host");
+    tally.note("late host: %.2f words per us (%.1f MB/s) from the first request to the last datagram",
+               sweep.overall_rate(), 4 * sweep.overall_rate());
+
+    // The host's delay must not show between requests
+    tally.check(sweep.largest_between() <= sweep.largest_within() + 8 * NANOSECOND,
+                "late host: at most %.3f us from the last datagram of a request to the first of the next, %.3f us "
+                "between two datagrams of one request", to_us(sweep.largest_between()),
+                to_us(sweep.largest_within()));
+
+    // Hold the sustained rate to the link's rate for these datagrams
+    // The bound gives every datagram its frame, 8 bytes of preamble and the 12-byte gap, 8.848 us for
+    // 256 words, so a datagram that leaves later than back to back fails it.
+    tally.note("late host: bound %.2f words per us (%.1f MB/s), the link's rate for %llu datagrams after the first",
+               sweep.line_rate(), 4 * sweep.line_rate(), static_cast<unsigned long long>(sweep.datagrams() - 1));
+    tally.check(sweep.datagrams() > 1 && sweep.span() <= sweep.wire_time(),
+                "sustained read-out rate %.2f words per us (%.1f MB/s) over %.1f us, bound %.2f (%.1f MB/s) over "
+                "%.1f us", sweep.rate(), 4 * sweep.rate(), to_us(sweep.span()), sweep.line_rate(),
+                4 * sweep.line_rate(), to_us(sweep.wire_time()));
     finish_capture(harness);
     return 0;
 }
@@ -1385,7 +1491,7 @@ int run_sdram_model_test(Harness&) {
 
 }  // namespace
 
-bool capture_injection(const std::string& what) { return what == "capture_size"; }
+bool capture_injection(const std::string& what) { return what == "capture_size" || what == "late_host"; }
 
 bool run_capture_scenario(Harness& harness, CaseData* data, int& result) {
     const std::string& scenario = harness.options.scenario;
@@ -1399,6 +1505,8 @@ bool run_capture_scenario(Harness& harness, CaseData* data, int& result) {
         result = capture_pps(harness);
     else if (scenario == "readout_requests")
         result = readout_requests(harness);
+    else if (scenario == "readout_late_host")
+        result = readout_late_host(harness);
     else if (scenario == "capture_corr_reset")
         result = capture_corr_reset(harness);
     else if (scenario == "capture_board_reset")

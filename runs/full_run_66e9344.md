@@ -127,6 +127,10 @@ runs name these candidates, none of them tried here:
 
 - The dump headers. Every engine keeps each slot's header in three distributed RAM columns (270 RAMs)
   fed by a header ring of 1,092 registers, although the four channels of a satellite share one header.
+  A header store per satellite beside the ring writer would replace both and shorten a record from 11
+  to 8 words. It needs two entries per satellite, because a re-armed channel can dump again 49 samples
+  after its last dump while the ring writer may still hold records of all 48 channels (384 words, 77
+  samples at one word per clock).
 - The carry feed-in cells. nextpnr adds a CCU2C in front of every carry chain whose carry input is a
   constant, 971 of them (1,942 logic cells), and they hang on the die-wide constant nets.
 - The history rings' read OR tree, whose groups of four block RAMs are not placed together, and the ring

@@ -13,6 +13,41 @@ sdram at their own frequencies. nextpnr finishes a failing route, so that the re
 the routed netlist are always written, and the script fails when any clock misses its constraint.
 Set `SEED` to choose the placer seed and `THREADS` for nextpnr's threads (1 by default).
 
+## Header sum ahead of the frame
+
+The framer used to choose the next frame only when the MAC was idle, and then stream the IPv4 header
+through its byte table for 20 clocks to sum it, so 35 idle bytes separated two datagrams and the
+read-out stayed about 2 % below the link's rate (`readout_late_host`, design review row DR-26). The
+framer now sums the header words in a two-level tree of registered one's complement adds (the three
+constant words add up to 0xC511 for UDP and 0xC501 for ICMP), chooses the next frame three clocks after
+it tells a source that its frame is done, when the source's request has dropped, and raises the MAC's
+start in the first clock the MAC is idle, so frames leave 12 bytes apart. The MAC's idle flag no longer
+depends on the start, which the framer now drives from it. The frame contents are unchanged. The next
+frame is chosen while the MAC still sends the tail of the previous one, so a request that arrives in
+that tail waits one frame longer than before. The network unit tests pass (94 runs, each test and its
+bad input), and the top-level late-host case now reads at 115.7 MB/s with a shortest gap of 12 bytes.
+With the UDP constant word planted one too high (0xC512), the unit tests fail on the first register
+response ("register response is malformed"), so the tree's sum is checked through the host model's
+header check.
+
+The change also removed the limiting path of seed 3, which ran from the framer's state through the
+header field selection into the streamed sum. Every seed now meets 167 MHz on sys
+(working tree on top of commit 1a3adb0):
+
+| Seed | sys before (MHz) | sys after (MHz) | Worst sys path after |
+|---|---|---|---|
+| 1 | 163.2 | 168.5 | framer state, 1.97 ns logic and 3.97 ns routing |
+| 2 | 172.8 | 168.5 | parser hand-over flag, 2.79 ns logic and 3.14 ns routing |
+| 3 | 165.2 | 176.6 | |
+| 4 | 179.0 | 169.6 | |
+
+```
+$glbnet$clk_sys$TRELLIS_IO_IN: 168.5 MHz against 167.0 MHz met
+```
+
+`net_subsystem` alone maps to 4,240 LUT4, 420 CCU2C, 3,549 flip-flops, 42 TRELLIS_DPR16X4 and 6
+DP16KD. The margin on seeds 1 and 2 is 1.5 MHz, and the paths of seeds 3 and 4 were not read.
+
 ## Capture read-out
 
 The read-out service (`readout_service`, the port 7001 decode in the parser and a fifth source in
