@@ -282,8 +282,8 @@ front-end statistics and the front-end SPI against the requirements before their
        about 5 µs; at a typical 50 µs it gives 33 MB/s.
      - moderate
      - A request asks for up to 4,096 words, answered as 256-word datagrams while the next 256 words are
-       fetched. The framer chooses the next frame and sums its IPv4 header while the MAC still sends the
-       previous one, and starts it in the first clock the MAC is idle, so datagrams leave 12 bytes apart.
+       fetched. The framer chooses the next frame and sums its IPv4 header in the last six clocks of the
+       MAC's gap, and starts it in the first clock the MAC is idle, so datagrams leave 12 bytes apart.
      - Unit test of the network unit: a request of 4,096 words answered in 16 datagrams of 256 words, with
        gaps under 64 byte times. Top-level tests: 1,000 words in four datagrams (``readout_requests``), and
        two requests in flight at 90 % of the link rate or more (``capture_wrap``). Top-level test of a late

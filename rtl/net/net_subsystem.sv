@@ -528,6 +528,7 @@ module net_subsystem
     // ------------------------------------------------------------------
 
     logic       mac_idle;
+    logic       mac_ending;
     logic       tx_start;
     logic       tx_valid;
     logic [7:0] tx_data;
@@ -556,6 +557,7 @@ module net_subsystem
         .stream_ip       (stream_ip),
         .stream_port     (stream_port),
         .mac_idle        (mac_idle),
+        .mac_ending      (mac_ending),
         .out_start       (tx_start),
         .out_valid       (tx_valid),
         .out_data        (tx_data),
@@ -570,6 +572,7 @@ module net_subsystem
         .in_data       (tx_data),
         .in_last       (tx_last),
         .idle          (mac_idle),
+        .ending        (mac_ending),
         .rgmii_tx_data (rgmii_tx_data),
         .rgmii_tx_ctl  (rgmii_tx_ctl)
     );

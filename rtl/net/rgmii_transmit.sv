@@ -4,7 +4,9 @@ module rgmii_transmit
     import net_pkg::*;
 #(
     parameter int MIN_DATA_BYTES = 60,
-    parameter int GAP_BYTES      = 12
+    parameter int GAP_BYTES      = 12,
+    // Clocks from ending to idle, the framer's time from the end of its drain to its start
+    parameter int ENDING_LEAD    = 6
 ) (
     input  logic       clk_sys,
     input  logic       rst_sys,
@@ -14,6 +16,7 @@ module rgmii_transmit
     input  logic [7:0] in_data,
     input  logic       in_last,
     output logic       idle,
+    output logic       ending,
 
     output logic [7:0] rgmii_tx_data,
     output logic [1:0] rgmii_tx_ctl
@@ -39,7 +42,8 @@ module rgmii_transmit
     // The framer raises in_start exactly PREAMBLE_BYTES clocks ahead of its first byte,
     // so the preamble leaves while the header is prepared and no delay line is needed.
     // The framer raises in_start from idle itself, so idle must not depend on in_start.
-    assign idle = state == WAIT;
+    assign idle   = state == WAIT;
+    assign ending = idle || (state == GAP && count >= 6'(GAP_BYTES - ENDING_LEAD));
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin

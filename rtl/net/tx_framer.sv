@@ -33,6 +33,7 @@ module tx_framer
     input  logic [15:0] stream_port,
 
     input  logic        mac_idle,
+    input  logic        mac_ending,
     output logic        out_start,
     output logic        out_valid,
     output logic [7:0]  out_data,
@@ -103,8 +104,8 @@ module tx_framer
     logic [7:0]  header_pipe [0:PAYLOAD_LATENCY-2];
 
     // Take the requests a clock late, so the choice and the address latch see local flops. A frame
-    // starts a clock later than the request, and a finished source's request is gone by the end of
-    // DRAIN.
+    // starts a clock later than the request, and a source drops its request many clocks before the
+    // MAC's gap ends.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys)
             request_held <= '0;
@@ -424,16 +425,15 @@ module tx_framer
                         source_done[selected] <= 1'b1;
                         if (selected != SOURCE_ARP)
                             identification <= identification + 16'd1;
-                        flush_count <= '0;
-                        state       <= DRAIN;
+                        state <= DRAIN;
                     end
                 end
 
-                // Give the finished source two clocks to drop its request before the next choice
-                // The next frame's choice and sum then overlap the tail of this frame in the MAC.
+                // Leave the drain six clocks before the MAC's gap ends
+                // The choice and the sum then overlap the end of the gap, and a source that raises
+                // its next request within the gap is still chosen as before.
                 DRAIN: begin
-                    flush_count <= flush_count + 3'd1;
-                    if (flush_count == 3'd2)
+                    if (mac_ending)
                         state <= IDLE;
                 end
 

@@ -92,9 +92,6 @@ Met:
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.
-- Out of context the network unit reaches 168.5, 168.5, 176.6 and 169.6 MHz on sys on seeds 1 to 4
-  against 167 MHz, now that the framer sums each IPv4 header in a tree ahead of the frame
-  (`runs/ooc_net.md`).
 - Out of context the block estimator reaches 171.5 to 183.7 MHz and the FFT 194.3 to 194.6 MHz against
   167 MHz, with the phasor and L = 128 twiddle tables in block RAM, the correlator engine 129.1 to 134.5 MHz, the predictor bank 126.2 to 128.6 MHz, the front-end
   statistics 131 to 138 MHz and the PPS unit 149 to 161 MHz against 109 MHz, the SPI master 225 to 248 MHz
@@ -111,11 +108,12 @@ Open:
 - Timing on the full device (known issues 1 and 2). The best routed figures of the whole image, from
   commit c08ad1e without the SDRAM, statistics, PPS and SPI units, are corr at 73.74 MHz against
   81.84 MHz and sys at 102.51 MHz against 125 MHz (`runs/full_run_c08ad1e.md`). With every unit in,
-  no route has converged: two placements of commit 66e9344, four of commit bdc5e7a and four of the flat
+  no route has converged: four placements of commit 66e9344, four of commit bdc5e7a and four of the flat
   netlist before it (`runs/full_run_66e9344.md`, `runs/full_run_bdc5e7a.md`,
   `runs/full_run_186c61a_tree.md`).
 - Resources: 62,191 logic cells (74 %), 40,251 flip-flops, 151 block RAMs and 88 multipliers at commit
   66e9344, against the requirements' estimate of 55,000 LUTs (`make fit`).
+- The network unit misses its one-third margin out of context on three of four seeds (known issue 4).
 
 ## Known issues
 
@@ -126,8 +124,8 @@ Open:
    on a global line and each module mapped on its own, one route gave corr 77.56 MHz and sys 93.21 MHz
    (`runs/route_experiments_33d4f3b.md`). What limits corr is the route from the predictor bank's rings
    through the code step to the slots' outputs near the engines, across the correlator region, and what
-   limits sys is the route of single flags across the die to the four estimators. Every unit meets its
-   one-third margin out of context, so the misses are the full device's routing.
+   limits sys is the route of single flags across the die to the four estimators. Every unit except the
+   network unit meets its one-third margin out of context, so the misses are the full device's routing.
 2. The route does not converge with every unit in. With the new units the netlist grew from 58,189 to
    about 65,600 logic cells (78 %). None of the four placements of the flat netlist over commit 186c61a
    routed (`runs/full_run_186c61a_tree.md`). Neither did the four placements of commit bdc5e7a, mapped by
@@ -136,7 +134,7 @@ Open:
    address, enable and data nets crowd the local routing in columns 24 to 59. The alternate router2
    weights and a placement without timing did no better, and a copy without the engines' tap columns
    (62,585 logic cells, not a working design) fell to 1,843 overused wires and climbed again. Commit
-   66e9344 (62,191 logic cells, 74 %) did not converge on seeds 4 and 2 either (lowest 12,755 and 13,183),
+   66e9344 (62,191 logic cells, 74 %) did not converge on seeds 4, 2, 1 and 3 either (lowest 12,755 to 15,880),
    and its congestion map spreads the overuse over the estimators (27 %), the engines (25 %) and the
    history rings' block RAM buses (20 %), so the image is congested as a whole at this fill. Sums in a
    ring of registers instead of distributed RAM (not kept) moved the correlator side's density from LUTs
@@ -160,81 +158,87 @@ Open:
    with a constant carry input. Out of context the PPS unit alone takes 737 LUTs
    (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate
    assumed.
-4. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
+4. Out of context the network unit's sys clock reaches 160.4, 164.8, 175.4 and 158.4 MHz on seeds 1 to 4
+   against 167 MHz (`runs/ooc_net.md`), so seeds 1, 2 and 4 miss the one-third margin. All three fail on
+   one path, from a carry-chain compare through two LUTs to the clock enables of the read-out service's
+   entry registers, with 4.4 to 4.6 ns of routing. The framer's header sum ahead of the frame, which
+   brought the read-out to line rate, moved the placement, and its first version met 167 MHz on every
+   seed (168.5 to 176.6 MHz).
+5. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
    nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
    The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That
    bound is argued by hand and checked in simulation, not proved, and the planted asymmetric-clamp fault
    of the FFT reference can no longer be shown failing with such frames.
-5. The register copies that bound the fan-out in the correlator engines, the predictor bank and the
+6. The register copies that bound the fan-out in the correlator engines, the predictor bank and the
    sample capture are kept by `(* keep *)`, and `scripts/check_copies.py` counts them in CI (1,150, 51
    and 52). Simulation assertions check every clock that each copy of the sample phase and running flag
    equals its original, that each engine's address and enable copies of its RAM columns equal those of
    the first column, and that the predictor bank's registered enables follow the phase. The engines'
    read-address copies differ by column by design and are covered only by the bit-exact cases. The
    copies' effect on the routed delays has not been measured.
-6. The predictor ring stands still in the first sample period after the stream starts, so a commit or
+7. The predictor ring stands still in the first sample period after the stream starts, so a commit or
    status read waiting then is taken one sample later. A reset of the sample side alone would shift the
    ring's turns; the clock supervisor never resets it alone.
-7. The read-out service answers a request whose later datagram would start at or past the end of the
+8. The read-out service answers a request whose later datagram would start at or past the end of the
    buffer with not stored, so the host splits reads at the end of the buffer. Bad request and busy share
    one waiting reply, and a request that needs one while it waits is dropped without an answer. ICMP
    echo and ARP replies wait behind up to 16 read-out datagrams, about 142 µs, and both bounds are
    tested in the network unit's testbench.
-8. Design-review rows left without a full test (`doc/design_review.rst`): DR-27, met in the routed I/O
+9. Design-review rows left without a full test (`doc/design_review.rst`): DR-27, met in the routed I/O
    shell only, and DR-34, which needs a routed run of the image. The PPS compares across the 48-bit wrap
    (DR-30) and the latched high halves of the PPS counts (DR-31) are tested in unit testbenches with a
    preset sample count, not at the top level, which cannot preset it. A capture FIFO overflow is tested in
    the SDRAM controller's unit testbench only. The late rule of an update set exactly 2^15 segments away
    follows the RTL's sign-bit compare, which the model and the data path document now state, but no RTL
    test sets a segment number at that distance.
-9. The RGMII receive data pass a DELAYG of 49 taps. No ECP5 document at hand gives the tap step, so
+10. The RGMII receive data pass a DELAYG of 49 taps. No ECP5 document at hand gives the tap step, so
     25 ps is assumed, and the capture window of `doc/io_timing.rst` (0.53 to 2.03 ns of margin) rests on
     it and on assumed PHY and board figures. The routed SDF of the I/O shell gives every global clock pin
     and every pad a delay of zero or a fixed default of nextpnr (`runs/io_shell.md`), so the clock
     insertion delay of RXC and of the sdram clock cannot be taken from the tool, and the read capture
     window of the SDRAM rests on the same assumed figures.
-10. The PHY part is not named, so the MDIO start-up reads and writes only clause 22 registers, and the
+11. The PHY part is not named, so the MDIO start-up reads and writes only clause 22 registers, and the
     image assumes the PHY's straps of `doc/interface.rst`: address 1, the PHY's receive delay on and its
     transmit delay off. A PHY strapped otherwise fails the receive or transmit timing.
-11. The front-end part is not named, so the SPI mode, word length and clock rate are assumed
+12. The front-end part is not named, so the SPI mode, word length and clock rate are assumed
     (`doc/interface.rst`). The SPI target model of the testbench checks the waveform against those
     assumed figures only.
-12. The corr register slave resets the shadow sets on a corr reset, where the architecture kept stored
+13. The corr register slave resets the shadow sets on a corr reset, where the architecture kept stored
     predictions. After a restart the host writes the predictions again.
-13. The 36-bit ring and spectrum RAMs rely on nextpnr's mapping of a 36-bit DP16KD to the
+14. The 36-bit ring and spectrum RAMs rely on nextpnr's mapping of a 36-bit DP16KD to the
     pseudo-dual-port mode. The bit order of that mode is not checked on hardware.
-14. The PLL loop filter settings are the values of the Trellis PLL calculator, not derived for these
+15. The PLL loop filter settings are the values of the Trellis PLL calculator, not derived for these
     dividers, and no lock has been seen on hardware.
-15. No simulation of the synthesized netlist is run, and the line coverage of the testbench is not
+16. No simulation of the synthesized netlist is run, and the line coverage of the testbench is not
     measured. The estimator's unit testbench does not run under Icarus, so its hold checks have fired
     only in Verilator. The four-state run of the core under Icarus (`make tb-xcheck`) ends before the corr
     reset is released, so it checks the outputs in and out of reset but no running data path.
-16. Records after a corr restart whose windows reach ring epochs of the earlier run are compared only in
+17. Records after a corr restart whose windows reach ring epochs of the earlier run are compared only in
     their identity, timestamp and flag fields, because the model starts from an empty ring.
-17. The drifting-clock cases exercise the crossings only: their data is identical to the cases without
+18. The drifting-clock cases exercise the crossings only: their data is identical to the cases without
     drift.
-18. `.ci/run` installs Debian's packages for a missing tool, but Debian's Yosys lacks read_slang, so CI
+19. `.ci/run` installs Debian's packages for a missing tool, but Debian's Yosys lacks read_slang, so CI
     needs a machine that has the tools this one has.
-19. The planted faults M2 and M12 are equivalent (`runs/mutants.md`), shown by argument. M2's induction
+20. The planted faults M2 and M12 are equivalent (`runs/mutants.md`), shown by argument. M2's induction
     proof did not finish.
-20. Six model tests that generate a whole case are skipped unless `MODEL_ALL_CASES=1` is set, to keep CI
+21. Six model tests that generate a whole case are skipped unless `MODEL_ALL_CASES=1` is set, to keep CI
     short. CI generates only the cases of the short top-level run, and `make full` generates every case
     for the top-level testbench, but without the checks of those model tests.
-21. The hold check subtracts an assumed clock skew of 0.2 ns from every hold slack, because nextpnr's SDF
+22. The hold check subtracts an assumed clock skew of 0.2 ns from every hold slack, because nextpnr's SDF
     gives every global clock pin a delay of zero. The figure is not taken from the device's timing data
     for the routed clock nets. The SDF does not describe the distributed RAM path from write clock to
     read data or the input capture of the I/O cells, so neither check covers them. It also times the
     read-side reset of the pseudo-dual-port ring RAMs against the write clock, which shows up as sys to
     corr crossing paths.
-22. `scripts/crossing_report.py`, which judged only nextpnr's worst path per pair of clocks, is no longer
+23. `scripts/crossing_report.py`, which judged only nextpnr's worst path per pair of clocks, is no longer
     run by the Makefile. `scripts/crossing_paths.py` imports its table of periods and documented
     crossings, and its own test still runs. `scripts/hold_check.py` and `scripts/crossing_paths.py`
     repeat the same few lines that turn an exception into exit code 2.
-23. The netlist that nextpnr reads is not the one Yosys wrote: unread carry outputs are disconnected
+24. The netlist that nextpnr reads is not the one Yosys wrote: unread carry outputs are disconnected
     (`flow/trim_carry_outputs.py`), and a DCCA is put in front of the corr reset's flip-flop inputs
     (`flow/global_resets.py`). Each module is mapped by Yosys on its own and the netlist is flattened
     afterwards, so cell names follow the hierarchy of the RTL, where the flat synthesis of earlier records
     named cells after the nets they drive.
-24. The front-end statistics case simulates a whole second at the top level and takes 17 to 40 minutes,
+25. The front-end statistics case simulates a whole second at the top level and takes 17 to 40 minutes,
     depending on the load of the machine, so it runs in `make full` only. The first statistics interval after a corr reset is the reset value
     of `STATS_INTERVAL`, one second, until the host writes another.

@@ -4,9 +4,9 @@ Two changes were tried against the routing failure of `full_run_bdc5e7a.md`, who
 the overuse in the correlator engines' distributed RAM. The first put each engine's sums in a ring of
 registers instead of distributed RAM. It was placed and partly routed, made the route worse, and was
 not kept. The second is commit 66e9344, which puts the estimator's phasor and L = 128 twiddle tables in
-block RAM again. Its netlist was placed and routed on seeds 4 and 2 with the flow's settings
-(`make seed-4 seed-2`, nextpnr-ecp5 0.11.1, heap placer with the floorplan, router2 without timing), and
-neither route converged.
+block RAM again. Its netlist was placed and routed on seeds 4, 2, 1 and 3 with the flow's settings
+(`make seed-N`, nextpnr-ecp5 0.11.1, heap placer with the floorplan, router2 without timing), and no
+route converged.
 
 | | dc56437 | Sums in registers, on dc56437 | 66e9344 |
 |---|---|---|---|
@@ -61,14 +61,17 @@ way. The sums stay in distributed RAM.
 |---|---|---|---|---|
 | 4 | 70.19 MHz | 91.12 MHz | 12,755 (11) | 15,593 (15) |
 | 2 | 61.38 MHz | 90.57 MHz | 13,183 (10) | 17,407 (16) |
+| 1 | 65.62 MHz | 84.41 MHz | 15,880 (10) | 17,012 (12) |
+| 3 | 67.83 MHz | 78.30 MHz | 14,878 (11) | 16,922 (14) |
 
 ```
 99569 61070 39744 28961 22572 18845 16468 15018 13826 13528 12755 12921 13344 14221 15593
 ```
 
 The tables took 3,387 logic cells out of the estimator columns, but the routes stopped falling at a
-higher overuse than those of bdc5e7a (8,224 and 4,065 for the same seeds). Both were stopped by hand
-after 20 minutes. The placements differ in the correlator region, which the tables do not touch, so one
+higher overuse than those of bdc5e7a (8,224 and 4,065 for seeds 4 and 2). Every route was stopped by
+hand once it had climbed for a few iterations. Seeds 1 and 3 were placed and routed later, beside the
+top-level testbench runs. The placements differ in the correlator region, which the tables do not touch, so one
 pair of seeds cannot say whether the tables made things worse. They do not make the route converge.
 
 ## Where the overuse is
@@ -139,6 +142,5 @@ runs name these candidates, none of them tried here:
 
 ## Not done
 
-No route converged, so no routed figures, hold, crossings or bitstream exist for 66e9344. Seeds 1 and 3
-of 66e9344 were not placed. The placement picture is `full_run_66e9344.png` (seed 4, colours as in
+No route converged, so no routed figures, hold, crossings or bitstream exist for 66e9344. The placement picture is `full_run_66e9344.png` (seed 4, colours as in
 `full_run_bdc5e7a.md`).

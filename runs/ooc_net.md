@@ -19,34 +19,46 @@ The framer used to choose the next frame only when the MAC was idle, and then st
 through its byte table for 20 clocks to sum it, so 35 idle bytes separated two datagrams and the
 read-out stayed about 2 % below the link's rate (`readout_late_host`, design review row DR-26). The
 framer now sums the header words in a two-level tree of registered one's complement adds (the three
-constant words add up to 0xC511 for UDP and 0xC501 for ICMP), chooses the next frame three clocks after
-it tells a source that its frame is done, when the source's request has dropped, and raises the MAC's
-start in the first clock the MAC is idle, so frames leave 12 bytes apart. The MAC's idle flag no longer
-depends on the start, which the framer now drives from it. The frame contents are unchanged. The next
-frame is chosen while the MAC still sends the tail of the previous one, so a request that arrives in
-that tail waits one frame longer than before. The network unit tests pass (94 runs, each test and its
-bad input), and the top-level late-host case now reads at 115.7 MB/s with a shortest gap of 12 bytes.
-With the UDP constant word planted one too high (0xC512), the unit tests fail on the first register
-response ("register response is malformed"), so the tree's sum is checked through the host model's
-header check.
+constant words add up to 0xC511 for UDP and 0xC501 for ICMP). The MAC flags the last six clocks of its
+gap (`ending`), in which the framer chooses the next frame, sets it up and sums its header, and the
+framer raises the MAC's start in the first idle clock, so frames leave 12 bytes apart. The MAC's idle
+flag no longer depends on the start, which the framer now drives from it. The frame contents are
+unchanged, and the choice is made six clocks before the end of the gap instead of at its end.
 
-The change also removed the limiting path of seed 3, which ran from the framer's state through the
-header field selection into the streamed sum. Every seed now meets 167 MHz on sys
-(working tree on top of commit 1a3adb0):
+A first version (commit 51164c9) chose the next frame three clocks after the last one was handed over,
+in the MAC's frame tail. The measurement queue raises its next request four clocks after a datagram is
+done, so a read-out datagram went between every two measurement datagrams, and the top-level case
+`transmit_stall` failed with a worst latency of 500.8 µs against 0.5 ms. With the choice in the gap's
+last six clocks, the worst latencies are 359.2 µs (`transmit_stall`, 364.6 µs before), 362.6 µs
+(`capture_aligned`, 364.9 µs) and 355.6 µs (`aligned_epochs`, 356.3 µs). The network unit tests pass
+(94 runs, each test and its bad input), and the late-host case reads at 115.7 MB/s with a shortest gap
+of 12 bytes. With the UDP constant word planted one too high (0xC512), the unit tests fail on the first
+register response ("register response is malformed"), so the tree's sum is checked through the host
+model's header check.
 
-| Seed | sys before (MHz) | sys after (MHz) | Worst sys path after |
-|---|---|---|---|
-| 1 | 163.2 | 168.5 | framer state, 1.97 ns logic and 3.97 ns routing |
-| 2 | 172.8 | 168.5 | parser hand-over flag, 2.79 ns logic and 3.14 ns routing |
-| 3 | 165.2 | 176.6 | |
-| 4 | 179.0 | 169.6 | |
+The sys clock out of context, for the first version (working tree on top of commit 1a3adb0) and for the
+kept one (working tree on top of commit 51164c9):
+
+| Seed | Before the change (MHz) | First version (MHz) | Kept version (MHz) | Worst sys path, kept version |
+|---|---|---|---|---|
+| 1 | 163.2 | 168.5 | 160.4 | compare chain into the read-out service's entry enables, 4.56 ns routing |
+| 2 | 172.8 | 168.5 | 164.8 | the same path, 4.39 ns routing |
+| 3 | 165.2 | 176.6 | 175.4 | receive FIFO block RAM into the head's class flags, 4.08 ns routing |
+| 4 | 179.0 | 169.6 | 158.4 | the same path as seed 1, 4.64 ns routing |
 
 ```
-$glbnet$clk_sys$TRELLIS_IO_IN: 168.5 MHz against 167.0 MHz met
+$glbnet$clk_sys$TRELLIS_IO_IN: 158.4 MHz against 167.0 MHz NOT met
 ```
 
-`net_subsystem` alone maps to 4,240 LUT4, 420 CCU2C, 3,549 flip-flops, 42 TRELLIS_DPR16X4 and 6
-DP16KD. The margin on seeds 1 and 2 is 1.5 MHz, and the paths of seeds 3 and 4 were not read.
+The streamed sum limited seed 3 before the change, and it is gone. The first version met 167 MHz on
+every seed, but the kept version misses it on seeds 1, 2 and 4, on one path that neither version
+touched: from a flip-flop through a carry-chain compare and two LUTs to the clock enables of the
+read-out service's entry registers, with 4.4 to 4.6 ns of its 6.1 to 6.3 ns in routing between tiles up
+to 15 columns apart. The change moved the placement, not the logic of that path. The path was not
+traced to its source lines, because the flattened names do not name its registers.
+
+`net_subsystem` alone maps to 4,261 LUT4, 422 CCU2C, 3,549 flip-flops, 42 TRELLIS_DPR16X4 and 6
+DP16KD in the kept version (4,240 LUT4 and 420 CCU2C in the first).
 
 ## Capture read-out
 
