@@ -77,15 +77,17 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 66e9344. The figures of the whole image come from commit 66e9344
+last brought up to date after commit afb09aa. The figures of the whole image come from commit 66e9344
 (`runs/full_run_66e9344.md`), and those of the top-level cases from the commits that each item names.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
   Cramer-Rao bound, with under 0.01 dB of fixed-point power loss (`runs/accuracy.md`).
-- The top-level testbench passes all 34 cases at commit 785e406, bit-exactly against the model, with a
-  worst latency of 364.9 µs from last epoch to frame against 0.5 ms while the capture read-out runs at
-  full rate, and each of its 18 checks fails on its spoiled input (`runs/tb_full.md`).
+- The top-level testbench passes all 35 cases at commit afb09aa, bit-exactly against the model, with a
+  worst latency of 362.6 µs from last epoch to frame against 0.5 ms while the capture read-out runs at
+  full rate, and each of its 19 checks fails on its spoiled input (`runs/tb_full.md`).
+- The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
+  50 µs late (`readout_late_host`, design review row DR-26).
 - The full-size capture of 2^24 words wraps and reads back without a difference, at 32.74 MB/s sustained,
   81.9 % SDRAM efficiency against the 70 % of the budget, and at most 2 words in the capture FIFO, at
   commit bdc5e7a (`runs/tb_full.md`, `runs/tb_capture.md`).

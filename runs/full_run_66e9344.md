@@ -135,7 +135,10 @@ runs name these candidates, none of them tried here:
   after its last dump while the ring writer may still hold records of all 48 channels (384 words, 77
   samples at one word per clock).
 - The carry feed-in cells. nextpnr adds a CCU2C in front of every carry chain whose carry input is a
-  constant, 971 of them (1,942 logic cells), and they hang on the die-wide constant nets.
+  constant, 971 of them (1,942 logic cells), and they hang on the die-wide constant nets. Of the 831
+  chains with a constant carry input in the synthesized netlist, 262 leave the last half of their last
+  CCU2C unused, so a chain that makes its own carry in its first half would save 262 CCU2C (524 logic
+  cells), not all of the feed-in cells.
 - The history rings' read OR tree, whose groups of four block RAMs are not placed together, and the ring
   writer's bus, which reaches all 18 block RAMs of each ring from one register.
 - The network unit, at 5,226 logic cells against its estimate of 3,000.

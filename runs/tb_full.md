@@ -1,7 +1,7 @@
 # Top-level testbench, every case
 
-`make tb-full tb-negative tb-xcheck TB_JOBS=12` ran on a clean worktree of commit 785e406 (Verilator
-5.046, one thread per case, twelve cases side by side). Each case
+`make tb-full TB_JOBS=12` and then `make tb-negative tb-xcheck TB_JOBS=12` ran on a clean worktree of
+commit afb09aa (Verilator 5.046, one thread per case, twelve cases side by side). Each case
 compares every measurement record bit for bit with the model, reads the ring RAMs against the model's ring
 words, checks every register expectation of its host script and every transmitted frame, and times each
 record from its last epoch to the first preamble byte of its datagram. The capture cases also check every
@@ -9,55 +9,57 @@ SDRAM command against the SDRAM model and every stored word against the fed samp
 
 | Case | What it shows | Design review | Checks passed | Failed | Simulated | Wall |
 |---|---|---|---|---|---|---|
-| smoke | two satellites, one antenna, bit-exact records |  | 1,245 | 0 | 67.15 ms | 78 s |
-| smoke_drift | the same with drifting clocks |  | 1,245 | 0 | 67.15 ms | 84 s |
-| arming_cold | 48 channels armed from cold | DR-2, DR-4 | 4,574 | 0 | 87.15 ms | 104 s |
-| arming_cold_drift | the same with drifting clocks | DR-4 | 4,574 | 0 | 87.15 ms | 108 s |
-| aligned_epochs | 48 channels ending their segments on one sample | DR-6 | 4,570 | 0 | 87.15 ms | 109 s |
-| bit_signs | bit sign wipe-off | DR-5 | 5,066 | 0 | 87.15 ms | 109 s |
-| noise_blank | blanking pulses in the samples | DR-8 | 4,636 | 0 | 87.15 ms | 107 s |
-| late_update | late and refused commits | DR-12, DR-13 | 2,739 | 0 | 87.15 ms | 107 s |
+| smoke | two satellites, one antenna, bit-exact records |  | 1,245 | 0 | 67.15 ms | 105 s |
+| smoke_drift | the same with drifting clocks |  | 1,245 | 0 | 67.15 ms | 102 s |
+| arming_cold | 48 channels armed from cold | DR-2, DR-4 | 4,574 | 0 | 87.15 ms | 136 s |
+| arming_cold_drift | the same with drifting clocks | DR-4 | 4,574 | 0 | 87.15 ms | 139 s |
+| aligned_epochs | 48 channels ending their segments on one sample | DR-6 | 4,570 | 0 | 87.15 ms | 138 s |
+| bit_signs | bit sign wipe-off | DR-5 | 5,066 | 0 | 87.15 ms | 148 s |
+| noise_blank | blanking pulses in the samples | DR-8 | 4,636 | 0 | 87.15 ms | 136 s |
+| late_update | late and refused commits | DR-12, DR-13 | 2,739 | 0 | 87.15 ms | 132 s |
 | duplicated_request | register request sent twice | DR-9, DR-14 | 29 | 0 | 1.07 ms | 2 s |
-| restarted_host | host restarted with a new session | DR-9, DR-14 | 31 | 0 | 1.07 ms | 2 s |
-| access_at_reset | register access in the first cycle after a reset | DR-3 | 29 | 0 | 3.20 ms | 4 s |
-| clock_glitch | one extra sample clock edge | DR-1 | 5,059 | 0 | 160.54 ms | 189 s |
-| clock_loss_pending | sample clock lost with commits pending | DR-2 | 1,419 | 0 | 107.76 ms | 120 s |
+| restarted_host | host restarted with a new session | DR-9, DR-14 | 31 | 0 | 1.06 ms | 2 s |
+| access_at_reset | register access in the first cycle after a reset | DR-3 | 29 | 0 | 3.20 ms | 7 s |
+| clock_glitch | one extra sample clock edge | DR-1 | 5,059 | 0 | 160.54 ms | 213 s |
+| clock_loss_pending | sample clock lost with commits pending | DR-2 | 1,419 | 0 | 107.76 ms | 149 s |
 | sdram_model | the SDRAM model on legal and spoiled command streams |  | 29 | 0 | 0.00 ms | 1 s |
-| capture_register | capture triggered by register, refused start, abort, read-back |  | 52 | 0 | 1.58 ms | 2 s |
-| capture_wrap | buffer wrap, read-back across the wrap, size written after the stop | DR-25, DR-26 | 46 | 0 | 2.10 ms | 2 s |
-| capture_wrap_drift | the same with drifting clocks | DR-25 | 46 | 0 | 2.10 ms | 2 s |
-| capture_pps | capture triggered by a chosen PPS |  | 38 | 0 | 1.85 ms | 2 s |
-| readout_requests | read-out statuses, two hosts, start during a fetch | DR-26 | 55 | 0 | 1.63 ms | 2 s |
-| capture_corr_reset | sample clock lost during a capture | DR-33 | 36 | 0 | 2.81 ms | 3 s |
-| capture_board_reset | board reset after a capture |  | 29 | 0 | 1.35 ms | 2 s |
-| capture_large | 2^18 words: rate, efficiency, FIFO fill |  | 40 | 0 | 33.88 ms | 38 s |
-| capture_aligned | aligned epochs with the read-out at full rate |  | 4,587 | 0 | 87.21 ms | 98 s |
-| fe_statistics | statistics over whole intervals with blanking pulses | DR-29 | 91 | 0 | 1006.77 ms | 1067 s |
+| capture_register | capture triggered by register, refused start, abort, read-back |  | 52 | 0 | 1.58 ms | 4 s |
+| capture_wrap | buffer wrap, read-back across the wrap, size written after the stop | DR-25, DR-26 | 46 | 0 | 2.09 ms | 4 s |
+| capture_wrap_drift | the same with drifting clocks | DR-25 | 46 | 0 | 2.09 ms | 4 s |
+| capture_pps | capture triggered by a chosen PPS |  | 38 | 0 | 1.84 ms | 4 s |
+| readout_requests | read-out statuses, two hosts, start during a fetch | DR-26 | 55 | 0 | 1.62 ms | 3 s |
+| readout_late_host | read-out of 30,018 words with a host 50 µs late, at the link rate | DR-26 | 32 | 0 | 5.79 ms | 11 s |
+| capture_corr_reset | sample clock lost during a capture | DR-33 | 36 | 0 | 2.81 ms | 5 s |
+| capture_board_reset | board reset after a capture |  | 29 | 0 | 1.35 ms | 3 s |
+| capture_large | 2^18 words: rate, efficiency, FIFO fill |  | 40 | 0 | 33.86 ms | 59 s |
+| capture_aligned | aligned epochs with the read-out at full rate |  | 4,587 | 0 | 87.22 ms | 125 s |
+| fe_statistics | statistics over whole intervals with blanking pulses | DR-29 | 91 | 0 | 1006.77 ms | 1122 s |
 | fe_spi | SPI words against the target model |  | 65 | 0 | 0.18 ms | 0 s |
-| pps | PPS stamp, missing pulse, output, register rules | DR-28, DR-29, DR-31, DR-32 | 133 | 0 | 6.73 ms | 7 s |
-| reset_corr_alone | corr reset alone in mid-traffic | DR-33 | 333 | 0 | 62.11 ms | 70 s |
-| reset_sys_alone | sys reset alone in mid-traffic |  | 310 | 0 | 57.98 ms | 67 s |
-| reset_rx_alone | rx reset alone in mid-traffic |  | 208 | 0 | 49.59 ms | 55 s |
+| pps | PPS stamp, missing pulse, output, register rules | DR-28, DR-29, DR-31, DR-32 | 133 | 0 | 6.72 ms | 9 s |
+| reset_corr_alone | corr reset alone in mid-traffic | DR-33 | 333 | 0 | 62.10 ms | 73 s |
+| reset_sys_alone | sys reset alone in mid-traffic |  | 310 | 0 | 57.98 ms | 70 s |
+| reset_rx_alone | rx reset alone in mid-traffic |  | 208 | 0 | 49.59 ms | 57 s |
 | reset_sdram_alone | sdram reset alone in mid-capture | DR-22 | 231 | 0 | 49.59 ms | 58 s |
-| reset_board | board reset in mid-traffic |  | 308 | 0 | 57.96 ms | 65 s |
+| reset_board | board reset in mid-traffic |  | 308 | 0 | 57.96 ms | 68 s |
 | bad_frames | CRC error, runt, oversize, wrong addresses, frame cut by RXC loss |  | 210 | 0 | 49.59 ms | 55 s |
 | transmit_stall | measurement queue under read-out load |  | 594 | 0 | 87.62 ms | 97 s |
-| epoch_wrap_top | epoch count and segment number wraps | DR-15, DR-21 | 2,904 | 0 | 107.15 ms | 119 s |
+| epoch_wrap_top | epoch count and segment number wraps | DR-15, DR-21 | 2,904 | 0 | 107.15 ms | 126 s |
 
 ```
-34 cases passed, 0 failed in 1116 s
-[aligned_epochs]      worst latency from last epoch to preamble: 356.3 us over 192 records (limit 500.0 us)
-[capture_aligned]      worst latency from last epoch to preamble: 364.9 us over 192 records (limit 500.0 us)
-[transmit_stall]      worst latency from last epoch to preamble: 364.6 us over 192 records (limit 500.0 us)
+35 cases passed, 0 failed in 1202 s
+[aligned_epochs]      worst latency from last epoch to preamble: 355.6 us over 192 records (limit 500.0 us)
+[capture_aligned]      worst latency from last epoch to preamble: 362.6 us over 192 records (limit 500.0 us)
+[transmit_stall]      worst latency from last epoch to preamble: 359.2 us over 192 records (limit 500.0 us)
 ```
 
-The worst latency from last epoch to frame is 364.9 µs against the specification's 0.5 ms, in the aligned
-case with the read-out running at full rate. Every case without aligned segments stays at 40.0 µs.
+The worst latency from last epoch to frame is 362.6 µs against the specification's 0.5 ms, in the aligned
+case with the read-out running at full rate. Every case without aligned segments stays at 40.0 µs or
+less. The late-host case reads its 30,018 words at 115.7 MB/s, the link's rate for its datagrams.
 
 ## Spoiled inputs and the four-state run
 
 `make tb-negative` runs each check of the list in `tb/top/run_cases.py` once on a spoiled input, and each
-entry must fail. All 18 failed as expected (88 s):
+entry must fail. All 19 failed as expected (115 s):
 
 | Entry | Checks passed | Failed |
 |---|---|---|
@@ -76,6 +78,7 @@ entry must fail. All 18 failed as expected (88 s):
 | pps_pulse | 124 | 9 |
 | stats_minimum | 131 | 2 |
 | capture_size | 45 | 1 |
+| late_host | 30 | 2 |
 | port_reset | 207 | 36 |
 | bad_frame | 203 | 8 |
 | no_force | 210 | 16 |
@@ -86,9 +89,9 @@ failed on `phy_reset_n`, as expected. It ends before the corr reset is released.
 ## Full size
 
 The full-size capture (`make tb-capture-full`, case `capture_full`) ran within `make -k full` at commit
-bdc5e7a. Between that commit and 785e406 the testbench gained checks in `capture_wrap` and `pps`, the
-correlator engine a simulation assertion and the I/O shell, which the testbench does not hold, its DQ
-enable registers, and no capture RTL changed. It passed its 40 checks in 2,442 s for 2,060 ms simulated: 16,777,216
+bdc5e7a and was not run again. Since then no capture or SDRAM RTL changed, but the framer that sends the
+read-back datagrams now sums each IPv4 header ahead of its frame (afb09aa), so the read-back windows of
+that run went through the earlier framer. It passed its 40 checks in 2,442 s for 2,060 ms simulated: 16,777,216
 stored words compared in the SDRAM model with 0 differences, a sustained write rate of 32.74 MB/s, an SDRAM
 efficiency of 81.9 %, at most 2 words in the capture FIFO, and four read-back windows of 4,096 words
 without a difference (`runs/tb_capture.md`).
@@ -102,7 +105,11 @@ latched high halves of the PPS counts and a capture FIFO overflow at the top lev
 
 ## Earlier runs
 
-At commit 81295f6 the same 34 cases passed in 1,199 s with the same figures, before the engine's copy
+At commit 51164c9 the first version of the framer's header sum ahead of the frame failed one case of
+35: `transmit_stall` reached 500.8 µs of latency against 0.5 ms, because the framer chose the next frame
+before the measurement queue could raise its next request (`runs/ooc_net.md`). At commit 66e9344
+(estimator tables in block RAM) the 34 cases of that time passed in 1,282 s. At commit
+785e406 they passed in 1,116 s with a worst latency of 364.9 µs. At commit 81295f6 the same 34 cases passed in 1,199 s with the same figures, before the engine's copy
 assertion. At commit bdc5e7a they passed in 1,590 s within `make -k full`, before `capture_wrap` and
 `pps` gained the checks of DR-25 and DR-29. At commit 5c38870 the 13 cases of that time passed with a
 worst latency of 356.3 µs.
