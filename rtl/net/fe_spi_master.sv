@@ -27,10 +27,7 @@ module fe_spi_master (
     localparam int TRANSFER_END = 68 * HALF_PERIOD;
 
     logic [11:0] elapsed;
-    logic [11:0] elapsed_next;
     logic [30:0] shift;
-
-    assign elapsed_next = elapsed + 12'd1;
 
     // Drive the pins from the time of the next clock
     always_ff @(posedge clk_sys or posedge rst_sys) begin
@@ -54,21 +51,25 @@ module fe_spi_master (
                 fe_spi_cs_n <= ~(4'b0001 << start_select);
             end
         end else begin
-            elapsed <= elapsed_next;
+            elapsed <= elapsed + 12'd1;
+
+            // Decode the next time from the present one
+            // Each compare is made against the time one clock earlier, so no compare waits for the
+            // count's carry chain.
 
             // Clock high in the second half of each of the 32 bit periods
-            fe_spi_sck <= elapsed_next[5] && elapsed_next < 12'(LAST_FALL);
+            fe_spi_sck <= (elapsed[5] ^ (elapsed[4:0] == 5'h1F)) && elapsed < 12'(LAST_FALL - 1);
 
             // Shift on every falling edge, and hold MOSI low after the last one
-            if (elapsed_next[5:0] == 6'd0) begin
+            if (elapsed[5:0] == 6'h3F) begin
                 shift       <= {shift[29:0], 1'b0};
-                fe_spi_mosi <= elapsed_next < 12'(LAST_FALL) && shift[30];
+                fe_spi_mosi <= elapsed < 12'(LAST_FALL - 1) && shift[30];
             end
 
-            if (elapsed_next == 12'(SELECT_END))
+            if (elapsed == 12'(SELECT_END - 1))
                 fe_spi_cs_n <= '1;
 
-            if (elapsed_next == 12'(TRANSFER_END)) begin
+            if (elapsed == 12'(TRANSFER_END - 1)) begin
                 busy <= 1'b0;
                 done <= 1'b1;
             end

@@ -115,7 +115,7 @@ Open:
   `runs/full_run_186c61a_tree.md`).
 - Resources: 62,191 logic cells (74 %), 40,251 flip-flops, 151 block RAMs and 88 multipliers at commit
   66e9344, against the requirements' estimate of 55,000 LUTs (`make fit`).
-- The network unit misses its one-third margin out of context on three of four seeds (known issue 4).
+- The network unit misses its one-third margin out of context on one of four seeds (known issue 4).
 
 ## Known issues
 
@@ -160,12 +160,12 @@ Open:
    with a constant carry input. Out of context the PPS unit alone takes 737 LUTs
    (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate
    assumed.
-4. Out of context the network unit's sys clock reaches 160.4, 164.8, 175.4 and 158.4 MHz on seeds 1 to 4
-   against 167 MHz (`runs/ooc_net.md`), so seeds 1, 2 and 4 miss the one-third margin. All three fail on
-   one path, from a carry-chain compare through two LUTs to the clock enables of the read-out service's
-   entry registers, with 4.4 to 4.6 ns of routing. The framer's header sum ahead of the frame, which
-   brought the read-out to line rate, moved the placement, and its first version met 167 MHz on every
-   seed (168.5 to 176.6 MHz).
+4. Out of context the network unit's sys clock reaches 168.7, 155.9, 170.3 and 167.4 MHz on seeds 1 to 4
+   against 167 MHz (`runs/ooc_net.md`), so seed 2 misses the one-third margin, on a path from the receive
+   side's frame-end flag into the ICMP echo's held header with 3.62 ns of routing. Each recent change of
+   the unit moved its limiting path elsewhere: the framer's header sum ahead of the frame met 167 MHz on
+   every seed in its first version and missed on three seeds in the kept one, on a path through the
+   front-end SPI master's time compares, which now compare a clock ahead.
 5. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
    nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
    The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That

@@ -60,6 +60,16 @@ traced to its source lines, because the flattened names do not name its register
 `net_subsystem` alone maps to 4,261 LUT4, 422 CCU2C, 3,549 flip-flops, 42 TRELLIS_DPR16X4 and 6
 DP16KD in the kept version (4,240 LUT4 and 420 CCU2C in the first).
 
+The failing path of seeds 1, 2 and 4 starts at the front-end SPI master's time count: its compares
+waited for the count's carry chain, and the decode then drives the master's enables. The master now
+compares the present count with each time minus one, which gives the same pins on the same clocks (the
+SPI unit testbench passes its 70 checks, and with the last rising edge of SCK planted one clock early it
+fails with 14 waveform errors). With that change (working tree on top of commit 0f08de6) the sys clock
+reaches 168.7, 155.9, 170.3 and 167.4 MHz on seeds 1 to 4. Seed 2 now misses on another path, from the
+receive side's frame-end flag through three LUT levels into the ICMP echo's held header, with 3.62 ns of
+its 6.41 ns in routing. Each change of this unit so far has moved the limiting path to another part of
+it, and no version has met 167 MHz on every seed twice in a row.
+
 ## Capture read-out
 
 The read-out service (`readout_service`, the port 7001 decode in the parser and a fifth source in
