@@ -47,7 +47,7 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 4 minutes 9 seconds on a clean clone of commit a531354 on this machine.
+planted faults. It took 5 minutes 44 seconds on a clean clone of commit 7f674da on this machine.
 
 Place and route of the whole image takes about 20 minutes of placement and up to three hours of routing
 a seed, so it runs with the full-size steps, outside CI:
@@ -104,7 +104,7 @@ Met:
   earlier shell arrived at 5.34 ns (`runs/io_shell.md`).
 - Nineteen planted faults are drawn. Fifteen are caught, two are equivalent and two lost their line
   (`runs/mutants.md`).
-- CI took 4 minutes 9 seconds on a clean clone of commit a531354.
+- CI took 5 minutes 44 seconds on a clean clone of commit 7f674da.
 
 Open:
 - Timing on the full device (known issues 1 and 2). The best routed figures of the whole image, from
