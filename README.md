@@ -77,7 +77,7 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit afb09aa. The figures of the whole image come from commit 66e9344
+last brought up to date after commit 7f674da. The figures of the whole image come from commit 66e9344
 (`runs/full_run_66e9344.md`), and those of the top-level cases from the commits that each item names.
 
 Met:
