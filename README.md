@@ -90,7 +90,7 @@ Met:
   50 µs late (`readout_late_host`, design review row DR-26).
 - The full-size capture of 2^24 words wraps and reads back without a difference, at 32.74 MB/s sustained,
   81.9 % SDRAM efficiency against the 70 % of the budget, and at most 2 words in the capture FIFO, at
-  commit bdc5e7a (`runs/tb_full.md`, `runs/tb_capture.md`).
+  commit b673b85 (`runs/tb_full.md`, `runs/tb_capture.md`).
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.

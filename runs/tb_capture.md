@@ -73,6 +73,12 @@ capture cases, which did not change this one:
 | Stored words against the fed samples | 16,777,216 compared in the model's memory, 0 differ |
 | Read-back windows of 4,096 words | oldest, around address 0, around the trigger, newest: 0 differ, 28.3 words per µs |
 
+At commit b673b85, after the framer began to sum each IPv4 header ahead of its frame, the case passed
+its 40 checks again in 2,241 s (919 µs of simulated time per second). `WRITE_CLOCKS` was 16,843,288 of
+20,567,062 `BUSY_CLOCKS` (81.9 %), the sustained write rate 32.74 MB/s, `FIFO_HIGH_WATER` 2, all
+16,777,216 stored words matched the fed samples, and the four read-back windows of 4,096 words matched
+at 28.8 to 28.9 words per µs, against 28.3 with the earlier framer.
+
 ## Not covered
 
 The blanking trigger, a trigger from two sources on one word, an overflow of the capture FIFO at the

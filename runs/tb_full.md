@@ -88,13 +88,12 @@ failed on `phy_reset_n`, as expected. It ends before the corr reset is released.
 
 ## Full size
 
-The full-size capture (`make tb-capture-full`, case `capture_full`) ran within `make -k full` at commit
-bdc5e7a and was not run again. Since then no capture or SDRAM RTL changed, but the framer that sends the
-read-back datagrams now sums each IPv4 header ahead of its frame (afb09aa), so the read-back windows of
-that run went through the earlier framer. It passed its 40 checks in 2,442 s for 2,060 ms simulated: 16,777,216
-stored words compared in the SDRAM model with 0 differences, a sustained write rate of 32.74 MB/s, an SDRAM
-efficiency of 81.9 %, at most 2 words in the capture FIFO, and four read-back windows of 4,096 words
-without a difference (`runs/tb_capture.md`).
+The full-size capture (`make tb-capture-full`, case `capture_full`) ran on a clean worktree of commit
+b673b85, after the framer and SPI changes, and passed its 40 checks in 2,241 s for 2,060 ms simulated:
+16,777,216 stored words compared in the SDRAM model with 0 differences, a sustained write rate of
+32.74 MB/s, an SDRAM efficiency of 81.9 %, at most 2 words in the capture FIFO, and four read-back windows
+of 4,096 words without a difference, read at 28.8 to 28.9 words per µs, the link's rate for 256-word
+datagrams (`runs/tb_capture.md`).
 
 ## Not run
 
