@@ -389,7 +389,7 @@ module tx_framer
                     end
                 end
 
-                // The first FOLD clock is the one in which the MAC takes the start
+                // Raise the start in the MAC's first idle clock, which stands for the first FOLD clock
                 READY: begin
                     if (mac_idle) begin
                         flush_count <= 3'd1;
@@ -430,8 +430,8 @@ module tx_framer
                 end
 
                 // Leave the drain six clocks before the MAC's gap ends
-                // The choice and the sum then overlap the end of the gap, and a source that raises
-                // its next request within the gap is still chosen as before.
+                // The choice and the sum then overlap the end of the gap. A source that raises its
+                // next request in those last six clocks waits for the following frame.
                 DRAIN: begin
                     if (mac_ending)
                         state <= IDLE;
