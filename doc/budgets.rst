@@ -64,8 +64,8 @@ FIFO depths
      - the PLL makes the read rate exactly the write rate
    * - Dump, one per engine
      - 512 words (one block RAM)
-     - 40 words
-     - all five slots can dump on one sample, 8 words each
+     - 55 words
+     - all five slots can dump on one sample, 11 words each
    * - Ready event, one per antenna
      - 32 events
      - 24 events

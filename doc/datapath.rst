@@ -260,9 +260,11 @@ Accumulators
 
 Dump
   Each dumped sum is saturated to 18 bits, ``sat(sum, 18)``. If any of the fourteen saturates, the
-  epoch's saturation bit is set. Each engine writes a slot's fourteen sums in its dump clock into
-  slot-indexed distributed RAM columns, and takes the slot's header (metadata, position, segment, frequency
-  and timestamp) from a ring of header registers that turns past the ten engines. The held dumps drain one
+  epoch's saturation bit is set. Each engine holds a slot's fourteen sums in seven slot-indexed distributed
+  RAM columns and the slot's header (metadata, position, segment, frequency and timestamp) in three
+  slot-indexed block RAM columns of 36 bits, which take the header in the dump clock from a ring of header
+  registers that turns past the ten engines. A block RAM column is read from the registered address, so its
+  word joins the record beside the saturated tap word, one clock after the tap columns. The held dumps drain one
   word per clock into the engine's dump FIFO, one block RAM that takes a whole dump of all five slots, and
   the FIFO drains into the rings. An engine drains all five slots in 12 samples, and a slot dumps again at
   the earliest 49 samples later, so every slot can dump on the same sample without loss.

@@ -295,37 +295,41 @@ module correlator_engine (
     end
 `endif
 
-    // Dump columns in distributed RAM
+    // Dump columns
     // Each column holds one word of the dump record for every slot, at the slot's
     // address, so every slot can dump on the same sample. Addresses 8 to 15 are
     // never written and keep their zero configuration contents. A column that is
-    // not being drained is pointed there, so ORing the ten columns selects the word.
+    // not being drained is pointed there, so ORing the columns selects the word.
     // The header keeps the low 14 bits of the timestamp, and the metadata word
     // drops its saturation bit and its zero bit 0. The ring writer restores all three.
-    localparam int COLUMNS = HEADER_WORDS + TAPS;
-
     logic [RECORD_WORDS-1:0]  drain_select;
     logic [RECORD_WORDS-1:0]  drain_select_next;
     logic [2:0]               drain_slot;
     logic [2:0]               drain_slot_next;
-    logic [COLUMNS-1:0][39:0] column_word;
+    logic [TAPS-1:0][39:0]    column_word;
+    logic [HEADER_WORDS-1:0][35:0] header_word;
     logic [107:0]             header;
 
     // Write the header one clock after the slot's phase
     // The header ring then holds the slot's satellite at this engine's place.
     assign header = {input_slot, rotating_header[90:34], header_count, rotating_header[33:0]};
 
+    // Keep the header columns in block RAM, one per word
+    // The block RAM registers the read address, so each column is read from the
+    // registered address and its word comes out beside the picked tap word, one
+    // clock after a distributed RAM column would give it. A header word never
+    // meets a write of its own slot, because a slot that dumps again before its
+    // record has drained is an overrun.
     for (genvar word = 0; word < HEADER_WORDS; word++) begin : header_columns
-        logic [35:0] column [0:15];
+        (* ram_style = "block", no_rw_check *) logic [35:0] column [0:15];
         logic [2:0]  write_slot;
         logic        write;
         logic [3:0]  read_address;
 
         // Copy the column's write and read addresses
-        // Each copy drives the nine cells of one column only, and keep stops
-        // Yosys from merging the copies again. Only the write enable is reset. The
-        // addresses are rewritten on every clock, and a word read before the first
-        // drain is never emitted, because the emit stages are reset.
+        // Only the write enable is reset. The addresses are rewritten on every
+        // clock, and a word read before the first drain is never emitted, because
+        // the emit stages are reset.
         (* keep *)
         always_ff @(posedge clk_corr or posedge rst_corr) begin
             if (rst_corr)
@@ -348,7 +352,8 @@ module correlator_engine (
             if (write)
                 column[{1'b0, write_slot}] <= header[36*(HEADER_WORDS-1-word) +: 36];
 
-        assign column_word[word] = {4'd0, column[read_address]};
+        always_ff @(posedge clk_corr)
+            header_word[word] <= column[read_address];
     end
 
     // Copy the new sums into the tap columns whenever the slot is served
@@ -386,7 +391,7 @@ module correlator_engine (
             if (write)
                 column[{1'b0, write_slot}] <= {sums_next[2*tap], sums_next[2*tap+1]};
 
-        assign column_word[HEADER_WORDS+tap] = column[read_address];
+        assign column_word[tap] = column[read_address];
     end
 
     // Check that every kept address and enable copy equals its first copy
@@ -508,13 +513,13 @@ module correlator_engine (
             drain_offset <= drain_offset + 4'd1;
     end
 
-    // Emit stage 1: OR the columns into the record word
+    // Emit stage 1: OR the tap columns into the record word
     logic [39:0] record_word;
 
     always_comb begin
         record_word = '0;
-        for (int column = 0; column < COLUMNS; column++)
-            record_word = record_word | column_word[column];
+        for (int tap = 0; tap < TAPS; tap++)
+            record_word = record_word | column_word[tap];
     end
 
     logic        pick_valid;
@@ -538,7 +543,7 @@ module correlator_engine (
         pick_value  <= record_word;
     end
 
-    // Emit stage 2: saturate taps, and send the saturation flag as the last word
+    // Emit stage 2: saturate taps, take the header words, and send the saturation flag last
     function automatic logic [17:0] saturate(input logic [19:0] value);
         if (value[19:17] == 3'b000 || value[19:17] == 3'b111)
             saturate = value[17:0];
@@ -581,7 +586,7 @@ module correlator_engine (
         else if (pick_last)
             fifo_write_data <= {35'd0, saturation_seen};
         else
-            fifo_write_data <= pick_value[35:0];
+            fifo_write_data <= header_word[0] | header_word[1] | header_word[2];
     end
 
     // Dump FIFO

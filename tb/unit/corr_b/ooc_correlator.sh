@@ -43,16 +43,16 @@ cells.setdefault("TRELLIS_DPR16X4", 0)
 print(f"ooc_correlator: TRELLIS_DPR16X4 {cells['TRELLIS_DPR16X4']}")
 print(f"ooc_correlator: LUT4 with carry cells counted as two {cells['LUT4'] + 2 * cells['CCU2C']}")
 
-# One block RAM per engine, the dump FIFO, and no multiplier
-if cells["DP16KD"] != 1:
-    sys.exit(f"ooc_correlator: {cells['DP16KD']} block RAMs, exactly 1 expected")
+# Four block RAMs per engine, the dump FIFO and the three header columns, and no multiplier
+if cells["DP16KD"] != 4:
+    sys.exit(f"ooc_correlator: {cells['DP16KD']} block RAMs, exactly 4 expected")
 if cells.get("MULT18X18D", 0):
     sys.exit(f"ooc_correlator: {cells['MULT18X18D']} MULT18X18D, none expected")
 
-# Sums and held dumps in distributed RAM: 70 cells of fourteen 20-bit sums, and
-# three 36-bit header and seven 40-bit tap columns
-if cells["TRELLIS_DPR16X4"] != 167:
-    sys.exit(f"ooc_correlator: {cells['TRELLIS_DPR16X4']} TRELLIS_DPR16X4, exactly 167 expected")
+# Sums and held tap words in distributed RAM: 70 cells of fourteen 20-bit sums, and
+# seven 40-bit tap columns
+if cells["TRELLIS_DPR16X4"] != 140:
+    sys.exit(f"ooc_correlator: {cells['TRELLIS_DPR16X4']} TRELLIS_DPR16X4, exactly 140 expected")
 if cells["TRELLIS_FF"] > 540:
     sys.exit(f"ooc_correlator: {cells['TRELLIS_FF']} TRELLIS_FF, at most 540 expected")
 

@@ -8,31 +8,51 @@ above the 81.84 MHz correlator clock. You repeat the run with `tb/unit/corr_b/oo
 
 ## Result
 
-The engine of the working tree after commit 186c61a meets 109 MHz on seeds 1 to 3.
+The engine keeps its three header columns in block RAM (next section) and meets 109 MHz on seeds 1 to 3.
 
 | Figure | Value |
 |---|---|
-| LUT4 | 488 |
-| CCU2C | 175 (350 LUTs, 280 of them the fourteen 20-bit adders) |
-| TRELLIS_DPR16X4 | 167 (70 for the sums, 97 for the held dumps) |
-| LUT4 of every kind, as nextpnr counts them before packing | 1,840 (budget 1,700 per engine) |
-| TRELLIS_COMB after packing | 1,930 |
+| LUT4 | 504 |
+| CCU2C | 180 (360 LUTs, 280 of them the fourteen 20-bit adders) |
+| TRELLIS_DPR16X4 | 140 (70 for the sums, 70 for the held tap words) |
+| LUT4 of every kind, as nextpnr counts them before packing | 1,704 (budget 1,700 per engine) |
+| TRELLIS_COMB after packing | 1,798 |
 | TRELLIS_FF | 523 |
-| DP16KD | 1 (the dump FIFO, 512 x 36 pseudo-dual-port) |
+| DP16KD | 4 (the dump FIFO, 512 x 36 pseudo-dual-port, and the three header columns) |
 | MULT18X18D | 0 |
-| Fmax, seeds 1, 2, 3 | 134.5, 134.0, 129.1 MHz |
+| Fmax, seeds 1, 2, 3 | 125.8, 124.3, 120.7 MHz |
 
 ```
-ooc_correlator: clk_corr achieved 134.5 MHz, constraint 109.0 MHz
+ooc_correlator: clk_corr achieved 120.7 MHz, constraint 109.0 MHz
 ```
 
-The critical path (7.44 ns on seed 1, 3.26 ns of logic and 4.17 ns of routing) still runs through the
-dump FIFO's fill count, its add-11 and subtract-1 update and a compare into the FIFO's fill state. The
-accumulate loop through the sums RAM meets the same clock.
+The critical path (8.28 ns on seed 3, 4.86 ns of it routing) still runs through the dump FIFO's fill
+count, its add-11 and subtract-1 update and a compare into the FIFO's fill state.
 
-The LUT4 count of nextpnr includes four RAM LUTs and two write-port LUTs for every TRELLIS_DPR16X4,
-1,002 of the 1,840, and the engine is above the budget of 1,700. The header ring that feeds the
-engines is part of the correlator array and is not in these figures.
+## Header columns in block RAM
+
+The three header columns of 36 bits took 27 distributed RAMs per engine, 270 in the image, which is
+about 1,900 logic cells of the correlator region, where the routes of the whole image were most
+congested. They are now three block RAMs per engine. The correlator region holds 80 block RAM sites
+left of the first estimator's column, and the image used 11 of them before. A block RAM registers its
+read address, so each header column is read from the registered address that the distributed RAM
+column used, and its word comes out one clock later, beside the picked tap word. The second emit stage
+takes it there instead of the first stage's OR of ten columns, which is now an OR of the seven tap
+columns. The dump record and the drain timing do not change, and all eight cases of the correlator-side
+testbench pass.
+
+| Engine, out of context | Header in distributed RAM (commit bc8962f, placed again) | Header in block RAM |
+|---|---|---|
+| LUT4, CCU2C | 488, 175 | 504, 180 |
+| TRELLIS_DPR16X4, DP16KD | 167, 1 | 140, 4 |
+| TRELLIS_FF | 523 | 523 |
+| TRELLIS_COMB after packing | 1,930 | 1,798 |
+| Fmax, seeds 1, 2, 3 | 134.5, 134.0, 129.1 MHz | 125.8, 124.3, 120.7 MHz |
+
+Out of context the engine saves 132 logic cells. In the whole image, mapped by module, the change takes
+270 distributed RAMs out and adds 158 LUT4 and 30 block RAMs: 60,929 logic cells and 181 block RAMs
+after packing (`make fit`, with the framer's header sum of commit afb09aa), against 62,191 and 151 at
+commit 66e9344. The lower Fmax is the same FIFO path with 0.3 to 0.4 ns more routing.
 
 ## Data-path resets, the working tree after commit 186c61a
 
