@@ -200,8 +200,10 @@ staging buffer, and 2 block RAMs of its 4, one for the capture FIFO and one for 
 
 The device has 83,640 LUTs, 208 block RAMs and 156 multipliers. Each estimator takes 24 multipliers: 16 in
 the FFT's four complex twiddle multipliers, 4 in the wipe and 2 for the power, 22 in all, so two are spare.
-It takes eleven block RAMs, one more than its share of the estimate: the seven of the spectrum store, the
-FFT's point store, the L = 512 and L = 128 twiddle tables and the wipe's phasor table. The L = 128 and
-phasor tables are block RAMs because as LUT ROMs they took 834 LUT4 and 419 flip-flops of each
-estimator, and the image needs logic cells more than block RAMs. With them in block RAM the whole image
-packs to 62,191 logic cells (65,578 before) and 151 of the 208 block RAMs.
+It takes twelve block RAMs, two more than its share of the estimate: the seven of the spectrum store, the
+FFT's point store, the L = 512 and L = 128 twiddle tables, the wipe's phasor table and the loader's
+first-pass metadata store. The tables and the store are block RAMs because in the fabric they took 834
+LUT4 and 419 flip-flops (tables) and 36 distributed RAMs (store) of each estimator, and the image needs
+logic cells more than block RAMs. Each correlator engine takes four block RAMs against one in the
+estimate, its dump FIFO and three header columns, which as distributed RAMs took 27 of 16 x 4 bits.
+With all of them in block RAM the whole image packs to 59,758 logic cells and 185 of the 208 block RAMs (`make fit` of the working tree after commit c0f16a1).

@@ -174,53 +174,64 @@ module estimator_loader (
     end
 
     // Compare the second pass with the first
-    // An arming of the same slot can restart the ring while the window is read. The store
-    // is indexed by window index, so during the tap blocks it also gives the feed each
-    // epoch's bit sign, since no metadata word returns then.
+    // An arming of the same slot can restart the ring while the window is read, so every
+    // metadata word of the first pass is kept by window index and compared on its return.
+    logic [35:0] stored_read;
     logic [35:0] stored_word;
+    logic [35:0] returned_word;
     logic [5:0]  group_differs;
+    logic        verify_held;
     logic        verify_valid;
     logic        changed;
 
-    // Store the words in three parts of 12 bits, each read from its own index register
-    // One index for all 36 bits drove 144 loads per bit. Each copy now drives the twelve
-    // RAM cells of its part, and keep stops Yosys from merging the copies again. The copies
-    // reset asynchronously only because Yosys folds a plain address register into the
-    // read port, after which the three ports share one register again.
-    for (genvar part = 0; part < 3; part++) begin : first_pass
-        (* ram_style = "distributed" *) logic [11:0] words [0:63];
-        logic [5:0] read_index;
+    // Store the first pass in block RAM, read from the next index
+    // The block RAM registers the index, so each stored word comes out beside its
+    // returning word. Words are written only in LOAD and read only in VERIFY.
+    (* ram_style = "block", no_rw_check *) logic [35:0] first_words [0:63];
 
-        (* keep *)
-        always_ff @(posedge clock or posedge reset) begin
-            if (reset)
-                read_index <= 6'd0;
-            else
-                read_index <= (state == VERIFY) ? remaining_next : sign_index;
-        end
-
-        always_ff @(posedge clock) begin
-            if (meta_valid && state == LOAD)
-                words[remaining] <= meta_word[12*part +: 12];
-        end
-
-        assign stored_word[12*part +: 12] = words[read_index];
+    always_ff @(posedge clock) begin
+        if (meta_valid && state == LOAD)
+            first_words[remaining] <= meta_word;
+        stored_read <= first_words[remaining_next];
     end
 
-    assign sign_negate = stored_word[8] & stored_word[7];
+    // Register both words before the compare
+    // The block RAM's output settles 4.3 ns after the clock, too late for a compare in
+    // the same clock, so the comparison and the hand-over of the context follow a clock later.
+    always_ff @(posedge clock) begin
+        stored_word   <= stored_read;
+        returned_word <= meta_word;
+    end
 
     // Compare in groups of six bits, then combine the groups a cycle later
     always_ff @(posedge clock) begin
         for (int group = 0; group < 6; group++)
-            group_differs[group] <= meta_word[6*group +: 6] != stored_word[6*group +: 6];
+            group_differs[group] <= returned_word[6*group +: 6] != stored_word[6*group +: 6];
     end
 
     always_ff @(posedge clock or posedge reset) begin
-        if (reset)
+        if (reset) begin
+            verify_held  <= 1'b0;
             verify_valid <= 1'b0;
-        else
-            verify_valid <= meta_valid && (state == VERIFY);
+        end else begin
+            verify_held  <= meta_valid && (state == VERIFY);
+            verify_valid <= verify_held;
+        end
     end
+
+    // Keep each epoch's bit sign for the tap blocks
+    // The feed presents the window index in the clock before the point stage and takes
+    // the sign in the point stage, so the sign is read from a registered index.
+    (* ram_style = "distributed" *) logic signs [0:63];
+    logic [5:0] sign_read_index;
+
+    always_ff @(posedge clock) begin
+        if (meta_valid && state == LOAD)
+            signs[remaining] <= meta_word[8] & meta_word[7];
+        sign_read_index <= sign_index;
+    end
+
+    assign sign_negate = signs[sign_read_index];
 
     always_ff @(posedge clock) begin
         if (history_step)
@@ -368,14 +379,17 @@ module estimator_loader (
 
     // Hand the window context over once the last comparison is in
     logic verify_last;
+    logic verify_last_held;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            verify_last     <= 1'b0;
-            context_release <= 1'b0;
+            verify_last      <= 1'b0;
+            verify_last_held <= 1'b0;
+            context_release  <= 1'b0;
         end else begin
-            verify_last     <= (state == VERIFY) && meta_valid && (remaining == 6'd0);
-            context_release <= verify_last;
+            verify_last      <= (state == VERIFY) && meta_valid && (remaining == 6'd0);
+            verify_last_held <= verify_last;
+            context_release  <= verify_last_held;
         end
     end
 

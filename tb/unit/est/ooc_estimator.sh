@@ -39,8 +39,8 @@ for name in ("LUT4", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_FF", "DP16KD", "MULT18
 # Hold the unit to its share of multipliers and block RAMs
 if cells["MULT18X18D"] > 24:
     sys.exit(f"ooc_estimator: {cells['MULT18X18D']} MULT18X18D, at most 24 allowed")
-if cells["DP16KD"] > 11:
-    sys.exit(f"ooc_estimator: {cells['DP16KD']} block RAMs, at most 11 allowed")
+if cells["DP16KD"] > 12:
+    sys.exit(f"ooc_estimator: {cells['DP16KD']} block RAMs, at most 12 allowed")
 
 log = (build / "nextpnr.log").read_text()
 for line in log.splitlines():

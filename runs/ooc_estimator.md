@@ -4,10 +4,44 @@ The block estimator is synthesized with Yosys, together with the FFT, CORDIC and
 flow's settings (`-DSYNTHESIS`, `synth_ecp5 -nowidelut`), and placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 167` for seeds 1, 2 and 3.
 You repeat a run with `tb/unit/est/ooc_estimator.sh` (set `SEED` and `BUILD` to change the seed and
-the build folder). The script fails when the netlist holds more than 24 MULT18X18D or 11 DP16KD, when
+the build folder). The script fails when the netlist holds more than 24 MULT18X18D or 12 DP16KD, when
 a report is missing, or when the routed clock stays below 167 MHz. It also writes the routed netlist
 and the SDF, from which `tb/unit/est/ooc_paths.py` lists the worst register groups. The sections after
 the first two were run with `synth_ecp5` without `-nowidelut`.
+
+## First-pass metadata store in block RAM
+
+These runs used the working tree on top of commit c0f16a1, seeds 1 to 3, beside other runs.
+
+The loader kept the 60 metadata words of the first pass in three distributed RAMs of 64 by 12 bits, 36
+cells of 16 by 4 bits, and read them back for the second-pass compare and for each epoch's bit sign
+during the tap blocks. The store is now one block RAM of 64 by 36 bits, read from the next window
+index. A first version compared the block RAM's output in the clock that it settled and missed
+167 MHz on seed 1 (141.30 MHz):
+
+```
+Info:   clk-to-q  4.26  4.26 Source loader.first_words.0.0.DOB15
+Info:    routing  1.15  5.42 Net loader.stored_word[33] (24,22) -> (24,14)
+```
+
+The kept version registers the stored and the returning word first and compares them a clock later,
+and the context is handed over a clock later to match. The bit signs have a store of their own, 64 by
+1 bit in distributed RAM read from a registered index as before, because the feed takes each sign in
+the clock after it gives the index. All twelve cases of `tb/unit/est/run_est.py` pass bit-exactly, and
+the planted record change is still caught.
+
+| | LUT4 | CCU2C | TRELLIS_FF | TRELLIS_DPR16X4 | DP16KD | TRELLIS_COMB placed |
+|---|---|---|---|---|---|---|
+| Before (commit 66e9344) | 2,793 | 1,153 | 3,823 | 95 | 11 | 6,155 |
+| After | 2,698 | 1,153 | 3,885 | 63 | 12 | 5,868 |
+
+| Seed | After | Worst path after |
+|------|-------|------------------|
+| 1 | 189.3 MHz | L = 512 twiddle block RAM into its fabric register |
+| 2 | 180.2 MHz | wipe multiplier into the imaginary sum |
+| 3 | 169.6 MHz | older-segment distributed RAM into the history compare |
+
+The figures before are those of the section below, not run again.
 
 ## Phasor and L = 128 twiddle tables in block RAM
 
