@@ -32,20 +32,25 @@ lint:
 
 # Synthesis
 # nextpnr gives every carry chain whose last carry output is connected a feed-out cell, even
-# when nothing reads that output, so the unread outputs are disconnected after Yosys. The corr
-# reset then goes on a global line, because nextpnr promotes only clocks and the reset's 12,000
+# when nothing reads that output, so the unread outputs are disconnected after Yosys. It also puts
+# a feed-in cell in front of every chain with a constant carry input, so a chain with a constant 0
+# carry input and a free last half moves up by one half behind a half that makes the 0 itself. The
+# corr reset then goes on a global line, because nextpnr promotes only clocks and the reset's 12,000
 # flip-flop loads were the most congested net of the general routing.
 SYNTH_RAW := $(BUILD)/synth/$(TOP).yosys.json
 SYNTH_TRIMMED := $(BUILD)/synth/$(TOP).trimmed.json
+SYNTH_FOLDED := $(BUILD)/synth/$(TOP).folded.json
 
 synth:
 	$(STAGE) synth --inputs flow/synth.tcl $(RTL_LISTS) $(RTL_FILES) --outputs $(SYNTH_RAW) \
 	    --tool "yosys -V" -- \
 	    env SYNTH_OUT=$(BUILD)/synth RTL_LISTS="$(RTL_LISTS)" yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	$(STAGE) trim --inputs $(SYNTH_RAW) flow/trim_carry_outputs.py --outputs $(SYNTH_TRIMMED) -- \
+	$(STAGE) trim --inputs $(SYNTH_RAW) flow/trim_carry_outputs.py flow/netlist_json.py --outputs $(SYNTH_TRIMMED) -- \
 	    python3 flow/trim_carry_outputs.py $(SYNTH_RAW) $(SYNTH_TRIMMED)
-	$(STAGE) global --inputs $(SYNTH_TRIMMED) flow/global_resets.py --outputs $(SYNTH_JSON) -- \
-	    python3 flow/global_resets.py $(SYNTH_TRIMMED) $(SYNTH_JSON)
+	$(STAGE) fold --inputs $(SYNTH_TRIMMED) flow/fold_carry_inputs.py flow/netlist_json.py --outputs $(SYNTH_FOLDED) -- \
+	    python3 flow/fold_carry_inputs.py $(SYNTH_TRIMMED) $(SYNTH_FOLDED)
+	$(STAGE) global --inputs $(SYNTH_FOLDED) flow/global_resets.py flow/netlist_json.py --outputs $(SYNTH_JSON) -- \
+	    python3 flow/global_resets.py $(SYNTH_FOLDED) $(SYNTH_JSON)
 
 # Place and route
 # Timing is not closed on the full device (README, known issues), so nextpnr is told to write its

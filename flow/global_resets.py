@@ -5,18 +5,12 @@ import argparse
 import json
 import sys
 
+from netlist_json import top_module
+
 # nextpnr promotes only clock nets to the global network, so every flip-flop reset input of these nets is
 # moved behind a DCCA of its own. The net keeps its other loads (LUT inputs), which a global line cannot
 # reach in this device.
 NETS = ["core.rst_corr"]
-
-
-def top_module(design):
-    tops = [module for module in design["modules"].values()
-            if int(str(module.get("attributes", {}).get("top", "0")), 2) == 1]
-    if len(tops) != 1:
-        raise ValueError(f"expected one top module, found {len(tops)}")
-    return tops[0]
 
 
 def promote(module, name):

@@ -4,28 +4,13 @@
 import argparse
 import json
 import sys
-from collections import Counter
 
-
-def top_module(design):
-    tops = [module for module in design["modules"].values()
-            if int(str(module.get("attributes", {}).get("top", "0")), 2) == 1]
-    if len(tops) != 1:
-        raise ValueError(f"expected one top module, found {len(tops)}")
-    return tops[0]
+from netlist_json import count_loads, top_module
 
 
 def trim(module):
     # Count the loads of every net bit
-    loads = Counter()
-    for cell in module["cells"].values():
-        directions = cell.get("port_directions", {})
-        for port, bits in cell["connections"].items():
-            if directions.get(port) != "output":
-                loads.update(bit for bit in bits if isinstance(bit, int))
-    for port in module["ports"].values():
-        if port["direction"] != "input":
-            loads.update(bit for bit in port["bits"] if isinstance(bit, int))
+    loads = count_loads(module)
 
     # Disconnect every carry output that nothing reads
     carries = 0

@@ -1,10 +1,14 @@
 # Flow script checks
 
+import copy
 import json
 import re
+import shutil
 import subprocess
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -336,3 +340,246 @@ def test_shell_check_holds_clocks_and_the_half_cycle_capture(tmp_path):
     assert run(script, *shell_case(tmp_path, detailed=False)) == 2
     (tmp_path / "routed.json").unlink()
     assert run(script, *arguments) == 2
+
+
+def adder_cell(carry_in, carry_out, inputs, sums, inits=("0000000000000001", "0000000000000010")):
+    return {"type": "CCU2C",
+            "parameters": {"INIT0": inits[0], "INIT1": inits[1], "INJECT1_0": "NO", "INJECT1_1": "NO"},
+            "port_directions": {"CIN": "input", "A0": "input", "A1": "input", "B0": "input", "B1": "input",
+                                "COUT": "output", "S0": "output", "S1": "output"},
+            "connections": {"CIN": [carry_in], "A0": [inputs[0]], "A1": [inputs[1]], "B0": ["0"], "B1": ["0"],
+                            "COUT": [carry_out], "S0": [sums[0]], "S1": [sums[1]]}}
+
+
+def test_fold_carry_inputs_folds_only_constant_zero_chains_with_a_free_half(tmp_path):
+    cells = {
+        "free_low": adder_cell("0", 20, (1, 2), (40, 41)),
+        "free_high": adder_cell(20, "x", (3, 4), (42, 43), ("0000000000000011", "0000000000000100")),
+        "full": adder_cell("0", 21, (5, 6), (44, 45)),
+        "one": adder_cell("1", "x", (5, 6), (46, 47)),
+        "logic": adder_cell(60, "x", (5, 6), (48, 49)),
+        "tapped_low": adder_cell("0", 22, (1, 2), (50, 51)),
+        "tapped_high": adder_cell(22, "x", (3, 4), (52, 53)),
+        "gate": {"type": "LUT4", "port_directions": {"A": "input", "B": "input", "Z": "output"},
+                 "connections": {"A": [1], "B": [22], "Z": [60]}},
+    }
+    design = {"modules": {"top": {
+        "attributes": {"top": "00000000000000000000000000000001"},
+        "ports": {"sum": {"direction": "output", "bits": [40, 41, 42, 44, 45, 46, 48, 50, 51, 52]},
+                  "carry": {"direction": "output", "bits": [21]}},
+        "cells": cells, "netnames": {}}}}
+    source = tmp_path / "in.json"
+    target = tmp_path / "out.json"
+    source.write_text(json.dumps(design))
+    assert run("flow/fold_carry_inputs.py", str(source), str(target)) == 0
+    folded = json.loads(target.read_text())["modules"]["top"]["cells"]
+
+    # Every half of the free chain moves up by one place behind a zero generator
+    low = folded["free_low"]
+    high = folded["free_high"]
+    assert low["connections"]["CIN"] == ["x"]
+    assert low["parameters"]["INIT0"] == "0" * 16
+    assert [low["connections"][port] for port in ("A0", "B0", "S0")] == [["x"], ["x"], ["x"]]
+    assert low["connections"]["A1"] == [1] and low["connections"]["S1"] == [40]
+    assert low["parameters"]["INIT1"] == "0000000000000001"
+    assert high["connections"]["A0"] == [2] and high["connections"]["S0"] == [41]
+    assert high["parameters"]["INIT0"] == "0000000000000010"
+    assert high["connections"]["A1"] == [3] and high["connections"]["S1"] == [42]
+    assert high["parameters"]["INIT1"] == "0000000000000011"
+    assert low["connections"]["COUT"] == [20] and high["connections"]["CIN"] == [20]
+
+    # A full chain, a constant 1, a carry from logic and a read carry stay as they were
+    for name in ("full", "one", "logic", "tapped_low", "tapped_high", "gate"):
+        assert folded[name] == cells[name], name
+
+    # A netlist without a top module, without carries or with a forked carry fails
+    broken = copy.deepcopy(design)
+    broken["modules"]["top"]["attributes"] = {}
+    source.write_text(json.dumps(broken))
+    assert run("flow/fold_carry_inputs.py", str(source), str(target)) != 0
+    broken = copy.deepcopy(design)
+    broken["modules"]["top"]["cells"] = {"gate": cells["gate"]}
+    source.write_text(json.dumps(broken))
+    assert run("flow/fold_carry_inputs.py", str(source), str(target)) != 0
+    broken = copy.deepcopy(design)
+    broken["modules"]["top"]["cells"]["one"]["connections"]["CIN"] = [20]
+    source.write_text(json.dumps(broken))
+    assert run("flow/fold_carry_inputs.py", str(source), str(target)) != 0
+
+
+CARRY_TOP = "carry_chains"
+CARRY_VECTORS = 3000
+
+CARRY_BENCH = """\
+module carry_bench;
+    reg clk = 0;
+    reg rst = 1;
+{inputs}
+{outputs}
+    reference_netlist reference (.clk(clk), .rst(rst), {input_ports},
+{reference_ports});
+    candidate_netlist candidate (.clk(clk), .rst(rst), {input_ports},
+{candidate_ports});
+    integer vector;
+    integer index;
+    integer mismatches = 0;
+    integer unknown = 0;
+    initial begin
+        for (vector = 0; vector < {vectors} && mismatches < 10; vector = vector + 1) begin
+{randomize}
+            rst = vector < 2;
+            #5;
+{compare}
+            clk = 1;
+            #5;
+            clk = 0;
+        end
+        $display("carry_bench: %0d vectors, %0d mismatches, %0d unknown", vector, mismatches, unknown);
+        $finish;
+    end
+endmodule
+"""
+
+
+def tool(*arguments, cwd=None):
+    result = subprocess.run(arguments, cwd=cwd, capture_output=True, text=True)
+    assert result.returncode == 0, f"{arguments[0]} failed:\n{result.stdout[-3000:]}{result.stderr[-3000:]}"
+    return result.stdout
+
+
+def netlist_verilog(netlist, name, build):
+    # Open every output left at x, because Icarus cannot drive a constant from a port
+    design = copy.deepcopy(netlist)
+    for cell in design["modules"][CARRY_TOP]["cells"].values():
+        directions = cell.get("port_directions", {})
+        for port in [port for port, bits in cell["connections"].items()
+                     if directions.get(port) == "output" and bits == ["x"]]:
+            del cell["connections"][port]
+    source = build / f"{name}.json"
+    source.write_text(json.dumps(design))
+
+    # Split the output ports into bits, because Icarus re-evaluates a whole wide vector on every bit that changes
+    target = build / f"{name}.v"
+    tool("yosys", "-q", "-p", f"read_json {source}; splitnets -ports {CARRY_TOP}/o:*; opt_clean -purge; "
+         f"rename {CARRY_TOP} {name}_netlist; write_verilog -noattr {target}")
+    return target
+
+
+def compare_netlists(reference, candidate, build):
+    ports = reference["modules"][CARRY_TOP]["ports"]
+    inputs = {name: len(port["bits"]) for name, port in ports.items()
+              if port["direction"] == "input" and name not in ("clk", "rst")}
+    outputs = {name: len(port["bits"]) for name, port in ports.items() if port["direction"] == "output"}
+    assert all(width <= 32 for width in inputs.values())
+
+    # Write a bench that drives both netlists with the same random inputs
+    def connections(side):
+        return ",\n".join(f"        .\\{name}[{bit}] ({name}_{side}[{bit}])" if width > 1 else
+                          f"        .{name}({name}_{side})"
+                          for name, width in outputs.items() for bit in range(width))
+
+    bench = CARRY_BENCH.format(
+        inputs="\n".join(f"    reg [{width - 1}:0] {name} = 0;" for name, width in inputs.items()),
+        outputs="\n".join(f"    wire [{width - 1}:0] {name}_{side};" for name, width in outputs.items()
+                          for side in ("reference", "candidate")),
+        input_ports=", ".join(f".{name}({name})" for name in inputs),
+        reference_ports=connections("reference"), candidate_ports=connections("candidate"),
+        vectors=CARRY_VECTORS,
+        randomize="\n".join(f"            {name} = $random;" for name in inputs),
+        compare="\n".join(f"""\
+            if (^{name}_reference === 1'bx)
+                unknown = unknown + 1;
+            if ({name}_reference !== {name}_candidate) begin
+                mismatches = mismatches + 1;
+                for (index = 0; index < {width} && mismatches <= 3; index = index + 1)
+                    if ({name}_reference[index] !== {name}_candidate[index])
+                        $display("vector %0d: {name}[%0d] is %b, expected %b", vector, index,
+                                 {name}_candidate[index], {name}_reference[index]);
+            end""" for name, width in outputs.items()))
+    (build / "carry_bench.v").write_text(bench)
+
+    # Simulate both netlists on the cell models of Yosys
+    # The library includes its flip-flop and I/O files twice, so NO_INCLUDES keeps the second copy out.
+    library = Path(tool("yosys-config", "--datdir").strip()) / "ecp5"
+    sources = [netlist_verilog(reference, "reference", build), netlist_verilog(candidate, "candidate", build)]
+    tool("iverilog", "-g2012", "-DNO_INCLUDES", "-I", str(library), "-o", str(build / "carry_bench.vvp"),
+         str(build / "carry_bench.v"), *map(str, sources), str(library / "cells_sim.v"))
+    output = tool("vvp", "-n", str(build / "carry_bench.vvp"))
+    print(output)
+    summary = re.search(r"carry_bench: (\d+) vectors, (\d+) mismatches, (\d+) unknown", output)
+    assert summary, "the bench printed no summary"
+    vectors, mismatches, unknown = map(int, summary.groups())
+    assert unknown == 0, "the reference netlist gave unknown outputs"
+    assert vectors == CARRY_VECTORS or mismatches > 0
+    return mismatches
+
+
+def carry_chain_heads(before, after):
+    cells = after["modules"][CARRY_TOP]["cells"]
+    return sorted(name for name, cell in before["modules"][CARRY_TOP]["cells"].items()
+                  if cell["type"] == "CCU2C" and cell["connections"]["CIN"] == ["0"]
+                  and cells[name]["connections"]["CIN"] == ["x"])
+
+
+@pytest.fixture(scope="module")
+def carry_netlists(tmp_path_factory):
+    # A missing tool fails the check, it does not skip it
+    for name in ("yosys", "yosys-config", "iverilog", "vvp"):
+        assert shutil.which(name), f"{name} is not installed"
+    build = tmp_path_factory.mktemp("carry")
+
+    # Synthesize, trim and fold the carry chain cases
+    print(f"carry chains: synthesizing into {build}", flush=True)
+    design = ROOT / "tests" / "cases" / "carry_chains.v"
+    tool("yosys", "-q", "-p", f"read_verilog -sv {design}; synth_ecp5 -nowidelut -top {CARRY_TOP}; "
+         f"write_json {build / 'raw.json'}")
+    assert run("flow/trim_carry_outputs.py", str(build / "raw.json"), str(build / "trimmed.json")) == 0
+    assert run("flow/fold_carry_inputs.py", str(build / "trimmed.json"), str(build / "folded.json")) == 0
+    return {name: json.loads((build / f"{name}.json").read_text()) for name in ("trimmed", "folded")}, build
+
+
+def test_fold_carry_inputs_keeps_the_logic_of_every_chain(carry_netlists):
+    netlists, build = carry_netlists
+    heads = carry_chain_heads(netlists["trimmed"], netlists["folded"])
+    print(f"carry chains: {len(heads)} chains folded")
+    assert heads, "no chain was folded"
+
+    # Count the carry cells on both sides
+    def carries(netlist):
+        return sum(1 for cell in netlist["modules"][CARRY_TOP]["cells"].values() if cell["type"] == "CCU2C")
+
+    assert carries(netlists["folded"]) == carries(netlists["trimmed"])
+    assert compare_netlists(netlists["trimmed"], netlists["folded"], build) == 0
+
+
+def test_carry_comparison_catches_a_spoiled_fold(carry_netlists):
+    netlists, build = carry_netlists
+    heads = carry_chain_heads(netlists["trimmed"], netlists["folded"])
+    assert heads, "no chain was folded"
+
+    # Spoil the generator or the shift of one folded chain of at least two cells
+    def spoiled(change):
+        netlist = copy.deepcopy(netlists["folded"])
+        cells = netlist["modules"][CARRY_TOP]["cells"]
+        following = {cell["connections"]["CIN"][0]: cell for cell in cells.values()
+                     if cell["type"] == "CCU2C" and isinstance(cell["connections"]["CIN"][0], int)}
+        head = next(cells[name] for name in heads if cells[name]["connections"]["COUT"][0] in following)
+        change(head, following[head["connections"]["COUT"][0]])
+        return netlist
+
+    def generator_all_ones(head, second):
+        head["parameters"]["INIT0"] = "1" * 16
+
+    def generator_carries_one(head, second):
+        head["parameters"]["INIT0"] = "0000000000001111"
+        head["connections"]["C0"] = ["1"]
+        head["connections"]["D0"] = ["1"]
+
+    def half_dropped(head, second):
+        for port in "ABCD":
+            head["connections"][f"{port}1"] = second["connections"][f"{port}0"]
+        head["parameters"]["INIT1"] = second["parameters"]["INIT0"]
+
+    for change in (generator_all_ones, generator_carries_one, half_dropped):
+        print(f"carry chains: {change.__name__}", flush=True)
+        assert compare_netlists(netlists["trimmed"], spoiled(change), build) > 0, change.__name__

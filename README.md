@@ -237,8 +237,12 @@ Open:
     crossings, and its own test still runs. `scripts/hold_check.py` and `scripts/crossing_paths.py`
     repeat the same few lines that turn an exception into exit code 2.
 24. The netlist that nextpnr reads is not the one Yosys wrote: unread carry outputs are disconnected
-    (`flow/trim_carry_outputs.py`), and a DCCA is put in front of the corr reset's flip-flop inputs
-    (`flow/global_resets.py`). Each module is mapped by Yosys on its own and the netlist is flattened
+    (`flow/trim_carry_outputs.py`), carry chains with a constant 0 carry input and a free last half move
+    up by one half behind a half whose LUT is 0 (`flow/fold_carry_inputs.py`), and a DCCA is put in front
+    of the corr reset's flip-flop inputs (`flow/global_resets.py`). The fold is shown equivalent only in
+    simulation with Yosys's CCU2C model, on a test module of adders, subtractors, counters and compares
+    (`tests/test_flow_scripts.py`), not on the whole image and not in hardware. It relies on a half whose
+    LUT is 0 passing on a carry of 0 whatever its slice's carry input is, as nextpnr's own feed-in cells do. Each module is mapped by Yosys on its own and the netlist is flattened
     afterwards, so cell names follow the hierarchy of the RTL, where the flat synthesis of earlier records
     named cells after the nets they drive.
 25. The front-end statistics case simulates a whole second at the top level and takes 17 to 40 minutes,
