@@ -68,6 +68,7 @@ PNR_PLACEMENT     := --placer heap --placer-heap-cell-placement-timeout 0 --pre-
 # placement routed (runs/full_run_c08ad1e.md). flow/clocks.py gives the route its clock targets, so the
 # report still holds every clock to the plan.
 PNR_PLACED        := $(PNR_DIR)/$(TOP).placed.json
+PNR_TO_ROUTE      := $(PNR_DIR)/$(TOP).route.json
 PNR_ROUTING       := --router router2 --no-tmdriv --pre-route flow/clocks.py
 PNR_THREADS       ?= 2
 
@@ -83,10 +84,14 @@ place: synth
 	        --write $(PNR_PLACED) $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router router2 --no-route \
 	        --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/place.log
 
+# router2's bounding-box margin has no command-line option, so flow/route_settings.py writes it into the
+# settings that the placed netlist carries.
 pnr: place
-	$(LISTED) pnr --requires $(PNR_PLACED) -- $(STAGE) route --inputs $(PNR_PLACED) $(LPF) flow/clocks.py \
+	$(LISTED) pnr --requires $(PNR_PLACED) -- $(STAGE) settings --inputs $(PNR_PLACED) flow/route_settings.py \
+	    --outputs $(PNR_TO_ROUTE) -- python3 flow/route_settings.py $(PNR_PLACED) $(PNR_TO_ROUTE)
+	$(LISTED) pnr --requires $(PNR_TO_ROUTE) -- $(STAGE) route --inputs $(PNR_TO_ROUTE) $(LPF) flow/clocks.py \
 	    --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) $(PNR_SDF) --tool "nextpnr-ecp5 --version" -- \
-	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(PNR_PLACED) \
+	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(PNR_TO_ROUTE) \
 	        --no-place --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) --sdf $(PNR_SDF) \
 	        $(PNR_TIMING_WAIVER) $(PNR_ROUTING) --threads $(PNR_THREADS) -q -l $(PNR_DIR)/nextpnr.log
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
@@ -218,11 +223,14 @@ seed-%: synth
 	    python3 scripts/unit_usage.py $(BUILD)/seed$*/$(TOP).placed.json --markdown $(BUILD)/seed$*/units.md
 	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).placed.json -- \
 	    python3 scripts/draw_placement.py $(BUILD)/seed$*/$(TOP).placed.json $(BUILD)/seed$*/placement.png
-	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).placed.json -- $(STAGE) seed$* \
-	    --inputs $(BUILD)/seed$*/$(TOP).placed.json $(LPF) flow/clocks.py --outputs $(BUILD)/seed$*/report.json \
+	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).placed.json -- $(STAGE) settings$* \
+	    --inputs $(BUILD)/seed$*/$(TOP).placed.json flow/route_settings.py --outputs $(BUILD)/seed$*/$(TOP).route.json -- \
+	    python3 flow/route_settings.py $(BUILD)/seed$*/$(TOP).placed.json $(BUILD)/seed$*/$(TOP).route.json
+	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).route.json -- $(STAGE) seed$* \
+	    --inputs $(BUILD)/seed$*/$(TOP).route.json $(LPF) flow/clocks.py --outputs $(BUILD)/seed$*/report.json \
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) \
-	        --json $(BUILD)/seed$*/$(TOP).placed.json --no-place --textcfg $(BUILD)/seed$*/$(TOP).config \
+	        --json $(BUILD)/seed$*/$(TOP).route.json --no-place --textcfg $(BUILD)/seed$*/$(TOP).config \
 	        --write $(BUILD)/seed$*/$(TOP).routed.json --report $(BUILD)/seed$*/report.json \
 	        --sdf $(BUILD)/seed$*/$(TOP).sdf $(PNR_TIMING_WAIVER) $(PNR_ROUTING) --threads $(PNR_THREADS) \
 	        -q -l $(BUILD)/seed$*/nextpnr.log

@@ -157,6 +157,27 @@ def test_trim_carry_outputs_disconnects_only_unread_carries(tmp_path):
     assert run("flow/trim_carry_outputs.py", str(source), str(target)) != 0
 
 
+def test_route_settings_adds_the_router_margin_to_a_placed_netlist_only(tmp_path):
+    placed = {"modules": {"top": {"settings": {"place": "00000000000000000000000000000001", "router": "router2"},
+                                  "attributes": {}, "ports": {}, "cells": {}, "netnames": {}}}}
+    source = tmp_path / "placed.json"
+    target = tmp_path / "route.json"
+    source.write_text(json.dumps(placed))
+    assert run("flow/route_settings.py", str(source), str(target)) == 0
+    settings = json.loads(target.read_text())["modules"]["top"]["settings"]
+    assert settings["router2/bbMargin/x"] == "8" and settings["router2/bbMargin/y"] == "8"
+    assert settings["router"] == "router2"
+
+    # A netlist that was never placed, or two modules, fails
+    del placed["modules"]["top"]["settings"]["place"]
+    source.write_text(json.dumps(placed))
+    assert run("flow/route_settings.py", str(source), str(target)) != 0
+    placed["modules"]["top"]["settings"]["place"] = "00000000000000000000000000000001"
+    placed["modules"]["other"] = placed["modules"]["top"]
+    source.write_text(json.dumps(placed))
+    assert run("flow/route_settings.py", str(source), str(target)) != 0
+
+
 def test_global_resets_moves_only_flip_flop_resets(tmp_path):
     def flip_flop(reset):
         return {"type": "TRELLIS_FF", "port_directions": {"LSR": "input", "Q": "output"},
