@@ -206,4 +206,5 @@ first-pass metadata store. The tables and the store are block RAMs because in th
 LUT4 and 419 flip-flops (tables) and 36 distributed RAMs (store) of each estimator, and the image needs
 logic cells more than block RAMs. Each correlator engine takes four block RAMs against one in the
 estimate, its dump FIFO and three header columns, which as distributed RAMs took 27 of 16 x 4 bits.
-With all of them in block RAM the whole image packs to 59,758 logic cells and 185 of the 208 block RAMs (`make fit` of the working tree after commit c0f16a1).
+With all of them in block RAM, and the carry inputs folded (``flow/fold_carry_inputs.py``), the whole
+image packs to 59,296 logic cells and 185 of the 208 block RAMs (``runs/full_run_049c7dd.md``).

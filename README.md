@@ -59,9 +59,10 @@ make full
 which runs every top-level case, the full-size capture of 2^24 words, every unit testbench, the release
 place and route (seed 4) with the bitstream, the routed clocks, the hold check, the crossing report, the per-unit cell counts and the
 placement picture, and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap
-placer with the floorplan of `flow/floorplan.py` (a column per estimator and a region for the
-correlators). The placed netlist is then routed by router2 without timing-driven routing, with the clock
-targets of `flow/clocks.py`, on two threads. nextpnr reports no hold analysis for this device, so
+placer with the floorplan of `flow/floorplan.py` (a column per estimator with its block RAMs bound to
+sites of that column, and a region for the correlators). The placed netlist is then routed by router2
+without timing-driven routing, with the clock targets of `flow/clocks.py` and a bounding-box margin of
+eight tiles that `flow/route_settings.py` writes into the placed netlist, on two threads. nextpnr reports no hold analysis for this device, so
 `scripts/hold_check.py` checks hold and `scripts/crossing_paths.py` every clock crossing path in the
 routed SDF. `make shell` places and routes the I/O shell alone around a core stand-in that holds the
 real SDRAM snapshot unit, in about a minute, and `tb/shell/check_shell.py` holds its clocks, the
@@ -77,8 +78,8 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 7f674da. The figures of the whole image come from commit 66e9344
-(`runs/full_run_66e9344.md`), and those of the top-level cases from the commits that each item names.
+last brought up to date after commit 049c7dd. The figures of the whole image come from commit 049c7dd
+(`runs/full_run_049c7dd.md`), and those of the top-level cases from the commits that each item names.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
@@ -94,8 +95,9 @@ Met:
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.
-- Out of context the block estimator reaches 171.5 to 183.7 MHz and the FFT 194.3 to 194.6 MHz against
-  167 MHz, with the phasor and L = 128 twiddle tables in block RAM, the correlator engine 129.1 to 134.5 MHz, the predictor bank 126.2 to 128.6 MHz, the front-end
+- Out of context the block estimator reaches 169.6 to 189.3 MHz and the FFT 194.3 to 194.6 MHz against
+  167 MHz, with the phasor and L = 128 twiddle tables and the first-pass store in block RAM, the
+  correlator engine 120.7 to 125.8 MHz with its dump headers in block RAM, the predictor bank 126.2 to 128.6 MHz, the front-end
   statistics 131 to 138 MHz and the PPS unit 149 to 161 MHz against 109 MHz, the SPI master 225 to 248 MHz
   against 167 MHz and the SDRAM snapshot 139.6 to 145.9 MHz against 133 MHz (`runs/ooc_*.md`).
 - The I/O shell routes around a core stand-in with the real snapshot unit, seeds 1 and 2: every clock is
@@ -110,11 +112,13 @@ Open:
 - Timing on the full device (known issues 1 and 2). The best routed figures of the whole image, from
   commit c08ad1e without the SDRAM, statistics, PPS and SPI units, are corr at 73.74 MHz against
   81.84 MHz and sys at 102.51 MHz against 125 MHz (`runs/full_run_c08ad1e.md`). With every unit in,
-  no route has converged: four placements of commit 66e9344, four of commit bdc5e7a and four of the flat
-  netlist before it (`runs/full_run_66e9344.md`, `runs/full_run_bdc5e7a.md`,
-  `runs/full_run_186c61a_tree.md`).
-- Resources: 62,191 logic cells (74 %), 40,251 flip-flops, 151 block RAMs and 88 multipliers at commit
-  66e9344, against the requirements' estimate of 55,000 LUTs (`make fit`).
+  no route has converged: six placements of commit 049c7dd, six of commit f30e9e8, ten of commit c0f16a1, four
+  of commit 66e9344, four of commit bdc5e7a and four of the flat netlist before it
+  (`runs/full_run_049c7dd.md`, `runs/full_run_c0f16a1.md`, `runs/full_run_66e9344.md`,
+  `runs/full_run_bdc5e7a.md`, `runs/full_run_186c61a_tree.md`).
+- Resources: 59,296 logic cells (70.9 %), 40,569 flip-flops, 185 block RAMs and 88 multipliers at commit
+  049c7dd, against the requirements' estimate of 55,000 LUTs and 136 block RAMs (nextpnr's packing of
+  the placements in `runs/full_run_049c7dd.md`).
 - The network unit misses its one-third margin out of context on one of four seeds (known issue 4).
 
 ## Known issues
@@ -128,37 +132,37 @@ Open:
    through the code step to the slots' outputs near the engines, across the correlator region, and what
    limits sys is the route of single flags across the die to the four estimators. Every unit except the
    network unit meets its one-third margin out of context, so the misses are the full device's routing.
-2. The route does not converge with every unit in. With the new units the netlist grew from 58,189 to
-   about 65,600 logic cells (78 %). None of the four placements of the flat netlist over commit 186c61a
-   routed (`runs/full_run_186c61a_tree.md`). Neither did the four placements of commit bdc5e7a, mapped by
-   module (`runs/full_run_bdc5e7a.md`): each fell to between 4,065 and 13,795 overused wires and then
-   climbed. Their congestion map put the growth in the correlator engines' distributed RAM, whose
-   address, enable and data nets crowd the local routing in columns 24 to 59. The alternate router2
-   weights and a placement without timing did no better, and a copy without the engines' tap columns
-   (62,585 logic cells, not a working design) fell to 1,843 overused wires and climbed again. Commit
-   66e9344 (62,191 logic cells, 74 %) did not converge on seeds 4, 2, 1 and 3 either (lowest 12,755 to 15,880),
-   and its congestion map spreads the overuse over the estimators (27 %), the engines (25 %) and the
-   history rings' block RAM buses (20 %), so the image is congested as a whole at this fill. Sums in a
-   ring of registers instead of distributed RAM (not kept) moved the correlator side's density from LUTs
-   to flip-flops: the placement legalised only with a wider correlator region, and its route fell more
-   slowly than any other (`runs/full_run_66e9344.md`). Before the units were added, untimed routes
-   converged only for some placements near 58,000 logic cells, and router2 routes one placement
-   differently from run to run. The placed netlist is routed with `--no-tmdriv`, because timing-driven
-   routes gave up direct wires on the critical path to clear congestion (65.16 MHz against 71.80 MHz
-   untimed on one placement). The run record lists the reductions that the maps point to next: the
-   engines' per-channel dump headers, the carry feed-in cells, the rings' read tree and write bus, and
-   the network unit.
-3. The design uses more of the device than the requirements' estimate: 62,191 logic cells against 55,000
-   LUTs at commit 66e9344. Per unit, from the placement of seed 4 (`runs/full_run_66e9344.md`), the
-   network unit takes 5,226 logic cells against 3,000, the predictors and corr registers 5,719 against
-   4,800, the engines 19,449 against 17,000, the history rings with the ring writer 1,837 against 1,200,
-   the SDRAM snapshot 2,350 against 2,000, and the PPS unit with the clock supervisor 910 against 600.
-   The estimators take 22,782 against 24,000, with 44 block RAMs against 40, since their phasor and
-   L = 128 twiddle tables moved into block RAM. A distributed RAM of 16 by 4 bits takes about seven logic
-   cells, and the image holds 2,175 of them, 1,670 in the engines, so about 15,000 logic cells are
-   distributed RAM. nextpnr adds 971 carry feed-in cells (1,942 logic cells) in front of carry chains
-   with a constant carry input. Out of context the PPS unit alone takes 737 LUTs
-   (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate
+2. The route does not converge with every unit in. Every route of the whole image with every unit in
+   has fallen to a lowest overuse and then climbed for as long as it ran. At commit 049c7dd (59,296
+   logic cells, 70.9 %) the best of six placements fell to 10,166 overused wires at iteration 12
+   (`runs/full_run_049c7dd.md`), no lower than routes of the larger netlists of commits c0f16a1 (60,929),
+   66e9344 (62,191) and bdc5e7a (65,610) stopped falling (10,855, 12,755 and 4,065 at best,
+   `runs/full_run_c0f16a1.md`, `runs/full_run_66e9344.md`, `runs/full_run_bdc5e7a.md`). The lowest point
+   varies more between placements of one netlist than between netlists. Before the units were added,
+   untimed routes converged only for some placements near 58,000 logic cells. What was tried and not
+   kept: sums in a ring of registers (the correlator region did not legalise), ring RAMs bound to all
+   four block RAM rows (the estimators' block RAMs moved to the edges of their columns and their nets
+   nearly tripled), the engines split between the halves of the correlator region, the SDRAM snapshot
+   controller held beside its pins, a heavier history weight in router2, the alternate router2 weights
+   and a placement without timing. What was kept: the estimator tables, the first-pass store and the
+   engines' dump headers in block RAM, the folded carry inputs, every estimator and ring block RAM bound
+   to its column (nextpnr's regions do not hold block RAMs), and a router2 bounding-box margin of eight
+   tiles, which routed about 10 % lower at the same iteration. The congestion maps spread the overuse
+   over the engines' distributed RAM, the rings' block RAM outputs, the estimators and the SDRAM snapshot
+   controller, with no single unit above about a fifth. The placed netlist is routed with `--no-tmdriv`,
+   because timing-driven routes gave up direct wires on the critical path to clear congestion (65.16 MHz
+   against 71.80 MHz untimed on one placement).
+3. The design uses more of the device than the requirements' estimate: 59,296 logic cells against
+   55,000 LUTs and 185 block RAMs against 136 at commit 049c7dd. Per unit, from the seed 4 placement
+   (`runs/full_run_049c7dd.md`), the network unit takes 5,398 logic cells against 3,000, the predictors
+   and corr registers 5,719 against 4,800, the engines 17,987 against 17,000 with 40 block RAMs against
+   10, the history rings with the ring writer 1,837 against 1,200, the SDRAM snapshot 2,350 against
+   2,000, and the PPS unit with the clock supervisor 910 against 600. The estimators take 21,611 against
+   24,000, with 48 block RAMs against 40. Block RAMs stand in for logic cells wherever a memory allows
+   it: a distributed RAM of 16 by 4 bits takes six logic cells, and the image still holds 1,777 of them,
+   1,400 in the engines' sums and tap columns, which every clock reads and writes at full width. nextpnr
+   adds 754 carry feed-in and feed-out cells (1,508 logic cells). Out of context the PPS unit alone takes
+   737 LUTs (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate
    assumed.
 4. Out of context the network unit's sys clock reaches 168.7, 155.9, 170.3 and 167.4 MHz on seeds 1 to 4
    against 167 MHz (`runs/ooc_net.md`), so seed 2 misses the one-third margin, on a path from the receive
