@@ -86,6 +86,14 @@ entry must fail. All 19 failed as expected (115 s):
 The four-state run of the core under Icarus (`make tb-xcheck`) passed its 24 checks, and its spoiled run
 failed on `phy_reset_n`, as expected. It ends before the corr reset is released.
 
+## Again with the block RAM headers and first-pass store
+
+`make tb-full TB_JOBS=6` and then `make tb-xcheck` ran again on the working tree after commit 049c7dd, whose
+RTL is that of commit f30e9e8: the engines' dump headers and the estimator loader's first-pass store in
+block RAM. All 35 cases passed with the check counts of the table above, the worst latency was again
+362.6 µs (capture_aligned), and the four-state run passed its 24 checks. The spoiled inputs
+(`make tb-negative`) were not run again.
+
 ## Full size
 
 The full-size capture (`make tb-capture-full`, case `capture_full`) ran on a clean worktree of commit
