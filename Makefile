@@ -84,8 +84,8 @@ place: synth
 	        --write $(PNR_PLACED) $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router router2 --no-route \
 	        --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/place.log
 
-# router2's bounding-box margin has no command-line option, so flow/route_settings.py writes it into the
-# settings that the placed netlist carries.
+# router2's bounding-box margin and congestion weight growth have no command-line option, so
+# flow/route_settings.py writes them into the settings that the placed netlist carries.
 pnr: place
 	$(LISTED) pnr --requires $(PNR_PLACED) -- $(STAGE) settings --inputs $(PNR_PLACED) flow/route_settings.py \
 	    --outputs $(PNR_TO_ROUTE) -- python3 flow/route_settings.py $(PNR_PLACED) $(PNR_TO_ROUTE)

@@ -7,11 +7,15 @@ import sys
 
 # router2 keeps each net's search within its bounding box plus a margin, 3 tiles by default. A margin
 # of 8 lets the nets of the crowded correlator and estimator columns detour around a congested square,
-# and the routes fell about 10 % lower from the seventh iteration on (runs/full_run_c0f16a1.md). nextpnr
-# has no command-line option for it and reads it from the settings that the placed netlist carries.
+# and the routes fell about 10 % lower from the seventh iteration on (runs/full_run_c0f16a1.md). The
+# weight of present congestion grows by 2 every iteration by default, and the routes used more wire on
+# every iteration and turned upward after about twelve. Growing it by 0.5 delays the turn and takes the
+# route lower (runs/full_run_049c7dd.md). nextpnr has no command-line option for either and reads them
+# from the settings that the placed netlist carries.
 SETTINGS = {
     "router2/bbMargin/x": "8",
     "router2/bbMargin/y": "8",
+    "router2/currCongWeightMult": "0.5",
 }
 
 

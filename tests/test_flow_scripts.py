@@ -166,6 +166,7 @@ def test_route_settings_adds_the_router_margin_to_a_placed_netlist_only(tmp_path
     assert run("flow/route_settings.py", str(source), str(target)) == 0
     settings = json.loads(target.read_text())["modules"]["top"]["settings"]
     assert settings["router2/bbMargin/x"] == "8" and settings["router2/bbMargin/y"] == "8"
+    assert settings["router2/currCongWeightMult"] == "0.5"
     assert settings["router"] == "router2"
 
     # A netlist that was never placed, or two modules, fails

@@ -47,7 +47,8 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 5 minutes 44 seconds on a clean clone of commit 7f674da on this machine.
+planted faults. It took 7 minutes 54 seconds on a clean clone of commit f1a79bf on this machine, beside
+two place-and-route runs (5 minutes 44 seconds for commit 7f674da on an idle machine).
 
 Place and route of the whole image takes about 20 minutes of placement and up to three hours of routing
 a seed, so it runs with the full-size steps, outside CI:
@@ -61,8 +62,9 @@ place and route (seed 4) with the bitstream, the routed clocks, the hold check, 
 placement picture, and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap
 placer with the floorplan of `flow/floorplan.py` (a column per estimator with its block RAMs bound to
 sites of that column, and a region for the correlators). The placed netlist is then routed by router2
-without timing-driven routing, with the clock targets of `flow/clocks.py` and a bounding-box margin of
-eight tiles that `flow/route_settings.py` writes into the placed netlist, on two threads. nextpnr reports no hold analysis for this device, so
+without timing-driven routing, with the clock targets of `flow/clocks.py`, and with a bounding-box margin
+of eight tiles and a slower growth of the present congestion weight that `flow/route_settings.py` writes
+into the placed netlist, on two threads. nextpnr reports no hold analysis for this device, so
 `scripts/hold_check.py` checks hold and `scripts/crossing_paths.py` every clock crossing path in the
 routed SDF. `make shell` places and routes the I/O shell alone around a core stand-in that holds the
 real SDRAM snapshot unit, in about a minute, and `tb/shell/check_shell.py` holds its clocks, the
@@ -106,7 +108,7 @@ Met:
   earlier shell arrived at 5.34 ns (`runs/io_shell.md`).
 - Nineteen planted faults are drawn. Fifteen are caught, two are equivalent and two lost their line
   (`runs/mutants.md`).
-- CI took 5 minutes 44 seconds on a clean clone of commit 7f674da.
+- CI passed in 7 minutes 54 seconds on a clean clone of commit f1a79bf, beside two place-and-route runs.
 
 Open:
 - Timing on the full device (known issues 1 and 2). The best routed figures of the whole image, from
@@ -146,8 +148,10 @@ Open:
    controller held beside its pins, a heavier history weight in router2, the alternate router2 weights
    and a placement without timing. What was kept: the estimator tables, the first-pass store and the
    engines' dump headers in block RAM, the folded carry inputs, every estimator and ring block RAM bound
-   to its column (nextpnr's regions do not hold block RAMs), and a router2 bounding-box margin of eight
-   tiles, which routed about 10 % lower at the same iteration. The congestion maps spread the overuse
+   to its column (nextpnr's regions do not hold block RAMs), a router2 bounding-box margin of eight
+   tiles, which routed about 10 % lower at the same iteration, and a slower growth of router2's present
+   congestion weight (0.5 instead of 2 per iteration), with which the best placement fell to 7,514
+   overused wires at iteration 34 instead of 10,166 at iteration 12 before it too climbed. The congestion maps spread the overuse
    over the engines' distributed RAM, the rings' block RAM outputs, the estimators and the SDRAM snapshot
    controller, with no single unit above about a fifth. The placed netlist is routed with `--no-tmdriv`,
    because timing-driven routes gave up direct wires on the critical path to clear congestion (65.16 MHz

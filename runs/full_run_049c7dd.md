@@ -116,6 +116,30 @@ because the measurement queue selects each 32-bit record word from the four esti
 would cut those nets to 128 and free the unit to move, but the top rows of the estimator columns are
 about 63 % full, so where it would go was not worked out.
 
+## Growth of the present congestion weight
+
+On every route of round 2 the total wire use grew by about 4,000 to 5,000 wires an iteration, also
+after the overuse had turned upward (seed 4: 1,328,456 wires at iteration 12, 1,355,663 at iteration
+18). router2 raises the weight of present congestion by a fixed step each iteration (2 by default), so
+the nets take ever longer detours, and the detours make new overuse elsewhere. The seed 4 placement was
+routed again with the step lowered, everything else as in round 2:
+
+| Seed 4 placement, step | Lowest overuse (iteration) | Last seen (iteration) |
+|---|---|---|
+| 2 (round 2) | 10,166 (12) | 12,901 (18) |
+| 1 | 8,820 (21) | 9,830 (25) |
+| 0.5 | 7,514 (34) | 8,707 (42) |
+
+```
+step 0.5: 95160 74436 56565 44914 36494 30448 26056 22598 19602 17440 15938 14421 13257 12281 11753
+          11055 10850 10493 9919 9398 9094 8931 8453 8100 8140 8180 8158 7794 7893 7781 7968 7814 7619
+          7514 7564 8242 8397 8351 8404 8598 8546 8707
+```
+
+A lower step starts more slowly, turns later and reaches a lower point, and then climbs as well. The
+step of 0.5 is now in `flow/route_settings.py`. The alternate router2 weights, whose step is 0, were still
+falling slowly after 32 iterations on a placement of commit bdc5e7a (`runs/full_run_bdc5e7a.md`).
+
 ## Per unit
 
 From `scripts/unit_usage.py` on the seed 4 placement of round 2:
