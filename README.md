@@ -150,8 +150,9 @@ Open:
    engines' dump headers in block RAM, the folded carry inputs, every estimator and ring block RAM bound
    to its column (nextpnr's regions do not hold block RAMs), a router2 bounding-box margin of eight
    tiles, which routed about 10 % lower at the same iteration, and a slower growth of router2's present
-   congestion weight (0.5 instead of 2 per iteration), with which the best placement fell to 7,514
-   overused wires at iteration 34 instead of 10,166 at iteration 12 before it too climbed. The congestion maps spread the overuse
+   congestion weight (0.5 instead of 2 per iteration), with which the six placements fell to between
+   7,514 and 13,216 overused wires (the best at iteration 34, against 10,166 at iteration 12 before)
+   and then climbed or stood still. The congestion maps spread the overuse
    over the engines' distributed RAM, the rings' block RAM outputs, the estimators and the SDRAM snapshot
    controller, with no single unit above about a fifth. The placed netlist is routed with `--no-tmdriv`,
    because timing-driven routes gave up direct wires on the critical path to clear congestion (65.16 MHz

@@ -12,6 +12,7 @@ folder with the flow's commands. No route converged.
 |---|---|---|---|---|
 | 1 | f30e9e8 | snapshot region, router margin 8 | 1 to 6 | 29,402 (6), seed 3, stopped early |
 | 2 | 049c7dd | block RAMs bound to their columns, router margin 8 | 1 to 6 | 10,166 (12), seed 4 |
+| 2, routed again | 049c7dd | as round 2, congestion step 0.5 (the flow's settings) | 1 to 6 | 7,514 (34), seed 4 |
 
 ## Round 1: snapshot region
 
@@ -137,7 +138,20 @@ step 0.5: 95160 74436 56565 44914 36494 30448 26056 22598 19602 17440 15938 1442
 ```
 
 A lower step starts more slowly, turns later and reaches a lower point, and then climbs as well. The
-step of 0.5 is now in `flow/route_settings.py`. The alternate router2 weights, whose step is 0, were still
+step of 0.5 is now in `flow/route_settings.py`, and the other five placements of round 2 were routed
+again with it, so that all six have the flow's final settings:
+
+| Seed | Lowest overuse (iteration) | Last seen (iteration) |
+|---|---|---|
+| 4 | 7,514 (34) | 8,707 (42) |
+| 6 | 8,301 (26) | 10,239 (44) |
+| 1 | 8,897 (32) | 9,138 (35) |
+| 3 | 9,346 (29) | 10,174 (37) |
+| 2 | 12,777 (25) | 12,806 (26) |
+| 5 | 13,216 (26) | 13,295 (29) |
+
+Every placement reached a lower point than with the default step, and none converged. All six were
+stopped by hand. The alternate router2 weights, whose step is 0, were still
 falling slowly after 32 iterations on a placement of commit bdc5e7a (`runs/full_run_bdc5e7a.md`).
 
 ## Per unit
