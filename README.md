@@ -47,8 +47,8 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 7 minutes 54 seconds on a clean clone of commit f1a79bf on this machine, beside
-two place-and-route runs (5 minutes 44 seconds for commit 7f674da on an idle machine).
+planted faults. It took 5 minutes 0 seconds on a clean clone of commit 938b127 on this machine, and
+7 minutes 54 seconds for commit f1a79bf beside two place-and-route runs.
 
 Place and route of the whole image takes about 20 minutes of placement and up to three hours of routing
 a seed, so it runs with the full-size steps, outside CI:
@@ -80,7 +80,7 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 049c7dd. The figures of the whole image come from commit 049c7dd
+last brought up to date after commit 938b127. The figures of the whole image come from commit 049c7dd
 (`runs/full_run_049c7dd.md`), and those of the top-level cases from the commits that each item names.
 
 Met:
@@ -108,7 +108,7 @@ Met:
   earlier shell arrived at 5.34 ns (`runs/io_shell.md`).
 - Nineteen planted faults are drawn. Fifteen are caught, two are equivalent and two lost their line
   (`runs/mutants.md`).
-- CI passed in 7 minutes 54 seconds on a clean clone of commit f1a79bf, beside two place-and-route runs.
+- CI passed in 5 minutes 0 seconds on a clean clone of commit 938b127.
 
 Open:
 - Timing on the full device (known issues 1 and 2). The best routed figures of the whole image, from
