@@ -136,11 +136,11 @@ Open:
    network unit meets its one-third margin out of context, so the misses are the full device's routing.
 2. The route does not converge with every unit in. Every route of the whole image with every unit in
    has fallen to a lowest overuse and then climbed for as long as it ran. At commit 049c7dd (59,296
-   logic cells, 70.9 %) the best of six placements fell to 10,166 overused wires at iteration 12
-   (`runs/full_run_049c7dd.md`), no lower than routes of the larger netlists of commits c0f16a1 (60,929),
-   66e9344 (62,191) and bdc5e7a (65,610) stopped falling (10,855, 12,755 and 4,065 at best,
-   `runs/full_run_c0f16a1.md`, `runs/full_run_66e9344.md`, `runs/full_run_bdc5e7a.md`). The lowest point
-   varies more between placements of one netlist than between netlists. Before the units were added,
+   logic cells, 70.9 %) the best of six placements fell to 10,166 overused wires at iteration 12 with
+   the router's default congestion step (`runs/full_run_049c7dd.md`). The larger netlists of commits
+   c0f16a1 (60,929), 66e9344 (62,191) and bdc5e7a (65,610) reached 10,855, 12,755 and 4,065 at best
+   (`runs/full_run_c0f16a1.md`, `runs/full_run_66e9344.md`, `runs/full_run_bdc5e7a.md`), so the lowest
+   point varies more between placements of one netlist than between netlists. Before the units were added,
    untimed routes converged only for some placements near 58,000 logic cells. What was tried and not
    kept: sums in a ring of registers (the correlator region did not legalise), ring RAMs bound to all
    four block RAM rows (the estimators' block RAMs moved to the edges of their columns and their nets
@@ -152,9 +152,10 @@ Open:
    tiles, which routed about 10 % lower at the same iteration, and a slower growth of router2's present
    congestion weight (0.5 instead of 2 per iteration), with which the six placements fell to between
    7,514 and 13,216 overused wires (the best at iteration 34, against 10,166 at iteration 12 before)
-   and then climbed or stood still. The congestion maps spread the overuse
-   over the engines' distributed RAM, the rings' block RAM outputs, the estimators and the SDRAM snapshot
-   controller, with no single unit above about a fifth. The placed netlist is routed with `--no-tmdriv`,
+   and then climbed or stood still. In the congestion map of commit 049c7dd (seed 4, iteration 12) the
+   engines' nets hold 36 % of the overuse, in the lower half of the correlator region, and the network
+   unit 12 %, placed low in the estimator columns by the measurement queue's 1,024 record nets. The
+   placed netlist is routed with `--no-tmdriv`,
    because timing-driven routes gave up direct wires on the critical path to clear congestion (65.16 MHz
    against 71.80 MHz untimed on one placement).
 3. The design uses more of the device than the requirements' estimate: 59,296 logic cells against
