@@ -457,8 +457,12 @@ Record
   The record goes into the measurement FIFO toward the MAC. When that FIFO is full, the record is dropped
   and the drop counter counts it, because a stalled estimator would read ring epochs that are overwritten.
   The estimator holds the record on its outputs from its one-clock strobe until it loads the next
-  channel's window, about 2,500 clocks later, and the measurement queue copies it from there word by word
-  within 40 clocks. Simulation assertions in the estimator and the queue check the 40-clock hold.
+  channel's window, about 2,500 clocks later. A record reader beside each estimator sends the record to
+  the measurement queue as eight registered 32-bit words, highest first, one a clock, when the queue
+  starts it, so only 32 data bits and a read strobe per estimator cross the die. A copy takes eleven
+  clocks, so with four estimators waiting the last copy ends within 44 clocks of the strobe. Simulation
+  assertions in the estimator check the 44-clock hold, and the reader checks that the record holds still
+  while it is read.
 
 .. list-table:: Measurement record, format version 1 (32 bytes, big-endian)
    :header-rows: 1

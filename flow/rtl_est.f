@@ -7,3 +7,4 @@ rtl/est/estimator_spectrum_bank.sv
 rtl/est/estimator_spectrum.sv
 rtl/est/estimator_post.sv
 rtl/est/block_estimator.sv
+rtl/est/record_reader.sv

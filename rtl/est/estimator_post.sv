@@ -385,9 +385,10 @@ module estimator_post #(
     end
 
     // Check the record hold
-    // The measurement queue copies the record word by word from these outputs, taking nine clocks
-    // for each of up to four waiting estimators, so the record must hold 40 clocks after its strobe.
-    localparam int RECORD_HOLD = 40;
+    // The measurement queue's record reader copies the record word by word from these outputs, taking
+    // eleven clocks for each of up to four waiting estimators, so the record must hold 44 clocks after
+    // its strobe.
+    localparam int RECORD_HOLD = 44;
 
     logic [255:0] record_taken;
     int           record_age;

@@ -6,8 +6,9 @@ module measurement_queue #(
     input  logic                    clk_sys,
     input  logic                    rst_sys,
 
-    input  logic [ESTIMATORS-1:0]   record_valid,
-    input  logic [ESTIMATORS*256-1:0] record_data,
+    input  logic [ESTIMATORS-1:0]    record_valid,
+    input  logic [ESTIMATORS*32-1:0] record_word,
+    output logic [ESTIMATORS-1:0]    record_read,
 
     input  logic                    stream_enable,
     output logic [31:0]             measurement_drops,
@@ -21,7 +22,10 @@ module measurement_queue #(
 );
 
     localparam int SLOTS = 4;
-    localparam int LANES = ESTIMATORS * 8;
+
+    // A copy takes ten clocks: the reader beside the estimator gives record word k in copy clock k + 2
+    localparam logic [3:0] FIRST_WORD_CLOCK = 4'd2;
+    localparam logic [3:0] LAST_COPY_CLOCK  = 4'd9;
 
     // Each estimator's FIFO is its own held record plus its slots in the ring
     logic [ESTIMATORS-1:0]      pending;
@@ -36,11 +40,11 @@ module measurement_queue #(
 
     logic                       copying;
     logic [1:0]                 copy_source;
-    logic [2:0]                 copy_word;
+    logic [3:0]                 copy_word;
     logic [1:0]                 copy_choice;
     logic                       copy_ready;
     logic                       copy_start;
-    logic [LANES-1:0]           copy_lane;
+    logic [ESTIMATORS-1:0]      copy_lane;
     logic [31:0]                copy_data;
     logic                       copy_finished;
 
@@ -89,29 +93,29 @@ module measurement_queue #(
 
     assign copy_start = !copying && copy_ready;
 
-    // Walk a one-hot lane select from the record's top word down to its bottom word.
-    // The records are copied straight from the estimators' outputs, so an estimator must
-    // hold its record for 40 clocks after the strobe (four copies of nine clocks). The
-    // estimator holds it until it loads the next channel's window, about 2,500 clocks later,
-    // and checks the 40 clocks in simulation.
+    // Start the chosen estimator's record reader and hold a one-hot select of its word lane.
+    // Each reader sits beside its estimator and reads the record from the estimator's outputs,
+    // so an estimator must hold its record for 44 clocks after the strobe (four copies of eleven
+    // clocks, each ten copy clocks and a clock to start). The estimator holds it until it loads
+    // the next channel's window, about 2,500 clocks later, and checks the 44 clocks in simulation.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
-            copy_lane <= '0;
+            record_read <= '0;
+            copy_lane   <= '0;
         end else begin
-            for (int lane = 0; lane < LANES; lane++) begin
-                if (lane % 8 == 7)
-                    copy_lane[lane] <= copy_start && copy_choice == 2'(lane / 8);
-                else
-                    copy_lane[lane] <= copy_lane[lane+1];
-            end
+            for (int estimator = 0; estimator < ESTIMATORS; estimator++)
+                record_read[estimator] <= copy_start && copy_choice == estimator[1:0];
+            if (copy_start)
+                for (int estimator = 0; estimator < ESTIMATORS; estimator++)
+                    copy_lane[estimator] <= copy_choice == estimator[1:0];
         end
     end
 
-    // Select the word with an AND-OR tree
+    // Select the word with an AND-OR of the four registered reader words
     always_comb begin
         copy_data = '0;
-        for (int lane = 0; lane < LANES; lane++)
-            copy_data = copy_data | (record_data[lane*32 +: 32] & {32{copy_lane[lane]}});
+        for (int estimator = 0; estimator < ESTIMATORS; estimator++)
+            copy_data = copy_data | (record_word[estimator*32 +: 32] & {32{copy_lane[estimator]}});
     end
 
     // Pick the next estimator with a record, round robin
@@ -171,15 +175,15 @@ module measurement_queue #(
 
             pending <= pending | accept;
 
-            // Flag the last word of a copy a clock ahead
-            copy_finished <= copying && copy_word == 3'd6;
+            // Flag the last clock of a copy a clock ahead
+            copy_finished <= copying && copy_word == LAST_COPY_CLOCK - 4'd1;
 
             if (copy_start) begin
                 copying     <= 1'b1;
                 copy_source <= copy_choice;
                 copy_word   <= '0;
             end else if (copying) begin
-                copy_word <= copy_word + 3'd1;
+                copy_word <= copy_word + 4'd1;
                 if (copy_finished) begin
                     copying                 <= 1'b0;
                     pending[copy_source]    <= 1'b0;
@@ -229,7 +233,7 @@ module measurement_queue #(
     logic [1:0]  lane_held;
     logic        header_held;
     logic [7:0]  header_byte;
-    logic [2:0]  record_word;
+    logic [2:0]  payload_word;
     logic        ring_write;
     logic [6:0]  ring_address;
     logic [31:0] ring_word;
@@ -243,13 +247,13 @@ module measurement_queue #(
             ring_address <= '0;
             ring_word    <= '0;
         end else begin
-            ring_write   <= copying;
-            ring_address <= {copy_source, write_slot[copy_source], copy_word};
+            ring_write   <= copying && copy_word >= FIRST_WORD_CLOCK;
+            ring_address <= {copy_source, write_slot[copy_source], 3'(copy_word - FIRST_WORD_CLOCK)};
             ring_word    <= copy_data;
         end
     end
 
-    assign record_word = 3'((payload_address - 11'd8) >> 2);
+    assign payload_word = 3'((payload_address - 11'd8) >> 2);
 
     net_ram #(
         .DATA_BITS    (32),
@@ -260,7 +264,7 @@ module measurement_queue #(
         .write_address (ring_address),
         .write_data    (ring_word),
         .clk_read      (clk_sys),
-        .read_address  ({send_source, send_slot, record_word}),
+        .read_address  ({send_source, send_slot, payload_word}),
         .read_data     (ring_data_held)
     );
 
@@ -293,20 +297,14 @@ module measurement_queue #(
     end
 
 `ifndef SYNTHESIS
-    // Check the FIFO bookkeeping, that no record comes while the one before it is still
-    // being copied, and that a record holds still until its copy ends
-    logic [ESTIMATORS*256-1:0] record_seen;
-
-    always @(posedge clk_sys) begin
-        for (int estimator = 0; estimator < ESTIMATORS; estimator++)
-            if (accept[estimator])
-                record_seen[estimator*256 +: 256] <= record_data[estimator*256 +: 256];
-    end
-
+    // Check the FIFO bookkeeping and that no record comes while the one before it is still
+    // being copied. The hold of the record during its copy is checked by the estimator.
     always @(posedge clk_sys or posedge rst_sys) begin
         if (!rst_sys) begin
-            assert (copy_finished == (copying && copy_word == 3'd7))
+            assert (copy_finished == (copying && copy_word == LAST_COPY_CLOCK))
                 else $error("measurement_queue: copy end flag out of step");
+            assert (!copying || copy_lane == ESTIMATORS'(1) << copy_source)
+                else $error("measurement_queue: word lane differs from the copy source");
             assert (release_slot == (pop ? ESTIMATORS'(1) << pop_source : '0))
                 else $error("measurement_queue: slot release differs from the pop");
             for (int estimator = 0; estimator < ESTIMATORS; estimator++) begin
@@ -315,10 +313,6 @@ module measurement_queue #(
                 assert (!(record_valid[estimator] && pending[estimator]
                           && {1'b0, ring_count[estimator]} + 4'd1 < 4'(SLOTS)))
                     else $error("measurement_queue: estimator %0d sent a record while its last one was copied",
-                                estimator);
-                assert (!pending[estimator]
-                        || record_data[estimator*256 +: 256] == record_seen[estimator*256 +: 256])
-                    else $error("measurement_queue: estimator %0d changed its record before the copy ended",
                                 estimator);
             end
         end

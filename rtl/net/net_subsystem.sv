@@ -38,9 +38,10 @@ module net_subsystem
     output logic              fe_spi_mosi,
     output logic [3:0]        fe_spi_cs_n,
 
-    // Measurement records
+    // Measurement records, read word by word through each estimator's record reader
     input  logic [3:0]        record_valid,
-    input  logic [4*256-1:0]  record_data,
+    input  logic [4*32-1:0]   record_word,
+    output logic [3:0]        record_read,
 
     // Correlator register bus
     output logic              corr_bus_valid,
@@ -473,7 +474,8 @@ module net_subsystem
         .clk_sys            (clk_sys),
         .rst_sys            (rst_sys),
         .record_valid       (record_valid),
-        .record_data        (record_data),
+        .record_word        (record_word),
+        .record_read        (record_read),
         .stream_enable      (stream_enable),
         .measurement_drops  (measurement_drops),
         .measurement_frames (measurement_frames),

@@ -144,9 +144,11 @@ module aniseed_core #(
         .capture_count       (capture_count)
     );
 
-    // Block estimators
+    // Block estimators, each with the reader that sends its record to the measurement queue
     logic [3:0]       record_valid;
     logic [4*256-1:0] record_data;
+    logic [3:0]       record_read;
+    logic [4*32-1:0]  record_word;
 
     for (genvar antenna = 0; antenna < 4; antenna++) begin : estimators
         block_estimator #(.ANTENNA(antenna)) estimator (
@@ -162,6 +164,14 @@ module aniseed_core #(
             .restart_count     (restart_count),
             .record_valid      (record_valid[antenna]),
             .record_data       (record_data[antenna*256 +: 256])
+        );
+
+        record_reader reader (
+            .clk_sys     (clk_sys),
+            .rst_sys     (rst_sys),
+            .record_data (record_data[antenna*256 +: 256]),
+            .read_start  (record_read[antenna]),
+            .read_word   (record_word[antenna*32 +: 32])
         );
     end
 
@@ -274,7 +284,8 @@ module aniseed_core #(
         .fe_spi_mosi          (fe_spi_mosi),
         .fe_spi_cs_n          (fe_spi_cs_n),
         .record_valid         (record_valid),
-        .record_data          (record_data),
+        .record_word          (record_word),
+        .record_read          (record_read),
         .corr_bus_valid       (corr_bus_valid),
         .corr_bus_write       (corr_bus_write),
         .corr_bus_address     (corr_bus_address),

@@ -18,12 +18,14 @@ rtl_files=("$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv")
 while read -r line; do
     [ -n "$line" ] && rtl_files+=("$root/$line")
 done < "$root/flow/rtl_net.f"
+# The record readers sit beside the estimators in the image, and the wrapper puts them in front of the unit
+rtl_files+=("$root/rtl/est/record_reader.sv" "$here/net_unit.sv")
 
 cflags="-O2 -std=c++17 -DPHY_RESET_CYCLES=$phy_reset"
 
 echo "building net_subsystem model"
 verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
-    --top-module net_subsystem -Mdir "$build/net" -o net_tb \
+    --top-module net_unit --prefix Vnet_subsystem -Mdir "$build/net" -o net_tb \
     -GPHY_RESET_CYCLES=$phy_reset -GPHY_SETTLE_CYCLES=$phy_settle \
     -CFLAGS "$cflags" -CFLAGS "-I$here" \
     "${rtl_files[@]}" "$here/net_tb.cpp" >"$build/net_build.log" 2>&1 \

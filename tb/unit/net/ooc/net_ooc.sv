@@ -45,13 +45,14 @@ module net_ooc (
     reset_sync sdram_reset (.clock(clk_sdram), .reset_in(reset_pin), .reset_out(rst_sdram));
 
     // Wide inputs from shift registers
-    logic [1023:0] record_data;
+    logic [127:0]  record_word;
+    logic [3:0]    record_read;
     logic [94:0]   status_bits;
     logic [34:0]   corr_bits;
     logic [34:0]   sdram_bits;
 
     always_ff @(posedge clk_sys) begin
-        record_data <= {record_data[1022:0], record_serial};
+        record_word <= {record_word[126:0], record_serial};
         status_bits <= {status_bits[93:0], status_serial};
     end
 
@@ -88,7 +89,7 @@ module net_ooc (
 
     always_ff @(posedge clk_sys)
         sys_parity <= ^{fe_spi_sck, fe_spi_mosi, fe_spi_cs_n, readout_fetch_valid, readout_fetch_address,
-                        readout_fetch_count, readout_fetch_half, readout_buffer_address};
+                        readout_fetch_count, readout_fetch_half, readout_buffer_address, record_read};
 
     net_subsystem unit (
         .clk_sys              (clk_sys),
@@ -112,7 +113,8 @@ module net_ooc (
         .fe_spi_mosi          (fe_spi_mosi),
         .fe_spi_cs_n          (fe_spi_cs_n),
         .record_valid         (record_valid),
-        .record_data          (record_data),
+        .record_word          (record_word),
+        .record_read          (record_read),
         .corr_bus_valid       (corr_bus_valid),
         .corr_bus_write       (corr_bus_write),
         .corr_bus_address     (corr_bus_address),
