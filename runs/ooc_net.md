@@ -2,7 +2,7 @@
 
 `tb/unit/net/ooc/run_ooc.sh` synthesizes `net_subsystem` alone with `synth_ecp5 -nowidelut` and
 `-DSYNTHESIS`, as the full flow does, and then places and routes the wrapper `net_ooc` on the
-LFE5U-85F-8 CABGA381 with nextpnr-ecp5 (heap placer). The wrapper feeds the 1,024 record bits and
+LFE5U-85F-8 CABGA381 with nextpnr-ecp5 (heap placer). The wrapper feeds the 128 record word bits and
 the status, target read-data and read-out fetch inputs from shift registers and folds the
 target-side bus outputs into one flop per domain, and the front-end SPI and read-out fetch outputs
 into one sys flop (`sys_parity`, pin D9), so every path of the unit stays in the netlist. Its 44 pins
@@ -387,3 +387,28 @@ and data and the target's answer sampled only after their synchronized strobe. T
 belong to the full place and route. The record hold of 40 clocks is checked in simulation only, in
 the unit tests and the top-level run with the real estimators, and is not part of the estimator's
 written interface.
+
+## Records read through the estimators' readers
+
+In the image the measurement queue selected each 32-bit record word from the four estimators' held
+256-bit records with an AND-OR tree, and the 1,024 record nets pulled the unit into the estimator
+columns (`runs/full_run_049c7dd.md`). Each estimator now has a record reader in its own column
+(`rtl/est/record_reader.sv`, outside this unit), which sends the record as eight registered words when
+the queue starts it, and the queue selects one of the four registered words. The wrapper now feeds the
+128 reader word bits from a shift register and folds the four read strobes into `sys_parity`.
+
+`net_subsystem` alone now maps to 3,625 LUT4 (4,263 before), 428 CCU2C, 3,526 flip-flops, 42
+TRELLIS_DPR16X4 and 6 DP16KD, and nextpnr counts 5,045 TRELLIS_COMB with the wrapper. The reader takes
+the word selection into the estimator's column. The RTL of commit 9f0fbf6, seeds 1 to 4, one thread:
+
+| Seed | sys (MHz) | rx (MHz) | corr (MHz) | sdram (MHz) | Worst sys path |
+|---|---|---|---|---|---|
+| 1 | 172.2 | 213.2 | 252.5 | 247.1 | parser's echo write enable into the ICMP echo's held header, 2.94 ns routing |
+| 2 | 170.2 | 208.6 | 251.3 | 273.7 | the same path, 3.17 ns routing |
+| 3 | 174.5 | 232.3 | 256.0 | 267.5 | the same path, 3.16 ns routing |
+| 4 | 173.3 | 228.7 | 258.9 | 262.6 | framer's header step into the transmitter's output enable, 4.29 ns routing |
+
+Every clock meets its constraint on all four seeds, sys by 3.2 to 7.5 MHz. The unit tests pass (94
+runs) through a wrapper that puts four readers in front of the unit (`tb/unit/net/net_unit.sv`). The
+bad input of `record_hold` now fails on the reader's check, "record_reader: record changed while it
+was read", which replaced the queue's check of the whole held record.
