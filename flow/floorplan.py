@@ -17,11 +17,40 @@ for index, (left, right) in enumerate(COLUMNS):
 # table at column 17, more than 30 columns from its logic). Each column has eight block RAM columns in four
 # rows. The ring RAMs take rows 70 and 82, and row 46 for RAMs 16 and 17, with each read group of four
 # side by side, and the estimator's own block RAMs take rows 22 and 46, where the placer put them when
-# it had room. Two sites of row 46 stay free for other units.
+# it had room.
 BLOCK_RAM_COLUMNS = [(49, 51, 53, 55, 58, 60, 62, 64), (69, 71, 73, 75, 78, 80, 82, 84),
                      (87, 89, 91, 93, 96, 98, 100, 102), (105, 107, 109, 111, 114, 116, 118, 120)]
 RING_GROUP_SITES = [(82, (0, 1, 2, 3)), (82, (4, 5, 6, 7)), (70, (0, 1, 2, 3)), (70, (4, 5, 6, 7)), (46, (3, 4))]
-ESTIMATOR_SITES = [(22, index) for index in range(8)] + [(46, index) for index in (0, 1, 2, 5)]
+
+# The network unit's and the SDRAM snapshot's block RAMs are bound too. With every site of the
+# estimator columns taken but two per column, the placer put all six of the network unit's and both of
+# the snapshot's in the correlator region (columns 4 to 46), 25 to 80 columns from their logic and pins.
+# The network unit's go to row 22 under the RGMII pins (columns 71 to 103 of the top edge): the receive
+# FIFO under the receive pins, the others toward the transmit pins. The snapshot's go to the last free
+# pair of row 46 in the last estimator column, beside the SDRAM command pins (rows 35 to 53 of the right
+# edge).
+NETWORK_SITES = {
+    "core.net.service.request_buffer.wide.ram": (69, 22),
+    "core.net.echo.buffer.narrow.banks[0].ram": (71, 22),
+    "core.net.receive_fifo.memory.narrow.banks[0].ram": (73, 22),
+    "core.net.receive_fifo.memory.narrow.banks[1].ram": (75, 22),
+    "core.net.service.response_buffer.wide.ram": (87, 22),
+    "core.net.queue.ring.wide.ram": (89, 22),
+    "core.snapshot.readout.buffer.0.0": (118, 46),
+    "core.snapshot.fifo.storage.0.0": (120, 46),
+}
+
+# Each estimator's twelve block RAMs, in name order. The second and third estimators give four and two
+# sites of row 22 to the network unit and take the free pairs of row 46 instead, and the second also
+# the first estimator's free pair, three to five columns left of its own column.
+def estimator_sites(index):
+    columns = BLOCK_RAM_COLUMNS[index]
+    row_22 = {1: range(4, 8), 2: range(2, 8)}.get(index, range(8))
+    row_46 = (0, 1, 2, 5, 6, 7) if index in (1, 2) else (0, 1, 2, 5)
+    sites = [(columns[place], 22) for place in row_22] + [(columns[place], 46) for place in row_46]
+    if index == 1:
+        sites += [(BLOCK_RAM_COLUMNS[0][place], 46) for place in (6, 7)]
+    return sites
 
 ram_sites = {}
 for bel in ctx.getBels():
@@ -34,24 +63,54 @@ for name, cell in ctx.cells:
     if cell.type == "DP16KD":
         block_rams[name] = cell
 
+bound_sites = {}
+
+def bind(name, site):
+    if name not in block_rams:
+        raise RuntimeError(f"floorplan: no block RAM {name}, so the hierarchy names have changed")
+    if site in bound_sites:
+        raise RuntimeError(f"floorplan: {name} and {bound_sites[site]} both bound to {site}")
+    bound_sites[site] = name
+    block_rams[name].setAttr("BEL", ram_sites[site])
+
 for index, columns in enumerate(BLOCK_RAM_COLUMNS):
     # Ring RAMs by read group
     for ram in range(18):
         row, places = RING_GROUP_SITES[ram // 4]
-        name = f"core.corr.rings.rings[{index}].rams[{ram}].storage.0.0"
-        if name not in block_rams:
-            raise RuntimeError(f"floorplan: no ring RAM {name}, so the hierarchy names have changed")
-        block_rams[name].setAttr("BEL", ram_sites[(columns[places[ram % 4]], row)])
+        bind(f"core.corr.rings.rings[{index}].rams[{ram}].storage.0.0", (columns[places[ram % 4]], row))
 
     # Estimator block RAMs in name order
     names = sorted(name for name in block_rams if name.startswith(f"core.estimators[{index}]."))
-    if not names or len(names) > len(ESTIMATOR_SITES):
-        raise RuntimeError(f"floorplan: estimator {index} has {len(names)} block RAMs for "
-                           f"{len(ESTIMATOR_SITES)} sites")
-    for name, (row, place) in zip(names, ESTIMATOR_SITES):
-        block_rams[name].setAttr("BEL", ram_sites[(columns[place], row)])
-    print(f"floorplan: estimator {index}, 18 ring RAMs and {len(names)} block RAMs bound in columns "
-          f"{columns[0]} to {columns[-1]}")
+    sites = estimator_sites(index)
+    if not names or len(names) != len(sites):
+        raise RuntimeError(f"floorplan: estimator {index} has {len(names)} block RAMs for {len(sites)} sites")
+    for name, site in zip(names, sites):
+        bind(name, site)
+    print(f"floorplan: estimator {index}, 18 ring RAMs and {len(names)} block RAMs bound")
+
+for name, site in NETWORK_SITES.items():
+    bind(name, site)
+print(f"floorplan: {len(NETWORK_SITES)} network and snapshot block RAMs bound")
+
+# Bind each correlator engine's four block RAMs side by side
+# The placer kept each engine's logic together but scattered its three header columns and its dump
+# FIFO over the correlator region's block RAM rows, up to 40 rows from the engine, and packed the engines
+# into the lower half of the region (about 87 % of the logic sites of rows 60 to 83 taken, against 30
+# to 65 % in much of the upper half). Each engine now takes one group of four neighbouring sites. The
+# correlator region has five such groups in each of the four rows (columns 4 to 10, 13 to 19, 22 to 28,
+# 31 to 37 and 40 to 46), and the ten engines take them in a checkerboard, two or three to a row, so
+# that they spread over the whole region. The engines read the rotating header ring at places 5e mod
+# 12, so in ring order they are 0, 5, 3, 8, 1, 6, 4, 9, 2 and 7, and they go round the checkerboard in
+# that order: along rows 46 and 22 from the left, then back along rows 82 and 70.
+CORRELATOR_RAM_COLUMNS = (4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44, 46)
+ENGINE_SITES = [(46, 0), (46, 4), (70, 1), (46, 2), (70, 3), (22, 1), (82, 4), (82, 0), (22, 3), (82, 2)]
+
+for engine, (row, group) in enumerate(ENGINE_SITES):
+    prefix = f"core.corr.correlators.engines[{engine}].engine_unit."
+    names = [f"{prefix}header_columns[{word}].column.0.0" for word in range(3)] + [f"{prefix}fifo.storage.0.0"]
+    for place, name in enumerate(names):
+        bind(name, (CORRELATOR_RAM_COLUMNS[4 * group + place], row))
+print(f"floorplan: {4 * len(ENGINE_SITES)} correlator engine block RAMs bound")
 
 # Keep the correlators and predictors beside the front-end banks
 # With the estimator columns alone the placer pushed the predictor bank into every column of the die.
