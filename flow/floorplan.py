@@ -112,6 +112,20 @@ for engine, (row, group) in enumerate(ENGINE_SITES):
         bind(name, (CORRELATOR_RAM_COLUMNS[4 * group + place], row))
 print(f"floorplan: {4 * len(ENGINE_SITES)} correlator engine block RAMs bound")
 
+# Bind each event FIFO's four block RAMs side by side in a free group at the right of the correlator region
+# Left to the placer, they took free sites anywhere in the region, and one at column 37 gave the worst
+# sys path of a converged route (runs/full_run_9f0fbf6.md). The FIFOs now pass their words through a
+# register of the fabric on each side, so their block RAMs can sit between the ring writer and the
+# estimator columns.
+EVENT_SITES = [(70, 4), (22, 4), (82, 3), (46, 3)]
+taken = {(row, group) for row, group in ENGINE_SITES}
+for antenna, (row, group) in enumerate(EVENT_SITES):
+    if (row, group) in taken:
+        raise RuntimeError(f"floorplan: event FIFO {antenna} and an engine share group {group} of row {row}")
+    for place in range(4):
+        bind(f"core.corr.events[{antenna}].queue.storage.0.{place}", (CORRELATOR_RAM_COLUMNS[4 * group + place], row))
+print(f"floorplan: {4 * len(EVENT_SITES)} event FIFO block RAMs bound")
+
 # Keep the correlators and predictors beside the front-end banks
 # With the estimator columns alone the placer pushed the predictor bank into every column of the die.
 # The region shares only columns 49 to 62 with the first estimator. When it shared 22 to 56, columns

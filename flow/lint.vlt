@@ -16,3 +16,6 @@ lint_off -rule PROCASSINIT -file "*rtl/top/clock_supervisor.sv" -match "*'sample
 
 // Reset synchronizers come out of configuration asserted
 lint_off -rule PROCASSINIT -file "*rtl/common/reset_sync.sv" -match "*'chain'"
+
+// The history rings' registered write enables start from their configuration value of zero
+lint_off -rule PROCASSINIT -file "*rtl/corr/history_rings.sv" -match "*'write_enable'"

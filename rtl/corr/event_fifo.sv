@@ -53,7 +53,22 @@ module event_fifo (
     logic [5:0] write_gray_synced;
     logic       available;
 
-    // Write events on corr
+    // Write events on corr, a clock after the push
+    // Each ring registers its writes in its own column, a clock after the ring writer sends them, so the
+    // push of the event that announces those epochs is held for the same clock and still follows the
+    // last ring write of its epochs.
+    logic         push_held;
+    logic [130:0] push_data_held;
+
+    always_ff @(posedge clk_corr or posedge write_reset) begin
+        if (write_reset)
+            push_held <= 1'b0;
+        else
+            push_held <= push;
+    end
+
+    always_ff @(posedge clk_corr)
+        push_data_held <= push_data;
 
     function automatic logic [5:0] to_gray(input logic [5:0] binary);
         to_gray = binary ^ (binary >> 1);
@@ -62,8 +77,8 @@ module event_fifo (
     assign full = write_gray == {~read_gray_synced[5:4], read_gray_synced[3:0]};
 
     always_ff @(posedge clk_corr)
-        if (push && !full)
-            storage[write_pointer[4:0]] <= push_data;
+        if (push_held && !full)
+            storage[write_pointer[4:0]] <= push_data_held;
 
     always_ff @(posedge clk_corr or posedge write_reset) begin
         if (write_reset) begin
@@ -75,11 +90,11 @@ module event_fifo (
         end else begin
             read_gray_meta   <= read_gray;
             read_gray_synced <= read_gray_meta;
-            if (push && !full) begin
+            if (push_held && !full) begin
                 write_pointer <= write_pointer + 6'd1;
                 write_gray    <= to_gray(write_pointer + 6'd1);
             end
-            if (push && full)
+            if (push_held && full)
                 overflow <= 1'b1;
         end
     end
@@ -90,8 +105,19 @@ module event_fifo (
         $error("event_fifo: push to a full FIFO, event lost");
 `endif
 
-    // Present the oldest event on sys
+    // Present the oldest event on sys, through a register after the block RAM
+    // The block RAM's 4.1 ns clock-to-output left too little of the sys period for the route to the
+    // estimator's column, so the word read from the RAM (fetched) passes a register of the fabric
+    // (event_data) that the placer can put between the two. An event is fetched whenever the output
+    // stage will have room for it.
+    logic         fetched_valid;
+    logic [130:0] fetched;
+    logic         advance;
+    logic         fetch;
+
     assign available = read_gray != write_gray_synced;
+    assign advance   = fetched_valid && (!event_valid || event_ready);
+    assign fetch     = available && (!fetched_valid || advance);
 
     always_ff @(posedge clk_sys or posedge read_reset) begin
         if (read_reset) begin
@@ -99,22 +125,32 @@ module event_fifo (
             read_gray         <= '0;
             write_gray_meta   <= '0;
             write_gray_synced <= '0;
+            fetched_valid     <= 1'b0;
             event_valid       <= 1'b0;
         end else begin
             write_gray_meta   <= write_gray;
             write_gray_synced <= write_gray_meta;
-            if (!event_valid || event_ready) begin
-                event_valid <= available;
-                if (available) begin
-                    read_pointer <= read_pointer + 6'd1;
-                    read_gray    <= to_gray(read_pointer + 6'd1);
-                end
+            if (fetch) begin
+                read_pointer <= read_pointer + 6'd1;
+                read_gray    <= to_gray(read_pointer + 6'd1);
             end
+            if (fetch)
+                fetched_valid <= 1'b1;
+            else if (advance)
+                fetched_valid <= 1'b0;
+            if (advance)
+                event_valid <= 1'b1;
+            else if (event_ready)
+                event_valid <= 1'b0;
         end
     end
 
     always_ff @(posedge clk_sys)
-        if ((!event_valid || event_ready) && available)
-            event_data <= storage[read_pointer[4:0]];
+        if (fetch)
+            fetched <= storage[read_pointer[4:0]];
+
+    always_ff @(posedge clk_sys)
+        if (advance)
+            event_data <= fetched;
 
 endmodule

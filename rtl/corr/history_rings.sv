@@ -19,6 +19,21 @@ module history_rings (
         logic [RAMS-1:0][35:0]   ram_data;
         logic [GROUPS-1:0][35:0] group_data;
 
+        // Register the writes in this ring's column
+        // The ring writer sits between the engines and the four estimator columns, and its write data
+        // took up to 12.95 ns of route to the farthest ring RAM, over the 12.22 ns corr period. The
+        // event FIFOs hold their pushes for the same clock, so an event still follows the last write
+        // of the epochs that it announces.
+        logic [RAMS-1:0] write_enable  = '0;
+        logic [8:0]      write_address;
+        logic [35:0]     write_data;
+
+        always_ff @(posedge clk_corr) begin
+            write_enable  <= ring_write_enable[RAMS*ring +: RAMS];
+            write_address <= ring_write_address[9*ring +: 9];
+            write_data    <= ring_write_data[36*ring +: 36];
+        end
+
         // Eighteen 512 x 36 block RAMs, written on corr and read on sys
         // A RAM that is not addressed returns zero through its synchronous output
         // reset, so the read multiplexer is an OR tree.
@@ -31,8 +46,8 @@ module history_rings (
                     storage[address] = '0;
 
             always_ff @(posedge clk_corr)
-                if (ring_write_enable[RAMS*ring + ram])
-                    storage[ring_write_address[9*ring +: 9]] <= ring_write_data[36*ring +: 36];
+                if (write_enable[ram])
+                    storage[write_address] <= write_data;
 
             always_ff @(posedge clk_sys)
                 if (ring_read_ram[5*ring +: 5] != 5'(ram))

@@ -57,14 +57,28 @@ module block_estimator #(
     logic        history_missing;
     logic        saturation;
 
+    // Release the sys reset from a synchronizer in this estimator's column
+    // The reset net of the sys domain crosses the whole die, and the estimator also uses its reset as
+    // logic, so those paths took 8.6 to 9.0 ns of route alone in the first converged routes of the
+    // image. Only this synchronizer now sees the long net: it asserts the estimator's reset with it and
+    // releases it two clocks later. The estimator waits for events after a reset, so the later release
+    // changes nothing that it sends.
+    logic reset;
+
+    reset_sync local_reset (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (reset)
+    );
+
     // Take the corr reset into this estimator's column a clock later
     // The supervisor's flag crosses the whole die to four estimators, and the loader only clears
     // its frequency history with it, while the corr side stays in reset for over a millisecond.
     logic corr_reset_local;
 
     (* keep *)
-    always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys)
+    always_ff @(posedge clk_sys or posedge reset) begin
+        if (reset)
             corr_reset_local <= 1'b1;
         else
             corr_reset_local <= corr_reset_sys;
@@ -72,7 +86,7 @@ module block_estimator #(
 
     estimator_loader loader (
         .clock             (clk_sys),
-        .reset             (rst_sys),
+        .reset             (reset),
         .corr_reset        (corr_reset_local),
         .event_valid       (event_valid),
         .event_ready       (event_ready),
@@ -120,7 +134,7 @@ module block_estimator #(
         .CAPTURE_GAP  (CAPTURE_GAP)
     ) feed (
         .clock             (clk_sys),
-        .reset             (rst_sys),
+        .reset             (reset),
         .context_ready     (context_ready),
         .context_loading   (context_loading),
         .context_take      (context_take),
@@ -159,7 +173,7 @@ module block_estimator #(
 
     fft512 fft (
         .clk             (clk_sys),
-        .rst             (rst_sys),
+        .rst             (reset),
         .in_valid        (fft_in_valid),
         .in_re           (fft_in_re),
         .in_im           (fft_in_im),
@@ -183,7 +197,7 @@ module block_estimator #(
 
     estimator_spectrum spectrum (
         .clock               (clk_sys),
-        .reset               (rst_sys),
+        .reset               (reset),
         .tag_push            (tag_push),
         .tag_data            (tag_data),
         .tag_tap             (tag_tap),
@@ -208,7 +222,7 @@ module block_estimator #(
         .ANTENNA (ANTENNA)
     ) post (
         .clock             (clk_sys),
-        .reset             (rst_sys),
+        .reset             (reset),
         .context_load      (context_release),
         .slot              (slot),
         .epoch_count       (epoch_count),
