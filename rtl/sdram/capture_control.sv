@@ -372,29 +372,57 @@ module capture_control (
 
     logic [4:0]  register_index;
     logic        register_mapped;
+    logic        register_write;
+    logic        command_start;
+    logic        command_trigger;
+    logic        command_abort;
+    logic        command_unknown;
+    logic        size_refused;
+    logic        request_decoded;
     logic        access;
     logic        start_allowed;
     logic [31:0] status_word;
     logic [31:0] read_word;
 
-    assign register_index  = sdram_bus_address[6:2];
-    assign register_mapped = sdram_bus_address[15:7] == '0 && sdram_bus_address[1:0] == 2'd0 &&
-                             register_index <= REGISTER_BUSY_CLOCKS;
+    // Decode the request a clock after it arrives
+    // The bus bridge holds a request until it is answered, so its address and data decode into
+    // registers first, and the access is taken in the next clock. The bridge's registers sit with the
+    // network unit, and the decode straight from them into the read-back selection took 7.8 to 8.8 ns
+    // of route at 100 MHz in the first converged routes of the image.
+    always_ff @(posedge clk_sdram) begin
+        register_index  <= sdram_bus_address[6:2];
+        register_mapped <= sdram_bus_address[15:7] == '0 && sdram_bus_address[1:0] == 2'd0 &&
+                           sdram_bus_address[6:2] <= REGISTER_BUSY_CLOCKS;
+        register_write  <= sdram_bus_write;
+        command_start   <= sdram_bus_write_data == 32'd1;
+        command_trigger <= sdram_bus_write_data == 32'd2;
+        command_abort   <= sdram_bus_write_data == 32'd3;
+        command_unknown <= sdram_bus_write_data == '0 || sdram_bus_write_data > 32'd3;
+        size_refused    <= sdram_bus_write_data[4:0] < 5'd10 || sdram_bus_write_data[4:0] > 5'd24;
+    end
+
+    // The decode belongs to the request on the bus when the request was there a clock ago and was
+    // neither answered then nor taken then
+    always_ff @(posedge clk_sdram or posedge rst_sdram) begin
+        if (rst_sdram)
+            request_decoded <= 1'b0;
+        else
+            request_decoded <= sdram_bus_valid && !sdram_bus_ready && !access;
+    end
 
     // A start waits for a fetch in progress to end, so the fetch answers ok and the start follows it
-    assign access = sdram_bus_valid && !sdram_bus_ready &&
-                    !(sdram_bus_write && register_index == REGISTER_COMMAND &&
-                      sdram_bus_write_data == 32'd1 && fetch_active);
+    assign access = request_decoded && !sdram_bus_ready &&
+                    !(register_write && register_index == REGISTER_COMMAND && command_start && fetch_active);
 
     assign start_allowed = capture_state == CAPTURE_IDLE && !start_taken && initialized && count_known && post_fits;
 
-    assign start_request   = access && register_mapped && sdram_bus_write && register_index == REGISTER_COMMAND &&
-                             sdram_bus_write_data == 32'd1 && start_allowed;
-    assign trigger_request = access && register_mapped && sdram_bus_write && register_index == REGISTER_COMMAND &&
-                             sdram_bus_write_data == 32'd2 && capture_state == CAPTURE_RUNNING &&
+    assign start_request   = access && register_mapped && register_write && register_index == REGISTER_COMMAND &&
+                             command_start && start_allowed;
+    assign trigger_request = access && register_mapped && register_write && register_index == REGISTER_COMMAND &&
+                             command_trigger && capture_state == CAPTURE_RUNNING &&
                              !triggered && !trigger_pending;
-    assign abort_request   = access && register_mapped && sdram_bus_write && register_index == REGISTER_COMMAND &&
-                             sdram_bus_write_data == 32'd3;
+    assign abort_request   = access && register_mapped && register_write && register_index == REGISTER_COMMAND &&
+                             command_abort;
 
     function automatic logic [23:0] address_mask_of(input logic [4:0] size);
         return 24'((25'd1 << size) - 25'd1);
@@ -427,7 +455,7 @@ module capture_control (
         endcase
     end
 
-    // Answer every access in the clock after it arrives, or after the fetch that holds a start
+    // Answer every access in the clock after its decode, or after the fetch that holds a start
     always_ff @(posedge clk_sdram or posedge rst_sdram) begin
         if (rst_sdram) begin
             sdram_bus_ready     <= 1'b0;
@@ -451,22 +479,21 @@ module capture_control (
 
                 if (!register_mapped) begin
                     sdram_bus_status <= STATUS_BAD_ADDRESS;
-                end else if (!sdram_bus_write) begin
+                end else if (!register_write) begin
                     sdram_bus_read_data <= read_word;
                 end else begin
                     case (register_index)
                         REGISTER_COMMAND: begin
-                            if (sdram_bus_write_data == 32'd1 && !start_request)
+                            if (command_start && !start_request)
                                 sdram_bus_status <= STATUS_REFUSED;
-                            else if (sdram_bus_write_data == 32'd2 && !trigger_request)
+                            else if (command_trigger && !trigger_request)
                                 sdram_bus_status <= STATUS_REFUSED;
-                            else if (sdram_bus_write_data == '0 || sdram_bus_write_data > 32'd3)
+                            else if (command_unknown)
                                 sdram_bus_status <= STATUS_REFUSED;
                         end
 
                         REGISTER_CONFIG: begin
-                            if (capture_busy || sdram_bus_write_data[4:0] < 5'd10 ||
-                                sdram_bus_write_data[4:0] > 5'd24) begin
+                            if (capture_busy || size_refused) begin
                                 sdram_bus_status <= STATUS_REFUSED;
                             end else begin
                                 config_size     <= sdram_bus_write_data[4:0];
@@ -504,6 +531,21 @@ module capture_control (
     end
 
 `ifndef SYNTHESIS
+    // Check that the bus holds a request until it is answered, which the registered decode relies on
+    logic [15:0] bus_address_seen;
+    logic        bus_write_seen;
+    logic [31:0] bus_write_data_seen;
+
+    always @(posedge clk_sdram) begin
+        bus_address_seen    <= sdram_bus_address;
+        bus_write_seen      <= sdram_bus_write;
+        bus_write_data_seen <= sdram_bus_write_data;
+        if (!rst_sdram && request_decoded)
+            assert (sdram_bus_valid && sdram_bus_address == bus_address_seen && sdram_bus_write == bus_write_seen
+                    && sdram_bus_write_data == bus_write_data_seen)
+                else $error("capture_control: bus request changed before it was answered");
+    end
+
     // Check that a word never meets a full staging buffer and that the count rule holds
     always @(posedge clk_sdram) begin
         if (!rst_sdram && stage_push)

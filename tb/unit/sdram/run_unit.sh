@@ -44,4 +44,12 @@ if grep -q "^[0-9]* passed, 0 failed$" "$build/negative.log"; then
     exit 1
 fi
 grep -m3 "^FAIL" "$build/negative.log" | sed 's/^/unit_sdram: seen as expected: /'
+# Run again with a request whose address changes before its answer, which the target's check must flag
+echo "unit_sdram: running with a request that changes before its answer"
+run changed -DBUS_CHANGE_EARLY > /dev/null
+if ! grep -q "capture_control: bus request changed before it was answered" "$build/changed.log"; then
+    echo "FAIL unit_sdram: the changed request went unnoticed"
+    exit 1
+fi
+echo "unit_sdram: seen as expected: $(grep -m1 "bus request changed" "$build/changed.log")"
 echo "unit_sdram: passed"

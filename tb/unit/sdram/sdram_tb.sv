@@ -201,6 +201,11 @@ module sdram_tb;
         sdram_bus_write      <= write;
         sdram_bus_address    <= address;
         sdram_bus_write_data <= data;
+`ifdef BUS_CHANGE_EARLY
+        // Bad input: the address changes a clock after the request starts
+        @(posedge clk_sdram);
+        sdram_bus_address <= address ^ 16'h0004;
+`endif
         do @(posedge clk_sdram); while (!sdram_bus_ready);
         read_data = sdram_bus_read_data;
         status    = sdram_bus_status;
