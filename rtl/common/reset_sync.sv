@@ -11,6 +11,8 @@ module reset_sync #(
     logic [STAGES-1:0] chain = '1;
 
     // Assert at once, release after STAGES clean edges
+    // Kept, so that synchronizers placed beside different loads are never merged into one
+    (* keep *)
     always_ff @(posedge clock or posedge reset_in) begin
         if (reset_in)
             chain <= '1;

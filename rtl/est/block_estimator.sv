@@ -57,40 +57,72 @@ module block_estimator #(
     logic        history_missing;
     logic        saturation;
 
-    // Release the sys reset from a synchronizer in this estimator's column
+    // Release the sys reset from a synchronizer beside each part of the estimator
     // The reset net of the sys domain crosses the whole die, and the estimator also uses its reset as
     // logic, so those paths took 8.6 to 9.0 ns of route alone in the first converged routes of the
-    // image. Only this synchronizer now sees the long net: it asserts the estimator's reset with it and
-    // releases it two clocks later. The estimator waits for events after a reset, so the later release
-    // changes nothing that it sends.
-    logic reset;
+    // image, and one shared synchronizer still reached the far end of the column too late. Only the
+    // synchronizers now see the long net: each asserts its part's reset with it and releases it two
+    // clocks later. The estimator waits for events after a reset, so a release one clock apart
+    // between parts changes nothing that it sends.
+    localparam int PARTS = 5;
+    localparam int LOADER = 0, FEED = 1, TRANSFORM = 2, SPECTRUM = 3, POST = 4;
 
-    reset_sync local_reset (
-        .clock     (clk_sys),
-        .reset_in  (rst_sys),
-        .reset_out (reset)
-    );
+    logic [PARTS-1:0] reset;
 
-    // Take the corr reset into this estimator's column a clock later
-    // The supervisor's flag crosses the whole die to four estimators, and the loader only clears
-    // its frequency history with it, while the corr side stays in reset for over a millisecond.
+    for (genvar part = 0; part < PARTS; part++) begin : local_reset
+        reset_sync sync (
+            .clock     (clk_sys),
+            .reset_in  (rst_sys),
+            .reset_out (reset[part])
+        );
+    end
+
+    // Take the corr reset into this estimator's column two clocks later
+    // The supervisor's flag crosses the whole die to four estimators, so it passes two registers that
+    // the placer can spread along the way. The loader only clears its frequency history with it,
+    // while the corr side stays in reset for over a millisecond.
+    logic corr_reset_early;
     logic corr_reset_local;
 
     (* keep *)
-    always_ff @(posedge clk_sys or posedge reset) begin
-        if (reset)
+    always_ff @(posedge clk_sys or posedge reset[LOADER]) begin
+        if (reset[LOADER]) begin
+            corr_reset_early <= 1'b1;
             corr_reset_local <= 1'b1;
-        else
-            corr_reset_local <= corr_reset_sys;
+        end else begin
+            corr_reset_early <= corr_reset_sys;
+            corr_reset_local <= corr_reset_early;
+        end
     end
+
+    // Take the events through a register slice in this column
+    // The event FIFO's block RAMs sit in the correlator region, and a second slice halfway makes the
+    // ready and the event word registered at both ends of the long route.
+    logic         loader_event_valid;
+    logic         loader_event_ready;
+    logic [130:0] loader_event_data;
+
+    register_slice #(
+        .WIDTH (131)
+    ) event_slice (
+        .clock     (clk_sys),
+        .reset     (reset[LOADER]),
+        .flush     (corr_reset_local),
+        .in_valid  (event_valid),
+        .in_ready  (event_ready),
+        .in_data   (event_data),
+        .out_valid (loader_event_valid),
+        .out_ready (loader_event_ready),
+        .out_data  (loader_event_data)
+    );
 
     estimator_loader loader (
         .clock             (clk_sys),
-        .reset             (reset),
+        .reset             (reset[LOADER]),
         .corr_reset        (corr_reset_local),
-        .event_valid       (event_valid),
-        .event_ready       (event_ready),
-        .event_data        (event_data),
+        .event_valid       (loader_event_valid),
+        .event_ready       (loader_event_ready),
+        .event_data        (loader_event_data),
         .meta_request      (meta_request),
         .meta_position     (meta_position),
         .meta_grant        (meta_grant),
@@ -134,7 +166,7 @@ module block_estimator #(
         .CAPTURE_GAP  (CAPTURE_GAP)
     ) feed (
         .clock             (clk_sys),
-        .reset             (reset),
+        .reset             (reset[FEED]),
         .context_ready     (context_ready),
         .context_loading   (context_loading),
         .context_take      (context_take),
@@ -173,7 +205,7 @@ module block_estimator #(
 
     fft512 fft (
         .clk             (clk_sys),
-        .rst             (reset),
+        .rst             (reset[TRANSFORM]),
         .in_valid        (fft_in_valid),
         .in_re           (fft_in_re),
         .in_im           (fft_in_im),
@@ -197,7 +229,7 @@ module block_estimator #(
 
     estimator_spectrum spectrum (
         .clock               (clk_sys),
-        .reset               (reset),
+        .reset               (reset[SPECTRUM]),
         .tag_push            (tag_push),
         .tag_data            (tag_data),
         .tag_tap             (tag_tap),
@@ -222,7 +254,7 @@ module block_estimator #(
         .ANTENNA (ANTENNA)
     ) post (
         .clock             (clk_sys),
-        .reset             (reset),
+        .reset             (reset[POST]),
         .context_load      (context_release),
         .slot              (slot),
         .epoch_count       (epoch_count),

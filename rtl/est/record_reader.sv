@@ -1,12 +1,4 @@
 // Estimator record reader
-//
-// Sends an estimator's held 256-bit record to the measurement queue as eight 32-bit words, highest
-// word first, one a clock. It sits beside its estimator, so only its registered 32-bit word and the
-// queue's read strobe cross the die, instead of the whole record.
-//
-// Timing, counted in sys clocks from the clock in which read_start is high (clock 0): the word
-// select runs from clock 1 to clock 8, and word k (bits 255-32k down to 224-32k) is on read_word
-// in clock k + 2. read_start must not come again before clock 9.
 
 module record_reader (
     input  logic         clk_sys,
@@ -19,6 +11,9 @@ module record_reader (
     logic       active;
     logic [2:0] word_select;
 
+    // Step through the eight words, highest first
+    // The queue starts a read with read_start (clock 0). Word k is on read_word in clock k + 2, and
+    // a read must not start again before clock 9.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             active      <= 1'b0;

@@ -406,9 +406,21 @@ module net_subsystem
         .fe_spi_last_select (fe_spi_last_select)
     );
 
+    // Release the SPI master's reset beside its pins
+    // The master's outputs sit at the front-end pins on the far side of the die from the reset
+    // synchronizer, and its reset is also logic there. Host commands come long after the two clocks of
+    // the later release.
+    logic spi_reset;
+
+    reset_sync spi_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (spi_reset)
+    );
+
     fe_spi_master front_end_spi (
         .clk_sys      (clk_sys),
-        .rst_sys      (rst_sys),
+        .rst_sys      (spi_reset),
         .start        (fe_spi_start),
         .start_data   (fe_spi_data),
         .start_select (fe_spi_select),

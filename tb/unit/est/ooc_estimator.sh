@@ -11,7 +11,7 @@ cd "$root"
 echo "ooc_estimator: synthesis"
 cells=$(yosys-config --datdir)/ecp5/cells_bb.v
 yosys -q -l "$build/yosys.log" \
-    -p "read_slang -DSYNTHESIS -v $cells rtl/common/reset_sync.sv -f flow/rtl_est_cores.f -f flow/rtl_est.f --top block_estimator" \
+    -p "read_slang -DSYNTHESIS -v $cells rtl/common/reset_sync.sv rtl/common/register_slice.sv -f flow/rtl_est_cores.f -f flow/rtl_est.f --top block_estimator" \
     -p "synth_ecp5 -nowidelut -top block_estimator -json $build/block_estimator.json" \
     -p "tee -q -o $build/stat.txt stat"
 

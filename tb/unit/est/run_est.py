@@ -252,7 +252,7 @@ def short_flush_copy(build_dir):
 
 def build_simulator(build_dir, capture_gap, antenna, jobs, short_flush=False):
     obj_dir = build_dir / f"obj_gap{capture_gap}{'_short_flush' if short_flush else ''}"
-    rtl = [ROOT / "rtl" / "common" / "reset_sync.sv"] + file_list("rtl_est_cores.f") + file_list("rtl_est.f")
+    rtl = [ROOT / "rtl" / "common" / "reset_sync.sv", ROOT / "rtl" / "common" / "register_slice.sv"] + file_list("rtl_est_cores.f") + file_list("rtl_est.f")
     if short_flush:
         top = short_flush_copy(build_dir)
         rtl = [top if path.name == top.name else path for path in rtl]

@@ -1,0 +1,88 @@
+// Register slice for a valid/ready stream
+
+module register_slice #(
+    parameter int WIDTH = 8
+) (
+    input  logic             clock,
+    input  logic             reset,
+    input  logic             flush,
+
+    input  logic             in_valid,
+    output logic             in_ready,
+    input  logic [WIDTH-1:0] in_data,
+
+    output logic             out_valid,
+    input  logic             out_ready,
+    output logic [WIDTH-1:0] out_data
+);
+
+    logic             skid_valid;
+    logic [WIDTH-1:0] skid_data;
+    logic             room;
+    logic             take;
+    logic             out_valid_next;
+    logic             skid_valid_next;
+
+    // Take a word only with room and no flush
+    // The ready leaves a flip-flop and the flush gate, and the out side leaves flip-flops only, so a
+    // slice can stand in a long route without adding logic to either side's paths. A flush drops
+    // both words, and the gate keeps it from dropping a word that it takes.
+    assign in_ready = room && !flush;
+    assign take     = in_valid && in_ready;
+
+    // Decide the next occupancy
+    // A word that arrives while the held word waits goes to the skid register, and words leave in
+    // the order they came.
+    always_comb begin
+        out_valid_next  = out_valid;
+        skid_valid_next = skid_valid;
+        if (flush) begin
+            out_valid_next  = 1'b0;
+            skid_valid_next = 1'b0;
+        end else if (!out_valid || out_ready) begin
+            out_valid_next  = skid_valid || take;
+            skid_valid_next = 1'b0;
+        end else if (take) begin
+            skid_valid_next = 1'b1;
+        end
+    end
+
+    // Register the flags, with the ready low in reset
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            out_valid  <= 1'b0;
+            skid_valid <= 1'b0;
+            room       <= 1'b0;
+        end else begin
+            out_valid  <= out_valid_next;
+            skid_valid <= skid_valid_next;
+            room       <= !skid_valid_next;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (!out_valid || out_ready)
+            out_data <= skid_valid ? skid_data : in_data;
+        if (out_valid && !out_ready && take)
+            skid_data <= in_data;
+    end
+
+`ifndef SYNTHESIS
+    // Check that a waiting word holds still
+    logic             was_waiting;
+    logic [WIDTH-1:0] data_seen;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            was_waiting <= 1'b0;
+        end else begin
+            if (was_waiting && !flush)
+                assert (out_valid && out_data == data_seen)
+                    else $error("register_slice: a waiting word changed before it was taken");
+            was_waiting <= out_valid && !out_ready && !flush;
+            data_seen   <= out_data;
+        end
+    end
+`endif
+
+endmodule
