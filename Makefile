@@ -22,7 +22,7 @@ PNR_SDF    := $(PNR_DIR)/$(TOP).sdf
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
 .PHONY: ci ci-steps full full-steps lint synth place pnr pack pins pinplan shell model clean flow-check fit copies test-model unit \
-        unit-fft unit-est unit-corr-a unit-corr-b unit-net unit-units unit-sdram crossings mutants timing usage hold
+        unit-fft unit-est unit-corr-a unit-corr-b unit-net unit-units unit-sdram unit-slice crossings mutants timing usage hold
 
 # Lint
 lint:
@@ -178,7 +178,10 @@ unit-units:
 unit-sdram:
 	BUILD=$(BUILD) bash tb/unit/sdram/run_unit.sh
 
-unit: unit-supervisor unit-fft unit-est unit-corr-a unit-corr-b unit-net unit-units unit-sdram
+unit-slice:
+	bash tb/unit/slice/run_slice.sh $(BUILD)
+
+unit: unit-supervisor unit-fft unit-est unit-corr-a unit-corr-b unit-net unit-units unit-sdram unit-slice
 
 # Top-level testbench
 include flow/tb.mk

@@ -18,16 +18,16 @@ module register_slice #(
 
     logic             skid_valid;
     logic [WIDTH-1:0] skid_data;
-    logic             room;
     logic             take;
     logic             out_valid_next;
     logic             skid_valid_next;
 
-    // Take a word only with room and no flush
-    // The ready leaves a flip-flop and the flush gate, and the out side leaves flip-flops only, so a
-    // slice can stand in a long route without adding logic to either side's paths. A flush drops
-    // both words, and the gate keeps it from dropping a word that it takes.
-    assign in_ready = room && !flush;
+    // Take a word only with room, out of reset and with no flush
+    // The ready is one gate of three flip-flops, and the out side leaves flip-flops only, so a slice
+    // can stand in a long route without adding logic to either side's paths. The reset must come from
+    // a synchronizer beside the slice. A flush drops both words, and the gate keeps it from dropping
+    // a word that it takes.
+    assign in_ready = !skid_valid && !reset && !flush;
     assign take     = in_valid && in_ready;
 
     // Decide the next occupancy
@@ -47,16 +47,14 @@ module register_slice #(
         end
     end
 
-    // Register the flags, with the ready low in reset
+    // Register the flags
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             out_valid  <= 1'b0;
             skid_valid <= 1'b0;
-            room       <= 1'b0;
         end else begin
             out_valid  <= out_valid_next;
             skid_valid <= skid_valid_next;
-            room       <= !skid_valid_next;
         end
     end
 

@@ -96,8 +96,8 @@ module block_estimator #(
     end
 
     // Take the events through a register slice in this column
-    // The event FIFO's block RAMs sit in the correlator region, and a second slice halfway makes the
-    // ready and the event word registered at both ends of the long route.
+    // The event FIFO's block RAMs sit in the correlator region, so the event word arrives at
+    // flip-flops here and the loader's ready logic stays in the column.
     logic         loader_event_valid;
     logic         loader_event_ready;
     logic [130:0] loader_event_data;

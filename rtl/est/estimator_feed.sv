@@ -64,8 +64,8 @@ module estimator_feed #(
     // output out of the FFT. The hold then leaves CAPTURE_GAP idle cycles before the
     // input that completes the next frame's first output. Every FFT output leaves a
     // fixed time after the input that completes it, so the gap reaches the spectrum
-    // store intact. The capture needs nine idle cycles there (its steps 0 to 5 after
-    // the power pipeline), and the default of 11 leaves two to spare.
+    // store intact. The capture needs ten idle cycles there (its steps 0 to 5 after
+    // the power pipeline and the held power), and the default of 11 leaves one to spare.
     logic hold;
     logic pause;
     logic issue;

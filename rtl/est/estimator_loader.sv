@@ -140,8 +140,16 @@ module estimator_loader (
             remaining_next = remaining;
     end
 
+    // Flag the two step ranges of the count a clock ahead
+    // The count addresses the first-pass block RAM, and the phase registers sit with the feed near the
+    // rings, so in the image the compares reached the phase step through up to 6.9 ns of route.
+    logic second_steps;
+    logic first_steps;
+
     always_ff @(posedge clock) begin
-        remaining <= remaining_next;
+        remaining    <= remaining_next;
+        second_steps <= remaining_next >= 6'd21 && remaining_next <= 6'd40;
+        first_steps  <= remaining_next >= 6'd2 && remaining_next <= 6'd20;
     end
 
     always_ff @(posedge clock) begin
@@ -372,10 +380,22 @@ module estimator_loader (
             phase_step  <= 32'd0;
         end else if (meta_valid && state == LOAD) begin
             phase_start <= phase_start - phase_step;
-            phase_step  <= (remaining >= 6'd21 && remaining <= 6'd40) ? step_second
-                         : (remaining >= 6'd2 && remaining <= 6'd20) ? step_first : 32'd0;
+            phase_step  <= second_steps ? step_second : first_steps ? step_first : 32'd0;
         end
     end
+
+`ifndef SYNTHESIS
+    // Check the range flags against the count
+    logic count_loaded = 1'b0;
+
+    always @(posedge clock) begin
+        count_loaded <= 1'b1;
+        if (count_loaded)
+            assert (second_steps == (remaining >= 6'd21 && remaining <= 6'd40)
+                    && first_steps == (remaining >= 6'd2 && remaining <= 6'd20))
+                else $error("estimator_loader: step range flags out of step with the count");
+    end
+`endif
 
     // Hand the window context over once the last comparison is in
     logic verify_last;

@@ -138,21 +138,27 @@ module estimator_spectrum (
     logic signed [35:0] re_square;
     logic signed [35:0] im_square;
     logic [35:0]        power;
-    logic [2:0]         power_tap  [2:4];
-    logic [8:0]         power_bin  [2:4];
-    logic [4:2]         power_valid;
-    logic [4:2]         power_first;
-    logic [4:2]         power_last;
+    logic [35:0]        power_held;
+    logic [2:0]         power_tap  [2:5];
+    logic [8:0]         power_bin  [2:5];
+    logic [5:2]         power_valid;
+    logic [5:2]         power_first;
+    logic [5:2]         power_last;
 
     fft_multiplier square_re (.clk(clock), .a(write_re), .b(write_re), .product(re_square));
     fft_multiplier square_im (.clk(clock), .a(write_im), .b(write_im), .product(im_square));
 
+    // Hold the power a clock for the peak search
+    // The square adders sit at the multipliers, and the compare with the best power reached them
+    // through up to 5 ns of route in the image, so the search takes a copy of the power a clock
+    // later. The capture then starts a clock later too, one of the two spare clocks of the gap.
     always_ff @(posedge clock) begin
-        power <= 36'(re_square) + 36'(im_square);
+        power      <= 36'(re_square) + 36'(im_square);
+        power_held <= power;
 
         power_tap[2] <= write_tap;
         power_bin[2] <= write_bin;
-        for (int stage = 3; stage <= 4; stage++) begin
+        for (int stage = 3; stage <= 5; stage++) begin
             power_tap[stage] <= power_tap[stage-1];
             power_bin[stage] <= power_bin[stage-1];
         end
@@ -164,18 +170,18 @@ module estimator_spectrum (
             power_first <= '0;
             power_last  <= '0;
         end else begin
-            power_valid <= {power_valid[3:2], write_valid};
-            power_first <= {power_first[3:2], write_valid && write_first};
-            power_last  <= {power_last[3:2], write_valid && write_last};
+            power_valid <= {power_valid[4:2], write_valid};
+            power_first <= {power_first[4:2], write_valid && write_first};
+            power_last  <= {power_last[4:2], write_valid && write_last};
         end
     end
 
     // Keep the first strictly greatest power
     always_ff @(posedge clock) begin
-        if (power_valid[4] && (power_first[4] || power > best_power)) begin
-            best_power <= power;
-            best_tap   <= power_tap[4];
-            best_bin   <= power_bin[4];
+        if (power_valid[5] && (power_first[5] || power_held > best_power)) begin
+            best_power <= power_held;
+            best_tap   <= power_tap[5];
+            best_bin   <= power_bin[5];
         end
     end
 
@@ -188,7 +194,7 @@ module estimator_spectrum (
         if (reset) begin
             capture_active <= 1'b0;
             capture_step   <= 4'd0;
-        end else if (power_last[4]) begin
+        end else if (power_last[5]) begin
             capture_active <= 1'b1;
             capture_step   <= 4'd0;
         end else if (capture_active) begin
@@ -204,7 +210,7 @@ module estimator_spectrum (
         if (reset)
             load_neighbour <= 1'b0;
         else
-            load_neighbour <= !power_last[4] && capture_active && (capture_step == 4'd2 || capture_step == 4'd3);
+            load_neighbour <= !power_last[5] && capture_active && (capture_step == 4'd2 || capture_step == 4'd3);
     end
 
     always_ff @(posedge clock) begin

@@ -99,9 +99,6 @@ module aniseed_core #(
     logic [3:0]          event_valid;
     logic [3:0]          event_ready;
     logic [4*131-1:0]    event_data;
-    logic [3:0]          estimator_event_valid;
-    logic [3:0]          estimator_event_ready;
-    logic [4*131-1:0]    estimator_event_data;
     logic [4*5-1:0]      ring_read_ram;
     logic [4*9-1:0]      ring_read_address;
     logic [4*36-1:0]     ring_read_data;
@@ -153,34 +150,14 @@ module aniseed_core #(
     logic [3:0]       record_read;
     logic [4*32-1:0]  record_word;
 
-    // Carry each antenna's events through a register slice on the way to its estimator
-    // The slice sits between the event FIFO in the correlator region and the slice in the estimator's
-    // column, so that neither long route ends in logic. Both slices drop their events while the corr
-    // side is held in reset, as the event FIFO does.
-    for (genvar antenna = 0; antenna < 4; antenna++) begin : event_paths
-        register_slice #(
-            .WIDTH (131)
-        ) slice (
-            .clock     (clk_sys),
-            .reset     (rst_sys),
-            .flush     (corr_reset_sys),
-            .in_valid  (event_valid[antenna]),
-            .in_ready  (event_ready[antenna]),
-            .in_data   (event_data[antenna*131 +: 131]),
-            .out_valid (estimator_event_valid[antenna]),
-            .out_ready (estimator_event_ready[antenna]),
-            .out_data  (estimator_event_data[antenna*131 +: 131])
-        );
-    end
-
     for (genvar antenna = 0; antenna < 4; antenna++) begin : estimators
         block_estimator #(.ANTENNA(antenna)) estimator (
             .clk_sys           (clk_sys),
             .rst_sys           (rst_sys),
             .corr_reset_sys    (corr_reset_sys),
-            .event_valid       (estimator_event_valid[antenna]),
-            .event_ready       (estimator_event_ready[antenna]),
-            .event_data        (estimator_event_data[antenna*131 +: 131]),
+            .event_valid       (event_valid[antenna]),
+            .event_ready       (event_ready[antenna]),
+            .event_data        (event_data[antenna*131 +: 131]),
             .ring_read_ram     (ring_read_ram[antenna*5 +: 5]),
             .ring_read_address (ring_read_address[antenna*9 +: 9]),
             .ring_read_data    (ring_read_data[antenna*36 +: 36]),
