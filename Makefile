@@ -109,9 +109,14 @@ timing: pnr
 # Hold of every clock from the routed delays
 # nextpnr reports setup only for this device, so the routed SDF is checked for hold. Its global clock
 # pins carry no delay, so the figures include no clock skew.
+# Hold, with the skew of each clock summed from the pips of its routed global network
+CLOCK_SKEW_RUN := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) -q --run flow/clock_skew.py --json
+
 hold: pnr
-	$(LISTED) pnr --requires $(PNR_SDF) -- python3 scripts/hold_check.py $(PNR_SDF) $(PNR_ROUTED) \
-	    --markdown $(PNR_DIR)/hold.md
+	$(LISTED) pnr --requires $(PNR_ROUTED) -- env CLOCK_SKEW_OUT=$(PNR_DIR)/clock_skew.txt \
+	    $(CLOCK_SKEW_RUN) $(PNR_ROUTED)
+	$(LISTED) pnr --requires $(PNR_DIR)/clock_skew.txt -- python3 scripts/hold_check.py $(PNR_SDF) $(PNR_ROUTED) \
+	    --skew-file $(PNR_DIR)/clock_skew.txt --markdown $(PNR_DIR)/hold.md
 
 # Bitstream
 pack: pnr
@@ -244,8 +249,10 @@ seed-%: synth
 	    python3 scripts/crossing_paths.py $(BUILD)/seed$*/$(TOP).sdf $(BUILD)/seed$*/$(TOP).routed.json \
 	    --markdown $(BUILD)/seed$*/crossings.md
 	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).sdf -- \
+	    env CLOCK_SKEW_OUT=$(BUILD)/seed$*/clock_skew.txt $(CLOCK_SKEW_RUN) $(BUILD)/seed$*/$(TOP).routed.json
+	$(LISTED) pnr --requires $(BUILD)/seed$*/clock_skew.txt -- \
 	    python3 scripts/hold_check.py $(BUILD)/seed$*/$(TOP).sdf $(BUILD)/seed$*/$(TOP).routed.json \
-	    --markdown $(BUILD)/seed$*/hold.md
+	    --skew-file $(BUILD)/seed$*/clock_skew.txt --markdown $(BUILD)/seed$*/hold.md
 
 # Protocol model, outside CI
 model:

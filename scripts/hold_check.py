@@ -58,15 +58,16 @@ CELL_TYPES = {
     },
 }
 
-# Clock skew subtracted from every hold slack of a clock whose pins all arrive at zero in the SDF.
-# nextpnr gives every pin of the global network a delay of zero, and the Trellis database holds no
-# delay for that network, so the skew is stated rather than read. 0.2 ns is assumed for every
-# primary clock until the data sheet's figure replaces it.
+# Clock skew subtracted from every hold slack of a clock whose pins all arrive at zero in the SDF
+# nextpnr gives every pin of the global network a delay of zero in its timing and its SDF, although
+# its device data holds a delay for each pip of that network. flow/clock_skew.py sums those pips on
+# the routed clock nets and writes each net's spread to the skew file, which replaces the stated
+# 0.2 ns. Without a skew file the stated figure applies to every such clock.
 GLOBAL_CLOCK_SKEW_NS = 0.2
 
-NOT_SEEN = ("the skew of each path on the global network, which the stated figure stands for, the pad to "
-            "register capture of the I/O cells and the read path of the distributed RAM, which the SDF does not "
-            "describe, and every path between two clocks")
+NOT_SEEN = ("any delay of the global network's wires, which nextpnr's model of this device does not hold (the "
+            "skew file sums only its pips), the pad to register capture of the I/O cells and the read path of the "
+            "distributed RAM, which the SDF does not describe, and every path between two clocks")
 
 TIMESCALES = {"1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0, "10ns": 10000.0, "100ns": 100000.0}
 
@@ -410,7 +411,7 @@ def clock_arrivals(timing, cells):
 
 # Clock skew
 
-def clock_skews(arrivals, clocks, default_ns, given):
+def clock_skews(arrivals, clocks, default_ns, given, routed=None):
     skews = {}
     for clock in clocks:
         pins = [pin for pin in arrivals.values() if pin["net"] == clock]
@@ -418,11 +419,28 @@ def clock_skews(arrivals, clocks, default_ns, given):
             skews[clock] = (0.0, "in the SDF")
         else:
             skews[clock] = (default_ns * 1000.0, "stated")
+    for clock, value_ns in (routed or {}).items():
+        if clock in skews:
+            skews[clock] = (value_ns * 1000.0, "from the routed global network")
     for clock, value_ns in given.items():
         if clock not in skews:
             raise CheckError(f"skew given for '{clock}', which clocks no checked pin")
         skews[clock] = (value_ns * 1000.0, "given")
     return skews
+
+
+def read_skew_file(path):
+    texts = []
+    for number, line in enumerate(open(path).read().splitlines(), start=1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        if "=" not in line:
+            raise CheckError(f"{path}:{number}: expected CLOCK=NS, found '{line}'")
+        texts.append(line)
+    if not texts:
+        raise CheckError(f"{path} holds no clock skew")
+    return parse_skews(texts)
 
 
 def parse_skews(texts):
@@ -591,7 +609,8 @@ def report(results, crossings, skipped, by_clock, clocks, opposite_edges, arriva
            sdf_path, elapsed, skews):
     conventions = ("Data and launch clock delays use the min value of each SDF triple, "
                    "the capture clock arrival and the hold time use the max value. "
-                   "A clock whose pins all arrive at zero has its stated skew subtracted from every hold slack.")
+                   "A clock whose pins all arrive at zero has its skew subtracted from every hold slack, from the "
+                   "routed global network's pips when a skew file is given, otherwise the stated figure.")
     print(conventions)
     failing = 0
     rows = []
@@ -666,18 +685,25 @@ def main():
                         help="skew of every clock whose pins arrive at zero (default %(default)s)")
     parser.add_argument("--clock-skew", action="append", default=[], metavar="CLOCK=NS",
                         help="skew of one clock net, in place of the SDF or the default")
+    parser.add_argument("--skew-file", metavar="FILE",
+                        help="skew of every clock net, one CLOCK=NS a line (flow/clock_skew.py writes it)")
     arguments = parser.parse_args()
     start = time.time()
     try:
         if arguments.skew_ns < 0:
             raise CheckError(f"negative skew {arguments.skew_ns} ns")
+        routed = read_skew_file(arguments.skew_file) if arguments.skew_file else {}
         given = parse_skews(arguments.clock_skew)
         cells = load_netlist(arguments.netlist)
         timing = read_sdf(arguments.sdf, cells)
         arrivals = clock_arrivals(timing, cells)
         clocks = sorted({clock["net"] for clock in arrivals.values()})
         progress(f"{len(arrivals)} clock pins on {len(clocks)} clock nets: {', '.join(clocks)}")
-        skews = clock_skews(arrivals, clocks, arguments.skew_ns, given)
+        if arguments.skew_file:
+            missing = [clock for clock in clocks if clock not in routed]
+            if missing:
+                raise CheckError(f"{arguments.skew_file} gives no skew for {', '.join(missing)}")
+        skews = clock_skews(arrivals, clocks, arguments.skew_ns, given, routed)
         arrival = propagate(timing, cells, arrivals)
         results, crossings, skipped, by_clock, opposite_edges, unreached = check_endpoints(timing, cells, arrivals,
                                                                                            arrival, skews)

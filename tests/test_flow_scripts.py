@@ -230,6 +230,28 @@ def test_hold_check_passes_met_hold_and_fails_a_miss(tmp_path):
     assert run("scripts/hold_check.py", str(no_checks), str(cases / "meets_hold.json")) == 2
 
 
+def test_hold_check_takes_the_skew_of_the_routed_network_from_a_file(tmp_path):
+    cases = ROOT / "tests" / "cases" / "hold"
+    marginal = (str(cases / "marginal_hold.sdf"), str(cases / "marginal_hold.json"))
+    clock = "$glbnet$clk$TRELLIS_IO_IN"
+    skew_file = tmp_path / "clock_skew.txt"
+
+    # The path holds by 0.119 ns
+    skew_file.write_text(f"# from the routed pips\n{clock}=0.084\nclk_unused_global=0.010\n")
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file)) == 0
+    skew_file.write_text(f"{clock}=0.125\n")
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file)) == 1
+
+    # A file without the clock, without any figure or with an unreadable line cannot be checked against
+    skew_file.write_text("clk_other_global=0.084\n")
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file)) == 2
+    skew_file.write_text("# nothing\n")
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file)) == 2
+    skew_file.write_text(f"{clock} 0.084\n")
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file)) == 2
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(tmp_path / "absent.txt")) == 2
+
+
 def test_hold_check_subtracts_the_stated_skew_of_a_zero_delay_clock():
     cases = ROOT / "tests" / "cases" / "hold"
     marginal = (str(cases / "marginal_hold.sdf"), str(cases / "marginal_hold.json"))
