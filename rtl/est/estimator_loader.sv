@@ -295,9 +295,16 @@ module estimator_loader (
     end
 
     // Find segments k-1 and k-2, then form the steps, then shift the history on
-    // Each step reads the slot's entry again, so the history is written only after the steps.
+    // Each step reads the slot's entry again, so the history is written only after the steps. The
+    // stored segments are registered before their compares, because the distributed RAM read and the
+    // 16-bit compare missed the one-third margin in one placement of the estimator alone.
+    logic        compare_step;
     logic        lookup_step;
     logic        write_step;
+    logic [15:0] newest_segment_held;
+    logic [15:0] older_segment_held;
+    logic        newest_valid_held;
+    logic        older_valid_held;
     logic [15:0] segment_previous;
     logic [15:0] segment_before;
     logic        previous_newest;
@@ -310,11 +317,13 @@ module estimator_loader (
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             history_step <= 1'b0;
+            compare_step <= 1'b0;
             lookup_step  <= 1'b0;
             write_step   <= 1'b0;
         end else begin
             history_step <= accept;
-            lookup_step  <= history_step;
+            compare_step <= history_step;
+            lookup_step  <= compare_step;
             write_step   <= lookup_step;
         end
     end
@@ -325,10 +334,16 @@ module estimator_loader (
             segment_before   <= event_data[50:35] - 16'd2;
         end
         if (history_step) begin
-            previous_newest <= newest_valid[segment_slot] && stored_newest_segment == segment_previous;
-            previous_older  <= older_valid[segment_slot]  && stored_older_segment  == segment_previous;
-            before_newest   <= newest_valid[segment_slot] && stored_newest_segment == segment_before;
-            before_older    <= older_valid[segment_slot]  && stored_older_segment  == segment_before;
+            newest_segment_held <= stored_newest_segment;
+            older_segment_held  <= stored_older_segment;
+            newest_valid_held   <= newest_valid[segment_slot];
+            older_valid_held    <= older_valid[segment_slot];
+        end
+        if (compare_step) begin
+            previous_newest <= newest_valid_held && newest_segment_held == segment_previous;
+            previous_older  <= older_valid_held  && older_segment_held  == segment_previous;
+            before_newest   <= newest_valid_held && newest_segment_held == segment_before;
+            before_older    <= older_valid_held  && older_segment_held  == segment_before;
         end
         if (lookup_step) begin
             if (before_newest || before_older)
@@ -370,7 +385,7 @@ module estimator_loader (
     end
 
     // Run the wipe phase back from w[59] = 0 as the words return
-    // The steps settle five cycles after the pop, well before the twentieth word
+    // The steps settle six cycles after the pop, well before the twentieth word
     // needs them. The step register holds the step for the word after the current one.
     logic [31:0] phase_step;
 
