@@ -463,3 +463,18 @@ holds no input or output delays and no congestion from other units. The DP16KD h
 spectrum store is checked only against the Yosys mapping of an inferred RAM and through the routed
 netlist, and simulation runs the behavioural branch. The slack of 0.25 ns in seed 2 leaves little
 room for the congestion of the full image.
+
+## Reset synchronizers, event slice and registered compares
+
+Commits da19b61 to 4fcbc16 give each of the estimator's five parts a reset synchronizer of its own, put
+a register slice in front of the loader's event input, hold the spectrum power a clock before the peak
+search, flag the loader's step ranges a clock ahead and register the stored history segments before
+their compares. The same script, seeds 1 to 3, one thread, side by side with other runs:
+
+| Sources | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| 2475e6d | 185.1 MHz | 176.8 MHz | 166.4 MHz | seed 3: segment history read and its 16-bit compare into the previous-segment flag, 6.01 ns |
+| 4fcbc16 | 180.5 MHz | 178.0 MHz | 175.0 MHz | seed 1: first-pass store's block RAM output (4.10 ns) into its output register; seed 3: a spectrum bank's output across the unit, 2.46 ns of route |
+
+At 4fcbc16 the estimator maps to 2,843 LUT4, 4,240 flip-flops, 12 DP16KD and 22 MULT18X18D. The
+estimator unit cases pass at each commit.

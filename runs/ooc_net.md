@@ -412,3 +412,21 @@ Every clock meets its constraint on all four seeds, sys by 3.2 to 7.5 MHz. The u
 runs) through a wrapper that puts four readers in front of the unit (`tb/unit/net/net_unit.sv`). The
 bad input of `record_hold` now fails on the reader's check, "record_reader: record changed while it
 was read", which replaced the queue's check of the whole held record.
+
+## Front-end SPI reset beside its pins
+
+Commit da19b61 releases the front-end SPI master's reset from a synchronizer of its own, because in a
+route of the whole image the sys reset's route to the chip selects beside the front-end pins was a
+worst sys path (`runs/full_run_2ef6a78.md`). The unit now maps to 3,624 LUT4, 428 CCU2C and 3,528
+flip-flops. On the sources of 4fcbc16, seeds 1 to 4, one thread:
+
+| Seed | sys (MHz) | rx (MHz) | corr (MHz) | sdram (MHz) | Worst sys path |
+|---|---|---|---|---|---|
+| 1 | 163.8 | 226.0 | 312.6 | 305.5 | ARP pending flag through the receive FIFO's stage flag into the register service's response status, 5.17 ns of route |
+| 2 | 172.9 | 218.8 | 212.9 | 248.6 | |
+| 3 | 164.8 | 236.4 | 277.9 | 286.0 | framer state through the payload length into the header sum, 4.10 ns of route |
+| 4 | 172.7 | 222.6 | 239.4 | 239.9 | |
+
+sys misses 167 MHz on seeds 1 and 3, by 3.2 and 2.2 MHz, on paths of the receive side and the framer
+that the one added synchronizer does not touch, so the unit's margin again depends on its placement
+(README known issue 4). The worst paths of seeds 2 and 4 were not read.

@@ -67,3 +67,10 @@ the command engine one third. No reduction has been tried.
 Timing in the full image, where the unit sits beside the right banks with global clocks, has not been
 run. The falling-to-rising read path of the I/O shell and the input capture margins are not timed
 out of context.
+
+## Registered bus decode
+
+Commit 7f3d581 decodes the SDRAM register bus request into registers a clock before the controller
+takes the access. The script was run again on the sources of 4fcbc16, seeds 1 to 3 at 133 MHz: sdram
+145.9, 144.3 and 145.1 MHz, sys 349.9, 395.4 and 346.3 MHz and corr 170.6, 148.7 and 159.8 MHz, every
+clock met. The unit maps to 1,683 LUT4, 304 CCU2C, 1,381 flip-flops, 8 TRELLIS_DPR16X4 and 2 DP16KD.
