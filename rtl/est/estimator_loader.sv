@@ -405,7 +405,7 @@ module estimator_loader (
 
     always @(posedge clock) begin
         count_loaded <= 1'b1;
-        if (count_loaded)
+        if (count_loaded && !$isunknown(remaining))
             assert (second_steps == (remaining >= 6'd21 && remaining <= 6'd40)
                     && first_steps == (remaining >= 6'd2 && remaining <= 6'd20))
                 else $error("estimator_loader: step range flags out of step with the count");

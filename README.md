@@ -50,8 +50,8 @@ testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381
 planted faults. It took 5 minutes 0 seconds on a clean clone of commit 938b127 on this machine, and
 7 minutes 54 seconds for commit f1a79bf beside two place-and-route runs.
 
-Place and route of the whole image takes about 20 minutes of placement and up to three hours of routing
-a seed, so it runs with the full-size steps, outside CI:
+Place and route of the whole image takes about 11 minutes of placement and 10 to 25 minutes of routing a
+seed, so it runs with the full-size steps, outside CI:
 
 ```
 make full
@@ -61,18 +61,21 @@ which runs every top-level case, the full-size capture of 2^24 words, every unit
 place and route (seed 4) with the bitstream, the routed clocks, the hold check, the crossing report, the per-unit cell counts and the
 placement picture, and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap
 placer with the floorplan of `flow/floorplan.py` (a column per estimator with its block RAMs bound to
-sites of that column, and a region for the correlators). The placed netlist is then routed by router2
+sites of that column, a region for the correlators, and the block RAMs of the engines, the event FIFOs,
+the network unit and the SDRAM snapshot bound to sites near their logic or pins). The placed netlist is then routed by router2
 without timing-driven routing, with the clock targets of `flow/clocks.py`, and with a bounding-box margin
 of eight tiles and a slower growth of the present congestion weight that `flow/route_settings.py` writes
 into the placed netlist, on two threads. nextpnr reports no hold analysis for this device, so
-`scripts/hold_check.py` checks hold and `scripts/crossing_paths.py` every clock crossing path in the
+`scripts/hold_check.py` checks hold, with the skew of each clock that `flow/clock_skew.py` sums from the
+pips of its routed global network, and `scripts/crossing_paths.py` every clock crossing path in the
 routed SDF. `make shell` places and routes the I/O shell alone around a core stand-in that holds the
 real SDRAM snapshot unit, in about a minute, and `tb/shell/check_shell.py` holds its clocks, the
 half-cycle SDRAM read capture path and the DQ output enables to the I/O timing budgets. `make model` runs
 the Murphi protocol model (it installs the Debian package `rumur` when
 missing). Build products go to `build/`, and every stage is redone when the content of its inputs
-changes. With every unit in, the route does not converge (known issue 2), so `make full` fails at the route
-step. `make -k full` still runs every other step and report.
+changes. corr and sys do not meet their targets on the full device (known issue 1), so `make full` passes
+its timing checks only while `tests/known_misses.tsv` lists them, and a seed that also misses another
+clock fails its timing check. `make -k full` still runs every other step and report.
 
 You need Yosys with read_slang built in, nextpnr-ecp5 0.11 or later, ecppack and the Trellis
 database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy and pytest.
@@ -80,14 +83,14 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 938b127. The figures of the whole image come from commit 049c7dd
-(`runs/full_run_049c7dd.md`), and those of the top-level cases from the commits that each item names.
+last brought up to date after commit 4fcbc16. The figures of the whole image come from commit 4fcbc16
+(`runs/full_run_4fcbc16.md`), and those of the top-level cases from the commits that each item names.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
   Cramer-Rao bound, with under 0.01 dB of fixed-point power loss (`runs/accuracy.md`).
-- The top-level testbench passes all 35 cases at commit afb09aa, bit-exactly against the model, with a
-  worst latency of 362.6 µs from last epoch to frame against 0.5 ms while the capture read-out runs at
+- The top-level testbench passes all 35 cases at commit 4fcbc16, bit-exactly against the model, with a
+  worst latency of 363.2 µs from last epoch to frame against 0.5 ms while the capture read-out runs at
   full rate, and each of its 19 checks fails on its spoiled input (`runs/tb_full.md`).
 - The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
   50 µs late (`readout_late_host`, design review row DR-26).
@@ -97,11 +100,19 @@ Met:
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.
-- Out of context the block estimator reaches 169.6 to 189.3 MHz and the FFT 194.3 to 194.6 MHz against
-  167 MHz, with the phasor and L = 128 twiddle tables and the first-pass store in block RAM, the
-  correlator engine 120.7 to 125.8 MHz with its dump headers in block RAM, the predictor bank 126.2 to 128.6 MHz, the front-end
-  statistics 131 to 138 MHz and the PPS unit 149 to 161 MHz against 109 MHz, the SPI master 225 to 248 MHz
-  against 167 MHz and the SDRAM snapshot 139.6 to 145.9 MHz against 133 MHz (`runs/ooc_*.md`).
+- Out of context the block estimator reaches 175.0 to 180.5 MHz at commit 4fcbc16 and the FFT 194.3 to
+  194.6 MHz against 167 MHz, the correlator engine 120.7 to 125.8 MHz with its dump headers in block RAM,
+  the predictor bank 126.2 to 128.6 MHz, the front-end statistics 131 to 138 MHz and the PPS unit 149 to
+  161 MHz against 109 MHz, the SPI master 225 to 248 MHz against 167 MHz and the SDRAM snapshot 144.3 to
+  145.9 MHz at commit 4fcbc16 against 133 MHz (`runs/ooc_*.md`).
+- The route of the whole image converges on every seed: all four placements of commits 2ef6a78,
+  2475e6d and 4fcbc16 routed in 108 to 269 iterations (`runs/full_run_2ef6a78.md`,
+  `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`), since the floorplan binds the engines',
+  network unit's and snapshot's block RAMs (`runs/full_run_9f0fbf6.md`).
+- Hold is met on every clock of all four seeds of commits 2475e6d and 4fcbc16, with each clock's skew
+  taken from the pips of its routed global network (0.084 ns for corr, sys, sdram and rx, 0.200 ns for
+  fe_clk), worst slack 0.159 ns. Every clock crossing path is within its bound on the same routes (15
+  domain pairs, 459 paths, worst 6.31 ns of 8 ns).
 - The I/O shell routes around a core stand-in with the real snapshot unit, seeds 1 and 2: every clock is
   met, the half-cycle SDRAM read capture reaches at most 2.64 ns against 5 ns, and each DQ output enable,
   now a register per pin, arrives within 2.23 ns against 3.0 ns, where the one shared register of the
@@ -111,71 +122,65 @@ Met:
 - CI passed in 5 minutes 0 seconds on a clean clone of commit 938b127.
 
 Open:
-- Timing on the full device (known issues 1 and 2). The best routed figures of the whole image, from
-  commit c08ad1e without the SDRAM, statistics, PPS and SPI units, are corr at 73.74 MHz against
-  81.84 MHz and sys at 102.51 MHz against 125 MHz (`runs/full_run_c08ad1e.md`). With every unit in,
-  no route has converged: six placements of commit 049c7dd, six of commit f30e9e8, ten of commit c0f16a1, four
-  of commit 66e9344, four of commit bdc5e7a and four of the flat netlist before it
-  (`runs/full_run_049c7dd.md`, `runs/full_run_c0f16a1.md`, `runs/full_run_66e9344.md`,
-  `runs/full_run_bdc5e7a.md`, `runs/full_run_186c61a_tree.md`).
-- Resources: 59,296 logic cells (70.9 %), 40,569 flip-flops, 185 block RAMs and 88 multipliers at commit
-  049c7dd, against the requirements' estimate of 55,000 LUTs and 136 block RAMs (nextpnr's packing of
-  the placements in `runs/full_run_049c7dd.md`).
-- The network unit misses its one-third margin out of context on one of four seeds (known issue 4).
+- Timing on the full device (known issue 1). At commit 4fcbc16, seeds 1 to 4, corr reaches 76.42 to
+  80.51 MHz against 81.84 MHz, sys 100.42 to 109.02 MHz against 125 MHz, and sdram misses 100 MHz on
+  seed 2 (99.55 MHz) (`runs/full_run_4fcbc16.md`). corr met its target on seeds 1 to 3 of commit
+  2ef6a78 (85.70, 85.44 and 83.19 MHz, `runs/full_run_2ef6a78.md`), and the best sys figure is 112.57
+  MHz (commit da19b61, seed 1, `runs/full_run_da19b61.md`).
+- Resources: 60,125 logic cells (71.9 %), 43,417 flip-flops, 185 block RAMs and 88 multipliers at commit
+  4fcbc16, against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
+- The network unit misses its one-third margin out of context on two of four seeds (known issue 4).
 
 ## Known issues
 
 1. Timing is not closed on the full device, so `--timing-allow-fail` is set and `tests/known_misses.tsv`
-   lists corr and sys, which `scripts/timing_check.py` holds to that list. The best routed figures of
-   the image are corr at 73.74 MHz and sys at 102.51 MHz at commit c08ad1e (`runs/full_run_c08ad1e.md`),
-   before the SDRAM, statistics, PPS and SPI units were built. On the same netlist with the corr reset
-   on a global line and each module mapped on its own, one route gave corr 77.56 MHz and sys 93.21 MHz
-   (`runs/route_experiments_33d4f3b.md`). What limits corr is the route from the predictor bank's rings
-   through the code step to the slots' outputs near the engines, across the correlator region, and what
-   limits sys is the route of single flags across the die to the four estimators. Every unit except the
-   network unit meets its one-third margin out of context, so the misses are the full device's routing.
-2. The route does not converge with every unit in. Every route of the whole image with every unit in
-   has fallen to a lowest overuse and then climbed for as long as it ran. At commit 049c7dd (59,296
-   logic cells, 70.9 %) the best of six placements fell to 10,166 overused wires at iteration 12 with
-   the router's default congestion step (`runs/full_run_049c7dd.md`). The larger netlists of commits
-   c0f16a1 (60,929), 66e9344 (62,191) and bdc5e7a (65,610) reached 10,855, 12,755 and 4,065 at best
-   (`runs/full_run_c0f16a1.md`, `runs/full_run_66e9344.md`, `runs/full_run_bdc5e7a.md`), so the lowest
-   point varies more between placements of one netlist than between netlists. Before the units were added,
-   untimed routes converged only for some placements near 58,000 logic cells. What was tried and not
-   kept: sums in a ring of registers (the correlator region did not legalise), ring RAMs bound to all
-   four block RAM rows (the estimators' block RAMs moved to the edges of their columns and their nets
-   nearly tripled), the engines split between the halves of the correlator region, the SDRAM snapshot
-   controller held beside its pins, a heavier history weight in router2, the alternate router2 weights
-   and a placement without timing. What was kept: the estimator tables, the first-pass store and the
-   engines' dump headers in block RAM, the folded carry inputs, every estimator and ring block RAM bound
-   to its column (nextpnr's regions do not hold block RAMs), a router2 bounding-box margin of eight
-   tiles, which routed about 10 % lower at the same iteration, and a slower growth of router2's present
-   congestion weight (0.5 instead of 2 per iteration), with which the six placements fell to between
-   7,514 and 13,216 overused wires (the best at iteration 34, against 10,166 at iteration 12 before)
-   and then climbed or stood still. In the congestion map of commit 049c7dd (seed 4, iteration 12) the
-   engines' nets hold 36 % of the overuse, in the lower half of the correlator region, and the network
-   unit 12 %, placed low in the estimator columns by the measurement queue's 1,024 record nets. The
-   placed netlist is routed with `--no-tmdriv`,
-   because timing-driven routes gave up direct wires on the critical path to clear congestion (65.16 MHz
-   against 71.80 MHz untimed on one placement).
-3. The design uses more of the device than the requirements' estimate: 59,296 logic cells against
-   55,000 LUTs and 185 block RAMs against 136 at commit 049c7dd. Per unit, from the seed 4 placement
-   (`runs/full_run_049c7dd.md`), the network unit takes 5,398 logic cells against 3,000, the predictors
+   lists corr and sys, which `scripts/timing_check.py` holds to that list. At commit 4fcbc16 corr reaches
+   76.42, 80.51, 77.94 and 77.77 MHz on seeds 1 to 4 against 81.84 MHz, sys 100.42 to 109.02 MHz against
+   125 MHz, and sdram 99.55 MHz on seed 2 against 100 MHz (`runs/full_run_4fcbc16.md`), so seed 2 also
+   fails its timing check. Earlier commits of this round did better on corr (met on seeds 1 to 3 of commit
+   2ef6a78, 83.19 to 85.70 MHz) and on sys (112.57 MHz on seed 1 of commit da19b61), with no change to the
+   corr logic between them, so much of the spread is placement. What limits sys is routing inside the
+   estimators: each estimator's column is 20 tiles wide and the height of the die, its parts sit at the
+   block RAM and multiplier rows of the column, and paths between them (the loader's count into its
+   checks, the loader's hand-over into the feed, the spectrum's read address into its banks) take 3.4 to
+   8.6 ns of route. Out of context the same estimator reaches 175 to 180 MHz. Three rounds of changes went
+   at sys, each with its record: the long corr-to-estimator paths registered (`runs/full_run_2ef6a78.md`,
+   sys from 86 to 91 MHz up to 89 to 111 MHz), register slices and a reset synchronizer per estimator part
+   (`runs/full_run_da19b61.md`), and the spectrum's peak search and the loader's step ranges a clock ahead
+   (`runs/full_run_2475e6d.md`, 100.3 to 104.6 MHz). What limits corr is the corr registers' inputs from
+   the capture and the statistics across the correlator region (the check that a PPS output start lies
+   ahead of the 48-bit sample count, the statistics' sample word) and the corr registers' shadow store,
+   whose block RAM the floorplan does not bind. The sdram misses come from the snapshot controller's
+   square between the third and fourth estimator columns' block RAM rows, where routes of 4.8 to 8.0 ns
+   join tiles at most five columns apart. Timing-driven routing of the same placements gave corr 66.65 to
+   81.27 MHz and sys 95.89 to 109.16 MHz, no better as a whole, so the flow routes with `--no-tmdriv`.
+2. The route converges on every seed since the floorplan binds every engine's four block RAMs side by
+   side, in a checkerboard over the correlator region, and the network unit's and snapshot's block RAMs
+   beside their pins (`runs/full_run_9f0fbf6.md`). Before that no route of the image with every unit in
+   had converged (36 placements of six commits, the best falling to 7,514 overused wires and then
+   climbing), because the placer had put every unbound block RAM in free sites of the correlator region
+   and packed the engines into its lower half. The routes now take 108 to 269 iterations, and two of the
+   four placements of commit da19b61 had not finished after 318 and 410 iterations, so the margin is not
+   large. The route settings of `flow/route_settings.py` (bounding-box margin 8, present congestion step
+   0.5) were chosen before the bindings and were not tried again without them.
+3. The design uses more of the device than the requirements' estimate: 60,125 logic cells against
+   55,000 LUTs and 185 block RAMs against 136 at commit 4fcbc16. Per unit, from the seed 4 placement
+   (`runs/full_run_4fcbc16.md`), the network unit takes 4,783 logic cells against 3,000, the predictors
    and corr registers 5,719 against 4,800, the engines 17,987 against 17,000 with 40 block RAMs against
-   10, the history rings with the ring writer 1,837 against 1,200, the SDRAM snapshot 2,350 against
-   2,000, and the PPS unit with the clock supervisor 910 against 600. The estimators take 21,611 against
-   24,000, with 48 block RAMs against 40. Block RAMs stand in for logic cells wherever a memory allows
-   it: a distributed RAM of 16 by 4 bits takes six logic cells, and the image still holds 1,777 of them,
-   1,400 in the engines' sums and tap columns, which every clock reads and writes at full width. nextpnr
-   adds 754 carry feed-in and feed-out cells (1,508 logic cells). Out of context the PPS unit alone takes
-   737 LUTs (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate
-   assumed.
-4. Out of context the network unit's sys clock reaches 168.7, 155.9, 170.3 and 167.4 MHz on seeds 1 to 4
-   against 167 MHz (`runs/ooc_net.md`), so seed 2 misses the one-third margin, on a path from the receive
-   side's frame-end flag into the ICMP echo's held header with 3.62 ns of routing. Each recent change of
-   the unit moved its limiting path elsewhere: the framer's header sum ahead of the frame met 167 MHz on
-   every seed in its first version and missed on three seeds in the kept one, on a path through the
-   front-end SPI master's time compares, which now compare a clock ahead.
+   10, the history rings with the ring writer and event FIFOs 1,857 against 1,200, the SDRAM snapshot
+   2,367 against 2,000, and the PPS unit with the clock supervisor 910 against 600. The estimators take
+   23,015 against 24,000, with 48 block RAMs against 40, and now hold the record readers and a register
+   slice for their events. Block RAMs stand in for logic cells wherever a memory allows it: a distributed
+   RAM of 16 by 4 bits takes six logic cells, and the image still holds 1,777 of them, 1,400 in the
+   engines' sums and tap columns, which every clock reads and writes at full width. nextpnr adds 754
+   carry feed-in and feed-out cells (1,508 logic cells). Out of context the PPS unit alone takes 737 LUTs
+   (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate assumed.
+4. Out of context the network unit's sys clock reaches 163.8, 172.9, 164.8 and 172.7 MHz on seeds 1 to 4
+   at commit 4fcbc16 against 167 MHz (`runs/ooc_net.md`), so seeds 1 and 3 miss the one-third margin, on
+   paths of the receive side into the register service's response status and of the framer's header sum.
+   With the record readers of commit 9f0fbf6 it had met 167 MHz on all four seeds (170.2 to 174.5 MHz),
+   and the front-end SPI master's own reset synchronizer, the only change to the unit since, touches
+   neither path. Each change of the unit has moved its limiting path, so its margin depends on placement.
 5. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
    nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
    The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That
@@ -236,12 +241,14 @@ Open:
 21. Six model tests that generate a whole case are skipped unless `MODEL_ALL_CASES=1` is set, to keep CI
     short. CI generates only the cases of the short top-level run, and `make full` generates every case
     for the top-level testbench, but without the checks of those model tests.
-22. The hold check subtracts an assumed clock skew of 0.2 ns from every hold slack, because nextpnr's SDF
-    gives every global clock pin a delay of zero. The figure is not taken from the device's timing data
-    for the routed clock nets. The SDF does not describe the distributed RAM path from write clock to
-    read data or the input capture of the I/O cells, so neither check covers them. It also times the
-    read-side reset of the pseudo-dual-port ring RAMs against the write clock, which shows up as sys to
-    corr crossing paths.
+22. The hold check takes each clock's skew from `flow/clock_skew.py`, which sums the device data's pip
+    delays along the routed global network from every clock pin back to its buffer, because nextpnr's
+    timing and SDF give every global clock pin a delay of zero. nextpnr's model of this device holds no
+    delay for the global network's wires, so the figures (0.084 ns for the PLL clocks and rx, 0.200 ns for
+    fe_clk) hold only the pips and are not the data sheet's skew. The SDF does not describe the
+    distributed RAM path from write clock to read data or the input capture of the I/O cells, so neither
+    check covers them. It also times the read-side reset of the pseudo-dual-port ring RAMs against the
+    write clock, which shows up as sys to corr crossing paths.
 23. `scripts/crossing_report.py`, which judged only nextpnr's worst path per pair of clocks, is no longer
     run by the Makefile. `scripts/crossing_paths.py` imports its table of periods and documented
     crossings, and its own test still runs. `scripts/hold_check.py` and `scripts/crossing_paths.py`
@@ -258,3 +265,17 @@ Open:
 25. The front-end statistics case simulates a whole second at the top level and takes 17 to 40 minutes,
     depending on the load of the machine, so it runs in `make full` only. The first statistics interval after a corr reset is the reset value
     of `STATS_INTERVAL`, one second, until the host writes another.
+26. Each ring registers its writes in its own column a clock after the ring writer sends them, and each
+    event FIFO holds its push for the same clock, so an event still follows the last ring write of the
+    epochs that it announces. The order rests on this argument and on the bit-exact top-level cases, which
+    would show an epoch read before it was written. No assertion ties the two delays together.
+27. The spectrum's peak search now compares a held copy of the power, so the capture after each channel
+    needs ten idle cycles of the feed's capture gap of eleven, one to spare (two before). The estimator's
+    unit cases pass with a gap of ten and fail with nine, which the testbench's write-during-capture check
+    reports.
+28. `flow/clock_skew.py` runs inside nextpnr on a routed netlist, so no CI test runs it. Its output format
+    and the hold check's reading of it are tested (`tests/test_flow_scripts.py`), and it was run on the
+    routes of commits 2ef6a78, 2475e6d and 4fcbc16.
+29. The floorplan binds the event FIFOs' block RAMs at the right of the correlator region and leaves the
+    corr registers' shadow store unbound, which one route of commit 4fcbc16 placed nine columns from the
+    registers, on that seed's worst corr path.

@@ -94,6 +94,18 @@ block RAM. All 35 cases passed with the check counts of the table above, the wor
 362.6 µs (capture_aligned), and the four-state run passed its 24 checks. The spoiled inputs
 (`make tb-negative`) were not run again.
 
+## Again at commit 4fcbc16
+
+`make tb-full TB_JOBS=3`, `make tb-negative TB_JOBS=6` and `make tb-xcheck` ran on the RTL of commit
+4fcbc16 (the record readers, the register slice in each estimator, the reset synchronizers, the SDRAM
+bus decode and the estimator's registered compares), side by side with place and route runs. All 35
+cases passed with the check counts of the table above in 1,843 s. The worst latencies were 363.2 µs
+(capture_aligned), 360.0 µs (transmit_stall) and 355.7 µs (aligned_epochs). All 19 spoiled inputs
+failed as expected, and the spoiled four-state run failed on `phy_reset_n`. The four-state run first
+failed on the loader's new check of its step range flags, which compared the count before it was ever
+loaded; the check now waits for a known count, and the four-state run then passed its 24 checks. That
+change is inside the simulation checks only.
+
 ## Full size
 
 The full-size capture (`make tb-capture-full`, case `capture_full`) ran on a clean worktree of commit
