@@ -46,9 +46,13 @@ def main():
         return 2
 
     # Count flip-flops that carry the keep attribute
+    # Reset synchronizers are kept too, so that two beside different loads are never merged, and their
+    # source names the unit that holds them, so they are left out here.
     found = dict.fromkeys(EXPECTED, 0)
     for name, cell in modules["aniseed_top"]["cells"].items():
         if cell["type"] != "TRELLIS_FF" or "keep" not in cell.get("attributes", {}):
+            continue
+        if any(path.endswith("rtl/common/reset_sync.sv") for path in source_files(cell)):
             continue
         for key in EXPECTED:
             if belongs(name, cell, key):
