@@ -47,8 +47,7 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 5 minutes 0 seconds on a clean clone of commit 938b127 on this machine, and
-7 minutes 54 seconds for commit f1a79bf beside two place-and-route runs.
+planted faults. It took 4 minutes 47 seconds on a clean clone of commit 1d9c488 on this machine.
 
 Place and route of the whole image takes about 11 minutes of placement and 10 to 25 minutes of routing a
 seed, so it runs with the full-size steps, outside CI:
@@ -119,7 +118,7 @@ Met:
   earlier shell arrived at 5.34 ns (`runs/io_shell.md`).
 - Nineteen planted faults are drawn. Fifteen are caught, two are equivalent and two lost their line
   (`runs/mutants.md`).
-- CI passed in 5 minutes 0 seconds on a clean clone of commit 938b127.
+- CI passed in 4 minutes 47 seconds on a clean clone of commit 1d9c488.
 
 Open:
 - Timing on the full device (known issue 1). At commit 4fcbc16, seeds 1 to 4, corr reaches 76.42 to
