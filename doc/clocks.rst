@@ -135,6 +135,15 @@ another domain's reset for a FIFO, stay on the general routing. The release leav
 a corr edge and must reach every load within one corr period of 12.22 ns. A global line's delay of a few
 nanoseconds allows that, but nextpnr does not time a reset release, so no tool checks it.
 
+The sys reset stays on the general routing, and the parts of the image far from the supervisor release
+it a second time through a ``reset_sync`` of their own: each of the five parts of every estimator (the
+loader with its event slice, the feed, the transform, the spectrum and the post-processing) and the
+front-end SPI master. The long net then ends at synchronizer inputs there, and those parts leave reset
+two sys clocks after the rest of the domain, or three when the release reaches one of them a clock
+late. They wait for events or host commands after a reset, which come much later. Each estimator also
+takes the supervisor's corr reset flag through two registers, and its event slice drops its words while
+that flag is high, as the event FIFO does in reset.
+
 Sample clock monitors
 ~~~~~~~~~~~~~~~~~~~~~
 

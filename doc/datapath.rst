@@ -311,15 +311,18 @@ Three 512 x 36 block RAMs in pseudo-dual-port mode hold the rings of two channel
 ``2g`` and ``2g+1`` of one antenna. For satellite slot ``s`` of antenna ``a``, ring position ``p`` (the
 epoch count modulo 80) and word ``w``, the linear address is ``A = (s mod 2)*640 + p*8 + w``. The word is
 at address ``A mod 512`` of RAM ``a*18 + (s/2)*3 + A/512``. The write port runs on corr and the read port on
-sys. The ring writer takes one word per clock from the ten dump FIFOs in turn. The RAMs hold 0 after
+sys. The ring writer takes one word per clock from the ten dump FIFOs in turn, and each ring registers the
+write enables, address and data in its own column a clock before its RAMs. The RAMs hold 0 after
 configuration and no reset clears them, so a window that reaches words never written reads zeros.
 
 Ready events
 ------------
 
 After the metadata word of an epoch that ends a segment is written, the corr domain pushes a ready event
-into its antenna's event FIFO (32 entries, asynchronous, corr to sys). Ring data is therefore in the RAM
-before the estimator learns of it.
+into its antenna's event FIFO (32 entries, asynchronous, corr to sys). The FIFO holds the push a clock
+before it writes it, the same clock by which the rings' registers delay the writes, so ring data is in
+the RAM before the estimator learns of it. On the sys side the FIFO's block RAM word passes a register,
+and the estimator takes each event through a register slice of two entries in its own column.
 
 .. list-table:: Ready event
    :header-rows: 1

@@ -105,4 +105,4 @@ unbound and land in the correlator region.
 ## Not done
 
 No bitstream, hold check or crossing report was made from these routes, because the clocks miss. The
-C4 route was still running when this was written.
+C4 route was stopped by hand after 371 iterations (lowest 5 overused wires at iteration 189).
