@@ -305,8 +305,9 @@ front-end statistics and the front-end SPI against the requirements before their
      - Place and route of the I/O shell around a core stand-in with the real snapshot unit, seeds 1 and 2:
        the 32 half-cycle paths, held to 5 ns from the routed SDF because nextpnr times I/O registers on
        the rising edge, reach at most 2.64 ns. The unit testbench of the SDRAM controller fails with read
-       data one clock late. No place and route of the whole image has routed.
-     - partly tested: met in the routed I/O shell, not yet in a routed image
+       data one clock late. The whole image routes since commit a14a940, but the shell's check of the
+       half-cycle paths has not been run on its routes.
+     - partly tested: met in the routed I/O shell, not checked in a routed image
    * - DR-28
      - ``PPS_IN_WINDOW``'s reset value 0x00FA0070 is not the stated 16,384,368 samples.
      - minor
@@ -377,8 +378,10 @@ front-end statistics and the front-end SPI against the requirements before their
      - minor
      - The crossings of the capture and read-out are listed in the clock plan with their bounds.
      - Crossing check of the full place and route (``make crossings``) against the crossing table of the clock
-       plan.
-     - needs a routed run
+       plan. On the routes of commits 2475e6d and 4fcbc16, seeds 1 to 4, it passes with 15 domain pairs,
+       corr to sdram and sdram to sys among them, no undocumented pair and no bounded path at or over its
+       bound.
+     - passes on the routed image
    * - DR-35
      - Two hosts that keep the read-out busy starve ARP and ICMP replies for the whole read-out.
      - minor

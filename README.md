@@ -201,7 +201,7 @@ Open:
    echo and ARP replies wait behind up to 16 read-out datagrams, about 142 µs, and both bounds are
    tested in the network unit's testbench.
 9. Design-review rows left without a full test (`doc/design_review.rst`): DR-27, met in the routed I/O
-   shell only, and DR-34, which needs a routed run of the image. The PPS compares across the 48-bit wrap
+   shell only, whose check has not been run on the routes of the whole image. The PPS compares across the 48-bit wrap
    (DR-30) and the latched high halves of the PPS counts (DR-31) are tested in unit testbenches with a
    preset sample count, not at the top level, which cannot preset it. A capture FIFO overflow is tested in
    the SDRAM controller's unit testbench only. The late rule of an update set exactly 2^15 segments away
