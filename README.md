@@ -277,4 +277,6 @@ Open:
     routes of commits 2ef6a78, 2475e6d and 4fcbc16.
 29. The floorplan binds the event FIFOs' block RAMs at the right of the correlator region and leaves the
     corr registers' shadow store unbound, which one route of commit 4fcbc16 placed nine columns from the
-    registers, on that seed's worst corr path.
+    registers, on that seed's worst corr path. Binding it beside the registers, with one event FIFO moved
+    to make room, met corr on two seeds (83.07 and 90.03 MHz) but the other two routes did not converge,
+    so it was not kept (`runs/full_run_4fcbc16.md`).

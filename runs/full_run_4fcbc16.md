@@ -54,6 +54,30 @@ Every timed route converged (121 to 182 iterations). Timing-driven routing gaine
 seeds and lost up to 11 MHz of corr (seed 4) and 8.8 MHz of sys (seed 4), so the flow keeps
 `--no-tmdriv`.
 
+## Floorplan trials on the same netlist
+
+Two floorplans that answer the corr and sdram misses below were tried on the same netlist, seeds 1 to 4,
+from a scratch folder. Neither is kept.
+
+The first bound the corr registers' shadow store at column 44 of row 22, beside the registers, and moved
+the second event FIFO's block RAMs from that group to columns 22 to 28 of row 22:
+
+| Seed | Iterations | Outcome | corr | sys | sdram |
+|---|---|---|---|---|---|
+| 1 | 154 | converged | 83.07 MHz | 94.46 MHz | 121.74 MHz |
+| 2 | 121 | converged | 90.03 MHz | 109.10 MHz | 107.40 MHz |
+| 3 | 138 | lowest 149 overused wires at iteration 85, 2,645 at iteration 138, stopped | | | |
+| 4 | 116 | lowest 419 at iteration 55, 3,963 at iteration 116, stopped | | | |
+
+corr met on both converged seeds, hold and the crossing check passed on them, and `timing_check.py`
+asked for the corr and sdram rows of the listed misses to be removed. Two of four routes climbed
+instead of converging, so the binding was not kept: a route that only some placements reach is not a
+fix. Which of the two moves broke convergence was not separated.
+
+The second also held the SDRAM snapshot's logic in columns 112 to 125 and rows 24 to 60, beside its
+pins. The placer failed to legalise on all four seeds ("Unable to find legal placement for all cells"),
+with the region shared by the fourth estimator's column, and no route was made.
+
 ## What limits the clocks
 
 | Seed | Clock | Worst path |
