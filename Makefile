@@ -108,8 +108,7 @@ timing: pnr
 
 # Hold of every clock from the routed delays
 # nextpnr reports setup only for this device, so the routed SDF is checked for hold. Its global clock
-# pins carry no delay, so the figures include no clock skew.
-# Hold, with the skew of each clock summed from the pips of its routed global network
+# pins carry no delay, so each clock's skew is summed from the pips of its routed global network.
 CLOCK_SKEW_RUN := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) -q --run flow/clock_skew.py --json
 
 hold: pnr

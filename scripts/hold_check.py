@@ -61,8 +61,9 @@ CELL_TYPES = {
 # Clock skew subtracted from every hold slack of a clock whose pins all arrive at zero in the SDF
 # nextpnr gives every pin of the global network a delay of zero in its timing and its SDF, although
 # its device data holds a delay for each pip of that network. flow/clock_skew.py sums those pips on
-# the routed clock nets and writes each net's spread to the skew file, which replaces the stated
-# 0.2 ns. Without a skew file the stated figure applies to every such clock.
+# the routed clock nets and writes each net's spread to the skew file. The pips leave out the delay of
+# the global wires, so a figure from the file is taken only where it exceeds the stated 0.2 ns, which
+# otherwise applies to every such clock.
 GLOBAL_CLOCK_SKEW_NS = 0.2
 
 NOT_SEEN = ("any delay of the global network's wires, which nextpnr's model of this device does not hold (the "
@@ -420,8 +421,11 @@ def clock_skews(arrivals, clocks, default_ns, given, routed=None):
         else:
             skews[clock] = (default_ns * 1000.0, "stated")
     for clock, value_ns in (routed or {}).items():
-        if clock in skews:
-            skews[clock] = (value_ns * 1000.0, "from the routed global network")
+        if clock in skews and skews[clock][1] == "stated":
+            if value_ns * 1000.0 > skews[clock][0]:
+                skews[clock] = (value_ns * 1000.0, "from the routed global network")
+            else:
+                skews[clock] = (skews[clock][0], f"stated, above the routed network's {value_ns:.3f}")
     for clock, value_ns in given.items():
         if clock not in skews:
             raise CheckError(f"skew given for '{clock}', which clocks no checked pin")
@@ -609,8 +613,8 @@ def report(results, crossings, skipped, by_clock, clocks, opposite_edges, arriva
            sdf_path, elapsed, skews):
     conventions = ("Data and launch clock delays use the min value of each SDF triple, "
                    "the capture clock arrival and the hold time use the max value. "
-                   "A clock whose pins all arrive at zero has its skew subtracted from every hold slack, from the "
-                   "routed global network's pips when a skew file is given, otherwise the stated figure.")
+                   "A clock whose pins all arrive at zero has its skew subtracted from every hold slack: the "
+                   "stated figure, or the routed global network's pips from a skew file where they exceed it.")
     print(conventions)
     failing = 0
     rows = []

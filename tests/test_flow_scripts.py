@@ -236,11 +236,12 @@ def test_hold_check_takes_the_skew_of_the_routed_network_from_a_file(tmp_path):
     clock = "$glbnet$clk$TRELLIS_IO_IN"
     skew_file = tmp_path / "clock_skew.txt"
 
-    # The path holds by 0.119 ns
+    # The path holds by 0.119 ns. A figure below the stated skew does not replace it, a larger one does.
     skew_file.write_text(f"# from the routed pips\n{clock}=0.084\nclk_unused_global=0.010\n")
-    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file)) == 0
-    skew_file.write_text(f"{clock}=0.125\n")
     assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file)) == 1
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file), "--skew-ns", "0.1") == 0
+    skew_file.write_text(f"{clock}=0.125\n")
+    assert run("scripts/hold_check.py", *marginal, "--skew-file", str(skew_file), "--skew-ns", "0.1") == 1
 
     # A file without the clock, without any figure or with an unreadable line cannot be checked against
     skew_file.write_text("clk_other_global=0.084\n")

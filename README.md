@@ -108,9 +108,9 @@ Met:
   2475e6d and 4fcbc16 routed in 108 to 269 iterations (`runs/full_run_2ef6a78.md`,
   `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`), since the floorplan binds the engines',
   network unit's and snapshot's block RAMs (`runs/full_run_9f0fbf6.md`).
-- Hold is met on every clock of all four seeds of commits 2475e6d and 4fcbc16, with each clock's skew
-  taken from the pips of its routed global network (0.084 ns for corr, sys, sdram and rx, 0.200 ns for
-  fe_clk), worst slack 0.159 ns. Every clock crossing path is within its bound on the same routes (15
+- Hold is met on every clock of all four seeds of commits 2475e6d and 4fcbc16, with 0.2 ns of skew
+  subtracted on every clock, which is at or above what the pips of each routed global network give
+  (0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk), worst slack 0.058 ns on corr and sys. Every clock crossing path is within its bound on the same routes (15
   domain pairs, 459 paths, worst 6.31 ns of 8 ns).
 - The I/O shell routes around a core stand-in with the real snapshot unit, seeds 1 and 2: every clock is
   met, the half-cycle SDRAM read capture reaches at most 2.64 ns against 5 ns, and each DQ output enable,
@@ -240,11 +240,12 @@ Open:
 21. Six model tests that generate a whole case are skipped unless `MODEL_ALL_CASES=1` is set, to keep CI
     short. CI generates only the cases of the short top-level run, and `make full` generates every case
     for the top-level testbench, but without the checks of those model tests.
-22. The hold check takes each clock's skew from `flow/clock_skew.py`, which sums the device data's pip
-    delays along the routed global network from every clock pin back to its buffer, because nextpnr's
-    timing and SDF give every global clock pin a delay of zero. nextpnr's model of this device holds no
-    delay for the global network's wires, so the figures (0.084 ns for the PLL clocks and rx, 0.200 ns for
-    fe_clk) hold only the pips and are not the data sheet's skew. The SDF does not describe the
+22. nextpnr's timing and SDF give every global clock pin a delay of zero. `flow/clock_skew.py` sums the
+    device data's pip delays along each routed global network from every clock pin back to its buffer,
+    and the hold check subtracts that spread where it exceeds the stated 0.2 ns, and 0.2 ns otherwise.
+    nextpnr's model of this device holds no delay for the global network's wires, so the pip figures
+    (0.084 ns for the PLL clocks and rx, 0.200 ns for fe_clk on every route so far) are not the data
+    sheet's skew, and the stated 0.2 ns is an assumption, not a bound from device data. The SDF does not describe the
     distributed RAM path from write clock to read data or the input capture of the I/O cells, so neither
     check covers them. It also times the read-side reset of the pseudo-dual-port ring RAMs against the
     write clock, which shows up as sys to corr crossing paths.

@@ -21,11 +21,16 @@ Every route converged. sys lies between 100.3 and 104.6 MHz on all four seeds (8
 2ef6a78), and corr misses on every seed (met on seeds 1 to 3 at 2ef6a78). `timing_check.py` passes
 seeds 1, 3 and 4 with the listed corr and sys misses and fails seed 2 on sdram.
 
-Hold is met on every clock of every seed, 123,492 endpoints each, with a worst slack of 0.159 to
-0.174 ns on corr, sys and fe_clk. The skew of each clock came from the pips of its routed global
-network: 0.084 ns for corr, sys, sdram and rx and 0.200 ns for fe_clk on all four routes. The crossing
+Hold is met on every clock of every seed, 123,492 endpoints each. The pips of each routed global
+network gave a skew of 0.084 ns for corr, sys, sdram and rx and 0.200 ns for fe_clk on all four routes.
+With those figures subtracted the worst slack was 0.159 to 0.174 ns on corr, sys and fe_clk. The hold
+check now takes a pip figure only where it exceeds the stated 0.2 ns, because the pips leave out the
+global wires' delay. Run again that way on the same routes it passes with a worst slack of 0.058 ns on
+corr and sys. The crossing
 check passes on every seed: 15 domain pairs, 459 crossing endpoint paths, 76 synchronizer inputs and
 no bounded path at or over its bound (worst sys to sdram, 4.58 to 6.56 ns of 8 ns).
+
+The placement picture is `full_run_2475e6d.png` (seed 4).
 
 ## What limits the clocks
 

@@ -24,6 +24,8 @@ Against commit 9f0fbf6 (seeds 1 and 4: corr 82.01 and 73.93 MHz, sys 91.18 and 8
 meets 81.84 MHz on seeds 1 to 3 and sys rose by 13 to 20 MHz on the same seeds. sys still misses
 125 MHz on every seed.
 
+The placement picture is `full_run_2ef6a78.png` (seed 1, colours as in `full_run_bdc5e7a.md`).
+
 ## Where sys still fails
 
 nextpnr reports only the worst path of each clock, so the routed SDF of each seed was also read with

@@ -23,15 +23,18 @@ Every route converged. corr and sys miss on every seed, and sdram misses on seed
 sdram, which `tests/known_misses.tsv` now lists too. The seed 4 configuration packs with `ecppack --compress` (1.77 MB), which was run by hand and not
 kept.
 
-Hold is met on every clock of every seed, 123,772 endpoints each. The worst hold slacks are 0.174 ns on
-corr, 0.174 to 0.179 ns on sys, 0.159 to 0.161 ns on fe_clk and 0.275 ns or more on sdram and rx. The
-skew subtracted for each clock came from the pips of its routed global network, the same on all four
-routes: 0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk and 0.010 ns for ref. The crossing check
+Hold is met on every clock of every seed, 123,772 endpoints each. The pips of each routed global network
+gave the same skew on all four routes: 0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk and
+0.010 ns for ref. With those figures subtracted, the worst hold slacks were 0.174 ns on corr, 0.174 to
+0.179 ns on sys, 0.159 to 0.161 ns on fe_clk and 0.275 ns or more on sdram and rx. The hold check now
+subtracts a pip figure only where it exceeds the stated 0.2 ns, because the pips leave out the global
+wires' delay, and run again that way on the same routes it passes with worst slacks of 0.058 ns on
+corr, 0.058 to 0.063 ns on sys and 0.159 ns or more on every other clock. The crossing check
 passes on every seed: 15 domain pairs, 459 crossing endpoint paths, 76 synchronizer inputs, no bounded
 path at or over its bound, worst 4.39 to 6.31 ns of 8 ns (sys to sdram or sys to corr).
 
 ```
-hold_check: result: PASS, 123772 endpoints checked, 0 with negative hold slack, 26.8 s
+hold_check: result: PASS, 123772 endpoints checked, 0 with negative hold slack, 30.3 s
 crossing_paths: result: PASS, 15 domain pairs, 459 crossing endpoint paths, 76 synchronizer inputs, 0 bounded paths at or over the bound, 0 undocumented pairs, 33.1 s
 timing: 4 passed, 0 failed, 2 clock(s) short of target
 ```

@@ -39,6 +39,8 @@ apart in the last estimator's column.
 
 The slice in the core was taken out again for the next round, and the estimator keeps its own slice.
 
+The placement picture is `full_run_da19b61.png` (seed 1).
+
 ## Not done
 
 No bitstream, hold check or crossing report, because corr and sys miss. Seeds 2 and 4 were stopped by
