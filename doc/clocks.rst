@@ -137,8 +137,9 @@ nanoseconds allows that, but nextpnr does not time a reset release, so no tool c
 
 The sys reset stays on the general routing, and the parts of the image far from the supervisor release
 it a second time through a ``reset_sync`` of their own: each of the five parts of every estimator (the
-loader with its event slice, the feed, the transform, the spectrum and the post-processing) and the
-front-end SPI master. The long net then ends at synchronizer inputs there, and those parts leave reset
+loader with its event slice, the feed, the transform, the spectrum and the post-processing), the
+network unit and, inside it, the front-end SPI master. The long net then ends at synchronizer inputs
+there, and those parts leave reset
 two sys clocks after the rest of the domain, or three when the release reaches one of them a clock
 late. They wait for events or host commands after a reset, which come much later. Each estimator also
 takes the supervisor's corr reset flag through two registers, and its event slice drops its words while

@@ -322,7 +322,10 @@ After the metadata word of an epoch that ends a segment is written, the corr dom
 into its antenna's event FIFO (32 entries, asynchronous, corr to sys). The FIFO holds the push a clock
 before it writes it, the same clock by which the rings' registers delay the writes, so ring data is in
 the RAM before the estimator learns of it. On the sys side the FIFO's block RAM word passes a register,
-and the estimator takes each event through a register slice of two entries in its own column.
+and the estimator takes each event through a register slice of two entries in its own column. The
+slice's ready is a flip-flop, loaded with the next clock's room and the next value of the corr reset
+flag that empties the slice, so that nothing but a register output and the FIFO's own read logic lies
+between the column and the FIFO. It stays low for the first clock after a reset.
 
 .. list-table:: Ready event
    :header-rows: 1

@@ -43,14 +43,27 @@ NETWORK_SITES = {
 # Each estimator's twelve block RAMs, in name order. The second and third estimators give four and two
 # sites of row 22 to the network unit and take the free pairs of row 46 instead, and the second also
 # the first estimator's free pair, three to five columns left of its own column.
+# The loader's first-pass store takes place 5 of row 46, beside the two ring RAMs of that row, and
+# is listed first: at row 22 its write enable came from the loader's state beside the feed, 65 rows
+# away, through 8.7 ns of route (runs/full_run_4fcbc16.md).
+LOADER_RAM = "estimator.loader.first_words.0.0"
+
 def estimator_sites(index):
     columns = BLOCK_RAM_COLUMNS[index]
     row_22 = {1: range(4, 8), 2: range(2, 8)}.get(index, range(8))
-    row_46 = (0, 1, 2, 5, 6, 7) if index in (1, 2) else (0, 1, 2, 5)
-    sites = [(columns[place], 22) for place in row_22] + [(columns[place], 46) for place in row_46]
+    row_46 = (0, 1, 2, 6, 7) if index in (1, 2) else (0, 1, 2)
+    sites = [(columns[5], 46)] + [(columns[place], 22) for place in row_22] + [(columns[place], 46) for place in row_46]
     if index == 1:
         sites += [(BLOCK_RAM_COLUMNS[0][place], 46) for place in (6, 7)]
     return sites
+
+def estimator_rams(index):
+    prefix = f"core.estimators[{index}]."
+    names = sorted(name for name in block_rams if name.startswith(prefix))
+    if prefix + LOADER_RAM not in names:
+        raise RuntimeError(f"floorplan: estimator {index} has no block RAM {LOADER_RAM}")
+    names.remove(prefix + LOADER_RAM)
+    return [prefix + LOADER_RAM] + names
 
 ram_sites = {}
 for bel in ctx.getBels():
@@ -79,8 +92,8 @@ for index, columns in enumerate(BLOCK_RAM_COLUMNS):
         row, places = RING_GROUP_SITES[ram // 4]
         bind(f"core.corr.rings.rings[{index}].rams[{ram}].storage.0.0", (columns[places[ram % 4]], row))
 
-    # Estimator block RAMs in name order
-    names = sorted(name for name in block_rams if name.startswith(f"core.estimators[{index}]."))
+    # Estimator block RAMs, the loader's first and the others in name order
+    names = estimator_rams(index)
     sites = estimator_sites(index)
     if not names or len(names) != len(sites):
         raise RuntimeError(f"floorplan: estimator {index} has {len(names)} block RAMs for {len(sites)} sites")

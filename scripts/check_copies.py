@@ -11,11 +11,12 @@ import sys
 # A flattened flip-flop takes its name from a net that it drives, which may belong to the unit
 # that reads it, so copies made in one unit for another are counted by source file. The capture
 # keeps its phase and running flag with their copies for the predictor groups, the engines, the
-# blanking, the register slave and the status output (4 + 48).
+# blanking, the register slave and the status output (4 + 48), and copies of the sample count for the
+# register slave and of the sample word for the statistics (48 + 16).
 EXPECTED = {
     "rtl/corr/correlator_engine.sv": 1150,
     "rtl/corr/predictor_bank.sv": 51,
-    "rtl/corr/sample_capture.sv": 52,
+    "rtl/corr/sample_capture.sv": 116,
 }
 
 

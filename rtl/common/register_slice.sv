@@ -6,6 +6,7 @@ module register_slice #(
     input  logic             clock,
     input  logic             reset,
     input  logic             flush,
+    input  logic             flush_next,
 
     input  logic             in_valid,
     output logic             in_ready,
@@ -23,12 +24,12 @@ module register_slice #(
     logic             skid_valid_next;
 
     // Take a word only with room, out of reset and with no flush
-    // The ready is one gate of three flip-flops, and the out side leaves flip-flops only, so a slice
-    // can stand in a long route without adding logic to either side's paths. The reset must come from
-    // a synchronizer beside the slice. A flush drops both words, and the gate keeps it from dropping
-    // a word that it takes.
-    assign in_ready = !skid_valid && !reset && !flush;
-    assign take     = in_valid && in_ready;
+    // The ready is a flip-flop loaded with the next clock's room and flush, and the out side leaves
+    // flip-flops only, so a slice can stand in a long route without adding logic to either side's
+    // paths. flush_next is the value that flush takes at the next edge (flush is a register of it);
+    // the ready stays low for the first clock after the reset releases. A flush drops both words,
+    // and the low ready keeps it from dropping a word that it takes.
+    assign take = in_valid && in_ready;
 
     // Decide the next occupancy
     // A word that arrives while the held word waits goes to the skid register, and words leave in
@@ -52,9 +53,11 @@ module register_slice #(
         if (reset) begin
             out_valid  <= 1'b0;
             skid_valid <= 1'b0;
+            in_ready   <= 1'b0;
         end else begin
             out_valid  <= out_valid_next;
             skid_valid <= skid_valid_next;
+            in_ready   <= !skid_valid_next && !flush_next;
         end
     end
 
@@ -79,6 +82,26 @@ module register_slice #(
                     else $error("register_slice: a waiting word changed before it was taken");
             was_waiting <= out_valid && !out_ready && !flush;
             data_seen   <= out_data;
+        end
+    end
+
+    // Check that flush follows flush_next by one clock and that the registered ready is the room
+    // and flush of this clock, from the second clock after the reset on
+    logic flush_next_seen;
+    logic running_seen;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset) begin
+            running_seen <= 1'b0;
+        end else begin
+            if (running_seen) begin
+                assert (flush == flush_next_seen)
+                    else $error("register_slice: flush is not flush_next a clock later");
+                assert (in_ready == (!skid_valid && !flush))
+                    else $error("register_slice: registered ready differs from the room and flush");
+            end
+            running_seen    <= 1'b1;
+            flush_next_seen <= flush_next;
         end
     end
 `endif

@@ -102,6 +102,7 @@ module corr_registers #(
     typedef enum logic [3:0] {
         INITIALIZE,
         IDLE,
+        DECODE,
         EXECUTE,
         READ_WAIT,
         STATUS_WAIT,
@@ -189,12 +190,6 @@ module corr_registers #(
     assign pps_register    = request_address[15:6] == 10'h001 && request_address[1:0] == 2'd0 &&
                              pps_index <= 4'd10;
 
-    // Accept an enable only with the start ahead of the sample count, modulo 2^48
-    logic [47:0] pps_start_lead;
-    logic        pps_enable_valid;
-
-    assign pps_start_lead   = pps_out_start - sample_count;
-    assign pps_enable_valid = pps_start_lead != '0 && !pps_start_lead[47] && pps_out_width < pps_out_period;
 
     // Select the captured status word
     always_comb begin
@@ -268,6 +263,90 @@ module corr_registers #(
         .g1_next (g1_next),
         .g2_next (g2_next)
     );
+
+    // ------------------------------------------------------------------
+    // Request decode
+    // ------------------------------------------------------------------
+
+    // Decode the request a clock before it executes
+    // The address and data compares and the register classes fed the bus status through seven logic
+    // levels after up to 5.4 ns of route in the image. They are registered in DECODE, from the
+    // request registers, which hold still until the next request.
+    logic is_count;
+    logic is_start;
+    logic is_blanking;
+    logic is_interval;
+    logic is_stats;
+    logic is_pps;
+    logic is_command;
+    logic is_slot_status;
+    logic is_slot;
+    logic data_late_epoch;
+    logic data_short_interval;
+    logic data_short_period;
+    logic data_zero;
+    logic data_copy;
+    logic data_deliver;
+
+    always_ff @(posedge clk_corr) begin
+        if (state == DECODE) begin
+            is_count            <= request_address[15:4] == 12'h000 && request_address[1:0] == 2'd0 &&
+                                   word_index != 2'd3;
+            is_start            <= request_address == 16'h000C;
+            is_blanking         <= request_address[15:4] == 12'h001 && request_address[1:0] == 2'd0;
+            is_interval         <= request_address[15:2] == 14'h0008 && request_address[1:0] == 2'd0;
+            is_stats            <= stats_register;
+            is_pps              <= pps_register;
+            is_command          <= slot_register && register == COMMAND;
+            is_slot_status      <= slot_register && status_register;
+            is_slot             <= slot_register;
+            data_late_epoch     <= request_data[22:0] > LAST_EPOCH_COUNT;
+            data_short_interval <= request_data[23:0] < 24'(MINIMUM_STATS_INTERVAL);
+            data_short_period   <= request_data < 32'd2;
+            data_zero           <= request_data == 32'd0;
+            data_copy           <= request_data == 32'd1 || request_data == 32'd2;
+            data_deliver        <= request_data == 32'd3 || request_data == 32'd4;
+        end
+    end
+
+    // Check a PPS start against the count of the execute clock
+    // The count steps at most once between the two clocks, so the lead is checked in DECODE both as it
+    // is and one less, and EXECUTE picks one by whether the count's low bit has changed since.
+    logic [47:0] pps_lead_decode;
+    logic        pps_ahead_same;
+    logic        pps_ahead_after_step;
+    logic        pps_setting_valid;
+    logic        count_bit_decode;
+    logic        pps_enable_valid_execute;
+
+    assign pps_lead_decode = pps_out_start - sample_count;
+
+    always_ff @(posedge clk_corr) begin
+        if (state == DECODE) begin
+            pps_ahead_same       <= pps_lead_decode != '0 && !pps_lead_decode[47];
+            pps_ahead_after_step <= pps_lead_decode != '0 && pps_lead_decode != 48'd1 &&
+                                    (!pps_lead_decode[47] || pps_lead_decode == 48'h8000_0000_0000);
+            pps_setting_valid    <= pps_out_width < pps_out_period;
+            count_bit_decode     <= sample_count[0];
+        end
+    end
+
+    assign pps_enable_valid_execute = pps_setting_valid &&
+                                      (sample_count[0] != count_bit_decode ? pps_ahead_after_step : pps_ahead_same);
+
+`ifndef SYNTHESIS
+    // Check against an enable accepted only with the start ahead of the live count, modulo 2^48
+    logic [47:0] pps_start_lead;
+    logic        pps_enable_valid;
+
+    assign pps_start_lead   = pps_out_start - sample_count;
+    assign pps_enable_valid = pps_start_lead != '0 && !pps_start_lead[47] && pps_out_width < pps_out_period;
+
+    always @(posedge clk_corr)
+        if (!rst_corr && state == EXECUTE)
+            assert (pps_enable_valid_execute == pps_enable_valid)
+                else $error("corr_registers: PPS start check of the decode clock differs from the live one");
+`endif
 
     // ------------------------------------------------------------------
     // Access sequence
@@ -344,9 +423,11 @@ module corr_registers #(
                         request_write   <= corr_bus_write;
                         request_address <= corr_bus_address;
                         request_data    <= corr_bus_write_data;
-                        state           <= EXECUTE;
+                        state           <= DECODE;
                     end
                 end
+
+                DECODE: state <= EXECUTE;
 
                 EXECUTE: begin
                     corr_bus_read_data <= '0;
@@ -355,8 +436,7 @@ module corr_registers #(
                     state              <= IDLE;
 
                     // Correlator status and sample count
-                    if (request_address[15:4] == 12'h000 && request_address[1:0] == 2'd0 &&
-                        word_index != 2'd3) begin
+                    if (is_count) begin
                         if (request_write)
                             corr_bus_status <= STATUS_REFUSED;
                         else if (word_index == 2'd0)
@@ -368,10 +448,10 @@ module corr_registers #(
                             corr_bus_read_data <= {16'd0, count_high_latch};
 
                     // Start counts of every arming, with the segment number sign-extended
-                    end else if (request_address == 16'h000C) begin
+                    end else if (is_start) begin
                         if (!request_write) begin
                             corr_bus_read_data <= {start_segment[8:0], start_epoch_count};
-                        end else if (request_data[22:0] > LAST_EPOCH_COUNT) begin
+                        end else if (data_late_epoch) begin
                             corr_bus_status <= STATUS_REFUSED;
                         end else begin
                             start_epoch_count <= request_data[22:0];
@@ -380,7 +460,7 @@ module corr_registers #(
                         end
 
                     // Blanking control
-                    end else if (request_address[15:4] == 12'h001 && request_address[1:0] == 2'd0) begin
+                    end else if (is_blanking) begin
                         if (request_write) begin
                             blank_force[antenna]            <= request_data[0];
                             blank_pulse[antenna]            <= request_data[1];
@@ -391,16 +471,16 @@ module corr_registers #(
                         end
 
                     // Statistics interval, at least the minimum
-                    end else if (request_address[15:2] == 14'h0008 && request_address[1:0] == 2'd0) begin
+                    end else if (is_interval) begin
                         if (!request_write)
                             corr_bus_read_data <= {8'd0, stats_interval};
-                        else if (request_data[23:0] < 24'(MINIMUM_STATS_INTERVAL))
+                        else if (data_short_interval)
                             corr_bus_status <= STATUS_REFUSED;
                         else
                             stats_interval <= request_data[23:0];
 
                     // Statistics blocks, read one clock after the address
-                    end else if (stats_register) begin
+                    end else if (is_stats) begin
                         if (request_write) begin
                             corr_bus_status <= STATUS_REFUSED;
                         end else begin
@@ -409,7 +489,7 @@ module corr_registers #(
                         end
 
                     // PPS, with the high halves of both counts latched by a read of the low half
-                    end else if (pps_register) begin
+                    end else if (is_pps) begin
                         if (!request_write) begin
                             case (pps_index)
                                 4'd0:    corr_bus_read_data <= {pps_edge_count, 14'd0, pps_pulse_missing,
@@ -437,7 +517,7 @@ module corr_registers #(
                                 4'd4: begin
                                     if (!request_data[0]) begin
                                         pps_out_enable <= 1'b0;
-                                    end else if (!pps_out_enable && !pps_enable_valid) begin
+                                    end else if (!pps_out_enable && !pps_enable_valid_execute) begin
                                         corr_bus_status <= STATUS_REFUSED;
                                     end else if (!pps_out_enable) begin
                                         pps_out_enable  <= 1'b1;
@@ -450,13 +530,13 @@ module corr_registers #(
                                     pps_out_start_written <= 1'b1;
                                 end
                                 4'd7: begin
-                                    if (request_data < 32'd2)
+                                    if (data_short_period)
                                         corr_bus_status <= STATUS_REFUSED;
                                     else
                                         pps_out_period <= request_data;
                                 end
                                 4'd8: begin
-                                    if (request_data == 32'd0)
+                                    if (data_zero)
                                         corr_bus_status <= STATUS_REFUSED;
                                     else
                                         pps_out_width <= request_data;
@@ -466,11 +546,11 @@ module corr_registers #(
                         end
 
                     // Satellite slot commands
-                    end else if (slot_register && register == COMMAND) begin
+                    end else if (is_command) begin
                         if (request_write) begin
                             command_slot <= slot;
                             command_code <= request_data[2:0];
-                            if (request_data == 32'd1 || request_data == 32'd2) begin
+                            if (data_copy) begin
                                 if (slot_pending[slot]) begin
                                     corr_bus_status <= STATUS_REFUSED;
                                 end else begin
@@ -479,7 +559,7 @@ module corr_registers #(
                                     copy_data_valid <= 1'b0;
                                     state           <= COPY;
                                 end
-                            end else if (request_data == 32'd3 || request_data == 32'd4) begin
+                            end else if (data_deliver) begin
                                 corr_bus_ready <= 1'b0;
                                 command_valid  <= 1'b1;
                                 state          <= DELIVER;
@@ -489,7 +569,7 @@ module corr_registers #(
                         end
 
                     // Satellite slot status, captured as the slot's predictor steps
-                    end else if (slot_register && status_register) begin
+                    end else if (is_slot_status) begin
                         if (request_write) begin
                             corr_bus_status <= STATUS_REFUSED;
                         end else begin
@@ -500,7 +580,7 @@ module corr_registers #(
                         end
 
                     // Shadow registers, written above unless a commit is pending
-                    end else if (slot_register) begin
+                    end else if (is_slot) begin
                         if (request_write) begin
                             if (slot_pending[slot])
                                 corr_bus_status <= STATUS_REFUSED;

@@ -59,6 +59,8 @@ module corr_subsystem (
     logic            blanking_running;
     logic            register_running;
     logic            status_running;
+    logic [47:0]     register_count;
+    logic [15:0]     statistics_word;
 
     sample_capture capture (
         .clk_sample        (clk_sample),
@@ -79,7 +81,9 @@ module corr_subsystem (
         .blanking_phase    (blanking_phase),
         .blanking_running  (blanking_running),
         .register_running  (register_running),
-        .status_running    (status_running)
+        .status_running    (status_running),
+        .register_count    (register_count),
+        .statistics_word   (statistics_word)
     );
 
     assign corr_running = status_running;
@@ -129,7 +133,7 @@ module corr_subsystem (
         .sample_phase    (blanking_phase),
         .sample_running  (blanking_running),
         .fetched_word    (fetched_word),
-        .sample_word     (sample_word),
+        .sample_word     (statistics_word),
         .sample_blank    (sample_blank),
         .blank_pulse     (blank_pulse),
         .blank_threshold (blank_threshold),
@@ -206,7 +210,7 @@ module corr_subsystem (
         .corr_bus_ready      (corr_bus_ready),
         .corr_bus_read_data  (corr_bus_read_data),
         .corr_bus_status     (corr_bus_status),
-        .sample_count        (sample_count),
+        .sample_count        (register_count),
         .sample_running      (register_running),
         .blank_force         (blank_force),
         .blank_pulse         (blank_pulse),

@@ -24,7 +24,9 @@ module sample_capture (
     output logic [2:0]      blanking_phase,
     output logic            blanking_running,
     output logic            register_running,
-    output logic            status_running
+    output logic            status_running,
+    output logic [47:0]     register_count,
+    output logic [15:0]     statistics_word
 );
 
     localparam logic [3:0] START_FILL   = 4'd2;
@@ -205,6 +207,29 @@ module sample_capture (
             status_running   <= running_next;
         end
     end
+
+    // Keep a copy of the count for the corr registers and of the word for the statistics
+    // The copies load the same values on the same edges as sample_count and sample_word, so the
+    // placer can put each beside its reader: the registers' 48-bit compares and the statistics'
+    // word selection reached the originals through 3.3 to 5.4 ns of route in the image. The copy
+    // of the count counts for itself, so only the phase decode crosses to it.
+    (* keep *)
+    always_ff @(posedge clk_corr or posedge read_reset) begin
+        if (read_reset) begin
+            register_count  <= '0;
+            statistics_word <= '0;
+        end else if (sample_phase == 3'd4) begin
+            register_count  <= sample_running ? register_count + 48'd1 : 48'd0;
+            statistics_word <= fetched_word;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_corr)
+        if (!read_reset)
+            assert (register_count == sample_count && statistics_word == sample_word)
+                else $error("sample_capture: a copy of the count or the word differs from the original");
+`endif
 
     for (genvar g = 0; g < 3; g++) begin : predictor_copy
         logic [2:0] phase;

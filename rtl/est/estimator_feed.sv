@@ -73,19 +73,22 @@ module estimator_feed #(
     logic frame_end;
     logic last_tap_end;
 
-    assign hold         = flush_full;
-    assign pause        = !frame_data && !draining && !context_loading;
-    assign issue        = frame_active && !hold && !pause;
-    assign data_read    = issue && frame_data && frame_window;
-    assign frame_end    = issue && frame_last;
-    assign last_tap_end = frame_end && frame_data && (frame_tap == 3'd6);
-
     // Leave the ring port to the metadata outside the window of a data frame. The window is
     // never held, so this grants exactly the cycles without a data read, from registers alone.
     logic window_read;
 
     assign window_read = frame_active && frame_data && frame_window;
     assign meta_grant  = meta_request && !window_read;
+
+    // A data frame never pauses, so a data read is the window less the hold, from four registers.
+    // It equals issue && frame_data && frame_window, without the loader's flags that the pause
+    // reads, which reached the ring position and phase registers through 9.4 ns in the image.
+    assign hold         = flush_full;
+    assign pause        = !frame_data && !draining && !context_loading;
+    assign issue        = frame_active && !hold && !pause;
+    assign data_read    = window_read && !hold;
+    assign frame_end    = issue && frame_last;
+    assign last_tap_end = frame_end && frame_data && (frame_tap == 3'd6);
 
     // Mark the last ring read of the channel
     always_ff @(posedge clock or posedge reset) begin
@@ -152,27 +155,46 @@ module estimator_feed #(
     assign tag_data = next_data;
     assign tag_tap  = next_tap;
 
+    // The two step ranges of the frame position are flagged with it, from its next value, because
+    // the compares reached the 32-bit step register through up to 1.7 ns too much in the image.
+    logic step_range_first;
+    logic step_range_second;
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            frame_active   <= 1'b0;
-            frame_data     <= 1'b0;
-            frame_tap      <= 3'd0;
-            frame_position <= 9'd0;
-            frame_window   <= 1'b1;
-            frame_last     <= 1'b0;
+            frame_active      <= 1'b0;
+            frame_data        <= 1'b0;
+            frame_tap         <= 3'd0;
+            frame_position    <= 9'd0;
+            frame_window      <= 1'b1;
+            frame_last        <= 1'b0;
+            step_range_first  <= 1'b1;
+            step_range_second <= 1'b0;
         end else if (choose) begin
-            frame_active   <= next_active;
-            frame_data     <= next_data;
-            frame_tap      <= next_tap;
-            frame_position <= 9'd0;
-            frame_window   <= 1'b1;
-            frame_last     <= 1'b0;
+            frame_active      <= next_active;
+            frame_data        <= next_data;
+            frame_tap         <= next_tap;
+            frame_position    <= 9'd0;
+            frame_window      <= 1'b1;
+            frame_last        <= 1'b0;
+            step_range_first  <= 1'b1;
+            step_range_second <= 1'b0;
         end else if (issue) begin
-            frame_position <= frame_position + 9'd1;
-            frame_window   <= frame_position < 9'(EPOCHS - 1);
-            frame_last     <= frame_position == 9'd510;
+            frame_position    <= frame_position + 9'd1;
+            frame_window      <= frame_position < 9'(EPOCHS - 1);
+            frame_last        <= frame_position == 9'd510;
+            step_range_first  <= frame_position < 9'd17;
+            step_range_second <= frame_position >= 9'd17 && frame_position < 9'd37;
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset)
+            assert (step_range_first == (frame_position < 9'd18)
+                    && step_range_second == (frame_position >= 9'd18 && frame_position < 9'd38))
+                else $error("estimator_feed: step range flags out of step with the frame position");
+`endif
 
     // Step ring position and wipe phase
     // The step register already holds d[j(n+1)] for the point n being read. Outside the window
@@ -186,8 +208,8 @@ module estimator_feed #(
         end else if (data_read) begin
             ring_position <= (ring_position == 7'd79) ? 7'd0 : ring_position + 7'd1;
             phase         <= phase + phase_step;
-            phase_step    <= (frame_position < 9'd18) ? step_first
-                           : (frame_position < 9'd38) ? step_second : 32'd0;
+            phase_step    <= step_range_first ? step_first
+                           : step_range_second ? step_second : 32'd0;
         end
     end
 
@@ -271,15 +293,22 @@ module estimator_feed #(
     );
 
     // Note any clamp in the channel's wipe
-    // The loader's second metadata pass outlasts the wipe pipeline, so the flag is
-    // complete when the window context is handed on.
+    // The loader's second metadata pass outlasts the wipe pipeline and this register, so the flag is
+    // complete when the window context is handed on. The clamp passes a register first, so that the
+    // wipe's clamp flag can sit at its adders (it reached them through 5.8 ns of route in the image).
+    logic clamp_held;
+
     always_ff @(posedge clock or posedge reset) begin
-        if (reset)
+        if (reset) begin
+            clamp_held <= 1'b0;
             clamp_seen <= 1'b0;
-        else if (context_take)
-            clamp_seen <= 1'b0;
-        else if (point_clamped)
-            clamp_seen <= 1'b1;
+        end else begin
+            clamp_held <= point_clamped;
+            if (context_take)
+                clamp_seen <= 1'b0;
+            else if (clamp_held)
+                clamp_seen <= 1'b1;
+        end
     end
 
 endmodule

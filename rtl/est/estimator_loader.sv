@@ -12,13 +12,13 @@ module estimator_loader (
     output logic         meta_request,
     output logic [6:0]   meta_position,
     input  logic         meta_grant,
-    input  logic         meta_valid,
-    input  logic [35:0]  meta_word,
+    input  logic         meta_valid_in,
+    input  logic [35:0]  meta_word_in,
 
     output logic         context_ready,
     output logic         context_loading,
     input  logic         context_take,
-    input  logic         stream_done,
+    input  logic         stream_done_in,
     output logic         context_release,
     output logic [4:0]   ram_base,
     output logic         slot_odd,
@@ -60,18 +60,32 @@ module estimator_loader (
     logic [31:0] frequency;
 
     // Refuse events during reset
-    logic running;
+    // The ready is a register loaded from the next state (below), low in reset and high from the
+    // first clock after it while the state is FREE, so the event slice's hold registers see a
+    // flip-flop.
+
+    // Register the returning metadata words and the end of the stream
+    // The feed sits with the rings and this loader beside its own block RAM, and the word count,
+    // the state and the first-pass write enable reached the block RAM from the feed through up to
+    // 8.7 ns of route in the image. The loader now takes the words and the end of the stream a clock
+    // later than the feed sends them, and every check in it follows the registered copies, so its
+    // work moves a clock later as a whole.
+    logic        meta_valid;
+    logic [35:0] meta_word;
+    logic        stream_done;
 
     always_ff @(posedge clock or posedge reset) begin
-        if (reset)
-            running <= 1'b0;
-        else
-            running <= 1'b1;
+        if (reset) begin
+            meta_valid  <= 1'b0;
+            stream_done <= 1'b0;
+        end else begin
+            meta_valid  <= meta_valid_in;
+            stream_done <= stream_done_in;
+        end
     end
 
-    assign event_ready     = (state == FREE) && running;
-    assign context_ready   = (state == READY);
-    assign context_loading = (state == LOAD) || (state == READY);
+    always_ff @(posedge clock)
+        meta_word <= meta_word_in;
 
     logic accept;
     logic history_step;
@@ -197,11 +211,37 @@ module estimator_loader (
     // returning word. Words are written only in LOAD and read only in VERIFY.
     (* ram_style = "block", no_rw_check *) logic [35:0] first_words [0:63];
 
+    // The write is registered a clock before the block RAM, so that its enable, index and word can
+    // sit beside it. The last first-pass word is written a clock after the context is ready, and the
+    // words are read only in VERIFY, after the whole stream, so no read meets a waiting write.
+    logic        first_write;
+    logic [5:0]  first_write_index;
+    logic [35:0] first_write_word;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            first_write <= 1'b0;
+        else
+            first_write <= meta_valid && state == LOAD;
+    end
+
     always_ff @(posedge clock) begin
-        if (meta_valid && state == LOAD)
-            first_words[remaining] <= meta_word;
+        first_write_index <= remaining;
+        first_write_word  <= meta_word;
+    end
+
+    always_ff @(posedge clock) begin
+        if (first_write)
+            first_words[first_write_index] <= first_write_word;
         stored_read <= first_words[remaining_next];
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset)
+            assert (!(first_write && state == VERIFY))
+                else $error("estimator_loader: a first-pass write is still waiting in VERIFY");
+`endif
 
     // Register both words before the compare
     // The block RAM's output settles 4.3 ns after the clock, too late for a compare in
@@ -429,19 +469,49 @@ module estimator_loader (
     end
 
     // Context state
+    // The two flags that the feed reads are registers loaded from the next state, so they leave
+    // this loader from flip-flops and equal the decodes of the state in every clock.
+    state_t state_next;
+
+    always_comb begin
+        state_next = state;
+        case (state)
+            FREE:   if (accept) state_next = LOAD;
+            LOAD:   if (meta_valid && remaining == 6'd0) state_next = READY;
+            READY:  if (context_take) state_next = STREAM;
+            STREAM: if (stream_done) state_next = VERIFY;
+            VERIFY: if (context_release) state_next = FREE;
+            default: state_next = FREE;
+        endcase
+    end
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            state <= FREE;
+            state           <= FREE;
+            event_ready     <= 1'b0;
+            context_ready   <= 1'b0;
+            context_loading <= 1'b0;
         end else begin
-            case (state)
-                FREE:   if (accept) state <= LOAD;
-                LOAD:   if (meta_valid && remaining == 6'd0) state <= READY;
-                READY:  if (context_take) state <= STREAM;
-                STREAM: if (stream_done) state <= VERIFY;
-                VERIFY: if (context_release) state <= FREE;
-                default: state <= FREE;
-            endcase
+            state           <= state_next;
+            event_ready     <= state_next == FREE;
+            context_ready   <= state_next == READY;
+            context_loading <= state_next == LOAD || state_next == READY;
         end
     end
+
+`ifndef SYNTHESIS
+    logic flags_loaded;
+
+    always @(posedge clock or posedge reset)
+        if (reset)
+            flags_loaded <= 1'b0;
+        else begin
+            if (flags_loaded)
+                assert (event_ready == (state == FREE) && context_ready == (state == READY)
+                        && context_loading == (state == LOAD || state == READY))
+                    else $error("estimator_loader: state flags out of step with the state");
+            flags_loaded <= 1'b1;
+        end
+`endif
 
 endmodule

@@ -177,13 +177,29 @@ module estimator_spectrum (
     end
 
     // Keep the first strictly greatest power
+    // The compare is made a clock ahead, between the power and what the held power and the best power
+    // will be, so that the best registers' enable is one gate of flip-flops. The 36-bit compare and
+    // the enable's fan-out of 48 took up to 8.3 ns in the image.
+    logic power_greater;
+    logic take_best;
+
+    assign take_best = power_valid[5] && (power_first[5] || power_greater);
+
     always_ff @(posedge clock) begin
-        if (power_valid[5] && (power_first[5] || power_held > best_power)) begin
+        power_greater <= take_best ? power > power_held : power > best_power;
+        if (take_best) begin
             best_power <= power_held;
             best_tap   <= power_tap[5];
             best_bin   <= power_bin[5];
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (power_valid[5] && !power_first[5] && !$isunknown(best_power))
+            assert (power_greater == (power_held > best_power))
+                else $error("estimator_spectrum: early power compare differs from the held power's");
+`endif
 
     // Capture sequence
     // Step 0 latches the peak. Steps 1 and 2 read bins K+1 and K-1 of the peak tap,

@@ -115,11 +115,23 @@ module net_subsystem
         .link_seen     (link_seen_rx)
     );
 
+    // Release the sys reset from a synchronizer of this unit's own
+    // The supervisor's reset net reached about 2,250 reset inputs here and crossed the die to them
+    // through 9.7 ns of route in the image, so only this synchronizer sees that net. The unit leaves
+    // reset two clocks after the supervisor's release, long before the PHY reset ends.
+    logic net_reset;
+
+    reset_sync net_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (net_reset)
+    );
+
     frame_fifo receive_fifo (
         .clk_rx         (clk_rx),
         .rst_rx         (rst_rx),
         .clk_sys        (clk_sys),
-        .rst_sys        (rst_sys),
+        .rst_sys        (net_reset),
         .write_valid    (write_valid),
         .write_data     (write_data),
         .write_last     (write_last),
@@ -136,7 +148,7 @@ module net_subsystem
 
     sync_bit link_seen_sync (
         .clock    (clk_sys),
-        .reset    (rst_sys),
+        .reset    (net_reset),
         .data_in  (link_seen_rx),
         .data_out (link_seen)
     );
@@ -191,7 +203,7 @@ module net_subsystem
 
     rx_parser parser (
         .clk_sys           (clk_sys),
-        .rst_sys           (rst_sys),
+        .rst_sys           (net_reset),
         .flush             (read_flush),
         .own_mac           (own_mac),
         .own_ip            (own_ip),
@@ -243,8 +255,8 @@ module net_subsystem
     logic [4:0]  payload_active;
 
     // Hold one ARP reply until it has been sent
-    always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys)
+    always_ff @(posedge clk_sys or posedge net_reset) begin
+        if (net_reset)
             arp_pending <= 1'b0;
         else if (arp_valid)
             arp_pending <= 1'b1;
@@ -259,7 +271,7 @@ module net_subsystem
 
     icmp_echo echo (
         .clk_sys         (clk_sys),
-        .rst_sys         (rst_sys),
+        .rst_sys         (net_reset),
         .echo_write      (echo_write),
         .echo_address    (echo_address),
         .echo_data       (echo_data),
@@ -291,7 +303,7 @@ module net_subsystem
 
     register_service service (
         .clk_sys           (clk_sys),
-        .rst_sys           (rst_sys),
+        .rst_sys           (net_reset),
         .request_write     (request_write),
         .request_word      (request_word),
         .request_data      (request_data),
@@ -338,7 +350,7 @@ module net_subsystem
 
     register_decode decode (
         .clk_sys          (clk_sys),
-        .rst_sys          (rst_sys),
+        .rst_sys          (net_reset),
         .bus_valid        (bus_valid),
         .bus_write        (bus_write),
         .bus_address      (bus_address),
@@ -376,7 +388,7 @@ module net_subsystem
 
     sys_registers registers (
         .clk_sys            (clk_sys),
-        .rst_sys            (rst_sys),
+        .rst_sys            (net_reset),
         .bus_valid          (sys_valid),
         .bus_write          (slave_write),
         .bus_address        (slave_address[11:2]),
@@ -436,7 +448,7 @@ module net_subsystem
         .ADDRESS_BITS (16)
     ) corr_bridge (
         .clk_sys           (clk_sys),
-        .rst_sys           (rst_sys),
+        .rst_sys           (net_reset),
         .bus_valid         (corr_valid),
         .bus_write         (slave_write),
         .bus_address       (slave_address),
@@ -459,7 +471,7 @@ module net_subsystem
         .ADDRESS_BITS (16)
     ) sdram_bridge (
         .clk_sys           (clk_sys),
-        .rst_sys           (rst_sys),
+        .rst_sys           (net_reset),
         .bus_valid         (sdram_valid),
         .bus_write         (slave_write),
         .bus_address       (slave_address),
@@ -484,7 +496,7 @@ module net_subsystem
 
     measurement_queue queue (
         .clk_sys            (clk_sys),
-        .rst_sys            (rst_sys),
+        .rst_sys            (net_reset),
         .record_valid       (record_valid),
         .record_word        (record_word),
         .record_read        (record_read),
@@ -509,7 +521,7 @@ module net_subsystem
 
     readout_service readout (
         .clk_sys           (clk_sys),
-        .rst_sys           (rst_sys),
+        .rst_sys           (net_reset),
         .request_valid     (readout_valid),
         .request_bad       (readout_bad),
         .request_mac       (readout_mac),
@@ -550,7 +562,7 @@ module net_subsystem
 
     tx_framer framer (
         .clk_sys         (clk_sys),
-        .rst_sys         (rst_sys),
+        .rst_sys         (net_reset),
         .own_mac         (own_mac),
         .own_ip          (own_ip),
         .source_request  (source_request),
@@ -580,7 +592,7 @@ module net_subsystem
 
     rgmii_transmit transmit (
         .clk_sys       (clk_sys),
-        .rst_sys       (rst_sys),
+        .rst_sys       (net_reset),
         .in_start      (tx_start),
         .in_valid      (tx_valid),
         .in_data       (tx_data),
@@ -604,7 +616,7 @@ module net_subsystem
         .WRITE_TABLE   (MDIO_WRITE_TABLE)
     ) management (
         .clk_sys        (clk_sys),
-        .rst_sys        (rst_sys),
+        .rst_sys        (net_reset),
         .phy_reset_n    (phy_reset_n),
         .phy_mdc        (phy_mdc),
         .phy_mdio_out   (phy_mdio_out),

@@ -33,7 +33,7 @@ done
 clean=$(grep -E "$failed|$passed" "$build/seed_1.log" | sed -E 's/.* ([0-9]+) failed$/\1/' || true)
 [ -n "$clean" ] || { echo "FAIL slice: seed 1 gave no result line"; exit 1; }
 grep "^FAIL" "$build/seed_1.log" > "$build/seed_1.fail" || true
-for spoil in order occupancy latency hold drop ready transfer; do
+for spoil in order occupancy latency hold drop ready transfer release; do
     echo "slice: running with spoiled expectation $spoil"
     vvp -n "$build/slice_tb.vvp" +spoil=$spoil > "$build/spoil_$spoil.log"
     count=$(grep -E "$failed" "$build/spoil_$spoil.log" | sed -E 's/.* ([0-9]+) failed$/\1/' || true)

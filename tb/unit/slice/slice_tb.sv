@@ -14,7 +14,8 @@ module slice_tb;
     always #5 clock = !clock;
 
     // Device under test
-    logic             flush = 1'b0;
+    logic             flush;
+    logic             flush_next = 1'b0;
     logic             in_valid = 1'b0;
     logic             in_ready;
     logic [WIDTH-1:0] in_data = '0;
@@ -26,6 +27,7 @@ module slice_tb;
         .clock(clock),
         .reset(reset),
         .flush(flush),
+        .flush_next(flush_next),
         .in_valid(in_valid),
         .in_ready(in_ready),
         .in_data(in_data),
@@ -33,6 +35,21 @@ module slice_tb;
         .out_ready(out_ready),
         .out_data(out_data)
     );
+
+    // Register the flush as the enclosing design does
+    // Both flush registers reset to 0, so the first clock after a reset tells the low ready of that
+    // clock apart from the low ready of a flush. flush_glitch flips the flush between edges only.
+    logic flush_stage;
+    logic flush_glitch = 1'b0;
+
+    always @(posedge clock or posedge reset) begin
+        if (reset)
+            flush_stage <= 1'b0;
+        else
+            flush_stage <= flush_next;
+    end
+
+    assign flush = flush_stage ^ flush_glitch;
 
     // Run options
     int unsigned seed = 1;
@@ -47,6 +64,7 @@ module slice_tb;
     bit    spoil_drop;
     bit    spoil_ready;
     bit    spoil_transfer;
+    bit    spoil_release;
 
     // Random numbers
     // A bench-owned xorshift keeps one seed giving the same traffic under Icarus and Verilator.
@@ -99,6 +117,7 @@ module slice_tb;
     bit               waiting = 1'b0;
     logic [WIDTH-1:0] waiting_data;
     bit               reset_seen = 1'b0;
+    bit               ready_due = 1'b0;
     bit               flush_seen = 1'b0;
 
     // Outputs seen just after the edge
@@ -107,19 +126,22 @@ module slice_tb;
     logic [WIDTH-1:0] data_seen;
 
     task automatic check_steady(input string when);
-        check(in_ready === (ready_seen && !flush) && out_valid === valid_seen && out_data === data_seen,
+        check(in_ready === ready_seen && out_valid === valid_seen && out_data === data_seen,
               $sformatf("outputs changed between edges %s", when));
     endtask
 
     // Empty the model at reset
     // The source is not reset with the slice and keeps its word offered, because the slice must not
-    // take a word while it is in reset.
+    // take a word while it is in reset or in the first clock after it. flush_next is cleared with
+    // the flush register, as its own register would be in the enclosing design.
     always @(posedge reset) begin
         expected.delete();
         taken_at.delete();
         fill_due   = 1'b0;
         waiting    = 1'b0;
         reset_seen = 1'b1;
+        ready_due  = 1'b0;
+        flush_next = 1'b0;
     end
 
     // Score one clock from the values the edge will take
@@ -130,30 +152,38 @@ module slice_tb;
 
         // Print the trace
         if (clock_count < trace_clocks)
-            $display("slice: clock %0d reset %b flush %b in_valid %b in_ready %b in_data %h out_valid %b out_ready %b out_data %h",
-                     clock_count, reset, flush, in_valid, in_ready, in_data, out_valid, out_ready, out_data);
+            $display("slice: clock %0d reset %b flush %b flush_next %b in_valid %b in_ready %b in_data %h out_valid %b out_ready %b out_data %h",
+                     clock_count, reset, flush, flush_next, in_valid, in_ready, in_data, out_valid, out_ready, out_data);
+
+        // Count the held words
+        held = expected.size();
 
         // Check reset state
         if (reset)
             check(!out_valid && !in_ready, $sformatf("out_valid %b, in_ready %b during reset", out_valid, in_ready));
-        if (!reset && reset_seen) begin
-            check(!out_valid && in_ready == !flush,
+
+        // Check that the ready stays low for the first clock after release
+        if (!reset && reset_seen)
+            check(!out_valid && in_ready == (spoil_release && held < 2 && !flush),
                   $sformatf("out_valid %b, in_ready %b, flush %b in the first clock after reset", out_valid, in_ready, flush));
-            reset_seen = 1'b0;
-        end
 
         // Check that a flush left the slice empty
         if (flush_seen)
-            check(!out_valid && in_ready == !(flush || reset),
+            check(!out_valid && in_ready == (ready_due && !flush && !reset),
                   $sformatf("out_valid %b, in_ready %b, flush %b in the clock after a flush", out_valid, in_ready, flush));
         flush_seen = flush;
 
         // Check occupancy against in_ready
-        held = expected.size();
         check(held <= 2, $sformatf("slice holds %0d words", held));
-        if (!reset)
+        if (!reset && ready_due)
             check(in_ready == (held < (spoil_occupancy ? 1 : 2) && (!flush || spoil_ready)),
                   $sformatf("in_ready %b while holding %0d words, flush %b", in_ready, held, flush));
+
+        // Expect the ready from the next clock on
+        if (!reset && reset_seen) begin
+            reset_seen = 1'b0;
+            ready_due  = 1'b1;
+        end
 
         // Take the input word
         source_taken = in_valid && in_ready;
@@ -205,22 +235,21 @@ module slice_tb;
 
     // Step through each clock
     // Between edges the inputs first take random values and then the source and sink values, and the
-    // outputs must hold through both, apart from in_ready, which the flush gates within the clock. The
-    // flush is lowered before in_ready is sampled. The scoreboard samples 1 ns before the edge.
+    // outputs must hold through both. The random values include flush_next and a flipped flush, which
+    // are put back before the edge. The scoreboard samples 1 ns before the edge.
     always @(posedge clock) begin
-        #1;
-        flush = 1'b0;
-        #0.5;
+        #1.5;
         ready_seen = in_ready;
         valid_seen = out_valid;
         data_seen  = out_data;
 
         // Toggle the inputs
         #0.5;
-        flush     = chance(50);
-        in_valid  = chance(50);
-        in_data   = WIDTH'(next_random());
-        out_ready = chance(50);
+        flush_next   = chance(50);
+        flush_glitch = chance(50);
+        in_valid     = chance(50);
+        in_data      = WIDTH'(next_random());
+        out_ready    = chance(50);
         #1;
         check_steady("with random inputs");
 
@@ -237,11 +266,13 @@ module slice_tb;
         out_ready  = sink_ready;
 
         // Start a flush of one to four clocks now and then
+        // The decision goes on flush_next, so the flush itself follows a clock later.
         if (flush_left == 0 && flush_percent > 0) begin
             if (chance(flush_percent))
                 flush_left = chance(50) ? 1 : 2 + next_random() % 3;
         end
-        flush = flush_left > 0;
+        flush_next   = !reset && flush_left > 0;
+        flush_glitch = 1'b0;
         if (flush_left > 0)
             flush_left--;
         #2;
@@ -273,11 +304,17 @@ module slice_tb;
 
     // Flush for a number of clocks with a word offered throughout
     // Only the word on the output can leave, in the first flush clock and only if the sink is ready.
+    // The flush is decided a clock ahead, and that clock runs on the traffic set before the case, which
+    // keeps the occupancy of every case that calls this.
     task automatic flush_case(input string name, input int held, input int clocks, input int unsigned sink);
         int unsigned taken_before;
         int unsigned delivered_before;
         int unsigned dropped_before;
         int          through;
+
+        // Raise flush_next
+        flush_left = clocks;
+        @(posedge clock);
 
         // Check the occupancy the case starts from
         check(expected.size() == held,
@@ -287,7 +324,6 @@ module slice_tb;
         taken_before     = taken;
         delivered_before = delivered;
         dropped_before   = dropped;
-        flush_left       = clocks;
         traffic(clocks, 100, sink);
         through = held > 0 && sink == 100 ? 1 : 0;
         check(taken == taken_before && delivered - delivered_before == through &&
@@ -329,11 +365,12 @@ module slice_tb;
         spoil_drop      = spoil == "drop";
         spoil_ready     = spoil == "ready";
         spoil_transfer  = spoil == "transfer";
+        spoil_release   = spoil == "release";
         $display("slice: WIDTH %0d, seed %0d", WIDTH, seed);
         if (spoil != "")
             $display("slice: spoiled expectation '%s', this run must fail", spoil);
         check(spoil == "" || spoil_order || spoil_occupancy || spoil_latency || spoil_hold || spoil_drop ||
-              spoil_ready || spoil_transfer,
+              spoil_ready || spoil_transfer || spoil_release,
               $sformatf("unknown spoil '%s'", spoil));
 
         // Power-up reset
