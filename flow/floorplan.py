@@ -40,30 +40,34 @@ NETWORK_SITES = {
     "core.snapshot.fifo.storage.0.0": (120, 46),
 }
 
-# Each estimator's twelve block RAMs, in name order. The second and third estimators give four and two
-# sites of row 22 to the network unit and take the free pairs of row 46 instead, and the second also
-# the first estimator's free pair, three to five columns left of its own column.
-# The loader's first-pass store takes place 5 of row 46, beside the two ring RAMs of that row, and
-# is listed first: at row 22 its write enable came from the loader's state beside the feed, 65 rows
-# away, through 8.7 ns of route (runs/full_run_4fcbc16.md).
-LOADER_RAM = "estimator.loader.first_words.0.0"
+# Each estimator's twelve block RAMs, in the order of its pipeline. The loader's first-pass store
+# takes place 5 of row 46, beside the two ring RAMs of that row. The wipe's phasor table, the
+# transform's input store and its L = 512 and L = 128 twiddle tables follow in row 46, and the seven
+# spectrum banks take row 22, with the multipliers below. The second and third estimators give four
+# and two sites of row 22 to the network unit and take the free pairs of row 46 instead, and the
+# second also the first estimator's free pair, three to five columns left of its own column.
+PIPELINE_RAMS = ["estimator.loader.first_words.0.0",
+                 "estimator.feed.wipe.phasor_table.read_register_DP16KD_DOB9",
+                 "estimator.fft.store.0.0",
+                 "estimator.fft.twiddle_512.table_512.rom.read_register_DP16KD_DOB9",
+                 "estimator.fft.twiddle_128.table_128.rom.read_register_DP16KD_DOB9"] + \
+                [f"estimator.spectrum.bank[{tap}].store.ram" for tap in range(7)]
 
 def estimator_sites(index):
     columns = BLOCK_RAM_COLUMNS[index]
     row_22 = {1: range(4, 8), 2: range(2, 8)}.get(index, range(8))
     row_46 = (0, 1, 2, 6, 7) if index in (1, 2) else (0, 1, 2)
-    sites = [(columns[5], 46)] + [(columns[place], 22) for place in row_22] + [(columns[place], 46) for place in row_46]
+    sites = [(columns[5], 46)] + [(columns[place], 46) for place in row_46]
     if index == 1:
         sites += [(BLOCK_RAM_COLUMNS[0][place], 46) for place in (6, 7)]
-    return sites
+    return sites + [(columns[place], 22) for place in row_22]
 
 def estimator_rams(index):
     prefix = f"core.estimators[{index}]."
-    names = sorted(name for name in block_rams if name.startswith(prefix))
-    if prefix + LOADER_RAM not in names:
-        raise RuntimeError(f"floorplan: estimator {index} has no block RAM {LOADER_RAM}")
-    names.remove(prefix + LOADER_RAM)
-    return [prefix + LOADER_RAM] + names
+    names = [prefix + name for name in PIPELINE_RAMS]
+    if sorted(names) != sorted(name for name in block_rams if name.startswith(prefix)):
+        raise RuntimeError(f"floorplan: estimator {index} block RAMs differ from the pipeline list")
+    return names
 
 ram_sites = {}
 for bel in ctx.getBels():
@@ -92,7 +96,7 @@ for index, columns in enumerate(BLOCK_RAM_COLUMNS):
         row, places = RING_GROUP_SITES[ram // 4]
         bind(f"core.corr.rings.rings[{index}].rams[{ram}].storage.0.0", (columns[places[ram % 4]], row))
 
-    # Estimator block RAMs, the loader's first and the others in name order
+    # Estimator block RAMs in pipeline order
     names = estimator_rams(index)
     sites = estimator_sites(index)
     if not names or len(names) != len(sites):
@@ -169,3 +173,44 @@ for index, count in enumerate(estimator_counts):
 print(f"floorplan: correlators, {correlator_count} cells in columns {CORRELATOR_COLUMNS[0]} to {CORRELATOR_COLUMNS[1]}")
 if 0 in estimator_counts or correlator_count == 0:
     raise RuntimeError("floorplan: a region has no cells, so the hierarchy names have changed")
+
+# Bind each estimator's multipliers in pipeline order down its column
+# Left to the placer, an estimator's 22 multipliers went to any of the 24 sites of its column, so the
+# wipe's sat in row 10, 70 rows from the rings that feed it, and the FFT's stages were mixed over the
+# three rows. Row 58 takes the wipe and the L = 512 twiddle, row 34 the L = 128 and L = 32 twiddles,
+# and row 10 the L = 8 twiddle and the spectrum's squares, so that the data runs down the column from
+# the rings to the spectrum banks. The placer's wirelength fell by about 8 % (runs/full_run_98c4644.md).
+MULTIPLIER_ROWS = {
+    58: [f"feed.wipe.multiply_{axis}_{wave}" for axis in ("x", "y") for wave in ("cosine", "sine")] +
+        [f"fft.twiddle_512.multiplier_{part}" for part in ("re_cosine", "re_sine", "im_cosine", "im_sine")],
+    34: [f"fft.twiddle_{length}.multiplier_{part}" for length in (128, 32)
+         for part in ("re_cosine", "re_sine", "im_cosine", "im_sine")],
+    10: [f"fft.twiddle_8.multiplier_{part}" for part in ("re_cosine", "re_sine", "im_cosine", "im_sine")] +
+        ["spectrum.square_re", "spectrum.square_im"],
+}
+
+multiplier_sites = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) == "MULT18X18D":
+        location = ctx.getBelLocation(bel)
+        multiplier_sites.setdefault(location.y, []).append((location.x, location.z))
+
+multipliers = {}
+for name, cell in ctx.cells:
+    if cell.type == "MULT18X18D":
+        multipliers[name] = cell
+
+bound_multipliers = 0
+for index in range(len(COLUMNS)):
+    left = BLOCK_RAM_COLUMNS[index][0]
+    for row, parts in MULTIPLIER_ROWS.items():
+        sites = sorted(site for site in multiplier_sites[row] if left <= site[0] <= left + 15)
+        if len(sites) != 8:
+            raise RuntimeError(f"floorplan: {len(sites)} multiplier sites in row {row} of estimator {index}")
+        for part, (x, z) in zip(parts, sites):
+            name = f"core.estimators[{index}].estimator.{part}.dsp"
+            if name not in multipliers:
+                raise RuntimeError(f"floorplan: no multiplier {name}, so the hierarchy names have changed")
+            multipliers[name].setAttr("BEL", f"X{x}/Y{row}/MULT18_{z}")
+            bound_multipliers += 1
+print(f"floorplan: {bound_multipliers} estimator multipliers bound")
