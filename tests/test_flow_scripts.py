@@ -115,7 +115,7 @@ def test_check_copies_refuses_merged_copies(tmp_path):
     cells = {f"core.corr.correlators.engines[0].copy{index}": kept("correlator_engine.sv") for index in range(1150)}
     cells.update({f"core.corr.predictors.group[0].copy{index}": kept("predictor_bank.sv") for index in range(51)})
     # A copy named after the net it drives in another unit still counts for its own source
-    cells.update({f"core.corr.predictors.group[1].copy{index}": kept("sample_capture.sv") for index in range(52)})
+    cells.update({f"core.corr.predictors.group[1].copy{index}": kept("sample_capture.sv") for index in range(116)})
     path = tmp_path / "netlist.json"
     path.write_text(json.dumps({"modules": {"aniseed_top": {"cells": cells}}}))
     assert run("scripts/check_copies.py", str(path)) == 0

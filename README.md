@@ -82,15 +82,16 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 4fcbc16. The figures of the whole image come from commit 4fcbc16
-(`runs/full_run_4fcbc16.md`), and those of the top-level cases from the commits that each item names.
+last brought up to date after commit 3e4d791. The figures of the whole image come from the netlist of
+commit 98c4644 placed with the floorplan of commit 3e4d791, which changes nothing else
+(`runs/full_run_98c4644.md`), and those of the top-level cases from the commits that each item names.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
   Cramer-Rao bound, with under 0.01 dB of fixed-point power loss (`runs/accuracy.md`).
-- The top-level testbench passes all 35 cases at commit 4fcbc16, bit-exactly against the model, with a
-  worst latency of 363.2 µs from last epoch to frame against 0.5 ms while the capture read-out runs at
-  full rate, and each of its 19 checks fails on its spoiled input (`runs/tb_full.md`).
+- The top-level testbench passes all 35 cases at commits 4fcbc16 and 98c4644, bit-exactly against the
+  model, with a worst latency of 363.2 µs from last epoch to frame against 0.5 ms while the capture
+  read-out runs at full rate, and each of its 19 checks fails on its spoiled input (`runs/tb_full.md`).
 - The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
   50 µs late (`readout_late_host`, design review row DR-26).
 - The full-size capture of 2^24 words wraps and reads back without a difference, at 32.74 MB/s sustained,
@@ -99,19 +100,23 @@ Met:
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.
-- Out of context the block estimator reaches 175.0 to 180.5 MHz at commit 4fcbc16 and the FFT 194.3 to
+- Out of context the block estimator reaches 179.0 to 181.4 MHz at commit 98c4644 and the FFT 194.3 to
   194.6 MHz against 167 MHz, the correlator engine 120.7 to 125.8 MHz with its dump headers in block RAM,
   the predictor bank 126.2 to 128.6 MHz, the front-end statistics 131 to 138 MHz and the PPS unit 149 to
   161 MHz against 109 MHz, the SPI master 225 to 248 MHz against 167 MHz and the SDRAM snapshot 144.3 to
   145.9 MHz at commit 4fcbc16 against 133 MHz (`runs/ooc_*.md`).
-- The route of the whole image converges on every seed: all four placements of commits 2ef6a78,
-  2475e6d and 4fcbc16 routed in 108 to 269 iterations (`runs/full_run_2ef6a78.md`,
-  `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`), since the floorplan binds the engines',
-  network unit's and snapshot's block RAMs (`runs/full_run_9f0fbf6.md`).
-- Hold is met on every clock of all four seeds of commits 2475e6d and 4fcbc16, with 0.2 ns of skew
-  subtracted on every clock, which is at or above what the pips of each routed global network give
-  (0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk), worst slack 0.058 ns on corr and sys. Every clock crossing path is within its bound on the same routes (15
-  domain pairs, 459 paths, worst 6.31 ns of 8 ns).
+- The route of the whole image converged on all four seeds of commits 2ef6a78, 2475e6d and 4fcbc16 and
+  of the netlist of 98c4644 with the floorplan of 3e4d791, in 99 to 269 iterations
+  (`runs/full_run_2ef6a78.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`,
+  `runs/full_run_98c4644.md`), since the floorplan binds the engines', network unit's and snapshot's
+  block RAMs (`runs/full_run_9f0fbf6.md`). The margin is small (known issue 2).
+- Hold is met on every clock of all four seeds of commits 2475e6d, 4fcbc16 and 98c4644, with 0.2 ns of
+  skew subtracted on every clock, which is at or above what the pips of each routed global network give
+  (0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk), worst slack 0.058 ns on corr. Every clock
+  crossing path is within its bound on the same routes (15 domain pairs, 459 paths, worst 6.31 ns of
+  8 ns).
+- corr meets 81.84 MHz on seeds 2 and 3 of the netlist of 98c4644 with the floorplan of 3e4d791 (82.73
+  and 83.36 MHz, `runs/full_run_98c4644.md`).
 - The I/O shell routes around a core stand-in with the real snapshot unit, seeds 1 and 2: every clock is
   met, the half-cycle SDRAM read capture reaches at most 2.64 ns against 5 ns, and each DQ output enable,
   now a register per pin, arrives within 2.23 ns against 3.0 ns, where the one shared register of the
@@ -121,47 +126,48 @@ Met:
 - CI passed in 4 minutes 47 seconds on a clean clone of commit 1d9c488.
 
 Open:
-- Timing on the full device (known issue 1). At commit 4fcbc16, seeds 1 to 4, corr reaches 76.42 to
-  80.51 MHz against 81.84 MHz, sys 100.42 to 109.02 MHz against 125 MHz, and sdram misses 100 MHz on
-  seed 2 (99.55 MHz) (`runs/full_run_4fcbc16.md`). corr met its target on seeds 1 to 3 of commit
-  2ef6a78 (85.70, 85.44 and 83.19 MHz, `runs/full_run_2ef6a78.md`), and the best sys figure is 112.57
-  MHz (commit da19b61, seed 1, `runs/full_run_da19b61.md`).
+- Timing on the full device (known issue 1). With the netlist of 98c4644 and the floorplan of
+  3e4d791, seeds 1 to 4, corr reaches 75.36, 82.73, 83.36 and 78.07 MHz against 81.84 MHz, sys 120.70,
+  122.64, 94.31 and 114.51 MHz against 125 MHz, and sdram misses 100 MHz on seed 3 (92.84 MHz)
+  (`runs/full_run_98c4644.md`). The committed seed, 4, misses corr and sys.
 - Resources: 60,125 logic cells (71.9 %), 43,417 flip-flops, 185 block RAMs and 88 multipliers at commit
   4fcbc16, against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
-- The network unit misses its one-third margin out of context on two of four seeds (known issue 4).
+- The network unit misses its one-third margin out of context on two of four seeds (known issue 4), and
+  in the image its receive path now sets sys on three of four seeds (known issue 1).
 
 ## Known issues
 
 1. Timing is not closed on the full device, so `--timing-allow-fail` is set and `tests/known_misses.tsv`
-   lists corr and sys, which `scripts/timing_check.py` holds to that list. At commit 4fcbc16 corr reaches
-   76.42, 80.51, 77.94 and 77.77 MHz on seeds 1 to 4 against 81.84 MHz, sys 100.42 to 109.02 MHz against
-   125 MHz, and sdram 99.55 MHz on seed 2 against 100 MHz (`runs/full_run_4fcbc16.md`), and all three are
-   listed in `tests/known_misses.tsv`. Earlier commits of this round did better on corr (met on seeds 1 to 3 of commit
-   2ef6a78, 83.19 to 85.70 MHz) and on sys (112.57 MHz on seed 1 of commit da19b61), with no change to the
-   corr logic between them, so much of the spread is placement. What limits sys is routing inside the
-   estimators: each estimator's column is 20 tiles wide and the height of the die, its parts sit at the
-   block RAM and multiplier rows of the column, and paths between them (the loader's count into its
-   checks, the loader's hand-over into the feed, the spectrum's read address into its banks) take 3.4 to
-   8.6 ns of route. Out of context the same estimator reaches 175 to 180 MHz. Three rounds of changes went
-   at sys, each with its record: the long corr-to-estimator paths registered (`runs/full_run_2ef6a78.md`,
-   sys from 86 to 91 MHz up to 89 to 111 MHz), register slices and a reset synchronizer per estimator part
-   (`runs/full_run_da19b61.md`), and the spectrum's peak search and the loader's step ranges a clock ahead
-   (`runs/full_run_2475e6d.md`, 100.3 to 104.6 MHz). What limits corr is the corr registers' inputs from
-   the capture and the statistics across the correlator region (the check that a PPS output start lies
-   ahead of the 48-bit sample count, the statistics' sample word) and the corr registers' shadow store,
-   whose block RAM the floorplan does not bind. The sdram misses come from the snapshot controller's
-   square between the third and fourth estimator columns' block RAM rows, where routes of 4.8 to 8.0 ns
-   join tiles at most five columns apart. Timing-driven routing of the same placements gave corr 66.65 to
-   81.27 MHz and sys 95.89 to 109.16 MHz, no better as a whole, so the flow routes with `--no-tmdriv`.
-2. The route converges on every seed since the floorplan binds every engine's four block RAMs side by
-   side, in a checkerboard over the correlator region, and the network unit's and snapshot's block RAMs
-   beside their pins (`runs/full_run_9f0fbf6.md`). Before that no route of the image with every unit in
-   had converged (36 placements of six commits, the best falling to 7,514 overused wires and then
-   climbing), because the placer had put every unbound block RAM in free sites of the correlator region
-   and packed the engines into its lower half. The routes now take 108 to 269 iterations, and two of the
-   four placements of commit da19b61 had not finished after 318 and 410 iterations, so the margin is not
-   large. The route settings of `flow/route_settings.py` (bounding-box margin 8, present congestion step
-   0.5) were chosen before the bindings and were not tried again without them.
+   lists corr, sys and sdram, which `scripts/timing_check.py` holds to that list. With the netlist of
+   commit 98c4644 and the floorplan of commit 3e4d791, seeds 1 to 4, corr reaches 75.36, 82.73, 83.36 and
+   78.07 MHz against 81.84 MHz, sys 120.70, 122.64, 94.31 and 114.51 MHz against 125 MHz, and sdram 92.84
+   MHz on seed 3 against 100 MHz (`runs/full_run_98c4644.md`). At commit 4fcbc16 sys had reached 100.42
+   to 109.02 MHz. The estimators were limited by routes between their parts, which sit at the block RAM
+   and multiplier rows of die-high columns 20 tiles wide. Commit 98c4644 registered those hand-overs
+   (loader to feed, loader to its block RAM, event slice to event FIFO, the spectrum's compare) and the
+   floorplan of 3e4d791 binds each estimator's multipliers and block RAMs in pipeline order down its
+   column. On seeds 1 and 2 the estimators now miss 125 MHz by at most 0.36 ns, and sys is set by the
+   network unit: the receive FIFO's flush and the parser's ready into the parser's request registers
+   (0.2 to 2.5 ns short) and the front-end SPI master's state into its MOSI pin register (0.3 to 0.8 ns
+   short). Seed 3 misses by 2.7 ns on the loader's event ready into the first estimator's event slice,
+   whose column shares tiles with the correlator region. corr is limited inside the corr register slave
+   (request address into the read data multiplexer) and by the ring writer, whose bus engine the placer
+   puts in an estimator column. The sdram miss is the snapshot controller's congested square between the
+   third and fourth estimator columns. Earlier rounds, each with its record: the long corr-to-estimator
+   paths registered (`runs/full_run_2ef6a78.md`), register slices and a reset synchronizer per estimator
+   part (`runs/full_run_da19b61.md`), the spectrum's peak search and the loader's step ranges a clock
+   ahead (`runs/full_run_2475e6d.md`), the loader's history compares (`runs/full_run_4fcbc16.md`).
+   Timing-driven routing of the placements of 4fcbc16 was no better as a whole, so the flow routes with
+   `--no-tmdriv`.
+2. The route converged on every seed of the last four netlists since the floorplan binds every engine's
+   four block RAMs side by side, in a checkerboard over the correlator region, and the network unit's
+   and snapshot's block RAMs beside their pins (`runs/full_run_9f0fbf6.md`). Before that no route of the
+   image with every unit in had converged (36 placements of six commits). The margin is small: two of
+   four placements of commit da19b61 did not finish, binding the corr registers' shadow store beside
+   the registers stopped half the routes from converging on two netlists (`runs/full_run_4fcbc16.md`,
+   `runs/full_run_98c4644.md`), and the routes that stall come within 126 to 622 overused wires before
+   climbing again. The route settings of `flow/route_settings.py` (bounding-box margin 8, present
+   congestion step 0.5) were chosen before the bindings and were not tried again since.
 3. The design uses more of the device than the requirements' estimate: 60,125 logic cells against
    55,000 LUTs and 185 block RAMs against 136 at commit 4fcbc16. Per unit, from the seed 4 placement
    (`runs/full_run_4fcbc16.md`), the network unit takes 4,783 logic cells against 3,000, the predictors
@@ -276,8 +282,8 @@ Open:
 28. `flow/clock_skew.py` runs inside nextpnr on a routed netlist, so no CI test runs it. Its output format
     and the hold check's reading of it are tested (`tests/test_flow_scripts.py`), and it was run on the
     routes of commits 2ef6a78, 2475e6d and 4fcbc16.
-29. The floorplan binds the event FIFOs' block RAMs at the right of the correlator region and leaves the
-    corr registers' shadow store unbound, which one route of commit 4fcbc16 placed nine columns from the
-    registers, on that seed's worst corr path. Binding it beside the registers, with one event FIFO moved
-    to make room, met corr on two seeds (83.07 and 90.03 MHz) but the other two routes did not converge,
-    so it was not kept (`runs/full_run_4fcbc16.md`).
+29. The floorplan leaves the corr registers' shadow store unbound, and the placer puts it up to 17
+    columns from the registers. Binding it beside them, with an event FIFO or an engine moved to make
+    room, met corr on both converged seeds of commit 4fcbc16 and on one of three converged routes of an
+    earlier netlist of 98c4644, but stopped half the routes from converging on both, so it was not kept
+    (`runs/full_run_4fcbc16.md`, `runs/full_run_98c4644.md`).
