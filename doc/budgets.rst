@@ -21,10 +21,10 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
      - about 400 corr
      - 4.9 µs
    * - Twelve channels on one estimator, from the first event to the last record: per channel 7 x 512 FFT
-       inputs and an 11-clock gap, the metadata passes hidden in the zero points, then the FFT flush and the
-       last channel's post-processing (127 clocks)
-     - 43,906 sys
-     - 351.2 µs
+       inputs and a 12-clock gap, the metadata passes hidden in the zero points, then the FFT flush and the
+       last channel's post-processing (127 clocks), as the estimator's unit testbench counts it
+     - 43,921 sys
+     - 351.4 µs
    * - One maximum-size frame ahead on the wire (1,538 byte times)
      -
      - 12.3 µs

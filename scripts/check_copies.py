@@ -12,11 +12,13 @@ import sys
 # that reads it, so copies made in one unit for another are counted by source file. The capture
 # keeps its phase and running flag with their copies for the predictor groups, the engines, the
 # blanking, the register slave and the status output (4 + 48), and copies of the sample count for the
-# register slave and of the sample word for the statistics (48 + 16).
+# register slave and of the sample word for the statistics (48 + 16). Each estimator's CORDIC keeps a
+# copy of its iteration for each of its two shifters (4 x 8).
 EXPECTED = {
     "rtl/corr/correlator_engine.sv": 1150,
     "rtl/corr/predictor_bank.sv": 51,
     "rtl/corr/sample_capture.sv": 116,
+    "rtl/est/cordic_vector.sv": 32,
 }
 
 

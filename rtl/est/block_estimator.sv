@@ -2,7 +2,7 @@
 
 module block_estimator #(
     parameter int ANTENNA     = 0,
-    parameter int CAPTURE_GAP = 11
+    parameter int CAPTURE_GAP = 12
 ) (
     input  logic         clk_sys,
     input  logic         rst_sys,

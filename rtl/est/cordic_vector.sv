@@ -70,6 +70,34 @@ module cordic_vector (
         end
     end
 
+    // Keep a copy of the iteration for each shifter
+    // The copies load the same values on the same edges as the iteration, so each can sit at its
+    // 21 shifter inputs. One register drove both shifters and the angle step from up to 5.7 ns away
+    // in the image.
+    logic [3:0] x_shift;
+    logic [3:0] y_shift;
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            x_shift <= 4'd0;
+            y_shift <= 4'd0;
+        end else if (start) begin
+            x_shift <= 4'd0;
+            y_shift <= 4'd0;
+        end else if (busy && add_phase && !loading) begin
+            x_shift <= x_shift + 4'd1;
+            y_shift <= y_shift + 4'd1;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && !$isunknown(iteration))
+            assert (x_shift == iteration && y_shift == iteration)
+                else $error("cordic_vector: a shifter's copy of the iteration differs");
+`endif
+
     // Prepare the operands
     // On start the input enters with the sign of x folded in, which turns a left half-plane
     // vector by half a cycle. Otherwise one rotation is added or subtracted.
@@ -85,8 +113,8 @@ module cordic_vector (
     assign y_in_top_unused = y_in[17];
     assign x_in_negative   = x_in[17];
     assign y_negative      = y[20];
-    assign x_shifted       = x >>> iteration;
-    assign y_shifted       = y >>> iteration;
+    assign x_shifted       = x >>> x_shift;
+    assign y_shifted       = y >>> y_shift;
 
     always_ff @(posedge clk) begin
         if (start) begin

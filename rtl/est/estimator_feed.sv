@@ -2,7 +2,7 @@
 
 module estimator_feed #(
     parameter int FLUSH_INPUTS = 511,
-    parameter int CAPTURE_GAP  = 11
+    parameter int CAPTURE_GAP  = 12
 ) (
     input  logic        clock,
     input  logic        reset,
@@ -64,8 +64,8 @@ module estimator_feed #(
     // output out of the FFT. The hold then leaves CAPTURE_GAP idle cycles before the
     // input that completes the next frame's first output. Every FFT output leaves a
     // fixed time after the input that completes it, so the gap reaches the spectrum
-    // store intact. The capture needs ten idle cycles there (its steps 0 to 5 after
-    // the power pipeline and the held power), and the default of 11 leaves one to spare.
+    // store intact. The capture needs eleven idle cycles there (its steps 0 to 6 after
+    // the power pipeline and the held power), and the default of 12 leaves one to spare.
     logic hold;
     logic pause;
     logic issue;

@@ -76,7 +76,7 @@ module estimator_spectrum (
     logic [35:0] power_above;
 
     // Register the FFT output
-    // Capture steps 3 and 4 load the peak's neighbours instead, so that the
+    // Capture steps 4 and 5 load the peak's neighbours instead, so that the
     // power multipliers square them in the gap between two channels.
     logic        write_valid;
     logic [2:0]  write_tap;
@@ -177,16 +177,23 @@ module estimator_spectrum (
     end
 
     // Keep the first strictly greatest power
-    // The compare is made a clock ahead, between the power and what the held power and the best power
-    // will be, so that the best registers' enable is one gate of flip-flops. The 36-bit compare and
-    // the enable's fan-out of 48 took up to 8.3 ns in the image.
+    // The compares are made a clock ahead, of the power against the held power and against the best
+    // power, and the one that applies is picked by whether the best power is taken in between, so
+    // that the best registers' enable is two gates of flip-flops. The 36-bit compare and the
+    // enable's fan-out of 48 took up to 8.3 ns in the image.
+    logic above_held;
+    logic above_best;
+    logic best_taken;
     logic power_greater;
     logic take_best;
 
-    assign take_best = power_valid[5] && (power_first[5] || power_greater);
+    assign power_greater = best_taken ? above_held : above_best;
+    assign take_best     = power_valid[5] && (power_first[5] || power_greater);
 
     always_ff @(posedge clock) begin
-        power_greater <= take_best ? power > power_held : power > best_power;
+        above_held <= power > power_held;
+        above_best <= power > best_power;
+        best_taken <= take_best;
         if (take_best) begin
             best_power <= power_held;
             best_tap   <= power_tap[5];
@@ -204,8 +211,8 @@ module estimator_spectrum (
     // Capture sequence
     // Step 0 latches the peak. Steps 1 and 2 read bins K+1 and K-1 of the peak tap,
     // every other read is bin K. The selected word then gives K+1, K-1 and K of the
-    // peak tap in steps 3 to 5 and K of the early and late taps in steps 6 and 7.
-    // The powers of K+1 and K-1 arrive in steps 7 and 8.
+    // peak tap in steps 3 to 5 and K of the early and late taps in steps 6 and 7, and
+    // its register a step later. The powers of K+1 and K-1 arrive in steps 8 and 9.
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             capture_active <= 1'b0;
@@ -214,19 +221,19 @@ module estimator_spectrum (
             capture_active <= 1'b1;
             capture_step   <= 4'd0;
         end else if (capture_active) begin
-            capture_active <= (capture_step != 4'd9);
+            capture_active <= (capture_step != 4'd10);
             capture_step   <= capture_step + 4'd1;
         end
     end
 
-    assign capture_valid = capture_active && (capture_step == 4'd9);
+    assign capture_valid = capture_active && (capture_step == 4'd10);
 
-    // Mark steps 3 and 4 one clock ahead
+    // Mark steps 4 and 5 one clock ahead
     always_ff @(posedge clock or posedge reset) begin
         if (reset)
             load_neighbour <= 1'b0;
         else
-            load_neighbour <= !power_last[5] && capture_active && (capture_step == 4'd2 || capture_step == 4'd3);
+            load_neighbour <= !power_last[5] && capture_active && (capture_step == 4'd3 || capture_step == 4'd4);
     end
 
     always_ff @(posedge clock) begin
@@ -257,23 +264,32 @@ module estimator_spectrum (
             capture_select[tap] <= (select_tap == 3'(tap));
     end
 
+    // Register the selected word
+    // The seven banks sit in two block RAM rows, and the AND-OR reached the neighbour load and the
+    // bin registers through up to 8.9 ns in the image, so the word passes a register first and every
+    // step that takes it comes a clock later. The feed's capture gap has a clock more to match.
+    logic [35:0] capture_selected;
+
     always_comb begin
-        capture_word = 36'd0;
+        capture_selected = 36'd0;
         for (int tap = 0; tap < 7; tap++)
-            capture_word = capture_word | (read_words[tap*36 +: 36] & {36{capture_select[tap]}});
+            capture_selected = capture_selected | (read_words[tap*36 +: 36] & {36{capture_select[tap]}});
     end
+
+    always_ff @(posedge clock)
+        capture_word <= capture_selected;
 
     always_ff @(posedge clock) begin
         if (capture_active) begin
-            if (capture_step == 4'd5)
-                bin_peak <= capture_word;
             if (capture_step == 4'd6)
+                bin_peak <= capture_word;
+            if (capture_step == 4'd7)
                 bin_early <= capture_word;
-            if (capture_step == 4'd7) begin
+            if (capture_step == 4'd8) begin
                 bin_late    <= capture_word;
                 power_above <= power;
             end
-            if (capture_step == 4'd8) begin
+            if (capture_step == 4'd9) begin
                 power_difference <= {1'b0, power_above} - {1'b0, power};
                 power_total      <= {1'b0, power_above} + {1'b0, power};
             end

@@ -11,11 +11,22 @@ module record_reader (
     logic       active;
     logic [2:0] word_select;
 
+    // Release the sys reset from a synchronizer beside the reader
+    // The supervisor's reset net reached the readers through up to 11 ns of route in the image. A
+    // read starts only after an estimator record, long after the two clocks of the later release.
+    logic reset;
+
+    reset_sync reader_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (reset)
+    );
+
     // Step through the eight words, highest first
     // The queue starts a read with read_start (clock 0). Word k is on read_word in clock k + 2, and
     // a read must not start again before clock 9.
-    always_ff @(posedge clk_sys or posedge rst_sys) begin
-        if (rst_sys) begin
+    always_ff @(posedge clk_sys or posedge reset) begin
+        if (reset) begin
             active      <= 1'b0;
             word_select <= '0;
         end else if (read_start) begin
@@ -41,8 +52,8 @@ module record_reader (
         if (read_start)
             record_seen <= record_data;
 
-    always @(posedge clk_sys or posedge rst_sys) begin
-        if (!rst_sys) begin
+    always @(posedge clk_sys or posedge reset) begin
+        if (!reset) begin
             assert (!(read_start && active))
                 else $error("record_reader: read started while the last read still runs");
             assert (!active || record_data == record_seen)

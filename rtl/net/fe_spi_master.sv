@@ -28,8 +28,11 @@ module fe_spi_master (
 
     logic [11:0] elapsed;
     logic [30:0] shift;
+    logic        sck_next;
+    logic        mosi_next;
+    logic [3:0]  cs_n_next;
 
-    // Drive the pins from the time of the next clock
+    // Set the pin values from the time of the next clock
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             busy        <= 1'b0;
@@ -37,9 +40,9 @@ module fe_spi_master (
             last_select <= '0;
             elapsed     <= '0;
             shift       <= '0;
-            fe_spi_sck  <= 1'b0;
-            fe_spi_mosi <= 1'b0;
-            fe_spi_cs_n <= '1;
+            sck_next    <= 1'b0;
+            mosi_next   <= 1'b0;
+            cs_n_next   <= '1;
         end else if (!busy) begin
             if (start) begin
                 busy        <= 1'b1;
@@ -47,8 +50,8 @@ module fe_spi_master (
                 last_select <= start_select;
                 elapsed     <= '0;
                 shift       <= start_data[30:0];
-                fe_spi_mosi <= start_data[31];
-                fe_spi_cs_n <= ~(4'b0001 << start_select);
+                mosi_next   <= start_data[31];
+                cs_n_next   <= ~(4'b0001 << start_select);
             end
         end else begin
             elapsed <= elapsed + 12'd1;
@@ -58,21 +61,36 @@ module fe_spi_master (
             // count's carry chain.
 
             // Clock high in the second half of each of the 32 bit periods
-            fe_spi_sck <= (elapsed[5] ^ (elapsed[4:0] == 5'h1F)) && elapsed < 12'(LAST_FALL - 1);
+            sck_next <= (elapsed[5] ^ (elapsed[4:0] == 5'h1F)) && elapsed < 12'(LAST_FALL - 1);
 
             // Shift on every falling edge, and hold MOSI low after the last one
             if (elapsed[5:0] == 6'h3F) begin
                 shift       <= {shift[29:0], 1'b0};
-                fe_spi_mosi <= elapsed < 12'(LAST_FALL - 1) && shift[30];
+                mosi_next   <= elapsed < 12'(LAST_FALL - 1) && shift[30];
             end
 
             if (elapsed == 12'(SELECT_END - 1))
-                fe_spi_cs_n <= '1;
+                cs_n_next <= '1;
 
             if (elapsed == 12'(TRANSFER_END - 1)) begin
                 busy <= 1'b0;
                 done <= 1'b1;
             end
+        end
+    end
+
+    // Register the pins
+    // The master sits with the network unit, far from the front-end pins, so every pin leaves a
+    // register of its own that the placer can put at the pin. All three move a clock later together.
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            fe_spi_sck  <= 1'b0;
+            fe_spi_mosi <= 1'b0;
+            fe_spi_cs_n <= '1;
+        end else begin
+            fe_spi_sck  <= sck_next;
+            fe_spi_mosi <= mosi_next;
+            fe_spi_cs_n <= cs_n_next;
         end
     end
 

@@ -370,6 +370,7 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--build", default=str(ROOT / "build" / "est" / "unit"))
     parser.add_argument("--jobs", type=int, default=8, help="Verilator build jobs")
+    parser.add_argument("--capture-gap", type=int, default=12, help="feed's capture gap in clocks (margin runs)")
     parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "hold", "phasor", "phasor_word",
                                              *DISTURBANCES],
                         help="plant a fault that the checks must catch")
@@ -395,7 +396,7 @@ def main():
         return 0 if caught == arguments.expect_fail else 1
     phasor_passed = run_phasor(build_dir, disturb=False) if arguments.inject is None else True
 
-    capture_gap = 2 if arguments.inject == "gap" else 11
+    capture_gap = 2 if arguments.inject == "gap" else arguments.capture_gap
     simulator = build_simulator(build_dir, capture_gap, definition["antenna"], arguments.jobs,
                                 arguments.inject == "hold")
 

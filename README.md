@@ -275,10 +275,10 @@ Open:
     event FIFO holds its push for the same clock, so an event still follows the last ring write of the
     epochs that it announces. The order rests on this argument and on the bit-exact top-level cases, which
     would show an epoch read before it was written. No assertion ties the two delays together.
-27. The spectrum's peak search now compares a held copy of the power, so the capture after each channel
-    needs ten idle cycles of the feed's capture gap of eleven, one to spare (two before). The estimator's
-    unit cases pass with a gap of ten and fail with nine, which the testbench's write-during-capture check
-    reports.
+27. The spectrum's peak search compares a held copy of the power and its capture registers the selected
+    word, so the capture after each channel needs eleven idle cycles of the feed's capture gap of twelve,
+    one to spare. The estimator's unit cases pass with a gap of eleven and fail with ten
+    (`tb/unit/est/run_est.py --capture-gap`), where the testbench's record compare reports it.
 28. `flow/clock_skew.py` runs inside nextpnr on a routed netlist, so no CI test runs it. Its output format
     and the hold check's reading of it are tested (`tests/test_flow_scripts.py`), and it was run on the
     routes of commits 2ef6a78, 2475e6d and 4fcbc16.

@@ -478,3 +478,20 @@ their compares. The same script, seeds 1 to 3, one thread, side by side with oth
 
 At 4fcbc16 the estimator maps to 2,843 LUT4, 4,240 flip-flops, 12 DP16KD and 22 MULT18X18D. The
 estimator unit cases pass at each commit.
+
+## Registered hand-overs and capture word
+
+Commit 98c4644 registers the loader's inputs from the feed, its first-pass write, its event ready and
+context flags, the feed's step ranges and clamp flag, and the spectrum's power compare a clock ahead.
+The commit after it also registers the spectrum's selected word (one more clock of capture gap), splits
+the early power compare into two registered compares and gives each CORDIC shifter its own copy of the
+iteration. The same script, seeds 1 to 3, one thread, beside the full-image runs:
+
+| Sources | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| 98c4644 | 181.4 MHz | 179.0 MHz | 179.1 MHz | seeds 1 and 2: loader's count through its next value into the step range flags; seed 3: a block RAM output into its register |
+| after 98c4644 | 182.4 MHz | 192.3 MHz | 183.8 MHz | seed 1: a block RAM output into its register; seed 2: the wipe's sum into its clamp flag; seed 3: a wipe multiplier's output across the unit, 2.12 ns of route |
+
+After 98c4644 the estimator maps to 2,897 LUT4, 4,338 flip-flops, 12 DP16KD and 22 MULT18X18D. The twelve
+estimator unit cases pass at both, and with the capture gap of the later sources they pass with a gap
+of eleven clocks and fail with ten.

@@ -430,3 +430,23 @@ flip-flops. On the sources of 4fcbc16, seeds 1 to 4, one thread:
 sys misses 167 MHz on seeds 1 and 3, by 3.2 and 2.2 MHz, on paths of the receive side and the framer
 that the one added synchronizer does not touch, so the unit's margin again depends on its placement
 (README known issue 4). The worst paths of seeds 2 and 4 were not read.
+
+## Local reset and SPI pin registers
+
+Commit 98c4644 releases the unit's sys reset through a synchronizer of its own, because in routes of
+the whole image the supervisor's reset net reached about 2,250 reset inputs of the unit through up to
+9.7 ns of route (`runs/full_run_98c4644.md`). The commit after it registers the three front-end SPI
+pins once more, so that each pin leaves a register that can sit at the pin. On those sources, seeds 1
+to 4, one thread, beside the full-image runs:
+
+| Seed | sys (MHz) | rx (MHz) | corr (MHz) | sdram (MHz) | Worst sys path |
+|---|---|---|---|---|---|
+| 1 | 174.3 | 233.0 | 237.4 | 244.5 | receive FIFO block RAM output into the FIFO's head class, 1.76 ns of route |
+| 2 | 170.9 | 222.7 | 252.0 | 223.1 | receive FIFO block RAM output into the FIFO's head class, 1.86 ns of route |
+| 3 | 143.6 | 225.3 | 261.0 | 274.2 | receive FIFO block RAM at column 37, 14 columns from its logic, 2.17 ns of route and five logic levels into the head class |
+| 4 | 172.4 | 228.9 | 226.6 | 250.4 | receive FIFO block RAM output into the FIFO's head class, 1.84 ns of route |
+
+sys misses 167 MHz on seed 3, where the placer put the receive FIFO's block RAM far from its logic. The
+image binds that block RAM under the receive pins, which this run does not, so the figure says more of
+the out-of-context placement than of the unit, but the unit still misses its margin there (README
+known issue 4).
