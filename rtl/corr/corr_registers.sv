@@ -265,22 +265,14 @@ module corr_registers #(
     );
 
     // ------------------------------------------------------------------
-    // Decode clock
+    // Request decode
     // ------------------------------------------------------------------
-
-    // Latched halves and PPS output state
-    logic [15:0] count_high_latch;
-    logic [18:0] pps_stamp_high_latch;
-    logic [15:0] pps_next_high_latch;
-    logic [31:0] pps_start_low;
-    logic        pps_out_stopped;
 
     // Decode the request a clock before it executes
     // The address and data compares and the register classes fed the bus status through seven logic
     // levels after up to 5.4 ns of route in the image. They are registered in DECODE, from the
     // request registers, which hold still until the next request.
     logic is_count;
-    logic is_count_next;
     logic is_start;
     logic is_blanking;
     logic is_interval;
@@ -298,7 +290,8 @@ module corr_registers #(
 
     always_ff @(posedge clk_corr) begin
         if (state == DECODE) begin
-            is_count            <= is_count_next;
+            is_count            <= request_address[15:4] == 12'h000 && request_address[1:0] == 2'd0 &&
+                                   word_index != 2'd3;
             is_start            <= request_address == 16'h000C;
             is_blanking         <= request_address[15:4] == 12'h001 && request_address[1:0] == 2'd0;
             is_interval         <= request_address[15:2] == 14'h0008 && request_address[1:0] == 2'd0;
@@ -314,60 +307,6 @@ module corr_registers #(
             data_copy           <= request_data == 32'd1 || request_data == 32'd2;
             data_deliver        <= request_data == 32'd3 || request_data == 32'd4;
         end
-    end
-
-    // Select the word of a read that EXECUTE answers
-    // Each select is a register of the decode clock, so the read data is an AND-OR of the sources,
-    // which are read in the execute clock itself. Writes and reads answered later select nothing.
-    localparam int READ_SOURCES = 17;
-    localparam int READ_RUNNING = 0, READ_COUNT_LOW = 1, READ_COUNT_HIGH = 2, READ_START = 3,
-                   READ_BLANKING = 4, READ_INTERVAL = 5, READ_PPS = 6;
-
-    logic [READ_SOURCES-1:0] read_select;
-    logic [31:0]             read_sources [READ_SOURCES];
-    logic [31:0]             read_value;
-
-    always_ff @(posedge clk_corr) begin
-        if (state == DECODE) begin
-            read_select                  <= '0;
-            read_select[READ_RUNNING]    <= !request_write && is_count_next && word_index == 2'd0;
-            read_select[READ_COUNT_LOW]  <= !request_write && is_count_next && word_index == 2'd1;
-            read_select[READ_COUNT_HIGH] <= !request_write && is_count_next && word_index == 2'd2;
-            read_select[READ_START]      <= !request_write && request_address == 16'h000C;
-            read_select[READ_BLANKING]   <= !request_write && request_address[15:4] == 12'h001 &&
-                                            request_address[1:0] == 2'd0;
-            read_select[READ_INTERVAL]   <= !request_write && request_address[15:2] == 14'h0008 &&
-                                            request_address[1:0] == 2'd0;
-            for (int index = 0; index <= 10; index++)
-                read_select[READ_PPS + index] <= !request_write && pps_register && pps_index == 4'(index);
-        end
-    end
-
-    assign is_count_next = request_address[15:4] == 12'h000 && request_address[1:0] == 2'd0 &&
-                           word_index != 2'd3;
-
-    always_comb begin
-        read_sources[READ_RUNNING]    = {31'd0, sample_running};
-        read_sources[READ_COUNT_LOW]  = sample_count[31:0];
-        read_sources[READ_COUNT_HIGH] = {16'd0, count_high_latch};
-        read_sources[READ_START]      = {start_segment[8:0], start_epoch_count};
-        read_sources[READ_BLANKING]   = {19'd0, blank_threshold[5*antenna +: 5], 6'd0, blank_pulse[antenna],
-                                         blank_force[antenna]};
-        read_sources[READ_INTERVAL]   = {8'd0, stats_interval};
-        read_sources[READ_PPS + 0]    = {pps_edge_count, 14'd0, pps_pulse_missing, pps_stamp_held};
-        read_sources[READ_PPS + 1]    = pps_stamp_count[31:0];
-        read_sources[READ_PPS + 2]    = {13'd0, pps_stamp_high_latch};
-        read_sources[READ_PPS + 3]    = pps_in_window;
-        read_sources[READ_PPS + 4]    = {30'd0, pps_out_stopped, pps_out_enable};
-        read_sources[READ_PPS + 5]    = pps_start_low;
-        read_sources[READ_PPS + 6]    = {16'd0, pps_out_start[47:32]};
-        read_sources[READ_PPS + 7]    = pps_out_period;
-        read_sources[READ_PPS + 8]    = pps_out_width;
-        read_sources[READ_PPS + 9]    = pps_next_count[31:0];
-        read_sources[READ_PPS + 10]   = {16'd0, pps_next_high_latch};
-        read_value = '0;
-        for (int source = 0; source < READ_SOURCES; source++)
-            read_value = read_value | (read_sources[source] & {32{read_select[source]}});
     end
 
     // Check a PPS start against the count of the execute clock
@@ -412,6 +351,12 @@ module corr_registers #(
     // ------------------------------------------------------------------
     // Access sequence
     // ------------------------------------------------------------------
+
+    logic [15:0] count_high_latch;
+    logic [18:0] pps_stamp_high_latch;
+    logic [15:0] pps_next_high_latch;
+    logic [31:0] pps_start_low;
+    logic        pps_out_stopped;
 
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
@@ -485,7 +430,7 @@ module corr_registers #(
                 DECODE: state <= EXECUTE;
 
                 EXECUTE: begin
-                    corr_bus_read_data <= read_value;
+                    corr_bus_read_data <= '0;
                     corr_bus_status    <= STATUS_OK;
                     corr_bus_ready     <= 1'b1;
                     state              <= IDLE;
@@ -494,14 +439,21 @@ module corr_registers #(
                     if (is_count) begin
                         if (request_write)
                             corr_bus_status <= STATUS_REFUSED;
-                        else if (word_index == 2'd1)
-                            count_high_latch <= sample_count[47:32];
+                        else if (word_index == 2'd0)
+                            corr_bus_read_data <= {31'd0, sample_running};
+                        else if (word_index == 2'd1) begin
+                            corr_bus_read_data <= sample_count[31:0];
+                            count_high_latch   <= sample_count[47:32];
+                        end else
+                            corr_bus_read_data <= {16'd0, count_high_latch};
 
                     // Start counts of every arming, with the segment number sign-extended
                     end else if (is_start) begin
-                        if (request_write && data_late_epoch) begin
+                        if (!request_write) begin
+                            corr_bus_read_data <= {start_segment[8:0], start_epoch_count};
+                        end else if (data_late_epoch) begin
                             corr_bus_status <= STATUS_REFUSED;
-                        end else if (request_write) begin
+                        end else begin
                             start_epoch_count <= request_data[22:0];
                             start_position    <= ring_position(request_data[22:0]);
                             start_segment     <= 16'($signed(request_data[31:23]));
@@ -513,13 +465,18 @@ module corr_registers #(
                             blank_force[antenna]            <= request_data[0];
                             blank_pulse[antenna]            <= request_data[1];
                             blank_threshold[5*antenna +: 5] <= request_data[12:8];
+                        end else begin
+                            corr_bus_read_data <= {19'd0, blank_threshold[5*antenna +: 5], 6'd0,
+                                                   blank_pulse[antenna], blank_force[antenna]};
                         end
 
                     // Statistics interval, at least the minimum
                     end else if (is_interval) begin
-                        if (request_write && data_short_interval)
+                        if (!request_write)
+                            corr_bus_read_data <= {8'd0, stats_interval};
+                        else if (data_short_interval)
                             corr_bus_status <= STATUS_REFUSED;
-                        else if (request_write)
+                        else
                             stats_interval <= request_data[23:0];
 
                     // Statistics blocks, read one clock after the address
@@ -534,10 +491,26 @@ module corr_registers #(
                     // PPS, with the high halves of both counts latched by a read of the low half
                     end else if (is_pps) begin
                         if (!request_write) begin
-                            if (pps_index == 4'd1)
-                                pps_stamp_high_latch <= {pps_stamp_phase, pps_stamp_count[47:32]};
-                            if (pps_index == 4'd9)
-                                pps_next_high_latch <= pps_next_count[47:32];
+                            case (pps_index)
+                                4'd0:    corr_bus_read_data <= {pps_edge_count, 14'd0, pps_pulse_missing,
+                                                                pps_stamp_held};
+                                4'd1: begin
+                                    corr_bus_read_data   <= pps_stamp_count[31:0];
+                                    pps_stamp_high_latch <= {pps_stamp_phase, pps_stamp_count[47:32]};
+                                end
+                                4'd2:    corr_bus_read_data <= {13'd0, pps_stamp_high_latch};
+                                4'd3:    corr_bus_read_data <= pps_in_window;
+                                4'd4:    corr_bus_read_data <= {30'd0, pps_out_stopped, pps_out_enable};
+                                4'd5:    corr_bus_read_data <= pps_start_low;
+                                4'd6:    corr_bus_read_data <= {16'd0, pps_out_start[47:32]};
+                                4'd7:    corr_bus_read_data <= pps_out_period;
+                                4'd8:    corr_bus_read_data <= pps_out_width;
+                                4'd9: begin
+                                    corr_bus_read_data  <= pps_next_count[31:0];
+                                    pps_next_high_latch <= pps_next_count[47:32];
+                                end
+                                default: corr_bus_read_data <= {16'd0, pps_next_high_latch};
+                            endcase
                         end else begin
                             case (pps_index)
                                 4'd3: pps_in_window <= request_data;
