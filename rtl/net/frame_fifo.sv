@@ -21,7 +21,8 @@ module frame_fifo #(
     input  logic       read_ready,
 
     output logic       fifo_reset_rx,
-    output logic       read_flush
+    output logic       read_flush,
+    output logic       read_flush_next
 );
 
     localparam int DEPTH = 1 << ADDRESS_BITS;
@@ -98,7 +99,8 @@ module frame_fifo #(
             flush_chain <= {flush_chain[0], rst_rx};
     end
 
-    assign read_flush = flush_chain[1];
+    assign read_flush      = flush_chain[1];
+    assign read_flush_next = flush_chain[0];
 
     // ------------------------------------------------------------------
     // Write side, rx domain

@@ -91,11 +91,18 @@ module net_subsystem
 
     logic       fifo_reset_rx;
     logic       read_flush;
+    logic       read_flush_next;
     logic       write_valid;
     logic [7:0] write_data;
     logic       write_last;
     logic       write_good;
     logic       link_seen_rx;
+    logic       fifo_valid;
+    logic [7:0] fifo_data;
+    logic [7:0] fifo_check;
+    logic [net_pkg::BYTE_CLASSES-1:0] fifo_class;
+    logic       fifo_last;
+    logic       fifo_ready;
     logic       frame_valid;
     logic [7:0] frame_data;
     logic [7:0] frame_check;
@@ -136,14 +143,34 @@ module net_subsystem
         .write_data     (write_data),
         .write_last     (write_last),
         .write_good     (write_good),
-        .read_valid     (frame_valid),
-        .read_data      (frame_data),
-        .read_check     (frame_check),
-        .read_class     (frame_class),
-        .read_last      (frame_last),
-        .read_ready     (frame_ready),
+        .read_valid     (fifo_valid),
+        .read_data      (fifo_data),
+        .read_check     (fifo_check),
+        .read_class     (fifo_class),
+        .read_last      (fifo_last),
+        .read_ready     (fifo_ready),
         .fifo_reset_rx  (fifo_reset_rx),
-        .read_flush     (read_flush)
+        .read_flush     (read_flush),
+        .read_flush_next(read_flush_next)
+    );
+
+    // Pass the bytes to the parser through a register slice
+    // The parser's ready gated the FIFO's read logic and its own request registers, and the two
+    // sides lay far enough apart that the route between them set the sys clock of whole-image routes
+    // (runs/full_run_98c4644.md). The slice drops its bytes on a flush, as the parser refuses them.
+    register_slice #(
+        .WIDTH (17 + net_pkg::BYTE_CLASSES)
+    ) parser_slice (
+        .clock      (clk_sys),
+        .reset      (net_reset),
+        .flush      (read_flush),
+        .flush_next (read_flush_next),
+        .in_valid   (fifo_valid),
+        .in_ready   (fifo_ready),
+        .in_data    ({fifo_data, fifo_check, fifo_class, fifo_last}),
+        .out_valid  (frame_valid),
+        .out_ready  (frame_ready),
+        .out_data   ({frame_data, frame_check, frame_class, frame_last})
     );
 
     sync_bit link_seen_sync (

@@ -14,7 +14,7 @@ command -v verilator >/dev/null || { echo "verilator not found"; exit 1; }
 phy_reset=400
 phy_settle=200
 
-rtl_files=("$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv")
+rtl_files=("$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/register_slice.sv")
 while read -r line; do
     [ -n "$line" ] && rtl_files+=("$root/$line")
 done < "$root/flow/rtl_net.f"

@@ -12,7 +12,8 @@ for tool in yosys nextpnr-ecp5; do
     command -v "$tool" >/dev/null || { echo "$tool not found"; exit 1; }
 done
 
-rtl_files=("$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/est/estimator_ebr_declaration.sv")
+rtl_files=("$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv" "$root/rtl/common/register_slice.sv"
+           "$root/rtl/est/estimator_ebr_declaration.sv")
 while read -r line; do
     [ -n "$line" ] && rtl_files+=("$root/$line")
 done < "$root/flow/rtl_net.f"
