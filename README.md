@@ -82,9 +82,10 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 3e4d791. The figures of the whole image come from the netlist of
-commit 98c4644 placed with the floorplan of commit 3e4d791, which changes nothing else
-(`runs/full_run_98c4644.md`), and those of the top-level cases from the commits that each item names.
+last brought up to date after commit 0ad93d8. The figures of the whole image come from commit 0ad93d8
+(`runs/full_run_0ad93d8.md`) and from the netlist of commit 98c4644 placed with the floorplan of commit
+3e4d791 (`runs/full_run_98c4644.md`), and those of the top-level cases from the commits that each item
+names.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
@@ -100,23 +101,19 @@ Met:
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.
-- Out of context the block estimator reaches 179.0 to 181.4 MHz at commit 98c4644 and the FFT 194.3 to
+- Out of context the block estimator reaches 182.4 to 192.3 MHz at commit 718995d and the FFT 194.3 to
   194.6 MHz against 167 MHz, the correlator engine 120.7 to 125.8 MHz with its dump headers in block RAM,
   the predictor bank 126.2 to 128.6 MHz, the front-end statistics 131 to 138 MHz and the PPS unit 149 to
   161 MHz against 109 MHz, the SPI master 225 to 248 MHz against 167 MHz and the SDRAM snapshot 144.3 to
-  145.9 MHz at commit 4fcbc16 against 133 MHz (`runs/ooc_*.md`).
-- The route of the whole image converged on all four seeds of commits 2ef6a78, 2475e6d and 4fcbc16 and
-  of the netlist of 98c4644 with the floorplan of 3e4d791, in 99 to 269 iterations
-  (`runs/full_run_2ef6a78.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`,
-  `runs/full_run_98c4644.md`), since the floorplan binds the engines', network unit's and snapshot's
-  block RAMs (`runs/full_run_9f0fbf6.md`). The margin is small (known issue 2).
-- Hold is met on every clock of all four seeds of commits 2475e6d, 4fcbc16 and 98c4644, with 0.2 ns of
-  skew subtracted on every clock, which is at or above what the pips of each routed global network give
-  (0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk), worst slack 0.058 ns on corr. Every clock
-  crossing path is within its bound on the same routes (15 domain pairs, 459 paths, worst 6.31 ns of
-  8 ns).
-- corr meets 81.84 MHz on seeds 2 and 3 of the netlist of 98c4644 with the floorplan of 3e4d791 (82.73
-  and 83.36 MHz, `runs/full_run_98c4644.md`).
+  145.9 MHz at commit 4fcbc16 against 133 MHz (`runs/ooc_*.md`). The network unit reaches 169.3 to 178.5
+  MHz against 167 MHz on all four seeds at commit 0ad93d8 (`runs/ooc_net.md`).
+- Hold is met on every clock of every converged route of commits 2475e6d, 4fcbc16, 98c4644 and 0ad93d8,
+  with 0.2 ns of skew subtracted on every clock, which is at or above what the pips of each routed global
+  network give (0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk), worst slack 0.058 ns on corr.
+  Every clock crossing path is within its bound on the same routes (15 domain pairs, 459 paths, worst
+  6.62 ns of 8 ns).
+- corr met 81.84 MHz on seeds 2 and 3 of the netlist of 98c4644 with the floorplan of 3e4d791 (82.73
+  and 83.36 MHz, `runs/full_run_98c4644.md`), with the same corr logic as 0ad93d8.
 - The I/O shell routes around a core stand-in with the real snapshot unit, seeds 1 and 2: every clock is
   met, the half-cycle SDRAM read capture reaches at most 2.64 ns against 5 ns, and each DQ output enable,
   now a register per pin, arrives within 2.23 ns against 3.0 ns, where the one shared register of the
@@ -126,48 +123,53 @@ Met:
 - CI passed in 4 minutes 47 seconds on a clean clone of commit 1d9c488.
 
 Open:
-- Timing on the full device (known issue 1). With the netlist of 98c4644 and the floorplan of
-  3e4d791, seeds 1 to 4, corr reaches 75.36, 82.73, 83.36 and 78.07 MHz against 81.84 MHz, sys 120.70,
-  122.64, 94.31 and 114.51 MHz against 125 MHz, and sdram misses 100 MHz on seed 3 (92.84 MHz)
-  (`runs/full_run_98c4644.md`). The committed seed, 4, misses corr and sys.
+- Timing on the full device (known issue 1). At commit 0ad93d8, seeds 1, 2 and 4, corr reaches 77.30,
+  80.36 and 80.21 MHz against 81.84 MHz, sys 113.11, 117.95 and 119.63 MHz against 125 MHz, and sdram
+  misses 100 MHz on seed 4 (94.48 MHz) (`runs/full_run_0ad93d8.md`). The committed seed, 4, misses corr,
+  sys and sdram.
+- Route convergence (known issue 2). The route converged on all four seeds of commits 2ef6a78, 2475e6d
+  and 4fcbc16 and of the netlist of 98c4644 with the floorplan of 3e4d791, in 99 to 269 iterations, but
+  on three of four seeds of 0ad93d8 (seed 3 stalled).
 - Resources: 60,125 logic cells (71.9 %), 43,417 flip-flops, 185 block RAMs and 88 multipliers at commit
   4fcbc16, against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
-- The network unit misses its one-third margin out of context on two of four seeds (known issue 4), and
-  in the image its receive path now sets sys on three of four seeds (known issue 1).
+- The network unit's parser still reaches its request registers late on two routes of 0ad93d8 (known
+  issue 1), and its out-of-context margin depends on placement (known issue 4).
 
 ## Known issues
 
 1. Timing is not closed on the full device, so `--timing-allow-fail` is set and `tests/known_misses.tsv`
-   lists corr, sys and sdram, which `scripts/timing_check.py` holds to that list. With the netlist of
-   commit 98c4644 and the floorplan of commit 3e4d791, seeds 1 to 4, corr reaches 75.36, 82.73, 83.36 and
-   78.07 MHz against 81.84 MHz, sys 120.70, 122.64, 94.31 and 114.51 MHz against 125 MHz, and sdram 92.84
-   MHz on seed 3 against 100 MHz (`runs/full_run_98c4644.md`). At commit 4fcbc16 sys had reached 100.42
-   to 109.02 MHz. The estimators were limited by routes between their parts, which sit at the block RAM
-   and multiplier rows of die-high columns 20 tiles wide. Commit 98c4644 registered those hand-overs
-   (loader to feed, loader to its block RAM, event slice to event FIFO, the spectrum's compare) and the
-   floorplan of 3e4d791 binds each estimator's multipliers and block RAMs in pipeline order down its
-   column. On seeds 1 and 2 the estimators now miss 125 MHz by at most 0.36 ns, and sys is set by the
-   network unit: the receive FIFO's flush and the parser's ready into the parser's request registers
-   (0.2 to 2.5 ns short) and the front-end SPI master's state into its MOSI pin register (0.3 to 0.8 ns
-   short). Seed 3 misses by 2.7 ns on the loader's event ready into the first estimator's event slice,
-   whose column shares tiles with the correlator region. corr is limited inside the corr register slave
-   (request address into the read data multiplexer) and by the ring writer, whose bus engine the placer
-   puts in an estimator column. The sdram miss is the snapshot controller's congested square between the
-   third and fourth estimator columns. Earlier rounds, each with its record: the long corr-to-estimator
-   paths registered (`runs/full_run_2ef6a78.md`), register slices and a reset synchronizer per estimator
-   part (`runs/full_run_da19b61.md`), the spectrum's peak search and the loader's step ranges a clock
-   ahead (`runs/full_run_2475e6d.md`), the loader's history compares (`runs/full_run_4fcbc16.md`).
-   Timing-driven routing of the placements of 4fcbc16 was no better as a whole, so the flow routes with
-   `--no-tmdriv`.
-2. The route converged on every seed of the last four netlists since the floorplan binds every engine's
-   four block RAMs side by side, in a checkerboard over the correlator region, and the network unit's
-   and snapshot's block RAMs beside their pins (`runs/full_run_9f0fbf6.md`). Before that no route of the
-   image with every unit in had converged (36 placements of six commits). The margin is small: two of
-   four placements of commit da19b61 did not finish, binding the corr registers' shadow store beside
-   the registers stopped half the routes from converging on two netlists (`runs/full_run_4fcbc16.md`,
-   `runs/full_run_98c4644.md`), and the routes that stall come within 126 to 622 overused wires before
-   climbing again. The route settings of `flow/route_settings.py` (bounding-box margin 8, present
-   congestion step 0.5) were chosen before the bindings and were not tried again since.
+   lists corr, sys and sdram, which `scripts/timing_check.py` holds to that list. At commit 0ad93d8,
+   seeds 1, 2 and 4, corr reaches 77.30, 80.36 and 80.21 MHz against 81.84 MHz, sys 113.11, 117.95 and
+   119.63 MHz against 125 MHz, and sdram 94.48 MHz on seed 4 against 100 MHz; seed 3 did not converge
+   (`runs/full_run_0ad93d8.md`). With the netlist of 98c4644 and the same floorplan, corr met its target
+   on seeds 2 and 3 (82.73 and 83.36 MHz) and sys reached 122.64 MHz on seed 2
+   (`runs/full_run_98c4644.md`). At commit 4fcbc16 sys had reached 100.42 to 109.02 MHz. The estimators
+   were limited by routes between their parts, which sit at the block RAM and multiplier rows of
+   die-high columns 20 tiles wide. Commits 98c4644 and 718995d registered those hand-overs (loader to
+   feed, loader to its block RAM, event slice to event FIFO, the spectrum's compare and capture), and
+   the floorplan of 3e4d791 binds each estimator's multipliers and block RAMs in pipeline order down its
+   column. The network unit's receive path, which then set sys, passes a register slice since 0ad93d8.
+   The sys misses of 0ad93d8 are now 0.15 to 0.94 ns and spread over the image: the CORDIC's start into
+   its operand registers, the loader's segment compare and event ready, the spectrum's capture steps and
+   early compare, the parser's reply flag. corr misses by 0.2 to 0.7 ns on the capture's sample word
+   copy into the front-end statistics and the ring writer, whose bus engine the placer puts in an
+   estimator column; the corr logic is the same as at 98c4644, so the corr figures are mostly placement.
+   The sdram misses are the snapshot controller's congested square between the third and fourth
+   estimator columns. Earlier rounds, each with its record: `runs/full_run_2ef6a78.md`,
+   `runs/full_run_da19b61.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`. Timing-driven
+   routing of the placements of 4fcbc16 was no better as a whole, so the flow routes with `--no-tmdriv`.
+2. The route converged on all four seeds of four netlists (2ef6a78, 2475e6d, 4fcbc16 and 98c4644 with
+   the floorplan of 3e4d791) since the floorplan binds every engine's four block RAMs side by side, in a
+   checkerboard over the correlator region, and the network unit's and snapshot's block RAMs beside
+   their pins (`runs/full_run_9f0fbf6.md`). Before that no route of the image with every unit in had
+   converged (36 placements of six commits). The margin is small. Seed 3 of 0ad93d8 stalled (lowest 382
+   overused wires at iteration 66). A one-hot read select in the corr register slave (commit 718995d)
+   stopped three of four routes within 13 to 35 overused wires, and the same netlist without it
+   converged on the three seeds tried (`runs/full_run_0ad93d8.md`). Binding the corr registers' shadow
+   store beside the registers stopped half the routes of two netlists (`runs/full_run_4fcbc16.md`,
+   `runs/full_run_98c4644.md`). The corr register slave's square looks like the congested one, but no
+   congestion map has shown it. The route settings of `flow/route_settings.py` (bounding-box margin 8,
+   present congestion step 0.5) were chosen before the bindings and were not tried again since.
 3. The design uses more of the device than the requirements' estimate: 60,125 logic cells against
    55,000 LUTs and 185 block RAMs against 136 at commit 4fcbc16. Per unit, from the seed 4 placement
    (`runs/full_run_4fcbc16.md`), the network unit takes 4,783 logic cells against 3,000, the predictors
@@ -180,12 +182,11 @@ Open:
    engines' sums and tap columns, which every clock reads and writes at full width. nextpnr adds 754
    carry feed-in and feed-out cells (1,508 logic cells). Out of context the PPS unit alone takes 737 LUTs
    (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate assumed.
-4. Out of context the network unit's sys clock reaches 163.8, 172.9, 164.8 and 172.7 MHz on seeds 1 to 4
-   at commit 4fcbc16 against 167 MHz (`runs/ooc_net.md`), so seeds 1 and 3 miss the one-third margin, on
-   paths of the receive side into the register service's response status and of the framer's header sum.
-   With the record readers of commit 9f0fbf6 it had met 167 MHz on all four seeds (170.2 to 174.5 MHz),
-   and the front-end SPI master's own reset synchronizer, the only change to the unit since, touches
-   neither path. Each change of the unit has moved its limiting path, so its margin depends on placement.
+4. Out of context the network unit's sys clock reaches 169.3 to 178.5 MHz on seeds 1 to 4 at commit
+   0ad93d8 against 167 MHz (`runs/ooc_net.md`). At commit 718995d, without the parser's register slice,
+   seed 3 reached only 143.6 MHz, with the receive FIFO's block RAM placed 14 columns from its logic, and
+   at 4fcbc16 seeds 1 and 3 missed (163.8 and 164.8 MHz). Each change of the unit has moved its limiting
+   path, so its margin depends on placement.
 5. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
    nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
    The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That

@@ -450,3 +450,21 @@ sys misses 167 MHz on seed 3, where the placer put the receive FIFO's block RAM 
 image binds that block RAM under the receive pins, which this run does not, so the figure says more of
 the out-of-context placement than of the unit, but the unit still misses its margin there (README
 known issue 4).
+
+## Register slice in front of the parser
+
+Commit 0ad93d8 passes the received bytes from the receive FIFO to the parser through a register slice
+(`rtl/common/register_slice.sv`) whose ready is a register, because in routes of the whole image the
+parser's ready, which gated the FIFO's read logic and the parser's request registers, set sys on three
+of four seeds (`runs/full_run_98c4644.md`). The same script on the sources of 0ad93d8, seeds 1 to 4, one
+thread, beside other runs:
+
+| Seed | sys (MHz) | rx (MHz) | corr (MHz) | sdram (MHz) | Worst sys path |
+|---|---|---|---|---|---|
+| 1 | 172.1 | 231.3 | 213.0 | 259.1 | parser's echo write address |
+| 2 | 178.5 | 240.3 | 248.6 | 249.2 | parser's echo write address |
+| 3 | 170.6 | 234.9 | 223.7 | 234.5 | framer state |
+| 4 | 169.3 | 225.3 | 257.9 | 265.3 | framer state |
+
+Every clock meets its constraint on all four seeds, sys by 2.3 to 11.5 MHz. The unit tests pass (94
+checks).
