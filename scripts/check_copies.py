@@ -13,12 +13,14 @@ import sys
 # keeps its phase and running flag with their copies for the predictor groups, the engines, the
 # blanking, the register slave and the status output (4 + 48), and copies of the sample count for the
 # register slave and of the sample word for the statistics (48 + 16). Each estimator's CORDIC keeps a
-# copy of its iteration for each of its two shifters (4 x 8).
+# copy of its iteration for each of its two shifters (4 x 8), and each estimator's post-processing
+# keeps the CORDIC's start and the copy that loads its operands (4 x 2).
 EXPECTED = {
     "rtl/corr/correlator_engine.sv": 1150,
     "rtl/corr/predictor_bank.sv": 51,
     "rtl/corr/sample_capture.sv": 116,
     "rtl/est/cordic_vector.sv": 32,
+    "rtl/est/estimator_post.sv": 8,
 }
 
 
@@ -57,9 +59,12 @@ def main():
             continue
         if any(path.endswith("rtl/common/reset_sync.sv") for path in source_files(cell)):
             continue
+        # Count each copy once, for the first key that it matches
+        # A cell's src names every file of its instance path, so a unit's children come before it.
         for key in EXPECTED:
             if belongs(name, cell, key):
                 found[key] += 1
+                break
 
     faults = 0
     for key, expected in EXPECTED.items():

@@ -108,15 +108,18 @@ def test_unit_usage_refuses_unplaced_cells_and_counts_units(tmp_path):
 
 
 def test_check_copies_refuses_merged_copies(tmp_path):
-    def kept(source, folder="corr"):
+    def kept(source, folder="corr", instance=""):
         return {"type": "TRELLIS_FF", "attributes": {"keep": "00000000000000000000000000000001",
-                                                     "src": f"rtl/{folder}/{source}:12.5|cells_map_trellis.v:63.1"}}
+                                                     "src": f"rtl/{folder}/{source}:12.5|cells_map_trellis.v:63.1"
+                                                            + (f"|rtl/{folder}/{instance}:120.19" if instance else "")}}
 
     cells = {f"core.corr.correlators.engines[0].copy{index}": kept("correlator_engine.sv") for index in range(1150)}
     cells.update({f"core.corr.predictors.group[0].copy{index}": kept("predictor_bank.sv") for index in range(51)})
     # A copy named after the net it drives in another unit still counts for its own source
     cells.update({f"core.corr.predictors.group[1].copy{index}": kept("sample_capture.sv") for index in range(116)})
-    cells.update({f"core.estimators[0].estimator.post.copy{index}": kept("cordic_vector.sv", "est") for index in range(32)})
+    cells.update({f"core.estimators[0].estimator.post.copy{index}": kept("cordic_vector.sv", "est", "estimator_post.sv")
+                  for index in range(32)})
+    cells.update({f"core.estimators[1].estimator.post.start{index}": kept("estimator_post.sv", "est") for index in range(8)})
     path = tmp_path / "netlist.json"
     path.write_text(json.dumps({"modules": {"aniseed_top": {"cells": cells}}}))
     assert run("scripts/check_copies.py", str(path)) == 0

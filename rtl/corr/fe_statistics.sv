@@ -141,10 +141,32 @@ module fe_statistics (
         logic [23:0]      read_bank_data;
         logic [3:0]       bank_address [2];
 
-        // Choose the word of this phase
-        assign step_word   = sample_phase == 3'd0 ? {2'b00, sample_word[4*a+3 -: 2]} :
-                             sample_phase == 3'd1 ? {2'b01, sample_word[4*a+1 -: 2]} :
-                             sample_phase == 3'd2 ? BLANKED_WORD : PULSE_WORD;
+        // Choose the word of this phase, a clock ahead
+        // The word of phase 0 comes from the fetched word in phase 4, which sample_word takes on
+        // the same edge, so the distributed RAMs' read address is a register. The sample word's
+        // selection into the read address, the RAM and the increment took up to 0.4 ns too long
+        // in the image.
+        always_ff @(posedge clk_corr or posedge rst_corr) begin
+            if (rst_corr)
+                step_word <= '0;
+            else if (sample_phase == 3'd4)
+                step_word <= {2'b00, fetched_word[4*a+3 -: 2]};
+            else if (sample_phase == 3'd0)
+                step_word <= {2'b01, sample_word[4*a+1 -: 2]};
+            else if (sample_phase == 3'd1)
+                step_word <= BLANKED_WORD;
+            else
+                step_word <= PULSE_WORD;
+        end
+
+`ifndef SYNTHESIS
+        always @(posedge clk_corr)
+            if (!rst_corr && counting && !$isunknown(sample_phase) && !$isunknown(sample_word))
+                assert (step_word == (sample_phase == 3'd0 ? {2'b00, sample_word[4*a+3 -: 2]} :
+                                      sample_phase == 3'd1 ? {2'b01, sample_word[4*a+1 -: 2]} :
+                                      sample_phase == 3'd2 ? BLANKED_WORD : PULSE_WORD))
+                    else $error("fe_statistics: the registered step word differs from the phase's word");
+`endif
         assign step_enable = sample_phase == 3'd2 ? counting && sample_blank[a] :
                              sample_phase == 3'd3 ? counting && pulse_start[a] : counting;
 

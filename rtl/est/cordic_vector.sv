@@ -4,6 +4,7 @@ module cordic_vector (
     input  logic               clk,
     input  logic               rst,
     input  logic               start,
+    input  logic               load,
     input  logic signed [17:0] x_in,
     input  logic signed [17:0] y_in,
     output logic               done,
@@ -100,7 +101,17 @@ module cordic_vector (
 
     // Prepare the operands
     // On start the input enters with the sign of x folded in, which turns a left half-plane
-    // vector by half a cycle. Otherwise one rotation is added or subtracted.
+    // vector by half a cycle. Otherwise one rotation is added or subtracted. The operand registers
+    // take load, a copy of start made by the caller with the same value on every edge, so that
+    // start's 61 operand loads and the sequencer's and sums' loads are two nets. One start
+    // register reached the operand registers through up to 0.94 ns too much route in the image.
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (!rst && !$isunknown(start))
+            assert (load == start)
+                else $error("cordic_vector: load differs from start");
+`endif
+
     logic signed [20:0] x_shifted, y_shifted;
     logic        [20:0] x_addend, y_addend;
     logic        [15:0] z_addend;
@@ -117,7 +128,7 @@ module cordic_vector (
     assign y_shifted       = y >>> y_shift;
 
     always_ff @(posedge clk) begin
-        if (start) begin
+        if (load) begin
             // Scale the input by 16, a bin stays within 21,722, so bits 17 and 16 are sign copies
             x_addend <= {x_in[16:0], 4'b0000} ^ {21{x_in_negative}};
             y_addend <= {y_in[16:0], 4'b0000} ^ {21{x_in_negative}};

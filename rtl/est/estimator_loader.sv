@@ -90,7 +90,9 @@ module estimator_loader (
     logic accept;
     logic history_step;
 
-    assign accept = event_valid && event_ready;
+    logic accept_ready;
+
+    assign accept = event_valid && accept_ready;
 
     // Latch the event
     always_ff @(posedge clock) begin
@@ -337,8 +339,12 @@ module estimator_loader (
     // Find segments k-1 and k-2, then form the steps, then shift the history on
     // Each step reads the slot's entry again, so the history is written only after the steps. The
     // stored segments are registered before their compares, because the distributed RAM read and the
-    // 16-bit compare missed the one-third margin in one placement of the estimator alone.
+    // 16-bit compare missed the one-third margin in one placement of the estimator alone. Each
+    // compare then takes two clocks, one for the two bytes and one for the match, since the 16-bit
+    // compare and its enable took up to 0.46 ns too long in the image. The steps are ready five
+    // clocks after the event is taken, long before the twentieth meta word needs them.
     logic        compare_step;
+    logic        match_step;
     logic        lookup_step;
     logic        write_step;
     logic [15:0] newest_segment_held;
@@ -347,6 +353,10 @@ module estimator_loader (
     logic        older_valid_held;
     logic [15:0] segment_previous;
     logic [15:0] segment_before;
+    logic [1:0]  previous_newest_bytes;
+    logic [1:0]  previous_older_bytes;
+    logic [1:0]  before_newest_bytes;
+    logic [1:0]  before_older_bytes;
     logic        previous_newest;
     logic        previous_older;
     logic        before_newest;
@@ -358,12 +368,14 @@ module estimator_loader (
         if (reset) begin
             history_step <= 1'b0;
             compare_step <= 1'b0;
+            match_step   <= 1'b0;
             lookup_step  <= 1'b0;
             write_step   <= 1'b0;
         end else begin
             history_step <= accept;
             compare_step <= history_step;
-            lookup_step  <= compare_step;
+            match_step   <= compare_step;
+            lookup_step  <= match_step;
             write_step   <= lookup_step;
         end
     end
@@ -380,10 +392,20 @@ module estimator_loader (
             older_valid_held    <= older_valid[segment_slot];
         end
         if (compare_step) begin
-            previous_newest <= newest_valid_held && newest_segment_held == segment_previous;
-            previous_older  <= older_valid_held  && older_segment_held  == segment_previous;
-            before_newest   <= newest_valid_held && newest_segment_held == segment_before;
-            before_older    <= older_valid_held  && older_segment_held  == segment_before;
+            previous_newest_bytes <= {newest_segment_held[15:8] == segment_previous[15:8],
+                                      newest_segment_held[7:0]  == segment_previous[7:0]};
+            previous_older_bytes  <= {older_segment_held[15:8]  == segment_previous[15:8],
+                                      older_segment_held[7:0]   == segment_previous[7:0]};
+            before_newest_bytes   <= {newest_segment_held[15:8] == segment_before[15:8],
+                                      newest_segment_held[7:0]  == segment_before[7:0]};
+            before_older_bytes    <= {older_segment_held[15:8]  == segment_before[15:8],
+                                      older_segment_held[7:0]   == segment_before[7:0]};
+        end
+        if (match_step) begin
+            previous_newest <= newest_valid_held && &previous_newest_bytes;
+            previous_older  <= older_valid_held  && &previous_older_bytes;
+            before_newest   <= newest_valid_held && &before_newest_bytes;
+            before_older    <= older_valid_held  && &before_older_bytes;
         end
         if (lookup_step) begin
             if (before_newest || before_older)
@@ -425,7 +447,7 @@ module estimator_loader (
     end
 
     // Run the wipe phase back from w[59] = 0 as the words return
-    // The steps settle six cycles after the pop, well before the twentieth word
+    // The steps settle seven cycles after the pop, well before the twentieth word
     // needs them. The step register holds the step for the word after the current one.
     logic [31:0] phase_step;
 
@@ -488,14 +510,27 @@ module estimator_loader (
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             state           <= FREE;
-            event_ready     <= 1'b0;
             context_ready   <= 1'b0;
             context_loading <= 1'b0;
         end else begin
             state           <= state_next;
-            event_ready     <= state_next == FREE;
             context_ready   <= state_next == READY;
             context_loading <= state_next == LOAD || state_next == READY;
+        end
+    end
+
+    // The ready to the event slice and the copy that takes the event here load the same next
+    // state, so the slice's 262 enables and this loader's event registers are two nets. One
+    // register reached the slice through up to 0.31 ns too much route in the image. Keep stops
+    // Yosys from merging the two.
+    (* keep *)
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            event_ready  <= 1'b0;
+            accept_ready <= 1'b0;
+        end else begin
+            event_ready  <= state_next == FREE;
+            accept_ready <= state_next == FREE;
         end
     end
 
@@ -507,7 +542,8 @@ module estimator_loader (
             flags_loaded <= 1'b0;
         else begin
             if (flags_loaded)
-                assert (event_ready == (state == FREE) && context_ready == (state == READY)
+                assert (event_ready == (state == FREE) && accept_ready == event_ready
+                        && context_ready == (state == READY)
                         && context_loading == (state == LOAD || state == READY))
                     else $error("estimator_loader: state flags out of step with the state");
             flags_loaded <= 1'b1;

@@ -99,6 +99,7 @@ module estimator_post #(
 
     cordic_step_t       cordic_step;
     logic               cordic_start;
+    logic               cordic_load;
     logic signed [17:0] cordic_x;
     logic signed [17:0] cordic_y;
     logic               cordic_done;
@@ -120,6 +121,7 @@ module estimator_post #(
         .clk       (clock),
         .rst       (reset),
         .start     (cordic_start),
+        .load      (cordic_load),
         .x_in      (cordic_x),
         .y_in      (cordic_y),
         .done      (cordic_done),
@@ -127,15 +129,38 @@ module estimator_post #(
         .magnitude (cordic_magnitude)
     );
 
+    // Start the CORDIC, and load its operands from a copy of the start
+    // The copy loads the same next state as the start on every edge; it is kept, since Yosys
+    // merges identical flip-flops, and the CORDIC asserts that the two agree.
+    logic cordic_start_next;
+
+    always_comb begin
+        cordic_start_next = 1'b0;
+        if (capture_valid)
+            cordic_start_next = 1'b1;
+        else if (cordic_done && cordic_step == CORDIC_PEAK)
+            cordic_start_next = !edge_tap;
+        else if (cordic_done && cordic_step == CORDIC_EARLY)
+            cordic_start_next = 1'b1;
+    end
+
+    (* keep *)
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
-            cordic_step  <= CORDIC_DONE;
             cordic_start <= 1'b0;
+            cordic_load  <= 1'b0;
         end else begin
-            cordic_start <= 1'b0;
+            cordic_start <= cordic_start_next;
+            cordic_load  <= cordic_start_next;
+        end
+    end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            cordic_step <= CORDIC_DONE;
+        end else begin
             if (capture_valid) begin
-                cordic_step  <= CORDIC_PEAK;
-                cordic_start <= 1'b1;
+                cordic_step <= CORDIC_PEAK;
             end else if (cordic_done) begin
                 case (cordic_step)
                     CORDIC_PEAK: begin
@@ -143,13 +168,9 @@ module estimator_post #(
                             cordic_step <= CORDIC_DONE;
                         else
                             cordic_step <= CORDIC_EARLY;
-                        cordic_start <= !edge_tap;
                     end
-                    CORDIC_EARLY: begin
-                        cordic_step  <= CORDIC_LATE;
-                        cordic_start <= 1'b1;
-                    end
-                    default: cordic_step <= CORDIC_DONE;
+                    CORDIC_EARLY: cordic_step <= CORDIC_LATE;
+                    default:      cordic_step <= CORDIC_DONE;
                 endcase
             end
         end

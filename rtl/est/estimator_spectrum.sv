@@ -279,20 +279,51 @@ module estimator_spectrum (
     always_ff @(posedge clock)
         capture_word <= capture_selected;
 
+    // Mark the steps that take the word and the powers one clock ahead
+    // Each enable then comes from one flip-flop. The step decode reached the 72 enables of the late
+    // bin and the held power through up to 0.36 ns too much route in the image.
+    logic take_peak;
+    logic take_early;
+    logic take_late;
+    logic take_difference;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            take_peak       <= 1'b0;
+            take_early      <= 1'b0;
+            take_late       <= 1'b0;
+            take_difference <= 1'b0;
+        end else begin
+            take_peak       <= !power_last[5] && capture_active && capture_step == 4'd5;
+            take_early      <= !power_last[5] && capture_active && capture_step == 4'd6;
+            take_late       <= !power_last[5] && capture_active && capture_step == 4'd7;
+            take_difference <= !power_last[5] && capture_active && capture_step == 4'd8;
+        end
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && !$isunknown(capture_active) && !$isunknown(capture_step))
+            assert (take_peak == (capture_active && capture_step == 4'd6) &&
+                    take_early == (capture_active && capture_step == 4'd7) &&
+                    take_late == (capture_active && capture_step == 4'd8) &&
+                    take_difference == (capture_active && capture_step == 4'd9) &&
+                    load_neighbour == (capture_active && (capture_step == 4'd4 || capture_step == 4'd5)))
+                else $error("estimator_spectrum: a step mark differs from the capture step");
+`endif
+
     always_ff @(posedge clock) begin
-        if (capture_active) begin
-            if (capture_step == 4'd6)
-                bin_peak <= capture_word;
-            if (capture_step == 4'd7)
-                bin_early <= capture_word;
-            if (capture_step == 4'd8) begin
-                bin_late    <= capture_word;
-                power_above <= power;
-            end
-            if (capture_step == 4'd9) begin
-                power_difference <= {1'b0, power_above} - {1'b0, power};
-                power_total      <= {1'b0, power_above} + {1'b0, power};
-            end
+        if (take_peak)
+            bin_peak <= capture_word;
+        if (take_early)
+            bin_early <= capture_word;
+        if (take_late) begin
+            bin_late    <= capture_word;
+            power_above <= power;
+        end
+        if (take_difference) begin
+            power_difference <= {1'b0, power_above} - {1'b0, power};
+            power_total      <= {1'b0, power_above} + {1'b0, power};
         end
     end
 

@@ -232,6 +232,7 @@ module net_subsystem
         .clk_sys           (clk_sys),
         .rst_sys           (net_reset),
         .flush             (read_flush),
+        .flush_next        (read_flush_next),
         .own_mac           (own_mac),
         .own_ip            (own_ip),
         .in_valid          (frame_valid),

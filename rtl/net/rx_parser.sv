@@ -6,6 +6,7 @@ module rx_parser
     input  logic        clk_sys,
     input  logic        rst_sys,
     input  logic        flush,
+    input  logic        flush_next,
 
     input  logic [47:0] own_mac,
     input  logic [31:0] own_ip,
@@ -150,8 +151,52 @@ module rx_parser
 
     // Each check sets its own bit, which keeps the compares off a shared priority chain
     assign good     = fail == '0;
-    assign in_ready = !parked && !flush;
     assign take     = in_valid && in_ready;
+
+    // Park a frame that needs a reply before its first stored byte until the last reply has gone
+    // The ready is a flip-flop loaded with the next clock's park flag and flush (flush_next is the
+    // value that flush takes at the next edge), so that every byte enable is the valid and one
+    // flip-flop. The park flag and the flush into the take and on to the request fields' enables
+    // took up to 0.58 ns too long in the image. The ready stays low for the first clock after the
+    // reset releases, which only holds the byte in the register slice a clock longer.
+    logic parked_next;
+
+    always_comb begin
+        parked_next = parked;
+        if (flush) begin
+            parked_next = 1'b0;
+        end else begin
+            if (parked && !reply_busy)
+                parked_next = 1'b0;
+            if (take && good && ((is_icmp && at[33]) || ((is_register || is_arp) && at[41])))
+                parked_next = 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            parked   <= 1'b0;
+            in_ready <= 1'b0;
+        end else begin
+            parked   <= parked_next;
+            in_ready <= !parked_next && !flush_next;
+        end
+    end
+
+`ifndef SYNTHESIS
+    logic ready_checked;
+
+    always @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            ready_checked <= 1'b0;
+        end else begin
+            if (ready_checked && !$isunknown(parked) && !$isunknown(flush))
+                assert (in_ready == (!parked && !flush))
+                    else $error("rx_parser: registered ready differs from the park flag and flush");
+            ready_checked <= 1'b1;
+        end
+    end
+`endif
 
     always_comb begin
         kind = KIND_NONE;
@@ -210,7 +255,6 @@ module rx_parser
             from_40         <= 1'b0;
             mac_byte        <= 1'b0;
             fail            <= '1;
-            parked          <= 1'b0;
             request_open    <= 1'b0;
             own_match       <= 1'b0;
             broadcast_match <= 1'b0;
@@ -248,15 +292,8 @@ module rx_parser
             from_40        <= 1'b0;
             mac_byte     <= 1'b0;
             fail         <= '1;
-            parked       <= 1'b0;
             request_open <= 1'b0;
         end else begin
-            // Hold a frame that needs a reply before its first stored byte until the last reply has gone
-            if (parked && !reply_busy)
-                parked <= 1'b0;
-            if (take && good && ((is_icmp && at[33]) || ((is_register || is_arp) && at[41])))
-                parked <= 1'b1;
-
             // Open the request fields to a frame that has passed the park point, so that they
             // hold still while the register service answers the request before it
             if (take && at[0])
@@ -550,7 +587,8 @@ module rx_parser
                 endcase
             end
 
-            if (take && !flush) begin
+            // The ready is low in a clock with flush, so a take never meets a flush
+            if (take) begin
                 // Store the echo identifier, sequence and data
                 echo_address <= echo_offset;
                 echo_data    <= in_data;

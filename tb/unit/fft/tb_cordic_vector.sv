@@ -10,7 +10,7 @@ module tb_cordic_vector;
     logic [15:0]        angle;
     logic [20:0]        magnitude;
 
-    cordic_vector dut (.clk, .rst, .start, .x_in, .y_in, .done, .angle, .magnitude);
+    cordic_vector dut (.clk, .rst, .start, .load(start), .x_in, .y_in, .done, .angle, .magnitude);
 
     always #5 clk = ~clk;
 

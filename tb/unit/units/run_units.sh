@@ -44,6 +44,12 @@ run() {
         return 1
     fi
     echo "units: $bench: $last"
+    # Count a failed assertion of the design, which Icarus prints without stopping
+    if [[ -z "$spoil" ]] && grep -q '^ERROR:' "$log"; then
+        grep '^ERROR:' "$log" | head -5
+        echo "units: $bench: an assertion of the design failed"
+        return 1
+    fi
     if [[ -z "$spoil" ]]; then
         [[ "$last" =~ ,\ 0\ failed$ ]]
     else
