@@ -19,3 +19,6 @@ lint_off -rule PROCASSINIT -file "*rtl/common/reset_sync.sv" -match "*'chain'"
 
 // The history rings' registered write enables start from their configuration value of zero
 lint_off -rule PROCASSINIT -file "*rtl/corr/history_rings.sv" -match "*'write_enable'"
+
+// The status reads only some fields of the first ring stage's slot control
+lint_off -rule UNUSEDSIGNAL -file "*rtl/corr/predictor_bank.sv" -match "*'first_control'*"

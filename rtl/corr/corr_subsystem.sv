@@ -57,6 +57,8 @@ module corr_subsystem (
     logic [9:0][2:0] correlator_phase;
     logic [2:0]      blanking_phase;
     logic            blanking_running;
+    logic [2:0]      statistics_phase;
+    logic            statistics_running;
     logic            register_running;
     logic            status_running;
     logic [47:0]     register_count;
@@ -80,6 +82,8 @@ module corr_subsystem (
         .correlator_phase  (correlator_phase),
         .blanking_phase    (blanking_phase),
         .blanking_running  (blanking_running),
+        .statistics_phase  (statistics_phase),
+        .statistics_running(statistics_running),
         .register_running  (register_running),
         .status_running    (status_running),
         .register_count    (register_count),
@@ -130,8 +134,8 @@ module corr_subsystem (
     fe_statistics statistics (
         .clk_corr        (clk_corr),
         .rst_corr        (rst_corr),
-        .sample_phase    (blanking_phase),
-        .sample_running  (blanking_running),
+        .sample_phase    (statistics_phase),
+        .sample_running  (statistics_running),
         .fetched_word    (fetched_word),
         .sample_word     (statistics_word),
         .sample_blank    (sample_blank),

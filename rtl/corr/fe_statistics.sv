@@ -48,30 +48,45 @@ module fe_statistics (
     // ------------------------------------------------------------------
 
     logic [23:0] samples_left;
+    logic        last_sample;
     logic [15:0] interval_number;
     logic        running_bank;
     logic        interval_end;
 
-    assign interval_end = period_end && samples_left == 24'd1;
+    assign interval_end = period_end && last_sample;
 
     // Take the length in force when the stream starts and at every boundary
+    // The flag of the interval's last sample is loaded with the count, so the 24-bit compare stays
+    // off the end of the interval, which reaches every fresh flag. The two took up to 0.8 ns too long
+    // in the image.
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
             samples_left    <= 24'd16;
+            last_sample     <= 1'b0;
             interval_number <= '0;
             running_bank    <= 1'b0;
         end else if (!sample_running) begin
             samples_left <= stats_interval;
+            last_sample  <= stats_interval == 24'd1;
         end else if (period_end) begin
             if (interval_end) begin
                 samples_left    <= stats_interval;
+                last_sample     <= stats_interval == 24'd1;
                 interval_number <= interval_number + 16'd1;
                 running_bank    <= ~running_bank;
             end else begin
                 samples_left <= samples_left - 24'd1;
+                last_sample  <= samples_left == 24'd2;
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_corr)
+        if (!rst_corr && !$isunknown(samples_left))
+            assert (last_sample == (samples_left == 24'd1))
+                else $error("fe_statistics: the last-sample flag differs from the count");
+`endif
 
     // ------------------------------------------------------------------
     // Pulse blanking decision on its own

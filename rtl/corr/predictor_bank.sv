@@ -106,6 +106,9 @@ module predictor_bank #(
     // ------------------------------------------------------------------
 
     logic [77:0] group_status [3];
+`ifndef SYNTHESIS
+    logic [77:0] stepped_status [3];
+`endif
 
     for (genvar g = 0; g < 3; g++) begin : group
 
@@ -130,10 +133,21 @@ module predictor_bank #(
         logic [31:0]    step_dump_frequency;
         logic           step_dump_wrapped;
 
-        assign group_status[g] = {stepped.control.arming_number, stepped.control.set_number, 3'd0,
-                                  stepped.control.result, stepped.control.pending, stepped.control.armed,
-                                  stepped.control.ack_epoch, stepped.control.ack_segment,
-                                  stepped.control.epoch_count};
+`ifndef SYNTHESIS
+        assign stepped_status[g] = {stepped.control.arming_number, stepped.control.set_number, 3'd0,
+                                    stepped.control.result, stepped.control.pending, stepped.control.armed,
+                                    stepped.control.ack_epoch, stepped.control.ack_segment,
+                                    stepped.control.epoch_count};
+`endif
+
+        // Read the status of the slot that stepped last from the first ring stage, which took it in
+        slot_control first_control;
+
+        assign first_control   = ring_control[0];
+        assign group_status[g] = {first_control.arming_number, first_control.set_number, 3'd0,
+                                  first_control.result, first_control.pending, first_control.armed,
+                                  first_control.ack_epoch, first_control.ack_segment,
+                                  first_control.epoch_count};
         assign stage_two    = ring[2];
         assign stage_three  = ring[3];
         assign command_here = command_valid && command_slot == {g[1:0], entering_slot};
@@ -350,20 +364,30 @@ module predictor_bank #(
     // ------------------------------------------------------------------
 
     // Capture one slot's status as its step passes, instead of keeping a copy of every slot
+    // The status is taken a clock after the step, from the first ring stage, which holds the stepped
+    // state for exactly that clock. The step's logic into the status words took up to 12.2 ns in the
+    // image. A request in the capture clock drops the capture, and the new slot is taken later.
     logic [3:0]  status_slot_held;
     logic [77:0] status_source;
+    logic        status_capture;
+    logic        status_take;
 
     assign status_source = group_status[status_slot_held[3:2]];
+    assign status_take   = status_capture && !status_request && !status_ready;
 
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
             status_slot_held <= '0;
             status_ready     <= 1'b0;
-        end else if (status_request) begin
-            status_slot_held <= status_slot;
-            status_ready     <= 1'b0;
-        end else if (rotate && step_slot == status_slot_held[1:0] && !status_ready) begin
-            status_ready <= 1'b1;
+            status_capture   <= 1'b0;
+        end else begin
+            status_capture <= !status_request && rotate && step_slot == status_slot_held[1:0] && !status_ready;
+            if (status_request) begin
+                status_slot_held <= status_slot;
+                status_ready     <= 1'b0;
+            end else if (status_take) begin
+                status_ready <= 1'b1;
+            end
         end
     end
 
@@ -371,8 +395,21 @@ module predictor_bank #(
     // The register slave reads them only after its own request has cleared the ready flag
     // and the capture has set it again.
     always_ff @(posedge clk_corr)
-        if (!status_request && rotate && step_slot == status_slot_held[1:0] && !status_ready)
+        if (status_take)
             {status_set, status_ack_epoch, status_ack_segment, status_epoch_count} <= status_source;
+
+`ifndef SYNTHESIS
+    // Check that the first ring stage holds the stepped slot's status in the capture clock
+    logic [77:0] stepped_status_held;
+
+    always @(posedge clk_corr)
+        stepped_status_held <= stepped_status[status_slot_held[3:2]];
+
+    always @(posedge clk_corr)
+        if (!rst_corr && status_take)
+            assert (status_source == stepped_status_held)
+                else $error("predictor_bank: the ring stage's status differs from the stepped slot's");
+`endif
 
     // Check the registered enables and the load compare counts against the stream
     // A turn implies a running stream, so the count to compare is the next or the one after.

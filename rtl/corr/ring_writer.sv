@@ -150,11 +150,32 @@ module ring_writer (
     // Rebuild the timestamp from its low bits
     // A record reaches this point well within 2^14 samples of its dump, so the
     // upper bits are those of the current count, less one if the low bits have
-    // wrapped since.
+    // wrapped since. The count and its upper bits less one are registered here a
+    // clock late, so the header read and the low compare only choose between two
+    // registers. The subtraction behind the compare took up to 0.82 ns too long in
+    // the image.
+    logic [47:0] count_held;
+    logic [33:0] count_high_less;
     logic [47:0] timestamp;
 
-    assign timestamp = {sample_count[47:14] - 34'(header_timestamp > sample_count[13:0]),
+    always_ff @(posedge clk_corr) begin
+        count_held      <= sample_count;
+        count_high_less <= sample_count[47:14] - 34'd1;
+    end
+
+    assign timestamp = {(header_timestamp > count_held[13:0]) ? count_high_less : count_held[47:14],
                         header_timestamp};
+
+`ifndef SYNTHESIS
+    logic count_loaded = 1'b0;
+
+    always @(posedge clk_corr) begin
+        count_loaded <= 1'b1;
+        if (count_loaded && !$isunknown(count_held))
+            assert (count_high_less == count_held[47:14] - 34'd1)
+                else $error("ring_writer: the count's upper bits less one differ from the held count");
+    end
+`endif
 
     // Decode the word into a ring write and a ready event
     logic        write_valid;

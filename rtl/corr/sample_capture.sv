@@ -23,6 +23,8 @@ module sample_capture (
     output logic [9:0][2:0] correlator_phase,
     output logic [2:0]      blanking_phase,
     output logic            blanking_running,
+    output logic [2:0]      statistics_phase,
+    output logic            statistics_running,
     output logic            register_running,
     output logic            status_running,
     output logic [47:0]     register_count,
@@ -188,7 +190,8 @@ module sample_capture (
     // same edge. Yosys merges identical flip-flops, and also identical bits of one vector,
     // so every copy is its own variable in a kept block, and the originals are kept too.
     // The copies let the placer put a register beside each unit instead of routing one
-    // flip-flop and its decodes across the correlator region.
+    // flip-flop and its decodes across the correlator region. The statistics take their own
+    // copy, since the blanking's copy reached their interval compare through 3.8 ns of route.
     (* keep *)
     always_ff @(posedge clk_corr or posedge read_reset) begin
         if (read_reset) begin
@@ -196,6 +199,8 @@ module sample_capture (
             sample_running   <= 1'b0;
             blanking_phase   <= 3'd0;
             blanking_running <= 1'b0;
+            statistics_phase   <= 3'd0;
+            statistics_running <= 1'b0;
             register_running <= 1'b0;
             status_running   <= 1'b0;
         end else begin
@@ -203,6 +208,8 @@ module sample_capture (
             sample_running   <= running_next;
             blanking_phase   <= phase_next;
             blanking_running <= running_next;
+            statistics_phase   <= phase_next;
+            statistics_running <= running_next;
             register_running <= running_next;
             status_running   <= running_next;
         end
@@ -270,7 +277,8 @@ module sample_capture (
         if (!read_reset &&
                 (predictor_phase != {3{sample_phase}} || predictor_running != {3{sample_running}} ||
                  correlator_phase != {10{sample_phase}} || blanking_phase != sample_phase ||
-                 blanking_running != sample_running || register_running != sample_running ||
+                 blanking_running != sample_running || statistics_phase != sample_phase ||
+                 statistics_running != sample_running || register_running != sample_running ||
                  status_running != sample_running))
             $error("sample_capture: a copy differs from phase %0d, running %0d", sample_phase,
                    sample_running);

@@ -341,8 +341,10 @@ module estimator_loader (
     // stored segments are registered before their compares, because the distributed RAM read and the
     // 16-bit compare missed the one-third margin in one placement of the estimator alone. Each
     // compare then takes two clocks, one for the two bytes and one for the match, since the 16-bit
-    // compare and its enable took up to 0.46 ns too long in the image. The steps are ready five
-    // clocks after the event is taken, long before the twentieth meta word needs them.
+    // compare and its enable took up to 0.46 ns too long in the image. The stored scaled frequencies
+    // are registered too, since their distributed RAM read and the subtraction took up to 0.34 ns
+    // too long. The steps are ready five clocks after the event is taken, long before the
+    // twentieth meta word needs them.
     logic        compare_step;
     logic        match_step;
     logic        lookup_step;
@@ -361,6 +363,8 @@ module estimator_loader (
     logic        previous_older;
     logic        before_newest;
     logic        before_older;
+    logic [31:4] newest_scaled_held;
+    logic [31:4] older_scaled_held;
     logic [31:4] step_first_high;
     logic [31:4] step_second_high;
 
@@ -407,13 +411,17 @@ module estimator_loader (
             before_newest   <= newest_valid_held && &before_newest_bytes;
             before_older    <= older_valid_held  && &before_older_bytes;
         end
+        if (compare_step) begin
+            newest_scaled_held <= stored_newest_scaled;
+            older_scaled_held  <= stored_older_scaled;
+        end
         if (lookup_step) begin
             if (before_newest || before_older)
-                step_first_high <= scaled - (before_newest ? stored_newest_scaled : stored_older_scaled);
+                step_first_high <= scaled - (before_newest ? newest_scaled_held : older_scaled_held);
             else
                 step_first_high <= 28'd0;
             if (previous_newest || previous_older)
-                step_second_high <= scaled - (previous_newest ? stored_newest_scaled : stored_older_scaled);
+                step_second_high <= scaled - (previous_newest ? newest_scaled_held : older_scaled_held);
             else
                 step_second_high <= 28'd0;
         end

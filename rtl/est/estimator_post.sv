@@ -109,13 +109,22 @@ module estimator_post #(
     logic [20:0]        magnitude_early;
     logic [20:0]        magnitude_late;
 
-    always_comb begin
-        case (cordic_step)
-            CORDIC_EARLY: {cordic_x, cordic_y} = early;
-            CORDIC_LATE:  {cordic_x, cordic_y} = late;
-            default:      {cordic_x, cordic_y} = peak;
+    // Choose the next vector's bin a clock ahead, from the next step
+    // The bins hold still from the capture until the last vector has loaded, so the CORDIC loads its
+    // operands from a register. The step decode and the bin selection into the operand registers took
+    // up to 0.2 ns too long in the image.
+    cordic_step_t cordic_step_next;
+    logic [35:0]  cordic_operand;
+
+    always_ff @(posedge clock) begin
+        case (cordic_step_next)
+            CORDIC_EARLY: cordic_operand <= early;
+            CORDIC_LATE:  cordic_operand <= late;
+            default:      cordic_operand <= peak;
         endcase
     end
+
+    assign {cordic_x, cordic_y} = cordic_operand;
 
     cordic_vector cordic (
         .clk       (clock),
@@ -155,26 +164,33 @@ module estimator_post #(
         end
     end
 
-    always_ff @(posedge clock or posedge reset) begin
-        if (reset) begin
-            cordic_step <= CORDIC_DONE;
-        end else begin
-            if (capture_valid) begin
-                cordic_step <= CORDIC_PEAK;
-            end else if (cordic_done) begin
-                case (cordic_step)
-                    CORDIC_PEAK: begin
-                        if (edge_tap)
-                            cordic_step <= CORDIC_DONE;
-                        else
-                            cordic_step <= CORDIC_EARLY;
-                    end
-                    CORDIC_EARLY: cordic_step <= CORDIC_LATE;
-                    default:      cordic_step <= CORDIC_DONE;
-                endcase
-            end
+    always_comb begin
+        cordic_step_next = cordic_step;
+        if (capture_valid) begin
+            cordic_step_next = CORDIC_PEAK;
+        end else if (cordic_done) begin
+            case (cordic_step)
+                CORDIC_PEAK:  cordic_step_next = edge_tap ? CORDIC_DONE : CORDIC_EARLY;
+                CORDIC_EARLY: cordic_step_next = CORDIC_LATE;
+                default:      cordic_step_next = CORDIC_DONE;
+            endcase
         end
     end
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            cordic_step <= CORDIC_DONE;
+        else
+            cordic_step <= cordic_step_next;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && cordic_load)
+            assert (cordic_operand == (cordic_step == CORDIC_EARLY ? early :
+                                       cordic_step == CORDIC_LATE ? late : peak))
+                else $error("estimator_post: the CORDIC operand differs from the step's bin");
+`endif
 
     always_ff @(posedge clock) begin
         if (cordic_done) begin

@@ -87,12 +87,29 @@ module estimator_spectrum (
     logic        write_last;
     logic        load_neighbour;
 
+    // Give each bank its own write enable flip-flop
+    // The seven banks sit in two block RAM rows, and the tap decode into their write enables took
+    // up to 0.2 ns too long in the image.
+    logic [6:0] write_bank;
+
     always_ff @(posedge clock or posedge reset) begin
-        if (reset)
+        if (reset) begin
             write_valid <= 1'b0;
-        else
+            write_bank  <= '0;
+        end else begin
             write_valid <= fft_out_valid && tag_now[3];
+            for (int tap = 0; tap < 7; tap++)
+                write_bank[tap] <= fft_out_valid && tag_now[3] && tag_now[2:0] == 3'(tap);
+        end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset && !$isunknown(write_valid) && !$isunknown(write_tap))
+            for (int tap = 0; tap < 7; tap++)
+                assert (write_bank[tap] == (write_valid && write_tap == 3'(tap)))
+                    else $error("estimator_spectrum: bank %0d write enable differs from the tap", tap);
+`endif
 
     always_ff @(posedge clock) begin
         write_tap   <= tag_now[2:0];
@@ -126,7 +143,7 @@ module estimator_spectrum (
         // read-during-write collision never reaches a used word.
         estimator_spectrum_bank store (
             .clock         (clock),
-            .write_enable  (write_valid && write_tap == 3'(tap)),
+            .write_enable  (write_bank[tap]),
             .write_address (write_bin),
             .write_data    ({write_re, write_im}),
             .read_address  (read_address),
@@ -236,33 +253,45 @@ module estimator_spectrum (
             load_neighbour <= !power_last[5] && capture_active && (capture_step == 4'd3 || capture_step == 4'd4);
     end
 
+    // Latch the peak, with one-hot selects of its tap and of the taps beside it
+    // A select is all zero for a tap beyond 0 to 6.
+    logic [6:0] peak_select;
+    logic [6:0] early_select;
+    logic [6:0] late_select;
+
     always_ff @(posedge clock) begin
         if (capture_active && capture_step == 4'd0) begin
             peak_power    <= best_power;
             peak_tap      <= best_tap;
             peak_bin      <= best_bin;
             below_address <= best_bin - 9'd1;
+            for (int tap = 0; tap < 7; tap++) begin
+                peak_select[tap]  <= best_tap == 3'(tap);
+                early_select[tap] <= best_tap - 3'd1 == 3'(tap);
+                late_select[tap]  <= best_tap + 3'd1 == 3'(tap);
+            end
         end
     end
 
     // Select one tap's word per step
-    // The select is one-hot, and all zero for a tap beyond 0 to 6, so that the word is an AND-OR
-    // of the block RAM outputs two logic levels deep.
-    logic [2:0] select_tap;
+    // The select is one-hot, so that the word is an AND-OR of the block RAM outputs two logic
+    // levels deep. Steps 5 and 6 take the early and late taps, marked a clock ahead, since the step
+    // decode and the tap arithmetic into the select took up to 0.6 ns too long in the image.
+    logic select_early;
+    logic select_late;
 
-    always_comb begin
-        if (capture_step == 4'd5)
-            select_tap = peak_tap - 3'd1;
-        else if (capture_step == 4'd6)
-            select_tap = peak_tap + 3'd1;
-        else
-            select_tap = peak_tap;
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            select_early <= 1'b0;
+            select_late  <= 1'b0;
+        end else begin
+            select_early <= !power_last[5] && capture_active && capture_step == 4'd4;
+            select_late  <= !power_last[5] && capture_active && capture_step == 4'd5;
+        end
     end
 
-    always_ff @(posedge clock) begin
-        for (int tap = 0; tap < 7; tap++)
-            capture_select[tap] <= (select_tap == 3'(tap));
-    end
+    always_ff @(posedge clock)
+        capture_select <= select_early ? early_select : select_late ? late_select : peak_select;
 
     // Register the selected word
     // The seven banks sit in two block RAM rows, and the AND-OR reached the neighbour load and the
@@ -308,7 +337,8 @@ module estimator_spectrum (
                     take_early == (capture_active && capture_step == 4'd7) &&
                     take_late == (capture_active && capture_step == 4'd8) &&
                     take_difference == (capture_active && capture_step == 4'd9) &&
-                    load_neighbour == (capture_active && (capture_step == 4'd4 || capture_step == 4'd5)))
+                    load_neighbour == (capture_active && (capture_step == 4'd4 || capture_step == 4'd5)) &&
+                    select_early == (capture_step == 4'd5) && select_late == (capture_step == 4'd6))
                 else $error("estimator_spectrum: a step mark differs from the capture step");
 `endif
 

@@ -173,13 +173,28 @@ module rx_parser
         end
     end
 
+    // The request fields take their bytes with a kept copy of the ready, which the placer can put
+    // beside them. The one ready reached their enables through up to 0.13 ns too much route.
+    logic field_ready;
+    logic field_take;
+
+    assign field_take = in_valid && field_ready;
+
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys)
+            parked <= 1'b0;
+        else
+            parked <= parked_next;
+    end
+
+    (* keep *)
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
-            parked   <= 1'b0;
-            in_ready <= 1'b0;
+            in_ready    <= 1'b0;
+            field_ready <= 1'b0;
         end else begin
-            parked   <= parked_next;
-            in_ready <= !parked_next && !flush_next;
+            in_ready    <= !parked_next && !flush_next;
+            field_ready <= !parked_next && !flush_next;
         end
     end
 
@@ -191,7 +206,7 @@ module rx_parser
             ready_checked <= 1'b0;
         end else begin
             if (ready_checked && !$isunknown(parked) && !$isunknown(flush))
-                assert (in_ready == (!parked && !flush))
+                assert (in_ready == (!parked && !flush) && field_ready == in_ready)
                     else $error("rx_parser: registered ready differs from the park flag and flush");
             ready_checked <= 1'b1;
         end
@@ -587,6 +602,15 @@ module rx_parser
                 endcase
             end
 
+            // Collect the request header fields
+            if (field_take && request_open) begin
+                if (at[44]) request_operation <= in_data;
+                if (at[45]) request_count     <= in_data;
+                if (at[49]) request_session   <= word_value;
+                if (at[53]) request_sequence  <= word_value;
+                if (at[57]) request_address   <= word_value;
+            end
+
             // The ready is low in a clock with flush, so a take never meets a flush
             if (take) begin
                 // Store the echo identifier, sequence and data
@@ -602,13 +626,6 @@ module rx_parser
                 request_data <= word_value;
                 if (is_register && good && within_request && index[1:0] == 2'd1 && udp_body)
                     request_write <= 1'b1;
-                if (request_open) begin
-                    if (at[44]) request_operation <= in_data;
-                    if (at[45]) request_count     <= in_data;
-                    if (at[49]) request_session   <= word_value;
-                    if (at[53]) request_sequence  <= word_value;
-                    if (at[57]) request_address   <= word_value;
-                end
 
                 // Collect the read-out request. A field that the datagram does not reach reads zero.
                 if (at[44]) begin

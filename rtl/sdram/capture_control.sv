@@ -190,6 +190,7 @@ module capture_control (
     capture_state_t capture_state;
 
     logic [4:0]  config_size;
+    logic [23:0] config_mask;
     logic        config_blanking;
     logic        config_pps;
     logic [31:0] post_words;
@@ -271,7 +272,7 @@ module capture_control (
         end else begin
             capture_start <= 1'b0;
             start_taken   <= start_request;
-            post_fits     <= (post_words & ~32'(address_mask_of(config_size))) == '0;
+            post_fits     <= (post_words & ~32'(config_mask)) == '0;
 
             // Keep the activity figures of the capture
             if (fifo_fill > high_water)
@@ -374,6 +375,7 @@ module capture_control (
     logic        register_mapped;
     logic        register_write;
     logic        command_start;
+    logic        start_command;
     logic        command_trigger;
     logic        command_abort;
     logic        command_unknown;
@@ -395,6 +397,8 @@ module capture_control (
                            sdram_bus_address[6:2] <= REGISTER_BUSY_CLOCKS;
         register_write  <= sdram_bus_write;
         command_start   <= sdram_bus_write_data == 32'd1;
+        start_command   <= sdram_bus_write && sdram_bus_address[6:2] == REGISTER_COMMAND &&
+                           sdram_bus_write_data == 32'd1;
         command_trigger <= sdram_bus_write_data == 32'd2;
         command_abort   <= sdram_bus_write_data == 32'd3;
         command_unknown <= sdram_bus_write_data == '0 || sdram_bus_write_data > 32'd3;
@@ -411,8 +415,9 @@ module capture_control (
     end
 
     // A start waits for a fetch in progress to end, so the fetch answers ok and the start follows it
-    assign access = request_decoded && !sdram_bus_ready &&
-                    !(register_write && register_index == REGISTER_COMMAND && command_start && fetch_active);
+    // The start command is decoded with the request, so the access is three flip-flops and the fetch
+    // flag, since the index compare into every answer register took up to 0.4 ns too long.
+    assign access = request_decoded && !sdram_bus_ready && !(start_command && fetch_active);
 
     assign start_allowed = capture_state == CAPTURE_IDLE && !start_taken && initialized && count_known && post_fits;
 
@@ -427,6 +432,16 @@ module capture_control (
     function automatic logic [23:0] address_mask_of(input logic [4:0] size);
         return 24'((25'd1 << size) - 25'd1);
     endfunction
+
+`ifndef SYNTHESIS
+    // Check the decoded start command and the size mask against their sources
+    always @(posedge clk_sdram)
+        if (!rst_sdram && !$isunknown(register_index) && !$isunknown(register_write) &&
+                !$isunknown(command_start) && !$isunknown(config_size))
+            assert (start_command == (register_write && register_index == REGISTER_COMMAND && command_start) &&
+                    config_mask == address_mask_of(config_size))
+                else $error("capture_control: a decoded command or the size mask differs from its source");
+`endif
 
     assign status_word = {3'd0, latched_size, 7'd0, fetch_active, 2'd0, trigger_source, 3'd0, wrapped,
                           stop_aborted, stop_lost, stop_overflow, stop_complete, triggered, capture_busy,
@@ -462,6 +477,7 @@ module capture_control (
             sdram_bus_read_data <= '0;
             sdram_bus_status    <= STATUS_OK;
             config_size         <= 5'd24;
+            config_mask         <= address_mask_of(5'd24);
             config_blanking     <= 1'b0;
             config_pps          <= 1'b0;
             post_words          <= 32'h0080_0000;
@@ -497,6 +513,7 @@ module capture_control (
                                 sdram_bus_status <= STATUS_REFUSED;
                             end else begin
                                 config_size     <= sdram_bus_write_data[4:0];
+                                config_mask     <= address_mask_of(sdram_bus_write_data[4:0]);
                                 config_blanking <= sdram_bus_write_data[8];
                                 config_pps      <= sdram_bus_write_data[9];
                             end

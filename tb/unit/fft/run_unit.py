@@ -87,7 +87,7 @@ def build(core, simulator, build_folder, mutation=None):
     log(f"build: {top} with {simulator}{', mutation ' + mutation if mutation else ''}")
     folder.mkdir(parents=True, exist_ok=True)
     if simulator == "verilator":
-        command = ["verilator", "--binary", "--timing", "-j", "8", "-Wno-fatal", "--top-module", top,
+        command = ["verilator", "--binary", "--timing", "--assert", "-j", "8", "-Wno-fatal", "--top-module", top,
                    "--Mdir", str(folder), "-o", top, "-f", str(file_list), str(testbench)]
         executable = folder / top
     else:

@@ -46,7 +46,7 @@ run() {
     echo "units: $bench: $last"
     # Count a failed assertion of the design, which Icarus prints without stopping
     if [[ -z "$spoil" ]] && grep -q '^ERROR:' "$log"; then
-        grep '^ERROR:' "$log" | head -5
+        grep -m 5 '^ERROR:' "$log"
         echo "units: $bench: an assertion of the design failed"
         return 1
     fi
