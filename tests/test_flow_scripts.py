@@ -120,6 +120,7 @@ def test_check_copies_refuses_merged_copies(tmp_path):
     cells.update({f"core.estimators[0].estimator.post.copy{index}": kept("cordic_vector.sv", "est", "estimator_post.sv")
                   for index in range(32)})
     cells.update({f"core.estimators[1].estimator.post.start{index}": kept("estimator_post.sv", "est") for index in range(8)})
+    cells.update({f"core.corr.rings.rings[0].copy{index}": kept("history_rings.sv") for index in range(280)})
     path = tmp_path / "netlist.json"
     path.write_text(json.dumps({"modules": {"aniseed_top": {"cells": cells}}}))
     assert run("scripts/check_copies.py", str(path)) == 0

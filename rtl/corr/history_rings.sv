@@ -34,6 +34,21 @@ module history_rings (
             write_data    <= ring_write_data[36*ring +: 36];
         end
 
+        // Register the read address beside each group of four RAMs
+        // The estimator's address reached the farthest ring RAM, 36 rows from the first, through up
+        // to 9.0 ns of route. Each group takes its own kept copy of the address and RAM select a clock
+        // later, so the read takes a clock more.
+        logic [GROUPS-1:0][4:0] read_ram;
+        logic [GROUPS-1:0][8:0] read_address;
+
+        for (genvar group = 0; group < GROUPS; group++) begin : address_copy
+            (* keep *)
+            always_ff @(posedge clk_sys) begin
+                read_ram[group]     <= ring_read_ram[5*ring +: 5];
+                read_address[group] <= ring_read_address[9*ring +: 9];
+            end
+        end
+
         // Eighteen 512 x 36 block RAMs, written on corr and read on sys
         // A RAM that is not addressed returns zero through its synchronous output
         // reset, so the read multiplexer is an OR tree.
@@ -50,10 +65,10 @@ module history_rings (
                     storage[write_address] <= write_data;
 
             always_ff @(posedge clk_sys)
-                if (ring_read_ram[5*ring +: 5] != 5'(ram))
+                if (read_ram[ram/4] != 5'(ram))
                     ram_data[ram] <= '0;
                 else
-                    ram_data[ram] <= storage[ring_read_address[9*ring +: 9]];
+                    ram_data[ram] <= storage[read_address[ram/4]];
         end
 
         // Combine groups of four RAMs, then the groups

@@ -257,9 +257,9 @@ module estimator_feed #(
         end
     end
 
-    // Ring word returns five cycles after the point stage
+    // Ring word returns six cycles after the point stage
     logic [35:0] ring_word;
-    logic [6:2]  meta_pipe;
+    logic [7:2]  meta_pipe;
 
     always_ff @(posedge clock) begin
         ring_word <= ring_read_data;
@@ -269,11 +269,33 @@ module estimator_feed #(
         if (reset)
             meta_pipe <= '0;
         else
-            meta_pipe <= {meta_pipe[5:2], point_meta};
+            meta_pipe <= {meta_pipe[6:2], point_meta};
     end
 
-    assign meta_valid = meta_pipe[6];
+    assign meta_valid = meta_pipe[7];
     assign meta_word  = ring_word;
+
+    // Hold the point stage a clock for the ring's address registers
+    // The wipe's phasor lookup takes five clocks, one fewer than the ring.
+    logic       wipe_valid;
+    logic       wipe_data;
+    logic [9:0] wipe_phase_index;
+    logic       wipe_negate;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            wipe_valid <= 1'b0;
+            wipe_data  <= 1'b0;
+        end else begin
+            wipe_valid <= point_valid;
+            wipe_data  <= point_data;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        wipe_phase_index <= phase_index;
+        wipe_negate      <= sign_negate;
+    end
 
     // Wipe
     logic point_clamped;
@@ -281,10 +303,10 @@ module estimator_feed #(
     estimator_wipe wipe (
         .clock        (clock),
         .reset        (reset),
-        .point_valid  (point_valid),
-        .point_data   (point_data),
-        .phase_index  (phase_index),
-        .point_negate (sign_negate),
+        .point_valid  (wipe_valid),
+        .point_data   (wipe_data),
+        .phase_index  (wipe_phase_index),
+        .point_negate (wipe_negate),
         .ring_word    (ring_word),
         .out_valid    (fft_valid),
         .out_re       (fft_re),

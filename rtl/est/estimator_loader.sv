@@ -146,9 +146,28 @@ module estimator_loader (
     // Clear the checks in the cycle after the pop, long before the first word
     // returns, to keep the pop's fan-out small.
     logic [5:0] remaining_next;
+    logic       count_restart;
+
+    // Restart the count from a kept copy of the history step
+    // The history step's many loads kept it away from the first-pass block RAM, whose read address
+    // it reached through up to 9.4 ns of route in the image.
+    (* keep *)
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            count_restart <= 1'b0;
+        else
+            count_restart <= accept;
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clock)
+        if (!reset)
+            assert (count_restart == history_step)
+                else $error("estimator_loader: the count's restart differs from the history step");
+`endif
 
     always_comb begin
-        if (history_step || verify_start)
+        if (count_restart || verify_start)
             remaining_next = 6'd59;
         else if (meta_valid)
             remaining_next = remaining - 6'd1;

@@ -109,19 +109,23 @@ module estimator_post #(
     logic [20:0]        magnitude_early;
     logic [20:0]        magnitude_late;
 
-    // Choose the next vector's bin a clock ahead, from the next step
-    // The bins hold still from the capture until the last vector has loaded, so the CORDIC loads its
-    // operands from a register. The step decode and the bin selection into the operand registers took
-    // up to 0.2 ns too long in the image.
+    // Choose the vector's bin in the clock before the start
+    // Each start comes a clock after the step that asks for it, and the bins hold still from the
+    // capture until the last vector has loaded, so the CORDIC loads its operands from a register.
+    // The step decode and the bin selection into the operand registers took up to 0.2 ns too long
+    // in the image.
     cordic_step_t cordic_step_next;
+    logic         cordic_launch;
     logic [35:0]  cordic_operand;
 
     always_ff @(posedge clock) begin
-        case (cordic_step_next)
-            CORDIC_EARLY: cordic_operand <= early;
-            CORDIC_LATE:  cordic_operand <= late;
-            default:      cordic_operand <= peak;
-        endcase
+        if (cordic_launch) begin
+            case (cordic_step)
+                CORDIC_EARLY: cordic_operand <= early;
+                CORDIC_LATE:  cordic_operand <= late;
+                default:      cordic_operand <= peak;
+            endcase
+        end
     end
 
     assign {cordic_x, cordic_y} = cordic_operand;
@@ -139,8 +143,8 @@ module estimator_post #(
     );
 
     // Start the CORDIC, and load its operands from a copy of the start
-    // The copy loads the same next state as the start on every edge; it is kept, since Yosys
-    // merges identical flip-flops, and the CORDIC asserts that the two agree.
+    // The copy loads the same value as the start on every edge; it is kept, since Yosys merges
+    // identical flip-flops, and the CORDIC asserts that the two agree.
     logic cordic_start_next;
 
     always_comb begin
@@ -153,14 +157,21 @@ module estimator_post #(
             cordic_start_next = 1'b1;
     end
 
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset)
+            cordic_launch <= 1'b0;
+        else
+            cordic_launch <= cordic_start_next;
+    end
+
     (* keep *)
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             cordic_start <= 1'b0;
             cordic_load  <= 1'b0;
         end else begin
-            cordic_start <= cordic_start_next;
-            cordic_load  <= cordic_start_next;
+            cordic_start <= cordic_launch;
+            cordic_load  <= cordic_launch;
         end
     end
 

@@ -26,13 +26,14 @@ module estimator_spectrum (
 );
 
     // Frame tags in input order
-    logic [3:0] tag_queue [0:3];
-    logic [1:0] tag_write;
-    logic [1:0] tag_read;
-    logic [3:0] tag_head;
-    logic [3:0] tag_held;
-    logic [3:0] tag_now;
-    logic       tag_pop;
+    // A tag holds the data flag, the tap and the tap's one-hot bank select.
+    logic [10:0] tag_queue [0:3];
+    logic [1:0]  tag_write;
+    logic [1:0]  tag_read;
+    logic [10:0] tag_head;
+    logic [10:0] tag_held;
+    logic [10:0] tag_now;
+    logic        tag_pop;
 
     assign tag_pop  = fft_out_valid && fft_out_frame_start;
     assign tag_head = tag_queue[tag_read];
@@ -40,11 +41,13 @@ module estimator_spectrum (
 
     // Register the push, because the feed's frame choice arrives late in the clock. The tag
     // is read a whole frame later.
-    logic       push_valid;
-    logic [3:0] push_tag;
+    logic        push_valid;
+    logic [10:0] push_tag;
 
     always_ff @(posedge clock) begin
-        push_tag <= {tag_data, tag_tap};
+        push_tag[10:7] <= {tag_data, tag_tap};
+        for (int tap = 0; tap < 7; tap++)
+            push_tag[tap] <= tag_tap == 3'(tap);
         if (push_valid)
             tag_queue[tag_write] <= push_tag;
     end
@@ -54,7 +57,7 @@ module estimator_spectrum (
             push_valid <= 1'b0;
             tag_write  <= 2'd0;
             tag_read   <= 2'd0;
-            tag_held   <= 4'd0;
+            tag_held   <= '0;
         end else begin
             push_valid <= tag_push;
             if (push_valid)
@@ -89,7 +92,8 @@ module estimator_spectrum (
 
     // Give each bank its own write enable flip-flop
     // The seven banks sit in two block RAM rows, and the tap decode into their write enables took
-    // up to 0.2 ns too long in the image.
+    // up to 0.2 ns too long in the image. The tag carries the bank's one-hot select, so the enable
+    // is no deeper than the valid.
     logic [6:0] write_bank;
 
     always_ff @(posedge clock or posedge reset) begin
@@ -97,9 +101,8 @@ module estimator_spectrum (
             write_valid <= 1'b0;
             write_bank  <= '0;
         end else begin
-            write_valid <= fft_out_valid && tag_now[3];
-            for (int tap = 0; tap < 7; tap++)
-                write_bank[tap] <= fft_out_valid && tag_now[3] && tag_now[2:0] == 3'(tap);
+            write_valid <= fft_out_valid && tag_now[10];
+            write_bank  <= {7{fft_out_valid && tag_now[10]}} & tag_now[6:0];
         end
     end
 
@@ -112,13 +115,13 @@ module estimator_spectrum (
 `endif
 
     always_ff @(posedge clock) begin
-        write_tap   <= tag_now[2:0];
+        write_tap   <= tag_now[9:7];
         write_bin   <= {fft_out_index[0], fft_out_index[1], fft_out_index[2], fft_out_index[3], fft_out_index[4],
                         fft_out_index[5], fft_out_index[6], fft_out_index[7], fft_out_index[8]};
         write_re    <= load_neighbour ? capture_word[35:18] : fft_out_re;
         write_im    <= load_neighbour ? capture_word[17:0]  : fft_out_im;
-        write_first <= (tag_now[2:0] == 3'd0) && (fft_out_index == 9'd0);
-        write_last  <= (tag_now[2:0] == 3'd6) && (fft_out_index == 9'd511);
+        write_first <= tag_now[0] && (fft_out_index == 9'd0);
+        write_last  <= tag_now[6] && (fft_out_index == 9'd511);
     end
 
     // Store every bin, one block RAM per tap

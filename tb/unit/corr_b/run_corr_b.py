@@ -265,9 +265,9 @@ def run_case(name, build_dir, binary, bad=None, icarus=None):
         value, sample = expected.ring[key]
         expected.ring[key] = (value ^ (1 << 20), sample)
     elif bad == "read_early":
-        plusargs.append("+read_latency=2")
+        plusargs.append("+read_latency=3")
     elif bad == "read_late":
-        plusargs.append("+read_latency=4")
+        plusargs.append("+read_latency=5")
     elif bad == "fault_flag":
         setup = dataclasses.replace(setup, expect_overflow=False)
     elif bad == "short_epoch":

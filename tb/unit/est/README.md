@@ -47,16 +47,19 @@ takes in a given run, which is 9 clocks when no other estimator is waiting.
 
 The post-processing reads the capture outputs at the following edges, counted from the edge at which
 the capture strobe is high. They were measured in the `twelve` case and are the same for every channel.
+Since each CORDIC start waits a clock for its operand register, the reads from the early bin on come
+one clock later per vector than in that measurement, and the record strobe, at +130, was measured
+again in the `tone` case.
 
 | Edge | Read |
 |------|------|
-| +1 | peak bin word, by the CORDIC start |
+| +1 | peak bin word, into the CORDIC operand register |
 | +2 | power difference, copied into the numerator |
 | +2 to +19 | peak power and power total, through the denominator register that the divider reads from +3 to +20 |
-| +34 and +67 | early and late bin words, by the CORDIC starts (peak taps 1 to 5 only) |
-| +102 to +119 | code divide, on the CORDIC magnitudes and not on the store |
-| +124 | peak bin, into the carrier phase |
-| +127 | record strobe |
+| +35 and +69 | early and late bin words, into the CORDIC operand register (peak taps 1 to 5 only) |
+| +105 to +122 | code divide, on the CORDIC magnitudes and not on the store |
+| +127 | peak bin, into the carrier phase |
+| +130 | record strobe |
 
 The peak power, peak tap and peak bin also go straight into the record, and the record hold covers
 them from there. The store changes them at step 0 of the next channel's capture.
