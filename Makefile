@@ -4,7 +4,11 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eu -o pipefail -c
 
 BUILD ?= build
-SEED  ?= 4
+
+# Committed seed of the release place and route
+# Seeds 1 and 6 of the current netlist meet every clock, seeds 2 to 4 miss sys or corr and seed 5 does
+# not converge (runs/full_run_879cc15.md), so the release takes seed 6 and seed 1 is a side seed.
+SEED  ?= 6
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
 
@@ -22,7 +26,8 @@ PNR_SDF    := $(PNR_DIR)/$(TOP).sdf
 BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
 .PHONY: ci ci-steps full full-steps lint synth place pnr pack pins pinplan shell model clean flow-check fit copies test-model unit \
-        unit-fft unit-est unit-corr-a unit-corr-b unit-net unit-units unit-sdram unit-slice crossings mutants timing usage hold
+        unit-fft unit-est unit-corr-a unit-corr-b unit-net unit-units unit-sdram unit-slice crossings mutants timing usage hold \
+        seeds
 
 # Lint
 lint:
@@ -53,9 +58,7 @@ synth:
 	    python3 flow/global_resets.py $(SYNTH_FOLDED) $(SYNTH_JSON)
 
 # Place and route
-# Timing is not closed on the full device (README, known issues), so nextpnr is told to write its
-# results with the misses, and timing_check.py holds every clock to its target or to its listed miss.
-PNR_TIMING_WAIVER := --timing-allow-fail
+# The committed seed must meet every clock target, so nextpnr stops with an error when it misses one.
 PNR_TIME_LIMIT    ?= 10800
 # nextpnr 0.11 limits the heap legaliser's tries per cell to the square of the cell count over a
 # divisor, computed in a 32-bit int. Above about 92,700 cells the square overflows and the limit
@@ -81,7 +84,7 @@ place: synth
 	$(LISTED) pnr -- $(STAGE) place --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py --outputs $(PNR_PLACED) \
 	    --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
-	        --write $(PNR_PLACED) $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router router2 --no-route \
+	        --write $(PNR_PLACED) $(PNR_PLACEMENT) --router router2 --no-route \
 	        --threads $(PNR_THREADS) --seed $(SEED) -q -l $(PNR_DIR)/place.log
 
 # router2's bounding-box margin and congestion weight growth have no command-line option, so
@@ -93,7 +96,7 @@ pnr: place
 	    --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) $(PNR_SDF) --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(PNR_TO_ROUTE) \
 	        --no-place --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) --sdf $(PNR_SDF) \
-	        $(PNR_TIMING_WAIVER) $(PNR_ROUTING) --threads $(PNR_THREADS) -q -l $(PNR_DIR)/nextpnr.log
+	        $(PNR_ROUTING) --threads $(PNR_THREADS) -q -l $(PNR_DIR)/nextpnr.log
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
 
 # Placed cells per unit and the placement picture
@@ -209,14 +212,21 @@ ci:
 ci-steps: lint flow-check pins copies test-model unit tb-smoke fit mutants
 
 # Full-size runs, outside CI
+# Side seeds, placed and routed beside the committed seed and reported the same way
 SEEDS ?= 1 2 3
 
 full:
 	$(MAKE) -j8 --output-sync=target full-steps
 
 full-steps: lint flow-check pins copies test-model unit fit tb-full tb-negative tb-xcheck mutants shell pack usage timing hold \
-            crossings \
-            $(addprefix seed-,$(SEEDS))
+            crossings seeds
+
+# The committed seed and at least one side seed must meet every clock and hold
+# A side seed's route may stop on a missed clock target, which seed_route.py accepts and its report shows.
+seeds: timing hold $(addprefix seed-,$(SEEDS))
+	python3 scripts/seed_summary.py --committed $(SEED) $(PNR_REPORT) $(PNR_DIR)/hold.md \
+	    $(foreach seed,$(SEEDS),--side $(seed) $(BUILD)/seed$(seed)/report.json $(BUILD)/seed$(seed)/hold.md) \
+	    --markdown $(BUILD)/seeds.md
 
 # One place and route per seed, side by side
 seed-%: synth
@@ -224,7 +234,7 @@ seed-%: synth
 	$(LISTED) pnr -- $(STAGE) place$* --inputs $(SYNTH_JSON) $(LPF) flow/floorplan.py \
 	    --outputs $(BUILD)/seed$*/$(TOP).placed.json --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(SYNTH_JSON) \
-	        --write $(BUILD)/seed$*/$(TOP).placed.json $(PNR_TIMING_WAIVER) $(PNR_PLACEMENT) --router router2 \
+	        --write $(BUILD)/seed$*/$(TOP).placed.json $(PNR_PLACEMENT) --router router2 \
 	        --no-route --threads $(PNR_THREADS) --seed $* -q -l $(BUILD)/seed$*/place.log
 	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).placed.json -- \
 	    python3 scripts/unit_usage.py $(BUILD)/seed$*/$(TOP).placed.json --markdown $(BUILD)/seed$*/units.md
@@ -236,14 +246,15 @@ seed-%: synth
 	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).route.json -- $(STAGE) seed$* \
 	    --inputs $(BUILD)/seed$*/$(TOP).route.json $(LPF) flow/clocks.py --outputs $(BUILD)/seed$*/report.json \
 	    --tool "nextpnr-ecp5 --version" -- \
+	    python3 scripts/seed_route.py --log $(BUILD)/seed$*/nextpnr.log --report $(BUILD)/seed$*/report.json -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) \
 	        --json $(BUILD)/seed$*/$(TOP).route.json --no-place --textcfg $(BUILD)/seed$*/$(TOP).config \
 	        --write $(BUILD)/seed$*/$(TOP).routed.json --report $(BUILD)/seed$*/report.json \
-	        --sdf $(BUILD)/seed$*/$(TOP).sdf $(PNR_TIMING_WAIVER) $(PNR_ROUTING) --threads $(PNR_THREADS) \
+	        --sdf $(BUILD)/seed$*/$(TOP).sdf $(PNR_ROUTING) --threads $(PNR_THREADS) \
 	        -q -l $(BUILD)/seed$*/nextpnr.log
 	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
 	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- \
-	    python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --markdown $(BUILD)/seed$*/clocks.md
+	    python3 scripts/timing_check.py $(BUILD)/seed$*/report.json --side-seed --markdown $(BUILD)/seed$*/clocks.md
 	$(LISTED) pnr --requires $(BUILD)/seed$*/$(TOP).sdf -- \
 	    python3 scripts/crossing_paths.py $(BUILD)/seed$*/$(TOP).sdf $(BUILD)/seed$*/$(TOP).routed.json \
 	    --markdown $(BUILD)/seed$*/crossings.md

@@ -40,6 +40,8 @@ def main():
     parser.add_argument("report", help="nextpnr --report JSON")
     parser.add_argument("--misses", default=str(ROOT / "tests" / "known_misses.tsv"))
     parser.add_argument("--markdown", help="write the clock table here")
+    parser.add_argument("--side-seed", action="store_true",
+                        help="report a missed clock without failing, for a seed other than the committed one")
     arguments = parser.parse_args()
 
     try:
@@ -68,6 +70,8 @@ def main():
             verdict = "met"
         elif name in misses:
             verdict = "MISSED, listed"
+        elif arguments.side_seed:
+            verdict = "MISSED on this side seed"
         else:
             verdict = "MISSED"
             unexpected += 1

@@ -42,6 +42,43 @@ def test_timing_check_holds_clocks_to_targets_or_listed_misses(tmp_path):
     listed = misses(tmp_path, ["clock\tcorr\tslow"])
     assert run("scripts/timing_check.py", report(tmp_path, clocks(70.0, 130.0)), "--misses", listed) == 0
     assert run("scripts/timing_check.py", report(tmp_path, clocks(90.0, 130.0)), "--misses", listed) != 0
+    # A side seed reports a miss without failing, but never an unreadable report
+    assert run("scripts/timing_check.py", report(tmp_path, clocks(70.0, 130.0)), "--misses", none, "--side-seed") == 0
+    assert run("scripts/timing_check.py", str(tmp_path / "absent.json"), "--misses", none, "--side-seed") != 0
+
+
+def test_seed_route_accepts_only_a_timing_miss(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    written = tmp_path / "report.json"
+    def route(lines, code, make_report=True):
+        if make_report:
+            written.write_text("{}")
+        elif written.exists():
+            written.unlink()
+        script = f"open({str(log)!r}, 'w').write({''.join(line + chr(10) for line in lines)!r}); raise SystemExit({code})"
+        return run("scripts/seed_route.py", "--log", str(log), "--report", str(written), "--", sys.executable, "-c", script)
+    timing = "ERROR: Max frequency for clock '$glbnet$clk_sys': 121.33 MHz (FAIL at 125.00 MHz)"
+    assert route(["Info: done"], 0) == 0
+    assert route([timing], 1) == 0
+    assert route([timing, "ERROR: Failed to route net"], 1) != 0
+    assert route(["Info: crashed"], 1) != 0
+    assert route([timing], 1, make_report=False) != 0
+
+
+def test_seed_summary_needs_the_committed_seed_and_one_side_seed(tmp_path):
+    def seed(name, corr, sys_clock, hold="PASS"):
+        folder = tmp_path / name
+        folder.mkdir()
+        (folder / "report.json").write_text(json.dumps({"fmax": clocks(corr, sys_clock)}))
+        (folder / "hold.md").write_text(f"# Hold\n\nResult: {hold}, 10 endpoints checked, 0 with negative hold slack.\n")
+        return [name, str(folder / "report.json"), str(folder / "hold.md")]
+    good, slow, late = seed("6", 90.0, 130.0), seed("2", 90.0, 120.0), seed("3", 90.0, 130.0, "FAIL")
+    other, third = seed("1", 85.0, 126.0), seed("5", 70.0, 110.0)
+    summary = ["scripts/seed_summary.py", "--committed", *good]
+    assert run(*summary, "--side", *slow, "--side", *late, "--side", *other) == 0
+    assert run(*summary, "--side", *slow, "--side", *late, "--side", *third) != 0
+    assert run("scripts/seed_summary.py", "--committed", *slow, "--side", *good, "--side", *late, "--side", *other) != 0
+    assert run(*summary, "--side", *slow, "--side", *other) != 0
 
 
 def path(source, target, delay):

@@ -181,7 +181,7 @@ module estimator_post #(
             cordic_step_next = CORDIC_PEAK;
         end else if (cordic_done) begin
             case (cordic_step)
-                CORDIC_PEAK:  cordic_step_next = edge_tap ? CORDIC_DONE : CORDIC_EARLY;
+                CORDIC_PEAK:  cordic_step_next = cordic_step_t'(edge_tap ? CORDIC_DONE : CORDIC_EARLY);
                 CORDIC_EARLY: cordic_step_next = CORDIC_LATE;
                 default:      cordic_step_next = CORDIC_DONE;
             endcase

@@ -495,3 +495,19 @@ iteration. The same script, seeds 1 to 3, one thread, beside the full-image runs
 After 98c4644 the estimator maps to 2,897 LUT4, 4,338 flip-flops, 12 DP16KD and 22 MULT18X18D. The twelve
 estimator unit cases pass at both, and with the capture gap of the later sources they pass with a gap
 of eleven clocks and fail with ten.
+
+## Operand, marks and ring hold
+
+Commits c330954 and 8748fb8 register the CORDIC's operand load, the spectrum's take marks and bank
+write enables, the loader's segment match and stored scaled frequencies, and commit 879cc15 starts each
+CORDIC vector a clock after its step and holds the feed's point stage a clock for the ring's address
+registers. The same script, seeds 1 to 3, one thread, beside the full-image runs:
+
+| Sources | Seed 1 | Seed 2 | Seed 3 | Worst path |
+|---|---|---|---|---|
+| c330954 | 182.7 MHz | 183.9 MHz | 189.8 MHz | seeds 1 and 2: the loader's count, or the feed's stream done, into the first step range flag; seed 3: a block RAM output into its register |
+| 8748fb8 | 184.9 MHz | 176.5 MHz | 178.1 MHz | seed 1: a twiddle block RAM output into its register; seeds 2 and 3: the spectrum's capture step through the next CORDIC step into the operand register, six LUT levels |
+| 879cc15 | 180.5 MHz | 183.8 MHz | 171.2 MHz | seed 1: a twiddle block RAM output into its register; seed 2: the feed's metadata valid into the event slice, five LUT levels; seed 3: a wipe multiplier into its sum |
+
+At 879cc15 the estimator maps to 2,894 LUT4 and 4,498 flip-flops, with 12 DP16KD and 22 MULT18X18D. The
+twelve estimator unit cases pass at each of the three commits.

@@ -125,3 +125,13 @@ registers stand in for the real sources, which lie farther away in the image. Th
 `pps_stamp` input in particular is one LUT after two flip-flops of the PPS unit there, and the
 cross-unit path from the PPS synchronizer to the statistics' capture flags is untimed here. The
 sample capture, blanking and clock supervisor counts come from synthesis only.
+
+## Registered step word and last-sample flag
+
+Commit c330954 chooses the statistics' distributed RAM address a clock ahead, and commit 8748fb8 keeps a
+flag of the interval's last sample with the count, because in the image the sample word and the interval
+compare set corr (`runs/full_run_0ad93d8.md`, `runs/full_run_c330954.md`). The script for
+`fe_statistics`, seeds 1 to 3, beside other runs, met 109 MHz on every seed: 151.58, 154.18 and 148.88
+MHz at c330954, and 148.15, 141.58 and 141.76 MHz at 8748fb8. The worst path at 8748fb8 runs from the
+shell's register of the read word into the read data, with 5.09 to 5.41 ns of routing. Later commits do
+not change the unit.

@@ -273,3 +273,12 @@ FIFO crossing is not part of the bank, and its routed delays are read in the ful
 The copies move the long route in front of their registers. The next state of the phase, a few LUT
 levels behind the FIFO pointers, now drives fifteen copy registers spread over the correlator region,
 and the next state of the running flag seven. Those routes were not timed.
+
+## Status capture from the first ring stage
+
+Commit 8748fb8 takes a slot's status a clock after its step from the first ring stage, instead of from
+the step's output, because in the routes of c330954 the step's logic into the status words set corr on
+the committed seed (`runs/full_run_c330954.md`). The commands above on the sources of 8748fb8, seeds 1
+to 3, one thread each, beside other runs, routed corr at 139.66, 133.33 and 134.95 MHz against
+109 MHz. On seed 2 the worst path runs from a slot's control through the code-tap staging, with
+6.03 ns of its 7.50 ns in routing. Later commits do not change the bank.

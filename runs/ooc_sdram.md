@@ -74,3 +74,11 @@ Commit 7f3d581 decodes the SDRAM register bus request into registers a clock bef
 takes the access. The script was run again on the sources of 4fcbc16, seeds 1 to 3 at 133 MHz: sdram
 145.9, 144.3 and 145.1 MHz, sys 349.9, 395.4 and 346.3 MHz and corr 170.6, 148.7 and 159.8 MHz, every
 clock met. The unit maps to 1,683 LUT4, 304 CCU2C, 1,381 flip-flops, 8 TRELLIS_DPR16X4 and 2 DP16KD.
+
+## Start command and size mask
+
+Commit 8748fb8 decodes the start command with the request and keeps the mask of the configured size
+beside it, because in the routes of c330954 the register index reached the access decode and the size
+reached the post-trigger fit compare late (`runs/full_run_c330954.md`). The script on the sources of
+8748fb8, seeds 1 to 3 at 133 MHz, beside other runs: sdram 149.2, 149.5 and 145.3 MHz, corr 166.3, 160.4
+and 171.9 MHz and sys 368.1, 344.5 and 384.0 MHz, every clock met. Later commits do not change the unit.
