@@ -6,9 +6,10 @@ SHELL := /bin/bash
 BUILD ?= build
 
 # Committed seed of the release place and route
-# Seeds 1 and 6 of the current netlist meet every clock, seeds 2 to 4 miss sys or corr and seed 5 does
-# not converge (runs/full_run_879cc15.md), so the release takes seed 6 and seed 1 is a side seed.
-SEED  ?= 6
+# Routed on one thread, seeds 4, 7 and 8 of the current netlist meet every clock and hold and seed 2
+# misses sys and sdram (runs/full_run_FINAL.md), so the release takes seed 4 and the side seeds are
+# 2, 7 and 8.
+SEED  ?= 4
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
 
@@ -75,6 +76,12 @@ PNR_TO_ROUTE      := $(PNR_DIR)/$(TOP).route.json
 PNR_ROUTING       := --router router2 --no-tmdriv --pre-route flow/clocks.py
 PNR_THREADS       ?= 2
 
+# Route on one thread
+# router2 on two threads gave a different route on each run of one placement, with sys between 121.55
+# and 128.29 MHz on four runs (runs/full_run_879cc15.md). On one thread a route repeats to the byte, so
+# the committed seed's figures hold for every run of make full.
+ROUTE_THREADS     ?= 1
+
 # A place and route that does not finish passes only while tests/known_misses.tsv lists it, and the
 # steps that need its results then report themselves missed.
 LISTED := python3 scripts/listed_step.py
@@ -96,7 +103,7 @@ pnr: place
 	    --outputs $(PNR_CONFIG) $(PNR_ROUTED) $(PNR_REPORT) $(PNR_SDF) --tool "nextpnr-ecp5 --version" -- \
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) --json $(PNR_TO_ROUTE) \
 	        --no-place --textcfg $(PNR_CONFIG) --write $(PNR_ROUTED) --report $(PNR_REPORT) --sdf $(PNR_SDF) \
-	        $(PNR_ROUTING) --threads $(PNR_THREADS) -q -l $(PNR_DIR)/nextpnr.log
+	        $(PNR_ROUTING) --threads $(ROUTE_THREADS) -q -l $(PNR_DIR)/nextpnr.log
 	$(LISTED) pnr --requires $(PNR_REPORT) -- python3 scripts/pnr_report.py $(PNR_REPORT)
 
 # Placed cells per unit and the placement picture
@@ -213,7 +220,7 @@ ci-steps: lint flow-check pins copies test-model unit tb-smoke fit mutants
 
 # Full-size runs, outside CI
 # Side seeds, placed and routed beside the committed seed and reported the same way
-SEEDS ?= 1 2 3
+SEEDS ?= 2 7 8
 
 full:
 	$(MAKE) -j8 --output-sync=target full-steps
@@ -250,7 +257,7 @@ seed-%: synth
 	    timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 --85k --package CABGA381 --speed 8 --lpf $(LPF) \
 	        --json $(BUILD)/seed$*/$(TOP).route.json --no-place --textcfg $(BUILD)/seed$*/$(TOP).config \
 	        --write $(BUILD)/seed$*/$(TOP).routed.json --report $(BUILD)/seed$*/report.json \
-	        --sdf $(BUILD)/seed$*/$(TOP).sdf $(PNR_ROUTING) --threads $(PNR_THREADS) \
+	        --sdf $(BUILD)/seed$*/$(TOP).sdf $(PNR_ROUTING) --threads $(ROUTE_THREADS) \
 	        -q -l $(BUILD)/seed$*/nextpnr.log
 	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- python3 scripts/pnr_report.py $(BUILD)/seed$*/report.json
 	$(LISTED) pnr --requires $(BUILD)/seed$*/report.json -- \

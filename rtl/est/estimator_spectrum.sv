@@ -42,14 +42,17 @@ module estimator_spectrum (
     // Register the push, because the feed's frame choice arrives late in the clock. The tag
     // is read a whole frame later.
     logic        push_valid;
-    logic [10:0] push_tag;
+    logic [3:0]  push_tag;
+    logic [6:0]  push_select;
+
+    always_comb
+        for (int tap = 0; tap < 7; tap++)
+            push_select[tap] = push_tag[2:0] == 3'(tap);
 
     always_ff @(posedge clock) begin
-        push_tag[10:7] <= {tag_data, tag_tap};
-        for (int tap = 0; tap < 7; tap++)
-            push_tag[tap] <= tag_tap == 3'(tap);
+        push_tag <= {tag_data, tag_tap};
         if (push_valid)
-            tag_queue[tag_write] <= push_tag;
+            tag_queue[tag_write] <= {push_tag, push_select};
     end
 
     always_ff @(posedge clock or posedge reset) begin

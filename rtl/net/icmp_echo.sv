@@ -40,6 +40,26 @@ module icmp_echo
         .read_data     (buffer_data_held)
     );
 
+    // Adjust the checksum for type 8 becoming type 0 instead of summing the data again
+    // The request's checksum holds still from its bytes to the end of the frame, so the sum and its
+    // end-around carry take a clock each and the result is taken at the hand-over. The two carry
+    // chains in one clock from the parser's register took up to 6.0 ns out of context, over the
+    // 5.99 ns of the unit's margin.
+    logic [16:0] checksum_sum;
+    logic [15:0] adjusted_checksum;
+
+    always_ff @(posedge clk_sys) begin
+        checksum_sum      <= {1'b0, ~echo_checksum} + 17'h0F7FF;
+        adjusted_checksum <= ~(checksum_sum[15:0] + {15'd0, checksum_sum[16]});
+    end
+
+`ifndef SYNTHESIS
+    always @(posedge clk_sys)
+        if (!rst_sys && echo_valid)
+            assert (adjusted_checksum == ~ones_add(~echo_checksum, 16'hF7FF))
+                else $error("icmp_echo: the adjusted checksum is not that of the request");
+`endif
+
     // Hold one reply until it has been sent
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
@@ -52,8 +72,7 @@ module icmp_echo
             if (echo_valid) begin
                 tx_request     <= 1'b1;
                 tx_length      <= echo_length;
-                // Adjust the checksum for type 8 becoming type 0 instead of summing the data again
-                reply_checksum <= ~ones_add(~echo_checksum, 16'hF7FF);
+                reply_checksum <= adjusted_checksum;
             end
         end
     end
