@@ -6,9 +6,9 @@ SHELL := /bin/bash
 BUILD ?= build
 
 # Committed seed of the release place and route
-# Routed on one thread, seeds 4, 7 and 8 of the current netlist meet every clock and hold and seed 2
-# misses sys and sdram (runs/full_run_FINAL.md), so the release takes seed 4 and the side seeds are
-# 2, 7 and 8.
+# Routed on one thread by this flow, seeds 4 and 7 of the current netlist meet every clock and hold and
+# seeds 2 and 8 miss sys by 0.15 ns (runs/full_run_6acce4a.md), so the release takes seed 4 and the side
+# seeds are 2, 7 and 8.
 SEED  ?= 4
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf

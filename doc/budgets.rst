@@ -22,8 +22,8 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
      - 4.9 µs
    * - Twelve channels on one estimator, from the first event to the last record: per channel 7 x 512 FFT
        inputs and a 12-clock gap, the metadata passes hidden in the zero points, then the FFT flush and the
-       last channel's post-processing (127 clocks), as the estimator's unit testbench counts it
-     - 43,921 sys
+       last channel's post-processing (130 clocks), as the estimator's unit testbench counts it
+     - 43,926 sys
      - 351.4 µs
    * - One maximum-size frame ahead on the wire (1,538 byte times)
      -

@@ -47,7 +47,7 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 4 minutes 47 seconds on a clean clone of commit 1d9c488 on this machine.
+planted faults. It took 3 minutes 52 seconds on a clean clone of commit 6acce4a on this machine.
 
 Place and route of the whole image takes about 11 minutes of placement and 10 to 25 minutes of routing a
 seed, so it runs with the full-size steps, outside CI:
@@ -57,14 +57,15 @@ make full
 ```
 
 which runs every top-level case, the full-size capture of 2^24 words, every unit testbench, the release
-place and route (seed 4) with the bitstream, the routed clocks, the hold check, the crossing report, the per-unit cell counts and the
-placement picture, and seeds 1 to 3 side by side with the same reports. The placer is nextpnr's heap
+place and route (the committed seed, 4) with the bitstream, the routed clocks, the hold check, the
+crossing report, the per-unit cell counts and the placement picture, and seeds 2, 7 and 8 side by side
+with the same reports. The placer is nextpnr's heap
 placer with the floorplan of `flow/floorplan.py` (a column per estimator with its block RAMs bound to
 sites of that column, a region for the correlators, and the block RAMs of the engines, the event FIFOs,
 the network unit and the SDRAM snapshot bound to sites near their logic or pins). The placed netlist is then routed by router2
 without timing-driven routing, with the clock targets of `flow/clocks.py`, and with a bounding-box margin
 of eight tiles and a slower growth of the present congestion weight that `flow/route_settings.py` writes
-into the placed netlist, on two threads. nextpnr reports no hold analysis for this device, so
+into the placed netlist, on one thread, where a route repeats to the byte. nextpnr reports no hold analysis for this device, so
 `scripts/hold_check.py` checks hold, with the skew of each clock that `flow/clock_skew.py` sums from the
 pips of its routed global network, and `scripts/crossing_paths.py` every clock crossing path in the
 routed SDF. `make shell` places and routes the I/O shell alone around a core stand-in that holds the
@@ -72,9 +73,11 @@ real SDRAM snapshot unit, in about a minute, and `tb/shell/check_shell.py` holds
 half-cycle SDRAM read capture path and the DQ output enables to the I/O timing budgets. `make model` runs
 the Murphi protocol model (it installs the Debian package `rumur` when
 missing). Build products go to `build/`, and every stage is redone when the content of its inputs
-changes. corr and sys, and sdram on one seed, do not meet their targets on the full device (known issue
-1), so `make full` passes its timing checks only while `tests/known_misses.tsv` lists them. `make -k full`
-still runs every other step and report.
+changes. nextpnr runs without `--timing-allow-fail`, so the route of the committed seed fails when it
+misses a clock target. A side seed's route may stop on a missed target only (`scripts/seed_route.py`),
+and `make seeds`, part of `make full`, requires the committed seed and at least one side seed to meet
+every clock and hold (`scripts/seed_summary.py`, which writes `build/seeds.md`). `make -k full` still
+runs every other step and report when one fails.
 
 You need Yosys with read_slang built in, nextpnr-ecp5 0.11 or later, ecppack and the Trellis
 database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy and pytest.
@@ -82,16 +85,22 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 ## Status
 
 The figures below come from the run records in `runs/`, each of which names its commit. This page was
-last brought up to date after commit 0ad93d8. The figures of the whole image come from commit 0ad93d8
-(`runs/full_run_0ad93d8.md`) and from the netlist of commit 98c4644 placed with the floorplan of commit
-3e4d791 (`runs/full_run_98c4644.md`), and those of the top-level cases from the commits that each item
-names.
+last brought up to date after commit 6acce4a. The figures of the whole image come from commit 6acce4a
+(`runs/full_run_6acce4a.md`), and those of the top-level cases and units from the commits that each
+item names.
 
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
   Cramer-Rao bound, with under 0.01 dB of fixed-point power loss (`runs/accuracy.md`).
-- The top-level testbench passes all 35 cases at commits 4fcbc16 and 98c4644, bit-exactly against the
-  model, with a worst latency of 363.2 µs from last epoch to frame against 0.5 ms while the capture
+- Every clock target on the full device, hold and the clock crossings on the committed seed, 4, and on
+  side seed 7 of commit 6acce4a, as `make seeds` routes them on one thread: corr 86.10 and 89.33 MHz
+  against 81.84 MHz, sys 127.39 and 128.32 MHz against 125 MHz, sdram 104.89 and 125.90 MHz against
+  100 MHz, every other clock met, hold met on all 126,521 endpoints (worst 0.058 ns) and every crossing
+  path within its bound (`runs/full_run_6acce4a.md`). The flow runs without `--timing-allow-fail`, and
+  `tests/known_misses.tsv` lists no clock. `make -j6 seeds pack crossings usage` passed on a clean
+  worktree of 6acce4a with an empty build folder, and packed the bitstream.
+- The top-level testbench passes all 35 cases at commits 0ad93d8, 879cc15 and 6acce4a, bit-exactly
+  against the model, with a worst latency of 364.6 µs from last epoch to frame against 0.5 ms while the capture
   read-out runs at full rate, and each of its 19 checks fails on its spoiled input (`runs/tb_full.md`).
 - The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
   50 µs late (`readout_late_host`, design review row DR-26).
@@ -101,75 +110,71 @@ Met:
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
   requirements' table is built, and the image now uses the whole pin plan.
-- Out of context the block estimator reaches 182.4 to 192.3 MHz at commit 718995d and the FFT 194.3 to
-  194.6 MHz against 167 MHz, the correlator engine 120.7 to 125.8 MHz with its dump headers in block RAM,
-  the predictor bank 126.2 to 128.6 MHz, the front-end statistics 131 to 138 MHz and the PPS unit 149 to
-  161 MHz against 109 MHz, the SPI master 225 to 248 MHz against 167 MHz and the SDRAM snapshot 144.3 to
-  145.9 MHz at commit 4fcbc16 against 133 MHz (`runs/ooc_*.md`). The network unit reaches 169.3 to 178.5
-  MHz against 167 MHz on all four seeds at commit 0ad93d8 (`runs/ooc_net.md`).
-- Hold is met on every clock of every converged route of commits 2475e6d, 4fcbc16, 98c4644 and 0ad93d8,
-  with 0.2 ns of skew subtracted on every clock, which is at or above what the pips of each routed global
-  network give (0.084 ns for corr, sys, sdram and rx, 0.200 ns for fe_clk), worst slack 0.058 ns on corr.
-  Every clock crossing path is within its bound on the same routes (15 domain pairs, 459 paths, worst
-  6.62 ns of 8 ns).
-- corr met 81.84 MHz on seeds 2 and 3 of the netlist of 98c4644 with the floorplan of 3e4d791 (82.73
-  and 83.36 MHz, `runs/full_run_98c4644.md`), with the same corr logic as 0ad93d8.
+- Out of context the block estimator reaches 178.0 to 189.0 MHz at commit 6acce4a and the FFT 194.3 to
+  194.6 MHz against 167 MHz, the predictor bank 133.3 to 139.7 MHz and the front-end statistics 141.6 to
+  148.2 MHz at commit 8748fb8, the correlator engine 120.7 to 125.8 MHz and the PPS unit 149 to 161 MHz
+  against 109 MHz, the SPI master 225 to 248 MHz against 167 MHz, and the SDRAM snapshot 145.3 to 149.5
+  MHz at commit 8748fb8 against 133 MHz, and the network unit 167.3 to 185.8 MHz against 167 MHz with the
+  two-clock checksum adjust of 6acce4a (`runs/ooc_*.md`).
+- Hold is met on every clock of every converged route of commits 2475e6d, 4fcbc16, 98c4644, 0ad93d8,
+  c330954, 8748fb8, 879cc15 and 6acce4a, with 0.2 ns of skew subtracted on every clock, which is at or above what
+  the pips of each routed global network give (0.084 ns for corr, sys, sdram and rx, 0.200 ns for
+  fe_clk), worst slack 0.058 ns on corr. Every clock crossing path is within its bound on the same
+  routes (15 domain pairs, 459 paths, worst 7.42 ns of 8 ns).
 - The I/O shell routes around a core stand-in with the real snapshot unit, seeds 1 and 2: every clock is
   met, the half-cycle SDRAM read capture reaches at most 2.64 ns against 5 ns, and each DQ output enable,
   now a register per pin, arrives within 2.23 ns against 3.0 ns, where the one shared register of the
   earlier shell arrived at 5.34 ns (`runs/io_shell.md`).
+- Every simulation assertion added by commits c330954, 8748fb8, 879cc15 and 6acce4a fails on a spoiled
+  copy of its register (`runs/assertion_spoils.md`).
 - Nineteen planted faults are drawn. Fifteen are caught, two are equivalent and two lost their line
   (`runs/mutants.md`).
-- CI passed in 4 minutes 47 seconds on a clean clone of commit 1d9c488.
+- CI passed in 3 minutes 52 seconds on a clean clone of commit 6acce4a.
 
 Open:
-- Timing on the full device (known issue 1). At commit 0ad93d8, seeds 1, 2 and 4, corr reaches 77.30,
-  80.36 and 80.21 MHz against 81.84 MHz, sys 113.11, 117.95 and 119.63 MHz against 125 MHz, and sdram
-  misses 100 MHz on seed 4 (94.48 MHz) (`runs/full_run_0ad93d8.md`). The committed seed, 4, misses corr,
-  sys and sdram.
-- Route convergence (known issue 2). The route converged on all four seeds of commits 2ef6a78, 2475e6d
-  and 4fcbc16 and of the netlist of 98c4644 with the floorplan of 3e4d791, in 99 to 269 iterations, but
-  on three of four seeds of 0ad93d8 (seed 3 stalled).
-- Resources: 60,125 logic cells (71.9 %), 43,417 flip-flops, 185 block RAMs and 88 multipliers at commit
-  4fcbc16, against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
-- The network unit's parser still reaches its request registers late on two routes of 0ad93d8 (known
-  issue 1), and its out-of-context margin depends on placement (known issue 4).
+- Timing margin on the full device (known issue 1). Side seeds 2 and 8 miss sys by 0.15 ns, and the
+  committed seed meets sys with 0.15 ns and sdram with 0.47 ns to spare.
+- Route convergence (known issue 2). Seven of eight seeds of 6acce4a converged on two threads (seed 5
+  stalled).
+- Resources: 60,656 logic cells (72.5 %), 45,044 flip-flops, 185 block RAMs and 88 multipliers at commit
+  6acce4a, against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
 
 ## Known issues
 
-1. Timing is not closed on the full device, so `--timing-allow-fail` is set and `tests/known_misses.tsv`
-   lists corr, sys and sdram, which `scripts/timing_check.py` holds to that list. At commit 0ad93d8,
-   seeds 1, 2 and 4, corr reaches 77.30, 80.36 and 80.21 MHz against 81.84 MHz, sys 113.11, 117.95 and
-   119.63 MHz against 125 MHz, and sdram 94.48 MHz on seed 4 against 100 MHz; seed 3 did not converge
-   (`runs/full_run_0ad93d8.md`). With the netlist of 98c4644 and the same floorplan, corr met its target
-   on seeds 2 and 3 (82.73 and 83.36 MHz) and sys reached 122.64 MHz on seed 2
-   (`runs/full_run_98c4644.md`). At commit 4fcbc16 sys had reached 100.42 to 109.02 MHz. The estimators
-   were limited by routes between their parts, which sit at the block RAM and multiplier rows of
-   die-high columns 20 tiles wide. Commits 98c4644 and 718995d registered those hand-overs (loader to
-   feed, loader to its block RAM, event slice to event FIFO, the spectrum's compare and capture), and
-   the floorplan of 3e4d791 binds each estimator's multipliers and block RAMs in pipeline order down its
-   column. The network unit's receive path, which then set sys, passes a register slice since 0ad93d8.
-   The sys misses of 0ad93d8 are now 0.15 to 0.94 ns and spread over the image: the CORDIC's start into
-   its operand registers, the loader's segment compare and event ready, the spectrum's capture steps and
-   early compare, the parser's reply flag. corr misses by 0.2 to 0.7 ns on the capture's sample word
-   copy into the front-end statistics and the ring writer, whose bus engine the placer puts in an
-   estimator column; the corr logic is the same as at 98c4644, so the corr figures are mostly placement.
-   The sdram misses are the snapshot controller's congested square between the third and fourth
-   estimator columns. Earlier rounds, each with its record: `runs/full_run_2ef6a78.md`,
-   `runs/full_run_da19b61.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`. Timing-driven
-   routing of the placements of 4fcbc16 was no better as a whole, so the flow routes with `--no-tmdriv`.
-2. The route converged on all four seeds of four netlists (2ef6a78, 2475e6d, 4fcbc16 and 98c4644 with
-   the floorplan of 3e4d791) since the floorplan binds every engine's four block RAMs side by side, in a
-   checkerboard over the correlator region, and the network unit's and snapshot's block RAMs beside
-   their pins (`runs/full_run_9f0fbf6.md`). Before that no route of the image with every unit in had
-   converged (36 placements of six commits). The margin is small. Seed 3 of 0ad93d8 stalled (lowest 382
-   overused wires at iteration 66). A one-hot read select in the corr register slave (commit 718995d)
-   stopped three of four routes within 13 to 35 overused wires, and the same netlist without it
-   converged on the three seeds tried (`runs/full_run_0ad93d8.md`). Binding the corr registers' shadow
-   store beside the registers stopped half the routes of two netlists (`runs/full_run_4fcbc16.md`,
-   `runs/full_run_98c4644.md`). The corr register slave's square looks like the congested one, but no
-   congestion map has shown it. The route settings of `flow/route_settings.py` (bounding-box margin 8,
-   present congestion step 0.5) were chosen before the bindings and were not tried again since.
+1. Every clock target is met on the committed seed, 4, and on side seed 7 of commit 6acce4a, with little
+   margin: sys reaches 127.39 MHz and sdram 104.89 MHz on the committed seed, 0.15 and 0.47 ns to spare,
+   and side seeds 2 and 8 miss sys by 0.15 ns (`runs/full_run_6acce4a.md`). Any change to the netlist,
+   or to the settings that the placed netlist carries, moves the routes, so a later change can lose the
+   closure, and `make seeds` then fails. Routes on two threads differ from run to run of one placement,
+   by up to 6.7 MHz of sys (`runs/full_run_879cc15.md`), which is why the flow routes on one thread,
+   where two routes of one placed netlist were identical. Every earlier figure of the whole image is a
+   single route on two threads. On the scratch route of seed 4 on one thread (not the flow's own run,
+   whose paths were not read) sys is limited by an estimator's local reset synchronizer into the
+   post-processing's ratio registers, corr by the predictor bank's upcoming slot into a ring stage, and
+   sdram by the snapshot's start request into its fetch flag. Paths that came close on the routes of the
+   last rounds: the corr register slave's read multiplexer and the statistics' bank enables (corr); the
+   event slice's enables across the distance from the event FIFO to the estimator column, the history
+   ring's block RAM output into its group register (4.4 ns of it the RAM's own output delay), the
+   spectrum's 36-bit power compares and the feed's drain flag into the loader's context flags (sys);
+   the snapshot's register index into its read-back (sdram). The rounds that led here, each with its
+   record, registered the worst paths of the run before: `runs/full_run_2ef6a78.md`,
+   `runs/full_run_da19b61.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`,
+   `runs/full_run_98c4644.md`, `runs/full_run_0ad93d8.md`, `runs/full_run_c330954.md`,
+   `runs/full_run_8748fb8.md`, `runs/full_run_879cc15.md`, `runs/full_run_879cc15_icmp.md`.
+   Timing-driven routing of the placements of 4fcbc16 was no better as a whole, so the flow routes with
+   `--no-tmdriv`.
+2. The route converged on seven of eight seeds of 6acce4a, five of six of 879cc15, four of six of
+   8748fb8, six of six of c330954 and three of four of 0ad93d8, all on two threads. The routes that stall
+   come within 19 to 449 overused wires between iterations 54 and 117 and then climb. Before the
+   floorplan bound every engine's four block RAMs side by side, in a checkerboard over the correlator
+   region, and the network unit's and snapshot's block RAMs beside their pins, no route of the image with
+   every unit in had converged (`runs/full_run_9f0fbf6.md`). A one-hot read select in the corr register
+   slave stopped three of four routes of 718995d, and binding the corr registers' shadow store beside the
+   registers stopped half the routes of two netlists (`runs/full_run_0ad93d8.md`,
+   `runs/full_run_4fcbc16.md`). No congestion map has shown where the stalled routes are congested. The
+   route settings of `flow/route_settings.py` (bounding-box margin 8, present congestion step 0.5) were
+   chosen before the bindings and were not tried again since. The four seeds that `make full` routes on
+   one thread all converge with the netlist of 6acce4a.
 3. The design uses more of the device than the requirements' estimate: 60,125 logic cells against
    55,000 LUTs and 185 block RAMs against 136 at commit 4fcbc16. Per unit, from the seed 4 placement
    (`runs/full_run_4fcbc16.md`), the network unit takes 4,783 logic cells against 3,000, the predictors
@@ -182,11 +187,10 @@ Open:
    engines' sums and tap columns, which every clock reads and writes at full width. nextpnr adds 754
    carry feed-in and feed-out cells (1,508 logic cells). Out of context the PPS unit alone takes 737 LUTs
    (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate assumed.
-4. Out of context the network unit's sys clock reaches 169.3 to 178.5 MHz on seeds 1 to 4 at commit
-   0ad93d8 against 167 MHz (`runs/ooc_net.md`). At commit 718995d, without the parser's register slice,
-   seed 3 reached only 143.6 MHz, with the receive FIFO's block RAM placed 14 columns from its logic, and
-   at 4fcbc16 seeds 1 and 3 missed (163.8 and 164.8 MHz). Each change of the unit has moved its limiting
-   path, so its margin depends on placement.
+4. Out of context the network unit's sys clock reaches 167.3, 185.8, 174.0 and 171.6 MHz on seeds 1 to 4
+   against 167 MHz with the two-clock checksum adjust of 6acce4a, 0.01 ns to spare on seed 1. Before it,
+   at 8748fb8, seed 4 missed by 0.2 MHz on that adjust (`runs/ooc_net.md`). Each change of the unit has
+   moved its limiting path, so its margin depends on placement.
 5. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
    nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
    The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That
@@ -194,7 +198,8 @@ Open:
    of the FFT reference can no longer be shown failing with such frames.
 6. The register copies that bound the fan-out in the correlator engines, the predictor bank and the
    sample capture are kept by `(* keep *)`, and `scripts/check_copies.py` counts them in CI (1,150, 51
-   and 52). Simulation assertions check every clock that each copy of the sample phase and running flag
+   and 120), with the CORDIC's iteration copies, the post-processing's start copies and the history
+   rings' address copies (32, 8 and 280). Simulation assertions check every clock that each copy of the sample phase and running flag
    equals its original, that each engine's address and enable copies of its RAM columns equal those of
    the first column, and that the predictor bank's registered enables follow the phase. The engines'
    read-address copies differ by column by design and are covered only by the bit-exact cases. The

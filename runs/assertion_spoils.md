@@ -88,3 +88,23 @@ The first statistics spoil also gives 117 data mismatches, so by itself it does 
 The testbenches of `corr_a` and `corr_b` are built with Verilator without `--assert`, and the assertions of `ring_writer` and `predictor_bank` still fired there. A one-module test with Verilator 5.046 gave the same result, so immediate assertions are compiled with or without `--assert` on this version. The note in the run of c330954 that `tb_cordic_vector` lacked the CORDIC's assertions without `--assert` was read from the script and does not hold for immediate assertions on this Verilator.
 
 The loader's registered scaled frequencies in `estimator_loader.sv` have no assertion in this commit and were not spoiled.
+
+## Assertion spoil of 879cc15
+
+Commit 879cc15 adds one assertion, that the loader's kept restart of its count equals the history step.
+A copy of the commit with `count_restart <= accept;` changed to `count_restart <= history_step;` in
+`estimator_loader.sv` failed `python3 tb/unit/est/run_est.py --jobs 1 tone` with exit 1 and 0 of 3
+records, on `[164000] %Error: estimator_loader.sv:166: Assertion failed in
+tb_block_estimator.dut.loader: estimator_loader: the count's restart differs from the history step`.
+The ring's address copies have no assertion of their own; the estimator and correlator testbenches
+read the rings with the new latency of four clocks, and a latency of three or five fails the
+correlator testbench's read-back (`run_corr_b.py`, bad inputs `read_early` and `read_late`).
+
+## Assertion spoil of 6acce4a
+
+Commit 6acce4a adds one assertion, that the ICMP echo's two-clock checksum adjust equals the one-clock
+sum at the hand-over. A copy of the commit with the constant `17'h0F7FF` changed to `17'h0F7FE` in
+`icmp_echo.sv` failed `bash tb/unit/net/run_tests.sh` with 90 passed and 4 failed (`icmp`,
+`cut_frame`, `measurement` and `readout_icmp`). The `icmp` and `cut_frame` runs stopped on
+`icmp_echo: the adjusted checksum is not that of the request`; the messages of the other two were not
+read.

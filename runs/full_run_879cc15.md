@@ -33,6 +33,19 @@ timing: sdram       117.40 MHz against  100.000 MHz  met, remove its listed miss
 timing: sys         128.29 MHz against  125.000 MHz  met, remove its listed miss
 ```
 
+## Repeated routes of one placement
+
+`make seeds` on a clean worktree of commit a618021, whose netlist is byte for byte that of 879cc15,
+placed seeds 6, 1, 2 and 3 again with the same wirelength to the unit (515,157, 523,390, 514,466 and
+516,824), but the routes differed: seed 6 converged in 117 iterations instead of 125 and reached sys at
+123.93 MHz instead of 128.29 MHz, and seeds 1 to 3 reached sys at 123.09, 110.34 and 114.76 MHz, with
+corr and sdram missed on seed 3. The placed netlist of seed 6 from the first run was then routed twice
+more, side by side, on two threads as the flow did: 107 and 129 iterations, sys 121.55 and 124.15 MHz,
+corr 84.30 and 87.72 MHz. The only setting that differed, `--timing-allow-fail`, was present in one of
+the two and absent in the other. router2 on two threads therefore gives a different route on each run
+of the same placement, and sys moves by up to 6.7 MHz between runs. The figures of the table above, and
+of every earlier record of the whole image, are single runs of this kind.
+
 ## What limits the clocks
 
 | Clock | Worst paths |

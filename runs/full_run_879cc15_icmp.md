@@ -20,12 +20,13 @@ the closure of 879cc15.
 | 8 | 519,493 | converged, 144 iterations | 93.01 MHz | 119.36 MHz | 121.18 MHz |
 
 Hold and every crossing path are met on the seven converged routes. No route meets sys, and seeds 2
-and 3 miss it by 0.02 and 0.05 ns. A change this small in the network unit moves every placement, so
-the routes of 879cc15 and of this netlist are different draws, and two of six met every clock against
-none of seven. The change is left out of the image, and the network unit's margin out of context stays
-a listed weakness (README, known issue 4).
+and 3 miss it by 0.03 and 0.05 ns. On four of the seven routes the worst sys path is the spectrum's
+bank select, decoded from the feed's frame choice in the clock that registers the tag (8.03 to 9.31
+ns). Commit 6acce4a keeps the two-clock adjust and decodes the select from the registered tag
+(`runs/full_run_6acce4a.md`). These routes ran on two threads, so each is a single draw
+(`runs/full_run_879cc15.md`).
 
 ## Not done
 
-The change was not committed, so no top-level testbench ran with it. Its unit testbench passed (94
-checks).
+No top-level testbench ran on this netlist alone; it ran at 6acce4a, which holds the same adjust. The
+network unit's testbench passed with it (94 checks).

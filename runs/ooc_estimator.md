@@ -508,6 +508,8 @@ registers. The same script, seeds 1 to 3, one thread, beside the full-image runs
 | c330954 | 182.7 MHz | 183.9 MHz | 189.8 MHz | seeds 1 and 2: the loader's count, or the feed's stream done, into the first step range flag; seed 3: a block RAM output into its register |
 | 8748fb8 | 184.9 MHz | 176.5 MHz | 178.1 MHz | seed 1: a twiddle block RAM output into its register; seeds 2 and 3: the spectrum's capture step through the next CORDIC step into the operand register, six LUT levels |
 | 879cc15 | 180.5 MHz | 183.8 MHz | 171.2 MHz | seed 1: a twiddle block RAM output into its register; seed 2: the feed's metadata valid into the event slice, five LUT levels; seed 3: a wipe multiplier into its sum |
+| 6acce4a | 189.0 MHz | 178.0 MHz | 185.5 MHz | seed 1: the loader's count into the first step range flag; seed 2: a twiddle block RAM output into its register; seed 3: a wipe multiplier into its sum |
 
-At 879cc15 the estimator maps to 2,894 LUT4 and 4,498 flip-flops, with 12 DP16KD and 22 MULT18X18D. The
-twelve estimator unit cases pass at each of the three commits.
+At 879cc15 the estimator maps to 2,894 LUT4 and 4,498 flip-flops, and at 6acce4a, whose spectrum decodes
+the bank select from the registered tag, to 2,899 LUT4 and 4,491 flip-flops, with 12 DP16KD and 22
+MULT18X18D. The twelve estimator unit cases pass at each of the four commits.

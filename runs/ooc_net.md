@@ -468,3 +468,25 @@ thread, beside other runs:
 
 Every clock meets its constraint on all four seeds, sys by 2.3 to 11.5 MHz. The unit tests pass (94
 checks).
+
+## Registered parser ready and the ICMP checksum adjust
+
+Commit c330954 loads the parser's ready from the next park flag and flush, and commit 8748fb8 gives the
+parser's request fields a kept copy of that ready, because in routes of the whole image the park flag
+reached the request fields late (`runs/full_run_0ad93d8.md`, `runs/full_run_c330954.md`). The same
+script, seeds 1 to 4, one thread, beside other runs:
+
+| Sources | Seed 1 | Seed 2 | Seed 3 | Seed 4 | Worst sys path |
+|---|---|---|---|---|---|
+| c330954 | 177.1 MHz | 174.7 MHz | 169.8 MHz | 169.4 MHz | |
+| 8748fb8 | 173.6 MHz | 172.7 MHz | 170.8 MHz | 166.8 MHz | seed 4: the parser's ICMP checksum register through the echo's checksum adjust, 4 LUT levels and 30 carry steps, 5.995 ns |
+| 6acce4a, the two-clock adjust | 167.3 MHz | 185.8 MHz | 174.0 MHz | 171.6 MHz | |
+
+rx, corr and sdram are met on every seed. At 8748fb8, which later commits do not change in this unit,
+seed 4 misses 167 MHz by 0.2 MHz. The adjust adds the request's checksum to a constant and folds the
+end-around carry, both in the clock of the hand-over. Splitting it into a sum and a fold, a clock each,
+met all four seeds, and the unit tests pass with it (94 checks). Commit 6acce4a takes it in, and the
+unit's sources there are those of the last row. The image with the adjust alone met sys on none of
+seven converged seeds on two threads (`runs/full_run_879cc15_icmp.md`), and 6acce4a also moves the
+spectrum's bank select (`runs/full_run_6acce4a.md`). The worst paths of c330954 and of the split
+adjust were not read.

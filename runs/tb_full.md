@@ -106,6 +106,30 @@ failed on the loader's new check of its step range flags, which compared the cou
 loaded; the check now waits for a known count, and the four-state run then passed its 24 checks. That
 change is inside the simulation checks only.
 
+## Again at commits 0ad93d8 and 879cc15
+
+`make tb-full`, `make tb-negative` and `make tb-xcheck` ran on clean worktrees of commit 0ad93d8 and of
+commit 879cc15 (the registered hand-overs of the closing rounds and a ring read of four clocks), side by
+side with place and route runs. All 35 cases passed at each, in 1,572 s and 1,568 s, with the check
+counts of the table above. The worst latencies were 364.6 µs (transmit_stall), 359.5 µs
+(capture_aligned) and 355.8 µs (aligned_epochs) at both commits. At 0ad93d8 all 19 spoiled inputs
+failed as expected and the four-state run passed its 24 checks. At 879cc15 the four-state run did not
+compile under Icarus, which refused a conditional between two enumeration constants in the estimator's
+CORDIC step without a cast; commit a618021 adds the cast, which synthesizes to the same netlist, and
+at a618021 the four-state run passed its 24 checks, all 19 spoiled inputs failed as expected and the
+spoiled four-state run failed on `phy_reset_n`. The estimator's unit cases pass with a capture gap of
+eleven and fail with ten at a618021, as before. The top-level cases were not run again at a618021,
+whose RTL differs from that of 879cc15 only by the cast.
+
+## Again at commit 6acce4a
+
+`make tb-full`, `make tb-negative` and `make tb-xcheck` ran on a worktree holding the RTL of commit
+6acce4a (the two-clock ICMP checksum adjust and the spectrum's bank select from the registered tag),
+beside place and route runs. All 35 cases passed in 1,431 s with the check counts of the table above,
+with the same worst latencies as at 879cc15 (364.6 µs in transmit_stall). All 19 spoiled inputs failed as
+expected, the four-state run passed its 24 checks, and the spoiled four-state run failed on
+`phy_reset_n`.
+
 ## Full size
 
 The full-size capture (`make tb-capture-full`, case `capture_full`) ran on a clean worktree of commit
