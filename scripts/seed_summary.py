@@ -9,6 +9,10 @@ from pathlib import Path
 
 from timing_check import TARGETS
 
+# Clocks that every routed report must hold
+# tx90 drives only output DDR cells, so nextpnr reports no same-clock path for it.
+REQUIRED = [name for _pattern, name, _target in TARGETS if name != "tx90"]
+
 
 def seed_result(report_path, hold_path):
     """Clock figures, hold verdict and misses of one routed seed."""
@@ -19,6 +23,9 @@ def seed_result(report_path, hold_path):
         if domain is None:
             raise ValueError(f"clock net {net} has no target in the clock plan")
         clocks[domain[0]] = (figures["achieved"], domain[1])
+    absent = [name for name in REQUIRED if name not in clocks]
+    if absent:
+        raise ValueError(f"{report_path} has no figure for {' '.join(absent)}")
     verdicts = re.findall(r"^Result: (PASS|FAIL)", Path(hold_path).read_text(), re.MULTILINE)
     if len(verdicts) != 1:
         raise ValueError(f"{hold_path} has {len(verdicts)} result lines, expected one")

@@ -66,10 +66,13 @@ def test_seed_route_accepts_only_a_timing_miss(tmp_path):
 
 
 def test_seed_summary_needs_the_committed_seed_and_one_side_seed(tmp_path):
-    def seed(name, corr, sys_clock, hold="PASS"):
+    def seed(name, corr, sys_clock, hold="PASS", drop=None):
         folder = tmp_path / name
         folder.mkdir()
-        (folder / "report.json").write_text(json.dumps({"fmax": clocks(corr, sys_clock)}))
+        fmax = dict(clocks(corr, sys_clock), **{net: {"achieved": 300.0, "constraint": 100.0}
+                    for net in ("$glbnet$clk_sdram", "rgmii_rxc", "fe_clk", "clk_ref_global")})
+        fmax.pop(drop, None)
+        (folder / "report.json").write_text(json.dumps({"fmax": fmax}))
         (folder / "hold.md").write_text(f"# Hold\n\nResult: {hold}, 10 endpoints checked, 0 with negative hold slack.\n")
         return [name, str(folder / "report.json"), str(folder / "hold.md")]
     good, slow, late = seed("6", 90.0, 130.0), seed("2", 90.0, 120.0), seed("3", 90.0, 130.0, "FAIL")
@@ -79,6 +82,9 @@ def test_seed_summary_needs_the_committed_seed_and_one_side_seed(tmp_path):
     assert run(*summary, "--side", *slow, "--side", *late, "--side", *third) != 0
     assert run("scripts/seed_summary.py", "--committed", *slow, "--side", *good, "--side", *late, "--side", *other) != 0
     assert run(*summary, "--side", *slow, "--side", *other) != 0
+    # A report without one of the plan's clocks is unreadable, not met
+    blind = seed("7", 90.0, 130.0, drop="$glbnet$clk_sys")
+    assert run(*summary, "--side", *slow, "--side", *late, "--side", *blind) != 0
 
 
 def path(source, target, delay):

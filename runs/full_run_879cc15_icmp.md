@@ -26,6 +26,8 @@ ns). Commit 6acce4a keeps the two-clock adjust and decodes the select from the r
 (`runs/full_run_6acce4a.md`). These routes ran on two threads, so each is a single draw
 (`runs/full_run_879cc15.md`).
 
+The placement picture is `full_run_879cc15_icmp.png` (seed 2).
+
 ## Not done
 
 No top-level testbench ran on this netlist alone; it ran at 6acce4a, which holds the same adjust. The
