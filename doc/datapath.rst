@@ -462,24 +462,108 @@ Code delay
   The host converts the code delay of the signal relative to the prompt, in samples, as
   ``(p - 3)*S + r*(16 - S)/32768``, which holds for a triangular correlation one chip (16 samples) wide.
 
+Carrier-to-noise density
+  The estimate splits the peak tap's window energy into the tone at the peak and the noise around it,
+  which is the maximum-likelihood split for one tone in white noise. It needs no multiplier and no
+  divider.
+
+  Tap sums. For every tap ``t`` of the channel, ``T[t]`` is the sum of the 512 bin powers of the tap,
+  formed in stream order as the powers leave the squares (38-bit unsigned, which no window can
+  overflow). By Parseval's relation and the FFT's scaling of 1/512, ``T[t]`` is the wiped energy of the
+  tap's 60 points divided by 512. The sum of the peak tap is taken when the peak search ends, ``T = T[p]``.
+
+  Vertex. With ``N``, ``Dn`` and ``delta`` of the frequency interpolation, the power at the vertex of the
+  parabola through ``Pm``, ``P0`` and ``Pp`` is ``V = P0 + ((|N| * |delta|) >> 17)``. ``N`` and ``delta``
+  never differ in sign, so the correction is never negative, and it is at most 1.2 % of ``P0``. With the
+  frequency zero denominator flag ``delta = 0`` and ``V = P0``.
+
+  Ratio. A tone of amplitude ``A`` in every epoch puts ``(60*A/512)^2`` into ``V`` and ``60*A^2/512`` into
+  ``T``, so its energy in the units of ``T`` is ``V*512/60``. The noise takes 59 of the 60 complex degrees
+  of freedom of the window and one share of the vertex. With ``s = 512*V - T`` and ``n = 60*T - 512*V``
+  (signed, 46 bits), the epoch SNR is ``s/n``, and C/N0 over the 1 ms epoch is
+  ``30 + 10*log10(s/n)`` dB-Hz. The factor 512/60 therefore appears only as the shift of ``V`` and the
+  shift and subtract of ``60*T = 64*T - 4*T``.
+
+  Logarithm. For ``x >= 1``, ``e`` is the bit position of the leading one, ``f`` the eight bits below it
+  (zero-filled below bit 0, ``f = ((x << 8) >> e) & 255``), and ``L(x) = 256*e + f + c[f >> 3]`` in
+  units of 2^-8 of log2. The table corrects the straight line between octaves at the middle of each
+  eighth-step of ``f``, ``c[j] = round(256*(log2(1 + (8*j + 4)/256) - (8*j + 4)/256))``:
+
+  .. code-block:: text
+
+     c[0..15]  = 2  5  8 10 13 15 16 18 19 20 21 21 22 22 22 22
+     c[16..31] = 22 21 21 20 19 18 17 15 14 12 11  9  7  5  3  1
+
+  ``L`` is within 0.0098 of ``log2(x)``, 0.03 dB. The estimate in units of 2^-8 dB-Hz is
+  ``cn0 = 7680 + ((771 * (L(s) - L(n)) + 128) >> 8)``, where 771/256 stands for ``10*log10(2)``.
+
+  Range. If ``s <= 0``, ``cn0`` is 0 (the floor). Otherwise, if ``n <= 0``, it is 65,535 (the ceiling).
+  Otherwise a value below 0 becomes 0 and one above 65,535 becomes 65,535. Each of these four cases sets
+  the C/N0 range flag. The estimate is formed for every record, valid or not.
+
+  The window is wiped against ``F(k)`` throughout (see Wipe phasor), so a window that spans an update set
+  is still one tone, and the estimate holds across update sets. It is what the peak tap sees, so it
+  includes the losses of the 2-bit quantizer, the carrier table and the tap offset. The model's figures
+  against the true and the effective C/N0 are in its accuracy record.
+
+Slip state
+  Each estimator keeps one entry for each of its twelve satellite slots: the carrier phase (16 bits), the
+  residual frequency ``fw`` (25 bits), the epoch count ``E`` and the arming number of the slot's last
+  record, and a valid bit. The entry is read after the peak search and written with every record, from
+  that record's own fields, and its valid bit takes the record's valid flag (bit 0). The valid bits are
+  cleared by the sys reset and held clear while the corr reset flag is set, and a record formed while the
+  flag is set writes its entry invalid. Every corr reset steps ``RESTART_COUNT``, so this is the rule that
+  a record follows only a record of the same restart count, without storing the count.
+
+  A record dropped on a full measurement queue has still written its entry. A host that misses a record
+  (a gap in the frame sequence number, a step of ``MEASUREMENT_DROPS``, or a lost datagram) must
+  therefore treat the next record of that channel as continuity lost, whatever its flags say.
+
+Continuity
+  A record continues the stored one when the entry is valid, its arming number equals that of the new
+  record, and the new epoch count is 20 epochs on, ``E = E_old + 20`` or ``E = E_old + 20 - 5,242,880``
+  across the wrap. Otherwise the record is flagged continuity lost, its phase residual is 0, and no slip
+  test is made. The first record after an arming, after a re-arming, after a corr reset and after a sys
+  reset is therefore continuity lost, and so is the record after an invalid one. An update set changes
+  neither the arming number nor the epoch count, so continuity holds across it.
+
+Slip test
+  The host builds continuous carrier phase as the NCO phase plus the record's residual phase, and unwraps
+  the residual from one record to the next with the record's own ``fw``. Over the 20 ms between two
+  records ``fw`` advances the phase by ``fw*20/2^24`` cycle, ``fw*5/64`` in units of 2^-16 cycle. With the
+  stored ``phase_old`` and ``fw_old``:
+
+  ``residual = (phase - phase_old - ((5*fw + 32) >> 6)) mod 65536``, as a signed 16-bit value, and
+
+  ``step = fw - fw_old + (d[1] >> 8)``, where ``d[1] = (F(k) - F(k-1))*16368`` is the signed 32-bit phase
+  step of the wipe. ``d[1]/256`` is the change of ``F`` between the two records' segments in units of
+  ``fw``, so ``step`` is the change of the measured true frequency. It is exact while ``F`` changes by
+  less than about 500 Hz between two segments. Beyond that ``d[1]`` wraps and ``step`` is wrong, which
+  can only set the flag.
+
+  The record is flagged slip when ``|residual| > 16,384`` (a quarter cycle) or ``|step| > 163,840``
+  (9.77 Hz). An unwrap error of a whole cycle leaves the residual small and shows only as a frequency
+  error of 50 Hz in ``fw``, which is why both tests are made. The thresholds and the figures they rest
+  on are derived in the model's accuracy record, and are stated only here.
+
 Record
   The record goes into the measurement FIFO toward the MAC. When that FIFO is full, the record is dropped
   and the drop counter counts it, because a stalled estimator would read ring epochs that are overwritten.
   The estimator holds the record on its outputs from its one-clock strobe until it loads the next
   channel's window, about 2,500 clocks later. A record reader beside each estimator sends the record to
-  the measurement queue as eight registered 32-bit words, highest first, one a clock, when the queue
-  starts it, so only 32 data bits and a read strobe per estimator cross the die. A copy takes eleven
-  clocks, so with four estimators waiting the last copy ends within 44 clocks of the strobe. Simulation
-  assertions in the estimator check the 44-clock hold, and the reader checks that the record holds still
+  the measurement queue as nine registered 32-bit words, highest first, one a clock, when the queue
+  starts it, so only 32 data bits and a read strobe per estimator cross the die. A copy takes twelve
+  clocks, so with four estimators waiting the last copy ends within 48 clocks of the strobe. Simulation
+  assertions in the estimator check the 48-clock hold, and the reader checks that the record holds still
   while it is read.
 
-.. list-table:: Measurement record, format version 1 (32 bytes, big-endian)
+.. list-table:: Measurement record, format version 2 (36 bytes, big-endian)
    :header-rows: 1
 
    * - Bytes
      - Field
    * - 0
-     - format version (1)
+     - format version (2)
    * - 1
      - channel (0 to 47)
    * - 2-3
@@ -504,6 +588,10 @@ Record
      - peak bin ``K``
    * - 28-31
      - peak power bits 35:4
+   * - 32-33
+     - C/N0 (unsigned, 2^-8 dB-Hz)
+   * - 34-35
+     - phase residual of the slip test (signed, 2^-16 cycle), 0 when continuity is lost
 
 .. list-table:: Record flags
    :header-rows: 1
@@ -535,6 +623,15 @@ Record
    * - 7
      - saturation
      - an epoch of the window saturated in the dump
-   * - 15:8
+   * - 8
+     - slip
+     - the slip test failed, so the host's unwrap from the last record cannot be trusted
+   * - 9
+     - continuity lost
+     - no slip test was made, because the record does not follow the stored one
+   * - 10
+     - C/N0 range
+     - the C/N0 is at its floor or ceiling
+   * - 15:11
      - 0
      -
