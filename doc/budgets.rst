@@ -208,3 +208,28 @@ logic cells more than block RAMs. Each correlator engine takes four block RAMs a
 estimate, its dump FIFO and three header columns, which as distributed RAMs took 27 of 16 x 4 bits.
 With all of them in block RAM, and the carry inputs folded (``flow/fold_carry_inputs.py``), the whole
 image packs to 59,296 logic cells and 185 of the 208 block RAMs (``runs/full_run_049c7dd.md``).
+
+Release two baseline
+~~~~~~~~~~~~~~~~~~~~
+
+The carrier-to-noise estimate and the slip flag of release two must grow the four estimators by less
+than a tenth. The baseline is their usage on the release 1.0 placement, seed 1 of f1752d9, as the
+``usage`` step of ``make full`` counts it (``runs/release_1_0.md``): 23,308 logic cells, 48 block RAMs and
+88 multipliers. The architecture's figure of 23,015 logic cells came from an earlier netlist, so the limit
+is taken from the release route.
+
+.. list-table:: Release-two limits of the four estimators, measured the same way on the release-two route
+   :header-rows: 1
+
+   * - Resource
+     - Release 1.0
+     - Limit
+   * - Logic cells
+     - 23,308
+     - below 25,639
+   * - Block RAMs
+     - 48
+     - 52 at most
+   * - Multipliers
+     - 88
+     - 88, none added
