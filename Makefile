@@ -173,7 +173,7 @@ flow-check:
 
 # Model tests
 test-model:
-	python3 -m pytest -q --assert=plain tests/model tests/test_flow_scripts.py tests/test_io_timing.py
+	python3 -m pytest -q --assert=plain tests/model tests/test_flow_scripts.py tests/test_io_timing.py tests/test_congestion_report.py
 
 # The model tests that generate every whole case, at a release
 test-model-all:

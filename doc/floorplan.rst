@@ -901,6 +901,88 @@ Hold and every crossing bound are met on the five converged routes. The side see
 and the committed seed moved from 4, which stalled, to 1, the converged seed outside the side seeds
 with the most margin on corr and sdram.
 
+Congestion of the stalled seeds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``--router2-heatmap PREFIX`` router2 writes four tables after every iteration: the overuse of
+each tile, a histogram of each wire type by the number of nets bound to it, the use of each wire
+type and the overuse of each net. ``scripts/congestion_report.py`` reads them with the route's log
+and the placed netlist, and gives the overused wires of each column band of the regions above and of
+each unit, by the hierarchy of the net's driving cell::
+
+   python3 scripts/congestion_report.py PREFIX --log nextpnr.log \
+       --netlist build/seed4/aniseed_top.placed.json --iterations 20,40,60,lowest,last \
+       --window 40:120 --markdown seed4.md --picture seed4.png
+
+It stops with an error when an iteration of the log lacks one of its tables, when a line cannot be
+read, or when a table disagrees with the router's own line for that iteration. The wire count, the
+overused wires and the overuse must come out exactly, so a table of another route or a truncated one
+is refused. The picture shows each tile's overuse summed over the window on a log scale, with the five
+regions outlined.
+
+The placed netlists of the release's seeds 1, 4, 6 and 8 were routed with the flow's route settings
+and the heatmap option, four side by side, each stopped after 25 minutes. A route with the option is
+a different route of the same placement. It departed from the release route in the first iteration,
+and so did a route of the release's own command given other file paths, while each heatmap route
+repeated itself to the last iteration on a second run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Release route
+     - Heatmap route
+     - Overused wires in columns 89 to 104 and on the die, iterations 20, 60 and 100
+   * - 1
+     - converged, 91 iterations
+     - converged, 120 iterations, every clock met
+     - 481 of 2,209, 7 of 46, 1 of 3
+   * - 4
+     - lowest 125 at iteration 95
+     - lowest 66 at iteration 107, 4,707 at iteration 180
+     - 809 of 2,288, 130 of 176, 65 of 77
+   * - 6
+     - lowest 384 at iteration 62
+     - converged, 203 iterations, sys 123.59 MHz
+     - 986 of 2,550, 89 of 127, 18 of 26
+   * - 8
+     - lowest 486 at iteration 65
+     - lowest 406 at iteration 59, 4,686 at iteration 123
+     - 1,053 of 2,675, 326 of 427, 1,234 of 1,632
+
+Every route brings the correlator region and the first estimator column down to at most seven overused
+wires by iteration 80. What the stalled routes keep is one block, the third estimator's own columns 89
+to 104 in rows 64 to 94, around ring 2's block RAMs in rows 70 and 82. It holds 95 to 98 % of the
+overuse of those columns and 75 to 81 % of the die's while the routes of seeds 4, 6 and 8 stay near
+their lowest, and when seeds 4 and 8 turn upward the overuse spreads outward from it. Seed 1 is
+congested in the same block at first and clears it by iteration 80.
+
+The nets in that block belong to three units. Over iterations 40 to 120 the nets of ring 2 carry 23
+to 32 % of the overuse of seeds 4, 6 and 8, those of the third estimator 19 to 33 %, and those of the
+SDRAM snapshot 23 to 28 %, against 12.5, 2.1 and 8.7 % on seed 1. The snapshot's control logic is
+held by no region, and the placer puts 1,179 to 1,469 of its 2,071 logic cells into columns 89 to 104
+from row 60 on, beside ring 2's RAMs and group registers, together with part of the network unit's
+SDRAM bridge. Seed 1 has 1,094 there, so this count alone does not tell a stalling placement from a
+converging one. Neither does the fill of the block, 2,994 to 3,035 LUTs on the stalled seeds and
+2,741 to 3,070 on the five converged seeds. The overused wires are general routing only, most of them
+span-2 and span-6 wires (``H02``, ``V02``, ``H06``, ``V06``) and wires of no type (``NONE``), and no
+block RAM, multiplier or global wire is overused in any iteration.
+
+Note that seed 6's heatmap route converged with no overused wire and no arc below its slack in the
+router, and nextpnr's final timing still missed sys by 0.09 ns, through a net of 2.56 ns in the
+fourth estimator's divider. It also went 71 iterations without a new lowest overuse before it
+converged, so ``scripts/seed_route.py`` would have stopped it as stalled.
+
+The figures argue for keeping the snapshot's control logic and the SDRAM bridge out of rows 64 to 94
+of columns 89 to 104, for example with a region of their own toward the SDRAM pins, because of the
+logic that no region holds they take the most sites of that block on every seed. The two snapshot
+regions tried before were either far behind or failed to legalise (`What the floorplan leaves free`_),
+so such a region needs more room than they had. The congestion that remains is small and local, and
+the arcs that the ripup finds below their slack grow with it when a route turns upward, which argues
+for trying the congestion weight growth and the bounding-box margin again under the timing-driven
+ripup. Neither the floorplan nor the route settings were changed. The figures are those of the run
+record "Congestion of the stalled seeds of release 1.0", with one picture per seed.
+
 Re-picking the seed
 ~~~~~~~~~~~~~~~~~~~
 
@@ -935,7 +1017,9 @@ Open points
 * sys keeps little margin. The ripup stops once no arc misses, so a converged route meets sys with
   0.01 to 0.4 ns to spare, and a change that makes the routes harder shows as a stall, not as a miss.
 * Three of eight seeds of the release netlist stalled with ``--tmg-ripup``, against one of eight of
-  7acba3a, and no congestion map has shown where the stalled routes are congested.
+  7acba3a. The heatmap routes place the stall in the third estimator's columns around ring 2, where
+  the unbound snapshot control is placed (Congestion of the stalled seeds), but they are other routes
+  of the same placements, so the release routes themselves were not mapped.
 * The shadow store is unbound, and binding it beside the corr registers stopped half the routes.
 * The router settings were chosen before the block RAM bindings and before timing-driven routing, and
   were not tried again.
