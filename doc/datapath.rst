@@ -541,10 +541,11 @@ Slip test
   less than about 500 Hz between two segments. Beyond that ``d[1]`` wraps and ``step`` is wrong, which
   can only set the flag.
 
-  The record is flagged slip when ``|residual| > 16,384`` (a quarter cycle) or ``|step| > 163,840``
-  (9.77 Hz). An unwrap error of a whole cycle leaves the residual small and shows only as a frequency
-  error of 50 Hz in ``fw``, which is why both tests are made. The thresholds and the figures they rest
-  on are derived in the model's accuracy record, and are stated only here.
+  The record is flagged slip when ``|residual| > 12,288`` (three sixteenths of a cycle) or
+  ``|step| > 147,456`` (4.5 bins, 8.79 Hz). An unwrap error of a whole cycle leaves the residual small
+  and shows only as a frequency error of 50 Hz in ``fw``, which is why both tests are made. The
+  thresholds and the figures they rest on are derived in the model's accuracy record, and are stated
+  only here.
 
 Record
   The record goes into the measurement FIFO toward the MAC. When that FIFO is full, the record is dropped

@@ -28,7 +28,8 @@ Modules
    * - ``rings``
      - ring positions, RAM addresses, ready event packing
    * - ``estimator``
-     - window check, wipe phasor, FFT, peak search, divides, CORDIC, record and datagram
+     - window check, wipe phasor, FFT, peak search, divides, CORDIC, C/N0, slip state and test, record
+       and datagram
    * - ``float_estimator``
      - the estimator in double precision, for the fixed-point loss
    * - ``registers``, ``system``
@@ -41,8 +42,9 @@ Modules
 Each step is a separate function, so a unit testbench can call the one it needs. ``fft_stream`` takes a
 batch of 512-point rows and returns them in the FFT's output order. With ``exact=True`` it runs the same
 sequence of operations without rounding, which is how the reference algorithm is checked against
-``numpy.fft``. ``estimate`` takes the 60 x 8 ring words of a window, the ready event and the slot's
-frequency history, and returns the 32-byte record.
+``numpy.fft``. ``estimate`` takes the 60 x 8 ring words of a window, the ready event, the slot's
+frequency history and its slip entry, and returns the 36-byte record. It updates the history and the
+entry as the estimator does.
 
 Running the tests
 -----------------
@@ -53,7 +55,7 @@ Running the tests
    MODEL_ALL_CASES=1 python3 -m pytest tests/model
 
 The first command takes about 10 s and generates the ``smoke`` case. The second also generates every
-other case, which takes about two minutes. Every check also runs on a corrupted input and must fail
+other case, which takes about a minute. Every check also runs on a corrupted input and must fail
 there, so each run shows that the checks can fail.
 
 Test cases
@@ -138,6 +140,9 @@ sample. It refuses a case in which such a write can still be in flight at a load
        ``length_ms``, ``power_db``, optional ``count`` and ``period_ms``)
    * - ``actions``
      - ``late_update``, ``late_arming`` and ``unarmed_update`` commits
+   * - events, per slot
+     - ``phase_steps``, ``frequency_jumps``, ``wrong_segments`` and ``frequency_offsets``, described under
+       Signals
    * - ``epoch_count_start``
      - ``EPOCH_COUNT_START`` writes (``write_ms``, ``epoch``, ``segment``). Updates and late updates name
        segment indices of the arming, which are written as the segment numbers ``K0`` plus the index.
@@ -152,7 +157,7 @@ sample. It refuses a case in which such a write can still be in flight at a load
    * - ``host.txt``
      - one host line per line, in the order they are sent (see below)
    * - ``records.txt``
-     - every expected record as 64 hex digits, byte 0 first, sorted by timestamp and channel
+     - every expected record as 72 hex digits, byte 0 first, sorted by timestamp and channel
    * - ``ring.txt``
      - ``channel epoch_count`` and the eight ring words (9 hex digits each, word 0 first) of every epoch
        written, in write order
@@ -203,15 +208,116 @@ by the model of the image, from the ``BLANK_CONTROL`` writes in ``host.txt``.
 
 The host predicts the signal at the array origin with a chosen frequency, rate, code and carrier error,
 which puts the residuals inside the FFT span and the tap span. It sets the bit signs from the true
-navigation bits, so no window has a wrong sign.
+navigation bits, so no window has a wrong sign unless you ask for one.
+
+Events
+~~~~~~
+
+Four options put a disturbance into a stream. The signal options change the samples and the truth
+together, because ``truth`` reads the same scene. The host never sees them, so its predictions stay
+those of the undisturbed satellite. The prediction options change only what the host writes. Every
+option is empty by default, and an empty option leaves samples, predictions and records unchanged to
+the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Where
+     - Case definition, per slot
+     - Effect
+   * - ``phase_steps``
+     - ``Satellite``
+     - ``[[ms, cycles], ...]``
+     - The true carrier phase of every antenna steps by ``cycles`` from the given sample on. The code
+       does not move.
+   * - ``frequency_jumps``
+     - ``Satellite``
+     - ``[[ms, hertz], ...]``
+     - The true frequency steps by ``hertz`` from the given sample on. The phase stays continuous, and
+       the code follows the carrier, as it does for the Doppler.
+   * - ``wrong_segments``
+     - ``Prediction``
+     - ``[segment, ...]``
+     - The host inverts the predicted sign of the navigation bit of each listed segment of the arming,
+       in the arming set and in every update set that carries that segment.
+   * - ``frequency_offsets``
+     - ``Prediction``
+     - ``[[segment, hertz], ...]``
+     - Every update set for a segment at or after ``segment`` adds ``hertz`` to its ``F``, and offsets
+       add up. An offset reaches ``F`` only through an update set, so list an update for its segment.
+
+In the model the signal options take sample counts at the array origin, and a case definition gives
+them in milliseconds. Segments are indices of the arming (segment 0 is the arming's first), as for
+``updates``. A phase step of half a cycle, a wrong sign and a frequency jump of 50 Hz can each break a
+host's unwrap of the records around them, and the accuracy record shows how often they do and how often
+the slip flag finds them.
 
 Accuracy
 --------
 
-``python3 -m model.accuracy`` rewrites ``runs/accuracy.md`` in about 70 s on 15 processes. It scores
-the first valid record of 50 independent streams per C/N0 level, each with one satellite on four
-antennas, against the truth and against the floating-point estimator. The file states what was run and
-the expected figures from the Cramér-Rao bound.
+``python3 -m model.accuracy`` rewrites ``runs/accuracy.md``. It takes ten processes by default, or
+``--processes``, and prints its progress. It scores the first valid record of 50 independent streams
+per C/N0 level, each with one satellite on four antennas, against the truth and against the
+floating-point estimator, and gives the expected figures from the Cramér-Rao bound. It then runs the
+streams of 40 segments described under Release two. The file states what was run, the options it was
+run with and its run time.
+
+Release two
+-----------
+
+The estimator adds the carrier-to-noise density, the slip state and the slip test of the data path
+specification, and the record is format version 2 of 36 bytes. Bytes 0 and 32 to 35 and flag bits 8 to
+10 are new, and every other field keeps its place and value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function or class
+     - Step
+   * - ``log2_fixed``, ``LOG_CORRECTION``
+     - ``L(x)`` and its 32-entry table
+   * - ``vertex_power``, ``carrier_to_noise``
+     - the vertex ``V`` and the estimate with its floor, ceiling and range flag
+   * - ``SlipEntry``
+     - one channel's stored phase, ``fw`` (25 bits), epoch count, arming number and valid bit
+   * - ``continues``, ``slip_residual``, ``slip_step``
+     - the continuity rule across the epoch count's wrap, the phase residual and the step
+   * - ``slip_test``
+     - the test of one record against its entry, and the entry's write
+   * - ``SLIP_PHASE_LIMIT``, ``SLIP_STEP_LIMIT``
+     - the two thresholds, used only in ``slip_test``
+
+``system.run`` gives each of the 48 channels its own entry and starts every run with all of them
+invalid, as a run is one corr run after a reset. The first record of each channel is therefore
+continuity lost. A unit testbench that calls ``estimate`` keeps one ``SlipEntry`` per slot and passes
+it in. Without an entry the record is continuity lost and nothing is stored.
+
+With ``details``, ``estimate`` also returns ``tap_sums`` (the seven ``T[t]``), ``vertex``,
+``signal_term`` and ``noise_term`` (``s`` and ``n``), ``cn0``, ``residual``, ``step`` and
+``continuity``. ``step`` and ``residual`` are 0 when continuity is lost.
+
+The model reads the release-two sections as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detail
+     - Model
+   * - Slip test of an invalid record
+     - A record whose continuity holds is tested whatever its valid flag, and then writes its entry
+       invalid.
+   * - ``d[1]`` with history missing
+     - ``d[1]`` is 0, as in the wipe phasor.
+   * - Stored ``fw``
+     - ``fw`` is kept as a 25-bit signed value, which holds every ``fw`` the estimator can form.
+   * - Drops and corr resets
+     - Not modelled, because a case is one corr run and the model drops no record.
+
+The accuracy record scores the estimate against the true C/N0 and against the effective C/N0 of the
+peak tap, and scores the slip flag against the unwrap error of a host, on clean streams, on streams
+whose update sets change ``F`` by up to 50 Hz, and on streams with the events above. The record states
+how the two thresholds follow from those figures.
 
 Readings of the data path
 -------------------------

@@ -6,15 +6,15 @@ from collections import deque
 import numpy as np
 
 from .correlator import saturate, unpack_metadata, unpack_tap_word
-from .predictor import EPOCH_MODULUS, SEGMENT_MODULUS, TAPS
+from .predictor import EPOCH_MODULUS, SEGMENT_EPOCHS, SEGMENT_MODULUS, TAPS, signed32
 
 WINDOW = 60
 POINTS = 512
 DATA_BITS = 18
 PHASOR_BITS = 10
 EPOCH_SAMPLES = 16368
-FORMAT_VERSION = 1
-RECORD_BYTES = 32
+FORMAT_VERSION = 2
+RECORD_BYTES = 36
 CORDIC_ANGLES = (8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1)
 CORDIC_BITS = 21
 
@@ -26,6 +26,9 @@ FLAG_EDGE_TAP = 1 << 4
 FLAG_FREQUENCY_ZERO = 1 << 5
 FLAG_CODE_ZERO = 1 << 6
 FLAG_SATURATION = 1 << 7
+FLAG_SLIP = 1 << 8
+FLAG_CONTINUITY_LOST = 1 << 9
+FLAG_CN0_RANGE = 1 << 10
 INVALIDATING = (FLAG_WINDOW_INCOMPLETE | FLAG_SIGN_MISSING | FLAG_HISTORY_MISSING
                 | FLAG_FREQUENCY_ZERO | FLAG_CODE_ZERO)
 
@@ -323,6 +326,105 @@ def carrier_phase(angle, frequency_word, delta):
     return (angle + ((59 * (2 * frequency_word - delta) + 256) >> 9)) % 65536
 
 
+# Carrier-to-noise density
+CN0_OFFSET = 7680
+CN0_SCALE = 771
+CN0_CEILING = 65535
+LOG_CORRECTION = (2, 5, 8, 10, 13, 15, 16, 18, 19, 20, 21, 21, 22, 22, 22, 22,
+                  22, 21, 21, 20, 19, 18, 17, 15, 14, 12, 11, 9, 7, 5, 3, 1)
+
+
+def log2_fixed(value):
+    """L(x) in units of 2^-8 of log2, for x >= 1."""
+    if value < 1:
+        raise ValueError("L(x) needs x >= 1")
+    exponent = value.bit_length() - 1
+    fraction = ((value << 8) >> exponent) & 255
+    return 256 * exponent + fraction + LOG_CORRECTION[fraction >> 3]
+
+
+def vertex_power(power_peak, numerator, delta):
+    return power_peak + ((abs(numerator) * abs(delta)) >> 17)
+
+
+def carrier_to_noise(tap_sum, vertex):
+    """Returns (cn0, range flag, signal term, noise term)."""
+    signal_term = POINTS * vertex - tap_sum
+    noise_term = WINDOW * tap_sum - POINTS * vertex
+    if signal_term <= 0:
+        return 0, True, signal_term, noise_term
+    if noise_term <= 0:
+        return CN0_CEILING, True, signal_term, noise_term
+    cn0 = CN0_OFFSET + ((CN0_SCALE * (log2_fixed(signal_term) - log2_fixed(noise_term)) + 128) >> 8)
+    if cn0 < 0:
+        return 0, True, signal_term, noise_term
+    if cn0 > CN0_CEILING:
+        return CN0_CEILING, True, signal_term, noise_term
+    return cn0, False, signal_term, noise_term
+
+
+# Slip test
+SLIP_PHASE_LIMIT = 12288
+SLIP_STEP_LIMIT = 147456
+FREQUENCY_BITS = 25
+
+
+def signed_bits(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+class SlipEntry:
+    """Stored phase, fw, epoch count and arming number of a channel's last record."""
+
+    def __init__(self):
+        self.valid = False
+        self.phase = 0
+        self.frequency = 0
+        self.epoch_count = 0
+        self.arming_number = 0
+
+    def clear(self):
+        self.valid = False
+
+    def write(self, fields):
+        self.valid = bool(fields["flags"] & FLAG_VALID)
+        self.phase = fields["phase"] & 0xFFFF
+        self.frequency = signed_bits(fields["frequency"], FREQUENCY_BITS)
+        self.epoch_count = fields["epoch_count"] % EPOCH_MODULUS
+        self.arming_number = fields["arming_number"] & 0xF
+
+
+def continues(entry, epoch_count, arming_number):
+    return (entry.valid and entry.arming_number == arming_number
+            and epoch_count == (entry.epoch_count + SEGMENT_EPOCHS) % EPOCH_MODULUS)
+
+
+def slip_residual(phase, phase_old, frequency_word):
+    return signed_bits(phase - phase_old - ((5 * frequency_word + 32) >> 6), 16)
+
+
+def slip_step(frequency_word, frequency_old, phase_step):
+    return frequency_word - frequency_old + (signed32(phase_step) >> 8)
+
+
+def slip_test(entry, fields, phase_step):
+    """Continuity, residual and step of a record against its channel's entry, then the entry's write.
+
+    fields must hold the record's final flags. Returns (flags to add, residual, step, continuity).
+    """
+    residual = step = 0
+    continuity = continues(entry, fields["epoch_count"], fields["arming_number"])
+    if continuity:
+        residual = slip_residual(fields["phase"], entry.phase, fields["frequency"])
+        step = slip_step(fields["frequency"], entry.frequency, phase_step)
+        flags = FLAG_SLIP if abs(residual) > SLIP_PHASE_LIMIT or abs(step) > SLIP_STEP_LIMIT else 0
+    else:
+        flags = FLAG_CONTINUITY_LOST
+    entry.write(fields)
+    return flags, residual, step, continuity
+
+
 # Record
 def pack_record(fields):
     record = bytearray(RECORD_BYTES)
@@ -341,14 +443,16 @@ def pack_record(fields):
     record[24:26] = (fields["code_ratio"] & 0xFFFF).to_bytes(2, "big")
     record[26:28] = (fields["bin"] & 0xFFFF).to_bytes(2, "big")
     record[28:32] = ((fields["power"] >> 4) & 0xFFFFFFFF).to_bytes(4, "big")
+    record[32:34] = (fields.get("cn0", 0) & 0xFFFF).to_bytes(2, "big")
+    record[34:36] = (fields.get("residual", 0) & 0xFFFF).to_bytes(2, "big")
     return bytes(record)
 
 
 def unpack_record(record):
     if len(record) != RECORD_BYTES:
-        raise ValueError("a record is 32 bytes")
+        raise ValueError(f"a record is {RECORD_BYTES} bytes")
     word = int.from_bytes(record[4:8], "big")
-    if word & 1 or record[23] & 0xF0:
+    if word & 1 or record[23] & 0xF0 or record[2] & 0xF8:
         raise ValueError("reserved record bits set")
     frequency = int.from_bytes(record[16:20], "big")
     ratio = int.from_bytes(record[24:26], "big")
@@ -368,6 +472,8 @@ def unpack_record(record):
         "code_ratio": ratio - (1 << 16) if ratio >> 15 else ratio,
         "bin": int.from_bytes(record[26:28], "big"),
         "power_high": int.from_bytes(record[28:32], "big"),
+        "cn0": int.from_bytes(record[32:34], "big"),
+        "residual": signed_bits(int.from_bytes(record[34:36], "big"), 16),
     }
 
 
@@ -378,11 +484,12 @@ def measurement_datagram(record, sequence, drops):
 
 
 # Whole estimate
-def estimate(window_words, event, history, channel, restart_count=0, details=None):
+def estimate(window_words, event, history, channel, restart_count=0, details=None, slip=None):
     """One measurement record from the 60 x 8 ring words of a window.
 
     window_words holds the ring words of epochs E-59 to E, oldest first. history is the slot's
-    FrequencyHistory before this event, and is updated here. Returns the 32-byte record.
+    FrequencyHistory and slip its SlipEntry, both as they stand before this event and updated here.
+    Without an entry the record is continuity lost. Returns the 36-byte record.
     """
     window_words = np.asarray(window_words, dtype=np.int64)
     epoch_count = event["epoch_count"]
@@ -413,6 +520,7 @@ def estimate(window_words, event, history, channel, restart_count=0, details=Non
     re_stream, im_stream = fft_stream(u, v)
     overflow = fft_range_exceeded(re_stream, im_stream)
     power_stream = re_stream * re_stream + im_stream * im_stream
+    tap_sums = [int(total) for total in power_stream.sum(axis=1)]
     peak_tap, peak_bin = peak_search(power_stream)
     re_bins = stream_to_bins(re_stream)
     im_bins = stream_to_bins(im_stream)
@@ -444,6 +552,12 @@ def estimate(window_words, event, history, channel, restart_count=0, details=Non
     else:
         flags |= FLAG_EDGE_TAP
 
+    # Carrier-to-noise density
+    vertex = vertex_power(power_peak, power_plus - power_minus, delta)
+    cn0, cn0_range, signal_term, noise_term = carrier_to_noise(tap_sums[peak_tap], vertex)
+    if cn0_range:
+        flags |= FLAG_CN0_RANGE
+
     if not flags & INVALIDATING:
         flags |= FLAG_VALID
 
@@ -453,14 +567,21 @@ def estimate(window_words, event, history, channel, restart_count=0, details=Non
         "set_number": newest["set_number"], "arming_number": newest["arming_number"],
         "timestamp": event["timestamp"], "restart_count": restart_count, "frequency": frequency_word,
         "phase": phase, "tap": peak_tap, "segment": segment, "code_ratio": ratio, "bin": peak_bin,
-        "power": power_peak,
+        "power": power_peak, "cn0": cn0,
     }
+
+    # Slip test
+    slip_flags, residual, step, continuity = slip_test(slip if slip is not None else SlipEntry(), fields, steps[1])
+    fields["flags"] |= slip_flags
+    fields["residual"] = residual
+
     if details is not None:
         details.update(fields)
         details.update({
             "delta": delta, "angle": angle, "steps": steps, "magnitude_early": magnitude_early,
             "magnitude_late": magnitude_late, "fft_overflow": overflow, "dumps": dumps,
             "phase_indices": indices, "negatives": negatives, "u": u, "v": v,
-            "re_bins": re_bins, "im_bins": im_bins,
+            "re_bins": re_bins, "im_bins": im_bins, "tap_sums": tap_sums, "vertex": vertex,
+            "signal_term": signal_term, "noise_term": noise_term, "step": step, "continuity": continuity,
         })
     return pack_record(fields)

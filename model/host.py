@@ -1,7 +1,7 @@
 # Host predictions and register writes
 
 import math
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 from . import registers as reg
 from .ca_code import CHIPS
@@ -29,10 +29,13 @@ class Prediction:
     rate_error: float
     code_error: float
     carrier_error: float
+    wrong_segments: tuple = ()
+    frequency_offsets: list = field(default_factory=list)
 
+    # The host predicts from the satellite's motion alone, so it never sees phase steps or frequency jumps
     def frequency(self, sample, origin=0):
         seconds = (sample - origin) / SAMPLE_RATE
-        truth = float(self.scene.frequency(self.satellite, sample))
+        truth = float(self.scene.frequency(self.satellite, sample, events=False))
         return truth + self.frequency_error + self.rate_error * seconds
 
     def doppler_rate(self):
@@ -40,8 +43,8 @@ class Prediction:
 
     def code_position(self, sample):
         """Predicted prompt code position in chips. A positive code error delays the signal behind the prompt."""
-        spc = float(self.scene.samples_per_chip(self.satellite, sample))
-        return float(self.scene.code_position(self.satellite, 0, sample)) - \
+        spc = float(self.scene.samples_per_chip(self.satellite, sample, events=False))
+        return float(self.scene.code_position(self.satellite, 0, sample, events=False)) - \
             self._origin_offset() + self.code_error / spc
 
     def _origin_offset(self):
@@ -49,7 +52,7 @@ class Prediction:
         return self.scene.geometric_delay(self.satellite, 0) * CHIP_RATE
 
     def carrier_phase(self, sample):
-        origin_phase = float(self.scene.carrier_phase(self.satellite, 0, sample)) \
+        origin_phase = float(self.scene.carrier_phase(self.satellite, 0, sample, events=False)) \
             - self.scene.geometric_delay(self.satellite, 0) * L1_FREQUENCY
         return origin_phase + self.carrier_error
 
@@ -57,7 +60,7 @@ class Prediction:
         """Sample at which the predicted prompt position reaches 'chips', searched from 'near'."""
         sample = float(near)
         for _ in range(4):
-            spc = float(self.scene.samples_per_chip(self.satellite, sample))
+            spc = float(self.scene.samples_per_chip(self.satellite, sample, events=False))
             sample -= (self.code_position(sample) - chips) * spc
         return sample
 
@@ -77,12 +80,20 @@ class Prediction:
         epoch = arming["absolute_epoch"] - arming["bit_index"] + SEGMENT_EPOCHS * segment
         return self.crossing(epoch * CHIPS, arming["load"] + segment * SEGMENT_SECONDS * SAMPLE_RATE)
 
-    def bit_signs(self, first_bit):
+    def bit_signs(self, first_bit, arming_bit=None):
+        """Signs of bits first_bit to first_bit + 15, inverted on the wrong segments of the arming."""
+        arming_bit = first_bit if arming_bit is None else arming_bit
         signs = 0
         for offset in range(16):
             if self.satellite.bit_at(first_bit + offset) < 0:
                 signs |= 1 << offset
+            if first_bit + offset - arming_bit in self.wrong_segments:
+                signs ^= 1 << offset
         return signs
+
+    def offset_at(self, segment):
+        """Sum of the frequency offsets in Hz that apply from their segment on."""
+        return sum(hertz for first, hertz in self.frequency_offsets if first <= segment)
 
     def code_rate(self, sample):
         return rate_word(self.frequency(sample))
@@ -121,11 +132,12 @@ class Prediction:
         """Register values of an update set for a segment, re-predicted at its middle."""
         start = self.segment_start(arming, segment)
         middle = start + SEGMENT_SECONDS * SAMPLE_RATE / 2
+        offset = frequency_offset + self.offset_at(segment)
         return {
             "segment": segment, "start": start,
-            "frequency": frequency_word(self.frequency(middle) + frequency_offset),
+            "frequency": frequency_word(self.frequency(middle) + offset),
             "step": self.step_word() & 0xFFFFFFFF, "rate": self.code_rate(middle),
-            "bit_signs": self.bit_signs(arming["first_bit"] + segment),
+            "bit_signs": self.bit_signs(arming["first_bit"] + segment, arming["first_bit"]),
         }
 
 

@@ -17,7 +17,6 @@ ANTENNAS = 4
 CHUNK = 1 << 16
 
 
-
 def direction(azimuth, elevation):
     """Unit line-of-sight vector (east, north, up) from azimuth and elevation in degrees."""
     azimuth, elevation = np.radians(azimuth), np.radians(elevation)
@@ -41,9 +40,35 @@ class Satellite:
     carrier_start: float
     line_of_sight: np.ndarray
     bits: np.ndarray
+    phase_steps: list = field(default_factory=list)
+    frequency_jumps: list = field(default_factory=list)
 
     def bit_at(self, bit_number):
         return int(self.bits[bit_number % len(self.bits)])
+
+    # Events
+    def step_phase(self, samples):
+        """Carrier phase steps in cycles taken by every antenna from each step's sample on."""
+        samples = np.asarray(samples, dtype=np.float64)
+        total = np.zeros_like(samples)
+        for sample, cycles in self.phase_steps:
+            total = total + np.where(samples >= sample, cycles, 0.0)
+        return total
+
+    def jump_phase(self, samples):
+        """Carrier phase in cycles that the frequency jumps have added by 'samples'."""
+        samples = np.asarray(samples, dtype=np.float64)
+        total = np.zeros_like(samples)
+        for sample, hertz in self.frequency_jumps:
+            total = total + hertz * np.maximum(samples - sample, 0.0) / SAMPLE_RATE
+        return total
+
+    def jump_frequency(self, samples):
+        samples = np.asarray(samples, dtype=np.float64)
+        total = np.zeros_like(samples)
+        for sample, hertz in self.frequency_jumps:
+            total = total + np.where(samples >= sample, hertz, 0.0)
+        return total
 
 
 @dataclass
@@ -60,28 +85,37 @@ class Scene:
         """Arrival advance of an antenna over the array origin, in seconds."""
         return float(np.dot(self.antennas[antenna], satellite.line_of_sight)) / SPEED_OF_LIGHT
 
-    def dynamic_phase(self, satellite, samples):
+    def dynamic_phase(self, satellite, samples, events=True):
         seconds = np.asarray(samples, dtype=np.float64) / SAMPLE_RATE
-        return satellite.doppler * seconds + 0.5 * satellite.doppler_rate * seconds ** 2
+        phase = satellite.doppler * seconds + 0.5 * satellite.doppler_rate * seconds ** 2
+        if events and satellite.frequency_jumps:
+            phase = phase + satellite.jump_phase(samples)
+        return phase
 
-    def code_position(self, satellite, antenna, samples):
+    def code_position(self, satellite, antenna, samples, events=True):
         """Received code position in chips since the satellite's code origin."""
         seconds = np.asarray(samples, dtype=np.float64) / SAMPLE_RATE
         advance = self.geometric_delay(satellite, antenna)
         return (satellite.code_start + CHIP_RATE * (seconds + advance)
-                + self.dynamic_phase(satellite, samples) / CARRIER_PER_CHIP)
+                + self.dynamic_phase(satellite, samples, events) / CARRIER_PER_CHIP)
 
-    def carrier_phase(self, satellite, antenna, samples):
+    def carrier_phase(self, satellite, antenna, samples, events=True):
         """Received carrier phase in cycles."""
         advance = self.geometric_delay(satellite, antenna)
-        return satellite.carrier_start + self.dynamic_phase(satellite, samples) + advance * L1_FREQUENCY
+        phase = satellite.carrier_start + self.dynamic_phase(satellite, samples, events) + advance * L1_FREQUENCY
+        if events and satellite.phase_steps:
+            phase = phase + satellite.step_phase(samples)
+        return phase
 
-    def frequency(self, satellite, samples):
+    def frequency(self, satellite, samples, events=True):
         seconds = np.asarray(samples, dtype=np.float64) / SAMPLE_RATE
-        return satellite.doppler + satellite.doppler_rate * seconds
+        frequency = satellite.doppler + satellite.doppler_rate * seconds
+        if events and satellite.frequency_jumps:
+            frequency = frequency + satellite.jump_frequency(samples)
+        return frequency
 
-    def samples_per_chip(self, satellite, samples):
-        return SAMPLE_RATE / (CHIP_RATE * (1 + self.frequency(satellite, samples) / L1_FREQUENCY))
+    def samples_per_chip(self, satellite, samples, events=True):
+        return SAMPLE_RATE / (CHIP_RATE * (1 + self.frequency(satellite, samples, events) / L1_FREQUENCY))
 
     def truth_epochs(self, satellite, antenna, count):
         """Start sample (fractional), carrier phase and frequency of every code epoch within count samples."""

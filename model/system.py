@@ -8,7 +8,7 @@ import numpy as np
 from . import registers as reg
 from .correlator import (accumulate, blank_decisions, dump, epoch_words, large_counts, metadata_word,
                          wiped_samples)
-from .estimator import FrequencyHistory, estimate
+from .estimator import FrequencyHistory, SlipEntry, estimate
 from .predictor import (ACCESS_WINDOW, ARMING_LEAD, SEGMENT_EPOCHS, SEGMENT_MODULUS, Arming, PredictionSet,
                         TimingError)
 from .rings import ANTENNAS, SATELLITES, Ring, channel_number, event_from_epoch, pack_event
@@ -339,6 +339,7 @@ def run(samples, actions, restart_count=0, keep_details=False, progress=None):
     result.blanked = blank_masks(samples, blank_writes, slots)
     rings = [Ring() for _ in range(ANTENNAS * SATELLITES)]
     histories = [FrequencyHistory() for _ in range(ANTENNAS * SATELLITES)]
+    slip_entries = [SlipEntry() for _ in range(ANTENNAS * SATELLITES)]
     for slot in slots:
         for arming in slot.armings:
             epochs = arming.epochs
@@ -365,7 +366,7 @@ def run(samples, actions, restart_count=0, keep_details=False, progress=None):
                     result.events.append((channel, event, pack_event(**event)))
                     details = {}
                     record = estimate(rings[channel].window(event["position"]), event, histories[channel],
-                                      channel, restart_count, details)
+                                      channel, restart_count, details, slip_entries[channel])
                     result.records.append((event["timestamp"], channel, record))
                     if details["fft_overflow"]:
                         result.overflows.append((event["timestamp"], channel))

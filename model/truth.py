@@ -21,6 +21,19 @@ def nco_phase(arming, sample):
     return phase / PHASE_MODULUS
 
 
+def nco_cycles(arming, sample):
+    """Carrier NCO phase in cycles at a fractional sample, counted from the load without wrapping."""
+    whole = math.floor(sample)
+    total = arming.prediction.carrier_phase & (PHASE_MODULUS - 1)
+    for number, piece in enumerate(arming.pieces):
+        if piece.start > whole:
+            break
+        end = arming.pieces[number + 1].start if number + 1 < len(arming.pieces) else whole
+        total += (min(end, whole) - piece.start) * signed32(piece.frequency)
+    total += (sample - whole) * signed32(arming.piece_at(whole).frequency)
+    return total / PHASE_MODULUS
+
+
 def prompt_chips(arming, sample):
     """Prompt code position in chips (modulo 1023) at a fractional sample."""
     tap0 = sample - PROMPT_TAP * arming.spacing
@@ -57,3 +70,22 @@ def record_measurements(fields, spacing):
         "phase": fields["phase"] / 65536,
         "delay": delay,
     }
+
+
+def continuous_truth(scene, satellite, antenna, arming, epoch):
+    """True carrier phase less the NCO phase at the middle of the window's last epoch, in cycles, unwrapped."""
+    middle = (epoch.start + epoch.end - 1) / 2
+    return float(scene.carrier_phase(satellite, antenna, middle)) - nco_cycles(arming, middle)
+
+
+def unwrap_error(previous, current):
+    """Whole cycles between a host's unwrapped phase advance and the true one from one record to the next.
+
+    Each argument holds the record's phase and fw and the continuous truth of its window. The host
+    advances by fw*20 ms and the residual phase difference, wrapped to half a cycle around it.
+    """
+    predicted = current["frequency"] * 5 / 64 / 65536
+    measured = (current["phase"] - previous["phase"]) / 65536
+    host = predicted + wrap_cycles(measured - predicted)
+    truth = current["truth"] - previous["truth"]
+    return round(host - truth)

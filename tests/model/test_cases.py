@@ -8,7 +8,7 @@ import numpy as np
 import pytest
 
 from model import cases, registers
-from model.estimator import unpack_record
+from model.estimator import FORMAT_VERSION, RECORD_BYTES, unpack_record
 from model.predictor import TimingError
 from model.truth import record_measurements, residual_truth, wrap_cycles
 
@@ -33,10 +33,10 @@ def check_output(directory, summary):
     assert len(samples) == summary["total_samples"]
     check_host_lines((directory / "host.txt").read_text())
     records = [line for line in (directory / "records.txt").read_text().splitlines() if not line.startswith("#")]
-    assert len(records) == summary["records"] and all(len(record) == 64 for record in records)
+    assert len(records) == summary["records"] and all(len(record) == 2 * RECORD_BYTES for record in records)
     for record in records:
         fields = unpack_record(bytes.fromhex(record))
-        assert fields["version"] == 1 and fields["timestamp"] <= summary["record_timestamp_limit"]
+        assert fields["version"] == FORMAT_VERSION and fields["timestamp"] <= summary["record_timestamp_limit"]
     ring_lines = [line for line in (directory / "ring.txt").read_text().splitlines() if not line.startswith("#")]
     assert len(ring_lines) == summary["ring_epochs"]
     assert all(len(line.split()) == 10 for line in ring_lines)
@@ -85,6 +85,34 @@ def test_smoke_tracks_truth(smoke, rejects):
     rejects(check_tracking, shifted, output["scene"], output["predictions"], 1.0, 10.0, 1.0)
 
 
+def check_continuity_chain(records):
+    """Every channel starts continuity lost, and a record continues only a valid one 20 epochs back."""
+    last = {}
+    for _, channel, record in records:
+        fields = unpack_record(record)
+        before = last.get(channel)
+        follows = (before is not None and before["flags"] & 1 and before["arming_number"] == fields["arming_number"]
+                   and (before["epoch_count"] + 20) % 5242880 == fields["epoch_count"])
+        assert bool(fields["flags"] & 0x200) != follows, f"channel {channel} at E {fields['epoch_count']}"
+        if not follows:
+            assert fields["residual"] == 0 and not fields["flags"] & 0x100
+        last[channel] = fields
+
+
+def test_smoke_continuity(smoke, rejects):
+    _, output = smoke
+    records = output["result"].records
+    check_continuity_chain(records)
+    lost = sum(1 for _, _, record in records if unpack_record(record)["flags"] & 0x200)
+    print(f"  {lost} of {len(records)} records continuity lost, each channel's first among them")
+    first = records[0]
+    changed = bytearray(first[2])
+    changed[2] &= 0xFD
+    rejects(check_continuity_chain, [(first[0], first[1], bytes(changed))] + records[1:])
+    for key in ("tap_sums", "vertex", "signal_term", "noise_term", "cn0", "residual", "step", "continuity"):
+        assert key in output["result"].details[0], key
+
+
 @pytest.mark.parametrize("name", cases.case_names())
 def test_definition_plans(name, rejects):
     definition = cases.load_definition(name)
@@ -112,6 +140,7 @@ def test_definition_plans(name, rejects):
 def test_generate_case(name, tmp_path):
     output = cases.generate(name, tmp_path, progress=lambda message: print(f"  {message}"))
     check_output(tmp_path, output["summary"])
+    check_continuity_chain(output["result"].records)
 
 
 def check_commit(commit, expected_status):

@@ -88,13 +88,14 @@ def test_divides_truncate_toward_zero(rejects):
 # Record packing
 def sample_fields(rng):
     return {
-        "channel": int(rng.integers(0, 48)), "flags": int(rng.integers(0, 256)),
+        "channel": int(rng.integers(0, 48)), "flags": int(rng.integers(0, 2048)),
         "epoch_count": int(rng.integers(0, 5242880)), "set_number": int(rng.integers(0, 16)),
         "arming_number": int(rng.integers(0, 16)), "timestamp": int(rng.integers(0, 1 << 48)),
         "restart_count": int(rng.integers(0, 1 << 16)), "frequency": int(rng.integers(-(1 << 23), 1 << 23)),
         "phase": int(rng.integers(0, 65536)), "tap": int(rng.integers(0, 7)), "segment": int(rng.integers(0, 16)),
         "code_ratio": int(rng.integers(-32767, 32768)), "bin": int(rng.integers(0, 512)),
-        "power": int(rng.integers(0, 1 << 36)),
+        "power": int(rng.integers(0, 1 << 36)), "cn0": int(rng.integers(0, 1 << 16)),
+        "residual": int(rng.integers(-32768, 32768)),
     }
 
 
@@ -114,9 +115,17 @@ def test_record_round_trip(rejects):
         check_round_trip(fields, estimator.pack_record(fields))
     fields = sample_fields(rng)
     record = bytearray(estimator.pack_record(fields))
-    assert record[0] == 1 and len(record) == 32
+    assert record[0] == 2 and len(record) == 36
     record[17] ^= 0x10
     rejects(check_round_trip, fields, bytes(record))
+    record = bytearray(estimator.pack_record(fields))
+    record[35] ^= 0x01
+    rejects(check_round_trip, fields, bytes(record))
+    record = bytearray(estimator.pack_record(fields))
+    record[2] |= 0x08
+    with pytest.raises(ValueError):
+        unpack_record(bytes(record))
+    print("  flag bit 11 set is refused")
 
 
 def check_layout(record, expected):
@@ -124,13 +133,16 @@ def check_layout(record, expected):
 
 
 def test_record_layout_and_datagram(rejects):
-    fields = {"channel": 0x2F, "flags": 0x0081, "epoch_count": 0x7FFFFF, "set_number": 0xA, "arming_number": 0x5,
+    fields = {"channel": 0x2F, "flags": 0x0581, "epoch_count": 0x7FFFFF, "set_number": 0xA, "arming_number": 0x5,
               "timestamp": 0x0123456789AB, "restart_count": 0xBEEF, "frequency": -2, "phase": 0x1234, "tap": 6,
-              "segment": 0x13, "code_ratio": -1, "bin": 0x1FF, "power": 0xFEDCBA987}
+              "segment": 0x13, "code_ratio": -1, "bin": 0x1FF, "power": 0xFEDCBA987, "cn0": 0xA55A,
+              "residual": -3}
     record = estimator.pack_record(fields)
-    expected = "012f0081" "ffffff4a" "0123456789ab" "beef" "fffffffe" "1234" "06" "03" "ffff" "01ff" "fedcba98"
+    expected = ("022f0581" "ffffff4a" "0123456789ab" "beef" "fffffffe" "1234" "06" "03" "ffff" "01ff" "fedcba98"
+                "a55a" "fffd")
     check_layout(record, expected)
     rejects(check_layout, estimator.pack_record(dict(fields, segment=0x14)), expected)
+    rejects(check_layout, estimator.pack_record(dict(fields, residual=3)), expected)
     datagram = estimator.measurement_datagram(record, 0x10002, 0x30004)
     assert datagram[:8].hex() == "4d53000200040000" and datagram[8:] == record
 
@@ -176,8 +188,13 @@ def corrupt(words, index, **changes):
     return words
 
 
+# Flag bits 0 to 7, which the slip and C/N0 rules leave alone
+WINDOW_FLAGS = 0xFF
+
+
 def check_flags(fields, expected):
-    assert fields["flags"] == expected, f"flags {fields['flags']:#06x}, expected {expected:#06x}"
+    flags = fields["flags"] & WINDOW_FLAGS
+    assert flags == expected, f"flags {flags:#06x}, expected {expected:#06x}"
 
 
 def zero_taps(words, taps):
