@@ -12,16 +12,15 @@ import sys
 # reads it, so copies made in one unit for another are counted by source file. The capture keeps its
 # phase and running flag with their copies for the predictor groups, the engines, the blanking, the
 # statistics, the register slave and the status output (4 + 52), and copies of the sample count for
-# the register slave and of the sample word for the statistics (48 + 16). Each estimator's CORDIC
-# keeps a copy of its iteration for each of its two shifters (4 x 8), and each estimator's
-# post-processing keeps the CORDIC's start and the copy that loads its operands (4 x 2). Each history
+# the register slave and of the sample word for the statistics (48 + 16). Each estimator's
+# post-processing keeps the CORDIC's start and the copy that loads its operands, and two copies of the
+# capture strobe (4 x 4). Each history
 # ring keeps a copy of its read address and RAM select for each group of four RAMs (4 x 5 x 14).
 EXPECTED = {
     "rtl/corr/correlator_engine.sv": 1150,
     "rtl/corr/predictor_bank.sv": 51,
     "rtl/corr/sample_capture.sv": 120,
-    "rtl/est/cordic_vector.sv": 32,
-    "rtl/est/estimator_post.sv": 8,
+    "rtl/est/estimator_post.sv": 16,
     "rtl/corr/history_rings.sv": 280,
 }
 

@@ -178,8 +178,8 @@ def test_check_copies_refuses_merged_copies(tmp_path):
     cells.update({f"core.corr.predictors.group[0].copy{index}": kept("predictor_bank.sv") for index in range(51)})
     # A copy named after the net it drives in another unit still counts for its own source
     cells.update({f"core.corr.predictors.group[1].copy{index}": kept("sample_capture.sv") for index in range(120)})
-    cells.update({f"core.estimators[0].estimator.post.copy{index}": kept("cordic_vector.sv", "est", "estimator_post.sv")
-                  for index in range(32)})
+    cells.update({f"core.estimators[0].estimator.post.copy{index}": kept("estimator_post.sv", "est", "block_estimator.sv")
+                  for index in range(8)})
     cells.update({f"core.estimators[1].estimator.post.start{index}": kept("estimator_post.sv", "est") for index in range(8)})
     cells.update({f"core.corr.rings.rings[0].copy{index}": kept("history_rings.sv") for index in range(280)})
     path = tmp_path / "netlist.json"

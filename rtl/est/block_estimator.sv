@@ -2,7 +2,7 @@
 
 module block_estimator #(
     parameter int ANTENNA     = 0,
-    parameter int CAPTURE_GAP = 12
+    parameter int CAPTURE_GAP = 13
 ) (
     input  logic         clk_sys,
     input  logic         rst_sys,
@@ -19,7 +19,7 @@ module block_estimator #(
     input  logic [15:0]  restart_count,
 
     output logic         record_valid,
-    output logic [255:0] record_data
+    output logic [287:0] record_data
 );
 
     // FFT flush, from the FFT's own timing
@@ -48,6 +48,7 @@ module block_estimator #(
     logic [31:0] phase_start;
     logic [3:0]  slot;
     logic [22:0] epoch_count;
+    logic [22:0] previous_epoch;
     logic [3:0]  set_number;
     logic [3:0]  arming_number;
     logic [47:0] timestamp;
@@ -79,8 +80,9 @@ module block_estimator #(
 
     // Take the corr reset into this estimator's column two clocks later
     // The supervisor's flag crosses the whole die to four estimators, so it passes two registers that
-    // the placer can spread along the way. The loader only clears its frequency history with it,
-    // while the corr side stays in reset for over a millisecond.
+    // the placer can spread along the way. The loader clears its frequency history and the
+    // post-processing its slip state with it, while the corr side stays in reset for over a
+    // millisecond.
     logic corr_reset_early;
     logic corr_reset_local;
 
@@ -144,6 +146,7 @@ module block_estimator #(
         .phase_start       (phase_start),
         .slot              (slot),
         .epoch_count       (epoch_count),
+        .previous_epoch    (previous_epoch),
         .set_number        (set_number),
         .arming_number     (arming_number),
         .timestamp         (timestamp),
@@ -227,6 +230,7 @@ module block_estimator #(
     logic [36:0] power_total;
     logic [2:0]  peak_tap;
     logic [8:0]  peak_bin;
+    logic [37:0] peak_sum;
 
     estimator_spectrum spectrum (
         .clock               (clk_sys),
@@ -247,7 +251,8 @@ module block_estimator #(
         .power_difference    (power_difference),
         .power_total         (power_total),
         .peak_tap            (peak_tap),
-        .peak_bin            (peak_bin)
+        .peak_bin            (peak_bin),
+        .peak_sum            (peak_sum)
     );
 
     // Post-processing and record
@@ -256,9 +261,12 @@ module block_estimator #(
     ) post (
         .clock             (clk_sys),
         .reset             (reset[POST]),
+        .corr_reset        (corr_reset_local),
         .context_load      (context_release),
         .slot              (slot),
         .epoch_count       (epoch_count),
+        .previous_epoch    (previous_epoch),
+        .frequency_change  (step_second[31:8]),
         .set_number        (set_number),
         .arming_number     (arming_number),
         .timestamp         (timestamp),
@@ -276,6 +284,7 @@ module block_estimator #(
         .power_total       (power_total),
         .peak_tap          (peak_tap),
         .peak_bin          (peak_bin),
+        .peak_sum          (peak_sum),
         .restart_count     (restart_count),
         .record_valid      (record_valid),
         .record_data       (record_data)

@@ -32,79 +32,80 @@ module cordic_vector (
         endcase
     endfunction
 
-    // Give every iteration two clocks, one to shift and choose the operands and one to add them,
-    // because the shift and the adder together do not fit in a 167 MHz clock.
+    // Shift each operand one bit a clock
+    // Iteration i takes the other operand, inverted for a subtraction, shifts it i times and then
+    // adds it, so it takes i + 2 clocks. A 15-position barrel shifter took about 120 LUTs for each
+    // operand, against one shift register here.
+    typedef enum logic [1:0] {
+        IDLE,
+        TAKE,
+        SHIFT,
+        ADD
+    } state_t;
+
+    state_t             state;
     logic signed [20:0] x, y;
     logic        [15:0] z;
     logic        [3:0]  iteration;
-    logic               busy, add_phase, loading;
+    logic        [3:0]  shifts_left;
+    logic               rotated;
 
     // Sequence the iterations
-    // The receiving logic sees done on the 32nd clock edge after the one that took start, and
+    // The receiving logic sees done on the 137th clock edge after the one that took start, and
     // the results hold until the next start. A start while busy abandons the running vector.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            busy      <= 1'b0;
-            add_phase <= 1'b0;
-            loading   <= 1'b0;
-            done      <= 1'b0;
-            iteration <= 4'd0;
+            state       <= IDLE;
+            done        <= 1'b0;
+            iteration   <= 4'd0;
+            shifts_left <= 4'd0;
+            rotated     <= 1'b0;
         end else begin
             done <= 1'b0;
             if (start) begin
-                busy      <= 1'b1;
-                add_phase <= 1'b1;
-                loading   <= 1'b1;
+                state     <= ADD;
                 iteration <= 4'd0;
-            end else if (busy) begin
-                add_phase <= !add_phase;
-                if (add_phase) begin
-                    loading <= 1'b0;
-                    if (!loading)
-                        iteration <= iteration + 4'd1;
-                    if (!loading && iteration == 4'd14) begin
-                        busy <= 1'b0;
-                        done <= 1'b1;
+                rotated   <= 1'b0;
+            end else begin
+                case (state)
+                    TAKE: begin
+                        shifts_left <= iteration;
+                        if (iteration == 4'd0)
+                            state <= ADD;
+                        else
+                            state <= SHIFT;
                     end
-                end
+
+                    SHIFT: begin
+                        shifts_left <= shifts_left - 4'd1;
+                        if (shifts_left == 4'd1)
+                            state <= ADD;
+                    end
+
+                    ADD: begin
+                        rotated <= 1'b1;
+                        if (rotated)
+                            iteration <= iteration + 4'd1;
+                        if (rotated && iteration == 4'd14) begin
+                            state <= IDLE;
+                            done  <= 1'b1;
+                        end else begin
+                            state <= TAKE;
+                        end
+                    end
+
+                    default: ;
+                endcase
             end
         end
     end
 
-    // Keep a copy of the iteration for each shifter
-    // The copies load the same values on the same edges as the iteration, so each can sit at its
-    // 21 shifter inputs. One register drove both shifters and the angle step from up to 5.7 ns away
-    // in the image.
-    logic [3:0] x_shift;
-    logic [3:0] y_shift;
-
-    (* keep *)
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            x_shift <= 4'd0;
-            y_shift <= 4'd0;
-        end else if (start) begin
-            x_shift <= 4'd0;
-            y_shift <= 4'd0;
-        end else if (busy && add_phase && !loading) begin
-            x_shift <= x_shift + 4'd1;
-            y_shift <= y_shift + 4'd1;
-        end
-    end
-
-`ifndef SYNTHESIS
-    always @(posedge clk)
-        if (!rst && !$isunknown(iteration))
-            assert (x_shift == iteration && y_shift == iteration)
-                else $error("cordic_vector: a shifter's copy of the iteration differs");
-`endif
-
     // Prepare the operands
     // On start the input enters with the sign of x folded in, which turns a left half-plane
-    // vector by half a cycle. Otherwise one rotation is added or subtracted. The operand registers
-    // take load, a copy of start made by the caller with the same value on every edge, so that
-    // start's 61 operand loads and the sequencer's and sums' loads are two nets. One start
-    // register reached the operand registers through up to 0.94 ns too much route in the image.
+    // vector by half a cycle, and the first add takes it into x and y. Otherwise one rotation is
+    // added or subtracted. The operand registers take load, a copy of start made by the caller
+    // with the same value on every edge, so that start's operand loads and the sequencer's and
+    // sums' loads are two nets.
 `ifndef SYNTHESIS
     always @(posedge clk)
         if (!rst && !$isunknown(start))
@@ -112,7 +113,6 @@ module cordic_vector (
                 else $error("cordic_vector: load differs from start");
 `endif
 
-    logic signed [20:0] x_shifted, y_shifted;
     logic        [20:0] x_addend, y_addend;
     logic        [15:0] z_addend;
     logic               x_carry, y_carry, z_carry;
@@ -124,8 +124,6 @@ module cordic_vector (
     assign y_in_top_unused = y_in[17];
     assign x_in_negative   = x_in[17];
     assign y_negative      = y[20];
-    assign x_shifted       = x >>> x_shift;
-    assign y_shifted       = y >>> y_shift;
 
     always_ff @(posedge clk) begin
         if (load) begin
@@ -136,13 +134,16 @@ module cordic_vector (
             x_carry  <= x_in_negative;
             y_carry  <= x_in_negative;
             z_carry  <= 1'b0;
-        end else begin
-            x_addend <= y_shifted ^ {21{y_negative}};
-            y_addend <= x_shifted ^ {21{!y_negative}};
+        end else if (state == TAKE) begin
+            x_addend <= y ^ {21{y_negative}};
+            y_addend <= x ^ {21{!y_negative}};
             z_addend <= step_angle(iteration) ^ {16{y_negative}};
             x_carry  <= y_negative;
             y_carry  <= !y_negative;
             z_carry  <= y_negative;
+        end else if (state == SHIFT) begin
+            x_addend <= {x_addend[20], x_addend[20:1]};
+            y_addend <= {y_addend[20], y_addend[20:1]};
         end
     end
 
@@ -152,9 +153,9 @@ module cordic_vector (
             x <= 21'd0;
             y <= 21'd0;
             z <= 16'd0;
-        end else if (busy && add_phase) begin
-            x <= x + x_addend + 21'(x_carry);
-            y <= y + y_addend + 21'(y_carry);
+        end else if (state == ADD) begin
+            x <= x + $signed(x_addend) + 21'(x_carry);
+            y <= y + $signed(y_addend) + 21'(y_carry);
             z <= z + z_addend + 16'(z_carry);
         end
     end

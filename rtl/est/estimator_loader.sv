@@ -31,6 +31,7 @@ module estimator_loader (
 
     output logic [3:0]   slot,
     output logic [22:0]  epoch_count,
+    output logic [22:0]  previous_epoch,
     output logic [3:0]   set_number,
     output logic [3:0]   arming_number,
     output logic [47:0]  timestamp,
@@ -207,6 +208,8 @@ module estimator_loader (
 
             if (meta_word[35:13] != expected_count)
                 count_mismatch <= 1'b1;
+            if (remaining == 6'd39)
+                previous_epoch <= expected_count;
             if (meta_word[5])
                 partial <= 1'b1;
             if (!meta_word[7])
@@ -445,6 +448,16 @@ module estimator_loader (
                 step_second_high <= 28'd0;
         end
     end
+
+`ifndef SYNTHESIS
+    // Check that the steps change only while a window is loaded
+    // The post-processing takes the second step with the context at its release, after the
+    // stream, so the steps must still be the channel's own then.
+    always @(posedge clock)
+        if (!reset)
+            assert (!lookup_step || state == LOAD)
+                else $error("estimator_loader: wipe steps formed outside a window load");
+`endif
 
     assign step_first      = {step_first_high, 4'd0};
     assign step_second     = {step_second_high, 4'd0};

@@ -5,10 +5,13 @@ module estimator_post #(
 ) (
     input  logic         clock,
     input  logic         reset,
+    input  logic         corr_reset,
 
     input  logic         context_load,
     input  logic [3:0]   slot,
     input  logic [22:0]  epoch_count,
+    input  logic [22:0]  previous_epoch,
+    input  logic [23:0]  frequency_change,
     input  logic [3:0]   set_number,
     input  logic [3:0]   arming_number,
     input  logic [47:0]  timestamp,
@@ -27,16 +30,22 @@ module estimator_post #(
     input  logic [36:0]  power_total,
     input  logic [2:0]   peak_tap,
     input  logic [8:0]   peak_bin,
+    input  logic [37:0]  peak_sum,
 
     input  logic [15:0]  restart_count,
 
     output logic         record_valid,
-    output logic [255:0] record_data
+    output logic [287:0] record_data
 );
 
     // Window context of the channel in flight
+    // The frequency change is d[1] >> 8, the second wipe step of the window shifted into the
+    // units of fw.
     logic [5:0]  record_channel;
+    logic [3:0]  record_slot;
     logic [22:0] record_epoch;
+    logic [22:0] record_previous_epoch;
+    logic [23:0] record_frequency_change;
     logic [3:0]  record_set;
     logic [3:0]  record_arming;
     logic [47:0] record_timestamp;
@@ -45,8 +54,11 @@ module estimator_post #(
 
     always_ff @(posedge clock) begin
         if (context_load) begin
-            record_channel   <= 6'(ANTENNA * 12) + {2'b00, slot};
-            record_epoch     <= epoch_count;
+            record_channel          <= 6'(ANTENNA * 12) + {2'b00, slot};
+            record_slot             <= slot;
+            record_epoch            <= epoch_count;
+            record_previous_epoch   <= previous_epoch;
+            record_frequency_change <= frequency_change;
             record_set       <= set_number;
             record_arming    <= arming_number;
             record_timestamp <= timestamp;
@@ -84,6 +96,7 @@ module estimator_post #(
         CODE,
         CODE_DIVIDE,
         PHASE,
+        FINISH,
         EMIT
     } state_t;
 
@@ -254,15 +267,21 @@ module estimator_post #(
     logic               frequency_zero;
     logic               code_zero;
     logic [2:0]         phase_wait;
+    logic [1:0]         finish_wait;
 
     // Step the post-processing
+    logic quality_start;
+    logic quality_done;
+
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             state            <= IDLE;
             divide_start     <= 1'b0;
             code_denominator <= 1'b0;
+            quality_start    <= 1'b0;
         end else begin
-            divide_start <= 1'b0;
+            divide_start  <= 1'b0;
+            quality_start <= state == FREQUENCY_DIVIDE && divide_done;
             case (state)
                 IDLE:
                     if (capture_valid) begin
@@ -302,6 +321,10 @@ module estimator_post #(
 
                 PHASE:
                     if (phase_wait == 3'd4)
+                        state <= FINISH;
+
+                FINISH:
+                    if (finish_wait == 2'd2 && quality_done)
                         state <= EMIT;
 
                 EMIT:
@@ -313,6 +336,21 @@ module estimator_post #(
         end
     end
 
+    // Negate through one adder
+    // Both divides take a magnitude and give it its sign back, so one conditional negation serves
+    // each side. A quotient of 32768 or more becomes 32767, which only the code ratio can reach.
+    logic        numerator_negative;
+    logic [39:0] numerator_source;
+    logic        quotient_over;
+    logic [15:0] signed_quotient;
+
+    assign numerator_negative = state == CODE ? magnitude_difference[22] : power_difference[36];
+    assign numerator_source   = (state == CODE ? 40'(magnitude_difference) : 40'($signed(power_difference)))
+                              ^ {40{numerator_negative}};
+    assign quotient_over      = divide_quotient[16:15] != 2'b00;
+    assign signed_quotient    = ({1'b0, divide_quotient[14:0] | {15{quotient_over}}} ^ {16{negative_result}})
+                              + 16'(negative_result);
+
     // Take the operands and results of each step
     // These registers have no reset, so that the local reset stays off their enables. The state
     // stays in IDLE while the reset is asserted, and IDLE loads none of them.
@@ -321,26 +359,22 @@ module estimator_post #(
 
             // Start the interpolation divide
             FREQUENCY: begin
-                negative_result  <= power_difference[36];
-                divide_numerator <= power_difference[36] ? 40'(-$signed(power_difference))
-                                                         : 40'(power_difference);
+                negative_result  <= numerator_negative;
+                divide_numerator <= numerator_source + 40'(numerator_negative);
             end
 
             FREQUENCY_DIVIDE:
                 if (divide_done) begin
                     frequency_zero <= divide_zero;
-                    delta <= divide_zero     ? 16'sd0
-                           : negative_result ? -$signed({1'b0, divide_quotient[14:0]})
-                                             : $signed({1'b0, divide_quotient[14:0]});
+                    delta          <= divide_zero ? 16'sd0 : signed_quotient;
                 end
 
             // Start the code ratio divide once the magnitudes are in
             CODE: begin
                 code_zero        <= 1'b0;
                 ratio            <= 16'sd0;
-                negative_result  <= magnitude_difference < 0;
-                divide_numerator <= magnitude_difference < 0 ? 40'(-magnitude_difference)
-                                                             : 40'(magnitude_difference);
+                negative_result  <= numerator_negative;
+                divide_numerator <= numerator_source + 40'(numerator_negative);
                 phase_wait       <= 3'd0;
             end
 
@@ -348,15 +382,19 @@ module estimator_post #(
                 if (divide_done) begin
                     phase_wait <= 3'd0;
                     code_zero  <= divide_zero;
-                    ratio <= divide_zero                   ? 16'sd0
-                           : divide_quotient >= 17'd32768 ? (negative_result ? -16'sd32767 : 16'sd32767)
-                           : negative_result               ? -$signed({1'b0, divide_quotient[14:0]})
-                                                           : $signed({1'b0, divide_quotient[14:0]});
+                    ratio      <= divide_zero ? 16'sd0 : signed_quotient;
                 end
 
             // Let the phase correction registers settle
-            PHASE:
-                phase_wait <= phase_wait + 3'd1;
+            PHASE: begin
+                phase_wait  <= phase_wait + 3'd1;
+                finish_wait <= 2'd0;
+            end
+
+            // Let the slip test registers settle
+            FINISH:
+                if (finish_wait != 2'd2)
+                    finish_wait <= finish_wait + 2'd1;
 
             default: ;
         endcase
@@ -388,15 +426,78 @@ module estimator_post #(
             phase <= angle + {bin_times_59, 7'd0} + 16'(delta_times_59 >>> 9) + {15'd0, delta_times_59[8]};
     end
 
+    // Take the estimate's operands and the slip entry a clock after the capture strobe
+    // The strobe is a decode of the capture step, and its loads into both units reached 191 enables
+    // within 0.6 ns of the one-third margin out of context, so each unit takes its own registered
+    // copy. Keep stops Yosys from merging the two.
+    logic quality_load;
+    logic slip_read;
+
+    (* keep *)
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            quality_load <= 1'b0;
+            slip_read    <= 1'b0;
+        end else begin
+            quality_load <= capture_valid;
+            slip_read    <= capture_valid;
+        end
+    end
+
+    // Carrier-to-noise density
+    // The store's peak tap sum is taken with the other operands after the capture strobe, and the
+    // estimate starts once the interpolation divide has given |delta|.
+    logic [15:0] cn0;
+    logic        cn0_range;
+
+    estimator_quality quality (
+        .clock            (clock),
+        .reset            (reset),
+        .load             (quality_load),
+        .tap_sum          (peak_sum),
+        .peak_power       (power_peak),
+        .power_difference (power_difference),
+        .start            (quality_start),
+        .delta_zero       (frequency_zero),
+        .delta_magnitude  (divide_quotient[14:0]),
+        .done             (quality_done),
+        .cn0              (cn0),
+        .cn0_range        (cn0_range)
+    );
+
+    // Slip test
+    logic        valid;
+    logic        slip;
+    logic        continuity_lost;
+    logic [15:0] phase_residual;
+
+    estimator_slip slip_state (
+        .clock            (clock),
+        .reset            (reset),
+        .corr_reset       (corr_reset),
+        .slot             (record_slot),
+        .epoch_count      (record_epoch),
+        .previous_epoch   (record_previous_epoch),
+        .arming_number    (record_arming),
+        .frequency_change (record_frequency_change),
+        .read             (slip_read),
+        .phase            (phase),
+        .frequency        (frequency_word[24:0]),
+        .write            (state == EMIT),
+        .record_ok        (valid),
+        .slip             (slip),
+        .continuity_lost  (continuity_lost),
+        .residual         (phase_residual)
+    );
+
     // Record
     // The record fields hold still until the next channel's window is loaded, at least
     // 2,500 cycles later, so the record needs no register of its own.
     logic [15:0] flags;
-    logic        valid;
     logic [15:0] record_restart;
 
     assign valid = !(window_flags[0] || window_flags[1] || window_flags[2] || frequency_zero || code_zero);
-    assign flags = {8'd0, window_flags[3], code_zero, frequency_zero, edge_tap,
+    assign flags = {5'd0, cn0_range, continuity_lost, slip, window_flags[3], code_zero, frequency_zero, edge_tap,
                     window_flags[2], window_flags[1], window_flags[0], valid};
 
     always_ff @(posedge clock or posedge reset) begin
@@ -411,13 +512,14 @@ module estimator_post #(
             record_restart <= restart_count;
     end
 
-    assign record_data = {8'd1, 2'b00, record_channel, flags,
+    assign record_data = {8'd2, 2'b00, record_channel, flags,
                           record_epoch, record_set, record_arming, 1'b0,
                           record_timestamp, record_restart,
                           frequency_word, phase,
                           5'd0, tap, 4'd0, record_segment,
                           ratio, 7'd0, bin,
-                          power_peak[35:4]};
+                          power_peak[35:4],
+                          cn0, phase_residual};
 
 `ifndef SYNTHESIS
     // Check the capture hold
@@ -458,11 +560,11 @@ module estimator_post #(
 
     // Check the record hold
     // The measurement queue's record reader copies the record word by word from these outputs, taking
-    // eleven clocks for each of up to four waiting estimators, so the record must hold 44 clocks after
+    // twelve clocks for each of up to four waiting estimators, so the record must hold 48 clocks after
     // its strobe.
-    localparam int RECORD_HOLD = 44;
+    localparam int RECORD_HOLD = 48;
 
-    logic [255:0] record_taken;
+    logic [287:0] record_taken;
     int           record_age;
 
     always @(posedge clock or posedge reset) begin

@@ -22,7 +22,8 @@ module estimator_spectrum (
     output logic [36:0] power_difference,
     output logic [36:0] power_total,
     output logic [2:0]  peak_tap,
-    output logic [8:0]  peak_bin
+    output logic [8:0]  peak_bin,
+    output logic [37:0] peak_sum
 );
 
     // Frame tags in input order
@@ -91,6 +92,8 @@ module estimator_spectrum (
     logic [17:0] write_im;
     logic        write_first;
     logic        write_last;
+    logic        write_start;
+    logic        write_end;
     logic        load_neighbour;
 
     // Give each bank its own write enable flip-flop
@@ -125,6 +128,8 @@ module estimator_spectrum (
         write_im    <= load_neighbour ? capture_word[17:0]  : fft_out_im;
         write_first <= tag_now[0] && (fft_out_index == 9'd0);
         write_last  <= tag_now[6] && (fft_out_index == 9'd511);
+        write_start <= fft_out_index == 9'd0;
+        write_end   <= fft_out_index == 9'd511;
     end
 
     // Store every bin, one block RAM per tap
@@ -161,27 +166,33 @@ module estimator_spectrum (
     logic signed [35:0] re_square;
     logic signed [35:0] im_square;
     logic [35:0]        power;
-    logic [35:0]        power_held;
-    logic [2:0]         power_tap  [2:5];
-    logic [8:0]         power_bin  [2:5];
-    logic [5:2]         power_valid;
-    logic [5:2]         power_first;
-    logic [5:2]         power_last;
+    logic [35:0]        search_power;
+    logic [35:0]        search_held;
+    logic [2:0]         power_tap  [2:6];
+    logic [8:0]         power_bin  [2:6];
+    logic [6:2]         power_valid;
+    logic [6:2]         power_first;
+    logic [6:2]         power_last;
+    logic [6:2]         power_start;
+    logic [7:2]         power_end;
 
     fft_multiplier square_re (.clk(clock), .a(write_re), .b(write_re), .product(re_square));
     fft_multiplier square_im (.clk(clock), .a(write_im), .b(write_im), .product(im_square));
 
-    // Hold the power a clock for the peak search
-    // The square adders sit at the multipliers, and the compare with the best power reached them
-    // through up to 5 ns of route in the image, so the search takes a copy of the power a clock
-    // later. The capture then starts a clock later too, one of the two spare clocks of the gap.
+    // Copy the power twice for the peak search
+    // The square adders sit at the multipliers, and the compares with the best power reached them
+    // through up to 5 ns of route in the image and still came within 0.8 ns of the clock on untimed
+    // routes of release 1.0. The search now compares two copies a clock and two clocks later, so
+    // that every operand of its compares is a register beside them. The capture starts two clocks
+    // after the last power, and the feed's capture gap has a clock more to match.
     always_ff @(posedge clock) begin
-        power      <= 36'(re_square) + 36'(im_square);
-        power_held <= power;
+        power        <= 36'(re_square) + 36'(im_square);
+        search_power <= power;
+        search_held  <= search_power;
 
         power_tap[2] <= write_tap;
         power_bin[2] <= write_bin;
-        for (int stage = 3; stage <= 5; stage++) begin
+        for (int stage = 3; stage <= 6; stage++) begin
             power_tap[stage] <= power_tap[stage-1];
             power_bin[stage] <= power_bin[stage-1];
         end
@@ -192,10 +203,14 @@ module estimator_spectrum (
             power_valid <= '0;
             power_first <= '0;
             power_last  <= '0;
+            power_start <= '0;
+            power_end   <= '0;
         end else begin
-            power_valid <= {power_valid[4:2], write_valid};
-            power_first <= {power_first[4:2], write_valid && write_first};
-            power_last  <= {power_last[4:2], write_valid && write_last};
+            power_valid <= {power_valid[5:2], write_valid};
+            power_first <= {power_first[5:2], write_valid && write_first};
+            power_last  <= {power_last[5:2], write_valid && write_last};
+            power_start <= {power_start[5:2], write_valid && write_start};
+            power_end   <= {power_end[6:2], write_valid && write_end};
         end
     end
 
@@ -211,25 +226,48 @@ module estimator_spectrum (
     logic take_best;
 
     assign power_greater = best_taken ? above_held : above_best;
-    assign take_best     = power_valid[5] && (power_first[5] || power_greater);
+    assign take_best     = power_valid[6] && (power_first[6] || power_greater);
 
     always_ff @(posedge clock) begin
-        above_held <= power > power_held;
-        above_best <= power > best_power;
+        above_held <= search_power > search_held;
+        above_best <= search_power > best_power;
         best_taken <= take_best;
         if (take_best) begin
-            best_power <= power_held;
-            best_tap   <= power_tap[5];
-            best_bin   <= power_bin[5];
+            best_power <= search_held;
+            best_tap   <= power_tap[6];
+            best_bin   <= power_bin[6];
         end
     end
 
 `ifndef SYNTHESIS
     always @(posedge clock)
-        if (power_valid[5] && !power_first[5] && !$isunknown(best_power))
-            assert (power_greater == (power_held > best_power))
+        if (power_valid[6] && !power_first[6] && !$isunknown(best_power))
+            assert (power_greater == (search_held > best_power))
                 else $error("estimator_spectrum: early power compare differs from the held power's");
 `endif
+
+    // Sum every tap's powers, and keep the sum of the tap that holds the best power so far
+    // The sum restarts through its synchronous reset in the clock before a tap's first power, and a
+    // tap's whole sum is taken beside it, so that the peak tap's sum is final a clock after the
+    // search and the next channel's tap 0 can never replace it before the capture strobe.
+    logic [37:0] tap_sum;
+    logic [37:0] tap_sum_next;
+    logic [37:0] tap_total;
+    logic        best_in_tap;
+
+    assign tap_sum_next = tap_sum + 38'(search_held);
+
+    always_ff @(posedge clock) begin
+        if (power_start[5])
+            tap_sum <= '0;
+        else if (power_valid[6])
+            tap_sum <= tap_sum_next;
+        if (power_end[6])
+            tap_total <= tap_sum_next;
+        best_in_tap <= take_best || (best_in_tap && !power_start[6]);
+        if (power_end[7] && best_in_tap)
+            peak_sum <= tap_total;
+    end
 
     // Capture sequence
     // Step 0 latches the peak. Steps 1 and 2 read bins K+1 and K-1 of the peak tap,
@@ -240,7 +278,7 @@ module estimator_spectrum (
         if (reset) begin
             capture_active <= 1'b0;
             capture_step   <= 4'd0;
-        end else if (power_last[5]) begin
+        end else if (power_last[6]) begin
             capture_active <= 1'b1;
             capture_step   <= 4'd0;
         end else if (capture_active) begin
@@ -256,7 +294,7 @@ module estimator_spectrum (
         if (reset)
             load_neighbour <= 1'b0;
         else
-            load_neighbour <= !power_last[5] && capture_active && (capture_step == 4'd3 || capture_step == 4'd4);
+            load_neighbour <= !power_last[6] && capture_active && (capture_step == 4'd3 || capture_step == 4'd4);
     end
 
     // Latch the peak, with one-hot selects of its tap and of the taps beside it
@@ -291,8 +329,8 @@ module estimator_spectrum (
             select_early <= 1'b0;
             select_late  <= 1'b0;
         end else begin
-            select_early <= !power_last[5] && capture_active && capture_step == 4'd4;
-            select_late  <= !power_last[5] && capture_active && capture_step == 4'd5;
+            select_early <= !power_last[6] && capture_active && capture_step == 4'd4;
+            select_late  <= !power_last[6] && capture_active && capture_step == 4'd5;
         end
     end
 
@@ -329,10 +367,10 @@ module estimator_spectrum (
             take_late       <= 1'b0;
             take_difference <= 1'b0;
         end else begin
-            take_peak       <= !power_last[5] && capture_active && capture_step == 4'd5;
-            take_early      <= !power_last[5] && capture_active && capture_step == 4'd6;
-            take_late       <= !power_last[5] && capture_active && capture_step == 4'd7;
-            take_difference <= !power_last[5] && capture_active && capture_step == 4'd8;
+            take_peak       <= !power_last[6] && capture_active && capture_step == 4'd5;
+            take_early      <= !power_last[6] && capture_active && capture_step == 4'd6;
+            take_late       <= !power_last[6] && capture_active && capture_step == 4'd7;
+            take_difference <= !power_last[6] && capture_active && capture_step == 4'd8;
         end
     end
 

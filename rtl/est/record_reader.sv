@@ -3,13 +3,12 @@
 module record_reader (
     input  logic         clk_sys,
     input  logic         rst_sys,
-    input  logic [255:0] record_data,
+    input  logic [287:0] record_data,
     input  logic         read_start,
     output logic [31:0]  read_word
 );
 
-    logic       active;
-    logic [2:0] word_select;
+    logic [8:0] word_select;
 
     // Release the sys reset from a synchronizer beside the reader
     // The supervisor's reset net reached the readers through up to 11 ns of route in the image. A
@@ -22,31 +21,37 @@ module record_reader (
         .reset_out (reset)
     );
 
-    // Step through the eight words, highest first
+    // Step through the nine words, highest first
     // The queue starts a read with read_start (clock 0). Word k is on read_word in clock k + 2, and
-    // a read must not start again before clock 9.
+    // a read must not start again before clock 10. The word select is one-hot, so that each bit of
+    // the word is an AND-OR of the record bits.
     always_ff @(posedge clk_sys or posedge reset) begin
-        if (reset) begin
-            active      <= 1'b0;
+        if (reset)
             word_select <= '0;
-        end else if (read_start) begin
-            active      <= 1'b1;
-            word_select <= '0;
-        end else if (active) begin
-            word_select <= word_select + 3'd1;
-            if (word_select == 3'd7)
-                active <= 1'b0;
-        end
+        else if (read_start)
+            word_select <= 9'd1;
+        else
+            word_select <= {word_select[7:0], 1'b0};
     end
 
-    // Word k starts at bit 32 * (7 - k), which is {~k, 5'd0}. The word is registered beside the
-    // record, so the wire to the queue starts at a flip-flop.
+    // Register the word beside the record, so that the wire to the queue starts at a flip-flop
+    logic [31:0] selected;
+
+    always_comb begin
+        selected = '0;
+        for (int word = 0; word < 9; word++)
+            selected = selected | (record_data[32*(8-word) +: 32] & {32{word_select[word]}});
+    end
+
     always_ff @(posedge clk_sys)
-        read_word <= record_data[{~word_select, 5'd0} +: 32];
+        read_word <= selected;
 
 `ifndef SYNTHESIS
     // Check that a read never restarts a running one and that the record holds still while it is read
-    logic [255:0] record_seen;
+    logic [287:0] record_seen;
+    logic         active;
+
+    assign active = word_select != 9'd0;
 
     always @(posedge clk_sys)
         if (read_start)

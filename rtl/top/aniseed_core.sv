@@ -146,7 +146,7 @@ module aniseed_core #(
 
     // Block estimators, each with the reader that sends its record to the measurement queue
     logic [3:0]       record_valid;
-    logic [4*256-1:0] record_data;
+    logic [4*288-1:0] record_data;
     logic [3:0]       record_read;
     logic [4*32-1:0]  record_word;
 
@@ -163,13 +163,13 @@ module aniseed_core #(
             .ring_read_data    (ring_read_data[antenna*36 +: 36]),
             .restart_count     (restart_count),
             .record_valid      (record_valid[antenna]),
-            .record_data       (record_data[antenna*256 +: 256])
+            .record_data       (record_data[antenna*288 +: 288])
         );
 
         record_reader reader (
             .clk_sys     (clk_sys),
             .rst_sys     (rst_sys),
-            .record_data (record_data[antenna*256 +: 256]),
+            .record_data (record_data[antenna*288 +: 288]),
             .read_start  (record_read[antenna]),
             .read_word   (record_word[antenna*32 +: 32])
         );

@@ -20,7 +20,7 @@ from model.rings import antenna_ram, pack_event  # noqa: E402
 EPOCH_MODULUS = 5_242_880
 EPOCH_SAMPLES = 16368
 WINDOW = 60
-HISTORY_EPOCHS = 100
+SEGMENT_EPOCHS = 20
 TAPS = 7
 RESTART_COUNT = 7
 FLAG_VALID = model.FLAG_VALID
@@ -28,6 +28,8 @@ INVALIDATING = model.INVALIDATING
 
 TESTBENCH = "tb/unit/est/tb_block_estimator.sv"
 PHASOR_BENCH = "tb/unit/est/tb_phasor.sv"
+READER_BENCH = "tb/unit/est/tb_record_reader.sv"
+READER_RTL = ["rtl/common/reset_sync.sv", "rtl/est/record_reader.sv"]
 PHASOR_RTL = ["rtl/est/estimator_phasor_table.sv", "rtl/est/estimator_wipe.sv", "rtl/est/fft_multiplier.sv"]
 
 # Planted hold faults, each with the message of the RTL check that must stop the simulation
@@ -36,6 +38,8 @@ DISTURBANCES = {
     "capture": "estimator_post: spectrum capture output changed",
     "record_change": "estimator_post: record changed",
     "record_strobe": "estimator_post: record strobe",
+    "quality_start": "estimator_quality: start while the last estimate runs",
+    "step_outside": "estimator_loader: wipe steps formed outside a window load",
 }
 
 
@@ -62,27 +66,34 @@ def signed32(value):
 
 
 # Ring contents of one channel
-def channel_epochs(channel, generator):
-    """The newest 100 epochs of a channel, oldest first, as (count, eight words)."""
+def channel_epochs(channel, generator, segments):
+    """The newest epochs of a channel, oldest first, as (count, eight words), and its events.
+
+    The epochs cover the windows of the last `segments` segments. Impairments and phase jumps are
+    placed by epoch index within the last window, so earlier segments have negative indices.
+    """
+    history_epochs = WINDOW + SEGMENT_EPOCHS * (segments - 1)
+    first_offset = -(segments + 1)
     last = channel["epoch"]
     segment = channel["segment"]
     frequency = {index: signed32(channel["frequency"] + channel["frequency_step"] * index)
-                 for index in range(-4, 1)}
+                 for index in range(first_offset, 1)}
     impair = {}
     for kind, index in channel["impair"]:
-        impair.setdefault(HISTORY_EPOCHS - WINDOW + index, []).append(kind)
+        impair.setdefault(history_epochs - WINDOW + index, []).append(kind)
+    jumps = {history_epochs - WINDOW + index: cycles for index, cycles in channel.get("phase_jumps", [])}
 
     signs = {index: (generator.getrandbits(1) if channel["signs"] == "random" else 0)
-             for index in range(-4, 1)}
+             for index in range(first_offset, 1)}
     phase = generator.random()
     epochs = []
-    for index in range(HISTORY_EPOCHS):
-        segment_offset = -((HISTORY_EPOCHS - 1 - index) // 20)
-        count = (last - (HISTORY_EPOCHS - 1) + index) % EPOCH_MODULUS
+    for index in range(history_epochs):
+        segment_offset = -((history_epochs - 1 - index) // SEGMENT_EPOCHS)
+        count = (last - (history_epochs - 1) + index) % EPOCH_MODULUS
 
         # Residual per epoch of this segment as the correlator leaves it
         step = channel["bin"] / 512 + (frequency[0] - frequency[segment_offset]) * EPOCH_SAMPLES / 2**32
-        phase += step
+        phase += step + jumps.get(index, 0.0)
         sign = signs[segment_offset]
         gain = -1 if sign else 1
 
@@ -107,8 +118,8 @@ def channel_epochs(channel, generator):
         epochs.append((count, words))
 
     events = []
-    for offset in (-2, -1, 0):
-        count = (last + 20 * offset) % EPOCH_MODULUS
+    for offset in range(1 - segments, 1):
+        count = (last + SEGMENT_EPOCHS * offset) % EPOCH_MODULUS
         events.append({
             "slot": channel["slot"],
             "position": count % 80,
@@ -142,12 +153,21 @@ def spec_flags(details, overwritten):
 def build_case(name, definition, defaults, antenna, out_dir, inject):
     generator = random.Random(definition["seed"])
     channels = [dict(defaults, **channel) for channel in definition["channels"]]
+    segments = definition.get("segments", 3)
+    history_epochs = WINDOW + SEGMENT_EPOCHS * (segments - 1)
     ring = {}
     histories = {slot: model.FrequencyHistory() for slot in range(12)}
+    slips = {slot: model.SlipEntry() for slot in range(12)}
     stimulus = [f"S {RESTART_COUNT}"]
     expected = []
 
-    generated = [channel_epochs(channel, generator) for channel in channels]
+    generated = [channel_epochs(channel, generator, segments) for channel in channels]
+
+    def clear_state():
+        for history in histories.values():
+            history.clear()
+        for entry in slips.values():
+            entry.clear()
 
     def write_epochs(first, last):
         for channel, (epochs, _) in zip(channels, generated):
@@ -164,54 +184,61 @@ def build_case(name, definition, defaults, antenna, out_dir, inject):
             position = (event["position"] - (WINDOW - 1) + index) % 80
             window.append([ring.get(antenna_ram(event["slot"], position, word), 0) for word in range(8)])
         details = {}
+        slip = slips[event["slot"]]
         record = bytearray(model.estimate(window, event, histories[event["slot"]], antenna * 12 + event["slot"],
-                                          restart_count=RESTART_COUNT, details=details))
+                                          restart_count=RESTART_COUNT, details=details, slip=slip))
         flags = int.from_bytes(record[2:4], "big")
         flags |= spec_flags(details, overwritten)
         if flags & INVALIDATING:
             flags &= ~FLAG_VALID
+            slip.valid = False
         record[2:4] = flags.to_bytes(2, "big")
         expected.append(record.hex())
 
-    # Segments k-2 and k-1
+    # The two oldest segments
     stimulus.append("P 10")
-    write_epochs(0, 80)
+    write_epochs(0, WINDOW + SEGMENT_EPOCHS)
     for offset in (0, 1):
         for _, events in generated:
             push_event(events[offset])
 
-    # Segment k, every channel back to back
+    # Segments between them and the newest, one phase each
+    for offset in range(2, segments - 1):
+        stimulus.append("P 200")
+        write_epochs(WINDOW + SEGMENT_EPOCHS * (offset - 1), WINDOW + SEGMENT_EPOCHS * offset)
+        for _, events in generated:
+            push_event(events[offset])
+
+    # The newest segment, every channel back to back
     stimulus.append("P 200")
     if definition.get("corr_reset"):
         stimulus.append("R 20")
-        for history in histories.values():
-            history.clear()
-    write_epochs(80, 100)
+        clear_state()
+    write_epochs(history_epochs - SEGMENT_EPOCHS, history_epochs)
     for channel, (epochs, events) in zip(channels, generated):
-        push_event(events[2], overwritten="overwrite" in channel)
+        push_event(events[-1], overwritten="overwrite" in channel)
 
     # Reset in mid-stream, then send the same events in the first cycle after it
     if "sys_reset" in definition:
         stimulus.append(f"T {definition['sys_reset']}")
         stimulus.append("Z 5")
         del expected[-len(generated):]
-        for history in histories.values():
-            history.clear()
+        clear_state()
         for _, events in generated:
-            push_event(events[2])
+            push_event(events[-1])
 
     # Rewrite a metadata word between the two passes
     for channel, (epochs, events) in zip(channels, generated):
         if "overwrite" in channel:
             index, cycles = channel["overwrite"]
-            count, words = epochs[HISTORY_EPOCHS - WINDOW + index]
+            count, words = epochs[history_epochs - WINDOW + index]
             ram, address = antenna_ram(channel["slot"], count % 80, 7)
             stimulus.append(f"T {cycles}")
             stimulus.append(f"W {ram} {address} {words[7] ^ 0x1E:09x}")
 
     # Planted faults for showing that the checks fail
     if inject == "record":
-        expected[-1] = f"{int(expected[-1], 16) ^ (1 << 40):064x}"
+        expected[-1] = f"{int(expected[-1], 16) ^ (1 << 40):072x}"
     if inject == "ring":
         # Flip a high Q bit of the last prompt-tap word written
         index = max(index for index, line in enumerate(stimulus)
@@ -237,25 +264,37 @@ def file_list(name):
     return paths
 
 
-def short_flush_copy(build_dir):
-    """A copy of the estimator top whose flush ends inside the next frame's window."""
-    source = ROOT / "rtl" / "est" / "block_estimator.sv"
-    original = "localparam int FLUSH_INPUTS = 511;"
+# Planted RTL faults, each a copy of one source with one line changed
+SPOILS = {
+    # The flush ends inside the next frame's window
+    "hold": ("block_estimator.sv", "localparam int FLUSH_INPUTS = 511;", "localparam int FLUSH_INPUTS = 30;"),
+    # Every tap's sum replaces the peak tap's, so the record reads the last tap's sum
+    "tap_sum": ("estimator_spectrum.sv", "if (power_end[7] && best_in_tap)", "if (power_end[7])"),
+    # The corr reset no longer clears the slip state
+    "slip_clear": ("estimator_slip.sv", "else if (corr_reset)\n            valid <= '0;\n        ", ""),
+}
+
+
+def spoiled_copy(build_dir, name):
+    """A copy of the source that the planted fault changes."""
+    file_name, original, replacement = SPOILS[name]
+    source = ROOT / "rtl" / "est" / file_name
     text = source.read_text()
-    if original not in text:
-        raise SystemExit(f"{source}: no '{original}' to shorten")
-    copy = build_dir / "short_flush" / source.name
+    if text.count(original) != 1:
+        raise SystemExit(f"{source}: no single '{original}' to spoil")
+    copy = build_dir / f"spoiled_{name}" / source.name
     copy.parent.mkdir(parents=True, exist_ok=True)
-    copy.write_text(text.replace(original, "localparam int FLUSH_INPUTS = 30;"))
+    copy.write_text(text.replace(original, replacement))
+    log(f"planted fault '{name}' in {copy}")
     return copy
 
 
-def build_simulator(build_dir, capture_gap, antenna, jobs, short_flush=False):
-    obj_dir = build_dir / f"obj_gap{capture_gap}{'_short_flush' if short_flush else ''}"
+def build_simulator(build_dir, capture_gap, antenna, jobs, spoil=None):
+    obj_dir = build_dir / f"obj_gap{capture_gap}{'_' + spoil if spoil else ''}"
     rtl = [ROOT / "rtl" / "common" / "reset_sync.sv", ROOT / "rtl" / "common" / "register_slice.sv"] + file_list("rtl_est_cores.f") + file_list("rtl_est.f")
-    if short_flush:
-        top = short_flush_copy(build_dir)
-        rtl = [top if path.name == top.name else path for path in rtl]
+    if spoil:
+        copy = spoiled_copy(build_dir, spoil)
+        rtl = [copy if path.name == copy.name else path for path in rtl]
     sources = [str(path) for path in rtl + [ROOT / TESTBENCH]]
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps", "-j", str(jobs),
                "--top-module", "tb_block_estimator", f"-GCAPTURE_GAP={capture_gap}", f"-GANTENNA={antenna}",
@@ -291,7 +330,7 @@ def run_case(simulator, name, case_dir, expected, budget, plusargs=()):
         return failures
     observed = []
     for line in records_path.read_text().splitlines():
-        match = re.fullmatch(r"(\d+) ([0-9a-f]{64})", line.strip())
+        match = re.fullmatch(r"(\d+) ([0-9a-f]{72})", line.strip())
         if not match:
             failures.append(f"unparsed record line '{line}'")
             continue
@@ -310,7 +349,8 @@ def run_case(simulator, name, case_dir, expected, budget, plusargs=()):
             fields = model.unpack_record(bytes.fromhex(seen))
             log(f"  record {index}: channel {fields['channel']} flags {fields['flags']:#06x} "
                 f"tap {fields['tap']} bin {fields['bin']} fw {fields['frequency']} "
-                f"phase {fields['phase']} ratio {fields['code_ratio']} matches")
+                f"phase {fields['phase']} ratio {fields['code_ratio']} cn0 {fields['cn0'] / 256:.2f} "
+                f"residual {fields['residual']} matches")
 
     if budget is not None:
         phases = re.findall(r"phase (\d+): (\d+) events, first event to last record (\d+) cycles", result.stdout)
@@ -365,13 +405,52 @@ def run_phasor(build_dir, disturb, table=None):
     return passed
 
 
+def spoiled_reader(build_dir):
+    """A copy of the record reader that sends its words in the wrong order."""
+    source = ROOT / READER_RTL[1]
+    original = "record_data[32*(8-word) +: 32]"
+    text = source.read_text()
+    if text.count(original) != 1:
+        raise SystemExit(f"{source}: no single '{original}' to spoil")
+    copy = build_dir / "spoiled_reader" / source.name
+    copy.parent.mkdir(parents=True, exist_ok=True)
+    copy.write_text(text.replace(original, "record_data[32*((9-word)%9) +: 32]"))
+    log(f"reader: words sent in the wrong order in {copy}")
+    return copy
+
+
+def run_reader(build_dir, disturb, reader=None):
+    # Check the nine-word copy of the record reader, in Icarus
+    build_dir.mkdir(parents=True, exist_ok=True)
+    image = build_dir / "tb_record_reader.vvp"
+    rtl = [ROOT / path for path in READER_RTL]
+    if reader is not None:
+        rtl[1] = reader
+    sources = [str(path) for path in rtl + [ROOT / READER_BENCH]]
+    log("reader: building the record reader testbench in Icarus")
+    result = subprocess.run(["iverilog", "-g2012", "-s", "tb_record_reader", "-o", str(image)] + sources,
+                            capture_output=True, text=True)
+    if result.returncode != 0:
+        raise SystemExit(f"iverilog failed:\n{result.stderr}")
+    result = subprocess.run(["vvp", "-n", str(image)] + (["+disturb"] if disturb else []),
+                            capture_output=True, text=True, timeout=600)
+    lines = [line for line in result.stdout.splitlines() if "tb_record_reader:" in line or "record_reader:" in line]
+    for line in lines:
+        log(f"  {line.strip()}")
+    checks = [line for line in lines if "ERROR" in line]
+    passed = result.returncode == 0 and "tb_record_reader: PASS" in lines and not checks
+    log(f"reader: {'pass' if passed else 'FAIL'}")
+    return passed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("cases", nargs="*", help="case names (default: all)")
     parser.add_argument("--build", default=str(ROOT / "build" / "est" / "unit"))
     parser.add_argument("--jobs", type=int, default=8, help="Verilator build jobs")
-    parser.add_argument("--capture-gap", type=int, default=12, help="feed's capture gap in clocks (margin runs)")
-    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "hold", "phasor", "phasor_word",
+    parser.add_argument("--capture-gap", type=int, default=13, help="feed's capture gap in clocks (margin runs)")
+    parser.add_argument("--inject", choices=["record", "ring", "budget", "gap", "phasor", "phasor_word",
+                                             "reader_restart", "reader_word", *SPOILS,
                                              *DISTURBANCES],
                         help="plant a fault that the checks must catch")
     parser.add_argument("--expect-fail", action="store_true",
@@ -394,11 +473,20 @@ def main():
             caught = not run_phasor(build_dir, disturb=False, table=spoiled_table(build_dir))
         log(f"planted fault '{arguments.inject}' {'caught' if caught else 'was not caught'} by the phasor testbench")
         return 0 if caught == arguments.expect_fail else 1
+    # The planted reader faults are checked by the reader testbench alone
+    if arguments.inject in ("reader_restart", "reader_word"):
+        if arguments.inject == "reader_restart":
+            caught = not run_reader(build_dir, disturb=True)
+        else:
+            caught = not run_reader(build_dir, disturb=False, reader=spoiled_reader(build_dir))
+        log(f"planted fault '{arguments.inject}' {'caught' if caught else 'was not caught'} by the reader testbench")
+        return 0 if caught == arguments.expect_fail else 1
     phasor_passed = run_phasor(build_dir, disturb=False) if arguments.inject is None else True
+    reader_passed = run_reader(build_dir, disturb=False) if arguments.inject is None else True
 
     capture_gap = 2 if arguments.inject == "gap" else arguments.capture_gap
     simulator = build_simulator(build_dir, capture_gap, definition["antenna"], arguments.jobs,
-                                arguments.inject == "hold")
+                                arguments.inject if arguments.inject in SPOILS else None)
 
     budget = definition["budget_cycles"]
     if arguments.inject == "budget":
@@ -439,9 +527,11 @@ def main():
             return 0
         log(f"planted fault '{arguments.inject}' was not caught")
         return 1
+    if not reader_passed:
+        log("the record reader testbench failed")
     if not phasor_passed:
         log("the phasor testbench failed")
-    return 1 if failed or not phasor_passed else 0
+    return 1 if failed or not phasor_passed or not reader_passed else 0
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 module tb_block_estimator;
 
     parameter int ANTENNA     = 2;
-    parameter int CAPTURE_GAP = 12;
+    parameter int CAPTURE_GAP = 13;
 
     localparam int RING_LATENCY = 4;
     localparam int MAX_EVENTS   = 256;
@@ -45,7 +45,7 @@ module tb_block_estimator;
     // Device under test
     logic [15:0]  restart_count = 16'd0;
     logic         record_valid;
-    logic [255:0] record_data;
+    logic [287:0] record_data;
 
     block_estimator #(
         .ANTENNA     (ANTENNA),
@@ -74,7 +74,7 @@ module tb_block_estimator;
     always @(posedge clk_sys) begin
         cycle <= cycle + 1;
         if (record_valid) begin
-            $fdisplay(record_file, "%0d %064h", cycle, record_data);
+            $fdisplay(record_file, "%0d %072h", cycle, record_data);
             records <= records + 1;
         end
     end
@@ -124,9 +124,9 @@ module tb_block_estimator;
     end
 
     // Measure the record hold
-    // The RTL checks 40 clocks. This finds how long each record actually stays, to its first
+    // The RTL checks 48 clocks. This finds how long each record actually stays, to its first
     // change or to the next strobe, and counts the records that change before the next strobe.
-    logic [255:0] record_last;
+    logic [287:0] record_last;
     longint       record_cycle = -1;
     longint       hold_shortest = -1;
     logic         record_changed = 1'b0;
@@ -184,11 +184,11 @@ module tb_block_estimator;
                     release dut.spectrum.bin_late;
                 end
 
-                // Change the restart count field 20 clocks after the first record
+                // Change the restart count field 46 clocks after the first record, near the end of the hold
                 "record_change": begin
                     do @(negedge clk_sys);
                     while (!record_valid);
-                    repeat (20) @(negedge clk_sys);
+                    repeat (46) @(negedge clk_sys);
                     restart_changed = dut.post.record_restart ^ 16'h1;
                     force dut.post.record_restart = restart_changed;
                     $display("disturb: record changed at cycle %0d", cycle);
@@ -205,6 +205,27 @@ module tb_block_estimator;
                     $display("disturb: record strobe repeated at cycle %0d", cycle);
                     @(negedge clk_sys);
                     release dut.post.record_valid;
+                end
+
+                // Start the carrier-to-noise estimate again while it runs
+                "quality_start": begin
+                    do @(negedge clk_sys);
+                    while (dut.post.quality.state == 0);
+                    repeat (20) @(negedge clk_sys);
+                    force dut.post.quality_start = 1'b1;
+                    $display("disturb: estimate started again at cycle %0d", cycle);
+                    @(negedge clk_sys);
+                    release dut.post.quality_start;
+                end
+
+                // Form the wipe steps while a channel streams
+                "step_outside": begin
+                    do @(negedge clk_sys);
+                    while (!(dut.loader.state == 3));
+                    force dut.loader.lookup_step = 1'b1;
+                    $display("disturb: wipe steps formed at cycle %0d", cycle);
+                    @(negedge clk_sys);
+                    release dut.loader.lookup_step;
                 end
 
                 default: $fatal(1, "unknown +disturb=%s", disturb);

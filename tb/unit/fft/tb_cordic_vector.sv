@@ -57,7 +57,7 @@ module tb_cordic_vector;
             @(negedge clk);
             start = 1'b0;
             pulses += int'(done);
-            while (!done && cycles < 100) begin
+            while (!done && cycles < 200) begin
                 @(negedge clk);
                 cycles++;
             end
