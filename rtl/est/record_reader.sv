@@ -3,13 +3,13 @@
 module record_reader (
     input  logic         clk_sys,
     input  logic         rst_sys,
-    input  logic [255:0] record_data,
+    input  logic [287:0] record_data,
     input  logic         read_start,
     output logic [31:0]  read_word
 );
 
     logic       active;
-    logic [2:0] word_select;
+    logic [3:0] word_select;
 
     // Release the sys reset from a synchronizer beside the reader
     // The supervisor's reset net reached the readers through up to 11 ns of route in the image. A
@@ -22,9 +22,9 @@ module record_reader (
         .reset_out (reset)
     );
 
-    // Step through the eight words, highest first
+    // Step through the nine words, highest first
     // The queue starts a read with read_start (clock 0). Word k is on read_word in clock k + 2, and
-    // a read must not start again before clock 9.
+    // a read must not start again before clock 10.
     always_ff @(posedge clk_sys or posedge reset) begin
         if (reset) begin
             active      <= 1'b0;
@@ -33,20 +33,21 @@ module record_reader (
             active      <= 1'b1;
             word_select <= '0;
         end else if (active) begin
-            word_select <= word_select + 3'd1;
-            if (word_select == 3'd7)
+            if (word_select == 4'd8)
                 active <= 1'b0;
+            else
+                word_select <= word_select + 4'd1;
         end
     end
 
-    // Word k starts at bit 32 * (7 - k), which is {~k, 5'd0}. The word is registered beside the
-    // record, so the wire to the queue starts at a flip-flop.
+    // Word k starts at bit 32 * (8 - k), and the select stays on word 8 between reads. The word is
+    // registered beside the record, so the wire to the queue starts at a flip-flop.
     always_ff @(posedge clk_sys)
-        read_word <= record_data[{~word_select, 5'd0} +: 32];
+        read_word <= record_data[9'(8 - word_select) * 32 +: 32];
 
 `ifndef SYNTHESIS
     // Check that a read never restarts a running one and that the record holds still while it is read
-    logic [255:0] record_seen;
+    logic [287:0] record_seen;
 
     always @(posedge clk_sys)
         if (read_start)

@@ -23,9 +23,10 @@ module measurement_queue #(
 
     localparam int SLOTS = 4;
 
-    // A copy takes ten clocks: the reader beside the estimator gives record word k in copy clock k + 2
+    // A copy takes eleven clocks: the reader beside the estimator gives record word k in copy clock
+    // k + 2, for the nine words of a record
     localparam logic [3:0] FIRST_WORD_CLOCK = 4'd2;
-    localparam logic [3:0] LAST_COPY_CLOCK  = 4'd9;
+    localparam logic [3:0] LAST_COPY_CLOCK  = 4'd10;
 
     // Each estimator's FIFO is its own held record plus its slots in the ring
     logic [ESTIMATORS-1:0]      pending;
@@ -95,9 +96,9 @@ module measurement_queue #(
 
     // Start the chosen estimator's record reader and hold a one-hot select of its word lane.
     // Each reader sits beside its estimator and reads the record from the estimator's outputs,
-    // so an estimator must hold its record for 44 clocks after the strobe (four copies of eleven
-    // clocks, each ten copy clocks and a clock to start). The estimator holds it until it loads
-    // the next channel's window, about 2,500 clocks later, and checks the 44 clocks in simulation.
+    // so an estimator must hold its record for 48 clocks after the strobe (four copies of twelve
+    // clocks, each eleven copy clocks and a clock to start). The estimator holds it until it loads
+    // the next channel's window, about 2,500 clocks later, and checks the 48 clocks in simulation.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             record_read <= '0;
@@ -111,11 +112,23 @@ module measurement_queue #(
         end
     end
 
-    // Select the word with an AND-OR of the four registered reader words
+    // Take each reader's word into a register of its own, cleared outside its lane's copy
+    // The lane select drove an AND-OR of the four words into the ring word, which came within
+    // 0.8 ns in the image. Now the far reader's route ends at a flip-flop, the select is a clear of
+    // that flip-flop, and the ring word is the OR of four local words, a clock later.
+    logic [31:0] lane_word [0:ESTIMATORS-1];
+    logic        lane_write;
+    logic [7:0]  lane_address;
+
+    always_ff @(posedge clk_sys) begin
+        for (int estimator = 0; estimator < ESTIMATORS; estimator++)
+            lane_word[estimator] <= copy_lane[estimator] ? record_word[estimator*32 +: 32] : '0;
+    end
+
     always_comb begin
         copy_data = '0;
         for (int estimator = 0; estimator < ESTIMATORS; estimator++)
-            copy_data = copy_data | (record_word[estimator*32 +: 32] & {32{copy_lane[estimator]}});
+            copy_data = copy_data | lane_word[estimator];
     end
 
     // Pick the next estimator with a record, round robin
@@ -233,31 +246,35 @@ module measurement_queue #(
     logic [1:0]  lane_held;
     logic        header_held;
     logic [7:0]  header_byte;
-    logic [2:0]  payload_word;
+    logic [3:0]  payload_word;
     logic        ring_write;
-    logic [6:0]  ring_address;
+    logic [7:0]  ring_address;
     logic [31:0] ring_word;
 
-    // Register the word on its way into the ring.
-    // The record is counted a clock before its last word is written, which is safe because
+    // Register the word on its way into the ring, behind the lane register.
+    // The record is counted two clocks before its last word is written, which is safe because
     // the framer reads a payload no sooner than twenty clocks after the request.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
+            lane_write   <= 1'b0;
+            lane_address <= '0;
             ring_write   <= 1'b0;
             ring_address <= '0;
             ring_word    <= '0;
         end else begin
-            ring_write   <= copying && copy_word >= FIRST_WORD_CLOCK;
-            ring_address <= {copy_source, write_slot[copy_source], 3'(copy_word - FIRST_WORD_CLOCK)};
+            lane_write   <= copying && copy_word >= FIRST_WORD_CLOCK;
+            lane_address <= {copy_source, write_slot[copy_source], copy_word - FIRST_WORD_CLOCK};
+            ring_write   <= lane_write;
+            ring_address <= lane_address;
             ring_word    <= copy_data;
         end
     end
 
-    assign payload_word = 3'((payload_address - 11'd8) >> 2);
+    assign payload_word = 4'((payload_address - 11'd8) >> 2);
 
     net_ram #(
         .DATA_BITS    (32),
-        .ADDRESS_BITS (7)
+        .ADDRESS_BITS (8)
     ) ring (
         .clk_write     (clk_sys),
         .write_enable  (ring_write),

@@ -41,7 +41,7 @@ module tx_framer
 );
 
     localparam int PAYLOAD_LATENCY     = 3;
-    localparam int MEASUREMENT_LENGTH  = 40;
+    localparam int MEASUREMENT_LENGTH  = 44;
 
     localparam logic [2:0] SOURCE_MEASUREMENT = 3'd0;
     localparam logic [2:0] SOURCE_REGISTER    = 3'd1;

@@ -54,6 +54,24 @@ inline uint32_t capture_word(uint32_t address) {
     return 0x5A000000u ^ (address * 0x9E3779B1u) ^ (address << 4);
 }
 
+// Bytes of a measurement record, format version 2, and the 32-bit words the reader sends
+constexpr int RECORD_BYTES = 36;
+constexpr int RECORD_WORDS = RECORD_BYTES / 4;
+
+// Record reader beside one estimator: after the read strobe (clock 0) word k, highest first, is on the
+// reader's word in clock k + 2, and a read must not start again before clock 10. Between reads the
+// model drives a pattern of its own, so a queue that takes a word in the wrong clock sees it.
+struct ReaderModel {
+    Bytes held = Bytes(RECORD_BYTES, 0);
+    Bytes held_before = Bytes(RECORD_BYTES, 0);
+    Bytes seen;
+    bool  reading = false;
+    int   clock = 0;
+    int   reads = 0;
+    std::vector<uint64_t> strobe_cycles;
+    std::vector<uint64_t> last_word_cycles;
+};
+
 struct SendOptions {
     int      error_at = -1;
     int      cut_after = -1;
@@ -108,6 +126,10 @@ class Bench {
     // Records waiting for the next sys edge, and record data changed without a strobe
     std::vector<std::pair<int, Bytes>> pending_records;
     std::vector<std::pair<int, Bytes>> pending_data;
+
+    // One record reader per estimator, and a spoiled reader that sends only eight words
+    ReaderModel readers[4];
+    bool        reader_drops_last_word = false;
 
     // Fetch side of the capture read-out: a two-half buffer filled at the end of each fetch
     std::vector<uint32_t>             readout_buffer = std::vector<uint32_t>(512, 0);
@@ -274,6 +296,7 @@ class Bench {
             drive_record(record.first, record.second, false);
         pending_records.clear();
         pending_data.clear();
+        step_readers();
 
         serve_fetch();
 
@@ -367,11 +390,65 @@ class Bench {
     void drive_record(int estimator, const Bytes &record, bool strobe) {
         if (strobe)
             dut->record_valid |= 1u << estimator;
-        for (int index = 0; index < 32; index++) {
-            int bit = estimator * 256 + (31 - index) * 8;
+        readers[estimator].held = record;
+#ifdef RECORD_READER_RTL
+        for (int index = 0; index < RECORD_BYTES; index++) {
+            int bit = estimator * RECORD_BYTES * 8 + (RECORD_BYTES - 1 - index) * 8;
             uint32_t &word = dut->record_data[bit / 32];
             int shift = bit % 32;
             word = (word & ~(0xFFu << shift)) | (uint32_t(record[index]) << shift);
+        }
+#endif
+    }
+
+    // Drive each reader's word for this clock, then serve the read strobes of this clock
+    void step_readers() {
+        for (int estimator = 0; estimator < 4; estimator++) {
+            ReaderModel &reader = readers[estimator];
+            if (dut->rst_sys)
+                reader.reading = false;
+            if (reader.reading)
+                reader.clock++;
+
+            // Read the word of clock k + 2 from the record as it stood a clock earlier
+            uint32_t word = 0xA5000000u ^ (uint32_t(estimator) << 20) ^ uint32_t(sys.cycles & 0xFFFFF);
+            int index = reader.clock - 2;
+            bool sent = reader.reading && index >= 0 && index < RECORD_WORDS;
+            if (sent && reader_drops_last_word && index == RECORD_WORDS - 1)
+                sent = false;
+            if (sent) {
+                word = 0;
+                for (int byte = 0; byte < 4; byte++)
+                    word = (word << 8) | reader.held_before[size_t(index * 4 + byte)];
+                if (index == RECORD_WORDS - 1)
+                    reader.last_word_cycles.push_back(sys.cycles);
+            }
+#ifndef RECORD_READER_RTL
+            dut->record_word[estimator] = word;
+#endif
+
+            // Check the record against the one seen at the strobe while the read runs. The estimators'
+            // own readers make this check and the next themselves.
+#ifndef RECORD_READER_RTL
+            if (reader.reading && reader.clock >= 1 && reader.clock <= RECORD_WORDS)
+                check(reader.held == reader.seen, "record of estimator %d changed while it was read", estimator);
+#endif
+            if (reader.reading && reader.clock > RECORD_WORDS)
+                reader.reading = false;
+
+            bool strobe = !dut->rst_sys && ((dut->record_read >> estimator) & 1);
+            if (strobe) {
+#ifndef RECORD_READER_RTL
+                check(!reader.reading, "read of estimator %d started in clock %d of the read before", estimator,
+                      reader.clock);
+#endif
+                reader.reading = true;
+                reader.clock = 0;
+                reader.reads++;
+                reader.seen = reader.held;
+                reader.strobe_cycles.push_back(sys.cycles);
+            }
+            reader.held_before = reader.held;
         }
     }
 

@@ -782,10 +782,10 @@ static void test_bridge_resets(Bench &bench, bool bad) {
 // ----------------------------------------------------------------------
 
 static Bytes make_record(int estimator, int number) {
-    Bytes record(32);
-    for (int index = 0; index < 32; index++)
+    Bytes record(RECORD_BYTES);
+    for (int index = 0; index < RECORD_BYTES; index++)
         record[index] = uint8_t(estimator * 64 + number * 5 + index * 3);
-    record[0] = 1;
+    record[0] = 2;
     record[1] = uint8_t(estimator * 12 + number % 12);
     return record;
 }
@@ -806,9 +806,11 @@ static Datagram check_datagram(Bench &bench, const Frame &frame) {
     bench.check(get32(frame.bytes, 26) == IMAGE_IP && get32(frame.bytes, 30) == 0xC0A80A63,
                 "measurement datagram IP addresses");
     Bytes segment = ipv4_payload(frame);
-    if (!bench.check(segment.size() == 48 && get16(segment, 0) == 7002 && get16(segment, 2) == 0x2222 &&
-                         get16(segment, 4) == 48 && get16(segment, 6) == 0,
-                     "measurement datagram UDP header"))
+    size_t udp_length = 8 + 8 + RECORD_BYTES;
+    if (!bench.check(segment.size() == udp_length && get16(segment, 0) == 7002 && get16(segment, 2) == 0x2222 &&
+                         get16(segment, 4) == udp_length && get16(segment, 6) == 0,
+                     "measurement datagram UDP header (%zu bytes of UDP, expected %zu)", segment.size(),
+                     udp_length))
         return datagram;
     bench.check(get16(segment, 8) == 0x4D53 && get16(segment, 14) == 0, "measurement datagram magic");
     datagram.valid = true;
@@ -931,6 +933,67 @@ static void test_record_hold(Bench &bench, bool bad) {
     if (bench.check(frame.has_value(), "datagram missing"))
         bench.check(check_datagram(bench, *frame).record == make_record(1, 50), "record differs");
     bench.check(bench.quiet(1000), "a second datagram left without a strobe");
+}
+
+// Bad input: the reader model drops the ninth word of every record
+static void test_record_words(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x5EED0004);
+    enable_stream(client, true);
+    bench.reader_drops_last_word = bad;
+
+    printf("  records of all four estimators in one clock, copied back to back\n");
+    for (int estimator = 0; estimator < 4; estimator++) {
+        Bytes record = make_record(estimator, 70);
+        for (int index = RECORD_BYTES - 4; index < RECORD_BYTES; index++)
+            record[size_t(index)] = uint8_t(0xC0 + estimator * 4 + index % 4);
+        bench.inject_record(estimator, record);
+    }
+    bench.run_sys(1);
+    uint64_t strobe = bench.sys.cycles;
+    int seen[4] = {0, 0, 0, 0};
+    for (int index = 0; index < 4; index++) {
+        auto frame = bench.wait_frame(3000);
+        if (!bench.check(frame.has_value(), "datagram %d missing", index))
+            break;
+        Bytes record = check_datagram(bench, *frame).record;
+        if (!bench.check(record.size() == size_t(RECORD_BYTES), "record of %zu bytes", record.size()))
+            continue;
+        int estimator = record[1] / 12;
+        if (!bench.check(estimator >= 0 && estimator < 4, "record from an unknown estimator"))
+            continue;
+        seen[estimator]++;
+        Bytes expected = make_record(estimator, 70);
+        for (int byte = RECORD_BYTES - 4; byte < RECORD_BYTES; byte++)
+            expected[size_t(byte)] = uint8_t(0xC0 + estimator * 4 + byte % 4);
+        if (record != expected)
+            bench.fail("record of estimator %d differs, last word %02x%02x%02x%02x, expected %02x%02x%02x%02x",
+                       estimator, record[32], record[33], record[34], record[35], expected[32], expected[33],
+                       expected[34], expected[35]);
+    }
+    bench.check(seen[0] == 1 && seen[1] == 1 && seen[2] == 1 && seen[3] == 1, "records not one per estimator");
+
+    // Each copy takes twelve clocks, so the last of four ends within 48 clocks of the record strobe
+    uint64_t last = 0;
+    for (const ReaderModel &reader : bench.readers) {
+        bench.check(reader.reads == 1, "%d reads of one record", reader.reads);
+        if (!reader.last_word_cycles.empty() && reader.last_word_cycles.back() > last)
+            last = reader.last_word_cycles.back();
+    }
+    if (!bad) {
+        printf("  last word of the four copies %llu clocks after the record strobe\n",
+               (unsigned long long)(last - strobe));
+        bench.check(last >= strobe && last - strobe <= 48, "last copy ended %llu clocks after the strobe",
+                    (unsigned long long)(last - strobe));
+    }
+    std::vector<uint64_t> starts;
+    for (const ReaderModel &reader : bench.readers)
+        starts.insert(starts.end(), reader.strobe_cycles.begin(), reader.strobe_cycles.end());
+    std::sort(starts.begin(), starts.end());
+    for (size_t index = 1; index < starts.size(); index++)
+        bench.check(starts[index] - starts[index - 1] == 12, "read strobes %llu clocks apart, expected 12",
+                    (unsigned long long)(starts[index] - starts[index - 1]));
 }
 
 // ----------------------------------------------------------------------
@@ -1493,9 +1556,11 @@ static void test_readout_stray_done(Bench &bench, bool bad) {
 
 // ----------------------------------------------------------------------
 
+// Tests marked for the readers also run behind the estimators' own record readers
 struct Test {
     const char *name;
     void (*run)(Bench &, bool);
+    bool readers = false;
 };
 
 static const Test TESTS[] = {
@@ -1513,9 +1578,10 @@ static const Test TESTS[] = {
     {"repeated_open", test_repeated_open},
     {"outstanding_at_reset", test_outstanding_at_reset},
     {"bridge_resets", test_bridge_resets},
-    {"measurement", test_measurement},
-    {"record_spacing", test_record_spacing},
-    {"record_hold", test_record_hold},
+    {"measurement", test_measurement, true},
+    {"record_spacing", test_record_spacing, true},
+    {"record_hold", test_record_hold, true},
+    {"record_words", test_record_words},
     {"mdio", test_mdio},
     {"mdio_absent", test_mdio_absent},
     {"readout", test_readout},
@@ -1523,7 +1589,7 @@ static const Test TESTS[] = {
     {"readout_busy", test_readout_busy},
     {"readout_status", test_readout_status},
     {"readout_two_hosts", test_readout_two_hosts},
-    {"readout_measurement", test_readout_measurement},
+    {"readout_measurement", test_readout_measurement, true},
     {"readout_icmp", test_readout_icmp},
     {"readout_arp", test_readout_arp},
     {"readout_reset", test_readout_reset},
@@ -1539,8 +1605,13 @@ int main(int argc, char **argv) {
     std::string name = argv[1];
     bool bad = argc > 2 && std::string(argv[2]) == "--bad";
     if (name == "list") {
-        for (const Test &test : TESTS)
+        for (const Test &test : TESTS) {
+#ifdef RECORD_READER_RTL
+            if (!test.readers)
+                continue;
+#endif
             printf("%s\n", test.name);
+        }
         return 0;
     }
     for (const Test &test : TESTS) {

@@ -1,7 +1,7 @@
 // Network unit with the record readers that sit beside the estimators in the image
-// The unit testbench drives held 256-bit records here, as the estimators do in the image. The ports
-// are those of net_subsystem with the held records in place of the reader words, and the implicit
-// port connection below fails to build if the two lists drift apart.
+// The unit testbench drives held 288-bit records here, as the estimators do in the image, and watches
+// the read strobes. The ports are those of net_subsystem with the held records in place of the reader
+// words, and the implicit port connection below fails to build if the two lists drift apart.
 
 module net_unit
     import net_pkg::*;
@@ -43,7 +43,8 @@ module net_unit
 
     // Measurement records, as the estimators hold them
     input  logic [3:0]        record_valid,
-    input  logic [4*256-1:0]  record_data,
+    input  logic [4*288-1:0]  record_data,
+    output logic [3:0]        record_read,
 
     // Correlator register bus
     output logic              corr_bus_valid,
@@ -82,14 +83,13 @@ module net_unit
 );
 
     // The image's record readers between the estimators' held records and the queue
-    logic [3:0]      record_read;
     logic [4*32-1:0] record_word;
 
     for (genvar estimator = 0; estimator < 4; estimator++) begin : readers
         record_reader reader (
             .clk_sys     (clk_sys),
             .rst_sys     (rst_sys),
-            .record_data (record_data[estimator*256 +: 256]),
+            .record_data (record_data[estimator*288 +: 288]),
             .read_start  (record_read[estimator]),
             .read_word   (record_word[estimator*32 +: 32])
         );

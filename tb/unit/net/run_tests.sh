@@ -18,18 +18,26 @@ rtl_files=("$root/rtl/common/reset_sync.sv" "$root/rtl/common/sync_bit.sv" "$roo
 while read -r line; do
     [ -n "$line" ] && rtl_files+=("$root/$line")
 done < "$root/flow/rtl_net.f"
-# The record readers sit beside the estimators in the image, and the wrapper puts them in front of the unit
-rtl_files+=("$root/rtl/est/record_reader.sv" "$here/net_unit.sv")
-
 cflags="-O2 -std=c++17 -DPHY_RESET_CYCLES=$phy_reset"
 
+# Build the unit with the testbench's model of the record readers
 echo "building net_subsystem model"
 verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
-    --top-module net_unit --prefix Vnet_subsystem -Mdir "$build/net" -o net_tb \
+    --top-module net_subsystem --prefix Vnet_subsystem -Mdir "$build/net" -o net_tb \
     -GPHY_RESET_CYCLES=$phy_reset -GPHY_SETTLE_CYCLES=$phy_settle \
     -CFLAGS "$cflags" -CFLAGS "-I$here" \
     "${rtl_files[@]}" "$here/net_tb.cpp" >"$build/net_build.log" 2>&1 \
     || { tail -30 "$build/net_build.log"; echo "build of net_tb failed"; exit 1; }
+
+# Build it again behind the estimators' own record readers, which the wrapper puts in front of the unit
+echo "building net_subsystem model with the record readers"
+verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
+    --top-module net_unit --prefix Vnet_subsystem -Mdir "$build/net_reader" -o net_tb \
+    -GPHY_RESET_CYCLES=$phy_reset -GPHY_SETTLE_CYCLES=$phy_settle \
+    -CFLAGS "$cflags -DRECORD_READER_RTL" -CFLAGS "-I$here" \
+    "${rtl_files[@]}" "$root/rtl/est/record_reader.sv" "$here/net_unit.sv" "$here/net_tb.cpp" \
+    >"$build/net_reader_build.log" 2>&1 \
+    || { tail -30 "$build/net_reader_build.log"; echo "build of net_tb with the record readers failed"; exit 1; }
 
 echo "building bus_bridge model"
 verilator --cc --exe --build -j 4 --assert -Wno-fatal -Wno-lint -Wno-style \
@@ -79,6 +87,12 @@ bridge_tests=$("$build/bridge/bridge_tb" list) || { echo "bridge_tb cannot list 
 
 for test in $net_tests; do
     run "$test" "$build/net/net_tb" "$test"
+done
+
+# Run the record tests again through the estimators' readers
+reader_tests=$("$build/net_reader/net_tb" list) || { echo "net_tb with the record readers cannot list its tests"; exit 1; }
+for test in $reader_tests; do
+    run "${test}_reader" "$build/net_reader/net_tb" "$test"
 done
 for half in 6110 5000 25000; do
     for test in $bridge_tests; do
