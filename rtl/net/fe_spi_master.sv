@@ -31,29 +31,52 @@ module fe_spi_master (
     logic        sck_next;
     logic        mosi_next;
     logic [3:0]  cs_n_next;
+    logic        launch;
+    logic        running;
+    logic        finishing;
 
-    // Set the pin values from the time of the next clock
+    // Answer the command at once in the flags that the registers read
+    // The flags can sit with the registers, and the transfer starts a clock later from a copy of
+    // the command, so neither the command nor the flags reach the transfer's enables. The registers
+    // refuse a command while busy, and they read the data and select held since the command.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             busy        <= 1'b0;
             done        <= 1'b0;
             last_select <= '0;
-            elapsed     <= '0;
-            shift       <= '0;
-            sck_next    <= 1'b0;
-            mosi_next   <= 1'b0;
-            cs_n_next   <= '1;
-        end else if (!busy) begin
-            if (start) begin
-                busy        <= 1'b1;
-                done        <= 1'b0;
-                last_select <= start_select;
-                elapsed     <= '0;
-                shift       <= start_data[30:0];
-                mosi_next   <= start_data[31];
-                cs_n_next   <= ~(4'b0001 << start_select);
+        end else if (start && !busy) begin
+            busy        <= 1'b1;
+            done        <= 1'b0;
+            last_select <= start_select;
+        end else if (finishing) begin
+            busy <= 1'b0;
+            done <= 1'b1;
+        end
+    end
+
+    // Set the pin values from the time of the next clock
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            launch    <= 1'b0;
+            running   <= 1'b0;
+            finishing <= 1'b0;
+            elapsed   <= '0;
+            shift     <= '0;
+            sck_next  <= 1'b0;
+            mosi_next <= 1'b0;
+            cs_n_next <= '1;
+        end else if (!running) begin
+            launch    <= start && !busy;
+            finishing <= 1'b0;
+            if (launch) begin
+                running   <= 1'b1;
+                elapsed   <= '0;
+                shift     <= start_data[30:0];
+                mosi_next <= start_data[31];
+                cs_n_next <= ~(4'b0001 << start_select);
             end
         end else begin
+            launch  <= 1'b0;
             elapsed <= elapsed + 12'd1;
 
             // Decode the next time from the present one
@@ -72,10 +95,10 @@ module fe_spi_master (
             if (elapsed == 12'(SELECT_END - 1))
                 cs_n_next <= '1;
 
-            if (elapsed == 12'(TRANSFER_END - 1)) begin
-                busy <= 1'b0;
-                done <= 1'b1;
-            end
+            // Flag the last clock a clock ahead, for the flags above
+            finishing <= elapsed == 12'(TRANSFER_END - 2);
+            if (finishing)
+                running <= 1'b0;
         end
     end
 
@@ -94,11 +117,14 @@ module fe_spi_master (
         end
     end
 
-    // Check one chip select at most, and only while busy
+    // Check one chip select at most, and only while busy, and the flag against the transfer
 `ifndef SYNTHESIS
-    always @(posedge clk_sys)
+    always @(posedge clk_sys) begin
         if (!rst_sys && (fe_spi_cs_n != '1 && (!busy || fe_spi_cs_n != ~(4'b0001 << last_select))))
             $error("fe_spi_master: chip select %b outside the transfer", fe_spi_cs_n);
+        if (!rst_sys && (busy != (running || launch)))
+            $error("fe_spi_master: busy flag differs from the transfer");
+    end
 `endif
 
 endmodule

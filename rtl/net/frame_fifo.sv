@@ -238,24 +238,24 @@ module frame_fifo #(
         end
     end
 
-    // Keep a second copy of the head byte for the parser's compares with its own addresses, so
-    // that neither copy drives every load of the parser, and decode the head's byte classes as
-    // it is loaded
+    // Keep a second copy of the head byte for the parser's compares with its own addresses and its
+    // hand-over registers, so that neither copy drives every load of the parser
     (* keep *)
     always_ff @(posedge clk_sys) begin
         if (take) begin
-            if (stage_two_valid && buffered == 3'd1) begin
-                head_copy  <= memory_data_held[7:0];
-                head_class <= net_pkg::byte_class(memory_data_held[7:0]);
-            end else begin
-                head_copy  <= buffer[1][7:0];
-                head_class <= net_pkg::byte_class(buffer[1][7:0]);
-            end
+            if (stage_two_valid && buffered == 3'd1)
+                head_copy <= memory_data_held[7:0];
+            else
+                head_copy <= buffer[1][7:0];
         end else if (stage_two_valid && buffered == 3'd0) begin
-            head_copy  <= memory_data_held[7:0];
-            head_class <= net_pkg::byte_class(memory_data_held[7:0]);
+            head_copy <= memory_data_held[7:0];
         end
     end
+
+    // Decode the head's byte classes from the copy, on the way into the parser's register slice
+    // Decoded as the head was loaded, they followed the block RAM's output and came within 0.8 ns in
+    // the image. The slice registers them before the parser reads them.
+    assign head_class = net_pkg::byte_class(head_copy);
 
     assign in_flight  = {1'b0, stage_one_valid} + {1'b0, stage_two_valid};
     assign read_valid = buffer_valid;

@@ -134,6 +134,25 @@ module net_subsystem
         .reset_out (net_reset)
     );
 
+    // Release the parser and the read-out service from synchronizers of their own
+    // The reset net of this unit reached their registers through up to 0.8 ns too much route in the
+    // image. Every synchronizer of the unit takes the same synchronous release, so all leave reset on
+    // the same clock.
+    logic parser_reset;
+    logic readout_reset;
+
+    reset_sync parser_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (parser_reset)
+    );
+
+    reset_sync readout_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (readout_reset)
+    );
+
     frame_fifo receive_fifo (
         .clk_rx         (clk_rx),
         .rst_rx         (rst_rx),
@@ -230,7 +249,7 @@ module net_subsystem
 
     rx_parser parser (
         .clk_sys           (clk_sys),
-        .rst_sys           (net_reset),
+        .rst_sys           (parser_reset),
         .flush             (read_flush),
         .flush_next        (read_flush_next),
         .own_mac           (own_mac),
@@ -549,7 +568,7 @@ module net_subsystem
 
     readout_service readout (
         .clk_sys           (clk_sys),
-        .rst_sys           (net_reset),
+        .rst_sys           (readout_reset),
         .request_valid     (readout_valid),
         .request_bad       (readout_bad),
         .request_mac       (readout_mac),

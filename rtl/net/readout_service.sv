@@ -253,10 +253,17 @@ module readout_service
     logic [31:0] response_address;
     logic [8:0]  response_count;
 
-    assign tx_mac  = entry_mac[read_entry];
-    assign tx_ip   = entry_ip[read_entry];
-    assign tx_port = entry_port[read_entry];
     assign tag_now = entry_tag[read_entry];
+
+    // Register the sender's addresses read from the entry
+    // The entry select and the distributed RAM read reached the framer's destination latch through
+    // up to 0.6 ns too much route in the image. The framer latches them two clocks after the request
+    // rises, and the entry holds still while the request stands.
+    always_ff @(posedge clk_sys) begin
+        tx_mac  <= entry_mac[read_entry];
+        tx_ip   <= entry_ip[read_entry];
+        tx_port <= entry_port[read_entry];
+    end
 
     always_comb begin
         if (sending_reply) begin
@@ -285,15 +292,20 @@ module readout_service
     end
 
     // Pick the header word, then its byte, ahead of the words from the buffer, which are read three
-    // clocks after the address. The buffer gives its word the clock after the address.
+    // clocks after the address. The buffer gives its word the clock after its address, and the word
+    // is registered here before its byte is picked, so the buffer is addressed with the word of the
+    // next payload byte. The payload address steps by one every clock of a frame, so the held word
+    // is that of the present byte. The buffer's block RAM sits with the capture, and its output
+    // reached the byte select through up to 0.8 ns too much route in the image.
     logic [7:0]  word_index;
+    logic [31:0] buffer_word;
     logic [1:0]  offset_held;
     logic [1:0]  lane_held;
     logic [1:0]  header_held;
     logic [31:0] header_word;
     logic [7:0]  header_byte;
 
-    assign word_index = 8'((payload_address - 11'd16) >> 2);
+    assign word_index = 8'((payload_address - 11'd15) >> 2);
 
     always_ff @(posedge clk_sys) begin
         case (payload_address[3:2])
@@ -306,6 +318,7 @@ module readout_service
 
     always_ff @(posedge clk_sys) begin
         buffer_address <= {send_half, word_index};
+        buffer_word    <= buffer_data;
         offset_held    <= payload_address[1:0];
         lane_held      <= offset_held;
         header_held    <= {header_held[0], payload_address[10:4] == 7'd0};
@@ -321,10 +334,10 @@ module readout_service
             payload_byte <= header_byte;
         end else begin
             case (lane_held)
-                2'd0:    payload_byte <= buffer_data[31:24];
-                2'd1:    payload_byte <= buffer_data[23:16];
-                2'd2:    payload_byte <= buffer_data[15:8];
-                default: payload_byte <= buffer_data[7:0];
+                2'd0:    payload_byte <= buffer_word[31:24];
+                2'd1:    payload_byte <= buffer_word[23:16];
+                2'd2:    payload_byte <= buffer_word[15:8];
+                default: payload_byte <= buffer_word[7:0];
             endcase
         end
     end
@@ -336,7 +349,8 @@ module readout_service
     logic [179:0] offer_now;
     logic         offer_held;
 
-    assign offer_now = {count_now, operation_now, status_now, tag_now, address_now, tx_mac, tx_ip, tx_port};
+    assign offer_now = {count_now, operation_now, status_now, tag_now, address_now, entry_mac[read_entry],
+                        entry_ip[read_entry], entry_port[read_entry]};
 
     logic [127:0] request_seen;
 
@@ -356,8 +370,9 @@ module readout_service
         if (tx_request && offer_held) begin
             assert (offer_now == offer_seen) else $error("readout_service: datagram changed while it was offered");
             assert ({response_operation, response_status, response_tag, response_address, response_count,
-                     tx_length} == {operation_now, status_now, tag_now, address_now, count_now,
-                                    11'd16 + {count_now, 2'b00}})
+                     tx_length, tx_mac, tx_ip, tx_port}
+                    == {operation_now, status_now, tag_now, address_now, count_now, 11'd16 + {count_now, 2'b00},
+                        entry_mac[read_entry], entry_ip[read_entry], entry_port[read_entry]})
                 else $error("readout_service: registered header fields behind the datagram");
         end
         offer_held <= tx_request && !tx_done;

@@ -65,10 +65,8 @@ module register_service
     logic [2:0]  answer_status;
     logic        well_formed;
 
-    // Comparisons registered a clock before the decision
-    logic        is_well_formed;
-    logic        is_open;
-    logic        is_write;
+    // Comparisons registered every clock, and the decision registered in CLASSIFY as one flag per
+    // outcome, so that every enable of DECIDE is the state and one flag
     logic        ip_match;
     logic        port_match;
     logic        nonce_equal;
@@ -77,6 +75,14 @@ module register_service
     logic        session_match;
     logic        sequence_next;
     logic        sequence_last;
+    logic        is_write;
+    logic        decide_malformed;
+    logic        decide_open;
+    logic        decide_new_session;
+    logic        decide_bad_session;
+    logic        decide_execute;
+    logic        decide_replay;
+    logic        decide_bad_sequence;
 
     // Session entry, emptied by reset
     logic        session_open;
@@ -145,8 +151,10 @@ module register_service
         .read_data     (buffer_data_held)
     );
 
-    // Check the operation, count and length. Each part is compared every clock, so it is ready in
-    // CLASSIFY: the length arrives with the request, and the other fields long before it.
+    // Check the operation, count and length, and compare the request with the session. Each part is
+    // compared every clock, so it is ready in CLASSIFY: the length arrives with the request, and the
+    // other fields long before it. The session changes only in DECIDE and STORE, many clocks before
+    // the next request.
     logic [10:0] write_length;
     logic        operation_open;
     logic        operation_read;
@@ -157,6 +165,12 @@ module register_service
     logic        length_write;
 
     always_ff @(posedge clk_sys) begin
+        ip_match        <= session_ip == reply_ip;
+        port_match      <= session_port == reply_port;
+        nonce_equal     <= session_nonce == request_address;
+        session_match   <= session_number == request_session;
+        sequence_next   <= request_sequence == next_sequence;
+        sequence_last   <= request_sequence == last_sequence && last_sequence != 32'd0;
         write_length    <= 11'd16 + {1'b0, request_count, 2'b00};
         operation_open  <= request_operation == OPERATION_OPEN;
         operation_read  <= request_operation == OPERATION_READ;
@@ -198,15 +212,14 @@ module register_service
             session_number <= '0;
             last_sequence  <= '0;
             next_sequence  <= 32'd1;
-            is_well_formed <= 1'b0;
-            is_open        <= 1'b0;
             is_write       <= 1'b0;
-            ip_match       <= 1'b0;
-            port_match     <= 1'b0;
-            nonce_equal    <= 1'b0;
-            session_match  <= 1'b0;
-            sequence_next  <= 1'b0;
-            sequence_last  <= 1'b0;
+            decide_malformed    <= 1'b0;
+            decide_open         <= 1'b0;
+            decide_new_session  <= 1'b0;
+            decide_bad_session  <= 1'b0;
+            decide_execute      <= 1'b0;
+            decide_replay       <= 1'b0;
+            decide_bad_sequence <= 1'b0;
             session_sum    <= 32'hFFFF_FFFF;
             fresh_zero     <= 1'b0;
             fresh_repeat   <= 1'b0;
@@ -233,50 +246,56 @@ module register_service
                         state <= CLASSIFY;
                 end
 
+                // Weigh the session and replay rule
                 CLASSIFY: begin
-                    is_well_formed <= well_formed;
-                    is_open        <= operation_open;
-                    is_write       <= operation_write;
-                    ip_match       <= session_ip == reply_ip;
-                    port_match     <= session_port == reply_port;
-                    nonce_equal    <= session_nonce == request_address;
-                    session_match  <= session_number == request_session;
-                    sequence_next  <= request_sequence == next_sequence;
-                    sequence_last  <= request_sequence == last_sequence && last_sequence != 32'd0;
-                    fresh_zero     <= session_sum == 32'hFFFF_FFFF;
-                    fresh_repeat   <= session_sum == number_before;
-                    state          <= DECIDE;
+                    is_write            <= operation_write;
+                    decide_malformed    <= !well_formed;
+                    decide_open         <= well_formed && operation_open;
+                    decide_new_session  <= well_formed && operation_open && !nonce_match;
+                    decide_bad_session  <= well_formed && !operation_open && !(host_match && session_match);
+                    decide_execute      <= well_formed && !operation_open && host_match && session_match
+                                           && sequence_next;
+                    decide_replay       <= well_formed && !operation_open && host_match && session_match
+                                           && !sequence_next && sequence_last;
+                    decide_bad_sequence <= well_formed && !operation_open && host_match && session_match
+                                           && !sequence_next && !sequence_last;
+                    fresh_zero          <= session_sum == 32'hFFFF_FFFF;
+                    fresh_repeat        <= session_sum == number_before;
+                    state               <= DECIDE;
                 end
 
-                // Apply the session and replay rule
+                // Apply it
                 DECIDE: begin
                     word  <= '0;
                     state <= RESPOND;
-                    if (!is_well_formed) begin
+                    if (decide_malformed) begin
                         answer        <= ANSWER_REFUSED;
                         answer_status <= STATUS_BAD_REQUEST;
-                    end else if (is_open) begin
+                    end
+                    if (decide_open)
                         answer <= ANSWER_OPEN;
-                        if (!nonce_match) begin
-                            session_open   <= 1'b1;
-                            session_ip     <= reply_ip;
-                            session_port   <= reply_port;
-                            session_nonce  <= request_address;
-                            session_number <= fresh_session;
-                            last_sequence  <= '0;
-                            opened         <= 1'b1;
-                        end
-                    end else if (!host_match || !session_match) begin
+                    if (decide_new_session) begin
+                        session_open   <= 1'b1;
+                        session_ip     <= reply_ip;
+                        session_port   <= reply_port;
+                        session_nonce  <= request_address;
+                        session_number <= fresh_session;
+                        last_sequence  <= '0;
+                        opened         <= 1'b1;
+                    end
+                    if (decide_bad_session) begin
                         answer        <= ANSWER_REFUSED;
                         answer_status <= STATUS_BAD_SESSION;
-                    end else if (sequence_next) begin
+                    end
+                    if (decide_execute) begin
                         answer       <= ANSWER_STORED;
                         stored_write <= is_write;
                         bus_address  <= request_address;
                         state        <= FETCH;
-                    end else if (sequence_last) begin
+                    end
+                    if (decide_replay)
                         answer <= ANSWER_STORED;
-                    end else begin
+                    if (decide_bad_sequence) begin
                         answer        <= ANSWER_SEQUENCE;
                         answer_status <= STATUS_BAD_SEQUENCE;
                     end
@@ -442,9 +461,20 @@ module register_service
                     && operation_open == (request_operation == OPERATION_OPEN)
                     && operation_write == (request_operation == OPERATION_WRITE))
                 else $error("register_service: request checks behind the request fields");
-        if (state == DECIDE)
+        if (state == DECIDE) begin
             assert (fresh_zero == (session_sum == 32'd0) && fresh_repeat == (session_sum == session_number))
                 else $error("register_service: fresh session compares out of step with the sum");
+            assert ($onehot({decide_malformed, decide_open, decide_bad_session, decide_execute, decide_replay,
+                             decide_bad_sequence}) && (!decide_new_session || decide_open))
+                else $error("register_service: decision flags not one-hot");
+        end
+        if (state == CLASSIFY)
+            assert (ip_match == (session_ip == reply_ip) && port_match == (session_port == reply_port)
+                    && nonce_equal == (session_nonce == request_address)
+                    && session_match == (session_number == request_session)
+                    && sequence_next == (request_sequence == next_sequence)
+                    && sequence_last == (request_sequence == last_sequence && last_sequence != 32'd0))
+                else $error("register_service: session compares behind the request fields");
         if (state == RESPOND && tx_request) begin
             assert (header_now == header_seen) else $error("register_service: response header changed as it left");
             assert ({response_operation, response_status, response_session, response_address, tx_length}

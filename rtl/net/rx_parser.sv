@@ -13,8 +13,9 @@ module rx_parser
 
     input  logic        in_valid,
     input  logic [7:0]  in_data,
-    // Copy of the byte for the compares with the own addresses, and the byte's classes, both
-    // registered in the FIFO, which keeps the fan-out of each copy down and the decode short
+    // Copy of the byte for the compares with the own addresses and for the hand-over registers,
+    // registered in the FIFO, and the byte's classes, registered in the slice, which keeps the
+    // fan-out of each copy down and the decode short
     input  logic [7:0]  in_check,
     input  logic [BYTE_CLASSES-1:0] in_class,
     input  logic        in_last,
@@ -141,8 +142,10 @@ module rx_parser
     logic [10:0] echo_offset;
     logic [4:0]  word_number;
     logic [31:0] word_value;
+    logic [31:0] store_value;
 
     assign word_value   = {recent[23:0], in_data};
+    assign store_value  = {recent[23:0], in_check};
     assign echo_offset  = index - 11'd38;
     assign word_number  = 5'((index - 11'd58) >> 2);
     assign readout_mac  = source_mac;
@@ -174,11 +177,19 @@ module rx_parser
     end
 
     // The request fields take their bytes with a kept copy of the ready, which the placer can put
-    // beside them. The one ready reached their enables through up to 0.13 ns too much route.
+    // beside them. The one ready reached their enables through up to 0.13 ns too much route. The
+    // frame walk and the hand-over registers have a copy each as well, because the ready's enables
+    // of several hundred flip-flops still came within 0.6 ns in the image.
     logic field_ready;
     logic field_take;
+    logic walk_ready;
+    logic walk_take;
+    logic store_ready;
+    logic store_take;
 
     assign field_take = in_valid && field_ready;
+    assign walk_take  = in_valid && walk_ready;
+    assign store_take = in_valid && store_ready;
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys)
@@ -192,9 +203,13 @@ module rx_parser
         if (rst_sys) begin
             in_ready    <= 1'b0;
             field_ready <= 1'b0;
+            walk_ready  <= 1'b0;
+            store_ready <= 1'b0;
         end else begin
             in_ready    <= !parked_next && !flush_next;
             field_ready <= !parked_next && !flush_next;
+            walk_ready  <= !parked_next && !flush_next;
+            store_ready <= !parked_next && !flush_next;
         end
     end
 
@@ -206,7 +221,8 @@ module rx_parser
             ready_checked <= 1'b0;
         end else begin
             if (ready_checked && !$isunknown(parked) && !$isunknown(flush))
-                assert (in_ready == (!parked && !flush) && field_ready == in_ready)
+                assert (in_ready == (!parked && !flush) && field_ready == in_ready && walk_ready == in_ready
+                        && store_ready == in_ready)
                     else $error("rx_parser: registered ready differs from the park flag and flush");
             ready_checked <= 1'b1;
         end
@@ -311,9 +327,9 @@ module rx_parser
         end else begin
             // Open the request fields to a frame that has passed the park point, so that they
             // hold still while the register service answers the request before it
-            if (take && at[0])
+            if (walk_take && at[0])
                 request_open <= 1'b0;
-            if (take && good && is_register && at[41])
+            if (walk_take && good && is_register && at[41])
                 request_open <= 1'b1;
 
             // Prepare the length checks well before they are used
@@ -330,7 +346,7 @@ module rx_parser
                 frame_ip  <= own_ip;
             end
 
-            if (take) begin
+            if (walk_take) begin
                 recent <= word_value[23:0];
                 if (in_last)
                     index <= '0;
@@ -535,6 +551,8 @@ module rx_parser
     end
 
     // Hand frames over
+    // The registers below take the byte from its copy, because the one byte's route to every load of
+    // the parser came within 0.6 ns in the image.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             reply_mac         <= '0;
@@ -604,42 +622,42 @@ module rx_parser
 
             // Collect the request header fields
             if (field_take && request_open) begin
-                if (at[44]) request_operation <= in_data;
-                if (at[45]) request_count     <= in_data;
-                if (at[49]) request_session   <= word_value;
-                if (at[53]) request_sequence  <= word_value;
-                if (at[57]) request_address   <= word_value;
+                if (at[44]) request_operation <= in_check;
+                if (at[45]) request_count     <= in_check;
+                if (at[49]) request_session   <= store_value;
+                if (at[53]) request_sequence  <= store_value;
+                if (at[57]) request_address   <= store_value;
             end
 
             // The ready is low in a clock with flush, so a take never meets a flush
-            if (take) begin
+            if (store_take) begin
                 // Store the echo identifier, sequence and data
                 echo_address <= echo_offset;
-                echo_data    <= in_data;
+                echo_data    <= in_check;
                 if (is_icmp && good && from_38 && ip_body)
                     echo_write <= 1'b1;
                 if (is_icmp && at[37])
-                    echo_checksum <= word_value[15:0];
+                    echo_checksum <= store_value[15:0];
 
                 // Collect the request header and data words
                 request_word <= word_number;
-                request_data <= word_value;
+                request_data <= store_value;
                 if (is_register && good && within_request && index[1:0] == 2'd1 && udp_body)
                     request_write <= 1'b1;
 
                 // Collect the read-out request. A field that the datagram does not reach reads zero.
                 if (at[44]) begin
-                    readout_operation <= udp_body ? in_data : 8'd0;
+                    readout_operation <= udp_body ? in_check : 8'd0;
                     readout_faults[0] <= !in_class[BYTE_01];
                 end
                 if (at[45]) readout_faults[1] <= !in_class[BYTE_00];
-                if (at[49]) readout_tag <= udp_body ? word_value : 32'd0;
+                if (at[49]) readout_tag <= udp_body ? store_value : 32'd0;
                 if (at[53]) begin
-                    readout_address   <= udp_body ? word_value : 32'd0;
+                    readout_address   <= udp_body ? store_value : 32'd0;
                     readout_faults[2] <= recent[23:16] != 8'd0;
                 end
                 if (at[55]) begin
-                    readout_count     <= word_value[12:0];
+                    readout_count     <= store_value[12:0];
                     readout_faults[3] <= previous_zero && in_class[BYTE_00];
                     readout_faults[4] <= previous_above_10 || (previous_10 && !in_class[BYTE_00]);
                 end

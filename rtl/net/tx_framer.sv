@@ -73,6 +73,8 @@ module tx_framer
     logic        reply_waiting;
     logic        choose_measurement;
     logic        choose_readout;
+    logic        pick_stream;
+    logic        pick_readout;
     logic [47:0] frame_own_mac;
     logic [31:0] frame_own_ip;
     logic [10:0] payload_length;
@@ -145,7 +147,7 @@ module tx_framer
         end
     end
 
-    // Decode the choice of the destination latch
+    // Decode the choice of the destination latch, which is registered with the choice itself
     assign choose_measurement = request_held[SOURCE_MEASUREMENT];
     assign choose_readout     = !request_held[SOURCE_MEASUREMENT] && !request_held[SOURCE_REGISTER]
                                 && request_held[SOURCE_READOUT] && !readout_held;
@@ -284,15 +286,27 @@ module tx_framer
     end
 
     // Latch the addresses at the start of a frame and rotate each field by a byte as it is read
+    // The destination is latched in SETUP from the registered choice, because the request flags
+    // through the choice into the 96 destination flip-flops came within 0.8 ns in the image. Every
+    // source holds its addresses for as long as it requests, and the header sum first reads the
+    // destination a clock after SETUP.
     always_ff @(posedge clk_sys) begin
         if (state == IDLE) begin
-            frame_own_mac    <= own_mac;
-            frame_own_ip     <= own_ip;
-            if (choose_measurement) begin
+            frame_own_mac <= own_mac;
+            frame_own_ip  <= own_ip;
+        end else if (step_held) begin
+            if (field_select[FIELD_OWN_MAC])
+                frame_own_mac <= {frame_own_mac[39:0], frame_own_mac[47:40]};
+            if (field_select[FIELD_OWN_IP])
+                frame_own_ip <= {frame_own_ip[23:0], frame_own_ip[31:24]};
+        end
+
+        if (state == SETUP) begin
+            if (pick_stream) begin
                 destination_mac  <= stream_mac;
                 destination_ip   <= stream_ip;
                 destination_port <= stream_port;
-            end else if (choose_readout) begin
+            end else if (pick_readout) begin
                 destination_mac  <= readout_mac;
                 destination_ip   <= readout_ip;
                 destination_port <= readout_port;
@@ -302,10 +316,6 @@ module tx_framer
                 destination_port <= reply_port;
             end
         end else if (step_held) begin
-            if (field_select[FIELD_OWN_MAC])
-                frame_own_mac <= {frame_own_mac[39:0], frame_own_mac[47:40]};
-            if (field_select[FIELD_OWN_IP])
-                frame_own_ip <= {frame_own_ip[23:0], frame_own_ip[31:24]};
             if (field_select[FIELD_DESTINATION_MAC])
                 destination_mac <= {destination_mac[39:0], destination_mac[47:40]};
             if (field_select[FIELD_DESTINATION_IP])
@@ -344,6 +354,8 @@ module tx_framer
         if (rst_sys) begin
             state           <= IDLE;
             selected        <= SOURCE_MEASUREMENT;
+            pick_stream     <= 1'b0;
+            pick_readout    <= 1'b0;
             total_length    <= '0;
             udp_length      <= '0;
             identification  <= '0;
@@ -364,8 +376,10 @@ module tx_framer
             case (state)
                 IDLE: begin
                     if (request_held != 5'd0) begin
-                        selected <= choice;
-                        state <= SETUP;
+                        selected     <= choice;
+                        pick_stream  <= choose_measurement;
+                        pick_readout <= choose_readout;
+                        state        <= SETUP;
                     end
                 end
 
@@ -442,15 +456,28 @@ module tx_framer
         end
     end
 
-    // Align header bytes with the payload read latency
+    // Pick the output byte with an AND-OR of one-hot lanes
+    // The lanes are loaded a clock ahead from the choice and the payload flag, because the choice
+    // through a five-way multiplexer into the output byte came within 0.8 ns in the image. Lane 5 is
+    // the header.
+    logic [5:0] byte_lane;
+
+    (* keep *)
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            byte_lane <= 6'b10_0000;
+        end else begin
+            byte_lane    <= '0;
+            byte_lane[5] <= !payload_pipe[PAYLOAD_LATENCY-2];
+            if (payload_pipe[PAYLOAD_LATENCY-2])
+                byte_lane[selected] <= 1'b1;
+        end
+    end
+
     always_comb begin
-        case (selected)
-            SOURCE_MEASUREMENT: payload_byte = source_byte[7:0];
-            SOURCE_REGISTER:    payload_byte = source_byte[15:8];
-            SOURCE_ICMP:        payload_byte = source_byte[23:16];
-            SOURCE_ARP:         payload_byte = source_byte[31:24];
-            default:            payload_byte = source_byte[39:32];
-        endcase
+        payload_byte = 8'h00;
+        for (int lane = 0; lane < 5; lane++)
+            payload_byte = payload_byte | (source_byte[lane*8 +: 8] & {8{byte_lane[lane]}});
     end
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
@@ -473,13 +500,14 @@ module tx_framer
 
             out_valid <= valid_pipe[PAYLOAD_LATENCY-1];
             out_last  <= last_pipe[PAYLOAD_LATENCY-1];
-            out_data  <= payload_pipe[PAYLOAD_LATENCY-1] ? payload_byte : header_pipe[PAYLOAD_LATENCY-2];
+            out_data  <= payload_byte | (header_pipe[PAYLOAD_LATENCY-2] & {8{byte_lane[5]}});
         end
     end
 
 `ifndef SYNTHESIS
-    // Check the early flags against their compares, and that the chosen source holds the length
-    // taken in SETUP until its frame is done
+    // Check the early flags against their compares, the output lanes and the destination choice
+    // against the chosen source, and that the source holds the length taken in SETUP until its
+    // frame is done
     logic [10:0] length_taken;
 
     always @(posedge clk_sys) begin
@@ -492,6 +520,12 @@ module tx_framer
                 else $error("tx_framer: read-out run flag out of step with its count");
             if (sending)
                 assert (at_last == (index == before_last + 11'd1)) else $error("tx_framer: last byte flag out of step");
+            if (valid_pipe[PAYLOAD_LATENCY-1])
+                assert (byte_lane == (payload_pipe[PAYLOAD_LATENCY-1] ? 6'(1) << selected : 6'b10_0000))
+                    else $error("tx_framer: output byte lanes differ from the choice");
+            if (state == SETUP)
+                assert (pick_stream == (selected == SOURCE_MEASUREMENT) && pick_readout == (selected == SOURCE_READOUT))
+                    else $error("tx_framer: destination choice differs from the source");
         end
     end
 `endif

@@ -127,6 +127,10 @@ class Bench {
     std::vector<std::pair<int, Bytes>> pending_records;
     std::vector<std::pair<int, Bytes>> pending_data;
 
+    // Front-end SPI pins, one sample of {chip selects, MOSI, clock} per sys clock while watched
+    bool                 spi_watch = false;
+    std::vector<uint8_t> spi_samples;
+
     // One record reader per estimator, and a spoiled reader that sends only eight words
     ReaderModel readers[4];
     bool        reader_drops_last_word = false;
@@ -299,6 +303,9 @@ class Bench {
         step_readers();
 
         serve_fetch();
+
+        if (spi_watch)
+            spi_samples.push_back(uint8_t((dut->fe_spi_cs_n << 2) | (dut->fe_spi_mosi << 1) | dut->fe_spi_sck));
 
         // Watch the PHY management pins
         bool mdc = dut->phy_mdc;

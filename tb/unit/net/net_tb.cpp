@@ -997,6 +997,83 @@ static void test_record_words(Bench &bench, bool bad) {
 }
 
 // ----------------------------------------------------------------------
+// Front-end SPI
+// ----------------------------------------------------------------------
+
+// Bad input: the second command is sent after the transfer has ended, so it is not refused
+static void test_front_end_spi(Bench &bench, bool bad) {
+    bench.start();
+    Client client(bench, HOST_A);
+    client.open(0x5EED0005);
+    const uint32_t word = 0xA5C31234;
+
+    printf("  word and command to front end 2 in one burst\n");
+    bench.spi_watch = true;
+    auto response = client.write(0x0200, {word, 2});
+    bench.check(response && response->status == 0, "burst of FE_SPI_DATA and FE_SPI_COMMAND failed");
+    uint32_t status = client.read_one(0x0208);
+    bench.check(status == 0x21, "FE_SPI_STATUS %08x right after the command, expected busy and front end 2", status);
+
+    printf("  %s command, and a data write while the transfer runs\n", bad ? "late" : "second");
+    if (bad)
+        bench.run_until([&] { return bench.dut->fe_spi_cs_n == 0xF && bench.spi_samples.size() > 3000; }, 10000);
+    response = client.write(0x0204, {1});
+    bench.check(response && response->status == 5, "command while busy answered with status %d, expected refused",
+                response ? response->status : -1);
+    response = client.write(0x0200, {0x0BADF00D});
+    bench.check(response && response->status == 0, "FE_SPI_DATA write while busy failed");
+
+    printf("  poll until done\n");
+    for (int poll = 0; poll < 40; poll++) {
+        status = client.read_one(0x0208);
+        if (status & 2)
+            break;
+        bench.run_sys(200);
+    }
+    if (!bad)
+        bench.check(status == 0x22, "FE_SPI_STATUS %08x after the transfer, expected done and front end 2", status);
+    bench.spi_watch = false;
+
+    // Decode the pins of the first transfer
+    const std::vector<uint8_t> &samples = bench.spi_samples;
+    long select_low = -1, select_high = -1, first_rise = -1, last_fall = -1;
+    uint32_t received = 0;
+    int rises = 0;
+    for (size_t index = 1; index < samples.size(); index++) {
+        int cs = samples[index] >> 2, before_cs = samples[index - 1] >> 2;
+        bool sck = samples[index] & 1, before_sck = samples[index - 1] & 1;
+        if (select_low < 0 && cs != 0xF) {
+            select_low = long(index);
+            bench.check(cs == 0xB, "chip selects %x, expected front end 2 alone", cs);
+        }
+        if (select_low >= 0 && select_high < 0 && cs == 0xF && before_cs != 0xF)
+            select_high = long(index);
+        if (select_low < 0 || select_high >= 0) {
+            bench.check(!sck || cs != 0xF, "SPI clock high outside the transfer");
+            continue;
+        }
+        if (sck && !before_sck) {
+            if (first_rise < 0)
+                first_rise = long(index);
+            received = (received << 1) | ((samples[index] >> 1) & 1);
+            rises++;
+            bench.check(index + 1 < samples.size() && ((samples[index + 1] ^ samples[index - 1]) & 2) == 0,
+                        "MOSI changed next to rising edge %d", rises);
+        }
+        if (!sck && before_sck)
+            last_fall = long(index);
+    }
+    if (bench.check(select_low >= 0 && select_high > select_low && rises == 32,
+                    "transfer not seen: %d rising edges", rises)) {
+        bench.check(received == word, "front end received %08x, expected %08x", received, word);
+        bench.check(first_rise - select_low == 32 && select_high - last_fall == 32,
+                    "chip select low %ld clocks before the first rising edge and %ld after the last falling edge",
+                    first_rise - select_low, select_high - last_fall);
+        printf("  chip select low for %ld sys clocks, 32 bits received\n", select_high - select_low);
+    }
+}
+
+// ----------------------------------------------------------------------
 // PHY management
 // ----------------------------------------------------------------------
 
@@ -1582,6 +1659,7 @@ static const Test TESTS[] = {
     {"record_spacing", test_record_spacing, true},
     {"record_hold", test_record_hold, true},
     {"record_words", test_record_words},
+    {"front_end_spi", test_front_end_spi},
     {"mdio", test_mdio},
     {"mdio_absent", test_mdio_absent},
     {"readout", test_readout},
