@@ -25,19 +25,28 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
        last channel's post-processing (130 clocks), as the estimator's unit testbench counts it
      - 43,926 sys
      - 351.4 µs
+   * - Copy of four estimators' records into the measurement queue, twelve clocks from one read strobe to
+       the next, nine of which carry the record reader's words
+     - 48 sys
+     - 0.4 µs
    * - One maximum-size frame ahead on the wire (1,538 byte times)
      -
      - 12.3 µs
-   * - Three other estimators' records ahead (106 byte times each, preamble and gap included)
+   * - Three other estimators' records ahead (110 byte times each, preamble and gap included)
      -
-     - 2.5 µs
+     - 2.6 µs
    * - Total
      -
-     - 370.9 µs
+     - 371.4 µs
 
-The margin is 129 µs against 0.5 ms. The estimator's figure is the cycle count of its unit testbench with
-twelve events back to back, and the top-level testbench measures the whole chain on the wire.
-estimator's design figures, and the testbench's latency check measures the total.
+The margin is 128.6 µs against 0.5 ms. The estimator's figure is the cycle count of its unit testbench
+with twelve events back to back, the copy is the network unit testbench's count (the fourth record's last
+word arrives 48 clocks after the record strobe), and the top-level testbench measures the whole chain on
+the wire.
+
+A measurement datagram is a frame of 90 bytes: 14 bytes of Ethernet header, 20 of IPv4, 8 of UDP, the
+8-byte datagram header, the 36-byte record and the FCS. With the 8 bytes of preamble and the 12 of idle
+gap it takes 110 byte times, 0.88 µs at 1 Gb/s.
 
 Ring read deadline
 ------------------
@@ -74,7 +83,7 @@ FIFO depths
    * - Measurement, one per estimator
      - 4 records
      - 2 records
-     - one record per 29 µs at most, and a record frame takes 0.85 µs behind at most one 12.3 µs frame
+     - one record per 29 µs at most, and a record frame takes 0.88 µs behind at most one 12.3 µs frame
    * - Receive frame, rx to sys
      - 4,096 bytes
      - two 1,518-byte frames
@@ -127,7 +136,7 @@ A burst of 8 words takes 8 of the 97.8 clocks in which its words arrive, 8.2 %, 
 Ethernet bandwidth
 ------------------
 
-The stream sends 48 records every 20 ms, 2,400 datagrams a second of 106 byte times each, 2.0 Mb/s of the
+The stream sends 48 records every 20 ms, 2,400 datagrams a second of 110 byte times each, 2.1 Mb/s of the
 1,000 Mb/s link.
 
 Clocks

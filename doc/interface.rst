@@ -704,6 +704,10 @@ preamble of a record's datagram starts within 0.5 ms after the front ends delive
 sample, the first sample after the segment's last epoch. Budgets, section Measurement latency, derives
 that figure.
 
+A datagram carries one record of format version 2 (36 bytes, see Data path, section Record) behind an
+8-byte header, so its UDP payload is 44 bytes, the UDP length field reads 52 and the frame is 90 bytes
+with the FCS. Byte 0 of the record holds its format version.
+
 .. list-table:: Measurement datagram
    :header-rows: 1
 
@@ -718,8 +722,8 @@ that figure.
      - low 16 bits of ``MEASUREMENT_DROPS`` as the datagram starts
    * - 6-7
      - 0
-   * - 8-39
-     - one measurement record (see the data path)
+   * - 8-43
+     - one measurement record, format version 2
 
 Front-end statistics
 --------------------

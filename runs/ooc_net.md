@@ -490,3 +490,67 @@ unit's sources there are those of the last row. The image with the adjust alone 
 seven converged seeds on two threads (`runs/full_run_879cc15_icmp.md`), and 6acce4a also moves the
 spectrum's bank select (`runs/full_run_6acce4a.md`). The worst paths of c330954 and of the split
 adjust were not read.
+
+## Nine-word record and the unit's near paths of release 1.0
+
+The measurement queue now copies the nine words of a format version 2 record, twelve clocks a copy, and
+the datagram payload grows to 44 bytes. At the same time every network unit path that came within
+0.8 ns of the sys period on an untimed route of release 1.0 (the setup listings of
+`scripts/setup_paths.py` for seeds 1 to 4 and 6 to 8, described in the run record of the ripup routes of
+7acba3a) was registered or shortened. Each group and its fix:
+
+| Launch and capture in the listings | Worst slack, seed | Fix |
+|---|---|---|
+| SPI master's busy into its own done, busy, shift and MOSI registers, and its start into done | -0.702 ns, 7 | the flags that the registers read are set from the command at once, and the transfer starts a clock later from a copy of the command, so the flags reach no enable of the transfer |
+| read-out service's reply flag into the framer's destination MAC, IP and port | -0.604 ns, 6 | the sender's addresses read from the entry RAM are registered in the service |
+| register service's state into the session registers | -0.093 ns, 8 | the session compares are registered every clock, and CLASSIFY registers one flag per outcome, so each enable in DECIDE is the state and one flag |
+| framer's chosen source into its output byte | -0.044 ns, 6 | the output byte is an AND-OR of one-hot lanes loaded a clock ahead |
+| framer's request flags and read-out run flag into the destination registers | 0.211 ns, 4 | the destination is latched in SETUP from a choice registered with the source |
+| register service's bus address into the system registers' decode | 0.314 ns, 4 | the system registers take the address into a register before the decode |
+| parser's ready into its position, field and hand-over enables | 0.395 ns, 8 | two more kept copies of the ready, one for the frame walk and one for the hand-over registers |
+| capture's read-out buffer RAM into the read-out byte | 0.545 ns, 7 | the buffer is addressed a byte ahead and its word registered before the byte is picked |
+| parser slice's byte into a parser register | 0.586 ns, 6 | the hand-over registers take the byte from the FIFO's second copy |
+| receive FIFO RAM into the head's byte classes | 0.712 ns, 7 | the classes are decoded from the head copy into the register slice |
+| queue's lane select into the ring word | 0.791 ns, 4 | each reader's word goes into a register cleared outside its lane, and the ring word ORs the four |
+| unit reset into the read-out service | 0.792 ns, 1 | the parser and the read-out service leave reset from synchronizers of their own |
+
+What is seen at the ports and registers is unchanged, except that a front-end SPI transfer starts and
+ends one sys clock later after its command, inside the 17.4 µs that the interface gives. The register
+service answers a request in the same number of clocks, and the read-out address now leads its word by
+one clock more on the unit's internal buffer port.
+
+`tb/unit/net/run_tests.sh` passed with 106 runs, every test and its bad input. It now drives the queue
+from a model of the record readers that gives word k in clock k + 2 after the read strobe and a pattern
+of its own in every other clock, and it runs the record tests a second time behind the estimators' own
+readers. The new test `record_words` loads all four estimators in one clock, finds the strobes twelve
+clocks apart and the fourth record's last word 48 clocks after the record strobe, and fails on its bad
+input, a reader that drops the ninth word ("record of estimator 0 differs, last word a5000255, expected
+c0c1c2c3"). A queue that copies eight words fails it too. The new test `front_end_spi` checks the word,
+the chip select and the refused second command on the pins, and it passes on the SPI master before the
+change as well. Each new simulation check was seen to fail once on a spoiled copy of the sources.
+
+The script of this record, seeds 1 to 4, one thread, before (sources of ce85c65) and after:
+
+| Seed | sys before (MHz) | sys after (MHz) | rx after | corr after | sdram after | Worst sys path after |
+|---|---|---|---|---|---|---|
+| 1 | 167.2 | 175.4 | 239.5 | 248.4 | 269.8 | slice's valid through the parser's frame-walk take into the sender's IP address, 0.286 ns of slack |
+| 2 | 178.3 | 182.8 | 250.9 | 278.2 | 272.0 | framer's payload address into the queue's header byte, 0.518 ns |
+| 3 | 173.4 | 169.6 | 247.1 | 249.6 | 279.5 | framer's chosen source through the payload length multiplexer and an adder into the frame's length registers, 0.091 ns |
+| 4 | 176.7 | 172.6 | 253.9 | 262.8 | 240.3 | the same path as seed 3, 0.194 ns |
+
+```
+$glbnet$clk_sys$TRELLIS_IO_IN: 169.6 MHz against 167.0 MHz met
+```
+
+Every clock meets its constraint on all four seeds, sys by 2.6 to 15.8 MHz. The worst paths are those of
+`scripts/setup_paths.py` on each routed SDF with the sys period set to 5.988 ns. The length path of
+seeds 3 and 4 was also the worst before the change (0.008 ns on seed 1) and is not among the image's
+near paths. `net_subsystem` alone maps to 3,594 LUT4 (3,696 before), 430 CCU2C, 3,952 flip-flops
+(3,673), 42 TRELLIS_DPR16X4 and 6 DP16KD, and nextpnr counts 4,993 TRELLIS_COMB with the wrapper (5,100).
+The added flip-flops are the four lane words, the read-out addresses and buffer word, and the ready,
+lane and flag copies.
+
+Not done: no route of the whole image was made, so the near paths of the image are not checked after the
+change. The slice in front of the parser still drives every parser take from one valid flip-flop, which
+limits seed 1 here; a kept copy of that flag belongs to the register slice itself. The top-level
+testbench was not run.
