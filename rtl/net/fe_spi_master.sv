@@ -44,10 +44,12 @@ module fe_spi_master (
             busy        <= 1'b0;
             done        <= 1'b0;
             last_select <= '0;
-        end else if (start && !busy) begin
-            busy        <= 1'b1;
-            done        <= 1'b0;
-            last_select <= start_select;
+        end else if (!busy) begin
+            if (start) begin
+                busy        <= 1'b1;
+                done        <= 1'b0;
+                last_select <= start_select;
+            end
         end else if (finishing) begin
             busy <= 1'b0;
             done <= 1'b1;

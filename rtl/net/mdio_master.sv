@@ -180,48 +180,52 @@ module mdio_master #(
                         phy_mdio_out <= frame[FRAME_BITS-1];
                         phy_mdio_oe  <= below_release || (!step_read && below_frame);
                     end
-                    if (divider_end) begin
-                        divider    <= '0;
-                        clock_high <= !clock_high;
-                        phy_mdc    <= !clock_high;
-                        if (!clock_high && below_frame)
-                            capture <= {capture[15:0], mdio_sampled};
-                        if (clock_high) begin
-                            frame         <= {frame[FRAME_BITS-2:0], 1'b1};
-                            bit_count     <= bit_count + 7'd1;
-                            below_release <= bit_count < 7'(READ_RELEASE - 1);
-                            below_frame   <= bit_count < 7'(FRAME_BITS - 1);
-                            frame_end     <= bit_count == 7'(FRAME_BITS - 1);
-
-                            // Store a read after one idle bit, in which MDIO is released
-                            if (frame_end) begin
-                                if (step_read) begin
-                                    if (int'(step) == READ_ID_HIGH)
-                                        phy_identifier[31:16] <= answered ? capture[15:0] : 16'd0;
-                                    else if (int'(step) == READ_ID_LOW)
-                                        phy_identifier[15:0] <= answered ? capture[15:0] : 16'd0;
-                                    else if (int'(step) == READ_BASIC) begin
-                                        link_up    <= answered && capture[2];
-                                        negotiated <= answered && capture[5];
-                                    end else
-                                        partner_full <= answered && capture[11];
-                                end
-                                if (int'(step) == WRITE_COUNT - 1)
-                                    writes_done <= 1'b1;
-                                step          <= next_step(step);
-                                step_read     <= int'(next_step(step)) >= WRITE_COUNT;
-                                frame         <= frame_of(next_step(step));
-                                bit_count     <= '0;
-                                below_release <= 1'b1;
-                                below_frame   <= 1'b1;
-                                frame_end     <= 1'b0;
-                            end
-                        end
-                    end
                 end
 
                 default: state <= HOLD;
             endcase
+
+            // Step the bit at the end of each MDC half
+            // The divider end flag is only set in SHIFT, so the enables here leave the state out. With
+            // the state in them, they took four LUTs and missed 167 MHz out of context.
+            if (divider_end) begin
+                divider    <= '0;
+                clock_high <= !clock_high;
+                phy_mdc    <= !clock_high;
+                if (!clock_high && below_frame)
+                    capture <= {capture[15:0], mdio_sampled};
+                if (clock_high) begin
+                    frame         <= {frame[FRAME_BITS-2:0], 1'b1};
+                    bit_count     <= bit_count + 7'd1;
+                    below_release <= bit_count < 7'(READ_RELEASE - 1);
+                    below_frame   <= bit_count < 7'(FRAME_BITS - 1);
+                    frame_end     <= bit_count == 7'(FRAME_BITS - 1);
+
+                    // Store a read after one idle bit, in which MDIO is released
+                    if (frame_end) begin
+                        if (step_read) begin
+                            if (int'(step) == READ_ID_HIGH)
+                                phy_identifier[31:16] <= answered ? capture[15:0] : 16'd0;
+                            else if (int'(step) == READ_ID_LOW)
+                                phy_identifier[15:0] <= answered ? capture[15:0] : 16'd0;
+                            else if (int'(step) == READ_BASIC) begin
+                                link_up    <= answered && capture[2];
+                                negotiated <= answered && capture[5];
+                            end else
+                                partner_full <= answered && capture[11];
+                        end
+                        if (int'(step) == WRITE_COUNT - 1)
+                            writes_done <= 1'b1;
+                        step          <= next_step(step);
+                        step_read     <= int'(next_step(step)) >= WRITE_COUNT;
+                        frame         <= frame_of(next_step(step));
+                        bit_count     <= '0;
+                        below_release <= 1'b1;
+                        below_frame   <= 1'b1;
+                        frame_end     <= 1'b0;
+                    end
+                end
+            end
         end
     end
 
@@ -239,7 +243,7 @@ module mdio_master #(
                 else $error("mdio_master: settle end decode out of step");
             assert (divider_zero == (divider == '0))
                 else $error("mdio_master: divider zero decode out of step");
-            assert (divider_end == (divider == $clog2(HALF_PERIOD)'(HALF_PERIOD - 1)))
+            assert (divider_end == (divider == $clog2(HALF_PERIOD)'(HALF_PERIOD - 1)) && (!divider_end || state == SHIFT))
                 else $error("mdio_master: divider end decode out of step");
             assert (below_release == (bit_count < 7'(READ_RELEASE)) && below_frame == (bit_count < 7'(FRAME_BITS))
                     && frame_end == (bit_count == 7'(FRAME_BITS)))

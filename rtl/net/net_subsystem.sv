@@ -341,6 +341,7 @@ module net_subsystem
     logic        bus_valid;
     logic        bus_write;
     logic [31:0] bus_address;
+    logic [11:2] decode_address;
     logic [31:0] bus_write_data;
     logic        bus_ready;
     logic [31:0] bus_read_data;
@@ -367,6 +368,7 @@ module net_subsystem
         .bus_valid         (bus_valid),
         .bus_write         (bus_write),
         .bus_address       (bus_address),
+        .decode_address    (decode_address),
         .bus_write_data    (bus_write_data),
         .bus_ready         (bus_ready),
         .bus_read_data     (bus_read_data),
@@ -438,7 +440,7 @@ module net_subsystem
         .rst_sys            (net_reset),
         .bus_valid          (sys_valid),
         .bus_write          (slave_write),
-        .bus_address        (slave_address[11:2]),
+        .bus_address        (decode_address),
         .bus_write_data     (slave_write_data),
         .bus_ready          (sys_ready),
         .bus_read_data      (sys_read_data),

@@ -370,10 +370,11 @@ module readout_service
         if (tx_request && offer_held) begin
             assert (offer_now == offer_seen) else $error("readout_service: datagram changed while it was offered");
             assert ({response_operation, response_status, response_tag, response_address, response_count,
-                     tx_length, tx_mac, tx_ip, tx_port}
-                    == {operation_now, status_now, tag_now, address_now, count_now, 11'd16 + {count_now, 2'b00},
-                        entry_mac[read_entry], entry_ip[read_entry], entry_port[read_entry]})
+                     tx_length} == {operation_now, status_now, tag_now, address_now, count_now,
+                                    11'd16 + {count_now, 2'b00}})
                 else $error("readout_service: registered header fields behind the datagram");
+            assert ({tx_mac, tx_ip, tx_port} == {entry_mac[read_entry], entry_ip[read_entry], entry_port[read_entry]})
+                else $error("readout_service: registered sender addresses behind the datagram");
         end
         offer_held <= tx_request && !tx_done;
         offer_seen <= offer_now;

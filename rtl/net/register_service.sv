@@ -23,6 +23,7 @@ module register_service
     output logic        bus_valid,
     output logic        bus_write,
     output logic [31:0] bus_address,
+    output logic [11:2] decode_address,
     output logic [31:0] bus_write_data,
     input  logic        bus_ready,
     input  logic [31:0] bus_read_data,
@@ -358,6 +359,19 @@ module register_service
 
     assign request_busy = state != IDLE;
 
+    // Keep a copy of the address's word bits for the system registers' decode
+    // The one address register reached that decode through up to 0.5 ns too much route in the image.
+    // The copy is loaded on the same clocks, so the placer can put it beside the decode.
+    (* keep *)
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys)
+            decode_address <= '0;
+        else if (state == DECIDE && decide_execute)
+            decode_address <= request_address[11:2];
+        else if (state == RESULT && result_status == STATUS_OK && !last_word)
+            decode_address <= decode_address + 10'd1;
+    end
+
     // Response fields
     logic [7:0]  operation_now;
     logic [2:0]  status_now;
@@ -468,6 +482,9 @@ module register_service
                              decide_bad_sequence}) && (!decide_new_session || decide_open))
                 else $error("register_service: decision flags not one-hot");
         end
+        if (!rst_sys)
+            assert (decode_address == bus_address[11:2])
+                else $error("register_service: decode address copy differs from the bus address");
         if (state == CLASSIFY)
             assert (ip_match == (session_ip == reply_ip) && port_match == (session_port == reply_port)
                     && nonce_equal == (session_nonce == request_address)

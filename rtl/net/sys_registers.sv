@@ -71,25 +71,16 @@ module sys_registers
     logic [22:16]            access_write_select;
     logic [31:0]             read_source [0:READ_SOURCES-1];
 
-    // Take the address into a register of this block before it is decoded
-    // The master's address register sits with the register service, and its route into the decode
-    // came within 0.8 ns in the image. The master sets the address three clocks before it raises
-    // valid and holds it until ready, so the decode below still has a clock to spare.
-    logic [11:2] address;
-
-    always_ff @(posedge clk_sys)
-        address <= bus_address;
-
     // Index 0 to 7 for the status block, 8 and 9 for the PHY block, 16 to 22 for the address block
     logic [4:0]  index;
     logic        mapped;
 
     always_comb begin
-        index  = {address[8], address[6], address[4:2]};
-        mapped = address[11:9] == 3'd0 && address[7] == 1'b0 && address[5] == 1'b0
-                 && !(address[8] && address[6])
-                 && !(address[6] && address[4:3] != 2'd0)
-                 && !(address[8] && address[4:2] == 3'd7);
+        index  = {bus_address[8], bus_address[6], bus_address[4:2]};
+        mapped = bus_address[11:9] == 3'd0 && bus_address[7] == 1'b0 && bus_address[5] == 1'b0
+                 && !(bus_address[8] && bus_address[6])
+                 && !(bus_address[6] && bus_address[4:3] != 2'd0)
+                 && !(bus_address[8] && bus_address[4:2] == 3'd7);
     end
 
     // Front-end SPI block at 0x0200 to 0x0208
@@ -97,14 +88,14 @@ module sys_registers
     logic       access_spi;
     logic [1:0] access_spi_word;
 
-    assign spi_mapped = address[11:4] == 8'h20 && address[3:2] != 2'd3;
+    assign spi_mapped = bus_address[11:4] == 8'h20 && bus_address[3:2] != 2'd3;
 
     // Map each register index to its read source, 17 and 18 for the SPI block
     always_comb begin
         read_select = '0;
         if (spi_mapped) begin
-            read_select[SPI_DATA]   = address[3:2] == 2'd0;
-            read_select[SPI_STATUS] = address[3:2] == 2'd2;
+            read_select[SPI_DATA]   = bus_address[3:2] == 2'd0;
+            read_select[SPI_STATUS] = bus_address[3:2] == 2'd2;
         end else begin
             case (index)
                 5'd0, 5'd1, 5'd2, 5'd3, 5'd4, 5'd5, 5'd6, 5'd7, 5'd8, 5'd9:
@@ -120,7 +111,9 @@ module sys_registers
             write_select[entry] = mapped && index == 5'(entry);
     end
 
-    // Decode the address every clock, so the decode is ready when the access is taken
+    // Decode the address every clock. The master sets the address at least a clock before it
+    // raises valid and holds it until ready, as the register decoder also requires, so the decode
+    // is ready when the access is taken.
     logic [READ_SOURCES-1:0] decoded_read;
     logic [22:16]            decoded_write;
     logic                    decoded_mapped;
@@ -263,9 +256,8 @@ module sys_registers
     // Check the early decode against the address of every access taken
     always @(posedge clk_sys) begin
         if (!rst_sys && bus_valid && !pending && !bus_ready)
-            assert (address == bus_address
-                    && {decoded_read, decoded_write, decoded_mapped, decoded_block, decoded_spi}
-                       == {read_select, write_select, mapped, index[4], spi_mapped})
+            assert ({decoded_read, decoded_write, decoded_mapped, decoded_block, decoded_spi}
+                    == {read_select, write_select, mapped, index[4], spi_mapped})
                 else $error("sys_registers: address decode behind the access");
     end
 `endif

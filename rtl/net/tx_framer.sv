@@ -75,6 +75,8 @@ module tx_framer
     logic        choose_readout;
     logic        pick_stream;
     logic        pick_readout;
+    logic        pick_register;
+    logic        pick_echo;
     logic [47:0] frame_own_mac;
     logic [31:0] frame_own_ip;
     logic [10:0] payload_length;
@@ -332,16 +334,13 @@ module tx_framer
     assign out_start = state == READY && mac_idle;
 
     // Take the length of the chosen source in SETUP, a clock after the choice. Every source holds
-    // its length for as long as it requests.
-    always_comb begin
-        case (selected)
-            SOURCE_MEASUREMENT: payload_length = 11'(MEASUREMENT_LENGTH);
-            SOURCE_REGISTER:    payload_length = register_length;
-            SOURCE_ICMP:        payload_length = echo_length;
-            SOURCE_READOUT:     payload_length = readout_length;
-            default:            payload_length = 11'd0;
-        endcase
-    end
+    // its length for as long as it requests. The length is an AND-OR of one-hot picks registered with
+    // the choice, because the choice through a five-way multiplexer and the length adders set the
+    // unit's clock out of context.
+    assign payload_length = (11'(MEASUREMENT_LENGTH) & {11{pick_stream}})
+                            | (register_length & {11{pick_register}})
+                            | (echo_length & {11{pick_echo}})
+                            | (readout_length & {11{pick_readout}});
 
     // Tell the selected source when its payload is being read
     always_comb begin
@@ -356,6 +355,8 @@ module tx_framer
             selected        <= SOURCE_MEASUREMENT;
             pick_stream     <= 1'b0;
             pick_readout    <= 1'b0;
+            pick_register   <= 1'b0;
+            pick_echo       <= 1'b0;
             total_length    <= '0;
             udp_length      <= '0;
             identification  <= '0;
@@ -377,15 +378,17 @@ module tx_framer
                 IDLE: begin
                     if (request_held != 5'd0) begin
                         selected     <= choice;
-                        pick_stream  <= choose_measurement;
-                        pick_readout <= choose_readout;
+                        pick_stream   <= choose_measurement;
+                        pick_readout  <= choose_readout;
+                        pick_register <= choice == SOURCE_REGISTER;
+                        pick_echo     <= choice == SOURCE_ICMP;
                         state        <= SETUP;
                     end
                 end
 
                 SETUP: begin
-                    before_last   <= payload_length + ((selected == SOURCE_ICMP) ? 11'd32 : 11'd40);
-                    total_length  <= {5'd0, payload_length + ((selected == SOURCE_ICMP) ? 11'd20 : 11'd28)};
+                    before_last   <= payload_length + (pick_echo ? 11'd32 : 11'd40);
+                    total_length  <= {5'd0, payload_length + (pick_echo ? 11'd20 : 11'd28)};
                     udp_length    <= {5'd0, payload_length + 11'd8};
                     flush_count   <= '0;
                     if (selected == SOURCE_ARP)
@@ -505,8 +508,8 @@ module tx_framer
     end
 
 `ifndef SYNTHESIS
-    // Check the early flags against their compares, the output lanes and the destination choice
-    // against the chosen source, and that the source holds the length taken in SETUP until its
+    // Check the early flags against their compares, the output lanes and the one-hot picks against
+    // the chosen source, and that the source holds the length taken in SETUP until its
     // frame is done
     logic [10:0] length_taken;
 
@@ -523,9 +526,10 @@ module tx_framer
             if (valid_pipe[PAYLOAD_LATENCY-1])
                 assert (byte_lane == (payload_pipe[PAYLOAD_LATENCY-1] ? 6'(1) << selected : 6'b10_0000))
                     else $error("tx_framer: output byte lanes differ from the choice");
-            if (state == SETUP)
-                assert (pick_stream == (selected == SOURCE_MEASUREMENT) && pick_readout == (selected == SOURCE_READOUT))
-                    else $error("tx_framer: destination choice differs from the source");
+            if (state != IDLE)
+                assert (pick_stream == (selected == SOURCE_MEASUREMENT) && pick_readout == (selected == SOURCE_READOUT)
+                        && pick_register == (selected == SOURCE_REGISTER) && pick_echo == (selected == SOURCE_ICMP))
+                    else $error("tx_framer: one-hot picks differ from the chosen source");
         end
     end
 `endif

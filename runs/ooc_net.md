@@ -506,7 +506,7 @@ the datagram payload grows to 44 bytes. At the same time every network unit path
 | register service's state into the session registers | -0.093 ns, 8 | the session compares are registered every clock, and CLASSIFY registers one flag per outcome, so each enable in DECIDE is the state and one flag |
 | framer's chosen source into its output byte | -0.044 ns, 6 | the output byte is an AND-OR of one-hot lanes loaded a clock ahead |
 | framer's request flags and read-out run flag into the destination registers | 0.211 ns, 4 | the destination is latched in SETUP from a choice registered with the source |
-| register service's bus address into the system registers' decode | 0.314 ns, 4 | the system registers take the address into a register before the decode |
+| register service's bus address into the system registers' decode | 0.314 ns, 4 | the register service keeps a copy of the address's word bits, loaded on the same clocks, for the decode alone |
 | parser's ready into its position, field and hand-over enables | 0.395 ns, 8 | two more kept copies of the ready, one for the frame walk and one for the hand-over registers |
 | capture's read-out buffer RAM into the read-out byte | 0.545 ns, 7 | the buffer is addressed a byte ahead and its word registered before the byte is picked |
 | parser slice's byte into a parser register | 0.586 ns, 6 | the hand-over registers take the byte from the FIFO's second copy |
@@ -529,28 +529,38 @@ c0c1c2c3"). A queue that copies eight words fails it too. The new test `front_en
 the chip select and the refused second command on the pins, and it passes on the SPI master before the
 change as well. Each new simulation check was seen to fail once on a spoiled copy of the sources.
 
+Two paths that the image does not list limited the unit out of context on the way, and each was
+shortened: the framer's chosen source through the payload length multiplexer and the length adders (the
+length is now an AND-OR of one-hot picks registered with the choice), and the PHY management master's
+state into the enables of its frame and capture registers (the bit step now tests the divider's end flag
+alone, which is only set while the frame shifts). A first version registered the bus address in the
+system registers, which needs the address two clocks ahead of valid and failed the SPI testbench of
+`tb/unit/units/run_units.sh`, whose master gives it one clock ahead as the register decoder requires.
+The address copy in the register service replaced it.
+
 The script of this record, seeds 1 to 4, one thread, before (sources of ce85c65) and after:
 
 | Seed | sys before (MHz) | sys after (MHz) | rx after | corr after | sdram after | Worst sys path after |
 |---|---|---|---|---|---|---|
-| 1 | 167.2 | 175.4 | 239.5 | 248.4 | 269.8 | slice's valid through the parser's frame-walk take into the sender's IP address, 0.286 ns of slack |
-| 2 | 178.3 | 182.8 | 250.9 | 278.2 | 272.0 | framer's payload address into the queue's header byte, 0.518 ns |
-| 3 | 173.4 | 169.6 | 247.1 | 249.6 | 279.5 | framer's chosen source through the payload length multiplexer and an adder into the frame's length registers, 0.091 ns |
-| 4 | 176.7 | 172.6 | 253.9 | 262.8 | 240.3 | the same path as seed 3, 0.194 ns |
+| 1 | 167.2 | 193.1 | 214.0 | 234.2 | 257.8 | framer's chosen source into the frame's length registers, 0.808 ns of slack |
+| 2 | 178.3 | 172.9 | 228.1 | 272.7 | 291.6 | slice's byte through five LUTs of the parser's frame checks, 0.205 ns |
+| 3 | 173.4 | 176.0 | 229.1 | 280.3 | 274.3 | the same path as seed 2, 0.306 ns |
+| 4 | 176.7 | 173.2 | 230.3 | 269.4 | 238.3 | register service's state through four LUTs into the enables of a session register, 0.215 ns |
 
 ```
-$glbnet$clk_sys$TRELLIS_IO_IN: 169.6 MHz against 167.0 MHz met
+$glbnet$clk_sys$TRELLIS_IO_IN: 172.9 MHz against 167.0 MHz met
 ```
 
-Every clock meets its constraint on all four seeds, sys by 2.6 to 15.8 MHz. The worst paths are those of
-`scripts/setup_paths.py` on each routed SDF with the sys period set to 5.988 ns. The length path of
-seeds 3 and 4 was also the worst before the change (0.008 ns on seed 1) and is not among the image's
-near paths. `net_subsystem` alone maps to 3,594 LUT4 (3,696 before), 430 CCU2C, 3,952 flip-flops
-(3,673), 42 TRELLIS_DPR16X4 and 6 DP16KD, and nextpnr counts 4,993 TRELLIS_COMB with the wrapper (5,100).
-The added flip-flops are the four lane words, the read-out addresses and buffer word, and the ready,
-lane and flag copies.
+Every clock meets its constraint on all four seeds, sys by 5.9 to 26.1 MHz. The worst paths are those of
+`scripts/setup_paths.py` on each routed SDF with the sys period set to 5.988 ns. The intermediate
+versions placed quite differently: the sources without the last two fixes reached 170.9, 151.9, 163.3
+and 183.0 MHz, so the margin of a seed says more of its placement than of the change. `net_subsystem`
+alone maps to 3,632 LUT4 (3,696 before), 435 CCU2C (428), 3,954 flip-flops (3,673), 42 TRELLIS_DPR16X4
+and 6 DP16KD, and nextpnr counts 5,054 TRELLIS_COMB with the wrapper (5,100). The added flip-flops are the
+four lane words, the read-out addresses and buffer word, the address copy, and the ready, lane and pick
+copies.
 
 Not done: no route of the whole image was made, so the near paths of the image are not checked after the
-change. The slice in front of the parser still drives every parser take from one valid flip-flop, which
-limits seed 1 here; a kept copy of that flag belongs to the register slice itself. The top-level
-testbench was not run.
+change. The slice in front of the parser still drives every parser take from one valid flip-flop and
+every frame check from one byte register, which limits seeds 2 and 3 here; a kept copy of its valid
+belongs to the register slice itself. The top-level testbench was not run.
