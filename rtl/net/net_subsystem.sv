@@ -134,6 +134,25 @@ module net_subsystem
         .reset_out (net_reset)
     );
 
+    // Release the parser and the read-out service from synchronizers of their own
+    // The reset net of this unit reached their registers through up to 0.8 ns too much route in the
+    // image. Every synchronizer of the unit takes the same synchronous release, so all leave reset on
+    // the same clock.
+    logic parser_reset;
+    logic readout_reset;
+
+    reset_sync parser_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (parser_reset)
+    );
+
+    reset_sync readout_reset_sync (
+        .clock     (clk_sys),
+        .reset_in  (rst_sys),
+        .reset_out (readout_reset)
+    );
+
     frame_fifo receive_fifo (
         .clk_rx         (clk_rx),
         .rst_rx         (rst_rx),
@@ -230,7 +249,7 @@ module net_subsystem
 
     rx_parser parser (
         .clk_sys           (clk_sys),
-        .rst_sys           (net_reset),
+        .rst_sys           (parser_reset),
         .flush             (read_flush),
         .flush_next        (read_flush_next),
         .own_mac           (own_mac),
@@ -322,6 +341,7 @@ module net_subsystem
     logic        bus_valid;
     logic        bus_write;
     logic [31:0] bus_address;
+    logic [11:2] decode_address;
     logic [31:0] bus_write_data;
     logic        bus_ready;
     logic [31:0] bus_read_data;
@@ -348,6 +368,7 @@ module net_subsystem
         .bus_valid         (bus_valid),
         .bus_write         (bus_write),
         .bus_address       (bus_address),
+        .decode_address    (decode_address),
         .bus_write_data    (bus_write_data),
         .bus_ready         (bus_ready),
         .bus_read_data     (bus_read_data),
@@ -419,7 +440,7 @@ module net_subsystem
         .rst_sys            (net_reset),
         .bus_valid          (sys_valid),
         .bus_write          (slave_write),
-        .bus_address        (slave_address[11:2]),
+        .bus_address        (decode_address),
         .bus_write_data     (slave_write_data),
         .bus_ready          (sys_ready),
         .bus_read_data      (sys_read_data),
@@ -549,7 +570,7 @@ module net_subsystem
 
     readout_service readout (
         .clk_sys           (clk_sys),
-        .rst_sys           (net_reset),
+        .rst_sys           (readout_reset),
         .request_valid     (readout_valid),
         .request_bad       (readout_bad),
         .request_mac       (readout_mac),

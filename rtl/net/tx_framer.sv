@@ -41,7 +41,7 @@ module tx_framer
 );
 
     localparam int PAYLOAD_LATENCY     = 3;
-    localparam int MEASUREMENT_LENGTH  = 40;
+    localparam int MEASUREMENT_LENGTH  = 44;
 
     localparam logic [2:0] SOURCE_MEASUREMENT = 3'd0;
     localparam logic [2:0] SOURCE_REGISTER    = 3'd1;
@@ -73,6 +73,10 @@ module tx_framer
     logic        reply_waiting;
     logic        choose_measurement;
     logic        choose_readout;
+    logic        pick_stream;
+    logic        pick_readout;
+    logic        pick_register;
+    logic        pick_echo;
     logic [47:0] frame_own_mac;
     logic [31:0] frame_own_ip;
     logic [10:0] payload_length;
@@ -145,7 +149,7 @@ module tx_framer
         end
     end
 
-    // Decode the choice of the destination latch
+    // Decode the choice of the destination latch, which is registered with the choice itself
     assign choose_measurement = request_held[SOURCE_MEASUREMENT];
     assign choose_readout     = !request_held[SOURCE_MEASUREMENT] && !request_held[SOURCE_REGISTER]
                                 && request_held[SOURCE_READOUT] && !readout_held;
@@ -284,15 +288,27 @@ module tx_framer
     end
 
     // Latch the addresses at the start of a frame and rotate each field by a byte as it is read
+    // The destination is latched in SETUP from the registered choice, because the request flags
+    // through the choice into the 96 destination flip-flops came within 0.8 ns in the image. Every
+    // source holds its addresses for as long as it requests, and the header sum first reads the
+    // destination a clock after SETUP.
     always_ff @(posedge clk_sys) begin
         if (state == IDLE) begin
-            frame_own_mac    <= own_mac;
-            frame_own_ip     <= own_ip;
-            if (choose_measurement) begin
+            frame_own_mac <= own_mac;
+            frame_own_ip  <= own_ip;
+        end else if (step_held) begin
+            if (field_select[FIELD_OWN_MAC])
+                frame_own_mac <= {frame_own_mac[39:0], frame_own_mac[47:40]};
+            if (field_select[FIELD_OWN_IP])
+                frame_own_ip <= {frame_own_ip[23:0], frame_own_ip[31:24]};
+        end
+
+        if (state == SETUP) begin
+            if (pick_stream) begin
                 destination_mac  <= stream_mac;
                 destination_ip   <= stream_ip;
                 destination_port <= stream_port;
-            end else if (choose_readout) begin
+            end else if (pick_readout) begin
                 destination_mac  <= readout_mac;
                 destination_ip   <= readout_ip;
                 destination_port <= readout_port;
@@ -302,10 +318,6 @@ module tx_framer
                 destination_port <= reply_port;
             end
         end else if (step_held) begin
-            if (field_select[FIELD_OWN_MAC])
-                frame_own_mac <= {frame_own_mac[39:0], frame_own_mac[47:40]};
-            if (field_select[FIELD_OWN_IP])
-                frame_own_ip <= {frame_own_ip[23:0], frame_own_ip[31:24]};
             if (field_select[FIELD_DESTINATION_MAC])
                 destination_mac <= {destination_mac[39:0], destination_mac[47:40]};
             if (field_select[FIELD_DESTINATION_IP])
@@ -322,16 +334,13 @@ module tx_framer
     assign out_start = state == READY && mac_idle;
 
     // Take the length of the chosen source in SETUP, a clock after the choice. Every source holds
-    // its length for as long as it requests.
-    always_comb begin
-        case (selected)
-            SOURCE_MEASUREMENT: payload_length = 11'(MEASUREMENT_LENGTH);
-            SOURCE_REGISTER:    payload_length = register_length;
-            SOURCE_ICMP:        payload_length = echo_length;
-            SOURCE_READOUT:     payload_length = readout_length;
-            default:            payload_length = 11'd0;
-        endcase
-    end
+    // its length for as long as it requests. The length is an AND-OR of one-hot picks registered with
+    // the choice, because the choice through a five-way multiplexer and the length adders set the
+    // unit's clock out of context.
+    assign payload_length = (11'(MEASUREMENT_LENGTH) & {11{pick_stream}})
+                            | (register_length & {11{pick_register}})
+                            | (echo_length & {11{pick_echo}})
+                            | (readout_length & {11{pick_readout}});
 
     // Tell the selected source when its payload is being read
     always_comb begin
@@ -344,6 +353,10 @@ module tx_framer
         if (rst_sys) begin
             state           <= IDLE;
             selected        <= SOURCE_MEASUREMENT;
+            pick_stream     <= 1'b0;
+            pick_readout    <= 1'b0;
+            pick_register   <= 1'b0;
+            pick_echo       <= 1'b0;
             total_length    <= '0;
             udp_length      <= '0;
             identification  <= '0;
@@ -364,14 +377,18 @@ module tx_framer
             case (state)
                 IDLE: begin
                     if (request_held != 5'd0) begin
-                        selected <= choice;
-                        state <= SETUP;
+                        selected     <= choice;
+                        pick_stream   <= choose_measurement;
+                        pick_readout  <= choose_readout;
+                        pick_register <= choice == SOURCE_REGISTER;
+                        pick_echo     <= choice == SOURCE_ICMP;
+                        state        <= SETUP;
                     end
                 end
 
                 SETUP: begin
-                    before_last   <= payload_length + ((selected == SOURCE_ICMP) ? 11'd32 : 11'd40);
-                    total_length  <= {5'd0, payload_length + ((selected == SOURCE_ICMP) ? 11'd20 : 11'd28)};
+                    before_last   <= payload_length + (pick_echo ? 11'd32 : 11'd40);
+                    total_length  <= {5'd0, payload_length + (pick_echo ? 11'd20 : 11'd28)};
                     udp_length    <= {5'd0, payload_length + 11'd8};
                     flush_count   <= '0;
                     if (selected == SOURCE_ARP)
@@ -442,15 +459,28 @@ module tx_framer
         end
     end
 
-    // Align header bytes with the payload read latency
+    // Pick the output byte with an AND-OR of one-hot lanes
+    // The lanes are loaded a clock ahead from the choice and the payload flag, because the choice
+    // through a five-way multiplexer into the output byte came within 0.8 ns in the image. Lane 5 is
+    // the header.
+    logic [5:0] byte_lane;
+
+    (* keep *)
+    always_ff @(posedge clk_sys or posedge rst_sys) begin
+        if (rst_sys) begin
+            byte_lane <= 6'b10_0000;
+        end else begin
+            byte_lane    <= '0;
+            byte_lane[5] <= !payload_pipe[PAYLOAD_LATENCY-2];
+            if (payload_pipe[PAYLOAD_LATENCY-2])
+                byte_lane[selected] <= 1'b1;
+        end
+    end
+
     always_comb begin
-        case (selected)
-            SOURCE_MEASUREMENT: payload_byte = source_byte[7:0];
-            SOURCE_REGISTER:    payload_byte = source_byte[15:8];
-            SOURCE_ICMP:        payload_byte = source_byte[23:16];
-            SOURCE_ARP:         payload_byte = source_byte[31:24];
-            default:            payload_byte = source_byte[39:32];
-        endcase
+        payload_byte = 8'h00;
+        for (int lane = 0; lane < 5; lane++)
+            payload_byte = payload_byte | (source_byte[lane*8 +: 8] & {8{byte_lane[lane]}});
     end
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin
@@ -473,13 +503,14 @@ module tx_framer
 
             out_valid <= valid_pipe[PAYLOAD_LATENCY-1];
             out_last  <= last_pipe[PAYLOAD_LATENCY-1];
-            out_data  <= payload_pipe[PAYLOAD_LATENCY-1] ? payload_byte : header_pipe[PAYLOAD_LATENCY-2];
+            out_data  <= payload_byte | (header_pipe[PAYLOAD_LATENCY-2] & {8{byte_lane[5]}});
         end
     end
 
 `ifndef SYNTHESIS
-    // Check the early flags against their compares, and that the chosen source holds the length
-    // taken in SETUP until its frame is done
+    // Check the early flags against their compares, the output lanes and the one-hot picks against
+    // the chosen source, and that the source holds the length taken in SETUP until its
+    // frame is done
     logic [10:0] length_taken;
 
     always @(posedge clk_sys) begin
@@ -492,6 +523,13 @@ module tx_framer
                 else $error("tx_framer: read-out run flag out of step with its count");
             if (sending)
                 assert (at_last == (index == before_last + 11'd1)) else $error("tx_framer: last byte flag out of step");
+            if (valid_pipe[PAYLOAD_LATENCY-1])
+                assert (byte_lane == (payload_pipe[PAYLOAD_LATENCY-1] ? 6'(1) << selected : 6'b10_0000))
+                    else $error("tx_framer: output byte lanes differ from the choice");
+            if (state != IDLE)
+                assert (pick_stream == (selected == SOURCE_MEASUREMENT) && pick_readout == (selected == SOURCE_READOUT)
+                        && pick_register == (selected == SOURCE_REGISTER) && pick_echo == (selected == SOURCE_ICMP))
+                    else $error("tx_framer: one-hot picks differ from the chosen source");
         end
     end
 `endif
