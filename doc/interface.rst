@@ -667,14 +667,23 @@ every field that you do not write again. Its fields are checked only when a set 
 A commit of an arming with a PRN outside 1 to 32, a spacing outside 1 to 8, a chip index above 1022 or a
 bit index above 19, or of any set whose code rate lies outside the data path's code rate range, is
 refused with bus status refused, nothing is pending, and ``SET_STATUS`` keeps its whole value, its last
-result included. The 256-sample rule compares ``L`` with the sample count ``n`` at which the corr domain
-checks the commit, as ``L >= n + 256`` without wrap. ``EPOCH_COUNT`` reads the count of the epoch in progress,
+result included. ``EPOCH_COUNT`` reads the count of the epoch in progress,
 and the ``ACK_EPOCH`` and ``ACK_SEGMENT`` of an arming are ``E0`` and ``K0`` of ``EPOCH_COUNT_START``, both
 0 unless you set them. ``ACK_EPOCH`` of an update is the epoch count of the first epoch of segment ``K``.
 The arming number and the set number are 4 bits wide and wrap. The armed bit is set from ``L``, and
 after a disarm the slot's ``ACK_*`` and ``EPOCH_COUNT`` keep their last values. Disarming stops the slot's
 four channels at once and ends a pending commit as cancelled. Re-arming an armed slot keeps it running on
 the old set until ``L``.
+
+The 256-sample rule is judged once, when the corr domain checks the commit, from the sample count ``n`` at
+that moment and the distance ``d = (L - n) mod 2^48``. The arming is pending when ``d`` lies between 256
+and 2^47 - 1, and late otherwise. An ``L`` exactly 2^47 samples ahead (99.5 days) is therefore late, like
+one that is already behind ``n``. Because the distance is taken modulo 2^48, an arming whose ``L`` lies just
+past the wrap of the sample count, 199 days after the stream starts, is pending like any other, and it
+loads when the count next equals ``L``. A testbench reaches the wrap without running for 199 days by
+starting the sample count near it with the plusarg ``+sample_count_start=<count>`` (decimal), which the
+sample capture reads in simulation and takes as the first count of every stream start. Synthesis ignores
+it, so the image always starts at 0.
 
 ``EPOCH_COUNT_START`` exists so that a host or a test can reach the epoch count wrap, 87 minutes after an
 arming from 0, and the segment number wrap, 22 minutes after it, in a short run. Every arming takes the
@@ -1400,7 +1409,8 @@ generator does with a margin of 512 samples (Bit-exact model, section Test cases
    * - An arming that arrives less than 256 samples before ``L``
      - late, not applied
    * - An arming that reaches the corr domain close to ``L - 256``
-     - pending when ``L >= n + 256`` at its arrival, late otherwise. The order is free near the deadline.
+     - pending when ``(L - n) mod 2^48`` lies between 256 and 2^47 - 1 at its arrival, late otherwise.
+       The order is free near the deadline.
    * - A cancel or disarm that meets the application of the pending commit
      - if the commit is applied first, a cancel changes nothing and the result stays applied, and a disarm
        stops the newly applied set. Otherwise the commit ends as cancelled. The order is free.

@@ -348,6 +348,15 @@ module corr_registers #(
                 else $error("corr_registers: PPS start check of the decode clock differs from the live one");
 `endif
 
+    // Measure the lead of an arming's L over the sample count, modulo 2^48
+    // The arming is in time when L lies 256 to 2^47 - 1 samples ahead, so an L just past the wrap of
+    // the count is taken like any other. Bits 7:0 of the lead only pass the borrow.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [47:0] load_lead;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign load_lead = committed_set.load_count - sample_count;
+
     // ------------------------------------------------------------------
     // Access sequence
     // ------------------------------------------------------------------
@@ -649,8 +658,7 @@ module corr_registers #(
                             corr_bus_ready  <= 1'b1;
                             state           <= IDLE;
                         end else begin
-                            command_in_time  <= {1'b0, committed_set.load_count} >=
-                                                {1'b0, sample_count} + 49'd256;
+                            command_in_time  <= !load_lead[47] && load_lead[46:8] != '0;
                             committed_set.g1 <= '1;
                             committed_set.g2 <= '1;
                             forward_steps    <= committed_set.chip;

@@ -161,6 +161,21 @@ module sample_capture (
         end
     end
 
+    // First count of every stream start
+    // A simulation can start the count near the 48-bit wrap with +sample_count_start=<count>, which
+    // reaches the wrap without 199 days of samples. The image always starts at 0.
+`ifdef SYNTHESIS
+    logic [47:0] count_start;
+
+    assign count_start = '0;
+`else
+    logic [47:0] count_start = '0;
+
+    initial
+        if ($value$plusargs("sample_count_start=%d", count_start))
+            $display("sample_capture: the sample count starts at %0d", count_start);
+`endif
+
     // Count phases and present the fetched word
     logic [2:0] phase_next;
     logic       running_next;
@@ -180,7 +195,7 @@ module sample_capture (
 
             if (sample_phase == 3'd4) begin
                 sample_word  <= fetched_word;
-                sample_count <= sample_running ? sample_count + 48'd1 : 48'd0;
+                sample_count <= sample_running ? sample_count + 48'd1 : count_start;
             end
         end
     end
@@ -226,7 +241,7 @@ module sample_capture (
             register_count  <= '0;
             statistics_word <= '0;
         end else if (sample_phase == 3'd4) begin
-            register_count  <= sample_running ? register_count + 48'd1 : 48'd0;
+            register_count  <= sample_running ? register_count + 48'd1 : count_start;
             statistics_word <= fetched_word;
         end
     end

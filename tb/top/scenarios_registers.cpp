@@ -49,7 +49,8 @@ constexpr uint32_t LOWEST_RATE = 268422034;
 constexpr uint32_t HIGHEST_RATE = 268448878;
 constexpr uint32_t LAST_EPOCH_COUNT = 5242879;
 constexpr uint64_t EPOCHS_PER_WRAP = 5242880;
-constexpr uint64_t FAR_LOAD = 0xFFFFFFFFFFFFull;
+// Less than 2^47 ahead of every sample count of a run, so an arming for it stays pending
+constexpr uint64_t FAR_LOAD = 0x7FFF00000000ull;
 constexpr uint64_t EPOCH_SAMPLES = 16368;
 
 const std::vector<uint32_t> SLOT_RESET = {0, 0x14, 0, 0, 0x401, 0, 0, NOMINAL_RATE, 0, 0, 0, 0, 0, 0, 0, 0};
@@ -379,7 +380,8 @@ int corr_register_rules(Harness& harness) {
     rules.slot_status(SLOT, set_status(false, false, RESULT_NOT_RUNNING, 0, 0), "after the update");
 
     // Arming at the upper limits of every field, pending until a load count that is never reached
-    const std::vector<uint32_t> upper = {0x0820, 0, 0, HIGHEST_RATE, 0xFFFF, 0, 0xFFFFFFFF, 0xFFFF,
+    // Its L of 2^47 - 1 is the farthest that the 256-sample rule takes as ahead of a count near 0.
+    const std::vector<uint32_t> upper = {0x0820, 0, 0, HIGHEST_RATE, 0xFFFF, 0, 0xFFFFFFFF, 0x7FFF,
                                          0xFF800000 | 0x3FFFFF, 0, 19};
     rules.write(slot_register(SLOT, PRN_SPACING), upper, STATUS_OK,
                 "slot 3 shadow set, PRN 32, spacing 8, chip index 1022, bit index 19, the highest code rate");

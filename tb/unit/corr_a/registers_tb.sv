@@ -23,6 +23,11 @@ module registers_tb;
     // A segment at the fastest code rate lasts 20 epochs of 1023 samples
     localparam longint SEGMENT_SAMPLES = 20 * 1023;
 
+    // Accumulation of an arming starts 48 samples after its L
+    localparam longint ACCUMULATE_DELAY = 48;
+
+    localparam logic [47:0] HALF_RANGE = 48'h8000_0000_0000;
+
     logic              clk_sample = 1'b0;
     logic              clk_corr   = 1'b0;
     logic              rst_sample = 1'b1;
@@ -67,6 +72,25 @@ module registers_tb;
     logic corrupt;
 
     initial corrupt = $test$plusargs("corrupt");
+
+    // First sample count of the stream, which the sample capture takes from the same plusarg
+    logic [47:0] count_start = '0;
+
+    initial
+        if ($value$plusargs("sample_count_start=%d", count_start))
+            $display("sample count starts at %0d", count_start);
+
+    // Samples since the stream started, which never wraps in a run
+    function automatic longint elapsed();
+        logic [47:0] since_start;
+        since_start = sample_count - count_start;
+        return longint'(since_start);
+    endfunction
+
+    // Sample count of a sample given by its place in the stream, modulo 2^48
+    function automatic logic [47:0] count_at(input longint place);
+        return count_start + 48'(place);
+    endfunction
 
     function automatic logic [15:0] slot_address(input int slot, input logic [15:0] offset);
         return SLOT_BASE + 16'(64 * slot) + offset;
@@ -117,8 +141,23 @@ module registers_tb;
     endtask
 
     task automatic wait_sample(input longint target);
-        while (!sample_running || longint'(sample_count) < target)
+        while (!sample_running || elapsed() < target)
             @(posedge clk_corr);
+    endtask
+
+    // Start an access sequence in a fixed phase, so that its commit is checked a fixed number of samples later
+    task automatic align_sample();
+        do
+            @(posedge clk_corr);
+        while (sample_phase != 3'd1);
+    endtask
+
+    // Write both halves of an arming's L
+    task automatic write_load(input int slot, input longint place);
+        logic [47:0] load;
+        load = count_at(place);
+        write_check(slot_address(slot, LOAD_COUNT_LOW), load[31:0], 3'd0);
+        write_check(slot_address(slot, LOAD_COUNT_HIGH), {16'd0, load[47:32]}, 3'd0);
     endtask
 
     // ------------------------------------------------------------------
@@ -132,9 +171,9 @@ module registers_tb;
     // The register slave takes the arrival count in its CHECK state
     always @(posedge clk_corr) begin
         if (dut.registers.state.name() == "CHECK")
-            check_count <= longint'(sample_count);
+            check_count <= elapsed();
         if (dut.predictors.rotate && dut.command_valid && !dut.command_taken)
-            intake_count <= sample_phase == 3'd4 ? longint'(sample_count) + 1 : longint'(sample_count);
+            intake_count <= sample_phase == 3'd4 ? elapsed() + 1 : elapsed();
         command_taken_seen <= dut.command_taken;
     end
 
@@ -143,7 +182,15 @@ module registers_tb;
 
     always @(posedge clk_corr)
         if (sample_running && sample_phase == 3'd0 && dump[8] && dump_segment_end[8])
-            segment_start[int'(dump_segment[16*8 +: 16]) + 1] = longint'(sample_count);
+            segment_start[int'(dump_segment[16*8 +: 16]) + 1] = elapsed();
+
+    // First sample on which each slot accumulates
+    longint accumulate_start [int];
+
+    always @(posedge clk_corr)
+        for (int slot = 0; slot < 12; slot++)
+            if (sample_running && accumulate[slot] && !accumulate_start.exists(slot))
+                accumulate_start[slot] = elapsed();
 
     // ------------------------------------------------------------------
     // Sequence
@@ -158,6 +205,13 @@ module registers_tb;
         int          applied_seen;
         int          offset;
         logic        expected_late;
+        logic [47:0] lead;
+        longint      loads [8];
+        bit          accepted [8];
+        bit          edge_late;
+        bit          edge_accepted;
+        logic [4:0]  expected_status;
+        bit          wrap_crossed;
 
         // Check the ring position of every epoch count that the start register takes
         for (int count = 0; count < 5242880; count++)
@@ -177,21 +231,30 @@ module registers_tb;
         wait_sample(10);
 
         // Armings either side of the 256-sample rule
+        // In the run started near the wrap, every L lies past the wrap and every commit is checked before it.
         late_seen     = 0;
         accepted_seen = 0;
+        edge_late     = 1'b0;
+        edge_accepted = 1'b0;
+        wrap_crossed  = 1'b0;
         for (int k = 0; k < 8; k++) begin
-            now  = longint'(sample_count);
-            load = now + 256 + k - 1;
+            align_sample();
+            now  = elapsed();
+            load = now + 256 + k + 2;
             write_check(slot_address(k, PRN_SPACING), 32'h0000_0100 | 32'(k + 1), 3'd0);
             write_check(slot_address(k, CODE_RATE), 32'hFFFF_FFFF, 3'd0);
-            write_check(slot_address(k, LOAD_COUNT_LOW), 32'(load), 3'd0);
+            write_load(k, load);
             write_check(slot_address(k, COMMAND), 32'd1, 3'd0);
             read_value(slot_address(k, SET_STATUS), value);
             expected_late = load < check_count + 256;
+            edge_late     |= load == check_count + 255;
+            edge_accepted |= load == check_count + 256;
+            wrap_crossed  |= !expected_late && count_at(load) < count_at(check_count);
             if (corrupt && k == 3)
                 expected_late = !expected_late;
             if (expected_late ? value != 32'h08 : value != 32'h16) begin
-                $display("FAIL arming L = %0d checked at %0d reads status %h", load, check_count, value);
+                $display("FAIL arming L = %h checked at %h reads status %h", count_at(load), count_at(check_count),
+                         value);
                 errors++;
             end
             if (expected_late)
@@ -202,17 +265,79 @@ module registers_tb;
                 $display("FAIL arming with L = %0d reached its predictor only at %0d", load, intake_count);
                 errors++;
             end
+            loads[k]    = load;
+            accepted[k] = !expected_late;
         end
-        if (late_seen == 0 || accepted_seen == 0) begin
-            $display("FAIL the arming boundary was not reached from both sides");
+        if (!edge_late || !edge_accepted) begin
+            $display("FAIL the arming boundary was not reached exactly from both sides");
             errors++;
         end
-        $display("armings: %0d late, %0d accepted", late_seen, accepted_seen);
+        if (count_start != '0 && !wrap_crossed) begin
+            $display("FAIL no accepted arming was checked before the wrap of the sample count with its L after it");
+            errors++;
+        end
+        $display("armings: %0d late, %0d accepted, L from %h", late_seen, accepted_seen, count_at(loads[0]));
+
+        // Load every accepted arming at its L, and start accumulating 48 samples later
+        wait_sample(loads[7] + ACCUMULATE_DELAY + 20);
+        for (int k = 0; k < 8; k++) begin
+            if (!accepted[k])
+                continue;
+            read_value(slot_address(k, SET_STATUS), value);
+            if (value[4:0] != 5'h05 || !accumulate_start.exists(k) ||
+                    accumulate_start[k] != loads[k] + ACCUMULATE_DELAY) begin
+                $display("FAIL arming with L = %h reads status %h and accumulates from %h", count_at(loads[k]),
+                         value, accumulate_start.exists(k) ? count_at(accumulate_start[k]) : 48'd0);
+                errors++;
+            end
+        end
+
+        // Armings either side of half the count range, which are cancelled when pending
+        late_seen     = 0;
+        accepted_seen = 0;
+        edge_late     = 1'b0;
+        edge_accepted = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+            align_sample();
+            now  = elapsed();
+            load = now + longint'(HALF_RANGE) + k;
+            write_load(k, load);
+            write_check(slot_address(k, COMMAND), 32'd1, 3'd0);
+            read_value(slot_address(k, SET_STATUS), value);
+            lead          = count_at(load) - count_at(check_count);
+            expected_late = lead >= HALF_RANGE;
+            edge_late     |= lead == HALF_RANGE;
+            edge_accepted |= lead == HALF_RANGE - 48'd1;
+            if (corrupt && k == 3)
+                expected_late = !expected_late;
+            expected_status = expected_late ? {3'd2, 1'b0, accepted[k]} :
+                                              {accepted[k] ? 3'd1 : 3'd2, 1'b1, accepted[k]};
+            if (value[4:0] != expected_status) begin
+                $display("FAIL arming %h ahead of its check reads status %h", lead, value);
+                errors++;
+            end
+            if (expected_late) begin
+                late_seen++;
+            end else begin
+                accepted_seen++;
+                write_check(slot_address(k, COMMAND), 32'd3, 3'd0);
+                read_value(slot_address(k, SET_STATUS), value);
+                if (value[4:0] != {3'd4, 1'b0, accepted[k]}) begin
+                    $display("FAIL arming %h ahead reads status %h after a cancel", lead, value);
+                    errors++;
+                end
+            end
+        end
+        if (!edge_late || !edge_accepted) begin
+            $display("FAIL half the count range was not reached exactly from both sides");
+            errors++;
+        end
+        $display("armings near half the range: %0d late, %0d accepted", late_seen, accepted_seen);
 
         // Updates either side of the start of their segment
         write_check(slot_address(8, PRN_SPACING), 32'h0000_0409, 3'd0);
         write_check(slot_address(8, CODE_RATE), 32'hFFFF_FFFF, 3'd0);
-        write_check(slot_address(8, LOAD_COUNT_LOW), 32'(longint'(sample_count) + 1000), 3'd0);
+        write_load(8, elapsed() + 1000);
         write_check(slot_address(8, BIT_INDEX), 32'd18, 3'd0);
         write_check(slot_address(8, COMMAND), 32'd1, 3'd0);
         while (!segment_start.exists(1))

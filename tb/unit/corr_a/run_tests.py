@@ -37,16 +37,22 @@ def ca_code_test(corrupt):
     return passed
 
 
-def registers_test(corrupt):
+# First sample count of the run near the wrap, so that armings checked before the wrap load after it
+WRAP_START = (1 << 48) - 200
+
+
+def registers_test(corrupt, start=None):
     sources = design_files() + [TESTBENCH / "corr_a_harness.sv", TESTBENCH / "registers_tb.sv"]
     binary = verilate("registers", "registers_tb", sources)
-    directory = BUILD / ("registers_bad" if corrupt else "registers")
+    name = "registers" if start is None else "registers_wrap"
+    directory = BUILD / (f"{name}_bad" if corrupt else name)
     directory.mkdir(parents=True, exist_ok=True)
-    lines = simulate(binary, ["+corrupt"] if corrupt else [], directory)
+    arguments = (["+corrupt"] if corrupt else []) + ([] if start is None else [f"+sample_count_start={start}"])
+    lines = simulate(binary, arguments, directory)
     for line in lines:
-        if line.startswith("armings:") or line.startswith("updates:"):
+        if line.startswith(("armings", "updates:", "sample count starts")):
             say(f"  {line}")
-    return verdict(lines, "registers")
+    return verdict(lines, name)
 
 
 # Code rate range of a set, and the rates committed on both sides of it
@@ -129,6 +135,7 @@ def code_rate_test(corrupt):
 TESTS = {
     "ca_code": ca_code_test,
     "registers": registers_test,
+    "registers_wrap": lambda corrupt: registers_test(corrupt, WRAP_START),
     "code_rate": code_rate_test,
     **{f"capture_{case}": (lambda case: lambda corrupt: capture_check.run_case(case, corrupt))(case)
        for case in capture_check.CASES},
