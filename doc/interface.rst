@@ -866,9 +866,15 @@ PPS output
   sets ``PPS_OUT_CONTROL`` bit 1. ``PPS_OUT_PERIOD`` below 2 and ``PPS_OUT_WIDTH`` of 0 are refused.
 
   Each pulse takes the width in force when it rises, and the count of the pulse after it is its own count
-  plus the period in force then. The width is compared with the period
-  only at an enable, so a width or period written while the output is enabled is not checked against the
-  other, and a width at or above the period keeps ``pps_out`` high from one pulse into the next.
+  plus the period in force then. While the output is enabled, a write of ``PPS_OUT_WIDTH`` at or above
+  ``PPS_OUT_PERIOD``, or of ``PPS_OUT_PERIOD`` at or below ``PPS_OUT_WIDTH``, is refused with bus status
+  refused and leaves the register as it was. The width thus stays below the period from the enable on,
+  so a pulse ends before the pulse one period after it rises. The check is made at the write rather than
+  at the pulse, because a setting refused at the pulse would have to drop a pulse or stop the output, and
+  the host would learn of it only later. To change both while the output runs, write the period first
+  when it grows and the width first when it shrinks. A start is not checked against the width, so a start
+  that takes over less than a width after the pulse before it, or an enable whose start comes while a
+  pulse after a disable is still high, joins the two pulses into one that ends a width after the second.
 
   A stop or a write that clears bit 0 sends no further pulse, but a pulse already high keeps its full
   width. Writing bit 0 set while the output is enabled changes nothing, and ``PPS_OUT_START_LOW`` reads
@@ -926,13 +932,13 @@ Over a corr restart
      - ``PPS_OUT_PERIOD``
      - RW
      - 0x00F9C180
-     - samples from one pulse to the next (16,368,000), at least 2
+     - samples from one pulse to the next (16,368,000), at least 2, and above the width while enabled
    * - 0x10060
      - ``PPS_OUT_WIDTH``
      - RW
      - 0x0018F9C0
      - samples for which the pulse stays high (1,636,800, 100 ms), at least 1, and less than the period
-       at an enable
+       at an enable and while enabled
    * - 0x10064
      - ``PPS_OUT_NEXT_LOW``
      - R
@@ -1486,7 +1492,12 @@ generator does with a margin of 512 samples (Bit-exact model, section Test cases
    * - A ``PPS_OUT_START_HIGH`` write in the clock in which a pulse is decided
      - the new start replaces the pulse after the following one instead. The order is free near a pulse.
    * - A ``PPS_OUT_WIDTH`` or ``PPS_OUT_PERIOD`` write while the output is enabled
-     - accepted without the width and period check, and used from the next pulse
+     - refused when the width would not stay below the period, and the output runs on unchanged.
+       Otherwise accepted and used from the next pulse.
+   * - A ``PPS_OUT_WIDTH`` or ``PPS_OUT_PERIOD`` write that meets the stop of the output at a start that
+       is not ahead
+     - judged as while enabled when it executes in the clock of the stop, and without the check after it.
+       The order is free near the stop.
    * - A ``pps_in`` edge while the sample stream does not run
      - ignored
    * - A ``FE_SPI_COMMAND`` write while a transfer runs

@@ -284,6 +284,8 @@ module corr_registers #(
     logic data_late_epoch;
     logic data_short_interval;
     logic data_short_period;
+    logic data_reaches_period;
+    logic data_within_width;
     logic data_zero;
     logic data_copy;
     logic data_deliver;
@@ -303,6 +305,8 @@ module corr_registers #(
             data_late_epoch     <= request_data[22:0] > LAST_EPOCH_COUNT;
             data_short_interval <= request_data[23:0] < 24'(MINIMUM_STATS_INTERVAL);
             data_short_period   <= request_data < 32'd2;
+            data_reaches_period <= request_data >= pps_out_period;
+            data_within_width   <= request_data <= pps_out_width;
             data_zero           <= request_data == 32'd0;
             data_copy           <= request_data == 32'd1 || request_data == 32'd2;
             data_deliver        <= request_data == 32'd3 || request_data == 32'd4;
@@ -346,6 +350,13 @@ module corr_registers #(
         if (!rst_corr && state == EXECUTE)
             assert (pps_enable_valid_execute == pps_enable_valid)
                 else $error("corr_registers: PPS start check of the decode clock differs from the live one");
+
+    // Check that the width stays below the period while the output runs
+    always @(posedge clk_corr)
+        if (!rst_corr && pps_out_enable)
+            assert (pps_out_width < pps_out_period)
+                else $error("corr_registers: PPS width %0d not below the period %0d while enabled", pps_out_width,
+                            pps_out_period);
 `endif
 
     // Measure the lead of an arming's L over the sample count, modulo 2^48
@@ -538,14 +549,15 @@ module corr_registers #(
                                     pps_out_start         <= {request_data[15:0], pps_start_low};
                                     pps_out_start_written <= 1'b1;
                                 end
+                                // Keep the width below the period while the output runs
                                 4'd7: begin
-                                    if (data_short_period)
+                                    if (data_short_period || (pps_out_enable && data_within_width))
                                         corr_bus_status <= STATUS_REFUSED;
                                     else
                                         pps_out_period <= request_data;
                                 end
                                 4'd8: begin
-                                    if (data_zero)
+                                    if (data_zero || (pps_out_enable && data_reaches_period))
                                         corr_bus_status <= STATUS_REFUSED;
                                     else
                                         pps_out_width <= request_data;

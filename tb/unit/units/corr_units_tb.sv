@@ -870,6 +870,49 @@ module corr_units_tb;
         check(rises.size() >= 3 && rises[0] == start && rises[1] == start + 13 && rises[2] == start + 26,
               $sformatf("after a period write, pulses at %0d, %0d, %0d", rises.size() > 0 ? rises[0] : -1,
                         rises.size() > 1 ? rises[1] : -1, rises.size() > 2 ? rises[2] : -1));
+        // Refuse a width or period write that would keep the output high while it runs
+        write_register(PPS_OUT_WIDTH, 32'd13, spoil == "width" ? STATUS_OK : STATUS_REFUSED,
+                       "width equal to the period while enabled");
+        write_register(PPS_OUT_WIDTH, 32'hFFFF_FFFF, STATUS_REFUSED, "width above the period while enabled");
+        write_register(PPS_OUT_PERIOD, 32'd5, STATUS_REFUSED, "period equal to the width while enabled");
+        write_register(PPS_OUT_PERIOD, 32'd3, STATUS_REFUSED, "period below the width while enabled");
+        read_register(PPS_OUT_WIDTH);
+        check(read_value == 32'd5, $sformatf("PPS_OUT_WIDTH reads %0d after the refused writes", read_value));
+        read_register(PPS_OUT_PERIOD);
+        check(read_value == 32'd13, $sformatf("PPS_OUT_PERIOD reads %0d after the refused writes", read_value));
+
+        // Take a width one below the period, and see the output fall before every pulse
+        write_register(PPS_OUT_WIDTH, 32'd12, STATUS_OK, "width one below the period while enabled");
+        write_register(PPS_OUT_PERIOD, 32'd13, STATUS_OK, "period one above the width while enabled");
+        wait_samples(30);
+        rises.delete();
+        falls.delete();
+        wait_samples(60);
+        if (falls.size() > 0 && rises.size() > 0 && falls[0] < rises[0])
+            void'(falls.pop_front());
+        check(rises.size() >= 4 && falls.size() >= 3,
+              $sformatf("width 12 of period 13: %0d rises and %0d falls", rises.size(), falls.size()));
+        for (int k = 0; k < rises.size() && k < falls.size(); k++)
+            check(falls[k] == rises[k] + 12 && (k == 0 || rises[k] == rises[k - 1] + 13),
+                  $sformatf("width 12 of period 13: pulse %0d from %0d to %0d", k, rises[k], falls[k]));
+        write_register(PPS_OUT_WIDTH, 32'd5, STATUS_OK, "width of 5 while enabled");
+
+        // Join a pulse to the one before when a committed start takes over within its width
+        // The first fall ends the last pulse of width 12, which rose before the width of 5 was written.
+        @(negedge pps_out);
+        @(negedge pps_out);
+        repeat (2) @(posedge clk_corr);
+        next = longint'(pps_next_count);
+        set_start(next + 3);
+        rises.delete();
+        falls.delete();
+        wait (sample_count == 48'(next + 26));
+        check(rises.size() == 2 && falls.size() == 2 && rises[0] == next && falls[0] == next + 8 &&
+                  rises[1] == next + 16 && falls[1] == next + 21,
+              $sformatf("start 3 after a pulse of width 5: %0d rises from %0d, %0d falls from %0d", rises.size(),
+                        rises.size() > 0 ? rises[0] - next : -1, falls.size(),
+                        falls.size() > 0 ? falls[0] - next : -1));
+
         // A corr reset drops the output at once
         wait (pps_out == 1'b1);
         #2 rst_corr = 1'b1;

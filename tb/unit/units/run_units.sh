@@ -66,7 +66,7 @@ run corr_units_tb "" "$carry_start"
 run spi_tb ""
 
 if (( negative )); then
-    for spoil in count stamp next capture; do
+    for spoil in count stamp next capture width; do
         run corr_units_tb "$spoil" || { echo "units: spoiled $spoil was not caught"; exit 1; }
     done
     run corr_units_tb wrap "$wrap_start" || { echo "units: spoiled wrap was not caught"; exit 1; }
