@@ -29,7 +29,7 @@ BITSTREAM  := $(BUILD)/pack/$(TOP).bit
 
 .PHONY: ci ci-steps full full-steps lint synth place pnr pack pins pinplan shell model clean flow-check fit copies test-model unit \
         unit-fft unit-est unit-corr-a unit-corr-b unit-net unit-units unit-sdram unit-slice crossings mutants timing usage hold \
-        seeds survey test-model-all io-timing
+        seeds survey test-model-all io-timing netlist-spoiled
 
 # Lint
 lint:
@@ -249,8 +249,13 @@ full:
 	$(MAKE) -j8 --output-sync=target full-steps
 
 # The longest steps come first, so that make starts them before the short ones
-full-steps: netlist-smoke coverage survey tb-xcheck lint flow-check pins copies test-model test-model-all unit fit tb-full \
-            tb-negative mutants shell pack usage timing hold crossings io-timing netlist-equiv
+full-steps: netlist-smoke netlist-spoiled coverage survey tb-xcheck lint flow-check pins copies test-model test-model-all \
+            unit fit tb-full tb-negative mutants shell pack usage timing hold crossings io-timing netlist-equiv
+
+# Run the spoiled netlist after the smoke test
+# Both write the model's smoke case into one folder, and each netlist build takes about 5 GB.
+netlist-spoiled: netlist-smoke
+	$(MAKE) --no-print-directory netlist-negative
 
 # The committed seed and at least one side seed must meet every clock, hold and crossing bound
 # A side seed's route may stop on a missed clock target, which seed_route.py accepts and its report shows.
