@@ -667,14 +667,23 @@ every field that you do not write again. Its fields are checked only when a set 
 A commit of an arming with a PRN outside 1 to 32, a spacing outside 1 to 8, a chip index above 1022 or a
 bit index above 19, or of any set whose code rate lies outside the data path's code rate range, is
 refused with bus status refused, nothing is pending, and ``SET_STATUS`` keeps its whole value, its last
-result included. The 256-sample rule compares ``L`` with the sample count ``n`` at which the corr domain
-checks the commit, as ``L >= n + 256`` without wrap. ``EPOCH_COUNT`` reads the count of the epoch in progress,
+result included. ``EPOCH_COUNT`` reads the count of the epoch in progress,
 and the ``ACK_EPOCH`` and ``ACK_SEGMENT`` of an arming are ``E0`` and ``K0`` of ``EPOCH_COUNT_START``, both
 0 unless you set them. ``ACK_EPOCH`` of an update is the epoch count of the first epoch of segment ``K``.
 The arming number and the set number are 4 bits wide and wrap. The armed bit is set from ``L``, and
 after a disarm the slot's ``ACK_*`` and ``EPOCH_COUNT`` keep their last values. Disarming stops the slot's
 four channels at once and ends a pending commit as cancelled. Re-arming an armed slot keeps it running on
 the old set until ``L``.
+
+The 256-sample rule is judged once, when the corr domain checks the commit, from the sample count ``n`` at
+that moment and the distance ``d = (L - n) mod 2^48``. The arming is pending when ``d`` lies between 256
+and 2^47 - 1, and late otherwise. An ``L`` exactly 2^47 samples ahead (99.5 days) is therefore late, like
+one that is already behind ``n``. Because the distance is taken modulo 2^48, an arming whose ``L`` lies just
+past the wrap of the sample count, 199 days after the stream starts, is pending like any other, and it
+loads when the count next equals ``L``. A testbench reaches the wrap without running for 199 days by
+starting the sample count near it with the plusarg ``+sample_count_start=<count>`` (decimal), which the
+sample capture reads in simulation and takes as the first count of every stream start. Synthesis ignores
+it, so the image always starts at 0.
 
 ``EPOCH_COUNT_START`` exists so that a host or a test can reach the epoch count wrap, 87 minutes after an
 arming from 0, and the segment number wrap, 22 minutes after it, in a short run. Every arming takes the
@@ -861,9 +870,15 @@ PPS output
   sets ``PPS_OUT_CONTROL`` bit 1. ``PPS_OUT_PERIOD`` below 2 and ``PPS_OUT_WIDTH`` of 0 are refused.
 
   Each pulse takes the width in force when it rises, and the count of the pulse after it is its own count
-  plus the period in force then. The width is compared with the period
-  only at an enable, so a width or period written while the output is enabled is not checked against the
-  other, and a width at or above the period keeps ``pps_out`` high from one pulse into the next.
+  plus the period in force then. While the output is enabled, a write of ``PPS_OUT_WIDTH`` at or above
+  ``PPS_OUT_PERIOD``, or of ``PPS_OUT_PERIOD`` at or below ``PPS_OUT_WIDTH``, is refused with bus status
+  refused and leaves the register as it was. The width thus stays below the period from the enable on,
+  so a pulse ends before the pulse one period after it rises. The check is made at the write rather than
+  at the pulse, because a setting refused at the pulse would have to drop a pulse or stop the output, and
+  the host would learn of it only later. To change both while the output runs, write the period first
+  when it grows and the width first when it shrinks. A start is not checked against the width, so a start
+  that takes over less than a width after the pulse before it, or an enable whose start comes while a
+  pulse after a disable is still high, joins the two pulses into one that ends a width after the second.
 
   A stop or a write that clears bit 0 sends no further pulse, but a pulse already high keeps its full
   width. Writing bit 0 set while the output is enabled changes nothing, and ``PPS_OUT_START_LOW`` reads
@@ -921,13 +936,13 @@ Over a corr restart
      - ``PPS_OUT_PERIOD``
      - RW
      - 0x00F9C180
-     - samples from one pulse to the next (16,368,000), at least 2
+     - samples from one pulse to the next (16,368,000), at least 2, and above the width while enabled
    * - 0x10060
      - ``PPS_OUT_WIDTH``
      - RW
      - 0x0018F9C0
      - samples for which the pulse stays high (1,636,800, 100 ms), at least 1, and less than the period
-       at an enable
+       at an enable and while enabled
    * - 0x10064
      - ``PPS_OUT_NEXT_LOW``
      - R
@@ -1404,7 +1419,8 @@ generator does with a margin of 512 samples (Bit-exact model, section Test cases
    * - An arming that arrives less than 256 samples before ``L``
      - late, not applied
    * - An arming that reaches the corr domain close to ``L - 256``
-     - pending when ``L >= n + 256`` at its arrival, late otherwise. The order is free near the deadline.
+     - pending when ``(L - n) mod 2^48`` lies between 256 and 2^47 - 1 at its arrival, late otherwise.
+       The order is free near the deadline.
    * - A cancel or disarm that meets the application of the pending commit
      - if the commit is applied first, a cancel changes nothing and the result stays applied, and a disarm
        stops the newly applied set. Otherwise the commit ends as cancelled. The order is free.
@@ -1480,7 +1496,12 @@ generator does with a margin of 512 samples (Bit-exact model, section Test cases
    * - A ``PPS_OUT_START_HIGH`` write in the clock in which a pulse is decided
      - the new start replaces the pulse after the following one instead. The order is free near a pulse.
    * - A ``PPS_OUT_WIDTH`` or ``PPS_OUT_PERIOD`` write while the output is enabled
-     - accepted without the width and period check, and used from the next pulse
+     - refused when the width would not stay below the period, and the output runs on unchanged.
+       Otherwise accepted and used from the next pulse.
+   * - A ``PPS_OUT_WIDTH`` or ``PPS_OUT_PERIOD`` write that meets the stop of the output at a start that
+       is not ahead
+     - judged as while enabled when it executes in the clock of the stop, and without the check after it.
+       The order is free near the stop.
    * - A ``pps_in`` edge while the sample stream does not run
      - ignored
    * - A ``FE_SPI_COMMAND`` write while a transfer runs
