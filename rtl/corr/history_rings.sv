@@ -71,6 +71,16 @@ module history_rings (
                     ram_data[ram] <= storage[read_address[ram/4]];
         end
 
+        // Register each RAM's word beside its RAM
+        // Detoured routes from the RAM's 4.26 ns output to the group OR missed sys, so the word passes a
+        // plain register first and the read takes a clock more. The DP16KD output register is left off,
+        // because the zeroing reset would then be right only if it cleared that register alone, and the
+        // netlist bench's model of the primitive clears the latch with it.
+        logic [RAMS-1:0][35:0] ram_held;
+
+        always_ff @(posedge clk_sys)
+            ram_held <= ram_data;
+
         // Combine groups of four RAMs, then the groups
         logic [GROUPS-1:0][35:0] group_or;
         logic [35:0]             ring_or;
@@ -78,7 +88,7 @@ module history_rings (
         always_comb begin
             group_or = '0;
             for (int ram = 0; ram < RAMS; ram++)
-                group_or[ram/4] = group_or[ram/4] | ram_data[ram];
+                group_or[ram/4] = group_or[ram/4] | ram_held[ram];
             ring_or = '0;
             for (int group = 0; group < GROUPS; group++)
                 ring_or = ring_or | group_data[group];

@@ -257,9 +257,9 @@ module estimator_feed #(
         end
     end
 
-    // Ring word returns six cycles after the point stage
+    // Ring word returns seven cycles after the point stage
     logic [35:0] ring_word;
-    logic [7:2]  meta_pipe;
+    logic [8:2]  meta_pipe;
 
     always_ff @(posedge clock) begin
         ring_word <= ring_read_data;
@@ -269,33 +269,44 @@ module estimator_feed #(
         if (reset)
             meta_pipe <= '0;
         else
-            meta_pipe <= {meta_pipe[6:2], point_meta};
+            meta_pipe <= {meta_pipe[7:2], point_meta};
     end
 
-    assign meta_valid = meta_pipe[7];
+    assign meta_valid = meta_pipe[8];
     assign meta_word  = ring_word;
 
-    // Hold the point stage a clock for the ring's address registers
-    // The wipe's phasor lookup takes five clocks, one fewer than the ring.
+    // Hold the point stage two clocks for the ring's address and RAM word registers
+    // The wipe's phasor lookup takes five clocks, two fewer than the ring.
+    logic [1:0] wipe_valid_pipe;
+    logic [1:0] wipe_data_pipe;
+    logic [9:0] wipe_phase_pipe [0:1];
+    logic [1:0] wipe_negate_pipe;
+
+    always_ff @(posedge clock or posedge reset) begin
+        if (reset) begin
+            wipe_valid_pipe <= 2'b00;
+            wipe_data_pipe  <= 2'b00;
+        end else begin
+            wipe_valid_pipe <= {wipe_valid_pipe[0], point_valid};
+            wipe_data_pipe  <= {wipe_data_pipe[0], point_data};
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        wipe_phase_pipe[0] <= phase_index;
+        wipe_phase_pipe[1] <= wipe_phase_pipe[0];
+        wipe_negate_pipe   <= {wipe_negate_pipe[0], sign_negate};
+    end
+
     logic       wipe_valid;
     logic       wipe_data;
     logic [9:0] wipe_phase_index;
     logic       wipe_negate;
 
-    always_ff @(posedge clock or posedge reset) begin
-        if (reset) begin
-            wipe_valid <= 1'b0;
-            wipe_data  <= 1'b0;
-        end else begin
-            wipe_valid <= point_valid;
-            wipe_data  <= point_data;
-        end
-    end
-
-    always_ff @(posedge clock) begin
-        wipe_phase_index <= phase_index;
-        wipe_negate      <= sign_negate;
-    end
+    assign wipe_valid       = wipe_valid_pipe[1];
+    assign wipe_data        = wipe_data_pipe[1];
+    assign wipe_phase_index = wipe_phase_pipe[1];
+    assign wipe_negate      = wipe_negate_pipe[1];
 
     // Wipe
     logic point_clamped;

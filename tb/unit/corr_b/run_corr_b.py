@@ -59,8 +59,8 @@ BAD_INPUTS = {
     "event_field": ("random", "flip one bit of an expected ready event"),
     "event_words": ("aligned", "flip one bit of an expected ring word read at an event"),
     "ring_image": ("random", "flip one bit of an expected final ring word"),
-    "read_early": ("aligned", "take the read data three clocks after the address"),
-    "read_late": ("aligned", "take the read data five clocks after the address"),
+    "read_early": ("aligned", "take the read data four clocks after the address"),
+    "read_late": ("aligned", "take the read data six clocks after the address"),
     "fault_flag": ("overflow", "expect the overflow case to run clean"),
     "missing_overflow": ("overflow", "let antenna 0 take its events but still expect the overflow"),
     "short_epoch": ("rearm", f"shorten the short epochs to {SHORT_EPOCH} samples, below the drain time"),
@@ -265,9 +265,9 @@ def run_case(name, build_dir, binary, bad=None, icarus=None):
         value, sample = expected.ring[key]
         expected.ring[key] = (value ^ (1 << 20), sample)
     elif bad == "read_early":
-        plusargs.append("+read_latency=3")
+        plusargs.append("+read_latency=4")
     elif bad == "read_late":
-        plusargs.append("+read_latency=5")
+        plusargs.append("+read_latency=6")
     elif bad == "fault_flag":
         setup = dataclasses.replace(setup, expect_overflow=False)
     elif bad == "short_epoch":

@@ -24,7 +24,7 @@ module tb_correlator_side;
         if (!$value$plusargs("log=%s", log_name))
             $fatal(1, "no +log= file given");
         if (!$value$plusargs("read_latency=%d", read_latency))
-            read_latency = 4;
+            read_latency = 5;
         if (!$value$plusargs("stall=%d", stall_percent))
             stall_percent = 30;
         if (!$value$plusargs("sys_reset=%d", sys_reset_line))

@@ -5,7 +5,7 @@ module tb_block_estimator;
     parameter int ANTENNA     = 2;
     parameter int CAPTURE_GAP = 12;
 
-    localparam int RING_LATENCY = 4;
+    localparam int RING_LATENCY = 5;
     localparam int MAX_EVENTS   = 256;
     localparam int TIMEOUT      = 200000;
 
