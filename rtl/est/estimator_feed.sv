@@ -58,6 +58,9 @@ module estimator_feed #(
     logic [6:0]  ring_position;
     logic [31:0] phase;
     logic [31:0] phase_step;
+    logic [31:0] phase_sum;
+
+    assign phase_sum = phase + phase_step;
 
     // Hold for the capture, pause an empty zero frame
     // After the last tap frame of a channel, FLUSH_INPUTS more inputs push its last
@@ -102,24 +105,32 @@ module estimator_feed #(
     logic draining_after;
     logic full_after;
 
+    // The last flush input is flagged with the count, from its next value, so that the window
+    // copies below are not loaded through the count's compare.
+    logic flush_last;
+
     assign draining_after = last_tap_end || (draining && !(hold && gap_count == 4'(CAPTURE_GAP - 1)));
     assign full_after     = draining_after && !last_tap_end
-                          && ((draining && issue) ? (flush_count == 11'(FLUSH_INPUTS - 1)) : flush_full);
+                          && ((draining && issue) ? flush_last : flush_full);
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
             draining    <= 1'b0;
             flush_count <= 11'd0;
+            flush_last  <= FLUSH_INPUTS == 1;
             flush_full  <= 1'b0;
             gap_count   <= 4'd0;
         end else begin
             draining    <= draining_after;
             flush_full  <= full_after;
             gap_count   <= hold ? gap_count + 4'd1 : 4'd0;
-            if (last_tap_end)
+            if (last_tap_end) begin
                 flush_count <= 11'd0;
-            else if (draining && issue)
+                flush_last  <= FLUSH_INPUTS == 1;
+            end else if (draining && issue) begin
                 flush_count <= flush_count + 11'd1;
+                flush_last  <= flush_count == 11'(FLUSH_INPUTS - 2);
+            end
         end
     end
 
@@ -156,9 +167,11 @@ module estimator_feed #(
     assign tag_tap  = next_tap;
 
     // The two step ranges of the frame position are flagged with it, from its next value, because
-    // the compares reached the 32-bit step register through up to 1.7 ns too much in the image.
+    // the compares reached the 32-bit step register through up to 1.7 ns too much in the image. The
+    // window's last point is flagged the same way for the window copies.
     logic step_range_first;
     logic step_range_second;
+    logic window_continues;
 
     always_ff @(posedge clock or posedge reset) begin
         if (reset) begin
@@ -170,6 +183,7 @@ module estimator_feed #(
             frame_last        <= 1'b0;
             step_range_first  <= 1'b1;
             step_range_second <= 1'b0;
+            window_continues  <= 1'b1;
         end else if (choose) begin
             frame_active      <= next_active;
             frame_data        <= next_data;
@@ -179,12 +193,14 @@ module estimator_feed #(
             frame_last        <= 1'b0;
             step_range_first  <= 1'b1;
             step_range_second <= 1'b0;
+            window_continues  <= 1'b1;
         end else if (issue) begin
             frame_position    <= frame_position + 9'd1;
             frame_window      <= frame_position < 9'(EPOCHS - 1);
             frame_last        <= frame_position == 9'd510;
             step_range_first  <= frame_position < 9'd17;
             step_range_second <= frame_position >= 9'd17 && frame_position < 9'd37;
+            window_continues  <= frame_position < 9'(EPOCHS - 2);
         end
     end
 
@@ -192,24 +208,75 @@ module estimator_feed #(
     always @(posedge clock)
         if (!reset)
             assert (step_range_first == (frame_position < 9'd18)
-                    && step_range_second == (frame_position >= 9'd18 && frame_position < 9'd38))
-                else $error("estimator_feed: step range flags out of step with the frame position");
+                    && step_range_second == (frame_position >= 9'd18 && frame_position < 9'd38)
+                    && window_continues == (frame_position < 9'(EPOCHS - 1))
+                    && flush_last == (flush_count == 11'(FLUSH_INPUTS - 1)))
+                else $error("estimator_feed: position or count flags out of step with their registers");
+`endif
+
+    // Flag the window and its moves a clock ahead
+    // The ring position and wipe phase registers took their enable and select from the frame flags
+    // through one LUT and a net of 71 loads, which missed sys in the image. Each group of them now
+    // reads a kept copy of the window flag and of its move (a load outside the window or a data
+    // read inside it), registered from the next frame state.
+    localparam int GROUPS = 5;
+
+    logic window_next;
+    logic move_next;
+
+    always_comb begin
+        if (choose)
+            window_next = next_active && next_data;
+        else if (issue)
+            window_next = frame_active && frame_data && window_continues;
+        else
+            window_next = window_read;
+    end
+
+    assign move_next = !window_next || !full_after;
+
+    logic [GROUPS-1:0] window_copy;
+    logic [GROUPS-1:0] move_copy;
+
+    for (genvar group = 0; group < GROUPS; group++) begin : enable_copies
+        (* keep *)
+        always_ff @(posedge clock or posedge reset) begin
+            if (reset) begin
+                window_copy[group] <= 1'b0;
+                move_copy[group]   <= 1'b1;
+            end else begin
+                window_copy[group] <= window_next;
+                move_copy[group]   <= move_next;
+            end
+        end
+    end
+
+`ifndef SYNTHESIS
+    // Check the copies against the frame flags
+    always @(posedge clock)
+        if (!reset)
+            assert (window_copy == {GROUPS{window_read}} && move_copy == {GROUPS{!window_read || data_read}})
+                else $error("estimator_feed: window copies out of step with the frame flags");
 `endif
 
     // Step ring position and wipe phase
     // The step register already holds d[j(n+1)] for the point n being read. Outside the window
     // of a data frame the registers follow the context, so the last load before a window falls
     // on the frame choice without waiting for the choice's deep logic.
-    always_ff @(posedge clock) begin
-        if (!window_read) begin
-            ring_position <= first_position;
-            phase         <= phase_start;
-            phase_step    <= step_first;
-        end else if (data_read) begin
-            ring_position <= (ring_position == 7'd79) ? 7'd0 : ring_position + 7'd1;
-            phase         <= phase + phase_step;
-            phase_step    <= step_range_first ? step_first
-                           : step_range_second ? step_second : 32'd0;
+    always_ff @(posedge clock)
+        if (move_copy[0])
+            ring_position <= !window_copy[0] ? first_position
+                           : (ring_position == 7'd79) ? 7'd0 : ring_position + 7'd1;
+
+    for (genvar half = 0; half < 2; half++) begin : phase_halves
+        always_ff @(posedge clock) begin
+            if (move_copy[1 + half])
+                phase[16*half +: 16] <= !window_copy[1 + half] ? phase_start[16*half +: 16]
+                                      : phase_sum[16*half +: 16];
+            if (move_copy[3 + half])
+                phase_step[16*half +: 16] <= !window_copy[3 + half] ? step_first[16*half +: 16]
+                                           : step_range_first ? step_first[16*half +: 16]
+                                           : step_range_second ? step_second[16*half +: 16] : 16'd0;
         end
     end
 
