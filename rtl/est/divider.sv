@@ -1,4 +1,4 @@
-// Restoring divider
+// Non-restoring divider
 
 module divider (
     input  logic        clk,
@@ -12,20 +12,19 @@ module divider (
 );
 
     // Divide by twice the denominator so that 17 steps give floor(n * 2^15 / d)
+    // A negative trial is kept and the next step adds the divisor back, so the adder's result goes
+    // straight into the remainder. The select that a restoring step needs after its borrow (41 loads
+    // at the end of the carry chain) becomes the registered sign in front of the adder, and the
+    // quotient bits are the same.
     logic [41:0] remainder;
-    logic [40:0] divisor;
-
-    assign divisor = {denominator, 1'b0};
     logic [4:0]  steps_left;
     logic        busy;
-    logic [42:0] trial;
-
-    assign trial = {1'b0, remainder} - {2'b00, divisor};
 
     // The receiving logic sees done on the 18th clock edge after the one that took start, and the
     // quotient holds until the next start. A start while busy abandons the running division. The
-    // quotient is exact for any numerator below four times the denominator. The denominator is not
-    // copied, so it must hold from start to done.
+    // quotient is exact for any numerator below four times the denominator, where every trial lies
+    // within plus or minus twice the denominator and fits the 42-bit remainder. The denominator is
+    // not copied, so it must hold from start to done.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             busy       <= 1'b0;
@@ -46,22 +45,43 @@ module divider (
         end
     end
 
+    // Add or subtract twice the denominator by the last sign
+    // The divisor's low bit is zero, so the trial's low bit is the remainder's, and the carry of a
+    // subtraction enters through a constant one below the remainder's upper bits.
+    logic        negative;
+    logic [40:0] operand;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [41:0] sum;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [41:0] trial;
+
+    assign operand = {1'b0, denominator} ^ {41{!negative}};
+    assign sum     = {remainder[41:1], 1'b1} + {operand, !negative};
+    assign trial   = {sum[41:1], remainder[0]};
+
+    always_ff @(posedge clk)
+        if (start)
+            negative <= 1'b0;
+        else if (busy)
+            negative <= trial[41];
+
     always_ff @(posedge clk) begin
         if (start) begin
             remainder        <= {2'b00, numerator};
-            quotient         <= 17'd0;
             zero_denominator <= denominator == 40'd0;
         end else if (busy) begin
-            // Subtract when it leaves no borrow, then shift
-            if (!trial[42]) begin
-                remainder <= 42'(trial << 1);
-                quotient  <= {quotient[15:0], !zero_denominator};
-            end else begin
-                remainder <= {remainder[40:0], 1'b0};
-                quotient  <= {quotient[15:0], 1'b0};
-            end
+            remainder <= {trial[40:0], 1'b0};
         end
     end
+
+    // Shift in the quotient bits
+    // A zero denominator holds the quotient at zero through the register's reset, so the new bit
+    // goes from the carry chain to the register without a LUT.
+    always_ff @(posedge clk)
+        if (start || zero_denominator)
+            quotient <= 17'd0;
+        else if (busy)
+            quotient <= {quotient[15:0], !trial[41]};
 
 `ifndef SYNTHESIS
     // Check the denominator hold
