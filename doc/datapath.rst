@@ -329,7 +329,9 @@ the RAM before the estimator learns of it. On the sys side the FIFO's block RAM 
 and the estimator takes each event through a register slice of two entries in its own column. The
 slice's ready is a flip-flop, loaded with the next clock's room and the next value of the corr reset
 flag that empties the slice, so that nothing but a register output and the FIFO's own read logic lies
-between the column and the FIFO. It stays low for the first clock after a reset.
+between the column and the FIFO. It stays low for the first clock after a reset. The FIFO's output
+register and both registers of the slice are loaded in parts of at most 33 bits, each part under its own
+copy of the valid flags.
 
 .. list-table:: Ready event
    :header-rows: 1

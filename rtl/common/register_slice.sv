@@ -75,14 +75,53 @@ module register_slice #(
             in_ready <= !skid_valid_next && !flush_next;
     end
 
-    // Load the skid register on every clock that it is empty
-    // A word goes to the skid register only while it is empty, because the ready is low while it
-    // holds one, so its enable needs no term of the far side's valid.
-    always_ff @(posedge clock) begin
-        if (!out_valid || out_ready)
-            out_data <= skid_valid ? skid_data : in_data;
-        if (!skid_valid)
-            skid_data <= in_data;
+    // Cut a wide slice into parts of at most 33 bits
+    // Each part after the first reads kept copies of the two valid flags. The event slice's 131-bit
+    // enables and select came from one LUT or flip-flop each, and their nets came within 0.6 ns of
+    // the sys period in the image.
+    localparam int PART  = 33;
+    localparam int PARTS = (WIDTH + PART - 1) / PART;
+
+    for (genvar part = 0; part < PARTS; part++) begin : parts
+        localparam int LOW  = PART * part;
+        localparam int SIZE = (WIDTH - LOW < PART) ? WIDTH - LOW : PART;
+
+        logic out_flag;
+        logic skid_flag;
+
+        if (part == 0) begin : flags
+            assign out_flag  = out_valid;
+            assign skid_flag = skid_valid;
+        end else begin : flags
+            (* keep *)
+            always_ff @(posedge clock or posedge reset) begin
+                if (reset) begin
+                    out_flag  <= 1'b0;
+                    skid_flag <= 1'b0;
+                end else begin
+                    out_flag  <= out_valid_next;
+                    skid_flag <= skid_valid_next;
+                end
+            end
+        end
+
+        // Load the skid register on every clock that it is empty
+        // A word goes to the skid register only while it is empty, because the ready is low while it
+        // holds one, so its enable needs no term of the far side's valid.
+        always_ff @(posedge clock) begin
+            if (!out_flag || out_ready)
+                out_data[LOW +: SIZE] <= skid_flag ? skid_data[LOW +: SIZE] : in_data[LOW +: SIZE];
+            if (!skid_flag)
+                skid_data[LOW +: SIZE] <= in_data[LOW +: SIZE];
+        end
+
+`ifndef SYNTHESIS
+        // Check that the part's flags follow the slice's own
+        always @(posedge clock)
+            if (!reset)
+                assert (out_flag == out_valid && skid_flag == skid_valid)
+                    else $error("register_slice: the flags of part %0d differ from the slice's", part);
+`endif
     end
 
 `ifndef SYNTHESIS

@@ -149,8 +149,52 @@ module event_fifo (
         if (fetch)
             fetched <= storage[read_pointer[4:0]];
 
-    always_ff @(posedge clk_sys)
-        if (advance)
-            event_data <= fetched;
+    // Load the output register in parts of at most 33 bits
+    // Each part after the first reads kept copies of the two valid flags, so the estimator's ready
+    // enables about 33 flip-flops through each LUT instead of all 131 through one.
+    localparam int PART  = 33;
+    localparam int PARTS = (131 + PART - 1) / PART;
+
+    for (genvar part = 0; part < PARTS; part++) begin : parts
+        localparam int LOW  = PART * part;
+        localparam int SIZE = (131 - LOW < PART) ? 131 - LOW : PART;
+
+        logic fetched_flag;
+        logic event_flag;
+
+        if (part == 0) begin : flags
+            assign fetched_flag = fetched_valid;
+            assign event_flag   = event_valid;
+        end else begin : flags
+            (* keep *)
+            always_ff @(posedge clk_sys or posedge read_reset) begin
+                if (read_reset) begin
+                    fetched_flag <= 1'b0;
+                    event_flag   <= 1'b0;
+                end else begin
+                    if (fetch)
+                        fetched_flag <= 1'b1;
+                    else if (advance)
+                        fetched_flag <= 1'b0;
+                    if (advance)
+                        event_flag <= 1'b1;
+                    else if (event_ready)
+                        event_flag <= 1'b0;
+                end
+            end
+        end
+
+        always_ff @(posedge clk_sys)
+            if (fetched_flag && (!event_flag || event_ready))
+                event_data[LOW +: SIZE] <= fetched[LOW +: SIZE];
+
+`ifndef SYNTHESIS
+        // Check the part's flags
+        always @(posedge clk_sys)
+            if (!read_reset)
+                assert (fetched_flag == fetched_valid && event_flag == event_valid)
+                    else $error("event_fifo: the flags of part %0d differ from the FIFO's", part);
+`endif
+    end
 
 endmodule

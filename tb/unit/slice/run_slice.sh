@@ -14,36 +14,42 @@ for tool in iverilog vvp; do
 done
 mkdir -p "$build"
 
-# Compile
-echo "slice: compiling"
-iverilog -g2012 -Wall -Wno-timescale -o "$build/slice_tb.vvp" -s slice_tb \
-    "$root/rtl/common/register_slice.sv" "$here/slice_tb.sv"
+# Run the narrow slice of the network unit and the 131-bit event slice, which is cut into parts
+for width in 16 131; do
+    run="$build/width_$width"
+    mkdir -p "$run"
 
-# Run the good case on three seeds, which must pass without an RTL assertion
-for seed in 1 2 3; do
-    echo "slice: running seed $seed"
-    vvp -n "$build/slice_tb.vvp" +seed=$seed | tee "$build/seed_$seed.log"
-    if ! grep -Eq "$passed" "$build/seed_$seed.log" || grep -q "^ERROR" "$build/seed_$seed.log"; then
-        echo "FAIL slice: seed $seed"
-        unexpected=$((unexpected + 1))
-    fi
-done
+    # Compile
+    echo "slice: compiling, WIDTH $width"
+    iverilog -g2012 -Wall -Wno-timescale -P slice_tb.WIDTH=$width -o "$run/slice_tb.vvp" -s slice_tb \
+        "$root/rtl/common/register_slice.sv" "$here/slice_tb.sv"
 
-# Spoil one expectation at a time on seed 1, which must add failures to the clean run
-clean=$(grep -E "$failed|$passed" "$build/seed_1.log" | sed -E 's/.* ([0-9]+) failed$/\1/' || true)
-[ -n "$clean" ] || { echo "FAIL slice: seed 1 gave no result line"; exit 1; }
-grep "^FAIL" "$build/seed_1.log" > "$build/seed_1.fail" || true
-for spoil in order occupancy latency hold drop ready transfer release; do
-    echo "slice: running with spoiled expectation $spoil"
-    vvp -n "$build/slice_tb.vvp" +spoil=$spoil > "$build/spoil_$spoil.log"
-    count=$(grep -E "$failed" "$build/spoil_$spoil.log" | sed -E 's/.* ([0-9]+) failed$/\1/' || true)
-    if [ -n "$count" ] && [ "$count" -gt "$clean" ]; then
-        first=$(grep "^FAIL" "$build/spoil_$spoil.log" | grep -m1 -Fxv -f "$build/seed_1.fail" || true)
-        echo "slice: spoiled $spoil seen as expected, $count failed against $clean clean: $first"
-    else
-        echo "FAIL slice: spoiled $spoil went unnoticed"
-        unexpected=$((unexpected + 1))
-    fi
+    # Run the good case on three seeds, which must pass without an RTL assertion
+    for seed in 1 2 3; do
+        echo "slice: running WIDTH $width, seed $seed"
+        vvp -n "$run/slice_tb.vvp" +seed=$seed | tee "$run/seed_$seed.log"
+        if ! grep -Eq "$passed" "$run/seed_$seed.log" || grep -q "^ERROR" "$run/seed_$seed.log"; then
+            echo "FAIL slice: WIDTH $width, seed $seed"
+            unexpected=$((unexpected + 1))
+        fi
+    done
+
+    # Spoil one expectation at a time on seed 1, which must add failures to the clean run
+    clean=$(grep -E "$failed|$passed" "$run/seed_1.log" | sed -E 's/.* ([0-9]+) failed$/\1/' || true)
+    [ -n "$clean" ] || { echo "FAIL slice: WIDTH $width, seed 1 gave no result line"; exit 1; }
+    grep "^FAIL" "$run/seed_1.log" > "$run/seed_1.fail" || true
+    for spoil in order occupancy latency hold drop ready transfer release; do
+        echo "slice: running WIDTH $width with spoiled expectation $spoil"
+        vvp -n "$run/slice_tb.vvp" +spoil=$spoil > "$run/spoil_$spoil.log"
+        count=$(grep -E "$failed" "$run/spoil_$spoil.log" | sed -E 's/.* ([0-9]+) failed$/\1/' || true)
+        if [ -n "$count" ] && [ "$count" -gt "$clean" ]; then
+            first=$(grep "^FAIL" "$run/spoil_$spoil.log" | grep -m1 -Fxv -f "$run/seed_1.fail" || true)
+            echo "slice: spoiled $spoil seen as expected, $count failed against $clean clean: $first"
+        else
+            echo "FAIL slice: WIDTH $width, spoiled $spoil went unnoticed"
+            unexpected=$((unexpected + 1))
+        fi
+    done
 done
 
 if [ "$unexpected" -ne 0 ]; then

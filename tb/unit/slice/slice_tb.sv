@@ -4,7 +4,7 @@
 
 module slice_tb;
 
-    localparam int WIDTH  = 16;
+    parameter  int WIDTH  = 16;
     localparam int CLOCKS = 20000;
 
     // Clock and reset
@@ -75,6 +75,14 @@ module slice_tb;
         random_state ^= random_state >> 17;
         random_state ^= random_state << 5;
         return random_state;
+    endfunction
+
+    // Fill every bit of a word, one draw for each 32 bits
+    function automatic logic [WIDTH-1:0] random_word();
+        logic [WIDTH-1:0] word = '0;
+        for (int low = 0; low < WIDTH; low += 32)
+            word = word | (WIDTH'(next_random()) << low);
+        return word;
     endfunction
 
     function automatic bit chance(input int unsigned percent);
@@ -248,7 +256,7 @@ module slice_tb;
         flush_next   = chance(50);
         flush_glitch = chance(50);
         in_valid     = chance(50);
-        in_data      = WIDTH'(next_random());
+        in_data      = random_word();
         out_ready    = chance(50);
         #1;
         check_steady("with random inputs");
@@ -257,7 +265,7 @@ module slice_tb;
         #1;
         if (!source_valid || source_taken) begin
             source_valid = offer_now || chance(source_percent);
-            source_data  = WIDTH'(next_random());
+            source_data  = random_word();
         end
         offer_now  = 1'b0;
         sink_ready = chance(sink_percent);
