@@ -513,3 +513,104 @@ registers. The same script, seeds 1 to 3, one thread, beside the full-image runs
 At 879cc15 the estimator maps to 2,894 LUT4 and 4,498 flip-flops, and at 6acce4a, whose spectrum decodes
 the bank select from the registered tag, to 2,899 LUT4 and 4,491 flip-flops, with 12 DP16KD and 22
 MULT18X18D. The twelve estimator unit cases pass at each of the four commits.
+
+## Ring word register, enable copies and non-restoring divider
+
+These runs used the working tree on top of commit ce85c65, seeds 1 to 3 side by side, against the same
+seeds of ce85c65 itself.
+
+### Cause
+
+The untimed routes of the release netlist (the netlist of 7acba3a in "Timing-driven routes with ripup of
+the placements of 7acba3a") were listed endpoint by endpoint with `scripts/setup_paths.py` on seeds 1 to 4
+and 6 to 8 (seed 5 stalled). The groups of this change that came within 0.8 ns of the sys period were
+these:
+
+| Group | Seeds | Worst slack | Path |
+|---|---|---:|---|
+| ring block RAM into its group register | all seven | -0.334 ns (seed 1) | 4.26 ns clock-to-output, a detoured net of 3.6 to 3.8 ns, the group OR |
+| feed's window flags into the ring position and phase enables | 1, 4 | -0.043 ns (seed 4, 18 endpoints) | one LUT and a net of 71 loads |
+| divider | 1, 3, 6, 7, 8 | 0.058 ns (seed 1) | denominator and remainder through the 43-bit borrow, then 41 selects |
+| event slice and event FIFO enables | 1, 2, 6, 7 | 0.172 ns (seed 7, 28 endpoints) | the slice's ready or valid into 131 enables |
+
+The slice's skid enable paths of the same listings (down to -0.287 ns) were already removed at f1752d9.
+
+```
+seed 4, ring 0
+   4.263 ns  +4.263  core.corr.rings.rings[0].rams[0].storage.0.0/DOB8
+   7.996 ns  +3.733  core.corr.rings.rings[0].group_or_LUT4_Z_25/D
+   8.294 ns  +0.118  core.corr.rings.rings[0].group_data_TRELLIS_FF_Q_30/DI
+```
+
+### Fix
+
+- Each ring RAM's word passes a plain register beside its RAM, so the net from the RAM carries no
+  logic, and the group OR reads these registers. A word reaches the estimator five sys clocks after its
+  address instead of four. The DP16KD output register was not used. The RAMs that are not addressed are
+  zeroed by the output reset, and with the output register that is right only if the reset clears the
+  output register alone. No model at hand says so, and the netlist bench's model clears the latch with
+  it, under which a read after a read of another RAM returns zero.
+- The feed holds its point stage two clocks for the wipe instead of one, and its metadata valid comes a
+  clock later. The ring position, phase and phase step registers take their enable and select from five
+  kept pairs of window and move flags, loaded from the next frame state. The window's last point and the
+  last flush input are flagged a clock ahead, so the compares of the position and the flush count are
+  not in front of the copies.
+- The divider steps are non-restoring. The sign of the last trial is a register in front of the adder,
+  so the adder's result goes straight into the remainder, and a zero denominator holds the quotient at
+  zero through its register's reset. The quotient is the same for every numerator below four times the
+  denominator, which the post-processing never leaves.
+- The register slice and the event FIFO's output register are loaded in parts of at most 33 bits, each
+  part after the first under kept copies of the two valid flags. A slice of 33 bits or fewer, such as
+  the network unit's, is unchanged.
+
+### Result
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Worst path after |
+|---|---|---|---|---|
+| estimator, ce85c65 | 186.8 MHz | 180.5 MHz | 179.2 MHz | |
+| estimator, after | 187.2 MHz | 186.8 MHz | 180.2 MHz | twiddle block RAM or transform store into its register (5.34 to 5.55 ns) |
+| rings, ce85c65 | 168.7 MHz | 168.8 MHz | 167.9 MHz | block RAM through the group OR (5.92 to 5.96 ns) |
+| rings, after | 187.5 MHz | 187.2 MHz | 184.8 MHz | block RAM into its word register (5.33 to 5.41 ns) |
+
+The rings were timed with `tb/unit/corr_b/ooc_rings.sh`, which synthesizes `history_rings` alone, binds
+its 72 RAMs to the sites and column regions of the image's floorplan, and places and routes it out of
+context with sys at 167 MHz and corr at 81.84 MHz (set `SEED`, `BUILD`, `FREQUENCY` or `RINGS_SOURCE`).
+The figure before is of the ring file of ce85c65 through the same script. The worst path after is the
+RAM's clock-to-output and one net:
+
+```
+ooc_rings:   clk-to-q   4.263 ns   4.263 ns  rings[3].rams[5].storage.0.0 -> rings[3].rams[5].storage.0.0
+ooc_rings:   routing    1.069 ns   5.332 ns  rings[3].rams[5].storage.0.0 -> rings[3].ram_held_TRELLIS_FF_Q_240
+```
+
+The word registers to the group registers arrive by 3.27 ns at most (seed 1). In the image the net to
+the word register may take 3.7 ns before it misses sys, against 3.6 to 3.8 ns for the detoured nets of
+the listings, which went to LUTs that sat between four RAMs.
+
+Out of context the divider's worst endpoint arrives at 4.80, 4.85 and 4.90 ns, against 5.00, 5.00 and
+5.58 ns before, and the largest fan-out on its paths is now the sign register (40 loads) in front of the
+adder instead of the borrow after it. The feed's enable and select nets drive at most 16 loads. Their
+copies are loaded through five LUT levels of the frame choice, up to 5.20 ns (seed 2), where the old
+enables arrived by 3.8 ns out of context, so the change trades the long net for a deeper cone of short
+ones.
+
+| Resources | ce85c65 | After |
+|---|---:|---:|
+| estimator LUT4 | 2,893 | 2,898 |
+| estimator TRELLIS_FF | 4,492 | 4,525 |
+| rings TRELLIS_FF | 1,396 | 3,988 |
+| image TRELLIS_COMB (`make fit`) | 60,627 | 60,669 |
+| image TRELLIS_FF (`make fit`) | 45,049 | 47,791 |
+
+The rings' LUT4 stay at 1,107. The twelve estimator cases pass bit-exactly and take 43,928 cycles for
+twelve channels back to back, two more than before. The correlator side testbench reads the rings five
+clocks after the address and rejects reads taken four and six clocks after it. The register slice's
+testbench runs at 16 and 131 bits, and every spoiled expectation fails at both widths.
+
+### Not checked
+
+The image was synthesized and fitted, not placed or routed, so the slack of these paths in a route is
+not known. The event FIFO is in neither out-of-context run. Three groups of the listings were left as
+they are: the sys reset into the event FIFOs' read reset synchronizers (0.69 and 0.79 ns on seeds 2 and
+4), the FIFO's block RAM into its output register (0.598 ns on seed 3), and two feed outputs into the
+loader's registers (0.669 and 0.763 ns on seed 7).
