@@ -313,8 +313,9 @@ epoch count modulo 80) and word ``w``, the linear address is ``A = (s mod 2)*640
 at address ``A mod 512`` of RAM ``a*18 + (s/2)*3 + A/512``. The write port runs on corr and the read port on
 sys. The ring writer takes one word per clock from the ten dump FIFOs in turn, and each ring registers the
 write enables, address and data in its own column a clock before its RAMs. On the read side each group
-of four RAMs takes its own register of the estimator's address and RAM select, and the RAM outputs are
-combined by group and then by ring, so a word reaches the estimator four sys clocks after its address.
+of four RAMs takes its own register of the estimator's address and RAM select, each RAM's word passes a
+register beside its RAM, and the words are combined by group and then by ring, so a word reaches the
+estimator five sys clocks after its address.
 The RAMs hold 0 after configuration and no reset clears them, so a window that reaches words never
 written reads zeros.
 
@@ -328,7 +329,9 @@ the RAM before the estimator learns of it. On the sys side the FIFO's block RAM 
 and the estimator takes each event through a register slice of two entries in its own column. The
 slice's ready is a flip-flop, loaded with the next clock's room and the next value of the corr reset
 flag that empties the slice, so that nothing but a register output and the FIFO's own read logic lies
-between the column and the FIFO. It stays low for the first clock after a reset.
+between the column and the FIFO. It stays low for the first clock after a reset. The FIFO's output
+register and both registers of the slice are loaded in parts of at most 33 bits, each part under its own
+copy of the valid flags.
 
 .. list-table:: Ready event
    :header-rows: 1
