@@ -47,7 +47,7 @@ The PHY's internal receive delay is enabled, so each RXC edge arrives in the mid
 on B12 (PCLKT1_0) and reaches the IDDRX1F cells of its own bank through a DCC and the primary clock
 network, while each data pin drives its IDDRX1F directly. The clock therefore arrives later than the data
 by the network's insertion delay, and each of the five data inputs (``rgmii_rxd``, ``rgmii_rx_ctl``) passes
-through a DELAYG of 49 taps (``RX_DELAY_TAPS`` in the top level) to move the capture edge back into the
+through a DELAYG of 45 taps (``RX_DELAY_TAPS`` in the top level) to move the capture edge back into the
 middle of the data window.
 
 The delays inside the device come from the routed SDF of the whole image and from the Trellis timing
@@ -101,10 +101,9 @@ and 64, and no ECP5 document at hand gives the step, so 25 ps is *assumed*. next
 only the 7-bit DEL_VALUE of the cell (0 to 127) and ignores DEL_MODE: a run with ``SCLK_CENTERED`` or
 ``SCLK_ZEROHOLD`` and no DEL_VALUE left the delay at 0. The mode therefore stays ``USER_DEFINED``, and the
 tap count is chosen here. The best setting for an insertion delay *X* is *X* - (0.305 - 0.197) / 2, which
-is 1.12 ns, or 45 taps, at *X* = 1.18 ns. The image has 49 taps (``RX_DELAY_TAPS``), the best setting for
-the earlier centre of 1.28 ns. They leave 0.65 ns of setup and 0.85 ns of hold at the new centre, so the
-setting stays until the insertion delay is known, because a new tap count changes the netlist and needs a
-new route.
+is 1.12 ns, or 45 taps, at *X* = 1.18 ns, and the image has 45 taps (``RX_DELAY_TAPS``). Release 1.0 kept
+49, the best setting for an earlier centre of 1.28 ns, because a new tap count changes the netlist, and
+release two took 45 with its new netlist. The step of 25 ps stays an assumption.
 
 .. list-table:: Budget at the IDDRX1F
    :header-rows: 1
@@ -120,19 +119,19 @@ new route.
      - ±0.2 ns
    * - Clock insertion delay against the data pin, *X* (0.10 ns *routed*, the global network *assumed*)
      - 0.10 to 2.25 ns, 1.18 ns at the middle
-   * - Data delay in the DELAYG, *D* = 49 taps
-     - 1.225 ns at 25 ps a tap, 0.98 to 1.47 ns over the step's range
+   * - Data delay in the DELAYG, *D* = 45 taps
+     - 1.125 ns at 25 ps a tap, 0.90 to 1.35 ns over the step's range
    * - Setup margin, 1.2 - 0.2 + *X* - *D* - 0.305
-     - 0.65 ns at *X* = 1.18 ns
+     - 0.75 ns at *X* = 1.18 ns
    * - Hold margin, 1.2 - 0.2 - *X* + *D* - 0.197
-     - 0.85 ns at *X* = 1.18 ns
+     - 0.75 ns at *X* = 1.18 ns
 
 Setup holds while *X* is at least *D* - 0.695 ns and hold while *X* is at most *D* + 0.803 ns, so the window
-is 1.50 ns wide. With 25 ps taps both margins are positive for *X* from 0.53 to 2.03 ns, and for any step
-from 20 to 30 ps they are positive for *X* from 0.78 to 1.78 ns. The bound on *X* is 2.15 ns wide, wider
-than the window, so no fixed setting covers all of it: at *X* = 0.10 ns setup fails by 0.43 ns, and at
-2.25 ns hold fails by 0.22 ns. In terms of the global network alone, both margins are positive for a
-network delay of 0.43 to 1.93 ns out of the bound of 0 to 2.15 ns. The receive timing is therefore closed
+is 1.50 ns wide. With 25 ps taps both margins are positive for *X* from 0.43 to 1.93 ns, and for any step
+from 20 to 30 ps they are positive for *X* from 0.66 to 1.70 ns. The bound on *X* is 2.15 ns wide, wider
+than the window, so no fixed setting covers all of it: at *X* = 0.10 ns setup fails by 0.33 ns, and at
+2.25 ns hold fails by 0.32 ns. In terms of the global network alone, both margins are positive for a
+network delay of 0.33 to 1.83 ns out of the bound of 0 to 2.15 ns. The receive timing is therefore closed
 only for the middle of the range. Once the insertion delay and the tap step are known from the data sheet
 or a measurement, set ``RX_DELAY_TAPS`` to (*X* - 0.054 ns) divided by the step.
 

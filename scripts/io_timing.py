@@ -32,7 +32,7 @@ RX_BOARD_SKEW_NS = 0.2
 IDDR_SETUP_NS = 0.305
 IDDR_HOLD_NS = 0.197
 TAP_STEP_NS = 0.025
-RX_DELAY_TAPS = 49
+RX_DELAY_TAPS = 45
 
 # Bound on the global network's delay from the RXC buffer to the IDDRX1F clock pins
 # The SDF gives that network 0. The upper end counts its route (44 rows and 13 columns) as general

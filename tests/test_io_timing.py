@@ -35,7 +35,7 @@ def binary(value):
 # The delays are nextpnr's defaults where the SDF of the routed image gives them, the rest are picked to
 # leave each path inside its limit.
 def image_case(tmp_path, dq_route=1800, enable_route=800, tx_route=700, rxc_feed=250, tx90_cphase=4,
-               txc_pattern=("$PACKER_VCC_NET", "$PACKER_GND_NET"), rx_taps=(49, 49, 49, 49, 49), drop_cell=None):
+               txc_pattern=("$PACKER_VCC_NET", "$PACKER_GND_NET"), rx_taps=(45, 45, 45, 45, 45), drop_cell=None):
     cells = {}
     netnames = {}
     counter = iter(range(10, 100000))
@@ -205,7 +205,7 @@ def test_io_timing_fails_each_path_past_its_limit(tmp_path):
 
     # A transmit input past the sys period, a wrong delay line and RXC late enough to break hold
     assert run(SCRIPT, *image_case(tmp_path, tx_route=7600)) == 1
-    assert run(SCRIPT, *image_case(tmp_path, rx_taps=(49, 49, 30, 49, 49))) == 1
+    assert run(SCRIPT, *image_case(tmp_path, rx_taps=(45, 45, 30, 45, 45))) == 1
     assert run(SCRIPT, *image_case(tmp_path, rxc_feed=1300)) == 1
 
 

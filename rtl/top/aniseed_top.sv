@@ -215,7 +215,7 @@ module aniseed_top #(
     // do not see, so each data pin is delayed by a fixed DELAYG to keep the capture edge in
     // the middle of its window. The tap count is derived in the I/O timing budget. nextpnr
     // ignores DEL_MODE and sets only DEL_VALUE, so the mode stays USER_DEFINED.
-    localparam int RX_DELAY_TAPS = 49;
+    localparam int RX_DELAY_TAPS = 45;
 
     logic [4:0] rx_pins;
     logic [4:0] rx_delayed;
