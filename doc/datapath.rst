@@ -554,7 +554,7 @@ Record
   The record goes into the measurement FIFO toward the MAC. When that FIFO is full, the record is dropped
   and the drop counter counts it, because a stalled estimator would read ring epochs that are overwritten.
   The estimator holds the record on its outputs from its one-clock strobe until it loads the next
-  channel's window, about 2,500 clocks later. A record reader beside each estimator sends the record to
+  channel's window, about 2,180 clocks later. A record reader beside each estimator sends the record to
   the measurement queue as nine registered 32-bit words, highest first, one a clock, when the queue
   starts it, so only 32 data bits and a read strobe per estimator cross the die. A copy takes twelve
   clocks, so with four estimators waiting the last copy ends within 48 clocks of the strobe. Simulation

@@ -394,3 +394,69 @@ front-end statistics and the front-end SPI against the requirements before their
        two read-out requests of 4,096 words (32 datagrams) are answered, are each answered after 16
        datagrams, and every read-out datagram arrives whole and in order.
      - passes (unit)
+
+Release two
+-----------
+
+This round reviewed the release-two section of the architecture (the carrier-to-noise estimate and the
+slip flag) against the requirements, by working cases through it. The fixes are in the data path
+specification, sections Carrier-to-noise density, Slip state, Continuity and Slip test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R2-1
+     - An update set that raises ``F`` by 20 Hz leaves a frequency step inside the next two windows if
+       each epoch is wiped against its own set, so ``fw`` moves over three records, the slip test
+       false-flags and C/N0 at 45 dB-Hz falls by up to 9.6 dB.
+     - serious
+     - The wipe refers every epoch of the window to ``F(k)``, and the step test removes ``d[1]/256``,
+       the change of ``F`` between the two records' segments.
+     - Model: C/N0 and slip figures on streams with update sets that change ``F`` by up to 50 Hz
+       (accuracy record). Top-level test: update sets of 20 and 50 Hz mid-track (``update_offsets``).
+     - see the README
+   * - R2-2
+     - Two estimator multipliers taken as free and one or two more for the vertex product need 108 to
+       112 multipliers, which do not fit the estimator columns as bound.
+     - moderate
+     - Tap sums by Parseval from the bin powers of the peak search, and the vertex correction as a
+       serial shift and add. No multiplier is added.
+     - Usage report of the release-two route: 88 multipliers, estimator logic cells against the release
+       1.0 figure plus a tenth (Budgets, Release two baseline).
+     - see the README
+   * - R2-3
+     - Tap sums formed at the wipe output are overwritten by the next channel's tap 0 before the search
+       picks the peak tap, so a channel peaking on tap 0 reads its successor's sum.
+     - moderate
+     - Sums are formed at the FFT output in stream order, and the peak tap's sum is latched when the
+       search ends.
+     - Top-level test: back-to-back channels at different C/N0 with peaks on tap 0 and tap 6
+       (``back_to_back_taps``). Unit testbench of the estimator (``edge_taps_cn0``).
+     - see the README
+   * - R2-4
+     - A quarter-cycle phase step gives at most 0.137 cycle of residual over three overlapping windows,
+       and a whole-cycle step leaves the samples unchanged, so targets on those steps can only be met by
+       raising false flags.
+     - moderate
+     - The flag is scored against the unwrap error of a host that unwraps with ``fw``: false flags on
+       clean streams and on update sets, and detection of half-cycle steps, wrong bit signs and jumps
+       of the true frequency.
+     - Model: slip figures at 30, 35 and 45 dB-Hz (accuracy record). Top-level tests: a half-cycle
+       carrier step (``carrier_step_slip``) and a wrong predicted bit sign (``bit_sign_slip``).
+     - see the README
+   * - R2-5
+     - The coherent power in tap-sum units is the vertex times 512/60, not a power of two. Undoing only
+       the 1/512 puts every record at the C/N0 ceiling.
+     - moderate
+     - The ratio is formed as ``(512*V - T)/(60*T - 512*V)``, so the factor is a shift and a shift and
+       subtract, stated once.
+     - Model: C/N0 bias from 30 to 55 dB-Hz, within ±1 dB of the effective figure from 35 to 50 dB-Hz
+       (accuracy record).
+     - see the README

@@ -168,6 +168,7 @@ def write_table(rows):
 def draw(count, seed, files=()):
     rows = read_table()
     taken = {(row["file"], row["line"]) for row in rows}
+    taken_digests = {(row["file"], row["digest"]) for row in rows}
     generator = random.Random(seed + len(rows))
     targets = [target for target in TARGETS if not files or target[0] in files]
     if not targets:
@@ -180,7 +181,8 @@ def draw(count, seed, files=()):
         lines = (ROOT / path).read_text().splitlines()
         candidates = []
         for number, text in enumerate(lines, start=1):
-            if not is_code(text) or (path, str(number)) in taken:
+            # A drawn line moves with edits above it, so its content counts as taken too
+            if not is_code(text) or (path, str(number)) in taken or (path, digest(text)) in taken_digests:
                 continue
             for name in operators:
                 if OPERATORS[name](text) is not None:

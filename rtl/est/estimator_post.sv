@@ -492,7 +492,7 @@ module estimator_post #(
 
     // Record
     // The record fields hold still until the next channel's window is loaded, at least
-    // 2,500 cycles later, so the record needs no register of its own.
+    // 2,180 cycles later, so the record needs no register of its own.
     logic [15:0] flags;
     logic [15:0] record_restart;
 

@@ -98,7 +98,7 @@ module measurement_queue #(
     // Each reader sits beside its estimator and reads the record from the estimator's outputs,
     // so an estimator must hold its record for 48 clocks after the strobe (four copies of twelve
     // clocks, each eleven copy clocks and a clock to start). The estimator holds it until it loads
-    // the next channel's window, about 2,500 clocks later, and checks the 48 clocks in simulation.
+    // the next channel's window, about 2,180 clocks later, and checks the 48 clocks in simulation.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
             record_read <= '0;

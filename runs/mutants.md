@@ -15,7 +15,7 @@ the commit that added them; the draw does not depend on any run.
 | M5 | Makefile | change nextpnr's speed grade | flow check | line gone (the nextpnr line gained a time limit) |
 | M6 | I/O shell | bump PLL 2's CLKOS3 divider | flow check | caught, then line gone (CLKOS3 is no longer used) |
 | M7 | CORDIC | bump an angle table entry | CORDIC unit test | caught |
-| M8 | divider | invert the subtract condition | divider unit test | caught |
+| M8 | divider | invert the subtract condition | divider unit test | caught, then line gone (the divider became non-restoring) |
 | M9 | clock supervisor | swap && and || in the window range test | supervisor testbench | caught |
 | M10 | LPF | move an SDRAM mask pin to the next row | flow and pin checks | caught |
 | M11 | Makefile | change nextpnr's speed grade | flow check | caught |
@@ -28,6 +28,8 @@ the commit that added them; the draw does not depend on any run.
 | M18 | I/O shell | bump PLL 2's CLKOS2 divider | flow check | caught |
 | M19 | SDRAM engine | flip the write data compare | snapshot unit testbench | caught |
 | M20 | SPI master | invert a condition | front-end unit testbenches | caught |
+| M21 | divider | invert a condition | divider unit test | caught |
+| M22 | SPI master | invert a condition | front-end unit testbenches | caught |
 
 ```
 mutate: 9 passed, 0 failed
@@ -74,3 +76,21 @@ mutate: 15 passed, 0 failed
 ```
 
 Fourteen of M1 to M19 are caught, M2 and M12 are equivalent, and the lines of M5, M6 and M16 are gone.
+
+## Rows M21 and M22
+
+Release two rewrote the divider as a non-restoring one, which took M8's line, and moved the SPI master's
+start decision, which took M16's. `scripts/mutate.py draw --count 1 --files rtl/est/divider.sv` drew M21 and
+the same draw over `rtl/net/fe_spi_master.sv` drew M22. The draw first gave that file's M20 line again,
+because it knew a drawn line only by its recorded number, and M20's line had moved down by one. The draw
+now also counts a drawn line's content as taken, and the repeated row was discarded before any run. Both
+rows ran once on the working tree before the table holding them was committed:
+
+```
+M21: caught (exit 1)
+M22: caught (exit 1)
+mutate: 2 passed, 0 failed
+```
+
+M1 and M7 over the CORDIC still find their lines after its shifter became serial. The lines of M5, M6, M8
+and M16 are gone.
