@@ -199,7 +199,8 @@ Arming set
   satellite slot (4 bits, cleared by the corr reset) increments, and the set number (4 bits) restarts at 0.
   A second generator is brought to the given chip index by stepping it once per corr clock after the
   commit, while the running generator goes on with the old arming until ``L``, so the commit must reach
-  the corr domain at least 256 samples before ``L``. A later commit is not applied and is reported as late.
+  the corr domain at least 256 samples before ``L``, counted modulo 2^48 as the interface specification
+  gives it. A later commit is not applied and is reported as late.
   A disarm stops the slot at once, and its epoch in progress is discarded without a dump or event.
 
 Update set
