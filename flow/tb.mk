@@ -15,13 +15,16 @@ TB_RUN     := python3 tb/top/run_cases.py --binary $(TB_BINARY) --cases $(TB_DIR
 
 TB_SMOKE_CASES := smoke duplicated_request restarted_host access_at_reset sdram_model capture_register capture_wrap \
                   capture_pps readout_requests readout_late_host capture_corr_reset fe_spi pps reset_rx_alone \
-                  reset_sdram_alone bad_frames corr_register_rules
+                  reset_sdram_alone bad_frames corr_register_rules pps_width_period
 TB_FULL_CASES  := smoke smoke_drift arming_cold arming_cold_drift aligned_epochs bit_signs noise_blank \
                   late_update duplicated_request restarted_host access_at_reset clock_glitch clock_loss_pending \
                   sdram_model capture_register capture_wrap capture_wrap_drift capture_pps readout_requests \
                   readout_late_host capture_corr_reset capture_board_reset capture_large capture_aligned fe_statistics \
                   fe_spi pps reset_corr_alone reset_sys_alone reset_rx_alone reset_sdram_alone reset_board bad_frames \
-                  transmit_stall epoch_wrap_top corr_register_rules slot_commit_timing
+                  transmit_stall epoch_wrap_top corr_register_rules slot_commit_timing clock_missing_edge \
+                  update_offsets back_to_back_taps bit_sign_slip carrier_step_slip rearm_continuity \
+                  continuity_corr_reset continuity_sys_reset drop_continuity continuity_wrap arming_wrap \
+                  pps_width_period
 
 # The statistics case simulates a whole second, about 40 minutes
 TB_FULL_LIMIT ?= 5400

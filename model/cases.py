@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import math
 import pathlib
 import sys
 import time
@@ -9,10 +10,14 @@ import time
 import numpy as np
 
 from . import registers as reg
+from .accuracy import carrier_table_efficiency, quantizer_efficiency
+from .estimator import unpack_record
 from .host import Prediction, arming_writes, update_writes
-from .predictor import SAMPLE_RATE, SEGMENT_EPOCHS, TAP_HISTORY
+from .predictor import PROMPT_TAP, SAMPLE_RATE, SEGMENT_EPOCHS, SEGMENT_MODULUS, TAP_HISTORY
+from .rings import pack_event, unpack_event
 from .signal import CHIP_RATE, CHIPS_PER_BIT, Satellite, Scene, direction
 from .system import run
+from .truth import continuous_truth, residual_truth, unwrap_error
 
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASE_DIRECTORY = REPOSITORY / "tests" / "cases"
@@ -95,7 +100,9 @@ def build_scene(definition):
         satellite = Satellite(
             prn=settings["prn"], cn0=settings.get("cn0", 45.0), doppler=settings["doppler"],
             doppler_rate=settings["doppler_rate"], code_start=0.0, carrier_start=settings["carrier_start"],
-            line_of_sight=direction(settings["azimuth"], settings["elevation"]), bits=bits)
+            line_of_sight=direction(settings["azimuth"], settings["elevation"]), bits=bits,
+            phase_steps=[(ms(when), cycles) for when, cycles in settings.get("phase_steps", [])],
+            frequency_jumps=[(ms(when), hertz) for when, hertz in settings.get("frequency_jumps", [])])
         satellites.append(satellite)
         settings_by_slot[settings["slot"]] = settings
     antennas = np.array(definition.get("antennas", [[0, 0, 0], [1.0, 0, 0], [0, 1.0, 0], [1.0, 1.0, 0]]),
@@ -122,7 +129,8 @@ def build_scene(definition):
         predictions[entry["slot"]] = Prediction(
             scene=scene, satellite=satellite, frequency_error=settings["frequency_error"],
             rate_error=settings["rate_error"], code_error=settings["code_error"],
-            carrier_error=settings["carrier_error"])
+            carrier_error=settings["carrier_error"], wrong_segments=tuple(settings.get("wrong_segments", [])),
+            frequency_offsets=[(segment, hertz) for segment, hertz in settings.get("frequency_offsets", [])])
     return scene, settings_by_slot, predictions, rng
 
 
@@ -282,6 +290,18 @@ def plan(definition, scene, settings_by_slot, predictions, rng):
             lines = [("write", address, data) for address, data in arming_writes(slot, values)]
             schedule.add(commit - 10 * LINE_SPACING, lines, ("late_arming", slot))
             schedule.add(commit + 2048, [("expect", reg.slot_address(slot, reg.SET_STATUS), None)], "read")
+        elif kind == "rearm":
+            settings = dict(settings_by_slot[slot], epoch0=action.get("epoch0", "bit_edge"),
+                            load_ms=action["load_ms"])
+            load, full = _arming_load(prediction, settings)
+            values = prediction.arming(load, settings["spacing"], full)
+            values["segment_start"] = _segment_start_at(start_writes, values["load"])
+            commit = values["load"] - ms(action.get("lead_ms", 3.0))
+            lines = [("write", address, data) for address, data in arming_writes(slot, values)]
+            schedule.add(commit - 11 * LINE_SPACING, lines, ("arming", slot))
+            schedule.add(values["load"] + 2048, [("expect", reg.slot_address(slot, offset), None)
+                                                 for offset in (reg.SET_STATUS, reg.ACK_EPOCH, reg.ACK_SEGMENT)],
+                         "read")
         elif kind == "unarmed_update":
             values = {"frequency": 0x00100000, "step": 0, "rate": 0x10000000, "bit_signs": 0x5555,
                       "segment": action.get("segment", 3)}
@@ -293,6 +313,181 @@ def plan(definition, scene, settings_by_slot, predictions, rng):
             raise ValueError(f"action {kind} is not defined")
 
     return schedule.assign(), armings, duration
+
+
+# Record properties
+def effective_cn0(true_cn0, offset_samples):
+    """C/N0 that the peak tap sees: the true figure less the quantizer, carrier table and tap offset losses."""
+    tap_gain = max(1.0 - abs(offset_samples) / 16.0, 1e-3) ** 2
+    return true_cn0 + 10 * math.log10(quantizer_efficiency() * carrier_table_efficiency() * tap_gain)
+
+
+def _record_places(result):
+    """Arming order, arming and epoch of every segment end, by slot, arming number and epoch count."""
+    places = {}
+    for slot in result.slots:
+        for order, arming in enumerate(slot.armings, start=1):
+            for epoch in arming.epochs:
+                if epoch.bit_index == SEGMENT_EPOCHS - 1:
+                    segment = (epoch.segment - arming.segment_start) % SEGMENT_MODULUS
+                    places[(slot.slot, arming.arming_number, epoch.count)] = (order, arming, epoch, segment)
+    return places
+
+
+def _selected(check, records, places):
+    """Records that a check's slots, antennas, arming, segments and conditions select, in time order."""
+    slots = check.get("slots", [check["slot"]] if "slot" in check else None)
+    antennas = check.get("antennas", [0, 1, 2, 3])
+    first, last = check.get("segments") or [0, SEGMENT_MODULUS]
+    chosen = []
+    previous = {}
+    for timestamp, channel, record in records:
+        fields = unpack_record(record)
+        antenna, slot = divmod(channel, 12)
+        order, arming, epoch, segment = places[(slot, fields["arming_number"], fields["epoch_count"])]
+        before = previous.get(channel)
+        previous[channel] = fields
+        if slots is not None and slot not in slots or antenna not in antennas:
+            continue
+        if order != check.get("arming", 1) or not first <= segment <= last:
+            continue
+        if check.get("valid_only") and not fields["flags"] & 1:
+            continue
+        if check.get("across_wrap") and (before is None or before["epoch_count"] < fields["epoch_count"]):
+            continue
+        chosen.append((channel, fields, arming, epoch, segment))
+    return chosen
+
+
+def resolve_checks(definition, records, result, scene, predictions, progress=print):
+    """Lines of checks.txt for the definition's checks, each also tried on the model's own records."""
+    places = _record_places(result)
+    lines = []
+    summary = []
+    for check in definition.get("checks", []):
+        kind = check["kind"]
+        label = check["label"]
+        chosen = _selected(check, records, places)
+        if not chosen:
+            raise ValueError(f"check {label} selects no record")
+        held = 0
+        count = 0
+        if kind == "flags":
+            mask, value = int(check["mask"], 16), int(check["value"], 16)
+            for channel, fields, arming, epoch, segment in chosen:
+                lines.append(f"flags {channel} {fields['epoch_count']} {fields['arming_number']} "
+                             f"{mask:04x} {value:04x} {label}")
+                held += fields["flags"] & mask == value
+                count += 1
+        elif kind == "tap":
+            for channel, fields, arming, epoch, segment in chosen:
+                lines.append(f"tap {channel} {fields['epoch_count']} {fields['arming_number']} {check['tap']} {label}")
+                held += fields["tap"] == check["tap"]
+                count += 1
+        elif kind == "cn0":
+            # Each record within its tolerance of its own effective figure, and their mean bias within its own
+            tolerance = round(check["record_tolerance_db"] * 256)
+            biases = []
+            for channel, fields, arming, epoch, segment in chosen:
+                antenna, slot = divmod(channel, 12)
+                satellite = predictions[slot].satellite
+                delay = residual_truth(scene, satellite, antenna, arming, epoch)["delay"]
+                offset = delay - (fields["tap"] - PROMPT_TAP) * arming.spacing
+                figure = round(effective_cn0(satellite.cn0, offset) * 256)
+                biases.append(fields["cn0"] - figure)
+                lines.append(f"cn0 {channel} {fields['epoch_count']} {fields['arming_number']} {figure} {tolerance} "
+                             f"{label}")
+                held += abs(fields["cn0"] - figure) <= tolerance
+                count += 1
+            lines.append(f"mean {label} {len(chosen)} {round(check['mean_tolerance_db'] * 256)}")
+            progress(f"check {label}: mean C/N0 bias {sum(biases) / len(biases) / 256:+.2f} dB against the "
+                     f"effective figure in the model")
+        elif kind == "slip_detect":
+            # An event breaks a channel's unwrap when the host's unwrap errors over the records of the event's
+            # segments do not sum to zero, and then one of those records must be flagged slip
+            first, last = check["segments"]
+            previous = {}
+            events = {}
+            for channel, fields, arming, epoch, segment in _selected(dict(check, segments=None), records, places):
+                antenna, slot = divmod(channel, 12)
+                current = {"phase": fields["phase"], "frequency": fields["frequency"],
+                           "truth": continuous_truth(scene, predictions[slot].satellite, antenna, arming, epoch)}
+                before = previous.get(channel)
+                previous[channel] = current
+                if before is None or fields["flags"] & 0x200 or not first <= segment <= last:
+                    continue
+                events.setdefault(channel, []).append((unwrap_error(before, current), fields))
+            broken = 0
+            for channel, items in sorted(events.items()):
+                if len(items) != last - first + 1:
+                    raise ValueError(f"check {label}: channel {channel} has {len(items)} records with continuity in "
+                                     f"segments {first} to {last}")
+                if sum(error for error, _ in items) == 0:
+                    continue
+                broken += 1
+                flagged = [fields for _, fields in items if fields["flags"] & 0x300 == 0x100]
+                target = flagged[0] if flagged else next(fields for error, fields in items if error)
+                lines.append(f"flags {channel} {target['epoch_count']} {target['arming_number']} 0300 0100 {label}")
+                held += bool(flagged)
+                count += 1
+            if broken == 0:
+                raise ValueError(f"check {label}: the event breaks no unwrap, so the case shows no slip")
+        elif kind == "epoch":
+            # A condition of the case's own design, which the bench compares bit for bit anyway
+            for channel, fields, arming, epoch, segment in chosen:
+                if fields["epoch_count"] != check["epoch"]:
+                    raise ValueError(f"check {label}: channel {channel} segment {segment} ends at epoch "
+                                     f"{fields['epoch_count']}, not {check['epoch']}")
+                held += 1
+                count += 1
+        else:
+            raise ValueError(f"check kind {kind} is not defined")
+        note = "all hold" if held == count else f"{count - held} do not hold"
+        progress(f"check {label}: {count} records, {note} in the model")
+        summary.append({"label": label, "kind": kind, "records": count, "held_in_model": held})
+    return lines, summary
+
+
+# Sample count start
+COUNT_MODULUS = 1 << 48
+
+
+def _shift_counts(start, lines, records, events):
+    """Host lines, records and ready events for a stream whose sample count starts at 'start'.
+
+    The model runs with counts from 0, which the image matches only if every compare of a count is
+    made modulo 2^48. The host lines keep their sample indices, their load counts move by start.
+    """
+    if start == 0:
+        return lines, records, events
+    shifted = []
+    low = {}
+    for sample, kind, address, data in lines:
+        located = reg.split_slot_address(address) if address is not None else None
+        if kind == "write" and located and located[1] == reg.LOAD_COUNT_LOW:
+            low[located[0]] = len(shifted)
+        elif kind == "write" and located and located[1] == reg.LOAD_COUNT_HIGH:
+            index = low.pop(located[0])
+            old = shifted[index]
+            load = ((data & 0xFFFF) << 32 | old[3]) + start
+            load %= COUNT_MODULUS
+            shifted[index] = old[:3] + (load & 0xFFFFFFFF,)
+            data = load >> 32
+        shifted.append((sample, kind, address, data))
+    if low:
+        raise ValueError("a LOAD_COUNT_LOW write has no LOAD_COUNT_HIGH after it")
+    moved = []
+    for timestamp, channel, record in records:
+        record = bytearray(record)
+        value = (int.from_bytes(record[8:14], "big") + start) % COUNT_MODULUS
+        record[8:14] = value.to_bytes(6, "big")
+        moved.append((timestamp, channel, bytes(record)))
+    moved_events = []
+    for channel, event, packed in events:
+        fields = unpack_event(packed)
+        fields["timestamp"] = (fields["timestamp"] + start) % COUNT_MODULUS
+        moved_events.append((channel, event, pack_event(**fields)))
+    return shifted, moved, moved_events
 
 
 # Generation
@@ -354,11 +549,16 @@ def generate(name, out_directory=None, progress=print, keep_details=False, write
 
     limit = end - RECORD_SETTLE
     records = [(timestamp, channel, record) for timestamp, channel, record in result.records if timestamp <= limit]
+    check_lines, check_summary = resolve_checks(definition, records, result, scene, predictions, progress)
+    count_start = definition.get("sample_count_start", 0)
+    lines, records, result.events = _shift_counts(count_start, lines, records, result.events)
     summary = _summary(definition, name, end, limit, armings, result, records, groups)
+    summary["checks"] = check_summary
+    summary["sample_count_start"] = count_start
     progress(f"case {name}: {len(records)} records, {len(result.ring_writes)} ring epochs, "
              f"{time.monotonic() - started:.1f} s")
     if write_files:
-        _write(out_directory, name, samples, lines, records, result, summary, limit)
+        _write(out_directory, name, samples, lines, records, result, summary, limit, check_lines)
     return {"samples": samples, "lines": lines, "records": records, "result": result, "summary": summary,
             "scene": scene, "predictions": predictions, "armings": armings}
 
@@ -391,7 +591,7 @@ def _summary(definition, name, end, limit, armings, result, records, groups):
     }
 
 
-def _write(directory, name, samples, lines, records, result, summary, limit):
+def _write(directory, name, samples, lines, records, result, summary, limit, check_lines):
     directory = pathlib.Path(directory)
     directory.mkdir(parents=True, exist_ok=True)
     samples.astype("<u2").tofile(directory / "samples.u16")
@@ -407,6 +607,10 @@ def _write(directory, name, samples, lines, records, result, summary, limit):
         handle.write(header)
         for _, _, record in records:
             handle.write(record.hex() + "\n")
+    with open(directory / "checks.txt", "w") as handle:
+        handle.write(header)
+        for line in check_lines:
+            handle.write(line + "\n")
     with open(directory / "ring.txt", "w") as handle:
         handle.write(header)
         for _, channel, count, words in result.ring_writes:

@@ -200,7 +200,7 @@ void Bench::feed_sample() {
 void Bench::observe_corr() {
     auto* root = top_->rootp;
     bool running = TB_SAMPLE_RUNNING(root);
-    uint64_t count = TB_SAMPLE_COUNT(root);
+    uint64_t count = sample_index(TB_SAMPLE_COUNT(root));
     if (running && (!sample_running_ || count != sample_count_) && !runs_.empty()) {
         SampleRun& run = runs_.back();
         if (run.words && count < run.words->size() && count < run.disturbed_from) {

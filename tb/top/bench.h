@@ -105,6 +105,12 @@ public:
     const SampleRun* run(int index) const;
     void mark_disturbed();
     uint64_t sample_count() const { return sample_count_; }
+
+    // First sample count of every stream start, which the design takes from +sample_count_start
+    // Sample counts of the bench and the case files are indices from the stream start, and a count that the
+    // design reports maps back to its index modulo 2^48.
+    uint64_t count_start = 0;
+    uint64_t sample_index(uint64_t count) const { return (count - count_start) & ((1ULL << 48) - 1); }
     bool sample_running() const { return sample_running_; }
 
     // Observed internals

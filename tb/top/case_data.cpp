@@ -39,6 +39,21 @@ int hex_digit(char character) {
 
 }  // namespace
 
+std::string flag_names(int flags) {
+    static const char* const NAMES[] = {"valid", "window incomplete", "sign missing", "history missing", "edge tap",
+                                        "frequency zero denominator", "code zero denominator", "saturation", "slip",
+                                        "continuity lost", "C/N0 range"};
+    std::string text;
+    for (int bit = 0; bit < 16; bit++) {
+        if (!(flags >> bit & 1))
+            continue;
+        if (!text.empty())
+            text += ", ";
+        text += bit < 11 ? NAMES[bit] : "bit " + std::to_string(bit);
+    }
+    return text.empty() ? "none" : text;
+}
+
 std::string record_hex(const Record& record) {
     std::string text;
     char pair[3];
@@ -62,6 +77,9 @@ bool CaseData::load(const std::string& path, std::string& error) {
         error = path + "/case.json has no end or record_timestamp_limit";
         return false;
     }
+
+    if (!json_number(text, "sample_count_start", count_start))
+        count_start = 0;
 
     // Last samples of the segments of every satellite slot
     std::regex ends_pattern("\"segment_ends\"\\s*:\\s*\\[([^\\]]*)\\]");
@@ -141,7 +159,7 @@ bool CaseData::load(const std::string& path, std::string& error) {
         return false;
     }
 
-    // Expected records, 64 hex digits each
+    // Expected records, two hex digits a byte
     if (!read_text(path + "/records.txt", text)) {
         error = "missing " + path + "/records.txt";
         return false;
@@ -153,18 +171,72 @@ bool CaseData::load(const std::string& path, std::string& error) {
         if (line.empty() || line[0] == '#')
             continue;
         Record record{};
-        bool good = line.size() == 64;
-        for (int index = 0; good && index < 32; index++) {
+        bool good = line.size() == 2 * RECORD_BYTES;
+        for (int index = 0; good && index < RECORD_BYTES; index++) {
             int high = hex_digit(line[2 * index]);
             int low = hex_digit(line[2 * index + 1]);
             good = high >= 0 && low >= 0;
             record[index] = static_cast<uint8_t>(high << 4 | low);
         }
         if (!good) {
-            error = "records.txt line " + std::to_string(number) + " is not 64 hex digits";
+            error = "records.txt line " + std::to_string(number) + " is not " + std::to_string(2 * RECORD_BYTES) +
+                    " hex digits (a record of format version " + std::to_string(RECORD_VERSION) + ")";
+            return false;
+        }
+        if (record[0] != RECORD_VERSION) {
+            error = "records.txt line " + std::to_string(number) + " is a record of format version " +
+                    std::to_string(record[0]);
             return false;
         }
         records.push_back(record);
+    }
+
+    // Record properties of the definition
+    if (!read_text(path + "/checks.txt", text)) {
+        error = "missing " + path + "/checks.txt";
+        return false;
+    }
+    std::istringstream check_lines(text);
+    number = 0;
+    while (std::getline(check_lines, line)) {
+        number++;
+        if (line.empty() || line[0] == '#')
+            continue;
+        std::istringstream fields(line);
+        std::string kind;
+        RecordCheck check;
+        check.line = number;
+        bool good = static_cast<bool>(fields >> kind);
+        if (good && kind == "mean") {
+            check.kind = RecordCheck::MEAN;
+            good = static_cast<bool>(fields >> check.label >> check.count >> check.tolerance);
+        } else if (good && (kind == "flags" || kind == "cn0" || kind == "tap")) {
+            good = static_cast<bool>(fields >> check.channel >> check.epoch >> check.arming);
+            if (kind == "flags") {
+                std::string mask, value;
+                check.kind = RecordCheck::FLAGS;
+                good = good && fields >> mask >> value;
+                if (good) {
+                    check.mask = static_cast<int>(std::stoul(mask, nullptr, 16));
+                    check.value = static_cast<int>(std::stoul(value, nullptr, 16));
+                }
+            } else if (kind == "cn0") {
+                check.kind = RecordCheck::CN0;
+                good = good && fields >> check.value >> check.tolerance;
+            } else {
+                check.kind = RecordCheck::TAP;
+                good = good && fields >> check.value;
+            }
+            good = good && fields >> check.label;
+        } else {
+            good = false;
+        }
+        std::string rest;
+        if (!good || fields >> rest) {
+            error = "checks.txt line " + std::to_string(number) + " is not understood: " + line;
+            return false;
+        }
+        checks.push_back(check);
     }
 
     // Ring words

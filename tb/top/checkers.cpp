@@ -1,6 +1,9 @@
 // Record and ring checkers
 #include "checkers.h"
 
+#include <algorithm>
+#include <cmath>
+#include <cstdlib>
 #include <cstdio>
 #include <string>
 
@@ -22,7 +25,7 @@ const Field RECORD_FIELDS[] = {
     {"version", 0, 0},        {"channel", 1, 1},    {"flags", 2, 3},     {"epoch/set/arming", 4, 7},
     {"timestamp", 8, 13},     {"restart count", 14, 15}, {"frequency", 16, 19}, {"phase", 20, 21},
     {"peak tap", 22, 22},     {"segment", 23, 23},  {"code ratio", 24, 25}, {"peak bin", 26, 27},
-    {"peak power", 28, 31},
+    {"peak power", 28, 31},   {"C/N0", 32, 33},     {"phase residual", 34, 35},
 };
 
 std::string differences(const Record& got, const Record& expected) {
@@ -42,15 +45,20 @@ std::string differences(const Record& got, const Record& expected) {
         std::snprintf(part, sizeof part, "%s%s %llx (expected %llx)", text.empty() ? "" : ", ", field.name,
                       static_cast<unsigned long long>(got_value), static_cast<unsigned long long>(expected_value));
         text += part;
+        if (field.first == 2)
+            text += " [" + flag_names(record_flags(got) ^ record_flags(expected)) + "]";
     }
     return text;
 }
 
 // Fields of an incomplete window that do not depend on ring epochs left over from an earlier run
+// The record after a restart never continues a stored one, so its slip and continuity flags and its zero
+// phase residual are kept.
 Record identity(const Record& record) {
     Record masked{};
-    for (int index : {0, 1, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 23})
+    for (int index : {0, 1, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 23, 34, 35})
         masked[index] = record[index];
+    masked[2] = record[2] & 0x03;
     masked[3] = record[3] & 0x0B;
     return masked;
 }
@@ -74,7 +82,7 @@ void RecordChecker::expect(int run, const CaseData& data, uint64_t required_limi
     expectation.after_restart = after_restart;
     expectation.records.clear();
     for (const Record& record : data.records) {
-        if (record_timestamp(record) > optional_limit)
+        if (bench_.sample_index(record_timestamp(record)) > optional_limit)
             continue;
         Expected entry;
         entry.record = record;
@@ -82,6 +90,103 @@ void RecordChecker::expect(int run, const CaseData& data, uint64_t required_limi
         entry.record[15] = static_cast<uint8_t>(restart_count);
         if (!expectation.records.emplace(key_of(record), entry).second)
             tally.fail("records.txt holds channel %d epoch %u twice", record_channel(record), record_epoch(record));
+    }
+
+    // Attach each record property to its record, and collect the group means
+    expectation.means.clear();
+    expectation.checks = 0;
+    expectation.checks_applied = 0;
+    for (const RecordCheck& check : data.checks) {
+        if (check.kind == RecordCheck::MEAN) {
+            expectation.means[check.label].check = check;
+            continue;
+        }
+        auto found = expectation.records.find(EpochKey{check.channel, check.epoch, check.arming});
+        if (found == expectation.records.end()) {
+            bool listed = false;
+            for (const Record& record : data.records)
+                listed = listed || key_of(record) == EpochKey{check.channel, check.epoch, check.arming};
+            if (!listed)
+                tally.fail("checks.txt line %d names channel %d epoch %u arming %d, which records.txt does not hold",
+                           check.line, check.channel, check.epoch, check.arming);
+            continue;
+        }
+        found->second.checks.push_back(check);
+        expectation.checks++;
+    }
+}
+
+std::vector<Record> RecordChecker::unseen(int run) const {
+    std::vector<Record> list;
+    if (run >= static_cast<int>(runs_.size()))
+        return list;
+    for (const auto& [key, entry] : runs_[run].records)
+        if (!entry.seen && !entry.excused)
+            list.push_back(entry.record);
+    return list;
+}
+
+void RecordChecker::excuse(int run, const EpochKey& key) {
+    if (run >= static_cast<int>(runs_.size()))
+        return;
+    auto found = runs_[run].records.find(key);
+    if (found == runs_[run].records.end())
+        return;
+
+    // A record that never left has no properties to check, and its group means count one record less
+    Expected& entry = found->second;
+    entry.excused = true;
+    for (const RecordCheck& check : entry.checks) {
+        auto mean = runs_[run].means.find(check.label);
+        if (check.kind == RecordCheck::CN0 && mean != runs_[run].means.end())
+            mean->second.check.count--;
+    }
+    runs_[run].checks -= entry.checks.size();
+    entry.checks.clear();
+}
+
+bool RecordChecker::exact(int run, const EpochKey& key) const {
+    if (run >= static_cast<int>(runs_.size()))
+        return false;
+    auto found = runs_[run].records.find(key);
+    return found != runs_[run].records.end() && found->second.exact;
+}
+
+// Properties that the definition asks of a received record
+void RecordChecker::apply_checks(RunExpectation& expectation, Expected& entry, const Record& record) {
+    int channel = record_channel(record);
+    uint32_t epoch = record_epoch(record);
+    for (const RecordCheck& check : entry.checks) {
+        expectation.checks_applied++;
+        switch (check.kind) {
+        case RecordCheck::FLAGS: {
+            int flags = record_flags(record);
+            tally.check((flags & check.mask) == check.value,
+                        "check %s: record channel %d epoch %u flags %04x (%s), under mask %04x %04x, expected %04x",
+                        check.label.c_str(), channel, epoch, flags, flag_names(flags).c_str(), check.mask,
+                        flags & check.mask, check.value);
+            break;
+        }
+        case RecordCheck::CN0: {
+            int cn0 = record_cn0(record);
+            tally.check(std::abs(cn0 - check.value) <= check.tolerance,
+                        "check %s: record channel %d epoch %u C/N0 %.2f dB-Hz, effective %.2f, tolerance %.2f dB",
+                        check.label.c_str(), channel, epoch, cn0 / 256.0, check.value / 256.0, check.tolerance / 256.0);
+            auto mean = expectation.means.find(check.label);
+            if (mean != expectation.means.end()) {
+                mean->second.sum += (cn0 - check.value) / 256.0;
+                mean->second.count++;
+            }
+            break;
+        }
+        case RecordCheck::TAP:
+            tally.check(record_peak_tap(record) == check.value,
+                        "check %s: record channel %d epoch %u peak tap %d, expected %d", check.label.c_str(), channel,
+                        epoch, record_peak_tap(record), check.value);
+            break;
+        case RecordCheck::MEAN:
+            break;
+        }
     }
 }
 
@@ -100,7 +205,7 @@ uint64_t RecordChecker::valid_in_run(int run) const {
 
 void RecordChecker::check_latency(const Record& record, int run, Femtoseconds preamble) {
     const SampleRun* samples = bench_.run(run);
-    uint64_t timestamp = record_timestamp(record);
+    uint64_t timestamp = bench_.sample_index(record_timestamp(record));
     if (!samples || timestamp >= samples->write_time.size()) {
         tally.fail("latency of channel %d epoch %u: sample %llu was never written in run %d", record_channel(record),
                    record_epoch(record), static_cast<unsigned long long>(timestamp), run);
@@ -119,7 +224,7 @@ void RecordChecker::check_latency(const Record& record, int run, Femtoseconds pr
 
 void RecordChecker::on_datagram(const Bytes& payload, Femtoseconds preamble) {
     received_++;
-    if (payload.size() != 40 || get16(payload.data()) != MEASUREMENT_MAGIC) {
+    if (payload.size() != 8 + RECORD_BYTES || get16(payload.data()) != MEASUREMENT_MAGIC) {
         tally.fail("measurement datagram of %zu bytes, magic %04x", payload.size(),
                    payload.size() >= 2 ? get16(payload.data()) : 0);
         return;
@@ -131,8 +236,11 @@ void RecordChecker::on_datagram(const Bytes& payload, Femtoseconds preamble) {
         tally.fail("measurement frame sequence %u follows %u", sequence, last_sequence_);
     have_sequence_ = true;
     last_sequence_ = sequence;
-    if (get16(&payload[4]) != 0)
-        tally.fail("measurement datagram reports %u dropped records", get16(&payload[4]));
+    uint16_t drops = get16(&payload[4]);
+    if (drops > drops_allowed || drops < last_drops_)
+        tally.fail("measurement datagram reports %u dropped records (at most %u, %u before)", drops, drops_allowed,
+                   last_drops_);
+    last_drops_ = std::max(last_drops_, drops);
     if (get16(&payload[6]) != 0)
         tally.fail("measurement datagram bytes 6-7 are %04x", get16(&payload[6]));
 
@@ -141,7 +249,7 @@ void RecordChecker::on_datagram(const Bytes& payload, Femtoseconds preamble) {
     int run = bench_.sample_run();
     int channel = record_channel(record);
     uint32_t epoch = record_epoch(record);
-    uint64_t timestamp = record_timestamp(record);
+    uint64_t timestamp = bench_.sample_index(record_timestamp(record));
     bool valid = record_flags(record) & 1;
 
     if (run < 0 || run >= static_cast<int>(runs_.size()) || !runs_[run].active) {
@@ -181,6 +289,7 @@ void RecordChecker::on_datagram(const Bytes& payload, Femtoseconds preamble) {
     bool partial = expectation.after_restart && (record_flags(entry.record) & 2);
     if (partial && identity(record) == identity(entry.record)) {
         expectation.matched++;
+        entry.exact = true;
         tally.pass("record channel %2d epoch %5u arming %d flags %04x: identity and window flags exact (incomplete "
                    "window over earlier ring contents), latency %.1f us", channel, epoch, record_arming(record),
                    record_flags(record), latency);
@@ -190,12 +299,14 @@ void RecordChecker::on_datagram(const Bytes& payload, Femtoseconds preamble) {
     } else if (record == entry.record) {
         expectation.matched++;
         expectation.matched_valid += valid;
+        entry.exact = true;
         tally.pass("record channel %2d epoch %5u arming %d flags %04x: bit-exact, latency %.1f us", channel, epoch,
                    record_arming(record), record_flags(record), latency);
     } else {
         tally.fail("record channel %d epoch %u arming %d: %s", channel, epoch, record_arming(record),
                    differences(record, entry.record).c_str());
     }
+    apply_checks(expectation, entry, record);
     check_latency(record, run, preamble);
 }
 
@@ -206,9 +317,15 @@ void RecordChecker::finish() {
             continue;
         uint64_t required = 0, missing = 0;
         for (auto& [key, entry] : expectation.records) {
-            if (record_timestamp(entry.record) > expectation.required_limit)
+            if (bench_.sample_index(record_timestamp(entry.record)) > expectation.required_limit)
                 continue;
             required++;
+            if (!entry.seen && !entry.checks.empty() && !entry.excused) {
+                tally.fail("check %s: record channel %d epoch %u never arrived, %zu properties not checked",
+                           entry.checks.front().label.c_str(), std::get<0>(key), std::get<1>(key), entry.checks.size());
+            }
+            if (entry.excused)
+                continue;
             if (!entry.seen) {
                 missing++;
                 tally.fail("missing record channel %d epoch %u arming %d timestamp %llu", std::get<0>(key),
@@ -218,6 +335,19 @@ void RecordChecker::finish() {
         }
         tally.check(required > 0 || expectation.records.empty(), "run %zu: %llu records required", run,
                     static_cast<unsigned long long>(required));
+
+        // Group means of the C/N0 properties
+        for (auto& [label, mean] : expectation.means) {
+            double value = mean.count > 0 ? mean.sum / mean.count : 0.0;
+            tally.check(mean.count == mean.check.count && std::fabs(value) <= mean.check.tolerance / 256.0,
+                        "check %s: mean C/N0 %+.2f dB from the effective figure over %d records (%d expected), "
+                        "tolerance %.2f dB", label.c_str(), value, mean.count, mean.check.count,
+                        mean.check.tolerance / 256.0);
+        }
+        if (expectation.checks > 0)
+            tally.note("run %zu: %llu of %llu record properties checked", run,
+                       static_cast<unsigned long long>(expectation.checks_applied),
+                       static_cast<unsigned long long>(expectation.checks));
         tally.note("run %zu: %llu received, %llu matched (%llu of them valid), %llu missing, %llu past the horizon",
                    run, static_cast<unsigned long long>(expectation.received),
                    static_cast<unsigned long long>(expectation.matched),

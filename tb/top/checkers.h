@@ -13,6 +13,10 @@
 // Channel, epoch count and arming number identify a record and a ring epoch
 using EpochKey = std::tuple<int, uint32_t, int>;
 
+inline EpochKey key_of_record(const Record& record) {
+    return EpochKey{record_channel(record), record_epoch(record), record_arming(record)};
+}
+
 class RecordChecker {
 public:
     explicit RecordChecker(Bench& bench) : bench_(bench) {}
@@ -23,10 +27,20 @@ public:
     void expect(int run, const CaseData& data, uint64_t required_limit, uint64_t optional_limit,
                 bool later_invalid, int restart_count, bool after_restart = false);
     void set_restart_count(int run, int restart_count);
+
+    // Expected records of a run that never arrived, and leave one out of the final count
+    std::vector<Record> unseen(int run) const;
+    void excuse(int run, const EpochKey& key);
+
+    // The record arrived and matched its expectation bit for bit
+    bool exact(int run, const EpochKey& key) const;
     void on_datagram(const Bytes& payload, Femtoseconds preamble);
     void finish();
 
     Femtoseconds latency_limit = 500 * MICROSECOND;
+
+    // Highest drop count that a datagram header may carry, which never steps back
+    uint16_t drops_allowed = 0;
     uint64_t received() const { return received_; }
     uint64_t valid_in_run(int run) const;
 
@@ -34,6 +48,14 @@ private:
     struct Expected {
         Record record;
         bool seen = false;
+        bool exact = false;
+        bool excused = false;
+        std::vector<RecordCheck> checks;
+    };
+    struct Mean {
+        RecordCheck check;
+        double sum = 0.0;
+        int count = 0;
     };
     struct RunExpectation {
         bool active = false;
@@ -46,15 +68,20 @@ private:
         uint64_t matched = 0;
         uint64_t matched_valid = 0;
         uint64_t unchecked = 0;
+        std::map<std::string, Mean> means;
+        uint64_t checks = 0;
+        uint64_t checks_applied = 0;
     };
 
     void check_latency(const Record& record, int run, Femtoseconds preamble);
+    void apply_checks(RunExpectation& expectation, Expected& entry, const Record& record);
 
     Bench& bench_;
     std::vector<RunExpectation> runs_;
     uint64_t received_ = 0;
     bool have_sequence_ = false;
     uint16_t last_sequence_ = 0;
+    uint16_t last_drops_ = 0;
     Femtoseconds worst_latency_ = 0;
     uint64_t latency_checked_ = 0;
 };

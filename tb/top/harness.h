@@ -50,6 +50,7 @@ struct Options {
     std::string name = "case";
     std::string scenario = "model";
     std::string case_directory;
+    std::string second_case_directory;
     std::string drift = "none";
     std::string inject;
     double wall_limit = 3600.0;
@@ -98,6 +99,9 @@ public:
 
     // Checker of the measurement datagrams when not records, for a case that restarts the sys domain
     RecordChecker* record_sink = nullptr;
+
+    // Case files of the run after a reset, for a case whose runs differ
+    const CaseData* second_case = nullptr;
 
     Endpoint image;
     Endpoint stream;

@@ -5,6 +5,7 @@
 #include <cstring>
 #include <memory>
 #include <string>
+#include <vector>
 
 #include "checks.h"
 #include "harness.h"
@@ -19,17 +20,20 @@ namespace {
 
 void usage() {
     std::printf(
-        "usage: tb_top --scenario NAME [--case DIR] [--name NAME] [--drift none|mixed] [--inject WHAT]\n"
+        "usage: tb_top --scenario NAME [--case DIR] [--second-case DIR] [--name NAME] [--drift none|mixed]\n"
+        "              [--inject WHAT]\n"
         "              [--wall-limit SECONDS] [--latency-limit-us US] [--threads N]\n"
         "scenarios: model duplicated_request restarted_host access_at_reset clock_glitch clock_loss_pending\n"
         "           sdram_model capture_register capture_wrap capture_pps readout_requests readout_late_host\n"
         "           capture_corr_reset capture_board_reset\n"
         "           capture_aligned capture_large capture_full fe_statistics fe_spi pps\n"
         "           reset_corr_alone reset_sys_alone reset_rx_alone reset_sdram_alone reset_board bad_frames\n"
-        "           transmit_stall corr_register_rules slot_commit_timing\n"
-        "inject: record ring expect latency frame alignment sdram_refresh sdram_active\n"
+        "           transmit_stall corr_register_rules slot_commit_timing clock_missing_edge\n"
+        "           continuity_corr_reset continuity_sys_reset drop_continuity pps_width_period\n"
+        "inject: record record_cn0 record_residual record_slip record_continuity record_range check ring expect\n"
+        "        latency frame alignment sdram_refresh sdram_active\n"
         "        statistics spi_word pps_stamp pps_pulse port_reset bad_frame no_force capture_size\n"
-        "        stats_minimum late_host register_rules commit_rules\n");
+        "        stats_minimum late_host register_rules commit_rules drop_stall_off missing_edge_off\n        pps_width_spoil restart_continuity\n");
 }
 
 ClockSettings clock_settings(const std::string& drift) {
@@ -46,7 +50,8 @@ ClockSettings clock_settings(const std::string& drift) {
 bool scenario_needs_case(const std::string& scenario) {
     return scenario == "model" || scenario == "clock_glitch" || scenario == "clock_loss_pending" ||
            scenario == "capture_aligned" || scenario == "fe_statistics" || scenario.rfind("reset_", 0) == 0 ||
-           scenario == "bad_frames" || scenario == "transmit_stall";
+           scenario == "bad_frames" || scenario == "transmit_stall" || scenario == "clock_missing_edge" ||
+           scenario.rfind("continuity_", 0) == 0 || scenario == "drop_continuity";
 }
 
 // Spoil the SDRAM model's view of the command stream so that its checks must fail
@@ -61,6 +66,25 @@ bool inject_sdram(Harness& harness, const std::string& what) {
     return true;
 }
 
+// Spoil the first record property of every kind
+void spoil_checks(CaseData& data) {
+    bool done[4] = {};
+    for (RecordCheck& check : data.checks) {
+        if (done[check.kind])
+            continue;
+        done[check.kind] = true;
+        switch (check.kind) {
+        case RecordCheck::FLAGS: check.value ^= check.mask; break;
+        case RecordCheck::TAP: check.value = (check.value + 1) % 7; break;
+        case RecordCheck::CN0:
+        case RecordCheck::MEAN: check.tolerance = -1; break;
+        }
+    }
+    for (int kind = 0; kind < 4; kind++)
+        if (!done[kind])
+            tally.note("the case has no record property of kind %d to spoil", kind);
+}
+
 // Spoil one expectation so that its check must fail
 void inject(Harness& harness, CaseData& data, const std::string& what) {
     if (what.empty() || inject_sdram(harness, what))
@@ -70,6 +94,18 @@ void inject(Harness& harness, CaseData& data, const std::string& what) {
         return;
     if (what == "record" && !data.records.empty())
         data.records.front()[17] ^= 0x01;
+    else if (what == "record_cn0" && !data.records.empty())
+        data.records.front()[33] ^= 0x01;
+    else if (what == "record_residual" && !data.records.empty())
+        data.records.front()[35] ^= 0x01;
+    else if (what == "record_slip" && !data.records.empty())
+        data.records.front()[2] ^= 0x01;
+    else if (what == "record_continuity" && !data.records.empty())
+        data.records.front()[2] ^= 0x02;
+    else if (what == "record_range" && !data.records.empty())
+        data.records.front()[2] ^= 0x04;
+    else if (what == "check")
+        spoil_checks(data);
     else if (what == "ring" && !data.ring.empty())
         data.ring.front().words[3] ^= 0x00000100;
     else if (what == "expect") {
@@ -85,6 +121,8 @@ void inject(Harness& harness, CaseData& data, const std::string& what) {
         harness.monitor.corrupt_frame = 8;
     else if (what == "alignment")
         harness.bench.feed_offset = 1;
+    else if (what == "missing_edge_off" || what == "restart_continuity")
+        return;
     else
         tally.fail("unknown injection %s", what.c_str());
     harness.records.latency_limit = static_cast<Femtoseconds>(harness.options.latency_limit_us * MICROSECOND);
@@ -107,6 +145,8 @@ int main(int argc, char** argv) {
             options.scenario = value();
         else if (argument == "--case")
             options.case_directory = value();
+        else if (argument == "--second-case")
+            options.second_case_directory = value();
         else if (argument == "--name")
             options.name = value();
         else if (argument == "--drift")
@@ -158,9 +198,35 @@ int main(int argc, char** argv) {
         if (data->records.empty())
             tally.note("the case expects no records");
     }
+    std::unique_ptr<CaseData> second;
+    if (!options.second_case_directory.empty()) {
+        second.reset(new CaseData);
+        std::string error;
+        if (!second->load(options.second_case_directory, error)) {
+            tally.fail("case files cannot be read: %s", error.c_str());
+            tally.summary();
+            return 1;
+        }
+        std::printf("tb_top: second case %zu samples, %zu host lines, %zu records, end at sample %llu\n",
+                    second->samples.size(), second->host.size(), second->records.size(),
+                    static_cast<unsigned long long>(second->end));
+        if (options.inject == "restart_continuity" && !second->records.empty())
+            second->records.front()[2] ^= 0x02;
+    }
+
+    // Start the design's sample count where the case asks
+    std::vector<char*> arguments(argv, argv + argc);
+    std::string count_argument;
+    if (data && data->count_start != 0) {
+        count_argument = "+sample_count_start=" + std::to_string(data->count_start);
+        arguments.push_back(&count_argument[0]);
+        std::printf("tb_top: the sample count starts at %llu\n", static_cast<unsigned long long>(data->count_start));
+    }
 
     auto wall_start = std::chrono::steady_clock::now();
-    Harness harness(options, clocks, argc, argv);
+    Harness harness(options, clocks, static_cast<int>(arguments.size()), arguments.data());
+    harness.bench.count_start = data ? data->count_start : 0;
+    harness.second_case = second.get();
     if (data)
         inject(harness, *data, options.inject);
     else if (!options.inject.empty() && options.inject != "frame" && options.inject != "latency" &&

@@ -13,7 +13,7 @@ import time
 
 REPOSITORY = pathlib.Path(__file__).resolve().parents[2]
 
-# Case: scenario, model case, clock drift
+# Case: scenario, model case, clock drift and, for a case whose run after a reset differs, its model case
 CASES = {
     "smoke": ("model", "smoke", "none"),
     "smoke_drift": ("model", "smoke", "mixed"),
@@ -53,11 +53,39 @@ CASES = {
     "transmit_stall": ("transmit_stall", "aligned_epochs", "none"),
     "corr_register_rules": ("corr_register_rules", None, "none"),
     "slot_commit_timing": ("slot_commit_timing", None, "none"),
+    "update_offsets": ("model", "update_offsets", "none"),
+    "back_to_back_taps": ("model", "back_to_back_taps", "none"),
+    "bit_sign_slip": ("model", "bit_sign_slip", "none"),
+    "carrier_step_slip": ("model", "carrier_step_slip", "none"),
+    "rearm_continuity": ("model", "rearm_continuity", "none"),
+    "continuity_wrap": ("model", "continuity_wrap", "none"),
+    "continuity_corr_reset": ("continuity_corr_reset", "continuity_a", "none", "continuity_b"),
+    "continuity_sys_reset": ("continuity_sys_reset", "continuity_a", "none", "continuity_b"),
+    "drop_continuity": ("drop_continuity", "back_to_back_taps", "none"),
+    "clock_missing_edge": ("clock_missing_edge", "arming_cold", "none"),
+    "pps_width_period": ("pps_width_period", None, "none"),
+    "arming_wrap": ("model", "arming_wrap", "none"),
 }
 
 # Spoiled input and the failure it must cause, in the smoke case unless a case is named
+# A failure is a pattern that a line must match from its start, or a list of patterns that must each match
+# some line.
+RECORD_FAIL = r"FAIL record channel \d+ epoch \d+ arming \d+: "
 NEGATIVE = [
     ("record", "smoke", "FAIL record channel"),
+    ("record_cn0", "smoke", RECORD_FAIL + r"C/N0 "),
+    ("record_residual", "smoke", RECORD_FAIL + r"phase residual "),
+    ("record_slip", "smoke", RECORD_FAIL + r"flags \w+ \(expected \w+\) \[slip\]"),
+    ("record_continuity", "smoke", RECORD_FAIL + r"flags \w+ \(expected \w+\) \[continuity lost\]"),
+    ("record_range", "smoke", RECORD_FAIL + r"flags \w+ \(expected \w+\) \[C/N0 range\]"),
+    ("check", "back_to_back_taps", [r"FAIL check \S+: record .* flags ", r"FAIL check \S+: record .* C/N0 ",
+                                    r"FAIL check \S+: record .* peak tap ", r"FAIL check \S+: mean C/N0 "],
+     "back_to_back_taps"),
+    ("restart_continuity", "continuity_a", RECORD_FAIL + r"flags \w+ \(expected \w+\) \[continuity lost\]",
+     "continuity_corr_reset"),
+    ("drop_stall_off", "back_to_back_taps", "FAIL dropped records", "drop_continuity"),
+    ("missing_edge_off", "arming_cold", "FAIL corr reset asserted", "clock_missing_edge"),
+    ("pps_width_spoil", None, "FAIL write PPS_OUT_WIDTH, equal to the period, while enabled", "pps_width_period"),
     ("ring", "smoke", "FAIL ring channel"),
     ("expect", "smoke", "FAIL host.txt line"),
     ("latency", "smoke", "FAIL latency of channel"),
@@ -127,7 +155,7 @@ def generate(model_case, directory, prefix):
 
 def run_case(name, options, inject=None, model_case=None):
     prefix = f"{name}" if inject is None else f"negative {inject}"
-    scenario, default_case, drift = CASES.get(name, ("model", name, "none"))
+    scenario, default_case, drift, *second = CASES.get(name, ("model", name, "none"))
     model_case = model_case or default_case
     started = time.monotonic()
     outcome = {"name": prefix, "passed": 0, "failed": 0, "simulated": 0.0, "speed": 0.0, "lines": []}
@@ -140,6 +168,12 @@ def run_case(name, options, inject=None, model_case=None):
             outcome.update(result="FAIL", wall=time.monotonic() - started, failed=1)
             return outcome
         command += ["--case", str(directory)]
+    for second_case in second:
+        directory = pathlib.Path(options.cases) / second_case
+        if not generate(second_case, directory, prefix):
+            outcome.update(result="FAIL", wall=time.monotonic() - started, failed=1)
+            return outcome
+        command += ["--second-case", str(directory)]
     if inject is not None and inject != "missing":
         command += ["--inject", inject]
 
@@ -183,10 +217,24 @@ def run_case(name, options, inject=None, model_case=None):
 
 def run_negative(inject, model_case, text, options, name="smoke"):
     outcome = run_case(name, options, inject=inject, model_case=model_case)
-    failed_as_expected = outcome.get("code", 0) != 0 and any(line.startswith(text) for line in outcome["lines"])
+    patterns = [text] if isinstance(text, str) else text
+    seen = [any(re.match(pattern, line) for line in outcome["lines"]) for pattern in patterns]
+    failed_as_expected = outcome.get("code", 0) != 0 and all(seen)
     outcome["result"] = "pass" if failed_as_expected else "FAIL"
-    say(outcome["name"], f"{'fails as expected' if failed_as_expected else 'FAIL did not fail'} ({text})")
+    for pattern, found in zip(patterns, seen):
+        say(outcome["name"], f"{'fails as expected' if failed_as_expected else 'FAIL did not fail'} "
+                             f"({pattern}{'' if found else ', no such line'})")
     return outcome
+
+
+def listed_misses(path):
+    """Top-level cases that tests/known_misses.tsv lists as misses, with their reasons."""
+    misses = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) == 3 and fields[0] == "tb_case":
+            misses[fields[1]] = fields[2]
+    return misses
 
 
 def main():
@@ -199,6 +247,8 @@ def main():
     parser.add_argument("--wall-limit", type=float, default=3600.0, help="seconds per case")
     parser.add_argument("--negative", action="store_true", help="spoil each check's input once")
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--misses", type=pathlib.Path, default=REPOSITORY / "tests" / "known_misses.tsv",
+                        help="listed misses")
     options = parser.parse_args()
     options.cases = options.cases_directory
 
@@ -221,12 +271,27 @@ def main():
             futures = [pool.submit(run_case, name, options) for name in options.names]
         outcomes = [future.result() for future in futures]
 
+    # A listed miss that fails is reported and passes the run, one that passes is reported for removal
+    misses = listed_misses(options.misses) if not options.negative else {}
+    for outcome in outcomes:
+        reason = misses.get(outcome["name"])
+        if reason is None:
+            continue
+        if outcome["result"] == "pass":
+            print(f"{outcome['name']}: passed, although tests/known_misses.tsv lists it; remove the listed miss",
+                  flush=True)
+        else:
+            outcome["result"] = "MISSED"
+            print(f"{outcome['name']}: MISSED, listed ({reason})", flush=True)
+
     print("\ncase                          result  passed  failed  simulated ms  wall s  us/s", flush=True)
     for outcome in outcomes:
         print(f"{outcome['name']:<29} {outcome['result']:<7} {outcome['passed']:>6}  {outcome['failed']:>6}  "
               f"{outcome['simulated'] / 1000:>12.2f}  {outcome['wall']:>6.0f}  {outcome['speed']:>5.0f}", flush=True)
-    failures = sum(outcome["result"] != "pass" for outcome in outcomes)
-    print(f"{len(outcomes) - failures} cases passed, {failures} failed in {time.monotonic() - started:.0f} s",
+    failures = sum(outcome["result"] not in ("pass", "MISSED") for outcome in outcomes)
+    missed = sum(outcome["result"] == "MISSED" for outcome in outcomes)
+    passed = len(outcomes) - failures - missed
+    print(f"{passed} cases passed, {missed} listed misses, {failures} failed in {time.monotonic() - started:.0f} s",
           flush=True)
     return 1 if failures else 0
 

@@ -456,6 +456,30 @@ int clock_glitch(Harness& harness, CaseData& data) {
     return 0;
 }
 
+// One missing sample clock edge in the middle of a segment, with no extra edge
+int clock_missing_edge(Harness& harness, CaseData& data) {
+    if (!first_run(harness, data, 64.0, 80.0))
+        return 1;
+    tally.check(harness.records.valid_in_run(0) > 0, "%llu valid records before the missing edge",
+                static_cast<unsigned long long>(harness.records.valid_in_run(0)));
+    tally.note("missing sample clock edge at sample %llu", static_cast<unsigned long long>(harness.bench.sample_count()));
+    harness.bench.mark_disturbed();
+    if (harness.options.inject == "missing_edge_off")
+        tally.note("injecting a bad input: the bench keeps every sample clock edge");
+    else
+        harness.bench.drop_sample_edge();
+    int restarts = check_restart(harness, 0x1);
+
+    // Ethernet answers while corr is held
+    ethernet_basics(harness);
+    tally.check(harness.bench.corr_in_reset(), "corr still held after the ARP and ICMP exchanges at %.3f us",
+                to_us(harness.bench.now()));
+    if (!harness.wait_corr_running(1))
+        return 1;
+    second_run(harness, data, restarts);
+    return 0;
+}
+
 // Commits pending when the sample clock stops
 int clock_loss_pending(Harness& harness, CaseData& data) {
     if (!first_run(harness, data, 25.0, 45.0))
@@ -513,6 +537,8 @@ int run_scenario(Harness& harness, CaseData* data) {
         return clock_glitch(harness, *data);
     if (scenario == "clock_loss_pending")
         return clock_loss_pending(harness, *data);
+    if (scenario == "clock_missing_edge")
+        return clock_missing_edge(harness, *data);
     if (int result = 1; run_capture_scenario(harness, data, result))
         return result;
     if (int result = 1; run_unit_scenario(harness, data, result))

@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <cstring>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -1017,10 +1018,205 @@ int transmit_stall(Harness& harness, CaseData& data) {
     return 0;
 }
 
+// Last record of a channel in a run up to a sample, from the model's list
+const Record* last_record_before(const CaseData& data, int channel, uint64_t sample) {
+    const Record* last = nullptr;
+    for (const Record& record : data.records)
+        if (record_channel(record) == channel && record_timestamp(record) < sample &&
+            (!last || record_timestamp(record) > record_timestamp(*last)))
+            last = &record;
+    return last;
+}
+
+// The first record of every channel after the reset ends 20 epochs after the last valid one before it
+// with the same arming number, so only the cleared state keeps it from continuing that record.
+bool check_continuation(const CaseData& before, const CaseData& after, uint64_t disturbance) {
+    std::map<int, const Record*> first;
+    for (const Record& record : after.records) {
+        int channel = record_channel(record);
+        if (!first.count(channel) || record_timestamp(record) < record_timestamp(*first[channel]))
+            first[channel] = &record;
+    }
+    bool good = !first.empty();
+    for (auto& [channel, record] : first) {
+        const Record* last = last_record_before(before, channel, disturbance);
+        bool lined_up = last && (record_flags(*last) & FLAG_VALID) && record_arming(*last) == record_arming(*record) &&
+                        (record_epoch(*last) + 20) % 5242880 == record_epoch(*record);
+        good &= tally.check(lined_up, "channel %d: first record after the reset at epoch %u arming %d, last before "
+                            "it at epoch %u arming %d flags %04x", channel, record_epoch(*record),
+                            record_arming(*record), last ? record_epoch(*last) : 0, last ? record_arming(*last) : 0,
+                            last ? record_flags(*last) : 0);
+    }
+    return good;
+}
+
+// A corr reset by one extra sample clock edge between two records that would otherwise continue
+int continuity_corr_reset(Harness& harness, CaseData& data) {
+    const CaseData* after = harness.second_case;
+    if (!after) {
+        tally.fail("the case needs the files of the run after the reset (--second-case)");
+        return 1;
+    }
+    ResetBench context(harness);
+    uint64_t disturbance = quiet_sample(data, 64.0, 76.0);
+    harness.bench.set_samples(0, &data.samples);
+    harness.bench.set_samples(1, &after->samples);
+    harness.records.expect(0, data, disturbance - ms_samples(1.0), disturbance, true, 0);
+    if (!check_continuation(data, *after, disturbance))
+        return 1;
+    if (!harness.start() || !harness.wait_corr_running(0) || !stream_until(context, data, disturbance))
+        return 1;
+
+    // One extra edge resets corr
+    tally.note("extra sample clock edge at sample %llu", static_cast<unsigned long long>(harness.bench.sample_count()));
+    harness.bench.mark_disturbed();
+    harness.bench.add_extra_sample_edge();
+    bool held = harness.bench.run_until([&] { return harness.bench.corr_in_reset(); }, 200 * MICROSECOND);
+    tally.check(held, "corr reset asserted at %.3f us", to_us(harness.bench.now()));
+    harness.expect_read(RESTART_COUNT, 1, "RESTART_COUNT");
+
+    // The host arms again with the epoch counts of the second run
+    if (!harness.wait_corr_running(1))
+        return 1;
+    harness.records.expect(1, *after, after->record_limit, after->record_limit, false, 1, true);
+    context.host_from = 0;
+    if (!stream_until(context, *after, after->end))
+        return 1;
+    harness.bench.run_for(600 * MICROSECOND);
+    finish_case(context, {});
+    return 0;
+}
+
+// A sys reset alone between two records that would otherwise continue
+int continuity_sys_reset(Harness& harness, CaseData& data) {
+    const CaseData* after = harness.second_case;
+    if (!after) {
+        tally.fail("the case needs the files of the run after the reset (--second-case)");
+        return 1;
+    }
+    ResetBench context(harness);
+    uint64_t disturbance = quiet_sample(data, 64.0, 76.0);
+    harness.bench.set_samples(0, &data.samples);
+    harness.bench.set_samples(1, &after->samples);
+    harness.records.expect(0, data, disturbance - ms_samples(1.0), disturbance, true, 0);
+    if (!check_continuation(data, *after, disturbance))
+        return 1;
+    if (!harness.start() || !harness.wait_corr_running(0) || !stream_until(context, data, disturbance))
+        return 1;
+
+    // The records after the reset go to their own checker, since the frame sequence restarts
+    // The image resets sys only after PLL 2, together with rx and sdram, so the bench forces sys alone
+    // between two frames.
+    std::unique_ptr<RecordChecker> checker(new RecordChecker(harness.bench));
+    checker->latency_limit = harness.records.latency_limit;
+    checker->expect(harness.bench.sample_run() + 1, *after, after->record_limit, after->record_limit, false, 0, true);
+    harness.bench.run_until([&] { return !harness.monitor.busy(); }, 20 * MICROSECOND);
+    harness.record_sink = checker.get();
+    context.force.assert_reset(Domain::SYS);
+    harness.bench.run_for(2 * MICROSECOND);
+    context.force.release(Domain::SYS);
+    harness.bench.run_until([&] { return !context.force.held(Domain::SYS); }, 20 * MICROSECOND);
+    tally.check(harness.client.open(0x0C0D0E0F), "open after the sys reset: session %08x", harness.client.session);
+    harness.expect_read(RESTART_COUNT, 0, "RESTART_COUNT after the sys reset");
+
+    // The host configures the stream and arms again with the epoch counts of the second run
+    if (!harness.configure_stream() || !harness.wait_corr_running(1))
+        return 1;
+    context.host_from = 0;
+    if (!stream_until(context, *after, after->end))
+        return 1;
+    harness.bench.run_for(600 * MICROSECOND);
+    finish_case(context, {}, checker.get());
+    harness.record_sink = nullptr;
+    return 0;
+}
+
+// Records dropped on a full measurement queue, and the next record of each channel after them
+// The bench hides the measurement requests from the transmitter while the windows of segment 2 are
+// estimated back to back, so the fifth record of every estimator finds its queue of four full.
+int drop_continuity(Harness& harness, CaseData& data) {
+    ResetBench context(harness);
+    Bench& bench = harness.bench;
+    auto* root = bench.top()->rootp;
+    bench.set_samples(0, &data.samples);
+    harness.records.expect(0, data, data.record_limit, data.record_limit, false, 0);
+    harness.rings.expect(data);
+    constexpr int DROPS = 4;
+    harness.records.drops_allowed = DROPS;
+
+    // First segment end of the burst whose records are the first valid ones
+    uint64_t burst = UINT64_MAX;
+    for (uint64_t end : data.segment_ends)
+        if (end > ms_samples(55.0))
+            burst = std::min(burst, end);
+    if (burst == UINT64_MAX) {
+        tally.fail("the case has no segment end after 55 ms");
+        return 1;
+    }
+    if (!harness.start() || !harness.wait_corr_running(0) || !stream_until(context, data, burst - ms_samples(0.2)))
+        return 1;
+
+    // Hold the measurement requests until every estimator has dropped one record
+    bool spoil = context.injected("drop_stall_off");
+    if (spoil)
+        tally.note("injecting a bad input: the bench never holds the measurement requests");
+    Femtoseconds held_from = bench.now();
+    if (!spoil) {
+        TB_SOURCE_REQUEST_FORCE_EN(root) = 0x01;
+        TB_SOURCE_REQUEST_FORCE_VALUE(root) = 0x00;
+    }
+    bool dropped = bench.run_until([&] { return TB_QUEUE_DROPS(root) >= DROPS; }, 500 * MICROSECOND);
+    TB_SOURCE_REQUEST_FORCE_EN(root) = 0x00;
+    tally.note("measurement requests held for %.1f us from sample %llu, %u records dropped", to_us(bench.now() - held_from),
+               static_cast<unsigned long long>(burst - ms_samples(0.2)), TB_QUEUE_DROPS(root));
+    tally.check(dropped, "every estimator dropped a record while the requests were held");
+
+    if (!stream_until(context, data, data.end))
+        return 1;
+    bench.run_for(600 * MICROSECOND);
+    harness.final_ring_scan();
+
+    // Each dropped record belongs to the burst, and the next record of its channel continues it
+    bool good;
+    uint32_t drops = harness.read_value(MEASUREMENT_DROPS, good);
+    std::vector<Record> missing = harness.records.unseen(0);
+    tally.check(good && drops == DROPS && missing.size() == DROPS,
+                "dropped records: MEASUREMENT_DROPS reads %u, %zu records did not arrive, %d expected", drops,
+                missing.size(), DROPS);
+    for (const Record& record : missing) {
+        int channel = record_channel(record);
+        uint32_t epoch = record_epoch(record);
+        uint64_t timestamp = record_timestamp(record);
+        harness.records.excuse(0, EpochKey{channel, epoch, record_arming(record)});
+        tally.check(timestamp >= burst && timestamp < burst + ms_samples(0.2) && (record_flags(record) & FLAG_VALID),
+                    "dropped record channel %d epoch %u: timestamp %llu in the burst, flags %04x", channel, epoch,
+                    static_cast<unsigned long long>(timestamp), record_flags(record));
+        const Record* next = nullptr;
+        for (const Record& candidate : data.records)
+            if (record_channel(candidate) == channel && record_arming(candidate) == record_arming(record) &&
+                record_epoch(candidate) == (epoch + 20) % 5242880)
+                next = &candidate;
+        bool exact = next && harness.records.exact(0, key_of_record(*next));
+        int flags = next ? record_flags(*next) : 0;
+        tally.check(exact && !(flags & FLAG_CONTINUITY_LOST) && (flags & FLAG_VALID),
+                    "channel %d: the record after the dropped one arrived bit-exact, flags %04x (%s), phase residual "
+                    "%d", channel, flags, flag_names(flags).c_str(), next ? record_residual(*next) : 0);
+    }
+
+    bench.run_for(20 * MICROSECOND);
+    uint64_t before = harness.records.received();
+    uint32_t frames = harness.read_value(MEASUREMENT_FRAMES, good);
+    tally.check(good && frames >= before && frames <= harness.records.received(),
+                "MEASUREMENT_FRAMES reads %u, %llu datagrams were seen", frames, static_cast<unsigned long long>(before));
+    context.ports.finish({});
+    harness.finish_checks();
+    return 0;
+}
+
 }  // namespace
 
 bool reset_injection(const std::string& what) {
-    return what == "port_reset" || what == "bad_frame" || what == "no_force";
+    return what == "port_reset" || what == "bad_frame" || what == "no_force" || what == "drop_stall_off";
 }
 
 bool run_reset_scenario(Harness& harness, CaseData* data, int& result) {
@@ -1039,6 +1235,12 @@ bool run_reset_scenario(Harness& harness, CaseData* data, int& result) {
         result = data ? bad_frames(harness, *data) : 1;
     else if (scenario == "transmit_stall")
         result = data ? transmit_stall(harness, *data) : 1;
+    else if (scenario == "continuity_corr_reset")
+        result = data ? continuity_corr_reset(harness, *data) : 1;
+    else if (scenario == "continuity_sys_reset")
+        result = data ? continuity_sys_reset(harness, *data) : 1;
+    else if (scenario == "drop_continuity")
+        result = data ? drop_continuity(harness, *data) : 1;
     else
         return false;
     return true;

@@ -964,11 +964,67 @@ int pps(Harness& harness) {
     return 0;
 }
 
+// Width and period writes that would meet or cross each other while the output runs
+int pps_width_period(Harness& harness) {
+    Bench& bench = harness.bench;
+    bench.set_samples(0, nullptr);
+    PpsPins pins(bench);
+    PpsRun run{harness, pins, false};
+    bench.after_corr_edge = [&] { pins.corr_edge(); };
+    harness.watch = [&] { pins.sys_edge(); };
+    if (!harness.start() || !harness.wait_corr_running(0))
+        return 1;
+    bench.run_for(20 * MICROSECOND);
+
+    // Pulses of 300 samples every 1,000
+    constexpr uint64_t PERIOD = 1000, WIDTH = 300;
+    run.write(PPS_OUT_PERIOD, PERIOD, "PPS_OUT_PERIOD");
+    run.write(PPS_OUT_WIDTH, WIDTH, "PPS_OUT_WIDTH");
+    uint64_t start = run.sample() + 3000;
+    run.write_count(PPS_OUT_START_LOW, start, "PPS_OUT_START");
+    size_t first_change = pins.output_changes.size();
+    run.write(PPS_OUT_CONTROL, 1, "PPS_OUT_CONTROL");
+    harness.wait_sample(start + PERIOD + WIDTH + 100);
+
+    // Each write that would leave the width at or above the period is refused while the output runs
+    int refused = harness.options.inject == "pps_width_spoil" ? STATUS_OK : STATUS_REFUSED;
+    if (refused == STATUS_OK)
+        tally.note("injecting a bad input: the writes are expected to be taken");
+    run.expect(PPS_OUT_WIDTH, PERIOD, refused, "PPS_OUT_WIDTH, equal to the period, while enabled");
+    run.expect(PPS_OUT_WIDTH, PERIOD + 1, refused, "PPS_OUT_WIDTH, above the period, while enabled");
+    run.expect(PPS_OUT_PERIOD, WIDTH, refused, "PPS_OUT_PERIOD, equal to the width, while enabled");
+    run.expect(PPS_OUT_PERIOD, WIDTH - 1, refused, "PPS_OUT_PERIOD, below the width, while enabled");
+    harness.expect_read(PPS_OUT_PERIOD, PERIOD, "PPS_OUT_PERIOD after the refused writes");
+    harness.expect_read(PPS_OUT_WIDTH, WIDTH, "PPS_OUT_WIDTH after the refused writes");
+    harness.expect_read(PPS_OUT_CONTROL, 1, "PPS_OUT_CONTROL after the refused writes (enabled)");
+
+    // The output runs on with the settings in force
+    uint64_t pulses_done = (run.sample() + 3 * PERIOD - start) / PERIOD;
+    harness.wait_sample(start + pulses_done * PERIOD + WIDTH + 100);
+    std::vector<Pulse> pulses;
+    for (uint64_t number = 0; number <= pulses_done; number++)
+        pulses.push_back({start + number * PERIOD, start + number * PERIOD + WIDTH});
+    run.expect_pulses(first_change, pulses, 0, "after the refused writes");
+
+    // One below the period is taken, and while disabled the width is not checked against the period
+    run.write(PPS_OUT_WIDTH, PERIOD - 1, "PPS_OUT_WIDTH, one below the period, while enabled");
+    harness.expect_read(PPS_OUT_WIDTH, PERIOD - 1, "PPS_OUT_WIDTH after the write one below the period");
+    run.write(PPS_OUT_CONTROL, 0, "PPS_OUT_CONTROL");
+    run.write(PPS_OUT_WIDTH, PERIOD, "PPS_OUT_WIDTH, equal to the period, while disabled");
+    harness.expect_read(PPS_OUT_WIDTH, PERIOD, "PPS_OUT_WIDTH after the write while disabled");
+    run.write_count(PPS_OUT_START_LOW, run.sample() + 3000, "PPS_OUT_START");
+    run.expect(PPS_OUT_CONTROL, 1, STATUS_REFUSED, "PPS_OUT_CONTROL with the width equal to the period");
+    bench.run_for(10 * MICROSECOND);
+    tally.check(!bench.top()->pps_out, "pps_out low after the output was disabled");
+    harness.finish_checks();
+    return 0;
+}
+
 }  // namespace
 
 bool unit_injection(const std::string& what) {
     return what == "statistics" || what == "spi_word" || what == "pps_stamp" || what == "pps_pulse" ||
-           what == "stats_minimum";
+           what == "stats_minimum" || what == "pps_width_spoil";
 }
 
 bool run_unit_scenario(Harness& harness, CaseData* data, int& result) {
@@ -979,6 +1035,8 @@ bool run_unit_scenario(Harness& harness, CaseData* data, int& result) {
         result = fe_spi(harness);
     else if (scenario == "pps")
         result = pps(harness);
+    else if (scenario == "pps_width_period")
+        result = pps_width_period(harness);
     else
         return false;
     return true;

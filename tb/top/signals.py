@@ -56,6 +56,11 @@ SIGNALS = [
     ("FETCH_START", "readout_port", "fetch_start", "snapshot.readout"),
     ("FETCH_DONE", "readout_port", "readout_fetch_done", "snapshot.readout"),
     ("FETCH_STATUS", "readout_port", "readout_fetch_status", "snapshot.readout"),
+
+    # Measurement requests held back by the bench, and the drops they cause
+    ("SOURCE_REQUEST_FORCE_EN", "net_subsystem", "source_request__VforceEn", "net"),
+    ("SOURCE_REQUEST_FORCE_VALUE", "net_subsystem", "source_request__VforceVal", "net"),
+    ("QUEUE_DROPS", "measurement_queue", "measurement_drops", "net.queue"),
 ]
 
 # Signals of a module with several instances, read by index in the order of the instance brackets

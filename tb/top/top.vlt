@@ -43,3 +43,7 @@ public_flat_rd -module "readout_port" -var "request"
 public_flat_rd -module "readout_port" -var "fetch_start"
 public_flat_rd -module "readout_port" -var "readout_fetch_done"
 public_flat_rd -module "readout_port" -var "readout_fetch_status"
+
+// Measurement requests held from the transmitter, to fill the measurement queue
+forceable -module "net_subsystem" -var "source_request"
+public_flat_rd -module "measurement_queue" -var "measurement_drops"

@@ -9,19 +9,23 @@
 // Probe a signal on its own clock from its domain's reset release, or while a qualifier holds
 `define PROBE(name, boundary, signal, domain, probed) \
     xcheck_probe #(.BOUNDARY(boundary), .SIGNAL(signal), .DOMAIN(`"domain`"), .ORDER(`__LINE__)) name ( \
-        .clock(clk_``domain), .armed(domain``_released), .qualifier(1'b1), .value(256'(probed)));
+        .clock(clk_``domain), .armed(domain``_released), .qualifier(1'b1), .value(PROBE_BITS'(probed)));
 
 `define PROBE_WHILE(name, boundary, signal, domain, probed, qualifier_text, qualifier_value) \
     xcheck_probe #(.BOUNDARY(boundary), .SIGNAL(signal), .DOMAIN(`"domain`"), .QUALIFIER(qualifier_text), \
                    .QUALIFIED(1), .ORDER(`__LINE__)) name ( \
-        .clock(clk_``domain), .armed(domain``_released), .qualifier(qualifier_value), .value(256'(probed)));
+        .clock(clk_``domain), .armed(domain``_released), .qualifier(qualifier_value), .value(PROBE_BITS'(probed)));
 
 // Probe a reset output from the first edge of its clock
 `define PROBE_RESET(name, signal, domain, probed) \
     xcheck_probe #(.BOUNDARY("supervisor > domains"), .SIGNAL(signal), .DOMAIN(`"domain`"), .ORDER(`__LINE__)) name ( \
-        .clock(clk_``domain), .armed(1'b1), .qualifier(1'b1), .value(256'(probed)));
+        .clock(clk_``domain), .armed(1'b1), .qualifier(1'b1), .value(PROBE_BITS'(probed)));
 
 module tb_xcheck;
+
+    // Measurement record of format version 2, the widest signal probed
+    localparam int RECORD_BITS = 288;
+    localparam int PROBE_BITS = RECORD_BITS;
 
     logic        clk_sample = 1'b0;
     logic        clk_corr = 1'b0;
@@ -471,20 +475,20 @@ module tb_xcheck;
     `PROBE(ring_address_3, "estimator 3 > rings", "ring_read_address[3]", sys, dut.ring_read_address[35:27])
 
     `PROBE(record_valid_0, "estimator 0 > net", "record_valid[0]", sys, dut.record_valid[0])
-    `PROBE_WHILE(record_data_0, "estimator 0 > net", "record_data[0]", sys, dut.record_data[255:0],
-                 "record_valid[0]", dut.record_valid[0])
+    `PROBE_WHILE(record_data_0, "estimator 0 > net", "record_data[0]", sys,
+                 dut.record_data[0*RECORD_BITS +: RECORD_BITS], "record_valid[0]", dut.record_valid[0])
     `PROBE(record_read_0, "net > record reader 0", "record_read[0]", sys, dut.record_read[0])
     `PROBE(record_valid_1, "estimator 1 > net", "record_valid[1]", sys, dut.record_valid[1])
-    `PROBE_WHILE(record_data_1, "estimator 1 > net", "record_data[1]", sys, dut.record_data[511:256],
-                 "record_valid[1]", dut.record_valid[1])
+    `PROBE_WHILE(record_data_1, "estimator 1 > net", "record_data[1]", sys,
+                 dut.record_data[1*RECORD_BITS +: RECORD_BITS], "record_valid[1]", dut.record_valid[1])
     `PROBE(record_read_1, "net > record reader 1", "record_read[1]", sys, dut.record_read[1])
     `PROBE(record_valid_2, "estimator 2 > net", "record_valid[2]", sys, dut.record_valid[2])
-    `PROBE_WHILE(record_data_2, "estimator 2 > net", "record_data[2]", sys, dut.record_data[767:512],
-                 "record_valid[2]", dut.record_valid[2])
+    `PROBE_WHILE(record_data_2, "estimator 2 > net", "record_data[2]", sys,
+                 dut.record_data[2*RECORD_BITS +: RECORD_BITS], "record_valid[2]", dut.record_valid[2])
     `PROBE(record_read_2, "net > record reader 2", "record_read[2]", sys, dut.record_read[2])
     `PROBE(record_valid_3, "estimator 3 > net", "record_valid[3]", sys, dut.record_valid[3])
-    `PROBE_WHILE(record_data_3, "estimator 3 > net", "record_data[3]", sys, dut.record_data[1023:768],
-                 "record_valid[3]", dut.record_valid[3])
+    `PROBE_WHILE(record_data_3, "estimator 3 > net", "record_data[3]", sys,
+                 dut.record_data[3*RECORD_BITS +: RECORD_BITS], "record_valid[3]", dut.record_valid[3])
     `PROBE(record_read_3, "net > record reader 3", "record_read[3]", sys, dut.record_read[3])
 
     // Capture stream into the snapshot
@@ -527,6 +531,11 @@ module tb_xcheck;
     `PROBE(receive_link, "rgmii receive > net", "link_seen (rx)", rx, dut.net.link_seen_rx)
 
     // Force one output unknown for a while to show that the check fails
+`ifdef XCHECK_FORCE_RECORD_X
+    // Unknown C/N0 bits, beyond the 256 bits of a record of format version 1, in every record of estimator 0
+    initial force dut.record_data[31:16] = 16'bx;
+`endif
+
 `ifdef XCHECK_FORCE_X
     initial begin
         #20000 force dut.phy_reset_n = 1'bx;
@@ -823,6 +832,8 @@ module tb_xcheck;
                         host.requests, host.retries, host.lost, host_writes, host_reads,
                         $sformatf("host actions up to %0d samples late", host_lag)));
         check(!stopped, "the run reached its end");
+        check($bits(dut.record_data) == 4 * RECORD_BITS,
+              $sformatf("record_data holds four records of %0d bits (%0d bits)", RECORD_BITS, $bits(dut.record_data)));
 
         // Implicit wires that the compile reported, which the recipe counts
         if (!$value$plusargs("implicit_nets=%d", implicit_nets))

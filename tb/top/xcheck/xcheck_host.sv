@@ -272,7 +272,7 @@ module xcheck_host (
                                       frame_half(44)));
                 return;
             end
-            if (udp_length != 8 + 40 || frame_half(50) !== 16'h4D53) begin
+            if (udp_length != 8 + 44 || frame_half(50) !== 16'h4D53) begin
                 frame_error($sformatf("measurement datagram of %0d bytes with magic %04x", udp_length,
                                       frame_half(50)));
                 return;

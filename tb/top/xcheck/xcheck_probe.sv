@@ -13,7 +13,7 @@ module xcheck_probe #(
     input logic         clock,
     input logic         armed,
     input logic         qualifier,
-    input logic [255:0] value
+    input logic [287:0] value
 );
 
     longint  checked = 0;
