@@ -421,7 +421,7 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        the change of ``F`` between the two records' segments.
      - Model: C/N0 and slip figures on streams with update sets that change ``F`` by up to 50 Hz
        (accuracy record). Top-level test: update sets of 20 and 50 Hz mid-track (``update_offsets``).
-     - see the README
+     - passes in the model from 35 to 45 dB-Hz and misses at 50 dB-Hz with updates (README); passes (top-level)
    * - R2-2
      - Two estimator multipliers taken as free and one or two more for the vertex product need 108 to
        112 multipliers, which do not fit the estimator columns as bound.
@@ -430,7 +430,7 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        serial shift and add. No multiplier is added.
      - Usage report of the release-two route: 88 multipliers, estimator logic cells against the release
        1.0 figure plus a tenth (Budgets, Release two baseline).
-     - see the README
+     - met on the placements of ec58dff (24,819 logic cells, 88 multipliers); no converged route
    * - R2-3
      - Tap sums formed at the wipe output are overwritten by the next channel's tap 0 before the search
        picks the peak tap, so a channel peaking on tap 0 reads its successor's sum.
@@ -439,7 +439,7 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        search ends.
      - Top-level test: back-to-back channels at different C/N0 with peaks on tap 0 and tap 6
        (``back_to_back_taps``). Unit testbench of the estimator (``edge_taps_cn0``).
-     - see the README
+     - passes (top-level and unit)
    * - R2-4
      - A quarter-cycle phase step gives at most 0.137 cycle of residual over three overlapping windows,
        and a whole-cycle step leaves the samples unchanged, so targets on those steps can only be met by
@@ -450,7 +450,7 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        of the true frequency.
      - Model: slip figures at 30, 35 and 45 dB-Hz (accuracy record). Top-level tests: a half-cycle
        carrier step (``carrier_step_slip``) and a wrong predicted bit sign (``bit_sign_slip``).
-     - see the README
+     - model figures recorded; passes (``bit_sign_slip``); ``carrier_step_slip`` is a listed miss
    * - R2-5
      - The coherent power in tap-sum units is the vertex times 512/60, not a power of two. Undoing only
        the 1/512 puts every record at the C/N0 ceiling.
@@ -459,4 +459,4 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        subtract, stated once.
      - Model: C/N0 bias from 30 to 55 dB-Hz, within ±1 dB of the effective figure from 35 to 50 dB-Hz
        (accuracy record).
-     - see the README
+     - met from 35 to 50 dB-Hz on clean streams

@@ -1020,6 +1020,9 @@ Open points
   7acba3a. The heatmap routes place the stall in the third estimator's columns around ring 2, where
   the unbound snapshot control is placed (Congestion of the stalled seeds), but they are other routes
   of the same placements, so the release routes themselves were not mapped.
+* The release-two netlist of ec58dff routed on none of eight seeds, and a trial region for the snapshot
+  control in columns 106 to 124 and rows 14 to 66 did not lower its overuse on seeds 1 to 4
+  (``runs/full_run_ec58dff.md``). The region was not kept.
 * The shadow store is unbound, and binding it beside the corr registers stopped half the routes.
 * The router settings were chosen before the block RAM bindings and before timing-driven routing, and
   were not tried again.

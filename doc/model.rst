@@ -139,13 +139,26 @@ sample. It refuses a case in which such a write can still be in flight at a load
      - ``BLANK_CONTROL`` values per antenna, and interference pulses (``antenna``, ``start_ms``,
        ``length_ms``, ``power_db``, optional ``count`` and ``period_ms``)
    * - ``actions``
-     - ``late_update``, ``late_arming`` and ``unarmed_update`` commits
+     - ``late_update``, ``late_arming`` and ``unarmed_update`` commits, and ``rearm``, an arming of an armed
+       slot at ``load_ms`` committed ``lead_ms`` before it
    * - events, per slot
      - ``phase_steps``, ``frequency_jumps``, ``wrong_segments`` and ``frequency_offsets``, described under
        Signals
    * - ``epoch_count_start``
      - ``EPOCH_COUNT_START`` writes (``write_ms``, ``epoch``, ``segment``). Updates and late updates name
        segment indices of the arming, which are written as the segment numbers ``K0`` plus the index.
+   * - ``sample_count_start``
+     - the first sample count of the stream, which the bench passes to the design as
+       ``+sample_count_start``. The model runs from 0, and the load counts of the host lines, the
+       timestamps of the records and those of the ready events move by the start modulo 2^48.
+   * - ``checks``
+     - record properties that the bench checks on top of the bit-exact compare, each with a ``label``
+       and a ``kind``: ``flags`` (``mask`` and ``value`` in hex), ``tap``, ``cn0`` (each record within
+       ``record_tolerance_db`` of its own effective C/N0 and the mean within ``mean_tolerance_db``),
+       ``slip_detect`` (over ``segments``, a record flagged slip on every channel whose host unwrap the
+       event broke, and the case is refused when the event breaks none) and ``epoch``. The records are
+       chosen by channel, slot and segment. Each check is also tried on the model's own records, and the
+       generator writes them to ``checks.txt``.
 
 .. list-table:: Case files
    :header-rows: 1

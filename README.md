@@ -21,7 +21,7 @@ nextpnr-ecp5 and ecppack.
 | `doc/io_timing.rst` | the timing budget of every external interface, the assumed figures and the routed checks |
 | `doc/budgets.rst` | latency, ring deadline, FIFO depths, bandwidth and resources, derived once |
 | `doc/design_review.rst` | the review findings, their fixes and the tests that cover them |
-| `doc/model.rst` | the bit-exact model and its test cases |
+| `doc/model.rst` | the bit-exact model, its scene events and its test cases |
 | `runs/` | run records: out-of-context timing per unit, full runs, accuracy, the protocol model |
 
 ## Hand-off
@@ -62,7 +62,8 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took about 7 minutes on a clean clone of commit f1752d9, beside the release run.
+planted faults. It took about 7 minutes on a clean clone of commit f1752d9, beside the release run,
+and 11.5 minutes on a clean clone of 2b54508 on a machine loaded by place and route.
 
 Place and route of the whole image takes about 11 minutes of placement and 10 to 25 minutes of routing a
 seed, so it runs with the full-size steps, outside CI:
@@ -117,6 +118,32 @@ passed every step (`runs/release_1_0.md`). The figures below come from that run 
 another commit or record. The earlier release run of 74cfe00, routed without timing, missed sys on every
 seed (`runs/release_run_74cfe00.md`).
 
+Release two is in main but not released. It adds a C/N0 estimate and a cycle-slip flag to every record,
+in record format version 2 (below). Its model, RTL and tests are in, and its CI passes, but no route of
+its netlist has converged, so there is no release 2.0 run yet (known issue 33). The release-two figures
+below name their commit or record.
+
+### Record format version 2
+
+Release two sends 36-byte records with format version 2 in byte 0 (`doc/datapath.rst`, Record). Bytes 0
+to 31 keep every version 1 field in place. Bytes 32 and 33 carry the C/N0 estimate (unsigned, 2^-8
+dB-Hz), and bytes 34 and 35 the phase residual of the slip test (signed, 2^-16 cycle). The measurement
+datagram grows to 44 bytes of payload and its frame to 90 bytes. Three flag bits are new, and a host
+that builds continuous carrier phase must act on them:
+
+| Flag bit | Name | What the host does |
+|---|---|---|
+| 8 | slip | Do not trust the unwrap of the residual phase from the last record of the channel. Start a new phase arc, or repair the cycle count from other data. |
+| 9 | continuity lost | The record does not follow the last one (first record after an arming or re-arming, after a corr or sys reset, or after an invalid record), and no slip test was made. Start a new phase arc. |
+| 10 | C/N0 range | The C/N0 estimate sits at its floor (0) or ceiling (65,535) and carries no value. |
+
+A host that misses a record of a channel (a gap in the frame sequence number, a step of
+`MEASUREMENT_DROPS` or a lost datagram) must treat that channel's next record as continuity lost,
+whatever its flags say, because the estimator tested it against the record that the host did not get.
+The estimate is the C/N0 that the peak tap sees, so it includes the losses of the 2-bit quantizer, the
+carrier table and the tap offset, and reads 1.2 to 2.2 dB below the input C/N0 from 30 to 55 dB-Hz
+(`runs/accuracy.md`).
+
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
   Cramer-Rao bound, with under 0.01 dB of fixed-point power loss (`runs/accuracy.md`).
@@ -156,10 +183,28 @@ Met:
 - Twenty planted faults are drawn. Fourteen of the first nineteen are caught, two are equivalent and three
   lost their line (`runs/mutants.md`), and M20, drawn to replace M16, is caught.
 - CI passed in about 7 minutes on a clean clone of commit f1752d9, beside the release run.
+- CI passed in 11.5 minutes on a clean clone of commit 2b54508, with release two in.
+
+Met by release two, at the commits named:
+- The bit-exact model's C/N0 estimate lies within ±0.21 dB of the effective C/N0 with an RMS of 0.65 to
+  0.81 dB from 35 to 50 dB-Hz on clean streams, and on streams with F updates of up to 50 Hz from 35 to
+  45 dB-Hz (`runs/accuracy.md`, at 1cba09d). The 50 dB-Hz figure with updates misses (known issue 34).
+- The slip flag raises no false flag on 6,660 clean records and 3,552 records of streams with F updates
+  at 30, 35 and 45 dB-Hz, and flags 600 of the 611 events that broke the host's unwrap: 167 of 178
+  half-cycle steps, 234 of 234 wrong bit signs and 199 of 199 frequency jumps of 50 Hz (`runs/accuracy.md`).
+- The top-level testbench passes 48 of its 49 cases bit-exactly against the model of format version 2,
+  the twelve new ones among them, and lists `carrier_step_slip` as a miss (known issue 35). Each new check
+  fails on its spoiled input. This ran on the working tree of commit 2b54508, not on a clean clone.
+- The four estimators take 24,819 logic cells, 48 block RAMs and 88 multipliers on the placements of
+  ec58dff, against 23,308, 48 and 88 at release 1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`,
+  Release two baseline). Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
+  and the network unit 172.9 to 193.1 MHz on seeds 1 to 4 (`runs/ooc_estimator.md`, `runs/ooc_net.md`).
 
 Open:
-- Timing margin on the full device (known issue 1). The routes meet every clock by ripup, with 0.01 to
-  0.23 ns of sys slack on the converged seeds.
+- Release two is not closed (known issue 33): no route of its netlist converged, so its clocks, hold,
+  crossings, I/O timing, coverage, netlist smoke test and bitstream have no release figures.
+- Timing margin on the full device (known issue 1). The routes of release 1.0 meet every clock by ripup,
+  with 0.01 to 0.23 ns of sys slack on the converged seeds.
 - Route convergence (known issue 2). Seeds 4, 6 and 8 stall, side seed 8 among them.
 - Resources: 60,627 logic cells (72.5 %), 45,049 flip-flops, 185 block RAMs and 88 multipliers,
   against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
@@ -181,7 +226,7 @@ Open:
    `runs/full_run_da19b61.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`,
    `runs/full_run_98c4644.md`, `runs/full_run_0ad93d8.md`, `runs/full_run_c330954.md`,
    `runs/full_run_8748fb8.md`, `runs/full_run_879cc15.md`, `runs/full_run_879cc15_icmp.md`.
-2. With the ripup, five of eight seeds of the release converged and seeds 4, 6 and 8 stalled, where one
+2. With the ripup, five of eight seeds of release 1.0 converged and seeds 4, 6 and 8 stalled, where one
    of eight had stalled for 7acba3a. Without it, the route converged on seven of eight seeds of 74cfe00 on one thread and of 6acce4a on two threads,
    five of six of 879cc15, four of six of 8748fb8, six of six of c330954 and three of four of 0ad93d8.
    Seed 5 has stalled on every route of the last two netlists, and `scripts/seed_route.py` now stops a
@@ -192,10 +237,14 @@ Open:
    every unit in had converged (`runs/full_run_9f0fbf6.md`). A one-hot read select in the corr register
    slave stopped three of four routes of 718995d, and binding the corr registers' shadow store beside the
    registers stopped half the routes of two netlists (`runs/full_run_0ad93d8.md`,
-   `runs/full_run_4fcbc16.md`). No congestion map has shown where the stalled routes are congested. The
+   `runs/full_run_4fcbc16.md`). Router2 heatmaps of other routes of the same placements put the stall in
+   the third estimator's columns around ring 2, where the unbound snapshot control is placed
+   (`runs/congestion_f1752d9.md`). The
    route settings of `flow/route_settings.py` (bounding-box margin 8, present congestion step 0.5) were
    chosen before the bindings and were not tried again since.
-3. The design uses more of the device than the requirements' estimate: 60,125 logic cells against
+3. The design uses more of the device than the requirements' estimate, and release two more again:
+   62,216 logic cells and 51,176 flip-flops on the placements of ec58dff (`runs/full_run_ec58dff.md`).
+   At release 1.0 it took 60,125 logic cells against
    55,000 LUTs and 185 block RAMs against 136 at commit 4fcbc16. Per unit, from the seed 4 placement
    (`runs/full_run_4fcbc16.md`), the network unit takes 4,783 logic cells against 3,000, the predictors
    and corr registers 5,719 against 4,800, the engines 17,987 against 17,000 with 40 block RAMs against
@@ -207,10 +256,10 @@ Open:
    engines' sums and tap columns, which every clock reads and writes at full width. nextpnr adds 754
    carry feed-in and feed-out cells (1,508 logic cells). Out of context the PPS unit alone takes 737 LUTs
    (`runs/ooc_frontend.md`), because its 48-bit stamps and compares are wider than the estimate assumed.
-4. Out of context the network unit's sys clock reaches 167.3, 185.8, 174.0 and 171.6 MHz on seeds 1 to 4
-   against 167 MHz with the two-clock checksum adjust of 6acce4a, 0.01 ns to spare on seed 1. Before it,
-   at 8748fb8, seed 4 missed by 0.2 MHz on that adjust (`runs/ooc_net.md`). Each change of the unit has
-   moved its limiting path, so its margin depends on placement.
+4. Out of context the network unit's sys clock reaches 193.1, 172.9, 176.0 and 173.2 MHz on seeds 1 to 4
+   against 167 MHz after release two registered its near paths, where it reached 167.2 to 178.3 MHz
+   before. Intermediate versions swung by up to 15 MHz a seed, and each change of the unit has moved its
+   limiting path, so its margin depends on placement (`runs/ooc_net.md`).
 5. The FFT computes only frames whose inputs 60 to 511 are zero, as the estimator always gives it. A
    nonzero input there stops the simulation, but in hardware it would give wrong bins without a flag.
    The twiddle multipliers no longer clamp, because no product of such a frame reaches the clamp. That
@@ -218,8 +267,8 @@ Open:
    of the FFT reference can no longer be shown failing with such frames.
 6. The register copies that bound the fan-out in the correlator engines, the predictor bank and the
    sample capture are kept by `(* keep *)`, and `scripts/check_copies.py` counts them in CI (1,150, 51
-   and 120), with the CORDIC's iteration copies, the post-processing's start copies and the history
-   rings' address copies (32, 8 and 280). Simulation assertions check every clock that each copy of the sample phase and running flag
+   and 120), with the post-processing's start and capture strobe copies and the history rings' address
+   copies (16 and 280). Release two made the CORDIC's shifter serial, which took its iteration copies. Simulation assertions check every clock that each copy of the sample phase and running flag
    equals its original, that each engine's address and enable copies of its RAM columns equal those of
    the first column, and that the predictor bank's registered enables follow the phase. The engines'
    read-address copies differ by column by design and are covered only by the bit-exact cases. The
@@ -234,20 +283,20 @@ Open:
    tested in the network unit's testbench.
 9. Design-review rows left without a full test (`doc/design_review.rst`). The PPS compares across the 48-bit wrap
    (DR-30) and the latched high halves of the PPS counts (DR-31) are tested in unit testbenches with a
-   preset sample count, not at the top level, which cannot preset it. A capture FIFO overflow is tested in
-   the SDRAM controller's unit testbench only. A single missing sample clock edge (DR-1) is tested in the
-   sample capture's unit testbench only, because the top-level case `clock_glitch` adds an edge, which
-   resets corr before its later missing edge is checked (`runs/coverage.md`). The late rule of an update set exactly 2^15 segments away
+   preset sample count. The top level can now preset it in simulation (`+sample_count_start`, which only
+   the `arming_wrap` case uses), but no top-level case runs the PPS across the wrap. A capture FIFO
+   overflow is tested in the SDRAM controller's unit testbench only. A single missing sample clock edge
+   (DR-1) now has its own top-level case, `clock_missing_edge`, beside `clock_glitch`, which adds one. The late rule of an update set exactly 2^15 segments away
    follows the RTL's sign-bit compare, which the top-level case `slot_commit_timing` now checks.
-10. The RGMII receive data pass a DELAYG of 49 taps. No ECP5 document at hand gives the tap step, so
-    25 ps is assumed, and the capture window of `doc/io_timing.rst` (0.53 to 2.03 ns of margin) rests on
-    it and on assumed PHY and board figures. The routed SDF of the whole image, like that of the I/O
+10. The RGMII receive data pass a DELAYG of 45 taps, which centres the receive window at the middle of the
+    assumed insertion delay (0.75 ns of setup and of hold there). No ECP5 document at hand gives the tap
+    step, so 25 ps is assumed, and the capture window of `doc/io_timing.rst` (positive margins for an
+    insertion delay of 0.43 to 1.93 ns) rests on it and on assumed PHY and board figures. The routed SDF of the whole image, like that of the I/O
     shell, gives every global clock pin and every pad a delay of zero or a fixed default of nextpnr
     (`runs/io_timing_full.md`), so the clock insertion delay of RXC and of the sdram clock cannot be
-    taken from the tool, and the read capture window of the SDRAM rests on the same assumed figures. With
-    the SDF's 0.10 ns from the delay line to the capture cell, 45 taps would centre the receive window
-    better than 49. The image keeps 49, which leave 0.65 ns of setup and 0.85 ns of hold on the route of
-    6acce4a, because a new tap count changes the netlist.
+    taken from the tool, and the read capture window of the SDRAM rests on the same assumed figures.
+    Release 1.0 keeps 49 taps. Release two took 45 with its new netlist, and no routed SDF of it has
+    been checked yet.
 11. The PHY part is not named, so the MDIO start-up reads and writes only clause 22 registers, and the
     image assumes the PHY's straps of `doc/interface.rst`: address 1, the PHY's receive delay on and its
     transmit delay off. A PHY strapped otherwise fails the receive or transmit timing.
@@ -312,9 +361,9 @@ Open:
     epochs that it announces. A simulation assertion in `corr_subsystem` checks that order on every event
     for the last epoch of its window, which stands for the window because a channel writes in order
     (`runs/assertion_spoils.md`). It is not a proof over every input.
-27. The spectrum's peak search compares a held copy of the power and its capture registers the selected
-    word, so the capture after each channel needs eleven idle cycles of the feed's capture gap of twelve,
-    one to spare. The estimator's unit cases pass with a gap of eleven and fail with ten
+27. The spectrum's peak search compares registered copies of the power and its capture registers the
+    selected word, so the capture after each channel needs twelve idle cycles of the feed's capture gap
+    of thirteen, one to spare. The estimator's unit cases pass with a gap of twelve and fail with eleven
     (`tb/unit/est/run_est.py --capture-gap`), where the testbench's record compare reports it.
 28. `flow/clock_skew.py` runs inside nextpnr on a routed netlist, so no CI test runs it. Its output format
     and the hold check's reading of it are tested (`tests/test_flow_scripts.py`), and it was run on the
@@ -325,15 +374,17 @@ Open:
     earlier netlist of 98c4644, but stopped half the routes from converging on both, so it was not kept
     (`runs/full_run_4fcbc16.md`, `runs/full_run_98c4644.md`).
 30. Behaviours of the RTL that `doc/interface.rst` states as they are, and that a later change may want
-    otherwise: `PPS_OUT_WIDTH` and `PPS_OUT_PERIOD` are checked against each other only when the output is
-    enabled, so a width written at or above the period while it runs keeps `pps_out` high; `led` bit 1
+    otherwise: a PPS start that takes over within a width of the pulse before it, or an enable whose
+    start comes while a pulse is still high after a disable, joins the two pulses into one; `led` bit 1
     and `STATUS` bit 3 latch the first good frame and are no link indicator (`PHY_STATUS` bit 1 is);
     `SET_STATUS` result code 0 is never read; a register datagram shorter than 16 bytes of payload or with
     a wrong magic gets no response; an ICMP echo request's checksum is not checked; after 2^32 - 1
     executed requests in one session a retry of request 0 gets bad sequence; a frame already on the pins
-    when the rx reset is released is received if the release falls in its preamble; and the 256-sample
-    arming rule is compared without the 48-bit wrap of the sample count, so an arming just past the wrap,
-    199 days after start, counts as late. None of them is covered by a directed test.
+    when the rx reset is released is received if the release falls in its preamble. Only the first of
+    them is covered by a directed test. Release two made the 256-sample arming rule wrap-safe (an arming
+    is pending when `(L - n) mod 2^48` lies in 256 to 2^47 - 1, tested by `arming_wrap` and the corr
+    register unit tests), and refuses a `PPS_OUT_WIDTH` or `PPS_OUT_PERIOD` write that would keep `pps_out`
+    high while it runs (`pps_width_period`).
 31. The nine 2.5 V output and bidirectional pins carry no DRIVE in the LPF, and the device database gives
     no strength for their default, so their drive must be measured on the board (`doc/pins.rst`).
 32. The bench of the four-state run (`make tb-xcheck`) shortens the PHY reset and settle counts by
@@ -341,3 +392,46 @@ Open:
     one segment with no read-out, ICMP, ARP, PPS input, blanking or reset of one domain alone
     (`runs/tb_xcheck.md`). The ring read data, the record words and the read-out buffer data have no
     valid of their own and are not probed.
+33. Release two is not closed. The netlist of ec58dff (release two, the registered near paths of the
+    rings, event path, feed, divider and network unit, and 45 receive delay taps) was placed on all eight
+    seeds with the release flow, and on seeds 1 to 4 with a trial region that keeps the snapshot control
+    beside the SDRAM pins. No route converged while the runs could go on (`runs/full_run_ec58dff.md`).
+    The routes fell to their lowest overuse of 2,325 to 10,608 wires by iteration 23 to 45, where the
+    routes of release 1.0 had fallen below 200, and then climbed, with up to 2,208 arcs below their
+    slack where release 1.0 had none. Routed without timing, seed 5 still kept 2,592 overused wires at
+    iteration 49, so the netlist is congested before the ripup adds to it. The netlist holds 51,176 flip-flops against
+    45,049, 2,592 of them the ring word registers and 3,236 more in the estimators, in the columns where
+    the congestion of release 1.0 sat (Congestion of the stalled seeds in `doc/floorplan.rst`). The
+    snapshot region did not lower the overuse. The ring RAMs' own output registers would take the ring
+    word registers out of the fabric, but the read of a RAM that is not addressed relies on the output
+    reset, and no model at hand shows how that reset acts with the output register on. So the closure
+    of release two, its goals (five of eight seeds converging, 2 % of margin on sys and corr) and its
+    release run are open.
+34. The C/N0 estimate misses its target on streams with update sets at 50 dB-Hz: a bias of -0.57 dB and
+    an RMS of 1.03 dB against the effective figure, where the target is at most 1 dB RMS. The loss grows
+    with C/N0 (-0.53 dB clean and -1.05 dB with updates at 55 dB-Hz, which is only reported) and is
+    larger on streams below 600 Hz of Doppler, and its cause is not established. When F changes between
+    two segments of a window, the wipe leaves a phase step of half an epoch times the change (0.025
+    cycle at 50 Hz), which an unrecorded trial showed to be a small part of it (`runs/accuracy.md`).
+35. The slip flag misses some events. The top-level case `carrier_step_slip` is a listed miss: a half-cycle
+    step breaks one channel's unwrap and none of its four records is flagged (`runs/tb_full.md`). Over the
+    model's streams 600 of the 611 events that broke the unwrap are flagged, but only 570 of the 895
+    records with an unwrap error, because the flag often lands on the record after the broken one, and
+    25 Hz frequency jumps, which break no unwrap, raise flags on 163 to 183 intact records per level.
+    The thresholds were chosen from the model's synthetic streams, which have no front-end filter.
+36. A corr reset that begins after a channel's slip entry has been read and before its record is written
+    lets that record report continuity. It writes its entry invalid, so the next record is continuity
+    lost, but the model does not cover the case.
+37. A converged route can still miss a clock: a heatmap route of seed 6 of release 1.0 converged with no
+    overused wire and no arc below its slack in the router and missed sys by 0.09 ns in nextpnr's final
+    timing. The same route went 71 iterations without a new low before it converged, so
+    `scripts/seed_route.py`'s stall rule of 60 iterations would have stopped it (`doc/floorplan.rst`).
+38. Near paths of the untimed routes of release 1.0 that release two left as they were: the sys reset into
+    the event FIFOs' read reset synchronizers (0.69 and 0.79 ns of slack on seeds 2 and 4), an event FIFO's
+    block RAM into its output register (0.598 ns), two feed outputs into loader registers (0.669 and 0.763
+    ns), the loader's own enable of 185 loads, and the network unit's register slice, whose single valid
+    and byte flip-flops feed every parser take. No route of release two has checked the registered paths.
+39. The top-level case of a sys reset alone cannot tell a slip store that the sys reset fails to clear
+    from one that the corr reset clears, because the image holds corr in reset after a sys reset. The
+    dropped-record case fills the queues by forcing an internal request signal of the network unit.
+

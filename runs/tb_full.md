@@ -1,5 +1,48 @@
 # Top-level testbench, every case
 
+## Release two
+
+`make tb-full` and `make tb-negative` (eight cases side by side, Verilator 5.046, one thread per case) ran on
+the working tree whose content was committed as 2b54508, on a machine loaded by place and route. Every
+case compares every record of format version 2 bit for bit with the model. The twelve cases of release two
+also check the record properties of their definition (`checks.txt`): flag bits, peak tap, C/N0 against
+each record's effective figure, and the slip flag on a record of every channel whose host unwrap the
+event broke.
+
+| Case | What it shows | Design review | Checks passed | Failed | Simulated | Wall |
+|---|---|---|---|---|---|---|
+| clock_missing_edge | one missing sample clock edge mid-segment: corr reset, Ethernet answering, tracking resumed | DR-1 | 5,062 | 0 | 160.54 ms | 567 s |
+| update_offsets | update sets that change F by +20, +50 and -50 Hz mid-track: no slip, continuity kept, C/N0 against the effective figure | R2-1 | 2,380 | 0 | 127.15 ms | 466 s |
+| back_to_back_taps | back-to-back channels at 38 to 50 dB-Hz peaking on taps 0 and 6 | R2-3 | 2,413 | 0 | 87.15 ms | 326 s |
+| bit_sign_slip | a wrong predicted bit sign breaks the unwrap and sets the slip flag | R2-4 | 1,332 | 0 | 147.15 ms | 540 s |
+| carrier_step_slip | a half-cycle carrier step must set the slip flag (listed miss) | R2-4 | 1,326 | 1 | 147.15 ms | 530 s |
+| rearm_continuity | a re-arming 20 epochs on: continuity lost |  | 804 | 0 | 87.15 ms | 331 s |
+| continuity_corr_reset | a corr reset alone, then a run 20 epochs on with the same arming number: continuity lost |  | 180 | 0 | 100.88 ms | 361 s |
+| continuity_sys_reset | the same after a sys reset |  | 184 | 0 | 100.89 ms | 353 s |
+| drop_continuity | four records dropped on full queues, the next ones continue the dropped ones |  | 2,410 | 0 | 87.67 ms | 272 s |
+| continuity_wrap | continuity and no slip across the epoch-count wrap |  | 991 | 0 | 107.15 ms | 282 s |
+| arming_wrap | an arming just past the 48-bit sample count wrap is not late |  | 939 | 0 | 67.15 ms | 191 s |
+| pps_width_period | a PPS width or period write that would keep the output high is refused |  | 34 | 0 | 1.52 ms | 5 s |
+
+The 37 cases of release 1.0 pass as well, bit-exactly on format version 2, with the same check counts
+as before. In all, 48 cases passed and `carrier_step_slip` missed, in 2,693 s:
+
+```
+[carrier_step_slip] FAIL check slip_on_half_cycle_step: record channel 0 epoch 79 flags 0001 (valid), under mask 0300 0000, expected 0100
+48 cases passed, 1 listed misses, 0 failed in 2693 s
+```
+
+The half-cycle step of slot 0 at 72 ms breaks the unwrap of channel 0 by one cycle on the record of
+segment 3, and no record of segments 3 to 6 of that channel is flagged, because their phase residuals
+(-6,568, -11,195 and 8,880) stay under 12,288 and their steps under 147,456. The model gives the same
+records bit for bit, so the miss is the slip test's, not the RTL's. It stays listed in
+`tests/known_misses.tsv`. `make tb-negative` saw all 31 spoils fail with their own messages, the new
+ones among them (a wrong C/N0 byte, a wrong residual, each of flag bits 8 to 10, the check kinds, a
+restart that keeps continuity, the queue stall turned off, the missing edge turned off, the PPS width
+written while enabled). The four-state run was not repeated on the final tree.
+
+## Release 1.0
+
 `make tb-full TB_JOBS=12` and then `make tb-negative tb-xcheck TB_JOBS=12` ran on a clean worktree of
 commit afb09aa (Verilator 5.046, one thread per case, twelve cases side by side). Each case
 compares every measurement record bit for bit with the model, reads the ring RAMs against the model's ring
