@@ -605,7 +605,11 @@ ones.
 The rings' LUT4 stay at 1,107. The twelve estimator cases pass bit-exactly and take 43,928 cycles for
 twelve channels back to back, two more than before. The correlator side testbench reads the rings five
 clocks after the address and rejects reads taken four and six clocks after it. The register slice's
-testbench runs at 16 and 131 bits, and every spoiled expectation fails at both widths.
+testbench runs at 16 and 131 bits, and every spoiled expectation fails at both widths. Each new check
+was seen to fail once on a spoiled copy of the RTL: the feed's window copies with the flush term left out
+of the move flag (the `tone` case stops on the copy check), the event FIFO's part flags without the
+clear of the valid copy (the correlator side's `random` case stops on the part check), and the slice's
+part flags loaded from the flag instead of its next value (13,833 failed checks at 131 bits).
 
 ### Not checked
 
