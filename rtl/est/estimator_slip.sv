@@ -23,7 +23,7 @@ module estimator_slip (
     output logic [15:0] residual
 );
 
-    // Slip limits, a quarter cycle in 2^-16 cycle and 9.77 Hz in 2^-15 bin
+    // Slip limits, three sixteenths of a cycle in 2^-16 cycle and 8.79 Hz in 2^-15 bin
     localparam logic [14:0] PHASE_LIMIT = 15'd12288;
     localparam logic [25:0] STEP_LIMIT  = 26'd147456;
 
@@ -170,5 +170,35 @@ module estimator_slip (
     end
 
     assign continuity_lost = !continues;
+
+`ifndef SYNTHESIS
+    // Check the settled test against its inputs at the record's write
+    // The residual, step and compares run free from registers that hold from the phase result to the
+    // record, and the step's low half is compared a clock ahead, so each result is right only once its
+    // inputs have held long enough. The post-processing waits for that, and this check recomputes
+    // every output from the held inputs in the clock that writes the entry.
+    int  expected_residual;
+    int  expected_step;
+    logic expected_continues;
+    logic expected_slip;
+
+    always_comb begin
+        expected_continues = stored_valid && stored_arming == arming_number && stored_epoch == previous_epoch;
+        expected_residual  = int'($signed(16'(int'(phase) - int'(stored_phase) - ((5 * int'($signed(frequency)) + 32) >>> 6))));
+        expected_step      = int'($signed(frequency)) + int'($signed(frequency_change))
+                             - int'($signed(stored_frequency));
+        expected_slip      = expected_continues && (expected_residual > int'(PHASE_LIMIT)
+                             || -expected_residual > int'(PHASE_LIMIT) || expected_step > int'(STEP_LIMIT)
+                             || -expected_step > int'(STEP_LIMIT));
+    end
+
+    always @(posedge clock)
+        if (!reset && write && !$isunknown(stored_valid))
+            assert (continues == expected_continues && slip == expected_slip
+                    && residual == (expected_continues ? 16'(expected_residual) : 16'd0))
+                else $error("estimator_slip: slip test %b %b %h differs from its held inputs (%b %b %h)",
+                            continues, slip, residual, expected_continues, expected_slip,
+                            16'(expected_residual));
+`endif
 
 endmodule

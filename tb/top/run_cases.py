@@ -210,6 +210,7 @@ def run_case(name, options, inject=None, model_case=None):
         outcome.update(result="FAIL", failed=max(1, outcome["failed"]))
         return outcome
     outcome["passed"], outcome["failed"] = summary
+    outcome["closed"] = True
     good = code == 0 and summary[1] == 0 and summary[0] > 0
     outcome["result"] = "pass" if good else "FAIL"
     return outcome
@@ -272,17 +273,23 @@ def main():
         outcomes = [future.result() for future in futures]
 
     # A listed miss that fails is reported and passes the run, one that passes is reported for removal
+    # Only a run that reached its closing line and failed nothing but record property checks counts as
+    # the listed miss, so a crash, a time-out or a failed bit-exact compare still fails the run.
     misses = listed_misses(options.misses) if not options.negative else {}
     for outcome in outcomes:
         reason = misses.get(outcome["name"])
         if reason is None:
             continue
+        failures = [line for line in outcome["lines"] if line.startswith("FAIL")]
         if outcome["result"] == "pass":
             print(f"{outcome['name']}: passed, although tests/known_misses.tsv lists it; remove the listed miss",
                   flush=True)
-        else:
+        elif outcome.get("closed") and failures and all(line.startswith("FAIL check ") for line in failures):
             outcome["result"] = "MISSED"
             print(f"{outcome['name']}: MISSED, listed ({reason})", flush=True)
+        else:
+            print(f"{outcome['name']}: FAIL beyond its listed miss, which covers record property checks only",
+                  flush=True)
 
     print("\ncase                          result  passed  failed  simulated ms  wall s  us/s", flush=True)
     for outcome in outcomes:

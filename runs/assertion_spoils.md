@@ -131,3 +131,17 @@ antenna 0 satellite 2 announces epoch 1 before its word 7 has landed in the ring
 
 and 110 passed, 61 failed. The event then enters the FIFO on the clock of its epoch's last RAM write.
 The check stands for the whole window by its last epoch, because a channel writes its words in order.
+
+## Slip test settle check
+
+`estimator_slip` recomputes its continuity, residual and slip flag from its held inputs in the clock that
+writes the entry, because its residual, step and split compares run free and are right only once their
+inputs have held. With the post-processing's settle wait cut from two clocks to none in a copy of
+`estimator_post.sv`, the unit case `slip` stops on it:
+
+```
+%Error: estimator_slip.sv:199: Assertion failed in tb_block_estimator.dut.post.slip_state: estimator_slip: slip test 1 1 a519 differs from its held inputs (1 0 0007)
+0 of 1 cases pass
+```
+
+With the wait restored, all 15 cases of `tb/unit/est/run_est.py` pass.
