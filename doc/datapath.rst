@@ -314,9 +314,11 @@ epoch count modulo 80) and word ``w``, the linear address is ``A = (s mod 2)*640
 at address ``A mod 512`` of RAM ``a*18 + (s/2)*3 + A/512``. The write port runs on corr and the read port on
 sys. The ring writer takes one word per clock from the ten dump FIFOs in turn, and each ring registers the
 write enables, address and data in its own column a clock before its RAMs. On the read side each group
-of four RAMs takes its own register of the estimator's address and RAM select, each RAM's word passes a
-register beside its RAM, and the words are combined by group and then by ring, so a word reaches the
-estimator five sys clocks after its address.
+of four RAMs takes its own register of the estimator's address and RAM select. Every RAM is read on
+every sys clock through its output latch and its own output register, the RAM select follows the word
+through two registers, and the selected word passes an AND-OR by group into a group register and then
+an OR of the groups into the ring's register, so a word reaches the estimator five sys clocks after its
+address. No RAM output reset is used.
 The RAMs hold 0 after configuration and no reset clears them, so a window that reaches words never
 written reads zeros.
 

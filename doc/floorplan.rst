@@ -167,10 +167,10 @@ The eight block RAM columns of each estimator are numbered as places 0 to 7 in
    * - 3
      - 105, 107, 109, 111, 114, 116, 118, 120
 
-Each ring's read multiplexer ORs its RAMs in groups of four and registers each group, so each group
+Each ring's read multiplexer takes the selected word of its RAMs in groups of four and registers each group, so each group
 sits side by side in one row. RAM ``r`` of a group takes the ``r``-th column of the group's places.
 
-.. list-table:: Ring RAMs (``core.corr.rings.rings[e].rams[r].storage.0.0``)
+.. list-table:: Ring RAMs (``core.corr.rings.rings[e].rams[r].storage``)
    :header-rows: 1
 
    * - RAMs

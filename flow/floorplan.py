@@ -94,7 +94,7 @@ for index, columns in enumerate(BLOCK_RAM_COLUMNS):
     # Ring RAMs by read group
     for ram in range(18):
         row, places = RING_GROUP_SITES[ram // 4]
-        bind(f"core.corr.rings.rings[{index}].rams[{ram}].storage.0.0", (columns[places[ram % 4]], row))
+        bind(f"core.corr.rings.rings[{index}].rams[{ram}].storage", (columns[places[ram % 4]], row))
 
     # Estimator block RAMs in pipeline order
     names = estimator_rams(index)

@@ -49,7 +49,7 @@ def synthesize(source, top, build):
     netlist = build / f"{top}.json"
     netlist.unlink(missing_ok=True)
     command = ["yosys", "-q", "-l", str(build / f"{top}.log"), "-p",
-               f"read_slang -D SYNTHESIS {source} --top {top}; synth_ecp5 -top {top} -json {netlist}"]
+               f"read_slang -D SYNTHESIS {source} rtl/est/estimator_ebr_declaration.sv --top {top}; synth_ecp5 -top {top} -json {netlist}"]
     subprocess.run(command, check=True, cwd=REPOSITORY)
     return json.loads(netlist.read_text())
 

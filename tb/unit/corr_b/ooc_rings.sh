@@ -13,7 +13,7 @@ cd "$root"
 
 echo "ooc_rings: synthesis of $rings"
 yosys -q -l "$build/yosys.log" \
-    -p "read_slang -DSYNTHESIS $rings --top history_rings" \
+    -p "read_slang -DSYNTHESIS $rings rtl/est/estimator_ebr_declaration.sv --top history_rings" \
     -p "synth_ecp5 -nowidelut -top history_rings -json $build/history_rings.json" \
     -p "tee -q -o $build/stat.txt stat"
 

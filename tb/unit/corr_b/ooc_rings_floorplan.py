@@ -35,7 +35,7 @@ for ring, (left, right) in enumerate(constants["COLUMNS"]):
     ctx.createRectangularRegion(f"ring{ring}", left, constants["TOP"], right, constants["BOTTOM"])
     columns = constants["BLOCK_RAM_COLUMNS"][ring]
     for ram in range(18):
-        name = f"rings[{ring}].rams[{ram}].storage.0.0"
+        name = f"rings[{ring}].rams[{ram}].storage"
         if name not in ctx.cells:
             raise RuntimeError(f"ooc_rings_floorplan: no block RAM {name}")
         row, places = constants["RING_GROUP_SITES"][ram // 4]
