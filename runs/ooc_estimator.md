@@ -618,3 +618,29 @@ not known. The event FIFO is in neither out-of-context run. Three groups of the 
 they are: the sys reset into the event FIFOs' read reset synchronizers (0.69 and 0.79 ns on seeds 2 and
 4), the FIFO's block RAM into its output register (0.598 ns on seed 3), and two feed outputs into the
 loader's registers (0.669 and 0.763 ns on seed 7).
+
+## Ring RAM output registers, commit 8a8d75e
+
+The 2,592 word registers of the rings sat in the estimator columns, where the routes of ec58dff stayed
+congested (`runs/full_run_ec58dff.md`). Each ring RAM is now a DP16KD instance read on every sys clock
+through its own output register (`REGMODE_B` `OUTREG`), with its output reset tied off. The RAM select
+of each group's address register follows the word through two registers, and the group registers take
+an AND-OR of the selected words, so the read still takes five sys clocks and no RAM output reset is
+relied on. `tb/unit/corr_b/ooc_rings.sh` on the same floorplan as before:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Worst sys path |
+|---|---|---|---|---|
+| rings, 2716d95 (word registers) | 187.5 MHz | 187.2 MHz | 184.8 MHz | block RAM into its word register (5.33 to 5.41 ns) |
+| rings, 8a8d75e (output registers) | 279.7 MHz | 299.9 MHz | 287.4 MHz | output register through the two LUTs of the AND-OR into the group register (3.34 to 3.58 ns) |
+
+The output register's clock-to-output is 0.72 to 0.74 ns against 4.26 ns for the output latch. The
+rings take 2,268 LUT4 and 1,540 flip-flops against 1,107 and 3,988: the AND-OR needs about 16 LUTs a
+bit of a ring where the OR of zeroed words needed 7, and 2,448 flip-flops leave the fabric. The
+synthesized image holds 48,728 flip-flops against 51,176 and 63,357 logic cells against 62,216 (placed
+seed 1 of 8a8d75e, `scripts/unit_usage.py`).
+
+`tb/unit/corr_b/check_ring_rams.py` still finds 72 RAMs of 36 bits with their own read and write clocks,
+and the correlator side testbench passes every case. With the AND-OR taking the select one clock early,
+that testbench fails eight of its cases on ring words, so it sees the select's alignment. The testbench
+simulates the RTL's own model of the RAM, not the instance: the instance's hookup is simulated only by
+the netlist smoke test with the bench's DP16KD model.
