@@ -8,7 +8,7 @@ engines, capture, blanking, corr registers, statistics and PPS unit in a region 
 binds 184 of the image's 185 block RAMs and all 88 multipliers to fixed sites, so that each memory
 and multiplier sits beside the logic that uses it. The logic of the network unit, the SDRAM snapshot,
 the ring writer, the event FIFOs, the supervisor and the top level is left to the placer, and only
-the block RAMs among it are bound. The floorplan has not changed since commit 3e4d791.
+the block RAMs among it are bound. The regions were last widened after commit 8a8d75e.
 
 Coordinates in this document are those of nextpnr's tile grid for the LFE5U-85F, columns 0 to 126
 from left to right and rows 0 to 95 from top to bottom. The pins sit on the outer columns and rows.
@@ -37,24 +37,24 @@ and both corner rows into the region.
      - Width (columns)
      - Cells held (hierarchy prefix)
    * - ``estimator0``
-     - 49 to 72
+     - 41 to 72
      - 1 to 94
-     - 24
+     - 32
      - ``core.estimators[0].``, ``core.corr.rings.rings[0].``
    * - ``estimator1``
-     - 69 to 88
+     - 61 to 88
      - 1 to 94
-     - 20
+     - 28
      - ``core.estimators[1].``, ``core.corr.rings.rings[1].``
    * - ``estimator2``
-     - 87 to 106
+     - 79 to 106
      - 1 to 94
-     - 20
+     - 28
      - ``core.estimators[2].``, ``core.corr.rings.rings[2].``
    * - ``estimator3``
-     - 105 to 124
+     - 97 to 124
      - 1 to 94
-     - 20
+     - 28
      - ``core.estimators[3].``, ``core.corr.rings.rings[3].``
    * - ``correlators``
      - 1 to 62
@@ -63,8 +63,15 @@ and both corner rows into the region.
      - ``core.corr.`` followed by ``predictors.``, ``correlators.``, ``capture.``, ``blank.``,
        ``registers.``, ``statistics.`` or ``pps.``
 
-The first two estimator columns share columns 69 to 72, and the others share 87 to 88 and 105 to 106.
-The correlator region shares columns 49 to 62 with the first estimator. Each estimator region also
+Each estimator region reaches eight columns left of its first block RAM and multiplier sites, so
+neighbouring regions share 12 (61 to 72) or 10 columns (79 to 88 and 97 to 106), and the correlator
+region shares columns 41 to 62 with the first estimator. Until commit 8a8d75e the regions began at
+those sites (49, 69, 87 and 105), sharing four or two columns. On the routes of 8a8d75e the placer
+had packed the third estimator's logic into columns 90 to 95, 99.7 % of the LUTs of rows 54 to 94,
+beside the SDRAM snapshot's control, which the placer had put in the rest of that column, while the
+second column's lower rows were 35 to 61 % full, and that block held half of the overuse
+(``runs/full_run_8a8d75e.md``). The wider regions let each estimator spread into its left neighbour's
+column. Each estimator region also
 holds the estimator's record reader and its ring, including the register on the ring's writes.
 
 Each estimator is given eight block RAM columns and eight multiplier sites in each multiplier row,

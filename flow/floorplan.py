@@ -3,9 +3,13 @@
 # Keep each estimator and its ring RAMs in one column
 # nextpnr-ecp5 runs this file before placement (--pre-place). Each column holds at least 24 MULT18X18D
 # and 32 DP16KD sites for an estimator's 22 multipliers and 30 block RAMs with its rings. Together the
-# columns take every multiplier site from column 49 on. The first two overlap by four tiles and the
-# others by two.
-COLUMNS = [(49, 72), (69, 88), (87, 106), (105, 124)]
+# columns take every multiplier site from column 49 on. Each region reaches eight columns left of its
+# block RAM and multiplier sites, into the column of its left neighbour. With the regions that began
+# at those sites, the placer packed the third estimator's logic into columns 90 to 95 (99.7 % of the
+# LUTs in rows 54 to 94) beside the snapshot control, and that column held half of the overuse of the
+# routes of 8a8d75e, while columns 72 to 84 of rows 66 to 94 were 35 to 61 % full
+# (runs/full_run_8a8d75e.md).
+COLUMNS = [(41, 72), (61, 88), (79, 106), (97, 124)]
 TOP, BOTTOM = 1, 94
 
 for index, (left, right) in enumerate(COLUMNS):
