@@ -70,12 +70,18 @@ trials, seeds 1, 2, 7 and 8 each:
 | A | 7 | 538,852 | 230 (78) | stalled, stopped at iteration 138 by the stall rule |
 | B | 1 | 539,106 | 0 (118) | converged; corr 85.73, sys 125.74, sdram 116.28 MHz, every target met |
 | B | 2 | 541,603 | 0 (173) | converged; sys 123.92 MHz, below 125 MHz; corr 82.28, sdram 114.09 MHz |
-| B | 7 | 543,258 | 370 (64) | climbing to 7,784 at iteration 116 |
-| B | 8 | 545,715 | 472 (77) | climbing to 7,688 at iteration 118 |
+| B | 3 | 534,873 | 3 (114) | stalled, stopped at iteration 183 by the stall rule |
+| B | 4 | 549,119 | 0 (105) | converged; corr 81.49 MHz, below 81.84 MHz; sys 125.42, sdram 123.96 MHz |
+| B | 5 | 545,314 | 776 (44) | stalled, stopped at iteration 104 by the stall rule |
+| B | 6 | 538,134 | 0 (116) | converged; corr 84.05, sys 126.26, sdram 116.96 MHz, every target met |
+| B | 7 | 543,258 | 370 (64) | climbing, 11,056 at iteration 123, stopped by hand |
+| B | 8 | 545,715 | 472 (77) | climbing, 11,037 at iteration 123, stopped by hand |
 
 Trial A's seeds 2 and 8 were stopped while placing or at their fourteenth iteration, to free cores.
 Trial B is now the committed floorplan (`doc/floorplan.rst`, Regions). The placer's wirelength fell
-by 2.3 to 3.1 % against the committed floorplan on the same seeds.
+by 2.3 to 3.1 % against the committed floorplan on seeds 2, 7 and 8. Four of its eight seeds
+converged and two met every clock, seeds 1 and 6, neither of them a side seed, so the rule that the
+committed seed and one of side seeds 2, 7 and 8 meet every clock is not met by trial B.
 
 Seed 2's route converged with no overused wire and no arc below its slack in the router, and still
 missed sys in nextpnr's final timing, like the route of README known issue 37. Its worst sys path is
@@ -95,6 +101,40 @@ puts most of it in rows 58 to 95: the nets of the third estimator carry 46.9 % a
 that placement the third estimator's logic sits mostly in rows 42 to 95, below the network unit, which
 takes columns 84 to 114 of rows 0 to 40, while the second estimator's logic sits in rows 0 to 70 and
 leaves rows 72 to 95 of its columns nearly empty.
+
+## Trials not kept
+
+Network unit regions, on trial B's regions, seeds 1, 2, 7 and 8, to give the third estimator the top of
+its column back:
+
+- C: the network unit's logic held in columns 61 to 96, rows 1 to 40. The placer's wirelength rose to
+  593,141 to 602,029 (10 % above trial B) and the routes stood at 19,549 to 24,389 overused wires at
+  iterations 13 to 16, where trial B's same seeds had 4,260 to 5,119 at iteration 16. Stopped by hand.
+- D: the network unit's logic held in a strip along the RGMII pins, columns 61 to 114, rows 1 to 24.
+  Wirelength 561,598 to 569,035 (4 % above), lowest 4,895 to 9,075 overused wires by iterations 23 to
+  33, where trial B's same seeds had 2,226 to 2,830 at iteration 21 and 537 to 1,175 at iteration 33.
+  Stopped by hand.
+
+Rings by pairs, on trial B's regions, all eight seeds: each pair of ring RAMs takes its selected word
+into a register of its own (one LUT and one flip-flop a bit), and the ring's register takes the OR of
+the nine pairs, with the same five-clock read. Out of context the rings take 1,836 LUT4 and 2,116
+flip-flops against 2,268 and 1,540, and reach 302.6 MHz sys on seed 1; the correlator side testbench
+passes and fails on the select taken a clock early.
+
+| Seed | Placer wirelength | Lowest overused wires (iteration) | Result |
+|---|---:|---|---|
+| 1 | 549,499 | 10 (124) | stalled, stopped at iteration 185 by the stall rule |
+| 2 | 540,789 | 0 (119) | converged; corr 89.36, sys 128.01, sdram 117.16 MHz, every target met |
+| 3 | 548,850 | 210 (76) | stalled, stopped at iteration 136 by the stall rule |
+| 4 | 553,502 | 770 (53) | climbing, 6,810 at iteration 95, stopped by hand |
+| 5 | 552,343 | 250 (72) | climbing, 5,980 at iteration 127, stopped by hand |
+| 6 | 544,378 | 462 (49) | climbing, 6,672 at iteration 100, stopped by hand |
+| 7 | 539,740 | 0 (111) | converged; sys 123.11 MHz, below 125 MHz; corr 85.06, sdram 121.36 MHz |
+| 8 | 548,621 | 88 (98) | climbing, 3,739 at iteration 154, stopped by hand |
+
+Two of eight converged and one met every clock, against four and two with trial B's rings, so the
+pairs were not kept. Seed 7's worst sys path is the divider's 40-bit carry chain and a 2.23 ns net into
+its quotient register (8.12 ns in all).
 
 ## Not run
 
