@@ -49,6 +49,7 @@ MAPPED = {
     "FRAME_WRITE_POINTER": "{core.net.receive_fifo.write_pointer}",
     "FRAME_READ_POINTER": "{core.net.receive_fifo.read_pointer}",
     "QUEUE_FRAMES": "{core.net.queue.measurement_frames}",
+    "QUEUE_DROPS": "{core.net.queue.measurement_drops}",
     "CAPTURE_WRITE_POINTER": "{core.snapshot.fifo.write_pointer}",
     "CAPTURE_READ_POINTER": "{core.snapshot.fifo.read_pointer}",
     "FETCH_REQUEST": "{core.snapshot.readout.request}",
@@ -66,6 +67,8 @@ UNMAPPED = {
     "RST_SDRAM_FORCE_EN": "the netlist build forces no reset net",
     "RST_SDRAM_FORCE_VALUE": "the netlist build forces no reset net",
     "QUEUE_PENDING": "the measurement queue's pending count keeps no net name after synthesis",
+    "SOURCE_REQUEST_FORCE_EN": "the netlist build forces no internal request net",
+    "SOURCE_REQUEST_FORCE_VALUE": "the netlist build forces no internal request net",
 }
 
 INDEXED = {
