@@ -62,7 +62,12 @@ def write_route(folder, spoil=None):
                   for name, (port, bit) in cells.items()},
         "netnames": {"core.corr.rings.rings[2].ram_data[1]": {"bits": [5]}, "core.estimators[2].sum": {"bits": [6]},
                      "core.net.handoff": {"bits": [7]}, "core.snapshot.control.start": {"bits": [8]}}}}}))
-    return [str(prefix), "--log", str(log), "--netlist", str(netlist), "--label", "test route"]
+    # Regions of the test's own, so that the figures do not follow the committed floorplan
+    floorplan = folder / "floorplan.py"
+    floorplan.write_text("COLUMNS = [(49, 72), (69, 88), (87, 106), (105, 124)]\nCORRELATOR_COLUMNS = (1, 62)\n"
+                         "TOP, BOTTOM = 1, 94\n")
+    return [str(prefix), "--log", str(log), "--netlist", str(netlist), "--label", "test route",
+            "--floorplan", str(floorplan)]
 
 
 def test_congestion_report_places_overuse_in_regions_and_units(tmp_path):
@@ -91,7 +96,7 @@ def test_congestion_report_refuses_heatmaps_that_disagree_with_the_log(tmp_path)
 
 
 def test_congestion_report_needs_the_regions_of_the_floorplan(tmp_path):
-    floorplan = tmp_path / "floorplan.py"
+    floorplan = tmp_path / "partial_floorplan.py"
     floorplan.write_text("COLUMNS = [(49, 72)]\nTOP, BOTTOM = 1, 94\n")
     code, output = run(*write_route(tmp_path), "--floorplan", str(floorplan))
     assert code != 0 and "CORRELATOR_COLUMNS" in output
