@@ -430,7 +430,8 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        serial shift and add. No multiplier is added.
      - Usage report of the release-two route: 88 multipliers, estimator logic cells against the release
        1.0 figure plus a tenth (Budgets, Release two baseline).
-     - met on the placements of ec58dff (24,819 logic cells, 88 multipliers); no converged route
+     - met on the committed seed's placement in ``make full`` of 9e5ea8f (24,819 logic cells, 48 block
+       RAMs, 88 multipliers); the route of that seed missed corr, so there is no release route
    * - R2-3
      - Tap sums formed at the wipe output are overwritten by the next channel's tap 0 before the search
        picks the peak tap, so a channel peaking on tap 0 reads its successor's sum.

@@ -1029,7 +1029,14 @@ Open points
   of the same placements, so the release routes themselves were not mapped.
 * The release-two netlist of ec58dff routed on none of eight seeds, and a trial region for the snapshot
   control in columns 106 to 124 and rows 14 to 66 did not lower its overuse on seeds 1 to 4
-  (``runs/full_run_ec58dff.md``). The region was not kept.
+  (``runs/full_run_ec58dff.md``). The region was not kept. With the ring RAMs' output registers and
+  the wider estimator regions of 9e5ea8f, four of eight seeds converged, and the stalls stay in the
+  third estimator's lower rows, below the network unit; regions for the network unit raised the
+  placer's wirelength by 4 to 10 % and were not kept (``runs/full_run_8a8d75e.md``).
+* A route of one placed netlist departs from another route of it in the first iteration when its
+  command names other files, so the outcome of a seed is not repeated between runs from different
+  folders: four of eight outcomes of the placements of 9e5ea8f differed between routes by hand and
+  the routes of ``make full`` (``runs/full_run_9e5ea8f.md``).
 * The shadow store is unbound, and binding it beside the corr registers stopped half the routes.
 * The router settings were chosen before the block RAM bindings and before timing-driven routing, and
   were not tried again.

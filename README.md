@@ -119,9 +119,11 @@ another commit or record. The earlier release run of 74cfe00, routed without tim
 seed (`runs/release_run_74cfe00.md`).
 
 Release two is in main but not released. It adds a C/N0 estimate and a cycle-slip flag to every record,
-in record format version 2 (below). Its model, RTL and tests are in, and its CI passes, but no route of
-its netlist has converged, so there is no release 2.0 run yet (known issue 33). The release-two figures
-below name their commit or record.
+in record format version 2 (below). Its model, RTL and tests are in, and its CI passes. Its netlist now
+routes: `make -k full` of commit 9e5ea8f met every clock, hold and crossing bound on side seed 2 and
+every clock on seed 4, but the committed seed 1 converged and missed corr by 0.40 MHz, so the run failed
+and there is no release 2.0 (`runs/full_run_9e5ea8f.md`, known issue 33). The release-two figures below
+name their commit or record.
 
 ### Record format version 2
 
@@ -195,14 +197,21 @@ Met by release two, at the commits named:
 - The top-level testbench passes 48 of its 49 cases bit-exactly against the model of format version 2,
   the twelve new ones among them, and lists `carrier_step_slip` as a miss (known issue 35). Each new check
   fails on its spoiled input. This ran on the working tree of commit 2b54508, not on a clean clone.
-- The four estimators take 24,819 logic cells, 48 block RAMs and 88 multipliers on the placements of
-  ec58dff, against 23,308, 48 and 88 at release 1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`,
-  Release two baseline). Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
+- The four estimators take 24,819 logic cells, 48 block RAMs and 88 multipliers on the committed seed's
+  placement of 9e5ea8f (`make full`, `runs/full_run_9e5ea8f.md`), against 23,308, 48 and 88 at release
+  1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`, Release two baseline). The image takes
+  63,357 logic cells and 48,728 flip-flops.
+- `make -k full` of 9e5ea8f: 48 of 49 top-level cases bit-exact with `carrier_step_slip` the listed
+  miss and a worst latency of 365.8 µs, 31 spoiled inputs each failing, the full-size capture, the
+  netlist equivalence (113,479 pairs), the I/O shell and the unit testbenches pass, and side seed 2
+  meets every clock (corr 84.25, sys 125.30, sdram 116.27 MHz), hold on 134,494 endpoints and 387
+  crossing paths within their bounds (`runs/full_run_9e5ea8f.md`). Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
   and the network unit 172.9 to 193.1 MHz on seeds 1 to 4 (`runs/ooc_estimator.md`, `runs/ooc_net.md`).
 
 Open:
-- Release two is not closed (known issue 33): no route of its netlist converged, so its clocks, hold,
-  crossings, I/O timing, coverage, netlist smoke test and bitstream have no release figures.
+- Release two is not closed (known issue 33): the committed seed of the `make full` of 9e5ea8f missed
+  corr, so there is no release run, no bitstream and no routed I/O timing of release two. Its netlist
+  smoke test has not run (known issue 40).
 - Timing margin on the full device (known issue 1). The routes of release 1.0 meet every clock by ripup,
   with 0.01 to 0.23 ns of sys slack on the converged seeds.
 - Route convergence (known issue 2). Seeds 4, 6 and 8 stall, side seed 8 among them.
@@ -211,8 +220,9 @@ Open:
 
 ## Known issues
 
-1. Every clock is met on the committed seed and side seeds 2 and 7 of the release, but with little
-   margin: router2's timing-driven ripup (`--tmg-ripup`) routes every arc that misses its slack again
+1. Every clock is met on the committed seed and side seeds 2 and 7 of release 1.0, but with little
+   margin (release two: the routes of 9e5ea8f that meet keep 0.06 to 1.26 MHz on sys and reach 84.05
+   to 88.09 MHz on corr, and the converged routes that miss do so by 0.02 to 1.08 MHz, known issue 33): router2's timing-driven ripup (`--tmg-ripup`) routes every arc that misses its slack again
    until none does, so a converged route ends just inside the targets, sys with 0.01 to 0.23 ns to spare
    (`runs/release_1_0.md`). The untimed routes of the netlist before missed sys on every seed through
    single nets of 2 to 5 ns that the router had sent around congestion, on paths of one or two LUTs that
@@ -226,7 +236,11 @@ Open:
    `runs/full_run_da19b61.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`,
    `runs/full_run_98c4644.md`, `runs/full_run_0ad93d8.md`, `runs/full_run_c330954.md`,
    `runs/full_run_8748fb8.md`, `runs/full_run_879cc15.md`, `runs/full_run_879cc15_icmp.md`.
-2. With the ripup, five of eight seeds of release 1.0 converged and seeds 4, 6 and 8 stalled, where one
+2. Release two: with the wider estimator regions of 9e5ea8f, four of eight seeds converged in the hand
+   routes and four of seven reported in the `make full` of 9e5ea8f, where its seed 6 was stopped at
+   overuse 0 (known issue 37) and seed 7 and side seed 8 stalled (`runs/full_run_8a8d75e.md`,
+   `runs/full_run_9e5ea8f.md`); the stalls still sit in the third estimator's lower rows, below the
+   network unit. Release 1.0: with the ripup, five of eight seeds converged and seeds 4, 6 and 8 stalled, where one
    of eight had stalled for 7acba3a. Without it, the route converged on seven of eight seeds of 74cfe00 on one thread and of 6acce4a on two threads,
    five of six of 879cc15, four of six of 8748fb8, six of six of c330954 and three of four of 0ad93d8.
    Seed 5 has stalled on every route of the last two netlists, and `scripts/seed_route.py` now stops a
@@ -243,7 +257,9 @@ Open:
    route settings of `flow/route_settings.py` (bounding-box margin 8, present congestion step 0.5) were
    chosen before the bindings and were not tried again since.
 3. The design uses more of the device than the requirements' estimate, and release two more again:
-   62,216 logic cells and 51,176 flip-flops on the placements of ec58dff (`runs/full_run_ec58dff.md`).
+   63,357 logic cells and 48,728 flip-flops on the placements of 9e5ea8f (`runs/full_run_9e5ea8f.md`),
+   the ring read's AND-OR taking 1,161 LUTs more and 2,448 flip-flops fewer than the word registers of
+   ec58dff (62,216 and 51,176, `runs/full_run_ec58dff.md`).
    At release 1.0 it took 60,125 logic cells against
    55,000 LUTs and 185 block RAMs against 136 at commit 4fcbc16. Per unit, from the seed 4 placement
    (`runs/full_run_4fcbc16.md`), the network unit takes 4,783 logic cells against 3,000, the predictors
@@ -392,21 +408,30 @@ Open:
     one segment with no read-out, ICMP, ARP, PPS input, blanking or reset of one domain alone
     (`runs/tb_xcheck.md`). The ring read data, the record words and the read-out buffer data have no
     valid of their own and are not probed.
-33. Release two is not closed. The netlist of ec58dff (release two, the registered near paths of the
-    rings, event path, feed, divider and network unit, and 45 receive delay taps) was placed on all eight
-    seeds with the release flow, and on seeds 1 to 4 with a trial region that keeps the snapshot control
-    beside the SDRAM pins. No route converged while the runs could go on (`runs/full_run_ec58dff.md`).
-    The routes fell to their lowest overuse of 2,325 to 10,608 wires by iteration 23 to 45, where the
-    routes of release 1.0 had fallen below 200, and then climbed, with up to 2,208 arcs below their
-    slack where release 1.0 had none. Routed without timing, seed 5 still kept 2,592 overused wires at
-    iteration 49, so the netlist is congested before the ripup adds to it. The netlist holds 51,176 flip-flops against
-    45,049, 2,592 of them the ring word registers and 3,236 more in the estimators, in the columns where
-    the congestion of release 1.0 sat (Congestion of the stalled seeds in `doc/floorplan.rst`). The
-    snapshot region did not lower the overuse. The ring RAMs' own output registers would take the ring
-    word registers out of the fabric, but the read of a RAM that is not addressed relies on the output
-    reset, and no model at hand shows how that reset acts with the output register on. So the closure
-    of release two, its goals (five of eight seeds converging, 2 % of margin on sys and corr) and its
-    release run are open.
+33. Release two is not closed. Two changes made its netlist routable (`runs/full_run_8a8d75e.md`): each
+    ring RAM is read through its own output register with an AND-OR of the selected word, in place of
+    the 2,592 fabric word registers of ec58dff, and each estimator region reaches eight columns left of
+    its block RAM and multiplier sites, because the placer had packed the third estimator into columns
+    90 to 95 beside the snapshot control, where half of every route's overuse sat. Before them no route
+    of release two converged; with them, routes made by hand of the same placements converged on four of
+    eight seeds and met every clock on seeds 1 and 6. `make -k full` of 9e5ea8f then routed the same
+    placements again and got other routes (`runs/full_run_9e5ea8f.md`): the committed seed 1 converged
+    and missed corr at 81.44 MHz against 81.84 MHz, side seed 2 met every clock, hold and crossing bound,
+    survey seed 4 met every clock, seed 3 missed sys by 0.02 MHz, seeds 7 and 8 stalled, seed 6 was
+    stopped at overuse 0 (known issue 37), and seed 5 is in the run record. So the rule that
+    the committed seed and a side seed meet every bound is not met by one run, and which seeds meet is
+    decided by the route as much as by the placement: a route of one placed netlist departs in its first
+    iteration when its command is given other file paths (known issue 37), and the converged routes end
+    between 1.08 MHz below and 1.26 MHz above the sys target and 0.40 MHz below and 6.25 MHz above the
+    corr target. The goals of release two are not reached either: sys keeps 0.06 to
+    1.26 MHz above 125 MHz on the routes that meet, against the 127.5 MHz goal (corr reached 84.05 to
+    88.09 MHz on them, against the 83.5 MHz goal), and four of eight seeds converged by hand and four
+    of seven reported in the run, against the goal of five. Trials
+    that did not help are in the run record: network unit regions and ring words registered by pairs.
+    The limits on the routes that miss are single nets of 4.4 ns sent around congestion (the corr
+    registers' read data on seed 1, the fourth estimator's quotient negation on a hand route of seed 2)
+    and, on the trial netlist with rings by pairs, the divider's 40-bit carry chain. Release 2.0 needs a run of `make full` in which the committed
+    seed and a side seed meet every bound; more margin on sys and corr would make that outcome stable.
 34. The C/N0 estimate misses its target on streams with update sets at 50 dB-Hz: a bias of -0.57 dB and
     an RMS of 1.03 dB against the effective figure, where the target is at most 1 dB RMS. The loss grows
     with C/N0 (-0.53 dB clean and -1.05 dB with updates at 55 dB-Hz, which is only reported) and is
@@ -424,8 +449,15 @@ Open:
     lost, but the model does not cover the case.
 37. A converged route can still miss a clock: a heatmap route of seed 6 of release 1.0 converged with no
     overused wire and no arc below its slack in the router and missed sys by 0.09 ns in nextpnr's final
-    timing. The same route went 71 iterations without a new low before it converged, so
+    timing, and so did routes of release two (seed 2 by hand at 123.92 MHz, seeds 1 and 3 of the `make
+    full` of 9e5ea8f). The same route went 71 iterations without a new low before it converged, so
     `scripts/seed_route.py`'s stall rule of 60 iterations would have stopped it (`doc/floorplan.rst`).
+    The rule counts only overused wires, so it stopped seed 6 of the `make full` of 9e5ea8f at
+    iteration 279, 63 iterations after its overuse had reached 0 while the ripup still routed arcs
+    below their slack. A route of one placed netlist departs from another route of it in the first
+    iteration when the command names other files, so a seed's outcome is not repeated by a run from
+    other folders: four of eight outcomes of the same placements differed between the hand routes of
+    `runs/full_run_8a8d75e.md` and the `make full` of 9e5ea8f.
 38. Near paths of the untimed routes of release 1.0 that release two left as they were: the sys reset into
     the event FIFOs' read reset synchronizers (0.69 and 0.79 ns of slack on seeds 2 and 4), an event FIFO's
     block RAM into its output register (0.598 ns), two feed outputs into loader registers (0.669 and 0.763
@@ -435,3 +467,11 @@ Open:
     from one that the corr reset clears, because the image holds corr in reset after a sys reset. The
     dropped-record case fills the queues by forcing an internal request signal of the network unit.
 
+40. Each ring RAM is a DP16KD instance read through its output register (`rtl/corr/history_rings.sv`),
+    so the RTL simulations (unit testbenches, `tb-full`, coverage) run the file's own model of the RAM
+    and not the instance, whose port hookup only the netlist smoke test simulates, with the bench's
+    DP16KD model. That test did not run in the `make full` of 9e5ea8f, because three testbench macros
+    of the dropped-record case had no netlist mapping (mapped in f1be6d5); a run of `make
+    netlist-smoke` on the tree after that commit is recorded in `runs/netlist_smoke.md` only if it
+    finished. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is now written out three times, in
+    the rings, the spectrum banks and the network unit's RAMs.
