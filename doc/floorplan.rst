@@ -1033,10 +1033,10 @@ Open points
   the wider estimator regions of 9e5ea8f, four of eight seeds converged, and the stalls stay in the
   third estimator's lower rows, below the network unit; regions for the network unit raised the
   placer's wirelength by 4 to 10 % and were not kept (``runs/full_run_8a8d75e.md``).
-* A route of one placed netlist departs from another route of it in the first iteration when its
-  command names other files, so the outcome of a seed is not repeated between runs from different
-  folders: four of eight outcomes of the placements of 9e5ea8f differed between routes by hand and
-  the routes of ``make full`` (``runs/full_run_9e5ea8f.md``).
+* Routes of byte-identical placed netlists, with options that differ only in file paths, departed
+  from each other in the first iteration, and four of eight outcomes of the placements of 9e5ea8f
+  differed between routes by hand and the routes of ``make full`` (``runs/full_run_9e5ea8f.md``). The
+  cause is not established.
 * The shadow store is unbound, and binding it beside the corr registers stopped half the routes.
 * The router settings were chosen before the block RAM bindings and before timing-driven routing, and
   were not tried again.

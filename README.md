@@ -420,8 +420,8 @@ Open:
     survey seed 4 met every clock, seed 3 missed sys by 0.02 MHz, seeds 7 and 8 stalled, seed 6 was
     stopped at overuse 0 (known issue 37), and seed 5 is in the run record. So the rule that
     the committed seed and a side seed meet every bound is not met by one run, and which seeds meet is
-    decided by the route as much as by the placement: a route of one placed netlist departs in its first
-    iteration when its command is given other file paths (known issue 37), and the converged routes end
+    decided by the route as much as by the placement: two routes of one placed netlist departed in their
+    first iteration (known issue 37), and the converged routes end
     between 1.08 MHz below and 1.26 MHz above the sys target and 0.40 MHz below and 6.25 MHz above the
     corr target. The goals of release two are not reached either: sys keeps 0.06 to
     1.26 MHz above 125 MHz on the routes that meet, against the 127.5 MHz goal (corr reached 84.05 to
@@ -454,10 +454,11 @@ Open:
     `scripts/seed_route.py`'s stall rule of 60 iterations would have stopped it (`doc/floorplan.rst`).
     The rule counts only overused wires, so it stopped seed 6 of the `make full` of 9e5ea8f at
     iteration 279, 63 iterations after its overuse had reached 0 while the ripup still routed arcs
-    below their slack. A route of one placed netlist departs from another route of it in the first
-    iteration when the command names other files, so a seed's outcome is not repeated by a run from
-    other folders: four of eight outcomes of the same placements differed between the hand routes of
-    `runs/full_run_8a8d75e.md` and the `make full` of 9e5ea8f.
+    below their slack. Routes are not repeated: the placed netlists of the hand routes of
+    `runs/full_run_8a8d75e.md` and of the `make full` of 9e5ea8f are byte for byte the same, and so are
+    the netlists given to the router, whose options differ only in file paths, yet every route departed
+    from its pair in the first iteration and four of eight outcomes differed. The cause is not
+    established; the machine's load differed, and router2 keeps a second thread busy on one thread.
 38. Near paths of the untimed routes of release 1.0 that release two left as they were: the sys reset into
     the event FIFOs' read reset synchronizers (0.69 and 0.79 ns of slack on seeds 2 and 4), an event FIFO's
     block RAM into its output register (0.598 ns), two feed outputs into loader registers (0.669 and 0.763

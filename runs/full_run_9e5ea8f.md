@@ -46,12 +46,13 @@ README's status if they are known there, and otherwise not claimed.
 | 7 | side | | | | | | | no route: lowest 261 overused wires at iteration 64, stopped at 124 |
 | 8 | side | | | | | | | no route: lowest 485 overused wires at iteration 52, stopped at 112 |
 
-The placements are those of the hand routes of `runs/full_run_8a8d75e.md` (trial B), to the unit of
-the placer's wirelength, but every route departed from the hand route of its placement in the first
+The placed netlists, and the netlists that `flow/route_settings.py` gave the router, are byte for
+byte those of the hand routes of `runs/full_run_8a8d75e.md` (trial B, compared for seed 1; the
+placer's wirelength agrees to the unit on every seed), but every route departed from the hand route of its placement in the first
 iteration, and four outcomes changed: seed 1 met every clock by hand and missed corr here, seed 2
 missed sys by hand and met here, seed 4 missed corr by hand and met here, and seed 6 converged by hand
-and was stopped here. The routes ran from other file paths than the hand routes, which is the one
-difference known (README known issue 37).
+and was stopped here. The router's options differed only in file paths, and the machine's load
+differed; which of them, if either, moved the route is not established (README known issue 37).
 
 Seed 6 shows a fault of `scripts/seed_route.py`: it counts only the overused wires, so a route whose
 overuse is 0 while the ripup still routes arcs below their slack sets no new low and is stopped after
