@@ -452,9 +452,11 @@ Open:
     timing, and so did routes of release two (seed 2 by hand at 123.92 MHz, seeds 1 and 3 of the `make
     full` of 9e5ea8f). The same route went 71 iterations without a new low before it converged, so
     `scripts/seed_route.py`'s stall rule of 60 iterations would have stopped it (`doc/floorplan.rst`).
-    The rule counts only overused wires, so it stopped seed 6 of the `make full` of 9e5ea8f at
-    iteration 279, 63 iterations after its overuse had reached 0 while the ripup still routed arcs
-    below their slack. Routes are not repeated: the placed netlists of the hand routes of
+    The rule counts only overused wires: it stopped seed 6 of the `make full` of 9e5ea8f at iteration
+    279, 63 iterations after its overuse had reached 0, while the same 46 arcs stayed below their slack
+    in every one of those iterations, so that route had stalled on timing, but the rule would stop a
+    route that was still lowering its arcs below slack at overuse 0 in the same way. Routes are not
+    repeated: the placed netlists of the hand routes of
     `runs/full_run_8a8d75e.md` and of the `make full` of 9e5ea8f are byte for byte the same, and so are
     the netlists given to the router, whose options differ only in file paths, yet every route departed
     from its pair in the first iteration and four of eight outcomes differed. The cause is not

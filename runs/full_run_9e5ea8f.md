@@ -54,9 +54,9 @@ missed sys by hand and met here, seed 4 missed corr by hand and met here, and se
 and was stopped here. The router's options differed only in file paths, and the machine's load
 differed; which of them, if either, moved the route is not established (README known issue 37).
 
-Seed 6 shows a fault of `scripts/seed_route.py`: it counts only the overused wires, so a route whose
-overuse is 0 while the ripup still routes arcs below their slack sets no new low and is stopped after
-60 iterations.
+Seed 6 reached overuse 0 at iteration 216 and kept 46 arcs below their slack in every iteration from
+200 to 279, so it had stalled on timing. `scripts/seed_route.py` counts only the overused wires, so it
+would stop in the same way a route that was still lowering those arcs at overuse 0.
 
 The committed seed's worst corr path is the corr registers' read data, with one net of 4.39 ns sent
 around congestion:
