@@ -168,7 +168,7 @@ Met:
 - The netlist that nextpnr reads is proved equivalent to the one Yosys wrote (107,397 pairs).
 - The four-state run under Icarus goes from power-up through a register session to the first measurement
   datagrams with no X or Z on any of its 104 probes after each one's reset release, 209 checks
-  (`runs/tb_xcheck.md`).
+  (`runs/tb_xcheck.md`), and 210 checks at release two's commit 9e5ea8f.
 - The SDRAM half-cycle read capture and the DQ output enables meet their budgets on the routed SDF of the
   committed seed: 2.835 ns against 5 ns and 2.636 ns against 3.0 ns.
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).

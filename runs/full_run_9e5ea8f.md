@@ -22,6 +22,7 @@ this run.
 | `tb-full` | passed | 48 of 49 cases bit-exact against the model, `carrier_step_slip` a listed miss, worst latency 365.8 µs against 0.5 ms, 1,976 s |
 | `tb-negative` | passed | 31 spoiled inputs, each failing, and both spoiled four-state runs failing on their signal |
 | `tb-capture-full` | passed | 3,718 s |
+| `tb-xcheck` | passed | 210 checks, no X or Z after each reset's release |
 | `netlist-equiv` | passed | 113,479 pairs proved, 3,159 of them by SAT, 186 s |
 | `netlist-smoke`, `netlist-spoiled` | failed | `tb/netlist/probes.py` had no mapping for `QUEUE_DROPS`, `SOURCE_REQUEST_FORCE_EN` and `SOURCE_REQUEST_FORCE_VALUE`, which the dropped-record case added; mapped in f1be6d5 |
 | `shell` | passed | half-cycle path 2.915 ns against 5 ns, DQ enables 1.437 to 2.189 ns against 3.0 ns |
@@ -30,8 +31,8 @@ this run.
 | `usage` | passed | 63,357 logic cells, 48,728 flip-flops, 185 block RAMs, 88 multipliers |
 | `survey` | failed | side seed 2 meets every clock, hold and crossing bound; the committed seed does not |
 
-`tb-xcheck` and `coverage` had not finished when this record was written; their results are in the
-README's status if they are known there, and otherwise not claimed.
+`coverage` had not finished when this record was first written (its `fe_statistics` case ran for over
+45 minutes beside the other jobs).
 
 ## Every seed
 

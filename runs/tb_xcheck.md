@@ -150,6 +150,18 @@ ok   rgmii receive > net: link_seen (rx) never X or Z, 628384 rx edges from 5.62
 209 passed, 0 failed
 ```
 
+## Release two, commit 9e5ea8f
+
+`make -k full` of 9e5ea8f ran the same bench on release two (record format version 2, the slip store
+and the ring RAMs read through their output registers) from a clean clone, and it ended with 210
+passed, 0 failed; its two spoiled runs of `make tb-negative` failed on their signals as in the table
+below (`runs/full_run_9e5ea8f.md`).
+
+```
+ok   rgmii receive > net: link_seen (rx) never X or Z, 628721 rx edges from 5.623 us
+210 passed, 0 failed
+```
+
 ## Negative runs
 
 | Spoil | How it was run | Result |
