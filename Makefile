@@ -101,7 +101,8 @@ place: synth
 # router2's bounding-box margin and congestion weight growth have no command-line option, so
 # flow/route_settings.py writes them into the settings that the placed netlist carries. A stalled route
 # of router2 went on past 130 iterations with its overuse growing, so scripts/seed_route.py stops a route
-# whose overuse has set no new low for 60 iterations, which fails the committed seed.
+# whose overuse has set no new low for 60 iterations, which fails the committed seed. At an overuse of 0
+# a new lowest count of arcs below their slack is a new low too.
 pnr: place
 	$(LISTED) pnr --requires $(PNR_PLACED) -- $(STAGE) settings --inputs $(PNR_PLACED) flow/route_settings.py \
 	    --outputs $(PNR_TO_ROUTE) -- python3 flow/route_settings.py $(PNR_PLACED) $(PNR_TO_ROUTE)

@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 TIMING_ERROR = re.compile(r"^ERROR: Max frequency for clock .+: [\d.]+ MHz \(FAIL at [\d.]+ MHz\)$")
-ITERATION = re.compile(r"iter=(\d+) wires=\d+ overused=(\d+)")
+ITERATION = re.compile(r"iter=(\d+) wires=\d+ overused=(\d+) overuse=\d+(?: tmgfail=(\d+))?")
 
 # Iterations without a new lowest overuse before a route counts as stalled
 # Converged routes of 6acce4a set a new lowest overuse at least every 26 iterations, and the routes
@@ -19,13 +19,21 @@ STALL_ITERATIONS = 60
 
 
 def progress(log):
-    """Lowest overuse, its iteration and the last iteration of the router lines so far."""
+    """Lowest overuse, its iteration and the last iteration of the router lines so far.
+
+    Once no wire is overused, the ripup still routes the arcs below their slack, so at an overuse of 0
+    a new lowest count of those arcs is progress too.
+    """
     lowest = lowest_at = last = None
+    lowest_failing = None
     if log.is_file():
-        for iteration, overused in ITERATION.findall(log.read_text(errors="replace")):
+        for iteration, overused, failing in ITERATION.findall(log.read_text(errors="replace")):
             iteration, overused = int(iteration), int(overused)
+            failing = int(failing) if failing else None
             if lowest is None or overused < lowest:
-                lowest, lowest_at = overused, iteration
+                lowest, lowest_at, lowest_failing = overused, iteration, failing
+            elif overused == 0 and failing is not None and (lowest_failing is None or failing < lowest_failing):
+                lowest_at, lowest_failing = iteration, failing
             last = iteration
     return lowest, lowest_at, last
 

@@ -79,6 +79,17 @@ def test_seed_route_accepts_only_a_timing_miss(tmp_path):
                   str(written), "--", sys.executable, "-c", script)
     assert stalled == 3 and time.monotonic() - started < 30
 
+    # At an overuse of 0 a route that still lowers its arcs below slack is not stalled, one that does not is
+    def at_zero(failing):
+        lines = "".join(f"Info:     iter={step} wires=1000 overused={40 if step < 5 else 0} overuse=1 "
+                        f"tmgfail={failing(step)} archfail=NA\n" for step in range(1, 40))
+        script = f"import time; open({str(log)!r}, 'w').write({lines!r}); time.sleep(3)"
+        return run("scripts/seed_route.py", "--stall", "20", "--poll", "0.2", "--log", str(log), "--report",
+                   str(written), "--", sys.executable, "-c", script)
+    written.write_text("{}")
+    assert at_zero(lambda step: 100 - step) == 0
+    assert at_zero(lambda step: 46) == 3
+
 
 def test_seed_summary_needs_the_committed_seed_and_one_side_seed(tmp_path):
     def seed(name, corr, sys_clock, hold="PASS", drop=None, crossings="PASS"):

@@ -94,7 +94,8 @@ placed netlist is then routed by router2, timing driven and with its timing-driv
 (`--tmg-ripup`), which routes every arc that misses its slack again until none does, with the clock
 targets of `flow/clocks.py`, and with a bounding-box margin of eight tiles and a slower growth of the
 present congestion weight that `flow/route_settings.py` writes into the placed netlist, on one thread.
-`scripts/seed_route.py` stops a route whose overuse has set no new low for 60 iterations.
+`scripts/seed_route.py` stops a route whose overuse has set no new low for 60 iterations, where at an
+overuse of 0 a new lowest count of arcs below their slack also counts as a new low.
 `scripts/setup_paths.py` lists the setup slack of every endpoint of a routed SDF, grouped by launching
 and capturing register. nextpnr reports no hold analysis for this device, so `scripts/hold_check.py` checks hold,
 with the skew of each clock that `flow/clock_skew.py` sums from the pips of its routed global network,
@@ -454,8 +455,10 @@ Open:
     `scripts/seed_route.py`'s stall rule of 60 iterations would have stopped it (`doc/floorplan.rst`).
     The rule counts only overused wires: it stopped seed 6 of the `make full` of 9e5ea8f at iteration
     279, 63 iterations after its overuse had reached 0, while the same 46 arcs stayed below their slack
-    in every one of those iterations, so that route had stalled on timing, but the rule would stop a
-    route that was still lowering its arcs below slack at overuse 0 in the same way. Routes are not
+    in every one of those iterations, so that route had stalled on timing. The rule then stopped a route
+    that was still lowering its arcs below slack at overuse 0 in the same way; after that run a new lowest
+    count of those arcs at overuse 0 counts as progress (`tests/test_flow_scripts.py`), which no route
+    has run with yet. Routes are not
     repeated: the placed netlists of the hand routes of
     `runs/full_run_8a8d75e.md` and of the `make full` of 9e5ea8f are byte for byte the same, and so are
     the netlists given to the router, whose options differ only in file paths, yet every route departed
