@@ -238,8 +238,8 @@ Open:
    `runs/full_run_98c4644.md`, `runs/full_run_0ad93d8.md`, `runs/full_run_c330954.md`,
    `runs/full_run_8748fb8.md`, `runs/full_run_879cc15.md`, `runs/full_run_879cc15_icmp.md`.
 2. Release two: with the wider estimator regions of 9e5ea8f, four of eight seeds converged in the hand
-   routes and four of seven reported in the `make full` of 9e5ea8f, where its seed 6 was stopped at
-   overuse 0 (known issue 37) and seed 7 and side seed 8 stalled (`runs/full_run_8a8d75e.md`,
+   routes and four of eight in the `make full` of 9e5ea8f, where its seed 6 was stopped at
+   overuse 0 (known issue 37) and seeds 5, 7 and 8 stalled (`runs/full_run_8a8d75e.md`,
    `runs/full_run_9e5ea8f.md`); the stalls still sit in the third estimator's lower rows, below the
    network unit. Release 1.0: with the ripup, five of eight seeds converged and seeds 4, 6 and 8 stalled, where one
    of eight had stalled for 7acba3a. Without it, the route converged on seven of eight seeds of 74cfe00 on one thread and of 6acce4a on two threads,
@@ -419,7 +419,7 @@ Open:
     placements again and got other routes (`runs/full_run_9e5ea8f.md`): the committed seed 1 converged
     and missed corr at 81.44 MHz against 81.84 MHz, side seed 2 met every clock, hold and crossing bound,
     survey seed 4 met every clock, seed 3 missed sys by 0.02 MHz, seeds 7 and 8 stalled, seed 6 was
-    stopped at overuse 0 (known issue 37), and seed 5 is in the run record. So the rule that
+    stopped at overuse 0 (known issue 37), and seed 5 stalled. So the rule that
     the committed seed and a side seed meet every bound is not met by one run, and which seeds meet is
     decided by the route as much as by the placement: two routes of one placed netlist departed in their
     first iteration (known issue 37), and the converged routes end
@@ -427,7 +427,7 @@ Open:
     corr target. The goals of release two are not reached either: sys keeps 0.06 to
     1.26 MHz above 125 MHz on the routes that meet, against the 127.5 MHz goal (corr reached 84.05 to
     88.09 MHz on them, against the 83.5 MHz goal), and four of eight seeds converged by hand and four
-    of seven reported in the run, against the goal of five. Trials
+    of eight in the run, against the goal of five. Trials
     that did not help are in the run record: network unit regions and ring words registered by pairs.
     The limits on the routes that miss are single nets of 4.4 ns sent around congestion (the corr
     registers' read data on seed 1, the fourth estimator's quotient negation on a hand route of seed 2)

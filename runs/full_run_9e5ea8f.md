@@ -42,7 +42,7 @@ this run.
 | 2 | side | 84.25 | 125.30 | 205.21 | 116.27 | 135.15 | 331.35 | met; hold met on 134,494 endpoints, 387 crossing paths within their bounds |
 | 3 | survey | 86.28 | 124.98 | 225.28 | 124.16 | 119.25 | 350.51 | converged at iteration 170, sys missed by 0.02 MHz |
 | 4 | survey | 88.09 | 125.06 | 211.77 | 117.92 | 126.47 | 302.02 | met; hold and crossings met |
-| 5 | survey | | | | | | | see the README: routing when this record was written |
+| 5 | survey | | | | | | | no route: lowest 961 overused wires at iteration 55, stopped at 115 |
 | 6 | survey | | | | | | | no route: overuse 0 from iteration 216 with arcs still below their slack, stopped at 279 by the stall rule |
 | 7 | side | | | | | | | no route: lowest 261 overused wires at iteration 64, stopped at 124 |
 | 8 | side | | | | | | | no route: lowest 485 overused wires at iteration 52, stopped at 112 |
@@ -76,7 +76,7 @@ routing    0.118  12.279 -> core.corr.registers.corr_bus_read_data_TRELLIS_FF_Q_
 |---|---|---|
 | Committed seed 1 | corr 85.00, sys 126.02, sdram 122.44 MHz, met | corr 81.44, sys 125.96, sdram 120.31 MHz, corr missed |
 | Side seeds 2, 7, 8 | 2 and 7 met, 8 stalled | 2 met, 7 and 8 stalled |
-| Seeds meeting every clock | 5 of 8 (1, 2, 3, 5, 7) | 2 of 7 reported (2, 4) |
+| Seeds meeting every clock | 5 of 8 (1, 2, 3, 5, 7) | 2 of 8 (2, 4) |
 | Estimators | 23,308 logic cells, 48 block RAMs, 88 multipliers | 24,819 logic cells (limit 25,639), 48, 88 |
 | Image | 60,627 logic cells, 45,049 flip-flops, 185 block RAMs | 63,357 logic cells, 48,728 flip-flops, 185 block RAMs |
 | Worst latency, last epoch to frame | 364.6 µs | 365.8 µs |
