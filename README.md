@@ -206,7 +206,8 @@ Met by release two, at the commits named:
   miss and a worst latency of 365.8 µs, 31 spoiled inputs each failing, the full-size capture, the
   netlist equivalence (113,479 pairs), the I/O shell and the unit testbenches pass, and side seed 2
   meets every clock (corr 84.25, sys 125.30, sdram 116.27 MHz), hold on 134,494 endpoints and 387
-  crossing paths within their bounds (`runs/full_run_9e5ea8f.md`). Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
+  crossing paths within their bounds (`runs/full_run_9e5ea8f.md`). Its 49 cases cover 5,482 of 5,600
+  lines (97.9 %) against 90 % (`runs/coverage.md`), and its four-state run passes 210 checks. Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
   and the network unit 172.9 to 193.1 MHz on seeds 1 to 4 (`runs/ooc_estimator.md`, `runs/ooc_net.md`).
 
 Open:

@@ -23,6 +23,7 @@ this run.
 | `tb-negative` | passed | 31 spoiled inputs, each failing, and both spoiled four-state runs failing on their signal |
 | `tb-capture-full` | passed | 3,718 s |
 | `tb-xcheck` | passed | 210 checks, no X or Z after each reset's release |
+| `coverage` | passed | 5,482 of 5,600 lines (97.9 %) over 49 cases, against 90 % |
 | `netlist-equiv` | passed | 113,479 pairs proved, 3,159 of them by SAT, 186 s |
 | `netlist-smoke`, `netlist-spoiled` | failed | `tb/netlist/probes.py` had no mapping for `QUEUE_DROPS`, `SOURCE_REQUEST_FORCE_EN` and `SOURCE_REQUEST_FORCE_VALUE`, which the dropped-record case added; mapped in f1be6d5 |
 | `shell` | passed | half-cycle path 2.915 ns against 5 ns, DQ enables 1.437 to 2.189 ns against 3.0 ns |
@@ -31,8 +32,9 @@ this run.
 | `usage` | passed | 63,357 logic cells, 48,728 flip-flops, 185 block RAMs, 88 multipliers |
 | `survey` | failed | side seed 2 meets every clock, hold and crossing bound; the committed seed does not |
 
-`coverage` had not finished when this record was first written (its `fe_statistics` case ran for over
-45 minutes beside the other jobs).
+`coverage` covered 5,482 of 5,600 lines (97.9 %) over the 49 cases, against 90 % (`runs/coverage.md`,
+Release two run); its `fe_statistics` case took 5,510 s beside the other jobs. `make -k full` ended at
+02:40 with exit code 2.
 
 ## Every seed
 
@@ -81,8 +83,8 @@ routing    0.118  12.279 -> core.corr.registers.corr_bus_read_data_TRELLIS_FF_Q_
 | Image | 60,627 logic cells, 45,049 flip-flops, 185 block RAMs | 63,357 logic cells, 48,728 flip-flops, 185 block RAMs |
 | Worst latency, last epoch to frame | 364.6 µs | 365.8 µs |
 | Top-level cases | 37 of 37 | 48 of 49, one listed miss |
-| Line coverage | 97.6 % | not known at this writing |
-| Run time | 1 h 48 min, every step passed | failed; see above |
+| Line coverage | 97.6 % (37 cases) | 97.9 % (49 cases) |
+| Run time | 1 h 48 min, every step passed | 2 h 12 min, failed; see above |
 
 The placement picture is `full_run_9e5ea8f.png` (committed seed 1).
 
