@@ -213,7 +213,7 @@ Met by release two, at the commits named:
 Open:
 - Release two is not closed (known issue 33): the committed seed of the `make full` of 9e5ea8f missed
   corr, so there is no release run, no bitstream and no routed I/O timing of release two. Its netlist
-  smoke test has not run (known issue 40).
+  smoke test passed outside that run, and its spoiled netlist has not run (known issue 40).
 - Timing margin on the full device (known issue 1). The routes of release 1.0 meet every clock by ripup,
   with 0.01 to 0.23 ns of sys slack on the converged seeds.
 - Route convergence (known issue 2). Seeds 4, 6 and 8 stall, side seed 8 among them.
@@ -478,7 +478,8 @@ Open:
     so the RTL simulations (unit testbenches, `tb-full`, coverage) run the file's own model of the RAM
     and not the instance, whose port hookup only the netlist smoke test simulates, with the bench's
     DP16KD model. That test did not run in the `make full` of 9e5ea8f, because three testbench macros
-    of the dropped-record case had no netlist mapping (mapped in f1be6d5); a run of `make
-    netlist-smoke` on the tree after that commit is recorded in `runs/netlist_smoke.md` only if it
-    finished. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is now written out three times, in
+    of the dropped-record case had no netlist mapping (mapped in f1be6d5). `make netlist-smoke` then
+    ran on the tree of f1be6d5, whose RTL is 9e5ea8f's, and passed both cases (smoke 1,245 checks
+    bit-exact, access at reset 29, `runs/netlist_smoke.md`); the spoiled netlist was not run on it. The
+    bench model is the only model of the output register's timing. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is now written out three times, in
     the rings, the spectrum banks and the network unit's RAMs.

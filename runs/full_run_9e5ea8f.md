@@ -25,7 +25,7 @@ this run.
 | `tb-xcheck` | passed | 210 checks, no X or Z after each reset's release |
 | `coverage` | passed | 5,482 of 5,600 lines (97.9 %) over 49 cases, against 90 % |
 | `netlist-equiv` | passed | 113,479 pairs proved, 3,159 of them by SAT, 186 s |
-| `netlist-smoke`, `netlist-spoiled` | failed | `tb/netlist/probes.py` had no mapping for `QUEUE_DROPS`, `SOURCE_REQUEST_FORCE_EN` and `SOURCE_REQUEST_FORCE_VALUE`, which the dropped-record case added; mapped in f1be6d5 |
+| `netlist-smoke`, `netlist-spoiled` | failed | `tb/netlist/probes.py` had no mapping for `QUEUE_DROPS`, `SOURCE_REQUEST_FORCE_EN` and `SOURCE_REQUEST_FORCE_VALUE`, which the dropped-record case added; mapped in f1be6d5, after which `make netlist-smoke` passed outside this run (`runs/netlist_smoke.md`) |
 | `shell` | passed | half-cycle path 2.915 ns against 5 ns, DQ enables 1.437 to 2.189 ns against 3.0 ns |
 | `pnr` (committed seed 1) | failed | converged in 111 iterations, corr 81.44 MHz against 81.84 MHz |
 | `timing hold crossings io-timing pack` | not run | they need the committed seed's route |
@@ -91,7 +91,8 @@ The placement picture is `full_run_9e5ea8f.png` (committed seed 1).
 ## Not met or not run
 
 - The committed seed missed corr, so `make full` failed and release 2.0 is not made.
-- The netlist smoke test and its spoiled netlist did not run, because of the missing mappings.
+- The netlist smoke test and its spoiled netlist did not run in this run, because of the missing mappings;
+  the smoke test passed afterwards on f1be6d5's tree, the spoiled netlist was not run.
 - `timing`, `hold`, `crossings`, `io-timing` and `pack` of the committed seed did not run, so there is no
   bitstream of release two.
 - `make pinplan` and `make model` are not part of `make full` and were not run.

@@ -14,6 +14,24 @@ RTL has since changed only inside `ifndef SYNTHESIS`, which still makes `make sy
 runs below used `make -o synth` to keep the shared synthesis. The harness, wrapper and scripts are those
 of commit 74cfe00.
 
+## Release two, tree of f1be6d5
+
+`make netlist-smoke` ran on the working tree of commit f1be6d5, whose RTL is that of 9e5ea8f (record
+format version 2 and the ring RAMs as DP16KD instances read through their output registers, which only
+this test simulates, with the bench's DP16KD model in its `OUTREG` mode), after the probes of the
+dropped-record case were mapped. The synthesis was made anew for it. Both cases passed:
+
+```
+[smoke] 1245 passed, 0 failed
+[smoke] tb_top: 77636.4 us simulated in 4245.7 s, 18.3 us per second, 40729925 evaluations
+[access_at_reset] 29 passed, 0 failed
+2 cases passed, 0 listed misses, 0 failed in 4248 s
+```
+
+Every record of the smoke case (56 required) was bit-exact against the model, worst latency 42.1 µs,
+and every ring scan found the model's epochs bit-exact. The spoiled netlist (`make netlist-negative`)
+was not run on this netlist, and the sections below describe the netlist of d67a32e.
+
 ## Cell models
 
 | Cell | Count | Model |
