@@ -10,7 +10,7 @@ import sys
 from pathlib import Path
 
 TIMING_ERROR = re.compile(r"^ERROR: Max frequency for clock .+: [\d.]+ MHz \(FAIL at [\d.]+ MHz\)$")
-ITERATION = re.compile(r"iter=(\d+) wires=\d+ overused=(\d+) overuse=\d+(?: tmgfail=(\d+))?")
+ITERATION = re.compile(r"iter=(\d+) wires=\d+ overused=(\d+)(?: overuse=\d+)?(?: tmgfail=(\d+))?")
 
 # Iterations without a new lowest overuse before a route counts as stalled
 # Converged routes of 6acce4a set a new lowest overuse at least every 26 iterations, and the routes

@@ -207,7 +207,8 @@ Met by release two, at the commits named:
   netlist equivalence (113,479 pairs), the I/O shell and the unit testbenches pass, and side seed 2
   meets every clock (corr 84.25, sys 125.30, sdram 116.27 MHz), hold on 134,494 endpoints and 387
   crossing paths within their bounds (`runs/full_run_9e5ea8f.md`). Its 49 cases cover 5,482 of 5,600
-  lines (97.9 %) against 90 % (`runs/coverage.md`), and its four-state run passes 210 checks. Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
+  lines (97.9 %) against 90 % (`runs/coverage.md`), and its four-state run passes 210 checks.
+- Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
   and the network unit 172.9 to 193.1 MHz on seeds 1 to 4 (`runs/ooc_estimator.md`, `runs/ooc_net.md`).
 
 Open:
@@ -422,8 +423,8 @@ Open:
     survey seed 4 met every clock, seed 3 missed sys by 0.02 MHz, seeds 7 and 8 stalled, seed 6 was
     stopped at overuse 0 (known issue 37), and seed 5 stalled. So the rule that
     the committed seed and a side seed meet every bound is not met by one run, and which seeds meet is
-    decided by the route as much as by the placement: two routes of one placed netlist departed in their
-    first iteration (known issue 37), and the converged routes end
+    decided by the route as much as by the placement: routes of the same placed netlists departed from
+    each other in their first iteration (known issue 37), and the converged routes end
     between 1.08 MHz below and 1.26 MHz above the sys target and 0.40 MHz below and 6.25 MHz above the
     corr target. The goals of release two are not reached either: sys keeps 0.06 to
     1.26 MHz above 125 MHz on the routes that meet, against the 127.5 MHz goal (corr reached 84.05 to
@@ -451,19 +452,19 @@ Open:
     lost, but the model does not cover the case.
 37. A converged route can still miss a clock: a heatmap route of seed 6 of release 1.0 converged with no
     overused wire and no arc below its slack in the router and missed sys by 0.09 ns in nextpnr's final
-    timing, and so did routes of release two (seed 2 by hand at 123.92 MHz, seeds 1 and 3 of the `make
-    full` of 9e5ea8f). The same route went 71 iterations without a new low before it converged, so
+    timing, and so did routes of release two (seeds 2 and 4 by hand, at sys 123.92 and corr 81.49 MHz,
+    and seeds 1 and 3 of the `make full` of 9e5ea8f). The same route went 71 iterations without a new low before it converged, so
     `scripts/seed_route.py`'s stall rule of 60 iterations would have stopped it (`doc/floorplan.rst`).
     The rule counts only overused wires: it stopped seed 6 of the `make full` of 9e5ea8f at iteration
     279, 63 iterations after its overuse had reached 0, while the same 46 arcs stayed below their slack
-    in every one of those iterations, so that route had stalled on timing. The rule then stopped a route
-    that was still lowering its arcs below slack at overuse 0 in the same way; after that run a new lowest
+    in every one of those iterations, so that route had stalled on timing, but the rule would have stopped
+    a route that was still lowering those arcs at overuse 0 in the same way; after that run a new lowest
     count of those arcs at overuse 0 counts as progress (`tests/test_flow_scripts.py`), which no route
-    has run with yet. Routes are not
-    repeated: the placed netlists of the hand routes of
-    `runs/full_run_8a8d75e.md` and of the `make full` of 9e5ea8f are byte for byte the same, and so are
-    the netlists given to the router, whose options differ only in file paths, yet every route departed
-    from its pair in the first iteration and four of eight outcomes differed. The cause is not
+    has run with yet. Routes are not repeated: the placed netlist of seed 1 and the netlist given to its
+    router were byte for byte the same in the hand routes of `runs/full_run_8a8d75e.md` and in the `make
+    full` of 9e5ea8f (the other seeds' placements agree to the unit of the placer's wirelength), and the
+    options differ only in file paths, yet every route departed from its pair in the first iteration and
+    four of eight outcomes differed. The cause is not
     established; the machine's load differed, and router2 keeps a second thread busy on one thread.
 38. Near paths of the untimed routes of release 1.0 that release two left as they were: the sys reset into
     the event FIFOs' read reset synchronizers (0.69 and 0.79 ns of slack on seeds 2 and 4), an event FIFO's
@@ -481,5 +482,6 @@ Open:
     of the dropped-record case had no netlist mapping (mapped in f1be6d5). `make netlist-smoke` then
     ran on the tree of f1be6d5, whose RTL is 9e5ea8f's, and passed both cases (smoke 1,245 checks
     bit-exact, access at reset 29, `runs/netlist_smoke.md`); the spoiled netlist was not run on it. The
-    bench model is the only model of the output register's timing. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is now written out three times, in
-    the rings, the spectrum banks and the network unit's RAMs.
+    bench model is the only model of the output register's timing. The 512 x 36 hookup of Yosys's
+    pseudo-dual-port mode is now written out three times, in the rings, the spectrum banks and the
+    network unit's RAMs.

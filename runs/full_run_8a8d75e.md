@@ -139,4 +139,6 @@ its quotient register (8.12 ns in all).
 ## Not run
 
 No route of the committed floorplan finished, and none of the trial routes were checked for hold,
-crossings or I/O timing. No bitstream was packed.
+crossings or I/O timing. No bitstream was packed. No picture is kept here: trial B's placement of seed
+1 is byte for byte the committed seed's placement of `runs/full_run_9e5ea8f.md`, whose picture is
+`full_run_9e5ea8f.png`.
