@@ -22,10 +22,10 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
      - 4.9 µs
    * - Twelve channels on one estimator, from the first event to the last record: per channel 7 x 512 FFT
        inputs and a 13-clock gap, the metadata passes hidden in the zero points, then the FFT flush and the
-       last channel's post-processing (about 450 clocks with the serial CORDIC, C/N0 and slip test), as the
+       last channel's post-processing (about 470 clocks with the serial CORDIC, the two-clock divider steps, C/N0 and slip test), as the
        estimator's unit testbench counts it
-     - 44,256 sys
-     - 354.0 µs
+     - 44,276 sys
+     - 354.2 µs
    * - Copy of four estimators' records into the measurement queue, twelve clocks from one read strobe to
        the next, nine of which carry the record reader's words
      - 48 sys
@@ -38,9 +38,9 @@ is every satellite's bit edge in the same epoch, so that every estimator holds t
      - 2.6 µs
    * - Total
      -
-     - 374.2 µs
+     - 374.4 µs
 
-The margin is 125.8 µs against 0.5 ms. The estimator's figure is the cycle count of its unit testbench
+The margin is 125.6 µs against 0.5 ms. The estimator's figure is the cycle count of its unit testbench
 with twelve events back to back, the copy is the network unit testbench's count (the fourth record's last
 word arrives 48 clocks after the record strobe), and the top-level testbench measures the whole chain on
 the wire.

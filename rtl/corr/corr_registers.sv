@@ -190,6 +190,18 @@ module corr_registers #(
     assign pps_register    = request_address[15:6] == 10'h001 && request_address[1:0] == 2'd0 &&
                              pps_index <= 4'd10;
 
+    // Count, start, blanking and interval registers
+    logic        count_address;
+    logic        start_address;
+    logic        blanking_address;
+    logic        interval_address;
+
+    assign count_address    = request_address[15:4] == 12'h000 && request_address[1:0] == 2'd0 &&
+                              word_index != 2'd3;
+    assign start_address    = request_address == 16'h000C;
+    assign blanking_address = request_address[15:4] == 12'h001 && request_address[1:0] == 2'd0;
+    assign interval_address = request_address[15:2] == 14'h0008 && request_address[1:0] == 2'd0;
+
 
     // Select the captured status word
     always_comb begin
@@ -292,11 +304,10 @@ module corr_registers #(
 
     always_ff @(posedge clk_corr) begin
         if (state == DECODE) begin
-            is_count            <= request_address[15:4] == 12'h000 && request_address[1:0] == 2'd0 &&
-                                   word_index != 2'd3;
-            is_start            <= request_address == 16'h000C;
-            is_blanking         <= request_address[15:4] == 12'h001 && request_address[1:0] == 2'd0;
-            is_interval         <= request_address[15:2] == 14'h0008 && request_address[1:0] == 2'd0;
+            is_count            <= count_address;
+            is_start            <= start_address;
+            is_blanking         <= blanking_address;
+            is_interval         <= interval_address;
             is_stats            <= stats_register;
             is_pps              <= pps_register;
             is_command          <= slot_register && register == COMMAND;
@@ -310,6 +321,85 @@ module corr_registers #(
             data_zero           <= request_data == 32'd0;
             data_copy           <= request_data == 32'd1 || request_data == 32'd2;
             data_deliver        <= request_data == 32'd3 || request_data == 32'd4;
+        end
+    end
+
+    // Read values, PPS write strobes and the ring position's digit sum, taken in DECODE
+    // The read multiplexer of these registers, behind the register class decode, and the write
+    // enables of the PPS start fed the bus read data and the start registers through up to ten logic
+    // levels, which missed the corr clock on routes of the image that sent one of their nets around
+    // congestion. Each register class's value is taken in DECODE from the request registers, zero
+    // unless the request reads that class, and EXECUTE only ORs the five. A value read in DECODE is
+    // a sample of the register one clock before EXECUTE, inside the same access; the high halves
+    // that a read of a low half latches are taken at the same edge as that low half. The ring
+    // position of a start count (15 logic levels) is split likewise: DECODE sums the hexadecimal
+    // digits, EXECUTE takes the sum modulo 5.
+    logic [15:0] count_high_latch;
+    logic [18:0] pps_stamp_high_latch;
+    logic [15:0] pps_next_high_latch;
+    logic [31:0] pps_start_low;
+    logic        pps_out_stopped;
+    logic [31:0] count_read;
+    logic [31:0] start_read;
+    logic [31:0] blanking_read;
+    logic [31:0] interval_read;
+    logic [31:0] pps_read;
+    logic [31:0] register_read_value;
+    logic        write_pps_in_window;
+    logic        write_pps_start_low;
+    logic        write_pps_start;
+    logic [6:0]  start_digit_sum;
+
+    always_ff @(posedge clk_corr) begin
+        if (state == DECODE) begin
+            count_read    <= '0;
+            start_read    <= '0;
+            blanking_read <= '0;
+            interval_read <= '0;
+            pps_read      <= '0;
+            if (!request_write) begin
+                if (count_address)
+                    count_read <= word_index == 2'd0 ? {31'd0, sample_running} :
+                                  word_index == 2'd1 ? sample_count[31:0] : {16'd0, count_high_latch};
+                if (start_address)
+                    start_read <= {start_segment[8:0], start_epoch_count};
+                if (blanking_address)
+                    blanking_read <= {19'd0, blank_threshold[5*antenna +: 5], 6'd0, blank_pulse[antenna],
+                                      blank_force[antenna]};
+                if (interval_address)
+                    interval_read <= {8'd0, stats_interval};
+                if (pps_register) begin
+                    case (pps_index)
+                        4'd0:    pps_read <= {pps_edge_count, 14'd0, pps_pulse_missing, pps_stamp_held};
+                        4'd1:    pps_read <= pps_stamp_count[31:0];
+                        4'd2:    pps_read <= {13'd0, pps_stamp_high_latch};
+                        4'd3:    pps_read <= pps_in_window;
+                        4'd4:    pps_read <= {30'd0, pps_out_stopped, pps_out_enable};
+                        4'd5:    pps_read <= pps_start_low;
+                        4'd6:    pps_read <= {16'd0, pps_out_start[47:32]};
+                        4'd7:    pps_read <= pps_out_period;
+                        4'd8:    pps_read <= pps_out_width;
+                        4'd9:    pps_read <= pps_next_count[31:0];
+                        default: pps_read <= {16'd0, pps_next_high_latch};
+                    endcase
+                end
+            end
+            start_digit_sum <= ring_digit_sum(request_data[22:0]);
+        end
+    end
+
+    assign register_read_value = count_read | start_read | blanking_read | interval_read | pps_read;
+
+    // The strobes are high in the EXECUTE clock of a write to their register only
+    always_ff @(posedge clk_corr or posedge rst_corr) begin
+        if (rst_corr) begin
+            write_pps_in_window <= 1'b0;
+            write_pps_start_low <= 1'b0;
+            write_pps_start     <= 1'b0;
+        end else begin
+            write_pps_in_window <= state == DECODE && request_write && pps_register && pps_index == 4'd3;
+            write_pps_start_low <= state == DECODE && request_write && pps_register && pps_index == 4'd5;
+            write_pps_start     <= state == DECODE && request_write && pps_register && pps_index == 4'd6;
         end
     end
 
@@ -371,12 +461,6 @@ module corr_registers #(
     // ------------------------------------------------------------------
     // Access sequence
     // ------------------------------------------------------------------
-
-    logic [15:0] count_high_latch;
-    logic [18:0] pps_stamp_high_latch;
-    logic [15:0] pps_next_high_latch;
-    logic [31:0] pps_start_low;
-    logic        pps_out_stopped;
 
     always_ff @(posedge clk_corr or posedge rst_corr) begin
         if (rst_corr) begin
@@ -447,10 +531,19 @@ module corr_registers #(
                     end
                 end
 
-                DECODE: state <= EXECUTE;
+                // Latch the high halves with the low halves that DECODE reads
+                DECODE: begin
+                    state <= EXECUTE;
+                    if (!request_write && count_address && word_index == 2'd1)
+                        count_high_latch <= sample_count[47:32];
+                    if (!request_write && pps_register && pps_index == 4'd1)
+                        pps_stamp_high_latch <= {pps_stamp_phase, pps_stamp_count[47:32]};
+                    if (!request_write && pps_register && pps_index == 4'd9)
+                        pps_next_high_latch <= pps_next_count[47:32];
+                end
 
                 EXECUTE: begin
-                    corr_bus_read_data <= '0;
+                    corr_bus_read_data <= register_read_value;
                     corr_bus_status    <= STATUS_OK;
                     corr_bus_ready     <= 1'b1;
                     state              <= IDLE;
@@ -459,23 +552,14 @@ module corr_registers #(
                     if (is_count) begin
                         if (request_write)
                             corr_bus_status <= STATUS_REFUSED;
-                        else if (word_index == 2'd0)
-                            corr_bus_read_data <= {31'd0, sample_running};
-                        else if (word_index == 2'd1) begin
-                            corr_bus_read_data <= sample_count[31:0];
-                            count_high_latch   <= sample_count[47:32];
-                        end else
-                            corr_bus_read_data <= {16'd0, count_high_latch};
 
                     // Start counts of every arming, with the segment number sign-extended
                     end else if (is_start) begin
-                        if (!request_write) begin
-                            corr_bus_read_data <= {start_segment[8:0], start_epoch_count};
-                        end else if (data_late_epoch) begin
+                        if (request_write && data_late_epoch) begin
                             corr_bus_status <= STATUS_REFUSED;
-                        end else begin
+                        end else if (request_write) begin
                             start_epoch_count <= request_data[22:0];
-                            start_position    <= ring_position(request_data[22:0]);
+                            start_position    <= {ring_fifth(start_digit_sum), request_data[3:0]};
                             start_segment     <= 16'($signed(request_data[31:23]));
                         end
 
@@ -485,18 +569,13 @@ module corr_registers #(
                             blank_force[antenna]            <= request_data[0];
                             blank_pulse[antenna]            <= request_data[1];
                             blank_threshold[5*antenna +: 5] <= request_data[12:8];
-                        end else begin
-                            corr_bus_read_data <= {19'd0, blank_threshold[5*antenna +: 5], 6'd0,
-                                                   blank_pulse[antenna], blank_force[antenna]};
                         end
 
                     // Statistics interval, at least the minimum
                     end else if (is_interval) begin
-                        if (!request_write)
-                            corr_bus_read_data <= {8'd0, stats_interval};
-                        else if (data_short_interval)
+                        if (request_write && data_short_interval)
                             corr_bus_status <= STATUS_REFUSED;
-                        else
+                        else if (request_write)
                             stats_interval <= request_data[23:0];
 
                     // Statistics blocks, read one clock after the address
@@ -508,32 +587,12 @@ module corr_registers #(
                             state          <= STATS_WAIT;
                         end
 
-                    // PPS, with the high halves of both counts latched by a read of the low half
+                    // PPS, with the high halves of both counts latched in DECODE by a read of the low half
                     end else if (is_pps) begin
-                        if (!request_write) begin
+                        if (request_write) begin
                             case (pps_index)
-                                4'd0:    corr_bus_read_data <= {pps_edge_count, 14'd0, pps_pulse_missing,
-                                                                pps_stamp_held};
-                                4'd1: begin
-                                    corr_bus_read_data   <= pps_stamp_count[31:0];
-                                    pps_stamp_high_latch <= {pps_stamp_phase, pps_stamp_count[47:32]};
-                                end
-                                4'd2:    corr_bus_read_data <= {13'd0, pps_stamp_high_latch};
-                                4'd3:    corr_bus_read_data <= pps_in_window;
-                                4'd4:    corr_bus_read_data <= {30'd0, pps_out_stopped, pps_out_enable};
-                                4'd5:    corr_bus_read_data <= pps_start_low;
-                                4'd6:    corr_bus_read_data <= {16'd0, pps_out_start[47:32]};
-                                4'd7:    corr_bus_read_data <= pps_out_period;
-                                4'd8:    corr_bus_read_data <= pps_out_width;
-                                4'd9: begin
-                                    corr_bus_read_data  <= pps_next_count[31:0];
-                                    pps_next_high_latch <= pps_next_count[47:32];
-                                end
-                                default: corr_bus_read_data <= {16'd0, pps_next_high_latch};
-                            endcase
-                        end else begin
-                            case (pps_index)
-                                4'd3: pps_in_window <= request_data;
+                                // Written below by their strobes
+                                4'd3, 4'd5, 4'd6: ;
                                 4'd4: begin
                                     if (!request_data[0]) begin
                                         pps_out_enable <= 1'b0;
@@ -543,11 +602,6 @@ module corr_registers #(
                                         pps_out_enable  <= 1'b1;
                                         pps_out_stopped <= 1'b0;
                                     end
-                                end
-                                4'd5: pps_start_low <= request_data;
-                                4'd6: begin
-                                    pps_out_start         <= {request_data[15:0], pps_start_low};
-                                    pps_out_start_written <= 1'b1;
                                 end
                                 // Keep the width below the period while the output runs
                                 4'd7: begin
@@ -717,6 +771,16 @@ module corr_registers #(
                 default: state <= IDLE;
 
             endcase
+
+            // PPS registers written without a check, by the strobes of their EXECUTE clock
+            if (write_pps_in_window)
+                pps_in_window <= request_data;
+            if (write_pps_start_low)
+                pps_start_low <= request_data;
+            if (write_pps_start) begin
+                pps_out_start         <= {request_data[15:0], pps_start_low};
+                pps_out_start_written <= 1'b1;
+            end
         end
     end
 

@@ -109,18 +109,22 @@ package predictor_pkg;
 
     // Ring position of an epoch count, the count modulo 80
     // 16 is 1 modulo 5, so count / 16 and the sum of its hexadecimal digits leave the same
-    // remainder modulo 5, which avoids a divider.
-    function automatic logic [6:0] ring_position(input logic [22:0] count);
-        logic [6:0] digit_sum;
+    // remainder modulo 5, which avoids a divider. The digit sum and its remainder are separate
+    // functions, so that the register slave can take them in two clocks.
+    function automatic logic [6:0] ring_digit_sum(input logic [22:0] count);
+        return 7'(count[7:4]) + 7'(count[11:8]) + 7'(count[15:12]) + 7'(count[19:16]) + 7'(count[22:20]);
+    endfunction
+
+    function automatic logic [2:0] ring_fifth(input logic [6:0] digit_sum);
         logic [4:0] folded;
-        logic [2:0] fifth;
-        digit_sum = 7'(count[7:4]) + 7'(count[11:8]) + 7'(count[15:12]) + 7'(count[19:16]) +
-                    7'(count[22:20]);
-        folded    = 5'(digit_sum[6:4]) + 5'(digit_sum[3:0]);
-        fifth     = folded >= 5'd15 ? 3'(folded - 5'd15) :
-                    folded >= 5'd10 ? 3'(folded - 5'd10) :
-                    folded >= 5'd5  ? 3'(folded - 5'd5)  : 3'(folded);
-        return {fifth, count[3:0]};
+        folded = 5'(digit_sum[6:4]) + 5'(digit_sum[3:0]);
+        return folded >= 5'd15 ? 3'(folded - 5'd15) :
+               folded >= 5'd10 ? 3'(folded - 5'd10) :
+               folded >= 5'd5  ? 3'(folded - 5'd5)  : 3'(folded);
+    endfunction
+
+    function automatic logic [6:0] ring_position(input logic [22:0] count);
+        return {ring_fifth(ring_digit_sum(count)), count[3:0]};
     endfunction
 
 endpackage

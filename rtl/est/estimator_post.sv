@@ -91,9 +91,11 @@ module estimator_post #(
         IDLE,
         FREQUENCY_SETUP,
         FREQUENCY,
+        FREQUENCY_START,
         FREQUENCY_DIVIDE,
         CODE_SETUP,
         CODE,
+        CODE_START,
         CODE_DIVIDE,
         PHASE,
         FINISH,
@@ -292,7 +294,10 @@ module estimator_post #(
                 FREQUENCY_SETUP:
                     state <= FREQUENCY;
 
-                FREQUENCY: begin
+                FREQUENCY:
+                    state <= FREQUENCY_START;
+
+                FREQUENCY_START: begin
                     divide_start <= 1'b1;
                     state        <= FREQUENCY_DIVIDE;
                 end
@@ -307,12 +312,15 @@ module estimator_post #(
                         state            <= CODE;
                     end
 
-                CODE: begin
-                    divide_start <= !edge_tap;
+                CODE:
                     if (edge_tap)
                         state <= PHASE;
                     else
-                        state <= CODE_DIVIDE;
+                        state <= CODE_START;
+
+                CODE_START: begin
+                    divide_start <= 1'b1;
+                    state        <= CODE_DIVIDE;
                 end
 
                 CODE_DIVIDE:
@@ -339,8 +347,12 @@ module estimator_post #(
     // Negate through one adder
     // Both divides take a magnitude and give it its sign back, so one conditional negation serves
     // each side. A quotient of 32768 or more becomes 32767, which only the code ratio can reach.
+    // The operand is inverted in FREQUENCY or CODE and incremented a clock later, in the START
+    // state: the state decode, the select and the 40-bit carry chain in one clock were the worst
+    // sys path of several routes of the image (up to 38 logic levels).
     logic        numerator_negative;
     logic [39:0] numerator_source;
+    logic [39:0] numerator_inverted;
     logic        quotient_over;
     logic [15:0] signed_quotient;
 
@@ -359,9 +371,12 @@ module estimator_post #(
 
             // Start the interpolation divide
             FREQUENCY: begin
-                negative_result  <= numerator_negative;
-                divide_numerator <= numerator_source + 40'(numerator_negative);
+                negative_result    <= numerator_negative;
+                numerator_inverted <= numerator_source;
             end
+
+            FREQUENCY_START, CODE_START:
+                divide_numerator <= numerator_inverted + 40'(negative_result);
 
             FREQUENCY_DIVIDE:
                 if (divide_done) begin
@@ -373,9 +388,9 @@ module estimator_post #(
             CODE: begin
                 code_zero        <= 1'b0;
                 ratio            <= 16'sd0;
-                negative_result  <= numerator_negative;
-                divide_numerator <= numerator_source + 40'(numerator_negative);
-                phase_wait       <= 3'd0;
+                negative_result    <= numerator_negative;
+                numerator_inverted <= numerator_source;
+                phase_wait         <= 3'd0;
             end
 
             CODE_DIVIDE:

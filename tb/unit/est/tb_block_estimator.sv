@@ -165,7 +165,7 @@ module tb_block_estimator;
                 // Change the denominator halfway through the first divide
                 "denominator": begin
                     do @(negedge clk_sys);
-                    while (!(dut.post.divide.busy && dut.post.divide.steps_left == 5'd9));
+                    while (!(dut.post.divide.busy && dut.post.divide.clocks_left == 6'd17));
                     denominator_changed = dut.post.denominator ^ 40'h1;
                     force dut.post.denominator = denominator_changed;
                     $display("disturb: denominator changed at cycle %0d", cycle);
@@ -176,7 +176,7 @@ module tb_block_estimator;
                 // Change the late bin while the first interpolation divide runs
                 "capture": begin
                     do @(negedge clk_sys);
-                    while (!(dut.post.divide.busy && dut.post.divide.steps_left == 5'd9));
+                    while (!(dut.post.divide.busy && dut.post.divide.clocks_left == 6'd17));
                     bin_late_changed = dut.spectrum.bin_late ^ 36'h1;
                     force dut.spectrum.bin_late = bin_late_changed;
                     $display("disturb: late bin changed at cycle %0d", cycle);

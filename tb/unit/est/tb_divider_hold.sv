@@ -60,7 +60,7 @@ module tb_divider_hold;
             numerator = ~numerator;
 
             // Change the numerator at once, which is allowed, and the denominator midway if asked
-            for (int step = 0; step < 17 && !done; step++) begin
+            for (int step = 0; step < 34 && !done; step++) begin
                 if (index == disturb_at && step == 8) begin
                     $display("disturb: denominator changed on divide %0d", index);
                     denominator = denominator + 40'd1;

@@ -19,7 +19,7 @@ DEFAULT_BUILD = ROOT / "build" / "fft" / "unit"
 # Edge on which the receiving logic sees a result, counted from the edge that took the input
 FFT_LATENCY = 48
 CORDIC_LATENCY = 137
-DIVIDER_LATENCY = 18
+DIVIDER_LATENCY = 35
 
 # Points of a frame that may be nonzero, the FFT stops on any other nonzero input
 POINTS = 60

@@ -82,12 +82,12 @@ strobe comes at +151.
 | +1 | peak tap sum, peak power and power difference, copied into the carrier-to-noise estimate, and the slot's slip entry |
 | +1 | peak bin word, into the CORDIC operand register |
 | +2 | power difference, copied into the numerator |
-| +2 to +19 | peak power and power total, through the denominator register that the divider reads from +3 to +20 |
-| +22 to about +112 | carrier-to-noise estimate, on its own copies |
+| +3 to +37 | peak power and power total, through the denominator register that the divider reads from +4 to +38 |
+| +41 to about +131 | carrier-to-noise estimate, on its own copies |
 | +140 and +279 | early and late bin words, into the CORDIC operand register (peak taps 1 to 5 only) |
-| +420 to +437 | code divide, on the CORDIC magnitudes and not on the store |
-| +443 | peak bin, into the carrier phase |
-| +448 | record strobe, three clocks after the slip test has its last operand |
+| +421 to +455 | code divide, on the CORDIC magnitudes and not on the store |
+| +461 | peak bin, into the carrier phase |
+| +466 | record strobe, three clocks after the slip test has its last operand |
 
 The peak tap sum is read only at +1, and the store keeps it until the end of the next channel's tap 0,
 more than 500 clocks later.
