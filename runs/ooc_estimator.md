@@ -644,3 +644,26 @@ and the correlator side testbench passes every case. With the AND-OR taking the 
 that testbench fails eight of its cases on ring words, so it sees the select's alignment. The testbench
 simulates the RTL's own model of the RAM, not the instance: the instance's hookup is simulated only by
 the netlist smoke test with the bench's DP16KD model.
+
+## Two-clock divider steps and the numerator increment, commit 3a9f4ad
+
+The routes of 9e5ea8f ended sys on the estimator post-processing: the state decode, the select and
+the 40-bit increment of the divide numerator (up to 38 logic levels, 7.94 to 8.00 ns on seeds 1 and 3
+of its `make full`) and the divider's 42-bit step from its sign into the quotient (8.00 ns on seed 4,
+8.12 ns on a hand route of seed 7), each with one net of 2.2 to 2.7 ns. The divider now takes two clocks
+a step, the low 21 bits with a registered carry and then the high 21 bits, and the numerator is inverted
+in one state and incremented in the next. `tb/unit/est/ooc_estimator.sh`, seeds 1 to 3, on a5742b2 and
+on 3a9f4ad, with `make -k full` of 3a9f4ad running beside them:
+
+| Run | Seed 1 | Seed 2 | Seed 3 | Divider sign into the quotient (seed 1) | Numerator into its register (seed 1) |
+|---|---|---|---|---|---|
+| estimator, a5742b2 | 186.6 MHz | 180.5 MHz | 189.3 MHz | 4.937 ns, 30 carry steps | 5.038 ns, 28 carry steps |
+| estimator, 3a9f4ad | 184.7 MHz | 195.7 MHz | 187.9 MHz | 4.730 ns, 17 carry steps | not among the 400 latest groups |
+
+The path delays come from `tb/unit/est/ooc_paths.py --groups 400` on the routed SDF. Out of context
+the estimator stays limited by block RAM, multiplier and loader paths of 5.1 to 5.4 ns, so the clock
+figures move by seed and not by the change; the change shortens the divide paths that the full image's
+detours pushed past 8 ns. The divider unit test (561 divisions against the reference, done on the 35th
+edge), the divider hold testbench and all 15 estimator cases pass, the latter with twelve channels back to
+back in 44,276 cycles against 44,256 before. The drawn fault M23 (the step count of the divider) is
+caught by the divider unit test.
