@@ -3,7 +3,8 @@
 `corr_registers` is synthesized alone with `synth_ecp5 -nowidelut` and placed and routed out of context
 at 109 MHz, a third above the corr clock of 81.84 MHz, by `tb/unit/corr_a/ooc_registers.sh` (set `SEED`,
 `BUILD`, or `SOURCE` for another copy of the module). The script fails on a missing report and on a clock
-below 109 MHz.
+below 109 MHz. It was seen to fail (exit 1) on a spoiled copy that takes the start position as a plain
+remainder modulo 80 in EXECUTE: 25.9 MHz, 95 logic levels.
 
 ## Read values and strobes in DECODE, commit 3a9f4ad
 
