@@ -384,7 +384,7 @@ module corr_registers #(
                     endcase
                 end
             end
-            start_digit_sum <= ring_digit_sum(request_data[22:0]);
+            start_digit_sum <= ring_digit_sum(request_data[22:4]);
         end
     end
 

@@ -111,7 +111,7 @@ package predictor_pkg;
     // 16 is 1 modulo 5, so count / 16 and the sum of its hexadecimal digits leave the same
     // remainder modulo 5, which avoids a divider. The digit sum and its remainder are separate
     // functions, so that the register slave can take them in two clocks.
-    function automatic logic [6:0] ring_digit_sum(input logic [22:0] count);
+    function automatic logic [6:0] ring_digit_sum(input logic [22:4] count);
         return 7'(count[7:4]) + 7'(count[11:8]) + 7'(count[15:12]) + 7'(count[19:16]) + 7'(count[22:20]);
     endfunction
 
@@ -124,7 +124,7 @@ package predictor_pkg;
     endfunction
 
     function automatic logic [6:0] ring_position(input logic [22:0] count);
-        return {ring_fifth(ring_digit_sum(count)), count[3:0]};
+        return {ring_fifth(ring_digit_sum(count[22:4])), count[3:0]};
     endfunction
 
 endpackage
