@@ -7,10 +7,12 @@ BUILD ?= build
 
 # Committed seed of the release place and route
 # The side seeds 2, 7 and 8 were chosen from eight routes of 6acce4a on two threads
-# (runs/full_run_6acce4a.md). With the routes timing driven and ripped up, seeds 1, 2, 3, 5 and 7 of the
-# netlist of the release met every clock, and seeds 4, 6 and 8 stalled (runs/full_run_7acba3a_ripup.md),
-# so the release takes seed 1, whose clocks have the most margin of the three that are no side seed.
-SEED  ?= 1
+# (runs/full_run_6acce4a.md). Release 1.0 took seed 1, whose clocks had the most margin of the seeds that
+# met and are no side seed (runs/full_run_7acba3a_ripup.md). In the make full of release two's netlist
+# of 3a9f4ad, with all eight seeds reported, seed 1 stalled, seed 2 missed sys, and seeds 3 to 8 met every
+# clock, hold and crossing bound (runs/full_run_3a9f4ad.md), so release two takes seed 5, whose clocks
+# have the most margin of those that are no side seed: sys 130.72 MHz and corr 94.39 MHz.
+SEED  ?= 5
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
 
