@@ -430,8 +430,9 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        serial shift and add. No multiplier is added.
      - Usage report of the release-two route: 88 multipliers, estimator logic cells against the release
        1.0 figure plus a tenth (Budgets, Release two baseline).
-     - met on the committed seed's placement in ``make full`` of 9e5ea8f (24,819 logic cells, 48 block
-       RAMs, 88 multipliers); the route of that seed missed corr, so there is no release route
+     - met on the committed seed's route, seed 5 of c24b8c2, in its ``make full`` (24,844 logic cells
+       against the limit of 25,639, 48 block RAMs, 88 multipliers); that run failed on its spoiled
+       netlist step, so release 2.0 is not made
    * - R2-3
      - Tap sums formed at the wipe output are overwritten by the next channel's tap 0 before the search
        picks the peak tap, so a channel peaking on tap 0 reads its successor's sum.

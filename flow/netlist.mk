@@ -37,7 +37,9 @@ netlist-smoke: netlist-build
 	$(NETLIST_RUN) --binary $(NETLIST_BINARY) --logs $(NETLIST_DIR)/logs --jobs $(NETLIST_JOBS) $(NETLIST_CASES)
 
 # A copy of the netlist with one LUT inverted must fail the smoke case on its records
-NETLIST_SPOIL      ?= core.estimators[0].estimator.post.cordic.z_addend
+# The LUT is the first of the CORDIC's x addend in estimator 0. The serial CORDIC of release two has no
+# z addend LUT, which the spoil took before, and spoil_lut.py fails when no LUT matches the prefix.
+NETLIST_SPOIL      ?= core.estimators[0].estimator.post.cordic.x_addend
 NETLIST_SPOILED    := $(NETLIST_DIR)/spoiled
 NETLIST_SPOIL_TEXT := FAIL record channel
 

@@ -35,7 +35,8 @@ The image is handed over with these documents, which describe it without the RTL
 | `doc/floorplan.rst` | the floorplan: regions and bindings with their reasons, the committed placement picture, the place and route settings, and how the committed seed is re-picked |
 | `doc/interface.rst` | what is seen at the ports and registers, fully enough to write a testbench from, with the outcome wherever requests meet |
 | `doc/io_timing.rst` | the timing budget of each external interface, with its assumed figures marked |
-| `runs/release_1_0.md` | the release run of `make full` from a clean checkout, with each step's figure and its commit |
+| `runs/release_1_0.md` | the release run of release 1.0, `make full` from a clean checkout, with each step's figure and its commit |
+| `runs/full_run_c24b8c2.md` | the last `make full` of release two from a clean checkout, with each step's figure, and release 1.0 against it |
 
 ## Layout
 
@@ -62,7 +63,7 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took about 7 minutes on a clean clone of commit f1752d9, beside the release run,
+planted faults. It took 411 s on a clean clone of commit c24b8c2, beside that commit's `make full`,
 and 11.5 minutes on a clean clone of 2b54508 on a machine loaded by place and route.
 
 Place and route of the whole image takes about 11 minutes of placement and 10 to 25 minutes of routing a
@@ -86,7 +87,7 @@ which runs, side by side (`make -j8`):
 | netlist smoke test | `netlist-smoke` | the `smoke` and `access_at_reset` cases on the netlist that nextpnr reads, with Yosys's ECP5 cell models |
 | netlist equivalence | `netlist-equiv` | the netlist that nextpnr reads against the one Yosys wrote, with Yosys's equivalence commands |
 | I/O shell | `shell` | the I/O shell placed and routed alone around a core stand-in with the real snapshot unit |
-| release place and route | `pack usage timing hold crossings io-timing` | the committed seed, 1: bitstream, cells per unit and placement picture, clocks, hold, crossings and the I/O paths on the routed SDF |
+| release place and route | `pack usage timing hold crossings io-timing` | the committed seed, 5: bitstream, cells per unit and placement picture, clocks, hold, crossings and the I/O paths on the routed SDF |
 | seeds | `survey` | seeds 2, 7 and 8 (the side seeds) and 3, 4, 5 and 6, each routed and checked the same way; the committed seed and at least one side seed must meet every clock, hold and crossing bound |
 
 The placer is nextpnr's heap placer with the floorplan of `flow/floorplan.py` (`doc/floorplan.rst`). The
@@ -114,17 +115,15 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 
 ## Status
 
-Release 1.0 is commit f1752d9. `make -k full` ran on a clean clone of it with an empty build folder and
-passed every step (`runs/release_1_0.md`). The figures below come from that run unless an item names
-another commit or record. The earlier release run of 74cfe00, routed without timing, missed sys on every
-seed (`runs/release_run_74cfe00.md`).
-
-Release two is in main but not released. It adds a C/N0 estimate and a cycle-slip flag to every record,
-in record format version 2 (below). Its model, RTL and tests are in, and its CI passes. Its netlist now
-routes: `make -k full` of commit 9e5ea8f met every clock, hold and crossing bound on side seed 2 and
-every clock on seed 4, but the committed seed 1 converged and missed corr by 0.40 MHz, so the run failed
-and there is no release 2.0 (`runs/full_run_9e5ea8f.md`, known issue 33). The release-two figures below
-name their commit or record.
+Release 1.0 is commit f1752d9 (`runs/release_1_0.md`). Release two is in main but not released. It adds
+a C/N0 estimate and a cycle-slip flag to every record, in record format version 2 (below), on the pins
+and clock targets of release 1.0. `make -k full` of its commit c24b8c2 ran on a clean clone with an
+empty build folder, and every step passed but the spoiled netlist, whose LUT to invert the serial
+CORDIC of release two had removed, so that step could not run and the run failed (known issue 40,
+`runs/full_run_c24b8c2.md`). The committed seed, the side seeds, hold, crossings, the routed I/O
+timing and the bitstream of that run all pass. The spoil target is fixed in the commit after it, and
+release 2.0 needs a `make full` of that commit. The figures below come from the run of c24b8c2 unless
+an item names another commit or record; figures of release 1.0 name it.
 
 ### Record format version 2
 
@@ -150,104 +149,99 @@ carrier table and the tap offset, and reads 1.2 to 2.2 dB below the input C/N0 f
 Met:
 - The bit-exact model reaches 0.179 Hz, 2.05 degrees and 0.286 samples RMS at 45 dB-Hz, within 5 % of the
   Cramer-Rao bound, with under 0.01 dB of fixed-point power loss (`runs/accuracy.md`).
-- Every clock, hold and crossing bound on the committed seed, 1, and on side seeds 2 and 7: corr 85.00,
-  87.17 and 85.70 MHz against 81.84 MHz, sys 126.02, 125.19 and 128.24 MHz against 125 MHz, sdram 122.44,
-  120.15 and 110.39 MHz against 100 MHz, hold met on 125,986 endpoints (worst 0.058 ns) and 459 crossing
-  paths within their bounds. Five of eight seeds meet every clock (`runs/release_1_0.md`).
-- The top-level testbench passes all 37 cases at commit f1752d9, bit-exactly against the model, with a
-  worst latency of 364.6 µs from last epoch to frame against 0.5 ms while the capture read-out runs at
-  full rate, and each of its 21 checks fails on its spoiled input (`runs/tb_full.md`).
-- The full-size capture of 2^24 words wraps and reads back without a difference, at 32.74 MB/s sustained,
-  81.9 % SDRAM efficiency against the 70 % of the budget, at commit f1752d9.
-- The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
-  50 µs late (`readout_late_host`, design review row DR-26).
-- The 37 top-level cases cover 97.6 % of the RTL's lines (5,092 of 5,216) against the 90 % of the
-  sign-off, with the exclusions of `runs/coverage.md`.
-- The smoke case passes bit-exactly on the synthesized netlist that nextpnr reads, simulated with Yosys's
-  ECP5 cell models (1,245 checks), and so does the access-at-reset case (29 checks). A netlist with one
-  spoiled LUT fails the smoke case on a record (`runs/netlist_smoke.md`, run at an earlier netlist).
-- The netlist that nextpnr reads is proved equivalent to the one Yosys wrote (107,397 pairs).
-- The four-state run under Icarus goes from power-up through a register session to the first measurement
-  datagrams with no X or Z on any of its 104 probes after each one's reset release, 209 checks
-  (`runs/tb_xcheck.md`), and 210 checks at release two's commit 9e5ea8f.
-- The SDRAM half-cycle read capture and the DQ output enables meet their budgets on the routed SDF of the
-  committed seed: 2.835 ns against 5 ns and 2.636 ns against 3.0 ns.
-- The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
-- The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
-  requirements' table is built, and the image uses the whole pin plan. The pin, clock, floorplan and
-  interface documents of the hand-off are written.
-- Out of context every unit meets its one-third margin: the block estimator 178.0 to 189.0 MHz and the
-  network unit 167.3 to 185.8 MHz at commit 6acce4a, the FFT 194.3 to 194.6 MHz against 167 MHz, the
-  predictor bank 133.3 to 139.7 MHz, the front-end statistics 141.6 to 148.2 MHz and the SDRAM snapshot
-  145.3 to 149.5 MHz at commit 8748fb8, the correlator engine 120.7 to 125.8 MHz and the PPS unit 149 to
-  161 MHz against 109 MHz, and the SPI master 225 to 248 MHz against 167 MHz (`runs/ooc_*.md`).
-- The I/O shell routes around a core stand-in with the real snapshot unit (`runs/io_shell.md`).
-- Every simulation assertion added since commit c330954 fails on a spoiled copy (`runs/assertion_spoils.md`).
-- Twenty planted faults are drawn. Fourteen of the first nineteen are caught, two are equivalent and three
-  lost their line (`runs/mutants.md`), and M20, drawn to replace M16, is caught.
-- CI passed in about 7 minutes on a clean clone of commit f1752d9, beside the release run.
-- CI passed in 11.5 minutes on a clean clone of commit 2b54508, with release two in.
-
-Met by release two, at the commits named:
 - The bit-exact model's C/N0 estimate lies within ±0.21 dB of the effective C/N0 with an RMS of 0.65 to
   0.81 dB from 35 to 50 dB-Hz on clean streams, and on streams with F updates of up to 50 Hz from 35 to
   45 dB-Hz (`runs/accuracy.md`, at 1cba09d). The 50 dB-Hz figure with updates misses (known issue 34).
 - The slip flag raises no false flag on 6,660 clean records and 3,552 records of streams with F updates
   at 30, 35 and 45 dB-Hz, and flags 600 of the 611 events that broke the host's unwrap: 167 of 178
   half-cycle steps, 234 of 234 wrong bit signs and 199 of 199 frequency jumps of 50 Hz (`runs/accuracy.md`).
+- Every clock, hold and crossing bound on the committed seed, 5, and on side seeds 7 and 8: corr 94.39,
+  96.21 and 87.38 MHz against 81.84 MHz, sys 130.72, 128.06 and 131.27 MHz against 125 MHz, sdram
+  134.90, 136.05 and 111.59 MHz against 100 MHz, hold met on 135,292 endpoints (worst 0.058 ns) and 387
+  crossing paths within their bounds. The committed seed keeps 4.6 % on sys and 15.3 % on corr, against
+  the goal of 2 %. Seven of eight seeds converge, against the goal of five, and six meet every clock.
 - The top-level testbench passes 48 of its 49 cases bit-exactly against the model of format version 2,
-  the twelve new ones among them, and lists `carrier_step_slip` as a miss (known issue 35). Each new check
-  fails on its spoiled input. This ran on the working tree of commit 2b54508, not on a clean clone.
-- The four estimators take 24,819 logic cells, 48 block RAMs and 88 multipliers on the committed seed's
-  placement of 9e5ea8f (`make full`, `runs/full_run_9e5ea8f.md`), against 23,308, 48 and 88 at release
-  1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`, Release two baseline). The image takes
-  63,357 logic cells and 48,728 flip-flops.
-- `make -k full` of 9e5ea8f: 48 of 49 top-level cases bit-exact with `carrier_step_slip` the listed
-  miss and a worst latency of 365.8 µs, 31 spoiled inputs each failing, the full-size capture, the
-  netlist equivalence (113,479 pairs), the I/O shell and the unit testbenches pass, and side seed 2
-  meets every clock (corr 84.25, sys 125.30, sdram 116.27 MHz), hold on 134,494 endpoints and 387
-  crossing paths within their bounds (`runs/full_run_9e5ea8f.md`). Its 49 cases cover 5,482 of 5,600
-  lines (97.9 %) against 90 % (`runs/coverage.md`), and its four-state run passes 210 checks.
-- Out of context the block estimator reaches 182.4 to 190.8 MHz on seeds 1 to 3
-  and the network unit 172.9 to 193.1 MHz on seeds 1 to 4 (`runs/ooc_estimator.md`, `runs/ooc_net.md`).
+  with a worst latency of 365.8 µs from last epoch to frame against 0.5 ms while the capture read-out
+  runs at full rate, and lists `carrier_step_slip` as a miss (known issue 35). Each of its 31 checks
+  fails on its spoiled input (`runs/tb_full.md`).
+- The four estimators take 24,844 logic cells, 48 block RAMs and 88 multipliers on the committed seed's
+  placement of c24b8c2, against 23,308, 48 and 88 at release 1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`,
+  Release two baseline).
+- The full-size capture of 2^24 words wraps and reads back without a difference, at 32.74 MB/s sustained,
+  81.9 % SDRAM efficiency against the 70 % of the budget.
+- The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
+  50 µs late (`readout_late_host`, design review row DR-26).
+- The 49 top-level cases cover 97.9 % of the RTL's lines (5,512 of 5,630) against the 90 % of the
+  sign-off, with the exclusions of `runs/coverage.md`.
+- The smoke case passes bit-exactly on the synthesized netlist that nextpnr reads, simulated with Yosys's
+  ECP5 cell models and the bench's models of the other cells (1,245 checks), and so does the
+  access-at-reset case (29 checks), at c24b8c2 (`runs/netlist_smoke.md`).
+- The netlist that nextpnr reads is proved equivalent to the one Yosys wrote (113,873 pairs).
+- The four-state run under Icarus goes from power-up through a register session to the first measurement
+  datagrams with no X or Z on any of its probes after each one's reset release, 210 checks
+  (`runs/tb_xcheck.md`).
+- The SDRAM half-cycle read capture and the DQ output enables meet their budgets on the routed SDF of the
+  committed seed, 2.223 ns against 5 ns and 2.506 ns against 3.0 ns, and the RGMII receive window at 45
+  taps keeps 0.745 ns of setup and 0.753 ns of hold on the assumed figures (known issue 10).
+- The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
+- The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
+  requirements' table is built, and the image uses the whole pin plan. The pin, clock, floorplan and
+  interface documents of the hand-off are written.
+- Out of context every unit meets its one-third margin: the block estimator 184.7 to 195.7 MHz against
+  167 MHz and the corr register slave 126.7 to 133.2 MHz against 109 MHz at commit 3a9f4ad
+  (`runs/ooc_estimator.md`, `runs/ooc_corr_registers.md`), the network unit 172.9 to 193.1 MHz on seeds
+  1 to 4 in release two (`runs/ooc_net.md`), the FFT 194.3 to 194.6 MHz against 167 MHz, the predictor
+  bank 133.3 to 139.7 MHz, the front-end statistics 141.6 to 148.2 MHz and the SDRAM snapshot 145.3 to
+  149.5 MHz at commit 8748fb8, the correlator engine 120.7 to 125.8 MHz and the PPS unit 149 to 161 MHz
+  against 109 MHz, and the SPI master 225 to 248 MHz against 167 MHz (`runs/ooc_*.md`).
+- The I/O shell routes around a core stand-in with the real snapshot unit (`runs/io_shell.md`).
+- Every simulation assertion added since commit c330954 fails on a spoiled copy (`runs/assertion_spoils.md`).
+- Twenty-three planted faults are drawn; the `make full` of c24b8c2 catches 17, two are equivalent and four lost
+  their line to later changes (`runs/mutants.md`).
+- CI passed in 411 s on a clean clone of commit c24b8c2, beside its `make full`.
 
 Open:
-- Release two is not closed (known issue 33): the committed seed of the `make full` of 9e5ea8f missed
-  corr, so there is no release run, no bitstream and no routed I/O timing of release two. Its netlist
-  smoke test passed outside that run, and its spoiled netlist has not run (known issue 40).
-- Timing margin on the full device (known issue 1). The routes of release 1.0 meet every clock by ripup,
-  with 0.01 to 0.23 ns of sys slack on the converged seeds.
-- Route convergence (known issue 2). Seeds 4, 6 and 8 stall, side seed 8 among them.
-- Resources: 60,627 logic cells (72.5 %), 45,049 flip-flops, 185 block RAMs and 88 multipliers,
+- Release 2.0 is not made: the `make full` of c24b8c2 failed on its spoiled netlist step, whose LUT no
+  longer exists (known issue 40). The target is moved, and a `make full` of the commit that moves it
+  has not run.
+- Timing margin on the full device depends on the seed (known issues 1 and 37): seeds 3 and 6 converge
+  at 125.30 and 126.12 MHz on sys, and side seed 2 converges and misses sys at 124.19 MHz.
+- Route convergence (known issue 2). Seed 1 stalls.
+- The slip flag misses the half-cycle step of `carrier_step_slip` (known issue 35), and the C/N0
+  estimate misses its RMS target at 50 dB-Hz with updates (known issue 34).
+- Resources: 63,377 logic cells (75.8 %), 49,105 flip-flops, 185 block RAMs and 88 multipliers,
   against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
 
 ## Known issues
 
-1. Every clock is met on the committed seed and side seeds 2 and 7 of release 1.0, but with little
-   margin (release two: the routes of 9e5ea8f that meet keep 0.06 to 1.26 MHz on sys and reach 84.05
-   to 88.09 MHz on corr, and the converged routes that miss do so by 0.02 to 1.08 MHz, known issue 33): router2's timing-driven ripup (`--tmg-ripup`) routes every arc that misses its slack again
-   until none does, so a converged route ends just inside the targets, sys with 0.01 to 0.23 ns to spare
-   (`runs/release_1_0.md`). The untimed routes of the netlist before missed sys on every seed through
-   single nets of 2 to 5 ns that the router had sent around congestion, on paths of one or two LUTs that
-   differ from seed to seed: the ring block RAMs into their group registers on every seed, and the event
-   slices, the feed's phase enables, the divider, the spectrum compares and the network unit on some
-   (`runs/full_run_7acba3a_ripup.md`, `scripts/setup_paths.py`). None of these paths was pipelined, so a
-   netlist change can turn a converged seed into a stall rather than a miss. Routes of one placed
-   netlist on one thread repeated on two machines for 7acba3a and for the release, but earlier pairs of
-   routes differed (`runs/release_run_74cfe00.md`), so the figures are not shown to repeat on every
-   machine. The rounds of registered paths that led here: `runs/full_run_2ef6a78.md`,
-   `runs/full_run_da19b61.md`, `runs/full_run_2475e6d.md`, `runs/full_run_4fcbc16.md`,
-   `runs/full_run_98c4644.md`, `runs/full_run_0ad93d8.md`, `runs/full_run_c330954.md`,
-   `runs/full_run_8748fb8.md`, `runs/full_run_879cc15.md`, `runs/full_run_879cc15_icmp.md`.
-2. Release two: with the wider estimator regions of 9e5ea8f, four of eight seeds converged in the hand
-   routes and four of eight in the `make full` of 9e5ea8f, where its seed 6 was stopped at
-   overuse 0 (known issue 37) and seeds 5, 7 and 8 stalled (`runs/full_run_8a8d75e.md`,
-   `runs/full_run_9e5ea8f.md`); the stalls still sit in the third estimator's lower rows, below the
-   network unit. Release 1.0: with the ripup, five of eight seeds converged and seeds 4, 6 and 8 stalled, where one
-   of eight had stalled for 7acba3a. Without it, the route converged on seven of eight seeds of 74cfe00 on one thread and of 6acce4a on two threads,
-   five of six of 879cc15, four of six of 8748fb8, six of six of c330954 and three of four of 0ad93d8.
-   Seed 5 has stalled on every route of the last two netlists, and `scripts/seed_route.py` now stops a
-   route 60 iterations after its lowest overuse. The routes that stall
+1. Release two meets every clock with margin on its committed seed, 5: sys 130.72 MHz and corr 94.39 MHz
+   against 125 and 81.84 MHz, and side seeds 7 and 8 reach sys 128.06 and 131.27 MHz and corr 96.21 and
+   87.38 MHz (`runs/full_run_c24b8c2.md`). The margin is the placement's and the route's, not a bound:
+   router2's timing-driven ripup (`--tmg-ripup`) routes every arc that misses its slack again until
+   none does, so a route that converges near the target ends just inside it, as seeds 3 and 6 do (sys
+   125.30 and 126.12 MHz), and seed 2 converged and missed sys at 124.19 MHz (known issue 37). Release
+   1.0 kept 0.01 to 0.23 ns of sys slack on its converged seeds (`runs/release_1_0.md`). The paths that
+   ended the routes of 9e5ea8f were shortened in 3a9f4ad (the corr register slave's read,
+   start and PPS write paths, the divider's step and the numerator increment,
+   `runs/ooc_corr_registers.md`, `runs/ooc_estimator.md`); the untimed routes of release 1.0 missed
+   sys through single nets of 2 to 5 ns sent around congestion (`runs/full_run_7acba3a_ripup.md`), and
+   the paths of known issue 38 were left as they were. A netlist change can still turn a converged seed
+   into a stall rather than a miss. The rounds of registered paths that led here:
+   `runs/full_run_2ef6a78.md`, `runs/full_run_da19b61.md`, `runs/full_run_2475e6d.md`,
+   `runs/full_run_4fcbc16.md`, `runs/full_run_98c4644.md`, `runs/full_run_0ad93d8.md`,
+   `runs/full_run_c330954.md`, `runs/full_run_8748fb8.md`, `runs/full_run_879cc15.md`,
+   `runs/full_run_879cc15_icmp.md`, `runs/full_run_9e5ea8f.md`, `runs/full_run_3a9f4ad.md`.
+2. Release two: seven of eight seeds converge and seed 1 stalls (lowest 134 overused wires at iteration
+   76, stopped at 136), the same in the `make full` runs of 3a9f4ad and c24b8c2
+   (`runs/full_run_3a9f4ad.md`, `runs/full_run_c24b8c2.md`). Where seed 1 is congested was not mapped. With
+   the netlist of 9e5ea8f four of eight converged, seed 6 was stopped at overuse 0 (known issue 37) and
+   seeds 5, 7 and 8 stalled (`runs/full_run_8a8d75e.md`, `runs/full_run_9e5ea8f.md`), in the third
+   estimator's lower rows, below the network unit. Release 1.0: with the ripup, five of eight seeds
+   converged and seeds 4, 6 and 8 stalled, where one of eight had stalled for 7acba3a. Without it, the
+   route converged on seven of eight seeds of 74cfe00 on one thread and of 6acce4a on two threads, five
+   of six of 879cc15, four of six of 8748fb8, six of six of c330954 and three of four of 0ad93d8. Seed 5
+   stalled on every route of the two netlists before release 1.0 and converges at c24b8c2.
+   `scripts/seed_route.py` stops a route 60 iterations after its lowest overuse. The routes that stall
    come within 19 to 449 overused wires between iterations 54 and 117 and then climb. Before the
    floorplan bound every engine's four block RAMs side by side, in a checkerboard over the correlator
    region, and the network unit's and snapshot's block RAMs beside their pins, no route of the image with
@@ -260,9 +254,10 @@ Open:
    route settings of `flow/route_settings.py` (bounding-box margin 8, present congestion step 0.5) were
    chosen before the bindings and were not tried again since.
 3. The design uses more of the device than the requirements' estimate, and release two more again:
-   63,357 logic cells and 48,728 flip-flops on the placements of 9e5ea8f (`runs/full_run_9e5ea8f.md`),
-   the ring read's AND-OR taking 1,161 LUTs more and 2,448 flip-flops fewer than the word registers of
-   ec58dff (62,216 and 51,176, `runs/full_run_ec58dff.md`).
+   63,377 logic cells and 49,105 flip-flops at c24b8c2 (`runs/full_run_c24b8c2.md`), against 63,357 and
+   48,728 at 9e5ea8f before the register slave's DECODE-stage values and the divider's two-clock steps
+   (`runs/full_run_9e5ea8f.md`), the ring read's AND-OR taking 1,161 LUTs more and 2,448 flip-flops fewer
+   than the word registers of ec58dff (62,216 and 51,176, `runs/full_run_ec58dff.md`).
    At release 1.0 it took 60,125 logic cells against
    55,000 LUTs and 185 block RAMs against 136 at commit 4fcbc16. Per unit, from the seed 4 placement
    (`runs/full_run_4fcbc16.md`), the network unit takes 4,783 logic cells against 3,000, the predictors
@@ -314,8 +309,8 @@ Open:
     shell, gives every global clock pin and every pad a delay of zero or a fixed default of nextpnr
     (`runs/io_timing_full.md`), so the clock insertion delay of RXC and of the sdram clock cannot be
     taken from the tool, and the read capture window of the SDRAM rests on the same assumed figures.
-    Release 1.0 keeps 49 taps. Release two took 45 with its new netlist, and no routed SDF of it has
-    been checked yet.
+    Release 1.0 keeps 49 taps. Release two takes 45, and on the routed SDF of c24b8c2 the window keeps 0.745 ns of
+    setup and 0.753 ns of hold, centred to 8 ps on the same assumed figures (`runs/full_run_c24b8c2.md`).
 11. The PHY part is not named, so the MDIO start-up reads and writes only clause 22 registers, and the
     image assumes the PHY's straps of `doc/interface.rst`: address 1, the PHY's receive delay on and its
     transmit delay off. A PHY strapped otherwise fails the receive or transmit timing.
@@ -411,30 +406,18 @@ Open:
     one segment with no read-out, ICMP, ARP, PPS input, blanking or reset of one domain alone
     (`runs/tb_xcheck.md`). The ring read data, the record words and the read-out buffer data have no
     valid of their own and are not probed.
-33. Release two is not closed. Two changes made its netlist routable (`runs/full_run_8a8d75e.md`): each
-    ring RAM is read through its own output register with an AND-OR of the selected word, in place of
-    the 2,592 fabric word registers of ec58dff, and each estimator region reaches eight columns left of
-    its block RAM and multiplier sites, because the placer had packed the third estimator into columns
-    90 to 95 beside the snapshot control, where half of every route's overuse sat. Before them no route
-    of release two converged; with them, routes made by hand of the same placements converged on four of
-    eight seeds and met every clock on seeds 1 and 6. `make -k full` of 9e5ea8f then routed the same
-    placements again and got other routes (`runs/full_run_9e5ea8f.md`): the committed seed 1 converged
-    and missed corr at 81.44 MHz against 81.84 MHz, side seed 2 met every clock, hold and crossing bound,
-    survey seed 4 met every clock, seed 3 missed sys by 0.02 MHz, seeds 7 and 8 stalled, seed 6 was
-    stopped at overuse 0 (known issue 37), and seed 5 stalled. So the rule that
-    the committed seed and a side seed meet every bound is not met by one run, and which seeds meet is
-    decided by the route as much as by the placement: routes of the same placed netlists departed from
-    each other in their first iteration (known issue 37), and the converged routes end
-    between 1.08 MHz below and 1.26 MHz above the sys target and 0.40 MHz below and 6.25 MHz above the
-    corr target. The goals of release two are not reached either: sys keeps 0.06 to
-    1.26 MHz above 125 MHz on the routes that meet, against the 127.5 MHz goal (corr reached 84.05 to
-    88.09 MHz on them, against the 83.5 MHz goal), and four of eight seeds converged by hand and four
-    of eight in the run, against the goal of five. Trials
-    that did not help are in the run record: network unit regions and ring words registered by pairs.
-    The limits on the routes that miss are single nets of 4.4 ns sent around congestion (the corr
-    registers' read data on seed 1, the fourth estimator's quotient negation on a hand route of seed 2)
-    and, on the trial netlist with rings by pairs, the divider's 40-bit carry chain. Release 2.0 needs a run of `make full` in which the committed
-    seed and a side seed meet every bound; more margin on sys and corr would make that outcome stable.
+33. Release two's closure rests on a committed seed re-picked from the routes of one netlist. Two
+    changes made release two's netlist routable (`runs/full_run_8a8d75e.md`): the ring RAMs read through
+    their own output registers, and estimator regions eight columns wider. With them the `make full` of
+    9e5ea8f met every bound on side seed 2 only, and its committed seed 1 missed corr at 81.44 MHz through
+    the corr register slave's read data (`runs/full_run_9e5ea8f.md`). Commit 3a9f4ad shortened that path
+    and the estimator's divide paths, and its `make full` routed all eight seeds: seeds 3 to 8 met every
+    clock, hold and crossing bound, seed 2 missed sys and the committed seed 1 stalled
+    (`runs/full_run_3a9f4ad.md`). With all eight reported, seed 5 became the committed seed, and the
+    `make full` of c24b8c2 routed the same placements to the same routes (`runs/full_run_c24b8c2.md`),
+    but failed on its spoiled netlist step (known issue 40), so release 2.0 is not made. Any
+    change of the netlist moves every placement, so the committed seed may have to be picked again
+    (`doc/floorplan.rst`, Re-picking the seed).
 34. The C/N0 estimate misses its target on streams with update sets at 50 dB-Hz: a bias of -0.57 dB and
     an RMS of 1.03 dB against the effective figure, where the target is at most 1 dB RMS. The loss grows
     with C/N0 (-0.53 dB clean and -1.05 dB with updates at 55 dB-Hz, which is only reported) and is
@@ -459,18 +442,24 @@ Open:
     279, 63 iterations after its overuse had reached 0, while the same 46 arcs stayed below their slack
     in every one of those iterations, so that route had stalled on timing, but the rule would have stopped
     a route that was still lowering those arcs at overuse 0 in the same way; after that run a new lowest
-    count of those arcs at overuse 0 counts as progress (`tests/test_flow_scripts.py`), which no route
-    has run with yet. Routes are not repeated: the placed netlist of seed 1 and the netlist given to its
-    router were byte for byte the same in the hand routes of `runs/full_run_8a8d75e.md` and in the `make
-    full` of 9e5ea8f (the other seeds' placements agree to the unit of the placer's wirelength), and the
-    options differ only in file paths, yet every route departed from its pair in the first iteration and
-    four of eight outcomes differed. The cause is not
-    established; the machine's load differed, and router2 keeps a second thread busy on one thread.
+    count of those arcs at overuse 0 counts as progress (`tests/test_flow_scripts.py`); the runs of
+    3a9f4ad and c24b8c2 ran with that rule and stopped no route at overuse 0. Routes of `make full`
+    repeat: the two runs of the same netlist, 3a9f4ad and c24b8c2, gave byte-identical placed and routed
+    netlists on all seven seeds that converged and the same iteration trace on the stalled one, seed 5
+    among them, which the first run routed as a survey seed in `build/seed5` and the second as the
+    committed seed in `build/pnr`.
+    Routes made by hand did not repeat those of `make full`: the placed netlist of seed 1 and the netlist
+    given to its router were byte for byte the same in the hand routes of `runs/full_run_8a8d75e.md` and
+    in the `make full` of 9e5ea8f, with options that differ only in file paths, yet every route departed
+    from its pair in the first iteration and four of eight outcomes differed. The cause is not
+    established; the machine's load and the file names differed, and router2 keeps a second thread busy
+    on one thread. So a seed's outcome is shown to repeat only under `make`.
 38. Near paths of the untimed routes of release 1.0 that release two left as they were: the sys reset into
     the event FIFOs' read reset synchronizers (0.69 and 0.79 ns of slack on seeds 2 and 4), an event FIFO's
     block RAM into its output register (0.598 ns), two feed outputs into loader registers (0.669 and 0.763
     ns), the loader's own enable of 185 loads, and the network unit's register slice, whose single valid
-    and byte flip-flops feed every parser take. No route of release two has checked the registered paths.
+    and byte flip-flops feed every parser take. The converged routes of c24b8c2 meet every clock with
+    them as they are; their slack on those routes was not listed.
 39. The top-level case of a sys reset alone cannot tell a slip store that the sys reset fails to clear
     from one that the corr reset clears, because the image holds corr in reset after a sys reset. The
     dropped-record case fills the queues by forcing an internal request signal of the network unit.
@@ -478,10 +467,10 @@ Open:
 40. Each ring RAM is a DP16KD instance read through its output register (`rtl/corr/history_rings.sv`),
     so the RTL simulations (unit testbenches, `tb-full`, coverage) run the file's own model of the RAM
     and not the instance, whose port hookup only the netlist smoke test simulates, with the bench's
-    DP16KD model. That test did not run in the `make full` of 9e5ea8f, because three testbench macros
-    of the dropped-record case had no netlist mapping (mapped in f1be6d5). `make netlist-smoke` then
-    ran on the tree of f1be6d5, whose RTL is 9e5ea8f's, and passed both cases (smoke 1,245 checks
-    bit-exact, access at reset 29, `runs/netlist_smoke.md`); the spoiled netlist was not run on it. The
-    bench model is the only model of the output register's timing. The 512 x 36 hookup of Yosys's
-    pseudo-dual-port mode is now written out three times, in the rings, the spectrum banks and the
-    network unit's RAMs.
+    DP16KD model. The bench model is the only model of the output register's timing. The smoke test
+    passed on the netlist of c24b8c2, but the spoiled netlist of `make full` could not run there: the
+    LUT it inverted belonged to the CORDIC's z addend, which the serial CORDIC of release two removed,
+    and it had not run on any netlist of release two before. Its target is now the CORDIC's x addend
+    (`flow/netlist.mk`), and a run of that spoil on the netlist of c24b8c2 is recorded in
+    `runs/netlist_smoke.md`. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is written
+    out three times, in the rings, the spectrum banks and the network unit's RAMs.

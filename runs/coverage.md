@@ -218,12 +218,15 @@ Total: 5,092 of 5,216 lines covered (97.6 %) in 60 files over 37 cases at commit
 
 ## Release two run
 
-`make coverage` ran in the `make -k full` of commit 9e5ea8f (`runs/full_run_9e5ea8f.md`), over all 49 cases of
-`tb-full`, from a clean clone, with 324 simulation-only lines excluded. The missed lines were not classified
-again as above, which describes the run of d67a32e.
+`make coverage` ran in the `make -k full` of commit c24b8c2 (`runs/full_run_c24b8c2.md`), over all 49
+cases of `tb-full`, from a clean clone, with 324 simulation-only lines excluded. The corr register slave
+gained 21 lines and the estimators 9 with the DECODE-stage reads and the divider's two-clock steps of
+3a9f4ad, all covered but the 8 corr register lines and 15 estimator lines missed as before. The missed
+lines were not classified again as above, which describes the run of d67a32e. The run of 9e5ea8f gave
+5,482 of 5,600 lines (97.9 %).
 
 ```
-Total: 5,482 of 5,600 lines covered (97.9 %) in 62 files over 49 cases at commit 9e5ea8f, target 90 % met
+Total: 5,512 of 5,630 lines covered (97.9 %) in 62 files over 49 cases at commit c24b8c2, target 90 % met
 ```
 
 | Unit | Files | Lines | Covered | Missed | Coverage |
@@ -231,11 +234,11 @@ Total: 5,482 of 5,600 lines covered (97.9 %) in 62 files over 49 cases at commit
 | Front-end capture and blanking | 2 | 137 | 135 | 2 | 98.5 % |
 | Front-end statistics | 1 | 100 | 100 | 0 | 100.0 % |
 | Satellite predictors | 3 | 298 | 298 | 0 | 100.0 % |
-| Corr registers | 1 | 310 | 302 | 8 | 97.4 % |
+| Corr registers | 1 | 331 | 323 | 8 | 97.6 % |
 | Correlator engines | 3 | 273 | 264 | 9 | 96.7 % |
 | History rings and event FIFOs | 3 | 172 | 170 | 2 | 98.8 % |
 | Corr subsystem | 1 | 5 | 5 | 0 | 100.0 % |
-| Block estimators | 13 | 1,221 | 1,206 | 15 | 98.8 % |
+| Block estimators | 13 | 1,230 | 1,215 | 15 | 98.8 % |
 | FFT | 8 | 547 | 543 | 4 | 99.3 % |
 | Network unit | 15 | 1,649 | 1,595 | 54 | 96.7 % |
 | SPI master | 1 | 53 | 53 | 0 | 100.0 % |
@@ -244,4 +247,3 @@ Total: 5,482 of 5,600 lines covered (97.9 %) in 62 files over 49 cases at commit
 | Clock supervisor | 1 | 53 | 53 | 0 | 100.0 % |
 | Core top level | 1 | 4 | 4 | 0 | 100.0 % |
 | Common cells | 3 | 45 | 45 | 0 | 100.0 % |
-

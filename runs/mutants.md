@@ -30,6 +30,7 @@ the commit that added them; the draw does not depend on any run.
 | M20 | SPI master | invert a condition | front-end unit testbenches | caught |
 | M21 | divider | invert a condition | divider unit test | caught |
 | M22 | SPI master | invert a condition | front-end unit testbenches | caught |
+| M23 | divider | bump a constant | divider unit test | caught |
 
 ```
 mutate: 9 passed, 0 failed
@@ -94,3 +95,18 @@ mutate: 2 passed, 0 failed
 
 M1 and M7 over the CORDIC still find their lines after its shifter became serial. The lines of M5, M6, M8
 and M16 are gone.
+
+## Row M23
+
+Commit 3a9f4ad gave the divider two clocks a step, which took M2's line (the reset value of its step
+counter); M21's line is still found. `scripts/mutate.py draw --count 1 --files rtl/est/divider.sv` drew
+M23, the clock count loaded by a start, and it ran once on the working tree before the table holding it
+was committed:
+
+```
+M23: rtl/est/divider.sv:44 bump_constant: running 'python3 tb/unit/fft/run_unit.py divider'
+M23: caught (exit 1)
+mutate: 1 passed, 0 failed
+```
+
+The `make full` runs of 3a9f4ad and of c24b8c2 ran the table with 17 faults caught.

@@ -14,23 +14,49 @@ RTL has since changed only inside `ifndef SYNTHESIS`, which still makes `make sy
 runs below used `make -o synth` to keep the shared synthesis. The harness, wrapper and scripts are those
 of commit 74cfe00.
 
+## Release two, commit c24b8c2
+
+`make netlist-smoke` ran in the `make -k full` of c24b8c2 (`runs/full_run_c24b8c2.md`), from a clean
+clone, on the netlist that nextpnr reads for the committed seed. It holds 49,209 TRELLIS_FF, 33,516 LUT4,
+8,538 CCU2C, 1,853 TRELLIS_DPR16X4, 185 DP16KD, 88 MULT18X18D, 33 $_TBUF_, 7 ODDRX1F, 5 IDDRX1F, 5
+DELAYG, 2 EHXPLLL and 2 DCCA, with record format version 2, the ring RAMs as DP16KD instances read
+through their output registers (simulated only here, with the bench's DP16KD model in its `OUTREG`
+mode), the register slave's DECODE-stage reads and the divider's two-clock steps. Both cases passed:
+
+```
+[access_at_reset] 29 passed, 0 failed
+[smoke] tb_top: 77636.4 us simulated in 4433.2 s, 17.5 us per second, 40729925 evaluations
+[smoke] 1245 passed, 0 failed
+2 cases passed, 0 listed misses, 0 failed in 4435 s
+```
+
+Every record of the smoke case (56 required, 60 received) was bit-exact against the model, worst latency
+42.3 us, and every ring scan found the model's 1,024 epochs bit-exact.
+
+`make netlist-negative` (the step `netlist-spoiled` of `make full`) could not run in that run: its LUT,
+the first under `core.estimators[0].estimator.post.cordic.z_addend`, no longer exists since release two
+made the CORDIC serial, and `tb/netlist/spoil_lut.py` stopped:
+
+```
+spoil: 0 LUTs under core.estimators[0].estimator.post.cordic.z_addend, none at index 0
+```
+
+The target is now the first LUT of the CORDIC's x addend in estimator 0 (`flow/netlist.mk`). The same
+steps as `make netlist-negative` ran by hand on the netlist of that run with the new target:
+
+```
+spoil: core.estimators[0].estimator.post.cordic.x_addend_TRELLIS_FF_Q_DI_LUT4_Z INIT 606f -> 9f90 (candidate 0 of 41)
+```
+
+That run had started, and had not ended, when this record was written.
+
+The sections below describe the netlist of d67a32e unless they name another.
+
 ## Release two, tree of f1be6d5
 
-`make netlist-smoke` ran on the working tree of commit f1be6d5, whose RTL is that of 9e5ea8f (record
-format version 2 and the ring RAMs as DP16KD instances read through their output registers, which only
-this test simulates, with the bench's DP16KD model in its `OUTREG` mode), after the probes of the
-dropped-record case were mapped. The synthesis was made anew for it. Both cases passed:
-
-```
-[smoke] 1245 passed, 0 failed
-[smoke] tb_top: 77636.4 us simulated in 4245.7 s, 18.3 us per second, 40729925 evaluations
-[access_at_reset] 29 passed, 0 failed
-2 cases passed, 0 listed misses, 0 failed in 4248 s
-```
-
-Every record of the smoke case (56 required) was bit-exact against the model, worst latency 42.1 µs,
-and every ring scan found the model's epochs bit-exact. The spoiled netlist (`make netlist-negative`)
-was not run on this netlist, and the sections below describe the netlist of d67a32e.
+`make netlist-smoke` ran on the working tree of commit f1be6d5, whose RTL is that of 9e5ea8f, after the
+probes of the dropped-record case were mapped, and passed both cases (smoke 1,245 checks in 4,245.7 s,
+access at reset 29). The spoiled netlist was not run on it.
 
 ## Cell models
 

@@ -1,6 +1,22 @@
 # Top-level testbench, every case
 
-## Release two
+## Release two, commit c24b8c2
+
+The `make full` of c24b8c2 (`runs/full_run_c24b8c2.md`) ran `make tb-full` and `make tb-negative` on a
+clean clone of c24b8c2, whose register slave reads in DECODE and whose divider takes two clocks a step.
+All 49 cases ran bit for bit against the model of format version 2, with the same outcome as the tree of
+the section below:
+
+```
+[carrier_step_slip] FAIL check slip_on_half_cycle_step: record channel 0 epoch 79 flags 0001 (valid), under mask 0300 0000, expected 0100
+48 cases passed, 1 listed misses, 0 failed in 2562 s
+31 cases passed, 0 listed misses, 0 failed in 586 s
+```
+
+The worst latency from the last epoch to the preamble is 365.8 µs, in `transmit_stall`, against 0.5 ms.
+The second line is `make tb-negative`: all 31 spoils failed with their own messages.
+
+## Release two, working tree of 2b54508
 
 `make tb-full` and `make tb-negative` (eight cases side by side, Verilator 5.046, one thread per case) ran on
 the working tree whose content was committed as 2b54508, on a machine loaded by place and route. Every

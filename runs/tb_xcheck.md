@@ -162,6 +162,16 @@ ok   rgmii receive > net: link_seen (rx) never X or Z, 628721 rx edges from 5.62
 210 passed, 0 failed
 ```
 
+## Release two, commit c24b8c2
+
+The `make full` of c24b8c2 (`runs/full_run_c24b8c2.md`) ran the same bench from a clean clone and ended
+with 210 passed, 0 failed, and both spoiled runs of `make tb-negative` failed on their signals.
+
+```
+ok   rgmii receive > net: link_seen (rx) never X or Z, 628738 rx edges from 5.623 us
+210 passed, 0 failed
+```
+
 ## Negative runs
 
 | Spoil | How it was run | Result |
