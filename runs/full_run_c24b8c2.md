@@ -28,7 +28,7 @@ version 2 (README, Record format version 2), on the pins and clock targets of re
 | `tb-xcheck` | passed | 210 checks, no X or Z after each reset's release |
 | `coverage` | passed | 5,512 of 5,630 lines (97.9 %) over 49 cases, against 90 % (`runs/coverage.md`), 5,956 s |
 | `netlist-smoke` | passed | `smoke` 1,245 checks bit-exact, 77.64 ms in 4,433 s; `access_at_reset` 29 checks, 24.16 ms in 1,515 s (`runs/netlist_smoke.md`) |
-| `netlist-spoiled` | failed | `spoil: 0 LUTs under core.estimators[0].estimator.post.cordic.z_addend, none at index 0`; the target is moved to the CORDIC's x addend in the next commit, and that spoil run on this netlist is below |
+| `netlist-spoiled` | failed | `spoil: 0 LUTs under core.estimators[0].estimator.post.cordic.z_addend, none at index 0`; the target is moved to the CORDIC's x addend in a269932, and that spoil's run on this netlist by hand is in `runs/netlist_smoke.md` |
 | `netlist-equiv` | passed | 113,873 pairs proved, 3,160 of them by SAT, 216 s |
 | `shell` | passed | half-cycle path 2.915 ns against 5 ns, latest DQ enable 2.189 ns against 3.0 ns |
 | `pnr` (committed seed 5) | passed | converged in 105 iterations, every clock met |
