@@ -471,6 +471,7 @@ Open:
     passed on the netlist of c24b8c2, but the spoiled netlist of `make full` could not run there: the
     LUT it inverted belonged to the CORDIC's z addend, which the serial CORDIC of release two removed,
     and it had not run on any netlist of release two before. Its target is now the CORDIC's x addend
-    (`flow/netlist.mk`), and a run of that spoil on the netlist of c24b8c2 is recorded in
-    `runs/netlist_smoke.md`. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is written
+    (`flow/netlist.mk`). The same steps run by hand on the netlist of c24b8c2 with that target fail the
+    smoke case on estimator 0's records, as the step expects (`runs/netlist_smoke.md`), but the step has
+    not run inside a `make full`. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is written
     out three times, in the rings, the spectrum banks and the network unit's RAMs.

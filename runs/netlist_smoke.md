@@ -46,9 +46,15 @@ steps as `make netlist-negative` ran by hand on the netlist of that run with the
 
 ```
 spoil: core.estimators[0].estimator.post.cordic.x_addend_TRELLIS_FF_Q_DI_LUT4_Z INIT 606f -> 9f90 (candidate 0 of 41)
+[smoke] FAIL record channel 2 epoch 1 arming 1: phase baa4 (expected dd54), code ratio 18 (expected 1011)
+[smoke] FAIL record channel 1 epoch 2 arming 1: phase ca80 (expected e5a2)
+[smoke] FAIL record channel 0 epoch 3 arming 1: phase 8d7b (expected b32b), code ratio fff4 (expected 44f)
+0 cases passed, 0 listed misses, 1 failed in 4145 s
 ```
 
-That run had started, and had not ended, when this record was written.
+The spoiled netlist fails the smoke case on the records of estimator 0, the three above being the first
+of them, as the step expects: the smoke case ended with 1,231 checks passed and 14 failed, and
+`grep "^FAIL record channel"` finds these lines in its log.
 
 The sections below describe the netlist of d67a32e unless they name another.
 
