@@ -1029,7 +1029,7 @@ Open points
 * Release two took its committed seed from the eight routes of the ``make full`` of 3a9f4ad, whose
   netlist is byte for byte that of c24b8c2, as the third step of Re-picking the seed; the ``make full``
   of c24b8c2 stands for the confirming ``make seeds`` and gave the same routes
-  (``runs/full_run_3a9f4ad.md``).
+  (``runs/full_run_3a9f4ad.md``, ``runs/full_run_c24b8c2.md``).
   Seed 1, the seed of release 1.0, stalls on this netlist; where it is congested was not mapped.
 * Three of eight seeds of the release netlist stalled with ``--tmg-ripup``, against one of eight of
   7acba3a. The heatmap routes place the stall in the third estimator's columns around ring 2, where

@@ -85,6 +85,7 @@ which runs, side by side (`make -j8`):
 | line coverage | `coverage` | Verilator line coverage of the RTL over every case of `tb-full`, against 90 % |
 | four-state run | `tb-xcheck` | Icarus from power-up through a register session to the first measurement datagram, no X or Z on a control output or handshake after its reset's release |
 | netlist smoke test | `netlist-smoke` | the `smoke` and `access_at_reset` cases on the netlist that nextpnr reads, with Yosys's ECP5 cell models |
+| spoiled netlist | `netlist-spoiled` | after the smoke test, the smoke case on a copy of the netlist with one LUT inverted, which must fail on a record |
 | netlist equivalence | `netlist-equiv` | the netlist that nextpnr reads against the one Yosys wrote, with Yosys's equivalence commands |
 | I/O shell | `shell` | the I/O shell placed and routed alone around a core stand-in with the real snapshot unit |
 | release place and route | `pack usage timing hold crossings io-timing` | the committed seed, 5: bitstream, cells per unit and placement picture, clocks, hold, crossings and the I/O paths on the routed SDF |

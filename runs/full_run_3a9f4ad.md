@@ -50,6 +50,15 @@ From each seed's `report.json`, `hold.md` and `crossings.md`:
 | 7 | side | 96.21 | 128.06 | 207.64 | 136.05 | 129.67 | 306.65 | met; hold and crossings met |
 | 8 | side | 87.38 | 131.27 | 207.56 | 111.59 | 118.43 | 283.69 | met; hold and crossings met |
 
+Excerpts of the committed seed's route and of seed 5's nextpnr log:
+
+```
+seed_route: FAIL stalled, lowest 134 overused wires at iteration 76, none lower in 60 iterations, stopped at iteration 136
+Max frequency for clock               '$glbnet$clk_sdram': 134.90 MHz (PASS at 100.00 MHz)
+Max frequency for clock                '$glbnet$clk_corr': 94.39 MHz (PASS at 81.85 MHz)
+Max frequency for clock                 '$glbnet$clk_sys': 130.72 MHz (PASS at 125.00 MHz)
+```
+
 Every route that finished met hold on 135,292 endpoints and kept its 387 crossing paths within their
 bounds. Seven of eight seeds converged, against four of eight for 9e5ea8f, and six met every clock,
 against two. On the six that met, sys reached 125.30 to 131.27 MHz and corr 87.09 to 96.21 MHz, against

@@ -42,7 +42,8 @@ spoil: 0 LUTs under core.estimators[0].estimator.post.cordic.z_addend, none at i
 ```
 
 The target is now the first LUT of the CORDIC's x addend in estimator 0 (`flow/netlist.mk`). The same
-steps as `make netlist-negative` ran by hand on the netlist of that run with the new target:
+steps as `make netlist-negative` ran by hand on the netlist of that run with the new target, compiled
+with 8 jobs where the flow gives 4:
 
 ```
 spoil: core.estimators[0].estimator.post.cordic.x_addend_TRELLIS_FF_Q_DI_LUT4_Z INIT 606f -> 9f90 (candidate 0 of 41)
