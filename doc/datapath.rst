@@ -386,8 +386,9 @@ Wipe phasor
   Epochs ``n`` = 0 to 19 belong to segment ``k-2`` (``j = 0``), 20 to 39 to ``k-1`` (``j = 1``) and 40 to 59
   to ``k`` (``j = 2``). With ``d[j] = (F(k) - F(k-2+j)) * 16368`` modulo 2^32 (so ``d[2] = 0``), the wipe
   phase ``w[n] = -(d[j(n+1)] + ... + d[j(59)])`` modulo 2^32, with ``w[59] = 0``. This re-references the
-  three segments to the newest segment's frequency. Where the history is missing, ``d[j] = 0``. The
-  phasor index is ``i = w[n][31:22]`` and the table holds ``c[i] = round(65536*cos(2*pi*i/1024))`` and
+  three segments to the newest segment's frequency. Each of segments ``k-2`` and ``k-1`` is looked up by its
+  number among the two stored segments, and ``d[j] = 0`` for a segment that is not found. The phasor index
+  is ``i = w[n][31:22]`` and the table holds ``c[i] = round(65536*cos(2*pi*i/1024))`` and
   ``s[i] = round(65536*sin(2*pi*i/1024))``, rounded half away from zero, as 18-bit signed values.
 
 Wipe

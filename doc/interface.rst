@@ -104,6 +104,10 @@ is the OR of two registers of the sdram domain.
      - LVCMOS25
      - PHY reset (active low) and interrupt. The interrupt input is not used.
 
+At ``aniseed_core``, bits 3:0 of ``rgmii_rx_data`` and ``rgmii_tx_data`` carry the nibble of the rising
+clock edge and bits 7:4 that of the falling edge. Bit 0 of ``rgmii_rx_ctl`` and ``rgmii_tx_ctl`` carries
+RX_DV or TX_EN, and bit 1 carries RX_DV xor RX_ER or TX_EN xor TX_ER.
+
 ``pps_in`` passes a two-flop synchronizer on the corr clock, so each of its high and low levels must last
 at least two corr clock periods (24.4 ns) to be seen. A low level on ``board_reset_n`` restarts the whole
 image (see `Start-up and resets`_).
@@ -1226,7 +1230,9 @@ request ends there. Every datagram that
 answers a fetch carries the operation 0x81. The network unit does not know the buffer size, so each
 datagram's first address is the one before plus 256, modulo 2^24. A request whose later datagram would
 start at or past the end of the buffer therefore ends with not stored, so split a read at the end of the
-buffer.
+buffer. A fetch also runs in stored order, so one that would pass from the newest stored word to the
+oldest ends with not stored. A read of a wrapped buffer in address order must therefore be split at
+``OLDEST_ADDRESS`` as well.
 
 .. list-table:: Read-out request and response
    :header-rows: 1
@@ -1283,7 +1289,8 @@ buffer.
        words were fetched
    * - 5
      - not stored
-     - a word of the request lies outside the stored words of the last capture, nothing read
+     - a word of the request lies outside the stored words of the last capture, or the fetch would pass
+       from the newest stored word to the oldest, nothing read
 
 When a fetch meets more than one of capturing, not ready and not stored, not ready is reported ahead of
 capturing, and capturing ahead of not stored. A datagram of 256 words gives a frame of 1,086 bytes with its

@@ -321,7 +321,7 @@ The model reads the release-two sections as follows.
      - A record whose continuity holds is tested whatever its valid flag, and then writes its entry
        invalid.
    * - ``d[1]`` with history missing
-     - ``d[1]`` is 0, as in the wipe phasor.
+     - ``d[1]`` is 0 when segment ``k-1`` is not found, whether or not ``k-2`` is, as in the wipe phasor.
    * - Stored ``fw``
      - ``fw`` is kept as a 25-bit signed value, which holds every ``fw`` the estimator can form.
    * - Drops and corr resets
