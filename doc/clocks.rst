@@ -208,14 +208,21 @@ At power-up the resets end in this order.
    later, and the network unit starts the 10 ms of the PHY reset.
 4. The supervisor releases PLL 1 at the end of the first 8.192 µs window that counts 133 to
    135 sample clock edges.
-5. PLL 1 locks. When its lock, taken through a two-stage synchronizer on sys, and every
-   window count have stayed good for 125,000 sys clocks (1 ms), the supervisor ends its hold.
-6. corr and sample leave reset three edges of their own clocks later. The corr bridge
-   accepts accesses four sys clocks after the release reaches sys, and ``STATUS`` bit 0
-   (corr running) follows a clock after that.
+5. PLL 1 locks. Its lock is caught by a ``reset_sync`` on sys, which asserts at once when
+   LOCK falls, and then passes a ``sync_bit`` that resets to "lost". Only that ``sync_bit``'s
+   output feeds the supervisor's state machine and ``STATUS`` bit 1. When it and every window
+   count have stayed good for 125,000 sys clocks (1 ms), the supervisor ends its hold.
+6. corr and sample leave reset three edges of their own clocks later. The corr reset is
+   caught on sys in the same way, by a ``reset_sync`` and a ``sync_bit`` that resets to "in
+   reset". The corr bridge accepts accesses four sys clocks after its catch releases, and
+   ``STATUS`` bit 0 (corr running) rises three sys clocks after its own ``sync_bit`` releases,
+   five after its catch, and drops in the clock in which the bridge sees the reset.
 
 A fault of the sample clock repeats steps 5 and 6 for corr and sample alone, and step 4
-first when the edge count is out of range (see the sample clock monitors). A loss of PLL 2 lock or a board reset asserts sys, rx and sdram at once.
+first when the edge count is out of range (see the sample clock monitors). A loss of PLL 1
+lock resets corr and sample at once through the direct LOCK term of their reset request, and
+reaches the state machine two sys clocks after its catch, where it counts one restart and sets
+``FAULT_CAUSE`` bit 2. A loss of PLL 2 lock or a board reset asserts sys, rx and sdram at once.
 Their reset also sets the supervisor's hold, so corr, sample and PLL 1 enter reset with
 them, and every step from the one that the fault reached runs again.
 
@@ -247,6 +254,17 @@ FIFO does in reset.
 Every FIFO between two domains has a ``reset_sync`` on each side whose input is the OR of
 both domains' resets, so either reset empties the whole FIFO and each side leaves reset in
 its own clock.
+
+A ``reset_sync``'s output asserts at any time, so it reaches only asynchronous set and reset
+pins, PLL 1's reset, the next stage of its own chain and the first flop of a two-flop
+synchronizer. Logic that reads a reset as a level takes it from such a synchronizer, as the
+supervisor's lock and corr running flags, the bus bridges and the frame FIFO's flush flag do.
+The frame FIFO's reader also takes that flag a clock ahead, from the second of its three
+flops. The one other load allowed is a data or enable pin of a flop that the same output
+resets asynchronously, because the reset holds that flop while the output is high and the
+output falls on the flop's own clock: the sample FIFO's pointers take their write enable so.
+The FIFO's words take no reset, and their enable leaves the reset out. The crossing check
+fails on any other load (see `Clock crossings`_).
 
 Sample clock monitors
 ~~~~~~~~~~~~~~~~~~~~~
@@ -315,6 +333,10 @@ nextpnr does not honour false paths, and its report keeps only the worst path of
 which is often a reset request. ``scripts/crossing_paths.py`` therefore traces every path between two
 domains through the routed SDF. A path into the first stage of a ``sync_bit``, or into the asynchronous
 set of a ``reset_sync`` stage, is a synchronizer input and is listed with its delay but not bounded.
+The check also follows the output of every ``reset_sync`` flop through LUTs and global buffers to each
+pin it reaches, in the routed netlist, and fails on a pin that is none of the loads that `Resets`_
+allows. It takes a flop as a synchronizer's first stage when its output drives only data pins of flops
+on its own clock, directly or through one buffer or inverter LUT.
 Every other crossing path must stay under the shorter of the two clock periods, because a Gray pointer
 can step once per source clock. A pair that is not in the table below fails the check. The SDF gives
 every global clock pin a delay of zero, so the figures contain no clock skew. nextpnr's SDF also times
@@ -372,7 +394,7 @@ simulation assertion checks.
      - sys
      - frame FIFO write pointer and bytes, rx reset as the flush flag and into the FIFO's sys side, link
        seen flag
-     - FIFO (4,096 bytes, Gray pointer through two flip-flops), two flip-flops, ``reset_sync``,
+     - FIFO (4,096 bytes, Gray pointer through two flip-flops), three flip-flops, ``reset_sync``,
        ``sync_bit``
      - 8 ns
    * - sys
@@ -435,7 +457,8 @@ Signals that come from no clock enter as follows. The check lists them and does 
      - the domain's ``reset_sync``
    * - PLL 1 LOCK
      - corr, sample, sys
-     - the corr and sample ``reset_sync``, and a ``reset_sync`` in the supervisor
+     - the corr and sample ``reset_sync``, and a ``reset_sync`` followed by a ``sync_bit`` in the
+       supervisor
 
 ``phy_int_n`` has no load. The front-end data, the RGMII receive data and the SDRAM read data enter
 I/O registers on their own clocks, and their windows are budgeted in the I/O timing budgets.

@@ -77,6 +77,127 @@ def synchronizer_kind(cells, arrivals, fanout, instance, port):
     return None
 
 
+# Reset synchronizer outputs
+# A reset_sync sets its flops at once, at any time, and clears them on its clock, so logic that takes
+# their outputs as data can sample them while they change. Every net that a reset_sync flop's output
+# reaches through LUTs and global buffers must therefore end on an asynchronous set or reset pin, on the
+# next flop of the same reset_sync, on the first flop of a two-flop synchronizer, or on the reset pin of
+# a hard block. A data or enable pin is also safe on a flop that the same output, through global buffers
+# alone, resets asynchronously: the reset holds that flop while the output is high, and the output falls
+# on the flop's clock. The check follows the routed netlist's connections and needs no delays.
+
+FOLLOWED = {"TRELLIS_COMB": None, "DCCA": {"CLKI"}}
+RESET_PINS = {"EHXPLLL": {"RST"}}
+
+
+def srmode(cell):
+    return str(cell["parameters"].get("SRMODE", "")).strip()
+
+
+def is_reset_sync_flop(cell):
+    return (cell["type"] == "TRELLIS_FF" and rtl_module(cell["source"]) == "reset_sync"
+            and srmode(cell) == "ASYNC")
+
+
+def net_loads(cells):
+    loads = defaultdict(list)
+    for name, cell in cells.items():
+        for port, net in cell["nets"].items():
+            if cell["directions"].get(port) == "input" and not net.startswith("constant"):
+                loads[net].append((name, port))
+    return loads
+
+
+def outputs(cell):
+    return [net for port, net in cell["nets"].items() if cell["directions"].get(port) == "output"]
+
+
+def one_input_lut(cell):
+    inputs = [port for port, net in cell["nets"].items()
+              if cell["directions"].get(port) == "input" and not net.startswith("constant")]
+    return cell["type"] == "TRELLIS_COMB" and len(inputs) == 1 and inputs[0] in ("A", "B", "C", "D")
+
+
+def first_synchronizer_stage(cells, loads, name):
+
+    # The flop's output drives only data pins of flops on its clock, directly or through one buffer
+    # or inverter LUT
+    cell = cells[name]
+    clock = cell["nets"].get("CLK")
+    stages = 0
+    pending = [(net, 0) for net in outputs(cell)]
+    while pending:
+        net, luts = pending.pop()
+        for load, port in loads.get(net, ()):
+            target = cells[load]
+            if target["type"] == "TRELLIS_FF" and port in DATA_PORTS and target["nets"].get("CLK") == clock:
+                stages += 1
+            elif luts == 0 and one_input_lut(target):
+                pending.extend((following, 1) for following in outputs(target))
+            else:
+                return False
+    return clock is not None and stages > 0
+
+
+def reset_sync_loads(cells):
+    loads = net_loads(cells)
+    sources = sorted(name for name, cell in cells.items() if is_reset_sync_flop(cell))
+    if not sources:
+        raise CheckError("no reset_sync flop found in the netlist")
+    accepted = defaultdict(int)
+    violations = []
+    for source in sources:
+        clock = cells[source]["nets"].get("CLK")
+
+        # The output and its copies behind global buffers
+        held = set(outputs(cells[source]))
+        pending = list(held)
+        while pending:
+            for load, port in loads.get(pending.pop(), ()):
+                if cells[load]["type"] == "DCCA" and port in FOLLOWED["DCCA"]:
+                    for following in outputs(cells[load]):
+                        if following not in held:
+                            held.add(following)
+                            pending.append(following)
+
+        seen = set()
+        pending = [(net, 0) for net in outputs(cells[source])]
+        while pending:
+            net, luts = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, port in loads.get(net, ()):
+                target = cells[load]
+                kind = target["type"]
+                verdict = None
+                if kind in FOLLOWED and (FOLLOWED[kind] is None or port in FOLLOWED[kind]):
+                    pending.extend((following, luts + (kind == "TRELLIS_COMB")) for following in outputs(target))
+                    continue
+                if kind == "TRELLIS_FF" and port == "LSR":
+                    verdict = "asynchronous set or reset" if srmode(target) == "ASYNC" else None
+                    reason = "synchronous set or reset pin"
+                elif kind == "TRELLIS_FF" and port in DATA_PORTS | {"CE"}:
+                    if srmode(target) == "ASYNC" and target["nets"].get("LSR") in held:
+                        verdict = "data or enable pin of a flop that the same reset holds"
+                    elif port == "CE":
+                        pass
+                    elif is_reset_sync_flop(target) and target["nets"].get("CLK") == clock and luts == 0:
+                        verdict = "next reset_sync stage"
+                    elif first_synchronizer_stage(cells, loads, load):
+                        verdict = "synchronizer first stage"
+                    reason = f"{port} pin of a flop that is no synchronizer's first stage"
+                elif port in RESET_PINS.get(kind, ()):
+                    verdict = f"{kind} reset pin"
+                else:
+                    reason = f"{port} pin of a {kind}"
+                if verdict:
+                    accepted[verdict] += 1
+                else:
+                    violations.append({"source": source, "pin": f"{load}/{port}", "luts": luts, "reason": reason})
+    return sources, accepted, violations
+
+
 # Crossing endpoints
 
 def clock_domains(arrivals):
@@ -240,7 +361,17 @@ def report(crossings, inputs, outputs, skipped, arrival, arrivals, domains):
     return pairs, bounded
 
 
-def write_markdown(path, pairs, bounded, crossings, sdf_path, verdict):
+def report_resets(sources, accepted, violations):
+    print(f"reset_sync flops: {len(sources)}, their outputs reach {sum(accepted.values()) + len(violations)} pins")
+    for verdict, count in sorted(accepted.items()):
+        print(f"  {count:6d} {verdict}")
+    print(f"reset_sync outputs read as data: {len(violations)}")
+    for violation in violations:
+        print(f"  DATA  {violation['source']} -> {violation['pin']} through {violation['luts']} LUTs: "
+              f"{violation['reason']}")
+
+
+def write_markdown(path, pairs, bounded, crossings, sdf_path, verdict, resets):
     with open(path, "w") as handle:
         handle.write("# Clock crossing paths\n\n")
         handle.write(f"Generated by scripts/crossing_paths.py from `{sdf_path}`. {CONVENTIONS}\n\n")
@@ -264,8 +395,22 @@ def write_markdown(path, pairs, bounded, crossings, sdf_path, verdict):
             margin = crossing["bound"] - crossing["delay"]
             handle.write(f"| {crossing['from']} | {crossing['to']} | {crossing['delay']:.3f} "
                          f"| {crossing['bound']:.3f} | {margin:.3f} | `{crossing['launch']}` | `{crossing['pin']}` |\n")
+        sources, accepted, violations = resets
+        handle.write("\n## Reset synchronizer outputs\n\n")
+        handle.write(f"The outputs of {len(sources)} reset_sync flops reach "
+                     f"{sum(accepted.values()) + len(violations)} pins through LUTs and global buffers.\n\n")
+        handle.write("| Load | Pins |\n|---|---:|\n")
+        for kind, count in sorted(accepted.items()):
+            handle.write(f"| {kind} | {count} |\n")
+        handle.write(f"| read as data | {len(violations)} |\n")
+        if violations:
+            handle.write("\n| reset_sync flop | Pin | LUTs | Why |\n|---|---|---:|---|\n")
+            for violation in violations:
+                handle.write(f"| `{violation['source']}` | `{violation['pin']}` | {violation['luts']} "
+                             f"| {violation['reason']} |\n")
         handle.write(f"\nResult: {verdict}, {len(crossings)} crossing endpoint paths, "
-                     f"{sum(1 for item in crossings if item['kind'])} of them synchronizer inputs.\n")
+                     f"{sum(1 for item in crossings if item['kind'])} of them synchronizer inputs, "
+                     f"{len(violations)} reset_sync output pins read as data.\n")
 
 
 def main():
@@ -291,21 +436,25 @@ def main():
         progress(f"{len(crossings)} crossing endpoint paths, {len(inputs)} from unclocked sources, "
                  f"{len(outputs)} to primary outputs")
         pairs, bounded = report(crossings, inputs, outputs, skipped, arrival, arrivals, domains)
-        return pairs, bounded, crossings
+        resets = reset_sync_loads(cells)
+        report_resets(*resets)
+        return pairs, bounded, crossings, resets
 
     measured = hold_check.guarded("crossing_paths", measure)
     if measured is None:
         return 2
-    pairs, bounded, crossings = measured
+    pairs, bounded, crossings, resets = measured
 
     over = sum(pair["over"] for pair in pairs.values())
     undocumented = sum(1 for pair in pairs.values() if not pair["documented"])
-    verdict = "PASS" if over == 0 and undocumented == 0 else "FAIL"
+    read_as_data = len(resets[2])
+    verdict = "PASS" if over == 0 and undocumented == 0 and read_as_data == 0 else "FAIL"
     if arguments.markdown:
-        write_markdown(arguments.markdown, pairs, bounded, crossings, arguments.sdf, verdict)
+        write_markdown(arguments.markdown, pairs, bounded, crossings, arguments.sdf, verdict, resets)
     print(f"result: {verdict}, {len(pairs)} domain pairs, {len(crossings)} crossing endpoint paths, "
           f"{sum(pair['synchronizers'] for pair in pairs.values())} synchronizer inputs, {over} bounded paths "
-          f"at or over the bound, {undocumented} undocumented pairs, {time.time() - start:.1f} s")
+          f"at or over the bound, {undocumented} undocumented pairs, {read_as_data} reset_sync output pins "
+          f"read as data, {time.time() - start:.1f} s")
     return 0 if verdict == "PASS" else 1
 
 

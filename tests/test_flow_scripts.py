@@ -390,6 +390,96 @@ def test_crossing_paths_bounds_crossings_but_not_synchronizer_inputs(tmp_path):
     assert run("scripts/crossing_paths.py", str(other_sdf), str(other_json)) == 2
 
 
+def reset_case(tmp_path, name, cells, interconnects, sdf_cells):
+
+    # Add cells to the all_pass design, reading or synchronizing the output of its reset_sync
+    cases = ROOT / "tests" / "cases" / "crossings"
+    design = json.loads((cases / "all_pass.json").read_text())
+    top = design["modules"]["top"]
+    for cell_name, (cell_type, connections, srmode, source) in cells.items():
+        top["cells"][cell_name] = {
+            "type": cell_type,
+            "port_directions": {port: "output" if port in ("Q", "F") else "input" for port in connections},
+            "connections": {port: [bit] for port, bit in connections.items()},
+            "parameters": {"SRMODE": srmode} if srmode else {},
+            "attributes": {"src": source} if source else {},
+        }
+        named = {bit for net in top["netnames"].values() for bit in net["bits"]}
+        for port, bit in connections.items():
+            if bit not in named:
+                top["netnames"][f"{cell_name}.{port}"] = {"bits": [bit], "hide_name": 0}
+    sdf = (cases / "all_pass.sdf").read_text()
+    lines = "".join(f"        (INTERCONNECT {source} {target} (100:110:120) (100:110:120))\n"
+                    for source, target in interconnects)
+    sdf = sdf.replace("      )\n    )\n  )\n  (CELL", lines + "      )\n    )\n  )\n  (CELL", 1)
+    sdf = sdf[: sdf.rstrip().rfind(")")] + sdf_cells + ")\n"
+    (tmp_path / f"{name}.json").write_text(json.dumps(design))
+    (tmp_path / f"{name}.sdf").write_text(sdf)
+    return str(tmp_path / f"{name}.sdf"), str(tmp_path / f"{name}.json")
+
+
+def sdf_flop(instance, data_port=None):
+    checks = ""
+    if data_port:
+        checks = (f"    (TIMINGCHECK\n      (SETUPHOLD (posedge {data_port}) (posedge CLK) (0:0:0) (213:222:232))\n"
+                  f"      (SETUPHOLD (negedge {data_port}) (posedge CLK) (0:0:0) (213:222:232))\n    )\n")
+    return (f"  (CELL\n    (CELLTYPE \"TRELLIS_FF\")\n    (INSTANCE {instance})\n    (DELAY\n      (ABSOLUTE\n"
+            f"        (IOPATH CLK Q (329:362:395) (329:362:395))\n      )\n    )\n{checks}    )\n")
+
+
+def test_crossing_paths_fails_a_reset_sync_output_read_as_data(tmp_path):
+    reset_out = "reset_catch.reset_out_TRELLIS_FF_Q"
+    sync_source = "rtl/common/sync_bit.sv:16.5"
+    clock = "\\$gbuf\\$clk_sys/CLKO"
+
+    # The caught reset through a LUT into a state flop, as a state machine that reads it would be
+    lut = ("  (CELL\n    (CELLTYPE \"TRELLIS_COMB\")\n    (INSTANCE state_lut)\n    (DELAY\n      (ABSOLUTE\n"
+           "        (IOPATH A F (90:99:108) (90:99:108))\n        (IOPATH B F (95:104:113) (95:104:113))\n"
+           "      )\n    )\n    )\n")
+    read = reset_case(
+        tmp_path, "read_as_data",
+        {"state_lut": ("TRELLIS_COMB", {"A": 18, "B": 21, "F": 20}, None, None),
+         "state_reg": ("TRELLIS_FF", {"CLK": 7, "DI": 20, "Q": 21}, "LSR_OVER_CE", None)},
+        [(f"{reset_out}/Q", "state_lut/A"), ("state_reg/Q", "state_lut/B"), ("state_lut/F", "state_reg/DI"),
+         (clock, "state_reg/CLK")],
+        lut + sdf_flop("state_reg", "DI"))
+    result = subprocess.run([sys.executable, "scripts/crossing_paths.py", *read], cwd=ROOT, capture_output=True,
+                            text=True)
+    assert result.returncode == 1
+    assert f"DATA  {reset_out} -> state_reg/DI through 1 LUTs" in result.stdout
+    assert "1 reset_sync output pins read as data" in result.stdout
+
+    # The caught reset into a two-flop synchronizer, and into the reset and enable of a flop that it
+    # resets asynchronously, passes
+    def synchronized(srmode):
+        return reset_case(
+            tmp_path, f"synchronized_{srmode}",
+            {"lock_sync.chain_TRELLIS_FF_Q": ("TRELLIS_FF", {"CLK": 7, "M": 18, "Q": 22}, "ASYNC", sync_source),
+             "lock_sync.data_out_TRELLIS_FF_Q": ("TRELLIS_FF", {"CLK": 7, "M": 22, "Q": 23}, "ASYNC", sync_source),
+             "held_reg": ("TRELLIS_FF", {"CLK": 7, "LSR": 18, "CE": 18, "Q": 24}, srmode, None)},
+            [(f"{reset_out}/Q", "lock_sync.chain_TRELLIS_FF_Q/M"),
+             ("lock_sync.chain_TRELLIS_FF_Q/Q", "lock_sync.data_out_TRELLIS_FF_Q/M"),
+             (f"{reset_out}/Q", "held_reg/LSR"), (f"{reset_out}/Q", "held_reg/CE"),
+             (clock, "lock_sync.chain_TRELLIS_FF_Q/CLK"),
+             (clock, "lock_sync.data_out_TRELLIS_FF_Q/CLK"), (clock, "held_reg/CLK")],
+            sdf_flop("lock_sync.chain_TRELLIS_FF_Q", "M") + sdf_flop("lock_sync.data_out_TRELLIS_FF_Q", "M")
+            + sdf_flop("held_reg", "LSR"))
+    result = subprocess.run([sys.executable, "scripts/crossing_paths.py", *synchronized("ASYNC")], cwd=ROOT,
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    for line in ("1 synchronizer first stage", "1 asynchronous set or reset", "1 next reset_sync stage",
+                 "1 data or enable pin of a flop that the same reset holds", "reset_sync outputs read as data: 0"):
+        assert line in re.sub(r"\s+", " ", result.stdout)
+
+    # A synchronous reset pin samples the caught reset as data, and so does the enable of that flop
+    result = subprocess.run([sys.executable, "scripts/crossing_paths.py", *synchronized("LSR_OVER_CE")], cwd=ROOT,
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert f"DATA  {reset_out} -> held_reg/LSR through 0 LUTs: synchronous set or reset pin" in result.stdout
+    assert f"DATA  {reset_out} -> held_reg/CE through 0 LUTs" in result.stdout
+    assert "2 reset_sync output pins read as data" in result.stdout
+
+
 def shell_case(tmp_path, route_ps=900, sdram_mhz=120.0, detailed=True, clocks=("corr", "sys", "sdram", "rx", "sample", "ref"),
                enable_ps=1000):
     def cell(kind, directions, connections, parameters=None):

@@ -107,8 +107,11 @@ module sample_capture (
     assign fifo_write = ~write_reset & ~fifo_full;
 
     // Store every sample
+    // The words take no reset, so their enable leaves the write reset out: the reset asserts at any time.
+    // A word written in reset goes to the word that the first write after the release overwrites, before
+    // the read side can see the write pointer move.
     always_ff @(posedge clk_sample)
-        if (fifo_write)
+        if (!fifo_full)
             fifo_words[write_pointer[2:0]] <= fe_sample;
 
     always_ff @(posedge clk_sample or posedge write_reset) begin

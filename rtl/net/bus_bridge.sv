@@ -220,24 +220,28 @@ module bus_bridge
     // Check the handshake on the sys side
     logic                    last_pending;
     logic                    last_request;
+    logic                    last_raise_allowed;
     logic                    last_bus_write;
     logic [ADDRESS_BITS-1:0] last_bus_address;
     logic [31:0]             last_bus_write_data;
 
     always @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
-            last_pending <= 1'b0;
-            last_request <= 1'b0;
+            last_pending       <= 1'b0;
+            last_request       <= 1'b0;
+            last_raise_allowed <= 1'b0;
         end else begin
             if (last_pending)
                 assert (bus_valid && bus_write == last_bus_write && bus_address == last_bus_address
                         && bus_write_data == last_bus_write_data)
                     else $error("bus_bridge: master changed an access before ready");
+            // The raise decision takes the flags before its edge, so they are registered at that edge
             if (request && !last_request)
-                assert (!acknowledge_sys && idle_sys)
+                assert (last_raise_allowed)
                     else $error("bus_bridge: request raised while the target is not idle");
-            last_pending <= pending;
-            last_request <= request;
+            last_pending       <= pending;
+            last_request       <= request;
+            last_raise_allowed <= !target_in_reset && !acknowledge_sys && idle_sys;
         end
         last_bus_write       <= bus_write;
         last_bus_address     <= bus_address;

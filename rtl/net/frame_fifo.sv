@@ -75,7 +75,7 @@ module frame_fifo #(
     // Reset both sides when either domain resets
     logic       either_reset;
     logic       fifo_reset_sys;
-    logic [1:0] flush_chain;
+    logic [2:0] flush_chain;
 
     assign either_reset = rst_rx | rst_sys;
 
@@ -92,15 +92,17 @@ module frame_fifo #(
     );
 
     // Tell the reader about an rx reset through a synchronizer, since it arrives at any time
+    // The reader takes the flush a clock ahead as well, so that comes from the second flop and not from
+    // the first, which only the second reads.
     always_ff @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys)
-            flush_chain <= 2'b11;
+            flush_chain <= 3'b111;
         else
-            flush_chain <= {flush_chain[0], rst_rx};
+            flush_chain <= {flush_chain[1:0], rst_rx};
     end
 
-    assign read_flush      = flush_chain[1];
-    assign read_flush_next = flush_chain[0];
+    assign read_flush      = flush_chain[2];
+    assign read_flush_next = flush_chain[1];
 
     // ------------------------------------------------------------------
     // Write side, rx domain

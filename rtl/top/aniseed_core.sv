@@ -235,16 +235,25 @@ module aniseed_core #(
     );
 
     // Report corr running once the corr bridge accepts accesses
-    // The bridge sees the end of the corr reset four sys clocks after its synchronizer, so the
-    // status bit waits one clock longer and drops at once with the reset.
+    // The corr reset is caught at once and synchronized by two flops that reset to "in reset", as in
+    // the bridge. The status bit drops in the clock in which the bridge sees the reset, and rises three
+    // clocks after the synchronizer's release, one clock after the bridge's idle flag at the earliest.
+    logic       corr_reset_caught;
     logic       corr_reset_seen;
     logic [2:0] corr_release_delay;
     logic       corr_running_sys;
 
-    reset_sync corr_status_sync (
+    reset_sync corr_status_catch (
         .clock     (clk_sys),
         .reset_in  (rst_corr),
-        .reset_out (corr_reset_seen)
+        .reset_out (corr_reset_caught)
+    );
+
+    sync_bit #(.RESET_VALUE(1'b1)) corr_status_sync (
+        .clock    (clk_sys),
+        .reset    (rst_sys),
+        .data_in  (corr_reset_caught),
+        .data_out (corr_reset_seen)
     );
 
     always_ff @(posedge clk_sys or posedge rst_sys) begin

@@ -135,13 +135,23 @@ module clock_supervisor #(
         .data_out (edge_fault_sys)
     );
 
-    // Stretch a lock loss of any length into sys
+    // Catch a lock loss of any length, then synchronize it into sys
+    // The catch asserts with LOCK's fall, at any time, so only the two flops behind it read it. They
+    // reset to lost, and the state machine sees a loss two clocks after the catch.
+    logic corr_lock_caught;
     logic corr_lock_lost;
 
-    reset_sync corr_lock_sync (
+    reset_sync corr_lock_catch (
         .clock     (clk_sys),
         .reset_in  (~pll_corr_locked),
-        .reset_out (corr_lock_lost)
+        .reset_out (corr_lock_caught)
+    );
+
+    sync_bit #(.RESET_VALUE(1'b1)) corr_lock_sync (
+        .clock    (clk_sys),
+        .reset    (rst_sys),
+        .data_in  (corr_lock_caught),
+        .data_out (corr_lock_lost)
     );
 
     assign pll_corr_locked_sys = ~corr_lock_lost;

@@ -382,6 +382,57 @@ static void test_sys_reset_during_access(BridgeBench &bench, bool bad) {
     printf("  30 sys resets during an access, the next access answered with its own data\n");
 }
 
+// Bad input: the target model executes a cut access once more after the release
+static void test_reset_around_raise(BridgeBench &bench, bool bad) {
+    bench.start();
+    bench.back_to_back = true;
+    bench.latency = 0;
+    int number = 0;
+    int cut = 0;
+    for (int trial = 0; trial < 400; trial++) {
+        // Cut a back-to-back burst with the target reset, at a time that moves by 1.237 ns a trial, so that
+        // over the trials it asserts in every sys clock around the raise of a request
+        size_t base = bench.answers.size();
+        for (int index = 0; index < 11; index++)
+            bench.queue.push_back(Request{true, uint32_t(0x0070 + index), uint32_t(trial * 16 + index), number++});
+        bench.run_sys(3 + trial % 97);
+        uint64_t assert_ps = bench.now_ps + (uint64_t(trial) * 1237) % 8000;
+        while (bench.now_ps < assert_ps)
+            bench.step();
+        bench.dut->rst_target = 1;
+        bench.dut->eval();
+        if (!bench.check(bench.wait_answers(base + 11, 2000), "trial %d: burst did not end after the reset", trial))
+            return;
+        bench.run_sys(2 + trial % 5);
+        size_t executed = bench.executions.size();
+        bench.release_target = true;
+        bench.run_sys(40);
+        if (bad && trial == 200)
+            bench.executions.push_back(Execution{true, 0x0070, uint32_t(trial * 16), bench.now_ps});
+        bench.check(bench.executions.size() == executed, "trial %d: %zu accesses executed after the release", trial,
+                    bench.executions.size() - executed);
+
+        // An access answered ok executed once; one cut by the reset executed at most once
+        for (size_t index = base; index < bench.answers.size(); index++) {
+            const Answer &answer = bench.answers[index];
+            uint32_t data = uint32_t(trial * 16 + (answer.number - bench.answers[base].number));
+            int copies = 0;
+            for (const Execution &execution : bench.executions)
+                copies += execution.data == data;
+            if (answer.status == 0)
+                bench.check(copies == 1, "trial %d: access %d answered ok and executed %d times", trial,
+                            answer.number, copies);
+            else if (bench.check(answer.status == 4, "trial %d: access %d answered status %d", trial, answer.number,
+                                 answer.status))
+                bench.check(copies <= 1, "trial %d: access %d executed %d times", trial, answer.number, copies);
+        }
+        cut += bench.answers.back().status == 4;
+        bench.executions.clear();
+    }
+    bench.check(cut == 400, "%d of 400 bursts ended with bus error", cut);
+    printf("  400 bursts cut by the target reset across the request raise, nothing executed after a release\n");
+}
+
 // Bad input: the master changes the address while it waits for ready, which the bridge's assertion catches
 static void test_master_protocol(BridgeBench &bench, bool bad) {
     bench.start();
@@ -407,6 +458,7 @@ static const Test TESTS[] = {
     {"bridge_reset_during_access", test_reset_during_access},
     {"bridge_first_cycle_after_reset", test_first_cycle_after_reset},
     {"bridge_sys_reset_during_access", test_sys_reset_during_access},
+    {"bridge_reset_around_raise", test_reset_around_raise},
     {"bridge_master_protocol", test_master_protocol},
 };
 

@@ -74,3 +74,14 @@ standard error:
 | `(IOPATH A F` changed to `(IOPATH A Z` | `cell 'data_lut' has no port Z` |
 | `clk_corr` replaced by `clk_other` in both files | `clock net '$glbnet$clk_other' belongs to no known clock domain` |
 | `clk_corr` replaced by `clk_sys_copy` in both files | `no clock crossing found` |
+
+## Reset synchronizer outputs
+
+`tests/test_flow_scripts.py` adds cells to `all_pass` in a temporary folder to test the check of
+`reset_sync` outputs; no file of this folder holds these variants.
+
+| Variant | Added on `$glbnet$clk_sys` | Result |
+|---|---|---|
+| read as data | `state_lut` (A from `reset_caught`, B from `state_reg/Q`) into `state_reg/DI` | exit 1, `DATA  reset_catch.reset_out_TRELLIS_FF_Q -> state_reg/DI through 1 LUTs` |
+| synchronized | `reset_caught` into the `M` pin of a two-flop `sync_bit`, and into `LSR` and `CE` of `held_reg`, set asynchronously | exit 0, one synchronizer first stage, one asynchronous set or reset, one data or enable pin of a flop that the same reset holds |
+| synchronized, `held_reg` reset synchronously | as above with `SRMODE` `LSR_OVER_CE` | exit 1, `held_reg/LSR` and `held_reg/CE` read as data |
