@@ -10,9 +10,12 @@ BUILD ?= build
 # (runs/full_run_6acce4a.md). Release 1.0 took seed 1, whose clocks had the most margin of the seeds that
 # met and are no side seed (runs/full_run_7acba3a_ripup.md). In the make full of release two's netlist
 # of 3a9f4ad, with all eight seeds reported, seed 1 stalled, seed 2 missed sys, and seeds 3 to 8 met every
-# clock, hold and crossing bound (runs/full_run_3a9f4ad.md), so release two takes seed 5, whose clocks
-# have the most margin of those that are no side seed: sys 130.72 MHz and corr 94.39 MHz.
-SEED  ?= 5
+# clock, hold and crossing bound (runs/full_run_3a9f4ad.md), so release two took seed 5. The supervisor's
+# lock and status synchronizers of e1ace0d changed the netlist, and in its make full, with all eight
+# seeds reported, seed 5 stalled at one overused wire, seeds 3 and 8 failed and seeds 1, 2, 4 and 7 met
+# every clock, hold and crossing bound (runs/full_run_e1ace0d.md), so seed 4 is taken, whose clocks have
+# the most margin of those that are no side seed: sys 130.21 MHz and corr 89.30 MHz.
+SEED  ?= 4
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
 
