@@ -11,10 +11,11 @@ BUILD ?= build
 # met and are no side seed (runs/full_run_7acba3a_ripup.md). In the make full of release two's netlist
 # of 3a9f4ad, with all eight seeds reported, seed 1 stalled, seed 2 missed sys, and seeds 3 to 8 met every
 # clock, hold and crossing bound (runs/full_run_3a9f4ad.md), so release two took seed 5. The supervisor's
-# lock and status synchronizers of e1ace0d changed the netlist, and in its make full, with all eight
-# seeds reported, seed 5 stalled at one overused wire, seeds 3 and 8 failed and seeds 1, 2, 4 and 7 met
-# every clock, hold and crossing bound (runs/full_run_e1ace0d.md), so seed 4 is taken, whose clocks have
-# the most margin of those that are no side seed: sys 130.21 MHz and corr 89.30 MHz.
+# lock and status synchronizers of e1ace0d changed the netlist. In its make full seed 5 stalled at one
+# overused wire, seed 3 missed sys, seed 8 stalled, and seeds 1, 2, 4 and 7 met every clock, hold and
+# crossing bound; seed 6 was still routing far from convergence when seed 4 was taken, so the pick rests
+# on seven reported seeds (runs/full_run_e1ace0d.md). Seed 4 has the most margin of the seeds that met
+# and are no side seed: sys 130.21 MHz and corr 89.30 MHz.
 SEED  ?= 4
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf

@@ -77,9 +77,20 @@ INDEXED = {
 }
 
 # Settle counter of the clock supervisor, traced through its carry chain because its flip-flops lose their
-# name: the flip-flops of the supervisor's corr state block whose input comes from one carry chain
-SETTLE_BLOCK = "clock_supervisor.sv:163."
+# name: the flip-flops of the supervisor's corr state block whose input comes from one carry chain. The
+# block is the always_ff that first assigns settle_count, found by its line in the RTL, which Yosys
+# writes into each flip-flop's source attribute.
+SETTLE_SOURCE = REPOSITORY / "rtl" / "top" / "clock_supervisor.sv"
 SETTLE_BITS = 17
+
+
+def settle_block():
+    lines = SETTLE_SOURCE.read_text().splitlines()
+    first = next((index for index, line in enumerate(lines) if re.search(r"\bsettle_count\s*<=", line)), None)
+    blocks = [index for index in range(first or 0) if "always_ff" in lines[index]]
+    if first is None or not blocks:
+        raise SystemExit(f"probes: no always_ff that assigns settle_count in {SETTLE_SOURCE}")
+    return f"clock_supervisor.sv:{blocks[-1] + 1}."
 
 RING_CELL = re.compile(r"^core\.corr\.rings\.rings\[(\d+)\]\.rams\[(\d+)\]\.storage\b")
 RING_COUNT = 72
@@ -125,7 +136,7 @@ def trace_settle_count(module):
                     if isinstance(bit, int):
                         drivers[bit] = (cell_name, port)
     block = {cell["connections"]["Q"][0] for cell in cells.values()
-             if cell["type"] == "TRELLIS_FF" and SETTLE_BLOCK in cell.get("attributes", {}).get("src", "")}
+             if cell["type"] == "TRELLIS_FF" and settle_block() in cell.get("attributes", {}).get("src", "")}
 
     # Link the carry cells into chains
     next_cell, starts = {}, []
