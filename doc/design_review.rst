@@ -430,9 +430,9 @@ specification, sections Carrier-to-noise density, Slip state, Continuity and Sli
        serial shift and add. No multiplier is added.
      - Usage report of the release-two route: 88 multipliers, estimator logic cells against the release
        1.0 figure plus a tenth (Budgets, Release two baseline).
-     - met on the committed seed's route, seed 5 of c24b8c2, in its ``make full`` (24,844 logic cells
-       against the limit of 25,639, 48 block RAMs, 88 multipliers); that run failed on its spoiled
-       netlist step, so release 2.0 is not made
+     - met on the committed seed's route, seed 4 of 83966c1 on the netlist of e1ace0d (24,854 logic
+       cells against the limit of 25,639, 48 block RAMs, 88 multipliers, ``runs/full_run_e1ace0d.md``);
+       release 2.0 is not made
    * - R2-3
      - Tap sums formed at the wipe output are overwritten by the next channel's tap 0 before the search
        picks the peak tap, so a channel peaking on tap 0 reads its successor's sum.

@@ -603,13 +603,13 @@ It also fails when any nextpnr command of the Makefile carries ``--timing-allow-
 Placement picture
 -----------------
 
-.. figure:: ../runs/full_run_c24b8c2.png
-   :alt: Placement of seed 5 of commit c24b8c2
+.. figure:: ../runs/full_run_e1ace0d.png
+   :alt: Placement of seed 4 of commit 83966c1
 
-   Seed 5 placement of commit c24b8c2, release two's committed seed, drawn by ``scripts/draw_placement.py``.
+   Seed 4 placement of commit 83966c1, the committed seed, drawn by ``scripts/draw_placement.py``.
 
 Each tile takes the colour of the unit with most cells in it. The placement is that of the committed
-seed of release two at c24b8c2. The picture of release 1.0, seed 1 of f1752d9, is
+seed, 4, on the netlist of e1ace0d. The picture of release 1.0, seed 1 of f1752d9, is
 ``runs/release_1_0.png``. ``make usage`` draws the committed seed's picture to ``build/pnr/placement.png`` and
 ``make seed-N`` draws a side seed's to ``build/seedN/placement.png``.
 
@@ -762,7 +762,7 @@ next run of ``make full``, but with ``--tmg-ripup`` a route that converges canno
 Seeds
 -----
 
-The flow places and routes the committed seed, ``SEED`` (5), in ``build/pnr`` and the side seeds,
+The flow places and routes the committed seed, ``SEED`` (4), in ``build/pnr`` and the side seeds,
 ``SEEDS`` (2, 7 and 8), in ``build/seed2``, ``build/seed7`` and ``build/seed8``, with the same
 nextpnr options. ``make seeds``, part of ``make full``, requires the committed seed and at least
 one of the three side seeds to meet every clock and hold. No nextpnr command carries an allow-fail
@@ -1023,14 +1023,16 @@ Open points
 -----------
 
 * The ripup stops once no arc misses, so a converged route near the target meets it with little to
-  spare: release 1.0 met sys with 0.01 to 0.4 ns. Release two's committed seed 5 reaches sys 130.72 MHz
-  and corr 94.39 MHz, seeds 3 and 6 only 125.30 and 126.12 MHz on sys, and seed 2 converged and missed
-  sys (``runs/full_run_c24b8c2.md``). A change that makes the routes harder shows as a stall, not as a miss.
-* Release two took its committed seed from the eight routes of the ``make full`` of 3a9f4ad, whose
-  netlist is byte for byte that of c24b8c2, as the third step of Re-picking the seed; the ``make full``
-  of c24b8c2 stands for the confirming ``make seeds`` and gave the same routes
-  (``runs/full_run_3a9f4ad.md``, ``runs/full_run_c24b8c2.md``).
-  Seed 1, the seed of release 1.0, stalls on this netlist; where it is congested was not mapped.
+  spare: release 1.0 met sys with 0.01 to 0.4 ns. On the netlist of e1ace0d the committed seed 4 reaches
+  sys 130.21 MHz and corr 89.30 MHz, seeds 1 and 7 only 126.79 and 126.81 MHz on sys, and seed 3
+  converged and missed sys at 124.60 MHz (``runs/full_run_e1ace0d.md``). A change that makes the routes
+  harder shows as a stall, not as a miss.
+* The synchronizers of e1ace0d changed the netlist, and its ``make full`` stalled the committed seed 5
+  one overused wire short of a route. Seed 4 was taken from that run's routes as the third step of
+  Re-picking the seed, with seven of eight reported and seed 6 still routing far from convergence, and
+  the committed-seed steps of 83966c1 stand for the confirming ``make seeds``: they gave seed 4's route
+  again, to the hundredth of a MHz (``runs/full_run_e1ace0d.md``). Seeds 5, 6 and 8 stall on this
+  netlist; where they are congested was not mapped.
 * Three of eight seeds of the release netlist stalled with ``--tmg-ripup``, against one of eight of
   7acba3a. The heatmap routes place the stall in the third estimator's columns around ring 2, where
   the unbound snapshot control is placed (Congestion of the stalled seeds), but they are other routes
@@ -1045,7 +1047,8 @@ Open points
   from each other in the first iteration, and four of eight outcomes of the placements of 9e5ea8f
   differed between routes by hand and the routes of ``make full`` (``runs/full_run_9e5ea8f.md``). The
   cause is not established. Two ``make full`` runs of the netlist of 3a9f4ad gave the same routes on all
-  eight seeds (``runs/full_run_c24b8c2.md``).
+  eight seeds (``runs/full_run_c24b8c2.md``), and seed 5 of e1ace0d gave the same trace in ``build/pnr``
+  and in ``build/seed5`` (``runs/full_run_e1ace0d.md``).
 * The shadow store is unbound, and binding it beside the corr registers stopped half the routes.
 * The router settings were chosen before the block RAM bindings and before timing-driven routing, and
   were not tried again.

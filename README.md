@@ -36,7 +36,7 @@ The image is handed over with these documents, which describe it without the RTL
 | `doc/interface.rst` | what is seen at the ports and registers, fully enough to write a testbench from, with the outcome wherever requests meet |
 | `doc/io_timing.rst` | the timing budget of each external interface, with its assumed figures marked |
 | `runs/release_1_0.md` | the release run of release 1.0, `make full` from a clean checkout, with each step's figure and its commit |
-| `runs/full_run_c24b8c2.md` | the last `make full` of release two from a clean checkout, with each step's figure, and release 1.0 against it |
+| `runs/full_run_e1ace0d.md` | the last `make full` of release two from a clean checkout, with each step's figure, and the committed seed picked again after it |
 
 ## Layout
 
@@ -63,8 +63,9 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 411 s on a clean clone of commit c24b8c2, beside that commit's `make full`,
-and 11.5 minutes on a clean clone of 2b54508 on a machine loaded by place and route.
+planted faults. It took 638 s on a clean clone of commit aa14685, beside the place and route and
+netlist runs of e1ace0d, 411 s on a clean clone of c24b8c2 beside that commit's `make full`, and 1,456 s
+on a clean clone of e1ace0d while its `make full` kept the machine loaded.
 
 Place and route of the whole image takes about 11 minutes of placement and 10 to 25 minutes of routing a
 seed, so it runs with the full-size steps, outside CI:
@@ -88,8 +89,8 @@ which runs, side by side (`make -j8`):
 | spoiled netlist | `netlist-spoiled` | after the smoke test, the smoke case on a copy of the netlist with one LUT inverted, which must fail on a record |
 | netlist equivalence | `netlist-equiv` | the netlist that nextpnr reads against the one Yosys wrote, with Yosys's equivalence commands |
 | I/O shell | `shell` | the I/O shell placed and routed alone around a core stand-in with the real snapshot unit |
-| release place and route | `pack usage timing hold crossings io-timing` | the committed seed, 5: bitstream, cells per unit and placement picture, clocks, hold, crossings and the I/O paths on the routed SDF |
-| seeds | `survey` | seeds 2, 7 and 8 (the side seeds) and 3, 4, 5 and 6, each routed and checked the same way; the committed seed and at least one side seed must meet every clock, hold and crossing bound |
+| release place and route | `pack usage timing hold crossings io-timing` | the committed seed, 4: bitstream, cells per unit and placement picture, clocks, hold, crossings (with the loads of every reset synchronizer) and the I/O paths on the routed SDF |
+| seeds | `survey` | seeds 2, 7 and 8 (the side seeds) and 1, 3, 5 and 6, each routed and checked the same way; the committed seed and at least one side seed must meet every clock, hold and crossing bound |
 
 The placer is nextpnr's heap placer with the floorplan of `flow/floorplan.py` (`doc/floorplan.rst`). The
 placed netlist is then routed by router2, timing driven and with its timing-driven ripup
@@ -118,13 +119,14 @@ database, Verilator 5, Icarus Verilog 12 or later, and Python 3.11 with NumPy an
 
 Release 1.0 is commit f1752d9 (`runs/release_1_0.md`). Release two is in main but not released. It adds
 a C/N0 estimate and a cycle-slip flag to every record, in record format version 2 (below), on the pins
-and clock targets of release 1.0. `make -k full` of its commit c24b8c2 ran on a clean clone with an
-empty build folder, and every step passed but the spoiled netlist, whose LUT to invert the serial
-CORDIC of release two had removed, so that step could not run and the run failed (known issue 40,
-`runs/full_run_c24b8c2.md`). The committed seed, the side seeds, hold, crossings, the routed I/O
-timing and the bitstream of that run all pass. The spoil target is fixed in the commit after it, and
-release 2.0 needs a `make full` of that commit. The figures below come from the run of c24b8c2 unless
-an item names another commit or record; figures of release 1.0 name it.
+and clock targets of release 1.0. Commit e1ace0d synchronizes PLL 1's lock loss and the corr running
+status behind their reset catches and checks the loads of every reset synchronizer on the route, which
+changed the netlist. `make -k full` of e1ace0d ran on a clean clone with an empty build folder
+(`runs/full_run_e1ace0d.md`): its committed seed 5 stalled one overused wire short of a route, so
+83966c1 takes seed 4, whose committed-seed steps (place and route, clocks, hold, crossings, I/O timing,
+bitstream, usage) pass at 83966c1. The four-state run timed out under the run's load and passed when run
+again; the netlist smoke test failed through a stale probe of the netlist bench (fixed in aa14685) and, like the spoiled netlist and one coverage case cut off by its wall limit, had not finished its run again when the record was written, so the sign-off is not complete. The figures below come from that run unless an item names another commit or
+record; figures of release 1.0 name it.
 
 ### Record format version 2
 
@@ -156,33 +158,35 @@ Met:
 - The slip flag raises no false flag on 6,660 clean records and 3,552 records of streams with F updates
   at 30, 35 and 45 dB-Hz, and flags 600 of the 611 events that broke the host's unwrap: 167 of 178
   half-cycle steps, 234 of 234 wrong bit signs and 199 of 199 frequency jumps of 50 Hz (`runs/accuracy.md`).
-- Every clock, hold and crossing bound on the committed seed, 5, and on side seeds 7 and 8: corr 94.39,
-  96.21 and 87.38 MHz against 81.84 MHz, sys 130.72, 128.06 and 131.27 MHz against 125 MHz, sdram
-  134.90, 136.05 and 111.59 MHz against 100 MHz, hold met on 135,292 endpoints (worst 0.058 ns) and 387
-  crossing paths within their bounds. The committed seed keeps 4.6 % on sys and 15.3 % on corr, against
-  the goal of 2 %. Seven of eight seeds converge, against the goal of five, and six meet every clock.
+- Every clock, hold and crossing bound on the committed seed, 4, and on side seeds 2 and 7: corr 89.30,
+  95.57 and 91.72 MHz against 81.84 MHz, sys 130.21, 136.63 and 126.81 MHz against 125 MHz, sdram
+  113.80, 113.33 and 110.10 MHz against 100 MHz, hold met on 135,302 endpoints (worst 0.058 ns) and 387
+  crossing paths within their bounds, with no reset synchronizer output read as data. The committed
+  seed keeps 4.2 % on sys and 9.1 % on corr, against the goal of 2 %. Five of eight seeds converge,
+  against the goal of five, and four meet every clock.
 - The top-level testbench passes 48 of its 49 cases bit-exactly against the model of format version 2,
-  with a worst latency of 365.8 µs from last epoch to frame against 0.5 ms while the capture read-out
+  with a worst latency of 366.2 µs from last epoch to frame against 0.5 ms while the capture read-out
   runs at full rate, and lists `carrier_step_slip` as a miss (known issue 35). Each of its 31 checks
   fails on its spoiled input (`runs/tb_full.md`).
-- The four estimators take 24,844 logic cells, 48 block RAMs and 88 multipliers on the committed seed's
-  placement of c24b8c2, against 23,308, 48 and 88 at release 1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`,
+- The four estimators take 24,854 logic cells, 48 block RAMs and 88 multipliers on the committed seed's
+  placement of 83966c1, against 23,308, 48 and 88 at release 1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`,
   Release two baseline).
 - The full-size capture of 2^24 words wraps and reads back without a difference, at 32.74 MB/s sustained,
   81.9 % SDRAM efficiency against the 70 % of the budget.
 - The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
   50 µs late (`readout_late_host`, design review row DR-26).
-- The 49 top-level cases cover 97.9 % of the RTL's lines (5,512 of 5,630) against the 90 % of the
-  sign-off, with the exclusions of `runs/coverage.md`.
+- The 49 top-level cases cover 97.9 % of the RTL's lines (5,512 of 5,630) at c24b8c2 against the 90 % of
+  the sign-off, with the exclusions of `runs/coverage.md`. At e1ace0d they cover 97.7 % (5,501 of
+  5,630) with `fe_statistics` cut off by its wall limit under load; its run again had not finished when the record was written.
 - The smoke case passes bit-exactly on the synthesized netlist that nextpnr reads, simulated with Yosys's
   ECP5 cell models and the bench's models of the other cells (1,245 checks), and so does the
   access-at-reset case (29 checks), at c24b8c2 (`runs/netlist_smoke.md`).
-- The netlist that nextpnr reads is proved equivalent to the one Yosys wrote (113,873 pairs).
+- The netlist that nextpnr reads is proved equivalent to the one Yosys wrote (113,912 pairs).
 - The four-state run under Icarus goes from power-up through a register session to the first measurement
   datagrams with no X or Z on any of its probes after each one's reset release, 210 checks
-  (`runs/tb_xcheck.md`).
+  (`runs/tb_xcheck.md`); at e1ace0d it passed when run again after the make full's run timed out.
 - The SDRAM half-cycle read capture and the DQ output enables meet their budgets on the routed SDF of the
-  committed seed, 2.223 ns against 5 ns and 2.506 ns against 3.0 ns, and the RGMII receive window at 45
+  committed seed, 2.229 ns against 5 ns and 2.874 ns against 3.0 ns, and the RGMII receive window at 45
   taps keeps 0.745 ns of setup and 0.753 ns of hold on the assumed figures (known issue 10).
 - The register session rule passes its Murphi model, and the old replay rule fails it (`runs/murphi.md`).
 - The pin plan places every port on its site and is frozen (`runs/pinplan.md`). Every unit of the
@@ -197,30 +201,34 @@ Met:
   against 109 MHz, and the SPI master 225 to 248 MHz against 167 MHz (`runs/ooc_*.md`).
 - The I/O shell routes around a core stand-in with the real snapshot unit (`runs/io_shell.md`).
 - Every simulation assertion added since commit c330954 fails on a spoiled copy (`runs/assertion_spoils.md`).
-- Twenty-three planted faults are drawn; the `make full` of c24b8c2 catches 17, two are equivalent and four lost
+- Twenty-three planted faults are drawn; the `make full` of e1ace0d catches 17, two are equivalent and four lost
   their line to later changes (`runs/mutants.md`).
-- CI passed in 411 s on a clean clone of commit c24b8c2, beside its `make full`.
+- Every output of a reset synchronizer reaches only asynchronous set and reset pins, PLL 1's reset and
+  two-flop synchronizers, on every converged route of e1ace0d; the same check fails on 190 pins of the
+  route of the commit before (`runs/full_run_e1ace0d.md`, known issue 41).
+- CI passed in 638 s on a clean clone of commit aa14685, whose code is that of the runs above.
 
 Open:
-- Release 2.0 is not made: the `make full` of c24b8c2 failed on its spoiled netlist step, whose LUT no
-  longer exists (known issue 40). The target is moved, and a `make full` of the commit that moves it
-  has not run.
-- Timing margin on the full device depends on the seed (known issues 1 and 37): seeds 3 and 6 converge
-  at 125.30 and 126.12 MHz on sys, and side seed 2 converges and misses sys at 124.19 MHz.
-- Route convergence (known issue 2). Seed 1 stalls.
+- Release 2.0 is not made. The make full of e1ace0d did not finish its netlist smoke test, its spoiled netlist or one coverage case (known issue 40, `runs/full_run_e1ace0d.md`), so those steps must run again, and seed 6's end must be reported.
+- Timing margin on the full device depends on the seed (known issues 1 and 37): seeds 1 and 7 converge
+  at 126.79 and 126.81 MHz on sys, and seed 3 converges and misses sys at 124.60 MHz.
+- Route convergence (known issue 2). Seeds 5, 6 and 8 stall, side seed 8 among them, and seed 4 was
+  taken with seed 6 still routing.
 - The slip flag misses the half-cycle step of `carrier_step_slip` (known issue 35), and the C/N0
   estimate misses its RMS target at 50 dB-Hz with updates (known issue 34).
-- Resources: 63,377 logic cells (75.8 %), 49,105 flip-flops, 185 block RAMs and 88 multipliers,
+- Resources: 63,409 logic cells (75.8 %), 49,110 flip-flops, 185 block RAMs and 88 multipliers,
   against the requirements' estimate of 55,000 LUTs and 136 block RAMs (known issue 3).
 
 ## Known issues
 
-1. Release two meets every clock with margin on its committed seed, 5: sys 130.72 MHz and corr 94.39 MHz
-   against 125 and 81.84 MHz, and side seeds 7 and 8 reach sys 128.06 and 131.27 MHz and corr 96.21 and
-   87.38 MHz (`runs/full_run_c24b8c2.md`). The margin is the placement's and the route's, not a bound:
+1. Release two meets every clock with margin on its committed seed, 4: sys 130.21 MHz and corr 89.30 MHz
+   against 125 and 81.84 MHz, and side seeds 2 and 7 reach sys 136.63 and 126.81 MHz and corr 95.57 and
+   91.72 MHz (`runs/full_run_e1ace0d.md`). The margin is the placement's and the route's, not a bound:
    router2's timing-driven ripup (`--tmg-ripup`) routes every arc that misses its slack again until
-   none does, so a route that converges near the target ends just inside it, as seeds 3 and 6 do (sys
-   125.30 and 126.12 MHz), and seed 2 converged and missed sys at 124.19 MHz (known issue 37). Release
+   none does, so a route that converges near the target ends just inside it, as seeds 1 and 7 do (sys
+   126.79 and 126.81 MHz), and seed 3 converged and missed sys at 124.60 MHz (known issue 37). On the
+   netlist of c24b8c2, before the synchronizers of e1ace0d, seed 5 reached sys 130.72 MHz and six of
+   eight seeds met (`runs/full_run_c24b8c2.md`). Release
    1.0 kept 0.01 to 0.23 ns of sys slack on its converged seeds (`runs/release_1_0.md`). The paths that
    ended the routes of 9e5ea8f were shortened in 3a9f4ad (the corr register slave's read,
    start and PPS write paths, the divider's step and the numerator increment,
@@ -232,9 +240,11 @@ Open:
    `runs/full_run_4fcbc16.md`, `runs/full_run_98c4644.md`, `runs/full_run_0ad93d8.md`,
    `runs/full_run_c330954.md`, `runs/full_run_8748fb8.md`, `runs/full_run_879cc15.md`,
    `runs/full_run_879cc15_icmp.md`, `runs/full_run_9e5ea8f.md`, `runs/full_run_3a9f4ad.md`.
-2. Release two: seven of eight seeds converge and seed 1 stalls (lowest 134 overused wires at iteration
-   76, stopped at 136), the same in the `make full` runs of 3a9f4ad and c24b8c2
-   (`runs/full_run_3a9f4ad.md`, `runs/full_run_c24b8c2.md`). Where seed 1 is congested was not mapped. With
+2. Release two at e1ace0d: five of eight seeds converge; seed 5 stalls one overused wire short (lowest 1
+   at iteration 107, stopped at 167), seed 8 stalls (lowest 464 at iteration 52, stopped at 112), and
+   seed 6 was at 11,797 overused wires at iteration 88, against its lowest of 2,227 at iteration 40, when
+   seed 4 was taken (`runs/full_run_e1ace0d.md`). On the netlist of c24b8c2 seven of eight converged and
+   seed 1 stalled (`runs/full_run_c24b8c2.md`). Where the stalled seeds are congested was not mapped. With
    the netlist of 9e5ea8f four of eight converged, seed 6 was stopped at overuse 0 (known issue 37) and
    seeds 5, 7 and 8 stalled (`runs/full_run_8a8d75e.md`, `runs/full_run_9e5ea8f.md`), in the third
    estimator's lower rows, below the network unit. Release 1.0: with the ripup, five of eight seeds
@@ -255,7 +265,8 @@ Open:
    route settings of `flow/route_settings.py` (bounding-box margin 8, present congestion step 0.5) were
    chosen before the bindings and were not tried again since.
 3. The design uses more of the device than the requirements' estimate, and release two more again:
-   63,377 logic cells and 49,105 flip-flops at c24b8c2 (`runs/full_run_c24b8c2.md`), against 63,357 and
+   63,409 logic cells and 49,110 flip-flops at e1ace0d (`runs/full_run_e1ace0d.md`), 63,377 and 49,105 at
+   c24b8c2 (`runs/full_run_c24b8c2.md`), against 63,357 and
    48,728 at 9e5ea8f before the register slave's DECODE-stage values and the divider's two-clock steps
    (`runs/full_run_9e5ea8f.md`), the ring read's AND-OR taking 1,161 LUTs more and 2,448 flip-flops fewer
    than the word registers of ec58dff (62,216 and 51,176, `runs/full_run_ec58dff.md`).
@@ -310,8 +321,10 @@ Open:
     shell, gives every global clock pin and every pad a delay of zero or a fixed default of nextpnr
     (`runs/io_timing_full.md`), so the clock insertion delay of RXC and of the sdram clock cannot be
     taken from the tool, and the read capture window of the SDRAM rests on the same assumed figures.
-    Release 1.0 keeps 49 taps. Release two takes 45, and on the routed SDF of c24b8c2 the window keeps 0.745 ns of
-    setup and 0.753 ns of hold, centred to 8 ps on the same assumed figures (`runs/full_run_c24b8c2.md`).
+    Release 1.0 keeps 49 taps. Release two takes 45, and on the routed SDF of seed 4 of 83966c1 the window keeps
+    0.745 ns of setup and 0.753 ns of hold, centred to 8 ps on the same assumed figures
+    (`runs/full_run_e1ace0d.md`). On that route the DQ output enables keep only 0.126 ns of their 3.0 ns
+    budget (`sdram_dq[10]`), where seed 5 of c24b8c2 kept 0.494 ns.
 11. The PHY part is not named, so the MDIO start-up reads and writes only clause 22 registers, and the
     image assumes the PHY's straps of `doc/interface.rst`: address 1, the PHY's receive delay on and its
     transmit delay off. A PHY strapped otherwise fails the receive or transmit timing.
@@ -415,10 +428,11 @@ Open:
     and the estimator's divide paths, and its `make full` routed all eight seeds: seeds 3 to 8 met every
     clock, hold and crossing bound, seed 2 missed sys and the committed seed 1 stalled
     (`runs/full_run_3a9f4ad.md`). With all eight reported, seed 5 became the committed seed, and the
-    `make full` of c24b8c2 routed the same placements to the same routes (`runs/full_run_c24b8c2.md`),
-    but failed on its spoiled netlist step (known issue 40), so release 2.0 is not made. Any
-    change of the netlist moves every placement, so the committed seed may have to be picked again
-    (`doc/floorplan.rst`, Re-picking the seed).
+    `make full` of c24b8c2 routed the same placements to the same routes (`runs/full_run_c24b8c2.md`).
+    The synchronizers of e1ace0d changed the netlist, and seed 5 then stalled one overused wire short;
+    seed 4 was taken with seven of eight seeds reported and seed 6 still routing, and its committed-seed
+    steps pass at 83966c1 (`runs/full_run_e1ace0d.md`). Any change of the netlist moves every placement,
+    so the committed seed may have to be picked again (`doc/floorplan.rst`, Re-picking the seed).
 34. The C/N0 estimate misses its target on streams with update sets at 50 dB-Hz: a bias of -0.57 dB and
     an RMS of 1.03 dB against the effective figure, where the target is at most 1 dB RMS. The loss grows
     with C/N0 (-0.53 dB clean and -1.05 dB with updates at 55 dB-Hz, which is only reported) and is
@@ -448,7 +462,8 @@ Open:
     repeat: the two runs of the same netlist, 3a9f4ad and c24b8c2, gave byte-identical placed and routed
     netlists on all seven seeds that converged and the same iteration trace on the stalled one, seed 5
     among them, which the first run routed as a survey seed in `build/seed5` and the second as the
-    committed seed in `build/pnr`.
+    committed seed in `build/pnr`. At e1ace0d seed 5 gave the same stall trace in both folders, and
+    seed 4 the same clocks as a survey seed and as the committed seed.
     Routes made by hand did not repeat those of `make full`: the placed netlist of seed 1 and the netlist
     given to its router were byte for byte the same in the hand routes of `runs/full_run_8a8d75e.md` and
     in the `make full` of 9e5ea8f, with options that differ only in file paths, yet every route departed
@@ -459,7 +474,7 @@ Open:
     the event FIFOs' read reset synchronizers (0.69 and 0.79 ns of slack on seeds 2 and 4), an event FIFO's
     block RAM into its output register (0.598 ns), two feed outputs into loader registers (0.669 and 0.763
     ns), the loader's own enable of 185 loads, and the network unit's register slice, whose single valid
-    and byte flip-flops feed every parser take. The converged routes of c24b8c2 meet every clock with
+    and byte flip-flops feed every parser take. The converged routes of e1ace0d meet every clock with
     them as they are; their slack on those routes was not listed.
 39. The top-level case of a sys reset alone cannot tell a slip store that the sys reset fails to clear
     from one that the corr reset clears, because the image holds corr in reset after a sys reset. The
@@ -469,10 +484,21 @@ Open:
     so the RTL simulations (unit testbenches, `tb-full`, coverage) run the file's own model of the RAM
     and not the instance, whose port hookup only the netlist smoke test simulates, with the bench's
     DP16KD model. The bench model is the only model of the output register's timing. The smoke test
-    passed on the netlist of c24b8c2, but the spoiled netlist of `make full` could not run there: the
-    LUT it inverted belonged to the CORDIC's z addend, which the serial CORDIC of release two removed,
-    and it had not run on any netlist of release two before. Its target is now the CORDIC's x addend
-    (`flow/netlist.mk`). The same steps run by hand on the netlist of c24b8c2 with that target fail the
-    smoke case on estimator 0's records, as the step expects (`runs/netlist_smoke.md`), but the step has
-    not run inside a `make full`. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is written
+    passed on the netlist of c24b8c2 (`runs/netlist_smoke.md`). The spoiled-netlist step has not yet
+    passed inside a `make full`: at c24b8c2 its LUT, in the CORDIC's z addend, no longer existed after the
+    serial CORDIC, and its target is now the CORDIC's x addend (`flow/netlist.mk`); in the make full of
+    e1ace0d it did not run, because the smoke test before it had not finished when the run was recorded
+    (`runs/full_run_e1ace0d.md`). Run by hand on the netlist of c24b8c2 with the new target, the smoke
+    case fails on estimator 0's records, as the step expects (`runs/netlist_smoke.md`). Its run by hand on the netlist of e1ace0d had not ended when the record was written.
+    The netlist bench finds the supervisor's settle counter by the source line of its block, which it
+    takes from the RTL since aa14685; before that a fixed line number went stale when e1ace0d moved the
+    block, and the access-at-reset case failed on the netlist. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is written
     out three times, in the rings, the spectrum banks and the network unit's RAMs.
+41. The crossing check follows every `reset_sync` flop's output to its loads in the routed netlist
+    (`doc/clocks.rst`, Resets), but it finds those flops and the `sync_bit` flops by the source file
+    that Yosys writes into each cell, so a reset catch written out by hand would not be checked. It
+    takes any flop whose output drives only data pins of flops on its own clock as a synchronizer's
+    first stage, without a figure for the resolution time, and it accepts a data or enable pin of a flop
+    that the same output resets asynchronously. The check runs on the routes of `make full`; CI runs only
+    its flow-script test on small hand-made netlists. On the route of seed 5 of 2d22eb2, before the
+    supervisor's and the status's synchronizers were added, it fails on 190 pins.
