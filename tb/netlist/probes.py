@@ -135,8 +135,9 @@ def trace_settle_count(module):
                 for bit in bits:
                     if isinstance(bit, int):
                         drivers[bit] = (cell_name, port)
+    source = settle_block()
     block = {cell["connections"]["Q"][0] for cell in cells.values()
-             if cell["type"] == "TRELLIS_FF" and settle_block() in cell.get("attributes", {}).get("src", "")}
+             if cell["type"] == "TRELLIS_FF" and source in cell.get("attributes", {}).get("src", "")}
 
     # Link the carry cells into chains
     next_cell, starts = {}, []

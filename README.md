@@ -167,7 +167,7 @@ Met:
 - The top-level testbench passes 48 of its 49 cases bit-exactly against the model of format version 2,
   with a worst latency of 366.2 µs from last epoch to frame against 0.5 ms while the capture read-out
   runs at full rate, and lists `carrier_step_slip` as a miss (known issue 35). Each of its 31 checks
-  fails on its spoiled input (`runs/tb_full.md`).
+  fails on its spoiled input (`runs/tb_full.md` for c24b8c2, `runs/full_run_e1ace0d.md` for e1ace0d).
 - The four estimators take 24,854 logic cells, 48 block RAMs and 88 multipliers on the committed seed's
   placement of 83966c1, against 23,308, 48 and 88 at release 1.0 and the limit of 25,639 logic cells (`doc/budgets.rst`,
   Release two baseline).
@@ -203,8 +203,9 @@ Met:
 - Every simulation assertion added since commit c330954 fails on a spoiled copy (`runs/assertion_spoils.md`).
 - Twenty-three planted faults are drawn; the `make full` of e1ace0d catches 17, two are equivalent and four lost
   their line to later changes (`runs/mutants.md`).
-- Every output of a reset synchronizer reaches only asynchronous set and reset pins, PLL 1's reset and
-  two-flop synchronizers, on every converged route of e1ace0d; the same check fails on 190 pins of the
+- Every output of a reset synchronizer reaches only asynchronous set and reset pins, PLL 1's reset,
+  two-flop synchronizers and the data or enable pins of flops that the same output resets, on every
+  converged route of e1ace0d; the same check fails on 190 pins of the
   route of the commit before (`runs/full_run_e1ace0d.md`, known issue 41).
 - CI passed in 638 s on a clean clone of commit aa14685, whose code is that of the runs above.
 
@@ -243,7 +244,7 @@ Open:
 2. Release two at e1ace0d: five of eight seeds converge; seed 5 stalls one overused wire short (lowest 1
    at iteration 107, stopped at 167), seed 8 stalls (lowest 464 at iteration 52, stopped at 112), and
    seed 6 was at 11,797 overused wires at iteration 88, against its lowest of 2,227 at iteration 40, when
-   seed 4 was taken (`runs/full_run_e1ace0d.md`). On the netlist of c24b8c2 seven of eight converged and
+   seed 4 was taken, and at 16,129 at iteration 98 when the record was written (`runs/full_run_e1ace0d.md`). On the netlist of c24b8c2 seven of eight converged and
    seed 1 stalled (`runs/full_run_c24b8c2.md`). Where the stalled seeds are congested was not mapped. With
    the netlist of 9e5ea8f four of eight converged, seed 6 was stopped at overuse 0 (known issue 37) and
    seeds 5, 7 and 8 stalled (`runs/full_run_8a8d75e.md`, `runs/full_run_9e5ea8f.md`), in the third
