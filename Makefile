@@ -12,10 +12,10 @@ BUILD ?= build
 # of 3a9f4ad, with all eight seeds reported, seed 1 stalled, seed 2 missed sys, and seeds 3 to 8 met every
 # clock, hold and crossing bound (runs/full_run_3a9f4ad.md), so release two took seed 5. The supervisor's
 # lock and status synchronizers of e1ace0d changed the netlist. In its make full seed 5 stalled at one
-# overused wire, seed 3 missed sys, seed 8 stalled, and seeds 1, 2, 4 and 7 met every clock, hold and
-# crossing bound; seed 6 was still routing far from convergence when seed 4 was taken, so the pick rests
-# on seven reported seeds (runs/full_run_e1ace0d.md). Seed 4 has the most margin of the seeds that met
-# and are no side seed: sys 130.21 MHz and corr 89.30 MHz.
+# overused wire, seeds 6 and 8 stalled, seed 3 missed sys, and seeds 1, 2, 4 and 7 met every clock, hold
+# and crossing bound (runs/full_run_e1ace0d.md). Seed 6 ended after seed 4 was taken, when its placement
+# was routed again at 066e48b, and the stall does not change the pick. Seed 4 has the most margin of the
+# seeds that met and are no side seed: sys 130.21 MHz and corr 89.30 MHz.
 SEED  ?= 4
 TOP   := aniseed_top
 LPF   := constraints/aniseed.lpf
@@ -259,10 +259,11 @@ full:
 full-steps: netlist-smoke netlist-spoiled coverage survey tb-xcheck lint flow-check pins copies test-model test-model-all \
             unit fit tb-full tb-negative mutants shell pack usage timing hold crossings io-timing netlist-equiv
 
-# Run the spoiled netlist after the smoke test
-# Both write the model's smoke case into one folder, and each netlist build takes about 5 GB.
-netlist-spoiled: netlist-smoke
-	$(MAKE) --no-print-directory netlist-negative
+# Run the spoiled netlist beside the smoke test
+# Each writes the model's smoke case into a folder of its own, and each netlist build takes about 5 GB.
+# One after the other they would take about six hours on the machine of the e1ace0d runs, where the smoke
+# test alone took 2.9 hours (runs/netlist_smoke.md).
+netlist-spoiled: netlist-negative
 
 # The committed seed and at least one side seed must meet every clock, hold and crossing bound
 # A side seed's route may stop on a missed clock target, which seed_route.py accepts and its report shows.

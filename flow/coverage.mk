@@ -9,8 +9,10 @@ COV_JOBS   ?= 8
 # The requirements' target for the top-level testbench
 COV_TARGET := 90
 
-# Instrumented cases run slower than tb-full, the statistics case most of all
-COV_LIMIT  ?= 9000
+# Instrumented cases run slower than tb-full, the statistics case most of all. On the machine of the
+# e1ace0d runs it took 8,565 s beside other jobs and did not end in 9,000 s under a load average of 18
+# (runs/coverage.md).
+COV_LIMIT  ?= 14400
 
 # Start the statistics case first, because it alone takes most of the wall time
 COV_CASES  := $(filter fe_statistics,$(TB_FULL_CASES)) $(filter-out fe_statistics,$(TB_FULL_CASES))

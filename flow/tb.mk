@@ -26,8 +26,9 @@ TB_FULL_CASES  := smoke smoke_drift arming_cold arming_cold_drift aligned_epochs
                   continuity_corr_reset continuity_sys_reset drop_continuity continuity_wrap arming_wrap \
                   pps_width_period
 
-# The statistics case simulates a whole second, about 40 minutes
-TB_FULL_LIMIT ?= 5400
+# The statistics case simulates a whole second: about 40 minutes before, and 4,257 s in the make full of
+# e1ace0d on a slower machine shared with place and route (runs/tb_full.md)
+TB_FULL_LIMIT ?= 9000
 
 .PHONY: tb-build tb-smoke tb-full tb-negative tb-xcheck tb-capture-full
 
@@ -79,11 +80,13 @@ tb-negative: tb-build
 # Four-state run of the core under Icarus, through a register session to the first measurement datagram
 # Icarus takes a wildcard-imported package constant in a port connection expression for an implicit
 # 1-bit wire, which floats in the run while synthesis and Verilator take the constant, so the run fails
-# on every implicit wire that the compile reports.
+# on every implicit wire that the compile reports. Icarus simulated the run's 5.04 ms in 1,534 s in
+# the run of 4916fc0, and in 6,326 s and 4,411 s in the runs of e1ace0d and 066e48b on a slower machine
+# that other jobs shared (runs/tb_xcheck.md), so the wall limit is 10,800 s.
 XCHECK_DIR     ?= $(TB_DIR)/xcheck
 XCHECK_DEFINES ?=
 XCHECK_ARGS    ?=
-XCHECK_LIMIT   ?= 5400
+XCHECK_LIMIT   ?= 10800
 XCHECK_SOURCES := tb/top/xcheck/xcheck_probe.sv tb/top/xcheck/xcheck_host.sv tb/top/xcheck/tb_xcheck.sv
 XCHECK_COMPILE  = iverilog -g2012 -Wimplicit -o $(XCHECK_DIR)/tb_xcheck.vvp -s tb_xcheck -DXCHECK_POWER_ON=64 \
                   $(XCHECK_DEFINES) -c $(XCHECK_DIR)/rtl_files.f $(XCHECK_SOURCES)
