@@ -1029,8 +1029,8 @@ Open points
   harder shows as a stall, not as a miss.
 * The synchronizers of e1ace0d changed the netlist, and its ``make full`` stalled the committed seed 5
   one overused wire short of a route. Seed 4 was taken from that run's routes as the third step of
-  Re-picking the seed, with seven of eight reported and seed 6 still routing far from convergence, and
-  the committed-seed steps of 83966c1 stand for the confirming ``make seeds``: they gave seed 4's route
+  Re-picking the seed, with seven of eight reported and seed 6 still routing far from convergence (its
+  placement, routed again at 066e48b, stalled at iteration 100), and the committed-seed steps of 83966c1 stand for the confirming ``make seeds``: they gave seed 4's route
   again, to the hundredth of a MHz (``runs/full_run_e1ace0d.md``). Seeds 5, 6 and 8 stall on this
   netlist; where they are congested was not mapped.
 * Three of eight seeds of the release netlist stalled with ``--tmg-ripup``, against one of eight of

@@ -86,7 +86,7 @@ which runs, side by side (`make -j8`):
 | line coverage | `coverage` | Verilator line coverage of the RTL over every case of `tb-full`, against 90 % |
 | four-state run | `tb-xcheck` | Icarus from power-up through a register session to the first measurement datagram, no X or Z on a control output or handshake after its reset's release |
 | netlist smoke test | `netlist-smoke` | the `smoke` and `access_at_reset` cases on the netlist that nextpnr reads, with Yosys's ECP5 cell models |
-| spoiled netlist | `netlist-spoiled` | after the smoke test, the smoke case on a copy of the netlist with one LUT inverted, which must fail on a record |
+| spoiled netlist | `netlist-spoiled` | beside the smoke test, the smoke case on a copy of the netlist with one LUT inverted, which must fail on a record |
 | netlist equivalence | `netlist-equiv` | the netlist that nextpnr reads against the one Yosys wrote, with Yosys's equivalence commands |
 | I/O shell | `shell` | the I/O shell placed and routed alone around a core stand-in with the real snapshot unit |
 | release place and route | `pack usage timing hold crossings io-timing` | the committed seed, 4: bitstream, cells per unit and placement picture, clocks, hold, crossings (with the loads of every reset synchronizer) and the I/O paths on the routed SDF |
@@ -124,9 +124,13 @@ status behind their reset catches and checks the loads of every reset synchroniz
 changed the netlist. `make -k full` of e1ace0d ran on a clean clone with an empty build folder
 (`runs/full_run_e1ace0d.md`): its committed seed 5 stalled one overused wire short of a route, so
 83966c1 takes seed 4, whose committed-seed steps (place and route, clocks, hold, crossings, I/O timing,
-bitstream, usage) pass at 83966c1. The four-state run timed out under the run's load and passed when run
-again; the netlist smoke test failed through a stale probe of the netlist bench (fixed in aa14685) and, like the spoiled netlist and one coverage case cut off by its wall limit, had not finished its run again when the record was written, so the sign-off is not complete. The figures below come from that run unless an item names another commit or
-record; figures of release 1.0 name it.
+bitstream, usage) pass at 83966c1. The make full's four-state run and one coverage case stopped at wall
+limits under load, and its netlist smoke test failed through a stale probe of the netlist bench (fixed
+in aa14685) and, with the spoiled netlist, did not finish. Each of those steps passed when run again on a
+clean clone of 066e48b, whose netlist is that of e1ace0d, and seed 6, still routing when seed 4 was
+taken, stalled there. So every step of the sign-off has passed on this netlist, across three runs and
+not in one `make full`. The figures below come from the make full of e1ace0d unless an item names
+another commit or record; figures of release 1.0 name it.
 
 ### Record format version 2
 
@@ -175,16 +179,16 @@ Met:
   81.9 % SDRAM efficiency against the 70 % of the budget.
 - The capture read-out reaches the link's rate, 115.7 MB/s, with a host that sends each next request
   50 µs late (`readout_late_host`, design review row DR-26).
-- The 49 top-level cases cover 97.9 % of the RTL's lines (5,512 of 5,630) at c24b8c2 against the 90 % of
-  the sign-off, with the exclusions of `runs/coverage.md`. At e1ace0d they cover 97.7 % (5,501 of
-  5,630) with `fe_statistics` cut off by its wall limit under load; its run again had not finished when the record was written.
+- The 49 top-level cases cover 97.9 % of the RTL's lines (5,512 of 5,630) at 066e48b against the 90 % of
+  the sign-off, with the exclusions of `runs/coverage.md`.
 - The smoke case passes bit-exactly on the synthesized netlist that nextpnr reads, simulated with Yosys's
   ECP5 cell models and the bench's models of the other cells (1,245 checks), and so does the
-  access-at-reset case (29 checks), at c24b8c2 (`runs/netlist_smoke.md`).
+  access-at-reset case (28 checks), at 066e48b. With one LUT of estimator 0's CORDIC inverted, the smoke
+  case fails on 14 of estimator 0's record checks (`runs/netlist_smoke.md`).
 - The netlist that nextpnr reads is proved equivalent to the one Yosys wrote (113,912 pairs).
 - The four-state run under Icarus goes from power-up through a register session to the first measurement
   datagrams with no X or Z on any of its probes after each one's reset release, 210 checks
-  (`runs/tb_xcheck.md`); at e1ace0d it passed when run again after the make full's run timed out.
+  (`runs/tb_xcheck.md`), in 4,411 s at 066e48b.
 - The SDRAM half-cycle read capture and the DQ output enables meet their budgets on the routed SDF of the
   committed seed, 2.229 ns against 5 ns and 2.874 ns against 3.0 ns, and the RGMII receive window at 45
   taps keeps 0.745 ns of setup and 0.753 ns of hold on the assumed figures (known issue 10).
@@ -210,11 +214,13 @@ Met:
 - CI passed in 638 s on a clean clone of commit aa14685, whose code is that of the runs above.
 
 Open:
-- Release 2.0 is not made. The make full of e1ace0d did not finish its netlist smoke test, its spoiled netlist or one coverage case (known issue 40, `runs/full_run_e1ace0d.md`), so those steps must run again, and seed 6's end must be reported.
+- Release 2.0 is not made. No single `make full` has passed on the netlist of e1ace0d: its steps passed
+  across the make full of e1ace0d, the committed-seed steps of 83966c1 and the runs again of 066e48b
+  (`runs/full_run_e1ace0d.md`). The longer wall limits and the spoiled netlist beside the smoke test
+  (known issue 42) have not run inside a `make full`.
 - Timing margin on the full device depends on the seed (known issues 1 and 37): seeds 1 and 7 converge
   at 126.79 and 126.81 MHz on sys, and seed 3 converges and misses sys at 124.60 MHz.
-- Route convergence (known issue 2). Seeds 5, 6 and 8 stall, side seed 8 among them, and seed 4 was
-  taken with seed 6 still routing.
+- Route convergence (known issue 2). Seeds 5, 6 and 8 stall, side seed 8 among them.
 - The slip flag misses the half-cycle step of `carrier_step_slip` (known issue 35), and the C/N0
   estimate misses its RMS target at 50 dB-Hz with updates (known issue 34).
 - Resources: 63,409 logic cells (75.8 %), 49,110 flip-flops, 185 block RAMs and 88 multipliers,
@@ -243,9 +249,9 @@ Open:
    `runs/full_run_879cc15_icmp.md`, `runs/full_run_9e5ea8f.md`, `runs/full_run_3a9f4ad.md`.
 2. Release two at e1ace0d: five of eight seeds converge; seed 5 stalls one overused wire short (lowest 1
    at iteration 107, stopped at 167), seed 8 stalls (lowest 464 at iteration 52, stopped at 112), and
-   seed 6 was at 11,797 overused wires at iteration 88, against its lowest of 2,227 at iteration 40, when
-   seed 4 was taken, and at 16,129 at iteration 98 when the record was written (`runs/full_run_e1ace0d.md`). On the netlist of c24b8c2 seven of eight converged and
-   seed 1 stalled (`runs/full_run_c24b8c2.md`). Where the stalled seeds are congested was not mapped. With
+   seed 6 stalls (lowest 2,227 at iteration 40, stopped at 100; it ended after seed 4 was taken, when
+   its placement was routed again at 066e48b) (`runs/full_run_e1ace0d.md`). On the netlist of c24b8c2
+   seven of eight converged and seed 1 stalled (`runs/full_run_c24b8c2.md`). Where the stalled seeds are congested was not mapped. With
    the netlist of 9e5ea8f four of eight converged, seed 6 was stopped at overuse 0 (known issue 37) and
    seeds 5, 7 and 8 stalled (`runs/full_run_8a8d75e.md`, `runs/full_run_9e5ea8f.md`), in the third
    estimator's lower rows, below the network unit. Release 1.0: with the ripup, five of eight seeds
@@ -431,9 +437,10 @@ Open:
     (`runs/full_run_3a9f4ad.md`). With all eight reported, seed 5 became the committed seed, and the
     `make full` of c24b8c2 routed the same placements to the same routes (`runs/full_run_c24b8c2.md`).
     The synchronizers of e1ace0d changed the netlist, and seed 5 then stalled one overused wire short;
-    seed 4 was taken with seven of eight seeds reported and seed 6 still routing, and its committed-seed
-    steps pass at 83966c1 (`runs/full_run_e1ace0d.md`). Any change of the netlist moves every placement,
-    so the committed seed may have to be picked again (`doc/floorplan.rst`, Re-picking the seed).
+    seed 4 was taken with seven of eight seeds reported and seed 6 still routing (it stalled, as its route
+    again at 066e48b showed), and its committed-seed steps pass at 83966c1 (`runs/full_run_e1ace0d.md`).
+    Any change of the netlist moves every placement, so the committed seed may have to be picked again
+    (`doc/floorplan.rst`, Re-picking the seed).
 34. The C/N0 estimate misses its target on streams with update sets at 50 dB-Hz: a bias of -0.57 dB and
     an RMS of 1.03 dB against the effective figure, where the target is at most 1 dB RMS. The loss grows
     with C/N0 (-0.53 dB clean and -1.05 dB with updates at 55 dB-Hz, which is only reported) and is
@@ -485,16 +492,16 @@ Open:
     so the RTL simulations (unit testbenches, `tb-full`, coverage) run the file's own model of the RAM
     and not the instance, whose port hookup only the netlist smoke test simulates, with the bench's
     DP16KD model. The bench model is the only model of the output register's timing. The smoke test
-    passed on the netlist of c24b8c2 (`runs/netlist_smoke.md`). The spoiled-netlist step has not yet
-    passed inside a `make full`: at c24b8c2 its LUT, in the CORDIC's z addend, no longer existed after the
-    serial CORDIC, and its target is now the CORDIC's x addend (`flow/netlist.mk`); in the make full of
-    e1ace0d it did not run, because the smoke test before it had not finished when the run was recorded
-    (`runs/full_run_e1ace0d.md`). Run by hand on the netlist of c24b8c2 with the new target, the smoke
-    case fails on estimator 0's records, as the step expects (`runs/netlist_smoke.md`). Its run by hand on the netlist of e1ace0d had not ended when the record was written.
-    The netlist bench finds the supervisor's settle counter by the source line of its block, which it
-    takes from the RTL since aa14685; before that a fixed line number went stale when e1ace0d moved the
-    block, and the access-at-reset case failed on the netlist. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is written
-    out three times, in the rings, the spectrum banks and the network unit's RAMs.
+    passed on the netlist of e1ace0d, run at 066e48b (`runs/netlist_smoke.md`). The spoiled-netlist step
+    has not yet passed inside a `make full`: at c24b8c2 its LUT, in the CORDIC's z addend, no longer
+    existed after the serial CORDIC, and its target is now the CORDIC's x addend (`flow/netlist.mk`); in
+    the make full of e1ace0d it did not run, because the smoke test before it had not finished. Its steps
+    run by hand on the netlists of c24b8c2 and of e1ace0d (at 066e48b) fail the smoke case on estimator
+    0's records, as the step expects (`runs/netlist_smoke.md`). The netlist bench finds the
+    supervisor's settle counter by the source line of its block, which it takes from the RTL since
+    aa14685; before that a fixed line number went stale when e1ace0d moved the block, and the
+    access-at-reset case failed on the netlist. The 512 x 36 hookup of Yosys's pseudo-dual-port mode is
+    written out three times, in the rings, the spectrum banks and the network unit's RAMs.
 41. The crossing check follows every `reset_sync` flop's output to its loads in the routed netlist
     (`doc/clocks.rst`, Resets), but it finds those flops and the `sync_bit` flops by the source file
     that Yosys writes into each cell, so a reset catch written out by hand would not be checked. It
@@ -503,3 +510,13 @@ Open:
     that the same output resets asynchronously. The check runs on the routes of `make full`; CI runs only
     its flow-script test on small hand-made netlists. On the route of seed 5 of 2d22eb2, before the
     supervisor's and the status's synchronizers were added, it fails on 190 pins.
+42. The machine of the e1ace0d and 066e48b runs simulates two to five times slower than those of the
+    earlier records, depending on its load: the netlist smoke case ran at 7.3 µs per second at a load
+    average of 4 to 21 and at about 4 µs per second at 18, against 17.5 to 20.8 before, and the
+    four-state run and one coverage case ran past their wall limits in the make full of e1ace0d. The flow's
+    wall limits were raised to the measured times with room to spare (four-state run 10,800 s,
+    `tb-full` 9,000 s, coverage 14,400 s, netlist cases 21,600 s), and the spoiled netlist now runs
+    beside the smoke test instead of after it, where the two would take about six hours one after the
+    other (`runs/full_run_e1ace0d.md`). Neither change has run inside a `make full`, and on this machine
+    a `make full` may still take most of a working session, its netlist steps about three hours at a
+    moderate load.

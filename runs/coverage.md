@@ -216,6 +216,26 @@ image reads, and they are counted.
 Total: 5,092 of 5,216 lines covered (97.6 %) in 60 files over 37 cases at commit f1752d9, target 90 % met
 ```
 
+## Release two, commit 066e48b
+
+The `make -k full` of e1ace0d (`runs/full_run_e1ace0d.md`) stopped `fe_statistics` at its wall limit of
+9,000 s, at 906.6 ms of its 1 s, under a load average of 18. `make coverage COV_JOBS=6` then ran on a
+clean clone of 066e48b, whose RTL and top-level testbench are those of e1ace0d, beside the netlist runs,
+the four-state run and one place and route (load average 4 to 21). Every case passed but the listed
+miss, and `fe_statistics` took 8,565 s of its 9,000 s, at 118 µs of simulated time per second:
+
+```
+fe_statistics                 pass        91       0       1006.77    8565    118
+48 cases passed, 1 listed misses, 0 failed in 8565 s
+coverage: 326 simulation-only lines excluded
+Total: 5,512 of 5,630 lines covered (97.9 %) in 62 files over 49 cases at commit 066e48b, target 90 % met
+```
+
+The unit table is that of c24b8c2 below, line for line: the synchronizers of e1ace0d are instances,
+which carry no line. Two simulation-only lines more than at c24b8c2 are excluded; which ones was not
+listed. With
+435 s left at that load, `flow/coverage.mk` now gives the cases 14,400 s.
+
 ## Release two run
 
 `make coverage` ran in the `make -k full` of commit c24b8c2 (`runs/full_run_c24b8c2.md`), over all 49

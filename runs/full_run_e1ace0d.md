@@ -14,7 +14,10 @@ seed 4, and `make -k pnr timing hold crossings io-timing pack usage` of a clean 
 the same build folder (so synthesis and the side seeds were not redone: their stages' inputs are the
 same content), placed and routed seed 4 in `build/pnr` from 01:44:25 to 02:41:51 and passed every
 step. Its clocks equal those of seed 4 routed as a survey seed in the make full, to the hundredth of a
-MHz. Seed 6 was still routing when seed 4 was taken (below).
+MHz. Seed 6 was still routing when seed 4 was taken; its placement, routed again at 066e48b, stalled
+(below). The steps that failed or did not finish in the make full ran again on a clean clone of 066e48b,
+whose RTL and benches are those of e1ace0d but for the netlist bench's probe fix, and passed (Runs
+again at 066e48b).
 
 ## Steps
 
@@ -66,12 +69,12 @@ Routed on one thread in the make full (seed 5 in `build/pnr` and again in `build
 | 3 | survey | 90.33 | 124.60 | 118.40 | 219.30 | 167.98 | 291.04 | pass, pass | missed sys, 98 iterations |
 | 4 | committed at 83966c1 | 89.30 | 130.21 | 113.80 | 205.89 | 173.67 | 282.17 | pass, pass | met, 91 iterations |
 | 5 | committed at e1ace0d | | | | | | | | no route: lowest 1 overused wire at iteration 107, stopped at 167 |
-| 6 | survey | | | | | | | | still routing when this record was written: 16,129 overused wires at iteration 98, lowest 2,227 at iteration 40, so the stall rule stops it at iteration 100 |
+| 6 | survey | | | | | | | | no route: lowest 2,227 overused wires at iteration 40, stopped at 100 (still routing at iteration 98 when seed 4 was taken; routed again at 066e48b) |
 | 7 | side | 91.72 | 126.81 | 110.10 | 213.68 | 178.06 | 307.50 | pass, pass | met, 142 iterations |
 | 8 | side | | | | | | | | no route: lowest 464 overused wires at iteration 52, stopped at 112 |
 
 Four of eight seeds meet every clock, hold and crossing bound (1, 2, 4 and 7), and five converge,
-against the goal of five. The committed seed and side seeds 2 and 7 meet every bound. Every converged
+against the goal of five; seeds 5, 6 and 8 stall. The committed seed and side seeds 2 and 7 meet every bound. Every converged
 route passes the new check of the `reset_sync` loads with 0 pins read as data. Seed 4 has the most
 margin of the seeds that met and are no side seed.
 
@@ -117,7 +120,8 @@ rest of the make full, it passed 210 checks with no X or Z after each reset's re
 at 243 µs per second in `tb-full`, so it reached the 9,000 s wall limit at 906.6 ms. The line figure
 above counts its partial run. It was run again alone on the same clone with the same coverage binary,
 writing its counts over the partial ones (the make full's counts are kept in
-`build/tb_cov/data_make_full`): it was still running at 04:35, when this record was written, so the coverage step has no passing run at e1ace0d.
+`build/tb_cov/data_make_full`), and was ended unfinished with the machine's other runs. `make coverage`
+of 066e48b passed (below).
 
 ## The netlist smoke test
 
@@ -129,22 +133,61 @@ bridge in the first sys cycle after the corr reset ended") and ended 25 passed, 
 takes the block's line from the RTL (`tb/netlist/probes.py`); on the netlist of e1ace0d it then maps all
 17 bits. The same netlist, synthesized in the make full, was built again with the probes of aa14685 on a
 clean clone of aa14685 (`make netlist-smoke NETLIST_CASES=access_at_reset`, from 03:09, the netlist
-verilated in 734 s): the case was still running at 04:35, when this record was written.
+verilated in 734 s): the case was ended unfinished with the machine's other runs, and the netlist smoke
+test of 066e48b passed (below).
 
 `netlist-negative` (the step that `netlist-spoiled` runs) was started by hand on that clone at 03:31:
 the LUT of `core.estimators[0].estimator.post.cordic.x_addend` was inverted and the spoiled netlist
-verilated in 743 s. Its smoke case started at 04:10 and had reported no record by 04:35, when this record was written, so the spoil has not been seen failing on this netlist.
+verilated in 743 s. Its smoke case started at 04:10 and was ended before its first record with the
+machine's other runs; the spoiled netlist of 066e48b fails (below).
+
+## Runs again at 066e48b
+
+Commits 83966c1 to 066e48b change the committed seed, the netlist bench's probe of the settle counter
+and documents only, so the synthesized netlist is that of e1ace0d. A clean clone of 066e48b was given a
+build folder holding the make full's synthesis (its stages' inputs have the same content, so it was not
+redone) and seed 6's placement, and from 04:52 ran side by side, each alone in its step:
+
+| Step | Command | Result | Figure |
+|---|---|---|---|
+| seed 6 | `make seed-6` | stalled | the make full's trace again, iteration by iteration to 98; lowest 2,227 overused wires at iteration 40, stopped at 100 after 10,691 s |
+| netlist smoke | `make netlist-smoke` (compiled on 6 jobs) | passed | `access_at_reset` 28 passed, 0 failed (23.09 ms in 4,671 s); `smoke` 1,245 passed, 0 failed (77.64 ms in 10,579 s, 7.3 µs per second): 56 records required, 60 received, all bit-exact, worst latency 42.3 µs, 1,024 of 1,024 ring epochs bit-exact |
+| spoiled netlist | the steps of `make netlist-negative` by hand, with 4 model threads | failed, as the step expects | LUT `core.estimators[0].estimator.post.cordic.x_addend_TRELLIS_FF_Q_DI_LUT4_Z` inverted (INIT 606f to 9f90); `smoke` 1,231 passed, 14 failed, the first being `FAIL record channel 2 epoch 1 arming 1: phase baa4 (expected dd54), code ratio 18 (expected 1011)`, 5,457 s at 14.2 µs per second |
+| coverage | `make coverage COV_JOBS=6` | passed | 5,512 of 5,630 lines (97.9 %); `fe_statistics` 91 checks in 8,565 s of its 9,000 s limit |
+| four-state run | `make tb-xcheck` | failed: time-out | stopped by its 5,400 s limit at 4.3 ms |
+| four-state run | `make tb-xcheck XCHECK_LIMIT=10800` | passed | 210 checks, no X or Z after each reset's release, 4,411 s |
+| survey | `scripts/seed_summary.py` with the arguments of `make survey`, by hand, on the committed seed's results of 83966c1, the seeds of the make full and seed 6 above | passed | "4 of 8 seeds meet every clock, hold and crossing bound"; "passed, the committed seed and side seed(s) 2 7 meet every clock and hold" |
+
+`access_at_reset` counts 28 checks, as its RTL run in `tb-full` of e1ace0d does; the run of c24b8c2
+counted 29. The bench mapped the settle counter and aimed its read at the corr release on the first
+attempt: "the read reached the bridge 0.0 ns after it saw the corr reset end". The load average was 4 to
+21 while these ran. Each netlist and coverage figure comes from this run.
+
+At this load the machine ran the simulations two to three times slower than the runs of the earlier
+records: the netlist smoke case at 7.3 µs per second against 17.5 at c24b8c2, and the four-state run in
+4,411 s against 1,534 s at 4916fc0. Builds of c24b8c2 and 066e48b of the four-state run, side by side, kept the same pace,
+so the RTL did not slow it. With the make full's wall limits, `fe_statistics` in `coverage` kept 435 s
+and the four-state run failed even at this lower load. So the flow now gives the four-state run 10,800 s,
+the coverage cases 14,400 s, the `tb-full` cases 9,000 s and the netlist cases 21,600 s. It also runs the
+spoiled netlist beside the smoke test, in a case folder of its own, where one after the other they took
+about six hours. These limits and the new order have not yet run inside a `make full`.
 
 ## Not met or not run
 
-- The run exited with failures: the committed seed 5 stalled (re-picked above), `tb-xcheck` timed out
-  under load (passed when run again), and the netlist smoke test failed on its access-at-reset case through a stale probe of the bench (fixed in aa14685, its run again unfinished), its smoke case and the spoiled netlist did not finish, and `coverage` failed on the wall limit of `fe_statistics` (its run again unfinished). So this run does not sign off the image, and release 2.0 is not made.
-- Seed 4 was taken with seed 6 still routing: it had 11,797 overused wires at iteration 88 against its lowest of 2,227 at iteration 40, so it could only have converged by setting a new low within its last 12 iterations, and it was at 16,129 at iteration 98 when this record was written.
+- The make full exited with failures: the committed seed 5 stalled (re-picked above), `tb-xcheck` and
+  `coverage` stopped at wall limits under load, the netlist smoke test failed on its access-at-reset
+  case through a stale probe of the bench (fixed in aa14685), and its smoke case and the spoiled
+  netlist did not finish. Each of these passed when run again at 066e48b on the same netlist, so the
+  sign-off of this netlist rests on three runs: the make full of e1ace0d, the committed-seed steps of
+  83966c1 and the runs of 066e48b. No single `make full` has passed on it. Release 2.0 is not made.
+- Seed 4 was taken with seed 6 still routing: it had 11,797 overused wires at iteration 88 against its
+  lowest of 2,227 at iteration 40. Its route again at 066e48b stalled, so with all eight reported the
+  pick stands.
 - Seeds 3 (sys 124.60 MHz) and 8 (stalled) and the old committed seed 5 do not meet; four of eight
   seeds meet every bound where six did on the netlist of c24b8c2.
 - The DQ output enable keeps 0.126 ns of its 3.0 ns budget on seed 4, where seed 5 of c24b8c2 kept
   0.494 ns.
-- The run records `runs/coverage.md`, `runs/netlist_smoke.md`, `runs/tb_full.md`, `runs/mutants.md` and
-  `runs/tb_xcheck.md` still describe the run of c24b8c2; this record gives the figures of e1ace0d.
+- The spoiled runs of `tb-negative` and the four-state spoils were not run again at 066e48b; they
+  passed in the make full of e1ace0d.
 - `make pinplan` and `make model` are not part of `make full` and were not run. No bitstream was loaded
   into a device.

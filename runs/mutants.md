@@ -109,4 +109,5 @@ M23: caught (exit 1)
 mutate: 1 passed, 0 failed
 ```
 
-The `make full` runs of 3a9f4ad and of c24b8c2 ran the table with 17 faults caught.
+The `make full` runs of 3a9f4ad, c24b8c2 and e1ace0d ran the table with 17 faults caught
+(`mutate: 17 passed, 0 failed` in the run of e1ace0d).

@@ -14,6 +14,48 @@ RTL has since changed only inside `ifndef SYNTHESIS`, which still makes `make sy
 runs below used `make -o synth` to keep the shared synthesis. The harness, wrapper and scripts are those
 of commit 74cfe00.
 
+## Release two, netlist of e1ace0d, commit 066e48b
+
+The make full of e1ace0d (`runs/full_run_e1ace0d.md`) built its netlist bench with a probe that looked
+for the supervisor's settle counter at a fixed source line, which e1ace0d had moved, so `access_at_reset`
+failed 3 of its 28 checks, and its smoke case and spoiled netlist did not finish. Commit aa14685 takes the
+line from the RTL. A clean clone of 066e48b, with the make full's synthesis in its build folder (same
+input content, so not redone), ran `make netlist-smoke NETLIST_COMPILE_JOBS=6` from 04:52: the netlist
+verilated in 768 s and compiled in 1,208 s, and both cases passed.
+
+```
+[access_at_reset]      settle count ends at 124999; bridge release 0.064 us after it; request reaches the bridge 1.256 us after it is queued
+[access_at_reset]      attempt 1: the read reached the bridge 0.0 ns after it saw the corr reset end, ok
+[access_at_reset] tb_top: 23090.5 us simulated in 4670.8 s, 4.9 us per second, 12108749 evaluations
+[access_at_reset] 28 passed, 0 failed
+[smoke]      worst latency from last epoch to preamble: 42.3 us over 56 records (limit 500.0 us)
+[smoke] ok   ring: 1024 of 1024 model epochs found, 1024 bit-exact, 0 never found
+[smoke] tb_top: 77636.5 us simulated in 10579.1 s, 7.3 us per second, 40729955 evaluations
+[smoke] 1245 passed, 0 failed
+2 cases passed, 0 listed misses, 0 failed in 10585 s
+```
+
+Every record of the smoke case (56 required, 60 received) was bit-exact against the model. The RTL run
+of `access_at_reset` counts the same 28 checks at e1ace0d.
+
+The steps of `make netlist-negative` ran by hand on the same netlist, with the spoiled netlist built on 6
+jobs and 4 model threads into a folder of its own, beside the smoke test:
+
+```
+spoil: core.estimators[0].estimator.post.cordic.x_addend_TRELLIS_FF_Q_DI_LUT4_Z INIT 606f -> 9f90 (candidate 0 of 41)
+[smoke] FAIL record channel 2 epoch 1 arming 1: phase baa4 (expected dd54), code ratio 18 (expected 1011)
+[smoke] FAIL record channel 1 epoch 2 arming 1: phase ca80 (expected e5a2)
+[smoke] FAIL record channel 0 epoch 3 arming 1: phase 8d7b (expected b32b), code ratio fff4 (expected 44f)
+[smoke] tb_top: 77636.5 us simulated in 5457.1 s, 14.2 us per second, 40729955 evaluations
+[smoke] 1231 passed, 14 failed
+```
+
+The spoiled netlist fails 14 checks of the smoke case on estimator 0's records, as many as on the
+netlist of c24b8c2, with the same first three lines, so the step's `grep "^FAIL record channel"` finds its lines. The four model threads ran about
+1.4 times as fast as one while the load was comparable (11.8 against 8.3 µs per second over the same half
+hour); the flow keeps one. Since these runs the flow gives the netlist cases 21,600 s of wall time and
+runs the spoiled netlist beside the smoke test (`flow/netlist.mk`); that order has not run in a `make full`.
+
 ## Release two, commit c24b8c2
 
 `make netlist-smoke` ran in the `make -k full` of c24b8c2 (`runs/full_run_c24b8c2.md`), from a clean

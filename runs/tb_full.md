@@ -1,5 +1,22 @@
 # Top-level testbench, every case
 
+## Release two, commit e1ace0d
+
+The `make -k full` of e1ace0d (`runs/full_run_e1ace0d.md`) ran `make tb-full` and `make tb-negative` on a
+clean clone of e1ace0d, which synchronizes PLL 1's lock loss and the corr running status behind their
+reset catches. All 49 cases ran bit for bit against the model of format version 2, with the same outcome
+as at c24b8c2:
+
+```
+[carrier_step_slip] FAIL check slip_on_half_cycle_step: record channel 0 epoch 79 flags 0001 (valid), under mask 0300 0000, expected 0100
+48 cases passed, 1 listed misses, 0 failed in 4999 s
+31 cases passed, 0 listed misses, 0 failed in 1439 s
+```
+
+The worst latency from the last epoch to the preamble is 366.2 µs, in `transmit_stall`, against 0.5 ms.
+The wall times are about twice those of c24b8c2 because eight place and route runs shared the machine.
+The commits after e1ace0d up to 066e48b change no RTL and no file of the top-level testbench.
+
 ## Release two, commit c24b8c2
 
 The `make full` of c24b8c2 (`runs/full_run_c24b8c2.md`) ran `make tb-full` and `make tb-negative` on a

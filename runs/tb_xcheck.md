@@ -172,6 +172,26 @@ ok   rgmii receive > net: link_seen (rx) never X or Z, 628738 rx edges from 5.62
 210 passed, 0 failed
 ```
 
+## Release two, commits e1ace0d and 066e48b
+
+In the `make -k full` of e1ace0d (`runs/full_run_e1ace0d.md`) the run stopped at its wall limit of
+5,400 s at 3.8 ms of its 5.04 ms, with the load average at 18 on 15 cores, and it passed 210 checks in
+6,326 s when run again by hand with a limit of 10,800 s. At 066e48b, whose RTL and bench are those of
+e1ace0d, `make tb-xcheck` on a clean clone stopped at the same limit at 4.3 ms beside the netlist, coverage
+and place and route runs (load average 6 to 21), and `make tb-xcheck XCHECK_LIMIT=10800` passed, in
+4,411 s:
+
+```
+ok   rgmii receive > net: link_seen (rx) never X or Z, 628740 rx edges from 5.623 us
+210 passed, 0 failed
+```
+
+This machine simulates the run at 0.8 to 1.1 µs per second, against 3.3 µs per second in the run of
+4916fc0 above, so `flow/tb.mk` now gives it 10,800 s. Builds of c24b8c2 and 066e48b, run side by side
+with `+stop_us=1100`, kept the same pace (200 µs in about 6 minutes each, stopped there by hand), so the
+RTL changes between them did not slow the run. The spoiled runs of `make tb-negative` were last run in
+the make full of e1ace0d, where both failed on their signals.
+
 ## Negative runs
 
 | Spoil | How it was run | Result |
