@@ -146,12 +146,14 @@ machine's other runs; the spoiled netlist of 066e48b fails (below).
 Commits 83966c1 to 066e48b change the committed seed, the netlist bench's probe of the settle counter
 and documents only, so the synthesized netlist is that of e1ace0d. A clean clone of 066e48b was given a
 build folder holding the make full's synthesis (its stages' inputs have the same content, so it was not
-redone) and seed 6's placement, and from 04:52 ran side by side, each alone in its step:
+redone) and seed 6's placement. Seed 6, the netlist smoke test, coverage and the first four-state run
+started side by side at 04:52 and 04:53; the second four-state run started at 06:32, the spoiled netlist
+at 07:18 and the survey check after seed 6 ended:
 
 | Step | Command | Result | Figure |
 |---|---|---|---|
 | seed 6 | `make seed-6` | stalled | the make full's trace again, iteration by iteration to 98; lowest 2,227 overused wires at iteration 40, stopped at 100 after 10,691 s |
-| netlist smoke | `make netlist-smoke` (compiled on 6 jobs) | passed | `access_at_reset` 28 passed, 0 failed (23.09 ms in 4,671 s); `smoke` 1,245 passed, 0 failed (77.64 ms in 10,579 s, 7.3 µs per second): 56 records required, 60 received, all bit-exact, worst latency 42.3 µs, 1,024 of 1,024 ring epochs bit-exact |
+| netlist smoke | `make -k netlist-smoke netlist-spoiled NETLIST_COMPILE_JOBS=6`, the make stopped by hand once both cases ran, so that its spoiled step would not start after them; the cases ran to their end | passed | `access_at_reset` 28 passed, 0 failed (23.09 ms in 4,671 s); `smoke` 1,245 passed, 0 failed (77.64 ms in 10,579 s, 7.3 µs per second): 56 records required, 60 received, all bit-exact, worst latency 42.3 µs, 1,024 of 1,024 ring epochs bit-exact |
 | spoiled netlist | the steps of `make netlist-negative` by hand, with 4 model threads | failed, as the step expects | LUT `core.estimators[0].estimator.post.cordic.x_addend_TRELLIS_FF_Q_DI_LUT4_Z` inverted (INIT 606f to 9f90); `smoke` 1,231 passed, 14 failed, the first being `FAIL record channel 2 epoch 1 arming 1: phase baa4 (expected dd54), code ratio 18 (expected 1011)`, 5,457 s at 14.2 µs per second |
 | coverage | `make coverage COV_JOBS=6` | passed | 5,512 of 5,630 lines (97.9 %); `fe_statistics` 91 checks in 8,565 s of its 9,000 s limit |
 | four-state run | `make tb-xcheck` | failed: time-out | stopped by its 5,400 s limit at 4.3 ms |
@@ -165,12 +167,12 @@ attempt: "the read reached the bridge 0.0 ns after it saw the corr reset end". T
 
 At this load the machine ran the simulations two to three times slower than the runs of the earlier
 records: the netlist smoke case at 7.3 µs per second against 17.5 at c24b8c2, and the four-state run in
-4,411 s against 1,534 s at 4916fc0. Builds of c24b8c2 and 066e48b of the four-state run, side by side, kept the same pace,
-so the RTL did not slow it. With the make full's wall limits, `fe_statistics` in `coverage` kept 435 s
+4,411 s against 1,534 s at 4916fc0. Builds of c24b8c2 and 066e48b of the four-state run, side by side,
+kept the same pace, so the RTL did not slow it. With the make full's wall limits, `fe_statistics` in `coverage` kept 435 s
 and the four-state run failed even at this lower load. So the flow now gives the four-state run 10,800 s,
 the coverage cases 14,400 s, the `tb-full` cases 9,000 s and the netlist cases 21,600 s. It also runs the
-spoiled netlist beside the smoke test, in a case folder of its own, where one after the other they took
-about six hours. These limits and the new order have not yet run inside a `make full`.
+spoiled netlist beside the smoke test, in a case folder of its own, where one after the other they would
+take about six hours. These limits and the new order have not yet run inside a `make full`.
 
 ## Not met or not run
 

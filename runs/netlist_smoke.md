@@ -20,8 +20,10 @@ The make full of e1ace0d (`runs/full_run_e1ace0d.md`) built its netlist bench wi
 for the supervisor's settle counter at a fixed source line, which e1ace0d had moved, so `access_at_reset`
 failed 3 of its 28 checks, and its smoke case and spoiled netlist did not finish. Commit aa14685 takes the
 line from the RTL. A clean clone of 066e48b, with the make full's synthesis in its build folder (same
-input content, so not redone), ran `make netlist-smoke NETLIST_COMPILE_JOBS=6` from 04:52: the netlist
-verilated in 768 s and compiled in 1,208 s, and both cases passed.
+input content, so not redone), ran `make -k netlist-smoke netlist-spoiled NETLIST_COMPILE_JOBS=6` from
+04:52, and the make was stopped by hand once both cases ran, so that its spoiled step would not start
+after them; the cases ran to their end. The netlist verilated in 768 s and compiled in 1,208 s, and both
+cases passed.
 
 ```
 [access_at_reset]      settle count ends at 124999; bridge release 0.064 us after it; request reaches the bridge 1.256 us after it is queued
