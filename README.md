@@ -126,11 +126,14 @@ changed the netlist. `make -k full` of e1ace0d ran on a clean clone with an empt
 (`runs/full_run_e1ace0d.md`): its committed seed 5 stalled one overused wire short of a route, so
 83966c1 takes seed 4, whose committed-seed steps (place and route, clocks, hold, crossings, I/O timing,
 bitstream, usage) pass at 83966c1. The make full's four-state run and one coverage case stopped at wall
-limits under load, and its netlist smoke test failed through a stale probe of the netlist bench (fixed
-in aa14685) and, with the spoiled netlist, did not finish. Each of those steps passed when run again on a
-clean clone of 066e48b, whose netlist is that of e1ace0d, and seed 6, still routing when seed 4 was
-taken, stalled there. So every step of the sign-off has passed on this netlist, across three runs and
-not in one `make full`. The figures below come from the make full of e1ace0d unless an item names
+limits under load, its netlist smoke test failed through a stale probe of the netlist bench (fixed in
+aa14685) and did not finish, and its spoiled netlist and seed survey did not run. On a clean clone of
+066e48b, whose netlist is that of e1ace0d, coverage and the netlist smoke test passed, the four-state
+run passed with the longer wall limit of b29139e after timing out at the old one, the spoiled netlist's
+steps, run by hand with four model threads, failed the smoke case as they must, the survey check, run
+by hand, passed, and seed 6, still routing when seed 4 was taken, stalled. So every step of the
+sign-off has passed on this netlist, across three runs, two of the steps by hand, and not in one
+`make full`. The figures below come from the make full of e1ace0d unless an item names
 another commit or record; figures of release 1.0 name it.
 
 ### Record format version 2
