@@ -217,14 +217,16 @@ module readout_port (
     // Check the fetch fields and the handshake on the sys side
     logic        last_busy;
     logic        last_request;
+    logic        last_raise_allowed;
     logic [23:0] last_address;
     logic [8:0]  last_count;
     logic        last_half;
 
     always @(posedge clk_sys or posedge rst_sys) begin
         if (rst_sys) begin
-            last_busy    <= 1'b0;
-            last_request <= 1'b0;
+            last_busy          <= 1'b0;
+            last_request       <= 1'b0;
+            last_raise_allowed <= 1'b0;
         end else begin
             if (last_busy)
                 assert (readout_fetch_address == last_address && readout_fetch_count == last_count
@@ -235,11 +237,13 @@ module readout_port (
                         && readout_fetch_count <= 9'd256)
                     else $error("readout_port: fetch started while one is outstanding or with count %0d",
                                 readout_fetch_count);
+            // The raise decision takes the flags before its edge, so they are registered at that edge
             if (request && !last_request)
-                assert (idle_sys && !acknowledge_sys)
+                assert (last_raise_allowed)
                     else $error("readout_port: request raised while the sdram side is not idle");
-            last_busy    <= (readout_fetch_valid || waiting || request) && !readout_fetch_done;
-            last_request <= request;
+            last_busy          <= (readout_fetch_valid || waiting || request) && !readout_fetch_done;
+            last_request       <= request;
+            last_raise_allowed <= !sdram_in_reset && idle_sys && !acknowledge_sys;
         end
         last_address <= readout_fetch_address;
         last_count   <= readout_fetch_count;

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Snapshot unit testbench under Icarus, and its run against a stub with a wrong read latency
+# Snapshot and read-out port unit testbenches under Icarus, and their runs against faulty copies
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
@@ -52,4 +52,58 @@ if ! grep -q "capture_control: bus request changed before it was answered" "$bui
     exit 1
 fi
 echo "unit_sdram: seen as expected: $(grep -m1 "bus request changed" "$build/changed.log")"
+
+# Compile the read-out port testbench against one copy of the port, run it, and keep the log
+port=$root/rtl/sdram/readout_port.sv
+run_port() {
+    local name=$1
+    local source=$2
+    iverilog -g2012 -o "$build/$name.vvp" -s readout_port_tb "$root/rtl/common/sync_bit.sv" \
+        "$root/rtl/common/reset_sync.sv" "$source" "$here/readout_port_tb.sv"
+    vvp -n "$build/$name.vvp" | tee "$build/$name.log"
+}
+
+# Copy the port with one edit, which must change it
+edit_port() {
+    local name=$1
+    local script=$2
+    sed "$script" "$port" > "$build/$name.sv"
+    if cmp -s "$port" "$build/$name.sv"; then
+        echo "FAIL unit_sdram: the edit for $name no longer matches the port"
+        exit 1
+    fi
+}
+
+# Sweep an sdram reset alone across the start of a fetch
+echo "unit_sdram: running the sdram reset across a read-out fetch"
+run_port port_reset "$port"
+if ! grep -q "^[0-9]* passed, 0 failed$" "$build/port_reset.log"; then
+    echo "FAIL unit_sdram: sdram reset across a fetch"
+    exit 1
+fi
+if grep -q "^ERROR" "$build/port_reset.log"; then
+    echo "FAIL unit_sdram: RTL assertion in the read-out port"
+    exit 1
+fi
+
+# Run again with a port that raises its request without the idle flag, which its raise check must flag
+echo "unit_sdram: running against a port that ignores the idle flag"
+edit_port port_idle 's/waiting) \&\& idle_sys \&\& !acknowledge_sys)/waiting) \&\& !acknowledge_sys)/'
+run_port port_idle "$build/port_idle.sv" > /dev/null
+if ! grep -q "^[0-9]* passed, [0-9]* failed$" "$build/port_idle.log" ||
+   ! grep -q "^ERROR.*readout_port: request raised while the sdram side is not idle" "$build/port_idle.log"; then
+    echo "FAIL unit_sdram: the raise without the idle flag went unnoticed"
+    exit 1
+fi
+echo "unit_sdram: seen as expected: $(grep -m1 "^ERROR.*request raised" "$build/port_idle.log")"
+
+# Run again with a port that takes a fetch during the sdram reset, which must fail
+echo "unit_sdram: running against a port that ignores the sdram reset before its request"
+edit_port port_blind "s/waiting) \&\& sdram_in_reset)/waiting) \&\& 1'b0)/"
+run_port port_blind "$build/port_blind.sv" > /dev/null
+if ! grep -q "^[0-9]* passed, [1-9][0-9]* failed$" "$build/port_blind.log"; then
+    echo "FAIL unit_sdram: the fetch during the sdram reset went unnoticed"
+    exit 1
+fi
+echo "unit_sdram: seen as expected: $(grep -m1 "^FAIL" "$build/port_blind.log")"
 echo "unit_sdram: passed"
