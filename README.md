@@ -133,8 +133,11 @@ run passed with the longer wall limit of b29139e after timing out at the old one
 steps, run by hand with four model threads, failed the smoke case as they must, the survey check, run
 by hand, passed, and seed 6, still routing when seed 4 was taken, stalled. So every step of the
 sign-off has passed on this netlist, across three runs, two of the steps by hand, and not in one
-`make full`. The figures below come from the make full of e1ace0d unless an item names
-another commit or record; figures of release 1.0 name it.
+`make full`. Commit 7143bef changes only a simulation check of the read-out port and adds its unit
+bench, and its synthesized netlists are byte for byte those of e1ace0d, so the route of seed 4 and the
+sign-off stand for it (`runs/full_run_e1ace0d.md`, The read-out port's raise check at 7143bef). The
+figures below come from the make full of e1ace0d unless an item names another commit or record; figures
+of release 1.0 name it.
 
 ### Record format version 2
 
@@ -525,3 +528,8 @@ Open:
     other (`runs/full_run_e1ace0d.md`). Neither change has run inside a `make full`, and on this machine
     a `make full` may still take most of a working session, its netlist steps about three hours at a
     moderate load.
+43. The unit bench of the read-out port (`tb/unit/sdram/readout_port_tb.sv`) sweeps an sdram reset alone
+    across the raise of a fetch with ideal clocks at a fixed ratio of 4 to 5 and one reset length of
+    60 ns, and places no reset edge on a clock edge, so a metastable sample is not simulated. Only one of
+    its 129 placements cuts a fetch that the sdram side has already started; a reset in the middle of a
+    fetch is the snapshot bench's case "sdram reset during a fetch".

@@ -174,6 +174,24 @@ the coverage cases 14,400 s, the `tb-full` cases 9,000 s and the netlist cases 2
 spoiled netlist beside the smoke test, in a case folder of its own, where one after the other they would
 take about six hours. These limits and the new order have not yet run inside a `make full`.
 
+## The read-out port's raise check at 7143bef
+
+Commit 7143bef registers the read-out port's raise condition at the deciding edge for its simulation
+check and adds a unit bench that sweeps an sdram reset alone across the raise of a fetch. The check sits
+outside synthesis. `make synth unit-sdram` ran on a clean clone of 7143bef with an empty build folder
+from 10:47 (7 min 46 s). Its synthesis wrote `aniseed_top.yosys.json`, the netlist that nextpnr reads
+(`aniseed_top.json`, sha256 4dac2802...22e2) and `utilization.txt` byte for byte as the make full of
+e1ace0d did (compared with `cmp`), so the route of seed 4 at 83966c1 and every sign-off figure of this
+record stand for 7143bef.
+
+| Run | Result | Figure |
+|---|---|---|
+| `make unit-sdram` | passed | the new bench passes 1,558 checks over 129 placements of a 60 ns sdram reset in 0.5 ns steps, in about 1 s. Each cut fetch ends with not ready at the clock that presents it, or at most 23.75 ns after a reset that comes later, and the fetch presented at the first clock that sees the release ends with ok at most 332.75 ns after the release |
+| the new bench on the port of e1ace0d, by hand | failed, as expected | the old check fires on 16 of the 129 placements, those whose synchronized reset and idle flag change at the raising edge: "readout_port: request raised while the sdram side is not idle"; the bench's own 1,558 checks pass |
+| spoiled ports in `run_unit.sh` | failed, as the script expects | a raise without the idle flag fires the new check; a fetch taken during the sdram reset fails "placement 0, cut fetch: no done 20 clocks after the fetch was presented" |
+
+What the new bench leaves unchecked is known issue 43 of the README.
+
 ## Not met or not run
 
 - The make full exited with failures: the committed seed 5 stalled (re-picked above), `tb-xcheck` and
