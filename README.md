@@ -63,8 +63,8 @@ make ci
 plan and the kept register copies, runs the model's tests, the unit testbenches and the short top-level
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
-planted faults. It took 736 s on a clean clone of commit fc0381e with no other job on the machine,
-638 s on a clean clone of commit aa14685, beside the place and route and netlist runs of e1ace0d, 411 s
+planted faults. It took 593 s on a clean clone of commit b57214f and 736 s on one of fc0381e, with no
+other job on the machine, 638 s on a clean clone of commit aa14685, beside the place and route and netlist runs of e1ace0d, 411 s
 on a clean clone of c24b8c2 beside that commit's `make full`, and 1,456 s on a clean clone of e1ace0d
 while its `make full` kept the machine loaded.
 
