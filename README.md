@@ -64,9 +64,9 @@ plan and the kept register copies, runs the model's tests, the unit testbenches 
 testbench run, synthesizes the whole design, packs it for the LFE5U-85F CABGA381 with
 `nextpnr-ecp5 --pack-only` and checks that every resource fits (`scripts/fit_check.py`), and runs the
 planted faults. It took 593 s on a clean clone of commit b57214f and 736 s on one of fc0381e, with no
-other job on the machine, 638 s on a clean clone of commit aa14685, beside the place and route and netlist runs of e1ace0d, 411 s
-on a clean clone of c24b8c2 beside that commit's `make full`, and 1,456 s on a clean clone of e1ace0d
-while its `make full` kept the machine loaded.
+other job on the machine, 638 s on a clean clone of aa14685 beside the place and route and netlist runs
+of e1ace0d, 411 s on a clean clone of c24b8c2 beside that commit's `make full`, and 1,456 s on a clean
+clone of e1ace0d while its `make full` kept the machine loaded.
 
 Place and route of the whole image takes about 11 minutes of placement and 10 to 25 minutes of routing a
 seed, so it runs with the full-size steps, outside CI:
@@ -218,8 +218,8 @@ Met:
   two-flop synchronizers and the data or enable pins of flops that the same output resets, on every
   converged route of e1ace0d; the same check fails on 190 pins of the
   route of the commit before (`runs/full_run_e1ace0d.md`, known issue 41).
-- CI passed in 736 s on a clean clone of commit fc0381e, whose RTL is that of the runs above, with no
-  other job on the machine.
+- CI passed in 593 s on a clean clone of commit b57214f, whose synthesized netlist is that of the runs
+  above, with no other job on the machine.
 
 Open:
 - Release 2.0 is not made. No single `make full` has passed on the netlist of e1ace0d: its steps passed

@@ -182,7 +182,9 @@ outside synthesis. `make synth unit-sdram` ran on a clean clone of 7143bef with 
 from 10:47 (7 min 46 s). Its synthesis wrote `aniseed_top.yosys.json`, the netlist that nextpnr reads
 (`aniseed_top.json`, sha256 4dac2802...22e2) and `utilization.txt` byte for byte as the make full of
 e1ace0d did (compared with `cmp`), so the route of seed 4 at 83966c1 and every sign-off figure of this
-record stand for 7143bef.
+record stand for 7143bef. The top-level RTL runs of this record ran with the old check, which fired in
+none of them. At 7143bef only the unit testbenches and CI's short top-level run have run with the new
+one.
 
 | Run | Result | Figure |
 |---|---|---|
